@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had only the requirements, the
+plan and the limits, and who worked concrete cases through it. A second reading of the plan
+added cases S1 to S5. Each row gives the failing case, its severity, the fix or the reason
+for none, and the test or run that covers it. Runs of the testbench are named by their
+plusargs (*Verification plan*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Ring slots freed as the ring head passed them: with a full ring and posts at full
+       rate, a post overwrote a slot whose grant was still writing into it.
+     - high
+     - Rings are pools. A slot returns to the free list only after its grant's record, and
+       ``desc_ready`` follows the free count.
+     - ``test=stress`` (full rings, posts at full rate, every host write checked against its
+       buffer); slot ownership in the message model
+   * - R2
+     - The R2T after the last PDU of a command with another write queued needed eight
+       registers (current entry, then next entry) against the limit of seven.
+     - high
+     - The grant word holds the next TTAG, so the next command is read beside the header
+       checks. Seven registers, none spare.
+     - ``test=latency`` (figure ``h2c_to_r2t_cycles`` with an assertion); pipeline model
+   * - R3
+     - Records shared ``sq_`` with submission entries, so a controller with no free slot
+       blocked the records that would free one.
+     - high
+     - Separate ``cpl_`` record port, taken whatever the state of ``sq_``.
+     - ``test=backpressure`` (``sq_ready`` held low while writes complete)
+   * - R4
+     - Five connections with 128 writes each used all 512 TTAGs, and capsule 513 held the
+       stream in front of the H2CData that would free TTAGs.
+     - high
+     - A write without a TTAG is forwarded as kind 1 and completed by the controller with a
+       retryable status. The stream never waits for a TTAG.
+     - ``test=stress`` (empty free list); message model with two TTAGs and three writes
+   * - R5
+     - ``rst_n`` alone in mid-burst left the host interconnect waiting for W beats that the
+       next burst supplied, and the first beat taken after reset was mid-PDU payload.
+     - high
+     - ``por_n`` clears all. ``rst_n`` keeps the host write drain and the receive
+       in-transfer flag. Owed beats go out with empty strobes, old responses are absorbed,
+       and the receive stream is dropped to the next ``rx_tlast``.
+     - ``test=reset`` (each reset alone and together, at minimum length, from a random
+       start, at each burst and transfer phase, an access right after)
+   * - R6
+     - The command and grant RAMs did not fit their region because Liberty areas had been
+       summed instead of LEF footprints.
+     - high
+     - Core sized from LEF footprints (14,112 um²), about 247 x 165 um, with the north row
+       laid out with channels.
+     - floorplan script and the CI floorplan check; placement run
+   * - R7
+     - The SQE macros left 3.5 um between facing pin edges for two halos and 1,042 pins.
+     - high
+     - The SQE pair gets the same 10 um channel as payload staging.
+     - CI floorplan check; global-route congestion map
+   * - R8
+     - VDD and VSS bumps were 35 um apart, twice the real bump count for each rail.
+     - high
+     - One 50 um array, VDD and VSS in a checkerboard, about eight a rail, with sources on
+       each rail's M9 straps inside the pad.
+     - sign-off ``ir`` with those sources; the IR map
+   * - R9
+     - R2Ts on one connection parity needed 1.5 accesses a cycle on one ring macro while the
+       other was idle.
+     - medium
+     - Each ring's slots alternate between the two macros, and grant banks follow the XOR
+       of the connection's bits.
+     - ``test=rates`` (R2T rate on one parity, figure ``cycles_per_r2t``)
+   * - R10
+     - Shifting payload to host alignment in the aligner needed the buffer address four
+       cycles after the payload, so ``rx_tready`` fell four cycles a PDU.
+     - medium
+     - Payload is staged from byte 0, and the placement unit rotates it on the read side.
+     - ``test=rates`` with misaligned buffers (figure ``rx_beats_per_cycle``)
+   * - R11
+     - After BIST the tables were zero behind live pointers, and raising ``bist_en``
+       mid-transfer dropped valids without a handshake.
+     - medium
+     - ``bist_en`` is sampled only in reset, and initialization runs again after BIST.
+     - ``test=bist`` (BIST then traffic, and a run with an injected macro fault)
+   * - R12
+     - SRAM clock pins on register-tree leaves broke the clock slew limit and left large
+       sinks unbalanced.
+     - medium
+     - Each SRAM clock pin gets its own buffer before clock tree synthesis, and hold into
+       macro inputs is checked at FF.
+     - clock tree run (slew and macro arrival table); sign-off hold at FF
+   * - R13
+     - A ceiling of 100,000 cells lets synthesis reach 150,000 before the size check fails.
+     - medium
+     - No change. The count is an estimate that synthesis settings alone move by half, so
+       the ceiling is twice the plan. The count is tracked at every synthesis and
+       ``WC_ENTRIES`` brings it nearest 50,000.
+     - runs table, cell count of every synthesis
+   * - R14
+     - The last byte offset of a 256 KB command needs a nineteenth bit.
+     - low
+     - Offsets are stored inclusive (last byte), in 18 bits.
+     - ``test=stress`` (256 KB command)
+   * - S1
+     - Records did not say which buffer holds the data or how much, and a command with two
+       grants gave two identical records.
+     - medium
+     - The descriptor carries a buffer ID. The record returns it with the bytes placed and a
+       last flag, and records of a connection keep grant order.
+     - ``test=stress`` and ``test=config`` (records checked field by field)
+   * - S2
+     - With every controller slot holding a write that waits for data, ``sq_ready`` stayed
+       low, the staging filled, and the H2CData behind the next capsule never arrived.
+     - high
+     - Integration rule: the controller never makes ``sq_ready`` wait for a record, keeps a
+       slot for each of the 512 TTAGs and completes other entries it cannot hold.
+     - *Integration notes*, section Controller; ``test=backpressure`` holds ``sq_ready``
+       low for a bounded time only
+   * - S3
+     - Closing a connection with a grant outstanding leaked its buffer slot and listed
+       TTAGs until reset.
+     - medium
+     - Open. A close sequence (stop grants, wait for issued writes, free the slot and the
+       listed TTAGs with error records) is not built yet.
+     - none yet; listed as open
+   * - S4
+     - A descriptor for a full ring at the head of the post skid blocked posts to the other
+       ring, which then starved.
+     - medium
+     - ``desc_space[1:0]`` tells the poster which ring has room, and the poster offers a
+       descriptor only while its ring has space.
+     - ``test=stress`` (one ring full while the other is posted)
+   * - S5
+     - ``rst_n`` withdrew AWVALID before its handshake and replaced stalled W beats, and
+       counts alone could not place each burst's WLAST.
+     - high
+     - The AW and W output registers and a queue of remaining burst lengths are reset by
+       ``por_n`` only. Offered transfers stay until taken and each burst drains with its
+       own WLAST.
+     - ``test=reset`` (``rst_n`` with AW pending, W pending and mid-burst, AXI rules
+       checked)

@@ -1,0 +1,437 @@
+Melk-NTRX interface
+===================
+
+This is what the receive engine shows at its ports. It is written to verify from: every
+format, rule and outcome that a testbench needs is given here once. Byte ``i`` of any bus
+lies in bits ``[8i+7:8i]``, and multi-byte fields of the NVMe/TCP PDUs are little-endian,
+as on the wire. All ports are synchronous to ``clk``. Every output comes straight from a
+flip-flop.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - port
+     - dir
+     - meaning
+   * - ``clk``
+     - in
+     - core clock, 1.0 GHz (scan clock in shift mode)
+   * - ``por_n``
+     - in
+     - power-on reset, synchronous, active low
+   * - ``rst_n``
+     - in
+     - engine reset, synchronous, active low
+   * - ``rx_tvalid``, ``rx_tready``
+     - in, out
+     - receive stream handshake (AXI4-Stream)
+   * - ``rx_tdata[255:0]``, ``rx_tkeep[31:0]``, ``rx_tlast``
+     - in
+     - stream bytes, kept lanes, end of transfer
+   * - ``rx_tuser[8:0]``
+     - in
+     - ``[7:0]`` connection, ``[8]`` configuration transfer
+   * - ``host_aw*``, ``host_w*``, ``host_b*``
+     - 
+     - AXI4 write master: ``awid[3:0]``, ``awaddr[63:0]``, ``awlen[7:0]``, ``awsize[2:0]``,
+       ``awburst[1:0]``, ``wdata[255:0]``, ``wstrb[31:0]``, ``wlast``, ``bid[3:0]``,
+       ``bresp[1:0]``
+   * - ``sq_valid``, ``sq_ready``
+     - out, in
+     - submission port handshake
+   * - ``sq_data[511:0]``, ``sq_kind[1:0]``, ``sq_conn[7:0]``, ``sq_tag[8:0]``
+     - out
+     - 64-byte entry, kind, connection, TTAG or reason
+   * - ``cpl_valid``, ``cpl_ready``, ``cpl_data[63:0]``
+     - out, in, out
+     - data-placed records
+   * - ``r2t_valid``, ``r2t_ready``, ``r2t_data[127:0]``
+     - out, in, out
+     - R2T and termination descriptors to the transmit engine
+   * - ``desc_valid``, ``desc_ready``, ``desc_data[127:0]``
+     - in, out, in
+     - host-buffer descriptor post
+   * - ``desc_space[1:0]``
+     - out
+     - ring has room, one bit a ring
+   * - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, in, out
+     - scan shift enable and 16 chains
+   * - ``bist_en``, ``bist_done``, ``bist_fail``
+     - in, out, out
+     - memory BIST request and result
+
+Every valid/ready port follows the AXI rule: a transfer happens on a rising edge where both
+are high, and an offered transfer stays unchanged until it is taken. The one exception is
+``rst_n``, covered under Resets.
+
+Receive stream
+--------------
+
+A transfer (``rx_tvalid`` to ``rx_tlast``) carries bytes of one connection, named in
+``rx_tuser[7:0]``, and holds whole PDUs. Every beat but the last has all 32 lanes kept. The
+last beat keeps lanes 0 to ``n-1`` (``n`` from 1 to 32). ``rx_tuser`` is constant through a
+transfer. Inside a transfer PDUs follow each other at any byte offset, so a header can
+straddle two beats. Transfers of different connections interleave freely.
+
+The engine decodes the common header of each PDU:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bytes
+     - field
+   * - 0
+     - PDU type
+   * - 1
+     - flags: bit 0 HDGSTF, bit 1 DDGSTF, bit 2 LAST_PDU
+   * - 2
+     - HLEN
+   * - 3
+     - PDO
+   * - 4 to 7
+     - PLEN
+
+and accepts these types:
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - PDU
+     - HLEN
+     - what the engine does
+   * - 0x00
+     - ICReq
+     - 128
+     - forwards bytes 0 to 63 on ``sq_`` as a control entry
+   * - 0x02
+     - H2CTermReq
+     - 24
+     - forwards bytes 0 to 63 (zero past PLEN) on ``sq_`` as a control entry
+   * - 0x04
+     - CapsuleCmd
+     - 72
+     - forwards the submission entry (bytes 8 to 71) on ``sq_``
+   * - 0x06
+     - H2CData
+     - 24
+     - checks the header against the grant and writes the data to the host buffer
+
+H2CData carries CCCID in bytes 8 and 9, TTAG in bytes 10 and 11, DATAO in bytes 12 to 15 and
+DATAL in bytes 16 to 19. A header digest (HDGST), when HDGSTF is set, follows the header.
+Data starts at PDO and is followed by the data digest (DDGST) when DDGSTF is set. Both
+digests are CRC32C (initial value all ones, reflected, final inversion) over the header
+bytes and over the data bytes. ICReq and H2CTermReq carry no digests.
+
+The engine accepts no in-capsule data, so a CapsuleCmd's PLEN must be 72, or 76 with HDGSTF.
+
+Throughput
+~~~~~~~~~~
+
+The engine takes one beat every cycle for H2CData PDUs of 256 data bytes or more, with or
+without digests, as long as host write responses return within 64 cycles. It takes one
+capsule every four cycles. At most one PDU header starts in a cycle, so a beat that holds the
+start of two PDUs costs one extra cycle.
+
+Configuration transfers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A transfer with ``rx_tuser[8]`` set holds register writes, one in each 8-byte group of lanes
+that is fully kept. ``rx_tuser[7:0]`` is ignored. Each group holds the register address in
+bytes 0 and 1, zero in bytes 2 and 3, and the value in bytes 4 to 7. Writes take effect in
+stream order, and before any PDU that follows the configuration transfer on the stream.
+A write to an unused address does nothing. Registers cannot be read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 14 50
+
+   * - address
+     - register
+     - reset
+     - fields
+   * - 0x000 to 0x0FF
+     - ``CONN_CTRL[c]``
+     - 0
+     - ``[3:0]`` BUDGET in 16 KB units, 0 closes the connection; ``[4]`` HDGST_EN;
+       ``[5]`` DDGST_EN
+   * - 0x100
+     - ``MAX_R2TL``
+     - 16
+     - ``[5:0]`` longest R2T in 4 KB units; 0 stands for 64 (256 KB)
+
+A connection is open while its BUDGET is not zero. Writing a non-zero BUDGET to a closed
+connection opens it with no grant, no pending write and no budget in use. Writing a non-zero
+BUDGET to an open connection changes only its limit.
+
+Write commands and grants
+-------------------------
+
+A submission entry is a write when its opcode (byte 0) has bits ``[1:0]`` equal to ``01``
+and its data length, bytes 32 to 35 (the SGL descriptor's length), is not zero. CCCID is in
+bytes 2 and 3.
+
+- A write of at most 256 KB gets a TTAG from the free list of 512 and joins the tail of its
+  connection's list of pending writes. Its entry leaves on ``sq_`` with kind 0 and the TTAG.
+- A write over 256 KB is sent with kind 1 and ``sq_tag`` 1. It gets no TTAG.
+- A write that finds the free list empty is sent with kind 1 and ``sq_tag`` 0. The stream
+  never waits for a TTAG.
+- A write on a closed connection gets a TTAG and kind 0, and is ended at once by a record
+  with status 2 (closed), which frees the TTAG.
+
+A connection has at most one grant outstanding, always for the head of its write list. The
+head is granted once the connection is open, has no grant outstanding, has budget left, and
+its ring (ring ``c[0]`` for connection ``c``) has a posted buffer. The grant takes the oldest
+posted buffer of that ring, and its descriptor gives
+
+- R2TO, the bytes of this command granted before,
+- R2TL = min(bytes of the command not yet granted, buffer length, budget left, MAX_R2TL),
+
+where budget left is (BUDGET minus units in use) times 16 KB. A grant holds
+ceil(R2TL / 16 KB) units of budget until its record is sent. Each H2CData PDU is checked
+against the outstanding grant in this order, and the first failing check decides the error:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 25 67
+
+   * - code
+     - name
+     - condition
+   * - 7
+     - closed
+     - the connection is closed
+   * - 8
+     - digest flags
+     - HDGSTF or DDGSTF differs from the connection's HDGST_EN or DDGST_EN
+   * - 3
+     - header digest
+     - HDGST does not match the header
+   * - 4
+     - TTAG
+     - no grant is outstanding, or TTAG is not the granted one
+   * - 5
+     - DATAO
+     - DATAO is not the next byte that the grant expects (R2TO, then each PDU's end)
+   * - 6
+     - DATAL
+     - DATAL is zero, DATAL differs from PLEN minus PDO minus the DDGST, or the PDU runs past
+       R2TO + R2TL
+
+LAST_PDU is not checked. The PDU whose data ends at R2TO + R2TL completes the grant. The next
+grant of that connection, for the same command or for the next one in its list, is then
+issued. From the edge that accepts the last header beat (HDGST included) of a PDU that
+completes a grant, the next R2T descriptor or a termination reaches ``r2t_valid`` within
+seven cycles when nothing else contends for the port, as long as the ring has a posted
+buffer and the budget allows.
+
+Data of a PDU that passes is written to the grant's buffer at byte offset DATAO minus R2TO.
+
+Fatal errors
+~~~~~~~~~~~~
+
+A failed check, and any of the errors below, is fatal to the connection. The engine sends
+one termination descriptor with the error code, sets the connection's BUDGET to 0 (closed),
+writes none of the failing PDU's data, and drops the rest of the transfer up to ``rx_tlast``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 25 67
+
+   * - code
+     - name
+     - condition
+   * - 1
+     - framing
+     - HLEN is not the type's, PLEN is shorter than the header and its digest, PDO lies
+       inside the header or past PLEN, a CapsuleCmd's PLEN is not 72 or 76, or the transfer
+       ends inside a PDU
+   * - 2
+     - PDU type
+     - a type other than 0x00, 0x02, 0x04 and 0x06
+   * - 3
+     - header digest
+     - a CapsuleCmd's HDGST does not match
+   * - 8
+     - digest flags
+     - a CapsuleCmd's HDGSTF differs from HDGST_EN
+
+An H2CData PDU on a closed connection is dropped with a termination of code 7 each time.
+When a transfer ends inside an H2CData PDU whose header passed, the data that arrived may
+already be written, and that PDU counts as a data digest error for its grant's record.
+
+Data digest
+~~~~~~~~~~~
+
+A DDGST mismatch is not fatal. The data is written, and the record of the grant that holds
+the PDU carries status 1.
+
+Submission port
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``sq_kind``
+     - entry
+     - ``sq_tag``
+   * - 0
+     - submission entry (any command; a write carries its TTAG)
+     - TTAG of a write, else 0
+   * - 1
+     - write without a TTAG, to be completed by the controller with a retryable status
+     - 0 no TTAG free, 1 longer than 256 KB
+   * - 2
+     - control PDU (ICReq or H2CTermReq), bytes 0 to 63 of the PDU
+     - 0
+
+Entries leave in stream order. ``sq_data`` byte ``i`` is entry byte ``i``. A capsule whose
+header fails its checks sends no entry. ``sq_ready`` may stay low for any time: the rest of
+the engine goes on until the 64-entry staging is full, and then the receive stream waits.
+The controller must not make ``sq_ready`` wait for a record on ``cpl_`` (see the
+integration notes).
+
+Record port
+-----------
+
+One record leaves for every grant once all its host writes have a response, and one for
+every write ended on a closed connection.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[7:0]``
+     - connection
+   * - ``[16:8]``
+     - TTAG
+   * - ``[19:17]``
+     - status: 0 placed, 1 data digest error, 2 closed, 3 host write error
+   * - ``[20]``
+     - last: the command's data is all placed and its TTAG is free again
+   * - ``[29:21]``
+     - buffer ID from the descriptor
+   * - ``[47:30]``
+     - bytes placed in the buffer (the grant's R2TL; 0 for status 2)
+   * - ``[63:48]``
+     - CCCID
+
+A host write error (any ``bresp`` other than OKAY) wins over a data digest error. Records of
+one connection leave in grant order. A record can leave before its command's entry has been
+taken on ``sq_``.
+
+R2T port
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[7:0]``
+     - kind: 0 R2T, 1 termination
+   * - ``[15:8]``
+     - connection
+   * - ``[31:16]``
+     - CCCID (termination: that of the failing H2CData, else 0)
+   * - ``[47:32]``
+     - TTAG (termination: that of the failing H2CData, else 0)
+   * - ``[79:48]``
+     - R2TO (termination: 0)
+   * - ``[111:80]``
+     - R2TL (termination: 0)
+   * - ``[119:112]``
+     - status: 0 for an R2T, the error code for a termination
+   * - ``[127:120]``
+     - 0
+
+The port sustains one descriptor every two cycles.
+
+Descriptor post
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[63:0]``
+     - host address of the buffer
+   * - ``[81:64]``
+     - buffer length in bytes, 0 standing for 256 KB
+   * - ``[95:82]``
+     - 0
+   * - ``[104:96]``
+     - buffer ID, returned in the record
+   * - ``[126:105]``
+     - 0
+   * - ``[127]``
+     - ring
+
+Each ring holds 256 buffer slots. A posted buffer waits in its ring until a grant takes it,
+and its slot is free again only after that grant's record. ``desc_ready`` is low while the
+descriptor at the head of the post skid names a ring with no free slot, and during reset
+and initialization. ``desc_space[r]`` is high while ring ``r`` has at least two free slots
+beyond the descriptors already taken. A poster that offers a descriptor for ring ``r`` only
+while ``desc_space[r]`` is high never blocks the other ring. The port takes one descriptor
+a cycle.
+
+Host write master
+-----------------
+
+Every burst has ``awid`` 0, ``awsize`` 5 (32 bytes) and ``awburst`` INCR, at most 16 beats,
+and never crosses a 4 KB boundary. ``awaddr`` is aligned to 32 bytes, and ``wstrb`` marks
+the bytes written. Every byte of placed data is written exactly once, and no other byte is
+written. Bytes of one grant may be combined into one beat across PDUs. ``host_bready`` is
+high except in power-on reset. The record of a grant leaves only after the responses of all
+bursts that carry its bytes.
+
+Resets
+------
+
+Both resets are synchronous and active low, and each must be held for at least 16 cycles.
+
+``por_n`` clears everything. ``rst_n`` resets the engine while the offload engine, the host
+interconnect and the controller keep running. It keeps only what faces them:
+
+- Receive stream: if a transfer was open when ``rst_n`` fell, the engine drops its beats up
+  to and including the next ``rx_tlast`` once it accepts again.
+- Host writes: an AW or W transfer on offer stays on offer until it is taken. The beats that
+  the open bursts still owe are sent with ``wstrb`` 0, each burst with its own ``wlast``,
+  and their B responses are taken and discarded. New bursts start after that.
+- ``sq_``, ``cpl_`` and ``r2t_`` lose what they offer, and their valid falls in the first
+  cycle of ``rst_n``.
+
+After either reset the engine clears the grant words and threads the free lists of TTAGs
+and buffer slots. ``rx_tready`` and ``desc_ready`` stay low from the first cycle of reset
+until this ends, at most 320 cycles after the reset is released. Posted buffers, pending
+writes, grants and configuration registers are lost, and every connection is closed.
+
+Memory BIST
+-----------
+
+``bist_en`` is sampled while ``rst_n`` is low. If it was high in the last cycle of the
+reset, the engine runs March C- on all twelve SRAMs once the reset is released, with every
+handshake held low, then raises ``bist_done`` and shows the result on ``bist_fail``. It then
+initializes as after a reset and opens its ports. BIST takes at most 3,000 cycles.
+``bist_done`` and ``bist_fail`` keep their value until the next reset and are low after a
+reset with no BIST.
+
+Where requests meet
+-------------------
+
+- Descriptors of one ring are granted in the order they were posted.
+- Grants of one connection follow its write list in order. Across connections the order of
+  grants is free.
+- Entries on ``sq_`` keep stream order. Records of one connection keep grant order, and
+  across connections their order is free.
+- A configuration write, a record's budget return and an H2CData check on one connection
+  take effect in the order they reach the engine's grant-state pipeline. A configuration
+  write takes effect before any PDU behind it on the stream.
+- Host bursts leave in stream order of their data.

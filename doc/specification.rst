@@ -1,0 +1,297 @@
+Melk-NTRX specification
+=======================
+
+Melk-NTRX is the NVMe/TCP target receive engine of a storage DPU. It takes the in-order TCP
+byte stream of 256 connections from the offload engine, splits and checks the PDUs, hands
+submission entries to the controller, grants host data transfers with R2T descriptors, and
+writes H2CData payload into host buffers. The DPU carries two engines, one for each 200 Gb/s
+port. One 32-byte beat a cycle at 1.0 GHz is 256 Gb/s, which leaves 28% over the port rate.
+
+The block is hardened flat in ASAP7 as ``ntrx``: about 50,000 standard cells and 12 SRAM
+macros, signed off at 1.0 GHz at the slow corner and for static IR drop under a power-virus
+workload. What the ports show is specified in *Melk-NTRX interface*. This document gives the
+plan behind it: units, memories, pipeline, clocking, floorplan and power.
+
+Data flow
+---------
+
+Beats enter on the west edge and payload leaves on the east edge. Headers turn north to the
+submission, record and R2T ports. Host buffers are posted from the south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - unit
+     - job
+     - planned cells
+   * - ``ntrx_rx_skid``
+     - registers every receive input at the edge, drives ``rx_tready`` from a flop
+     - 1,500
+   * - ``ntrx_pdu_aligner``
+     - finds PDU boundaries from PLEN, shifts headers and data to lane 0
+     - 4,000
+   * - ``ntrx_crc32c`` (two)
+     - header and data digest, 32 bytes a cycle, byte-exact end
+     - 10,000
+   * - ``ntrx_pdu_parser``
+     - decodes headers, checks fields, routes configuration writes
+     - 2,500
+   * - ``ntrx_config``
+     - in-band configuration registers
+     - 1,500
+   * - ``ntrx_capsule_handler``
+     - stages submission entries, allocates TTAGs, drives ``sq_``
+     - 3,000
+   * - ``ntrx_solicit_tracker``
+     - checks H2CData headers against the grant word by read-modify-write
+     - 3,500
+   * - ``ntrx_r2t_scheduler``
+     - command table, free TTAG list, grants, R2T and record ports
+     - 3,000
+   * - ``ntrx_desc_rings``
+     - posted buffers, slot pools, ``desc_`` port
+     - 1,500
+   * - ``ntrx_placement``
+     - payload staging, rotation, write combining, AXI4 write master, responses
+     - 12,000
+   * - ``ntrx_mbist`` and wrappers
+     - March C- on all twelve macros
+     - 4,000
+   * - ``ntrx_reset``, clock gates
+     - reset registers and fan-out, BIST and initialization sequence
+     - 1,000
+
+The sum is 47,500 cells. ``WC_ENTRIES``, the number of write-combining entries in the
+placement unit (about 1,000 cells each, from 4 to 12, planned 8), is the parameter that moves
+the count most. It is set after the first synthesis to come nearest 50,000. Throughput holds
+over that range as long as host write responses return within 64 cycles.
+
+The units are grouped for the team's work into ``ntrx_front`` (skid to configuration) and
+``ntrx_protocol`` (capsule handler to rings). Their signals are listed in *Unit interfaces*,
+and each group has its own microarchitecture notes.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - instances
+     - macro
+     - contents
+   * - ``u_grant_ram0/1``
+     - fakeregfile_128x64
+     - grant word of each connection; bank is the XOR of the connection's bits
+   * - ``u_cmd_ram0/1``
+     - fakeram_256x64
+     - 512 outstanding write commands by TTAG; bank is TTAG bit 0
+   * - ``u_ring_ram0/1``
+     - fakeram_256x128
+     - 512 buffer slots; each ring's slots alternate between the macros
+   * - ``u_sqe_ram0/1``
+     - fakeram7_64x256
+     - 64 submission entries of 512 bits waiting for ``sq_ready``
+   * - ``u_payload_ram0..3``
+     - fakeram7_64x256
+     - 256 beats (8 KB) of payload in two bank pairs
+
+The grant word packs, for one connection, the budget limit (4 bits of 16 KB, zero for a
+closed connection), the budget in use (5 bits of 16 KB), grant valid, the TTAG being granted
+and the TTAG after it in the connection's list (9 + 9), and the next expected DATAO and the
+grant's last byte offset (18 + 18). Offsets are inclusive, so that the last byte of a 256 KB
+command (offset 2^18 - 1) fits in 18 bits. That is 64 bits.
+
+A command entry packs CCCID, data length, the next TTAG in its list or in the free list, the
+list tail (kept in the head entry only), its current buffer slot and its state.
+
+The descriptor rings are pools. A grant takes the oldest posted slot of its ring, and the slot
+returns to the free list only after the grant's last write response, so a buffer is never
+posted over while data is on the way to it. Each ring's slots alternate between the two
+macros, so that grants on connections of one parity spread their prefetch, post and
+placement reads over both.
+
+The payload staging takes one write beat and one read beat a cycle from single-port macros.
+Two beats are written as one 512-bit line into one bank pair while the other pair is read,
+and the pairs swap every cycle. Payload is staged from data byte 0, and the placement unit
+rotates it to the host address on the read side, where the buffer's address is known.
+
+Grant pipeline
+--------------
+
+The grant word's read-modify-write is the protocol's hot loop. Consecutive H2CData headers
+of one connection can arrive a cycle apart. The read starts from the connection of the beat
+that completes the header, the read data (218 ps, 240 ps with the 10% derate of the
+typical-only view) is registered before any compare, and the write follows two stages later.
+Every stage between read and write is compared by connection and the newest value is
+forwarded.
+
+From the edge that accepts the last header beat (HDGST included) to ``r2t_valid`` the worst
+case is the last PDU of a command with another write queued behind it, because the next R2T
+needs the next command's CCCID and length. The grant word names that command, so its
+command-table read starts as soon as the grant word is read, beside the header checks. The
+path has seven registers and none spare:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - content
+   * - 1
+     - receive skid
+   * - 2
+     - aligned header
+   * - 3
+     - grant word
+   * - 4
+     - command entry (the header digest and field checks run beside registers 3 and 4)
+   * - 5
+     - grant check
+   * - 6
+     - grant update and scheduling (the ring's head buffer is prefetched into flops)
+   * - 7
+     - R2T descriptor
+
+The grant protocol was model-checked in Murphi before the tracker and scheduler were written.
+*Grant protocol models* gives the models, their results and the decisions taken from them.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SDC clock on ``clk``
+     - case analysis
+   * - ``func``
+     - ``core_clk``, 1.000 ns
+     - ``scan_en`` 0, ``bist_en`` 0
+   * - ``shift``
+     - ``scan_clk``, 5.000 ns
+     - ``scan_en`` 1, ``bist_en`` 0
+   * - ``bist``
+     - ``core_clk``, 1.000 ns
+     - ``scan_en`` 0, ``bist_en`` 1
+
+The DPU's clock controller muxes the tester clock ahead of ``clk``, so the block has one
+clock port and one tree. Uncertainty is 30 ps for setup and 8 ps for hold, with 5% OCV on
+cells and nets and 10% on the SRAMs, whose views are typical only. Timing is signed off at
+SS (0.63 V, 100 C) and hold also at FF.
+
+Port budgets count from the mean clock arrival at the registers. The receive stream has the
+least: 350 ps of input delay leaves 650 ps, less uncertainty and derate, for the beat to
+reach the skid flops from the west pins, so the skid sits within 30 um of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input delay
+     - output delay
+   * - ``rx_``
+     - 350 ps
+     - 300 ps
+   * - ``host_``
+     - 450 ps
+     - 450 ps
+   * - ``sq_``, ``cpl_``, ``r2t_``
+     - 500 ps
+     - 500 ps
+   * - ``desc_``
+     - 400 ps
+     - 400 ps
+   * - resets, scan and BIST controls
+     - 500 ps
+     - 500 ps
+   * - every port in ``shift``
+     - 2.5 ns
+     - 2.5 ns
+
+Every port is registered at the boundary: outputs come straight from flops, and each
+handshake has a two-entry skid buffer, so no ready signal crosses more than one gate inside
+the block. Port drivers are BUFx4 and port loads 10 fF.
+
+Resets and test
+---------------
+
+Both resets are synchronous and active low, because ASAP7 scan flops have no asynchronous
+reset. ``por_n`` clears everything. ``rst_n`` resets the engine alone while the offload
+engine, the host interconnect and the controller keep running, so the little state that
+faces them survives it: the host write drain and whether the receive stream is inside a
+transfer. Each reset is registered at the edge and reaches every unit through its own
+registered copy. The minimum length of 16 cycles covers the two input registers, the copy
+registers and the deepest pipeline that a reset must clear, with margin.
+
+After either reset the engine clears the grant words (128 cycles, both banks at once) and
+threads the free TTAG and slot lists (256 cycles, both banks at once). Every input handshake
+stays low until that ends.
+
+Full scan uses 16 chains of SDFH flops, swapped in after the floorplan and stitched by
+location after the first global placement. Clock gates are ICG cells in ``ntrx_clock_gate``
+with their test enable on ``scan_en``. ``bist_en`` is sampled only while ``rst_n`` is low.
+BIST then runs March C- on all twelve macros with every handshake held low, and the engine
+initializes again before it accepts traffic, because BIST leaves the tables zeroed.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle at 52% starting utilization. The macros' LEF footprints add
+up to 14,112 um² (their Liberty areas understate them). With the plan's 7,000 um² of
+standard cells the core is about 40,600 um², 247 x 165 um. The outline is fixed at RTL
+freeze from the synthesized area, and the coordinates below scale with it.
+
+- West band (x 0 to 62 um): skid, aligner, both CRC trees, parser and configuration. This is
+  the densest switching in the block, kept free of macros and within 30 um of the receive
+  pins.
+- Payload staging: a 2 x 2 block at x 64 to 141, y 4 to 102. The west column is mirrored
+  (MY) and the east column is not, so that the pin edges face a 10 um channel that holds the
+  bank logic. Write data crosses the west column on M5 to M7 and read data the east one.
+- SQE staging: the same arrangement on the north edge at x 64 to 141, y 116 to 163, with a
+  10 um channel. The capsule handler sits between the two groups and in the west band.
+- Command and grant RAMs: on the north edge at x 146 to 214, y 121 to 163, under the R2T and
+  record pins (the command pair has a 10 um channel and is 43 um wide, the grant pair an 8 um
+  channel and is 25 um wide). The tracker and scheduler lie below them.
+- Descriptor rings: south at x 160 to 204, y 2 to 86, with a 10 um channel, above the post
+  pins.
+- Placement unit and AXI master: the east band (x 205 to 247), by the AXI pins.
+
+Macros are placed by script from a table, with 2 um halos, a clear row of logic in front of
+each pin edge, and only R0, MY, MX and R180. Pins lie on M4 and M6 on the west and east edges
+and on M5 and M7 on the north and south edges. The north edge holds about 730 pins, at
+0.34 um. ``clk`` sits mid-south. Each SRAM clock pin (25 fF, about fifty flops' worth) gets
+its own buffer beside the macro before clock tree synthesis, taken by the tree builder as a
+balanced sink. Hold into all macro inputs is checked at FF.
+
+Power grid and IR drop
+----------------------
+
+The grid has M1 and M2 followpins, M5 and M6 straps (also over the macros, to reach their M4
+pins), M7 straps, and a power-only M8 and M9 mesh. The bumps form one array at a 50 um pitch
+over the whole block, VDD and VSS in a checkerboard, about eight a rail. Each bump feeds its
+own rail's M9 straps inside its 16 um pad, and the sign-off sources are those points.
+
+We estimate about 55 mW of logic and 38 mW of SRAM at the typical corner under the virus.
+The SRAM views charge 1.345 pJ per clock edge (2.69 mW per clock pin at 1 GHz, two pins on a
+register file), which covers the 2.5 mW that an SRAM takes when accessed every cycle. At 1.25
+times, 116 mW is 166 mA a rail, about 21 mA a bump, and the farthest cell is 50 um from its
+rail's nearest bump. The limit of 3% at 1.25 times the virus power is 2.4% at 1.0 times
+(16.8 mV of 0.7 V), because static drop is linear in current. Hot spots are cleared with
+denser M5 to M7 straps in the west band and over payload staging, wide M8 and M9 straps, and
+by spreading clock buffers out of those areas. Timing is rerun after every grid change.
+
+Verification
+------------
+
+This specification, the interface document and a SystemVerilog reference model come before
+the RTL. The self-checking testbench is written from the interface document by a different
+author from the RTL's, and its runs are listed in *Verification plan*. One run is the power
+virus: 20,000 cycles of back-to-back 4 KB H2CData PDUs with random payload and both digests,
+rotating over connections, with descriptor posts at full rate. It measures the throughput and
+gives the activity for power.
+
+Sign-off is the installed ``signoff`` command, configured for the block in the sign-off
+directory. Our own scripts cover the scan shift simulation, the four-state reset check, the
+share of SLVT cells (at most 25%), utilization, clock skew and insertion delay, and the
+floorplan and scan targets.

@@ -1,0 +1,126 @@
+Unit interfaces
+===============
+
+The top, ``ntrx``, holds five parts: the front end (``ntrx_front``: skid, aligner, the two
+CRC32C units, parser and configuration), the protocol part (``ntrx_protocol``: capsule
+handler, solicitation tracker, R2T scheduler and descriptor rings), the placement unit, the
+reset controller and the memory BIST. This page gives the signals between them. Each
+valid/ready pair follows the AXI rule, and signals without a ready are taken in the cycle
+they are valid.
+
+Resets and initialization
+-------------------------
+
+``ntrx_reset`` registers ``por_n`` and ``rst_n`` and hands each part its own registered
+copy. ``rst_*_n`` is low while either input reset is low. ``por_*_n`` is low only during
+``por_n`` and guards the state that survives ``rst_n`` (the receive in-transfer flag and the
+host write drain).
+
+After the reset, and after BIST when it was requested, ``run_init`` pulses for one cycle.
+The protocol part then clears the grant words and threads its free lists, holding
+``init_busy`` high. ``ports_open`` rises once ``init_busy`` has fallen, and falls in the
+first cycle of either reset. No input handshake is accepted while ``ports_open`` is low.
+
+BIST
+----
+
+``bist_ctrl`` (fields in ``ntrx_pkg``) reaches every SRAM wrapper. While ``BIST_ACTIVE`` is
+set the wrapper gives its macro to BIST. The wrapper drops accesses whose address lies past
+its depth, compares read data when ``BIST_CHECK`` is set against ``BIST_EXPECT`` expanded to
+the word, and keeps a sticky error bit, cleared by ``BIST_CLEAR``. ``bist_error`` gathers
+those bits: protocol part ``[7:0]`` = grant 0, grant 1, command 0, command 1, ring 0,
+ring 1, SQE 0, SQE 1; placement ``[3:0]`` = payload 0 to 3.
+
+Front end to protocol
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - signal
+     - rule
+   * - ``h2c_lookup_valid``, ``h2c_lookup_conn``
+     - high in the cycle in which the aligner takes (from the skid register) the beat that
+       holds the last header byte of an H2CData PDU, HDGST included. The tracker starts the
+       grant word's read from it.
+   * - ``h2c_valid`` and its fields
+     - the parsed header, valid exactly three cycles after its lookup. ``h2c_err`` is 0 or
+       the first failing front-end check (digest flags 8, header digest 3, DATAL 6 for a
+       DATAL that disagrees with PLEN or is zero). ``h2c_has_data`` is set when the data
+       channel will carry at least one beat of this PDU. No backpressure.
+   * - ``h2c_hold``
+     - from the tracker: while high, the front end takes no new beat from its skid. It is
+       raised early enough that every lookup already made can finish.
+   * - ``perr_*``
+     - fatal errors not tied to an H2CData header (framing, PDU type, capsule header
+       digest and digest flags), with connection and code.
+   * - ``cap_*``
+     - one 512-bit entry for each capsule (kind 0: bytes 8 to 71) or control PDU (kind 1:
+       bytes 0 to 63, zero past PLEN), after its header digest has passed.
+   * - ``cfg_budget_*``
+     - a BUDGET write, to be applied by the tracker's read-modify-write. The front end
+       waits for it before it parses the next PDU.
+   * - ``cfg_max_r2tl``
+     - the MAX_R2TL register.
+
+Front end to placement
+----------------------
+
+The data channel carries the data bytes of each H2CData PDU that has any, aligned so that
+data byte 0 lies in lane 0: ``adata_bytes`` (1 to 32) counts the valid lanes from lane 0,
+and ``adata_last`` marks the PDU's last beat. PDUs come in the order of their header events.
+For each PDU on the data channel, ``ddgst_valid`` pulses once, in PDU order, after its last
+beat has been taken, with ``ddgst_bad`` set for a DDGST mismatch or a transfer cut inside
+the data (zero when digests are off). It may come while later PDUs' beats are moving.
+
+Protocol to placement
+---------------------
+
+One verdict (``vrd_*``) leaves for every H2CData header event, in header order.
+``vrd_place`` says whether the PDU's data is written, ``vrd_has_data`` copies
+``h2c_has_data``. A placed PDU gives its connection, TTAG, CCCID, buffer slot, byte offset
+in the buffer (DATAO minus R2TO), length (DATAL), ``vrd_grant_last`` when it completes its
+grant, ``vrd_cmd_last`` when that grant is the command's last, and the grant's R2TL in
+``vrd_grant_bytes``. A verdict with ``vrd_has_data`` clear moves no data beat.
+
+The placement unit reads a slot's host address and buffer ID through ``slot_rd_*``:
+a request with ready, and one ``slot_rd_resp_valid`` for each request, in order.
+
+When all host writes of a grant have their responses, the placement unit sends one
+``gdone_*`` event with the grant's connection, TTAG, CCCID, slot, buffer ID, R2TL, status
+(0 placed, 1 data digest, 3 host write error) and ``gdone_cmd_last``. The protocol part
+then sends the record, returns the budget, frees the slot, and frees the TTAG on the
+command's last grant. gdone events of one connection come in grant order.
+
+SRAM wrappers and clock gates
+-----------------------------
+
+Every macro sits in a wrapper that also carries its BIST port (``bist_ctrl`` in,
+``bist_error`` out). Read data appears in the cycle after the read, straight from the macro,
+and is undefined in any cycle that follows no read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 48
+
+   * - wrapper
+     - macro
+     - functional port
+   * - ``ntrx_sram_256x64``
+     - fakeram_256x64
+     - ``ce``, ``we``, ``addr[7:0]``, ``wdata[63:0]``, ``rdata[63:0]``
+   * - ``ntrx_sram_256x128``
+     - fakeram_256x128
+     - ``ce``, ``we``, ``addr[7:0]``, ``wdata[127:0]``, ``rdata[127:0]``
+   * - ``ntrx_sram_64x256``
+     - fakeram7_64x256
+     - ``ce``, ``we``, ``addr[5:0]``, ``wdata[255:0]``, ``rdata[255:0]``
+   * - ``ntrx_sram_128x64_2p``
+     - fakeregfile_128x64
+     - ``re``, ``raddr[6:0]``, ``rdata[63:0]``, ``we``, ``waddr[6:0]``, ``wdata[63:0]``; a
+       read of the word being written returns the old word
+
+The macro instance inside each wrapper is ``u_macro``. ``ntrx_clock_gate`` (``clk``,
+``enable``, ``scan_en``, ``gated_clk``) holds the ICG cell, with its test enable on
+``scan_en``.
