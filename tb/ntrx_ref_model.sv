@@ -1,0 +1,1301 @@
+// Reference model and scoreboard of the receive engine, written from its interface specification.
+package ntrx_ref_pkg;
+
+  // SIZES
+  localparam int unsigned BUDGET_UNIT = 16 * 1024;
+  localparam int unsigned R2TL_UNIT   = 4 * 1024;
+  localparam int unsigned MAX_WRITE   = 256 * 1024;
+  localparam int          TTAG_COUNT  = 512;
+  localparam int          RING_SLOTS  = 256;
+  localparam int          POST_SKID   = 2;     // descriptors the port may hold beyond a full ring
+
+  // PDU TYPES
+  localparam int PDU_ICREQ   = 'h00;
+  localparam int PDU_TERMREQ = 'h02;
+  localparam int PDU_CAPSULE = 'h04;
+  localparam int PDU_H2CDATA = 'h06;
+
+  // TERMINATION CODES
+  localparam int ERR_FRAMING = 1;
+  localparam int ERR_TYPE    = 2;
+  localparam int ERR_HDGST   = 3;
+  localparam int ERR_TTAG    = 4;
+  localparam int ERR_DATAO   = 5;
+  localparam int ERR_DATAL   = 6;
+  localparam int ERR_CLOSED  = 7;
+  localparam int ERR_FLAGS   = 8;
+
+  // RECORD STATUS
+  localparam int ST_PLACED = 0;
+  localparam int ST_DDGST  = 1;
+  localparam int ST_CLOSED = 2;
+  localparam int ST_HOST   = 3;
+
+  // CRC32C
+  bit [31:0] crc_table [256];
+
+  function automatic void crc_build();
+    for (int i = 0; i < 256; i++) begin
+      bit [31:0] value;
+      value = i;
+      for (int k = 0; k < 8; k++) begin
+        value = value[0] ? ((value >> 1) ^ 32'h82F63B78) : (value >> 1);
+      end
+      crc_table[i] = value;
+    end
+  endfunction
+
+  function automatic bit [31:0] crc_step(bit [31:0] crc, byte unsigned value);
+    return (crc >> 8) ^ crc_table[crc[7:0] ^ value];
+  endfunction
+
+  // PAYLOAD PATTERN
+  // Every data byte follows from its command and offset, so no copy of host memory is kept.
+  function automatic int unsigned command_seed(int conn, int cccid);
+    int unsigned x;
+    int unsigned y;
+    x = cccid;
+    y = conn;
+    return (x * 32'h9E3779B1) ^ (y * 32'h85EBCA6B) ^ 32'h27D4EB2F;
+  endfunction
+
+  function automatic byte unsigned payload_byte(int unsigned seed, int unsigned offset);
+    int unsigned x;
+    x = seed ^ ((offset >> 2) * 32'h9E3779B1);
+    x = x ^ (x >> 16);
+    x = x * 32'h7FEB352D;
+    x = x ^ (x >> 15);
+    x = x * 32'h846CA68B;
+    x = x ^ (x >> 16);
+    x = x >> (8 * (offset & 3));
+    return x[7:0];
+  endfunction
+
+  // HEADER FIELD OVERRIDES
+  typedef struct {
+    int pdu_type;
+    int flags;
+    int hlen;
+    int pdo;
+    longint plen;
+    longint datal;
+    bit bad_hdgst;
+    bit bad_ddgst;
+  } pdu_fix_t;
+
+  function automatic pdu_fix_t no_fix();
+    pdu_fix_t fix;
+    fix.pdu_type  = -1;
+    fix.flags     = -1;
+    fix.hlen      = -1;
+    fix.pdo       = -1;
+    fix.plen      = -1;
+    fix.datal     = -1;
+    fix.bad_hdgst = 0;
+    fix.bad_ddgst = 0;
+    return fix;
+  endfunction
+
+  // RECEIVE TRANSFER
+  class ntrx_transfer;
+    int          conn;
+    bit          is_config;
+    byte unsigned data [$];
+    int          header_end [$];    // byte after the last header byte (HDGST included) of each H2CData PDU
+    int          completes  [$];    // that PDU completes a grant
+    int          capsule_end [$];   // byte after each capsule
+
+    function new(int conn = 0, bit is_config = 0);
+      this.conn = conn;
+      this.is_config = is_config;
+    endfunction
+
+    // Submission entry with random fields around the ones the engine reads
+    static function bit [511:0] make_entry(int opcode, int cccid, int unsigned length, int unsigned seed);
+      bit [511:0] entry;
+      for (int i = 0; i < 64; i++) entry[8*i +: 8] = payload_byte(seed, i);
+      entry[7:0]     = opcode[7:0];
+      entry[15:8]    = 8'h00;
+      entry[31:16]   = cccid[15:0];
+      entry[287:256] = length;
+      return entry;
+    endfunction
+
+    function void put8(int value);
+      data.push_back(value[7:0]);
+    endfunction
+
+    function void put16(int value);
+      put8(value);
+      put8(value >> 8);
+    endfunction
+
+    function void put32(longint value);
+      put16(int'(value));
+      put16(int'(value >> 16));
+    endfunction
+
+    function bit [31:0] digest(int start, int count);
+      bit [31:0] crc;
+      crc = '1;
+      for (int i = 0; i < count; i++) begin
+        crc = crc_step(crc, data[start + i]);
+      end
+      return ~crc;
+    endfunction
+
+    function void append(ntrx_transfer other);
+      int base;
+      base = data.size();
+      foreach (other.data[i]) data.push_back(other.data[i]);
+      foreach (other.header_end[i]) begin
+        header_end.push_back(base + other.header_end[i]);
+        completes.push_back(other.completes[i]);
+      end
+      foreach (other.capsule_end[i]) capsule_end.push_back(base + other.capsule_end[i]);
+    endfunction
+
+    // Register write of a configuration transfer
+    function void add_register(int address, int unsigned value);
+      put16(address);
+      put16(0);
+      put32(value);
+    endfunction
+
+    function void add_capsule(bit [511:0] entry, bit hdgst, pdu_fix_t fix);
+      int start;
+      start = data.size();
+      put8(fix.pdu_type >= 0 ? fix.pdu_type : PDU_CAPSULE);
+      put8(fix.flags >= 0 ? fix.flags : int'(hdgst));
+      put8(fix.hlen >= 0 ? fix.hlen : 72);
+      put8(fix.pdo >= 0 ? fix.pdo : 0);
+      put32(fix.plen >= 0 ? fix.plen : (hdgst ? 76 : 72));
+      for (int i = 0; i < 64; i++) put8(entry[8*i +: 8]);
+      if (hdgst) put32(digest(start, 72) ^ fix.bad_hdgst);
+      capsule_end.push_back(data.size());
+    endfunction
+
+    function void add_h2cdata(int cccid, int ttag, int unsigned datao, int unsigned length, int unsigned seed,
+                              bit hdgst, bit ddgst, bit last_pdu, int pad, pdu_fix_t fix, bit completes_grant = 0);
+      int start;
+      int pdo;
+      longint plen;
+      bit [31:0] crc;
+      start = data.size();
+      pdo = 24 + (hdgst ? 4 : 0) + pad;
+      plen = pdo + length + (ddgst ? 4 : 0);
+      put8(fix.pdu_type >= 0 ? fix.pdu_type : PDU_H2CDATA);
+      put8(fix.flags >= 0 ? fix.flags : int'({last_pdu, ddgst, hdgst}));
+      put8(fix.hlen >= 0 ? fix.hlen : 24);
+      put8(fix.pdo >= 0 ? fix.pdo : pdo);
+      put32(fix.plen >= 0 ? fix.plen : plen);
+      put16(cccid);
+      put16(ttag);
+      put32(datao);
+      put32(fix.datal >= 0 ? fix.datal : length);
+      put32(0);
+      if (hdgst) put32(digest(start, 24) ^ fix.bad_hdgst);
+      header_end.push_back(data.size());
+      completes.push_back(completes_grant);
+      repeat (pad) put8(0);
+      crc = '1;
+      for (int unsigned i = 0; i < length; i++) begin
+        byte unsigned value;
+        value = payload_byte(seed, datao + i);
+        data.push_back(value);
+        crc = crc_step(crc, value);
+      end
+      if (ddgst) put32(~crc ^ fix.bad_ddgst);
+    endfunction
+
+    function void add_icreq(int unsigned seed);
+      put8(PDU_ICREQ);
+      put8(0);
+      put8(128);
+      put8(0);
+      put32(128);
+      for (int i = 8; i < 128; i++) put8(payload_byte(seed, i));
+      capsule_end.push_back(data.size());
+    endfunction
+
+    function void add_termreq(int unsigned seed, int extra);
+      put8(PDU_TERMREQ);
+      put8(0);
+      put8(24);
+      put8(0);
+      put32(24 + extra);
+      for (int i = 8; i < 24 + extra; i++) put8(payload_byte(seed, i));
+      capsule_end.push_back(data.size());
+    endfunction
+
+    function void add_raw(int count, int unsigned seed);
+      for (int i = 0; i < count; i++) put8(payload_byte(seed, i));
+    endfunction
+  endclass
+
+  typedef class ntrx_grant;
+
+  // WRITE COMMAND
+  class ntrx_command;
+    int              id;
+    int              conn;
+    int              cccid;
+    longint unsigned length;
+    int unsigned     seed;
+    int              ttag;
+    int              epoch;
+    bit              uncertain;      // the free list may have been empty
+    bit              closed_write;   // ended at once with status 2
+    bit              dropped;        // lost to a fatal error, a close or a reset
+    bit              freed;          // its last record was seen
+    longint unsigned granted;
+    ntrx_grant       grants [$];
+
+    function new();
+      ttag = -1;
+    endfunction
+
+    function bit may_be_free();
+      if (dropped || closed_write || uncertain) return 1;
+      if (granted < length) return 0;
+      foreach (grants[i]) begin
+        if (!grants[i].may_record()) return 0;
+      end
+      return 1;
+    endfunction
+  endclass
+
+  // POSTED HOST BUFFER
+  class ntrx_buffer;
+    int              ring;
+    int              id;
+    longint unsigned address;
+    int unsigned     length;
+    int              epoch;
+    ntrx_grant       grant;
+
+    function bit [127:0] descriptor();
+      bit [127:0] d;
+      d = '0;
+      d[63:0]    = address;
+      d[81:64]   = (length == MAX_WRITE) ? 18'd0 : length[17:0];
+      d[104:96]  = id[8:0];
+      d[127]     = ring[0];
+      return d;
+    endfunction
+  endclass
+
+  // GRANT
+  class ntrx_grant;
+    int          id;
+    ntrx_command cmd;
+    ntrx_buffer  buffer;
+    int          conn;
+    int          ttag;
+    int unsigned r2to;
+    int unsigned r2tl;
+    int unsigned next_datao;
+    int          units;
+    int          epoch;
+    bit          complete;
+    bit          ddgst_error;
+    bit          cut;
+    bit          orphan;       // its connection closed before it completed
+    bit          unbudgeted;   // its connection was opened again, so it holds no budget
+    bit          recorded;
+    bit          host_error;
+    bit          allowed [];
+    bit          written [];
+    int          allowed_count;
+    int          written_count;
+    int          bursts_pending;
+    longint      recorded_cycle;
+
+    function bit may_record();
+      return complete && written_count == allowed_count && bursts_pending == 0;
+    endfunction
+  endclass
+
+  class ntrx_burst;
+    ntrx_grant grants [$];
+  endclass
+
+  class ntrx_termination;
+    int code;
+    int cccid;
+    int ttag;
+    bit ids_free;    // zero identifiers are accepted too
+    bit closes;      // the error that closed the connection
+  endclass
+
+  class ntrx_sq_item;
+    int          kind;    // -1 when the free list may have been empty
+    int          conn;
+    int          tag;
+    bit [511:0]  data;
+    ntrx_command cmd;
+  endclass
+
+  // CONNECTION STATE
+  class ntrx_conn;
+    int              budget;
+    bit              hdgst_en;
+    bit              ddgst_en;
+    int              budget_previous;
+    longint          budget_changed;
+    bit              error_closed;     // closed by an error whose termination is still to come
+    int              error_budget;
+    ntrx_command     pending [$];
+    ntrx_grant       outstanding;
+    ntrx_grant       grants [$];
+    ntrx_command     closed [$];
+    ntrx_termination terms [$];
+    longint          return_cycle [$];
+    int              return_units [$];
+
+    function void clear();
+      budget = 0;
+      hdgst_en = 0;
+      ddgst_en = 0;
+      budget_previous = 0;
+      budget_changed = -1000000;
+      error_closed = 0;
+      error_budget = 0;
+      pending.delete();
+      outstanding = null;
+      grants.delete();
+      closed.delete();
+      terms.delete();
+      return_cycle.delete();
+      return_units.delete();
+    endfunction
+  endclass
+
+  // MODEL AND SCOREBOARD
+  class ntrx_ref_model;
+    longint          cycle;
+    int              errors;
+    int              error_limit;
+    int              epoch;
+    int              next_id;
+    ntrx_conn        conns [256];
+    int              max_r2tl;
+    int              max_r2tl_previous;
+    longint          max_r2tl_changed;
+    ntrx_buffer      ring [2][$];
+    int              ring_held [2];
+    int              ring_held_max [2];
+    bit              budget_strict;    // grants must wait for the record itself
+    ntrx_sq_item     sq_expect [$];
+    ntrx_command     live_cmds [int];
+    ntrx_command     ttag_owner [int];
+    ntrx_burst       bursts [int];
+    ntrx_buffer      pages [longint];
+    ntrx_grant       live_grants [$];
+    ntrx_buffer      last_buffer;
+    longint          last_page;
+
+    // counters
+    int              count_sq;
+    int              count_r2t;
+    int              count_terms;
+    int              count_records;
+    int              count_status [4];
+    longint          count_bytes;
+    int              count_untagged_full;
+    int              count_untagged_long;
+    int              count_pdus;
+    int              count_codes [9];
+
+    function new();
+      bit [31:0] crc;
+      string check;
+      crc_build();
+      check = "123456789";
+      crc = '1;
+      for (int i = 0; i < check.len(); i++) crc = crc_step(crc, check[i]);
+      if (~crc != 32'hE3069283) $display("ERROR model CRC32C of 123456789 is %h, not e3069283", ~crc);
+      foreach (conns[i]) conns[i] = new();
+      error_limit = 10;
+      last_page = -1;
+      reset(1);
+    endfunction
+
+    function void fail(string text);
+      errors++;
+      $display("ERROR %0t cycle %0d: %s", $realtime, cycle, text);
+    endfunction
+
+    // RESETS
+    // Grants already under way keep their host bytes, since bursts on the bus still finish.
+    function void reset(bit power);
+      epoch++;
+      foreach (conns[i]) conns[i].clear();
+      max_r2tl = 16;
+      max_r2tl_previous = 16;
+      max_r2tl_changed = -1000000;
+      ring[0].delete();
+      ring[1].delete();
+      ring_held[0] = 0;
+      ring_held[1] = 0;
+      sq_expect.delete();
+      live_cmds.delete();
+      ttag_owner.delete();
+      foreach (live_grants[i]) live_grants[i].orphan = 1;
+      if (power) begin
+        bursts.delete();
+      end
+    endfunction
+
+    // CONFIGURATION
+    function void config_write(int address, int unsigned value);
+      ntrx_conn c;
+      if (address < 256) begin
+        c = conns[address];
+        if (value[3:0] != 0 && c.budget == 0) begin
+          drop_connection(c);
+          foreach (c.grants[i]) c.grants[i].unbudgeted = 1;
+          c.return_cycle.delete();
+          c.return_units.delete();
+          c.error_closed = 0;
+          c.budget_previous = value[3:0];
+        end else begin
+          c.budget_previous = c.budget;
+          if (value[3:0] == 0) drop_connection(c);
+        end
+        c.budget_changed = cycle;
+        c.budget = value[3:0];
+        c.hdgst_en = value[4];
+        c.ddgst_en = value[5];
+      end else if (address == 'h100) begin
+        max_r2tl_previous = max_r2tl;
+        max_r2tl_changed = cycle;
+        max_r2tl = value[5:0];
+      end
+    endfunction
+
+    // Pending writes and the open grant of a connection that closes are left to run out.
+    function void drop_connection(ntrx_conn c);
+      foreach (c.pending[i]) c.pending[i].dropped = 1;
+      c.pending.delete();
+      if (c.outstanding != null) c.outstanding.orphan = 1;
+      c.outstanding = null;
+      foreach (c.grants[i]) begin
+        if (!c.grants[i].complete) c.grants[i].orphan = 1;
+      end
+    endfunction
+
+    function void fatal(int conn, int code, int cccid, int ttag, bit ids_free);
+      ntrx_conn c;
+      ntrx_termination term;
+      c = conns[conn];
+      term = new();
+      term.code = code;
+      term.cccid = cccid;
+      term.ttag = ttag;
+      term.ids_free = ids_free;
+      term.closes = c.budget != 0;
+      c.terms.push_back(term);
+      count_codes[code]++;
+      if (c.budget != 0) begin
+        c.error_closed = 1;
+        c.error_budget = c.budget;
+        c.budget_previous = c.budget;
+        c.budget_changed = cycle;
+      end
+      c.budget = 0;
+      if (c.outstanding != null) c.outstanding.orphan = 1;
+      c.outstanding = null;
+    endfunction
+
+    // RECEIVE STREAM
+    function int unsigned get16(ntrx_transfer t, int pos);
+      return t.data[pos] | (t.data[pos+1] << 8);
+    endfunction
+
+    function longint unsigned get32(ntrx_transfer t, int pos);
+      return longint'(t.data[pos]) | (longint'(t.data[pos+1]) << 8) | (longint'(t.data[pos+2]) << 16)
+           | (longint'(t.data[pos+3]) << 24);
+    endfunction
+
+    function int type_hlen(int pdu_type);
+      case (pdu_type)
+        PDU_ICREQ:   return 128;
+        PDU_TERMREQ: return 24;
+        PDU_CAPSULE: return 72;
+        default:     return 24;
+      endcase
+    endfunction
+
+    // One call per transfer, when its first beat is taken. Checks do not depend on timing, so
+    // the whole transfer is decided at once in stream order.
+    function void rx_transfer(ntrx_transfer t);
+      int pos;
+      int size;
+      size = t.data.size();
+      if (t.is_config) begin
+        for (int g = 0; g + 8 <= size; g += 8) begin
+          config_write(int'(get16(t, g)), int'(get32(t, g + 4)));
+        end
+        return;
+      end
+      pos = 0;
+      while (pos < size) begin
+        int left;
+        int pdu_type;
+        int flags;
+        int hlen;
+        int pdo;
+        longint plen;
+        bit hd;
+        bit dd;
+        int header_digest;
+        left = size - pos;
+        if (left < 8) begin
+          fatal(t.conn, ERR_FRAMING, 0, 0, 0);
+          return;
+        end
+        pdu_type = t.data[pos];
+        flags = t.data[pos+1];
+        hlen = t.data[pos+2];
+        pdo = t.data[pos+3];
+        plen = get32(t, pos + 4);
+        hd = flags[0];
+        dd = flags[1];
+        count_pdus++;
+        if (!(pdu_type inside {PDU_ICREQ, PDU_TERMREQ, PDU_CAPSULE, PDU_H2CDATA})) begin
+          fatal(t.conn, ERR_TYPE, 0, 0, 0);
+          return;
+        end
+        header_digest = (hd && pdu_type inside {PDU_CAPSULE, PDU_H2CDATA}) ? 4 : 0;
+        if (hlen != type_hlen(pdu_type) || plen < hlen + header_digest
+            || (pdu_type == PDU_H2CDATA && (pdo < hlen + header_digest || pdo > plen))
+            || (pdu_type == PDU_CAPSULE && plen != 72 && plen != 76)) begin
+          fatal(t.conn, ERR_FRAMING, 0, 0, pdu_type == PDU_H2CDATA);
+          return;
+        end
+        if (plen > left) begin
+          if (pdu_type == PDU_H2CDATA && left >= hlen + header_digest) begin
+            if (!h2cdata(t, pos, int'(plen), pdo, hd, dd, left)) return;
+            fatal(t.conn, ERR_FRAMING, int'(get16(t, pos + 8)), int'(get16(t, pos + 10)), 1);
+          end else begin
+            fatal(t.conn, ERR_FRAMING, 0, 0, pdu_type == PDU_H2CDATA);
+          end
+          return;
+        end
+        case (pdu_type)
+          PDU_ICREQ, PDU_TERMREQ: control_pdu(t, pos, int'(plen));
+          PDU_CAPSULE: if (!capsule(t, pos, hd)) return;
+          default: if (!h2cdata(t, pos, int'(plen), pdo, hd, dd, int'(plen))) return;
+        endcase
+        pos += int'(plen);
+      end
+    endfunction
+
+    function void control_pdu(ntrx_transfer t, int pos, int plen);
+      ntrx_sq_item item;
+      item = new();
+      item.kind = 2;
+      item.conn = t.conn;
+      item.tag = 0;
+      item.data = '0;
+      for (int i = 0; i < 64 && i < plen; i++) item.data[8*i +: 8] = t.data[pos + i];
+      sq_expect.push_back(item);
+    endfunction
+
+    function void ttag_counts(output int high, output int low);
+      high = 0;
+      low = 0;
+      foreach (live_cmds[id]) begin
+        high++;
+        if (!live_cmds[id].may_be_free()) low++;
+      end
+    endfunction
+
+    function bit capsule(ntrx_transfer t, int pos, bit hd);
+      ntrx_conn c;
+      ntrx_sq_item item;
+      bit [511:0] entry;
+      int opcode;
+      int cccid;
+      longint unsigned length;
+      c = conns[t.conn];
+      if (hd != c.hdgst_en) begin
+        fatal(t.conn, ERR_FLAGS, 0, 0, 0);
+        return 0;
+      end
+      if (hd && t.digest(pos, 72) != get32(t, pos + 72)) begin
+        fatal(t.conn, ERR_HDGST, 0, 0, 0);
+        return 0;
+      end
+      for (int i = 0; i < 64; i++) entry[8*i +: 8] = t.data[pos + 8 + i];
+      opcode = entry[7:0];
+      cccid = entry[31:16];
+      length = entry[287:256];
+      item = new();
+      item.conn = t.conn;
+      item.data = entry;
+      item.kind = 0;
+      item.tag = 0;
+      if (opcode[1:0] == 2'b01 && length != 0) begin
+        if (length > MAX_WRITE) begin
+          item.kind = 1;
+          item.tag = 1;
+          count_untagged_long++;
+        end else begin
+          int high;
+          int low;
+          ttag_counts(high, low);
+          if (low >= TTAG_COUNT) begin
+            item.kind = 1;
+            item.tag = 0;
+            count_untagged_full++;
+          end else begin
+            ntrx_command cmd;
+            cmd = new();
+            cmd.id = next_id++;
+            cmd.conn = t.conn;
+            cmd.cccid = cccid;
+            cmd.length = length;
+            cmd.seed = command_seed(t.conn, cccid);
+            cmd.epoch = epoch;
+            cmd.uncertain = high >= TTAG_COUNT;
+            item.cmd = cmd;
+            item.kind = cmd.uncertain ? -1 : 0;
+            item.tag = -1;
+            live_cmds[cmd.id] = cmd;
+            if (c.budget == 0) begin
+              cmd.closed_write = 1;
+              c.closed.push_back(cmd);
+            end else begin
+              c.pending.push_back(cmd);
+            end
+          end
+        end
+      end
+      sq_expect.push_back(item);
+      return 1;
+    endfunction
+
+    function bit h2cdata(ntrx_transfer t, int pos, int plen, int pdo, bit hd, bit dd, int available);
+      ntrx_conn c;
+      ntrx_grant g;
+      int cccid;
+      int ttag;
+      longint unsigned datao;
+      longint unsigned datal;
+      longint arrived;
+      c = conns[t.conn];
+      cccid = get16(t, pos + 8);
+      ttag = get16(t, pos + 10);
+      datao = get32(t, pos + 12);
+      datal = get32(t, pos + 16);
+      g = c.outstanding;
+      if (c.budget == 0) begin
+        fatal(t.conn, ERR_CLOSED, cccid, ttag, 0);
+        return 0;
+      end
+      if (hd != c.hdgst_en || dd != c.ddgst_en) begin
+        fatal(t.conn, ERR_FLAGS, cccid, ttag, 0);
+        return 0;
+      end
+      if (hd && t.digest(pos, 24) != get32(t, pos + 24)) begin
+        fatal(t.conn, ERR_HDGST, cccid, ttag, 0);
+        return 0;
+      end
+      if (g == null || ttag != g.ttag) begin
+        fatal(t.conn, ERR_TTAG, cccid, ttag, 0);
+        return 0;
+      end
+      if (datao != g.next_datao) begin
+        fatal(t.conn, ERR_DATAO, cccid, ttag, 0);
+        return 0;
+      end
+      if (datal == 0 || longint'(datal) != longint'(plen) - pdo - (dd ? 4 : 0)
+          || datao + datal > longint'(g.r2to) + g.r2tl) begin
+        fatal(t.conn, ERR_DATAL, cccid, ttag, 0);
+        return 0;
+      end
+      arrived = available - pdo;
+      if (arrived > longint'(datal)) arrived = datal;
+      for (longint i = 0; i < arrived; i++) begin
+        if (!g.allowed[datao - g.r2to + i]) begin
+          g.allowed[datao - g.r2to + i] = 1;
+          g.allowed_count++;
+        end
+      end
+      if (available < plen) begin
+        g.cut = 1;
+        return 1;
+      end
+      if (dd && t.digest(pos + pdo, int'(datal)) != get32(t, pos + pdo + int'(datal))) g.ddgst_error = 1;
+      g.next_datao += datal;
+      if (g.next_datao == g.r2to + g.r2tl) begin
+        g.complete = 1;
+        c.outstanding = null;
+      end
+      return 1;
+    endfunction
+
+    // DESCRIPTOR POST
+    function void register_buffer(ntrx_buffer b);
+      for (longint page = b.address >> 12; page <= (b.address + b.length - 1) >> 12; page++) begin
+        pages[page] = b;
+      end
+    endfunction
+
+    function void desc_taken(ntrx_buffer b);
+      b.epoch = epoch;
+      ring[b.ring].push_back(b);
+      ring_held[b.ring]++;
+      if (ring_held[b.ring] > ring_held_max[b.ring]) ring_held_max[b.ring] = ring_held[b.ring];
+      if (ring_held[b.ring] > RING_SLOTS + POST_SKID + orphan_slots(b.ring)) begin
+        fail($sformatf("ring %0d took descriptor %0d with all %0d slots held", b.ring, b.id, RING_SLOTS));
+      end
+    endfunction
+
+    function int orphan_slots(int r);
+      int count;
+      count = 0;
+      foreach (live_grants[i]) begin
+        if (live_grants[i].buffer.ring == r && live_grants[i].epoch == epoch
+            && (live_grants[i].orphan || live_grants[i].may_record())) count++;
+      end
+      return count;
+    endfunction
+
+    // SUBMISSION PORT
+    function void learn_ttag(ntrx_command cmd, int ttag, string where);
+      if (cmd.ttag >= 0) begin
+        if (cmd.ttag != ttag) begin
+          fail($sformatf("%s: conn %0d CCCID %0d shows TTAG %0d, earlier %0d", where, cmd.conn, cmd.cccid, ttag,
+                         cmd.ttag));
+        end
+        return;
+      end
+      if (ttag >= TTAG_COUNT) begin
+        fail($sformatf("%s: TTAG %0d out of range", where, ttag));
+        return;
+      end
+      if (ttag_owner.exists(ttag)) begin
+        ntrx_command other;
+        other = ttag_owner[ttag];
+        if (other != cmd && !other.freed && other.epoch == epoch && !other.may_be_free()) begin
+          fail($sformatf("%s: TTAG %0d given to conn %0d CCCID %0d while conn %0d CCCID %0d holds it", where, ttag,
+                         cmd.conn, cmd.cccid, other.conn, other.cccid));
+        end
+      end
+      cmd.ttag = ttag;
+      ttag_owner[ttag] = cmd;
+    endfunction
+
+    function void resolve_untagged(ntrx_command cmd);
+      ntrx_conn c;
+      c = conns[cmd.conn];
+      cmd.uncertain = 0;
+      live_cmds.delete(cmd.id);
+      foreach (c.pending[i]) begin
+        if (c.pending[i] == cmd) begin
+          c.pending.delete(i);
+          break;
+        end
+      end
+      foreach (c.closed[i]) begin
+        if (c.closed[i] == cmd) begin
+          c.closed.delete(i);
+          break;
+        end
+      end
+    endfunction
+
+    function void sq_entry(int kind, int conn, int tag, bit [511:0] data);
+      ntrx_sq_item item;
+      count_sq++;
+      if (sq_expect.size() == 0) begin
+        fail($sformatf("unexpected sq entry kind %0d conn %0d tag %0d", kind, conn, tag));
+        return;
+      end
+      item = sq_expect.pop_front();
+      if (conn != item.conn || data != item.data) begin
+        fail($sformatf("sq entry conn %0d opcode %02x CCCID %0d, expected conn %0d opcode %02x CCCID %0d", conn,
+                       data[7:0], data[31:16], item.conn, item.data[7:0], item.data[31:16]));
+        return;
+      end
+      if (item.cmd != null && item.kind < 0) begin
+        if (kind == 1 && tag == 0) begin
+          if (item.cmd.grants.size() != 0) begin
+            fail($sformatf("sq entry conn %0d CCCID %0d untagged after its R2T", conn, item.cmd.cccid));
+          end
+          resolve_untagged(item.cmd);
+          count_untagged_full++;
+          return;
+        end
+        item.cmd.uncertain = 0;
+        item.kind = 0;
+      end
+      if (kind != item.kind) begin
+        fail($sformatf("sq entry conn %0d CCCID %0d kind %0d tag %0d, expected kind %0d tag %0d", conn,
+                       data[31:16], kind, tag, item.kind, item.tag));
+        return;
+      end
+      if (item.cmd != null) begin
+        learn_ttag(item.cmd, tag, "sq entry");
+      end else if (tag != item.tag) begin
+        fail($sformatf("sq entry conn %0d kind %0d tag %0d, expected %0d", conn, kind, tag, item.tag));
+      end
+    endfunction
+
+    // R2T PORT
+    function void r2t(bit [127:0] d, longint window_start);
+      int kind;
+      int conn;
+      int cccid;
+      int ttag;
+      longint unsigned r2to;
+      longint unsigned r2tl;
+      int status;
+      kind = d[7:0];
+      conn = d[15:8];
+      cccid = d[31:16];
+      ttag = d[47:32];
+      r2to = d[79:48];
+      r2tl = d[111:80];
+      status = d[119:112];
+      if (d[127:120] != 0) fail($sformatf("R2T port bits [127:120] = %02x", d[127:120]));
+      if (kind == 1) termination(conn, cccid, ttag, r2to, r2tl, status);
+      else if (kind == 0) grant(conn, cccid, ttag, r2to, r2tl, status, window_start);
+      else fail($sformatf("R2T port kind %0d", kind));
+    endfunction
+
+    function void termination(int conn, int cccid, int ttag, longint unsigned r2to, longint unsigned r2tl, int status);
+      ntrx_conn c;
+      ntrx_termination e;
+      count_terms++;
+      c = conns[conn];
+      if (c.terms.size() == 0) begin
+        fail($sformatf("unexpected termination conn %0d code %0d CCCID %0d TTAG %0d", conn, status, cccid, ttag));
+        return;
+      end
+      e = c.terms.pop_front();
+      if (status != e.code) begin
+        fail($sformatf("termination conn %0d code %0d, expected %0d", conn, status, e.code));
+      end
+      if (r2to != 0 || r2tl != 0) fail($sformatf("termination conn %0d R2TO %0d R2TL %0d", conn, r2to, r2tl));
+      if (!(cccid == e.cccid && ttag == e.ttag) && !(e.ids_free && cccid == 0 && ttag == 0)) begin
+        fail($sformatf("termination conn %0d code %0d CCCID %0d TTAG %0d, expected %0d %0d", conn, status, cccid,
+                       ttag, e.cccid, e.ttag));
+      end
+      if (e.closes && c.error_closed) begin
+        c.error_closed = 0;
+        foreach (c.pending[i]) c.pending[i].dropped = 1;
+        c.pending.delete();
+      end
+    endfunction
+
+    function void grant(int conn, int cccid, int ttag, longint unsigned r2to, longint unsigned r2tl, int status,
+                        longint window_start);
+      ntrx_conn c;
+      ntrx_command cmd;
+      ntrx_buffer b;
+      ntrx_grant g;
+      int budgets [$];
+      int limits [$];
+      int high;
+      int low;
+      bit late;
+      bit matched;
+      longint unsigned remaining;
+      count_r2t++;
+      c = conns[conn];
+      if (status != 0) fail($sformatf("R2T conn %0d status %0d", conn, status));
+      late = 0;
+      budgets.push_back(c.budget);
+      if (c.budget_changed >= window_start) budgets.push_back(c.budget_previous);
+      if (c.budget == 0) begin
+        if (c.error_closed) begin
+          late = 1;
+          budgets.push_back(c.error_budget);
+        end else if (c.budget_changed < window_start) begin
+          fail($sformatf("R2T on closed conn %0d CCCID %0d", conn, cccid));
+          return;
+        end
+      end
+      if (c.outstanding != null) begin
+        fail($sformatf("R2T conn %0d CCCID %0d while grant of CCCID %0d R2TO %0d is outstanding", conn, cccid,
+                       c.outstanding.cmd.cccid, c.outstanding.r2to));
+        return;
+      end
+      while (c.pending.size() > 0 && c.pending[0].uncertain && c.pending[0].cccid != cccid) begin
+        resolve_untagged(c.pending[0]);
+      end
+      if (c.pending.size() == 0) begin
+        fail($sformatf("R2T conn %0d CCCID %0d with no pending write", conn, cccid));
+        if (ring[conn & 1].size() > 0) void'(ring[conn & 1].pop_front());
+        return;
+      end
+      cmd = c.pending[0];
+      if (cccid != cmd.cccid) begin
+        // carry on with the command the R2T names, so that one fault does not cascade
+        fail($sformatf("R2T conn %0d CCCID %0d, head of list is CCCID %0d", conn, cccid, cmd.cccid));
+        cmd = null;
+        foreach (c.pending[i]) begin
+          if (c.pending[i].cccid == cccid) begin
+            cmd = c.pending[i];
+            c.pending.delete(i);
+            c.pending.push_front(cmd);
+            break;
+          end
+        end
+        if (cmd == null) begin
+          if (ring[conn & 1].size() > 0) void'(ring[conn & 1].pop_front());
+          return;
+        end
+      end
+      cmd.uncertain = 0;
+      learn_ttag(cmd, ttag, "R2T");
+      if (r2to != cmd.granted) begin
+        fail($sformatf("R2T conn %0d CCCID %0d R2TO %0d, expected %0d", conn, cccid, r2to, cmd.granted));
+      end
+      if (ring[conn & 1].size() == 0) begin
+        fail($sformatf("R2T conn %0d CCCID %0d with ring %0d empty", conn, cccid, conn & 1));
+        return;
+      end
+      b = ring[conn & 1].pop_front();
+
+      // budget held, bounded both ways because records and grants race
+      high = 0;
+      low = 0;
+      foreach (c.grants[i]) begin
+        if (c.grants[i].orphan || c.grants[i].unbudgeted) continue;
+        high += c.grants[i].units;
+        if (!c.grants[i].may_record()) low += c.grants[i].units;
+      end
+      while (c.return_cycle.size() > 0 && c.return_cycle[0] < window_start - 64) begin
+        void'(c.return_cycle.pop_front());
+        void'(c.return_units.pop_front());
+      end
+      if (budget_strict) begin
+        low = high;
+      end else begin
+        foreach (c.return_cycle[i]) begin
+          if (c.return_cycle[i] >= window_start) high += c.return_units[i];
+        end
+      end
+      limits.push_back(max_r2tl);
+      if (max_r2tl_changed >= window_start) limits.push_back(max_r2tl_previous);
+
+      remaining = cmd.length - cmd.granted;
+      matched = 0;
+      foreach (budgets[i]) begin
+        foreach (limits[j]) begin
+          longint unsigned limit_bytes;
+          limit_bytes = (limits[j] == 0 ? 64 : limits[j]) * R2TL_UNIT;
+          for (int left = budgets[i] - high; left <= budgets[i] - low; left++) begin
+            longint unsigned value;
+            if (left < 1) continue;
+            value = remaining;
+            if (b.length < value) value = b.length;
+            if (limit_bytes < value) value = limit_bytes;
+            if (longint'(left) * BUDGET_UNIT < value) value = longint'(left) * BUDGET_UNIT;
+            if (value == r2tl) matched = 1;
+          end
+        end
+      end
+      if (!matched) begin
+        fail($sformatf({"R2T conn %0d CCCID %0d R2TO %0d R2TL %0d: left %0d, buffer %0d, MAX_R2TL %0d, ",
+                        "BUDGET %0d, units held %0d to %0d"}, conn, cccid, r2to, r2tl, remaining, b.length,
+                       max_r2tl, c.budget, low, high));
+      end
+      if (r2tl == 0 || r2tl > remaining) return;
+
+      g = new();
+      g.id = next_id++;
+      g.cmd = cmd;
+      g.buffer = b;
+      g.conn = conn;
+      g.ttag = ttag;
+      g.r2to = r2to;
+      g.r2tl = r2tl;
+      g.next_datao = r2to;
+      g.units = (r2tl + BUDGET_UNIT - 1) / BUDGET_UNIT;
+      g.epoch = epoch;
+      g.allowed = new[r2tl];
+      g.written = new[r2tl];
+      g.orphan = late;
+      b.grant = g;
+      cmd.granted += r2tl;
+      cmd.grants.push_back(g);
+      if (cmd.granted >= cmd.length) void'(c.pending.pop_front());
+      c.grants.push_back(g);
+      if (!late) c.outstanding = g;
+      live_grants.push_back(g);
+    endfunction
+
+    // RECORD PORT
+    function void record(bit [63:0] d);
+      int conn;
+      int ttag;
+      int status;
+      bit last;
+      int buffer_id;
+      int bytes;
+      int cccid;
+      ntrx_conn c;
+      ntrx_grant g;
+      int index;
+      int expected_status;
+      conn = d[7:0];
+      ttag = d[16:8];
+      status = d[19:17];
+      last = d[20];
+      buffer_id = d[29:21];
+      bytes = d[47:30];
+      cccid = d[63:48];
+      c = conns[conn];
+      count_records++;
+      count_status[status & 3]++;
+
+      // write ended on a closed connection
+      if (status == ST_CLOSED && c.closed.size() > 0 && c.closed[0].cccid == cccid) begin
+        ntrx_command cmd;
+        cmd = c.closed.pop_front();
+        if (cmd.uncertain) cmd.uncertain = 0;
+        learn_ttag(cmd, ttag, "closed record");
+        if (bytes != 0) fail($sformatf("closed record conn %0d CCCID %0d bytes %0d", conn, cccid, bytes));
+        free_command(cmd);
+        return;
+      end
+
+      index = -1;
+      foreach (c.grants[i]) begin
+        if (c.grants[i].ttag == ttag && c.grants[i].cmd.cccid == cccid && c.grants[i].buffer.id == buffer_id) begin
+          index = i;
+          break;
+        end
+        if (!c.grants[i].orphan) break;
+      end
+      if (index < 0) begin
+        if (c.grants.size() > 0 && !c.grants[0].orphan) begin
+          g = c.grants[0];
+          fail($sformatf({"record conn %0d TTAG %0d CCCID %0d buffer %0d status %0d; next in grant order is ",
+                          "TTAG %0d CCCID %0d buffer %0d R2TO %0d"}, conn, ttag, cccid, buffer_id, status, g.ttag,
+                         g.cmd.cccid, g.buffer.id, g.r2to));
+        end else begin
+          fail($sformatf("unexpected record conn %0d TTAG %0d CCCID %0d buffer %0d status %0d", conn, ttag, cccid,
+                         buffer_id, status));
+        end
+        return;
+      end
+      g = c.grants[index];
+      c.grants.delete(index);
+      expected_status = g.host_error ? ST_HOST : (g.ddgst_error || g.cut) ? ST_DDGST : ST_PLACED;
+      if (g.orphan) begin
+        if (g.cut && !(status inside {ST_DDGST, ST_HOST})) begin
+          fail($sformatf("record conn %0d TTAG %0d of a cut PDU has status %0d", conn, ttag, status));
+        end
+        if (g.bursts_pending != 0) begin
+          fail($sformatf("record conn %0d TTAG %0d before its write responses", conn, ttag));
+        end
+      end else begin
+        if (!g.complete || g.written_count != g.r2tl) begin
+          fail($sformatf("record conn %0d TTAG %0d R2TO %0d with %0d of %0d bytes written", conn, ttag, g.r2to,
+                         g.written_count, g.r2tl));
+        end
+        if (g.bursts_pending != 0) begin
+          fail($sformatf("record conn %0d TTAG %0d R2TO %0d before %0d write responses", conn, ttag, g.r2to,
+                         g.bursts_pending));
+        end
+        if (status != expected_status) begin
+          fail($sformatf("record conn %0d TTAG %0d R2TO %0d status %0d, expected %0d", conn, ttag, g.r2to, status,
+                         expected_status));
+        end
+        if (bytes != g.r2tl) fail($sformatf("record conn %0d TTAG %0d bytes %0d, R2TL %0d", conn, ttag, bytes,
+                                             g.r2tl));
+        if (last != (g.r2to + g.r2tl == g.cmd.length)) begin
+          fail($sformatf("record conn %0d TTAG %0d R2TO %0d last %0d", conn, ttag, g.r2to, last));
+        end
+      end
+      g.recorded = 1;
+      g.recorded_cycle = cycle;
+      count_bytes += g.r2tl;
+      if (!g.orphan && !g.unbudgeted) begin
+        c.return_cycle.push_back(cycle);
+        c.return_units.push_back(g.units);
+      end
+      if (g.buffer.epoch == epoch) ring_held[g.buffer.ring]--;
+      foreach (live_grants[i]) begin
+        if (live_grants[i] == g) begin
+          live_grants.delete(i);
+          break;
+        end
+      end
+      if (g.r2to + g.r2tl == g.cmd.length || g.orphan) free_command(g.cmd);
+    endfunction
+
+    function void free_command(ntrx_command cmd);
+      cmd.freed = 1;
+      if (live_cmds.exists(cmd.id)) live_cmds.delete(cmd.id);
+      if (cmd.ttag >= 0 && ttag_owner.exists(cmd.ttag) && ttag_owner[cmd.ttag] == cmd) ttag_owner.delete(cmd.ttag);
+    endfunction
+
+    // HOST WRITES
+    function void host_beat(int burst, longint unsigned address, bit [255:0] wdata, bit [31:0] wstrb);
+      ntrx_burst b;
+      if (wstrb == 0) return;
+      if (!bursts.exists(burst)) bursts[burst] = new();
+      b = bursts[burst];
+      for (int lane = 0; lane < 32; lane++) begin
+        longint unsigned a;
+        longint page;
+        longint unsigned offset;
+        ntrx_buffer buffer;
+        ntrx_grant g;
+        bit known;
+        if (!wstrb[lane]) continue;
+        a = address + lane;
+        page = a >> 12;
+        if (page == last_page) begin
+          buffer = last_buffer;
+        end else if (pages.exists(page)) begin
+          buffer = pages[page];
+          last_page = page;
+          last_buffer = buffer;
+        end else begin
+          fail($sformatf("host write at %h outside every buffer", a));
+          return;
+        end
+        if (a < buffer.address || a - buffer.address >= buffer.length) begin
+          fail($sformatf("host write at %h outside every buffer", a));
+          return;
+        end
+        offset = a - buffer.address;
+        g = buffer.grant;
+        if (g == null) begin
+          fail($sformatf("host write at %h into buffer %0d of ring %0d, which has no grant", a, buffer.id,
+                         buffer.ring));
+          return;
+        end
+        if (offset >= g.r2tl) begin
+          fail($sformatf("host write at %h, offset %0d past R2TL %0d of buffer %0d", a, offset, g.r2tl, buffer.id));
+          return;
+        end
+        if (!g.allowed[offset]) begin
+          fail($sformatf("host write at %h, offset %0d of buffer %0d (conn %0d CCCID %0d R2TO %0d) carries no checked data",
+                         a, offset, buffer.id, g.conn, g.cmd.cccid, g.r2to));
+          return;
+        end
+        if (g.written[offset]) begin
+          fail($sformatf("host write at %h, offset %0d of buffer %0d written twice", a, offset, buffer.id));
+          return;
+        end
+        if (wdata[8*lane +: 8] != payload_byte(g.cmd.seed, g.r2to + offset)) begin
+          fail($sformatf("host write at %h, offset %0d of buffer %0d (conn %0d CCCID %0d): %02x, expected %02x", a,
+                         offset, buffer.id, g.conn, g.cmd.cccid, wdata[8*lane +: 8],
+                         payload_byte(g.cmd.seed, g.r2to + offset)));
+          return;
+        end
+        g.written[offset] = 1;
+        g.written_count++;
+        known = 0;
+        foreach (b.grants[i]) begin
+          if (b.grants[i] == g) known = 1;
+        end
+        if (!known) begin
+          b.grants.push_back(g);
+          g.bursts_pending++;
+        end
+      end
+    endfunction
+
+    function void host_response(int burst, int resp);
+      ntrx_burst b;
+      if (!bursts.exists(burst)) return;
+      b = bursts[burst];
+      foreach (b.grants[i]) begin
+        b.grants[i].bursts_pending--;
+        if (resp != 0) b.grants[i].host_error = 1;
+      end
+      bursts.delete(burst);
+    endfunction
+
+    // END OF RUN
+    function int outstanding_work();
+      int count;
+      count = sq_expect.size();
+      foreach (conns[i]) begin
+        count += conns[i].terms.size() + conns[i].closed.size();
+        if (conns[i].budget != 0) count += conns[i].pending.size();
+        foreach (conns[i].grants[k]) begin
+          if (!conns[i].grants[k].orphan) count++;
+        end
+      end
+      return count;
+    endfunction
+
+    function void report_outstanding();
+      int shown;
+      shown = 0;
+      if (sq_expect.size() > 0) $display("  %0d sq entries, first conn %0d opcode %02x CCCID %0d", sq_expect.size(),
+                                         sq_expect[0].conn, sq_expect[0].data[7:0], sq_expect[0].data[31:16]);
+      foreach (conns[i]) begin
+        ntrx_conn c;
+        c = conns[i];
+        if (shown > 8) break;
+        if (c.terms.size() > 0 || c.closed.size() > 0 || (c.budget != 0 && c.pending.size() > 0) || c.grants.size() > 0) begin
+          shown++;
+          $display("  conn %0d budget %0d: %0d terminations, %0d closed records, %0d pending writes, %0d grants", i,
+                   c.budget, c.terms.size(), c.closed.size(), c.pending.size(), c.grants.size());
+          if (c.pending.size() > 0) $display("    pending CCCID %0d %0d of %0d bytes granted, ring %0d holds %0d posted",
+                                             c.pending[0].cccid, c.pending[0].granted, c.pending[0].length, i & 1,
+                                             ring[i & 1].size());
+          foreach (c.grants[k]) begin
+            ntrx_grant g;
+            g = c.grants[k];
+            $display("    grant TTAG %0d R2TO %0d R2TL %0d: passed to %0d, %0d written, %0d bursts open%s", g.ttag,
+                     g.r2to, g.r2tl, g.next_datao, g.written_count, g.bursts_pending, g.orphan ? ", orphan" : "");
+            if (k >= 2) break;
+          end
+        end
+      end
+    endfunction
+
+    function void final_check();
+      if (sq_expect.size() > 0) begin
+        fail($sformatf("%0d sq entries missing, first conn %0d kind %0d opcode %02x CCCID %0d", sq_expect.size(),
+                       sq_expect[0].conn, sq_expect[0].kind, sq_expect[0].data[7:0], sq_expect[0].data[31:16]));
+      end
+      foreach (conns[i]) begin
+        ntrx_conn c;
+        c = conns[i];
+        if (c.terms.size() > 0) begin
+          fail($sformatf("conn %0d: %0d terminations missing, first code %0d", i, c.terms.size(), c.terms[0].code));
+        end
+        if (c.closed.size() > 0) begin
+          fail($sformatf("conn %0d: %0d closed records missing, first CCCID %0d", i, c.closed.size(),
+                         c.closed[0].cccid));
+        end
+        if (c.budget != 0 && c.pending.size() > 0) begin
+          fail($sformatf("conn %0d: %0d writes never fully granted, first CCCID %0d with %0d of %0d bytes", i,
+                         c.pending.size(), c.pending[0].cccid, c.pending[0].granted, c.pending[0].length));
+        end
+        foreach (c.grants[k]) begin
+          if (!c.grants[k].orphan) begin
+            fail($sformatf("conn %0d: record missing for TTAG %0d R2TO %0d R2TL %0d (%0d bytes written)", i,
+                           c.grants[k].ttag, c.grants[k].r2to, c.grants[k].r2tl, c.grants[k].written_count));
+            break;
+          end
+        end
+      end
+    endfunction
+
+    function void summary();
+      $display("model: %0d PDUs, %0d sq entries, %0d R2Ts, %0d terminations, %0d records (%0d/%0d/%0d/%0d), %0d bytes",
+               count_pdus, count_sq, count_r2t, count_terms, count_records, count_status[0], count_status[1],
+               count_status[2], count_status[3], count_bytes);
+      $display("model: untagged %0d for an empty list and %0d over 256 KB; codes %0d %0d %0d %0d %0d %0d %0d %0d",
+               count_untagged_full, count_untagged_long, count_codes[1], count_codes[2], count_codes[3],
+               count_codes[4], count_codes[5], count_codes[6], count_codes[7], count_codes[8]);
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,871 @@
+// Test sequences of the top-level testbench, included into its module.
+
+  // ------------------------------------------------------------------
+  // COMMON TRAFFIC
+  // ------------------------------------------------------------------
+  // Opens count connections from first with a random budget and digests, and queues writes
+  // between length_min and length_max bytes mixed with other commands.
+  task automatic traffic(int first, int count, int writes, int unsigned length_min, int unsigned length_max,
+                         int unsigned buffer_min = 4096, int unsigned buffer_max = 16384);
+    int need [2];
+    need = '{0, 0};
+    for (int i = 0; i < count; i++) begin
+      int c;
+      c = (first + i) % 256;
+      stim.config_conn(c, $urandom_range(15, 4), chance(50), chance(50));
+    end
+    stim.config_send();
+    for (int k = 0; k < writes; k++) begin
+      for (int i = 0; i < count; i++) begin
+        int c;
+        int unsigned length;
+        c = (first + i) % 256;
+        length = $urandom_range(length_max, length_min);
+        need[c & 1] += (length + buffer_min - 1) / buffer_min + 1;
+        void'(stim.send_write(c, length));
+        if (chance(25)) stim.send_other(c);
+      end
+    end
+    for (int r = 0; r < 2; r++) begin
+      if (need[r] > 250) need[r] = 250;
+      stim.auto_posts(r, stim.auto_post[r] + need[r], buffer_min, buffer_max);
+    end
+  endtask
+
+  // Engine reset, then reopen and run a batch of traffic to its end.
+  // Traffic is queued during the reset, so that a beat and a descriptor are on offer when the
+  // ports open.
+  task automatic recover_and_check(int first);
+    desc_follow = 0;
+    stim.post_buffer(first & 1, 4096);
+    traffic(first, 6, 2, 100, 6000);
+    wait_until_run();
+    wait_cycles(4);
+    desc_follow = 1;
+    wait_idle(40000);
+  endtask
+
+  // ------------------------------------------------------------------
+  // WORKLOAD
+  // ------------------------------------------------------------------
+  task automatic test_workload();
+    real rate;
+    int first;
+    int last;
+    max_cycles = 40000;
+    power_on();
+    b_latency_min = 64;
+    b_latency_max = 64;
+    stim.rx_pack_max = 1;
+    stim.peer_pdu_min = 4096;
+    stim.peer_pdu_max = 4096;
+    for (int c = 0; c < 16; c++) stim.config_conn(c, 15, 1, 1);
+    stim.config_register('h100, 1);
+    stim.config_send();
+    stim.auto_posts(0, 400, 4096, 4096);
+    stim.auto_posts(1, 400, 4096, 4096);
+    wait_stream();
+    start_rx_measure();
+    for (int c = 0; c < 16; c++) begin
+      void'(stim.send_write(c, 20480));
+      void'(stim.send_write(c, 20480));
+    end
+    wait_idle(60000);
+    measure_rx = 0;
+
+    first = measure_first_data;
+    last = -1;
+    foreach (rx_take_log[i]) begin
+      if (rx_take_log[i]) last = i;
+    end
+    rate = rx_rate(100);
+    $display("FIGURE virus_start_ns %0.1f", (real'(measure_start + first) - 0.5) * period_ns);
+    $display("FIGURE virus_end_ns %0.1f", (real'(measure_start + last) - 0.5) * period_ns);
+    $display("bench: virus window of %0d cycles, %0d beats", last - first + 1, rx_beats);
+    $display("FIGURE rx_beats_per_cycle %0.3f", rate);
+    if (rate < 0.9995) fail($sformatf("rx_beats_per_cycle %0.3f below 1.0 on 4 KB H2CData", rate));
+  endtask
+
+  // ------------------------------------------------------------------
+  // RATES
+  // ------------------------------------------------------------------
+  task automatic rate_phase(int unsigned pdu_bytes, int max_r2tl, int unsigned buffer_bytes, int buffers,
+                            output real rate);
+    for (int c = 0; c < 16; c++) stim.config_conn(c, 15, c < 8, c < 8);
+    stim.config_register('h100, max_r2tl);
+    stim.config_send();
+    stim.peer_pdu_min = pdu_bytes;
+    stim.peer_pdu_max = pdu_bytes;
+    stim.auto_posts(0, buffers, buffer_bytes, buffer_bytes);
+    stim.auto_posts(1, buffers, buffer_bytes, buffer_bytes);
+    wait_stream();
+    start_rx_measure();
+    for (int c = 0; c < 16; c++) void'(stim.send_write(c, 8192));
+    wait_idle(30000);
+    measure_rx = 0;
+    rate = rx_rate(60);
+  endtask
+
+  task automatic test_rate_data();
+    real rate_small;
+    real rate_large;
+    max_cycles = 30000;
+    power_on();
+    b_latency_min = 64;
+    b_latency_max = 64;
+    stim.rx_pack_max = 4;
+    stim.misalign_mode = 1;
+    rate_phase(256, 1, 4096, 16, rate_small);
+    stim.rx_pack_max = 2;
+    rate_phase(4096, 2, 8192, 8, rate_large);
+    $display("bench: rx beats per cycle %0.3f on 256-byte PDUs, %0.3f on 4 KB PDUs", rate_small, rate_large);
+    $display("FIGURE rx_beats_per_cycle %0.3f", rate_small < rate_large ? rate_small : rate_large);
+    if (rate_small < 0.9995) fail($sformatf("rx_beats_per_cycle %0.3f on 256-byte H2CData", rate_small));
+    if (rate_large < 0.9995) fail($sformatf("rx_beats_per_cycle %0.3f on 4 KB H2CData", rate_large));
+  endtask
+
+  task automatic test_rate_control();
+    real spacing;
+    max_cycles = 30000;
+    power_on();
+
+    // capsules, with and without HDGST, writes among them
+    for (int c = 0; c < 64; c++) stim.config_conn(c, 15, c & 1, 0);
+    stim.config_send();
+    wait_stream();
+    stim.rx_pack_max = 8;
+    capsule_end_log.delete();
+    measure_capsules = 1;
+    for (int i = 0; i < 240; i++) begin
+      if (i % 4 == 0) void'(stim.send_write(i % 64, 512));
+      else void'(stim.send_command(i % 64, 8'h02, 4096));
+    end
+    wait_stream();
+    measure_capsules = 0;
+    spacing = mean_spacing(capsule_end_log);
+    $display("FIGURE cycles_per_capsule %0.3f", spacing);
+    if (spacing > 4.0005) fail($sformatf("cycles_per_capsule %0.3f over 4", spacing));
+    stim.auto_posts(0, 60, 512, 4096);
+    wait_idle();
+
+    // R2Ts on even connections, all from ring 0
+    for (int c = 0; c < 256; c += 2) stim.config_conn(c, 15, 0, 0);
+    stim.config_send();
+    for (int c = 0; c < 256; c += 2) void'(stim.send_write(c, 1024));
+    wait_stream();
+    while (model.sq_expect.size() > 0) @(negedge clk);
+    r2t_take_log.delete();
+    measure_r2t = 1;
+    for (int i = 0; i < 128; i++) stim.post_buffer(0, 1024);
+    wait_idle();
+    measure_r2t = 0;
+    if (r2t_take_log.size() != 128) fail($sformatf("%0d R2Ts measured, expected 128", r2t_take_log.size()));
+    spacing = mean_spacing(r2t_take_log);
+    $display("FIGURE cycles_per_r2t %0.3f", spacing);
+    if (spacing > 2.0005) fail($sformatf("cycles_per_r2t %0.3f over 2", spacing));
+  endtask
+
+  // ------------------------------------------------------------------
+  // LATENCY
+  // ------------------------------------------------------------------
+  // The last PDU of a grant is sent with the next write queued behind it. Earlier PDUs of the
+  // same grant go in the same transfer (moving the last header across beat boundaries) or in
+  // transfers of their own. Read capsules or short PDUs just ahead of it share the header path,
+  // so those cases are printed but not held to the limit.
+  task automatic latency_case(int conn, bit hd, bit dd, int pieces, bit same_transfer, int prefix, int pad,
+                              int unsigned first_length, int unsigned buffer_length, bit held = 1);
+    bit [127:0] r;
+    int cccid;
+    int ttag;
+    int unsigned r2to;
+    int unsigned r2tl;
+    int unsigned seed;
+    int unsigned step;
+    ntrx_transfer t;
+    stim.config_conn(conn, 15, hd, dd);
+    stim.config_send();
+    peer_manual[conn] = 1;
+    stim.post_buffer(conn & 1, buffer_length);
+    stim.post_buffer(conn & 1, 4096);
+    stim.post_buffer(conn & 1, 4096);
+    cccid = stim.send_write(conn, first_length);
+    void'(stim.send_write(conn, 2048));
+    wait_r2t(r);
+    wait_cycles(20);
+    ttag = r[47:32];
+    r2to = r[79:48];
+    r2tl = r[111:80];
+    seed = command_seed(conn, cccid);
+    step = r2tl / pieces;
+    t = new(conn);
+    for (int k = 0; k < prefix; k++) t.add_capsule(ntrx_transfer::make_entry(8'h02, 16'hFFF0 + k, 512, $urandom), hd, no_fix());
+    for (int p = 0; p < pieces - 1; p++) begin
+      t.add_h2cdata(cccid, ttag, r2to + p * step, step, seed, hd, dd, 0, 0, no_fix());
+      if (!same_transfer) begin
+        stim.raw_queue.push_back(t);
+        t = new(conn);
+      end
+    end
+    if (!same_transfer) begin
+      wait_stream();
+      wait_cycles(20);
+    end
+    t.add_h2cdata(cccid, ttag, r2to + (pieces - 1) * step, r2tl - (pieces - 1) * step, seed, hd, dd, 1, pad, no_fix(), 1);
+    latency_on = held && prefix == 0;
+    latency_info = !latency_on;
+    stim.raw_queue.push_back(t);
+    while (r2t_seen.size() > 0 || peer_queue.size() > 0 || model.outstanding_work() > 0 || !stream_idle()) begin
+      if (r2t_seen.size() > 0) stim.peer_answer(r2t_seen.pop_front());
+      wait_cycles(1);
+      if (cycle > max_cycles - 100) break;
+    end
+    latency_on = 0;
+    latency_info = 0;
+    peer_manual[conn] = 0;
+    wait_idle();
+  endtask
+
+  task automatic test_latency();
+    int worst;
+    max_cycles = 30000;
+    power_on();
+    stim.config_register('h100, 16);
+    stim.config_send();
+    latency_case(5, 1, 1, 1, 0, 0, 0, 2048, 4096);
+    latency_case(6, 1, 0, 2, 1, 0, 0, 2000, 4096);
+    latency_case(7, 1, 1, 3, 1, 0, 8, 3000, 4096);
+    latency_case(8, 0, 0, 2, 1, 0, 0, 700, 4096);
+    latency_case(9, 0, 1, 3, 1, 0, 4, 777, 4096);
+    latency_case(10, 1, 1, 2, 0, 0, 0, 1000, 4096);
+    latency_case(11, 1, 1, 1, 0, 0, 0, 6000, 4096);     // next grant of the same command
+    latency_case(12, 1, 0, 2, 1, 0, 0, 8192, 4096);
+    latency_case(13, 1, 1, 4, 1, 0, 0, 4096, 4096);
+    latency_case(14, 0, 0, 5, 1, 0, 0, 160, 4096, 0);
+    latency_case(15, 1, 1, 1, 0, 1, 0, 2048, 4096);
+    latency_case(16, 1, 1, 1, 0, 2, 0, 2048, 4096);
+    worst = 0;
+    foreach (latency_log[i]) begin
+      if (latency_log[i] > worst) worst = latency_log[i];
+    end
+    if (latency_log.size() < 10) fail($sformatf("only %0d latencies measured", latency_log.size()));
+    $display("FIGURE h2c_to_r2t_cycles %0d", worst);
+    assert (worst <= 7) else fail($sformatf("h2c_to_r2t_cycles %0d over 7", worst));
+  endtask
+
+  // ------------------------------------------------------------------
+  // ERRORS
+  // ------------------------------------------------------------------
+  int error_conn;
+
+  task automatic open_manual(int conn, bit hd, bit dd);
+    stim.config_conn(conn, 15, hd, dd);
+    stim.config_send();
+    peer_manual[conn] = 1;
+    wait_stream();
+  endtask
+
+  // A write with its buffer, up to its R2T.
+  task automatic grant_on(int conn, int unsigned length, output int cccid, output bit [127:0] r);
+    cccid = stim.send_write(conn, length);
+    stim.post_buffer(conn & 1, length);
+    wait_r2t(r);
+  endtask
+
+  task automatic send_raw(ntrx_transfer t);
+    stim.raw_queue.push_back(t);
+    wait_idle(20000);
+  endtask
+
+  // An H2CData PDU for grant r with some fields changed.
+  task automatic bad_h2cdata(int conn, bit hd, bit dd, pdu_fix_t fix, int datao_offset = 0, int extra = 0,
+                             int ttag_override = -1);
+    bit [127:0] r;
+    int cccid;
+    ntrx_transfer t;
+    open_manual(conn, hd, dd);
+    grant_on(conn, 2048, cccid, r);
+    t = new(conn);
+    t.add_h2cdata(cccid, ttag_override >= 0 ? ttag_override : int'(r[47:32]), r[79:48] + datao_offset,
+                  r[111:80] + extra, command_seed(conn, cccid), hd, dd, 1, 0, fix, 1);
+    send_raw(t);
+  endtask
+
+  task automatic test_errors();
+    ntrx_transfer t;
+    pdu_fix_t fix;
+    bit [127:0] r;
+    int cccid;
+    max_cycles = 60000;
+    power_on();
+
+    // empty TTAG list: 512 writes wait without buffers, then one more
+    for (int c = 0; c < 64; c++) stim.config_conn(c, 15, 0, 0);
+    stim.config_conn(70, 15, 0, 0);
+    stim.config_send();
+    stim.rx_pack_max = 8;
+    for (int i = 0; i < 512; i++) void'(stim.send_write(i % 64, 16 + i % 5));
+    wait_stream();
+    void'(stim.send_write(1, 64));
+    void'(stim.send_write(70, 300 * 1024));
+    void'(stim.send_write(70, 256 * 1024 + 1));
+    wait_stream();
+    while (model.sq_expect.size() > 0 && cycle < max_cycles - 100) @(negedge clk);
+    if (model.count_untagged_full != 1 || model.count_untagged_long != 2) begin
+      fail($sformatf("untagged writes: %0d for an empty list, %0d over 256 KB", model.count_untagged_full,
+                     model.count_untagged_long));
+    end
+    stim.peer_pdu_min = 1;
+    stim.peer_pdu_max = 12;
+    stim.auto_posts(0, 256, 64, 64);
+    stim.auto_posts(1, 256, 64, 64);
+    wait_idle();
+    void'(stim.send_write(3, 100));
+    stim.post_buffer(1, 100);
+    wait_idle();
+    stim.rx_pack_max = 3;
+    stim.peer_pdu_min = 256;
+    stim.peer_pdu_max = 2048;
+
+    // framing
+    error_conn = 100;
+    open_manual(error_conn, 0, 0);
+    fix = no_fix();
+    fix.hlen = 70;
+    t = new(error_conn);
+    t.add_capsule(ntrx_transfer::make_entry(8'h02, 1, 512, 1), 0, fix);
+    send_raw(t);
+
+    fix = no_fix();
+    fix.plen = 20;
+    bad_h2cdata(101, 0, 0, fix);
+    fix = no_fix();
+    fix.pdo = 8;
+    bad_h2cdata(102, 1, 0, fix);
+    fix = no_fix();
+    fix.pdo = 200;
+    open_manual(103, 0, 0);
+    t = new(103);
+    t.add_h2cdata(7, 9, 0, 100, 5, 0, 0, 1, 0, fix);
+    send_raw(t);
+
+    open_manual(104, 1, 0);
+    fix = no_fix();
+    fix.plen = 80;
+    t = new(104);
+    t.add_capsule(ntrx_transfer::make_entry(8'h02, 2, 512, 2), 1, fix);
+    send_raw(t);
+
+    // transfer cut inside a PDU whose header passed, and inside a common header
+    open_manual(105, 1, 1);
+    grant_on(105, 2048, cccid, r);
+    t = new(105);
+    t.add_h2cdata(cccid, r[47:32], r[79:48], r[111:80], command_seed(105, cccid), 1, 1, 1, 0, no_fix());
+    while (t.data.size() > 28 + 1000) void'(t.data.pop_back());
+    send_raw(t);
+    open_manual(106, 0, 0);
+    t = new(106);
+    t.add_capsule(ntrx_transfer::make_entry(8'h02, 3, 512, 3), 0, no_fix());
+    t.add_raw(5, 7);
+    send_raw(t);
+
+    // PDU type
+    open_manual(107, 0, 0);
+    fix = no_fix();
+    fix.pdu_type = 5;
+    t = new(107);
+    t.add_h2cdata(1, 2, 0, 64, 4, 0, 0, 1, 0, fix);
+    send_raw(t);
+
+    // header digests
+    fix = no_fix();
+    fix.bad_hdgst = 1;
+    bad_h2cdata(108, 1, 1, fix);
+    open_manual(109, 1, 0);
+    t = new(109);
+    t.add_capsule(ntrx_transfer::make_entry(8'h01, 4, 512, 4), 1, fix);
+    send_raw(t);
+
+    // TTAG, with no grant and with a wrong one
+    open_manual(110, 0, 0);
+    t = new(110);
+    t.add_h2cdata(5, 7, 0, 64, 6, 0, 0, 1, 0, no_fix());
+    send_raw(t);
+    bad_h2cdata(111, 0, 1, no_fix(), 0, 0, 'hABCD);
+
+    // DATAO and DATAL
+    bad_h2cdata(112, 1, 0, no_fix(), 32);
+    fix = no_fix();
+    fix.datal = 0;
+    bad_h2cdata(113, 0, 0, fix);
+    fix = no_fix();
+    fix.datal = 2049;
+    bad_h2cdata(114, 0, 1, fix);
+    bad_h2cdata(115, 1, 1, no_fix(), 0, 32);
+
+    // closed, twice
+    peer_manual[116] = 1;
+    for (int k = 0; k < 2; k++) begin
+      t = new(116);
+      t.add_h2cdata(11, 12, 0, 64, 7, 0, 0, 1, 0, no_fix());
+      send_raw(t);
+    end
+
+    // digest flags
+    open_manual(117, 0, 0);
+    grant_on(117, 2048, cccid, r);
+    t = new(117);
+    t.add_h2cdata(cccid, r[47:32], r[79:48], r[111:80], command_seed(117, cccid), 1, 0, 1, 0, no_fix());
+    send_raw(t);
+    open_manual(118, 0, 1);
+    grant_on(118, 2048, cccid, r);
+    t = new(118);
+    t.add_h2cdata(cccid, r[47:32], r[79:48], r[111:80], command_seed(118, cccid), 0, 0, 1, 0, no_fix());
+    send_raw(t);
+    open_manual(119, 1, 0);
+    t = new(119);
+    t.add_capsule(ntrx_transfer::make_entry(8'h02, 5, 512, 5), 0, no_fix());
+    send_raw(t);
+
+    // check order, two faults in one PDU
+    open_manual(120, 0, 0);
+    grant_on(120, 2048, cccid, r);
+    t = new(120);
+    t.add_h2cdata(cccid, 'h1FF ^ r[47:32], r[79:48], r[111:80], command_seed(120, cccid), 1, 0, 1, 0, no_fix());
+    send_raw(t);
+    fix = no_fix();
+    fix.bad_hdgst = 1;
+    bad_h2cdata(121, 1, 0, fix, 0, 0, 300);
+    bad_h2cdata(122, 0, 0, no_fix(), 64, 0, 301);
+    bad_h2cdata(123, 0, 0, no_fix(), 64, 64);
+    peer_manual[124] = 1;
+    t = new(124);
+    t.add_h2cdata(13, 14, 0, 64, 8, 1, 1, 1, 0, no_fix());
+    send_raw(t);
+
+    // the rest of a failing transfer is dropped, and the connection stays closed
+    open_manual(125, 0, 0);
+    grant_on(125, 2048, cccid, r);
+    t = new(125);
+    t.add_h2cdata(cccid, 'h1FF ^ r[47:32], r[79:48], r[111:80], command_seed(125, cccid), 0, 0, 1, 0, no_fix());
+    t.add_capsule(ntrx_transfer::make_entry(8'h02, 6, 512, 6), 0, no_fix());
+    t.add_capsule(ntrx_transfer::make_entry(8'h01, 7, 512, 7), 0, no_fix());
+    send_raw(t);
+    stim.bench_budget[125] = 0;
+    void'(stim.send_write(125, 4096));
+    stim.send_other(125);
+    wait_idle();
+    t = new(125);
+    t.add_h2cdata(cccid, r[47:32], r[79:48], r[111:80], command_seed(125, cccid), 0, 0, 1, 0, no_fix());
+    send_raw(t);
+
+    // reopened connections work again
+    for (int c = 100; c <= 125; c++) peer_manual[c] = 0;
+    traffic(100, 26, 1, 100, 5000, 256, 8192);
+    wait_idle();
+
+    // data digest errors and host write errors
+    stim.config_conn(130, 15, 1, 1);
+    stim.config_conn(131, 15, 0, 1);
+    stim.config_send();
+    stim.peer_bad_ddgst[130] = 1;
+    stim.peer_bad_ddgst[131] = 3;
+    stim.peer_pdu_min = 512;
+    stim.peer_pdu_max = 1024;
+    void'(stim.send_write(130, 6000));
+    void'(stim.send_write(131, 9000));
+    stim.auto_posts(0, stim.auto_post[0] + 4, 4096, 4096);
+    stim.auto_posts(1, stim.auto_post[1] + 4, 4096, 4096);
+    wait_idle();
+    bresp_error_pct = 100;
+    stim.peer_bad_ddgst[130] = 1;
+    stim.config_conn(132, 15, 0, 0);
+    stim.config_send();
+    wait_stream();
+    void'(stim.send_write(130, 3000));
+    void'(stim.send_write(132, 3000));
+    stim.auto_posts(0, stim.auto_post[0] + 2, 4096, 4096);
+    wait_idle();
+    bresp_error_pct = 0;
+    void'(stim.send_write(130, 3000));
+    wait_idle();
+    if (model.count_status[ST_DDGST] < 2 || model.count_status[ST_HOST] < 2 || model.count_status[ST_CLOSED] < 1) begin
+      fail($sformatf("records by status: %0d digest, %0d host, %0d closed", model.count_status[ST_DDGST],
+                     model.count_status[ST_HOST], model.count_status[ST_CLOSED]));
+    end
+    for (int code = 1; code <= 8; code++) begin
+      if (model.count_codes[code] == 0) fail($sformatf("no termination of code %0d was exercised", code));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // RESETS
+  // ------------------------------------------------------------------
+  task automatic busy_traffic(int first);
+    traffic(first, 8, 3, 2000, 12000);
+    wait_cycles(150);
+  endtask
+
+  task automatic test_resets();
+    longint stop;
+    max_cycles = 80000;
+    rst_n = 0;
+    por_n = 0;
+    wait_cycles(16);
+    rst_n = 1;
+    por_n = 1;
+    wait_until_run();
+
+    // rst_n in the middle of a receive transfer, with an access queued for the first cycle
+    stim.peer_pdu_min = 8192;
+    stim.peer_pdu_max = 16384;
+    stim.rx_pack_max = 2;
+    busy_traffic(0);
+    stop = cycle + 4000;
+    while (!(rx_current != null && rx_current.header_end.size() > 0 && rx_pos > 64
+             && rx_pos + 256 < rx_current.data.size()) && cycle < stop) @(negedge clk);
+    if (cycle >= stop) fail("no long receive transfer to reset into");
+    apply_reset(1, 0, 16);
+    stim.peer_pdu_min = 256;
+    stim.peer_pdu_max = 4096;
+    recover_and_check(20);
+
+    // rst_n with an AW on offer
+    busy_traffic(40);
+    awready_hold = 1;
+    stop = cycle + 4000;
+    while (host_awvalid !== 1'b1 && cycle < stop) @(negedge clk);
+    wait_cycles(3);
+    apply_reset(1, 0, 16);
+    wait_cycles(40);
+    awready_hold = 0;
+    recover_and_check(60);
+
+    // rst_n with a W beat on offer
+    busy_traffic(80);
+    wready_hold = 1;
+    stop = cycle + 4000;
+    while (host_wvalid !== 1'b1 && cycle < stop) @(negedge clk);
+    wait_cycles(2);
+    apply_reset(1, 0, 16);
+    wait_cycles(25);
+    wready_hold = 0;
+    recover_and_check(100);
+
+    // rst_n in the middle of a burst, with the controller ports stalled
+    busy_traffic(120);
+    wready_pct = 50;
+    stop = cycle + 4000;
+    while (!(aw_open.size() > 0 && aw_open[0].done > 0 && aw_open[0].done + 2 < aw_open[0].beats) && cycle < stop) begin
+      @(negedge clk);
+    end
+    cpl_ready_pct = 0;
+    r2t_ready_pct = 0;
+    sq_hold = 1;
+    wait_cycles(4);
+    apply_reset(1, 0, 16);
+    cpl_ready_pct = 100;
+    r2t_ready_pct = 100;
+    sq_hold = 0;
+    wready_pct = 100;
+    recover_and_check(140);
+
+    // por_n alone, then both together
+    busy_traffic(160);
+    apply_reset(0, 1, 16);
+    recover_and_check(180);
+    busy_traffic(200);
+    apply_reset(1, 1, 16);
+    recover_and_check(220);
+
+    // resets back to back, the second in initialization
+    apply_reset(1, 0, 16);
+    wait_cycles(30);
+    apply_reset(1, 0, 16);
+    recover_and_check(230);
+    $display("bench: %0d resets, %0d receive and %0d descriptor accesses in the first open cycle", resets_done,
+             first_access_rx, first_access_desc);
+    if (resets_done < 9) fail($sformatf("only %0d resets were applied", resets_done));
+    if (first_access_rx < 7 || first_access_desc < 7) fail("too few accesses in the first cycle after a reset");
+  endtask
+
+  // ------------------------------------------------------------------
+  // BACKPRESSURE
+  // ------------------------------------------------------------------
+  task automatic test_backpressure();
+    longint stop;
+    int stalled;
+    int taken;
+    max_cycles = 60000;
+    power_on();
+
+    // records keep flowing while the controller takes no entry
+    sq_hold = 1;
+    for (int c = 0; c < 8; c++) stim.config_conn(c, 15, c & 1, c >> 2);
+    stim.config_send();
+    for (int k = 0; k < 5; k++) begin
+      for (int c = 0; c < 8; c++) void'(stim.send_write(c, $urandom_range(6000, 500)));
+    end
+    stim.auto_posts(0, 40, 4096, 8192);
+    stim.auto_posts(1, 40, 4096, 8192);
+    stop = cycle + 30000;
+    while (model.outstanding_work() != model.sq_expect.size() && cycle < stop) @(negedge clk);
+    if (model.outstanding_work() != model.sq_expect.size()) fail("records stalled while sq_ready was low");
+    if (sq_taken != 0) fail("sq entries taken while sq_ready was low");
+    wait_cycles(500);
+    sq_hold = 0;
+    wait_idle();
+
+    // a full staging holds the stream, and nothing is lost
+    stim.config_conn(20, 15, 0, 0);
+    stim.config_send();
+    wait_idle();
+    sq_hold = 1;
+    capsule_end_log.delete();
+    measure_capsules = 1;
+    for (int i = 0; i < 100; i++) void'(stim.send_command(20, 8'h02, 1024));
+    stalled = 0;
+    stop = cycle + 5000;
+    while (stalled < 200 && cycle < stop) begin
+      @(negedge clk);
+      stalled = (rx_tvalid && rx_tready !== 1'b1) ? stalled + 1 : 0;
+    end
+    taken = capsule_end_log.size();
+    $display("bench: %0d capsules taken with sq_ready low", taken);
+    if (taken < 64) fail($sformatf("stream stopped after %0d capsules, before the 64-entry staging was full", taken));
+    if (taken >= 100) fail("stream never waited for the full staging");
+    measure_capsules = 0;
+    sq_hold = 0;
+    wait_idle();
+
+    // random readiness on every port
+    sq_ready_pct = 40;
+    cpl_ready_pct = 30;
+    r2t_ready_pct = 30;
+    awready_pct = 40;
+    wready_pct = 50;
+    b_latency_min = 1;
+    b_latency_max = 120;
+    rx_gap_pct = 10;
+    peer_delay = 30;
+    traffic(30, 24, 3, 200, 9000);
+    wait_idle();
+  endtask
+
+  // ------------------------------------------------------------------
+  // SMALL AND SPLIT PDUS
+  // ------------------------------------------------------------------
+  task automatic test_small_split();
+    max_cycles = 80000;
+    power_on();
+
+    // 256 KB command, its last grant one byte long at R2TO 2^18 - 1
+    stim.config_conn(40, 15, 1, 1);
+    stim.config_register('h100, 0);
+    stim.config_send();
+    stim.peer_pdu_min = 8192;
+    stim.peer_pdu_max = 65536;
+    stim.post_buffer(0, 245759);
+    stim.post_buffer(0, 16384);
+    stim.post_buffer(0, 4096);
+    void'(stim.send_write(40, 256 * 1024));
+    wait_idle();
+
+    // many small PDUs, packed and padded, on full rings posted at full rate
+    stim.config_register('h100, 2);
+    stim.config_send();
+    desc_follow = 0;
+    stim.misalign_mode = 1;
+    for (int r = 0; r < 2; r++) begin
+      for (int i = 0; i < 290; i++) stim.post_buffer(r, $urandom_range(3, 0) == 0 ? $urandom_range(64, 1)
+                                                                           : $urandom_range(16384, 1));
+    end
+    stim.peer_pdu_min = 1;
+    stim.peer_pdu_max = 300;
+    stim.peer_pad_pct = 20;
+    stim.rx_pack_max = 6;
+    rx_gap_pct = 15;
+    stim.rx_random_order = 1;
+    traffic(0, 24, 4, 1, 3000, 1, 16384);
+    stim.auto_posts(0, 0, 1, 1);
+    stim.auto_posts(1, 0, 1, 1);
+    wait_idle();
+    if ((model.ring_held_max[0] < RING_SLOTS && model.ring_held_max[1] < RING_SLOTS) || desc_blocked == 0) begin
+      fail($sformatf("rings held at most %0d and %0d slots, posts blocked %0d cycles", model.ring_held_max[0],
+                     model.ring_held_max[1], desc_blocked));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // CONFIGURATION
+  // ------------------------------------------------------------------
+  task automatic test_config();
+    bit [127:0] r;
+    int cccid;
+    ntrx_transfer t;
+    int values [4] = '{1, 3, 0, 48};
+    int unsigned lengths [4] = '{20000, 20000, 200000, 200000};
+    int buffers [4] = '{5, 2, 1, 2};
+    max_cycles = 60000;
+    power_on();
+
+    // MAX_R2TL, exact buffer counts on ring 1; 0 stands for 256 KB, as does a buffer length of 0
+    for (int k = 0; k < 4; k++) begin
+      stim.config_register('h100, values[k]);
+      stim.config_conn(25 + 2 * k, 15, k & 1, 0);
+      stim.config_send();
+      for (int i = 0; i < buffers[k]; i++) stim.post_buffer(1, 262144);
+      void'(stim.send_write(25 + 2 * k, lengths[k]));
+      wait_idle();
+    end
+
+    // grants wait for budget and resume on records
+    b_latency_min = 150;
+    b_latency_max = 200;
+    model.budget_strict = 1;
+    stim.config_register('h100, 16);
+    stim.config_conn(20, 1, 0, 0);
+    stim.config_conn(22, 2, 1, 0);
+    stim.config_send();
+    for (int i = 0; i < 8; i++) stim.post_buffer(0, 20480);
+    void'(stim.send_write(20, 65536));
+    void'(stim.send_write(22, 65536));
+    wait_idle();
+    model.budget_strict = 0;
+
+    // a larger limit on an open connection with grants under way
+    stim.config_conn(21, 1, 0, 1);
+    stim.config_send();
+    void'(stim.send_write(21, 131072));
+    stim.auto_posts(1, 8, 65536, 65536);
+    wait_cycles(400);
+    stim.config_conn(21, 6, 0, 1);
+    stim.config_send();
+    wait_idle();
+    b_latency_min = 4;
+    b_latency_max = 40;
+
+    // writes to unused addresses and groups not fully kept do nothing
+    stim.config_register('h100, 12);
+    stim.config_conn(51, 15, 0, 0);
+    stim.config_send();
+    stim.config_register('h101, 1);
+    stim.config_register('h1FF, 1);
+    stim.config_register('h8100, 1);
+    stim.config_send();
+    t = new(0, 1);
+    t.add_register(52, 15);
+    t.add_register(51, 0);
+    while (t.data.size() > 12) void'(t.data.pop_back());
+    stim.cfg_queue.push_back(t);
+    t = new(0, 1);
+    t.add_register('h100, 2);
+    void'(t.data.pop_back());
+    stim.cfg_queue.push_back(t);
+    stim.bench_budget[52] = 15;
+    wait_stream();
+    void'(stim.send_write(51, 70000));
+    void'(stim.send_write(52, 70000));
+    stim.auto_posts(0, 4, 65536, 65536);
+    stim.auto_posts(1, 4, 65536, 65536);
+    wait_idle();
+
+    // close, use while closed, reopen with digests
+    stim.config_conn(60, 15, 0, 0);
+    stim.config_send();
+    peer_manual[60] = 1;
+    grant_on(60, 1024, cccid, r);
+    stim.peer_answer(r);
+    wait_idle();
+    stim.config_conn(60, 0, 0, 0);
+    stim.config_send();
+    void'(stim.send_write(60, 1000));
+    stim.send_other(60);
+    t = new(60);
+    t.add_h2cdata(cccid, r[47:32], r[79:48], r[111:80], command_seed(60, cccid), 0, 0, 1, 0, no_fix());
+    stim.queue_pdu(60, t);
+    wait_idle();
+    stim.config_conn(60, 15, 1, 1);
+    stim.config_send();
+    peer_manual[60] = 0;
+    void'(stim.send_write(60, 5000));
+    stim.auto_posts(0, 2, 8192, 8192);
+    wait_idle();
+
+    // a configuration write acts before the PDU behind it
+    stim.config_conn(61, 15, 0, 0);
+    stim.config_send();
+    wait_stream();
+    stim.config_conn(61, 15, 1, 0);
+    stim.config_send();
+    void'(stim.send_write(61, 3000));
+    stim.auto_posts(1, 2, 8192, 8192);
+    wait_idle();
+    stim.config_conn(61, 15, 0, 1);
+    stim.config_send();
+    stim.send_other(61);
+    void'(stim.send_write(61, 3000));
+    wait_idle();
+
+    // every pair of digest enables
+    traffic(70, 8, 3, 100, 9000);
+    wait_idle();
+  endtask
+
+  // ------------------------------------------------------------------
+  // MEMORY BIST
+  // ------------------------------------------------------------------
+  task automatic test_bist(bit with_fault);
+    string macro;
+    max_cycles = 40000;
+    power_on();
+    traffic(0, 4, 1, 100, 3000);
+    wait_idle();
+
+    if (with_fault) begin
+      if (!$value$plusargs("fault=%s", macro)) macro = "u_payload_ram2.u_macro";
+      ntrx_sram_fault::instance_suffix = macro;
+      ntrx_sram_fault::word = 17;
+      ntrx_sram_fault::bit_index = 5;
+      ntrx_sram_fault::stuck_value = 1;
+    end
+    check_bist_result = 1;
+    expect_bist_fail = with_fault;
+    apply_reset(1, 0, 16, 1);
+    wait_until_run();
+    check_bist_result = 0;
+    if (bist_done !== 1'b1 || bist_fail !== with_fault) begin
+      fail($sformatf("after BIST bist_done %b bist_fail %b", bist_done, bist_fail));
+    end
+    if (with_fault) begin
+      ntrx_sram_fault::clear();
+      apply_reset(1, 0, 16);
+      wait_until_run();
+    end
+
+    // traffic after BIST, with bist_en moving outside reset
+    traffic(10, 8, 2, 100, 8000);
+    wait_cycles(100);
+    bist_en = 1;
+    wait_cycles(200);
+    bist_en = 0;
+    wait_idle();
+    apply_reset(1, 0, 16);
+    recover_and_check(30);
+  endtask
+
+  task automatic run_test();
+    case (test)
+      "workload":     test_workload();
+      "rate_data":    test_rate_data();
+      "rate_control": test_rate_control();
+      "latency":      test_latency();
+      "errors":       test_errors();
+      "resets":       test_resets();
+      "backpressure": test_backpressure();
+      "small_split":  test_small_split();
+      "config":       test_config();
+      "bist":         test_bist(0);
+      "bist_fault":   test_bist(1);
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+  endtask
