@@ -130,6 +130,9 @@ bytes and over the data bytes. ICReq and H2CTermReq carry no digests.
 
 The engine accepts no in-capsule data, so a CapsuleCmd's PLEN must be 72, or 76 with HDGSTF.
 
+PDO is checked on H2CData only. ICReq, H2CTermReq and CapsuleCmd carry no data, so their
+PDO is ignored.
+
 Throughput
 ~~~~~~~~~~
 
@@ -192,7 +195,8 @@ posted buffer of that ring, and its descriptor gives
 - R2TO, the bytes of this command granted before,
 - R2TL = min(bytes of the command not yet granted, buffer length, budget left, MAX_R2TL),
 
-where budget left is (BUDGET minus units in use) times 16 KB. A grant holds
+where budget left is (BUDGET minus units in use) times 16 KB, and 0 once the units in use
+reach BUDGET (a BUDGET written below the units in use only stops new grants). A grant holds
 ceil(R2TL / 16 KB) units of budget until its record is sent. Each H2CData PDU is checked
 against the outstanding grant in this order, and the first failing check decides the error:
 
@@ -227,8 +231,10 @@ LAST_PDU is not checked. The PDU whose data ends at R2TO + R2TL completes the gr
 grant of that connection, for the same command or for the next one in its list, is then
 issued. From the edge that accepts the last header beat (HDGST included) of a PDU that
 completes a grant, the next R2T descriptor or a termination reaches ``r2t_valid`` within
-seven cycles when nothing else contends for the port, as long as the ring has a posted
-buffer and the budget allows.
+seven cycles (counted in clock edges from the accepting edge to the edge that raises
+``r2t_valid``), as long as the ring has a posted buffer, the budget allows, ``r2t_ready`` is
+high, and no other PDU header, capsule, record or configuration write reaches the grant
+pipeline in those cycles. With such contention the descriptor can come later.
 
 Data of a PDU that passes is written to the grant's buffer at byte offset DATAO minus R2TO.
 
@@ -237,7 +243,11 @@ Fatal errors
 
 A failed check, and any of the errors below, is fatal to the connection. The engine sends
 one termination descriptor with the error code, sets the connection's BUDGET to 0 (closed),
-writes none of the failing PDU's data, and drops the rest of the transfer up to ``rx_tlast``.
+and writes none of the failing PDU's data. After an error found in the PDU itself (codes 1,
+2, 3, 8 and the DATAL disagreement with PLEN) the rest of the transfer up to ``rx_tlast`` is
+dropped. After an error found against the grant (codes 4, 5, 6 for a range, and 7) the
+transfer goes on: later PDUs of it are parsed as usual, so each later H2CData PDU of the
+closed connection gets its own termination with code 7.
 
 .. list-table::
    :header-rows: 1
@@ -262,6 +272,9 @@ writes none of the failing PDU's data, and drops the rest of the transfer up to 
      - a CapsuleCmd's HDGSTF differs from HDGST_EN
 
 An H2CData PDU on a closed connection is dropped with a termination of code 7 each time.
+A grant that is outstanding when its connection closes sends no record, and its buffer
+slot and the TTAGs of the connection's pending writes stay held until the next reset. A
+close sequence that frees them is not part of this version.
 When a transfer ends inside an H2CData PDU whose header passed, the data that arrived may
 already be written, and that PDU counts as a data digest error for its grant's record.
 
@@ -389,7 +402,7 @@ Every burst has ``awid`` 0, ``awsize`` 5 (32 bytes) and ``awburst`` INCR, at mos
 and never crosses a 4 KB boundary. ``awaddr`` is aligned to 32 bytes, and ``wstrb`` marks
 the bytes written. Every byte of placed data is written exactly once, and no other byte is
 written. Bytes of one grant may be combined into one beat across PDUs. ``host_bready`` is
-high except in power-on reset. The record of a grant leaves only after the responses of all
+high except in power-on reset, and rises within 8 cycles after ``por_n`` is released. The record of a grant leaves only after the responses of all
 bursts that carry its bytes.
 
 Resets
@@ -407,6 +420,10 @@ interconnect and the controller keep running. It keeps only what faces them:
   and their B responses are taken and discarded. New bursts start after that.
 - ``sq_``, ``cpl_`` and ``r2t_`` lose what they offer, and their valid falls in the first
   cycle of ``rst_n``.
+
+The first cycle of a reset is the cycle after the first clock edge that samples it low. A
+beat or handshake on that edge itself may or may not be taken. Host valids may stay high
+for up to 3 cycles into ``por_n``.
 
 After either reset the engine clears the grant words and threads the free lists of TTAGs
 and buffer slots. ``rx_tready`` and ``desc_ready`` stay low from the first cycle of reset

@@ -48,7 +48,9 @@ Front end to protocol
      - the parsed header, valid exactly three cycles after its lookup. ``h2c_err`` is 0 or
        the first failing front-end check (digest flags 8, header digest 3, DATAL 6 for a
        DATAL that disagrees with PLEN or is zero). ``h2c_has_data`` is set when the data
-       channel will carry at least one beat of this PDU. No backpressure.
+       channel will carry at least one beat of this PDU. No backpressure. A lookup can have
+       no event behind it, when the header fails a framing check in the cycle it leaves the
+       aligner, and the tracker then treats the lookup as void.
    * - ``h2c_hold``
      - from the tracker: while high, the front end takes no new beat from its skid. It is
        raised early enough that every lookup already made can finish.

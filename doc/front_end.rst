@@ -1,0 +1,274 @@
+Front end
+=========
+
+The front end takes the receive stream at the west edge and turns it into header events,
+submission entries, fatal errors, configuration writes and an aligned data channel. It holds
+the skid buffer, the aligner with its two byte funnels, two CRC32C units, the parser and the
+configuration registers. The signals it shares with the protocol part and the placement unit
+are given in *Unit interfaces*, section "Front end to protocol" and "Front end to placement".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - module
+     - job
+   * - ``ntrx_rx_skid``
+     - input registers, two-slot skid, the previous beat, ``rx_tready`` from a flop, the
+       in-transfer flag that survives ``rst_n``
+   * - ``ntrx_pdu_aligner``
+     - PDU boundaries, header channel, data channel, DDGST capture, framing checks, drops
+   * - ``ntrx_byte_funnel``
+     - one 32-byte window from the previous and current beat, shifted to lane 0 (two of them)
+   * - ``ntrx_crc32c``
+     - CRC32C check over 32-byte beats with a byte-exact end (header and data instances)
+   * - ``ntrx_pdu_parser``
+     - header checks, H2CData events, capsule and control entries, configuration writes
+   * - ``ntrx_config``
+     - HDGST_EN and DDGST_EN per connection, MAX_R2TL, BUDGET hand-off
+
+Pipeline
+--------
+
+A beat accepted at the west edge is in the skid register at the next edge, and the aligner
+works on it in the following cycle (T). The lookup of an H2CData header leaves in that
+cycle, and its event three cycles later:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - work
+   * - T
+     - aligner pass on the head beat: fields, header funnel, ``h2c_lookup_valid`` and
+       ``h2c_lookup_conn``; header register loads at the end of T
+   * - T+1
+     - parser reads the header register: fields, DATAL arithmetic, digest enables of the
+       connection; header CRC tree
+   * - T+2
+     - header CRC register update and residue compare; error priority; event registers load
+   * - T+3
+     - ``h2c_valid`` and its fields are high for one cycle, straight from flops
+
+The lookup is computed from the skid register and aligner state with no register in
+between. Synthesis puts its arrival at about 0.67 ns, and ``h2c_lookup_conn`` at about
+0.29 ns. The tracker should therefore start the grant read from ``h2c_lookup_conn`` and
+register ``h2c_lookup_valid`` rather than gate the read with it.
+
+Skid buffer
+-----------
+
+Every receive input is registered straight into one of two slots, each on its own clock
+gate. ``rx_tready`` is a flop that is high while at most one beat waits and ``ports_open`` is
+high. A third register keeps the beat taken last, loaded through a clock gate on each take,
+because headers and data straddle two beats. The aligner sees the head slot through a 2:1
+multiplexer and the previous beat straight from its register.
+
+The in-transfer flag follows every accepted beat and is reset by ``por_n`` only. While
+``rst_n`` is low the discard flag copies it, so after an engine reset the beats up to and
+including the next ``rx_tlast`` are accepted and dropped. ``rx_tready`` follows
+``ports_open`` one cycle later, so a beat offered in the first cycle of a reset can still be
+accepted. It is counted by the flag and dropped.
+
+Aligner
+-------
+
+The aligner makes one pass over the head beat per cycle. A pass finishes the current PDU's
+work in that beat and starts the next PDU where the current one ends. It takes the beat when
+nothing of it is left, and otherwise passes over the same beat again.
+
+- **Fields.** The first 8 bytes of a PDU come from one 8-byte rotation of the head beat,
+  merged with bytes kept from the previous beat when the common header straddles. Type,
+  flags, HLEN, PDO and PLEN give the kind, the header length sent on the header channel
+  and the framing verdict, all registered.
+- **Marks.** One cycle after the fields, three adders give the beat and lane of the last
+  PDU byte, the last data byte and the first DDGST byte, relative to the PDU's first beat.
+  Flags that say whether each lies in the head beat are compared for both outcomes of the
+  take and chosen by it.
+- **Header channel.** PDU bytes from 0, in 32-byte items with first, last, byte count and
+  lane mask, up to 24 or 28 bytes for H2CData, 72 or 76 for a capsule, 64 for ICReq and
+  PLEN or 64 for H2CTermReq. A control PDU's entry is released by an end item at its last
+  byte, so a PDU cut by the transfer end sends no entry. Configuration beats pass unshifted.
+  Framing and type errors and transfer cuts go as error items in stream order.
+- **Data channel.** H2CData data bytes from PDO to PLEN less the DDGST, one beat per cycle
+  through the data funnel. A data beat starts in the previous beat once the data has begun
+  ahead of the head beat. When the last data bytes lie behind the window end in the same
+  beat, the full window goes first and the short tail one cycle later from the previous
+  beat, so the stream does not stall.
+- **DDGST.** The four digest bytes are captured through a 4-byte rotation, in one or two
+  beats. The last data beat waits in the output register, not valid, until the digest is
+  complete. The data unit checks each PDU as its beats are taken, and ``ddgst_valid`` pulses
+  three cycles after the last beat is taken.
+
+An H2CData header that ends in the beat where its PDU starts leaves in that pass with its
+lookup. If it cannot (another header item in the same pass, a verdict outstanding or a
+configuration write pending) the beat is still taken, and the header leaves one pass later
+from the previous beat. A header that straddles from the previous beat must leave in the
+pass that completes it, since the beat before that is gone afterwards.
+
+Drops and errors
+~~~~~~~~~~~~~~~~
+
+Each last header item is counted until the parser returns its verdict. Data of a PDU moves
+only when every earlier PDU has its verdict, and an H2CData header leaves only when none is
+outstanding. A fatal verdict for an earlier PDU of the same transfer drops the rest of the
+transfer at once. One for the current PDU lets its own data finish, then drops. The parser
+ignores items of a transfer after its first fatal error, so one transfer gives at most one
+error.
+
+The framing verdict of an H2CData header that left in the same pass as its fields is known
+one cycle later. It reaches the parser on ``hdr_fault`` beside the header, and the event is
+suppressed. The lookup of such a header has no event behind it.
+
+When the transfer ends inside a PDU the aligner sends a framing error. An H2CData PDU whose
+header left ahead of the last beat ends its data with ``adata_last`` on the bytes that
+arrived, and with a one-byte beat when none did, and its verdict is ``ddgst_bad``. A header
+that ends in the last beat of a cut transfer gives no event.
+
+Digest checks
+-------------
+
+Both units process every beat as 32 bytes with the lanes past the end set to zero. The
+register is kept advanced by one beat, which takes the 32-byte advance out of the compare
+path. Zero padding advances the register by the missing bytes, so instead of undoing it the
+check compares against a value advanced by the same amount.
+
+- Header unit: the header is fed with its HDGST, and a correct header leaves the register
+  at the CRC32C residue. The expected value is a table of 32 constants indexed by the byte
+  count of the last beat. The check is ready in the cycle after the last beat.
+- Data unit: the data is fed without its DDGST, which arrives beside the last beat. The
+  received digest, inverted, is advanced by the padding through conditional 16, 8, 4, 2 and
+  1 byte zero advances over three stages. The check is ready two cycles after the last beat.
+
+The aligner registers the lane mask beside the byte count, which keeps the count's decode
+out of the 256-bit XOR tree.
+
+Parser
+------
+
+The parser takes one header item per cycle. H2CData items are always taken, so the event
+timing is fixed. Capsule and control items wait while the capsule register is in use and
+while a fatal error waits on ``perr_``. Configuration items wait until earlier writes are
+done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - output
+     - rule
+   * - ``h2c_err``
+     - 8 when HDGSTF or DDGSTF differs from the connection's enables, else 3 when HDGSTF is
+       set and the header digest fails, else 6 when DATAL is zero or differs from PLEN
+       minus PDO minus 4 for DDGSTF, else 0
+   * - ``h2c_has_data``
+     - PLEN is larger than PDO plus 4 for DDGSTF
+   * - ``perr_code``
+     - 1 framing and cuts, 2 PDU type (both found by the aligner), 8 and 3 for a capsule
+   * - ``cap_data``
+     - capsule bytes 8 to 71, or control PDU bytes 0 to 63 with zero past PLEN
+
+The capsule register is written in four regions, each on a clock gate, and is itself the
+``cap_data`` output. It is busy from a capsule's first beat until the entry is taken, which
+sets the capsule rate at one every four cycles.
+
+Configuration
+-------------
+
+A configuration item holds up to four writes, one per fully kept 8-byte group, which the
+parser sends one at a time. A CONN_CTRL write sets the connection's two digest enables and
+offers BUDGET on ``cfg_budget_*``. The next write, and the next PDU, wait until it is taken.
+MAX_R2TL is written at once. The 512 enable flops sit in sixteen banks of sixteen
+connections, each bank on a clock gate that runs only for a write to it or in reset.
+
+Throughput
+----------
+
+The stream moves at one beat per cycle for H2CData of 256 data bytes or more, with or
+without digests, packed in a transfer or one PDU per transfer. The passes that cost a cycle
+are listed below. None of them occurs in those streams.
+
+- A PDU under 64 bytes that starts at lane 8 or below holds its first beat until its marks
+  are known (one or two cycles).
+- Two header items due in one beat, such as capsule beats 1 and 2, or a control PDU's
+  last header item and its end item.
+- A header that cannot leave in the pass that completes a straddling common header.
+- A data beat of a PDU that waits for an earlier verdict, and a tail that collides with the
+  next PDU's first data beat.
+- The first beat after a configuration transfer waits for its writes.
+
+Verification
+------------
+
+The unit benches are in ``tb/unit``. ``ntrx_crc32c_tb`` checks both digest placements
+against a bitwise CRC32C in Python, including "123456789" (0xE3069283), all lengths from 1
+to 69 bytes and 300 random lengths up to 4,096, each with a correct and a one-bit-wrong
+digest. ``ntrx_front_tb`` replays streams written by ``ntrx_front_cases.py``, whose model
+gives the expected events, entries, errors, budget writes, data beats and verdicts. It checks
+every event against a lookup exactly three cycles earlier, no lookup while ``h2c_hold`` is
+high, and handshake stability on every output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - scenario
+     - content
+   * - ``mixed``
+     - random PDUs at random offsets: H2CData with and without digests and with padding,
+       capsules, ICReq, H2CTermReq, configuration transfers, bad digests, flags and DATAL,
+       framing and type errors, cut transfers; random gaps, readies and hold
+   * - ``engine_reset``
+     - ``rst_n`` for 16 cycles in the middle of a transfer, then the rest of it and a mixed
+       stream
+   * - ``rate_large``
+     - 4 KB H2CData, one per transfer, rotating over 16 connections, both digests
+   * - ``rate_single``, ``rate_packed``
+     - 256-byte H2CData one per transfer, and 256 to 700 bytes packed, digests on and off
+   * - ``capsules``
+     - back-to-back capsules with HDGST in one transfer
+
+``tb/unit/ntrx_front_tb.sh BUILD_DIR "SEEDS"`` builds the bench with Verilator and runs
+each seed of ``mixed`` with three ready and gap settings and of ``engine_reset``, then the
+rate runs. Seeds 1 to 13 and 20 to 70 passed in Verilator, a sample of them also in the
+simulator, and the rates came to 1.000 beats per cycle for the three H2CData streams and
+4.000 cycles per capsule.
+
+Size and timing
+---------------
+
+Synthesis at the SS corner with LVT and RVT cells, with the hierarchy kept and the internal
+ports left unconstrained, meets a clock of 850 ps, so every internal path is within about
+0.85 ns at 1.0 GHz. These figures are estimates before placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - module
+     - cells
+   * - ``ntrx_rx_skid``
+     - 1,425
+   * - ``ntrx_pdu_aligner``
+     - 6,792
+   * - ``ntrx_byte_funnel`` (two)
+     - 3,976
+   * - ``ntrx_crc32c``, data
+     - 3,656
+   * - ``ntrx_crc32c``, header
+     - 3,312
+   * - ``ntrx_pdu_parser``
+     - 2,928
+   * - ``ntrx_config``
+     - 1,644
+   * - total
+     - 23,774 (21,434 flattened)
+
+The longest paths run from the received digest through the data unit's 16 and 8 byte
+advances, from the aligner's state through the header funnel into the header register, and
+from the header register through the header unit's XOR tree, each at about 0.78 to 0.81 ns.
+
+The two funnels alone take about 4,000 cells, a 2:1 multiplexer for the merge and five
+rotation levels on 256 bits each, so the aligner comes out well above a one-funnel estimate.
+The 25 clock gates save about 1,800 enable multiplexers.
