@@ -417,7 +417,9 @@ interconnect and the controller keep running. It keeps only what faces them:
   to and including the next ``rx_tlast`` once it accepts again.
 - Host writes: an AW or W transfer on offer stays on offer until it is taken. The beats that
   the open bursts still owe are sent with ``wstrb`` 0, each burst with its own ``wlast``,
-  and their B responses are taken and discarded. New bursts start after that.
+  and their B responses are taken and discarded. New bursts start after that. Because the
+  reset is registered before it reaches the engine, beats taken in the first two cycles of
+  ``rst_n`` can still carry their data and strobes.
 - ``sq_``, ``cpl_`` and ``r2t_`` lose what they offer, and their valid falls in the first
   cycle of ``rst_n``.
 

@@ -113,9 +113,13 @@ macros, so that grants on connections of one parity spread their prefetch, post 
 placement reads over both.
 
 The payload staging takes one write beat and one read beat a cycle from single-port macros.
-Two beats are written as one 512-bit line into one bank pair while the other pair is read,
-and the pairs swap every cycle. Payload is staged from data byte 0, and the placement unit
-rotates it to the host address on the read side, where the buffer's address is known.
+Beats are interleaved over the four macros (beat *b* in macro *b* mod 4), so a reader and a
+writer that both walk forward meet in one macro at most once, and the write then waits one
+cycle in a holding register. The plan's first scheme, two beats written as one 512-bit line
+into one bank pair while the other pair is read, needed three beats of read buffering and a
+second line register to keep the rate at PDU ends, so it was dropped. Payload is staged from
+data byte 0, and the placement unit rotates it to the host address on the read side, where
+the buffer's address is known.
 
 Grant pipeline
 --------------

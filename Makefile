@@ -1,0 +1,23 @@
+BUILD ?= build
+SIGNOFF_CONFIG := signoff/ntrx.toml
+
+.PHONY: all ci check-lock check-function model bench signoff clean
+
+all: ci
+
+include tools/tools.mk
+include flow/flow.mk
+include tb/bench.mk
+include model/model.mk
+
+# CONTINUOUS INTEGRATION
+ci: check-function ci-flow
+
+check-lock:
+	signoff run $(SIGNOFF_CONFIG) --only lock --out $(BUILD)/signoff/lock
+
+check-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,359 @@
+Melk-NTRX implementation
+========================
+
+``ntrx`` is hardened flat in ASAP7 at 1.0 GHz, with its twelve SRAM macros placed by script
+around the data flow: beats enter on the west edge, payload leaves on the east edge, headers
+turn north to the controller ports and host buffers are posted from the south. The plan
+behind the layout is in *Melk-NTRX specification*, sections Floorplan and Power grid and IR
+drop.
+
+The flow runs by make (``flow/flow.mk``). The tools that run each step are listed in
+``tools/README.rst``.
+
+Floorplan
+---------
+
+We size the core from the synthesized cell area and the macros' LEF footprints, at the
+starting utilization of 52%, as a 3:2 rectangle on whole rows (0.27 um) and sites
+(0.054 um). The die adds a margin of 2.16 um (eight rows) on every side. The outline is
+recomputed at every synthesis until RTL freeze, when its size is written into the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - quantity
+     - value
+     - from
+   * - macro footprints
+     - 14,112 um²
+     - six 33.25 x 46.8, two 16.72 x 42, two 16.72 x 84, two 8.36 x 33.6
+   * - synthesized cells
+     - 11,371 um²
+     - synthesis of the full RTL, ``WC_ENTRIES`` 8
+   * - core area
+     - 49,006 um²
+     - (11,371 + 14,112) / 0.52
+   * - core
+     - 271.404 x 180.900 um
+     - 670 rows of 5,026 sites, 49,097 um² after rounding up
+   * - die
+     - 275.724 x 185.220 um
+     - core and margins
+
+The plan's coordinates are given on a core of 247 x 165 um. The west edge of each macro
+group scales with the core width, and the macros of a group keep their spacing, so the
+channels stay as drawn. South groups keep their offset from the south edge and north groups
+from the north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 16 42
+
+   * - group
+     - macros
+     - plan x (um)
+     - arrangement
+   * - payload staging
+     - four fakeram7_64x256
+     - 64 to 141
+     - 2 x 2 from 4 um above the south edge, rows 4.4 um apart, 10 um pin channel
+   * - SQE staging
+     - two fakeram7_64x256
+     - 64 to 141
+     - 2 um below the north edge, 10 um pin channel
+   * - command and grant
+     - two fakeram_256x64, two fakeregfile_128x64
+     - 145 to 214
+     - 2 um below the north edge; command pair with a 10 um channel (43.4 um wide), grant
+       pair with an 8 um channel (24.7 um wide), 1 um between the pairs' pinless edges
+   * - descriptor rings
+     - two fakeram_256x128
+     - 160 to 204
+     - 2 um above the south edge, 10 um pin channel
+
+The SRAM pins all lie on one long edge (M4). In every pair the west macro is mirrored (MY)
+and the east one is not, so both pin edges face the channel, where the bank logic sits.
+Macros take only R0, MY, MX and R180, are snapped to the site and row grid, and are fixed.
+The west band (x 0 to 62 um on the plan) stays free of macros for the skid, aligner, CRC
+trees and parser, and the east band takes the placement unit and the AXI master.
+
+A 2 um halo around every macro is cut out of the rows. In a 10 um channel that leaves 6 um
+of rows, which the tap cell step fills with its own taps, so no row beside a macro is
+without one.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 16 48
+
+   * - ports
+     - edge
+     - layers
+     - span on the plan's core
+   * - ``rx_*``
+     - west
+     - M4, M6
+     - whole edge
+   * - ``host_*``
+     - east
+     - M4, M6
+     - whole edge
+   * - ``sq_*``
+     - north
+     - M5, M7
+     - x 0 to 180
+   * - ``cpl_*``, ``r2t_*``
+     - north
+     - M5, M7
+     - x 180 to 247, above the command and grant RAMs
+   * - ``desc_*``
+     - south
+     - M5, M7
+     - x 140 to 230, below the rings
+   * - ``por_n``, ``rst_n``, ``scan_*``, ``bist_*``
+     - south
+     - M5, M7
+     - x 20 to 115
+   * - ``clk``
+     - south
+     - M5
+     - middle of the edge
+
+The north edge carries 729 pins, 0.37 um apart on average over two layers. Signals route on
+M2 to M7 (clocks on M4 to M7); M8 and M9 carry supply only.
+
+Power grid and bumps
+--------------------
+
+The grid is built in one pass (``flow/pdn.tcl``):
+
+- M1 and M2 rails along the rows.
+- M5 straps 0.12 um wide at a 2.16 um pitch and M6 straps 0.288 um wide at 4.32 um, for the
+  cells. Over every macro a macro grid of its own puts M5 and M6 straps on its M4 supply
+  bars, twice as dense over the payload staging.
+- M7 straps 0.544 um wide at a 10.8 um pitch, with a second set halfway between them over
+  the west band and over the payload staging, where the switching is densest.
+- A power-only mesh of 1.6 um straps on M8 (horizontal) and M9 (vertical), VDD and VSS
+  alternating every 5 um. The M9 straps are the block's supply pins.
+
+V6 and V8 cuts get a wider pitch than the default (0.34 by 0.08 um, and 0.114 um), because
+the default arrays break the spacing rules of the kit's deck.
+
+The bumps form one 50 um array over the block, centred on the die with a half-pitch offset,
+VDD and VSS alternating as on a checkerboard. On the current die that is 6 by 4 bumps, 12 a
+rail (the plan's 247 x 165 um core had 16). The M9 straps sit 2.5 um either side of every
+bump's centre, so each 16 um pad spans two straps of each rail. The sign-off sources are
+three points on each strap of the bump's own rail under its pad, written from the grid by
+``flow/bump_sources.tcl`` (``make bump-sources``) into ``signoff/ntrx.toml``.
+
+At 1.25 times the planned power (116 mW) each rail carries 166 mA, about 14 mA a bump, and
+no cell lies more than 50 um from a bump of either rail.
+
+Clocking
+--------
+
+The block has one clock port and one tree. The DPU's clock controller muxes the tester's
+clock ahead of ``clk``, so shift timing uses the same tree at 5 ns. Clock gates are ICG
+cells instantiated in the RTL (``ntrx_clock_gate``) with their test enable on ``scan_en``.
+
+Each SRAM clock pin (25 fF, about fifty flops' worth) gets a BUFx4 of its own, placed just
+outside the halo in front of the pin before placement and fixed there
+(``flow/sram_clock_buffers.tcl``). The tree builder then sees fourteen balanced sinks of
+ordinary size in place of large loads at its leaves: ten single-port clock pins and the read
+and write clocks of the two register files.
+
+Scan
+----
+
+Full scan uses 16 chains. Synthesis maps flops to DFFHQN only (DFFHQx4, DFFLQx4 and
+DFFASRHQNx1 have no scan twin and are barred). After the floorplan every DFFHQN is swapped
+for the SDFH of the same drive and threshold (``flow/scan_swap.tcl``). Both have QN only, so
+the function is unchanged while ``scan_en`` is low. After the first global placement the
+flops are stitched by location (``flow/scan_stitch.tcl``):
+
+- The flops are cut into 16 vertical stripes of equal count, one chain each, west to east.
+- A chain runs north through the west half of its stripe and back south through the east
+  half, so that both ends lie near the scan pins on the south edge.
+- SDFH inverts its scan input at QN, so a flop holds the complement of the one before it. A
+  chain of odd length ends in an inverter, and every chain then passes ``scan_in[i]`` to
+  ``scan_out[i]`` unchanged after as many cycles as it has flops.
+
+With 18,438 flops the chains hold 1,152 or 1,153 flops each. The order of every chain is
+written to ``build/flow/scan_chains.txt`` for the scan shift simulation. ``scan_en`` gets a
+buffer tree from design repair, because the flow times it at the functional period.
+
+Constraints
+-----------
+
+``flow/ntrx.sdc`` serves every mode, chosen by ``NTRX_MODE``. Times are in ps and loads in
+fF, the units of the ASAP7 libraries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 16 52
+
+   * - mode
+     - clock on ``clk``
+     - period
+     - case analysis
+   * - ``func``
+     - ``core_clk``
+     - 1,000 ps
+     - ``scan_en`` 0, ``bist_en`` 0
+   * - ``shift``
+     - ``scan_clk``
+     - 5,000 ps
+     - ``scan_en`` 1, ``bist_en`` 0
+   * - ``bist``
+     - ``core_clk``
+     - 1,000 ps
+     - ``scan_en`` 0, ``bist_en`` 1
+   * - ``flow``
+     - ``core_clk``
+     - 1,000 ps
+     - none
+
+Synthesis and placement run in ``flow``, which leaves both test controls free so that the
+scan enable tree and the shift paths are repaired at the functional period along with
+everything else. Sign-off reads the first three.
+
+Every mode has 30 ps of setup and 8 ps of hold uncertainty, 5% derates early and late on
+every cell and net, and 10% on the SRAM views, which exist at the typical corner only. Every
+input is driven by a BUFx4 and every output carries 10 fF. Port delays count from the mean
+clock arrival at the registers, through the sign-off helper ``at_mean_arrival``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ports
+     - input (ps)
+     - output (ps)
+     - min (ps)
+   * - ``rx_*`` (``rx_tready`` the only output)
+     - 350
+     - 300
+     - 0
+   * - ``host_*``
+     - 450
+     - 450
+     - 0
+   * - ``sq_*``, ``cpl_*``, ``r2t_*``
+     - 500
+     - 500
+     - 0
+   * - ``desc_*``
+     - 400
+     - 400
+     - 0
+   * - resets, scan and BIST
+     - 500
+     - 500
+     - 0
+   * - every port in ``shift``
+     - 2,500
+     - 2,500
+     - 0
+
+The SDC has no false paths, multicycle paths or clock groups. Its only exceptions are the
+case analyses of the table above, each with its reason in the file:
+
+- ``scan_en`` 0 in ``func`` and ``bist``: the scan muxes and the clock gates' test enables
+  pass functional data only.
+- ``scan_en`` 1 in ``shift``: every flop takes its scan input.
+- ``bist_en`` 0 in ``func`` and ``shift``: BIST is off. ``bist_en`` is sampled only during
+  reset, so this removes the paths from its edge register into the BIST sequencer alone.
+- ``bist_en`` 1 in ``bist``: the input stays high for the whole test.
+
+In ``shift`` the test enable of every ICG is held high, and OpenSTA then passes no clock
+edge through the gate. The flow's own report leaves the unconstrained-endpoint check out
+in that mode; sign-off times those registers.
+
+Sizes and margins
+-----------------
+
+- Utilization: 51.9% at the floorplan, 56.4% after scan swap, the SRAM clock buffers and
+  placement repair. Global placement aims at a density of 0.62. The tree and hold repair
+  still have to fit, so we keep placed utilization under 70%.
+- Halo and channels: a 2 um halo keeps cells off the pin edge's routing access. A 10 um
+  channel then leaves 6 um (111 sites of every row along the macros) for the bank logic of
+  a pair.
+- Taps: tap cells every 25 um, inside the kit's 30 um reach from any cell.
+- Scan: 18,438 flops in 16 chains of at most 1,153, so a full load takes 1,153 shift
+  cycles, 5.8 us at 5 ns.
+- SLVT: at most 25% of cells; 2.1% after synthesis and 8.5% after placement repair.
+
+Checks
+------
+
+``make ci-flow`` runs synthesis, floorplan, scan swap, power grid and placement, then:
+
+- ``check-placed``: legal placement, every macro fixed, inside the core, on the grid, of an
+  allowed orientation and free of overlaps, and every supply pin on its net with both grids
+  connected.
+- ``timing``: worst slack, total negative slack and the worst 20 paths with the unit of
+  their start and end points, for each mode. A query in the constraints that finds nothing
+  stops the run, and so does an endpoint without constraint in ``func``, ``bist`` or
+  ``flow``.
+- ``check-floorplan`` (``scripts/check_floorplan.tcl``): starting and placed utilization,
+  core aspect, halos free of cells, a channel in front of every pin edge, pin edges and
+  layers, macro orientation, 16 chains traced from ``scan_in`` to ``scan_out`` with lengths
+  within one flop and every scan flop on exactly one chain, and signal and clock layers no
+  higher than M7 with M8 and M9 carrying supply only.
+- ``early``: the sign-off command's early run on the placed DEF, which must end in SIGNOFF
+  PARTIAL.
+- ``equiv-place``: the placed netlist proved equal to the RTL with ``scan_en`` at 0 and the
+  scan outputs removed from both.
+
+Results
+-------
+
+Latest run on the full RTL, ``WC_ENTRIES`` 8, at the slow corner after global placement and
+design repair, with parasitics estimated from placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - result
+     - target
+   * - cells after synthesis
+     - 75,171
+     - about 50,000 (ceiling 100,000)
+   * - cell area after synthesis
+     - 11,371 um²
+     - about 7,000 um²
+   * - cells after placement
+     - 82,371
+     -
+   * - SLVT share after placement
+     - 8.5%
+     - at most 25%
+   * - core
+     - 271.4 x 180.9 um
+     - 3:2 at 52%
+   * - worst slack, ``func`` and ``bist``
+     - -24.0 ps (TNS -96 ps)
+     - -50 ps or better
+   * - worst slack, ``shift``
+     - 1,976 ps
+     - -50 ps or better
+
+The worst paths start at ``por_n`` and ``rst_n``, which reach ``ports_open`` through gates
+and from there the handshake logic of the scheduler, the rings and the placement tracker,
+within the 500 ps that the port budget leaves. Next come the grant-word pipeline of the
+solicitation tracker into the grant RAMs' read enable and the aligner's hold logic. The RTL
+still holds a
+combinational loop between the aligner's ``hdr_free`` and the parser's ``hdr_ready``. The
+early sign-off run fails on it (the timer cuts the loop at an arc that no
+``set_disable_timing`` names), and the equivalence check stops at it with no answer. With
+the loop cut in a scratch copy of the aligner, the same flow proved the placed netlist equal
+to its RTL in 64 s.
+
+Not run yet: clock tree, routing, extraction and hold at the fast corner. Via spacing in the
+power grid was checked against the deck's numbers by reading the via arrays, not by a DRC
+run.

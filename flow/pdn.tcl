@@ -1,0 +1,96 @@
+source flow/settings.tcl
+set out $::env(NTRX_OUT)
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $out/scan_swap.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
+set core_width [expr {double([$core dx]) / $dbu}]
+set core_height [expr {double([$core dy]) / $dbu}]
+set x_scale [expr {$core_width / [lindex $plan_core 0]}]
+set y_scale [expr {$core_height / [lindex $plan_core 1]}]
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2, then M5, M6 and M7 straps for the cells, then a power-only mesh on
+# M8 and M9 that the bumps feed. The M9 straps become the block's supply pins.
+define_pdn_grid -name core -voltage_domains Core -starts_with POWER -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
+
+# The west band (skid, aligner and both CRC trees) and the payload staging switch the most,
+# so their M7 straps are doubled, halfway between the others.
+set west_straps [expr {int(ceil(62.0 * $x_scale / 10.8))}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 8.1 \
+  -number_of_straps [expr {2 * $west_straps}]
+set payload_offset [expr {floor((64.0 * $x_scale) / 10.8) * 10.8 + 8.1}]
+set payload_straps [expr {int(ceil(78.0 / 10.8))}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset $payload_offset \
+  -number_of_straps [expr {2 * $payload_straps}]
+
+# VDD and VSS straps alternate every 5 um, a quarter pitch either side of each bump's centre,
+# so every 16 um pad spans two straps of each rail.
+set die [$block getDieArea]
+set die_center_x [expr {double([$die xMin] + [$die xMax]) / 2 / $dbu}]
+set die_center_y [expr {double([$die yMin] + [$die yMax]) / 2 / $dbu}]
+set mesh_pitch 10.0
+set m9_offset [expr {fmod($die_center_x + $bump_pitch / 2 - $mesh_pitch / 4 - $core_x, $mesh_pitch)}]
+set m8_offset [expr {fmod($die_center_y + $bump_pitch / 2 - $mesh_pitch / 4 - $core_y, $mesh_pitch)}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch $mesh_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $mesh_pitch -offset $m9_offset
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Vias of the default pitch put V6 and V8 cuts closer than the deck allows.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# MACRO GRIDS
+# The SRAM supply pins are M4 bars across the whole macro. M5 and M6 straps over each macro
+# pick them up, twice as dense over the payload staging.
+define_pdn_grid -name payload_macros -macro -instances {.*u_payload_ram[0-3]\.u_macro} \
+  -voltage_domains Core -starts_with POWER -halo $macro_halo
+add_pdn_stripe -grid payload_macros -layer M5 -width 0.12 -pitch 1.08 -offset 0.54
+add_pdn_stripe -grid payload_macros -layer M6 -width 0.288 -pitch 2.16 -offset 0.54
+add_pdn_connect -grid payload_macros -layers {M4 M5}
+add_pdn_connect -grid payload_macros -layers {M5 M6}
+add_pdn_connect -grid payload_macros -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+define_pdn_grid -name other_macros -macro -default \
+  -voltage_domains Core -starts_with POWER -halo $macro_halo
+add_pdn_stripe -grid other_macros -layer M5 -width 0.12 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid other_macros -layer M6 -width 0.288 -pitch 4.32 -offset 1.08
+add_pdn_connect -grid other_macros -layers {M4 M5}
+add_pdn_connect -grid other_macros -layers {M5 M6}
+add_pdn_connect -grid other_macros -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen -failed_via_report $out/pdn_failed_vias.rpt
+
+# CHECKS
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning -error_file $out/pdn_$net.rpt
+}
+
+write_db $out/pdn.odb
+write_def $out/pdn.def
