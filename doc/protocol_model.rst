@@ -1,0 +1,417 @@
+Grant protocol models
+=====================
+
+The grant protocol is the state that the solicitation tracker and the R2T scheduler share:
+the grant word of each connection, the command table with its write lists and free list, and
+the descriptor rings. We checked it in Murphi before writing the tracker and scheduler RTL,
+with two models at the smallest size at which requests collide. ``make model`` runs both
+with rumur, outside CI. Every configuration must finish within five minutes at two threads,
+and a run that does not finish fails.
+
+The models gave nine counterexamples. One is the slot release of the plan review, checked
+again, and the other eight are gaps in the plan as first written. Each is closed by a
+decision below. Each of these decisions is a switch in its model, and ``make model`` also
+checks that every counterexample comes back when its switch is turned off.
+
+Message model
+-------------
+
+``model/grant_messages.m`` takes one event at a time: a capsule, an H2CData header, a BUDGET
+write, a buffer post, or a verdict leaving the placement unit. It keeps the engine's state as
+the design packs it:
+
+- the grant word of each connection (budget limit, budget in use, grant valid, the TTAG being
+  granted and the TTAG after it, next expected DATAO, the grant's last byte offset),
+- command entries (CCCID, link to the next TTAG of the write list or of the free list, list
+  tail in the head entry, buffer slot of the current grant),
+- the free TTAG list with its head and tail,
+- one descriptor ring as a pool (posted list in order, free slots, fill count of each slot),
+  and the ring's queue of connections waiting for a buffer,
+- the verdicts on their way through placement, in header order, followed by the record,
+  budget return, slot release and TTAG release of each grant.
+
+Two connections draw from one ring, as connections 0 and 2 do. Connection 0 has two writes
+and connection 1 has one. Sizes are counted in blocks: a write is four blocks, a buffer two
+and a budget unit two, so every write takes two grants of two PDUs. Limits are 1 or 2 units.
+The correct host answers each R2T it has received with one PDU a block. The faulty host may
+also send one PDU with any TTAG, DATAO and DATAL (one or two blocks) at any time, and every
+PDU that the grant does not expect must end in a termination and close the connection. The
+poster posts a buffer into any free slot at any time. The controller writes BUDGET (close,
+reopen, change) and resends a write that was forwarded without a TTAG.
+
+Pipeline model
+--------------
+
+``model/grant_pipeline.m`` steps the tracker's read-modify-write of the grant word one cycle
+at a time. Each operation goes through these stages, counted from the cycle ``L`` in which
+its grant word is read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - cycle
+     - stage
+     - work
+   * - L
+     - read
+     - grant word read by connection, from the lookup or from the arbiter
+   * - L+1
+     - GW
+     - grant word register, command entry reads issued for the head and next TTAGs
+   * - L+2
+     - CE
+     - command entry register
+   * - L+3
+     - GC
+     - grant check, with the parsed header (``h2c_valid``) arriving in this cycle
+   * - L+4
+     - GU
+     - grant update and scheduling, grant word and command entry writes
+
+Operations come from five requesters: H2CData lookups from the front end (no backpressure
+other than ``h2c_hold``), grant issue for a new write (capsule), budget returns (records),
+BUDGET writes, and wake-ups from the ring when its prefetch flops fill. Two connections
+share one ring of two slots. In the arbiter configuration every other connection appears as
+lookups on a closed connection. Connection 0 has two writes and connection 1 has one, each two blocks long.
+Buffers are one or two blocks, so a write takes one or two grants. Each connection starts
+with a limit of one unit, so its next grant waits for the record of the one before, and the
+controller may close connection 0 or raise its limit while its operations are in flight.
+The ring's head buffer sits in prefetch flops that take two cycles to refill after a take.
+
+A copy of the same state is updated one operation at a time, in pipeline order, and every
+operation's view of the grant word and command entries is compared with it when the
+operation computes its result.
+
+Properties
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - property
+     - checked as
+   * - ownership
+     - A TTAG belongs to at most one write, and a free TTAG has no owner. A buffer slot is
+       granted only from the posted list and to one grant at a time. Data is written only to
+       a slot that its grant still holds. In the pipeline model, no grant word write is
+       lost: once a connection has no operation in flight, its word equals the sequential
+       copy.
+   * - data
+     - Every placed block lands in the buffer of the grant that covers it, at DATAO minus
+       R2TO, exactly once. A record with last set follows the placement of all the write's
+       blocks. A correct PDU never fails a check on an open connection. In the pipeline
+       model, the grant word and command entries that each operation uses equal those of
+       the sequential copy.
+   * - order
+     - A grant always covers the oldest pending write of its connection, and records of a
+       connection leave in grant order. The grant word's next TTAG equals the head entry's
+       link, and the head entry holds the list tail. In the pipeline model, operations take
+       effect in the order in which they enter the pipeline, and a BUDGET write enters
+       before any later PDU's lookup.
+   * - deadlock
+     - From every reachable state, a state can be reached in which every write has ended
+       (placed, or ended with status 2 on a closed connection) and every TTAG, slot and
+       budget unit is free again (rumur ``liveness``). In the pipeline model, a request that
+       waits for the arbiter enters within eight cycles, even when lookups come every cycle.
+
+Results
+-------
+
+Times are for the verifier alone at two threads. Each configuration is the model with a few
+constants changed by ``model/model.mk``. The whole of ``make model`` takes about 20 minutes,
+most of it in compiling the generated verifiers. The message model's state is 362 bits and the
+pipeline model's 627 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 12 8 10
+
+   * - configuration
+     - what it adds
+     - states
+     - time
+     - result
+   * - messages_correct
+     - correct host, three TTAGs, three slots
+     - 106,879
+     - 5 s
+     - pass
+   * - messages_faulty
+     - one faulty PDU
+     - 1,274,678
+     - 79 s
+     - pass
+   * - messages_budget
+     - two BUDGET writes (close, reopen, change), two slots
+     - 731,286
+     - 26 s
+     - pass
+   * - messages_reopen
+     - one faulty PDU and one BUDGET write, two slots
+     - 1,313,164
+     - 65 s
+     - pass
+   * - messages_two_tags
+     - two TTAGs for three writes (empty free list), one faulty PDU
+     - 947,201
+     - 43 s
+     - pass
+   * - pipeline_correct
+     - correct host, with liveness
+     - 514,220
+     - 50 s
+     - pass
+   * - pipeline_faulty
+     - faulty PDU one cycle behind an operation of its connection
+     - 6,784,889
+     - 134 s
+     - pass
+   * - pipeline_budget
+     - close or limit change of connection 0 with its operations in flight
+     - 4,858,755
+     - 81 s
+     - pass
+   * - pipeline_arbiter
+     - lookups of other connections in any cycle, wait bound of eight cycles
+     - 4,169,540
+     - 101 s
+     - pass
+
+Every property holds in every configuration. The last three check safety only (see below).
+Four cover checks show that the runs reach the paths that matter: a write forwarded without
+a TTAG, a close that cuts a grant, a wake-up from the ring, and two PDUs of one connection a
+cycle apart. Each is an invariant that ``make model`` expects to fail.
+
+Counterexamples
+---------------
+
+Rumur searches breadth first, so the traces are short. They are told here in port terms.
+
+Message model
+~~~~~~~~~~~~~
+
+**Slot freed when the ring head passes it** (``SLOT_FREED_BY_RECORD`` off). Writes on
+connections 0 and 1 both wait for a buffer. A buffer is posted in slot 0 and granted to
+connection 0, the ring head passes the slot, the poster posts again into slot 0, and it is
+granted to connection 1. Two grants now own slot 0. This is the plan review's first finding
+again, and the pool with release at the record removes it.
+
+**Close with work in flight** (``CLOSE_DRAINS`` off). Write 1 on connection 0 is granted two
+blocks. The faulty host sends one PDU that carries the whole grant, and the correct host's
+first PDU for it then finds no grant outstanding and fails the TTAG check, so the connection
+closes while the grant's data is still on its way. A BUDGET write reopens the connection with no budget
+in use, and the grant's record then returns a unit that is not in use. Without the reopen,
+the liveness check fails instead, because the TTAGs of the writes still queued and the slot
+of a grant cut by the close are never freed.
+
+**Budget lowered below the units in use** (``BUDGET_LEFT_SATURATES`` off). BUDGET is raised
+to 2, two grants hold a unit each, and BUDGET is written to 1. The subtraction wraps, the
+next grant is issued, and three units are in use against a limit of 1.
+
+**Grant waiting for a buffer** (``POST_WAKES_WAITER`` off). Connection 0's first write finds
+the ring empty. The next buffer goes to connection 1, whose write arrives after the post.
+Buffers posted later find no event on connection 0 to try its grant again, so its write
+never gets an R2T.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+**Stage contents forwarded** (``FORWARDING`` 0, as first planned). Two capsules of
+connection 0 enter the pipeline one cycle apart. The second one's grant word register takes
+the first one's stage contents, which hold the word as the first one read it (an empty
+list). The second write becomes the head, and the first is lost from the list.
+
+**Writes forwarded, check and update in separate stages** (``FORWARDING`` 1). Every grant
+word write reaches every younger copy, but the result of an operation exists only in its GU
+stage. The correct host sends the two PDUs of one grant with their last header beats one
+cycle apart. The second PDU is checked in GC while the first is in GU, against next DATAO
+before the first PDU, and fails the DATAO check.
+
+**Command entries not forwarded** (``ENTRY_FORWARD`` off). Two capsules of connection 0
+enter two cycles apart. The first makes its write the head. The second's grant word is
+forwarded and names that head, but its command entry read was addressed from the word before
+the forward, so it has no copy of the head entry and cannot link the new write behind it.
+
+**Prefetch flops without a valid bit** (``PREFETCH_VALID`` off). Connections 0 and 1 each
+make a write the head one cycle apart, with two buffers posted. The first grant takes the
+buffer in the prefetch flops. The flops still show it while the refill read is on its way,
+and the second grant takes the same slot.
+
+**No hold for waiting requests** (``HOLD_ARBITER`` off). PDUs of other connections arrive
+every cycle. A capsule's grant issue request waits, and after eight cycles it still has not
+entered the pipeline.
+
+Decisions
+---------
+
+These points were open in the specification, or found wrong by the models. The RTL follows
+them. Those seen at the ports belong in *Melk-NTRX interface*, which so far states the
+budget rule (the close sequence is discussed below).
+
+Closing a connection with work in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fatal error or a BUDGET write of 0 can close a connection that has a grant outstanding,
+grants whose data is still being written, and writes queued behind them.
+
+- The close clears the limit and grant valid, and sends a close marker into the verdict
+  stream behind every verdict of that connection already sent. The marker carries the head
+  TTAG, whether a grant was cut, the cut grant's slot, and the bytes of that grant not yet
+  received.
+- Grants that were already complete finish as usual (record, budget return, slot release,
+  and TTAG release on the write's last grant).
+- When the marker leaves the placement unit, every earlier host write of the connection has
+  its response. The protocol part then frees the cut grant's slot and returns its budget.
+  Its R2TL is the slot's fill count plus the unreceived bytes. It then walks the detached
+  write list from the head, reading each link before the entry goes onto the free list.
+  Every write in the list ends with one record of status 2, bytes 0 and last set, and its
+  TTAG is freed.
+- The record of the write whose grant was cut carries that grant's buffer ID and counts as
+  the grant's record, so records of the connection stay in grant order.
+- A non-zero BUDGET write to a closed connection waits until the connection's budget in use
+  is zero, that is, until every grant of the old session has its record. The front end
+  already waits for every BUDGET write, so the receive stream stalls for that time. After
+  the wait, the old session can return nothing to the new one.
+
+*Melk-NTRX interface* (Fatal errors) now leaves the close sequence out of this version: the
+cut grant sends no record, and its slot and the pending writes' TTAGs stay held until reset.
+That version still meets the reopen counterexample, because grants that were complete at
+the close return their budget after a reopen. Waiting for the units in use to reach zero
+does not help there, since the cut grant's units never return and the tracker cannot count
+them (the grant word does not hold R2TO). It would need a session bit instead (the spare
+grant word bit, copied into each command entry at allocation), so that records of the old
+session return no budget. The close marker needs no such bit and also frees the slot and
+the TTAGs. The two versions must be reconciled before the tracker RTL is written.
+
+Budget
+~~~~~~
+
+- Budget left is BUDGET minus the units in use when that is positive, and 0 otherwise.
+  Lowering BUDGET below the units in use only stops new grants until records bring the
+  units down.
+- Units in use never exceed the largest BUDGET (15), so 4 bits hold them. This frees one bit
+  of the grant word.
+
+Write lists
+~~~~~~~~~~~
+
+- The capsule handler writes the new entry (CCCID, length, end-of-list link, no slot) when it
+  allocates the TTAG, before the grant issue request enters the tracker.
+- The grant word caches the head entry's link as its next TTAG. An append to a list of one
+  entry writes both the head entry's link and the grant word's next TTAG.
+- When the head advances, the list tail moves from the old head entry to the new one.
+- A 9-bit TTAG has no spare value. The end of a list is a link equal to the entry's own
+  TTAG. An empty list is marked in the last offset field, which has no use while no grant
+  is outstanding, so the bit freed above stays spare.
+
+Grant issue
+~~~~~~~~~~~
+
+- A grant is tried on every event that can enable one: an append to an empty list, a header
+  that completes a grant, a budget return, a BUDGET write, and a wake-up from the ring.
+- The prefetch flops carry a valid bit, cleared by a take and set when the refill read
+  returns. A grant that finds it clear does not issue.
+- A connection whose head cannot be granted for lack of a buffer joins its ring's wait
+  queue (one bit a connection and a FIFO of up to 128 connections). When the prefetch flops
+  hold a buffer and the queue is not empty, a wake-up for the connection at its head enters
+  the grant pipeline. Like any other grant, it takes the oldest posted buffer.
+
+Forwarding in the grant pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan forwarded the newest stage contents of the same connection into the grant word
+register. That forwards the word as an older operation read it, not as it will write it.
+The pipeline model passes with the following. Without the forwarding of writes, of results
+or of command entries it gives the counterexamples above.
+
+- Every grant word write is forwarded into every younger operation of the same connection
+  in the read, GW and CE stages. This includes the read issued in the cycle of the write,
+  because the register file returns the old word.
+- An operation makes all its decisions in GC: the check, next DATAO, completion, the advance
+  of the list, the grant decision with its slot from the prefetch flops, and the new budget
+  in use. The operation directly behind it on the same connection takes that result from
+  the GU stage register when it reaches GC. This makes the loop one stage long, so two
+  PDUs of one grant one cycle apart both pass, and a PDU behind a grant-completing PDU is
+  checked against the new grant exactly as a one-at-a-time engine would check it.
+- The model computes the whole result in GC. The R2TL and last-offset arithmetic can stay in
+  GU if the operation behind does its DATAL check (the last check in the order) in GU
+  against the forwarded word. We did not model that split.
+- Every command entry write is forwarded into the entry copies of younger operations with
+  the same TTAG. An operation also carries the entries it read and wrote, and a younger
+  operation whose forwarded word now names a head or next TTAG that it did not read takes
+  that entry from the operation ahead. An append carries the new write's entry, and an
+  advance carries the new head's entry.
+- With this forwarding no operation is ever stalled, so the lookups need no backpressure.
+
+Arbiter
+~~~~~~~
+
+- An H2CData lookup always takes the read port in its cycle. Any other request still
+  waiting at the end of a cycle raises ``h2c_hold`` for the next cycle, which leaves the
+  read port free. Capsules, records, BUDGET writes and wake-ups then take turns in round
+  robin. At the model's size no request waits more than eight cycles.
+- ``cfg_budget_ready`` is given in the cycle in which the BUDGET write enters the pipeline.
+  The front end makes no lookup before then, so the write takes effect before any PDU
+  behind it.
+
+Buffer offset and grant length
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grant word holds next DATAO and the last offset but not R2TO, so the tracker cannot form
+DATAO minus R2TO or the grant's R2TL. A PDU passes only at the next expected DATAO, so its
+offset in the buffer equals the bytes already accepted for the grant. The placement unit
+keeps that count as the slot's fill count, and the grant's R2TL is the count after its last
+PDU. The message model places every block at the fill count and checks it against DATAO
+minus R2TO.
+
+Points the RTL must still settle
+--------------------------------
+
+These are outside what the models check, but the models had to assume an answer.
+
+- Each header needs two command entries: the head entry for the verdict's slot and CCCID,
+  and the next entry for the R2T that may follow. The plan counted only the second. The
+  command table is two single-port macros banked by TTAG bit 0, so the two reads collide
+  when both TTAGs have the same bit 0, and an append also writes up to two entries. The
+  model takes both reads in one cycle and ignores port conflicts.
+- A fatal error is found in GC, three cycles after its lookup, so up to three later headers
+  of the same transfer can already be in the pipeline. The interface says the rest of the
+  transfer is dropped, while a PDU on a closed connection gets a termination of code 7. The
+  tracker can tell them apart only if each header event says whether it starts a new
+  transfer. The pipeline model treats every later header as a new transfer.
+- The close marker and the verdict's offset and length (above) change what the tracker
+  sends to the placement unit, and *Unit interfaces* must follow.
+
+What the models leave out
+-------------------------
+
+- Sizes are the smallest at which requests collide: two connections, three writes, two or
+  three slots, one ring, and blocks in place of bytes. Every write has the same length, and
+  the message model always grants two blocks (a budget-limited R2TL below the buffer length
+  is left to the testbench). MAX_R2TL, digests, framing errors, untagged writes over 256 KB,
+  resets and BIST are not modeled.
+- The message model takes each event whole. The walk of a closed connection's list runs in
+  one step, and host writes and their responses are one step in order, as AXI gives them for
+  one ID.
+- In the message model the faulty host sends one PDU. The combination of a faulty PDU with
+  two BUDGET writes ran past five minutes, so faulty PDUs are checked with no BUDGET write
+  and with one (the reopen after a fatal error), and two BUDGET writes with a correct host.
+- The message budget configuration uses two slots. With two slots both buffers are held by
+  the outstanding grants, so a BUDGET written below the units in use cannot lead to a grant
+  there. With three slots the same configuration passed once (6,039,772 states, 270 s),
+  too close to the limit to keep in ``make model``. The budget wrap counterexample runs
+  with three slots.
+- In the pipeline model only connection 0 sends the faulty PDU, with one of its own TTAGs,
+  and only one cycle behind one of its operations, where the forwarding decides the
+  outcome. Other distances are left to the message model. BUDGET writes only close
+  connection 0 or raise its limit, with no reopen.
+- The pipeline faulty, budget and arbiter configurations check safety only, because rumur's
+  liveness pass did not finish within five minutes at that size. Liveness is checked with
+  the correct host.
+- The pipeline model has no placement unit, termination descriptors or R2T port
+  backpressure. A record is a request that may arrive at any time after its grant
+  completes. Port conflicts on the single-port command and ring macros are ignored.
+- Records, host writes and posts arrive at any time in both models, but without their own
+  ports' timing. The ring refill latency is taken as two cycles.

@@ -1,0 +1,94 @@
+# PROTOCOL MODELS
+BUILD ?= build
+MODEL_DIR ?= $(BUILD)/model
+RUMUR ?= rumur
+MODEL_CC ?= cc
+MODEL_THREADS ?= 2
+MODEL_TIMEOUT ?= 300
+
+.PHONY: model model-pass model-counterexamples model-tool
+
+model: model-pass model-counterexamples
+
+model-tool:
+	@command -v $(RUMUR) >/dev/null 2>&1 || { \
+	  echo "model: $(RUMUR) not found; install the Debian package rumur" >&2; exit 1; }
+	@mkdir -p $(MODEL_DIR)
+
+# $(call model_const,NAME,VALUE) rewrites one constant of a model
+model_const = -e 's/^\(  $(1) *:\) [^;]*;/\1 $(2);/'
+
+# $(call model_build,RUN,MODEL,EDITS)
+define model_build
+	sed $(3) model/$(2).m > $(MODEL_DIR)/$(1).m
+	$(RUMUR) --quiet --threads $(MODEL_THREADS) --deadlock-detection off \
+	  --output $(MODEL_DIR)/$(1).c $(MODEL_DIR)/$(1).m
+	$(MODEL_CC) -O2 -mcx16 -o $(MODEL_DIR)/$(1) $(MODEL_DIR)/$(1).c -lpthread
+endef
+
+# $(call model_pass,RUN,MODEL,EDITS): no error, within the time limit
+define model_pass
+	$(call model_build,$(1),$(2),$(3))
+	@status=0; timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$(1) > $(MODEL_DIR)/$(1).log 2>&1 || status=$$?; \
+	summary=$$(grep -E 'states, .* rules fired' $(MODEL_DIR)/$(1).log); \
+	if [ $$status -eq 0 ] && grep -q 'No error found' $(MODEL_DIR)/$(1).log; then \
+	  echo "model $(1): pass,$$summary"; \
+	elif [ $$status -eq 124 ]; then \
+	  echo "model $(1): FAIL, no result within $(MODEL_TIMEOUT) s" >&2; exit 1; \
+	else \
+	  grep -m1 -E 'failed|error:' $(MODEL_DIR)/$(1).log >&2; \
+	  echo "model $(1): FAIL, see $(MODEL_DIR)/$(1).log" >&2; exit 1; \
+	fi
+endef
+
+# $(call model_fail,RUN,MODEL,EDITS,MESSAGE): the known counterexample is still found
+define model_fail
+	$(call model_build,$(1),$(2),$(3))
+	@status=0; timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$(1) > $(MODEL_DIR)/$(1).log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && [ $$status -ne 124 ] && grep -q -E '$(4)' $(MODEL_DIR)/$(1).log; then \
+	  echo "model $(1): fails as expected ($(4))"; \
+	else \
+	  echo "model $(1): FAIL, expected counterexample '$(4)' not found (status $$status)" >&2; exit 1; \
+	fi
+endef
+
+# CONFIGURATIONS
+MESSAGES_CORRECT := $(call model_const,FAULT_LIMIT,0) $(call model_const,CONFIG_LIMIT,0)
+MESSAGES_FAULTY  := $(call model_const,CONFIG_LIMIT,0)
+MESSAGES_BUDGET  := $(call model_const,FAULT_LIMIT,0) $(call model_const,SLOT_COUNT,2)
+MESSAGES_REOPEN  := $(call model_const,CONFIG_LIMIT,1) $(call model_const,SLOT_COUNT,2)
+MESSAGES_TWO_TAGS := $(call model_const,TAG_COUNT,2) $(call model_const,CONFIG_LIMIT,0)
+PIPELINE_CORRECT := $(call model_const,FAULT_LIMIT,0) $(call model_const,CONFIG_LIMIT,0)
+PIPELINE_SAFETY  := $(call model_const,LIVENESS_CHECK,false)
+PIPELINE_FAULTY  := $(call model_const,CONFIG_LIMIT,0) $(PIPELINE_SAFETY)
+PIPELINE_BUDGET  := $(call model_const,FAULT_LIMIT,0) $(PIPELINE_SAFETY)
+PIPELINE_ARBITER := $(PIPELINE_CORRECT) $(PIPELINE_SAFETY) $(call model_const,STARVATION_CHECK,true)
+
+model-pass: model-tool
+	$(call model_pass,messages_correct,grant_messages,$(MESSAGES_CORRECT))
+	$(call model_pass,messages_faulty,grant_messages,$(MESSAGES_FAULTY))
+	$(call model_pass,messages_budget,grant_messages,$(MESSAGES_BUDGET))
+	$(call model_pass,messages_reopen,grant_messages,$(MESSAGES_REOPEN))
+	$(call model_pass,messages_two_tags,grant_messages,$(MESSAGES_TWO_TAGS))
+	$(call model_pass,pipeline_correct,grant_pipeline,$(PIPELINE_CORRECT))
+	$(call model_pass,pipeline_faulty,grant_pipeline,$(PIPELINE_FAULTY))
+	$(call model_pass,pipeline_budget,grant_pipeline,$(PIPELINE_BUDGET))
+	$(call model_pass,pipeline_arbiter,grant_pipeline,$(PIPELINE_ARBITER))
+
+# Each design switch turned off must still give its counterexample, and each cover check
+# must be reached.
+model-counterexamples: model-tool
+	$(call model_fail,messages_slot_at_grant,grant_messages,$(MESSAGES_CORRECT) $(call model_const,SLOT_FREED_BY_RECORD,false),owned by at most one grant)
+	$(call model_fail,messages_no_drain,grant_messages,$(MESSAGES_FAULTY) $(call model_const,CLOSE_DRAINS,false),liveness property .* violated)
+	$(call model_fail,messages_no_drain_reopen,grant_messages,$(MESSAGES_REOPEN) $(call model_const,CLOSE_DRAINS,false),budget return below zero)
+	$(call model_fail,messages_budget_wrap,grant_messages,$(call model_const,FAULT_LIMIT,0) $(call model_const,BUDGET_LEFT_SATURATES,false),beyond every limit)
+	$(call model_fail,messages_no_wake,grant_messages,$(MESSAGES_CORRECT) $(call model_const,POST_WAKES_WAITER,false),liveness property .* violated)
+	$(call model_fail,pipeline_planned_bypass,grant_pipeline,$(PIPELINE_CORRECT) $(call model_const,FORWARDING,0),differs from sequential)
+	$(call model_fail,pipeline_write_forward,grant_pipeline,$(PIPELINE_CORRECT) $(call model_const,FORWARDING,1),seen by the check differs)
+	$(call model_fail,pipeline_no_entry_forward,grant_pipeline,$(PIPELINE_CORRECT) $(call model_const,ENTRY_FORWARD,false),command entry not read)
+	$(call model_fail,pipeline_no_prefetch_valid,grant_pipeline,$(PIPELINE_CORRECT) $(call model_const,PREFETCH_VALID,false),granted twice)
+	$(call model_fail,pipeline_no_hold,grant_pipeline,$(PIPELINE_ARBITER) $(call model_const,HOLD_ARBITER,false),starved)
+	$(call model_fail,cover_untagged,grant_messages,$(MESSAGES_TWO_TAGS) $(call model_const,COVER_PATH,1),cover: untagged write)
+	$(call model_fail,cover_close_cut,grant_messages,$(MESSAGES_FAULTY) $(call model_const,COVER_PATH,2),cover: close with a grant cut)
+	$(call model_fail,cover_wake,grant_pipeline,$(PIPELINE_CORRECT) $(call model_const,COVER_PATH,1),cover: wake-up from the ring)
+	$(call model_fail,cover_back_to_back,grant_pipeline,$(PIPELINE_CORRECT) $(call model_const,COVER_PATH,2),cover: PDU one cycle behind)
