@@ -428,8 +428,10 @@ beat or handshake on that edge itself may or may not be taken. Host valids may s
 for up to 3 cycles into ``por_n``.
 
 After either reset the engine clears the grant words and threads the free lists of TTAGs
-and buffer slots. ``rx_tready`` and ``desc_ready`` stay low from the first cycle of reset
-until this ends, at most 320 cycles after the reset is released. Posted buffers, pending
+and buffer slots. ``rx_tready`` and ``desc_ready`` are low from the third cycle of reset
+until this ends, at most 320 cycles after the reset is released. A receive beat taken in the
+first two cycles of ``rst_n`` counts toward the transfer that is dropped after the reset,
+and a descriptor taken then is lost with the other posted buffers. Posted buffers, pending
 writes, grants and configuration registers are lost, and every connection is closed.
 
 Memory BIST

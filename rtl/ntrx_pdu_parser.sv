@@ -115,11 +115,11 @@ module ntrx_pdu_parser (
     if (hdr_config) begin
       hdr_ready = !config_busy;
     end else if (hdr_error) begin
-      hdr_ready = !p2_valid && (!perr_valid || perr_ready);
+      hdr_ready = !p2_valid && !perr_valid;
     end else if (is_h2c || item_dropped || !hdr_first) begin
       hdr_ready = 1'b1;
     end else begin
-      hdr_ready = !config_busy && (!perr_valid || perr_ready)
+      hdr_ready = !config_busy && !perr_valid
                && (!a_busy || (cap_valid && cap_ready));
     end
   end

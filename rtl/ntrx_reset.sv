@@ -101,7 +101,10 @@ module ntrx_reset (
   assign run_init   = state == SEQ_INIT_START;
 
   // The registered copies reach the sequence two cycles late, so the raw inputs close the
-  // ports in the first cycle of either reset.
-  assign ports_open = state == SEQ_OPEN && por_n && rst_n;
+  // ports one edge after either reset is sampled. A flop here keeps the reset pins off the
+  // ready logic of every port.
+  always_ff @(posedge clk) begin
+    ports_open <= state == SEQ_OPEN && por_n && rst_n;
+  end
 
 endmodule
