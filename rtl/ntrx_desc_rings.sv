@@ -1,0 +1,472 @@
+// Host-buffer rings: post port, slot pools, posted lists in order and the head buffers.
+module ntrx_desc_rings
+  import ntrx_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              ports_open,
+  input  logic [BIST_W-1:0] bist_ctrl,
+  output logic [1:0]        bist_error,
+
+  // POST PORT
+  input  logic              desc_valid,
+  output logic              desc_ready,
+  input  logic [127:0]      desc_data,
+  output logic [1:0]        desc_space,
+
+  // RING HEADS TO THE SCHEDULER
+  // Entry 0 is the oldest posted buffer of each ring and entry 1 the one behind it.
+  output logic [1:0][1:0]       head_valid,
+  output logic [1:0][1:0][7:0]  head_index,
+  output logic [1:0][1:0][17:0] head_length,
+  output logic [1:0][8:0]       posted_count,
+  input  logic [1:0]            head_take,
+
+  // SLOT RETURN AFTER THE RECORD
+  input  logic              release_valid,
+  input  logic [8:0]        release_slot,
+
+  // PLACEMENT READS
+  input  logic              slot_rd_valid,
+  output logic              slot_rd_ready,
+  input  logic [8:0]        slot_rd_slot,
+  output logic              slot_rd_resp_valid,
+  output logic [63:0]       slot_rd_addr,
+  output logic [8:0]        slot_rd_bufid
+);
+
+  // A slot is {ring, index}. Index bit 0 picks the macro and the rest with the ring form its
+  // address, so consecutive slots of a ring alternate between the macros. A posted slot keeps
+  // the index of the next posted slot of its ring, which is written with the descriptor. The
+  // newest posted descriptor of a ring waits in flops until the next post tells its link.
+
+  // SLOT WORD
+  localparam int WORD_ADDRESS = 0;
+  localparam int WORD_LENGTH  = 64;
+  localparam int WORD_BUFID   = 82;
+  localparam int WORD_LINK    = 91;
+
+  // POST SKID
+  logic [1:0]        skid_valid;
+  logic [1:0][127:0] skid_data;
+  logic              skid_push;
+  logic              skid_pop;
+  logic [1:0]        skid_valid_next;
+  logic [1:0][127:0] skid_data_next;
+  logic              head_ring;
+
+  // FREE POOLS
+  logic [1:0][255:0] free_map;
+  logic [1:0][8:0]   free_count;
+  logic [1:0]        reserve_valid;
+  logic [1:0][7:0]   reserve_index;
+  logic [1:0]        found;
+  logic [1:0][7:0]   found_index;
+  logic [1:0]        reserve_load;
+  logic [1:0][8:0]   free_count_next;
+
+  // POSTED LISTS
+  logic [1:0]        tail_valid;
+  logic [1:0][7:0]   tail_index;
+  logic [1:0][63:0]  tail_address;
+  logic [1:0][17:0]  tail_length;
+  logic [1:0][8:0]   tail_bufid;
+  logic [1:0][8:0]   unread_count;
+  logic [1:0][7:0]   read_index;
+  logic [1:0][7:0]   read_next;
+  logic [1:0][8:0]   unread_left;
+  logic [1:0]        read_pending;
+  logic [1:0][7:0]   read_target;
+
+  // HEAD QUEUES
+  logic [1:0][1:0]       queue_valid;
+  logic [1:0][1:0][7:0]  queue_index;
+  logic [1:0][1:0][17:0] queue_length;
+  logic [1:0]            queue_room;
+  logic [1:0]            queue_push;
+  logic [1:0][7:0]       push_index;
+  logic [1:0][17:0]      push_length;
+
+  // MACRO PORTS
+  logic [1:0]         ram_ce;
+  logic [1:0]         ram_we;
+  logic [1:0][7:0]    ram_addr;
+  logic [1:0][127:0]  ram_wdata;
+  logic [1:0][127:0]  ram_rdata;
+  logic [1:0]         reader_busy;
+  logic [1:0]         macro_busy;
+  logic [1:0]         reader_wants;
+  logic [1:0]         reader_moves_tail;
+  logic [1:0]         reader_macro;
+  logic [1:0]         reader_go;
+  logic [1:0]         returned;
+  logic [1:0]         post_wants;
+  logic               post_writes;
+  logic               post_macro;
+  logic               post_go;
+  logic               request_held;
+  logic [8:0]         request_slot;
+  logic               request_macro;
+  logic               request_go;
+  logic               response_pending;
+  logic               response_macro;
+
+  // FIRST FREE SLOT
+  // Sixteen groups of sixteen, so the search is two short priority encoders.
+  function automatic logic [8:0] first_free(input logic [255:0] map);
+    logic [15:0] group_any;
+    logic [3:0]  group;
+    logic [15:0] bits;
+    logic [3:0]  position;
+    logic        any;
+    any      = 1'b0;
+    group    = 4'd0;
+    position = 4'd0;
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = |map[16*g +: 16];
+    end
+    for (int g = 15; g >= 0; g--) begin
+      if (group_any[g]) begin
+        group = 4'(g);
+        any   = 1'b1;
+      end
+    end
+    bits = map[16*group +: 16];
+    for (int b = 15; b >= 0; b--) begin
+      if (bits[b]) begin
+        position = 4'(b);
+      end
+    end
+    return {any, group, position};
+  endfunction
+
+  // POST SKID
+  assign head_ring = skid_data[0][127];
+  assign skid_push = desc_valid & desc_ready;
+
+  always_comb begin
+    skid_valid_next = skid_valid;
+    skid_data_next  = skid_data;
+    if (skid_pop) begin
+      skid_valid_next[0] = skid_valid[1];
+      skid_data_next[0]  = skid_data[1];
+      skid_valid_next[1] = 1'b0;
+    end
+    if (skid_push) begin
+      if (!skid_valid_next[0]) begin
+        skid_valid_next[0] = 1'b1;
+        skid_data_next[0]  = desc_data;
+      end else begin
+        skid_valid_next[1] = 1'b1;
+        skid_data_next[1]  = desc_data;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !ports_open) begin
+      skid_valid <= 2'b00;
+    end else begin
+      skid_valid <= skid_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    skid_data <= skid_data_next;
+  end
+
+  // RESERVED SLOTS
+  // Each ring keeps one free slot taken out of its map, so a post needs no search.
+  for (genvar r = 0; r < 2; r++) begin : g_pool
+    assign {found[r], found_index[r]} = first_free(free_map[r]);
+    assign reserve_load[r] = found[r] & (!reserve_valid[r] | (post_go & head_ring == 1'(r)));
+
+    always_comb begin
+      free_count_next[r] = free_count[r];
+      if (post_go && head_ring == 1'(r)) begin
+        free_count_next[r] = free_count_next[r] - 9'd1;
+      end
+      if (release_valid && release_slot[8] == 1'(r)) begin
+        free_count_next[r] = free_count_next[r] + 9'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        free_map[r]      <= '1;
+        free_count[r]    <= 9'd256;
+        reserve_valid[r] <= 1'b0;
+      end else begin
+        free_count[r] <= free_count_next[r];
+        if (reserve_load[r]) begin
+          free_map[r][found_index[r]] <= 1'b0;
+        end
+        if (release_valid && release_slot[8] == 1'(r)) begin
+          free_map[r][release_slot[7:0]] <= 1'b1;
+        end
+        if (reserve_load[r]) begin
+          reserve_valid[r] <= 1'b1;
+        end else if (post_go && head_ring == 1'(r)) begin
+          reserve_valid[r] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reserve_load[r]) begin
+        reserve_index[r] <= found_index[r];
+      end
+    end
+  end
+
+  // POST
+  // The post writes the ring's previous newest descriptor with its link to the new slot.
+  assign post_wants  = {2{skid_valid[0]}} & {head_ring, !head_ring} & reserve_valid;
+  assign post_writes = tail_valid[head_ring];
+  assign post_macro  = tail_index[head_ring][0];
+  assign post_go     = |post_wants & (!post_writes | !macro_busy[post_macro]);
+  assign skid_pop    = post_go;
+
+  // POSTED LISTS AND HEAD QUEUES
+  for (genvar r = 0; r < 2; r++) begin : g_list
+    logic posting;
+    logic [1:0] queue_kept;
+    logic [1:0] queue_after_pop_valid;
+    logic [1:0][7:0] queue_after_pop_index;
+    logic [1:0][17:0] queue_after_pop_length;
+
+    assign posting = post_go & head_ring == 1'(r);
+
+    // The next read follows the link the macro returns in the same cycle, so the posted list
+    // is read at one slot a cycle. The tail moves to the queue in a cycle with no read
+    // returning and no post to the same ring rewriting it.
+    assign queue_room[r]        = 2'(queue_valid[r][0]) + 2'(queue_valid[r][1]) - 2'(head_take[r])
+                                  + 2'(read_pending[r]) < 2'd2;
+    assign unread_left[r]       = unread_count[r] - 9'(read_pending[r]);
+    assign read_next[r]         = read_pending[r] ? ram_rdata[read_target[r][0]][WORD_LINK +: 8] : read_index[r];
+    assign reader_moves_tail[r] = unread_left[r] == 9'd1;
+    assign reader_wants[r]      = queue_room[r] & unread_left[r] != 9'd0
+                                  & !(reader_moves_tail[r] & (post_wants[r] | read_pending[r]));
+    assign reader_macro[r]      = reader_moves_tail[r] ? tail_index[r][0] : read_next[r][0];
+    assign returned[r]          = read_pending[r];
+
+    always_comb begin
+      queue_push[r]  = 1'b0;
+      push_index[r]  = read_target[r];
+      push_length[r] = ram_rdata[read_target[r][0]][WORD_LENGTH +: 18];
+      if (returned[r]) begin
+        queue_push[r] = 1'b1;
+      end else if (reader_go[r] && reader_moves_tail[r]) begin
+        queue_push[r]  = 1'b1;
+        push_index[r]  = tail_index[r];
+        push_length[r] = tail_length[r];
+      end
+    end
+
+    always_comb begin
+      queue_after_pop_valid  = queue_valid[r];
+      queue_after_pop_index  = queue_index[r];
+      queue_after_pop_length = queue_length[r];
+      if (head_take[r]) begin
+        queue_after_pop_valid[0]  = queue_valid[r][1];
+        queue_after_pop_index[0]  = queue_index[r][1];
+        queue_after_pop_length[0] = queue_length[r][1];
+        queue_after_pop_valid[1]  = 1'b0;
+      end
+    end
+
+    assign queue_kept = queue_after_pop_valid;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        queue_valid[r] <= 2'b00;
+      end else begin
+        queue_valid[r] <= queue_kept;
+        if (queue_push[r]) begin
+          if (!queue_kept[0]) begin
+            queue_valid[r][0] <= 1'b1;
+          end else begin
+            queue_valid[r][1] <= 1'b1;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      queue_index[r]  <= queue_after_pop_index;
+      queue_length[r] <= queue_after_pop_length;
+      if (queue_push[r]) begin
+        if (!queue_kept[0]) begin
+          queue_index[r][0]  <= push_index[r];
+          queue_length[r][0] <= push_length[r];
+        end else begin
+          queue_index[r][1]  <= push_index[r];
+          queue_length[r][1] <= push_length[r];
+        end
+      end
+    end
+
+    // Unread descriptors: those in the macros and the newest one in flops.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        unread_count[r] <= 9'd0;
+        tail_valid[r]   <= 1'b0;
+        read_pending[r] <= 1'b0;
+      end else begin
+        unread_count[r] <= unread_count[r] + 9'(posting) - 9'(returned[r])
+                           - 9'(reader_go[r] & reader_moves_tail[r]);
+        if (posting) begin
+          tail_valid[r] <= 1'b1;
+        end else if (reader_go[r] && reader_moves_tail[r]) begin
+          tail_valid[r] <= 1'b0;
+        end
+        read_pending[r] <= reader_go[r] & !reader_moves_tail[r];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (posting) begin
+        tail_index[r]   <= reserve_index[r];
+        tail_address[r] <= skid_data[0][63:0];
+        tail_length[r]  <= skid_data[0][81:64];
+        tail_bufid[r]   <= skid_data[0][104:96];
+      end
+      if (posting && unread_count[r] == 9'd0) begin
+        read_index[r] <= reserve_index[r];
+      end else if (returned[r]) begin
+        read_index[r] <= ram_rdata[read_target[r][0]][WORD_LINK +: 8];
+      end
+      if (reader_go[r] && !reader_moves_tail[r]) begin
+        read_target[r] <= read_next[r];
+      end
+    end
+
+    assign head_valid[r]   = queue_valid[r];
+    assign head_index[r]   = queue_index[r];
+    assign head_length[r]  = queue_length[r];
+    assign posted_count[r] = unread_count[r] + 9'(queue_valid[r][0]) + 9'(queue_valid[r][1]);
+  end
+
+  // MACRO ARBITRATION
+  // Head reads first, then placement reads, then the write of a post.
+  assign reader_go[0] = reader_wants[0];
+  assign reader_go[1] = reader_wants[1] & !(reader_wants[0] & reader_macro[0] == reader_macro[1]);
+
+  always_comb begin
+    reader_busy = 2'b00;
+    for (int r = 0; r < 2; r++) begin
+      if (reader_go[r]) begin
+        reader_busy[reader_macro[r]] = 1'b1;
+      end
+    end
+  end
+
+  assign request_macro = request_held ? request_slot[0] : slot_rd_slot[0];
+  assign request_go    = (request_held | slot_rd_valid) & !reader_busy[request_macro];
+  assign slot_rd_ready = !request_held;
+
+  always_comb begin
+    macro_busy = reader_busy;
+    if (request_go) begin
+      macro_busy[request_macro] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_held <= 1'b0;
+    end else begin
+      request_held <= (request_held | slot_rd_valid) & !request_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!request_held) begin
+      request_slot <= slot_rd_slot;
+    end
+  end
+
+  always_comb begin
+    ram_ce    = 2'b00;
+    ram_we    = 2'b00;
+    ram_addr  = '0;
+    ram_wdata = '0;
+    for (int r = 1; r >= 0; r--) begin
+      if (post_go && post_writes && head_ring == 1'(r)) begin
+        ram_ce[post_macro]    = 1'b1;
+        ram_we[post_macro]    = 1'b1;
+        ram_addr[post_macro]  = {1'(r), tail_index[r][7:1]};
+        ram_wdata[post_macro] = 128'({reserve_index[r], tail_bufid[r], tail_length[r], tail_address[r]});
+      end
+    end
+    if (request_go) begin
+      ram_ce[request_macro]   = 1'b1;
+      ram_we[request_macro]   = 1'b0;
+      ram_addr[request_macro] = request_held ? {request_slot[8], request_slot[7:1]}
+                                             : {slot_rd_slot[8], slot_rd_slot[7:1]};
+    end
+    for (int r = 1; r >= 0; r--) begin
+      if (reader_go[r]) begin
+        ram_ce[reader_macro[r]] = 1'b1;
+        if (reader_moves_tail[r]) begin
+          ram_we[reader_macro[r]]    = 1'b1;
+          ram_addr[reader_macro[r]]  = {1'(r), tail_index[r][7:1]};
+          ram_wdata[reader_macro[r]] = 128'({8'd0, tail_bufid[r], tail_length[r], tail_address[r]});
+        end else begin
+          ram_we[reader_macro[r]]   = 1'b0;
+          ram_addr[reader_macro[r]] = {1'(r), read_next[r][7:1]};
+        end
+      end
+    end
+  end
+
+  for (genvar m = 0; m < 2; m++) begin : g_macro
+    ntrx_sram_256x128 u_ram (
+      .clk        (clk),
+      .ce         (ram_ce[m]),
+      .we         (ram_we[m]),
+      .addr       (ram_addr[m]),
+      .wdata      (ram_wdata[m]),
+      .rdata      (ram_rdata[m]),
+      .bist_ctrl  (bist_ctrl),
+      .bist_error (bist_error[m])
+    );
+  end
+
+  // PLACEMENT RESPONSES
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_pending   <= 1'b0;
+      slot_rd_resp_valid <= 1'b0;
+    end else begin
+      response_pending   <= request_go;
+      slot_rd_resp_valid <= response_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    response_macro <= request_macro;
+    if (response_pending) begin
+      slot_rd_addr  <= ram_rdata[response_macro][WORD_ADDRESS +: 64];
+      slot_rd_bufid <= ram_rdata[response_macro][WORD_BUFID +: 9];
+    end
+  end
+
+  // PORT FLAGS
+  // Both come from flops. A ring's space counts the descriptors in the skid for it.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !ports_open) begin
+      desc_ready <= 1'b0;
+      desc_space <= 2'b00;
+    end else begin
+      desc_ready <= !skid_valid_next[1]
+                    & !(skid_valid_next[0] && free_count_next[skid_data_next[0][127]] == 9'd0);
+      for (int r = 0; r < 2; r++) begin
+        desc_space[r] <= free_count_next[r]
+                         >= 9'd2 + 9'(skid_valid_next[0] & skid_data_next[0][127] == 1'(r))
+                         + 9'(skid_valid_next[1] & skid_data_next[1][127] == 1'(r));
+      end
+    end
+  end
+
+endmodule

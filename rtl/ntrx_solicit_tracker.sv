@@ -1,0 +1,998 @@
+// Grant-word read-modify-write pipeline: arbitration, header checks, write lists and verdicts.
+module ntrx_solicit_tracker
+  import ntrx_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              run_init,
+  output logic              clearing,
+  input  logic [BIST_W-1:0] bist_ctrl,
+  output logic [1:0]        bist_error,
+
+  // HEADER EVENTS
+  input  logic              h2c_lookup_valid,
+  input  logic [7:0]        h2c_lookup_conn,
+  output logic              h2c_hold,
+  input  logic              h2c_valid,
+  input  logic [7:0]        h2c_conn,
+  input  logic [15:0]       h2c_cccid,
+  input  logic [15:0]       h2c_ttag,
+  input  logic [31:0]       h2c_datao,
+  input  logic [31:0]       h2c_datal,
+  input  logic              h2c_has_data,
+  input  logic [3:0]        h2c_err,
+
+  // FATAL ERRORS AND BUDGET WRITES
+  input  logic              perr_valid,
+  output logic              perr_ready,
+  input  logic [7:0]        perr_conn,
+  input  logic [3:0]        perr_code,
+  input  logic              cfg_budget_valid,
+  output logic              cfg_budget_ready,
+  input  logic [7:0]        cfg_budget_conn,
+  input  logic [3:0]        cfg_budget_value,
+
+  // VERDICTS
+  output logic              vrd_valid,
+  input  logic              vrd_ready,
+  output logic              vrd_place,
+  output logic              vrd_has_data,
+  output logic [7:0]        vrd_conn,
+  output logic [8:0]        vrd_ttag,
+  output logic [15:0]       vrd_cccid,
+  output logic [8:0]        vrd_slot,
+  output logic [17:0]       vrd_length,
+  output logic              vrd_grant_last,
+  output logic              vrd_cmd_last,
+
+  // REQUESTS FROM THE SCHEDULER
+  input  logic              sreq_valid,
+  output logic              sreq_ready,
+  input  logic [2:0]        sreq_type,
+  input  logic [7:0]        sreq_conn,
+  input  logic [39:0]       sreq_arg,
+  input  logic              sched_room,
+  input  logic              sched_room_two,
+  output logic [2:0]        busy_stages,
+  input  logic [3:0]        carry_units,
+
+  // COMMAND TABLE
+  output logic [1:0]        cmd_read,
+  output logic [1:0][7:0]   cmd_read_addr,
+  input  logic [1:0][63:0]  cmd_read_data,
+  output logic [1:0]        cmd_write,
+  output logic [1:0][8:0]   cmd_write_ttag,
+  output logic [1:0][63:0]  cmd_write_data,
+
+  // FREE TTAGS
+  input  logic [1:0]        free_ready,
+  input  logic [1:0][8:0]   free_count,
+  input  logic [1:0][8:0]   free_head,
+  output logic [1:0]        free_take,
+
+  // GRANT DECISION
+  output logic              grant_try,
+  output logic              grant_ring,
+  output logic [17:0]       grant_r2to,
+  output logic [18:0]       grant_rem,
+  output logic [3:0]        grant_budget,
+  input  logic              grant_issue,
+  input  logic              grant_no_buffer,
+  input  logic [17:0]       grant_r2tl,
+  input  logic [17:0]       grant_last,
+  input  logic [3:0]        grant_units,
+  input  logic [8:0]        grant_slot,
+
+  // RESULTS OF THE WRITE STAGE
+  output logic              out_grant,
+  output logic              out_term,
+  output logic [7:0]        out_conn,
+  output logic [15:0]       out_cccid,
+  output logic [15:0]       out_ttag,
+  output logic [17:0]       out_r2to,
+  output logic [17:0]       out_r2tl,
+  output logic [3:0]        out_code,
+  output logic              out_answer,
+  output logic [5:0]        out_answer_index,
+  output logic              out_answer_tagged,
+  output logic              out_closed_record,
+  output logic [1:0]        out_pass,
+  output logic [17:0]       out_pass_arg,
+  output logic              out_wait
+);
+
+  // REQUEST TYPES
+  localparam logic [2:0] REQ_H2C    = 3'd0;
+  localparam logic [2:0] REQ_FATAL  = 3'd1;
+  localparam logic [2:0] REQ_CONFIG = 3'd2;
+  localparam logic [2:0] REQ_RETURN = 3'd3;
+  localparam logic [2:0] REQ_WRITE  = 3'd4;
+  localparam logic [2:0] REQ_RETRY  = 3'd5;
+  localparam logic [2:0] REQ_LINK   = 3'd6;
+
+  // PASSES QUEUED FOR LATER
+  localparam logic [1:0] PASS_NONE  = 2'd0;
+  localparam logic [1:0] PASS_RETRY = 2'd1;
+  localparam logic [1:0] PASS_LINK  = 2'd2;
+
+  // GRANT WORD
+  // Without a grant the last-offset field is free. A head that is fully granted but could not
+  // leave its list keeps the list tail there (bits 17:9) with the leave flag (bit 0).
+  typedef struct packed {
+    logic [17:0] last;
+    logic [17:0] datao;
+    logic [8:0]  next;
+    logic [8:0]  ttag;
+    logic        valid;
+    logic        listed;
+    logic [3:0]  in_use;
+    logic [3:0]  limit;
+  } grant_word_t;
+
+  // COMMAND ENTRY
+  // The tail is kept in the head entry only. A link to the entry itself ends the list.
+  typedef struct packed {
+    logic [2:0]  spare;
+    logic [8:0]  slot;
+    logic [8:0]  tail;
+    logic [8:0]  link;
+    logic [17:0] length;
+    logic [15:0] cccid;
+  } command_entry_t;
+
+  localparam int VERDICT_DEPTH = 6;
+  localparam int VERDICT_WIDTH = 64;
+
+  function automatic logic [18:0] bytes_of(input logic [17:0] length);
+    return {length == 18'd0, length};
+  endfunction
+
+  // PIPELINE REGISTERS
+  logic        b_valid, c_valid, d_valid, u_valid, w_valid;
+  logic [2:0]  b_type, c_type, d_type, u_type;
+  logic [7:0]  b_conn, c_conn, d_conn, u_conn, w_conn;
+  logic [39:0] b_arg, c_arg, d_arg;
+  logic [15:0] u_arg;
+  logic [5:0]  u_index;
+  logic        u_head_known;
+  logic        b_bank;
+  logic        b_after_w, b_after_x, c_after_w, d_after_w, u_after_w;
+  grant_word_t c_word, d_word, u_word, w_word, x_word;
+  logic [18:0] d_left, u_left, w_left;
+  logic        w_moved;
+  logic [1:0]  w_write;
+  logic [1:0][8:0] w_write_ttag;
+  command_entry_t [1:0] w_write_data;
+
+  // ARBITER AND INITIALIZATION
+  logic        init_active;
+  logic [6:0]  init_address;
+  logic        a_valid;
+  logic [2:0]  a_type;
+  logic [7:0]  a_conn;
+  logic [39:0] a_arg;
+  logic        perr_go, config_go, sched_go, other_free, write_busy;
+
+  // GRANT WORD MACROS
+  logic [1:0]       grant_re;
+  logic [6:0]       grant_raddr;
+  logic [1:0][63:0] grant_rdata;
+  logic [1:0]       grant_we;
+  logic [6:0]       grant_waddr;
+  logic [63:0]      grant_wdata;
+  grant_word_t      b_word;
+
+  // COMMAND ENTRY COPIES, ONE FOR EACH BANK
+  logic [1:0]       b_read;
+  logic [1:0][7:0]  b_read_addr;
+  logic [1:0]       c_known;
+  logic [1:0][7:0]  c_addr;
+  logic [1:0]       d_known;
+  logic [1:0][7:0]  d_addr;
+  command_entry_t [1:0] d_entry;
+
+  // D STAGE
+  grant_word_t word_d;
+  logic [18:0] left_d;
+  logic        head_known_d, second_known_d, target_known_d;
+  command_entry_t head_d, second_d, target_d;
+  logic [8:0]  tail_d;
+  logic [8:0]  successor_d;
+  logic        cmd_end_d;
+  logic        promote_ok_d;
+  logic [8:0]  new_ttag;
+  logic        take_bank;
+  logic        have_ttag;
+  logic        candidate_d;
+  logic        candidate_unread_d;
+  logic        candidate_promote_d;
+  logic [8:0]  candidate_ttag_d;
+  logic [17:0] candidate_r2to_d;
+  logic [18:0] candidate_rem_d;
+  command_entry_t candidate_entry_d;
+  logic [1:0]  write_d;
+  logic [1:0][8:0]  write_ttag_d;
+  command_entry_t [1:0] write_data_d;
+
+  // U STAGE REGISTERS
+  logic [15:0] u_head_cccid;
+  logic [17:0] u_head_length;
+  logic [8:0]  u_head_tail;
+  logic [8:0]  u_head_slot;
+  logic        u_cmd_end;
+  logic        u_promote_ok;
+  logic [8:0]  u_successor;
+  logic        u_candidate;
+  logic        u_candidate_unread;
+  logic        u_candidate_promote;
+  logic [8:0]  u_candidate_ttag;
+  logic [17:0] u_candidate_r2to;
+  logic [18:0] u_candidate_rem;
+  command_entry_t u_candidate_entry;
+  logic [1:0]  u_write;
+  logic [1:0][8:0]  u_write_ttag;
+  command_entry_t [1:0] u_write_data;
+  logic        u_have_ttag;
+  logic [8:0]  u_new_ttag;
+  logic [15:0] u_h2c_cccid, u_h2c_ttag;
+  logic [31:0] u_h2c_datao, u_h2c_datal;
+  logic        u_h2c_has_data;
+  logic [3:0]  u_h2c_err;
+
+  // U STAGE
+  grant_word_t word_u;
+  logic [18:0] left_u;
+  logic        moved_u;
+  logic [15:0] head_cccid_u;
+  logic [17:0] head_length_u;
+  logic [8:0]  head_tail_u;
+  logic [8:0]  head_slot_u;
+  logic [3:0]  code_u;
+  logic        pass_u, grant_end_u, cmd_end_u;
+  logic        try_u;
+  logic        term_u;
+  logic [1:0]  pass_kind_u;
+  logic [17:0] pass_arg_u;
+  grant_word_t post_word;
+  logic [18:0] post_left;
+  logic        post_moved;
+  logic [1:0]  post_write;
+  logic [1:0][8:0]  post_write_ttag;
+  command_entry_t [1:0] post_write_data;
+  grant_word_t final_word;
+  logic [18:0] final_left;
+  logic [1:0]  final_write;
+  logic [1:0][8:0]  final_write_ttag;
+  command_entry_t [1:0] final_write_data;
+  logic [3:0]  limit_u;
+  logic [3:0]  in_use_u;
+
+  // VERDICT QUEUE
+  logic [VERDICT_DEPTH-1:0][VERDICT_WIDTH-1:0] verdict_data;
+  logic [VERDICT_WIDTH-1:0] verdict_new;
+  logic        verdict_push;
+  logic        verdict_pop;
+  logic [2:0]  verdict_count;
+  logic [2:0]  verdict_slot;
+  logic [2:0]  lookups_ahead;
+
+  // ================================================================
+  // INITIALIZATION
+  // Both banks clear the same address in one cycle, 128 cycles in all. A cleared word is a
+  // closed connection with an empty list.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_active  <= 1'b0;
+      init_address <= 7'd0;
+    end else if (run_init) begin
+      init_active  <= 1'b1;
+      init_address <= 7'd0;
+    end else if (init_active) begin
+      init_address <= init_address + 7'd1;
+      if (init_address == 7'd127) begin
+        init_active <= 1'b0;
+      end
+    end
+  end
+
+  assign clearing = init_active;
+
+  // ================================================================
+  // ARBITER
+  // A lookup is always taken. Any other request waits while the stage ahead holds its
+  // connection, because the grant of that request is decided only when this one is checked.
+  // A new write waits while its connection is anywhere between stages B and W, so its list
+  // update works on entries read, never forwarded.
+  assign write_busy = (b_valid & b_type == REQ_WRITE) | (c_valid & c_type == REQ_WRITE)
+                      | (d_valid & d_type == REQ_WRITE) | !free_ready[0] | !free_ready[1];
+  assign other_free = !h2c_lookup_valid & !init_active & sched_room;
+  function automatic logic conn_busy(input logic [7:0] conn);
+    return (b_valid & b_conn == conn) | (c_valid & c_conn == conn) | (d_valid & d_conn == conn)
+           | (u_valid & u_conn == conn) | (w_valid & w_conn == conn);
+  endfunction
+
+  assign perr_go    = other_free & perr_valid & !(b_valid & b_conn == perr_conn);
+  assign config_go  = other_free & !perr_go & cfg_budget_valid & !(b_valid & b_conn == cfg_budget_conn);
+  assign sched_go   = other_free & !perr_go & !config_go & sreq_valid & !(b_valid & b_conn == sreq_conn)
+                      & !(sreq_type == REQ_WRITE & (write_busy | conn_busy(sreq_conn)));
+
+  assign perr_ready       = perr_go;
+  assign cfg_budget_ready = config_go;
+  assign sreq_ready       = sched_go;
+
+  always_comb begin
+    a_valid = 1'b1;
+    a_type  = REQ_H2C;
+    a_conn  = h2c_lookup_conn;
+    a_arg   = '0;
+    if (h2c_lookup_valid && !init_active) begin
+      a_type     = REQ_H2C;
+      a_arg[3:0] = carry_units;
+    end else if (perr_go) begin
+      a_type     = REQ_FATAL;
+      a_conn     = perr_conn;
+      a_arg[3:0] = perr_code;
+    end else if (config_go) begin
+      a_type     = REQ_CONFIG;
+      a_conn     = cfg_budget_conn;
+      a_arg[3:0] = cfg_budget_value;
+    end else if (sched_go) begin
+      a_type = sreq_type;
+      a_conn = sreq_conn;
+      a_arg  = sreq_arg;
+    end else begin
+      a_valid = 1'b0;
+    end
+  end
+
+  // ================================================================
+  // GRANT WORD MACROS
+  // Bank is the parity of the connection, address its low seven bits.
+  assign grant_raddr = a_conn[6:0];
+
+  always_comb begin
+    grant_re = 2'b00;
+    grant_re[^a_conn] = a_valid & !init_active;
+    grant_we    = 2'b00;
+    grant_waddr = w_conn[6:0];
+    grant_wdata = w_word;
+    if (init_active) begin
+      grant_we    = 2'b11;
+      grant_waddr = init_address;
+      grant_wdata = '0;
+    end else if (w_valid) begin
+      grant_we[^w_conn] = 1'b1;
+    end
+  end
+
+  for (genvar m = 0; m < 2; m++) begin : g_grant
+    ntrx_sram_128x64_2p u_ram (
+      .clk        (clk),
+      .re         (grant_re[m]),
+      .raddr      (grant_raddr),
+      .rdata      (grant_rdata[m]),
+      .we         (grant_we[m]),
+      .waddr      (grant_waddr),
+      .wdata      (grant_wdata),
+      .bist_ctrl  (bist_ctrl),
+      .bist_error (bist_error[m])
+    );
+  end
+
+  // ================================================================
+  // STAGE B: WORD AND COMMAND READS
+  // The macro returns the old word when it is written in the same cycle, so the two results
+  // written last are compared here.
+  always_comb begin
+    b_word = grant_rdata[b_bank];
+    if (b_after_w) begin
+      b_word = w_word;
+    end else if (b_after_x) begin
+      b_word = x_word;
+    end
+  end
+
+  // The head and the next entry lie in different banks, so a header reads both together for
+  // the grant that may follow it. Other requests read only what they use.
+  always_comb begin
+    logic head_read;
+    logic next_read;
+    head_read = 1'b0;
+    next_read = 1'b0;
+    case (b_type)
+      REQ_H2C: begin
+        head_read = b_word.valid;
+        next_read = b_word.valid & b_word.next != b_word.ttag & b_word.next[0] != b_word.ttag[0];
+      end
+      REQ_CONFIG, REQ_RETURN, REQ_RETRY: begin
+        head_read = (b_word.listed & !b_word.valid) & !b_word.last[0];
+        next_read = (b_word.listed & !b_word.valid) & b_word.last[0];
+      end
+      REQ_WRITE: begin
+        head_read = b_word.listed & !((b_word.listed & !b_word.valid) & b_word.last[0]);
+      end
+      default: begin
+      end
+    endcase
+    b_read      = 2'b00;
+    b_read_addr = '0;
+    if (b_valid && head_read) begin
+      b_read[b_word.ttag[0]]      = 1'b1;
+      b_read_addr[b_word.ttag[0]] = b_word.ttag[8:1];
+    end
+    if (b_valid && next_read) begin
+      b_read[b_word.next[0]]      = 1'b1;
+      b_read_addr[b_word.next[0]] = b_word.next[8:1];
+    end
+    if (b_valid && b_type == REQ_LINK) begin
+      b_read[b_arg[0]]      = 1'b1;
+      b_read_addr[b_arg[0]] = b_arg[8:1];
+    end
+  end
+
+  assign cmd_read      = b_read;
+  assign cmd_read_addr = b_read_addr;
+
+  // ================================================================
+  // STAGE D: ENTRIES, CANDIDATE GRANT AND NEW TTAG
+  // The result two requests ahead is in the write stage now.
+  assign word_d = d_after_w ? w_word : d_word;
+  assign left_d = d_after_w ? w_left : d_left;
+
+  // Entries by TTAG: the write stage's writes first, then the copies read.
+  function automatic logic [64:0] entry_at(input logic [8:0] ttag);
+    logic [64:0] found;
+    found = {d_known[ttag[0]] & d_addr[ttag[0]] == ttag[8:1], d_entry[ttag[0]]};
+    for (int s = 0; s < 2; s++) begin
+      if (w_valid && w_write[s] && w_write_ttag[s] == ttag) begin
+        found = {1'b1, w_write_data[s]};
+      end
+    end
+    return found;
+  endfunction
+
+  assign {head_known_d, head_d}     = entry_at(word_d.ttag);
+  assign {second_known_d, second_d} = entry_at(word_d.next);
+  assign {target_known_d, target_d} = entry_at(d_arg[8:0]);
+
+  // The list tail sits in the head entry, or in the word while the head waits to leave.
+  assign tail_d = ((word_d.listed & !word_d.valid) && word_d.last[0]) ? word_d.last[17:9] : head_d.tail;
+
+  // The tail's link is written by a pass after its append, so a link to itself on an entry
+  // that is not the tail points at the tail.
+  assign successor_d = (second_d.link == word_d.next && tail_d != word_d.next)
+                       ? tail_d : second_d.link;
+  assign cmd_end_d    = word_d.last + 18'd1 == head_d.length;
+  assign promote_ok_d = word_d.next != word_d.ttag & second_known_d;
+
+  // A new write goes to the bank opposite the list tail, so neighbours never share a bank.
+  always_comb begin
+    take_bank = word_d.listed ? !tail_d[0] : free_count[1] > free_count[0];
+    if (free_count[take_bank] == 9'd0) begin
+      take_bank = !take_bank;
+    end
+    have_ttag = free_count[take_bank] != 9'd0;
+    new_ttag  = free_head[take_bank];
+  end
+
+  // The grant this request may issue: the same command again, the next command, the head
+  // that waits, or a new write on an empty list.
+  always_comb begin
+    candidate_d         = 1'b0;
+    candidate_promote_d = 1'b0;
+    candidate_ttag_d    = word_d.ttag;
+    candidate_r2to_d    = word_d.datao;
+    candidate_rem_d     = bytes_of(head_d.length) - {1'b0, word_d.datao};
+    candidate_entry_d   = head_d;
+    case (d_type)
+      REQ_H2C: begin
+        candidate_d = !cmd_end_d | promote_ok_d;
+        if (!cmd_end_d) begin
+          candidate_r2to_d = word_d.last + 18'd1;
+          candidate_rem_d  = bytes_of(head_d.length) - {1'b0, word_d.last} - 19'd1;
+        end else begin
+          candidate_promote_d = 1'b1;
+        end
+      end
+      REQ_CONFIG, REQ_RETURN, REQ_RETRY: begin
+        candidate_d = (word_d.listed & !word_d.valid) & (!word_d.last[0] | promote_ok_d);
+        if (word_d.last[0]) begin
+          candidate_promote_d = 1'b1;
+        end
+      end
+      REQ_WRITE: begin
+        candidate_d = !word_d.listed & have_ttag;
+        candidate_ttag_d  = new_ttag;
+        candidate_r2to_d  = 18'd0;
+        candidate_rem_d   = {d_arg[33:16] == 18'd0, d_arg[33:16]};
+        candidate_entry_d = '0;
+        candidate_entry_d.cccid  = d_arg[15:0];
+        candidate_entry_d.length = d_arg[33:16];
+        candidate_entry_d.link    = new_ttag;
+        candidate_entry_d.tail    = new_ttag;
+      end
+      default: begin
+      end
+    endcase
+    if (candidate_promote_d) begin
+      candidate_ttag_d  = word_d.next;
+      candidate_r2to_d  = 18'd0;
+      candidate_rem_d   = bytes_of(second_d.length);
+      candidate_entry_d = second_d;
+      candidate_entry_d.tail = tail_d;
+    end
+    // A grant is sized only from an entry that was read or written ahead; else it is retried.
+    candidate_unread_d = candidate_d & d_type != REQ_WRITE & (candidate_promote_d ? !second_known_d : !head_known_d);
+    if (candidate_unread_d) begin
+      candidate_d = 1'b0;
+    end
+  end
+
+  // The TTAG leaves its free list in the cycle its head is read, so a TTAG freed meanwhile
+  // cannot take its place. A write never follows its own connection closely, so the word read
+  // here is still the word in stage U.
+  always_comb begin
+    free_take = 2'b00;
+    free_take[take_bank] = d_valid & d_type == REQ_WRITE & have_ttag & word_d.limit != 4'd0;
+  end
+
+  // Entry writes that do not depend on the header check.
+  always_comb begin
+    write_d      = 2'b00;
+    write_ttag_d = '0;
+    write_data_d = '0;
+    case (d_type)
+      REQ_WRITE: begin
+        if (have_ttag && word_d.limit != 4'd0 && word_d.listed) begin
+          write_d[0]      = !((word_d.listed & !word_d.valid) && word_d.last[0]);
+          write_ttag_d[0] = word_d.ttag;
+          write_data_d[0] = head_d;
+          write_data_d[0].tail = new_ttag;
+          if (word_d.next == word_d.ttag) begin
+            write_data_d[0].link = new_ttag;
+          end
+          write_d[1]      = 1'b1;
+          write_ttag_d[1] = new_ttag;
+          write_data_d[1].cccid  = d_arg[15:0];
+          write_data_d[1].length = d_arg[33:16];
+          write_data_d[1].link    = new_ttag;
+        end
+      end
+      REQ_LINK: begin
+        write_d[0]      = target_known_d;
+        write_ttag_d[0] = d_arg[8:0];
+        write_data_d[0] = target_d;
+        write_data_d[0].link = d_arg[17:9];
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // ================================================================
+  // STAGE U: CHECK, LIST UPDATE AND GRANT
+  // Only a lookup can follow a request of its own connection here. Its view is the result
+  // just written, and a grant prepared on an older view waits for a retry.
+  assign word_u  = u_after_w ? w_word : u_word;
+  assign left_u  = u_after_w ? w_left : u_left;
+  assign moved_u = u_after_w & w_moved;
+
+  always_comb begin
+    head_cccid_u  = u_head_cccid;
+    head_length_u = u_head_length;
+    head_tail_u   = u_head_tail;
+    head_slot_u   = u_head_slot;
+    for (int s = 0; s < 2; s++) begin
+      if (w_valid && w_write[s] && w_write_ttag[s] == word_u.ttag) begin
+        head_cccid_u  = w_write_data[s].cccid;
+        head_length_u = w_write_data[s].length;
+        head_tail_u   = w_write_data[s].tail;
+        head_slot_u   = w_write_data[s].slot;
+      end
+    end
+  end
+
+  // Header checks in the order of the specification.
+  logic ttag_ok, datao_ok, datal_fits;
+
+  assign ttag_ok    = word_u.valid & u_h2c_ttag[15:9] == 7'd0 & u_h2c_ttag[8:0] == word_u.ttag;
+  assign datao_ok   = u_h2c_datao[31:18] == 14'd0 & u_h2c_datao[17:0] == word_u.datao;
+  assign datal_fits = u_h2c_datal[31:19] == 13'd0 & u_h2c_datal[18:0] <= left_u;
+
+  always_comb begin
+    code_u = ERR_NONE;
+    if (word_u.limit == 4'd0) begin
+      code_u = ERR_CLOSED;
+    end else if (u_h2c_err == ERR_DIGEST || u_h2c_err == ERR_HDGST) begin
+      code_u = u_h2c_err;
+    end else if (!ttag_ok) begin
+      code_u = ERR_TTAG;
+    end else if (!datao_ok) begin
+      code_u = ERR_DATAO;
+    end else if (u_h2c_err == ERR_DATAL || !datal_fits) begin
+      code_u = ERR_DATAL;
+    end
+  end
+
+  assign pass_u      = code_u == ERR_NONE;
+  assign grant_end_u = u_h2c_datal[18:0] == left_u;
+  assign cmd_end_u   = moved_u ? word_u.last + 18'd1 == head_length_u : u_cmd_end;
+
+  // A budget return comes with a return request or with a lookup of the same connection.
+  assign in_use_u = word_u.in_use > u_arg[3:0] ? word_u.in_use - u_arg[3:0] : 4'd0;
+
+  always_comb begin
+    post_word       = word_u;
+    post_word.in_use = (u_type == REQ_RETURN || u_type == REQ_H2C) ? in_use_u : word_u.in_use;
+    post_left       = left_u;
+    post_moved      = 1'b0;
+    post_write      = u_write;
+    post_write_ttag = u_write_ttag;
+    post_write_data = u_write_data;
+    try_u           = 1'b0;
+    term_u          = 1'b0;
+    pass_kind_u     = PASS_NONE;
+    pass_arg_u      = '0;
+    if (u_valid) begin
+      case (u_type)
+        REQ_H2C: begin
+          if (!pass_u) begin
+            term_u = 1'b1;
+            if (code_u != ERR_CLOSED) begin
+              post_word.limit = 4'd0;
+              post_word.valid      = 1'b0;
+              post_word.last = 18'd0;
+              post_moved              = 1'b1;
+            end
+          end else if (!grant_end_u) begin
+            post_word.datao = word_u.datao + u_h2c_datal[17:0];
+            post_left                = left_u - u_h2c_datal[18:0];
+          end else begin
+            post_word.valid      = 1'b0;
+            post_word.last = 18'd0;
+            post_moved              = 1'b1;
+            if (!cmd_end_u) begin
+              post_word.datao = word_u.last + 18'd1;
+              try_u       = !moved_u & u_candidate;
+              pass_kind_u = moved_u | !u_candidate ? PASS_RETRY : PASS_NONE;
+            end else if (word_u.next == word_u.ttag) begin
+              post_word.listed = 1'b0;
+            end else if (u_promote_ok && !moved_u) begin
+              post_word.ttag   = word_u.next;
+              post_word.next   = u_successor;
+              post_word.datao = 18'd0;
+              post_write[0]            = 1'b1;
+              post_write_ttag[0]       = u_candidate_ttag;
+              post_write_data[0]       = u_candidate_entry;
+              try_u                    = 1'b1;
+            end else begin
+              // The next entry was not read: the head waits in the word, with its tail.
+              post_word.last[0]      = 1'b1;
+              post_word.last[17:9] = head_tail_u;
+              pass_kind_u             = PASS_RETRY;
+            end
+          end
+        end
+        REQ_FATAL: begin
+          term_u = 1'b1;
+          post_word.limit = 4'd0;
+          post_word.valid      = 1'b0;
+          post_word.last = 18'd0;
+          post_moved              = 1'b1;
+        end
+        REQ_CONFIG: begin
+          if (u_arg[3:0] == 4'd0) begin
+            post_word.limit = 4'd0;
+            post_word.valid      = 1'b0;
+            post_word.last = 18'd0;
+            post_moved              = 1'b1;
+          end else if (word_u.limit == 4'd0) begin
+            post_word               = '0;
+            post_word.limit = u_arg[3:0];
+            post_moved              = 1'b1;
+          end else begin
+            post_word.limit = u_arg[3:0];
+            try_u       = u_candidate;
+            pass_kind_u = u_candidate_unread ? PASS_RETRY : PASS_NONE;
+          end
+        end
+        REQ_RETURN: begin
+          try_u       = u_candidate & word_u.limit != 4'd0;
+          pass_kind_u = u_candidate_unread & word_u.limit != 4'd0 ? PASS_RETRY : PASS_NONE;
+        end
+        REQ_RETRY: begin
+          try_u       = u_candidate & word_u.limit != 4'd0;
+          pass_kind_u = u_candidate_unread & word_u.limit != 4'd0 ? PASS_RETRY : PASS_NONE;
+        end
+        REQ_WRITE: begin
+          if (u_have_ttag && word_u.limit != 4'd0) begin
+            post_moved               = 1'b1;
+            if (!word_u.listed) begin
+              post_word.listed      = 1'b1;
+              post_word.ttag   = u_new_ttag;
+              post_word.next   = u_new_ttag;
+              post_word.datao = 18'd0;
+              post_word.last  = 18'd0;
+              post_write[0]            = 1'b1;
+              post_write_ttag[0]       = u_new_ttag;
+              post_write_data[0]       = u_candidate_entry;
+              try_u                    = 1'b1;
+            end else if (word_u.next == word_u.ttag) begin
+              post_word.next = u_new_ttag;
+            end else begin
+              pass_kind_u      = PASS_LINK;
+              pass_arg_u[8:0]  = ((word_u.listed & !word_u.valid) && word_u.last[0]) ? word_u.last[17:9]
+                                                                            : u_head_tail;
+              pass_arg_u[17:9] = u_new_ttag;
+              if ((word_u.listed & !word_u.valid) && word_u.last[0]) begin
+                post_word.last[17:9] = u_new_ttag;
+              end
+            end
+          end
+        end
+        default: begin
+        end
+      endcase
+
+      // Promote the next command of a waiting head that has been fully granted.
+      if (u_type != REQ_H2C && try_u && u_candidate_promote) begin
+        post_word.ttag   = word_u.next;
+        post_word.next   = u_successor;
+        post_word.datao = 18'd0;
+        post_word.last  = 18'd0;
+        post_write[0]            = 1'b1;
+        post_write_ttag[0]       = u_candidate_ttag;
+        post_write_data[0]       = u_candidate_entry;
+        post_moved               = 1'b1;
+      end
+    end
+  end
+
+  // The scheduler decides from the ring head, the budget and MAX_R2TL.
+  // Budget left comes from the word before the checks, which change it only on a close.
+  assign limit_u = u_type == REQ_CONFIG ? u_arg[3:0] : word_u.limit;
+
+  assign grant_try    = u_valid & try_u;
+  assign grant_ring   = u_conn[0];
+  assign grant_r2to   = u_candidate_r2to;
+  assign grant_rem    = u_candidate_rem;
+  assign grant_budget = limit_u > post_word.in_use ? limit_u - post_word.in_use : 4'd0;
+
+  // The granted command's entry takes the slot of the buffer.
+  always_comb begin
+    final_word       = post_word;
+    final_left       = post_left;
+    final_write      = post_write;
+    final_write_ttag = post_write_ttag;
+    final_write_data = post_write_data;
+    if (grant_issue) begin
+      final_word.valid       = 1'b1;
+      final_word.datao = u_candidate_r2to;
+      final_word.last  = grant_last;
+      final_word.in_use = post_word.in_use + grant_units;
+      final_left                = {1'b0, grant_r2tl};
+      final_write[0]            = 1'b1;
+      final_write_ttag[0]       = u_candidate_ttag;
+      final_write_data[0]       = u_candidate_entry;
+      final_write_data[0].slot = grant_slot;
+    end
+  end
+
+  // VERDICT
+  assign verdict_push = u_valid & u_type == REQ_H2C;
+  assign verdict_new  = {pass_u,
+                         u_h2c_has_data,
+                         u_conn,
+                         word_u.ttag,
+                         head_cccid_u,
+                         head_slot_u,
+                         u_h2c_datal[17:0],
+                         pass_u & grant_end_u,
+                         pass_u & grant_end_u & cmd_end_u};
+
+  // ================================================================
+  // PIPELINE ADVANCE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_valid <= 1'b0;
+      c_valid <= 1'b0;
+      d_valid <= 1'b0;
+      u_valid <= 1'b0;
+      w_valid <= 1'b0;
+    end else begin
+      b_valid <= a_valid & !init_active;
+      c_valid <= b_valid;
+      d_valid <= c_valid;
+      u_valid <= d_valid;
+      w_valid <= u_valid;
+    end
+  end
+
+  // A TO B
+  always_ff @(posedge clk) begin
+    b_type    <= a_type;
+    b_conn    <= a_conn;
+    b_arg     <= a_arg;
+    b_bank    <= ^a_conn;
+    b_after_w <= u_valid & u_conn == a_conn;
+    b_after_x <= w_valid & w_conn == a_conn;
+  end
+
+  // B TO C
+  always_ff @(posedge clk) begin
+    c_type    <= b_type;
+    c_conn    <= b_conn;
+    c_arg     <= b_arg;
+    c_word    <= b_word;
+    c_known   <= b_read;
+    c_addr    <= b_read_addr;
+    c_after_w <= u_valid & u_conn == b_conn;
+  end
+
+  // C TO D
+  // The write stage of this cycle is taken in on the way, also for the new head or next entry
+  // of the connection when its bank holds no entry read.
+  always_ff @(posedge clk) begin
+    d_type    <= c_type;
+    d_conn    <= c_conn;
+    d_arg     <= c_arg;
+    d_word    <= c_word;
+    d_left    <= {1'b0, c_word.last} - {1'b0, c_word.datao} + 19'd1;
+    d_known   <= c_known;
+    d_addr    <= c_addr;
+    d_entry   <= cmd_read_data;
+    d_after_w <= u_valid & u_conn == c_conn;
+    if (c_after_w && w_valid) begin
+      d_word <= w_word;
+      d_left <= w_left;
+    end
+    for (int s = 0; s < 2; s++) begin
+      if (w_valid && w_write[s]) begin
+        if (c_known[w_write_ttag[s][0]] && c_addr[w_write_ttag[s][0]] == w_write_ttag[s][8:1]
+            || !c_known[w_write_ttag[s][0]] && c_after_w
+               && (w_write_ttag[s] == w_word.ttag || w_write_ttag[s] == w_word.next)) begin
+          d_known[w_write_ttag[s][0]] <= 1'b1;
+          d_addr[w_write_ttag[s][0]]  <= w_write_ttag[s][8:1];
+          d_entry[w_write_ttag[s][0]] <= w_write_data[s];
+        end
+      end
+    end
+  end
+
+  // D TO U
+  always_ff @(posedge clk) begin
+    u_type              <= d_type;
+    u_conn              <= d_conn;
+    u_arg               <= d_arg[15:0];
+    u_index             <= d_arg[39:34];
+    u_head_known        <= head_known_d;
+    u_word              <= word_d;
+    u_left              <= left_d;
+    u_after_w           <= u_valid & u_conn == d_conn;
+    u_head_cccid        <= head_d.cccid;
+    u_head_length       <= head_d.length;
+    u_head_tail         <= head_d.tail;
+    u_head_slot         <= head_d.slot;
+    u_cmd_end           <= cmd_end_d;
+    u_promote_ok        <= promote_ok_d;
+    u_successor         <= successor_d;
+    u_candidate         <= candidate_d;
+    u_candidate_unread  <= candidate_unread_d;
+    u_candidate_promote <= candidate_promote_d;
+    u_candidate_ttag    <= candidate_ttag_d;
+    u_candidate_r2to    <= candidate_r2to_d;
+    u_candidate_rem     <= candidate_rem_d;
+    u_candidate_entry   <= candidate_entry_d;
+    u_write             <= write_d;
+    u_write_ttag        <= write_ttag_d;
+    u_write_data        <= write_data_d;
+    u_have_ttag         <= have_ttag;
+    u_new_ttag          <= new_ttag;
+    u_h2c_cccid         <= h2c_cccid;
+    u_h2c_ttag          <= h2c_ttag;
+    u_h2c_datao         <= h2c_datao;
+    u_h2c_datal         <= h2c_datal;
+    u_h2c_has_data      <= h2c_has_data;
+    u_h2c_err           <= h2c_err;
+  end
+
+  // U TO W
+  always_ff @(posedge clk) begin
+    w_conn            <= u_conn;
+    w_word            <= final_word;
+    w_left            <= final_left;
+    w_moved           <= post_moved | grant_issue;
+    w_write         <= final_write & {2{u_valid}};
+    w_write_ttag    <= final_write_ttag;
+    w_write_data    <= final_write_data;
+    out_grant         <= u_valid & grant_issue;
+    out_term          <= u_valid & term_u;
+    out_conn          <= u_conn;
+    out_cccid         <= term_u ? u_h2c_cccid : u_candidate_entry.cccid;
+    out_ttag          <= term_u ? u_h2c_ttag : {7'd0, u_candidate_ttag};
+    out_r2to          <= u_candidate_r2to;
+    out_r2tl          <= grant_r2tl;
+    out_code          <= code_u;
+    out_answer        <= u_valid & u_type == REQ_WRITE;
+    out_answer_index  <= u_index;
+    out_answer_tagged <= u_have_ttag;
+    out_closed_record <= u_valid & u_type == REQ_WRITE & u_have_ttag & word_u.limit == 4'd0;
+    out_pass          <= u_valid ? pass_kind_u : PASS_NONE;
+    out_pass_arg      <= pass_arg_u;
+    out_wait          <= grant_try & grant_no_buffer;
+    if (u_type == REQ_FATAL) begin
+      out_cccid <= 16'd0;
+      out_ttag  <= 16'd0;
+      out_code  <= u_arg[3:0];
+    end
+    if (u_type == REQ_WRITE) begin
+      out_cccid <= u_arg[15:0];
+      out_ttag  <= {7'd0, u_new_ttag};
+    end
+  end
+
+  assign cmd_write      = w_write;
+  assign cmd_write_ttag = w_write_ttag;
+  assign cmd_write_data = w_write_data;
+
+  // W TO X
+  always_ff @(posedge clk) begin
+    x_word <= w_word;
+  end
+
+  // ================================================================
+  // VERDICT QUEUE
+  // Entry 0 drives the port; the queue moves up as the placement unit takes verdicts.
+  assign verdict_pop  = verdict_count != 3'd0 & vrd_ready;
+  assign verdict_slot = verdict_count - 3'(verdict_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      verdict_count <= 3'd0;
+    end else begin
+      verdict_count <= verdict_slot + 3'(verdict_push);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < VERDICT_DEPTH; i++) begin
+      if (verdict_push && verdict_slot == 3'(i)) begin
+        verdict_data[i] <= verdict_new;
+      end else if (verdict_pop && i < VERDICT_DEPTH - 1) begin
+        verdict_data[i] <= verdict_data[i + 1];
+      end
+    end
+  end
+
+  assign vrd_valid = verdict_count != 3'd0;
+  assign {vrd_place, vrd_has_data, vrd_conn, vrd_ttag, vrd_cccid, vrd_slot, vrd_length,
+          vrd_grant_last, vrd_cmd_last} = verdict_data[0];
+
+  // ================================================================
+  // HOLD
+  // Every lookup already made adds one verdict. The hold rises while the queue could not take
+  // those and two more, so a lookup in the cycle it rises still fits.
+  assign lookups_ahead = 3'(h2c_lookup_valid) + 3'(b_valid & b_type == REQ_H2C) + 3'(c_valid & c_type == REQ_H2C)
+                         + 3'(d_valid & d_type == REQ_H2C) + 3'(u_valid & u_type == REQ_H2C);
+  assign busy_stages   = 3'(b_valid) + 3'(c_valid) + 3'(d_valid) + 3'(u_valid) + 3'(w_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      h2c_hold <= 1'b1;
+    end else begin
+      h2c_hold <= init_active | run_init | !sched_room_two
+                  | 4'(verdict_count) + 4'(lookups_ahead) >= 4'(VERDICT_DEPTH - 1);
+    end
+  end
+
+  // The parsed header arrives three cycles after its lookup, with the request in stage D.
+  always_ff @(posedge clk) begin
+    if (rst_n && d_valid && d_type == REQ_H2C) begin
+      assert (h2c_valid && h2c_conn == d_conn);
+    end
+    if (rst_n && u_valid && u_type == REQ_H2C && pass_u) begin
+      assert (u_head_known || u_after_w);
+    end
+  end
+
+endmodule
