@@ -2,7 +2,7 @@ Melk-NTRX verification
 ======================
 
 The engine is verified at its ports by one self-checking testbench, ``ntrx_tb``, written from
-the interface specification (Melk-NTRX interface) without reference to the RTL below the top's
+the interface specification (*Melk-NTRX interface*) without reference to the RTL below the top's
 port list. The design stands once in it as ``dut``. The bench drives every input from models
 of the blocks around the engine, and a reference model in SystemVerilog predicts or checks every
 output. Each run prints ``BENCH PASS`` as its last line only when every check held and nothing
@@ -18,7 +18,7 @@ The bench has three files in ``tb/`` and one include:
 - ``ntrx_tb_stimulus.sv`` holds the stimulus state: stream queues, buffer posts and the
   transmit engine's answers.
 - ``ntrx_tb.sv`` holds the clock, resets, port monitors and the peers' drivers.
-- ``ntrx_tb_tests.svh`` holds the test sequences, one task a run.
+- ``ntrx_tb_tests.svh`` holds the test sequences, one task a run, and the directed cases.
 
 The peers behave as follows.
 
@@ -29,18 +29,22 @@ The peers behave as follows.
    * - peer
      - behaviour
    * - offload engine
-     - Sends whole PDUs of one connection in a transfer, one to eight PDUs packed at any byte
+     - Sends whole PDUs of one connection in a transfer, one to sixteen PDUs packed at any byte
        offset, with configuration transfers first. Connections rotate or are picked at random.
-       Lanes past the last kept one carry random bytes. Gaps are optional.
+       Lanes past the last kept one carry random bytes. Gaps are optional, and a directed
+       transfer may wait a set number of idle cycles before its first beat. One capsule or
+       control PDU in four carries a random PDO.
    * - transmit engine
      - Answers each R2T with H2CData PDUs that cover exactly [R2TO, R2TO + R2TL), in one PDU or
-       several of random size, with optional padding between header and data and a random
-       LAST_PDU on PDUs before the last. Some tests build PDUs by hand instead.
+       several of random size or of a size set for the connection, with optional padding
+       between header and data and a random LAST_PDU on PDUs before the last. Directed cases
+       build PDUs by hand instead.
    * - descriptor poster
      - Posts buffers of random length at random byte alignment, each in host pages of its own,
        either only while ``desc_space`` allows or at full rate.
    * - controller
-     - Takes ``sq_``, ``cpl_`` and ``r2t_`` at a set rate, or holds ``sq_ready`` low.
+     - Takes ``sq_``, ``cpl_`` and ``r2t_`` at a set rate, or holds ``sq_ready`` low. Its
+       readies are low during ``por_n``.
    * - host memory
      - An AXI4 write slave with random ``awready`` and ``wready``, a B latency drawn from a set
        range, and optional SLVERR responses. It accepts W ahead of AW.
@@ -61,18 +65,39 @@ use. It predicts:
 - every termination descriptor with its code, CCCID and TTAG,
 - the records of writes ended on a closed connection.
 
+An error found in the PDU itself (codes 1, 2, 3 and 8, and a DATAL that disagrees with PLEN)
+ends the parse of its transfer, so nothing behind it in the transfer has any effect. An error
+found against the grant (codes 4, 5 and 7, and code 6 for a PDU that runs past the grant)
+closes the connection and the parse goes on. Each later H2CData PDU of that transfer then
+expects its own termination of code 7, and later capsules are handled as on any closed
+connection.
+
 R2Ts are checked as they come. An R2T must name the head of its connection's write list, take
 the oldest posted buffer of ring ``c[0]``, carry the next R2TO and an R2TL equal to
 min(bytes left, buffer length, budget left, MAX_R2TL), and come only while no grant of that
 connection is open. Because a record and a grant decision can cross, the budget left is bounded
 by the grants whose host writes are still open and by those whose records arrived within the
-last few cycles. A budget or MAX_R2TL change is allowed to act on grants decided just before
-it reached the engine.
+last few cycles. Directed budget cases hold every grant to the records already seen instead. A
+budget or MAX_R2TL change is allowed to act on grants decided just before it reached the engine.
+
+A PDU can reach a connection whose grant has just completed before the R2T of the next grant
+has left. The model then issues that grant itself, as a one-at-a-time engine would, checks the
+PDU against it and later requires the R2T to match it. It does so only when the outcome is
+certain: the head write has a known TTAG, the ring holds a posted buffer that no other
+connection of the ring waits for, and every bound on the budget gives the same R2TL. Anything
+less certain fails the run as a limit of the bench.
+
+A grant that is outstanding when its connection closes, by an error or by a BUDGET of 0, must
+send no record. Its buffer slot stays held, and so do the TTAGs of its write and of the writes
+still pending on the connection, until the next reset. The model counts these slots in the ring
+and these TTAGs against the free list. Grants that were complete at the close finish as usual.
 
 Records are matched per connection in grant order. A record must carry the grant's TTAG, buffer
 ID, R2TL, CCCID and last flag, and its status follows the priority host write error, data digest
 error, placed. It may leave only after every byte of the grant is written and every burst that
-carried its bytes has its response.
+carried its bytes has its response. A PDU cut by the end of its transfer still completes its
+grant when its header says so. That grant's record then carries status 1 (or 3) and the grant's
+R2TL, although only the bytes that arrived can have been written.
 
 Every byte written to the host is looked up by address. It must lie inside a granted buffer,
 below the grant's R2TL, in data that passed its checks, and carry the expected value, and it may
@@ -90,24 +115,48 @@ The monitors check on every port:
 
 - an offered transfer stays unchanged until taken, through ``rst_n`` on the host bus,
 - ``awid`` 0, ``awsize`` 5, ``awburst`` INCR, at most 16 beats, 32-byte aligned ``awaddr``, no
-  burst across a 4 KB boundary, ``wlast`` on the last beat only,
+  burst across a 4 KB boundary, ``wlast`` on the last beat only, known data in every lane that
+  ``wstrb`` marks,
 - R2T bits [127:120] zero, termination R2TO and R2TL zero,
-- ``host_bready`` high outside power-on reset and BIST,
-- no port accepts a transfer from the first cycle of a reset until initialization ends, and
-  initialization ends within 320 cycles of the release,
-- ``sq_valid``, ``cpl_valid`` and ``r2t_valid`` low from the first cycle of a reset,
-- after ``rst_n``, the beats still owed by open bursts carry ``wstrb`` 0, and no new burst starts
-  before they are sent,
 - a descriptor offered under ``desc_space`` is taken within five cycles, a ring never holds more
   than 256 descriptors plus the two the post skid may keep, and ``desc_space`` does not stay low
   while a ring has room,
 - no control output is unknown once a reset has acted.
 
+Reset timing is counted in edges. Edge 0 is the first edge that samples the reset low, and edge
+``k`` ends the ``k``-th cycle of the reset. The monitors require:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - outputs
+     - low from
+   * - ``sq_valid``, ``cpl_valid``, ``r2t_valid``
+     - edge 1 of ``rst_n``, edge 3 of ``por_n``
+   * - ``rx_tready``, ``desc_ready``
+     - edge 3 of either reset, until initialization ends
+   * - ``host_awvalid``, ``host_wvalid``
+     - edge 4 of ``por_n``
+   * - ``host_bready``
+     - never, except in ``por_n``, in the 8 edges after its release and during BIST
+
+Initialization must end within 320 cycles of the release, and no port may accept a transfer
+before it ends. The specification gives ``por_n`` no earlier limit for the three valids, so the
+bench holds them to the rule for the readies. A handshake on edge 0 is taken as before the
+reset. A receive beat taken on edge 1 or 2 of ``rst_n`` belongs to the transfer that the engine
+drops, and a descriptor taken then is lost, so neither reaches the model.
+
+The engine sees ``rst_n`` through a register. Host W beats taken on edges 1 and 2 may still carry
+data and strobes, and their bytes are checked as placements like any other. Beats that the open
+bursts still owe after edge 2 must carry ``wstrb`` 0, except the W beat on offer at edge 2, and
+no new burst may start before they are sent.
+
 Runs
 ----
 
 The runs are listed in ``tb/bench.mk``. Each is named after its plusargs, and ``+period_ns`` is
-added last.
+added last. The directed cases of *Grant protocol cases* run inside them (see below).
 
 .. list-table::
    :header-rows: 1
@@ -124,37 +173,40 @@ added last.
    * - rate_data
      - ``+test=rate_data``
      - Receive rate on 256-byte PDUs (digests on eight connections, off on the others) and on
-       4 KB PDUs, misaligned buffers, write responses after 64 cycles.
+       4 KB PDUs, misaligned buffers, write responses after 64 cycles. Then G10.
    * - rate_control
      - ``+test=rate_control``
      - Capsule rate over 240 capsules, one in four a write, with and without HDGST. Then R2T rate
        with 128 writes on even connections, all from ring 0, buffers posted at full rate.
    * - latency
      - ``+test=latency``
-     - Last PDU of a command with another write queued, no other traffic. Header and data digests
-       on and off, padding, the last PDU alone or after earlier PDUs of its grant in the same
-       transfer, next grant of the same command and of the next one.
+     - Last PDU of a command with another write queued, write responses after 64 cycles. Header
+       and data digests on and off, padding, the last PDU alone or after earlier PDUs of its
+       grant in the same transfer, next grant of the same command and of the next one, read
+       capsules just ahead. Then G7.
    * - errors
      - ``+test=errors +seed=3``
-     - Empty TTAG list and writes over 256 KB, every fatal code, check order, dropped rest of
-       transfer, closed connections, reopening, data digest and host write errors.
+     - Empty TTAG list and writes over 256 KB, every fatal code, check order, the rest of a
+       transfer dropped or parsed, closed connections, reopening, data digest and host write
+       errors. Then G11 and G12.
    * - resets
      - ``+test=resets +seed=5`` and random start state
-     - ``rst_n`` mid-transfer, with AW on offer, with W on offer and mid-burst with the controller
-       ports stalled, ``por_n`` alone, both together, back-to-back resets, each 16 cycles.
+     - G1 first. Then ``rst_n`` mid-transfer with a buffer posted into it, with AW on offer, with
+       W on offer and mid-burst with the controller ports stalled, ``por_n`` alone, both
+       together, back-to-back resets, each 16 cycles.
    * - backpressure
      - ``+test=backpressure +seed=7``
-     - ``sq_ready`` held low while writes complete, a full staging holding the stream, random
-       readiness on every port with gaps and a slow transmit engine.
+     - ``sq_ready`` held low while writes complete, a full staging holding the stream, G8, then
+       random readiness on every port with gaps and a slow transmit engine.
    * - small_split
      - ``+test=small_split +seed=11``
-     - A 256 KB command whose last grant is one byte at R2TO 262,143, then PDUs of 1 to 300 bytes
-       with padding, packed six to a transfer, on rings filled by posts at full rate.
+     - G6. A 256 KB command whose last grant is one byte at R2TO 262,143, then PDUs of 1 to 300
+       bytes with padding, packed six to a transfer, on rings filled by posts at full rate.
    * - config
      - ``+test=config +seed=13``
-     - MAX_R2TL of 4, 12, 192 and 256 KB with 256 KB buffers, grants waiting for budget, a budget
-       raised under way, unused addresses and partly kept groups, close and reopen, a digest
-       change just ahead of a PDU, every digest pair.
+     - G4, G5 and G9 first. MAX_R2TL of 4, 12, 192 and 256 KB with 256 KB buffers, grants
+       waiting for budget, a budget raised under way, unused addresses and partly kept groups,
+       close and reopen, a digest change just ahead of a PDU, every digest pair.
    * - bist
      - ``+test=bist``
      - BIST requested in ``rst_n``, traffic after it, ``bist_en`` moving outside reset, then a
@@ -162,6 +214,9 @@ added last.
    * - bist_fault
      - ``+test=bist_fault +fault=u_payload_ram2.u_macro``
      - The same with a stuck bit planted in one macro, which must set ``bist_fail``.
+
+All runs together must take less than 40 s of wall time in Verilator. ``make bench`` prints the
+time of each run and the total.
 
 Figures
 -------
@@ -186,24 +241,31 @@ Figures
      - Mean spacing of the 128 R2T handshakes.
    * - ``h2c_to_r2t_cycles``
      - at most 7
-     - The most clock edges, over the cases, from the edge that accepts the beat holding the
-       last header byte (HDGST included) to the edge after which ``r2t_valid`` is high.
+     - The most clock edges, over the uncontended cases, from the edge that accepts the beat
+       holding the last header byte (HDGST included) to the edge that raises ``r2t_valid``.
    * - ``virus_start_ns``, ``virus_end_ns``
      -
      - The workload's first H2CData header beat and last beat, for the power window.
 
-Every limit is also checked by its run. Latency cases where read capsules or back-to-back short
-PDUs sit just ahead of the last header share the header path with it. Their delay is printed
-but not held to the limit.
+Every limit is also checked by its run.
+
+The latency bound holds only while no other PDU header, capsule, record or configuration write
+reaches the grant pipeline and ``r2t_ready`` is high. The bench cannot see the pipeline, so it
+calls a case contended when, within seven edges either side of the accepting edge, any other
+header, capsule, control PDU or configuration beat is taken or a record is offered, or when
+``r2t_ready`` is low in the seven edges after it. A contended case is printed with its reason
+and left out of the figure. In the latency run these are the cases with read capsules or short
+PDUs just ahead of the last header and the five G7 variants, and at least nine cases must stay
+uncontended.
 
 Error cases
 -----------
 
-Each fatal error is raised on a connection of its own, so that one termination is expected.
+Each fatal error is raised on a connection of its own, so that the terminations are known.
 
-- Framing: HLEN wrong, PLEN shorter than the header, PDO inside the header, PDO past PLEN,
-  capsule PLEN of 80, a transfer cut inside an H2CData PDU whose header passed, and a transfer
-  cut inside a common header.
+- Framing: HLEN wrong, PLEN shorter than the header, PDO inside the header, PDO past PLEN, PDO
+  between HLEN and HLEN + 4 with HDGSTF set, capsule PLEN of 80, a transfer cut inside an
+  H2CData PDU whose header passed, and a transfer cut inside a common header.
 - PDU type 0x05.
 - Header digest on H2CData and on a capsule.
 - TTAG with no grant and with a wrong TTAG above 511.
@@ -212,33 +274,105 @@ Each fatal error is raised on a connection of its own, so that one termination i
 - Digest flags: HDGSTF and DDGSTF on H2CData, HDGSTF on a capsule.
 - Order: flags before TTAG, header digest before TTAG, TTAG before DATAO, DATAO before DATAL,
   closed before flags.
+- The rest of a transfer behind a digest flag error and behind a DATAL that disagrees with PLEN,
+  with capsules and H2CData in it, must be dropped.
+- The rest of a transfer behind a TTAG, a DATAO and a range error must be parsed: a read and a
+  flush are forwarded, a write gets a TTAG and a record with status 2, and each H2CData gets a
+  termination of code 7.
 
-After a failure the rest of its transfer must be dropped, the connection must stay closed (a
-write gets a TTAG and a record with status 2, an H2CData gets another termination of code 7)
-and it must work again once reopened.
+DATAL zero is sent with a PLEN that disagrees with it, so it is an error in the PDU itself
+however the zero is read. After a failure the connection must stay closed (a write gets a TTAG
+and a record with status 2, an H2CData gets another termination of code 7) and it must work
+again once reopened.
 
 Where the specification leaves an outcome open the bench accepts all of them:
 
-- a grant that is open when its connection closes may or may not produce a record, and its
-  buffer slot and TTAG may stay held,
-- the writes pending on a connection that closes may keep their TTAGs,
 - a termination for framing on an H2CData PDU may carry that PDU's CCCID and TTAG or zeros,
 - the last flag and buffer ID of a status 2 record are not checked,
-- an R2T already decided when an error closes the connection may still leave.
+- an R2T already decided when a close reaches the engine may still leave, and its grant then
+  counts as cut by the close,
+- the bytes of a PDU cut by the end of its transfer may or may not be written.
 
 Resets
 ------
 
 Each reset is held for the minimum of 16 cycles. The resets run starts from random flop and
-memory contents. The offload engine holds its stream still over the edge that samples the reset
-and then goes on with the open transfer, whose remaining beats the engine must drop. A
-configuration transfer and a descriptor are on offer when the ports open, and the run checks
-that both are taken in that first cycle and processed correctly. ``por_n`` resets the peers as
-well, so their offers are withdrawn.
+memory contents. The offload engine holds its stream still over edge 0 and then goes on with
+the open transfer from edge 1, so beats may be taken in the first two cycles. The run after a
+mid-transfer ``rst_n`` also posts a buffer in those cycles. A configuration transfer and a
+descriptor are on offer when the ports open, and the run checks that both are taken in that
+first cycle and processed correctly. ``por_n`` resets the peers as well, so their offers are
+withdrawn.
 
-The host bus checks stay on through ``rst_n``. The beat on offer when the reset begins may keep
-its data, and later beats of the open bursts must have ``wstrb`` 0. Bytes of grants begun
+The host bus checks stay on through ``rst_n``, as given under Port rules. Bytes of grants begun
 before a reset may still arrive and are checked against the data that passed.
+
+Grant protocol cases
+--------------------
+
+The cases of *Grant protocol cases* that fit *Melk-NTRX interface* run as directed sequences
+inside the runs above. The scoreboard checks all of them, and the extra checks in the table
+stop the run with a message of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 80
+
+   * - case
+     - run
+     - how it runs
+   * - G1
+     - resets
+     - Ring 0 is filled but for one slot with 255 grants cut by closes (16 connections opened,
+       granted and closed in turn), and ``desc_space[0]`` must then be low. Writes on
+       connections 0 and 2 wait, one buffer is posted and then four more at full rate, with
+       write responses after 500 cycles. Before the first record the ring may take only the
+       two descriptors that the post skid may keep, which is how *Melk-NTRX interface* states
+       the case's "second post not taken". A reset then frees the cut grants' slots, and
+       traffic on both rings must run again.
+   * - G2
+     - none
+     - Not covered. It expects the close sequence, which is not built in this version.
+   * - G3
+     - none
+     - Not covered, for the same reason.
+   * - G4
+     - config
+     - As written. The third R2T must come after both records and, like the fourth, carry
+       R2TL 16 KB.
+   * - G5
+     - config
+     - As written. The R2T must come within 300 cycles of the post.
+   * - G6
+     - small_split
+     - A 64-byte grant answered with two 8-byte PDUs in consecutive beats and then 48 bytes, with
+       48 bytes and then two 8-byte PDUs, and with eight 8-byte PDUs.
+   * - G7
+     - latency
+     - The capsule in the same transfer as the completing PDU, and in a transfer of its own
+       followed after 0, 1, 2 and 3 idle cycles. The R2T must carry the new CCCID, R2TO 0 and
+       R2TL 2,048.
+   * - G8
+     - backpressure
+     - The two capsules in one transfer and in two, with ``sq_ready`` low for 50 cycles, and
+       once more with ``sq_ready`` high.
+   * - G9
+     - config
+     - Grants of 8 bytes complete with one-beat PDUs of connections 0 and 2 in consecutive
+       beats. No R2T may come before the records.
+   * - G10
+     - rate_data
+     - Grants of 4 KB on connections 4 to 7, answered with 2,048 PDUs of 8 data bytes, while
+       connections 0 and 2 receive a 2 KB write each 100 cycles. Each must see at least four
+       R2Ts and four records during the burst. BUDGET cannot reach the 256 KB of the case
+       (15 units hold 240 KB), and 2,048 PDUs give its 2,000 cycles.
+   * - G11
+     - errors
+     - An 8 KB write with two 4 KB buffers. The first grant ends with an 8-byte PDU, and the PDU
+       in the next beat repeats it (code 5) or carries the whole second grant (placed).
+   * - G12
+     - errors
+     - As written.
 
 Not covered
 -----------
@@ -246,20 +380,24 @@ Not covered
 - Scan. ``scan_en`` and ``scan_in`` stay at 0 and ``scan_out`` is not checked.
 - Rates in the stream's gaps. Cycles without ``rx_tvalid`` do not count against
   ``rx_beats_per_cycle``.
-- The exact timing of budget returns, TTAG frees and slot frees, which the model bounds.
+- The exact timing of budget returns, TTAG frees and slot frees, which the model bounds, and
+  the cycle in which a header or capsule enters the grant pipeline, which the contention rule
+  bounds.
 - Connections above a few hundred outstanding writes, except in the run that empties the TTAG
   list, and more than one reset in flight on the host bus at once.
 - A ``bist_en`` request together with ``por_n`` alone, and traffic while a macro fault is
   planted.
-- Capsules with PDO other than 0, H2CData with PDO between HLEN and HLEN + 4 when HDGSTF is set,
-  flags on ICReq and H2CTermReq, and non-zero bytes 2 and 3 in a configuration group.
+- Flags on ICReq and H2CTermReq, and non-zero bytes 2 and 3 in a configuration group.
+- A transfer that ends inside an H2CData PDU that already failed a check against the grant.
+  The specification does not say whether a framing termination follows the first one.
+- G2 and G3 of *Grant protocol cases*.
 
 Running
 -------
 
 ``make bench`` builds the bench in Verilator once and runs every run, and ``make bench-one
 TEST=errors`` runs one. ``SEED=N`` and ``ARGS=+trace`` may be added. ``+trace`` prints every
-port transaction, ``+error_limit=N`` lets a run go on past its first ten errors, and
-``+whole_grant`` answers each R2T with one PDU, to separate faults. Logs go to
-``build/bench/logs/``. The four-state simulator runs the same bench, as described in
-``tools/``.
+port transaction and each reset, ``+error_limit=N`` lets a run go on past its first ten errors,
+and ``+whole_grant`` answers each R2T with one PDU, to separate faults. Logs go to
+``logs/`` under ``BENCH_DIR`` (``build/bench`` unless set). ``make bench-files`` writes the
+source list that the four-state simulator reads, as described in ``tools/``.

@@ -1,6 +1,7 @@
 # Top-level testbench of ntrx in Verilator, included by the top Makefile.
 #   make bench                     build once, run every run, stop with a list of failures
 #   make bench-one TEST=errors     one run; SEED=N and ARGS=+... add plusargs
+#   make bench-files               source list for the four-state simulator (see tools/)
 
 BENCH_DIR    ?= build/bench
 BENCH_JOBS   ?= 2
@@ -26,7 +27,7 @@ BENCH_ARGS_config       := +test=config +seed=13
 BENCH_ARGS_bist         := +test=bist
 BENCH_ARGS_bist_fault   := +test=bist_fault +fault=u_payload_ram2.u_macro
 
-.PHONY: bench bench-build bench-one bench-clean
+.PHONY: bench bench-build bench-one bench-files bench-clean
 
 bench-build: $(BENCH_BIN)
 
@@ -41,6 +42,7 @@ define bench_run
 	@start=$$(date +%s%N); \
 	$(BENCH_BIN) $(BENCH_ARGS_$(1)) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/logs/$(1).log 2>&1; \
 	ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	echo $$ms >> $(BENCH_DIR)/logs/wall_ms; \
 	if [ "$$(tail -n 1 $(BENCH_DIR)/logs/$(1).log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_DIR)/logs/$(1).log; then \
 	  printf "%-14s pass %6d ms\n" $(1) $$ms; \
 	else \
@@ -53,14 +55,20 @@ endef
 
 bench: $(BENCH_BIN)
 	@mkdir -p $(BENCH_DIR)/logs
-	@rm -f $(BENCH_DIR)/logs/failed
+	@rm -f $(BENCH_DIR)/logs/failed $(BENCH_DIR)/logs/wall_ms
 	$(foreach run,$(BENCH_RUNS),$(call bench_run,$(run)))
+	@awk '{ total += $$1 } END { printf "all runs       %6d ms\n", total }' $(BENCH_DIR)/logs/wall_ms
 	@if [ -f $(BENCH_DIR)/logs/failed ]; then echo "failed: $$(cat $(BENCH_DIR)/logs/failed | tr '\n' ' ')"; exit 1; fi
 
 bench-one: $(BENCH_BIN)
 	@mkdir -p $(BENCH_DIR)/logs
 	$(BENCH_BIN) $(or $(BENCH_ARGS_$(TEST)),+test=$(TEST)) $(if $(SEED),+seed=$(SEED)) $(ARGS) \
 	  +period_ns=$(BENCH_PERIOD) | tee $(BENCH_DIR)/logs/$(TEST).log | tail -n 30
+
+bench-files:
+	@mkdir -p $(BENCH_DIR)
+	@printf '%s\n' $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/files.f
+	@echo $(BENCH_DIR)/files.f
 
 bench-clean:
 	rm -rf $(BENCH_DIR)/obj $(BENCH_DIR)/logs

@@ -103,7 +103,8 @@ package ntrx_ref_pkg;
     byte unsigned data [$];
     int          header_end [$];    // byte after the last header byte (HDGST included) of each H2CData PDU
     int          completes  [$];    // that PDU completes a grant
-    int          capsule_end [$];   // byte after each capsule
+    int          capsule_end [$];   // byte after each capsule or control PDU
+    int          gap_before;        // idle cycles the offload engine leaves before the first beat
 
     function new(int conn = 0, bit is_config = 0);
       this.conn = conn;
@@ -208,21 +209,21 @@ package ntrx_ref_pkg;
       if (ddgst) put32(~crc ^ fix.bad_ddgst);
     endfunction
 
-    function void add_icreq(int unsigned seed);
+    function void add_icreq(int unsigned seed, int pdo = 0);
       put8(PDU_ICREQ);
       put8(0);
       put8(128);
-      put8(0);
+      put8(pdo);
       put32(128);
       for (int i = 8; i < 128; i++) put8(payload_byte(seed, i));
       capsule_end.push_back(data.size());
     endfunction
 
-    function void add_termreq(int unsigned seed, int extra);
+    function void add_termreq(int unsigned seed, int extra, int pdo = 0);
       put8(PDU_TERMREQ);
       put8(0);
       put8(24);
-      put8(0);
+      put8(pdo);
       put32(24 + extra);
       for (int i = 8; i < 24 + extra; i++) put8(payload_byte(seed, i));
       capsule_end.push_back(data.size());
@@ -246,7 +247,7 @@ package ntrx_ref_pkg;
     int              epoch;
     bit              uncertain;      // the free list may have been empty
     bit              closed_write;   // ended at once with status 2
-    bit              dropped;        // lost to a fatal error, a close or a reset
+    bit              dropped;        // pending when its connection closed, so its TTAG stays held
     bit              freed;          // its last record was seen
     longint unsigned granted;
     ntrx_grant       grants [$];
@@ -256,8 +257,8 @@ package ntrx_ref_pkg;
     endfunction
 
     function bit may_be_free();
-      if (dropped || closed_write || uncertain) return 1;
-      if (granted < length) return 0;
+      if (closed_write || uncertain) return 1;
+      if (dropped || granted < length) return 0;
       foreach (grants[i]) begin
         if (!grants[i].may_record()) return 0;
       end
@@ -300,7 +301,8 @@ package ntrx_ref_pkg;
     bit          complete;
     bit          ddgst_error;
     bit          cut;
-    bit          orphan;       // its connection closed before it completed
+    bit          orphan;       // outstanding when its connection closed, so it never sends a record
+    bit          predicted;    // issued by the model ahead of its R2T
     bit          unbudgeted;   // its connection was opened again, so it holds no budget
     bit          recorded;
     bit          host_error;
@@ -346,7 +348,9 @@ package ntrx_ref_pkg;
     bit              error_closed;     // closed by an error whose termination is still to come
     int              error_budget;
     ntrx_command     pending [$];
+    ntrx_command     dropped [$];      // pending at the close, for an R2T decided just before it
     ntrx_grant       outstanding;
+    ntrx_grant       predicted [$];
     ntrx_grant       grants [$];
     ntrx_command     closed [$];
     ntrx_termination terms [$];
@@ -362,7 +366,9 @@ package ntrx_ref_pkg;
       error_closed = 0;
       error_budget = 0;
       pending.delete();
+      dropped.delete();
       outstanding = null;
+      predicted.delete();
       grants.delete();
       closed.delete();
       terms.delete();
@@ -421,13 +427,14 @@ package ntrx_ref_pkg;
       reset(1);
     endfunction
 
-    function void fail(string text);
+    virtual function void fail(string text);
       errors++;
       $display("ERROR %0t cycle %0d: %s", $realtime, cycle, text);
     endfunction
 
     // RESETS
-    // Grants already under way keep their host bytes, since bursts on the bus still finish.
+    // Grants already under way keep their host bytes, since bursts on the bus still finish. Every
+    // slot and TTAG is free again.
     function void reset(bit power);
       epoch++;
       foreach (conns[i]) conns[i].clear();
@@ -442,6 +449,7 @@ package ntrx_ref_pkg;
       live_cmds.delete();
       ttag_owner.delete();
       foreach (live_grants[i]) live_grants[i].orphan = 1;
+      live_grants.delete();
       if (power) begin
         bursts.delete();
       end
@@ -454,6 +462,7 @@ package ntrx_ref_pkg;
         c = conns[address];
         if (value[3:0] != 0 && c.budget == 0) begin
           drop_connection(c);
+          c.dropped.delete();
           foreach (c.grants[i]) c.grants[i].unbudgeted = 1;
           c.return_cycle.delete();
           c.return_units.delete();
@@ -474,9 +483,13 @@ package ntrx_ref_pkg;
       end
     endfunction
 
-    // Pending writes and the open grant of a connection that closes are left to run out.
+    // Pending writes keep their TTAGs and the outstanding grant keeps its slot until the next
+    // reset. Grants already complete still send their records.
     function void drop_connection(ntrx_conn c);
-      foreach (c.pending[i]) c.pending[i].dropped = 1;
+      foreach (c.pending[i]) begin
+        c.pending[i].dropped = 1;
+        c.dropped.push_back(c.pending[i]);
+      end
       c.pending.delete();
       if (c.outstanding != null) c.outstanding.orphan = 1;
       c.outstanding = null;
@@ -528,7 +541,8 @@ package ntrx_ref_pkg;
     endfunction
 
     // One call per transfer, when its first beat is taken. Checks do not depend on timing, so
-    // the whole transfer is decided at once in stream order.
+    // the whole transfer is decided at once in stream order. An error in a PDU itself drops the
+    // rest of the transfer, while one found against the grant lets parsing go on.
     function void rx_transfer(ntrx_transfer t);
       int pos;
       int size;
@@ -677,6 +691,7 @@ package ntrx_ref_pkg;
       return 1;
     endfunction
 
+    // Returns 0 when the rest of the transfer is dropped.
     function bit h2cdata(ntrx_transfer t, int pos, int plen, int pdo, bit hd, bit dd, int available);
       ntrx_conn c;
       ntrx_grant g;
@@ -690,10 +705,9 @@ package ntrx_ref_pkg;
       ttag = get16(t, pos + 10);
       datao = get32(t, pos + 12);
       datal = get32(t, pos + 16);
-      g = c.outstanding;
       if (c.budget == 0) begin
         fatal(t.conn, ERR_CLOSED, cccid, ttag, 0);
-        return 0;
+        return 1;
       end
       if (hd != c.hdgst_en || dd != c.ddgst_en) begin
         fatal(t.conn, ERR_FLAGS, cccid, ttag, 0);
@@ -703,18 +717,23 @@ package ntrx_ref_pkg;
         fatal(t.conn, ERR_HDGST, cccid, ttag, 0);
         return 0;
       end
+      g = c.outstanding;
+      if (g == null) g = predict_grant(t.conn);
       if (g == null || ttag != g.ttag) begin
         fatal(t.conn, ERR_TTAG, cccid, ttag, 0);
-        return 0;
+        return 1;
       end
       if (datao != g.next_datao) begin
         fatal(t.conn, ERR_DATAO, cccid, ttag, 0);
-        return 0;
+        return 1;
       end
-      if (datal == 0 || longint'(datal) != longint'(plen) - pdo - (dd ? 4 : 0)
-          || datao + datal > longint'(g.r2to) + g.r2tl) begin
+      if (datal == 0 || longint'(datal) != longint'(plen) - pdo - (dd ? 4 : 0)) begin
         fatal(t.conn, ERR_DATAL, cccid, ttag, 0);
         return 0;
+      end
+      if (datao + datal > longint'(g.r2to) + g.r2tl) begin
+        fatal(t.conn, ERR_DATAL, cccid, ttag, 0);
+        return 1;
       end
       arrived = available - pdo;
       if (arrived > longint'(datal)) arrived = datal;
@@ -724,17 +743,117 @@ package ntrx_ref_pkg;
           g.allowed_count++;
         end
       end
-      if (available < plen) begin
-        g.cut = 1;
-        return 1;
-      end
-      if (dd && t.digest(pos + pdo, int'(datal)) != get32(t, pos + pdo + int'(datal))) g.ddgst_error = 1;
+      // A PDU cut by the end of its transfer still completes its grant when its header says so.
+      if (available < plen) g.cut = 1;
+      else if (dd && t.digest(pos + pdo, int'(datal)) != get32(t, pos + pdo + int'(datal))) g.ddgst_error = 1;
       g.next_datao += datal;
       if (g.next_datao == g.r2to + g.r2tl) begin
         g.complete = 1;
         c.outstanding = null;
       end
       return 1;
+    endfunction
+
+    // GRANT AHEAD OF ITS R2T
+    // A PDU that reaches a connection whose grant just completed is checked against the next
+    // grant, as a one-at-a-time engine would issue it. The model issues that grant itself when
+    // the outcome is certain: the head has a known TTAG, the ring has a posted buffer that no
+    // other connection can be waiting for, and every budget bound gives the same R2TL.
+    function ntrx_grant predict_grant(int conn);
+      ntrx_conn c;
+      ntrx_command cmd;
+      ntrx_buffer b;
+      ntrx_grant g;
+      int high;
+      int low;
+      int r;
+      longint unsigned remaining;
+      longint unsigned limit_bytes;
+      longint unsigned value;
+      longint unsigned first_value;
+      bit some;
+      bit none;
+      c = conns[conn];
+      r = conn & 1;
+      if (c.pending.size() == 0) return null;
+      cmd = c.pending[0];
+      if (ring[r].size() == 0) return null;
+      for (int other = r; other < 256; other += 2) begin
+        if (other != conn && conns[other].budget != 0 && conns[other].pending.size() > 0
+            && conns[other].outstanding == null) begin
+          fail($sformatf("model cannot tell whether conn %0d or conn %0d takes the next buffer of ring %0d", conn,
+                         other, r));
+          return null;
+        end
+      end
+      if (cmd.uncertain || cmd.ttag < 0) begin
+        fail($sformatf("model cannot check a PDU of conn %0d ahead of the R2T for CCCID %0d", conn, cmd.cccid));
+        return null;
+      end
+      high = 0;
+      low = 0;
+      foreach (c.grants[i]) begin
+        if (c.grants[i].orphan || c.grants[i].unbudgeted) continue;
+        high += c.grants[i].units;
+        if (!c.grants[i].may_record()) low += c.grants[i].units;
+      end
+      remaining = cmd.length - cmd.granted;
+      limit_bytes = (max_r2tl == 0 ? 64 : max_r2tl) * R2TL_UNIT;
+      b = ring[r][0];
+      some = 0;
+      none = 0;
+      first_value = 0;
+      for (int left = c.budget - high; left <= c.budget - low; left++) begin
+        if (left < 1) begin
+          none = 1;
+          continue;
+        end
+        value = remaining;
+        if (b.length < value) value = b.length;
+        if (limit_bytes < value) value = limit_bytes;
+        if (longint'(left) * BUDGET_UNIT < value) value = longint'(left) * BUDGET_UNIT;
+        if (some && value != first_value) none = 1;
+        some = 1;
+        first_value = value;
+      end
+      if (!some) return null;
+      if (none) begin
+        fail($sformatf("model cannot tell the budget of conn %0d for a PDU ahead of its R2T", conn));
+        return null;
+      end
+      void'(ring[r].pop_front());
+      g = new_grant(cmd, b, conn, cmd.ttag, cmd.granted, first_value);
+      g.predicted = 1;
+      c.predicted.push_back(g);
+      c.outstanding = g;
+      return g;
+    endfunction
+
+    function ntrx_grant new_grant(ntrx_command cmd, ntrx_buffer b, int conn, int ttag, longint unsigned r2to,
+                                  longint unsigned r2tl);
+      ntrx_conn c;
+      ntrx_grant g;
+      c = conns[conn];
+      g = new();
+      g.id = next_id++;
+      g.cmd = cmd;
+      g.buffer = b;
+      g.conn = conn;
+      g.ttag = ttag;
+      g.r2to = r2to;
+      g.r2tl = r2tl;
+      g.next_datao = r2to;
+      g.units = (r2tl + BUDGET_UNIT - 1) / BUDGET_UNIT;
+      g.epoch = epoch;
+      g.allowed = new[r2tl];
+      g.written = new[r2tl];
+      b.grant = g;
+      cmd.granted += r2tl;
+      cmd.grants.push_back(g);
+      if (cmd.granted >= cmd.length && c.pending.size() > 0 && c.pending[0] == cmd) void'(c.pending.pop_front());
+      c.grants.push_back(g);
+      live_grants.push_back(g);
+      return g;
     endfunction
 
     // DESCRIPTOR POST
@@ -749,17 +868,18 @@ package ntrx_ref_pkg;
       ring[b.ring].push_back(b);
       ring_held[b.ring]++;
       if (ring_held[b.ring] > ring_held_max[b.ring]) ring_held_max[b.ring] = ring_held[b.ring];
-      if (ring_held[b.ring] > RING_SLOTS + POST_SKID + orphan_slots(b.ring)) begin
+      if (ring_held[b.ring] > RING_SLOTS + POST_SKID + records_due(b.ring)) begin
         fail($sformatf("ring %0d took descriptor %0d with all %0d slots held", b.ring, b.id, RING_SLOTS));
       end
     endfunction
 
-    function int orphan_slots(int r);
+    // Slots whose record may already be on its way, so that the ring may have freed them.
+    function int records_due(int r);
       int count;
       count = 0;
       foreach (live_grants[i]) begin
-        if (live_grants[i].buffer.ring == r && live_grants[i].epoch == epoch
-            && (live_grants[i].orphan || live_grants[i].may_record())) count++;
+        if (live_grants[i].buffer.ring == r && live_grants[i].epoch == epoch && !live_grants[i].orphan
+            && live_grants[i].may_record()) count++;
       end
       return count;
     endfunction
@@ -887,7 +1007,10 @@ package ntrx_ref_pkg;
       end
       if (e.closes && c.error_closed) begin
         c.error_closed = 0;
-        foreach (c.pending[i]) c.pending[i].dropped = 1;
+        foreach (c.pending[i]) begin
+          c.pending[i].dropped = 1;
+          c.dropped.push_back(c.pending[i]);
+        end
         c.pending.delete();
       end
     endfunction
@@ -903,27 +1026,47 @@ package ntrx_ref_pkg;
       int high;
       int low;
       bit late;
+      bit from_dropped;
       bit matched;
       longint unsigned remaining;
       count_r2t++;
       c = conns[conn];
       if (status != 0) fail($sformatf("R2T conn %0d status %0d", conn, status));
+
+      // a grant the model already issued for a PDU that came ahead of this R2T
+      if (c.predicted.size() > 0) begin
+        g = c.predicted.pop_front();
+        g.predicted = 0;
+        learn_ttag(g.cmd, ttag, "R2T");
+        if (cccid != g.cmd.cccid || ttag != g.ttag || r2to != g.r2to || r2tl != g.r2tl) begin
+          fail($sformatf("R2T conn %0d CCCID %0d TTAG %0d R2TO %0d R2TL %0d, expected CCCID %0d TTAG %0d R2TO %0d R2TL %0d",
+                         conn, cccid, ttag, r2to, r2tl, g.cmd.cccid, g.ttag, g.r2to, g.r2tl));
+        end
+        return;
+      end
+
+      // An R2T decided just before a close may still leave. Its grant is cut by the close.
       late = 0;
       budgets.push_back(c.budget);
       if (c.budget_changed >= window_start) budgets.push_back(c.budget_previous);
       if (c.budget == 0) begin
         if (c.error_closed) begin
-          late = 1;
           budgets.push_back(c.error_budget);
         end else if (c.budget_changed < window_start) begin
           fail($sformatf("R2T on closed conn %0d CCCID %0d", conn, cccid));
           return;
         end
+        late = 1;
       end
       if (c.outstanding != null) begin
         fail($sformatf("R2T conn %0d CCCID %0d while grant of CCCID %0d R2TO %0d is outstanding", conn, cccid,
                        c.outstanding.cmd.cccid, c.outstanding.r2to));
         return;
+      end
+      from_dropped = late && c.pending.size() == 0 && c.dropped.size() > 0;
+      if (from_dropped) begin
+        c.pending = c.dropped;
+        c.dropped.delete();
       end
       while (c.pending.size() > 0 && c.pending[0].uncertain && c.pending[0].cccid != cccid) begin
         resolve_untagged(c.pending[0]);
@@ -948,6 +1091,10 @@ package ntrx_ref_pkg;
         end
         if (cmd == null) begin
           if (ring[conn & 1].size() > 0) void'(ring[conn & 1].pop_front());
+          if (from_dropped) begin
+            c.dropped = c.pending;
+            c.pending.delete();
+          end
           return;
         end
       end
@@ -958,6 +1105,10 @@ package ntrx_ref_pkg;
       end
       if (ring[conn & 1].size() == 0) begin
         fail($sformatf("R2T conn %0d CCCID %0d with ring %0d empty", conn, cccid, conn & 1));
+        if (from_dropped) begin
+          c.dropped = c.pending;
+          c.pending.delete();
+        end
         return;
       end
       b = ring[conn & 1].pop_front();
@@ -1006,29 +1157,15 @@ package ntrx_ref_pkg;
                         "BUDGET %0d, units held %0d to %0d"}, conn, cccid, r2to, r2tl, remaining, b.length,
                        max_r2tl, c.budget, low, high));
       end
-      if (r2tl == 0 || r2tl > remaining) return;
-
-      g = new();
-      g.id = next_id++;
-      g.cmd = cmd;
-      g.buffer = b;
-      g.conn = conn;
-      g.ttag = ttag;
-      g.r2to = r2to;
-      g.r2tl = r2tl;
-      g.next_datao = r2to;
-      g.units = (r2tl + BUDGET_UNIT - 1) / BUDGET_UNIT;
-      g.epoch = epoch;
-      g.allowed = new[r2tl];
-      g.written = new[r2tl];
-      g.orphan = late;
-      b.grant = g;
-      cmd.granted += r2tl;
-      cmd.grants.push_back(g);
-      if (cmd.granted >= cmd.length) void'(c.pending.pop_front());
-      c.grants.push_back(g);
-      if (!late) c.outstanding = g;
-      live_grants.push_back(g);
+      if (r2tl != 0 && r2tl <= remaining) begin
+        g = new_grant(cmd, b, conn, ttag, r2to, r2tl);
+        g.orphan = late;
+        if (!late) c.outstanding = g;
+      end
+      if (from_dropped) begin
+        c.dropped = c.pending;
+        c.pending.delete();
+      end
     endfunction
 
     // RECORD PORT
@@ -1066,17 +1203,33 @@ package ntrx_ref_pkg;
         return;
       end
 
+      // records of a connection keep grant order, and a grant cut by a close sends none
       index = -1;
       foreach (c.grants[i]) begin
+        if (c.grants[i].orphan) continue;
         if (c.grants[i].ttag == ttag && c.grants[i].cmd.cccid == cccid && c.grants[i].buffer.id == buffer_id) begin
           index = i;
-          break;
         end
-        if (!c.grants[i].orphan) break;
+        break;
       end
       if (index < 0) begin
-        if (c.grants.size() > 0 && !c.grants[0].orphan) begin
-          g = c.grants[0];
+        foreach (c.grants[i]) begin
+          if (c.grants[i].orphan && c.grants[i].ttag == ttag && c.grants[i].cmd.cccid == cccid
+              && c.grants[i].buffer.id == buffer_id) begin
+            fail($sformatf("record conn %0d TTAG %0d CCCID %0d buffer %0d status %0d for a grant cut by the close of its connection",
+                           conn, ttag, cccid, buffer_id, status));
+            c.grants.delete(i);
+            return;
+          end
+        end
+        g = null;
+        foreach (c.grants[i]) begin
+          if (!c.grants[i].orphan) begin
+            g = c.grants[i];
+            break;
+          end
+        end
+        if (g != null) begin
           fail($sformatf({"record conn %0d TTAG %0d CCCID %0d buffer %0d status %0d; next in grant order is ",
                           "TTAG %0d CCCID %0d buffer %0d R2TO %0d"}, conn, ttag, cccid, buffer_id, status, g.ttag,
                          g.cmd.cccid, g.buffer.id, g.r2to));
@@ -1089,36 +1242,27 @@ package ntrx_ref_pkg;
       g = c.grants[index];
       c.grants.delete(index);
       expected_status = g.host_error ? ST_HOST : (g.ddgst_error || g.cut) ? ST_DDGST : ST_PLACED;
-      if (g.orphan) begin
-        if (g.cut && !(status inside {ST_DDGST, ST_HOST})) begin
-          fail($sformatf("record conn %0d TTAG %0d of a cut PDU has status %0d", conn, ttag, status));
-        end
-        if (g.bursts_pending != 0) begin
-          fail($sformatf("record conn %0d TTAG %0d before its write responses", conn, ttag));
-        end
-      end else begin
-        if (!g.complete || g.written_count != g.r2tl) begin
-          fail($sformatf("record conn %0d TTAG %0d R2TO %0d with %0d of %0d bytes written", conn, ttag, g.r2to,
-                         g.written_count, g.r2tl));
-        end
-        if (g.bursts_pending != 0) begin
-          fail($sformatf("record conn %0d TTAG %0d R2TO %0d before %0d write responses", conn, ttag, g.r2to,
-                         g.bursts_pending));
-        end
-        if (status != expected_status) begin
-          fail($sformatf("record conn %0d TTAG %0d R2TO %0d status %0d, expected %0d", conn, ttag, g.r2to, status,
-                         expected_status));
-        end
-        if (bytes != g.r2tl) fail($sformatf("record conn %0d TTAG %0d bytes %0d, R2TL %0d", conn, ttag, bytes,
-                                             g.r2tl));
-        if (last != (g.r2to + g.r2tl == g.cmd.length)) begin
-          fail($sformatf("record conn %0d TTAG %0d R2TO %0d last %0d", conn, ttag, g.r2to, last));
-        end
+      if (!g.complete || (!g.cut && g.written_count != g.r2tl)) begin
+        fail($sformatf("record conn %0d TTAG %0d R2TO %0d with %0d of %0d bytes written", conn, ttag, g.r2to,
+                       g.written_count, g.r2tl));
+      end
+      if (g.bursts_pending != 0) begin
+        fail($sformatf("record conn %0d TTAG %0d R2TO %0d before %0d write responses", conn, ttag, g.r2to,
+                       g.bursts_pending));
+      end
+      if (status != expected_status) begin
+        fail($sformatf("record conn %0d TTAG %0d R2TO %0d status %0d, expected %0d", conn, ttag, g.r2to, status,
+                       expected_status));
+      end
+      if (bytes != g.r2tl) fail($sformatf("record conn %0d TTAG %0d bytes %0d, R2TL %0d", conn, ttag, bytes,
+                                           g.r2tl));
+      if (last != (g.r2to + g.r2tl == g.cmd.length)) begin
+        fail($sformatf("record conn %0d TTAG %0d R2TO %0d last %0d", conn, ttag, g.r2to, last));
       end
       g.recorded = 1;
       g.recorded_cycle = cycle;
       count_bytes += g.r2tl;
-      if (!g.orphan && !g.unbudgeted) begin
+      if (!g.unbudgeted) begin
         c.return_cycle.push_back(cycle);
         c.return_units.push_back(g.units);
       end
@@ -1129,7 +1273,7 @@ package ntrx_ref_pkg;
           break;
         end
       end
-      if (g.r2to + g.r2tl == g.cmd.length || g.orphan) free_command(g.cmd);
+      if (g.r2to + g.r2tl == g.cmd.length) free_command(g.cmd);
     endfunction
 
     function void free_command(ntrx_command cmd);
@@ -1223,7 +1367,7 @@ package ntrx_ref_pkg;
       int count;
       count = sq_expect.size();
       foreach (conns[i]) begin
-        count += conns[i].terms.size() + conns[i].closed.size();
+        count += conns[i].terms.size() + conns[i].closed.size() + conns[i].predicted.size();
         if (conns[i].budget != 0) count += conns[i].pending.size();
         foreach (conns[i].grants[k]) begin
           if (!conns[i].grants[k].orphan) count++;
@@ -1273,6 +1417,10 @@ package ntrx_ref_pkg;
         if (c.closed.size() > 0) begin
           fail($sformatf("conn %0d: %0d closed records missing, first CCCID %0d", i, c.closed.size(),
                          c.closed[0].cccid));
+        end
+        if (c.predicted.size() > 0) begin
+          fail($sformatf("conn %0d: R2T missing for CCCID %0d R2TO %0d, issued before a PDU that followed it", i,
+                         c.predicted[0].cmd.cccid, c.predicted[0].r2to));
         end
         if (c.budget != 0 && c.pending.size() > 0) begin
           fail($sformatf("conn %0d: %0d writes never fully granted, first CCCID %0d with %0d of %0d bytes", i,

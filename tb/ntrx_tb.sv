@@ -82,6 +82,9 @@ module ntrx_tb;
   int     phase;
   bit     ever_reset;         // a reset has acted, so outputs are judged
   bit     reset_power;        // the reset in progress includes por_n
+  bit     por_low;            // por_n sampled low at the last edge
+  longint por_first;          // edge that first sampled por_n low
+  longint por_release;        // edge that first sampled por_n high again
   bit     bist_sampled;
   bit     bist_ran;
   longint reset_first;
@@ -100,7 +103,11 @@ module ntrx_tb;
   bit           rx_offering;
   bit           rx_hold;
   int           rx_gap_pct;
+  int           rx_gap_left;
+  bit           rx_modeled;            // the open transfer began outside reset
   longint       rx_beats;
+  longint       rx_beats_dropped;
+  longint       rx_beats_in_reset;
 
   // MEASUREMENT
   bit           measure_rx;
@@ -114,9 +121,19 @@ module ntrx_tb;
   longint       r2t_take_log [$];
   bit           latency_armed [256];
   longint       latency_start [256];
+  int           latency_event [256];
   int           latency_log [$];
+  int           latency_contended;
   bit           latency_on;
-  bit           latency_info;          // measured and printed, not held to the limit
+
+  // GRANT PIPELINE TRAFFIC
+  // Stream items that reach the grant pipeline, offered records and R2T stalls, kept for the
+  // last few hundred cycles to judge whether a latency case had the pipeline to itself.
+  longint       path_cycle [$];
+  int           path_event [$];
+  int           path_events;
+  longint       record_cycle [$];
+  longint       r2t_stall_cycle [$];
 
   // DESCRIPTOR POSTER
   ntrx_buffer   desc_current;
@@ -129,6 +146,7 @@ module ntrx_tb;
   int           desc_space_low [2];
   int           desc_blocked;
   int           posts_taken;
+  int           posts_lost;
   int           first_access_rx;
   int           first_access_desc;
   logic         bist_fail_value;
@@ -154,6 +172,8 @@ module ntrx_tb;
   longint       r2t_last_idle;
   int           sq_taken;
   int           records_taken;
+  int           conn_r2ts [256];
+  int           conn_records [256];
 
   // HOST MEMORY SLAVE
   typedef struct {
@@ -188,6 +208,7 @@ module ntrx_tb;
   int           old_beats_owed;
   bit           w_offer_at_reset;
   bit           aw_offer_at_reset;
+  bit           aw_owed_uncounted;
   bit           first_w_after_reset;
   longint       host_beats;
   int           bursts_total;
@@ -209,6 +230,10 @@ module ntrx_tb;
     model.summary();
     $display("bench: %0d cycles, %0d rx beats, %0d host beats in %0d bursts, %0d sq entries, %0d records, %0d posts",
              cycle, rx_beats, host_beats, bursts_total, sq_taken, records_taken, posts_taken);
+    if (rx_beats_dropped > 0 || posts_lost > 0) begin
+      $display("bench: %0d rx beats dropped by resets, %0d of them and %0d posts taken in the first cycles of a reset",
+               rx_beats_dropped, rx_beats_in_reset, posts_lost);
+    end
     if (desc_stalls > 0) $display("bench: posts under desc_space waited %0d cycles in all", desc_stalls);
     if (model.errors == 0) begin
       $display("BENCH PASS");
@@ -245,6 +270,10 @@ module ntrx_tb;
     model.cycle = cycle;
     in_reset = (por_n !== 1'b1) || (rst_n !== 1'b1);
     reset_begins = in_reset && phase != PH_RESET;
+    if (por_n !== 1'b1 && !por_low) por_first = cycle;
+    if (por_n === 1'b1 && por_low) por_release = cycle;
+    por_low = por_n !== 1'b1;
+    prune_logs();
 
     check_reset_phase(in_reset);
     host_edge();
@@ -256,6 +285,7 @@ module ntrx_tb;
     peer_edge();
 
     if (reset_begins) begin
+      if (trace) $display("TRACE %0d RESET rst_n %b por_n %b", cycle, rst_n, por_n);
       phase = PH_RESET;
       phase_edges = 0;
       reset_first = cycle;
@@ -265,6 +295,7 @@ module ntrx_tb;
       reset_power = 1;
       bench_reset(1);
     end
+    if (phase == PH_RESET && phase_edges == 2 && !reset_power) mark_owed_beats();
     if (rst_n !== 1'b1) bist_sampled = (bist_en === 1'b1);
 
     if (model.errors >= model.error_limit) begin
@@ -286,6 +317,7 @@ module ntrx_tb;
     peer_queue.delete();
     peer_due.delete();
     r2t_seen.delete();
+    rx_modeled = 0;
     foreach (latency_armed[c]) latency_armed[c] = 0;
     if (power) begin
       rx_current = null;
@@ -303,19 +335,34 @@ module ntrx_tb;
       b_queue_due.delete();
       b_offering = 0;
       old_beats_owed = 0;
-    end else begin
-      old_beats_owed = 0;
-      foreach (aw_open[i]) begin
-        aw_open[i].old = 1;
-        old_beats_owed += aw_open[i].beats - aw_open[i].done;
-      end
-      aw_offer_at_reset = host_awvalid === 1'b1 && !(host_awready === 1'b1);
-      if (aw_offer_at_reset) old_beats_owed += int'(host_awlen) + 1 - early_data.size();
-      w_offer_at_reset = host_wvalid === 1'b1 && !(host_wready === 1'b1);
-      first_w_after_reset = 1;
+      aw_offer_at_reset = 0;
+      aw_owed_uncounted = 0;
+      w_offer_at_reset = 0;
     end
   endfunction
 
+  // The engine takes rst_n through a register, so its host writes carry on normally in the first
+  // two cycles of the reset. What the open bursts owe after that is counted at the second edge.
+  function automatic void mark_owed_beats();
+    old_beats_owed = 0;
+    foreach (aw_open[i]) begin
+      aw_open[i].old = 1;
+      old_beats_owed += aw_open[i].beats - aw_open[i].done;
+    end
+    aw_offer_at_reset = host_awvalid === 1'b1 && !(host_awready === 1'b1);
+    aw_owed_uncounted = 0;
+    if (aw_offer_at_reset) begin
+      old_beats_owed += int'(host_awlen) + 1 - early_data.size();
+    end else if (early_data.size() > 0) begin
+      aw_offer_at_reset = 1;
+      aw_owed_uncounted = 1;
+    end
+    w_offer_at_reset = host_wvalid === 1'b1 && !(host_wready === 1'b1);
+    first_w_after_reset = 1;
+  endfunction
+
+  // Edges are counted from the one that first samples the reset low, so edge k closes the k-th
+  // cycle of the reset.
   function automatic void check_reset_phase(bit in_reset);
     bit handshakes_low;
     phase_edges++;
@@ -323,12 +370,17 @@ module ntrx_tb;
                   && r2t_valid === 1'b0;
     case (phase)
       PH_RESET: begin
-        if (phase_edges >= 1 && !handshakes_low) begin
-          fail($sformatf("port handshake high in reset: rx_tready %b desc_ready %b sq_valid %b cpl_valid %b r2t_valid %b",
-                         rx_tready, desc_ready, sq_valid, cpl_valid, r2t_valid));
+        // rst_n drops these valids at once, and por_n is held to the rule for the readies
+        if (phase_edges >= (reset_power ? 3 : 1) && (sq_valid !== 1'b0 || cpl_valid !== 1'b0 || r2t_valid !== 1'b0)) begin
+          fail($sformatf("output valid high in cycle %0d of reset: sq_valid %b cpl_valid %b r2t_valid %b", phase_edges,
+                         sq_valid, cpl_valid, r2t_valid));
         end
-        if (phase_edges >= 3 && reset_power && (host_awvalid !== 1'b0 || host_wvalid !== 1'b0)) begin
-          fail("host write valid high in power-on reset");
+        if (phase_edges >= 3 && (rx_tready !== 1'b0 || desc_ready !== 1'b0)) begin
+          fail($sformatf("ready high in cycle %0d of reset: rx_tready %b desc_ready %b", phase_edges, rx_tready,
+                         desc_ready));
+        end
+        if (reset_power && por_low && cycle - por_first >= 4 && (host_awvalid !== 1'b0 || host_wvalid !== 1'b0)) begin
+          fail($sformatf("host write valid high in cycle %0d of power-on reset", cycle - por_first));
         end
         if (phase_edges >= 1) ever_reset = 1;
         if (!in_reset) begin
@@ -386,16 +438,13 @@ module ntrx_tb;
       default: ;
     endcase
 
-    if (ever_reset && phase == PH_RESET && !reset_power && host_bready !== 1'b1) begin
-      fail("host_bready low in rst_n");
+    if (ever_reset && !por_low && cycle - por_release >= 8 && phase != PH_BIST && host_bready !== 1'b1) begin
+      fail($sformatf("host_bready low %0d cycles after power-on reset", cycle - por_release));
     end
     if (ever_reset && phase != PH_RESET) begin
       if ($isunknown({rx_tready, desc_ready, sq_valid, cpl_valid, r2t_valid, host_awvalid, host_wvalid,
                       host_bready, bist_done, bist_fail, desc_space})) begin
         fail("control output unknown after reset");
-      end
-      if (phase != PH_BIST && !(reset_power && cycle - release_cycle < 8) && host_bready !== 1'b1) begin
-        fail("host_bready low outside power-on reset");
       end
       if (phase == PH_RUN || phase == PH_INIT) begin
         if (bist_ran && (bist_done !== 1'b1 || bist_fail !== bist_fail_value)) begin
@@ -415,7 +464,7 @@ module ntrx_tb;
     bit in_por;
     aw_take = host_awvalid === 1'b1 && host_awready === 1'b1;
     w_take = host_wvalid === 1'b1 && host_wready === 1'b1;
-    in_por = phase == PH_RESET && reset_power;
+    in_por = por_low;
 
     // AXI stability, kept through rst_n
     if (ever_reset && !in_por) begin
@@ -459,6 +508,8 @@ module ntrx_tb;
       if (old_beats_owed > 0 && !aw_offer_at_reset) begin
         fail("new host burst before the bursts open at rst_n were drained");
       end
+      if (aw_owed_uncounted) old_beats_owed += int'(host_awlen) + 1 - early_data.size();
+      aw_owed_uncounted = 0;
       if (trace) $display("TRACE %0d AW burst %0d addr %h len %0d", cycle, burst_count, host_awaddr, host_awlen);
       entry.address = host_awaddr;
       entry.beats = int'(host_awlen) + 1;
@@ -479,7 +530,7 @@ module ntrx_tb;
       if (trace) $display("TRACE %0d W strb %h last %b data %h", cycle, host_wstrb, host_wlast, host_wdata);
       if (old_beats_owed > 0) begin
         if (host_wstrb != 0 && !(first_w_after_reset && w_offer_at_reset)) begin
-          fail($sformatf("host beat owed at rst_n carries wstrb %h", host_wstrb));
+          fail($sformatf("host beat owed at rst_n carries wstrb %h after the second cycle of the reset", host_wstrb));
         end
         old_beats_owed--;
       end
@@ -509,7 +560,13 @@ module ntrx_tb;
     if (wlast !== (aw_open[index].done == aw_open[index].beats - 1)) begin
       fail($sformatf("host wlast %b on beat %0d of %0d", wlast, aw_open[index].done + 1, aw_open[index].beats));
     end
-    if ($isunknown(wstrb) || (wstrb != 0 && $isunknown(wdata))) fail("host W beat with unknown bits");
+    if ($isunknown(wstrb)) fail($sformatf("host W beat with wstrb %h", wstrb));
+    for (int lane = 0; lane < 32; lane++) begin
+      if (wstrb[lane] === 1'b1 && $isunknown(wdata[8*lane +: 8])) begin
+        fail($sformatf("host W beat with unknown data in strobed lane %0d", lane));
+        break;
+      end
+    end
     model.host_beat(aw_open[index].burst, aw_open[index].address + 32 * aw_open[index].done, wdata, wstrb);
     aw_open[index].done++;
     complete_bursts();
@@ -531,6 +588,7 @@ module ntrx_tb;
   function automatic void record_edge();
     bit take;
     take = cpl_valid === 1'b1 && cpl_ready === 1'b1;
+    if (cpl_valid === 1'b1) record_cycle.push_back(cycle);
     if (ever_reset && phase != PH_RESET && cpl_prev_offer && (cpl_valid !== 1'b1 || cpl_data !== cpl_prev_data)) begin
       fail("cpl offer withdrawn or changed before it was taken");
     end
@@ -538,6 +596,7 @@ module ntrx_tb;
     cpl_prev_data = cpl_data;
     if (take && ever_reset) begin
       records_taken++;
+      conn_records[cpl_data[7:0]]++;
       if ($isunknown(cpl_data)) fail($sformatf("record with unknown bits %h", cpl_data));
       if (trace) $display("TRACE %0d CPL conn %0d ttag %0d status %0d last %0d buffer %0d bytes %0d cccid %0d (%h)", cycle,
                           cpl_data[7:0], cpl_data[16:8], cpl_data[19:17], cpl_data[20], cpl_data[29:21],
@@ -554,6 +613,7 @@ module ntrx_tb;
     int conn;
     longint window;
     take = r2t_valid === 1'b1 && r2t_ready === 1'b1;
+    if (r2t_ready !== 1'b1) r2t_stall_cycle.push_back(cycle);
     if (ever_reset && phase != PH_RESET && r2t_prev_offer && (r2t_valid !== 1'b1 || r2t_data !== r2t_prev_data)) begin
       fail("r2t offer withdrawn or changed before it was taken");
     end
@@ -568,13 +628,7 @@ module ntrx_tb;
       r2t_offer_start = cycle - 1;
       if (latency_armed[conn]) begin
         latency_armed[conn] = 0;
-        if (latency_on || latency_info) begin
-          string what;
-          what = r2t_data[7:0] == 0 ? "R2T" : "termination";
-          if (latency_on) latency_log.push_back(int'(cycle - 1 - latency_start[conn]));
-          if (latency_info) what = {what, " (crowded header path)"};
-          $display("bench: conn %0d %s %0d cycles after the last header beat", conn, what, cycle - 1 - latency_start[conn]);
-        end
+        if (latency_on) latency_sample(conn, r2t_data[7:0] == 0 ? "R2T" : "termination");
       end
     end
     if (take) begin
@@ -585,6 +639,7 @@ module ntrx_tb;
       model.r2t(r2t_data, window);
       if (measure_r2t && r2t_data[7:0] == 0) r2t_take_log.push_back(cycle);
       if (r2t_data[7:0] == 0) begin
+        conn_r2ts[conn]++;
         if (peer_manual[conn]) begin
           r2t_seen.push_back(r2t_data);
         end else begin
@@ -593,6 +648,51 @@ module ntrx_tb;
         end
       end
     end
+  endfunction
+
+  // The descriptor was raised by the previous edge. The bound holds only for a case that had the
+  // grant pipeline to itself, which the bench judges from the ports: any other header, capsule
+  // or configuration beat taken and any record offered within seven cycles either side of the
+  // accepting edge, or r2t_ready low after it, makes the case contended.
+  function automatic void latency_sample(int conn, string what);
+    longint start;
+    longint delay;
+    string reason;
+    start = latency_start[conn];
+    delay = cycle - 1 - start;
+    reason = "";
+    foreach (path_cycle[i]) begin
+      if (path_event[i] != latency_event[conn] && path_cycle[i] >= start - 7 && path_cycle[i] <= start + 7) begin
+        reason = $sformatf("stream item at offset %0d", path_cycle[i] - start);
+        break;
+      end
+    end
+    foreach (record_cycle[i]) begin
+      if (reason == "" && record_cycle[i] >= start - 7 && record_cycle[i] <= start + 7) begin
+        reason = $sformatf("record at offset %0d", record_cycle[i] - start);
+      end
+    end
+    foreach (r2t_stall_cycle[i]) begin
+      if (reason == "" && r2t_stall_cycle[i] > start && r2t_stall_cycle[i] <= start + 7) begin
+        reason = $sformatf("r2t_ready low at offset %0d", r2t_stall_cycle[i] - start);
+      end
+    end
+    if (reason == "") begin
+      latency_log.push_back(int'(delay));
+      $display("bench: conn %0d %s %0d cycles after the last header beat", conn, what, delay);
+    end else begin
+      latency_contended++;
+      $display("bench: conn %0d %s %0d cycles after the last header beat, contended (%s)", conn, what, delay, reason);
+    end
+  endfunction
+
+  function automatic void prune_logs();
+    while (path_cycle.size() > 0 && path_cycle[0] < cycle - 300) begin
+      void'(path_cycle.pop_front());
+      void'(path_event.pop_front());
+    end
+    while (record_cycle.size() > 0 && record_cycle[0] < cycle - 300) void'(record_cycle.pop_front());
+    while (r2t_stall_cycle.size() > 0 && r2t_stall_cycle[0] < cycle - 300) void'(r2t_stall_cycle.pop_front());
   endfunction
 
   // SUBMISSION PORT
@@ -632,7 +732,13 @@ module ntrx_tb;
       desc_offer_wait = 0;
       if (trace) $display("TRACE %0d DESC ring %0d id %0d addr %h len %0d", cycle, desc_current.ring, desc_current.id,
                           desc_current.address, desc_current.length);
-      model.desc_taken(desc_current);
+      if (phase == PH_RESET || phase == PH_BIST) begin
+        // taken in the first cycles of a reset, so lost with the other posted buffers
+        posts_lost++;
+        stim.free_buffer_id(desc_current.ring, desc_current.id);
+      end else begin
+        model.desc_taken(desc_current);
+      end
       desc_offering = 0;
     end else if (phase == PH_RUN) begin
       desc_blocked++;
@@ -648,6 +754,9 @@ module ntrx_tb;
   endfunction
 
   // RECEIVE STREAM
+  // A beat taken in the first cycles of a reset belongs to the transfer that the engine drops
+  // once it accepts again, so a transfer is modeled only when its first beat is taken outside
+  // reset.
   function automatic void rx_edge();
     bit take;
     if (measure_rx) begin
@@ -658,26 +767,39 @@ module ntrx_tb;
     if (trace && rx_offering && !take && phase == PH_RUN) $display("TRACE %0d RX stall at byte %0d", cycle, rx_pos);
     if (!take) return;
     rx_beats++;
+    if (phase == PH_RESET || phase == PH_BIST) rx_beats_in_reset++;
     if (rx_pos == 0) begin
-      if (trace) $display("TRACE %0d RX conn %0d config %0d bytes %0d", cycle, rx_current.conn, rx_current.is_config,
-                          rx_current.data.size());
-      model.rx_transfer(rx_current);
+      rx_modeled = !(phase == PH_RESET || phase == PH_BIST);
+      if (trace) $display("TRACE %0d RX conn %0d config %0d bytes %0d%s", cycle, rx_current.conn, rx_current.is_config,
+                          rx_current.data.size(), rx_modeled ? "" : " (dropped by reset)");
+      if (rx_modeled) model.rx_transfer(rx_current);
     end
-    foreach (rx_current.header_end[i]) begin
-      int last_byte;
-      last_byte = rx_current.header_end[i] - 1;
-      if (last_byte >= rx_pos && last_byte < rx_pos + 32) begin
-        if (measure_rx && measure_first_data < 0) measure_first_data = rx_take_log.size() - 1;
-        if (rx_current.completes[i] && !rx_current.is_config) begin
-          latency_armed[rx_current.conn] = 1;
-          latency_start[rx_current.conn] = cycle;
+    if (!rx_modeled) begin
+      rx_beats_dropped++;
+    end else begin
+      if (rx_current.is_config) begin
+        path_cycle.push_back(cycle);
+        path_event.push_back(++path_events);
+      end
+      foreach (rx_current.header_end[i]) begin
+        int last_byte;
+        last_byte = rx_current.header_end[i] - 1;
+        if (last_byte >= rx_pos && last_byte < rx_pos + 32) begin
+          path_cycle.push_back(cycle);
+          path_event.push_back(++path_events);
+          if (measure_rx && measure_first_data < 0) measure_first_data = rx_take_log.size() - 1;
+          if (rx_current.completes[i] && !rx_current.is_config) begin
+            latency_armed[rx_current.conn] = 1;
+            latency_start[rx_current.conn] = cycle;
+            latency_event[rx_current.conn] = path_events;
+          end
         end
       end
-    end
-    if (measure_capsules) begin
       foreach (rx_current.capsule_end[i]) begin
         if (rx_current.capsule_end[i] > rx_pos && rx_current.capsule_end[i] <= rx_pos + 32) begin
-          capsule_end_log.push_back(cycle);
+          path_cycle.push_back(cycle);
+          path_event.push_back(++path_events);
+          if (measure_capsules) capsule_end_log.push_back(cycle);
         end
       end
     end
@@ -708,6 +830,11 @@ module ntrx_tb;
     sq_ready = !sq_hold && chance(sq_ready_pct);
     cpl_ready = chance(cpl_ready_pct);
     r2t_ready = chance(r2t_ready_pct);
+    if (por_n !== 1'b1) begin
+      sq_ready = 0;
+      cpl_ready = 0;
+      r2t_ready = 0;
+    end
   endfunction
 
   function automatic void drive_rx();
@@ -720,8 +847,10 @@ module ntrx_tb;
     if (rx_current == null) begin
       rx_current = stim.next_transfer();
       rx_pos = 0;
+      if (rx_current != null) rx_gap_left = rx_current.gap_before;
     end
-    if (rx_current == null || chance(rx_gap_pct)) begin
+    if (rx_current == null || rx_gap_left > 0 || chance(rx_gap_pct)) begin
+      if (rx_gap_left > 0) rx_gap_left--;
       rx_tvalid = 0;
       rx_tdata = {8{$urandom}};
       return;
@@ -880,9 +1009,11 @@ module ntrx_tb;
     d = wait_result;
   endtask
 
-  // Holds the receive stream still over the edge that samples a reset, so that no beat is taken
-  // in the cycle where the engine begins to reset.
-  task automatic apply_reset(bit engine, bit power, int length, bit with_bist = 0);
+  // Holds the receive stream still over the edge that samples a reset, whose beat may or may not
+  // be taken, and goes on with it from the first cycle of the reset. A buffer posted at the
+  // reset is on offer in its first cycles.
+  task automatic apply_reset(bit engine, bit power, int length, bit with_bist = 0, int post_ring = -1);
+    bit follow;
     rx_hold = 1;
     wait_for(W_RX_QUIET, 0);
     wait_for(W_CYCLES, 1);
@@ -891,7 +1022,14 @@ module ntrx_tb;
     if (power) por_n = 0;
     wait_for(W_CYCLES, 1);
     rx_hold = 0;
-    wait_for(W_CYCLES, length - 1);
+    follow = desc_follow;
+    if (post_ring >= 0) begin
+      desc_follow = 0;
+      stim.post_buffer(post_ring, 4096);
+      wait_for(W_CYCLES, 1);
+    end
+    desc_follow = follow;
+    wait_for(W_CYCLES, post_ring >= 0 ? length - 2 : length - 1);
     rst_n = 1;
     por_n = 1;
     wait_for(W_CYCLES, 1);
@@ -993,17 +1131,26 @@ module ntrx_tb;
     rx_current = null;
     rx_offering = 0;
     rx_hold = 0;
+    rx_gap_left = 0;
+    rx_modeled = 0;
     rx_beats = 0;
+    rx_beats_dropped = 0;
+    rx_beats_in_reset = 0;
     measure_rx = 0;
     measure_capsules = 0;
     measure_r2t = 0;
     latency_on = 0;
-    latency_info = 0;
+    latency_contended = 0;
+    path_events = 0;
+    por_low = 0;
+    por_first = 0;
+    por_release = 0;
     desc_offering = 0;
     desc_offer_wait = 0;
     desc_stalls = 0;
     desc_last_ring = 1;
     posts_taken = 0;
+    posts_lost = 0;
     desc_blocked = 0;
     first_access_rx = 0;
     first_access_desc = 0;
@@ -1014,6 +1161,7 @@ module ntrx_tb;
     host_beats = 0;
     old_beats_owed = 0;
     aw_offer_at_reset = 0;
+    aw_owed_uncounted = 0;
     w_offer_at_reset = 0;
     first_w_after_reset = 0;
     aw_prev_offer = 0;
@@ -1028,6 +1176,8 @@ module ntrx_tb;
     foreach (peer_manual[c]) begin
       peer_manual[c] = 0;
       latency_armed[c] = 0;
+      conn_r2ts[c] = 0;
+      conn_records[c] = 0;
     end
     defaults();
 

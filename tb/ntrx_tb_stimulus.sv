@@ -29,6 +29,7 @@ package ntrx_tb_pkg;
     int unsigned  peer_pdu_max;
     int           peer_pad_pct;
     int           peer_bad_ddgst [256];
+    int unsigned  peer_pdu_size [256];      // fixed PDU size of a connection, 0 for the common range
     bit           whole_grant;              // one PDU for each R2T, for fault isolation
 
     // CONFIGURATION AS SENT
@@ -57,6 +58,7 @@ package ntrx_tb_pkg;
         bench_hd[c] = 0;
         bench_dd[c] = 0;
         peer_bad_ddgst[c] = 0;
+        peer_pdu_size[c] = 0;
       end
     endfunction
 
@@ -104,13 +106,23 @@ package ntrx_tb_pkg;
       pdu_waiting++;
     endfunction
 
-    function int send_command(int conn, int opcode, int unsigned length);
-      ntrx_transfer t;
+    function int new_cccid();
       int cccid;
       cccid = next_cccid;
       next_cccid = (next_cccid + 1) & 16'hFFFF;
+      return cccid;
+    endfunction
+
+    // A capsule's PDO is ignored, so one in four carries a random one.
+    function int send_command(int conn, int opcode, int unsigned length);
+      ntrx_transfer t;
+      pdu_fix_t fix;
+      int cccid;
+      cccid = new_cccid();
+      fix = no_fix();
+      if (chance(25)) fix.pdo = $urandom_range(255, 1);
       t = new(conn);
-      t.add_capsule(ntrx_transfer::make_entry(opcode, cccid, length, $urandom), bench_hd[conn], no_fix());
+      t.add_capsule(ntrx_transfer::make_entry(opcode, cccid, length, $urandom), bench_hd[conn], fix);
       queue_pdu(conn, t);
       return cccid;
     endfunction
@@ -136,13 +148,14 @@ package ntrx_tb_pkg;
         4: begin
           ntrx_transfer t;
           t = new(conn);
-          t.add_icreq($urandom);
+          t.add_icreq($urandom, chance(25) ? $urandom_range(255, 1) : 0);
           queue_pdu(conn, t);
         end
         default: begin
           ntrx_transfer t;
           t = new(conn);
-          t.add_termreq($urandom, $urandom_range(3, 0) == 0 ? $urandom_range(80, 1) : 0);
+          t.add_termreq($urandom, $urandom_range(3, 0) == 0 ? $urandom_range(80, 1) : 0,
+                        chance(25) ? $urandom_range(255, 1) : 0);
           queue_pdu(conn, t);
         end
       endcase
@@ -224,7 +237,9 @@ package ntrx_tb_pkg;
         pdu_fix_t fix;
         int unsigned size;
         int pad;
-        size = whole_grant ? stop - offset : $urandom_range(peer_pdu_max, peer_pdu_min);
+        if (whole_grant) size = stop - offset;
+        else if (peer_pdu_size[conn] > 0) size = peer_pdu_size[conn];
+        else size = $urandom_range(peer_pdu_max, peer_pdu_min);
         if (size > stop - offset) size = stop - offset;
         pad = chance(peer_pad_pct) ? 4 * $urandom_range(9, 1) : 0;
         fix = no_fix();

@@ -106,6 +106,68 @@
     rate = rx_rate(60);
   endtask
 
+  // G10: H2CData headers in every beat on connections 4 to 7, 2,048 PDUs of 8 data bytes, while
+  // connections 0 and 2 keep completing grants and sending write capsules. Their R2Ts and
+  // records must keep leaving while the headers stream.
+  task automatic lookups_every_cycle();
+    int first_r2t [4];
+    int r2ts [2];
+    int records [2];
+    int rounds;
+    bit busy;
+    longint start;
+    stim.config_register('h100, 16);
+    for (int c = 0; c < 8; c++) begin
+      if (c >= 4 || c % 2 == 0) stim.config_conn(c, c < 4 ? 2 : 15, 0, 0);
+      if (c >= 4) stim.peer_pdu_size[c] = 8;
+    end
+    stim.config_send();
+    stim.peer_pdu_min = 512;
+    stim.peer_pdu_max = 2048;
+    stim.rx_pack_max = 16;
+    for (int c = 4; c < 8; c++) begin
+      first_r2t[c - 4] = conn_r2ts[c];
+      stim.post_buffer(c & 1, 4096);
+      void'(stim.send_write(c, 4096));
+    end
+    busy = 0;
+    for (int k = 0; k < 2000 && !busy; k++) begin
+      wait_cycles(1);
+      busy = 1;
+      for (int c = 4; c < 8; c++) busy &= conn_r2ts[c] > first_r2t[c - 4];
+    end
+    start = cycle;
+    r2ts = '{conn_r2ts[0], conn_r2ts[2]};
+    records = '{conn_records[0], conn_records[2]};
+    rounds = 0;
+    while (busy && rounds < 16) begin
+      void'(stim.send_write(0, 2048));
+      void'(stim.send_write(2, 2048));
+      stim.post_buffer(0, 2048);
+      stim.post_buffer(0, 2048);
+      rounds++;
+      wait_cycles(100);
+      busy = 0;
+      for (int c = 4; c < 8; c++) busy |= stim.pdu_queue[c].size() > 0;
+    end
+    while (busy) begin
+      wait_cycles(1);
+      busy = 0;
+      for (int c = 4; c < 8; c++) busy |= stim.pdu_queue[c].size() > 0;
+    end
+    for (int k = 0; k < 2; k++) begin
+      r2ts[k] = conn_r2ts[2 * k] - r2ts[k];
+      records[k] = conn_records[2 * k] - records[k];
+    end
+    $display("bench: %0d cycles of 8-byte PDUs, conn 0 had %0d R2Ts and %0d records, conn 2 had %0d and %0d",
+             cycle - start, r2ts[0], records[0], r2ts[1], records[1]);
+    if (r2ts[0] < 4 || records[0] < 4 || r2ts[1] < 4 || records[1] < 4) begin
+      fail("connections 0 and 2 stalled while headers of other connections came every beat");
+    end
+    wait_idle();
+    for (int c = 4; c < 8; c++) stim.peer_pdu_size[c] = 0;
+  endtask
+
   task automatic test_rate_data();
     real rate_small;
     real rate_large;
@@ -122,6 +184,7 @@
     $display("FIGURE rx_beats_per_cycle %0.3f", rate_small < rate_large ? rate_small : rate_large);
     if (rate_small < 0.9995) fail($sformatf("rx_beats_per_cycle %0.3f on 256-byte H2CData", rate_small));
     if (rate_large < 0.9995) fail($sformatf("rx_beats_per_cycle %0.3f on 4 KB H2CData", rate_large));
+    lookups_every_cycle();
   endtask
 
   task automatic test_rate_control();
@@ -170,10 +233,9 @@
   // ------------------------------------------------------------------
   // The last PDU of a grant is sent with the next write queued behind it. Earlier PDUs of the
   // same grant go in the same transfer (moving the last header across beat boundaries) or in
-  // transfers of their own. Read capsules or short PDUs just ahead of it share the header path,
-  // so those cases are printed but not held to the limit.
+  // transfers of their own. Read capsules just ahead of it contend for the grant pipeline.
   task automatic latency_case(int conn, bit hd, bit dd, int pieces, bit same_transfer, int prefix, int pad,
-                              int unsigned first_length, int unsigned buffer_length, bit held = 1);
+                              int unsigned first_length, int unsigned buffer_length);
     bit [127:0] r;
     int cccid;
     int ttag;
@@ -211,26 +273,64 @@
       wait_cycles(20);
     end
     t.add_h2cdata(cccid, ttag, r2to + (pieces - 1) * step, r2tl - (pieces - 1) * step, seed, hd, dd, 1, pad, no_fix(), 1);
-    latency_on = held && prefix == 0;
-    latency_info = !latency_on;
     stim.raw_queue.push_back(t);
+    answer_until_idle();
+    peer_manual[conn] = 0;
+  endtask
+
+  task automatic answer_until_idle();
     while (r2t_seen.size() > 0 || peer_queue.size() > 0 || model.outstanding_work() > 0 || !stream_idle()) begin
       if (r2t_seen.size() > 0) stim.peer_answer(r2t_seen.pop_front());
       wait_cycles(1);
       if (cycle > max_cycles - 100) break;
     end
-    latency_on = 0;
-    latency_info = 0;
-    peer_manual[conn] = 0;
     wait_idle();
+  endtask
+
+  // G7: a write capsule of the same connection just ahead of the PDU that completes the grant of
+  // its only write, in the same transfer or gap cycles before it.
+  task automatic capsule_ahead(int conn, int gap, bit same_transfer);
+    bit [127:0] r;
+    int cccid;
+    int second;
+    ntrx_transfer t;
+    stim.config_conn(conn, 2, 0, 0);
+    stim.config_send();
+    peer_manual[conn] = 1;
+    stim.post_buffer(conn & 1, 4096);
+    stim.post_buffer(conn & 1, 4096);
+    cccid = stim.send_write(conn, 2048);
+    wait_r2t(r);
+    wait_cycles(20);
+    second = stim.new_cccid();
+    t = new(conn);
+    t.add_capsule(ntrx_transfer::make_entry(8'h01, second, 2048, $urandom), 0, no_fix());
+    if (!same_transfer) begin
+      stim.raw_queue.push_back(t);
+      t = new(conn);
+      t.gap_before = gap;
+    end
+    t.add_h2cdata(cccid, r[47:32], r[79:48], r[111:80], command_seed(conn, cccid), 0, 0, 1, 0, no_fix(), 1);
+    stim.raw_queue.push_back(t);
+    wait_r2t(r);
+    if (r[31:16] != second || r[79:48] != 0 || r[111:80] != 2048) begin
+      fail($sformatf("conn %0d: R2T after a capsule %0d cycles ahead of the completing PDU has CCCID %0d R2TO %0d R2TL %0d",
+                     conn, gap, r[31:16], r[79:48], r[111:80]));
+    end
+    r2t_seen.push_front(r);
+    answer_until_idle();
+    peer_manual[conn] = 0;
   endtask
 
   task automatic test_latency();
     int worst;
     max_cycles = 30000;
     power_on();
+    b_latency_min = 64;
+    b_latency_max = 64;
     stim.config_register('h100, 16);
     stim.config_send();
+    latency_on = 1;
     latency_case(5, 1, 1, 1, 0, 0, 0, 2048, 4096);
     latency_case(6, 1, 0, 2, 1, 0, 0, 2000, 4096);
     latency_case(7, 1, 1, 3, 1, 0, 8, 3000, 4096);
@@ -240,14 +340,18 @@
     latency_case(11, 1, 1, 1, 0, 0, 0, 6000, 4096);     // next grant of the same command
     latency_case(12, 1, 0, 2, 1, 0, 0, 8192, 4096);
     latency_case(13, 1, 1, 4, 1, 0, 0, 4096, 4096);
-    latency_case(14, 0, 0, 5, 1, 0, 0, 160, 4096, 0);
+    latency_case(14, 0, 0, 5, 1, 0, 0, 160, 4096);
     latency_case(15, 1, 1, 1, 0, 1, 0, 2048, 4096);
     latency_case(16, 1, 1, 1, 0, 2, 0, 2048, 4096);
+    capsule_ahead(20, 0, 1);
+    for (int gap = 0; gap < 4; gap++) capsule_ahead(21 + gap, gap, 0);
+    latency_on = 0;
     worst = 0;
     foreach (latency_log[i]) begin
       if (latency_log[i] > worst) worst = latency_log[i];
     end
-    if (latency_log.size() < 10) fail($sformatf("only %0d latencies measured", latency_log.size()));
+    $display("bench: %0d latencies held to the limit, %0d contended", latency_log.size(), latency_contended);
+    if (latency_log.size() < 9) fail($sformatf("only %0d uncontended latencies measured", latency_log.size()));
     $display("FIGURE h2c_to_r2t_cycles %0d", worst);
     assert (worst <= 7) else fail($sformatf("h2c_to_r2t_cycles %0d over 7", worst));
   endtask
@@ -287,6 +391,50 @@
     t = new(conn);
     t.add_h2cdata(cccid, ttag_override >= 0 ? ttag_override : int'(r[47:32]), r[79:48] + datao_offset,
                   r[111:80] + extra, command_seed(conn, cccid), hd, dd, 1, 0, fix, 1);
+    send_raw(t);
+  endtask
+
+  // G11: the PDU right behind the one that completes a grant, while a buffer and budget wait for
+  // the next grant of the same write. Repeating the completing PDU fails DATAO against that next
+  // grant, and a PDU at R2TO + R2TL is placed as its first PDU.
+  task automatic pdu_behind_completion(int conn, bit repeat_pdu);
+    bit [127:0] r;
+    int cccid;
+    int ttag;
+    int unsigned seed;
+    ntrx_transfer t;
+    open_manual(conn, 0, 0);
+    stim.post_buffer(conn & 1, 4096);
+    stim.post_buffer(conn & 1, 4096);
+    cccid = stim.send_write(conn, 8192);
+    wait_r2t(r);
+    ttag = r[47:32];
+    seed = command_seed(conn, cccid);
+    t = new(conn);
+    t.add_h2cdata(cccid, ttag, 0, 4088, seed, 0, 0, 0, 0, no_fix());
+    stim.raw_queue.push_back(t);
+    wait_stream();
+    wait_cycles(20);
+    t = new(conn);
+    t.add_h2cdata(cccid, ttag, 4088, 8, seed, 0, 0, 1, 0, no_fix(), 1);
+    if (repeat_pdu) t.add_h2cdata(cccid, ttag, 4088, 8, seed, 0, 0, 1, 0, no_fix());
+    else t.add_h2cdata(cccid, ttag, 4096, 4096, seed, 0, 0, 1, 0, no_fix(), 1);
+    stim.raw_queue.push_back(t);
+    wait_r2t(r);
+    wait_idle(20000);
+  endtask
+
+  // G12: a close written just ahead of a PDU that matches the outstanding grant
+  task automatic close_ahead_of_pdu(int conn);
+    bit [127:0] r;
+    int cccid;
+    ntrx_transfer t;
+    open_manual(conn, 0, 0);
+    grant_on(conn, 2048, cccid, r);
+    stim.config_conn(conn, 0, 0, 0);
+    stim.config_send();
+    t = new(conn);
+    t.add_h2cdata(cccid, r[47:32], r[79:48], r[111:80], command_seed(conn, cccid), 0, 0, 1, 0, no_fix(), 1);
     send_raw(t);
   endtask
 
@@ -442,13 +590,19 @@
     t.add_h2cdata(13, 14, 0, 64, 8, 1, 1, 1, 0, no_fix());
     send_raw(t);
 
-    // the rest of a failing transfer is dropped, and the connection stays closed
+    // PDO between HLEN and HLEN + 4 with a header digest
+    fix = no_fix();
+    fix.pdo = 26;
+    bad_h2cdata(133, 1, 0, fix);
+
+    // an error in the PDU itself drops the rest of its transfer, and the connection stays closed
     open_manual(125, 0, 0);
     grant_on(125, 2048, cccid, r);
     t = new(125);
-    t.add_h2cdata(cccid, 'h1FF ^ r[47:32], r[79:48], r[111:80], command_seed(125, cccid), 0, 0, 1, 0, no_fix());
+    t.add_h2cdata(cccid, r[47:32], r[79:48], r[111:80], command_seed(125, cccid), 1, 0, 1, 0, no_fix());
     t.add_capsule(ntrx_transfer::make_entry(8'h02, 6, 512, 6), 0, no_fix());
     t.add_capsule(ntrx_transfer::make_entry(8'h01, 7, 512, 7), 0, no_fix());
+    t.add_h2cdata(cccid, r[47:32], r[79:48], r[111:80], command_seed(125, cccid), 0, 0, 1, 0, no_fix());
     send_raw(t);
     stim.bench_budget[125] = 0;
     void'(stim.send_write(125, 4096));
@@ -457,10 +611,47 @@
     t = new(125);
     t.add_h2cdata(cccid, r[47:32], r[79:48], r[111:80], command_seed(125, cccid), 0, 0, 1, 0, no_fix());
     send_raw(t);
+    open_manual(127, 0, 1);
+    grant_on(127, 2048, cccid, r);
+    fix = no_fix();
+    fix.datal = r[111:80] - 4;
+    t = new(127);
+    t.add_h2cdata(cccid, r[47:32], r[79:48], r[111:80], command_seed(127, cccid), 0, 1, 1, 0, fix);
+    t.add_capsule(ntrx_transfer::make_entry(8'h02, 8, 512, 8), 0, no_fix());
+    send_raw(t);
+
+    // after an error against the grant the transfer goes on, with code 7 for each later H2CData
+    open_manual(126, 0, 0);
+    grant_on(126, 2048, cccid, r);
+    t = new(126);
+    t.add_h2cdata(cccid, 'h1FF ^ r[47:32], r[79:48], 1024, command_seed(126, cccid), 0, 0, 0, 0, no_fix());
+    t.add_capsule(ntrx_transfer::make_entry(8'h02, 9, 512, 9), 0, no_fix());
+    t.add_capsule(ntrx_transfer::make_entry(8'h01, 10, 512, 10), 0, no_fix());
+    t.add_h2cdata(cccid, r[47:32], r[79:48], 1024, command_seed(126, cccid), 0, 0, 0, 0, no_fix());
+    t.add_h2cdata(cccid, r[47:32], r[79:48] + 1024, 1024, command_seed(126, cccid), 0, 0, 1, 0, no_fix());
+    send_raw(t);
+    open_manual(128, 1, 1);
+    grant_on(128, 2048, cccid, r);
+    t = new(128);
+    t.add_h2cdata(cccid, r[47:32], r[79:48] + 64, 1024, command_seed(128, cccid), 1, 1, 0, 0, no_fix());
+    t.add_h2cdata(cccid, r[47:32], r[79:48], 1024, command_seed(128, cccid), 1, 1, 0, 0, no_fix());
+    send_raw(t);
+    open_manual(129, 0, 0);
+    grant_on(129, 2048, cccid, r);
+    t = new(129);
+    t.add_h2cdata(cccid, r[47:32], r[79:48], r[111:80] + 8, command_seed(129, cccid), 0, 0, 1, 0, no_fix());
+    t.add_capsule(ntrx_transfer::make_entry(8'h00, 11, 0, 11), 0, no_fix());
+    t.add_h2cdata(cccid, r[47:32], r[79:48], 64, command_seed(129, cccid), 0, 0, 0, 0, no_fix());
+    send_raw(t);
+
+    // G11 and G12
+    pdu_behind_completion(140, 1);
+    pdu_behind_completion(141, 0);
+    close_ahead_of_pdu(142);
 
     // reopened connections work again
-    for (int c = 100; c <= 125; c++) peer_manual[c] = 0;
-    traffic(100, 26, 1, 100, 5000, 256, 8192);
+    for (int c = 100; c <= 142; c++) peer_manual[c] = 0;
+    traffic(100, 43, 1, 100, 5000, 256, 8192);
     wait_idle();
 
     // data digest errors and host write errors
@@ -505,6 +696,57 @@
     wait_cycles(150);
   endtask
 
+  // G1: ring 0 is filled but for one slot with grants cut by closes, which keep their slots
+  // until the next reset. Writes on connections 0 and 2 then wait for one post, and the next
+  // posts must wait for the record that frees its slot.
+  task automatic slot_reuse();
+    bit [127:0] r;
+    int taken;
+    longint stop;
+    desc_follow = 0;
+    for (int round = 0; round < 16; round++) begin
+      int count;
+      count = round < 15 ? 16 : 15;
+      for (int k = 0; k < count; k++) begin
+        stim.config_conn(4 + 2 * k, 2, 0, 0);
+        peer_manual[4 + 2 * k] = 1;
+      end
+      stim.config_send();
+      for (int k = 0; k < count; k++) begin
+        void'(stim.send_write(4 + 2 * k, 4096));
+        stim.post_buffer(0, 4096);
+      end
+      for (int k = 0; k < count; k++) wait_r2t(r);
+      for (int k = 0; k < count; k++) stim.config_conn(4 + 2 * k, 0, 0, 0);
+      stim.config_send();
+      wait_stream();
+    end
+    for (int k = 0; k < 16; k++) peer_manual[4 + 2 * k] = 0;
+    wait_cycles(10);
+    if (model.ring_held[0] != RING_SLOTS - 1) fail($sformatf("G1 set-up holds %0d slots of ring 0", model.ring_held[0]));
+    if (desc_space[0] !== 1'b0) fail("desc_space[0] high with 255 slots held by grants cut by closes");
+
+    b_latency_min = 500;
+    b_latency_max = 500;
+    stim.config_conn(0, 2, 0, 0);
+    stim.config_conn(2, 2, 0, 0);
+    stim.config_send();
+    void'(stim.send_write(0, 4096));
+    void'(stim.send_write(2, 4096));
+    wait_stream();
+    wait_cycles(50);
+    taken = posts_taken;
+    stim.post_buffer(0, 4096);
+    stop = cycle + 2000;
+    while (posts_taken == taken && cycle < stop) wait_cycles(1);
+    for (int i = 0; i < 4; i++) stim.post_buffer(0, 4096);
+    wait_idle(10000);
+    b_latency_min = 4;
+    b_latency_max = 40;
+    apply_reset(1, 0, 16);
+    recover_and_check(240);
+  endtask
+
   task automatic test_resets();
     longint stop;
     max_cycles = 80000;
@@ -514,6 +756,7 @@
     rst_n = 1;
     por_n = 1;
     wait_until_run();
+    slot_reuse();
 
     // rst_n in the middle of a receive transfer, with an access queued for the first cycle
     stim.peer_pdu_min = 8192;
@@ -524,7 +767,7 @@
     while (!(rx_current != null && rx_current.header_end.size() > 0 && rx_pos > 64
              && rx_pos + 256 < rx_current.data.size()) && cycle < stop) @(negedge clk);
     if (cycle >= stop) fail("no long receive transfer to reset into");
-    apply_reset(1, 0, 16);
+    apply_reset(1, 0, 16, 0, 1);
     stim.peer_pdu_min = 256;
     stim.peer_pdu_max = 4096;
     recover_and_check(20);
@@ -584,13 +827,36 @@
     recover_and_check(230);
     $display("bench: %0d resets, %0d receive and %0d descriptor accesses in the first open cycle", resets_done,
              first_access_rx, first_access_desc);
-    if (resets_done < 9) fail($sformatf("only %0d resets were applied", resets_done));
-    if (first_access_rx < 7 || first_access_desc < 7) fail("too few accesses in the first cycle after a reset");
+    if (resets_done < 10) fail($sformatf("only %0d resets were applied", resets_done));
+    if (first_access_rx < 8 || first_access_desc < 8) fail("too few accesses in the first cycle after a reset");
   endtask
 
   // ------------------------------------------------------------------
   // BACKPRESSURE
   // ------------------------------------------------------------------
+  // G8: two write capsules of an idle connection back to back, in one transfer or two, while
+  // sq_ready is held low for 50 cycles
+  task automatic two_appends(int conn, bit one_transfer, bit hold);
+    ntrx_transfer t;
+    stim.config_conn(conn, 2, 0, 0);
+    stim.config_send();
+    stim.post_buffer(conn & 1, 4096);
+    stim.post_buffer(conn & 1, 4096);
+    wait_stream();
+    sq_hold = hold;
+    t = new(conn);
+    t.add_capsule(ntrx_transfer::make_entry(8'h01, stim.new_cccid(), 4096, $urandom), 0, no_fix());
+    if (!one_transfer) begin
+      stim.raw_queue.push_back(t);
+      t = new(conn);
+    end
+    t.add_capsule(ntrx_transfer::make_entry(8'h01, stim.new_cccid(), 3000, $urandom), 0, no_fix());
+    stim.raw_queue.push_back(t);
+    wait_cycles(50);
+    sq_hold = 0;
+    wait_idle();
+  endtask
+
   task automatic test_backpressure();
     longint stop;
     int stalled;
@@ -637,6 +903,11 @@
     sq_hold = 0;
     wait_idle();
 
+    // G8
+    two_appends(0, 1, 1);
+    two_appends(2, 0, 1);
+    two_appends(0, 1, 0);
+
     // random readiness on every port
     sq_ready_pct = 40;
     cpl_ready_pct = 30;
@@ -654,9 +925,44 @@
   // ------------------------------------------------------------------
   // SMALL AND SPLIT PDUS
   // ------------------------------------------------------------------
+  // G6: PDUs of one 64-byte grant with 8 data bytes each fill one beat apiece, so their headers
+  // end in consecutive beats, at the start of the grant, at its end or all through it.
+  task automatic pdus_a_beat_apart(int conn, int variant);
+    bit [127:0] r;
+    int cccid;
+    int ttag;
+    int unsigned seed;
+    ntrx_transfer t;
+    open_manual(conn, 0, 0);
+    grant_on(conn, 64, cccid, r);
+    ttag = r[47:32];
+    seed = command_seed(conn, cccid);
+    t = new(conn);
+    case (variant)
+      0: begin
+        t.add_h2cdata(cccid, ttag, 0, 8, seed, 0, 0, 0, 0, no_fix());
+        t.add_h2cdata(cccid, ttag, 8, 8, seed, 0, 0, 0, 0, no_fix());
+        t.add_h2cdata(cccid, ttag, 16, 48, seed, 0, 0, 1, 0, no_fix(), 1);
+      end
+      1: begin
+        t.add_h2cdata(cccid, ttag, 0, 48, seed, 0, 0, 0, 0, no_fix());
+        t.add_h2cdata(cccid, ttag, 48, 8, seed, 0, 0, 0, 0, no_fix());
+        t.add_h2cdata(cccid, ttag, 56, 8, seed, 0, 0, 1, 0, no_fix(), 1);
+      end
+      default: begin
+        for (int k = 0; k < 8; k++) t.add_h2cdata(cccid, ttag, 8 * k, 8, seed, 0, 0, k == 7, 0, no_fix(), k == 7);
+      end
+    endcase
+    send_raw(t);
+    peer_manual[conn] = 0;
+  endtask
+
   task automatic test_small_split();
     max_cycles = 80000;
     power_on();
+
+    // G6
+    for (int variant = 0; variant < 3; variant++) pdus_a_beat_apart(41 + 2 * variant, variant);
 
     // 256 KB command, its last grant one byte long at R2TO 2^18 - 1
     stim.config_conn(40, 15, 1, 1);
@@ -698,6 +1004,101 @@
   // ------------------------------------------------------------------
   // CONFIGURATION
   // ------------------------------------------------------------------
+  // G4: BUDGET written below the units in use stops grants until the records bring them down
+  task automatic budget_below_use();
+    bit [127:0] r;
+    int cccid;
+    b_latency_min = 500;
+    b_latency_max = 500;
+    model.budget_strict = 1;
+    stim.config_conn(0, 2, 0, 0);
+    stim.config_send();
+    peer_manual[0] = 1;
+    for (int i = 0; i < 4; i++) stim.post_buffer(0, 16384);
+    cccid = stim.send_write(0, 65536);
+    wait_r2t(r);
+    stim.peer_answer(r);
+    wait_r2t(r);
+    stim.config_conn(0, 1, 0, 0);
+    stim.config_send();
+    wait_stream();
+    stim.peer_answer(r);
+    for (int k = 0; k < 2; k++) begin
+      wait_r2t(r, 4000);
+      if (r == 0) break;
+      if (r[111:80] != 16384) fail($sformatf("R2T after BUDGET 1 has R2TL %0d", r[111:80]));
+      stim.peer_answer(r);
+    end
+    wait_idle();
+    peer_manual[0] = 0;
+    model.budget_strict = 0;
+    b_latency_min = 64;
+    b_latency_max = 64;
+  endtask
+
+  // G5: a write that finds ring 0 empty is granted once a buffer is posted
+  task automatic grant_waits_for_buffer();
+    bit [127:0] r;
+    stim.config_conn(0, 2, 0, 0);
+    stim.config_conn(2, 2, 0, 0);
+    stim.config_send();
+    if (model.ring[0].size() != 0) fail("ring 0 holds posted buffers ahead of G5");
+    stim.post_buffer(0, 4096);
+    void'(stim.send_write(2, 4096));
+    wait_idle();
+    peer_manual[0] = 1;
+    void'(stim.send_write(0, 4096));
+    wait_stream();
+    wait_cycles(200);
+    stim.post_buffer(0, 4096);
+    wait_r2t(r, 300);
+    stim.peer_answer(r);
+    wait_idle();
+    peer_manual[0] = 0;
+  endtask
+
+  // G9: connections 0 and 2 wait for budget, which records of one-beat grants return in
+  // consecutive cycles, and then take the two posted buffers
+  task automatic grants_a_cycle_apart();
+    bit [127:0] r;
+    bit [127:0] first [2];
+    int cccid [2];
+    ntrx_transfer t;
+    model.budget_strict = 1;
+    stim.config_conn(0, 1, 0, 0);
+    stim.config_conn(2, 1, 0, 0);
+    stim.config_send();
+    peer_manual[0] = 1;
+    peer_manual[2] = 1;
+    stim.post_buffer(0, 8);
+    stim.post_buffer(0, 8);
+    cccid[0] = stim.send_write(0, 8);
+    cccid[1] = stim.send_write(2, 8);
+    void'(stim.send_write(0, 4096));
+    void'(stim.send_write(2, 4096));
+    for (int k = 0; k < 2; k++) begin
+      wait_r2t(r);
+      first[r[15:8] / 2] = r;
+    end
+    stim.post_buffer(0, 4096);
+    stim.post_buffer(0, 4096);
+    wait_cycles(50);
+    if (r2t_seen.size() != 0) fail("R2T on connection 0 or 2 with its budget in use");
+    for (int k = 0; k < 2; k++) begin
+      t = new(2 * k);
+      t.add_h2cdata(cccid[k], first[k][47:32], 0, 8, command_seed(2 * k, cccid[k]), 0, 0, 1, 0, no_fix(), 1);
+      stim.raw_queue.push_back(t);
+    end
+    for (int k = 0; k < 2; k++) begin
+      wait_r2t(r, 1000);
+      stim.peer_answer(r);
+    end
+    wait_idle();
+    peer_manual[0] = 0;
+    peer_manual[2] = 0;
+    model.budget_strict = 0;
+  endtask
+
   task automatic test_config();
     bit [127:0] r;
     int cccid;
@@ -707,6 +1108,15 @@
     int buffers [4] = '{5, 2, 1, 2};
     max_cycles = 60000;
     power_on();
+
+    // G4, G5 and G9, with write responses after 64 cycles
+    b_latency_min = 64;
+    b_latency_max = 64;
+    budget_below_use();
+    grant_waits_for_buffer();
+    grants_a_cycle_apart();
+    b_latency_min = 4;
+    b_latency_max = 40;
 
     // MAX_R2TL, exact buffer counts on ring 1; 0 stands for 256 KB, as does a buffer length of 0
     for (int k = 0; k < 4; k++) begin
