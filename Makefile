@@ -9,6 +9,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
 include model/model.mk
+include scripts/checks.mk
 
 # CONTINUOUS INTEGRATION
 ci: check-function ci-flow

@@ -1,6 +1,6 @@
 // NVMe/TCP target receive engine of one DPU port.
 module ntrx #(
-  parameter int WC_ENTRIES = 8
+  parameter int WC_ENTRIES = 4
 ) (
   input  logic         clk,
   input  logic         por_n,
