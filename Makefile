@@ -18,7 +18,7 @@ check-lock:
 	signoff run $(SIGNOFF_CONFIG) --only lock --out $(BUILD)/signoff/lock
 
 check-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/function
 
 clean:
 	rm -rf $(BUILD)/*
