@@ -5,7 +5,9 @@ The plan was reviewed before any design work by readers who had only the require
 plan and the limits, and who worked concrete cases through it. A second reading of the plan
 added cases S1 to S5. Each row gives the failing case, its severity, the fix or the reason
 for none, and the test or run that covers it. Runs of the testbench are named by their
-plusargs (*Verification plan*).
+plusargs (*Verification plan*). Every run exists and is self-checking, but at this stage all of
+them fail on the design for the reasons in the pending list, so no row is closed by a passing
+run yet.
 
 .. list-table::
    :header-rows: 1
@@ -22,8 +24,8 @@ plusargs (*Verification plan*).
      - high
      - Rings are pools. A slot returns to the free list only after its grant's record, and
        ``desc_ready`` follows the free count.
-     - ``test=stress`` (full rings, posts at full rate, every host write checked against its
-       buffer); slot ownership in the message model
+     - ``test=small_split`` (full rings, posts at full rate, every host write checked
+       against its buffer); slot ownership in the message model
    * - R2
      - The R2T after the last PDU of a command with another write queued needed eight
        registers (current entry, then next entry) against the limit of seven.
@@ -43,7 +45,7 @@ plusargs (*Verification plan*).
      - high
      - A write without a TTAG is forwarded as kind 1 and completed by the controller with a
        retryable status. The stream never waits for a TTAG.
-     - ``test=stress`` (empty free list); message model with two TTAGs and three writes
+     - ``test=errors`` (empty free list); message model with two TTAGs and three writes
    * - R5
      - ``rst_n`` alone in mid-burst left the host interconnect waiting for W beats that the
        next burst supplied, and the first beat taken after reset was mid-PDU payload.
@@ -51,7 +53,7 @@ plusargs (*Verification plan*).
      - ``por_n`` clears all. ``rst_n`` keeps the host write drain and the receive
        in-transfer flag. Owed beats go out with empty strobes, old responses are absorbed,
        and the receive stream is dropped to the next ``rx_tlast``.
-     - ``test=reset`` (each reset alone and together, at minimum length, from a random
+     - ``test=resets`` (each reset alone and together, at minimum length, from a random
        start, at each burst and transfer phase, an access right after)
    * - R6
      - The command and grant RAMs did not fit their region because Liberty areas had been
@@ -77,19 +79,19 @@ plusargs (*Verification plan*).
      - medium
      - Each ring's slots alternate between the two macros, and grant banks follow the XOR
        of the connection's bits.
-     - ``test=rates`` (R2T rate on one parity, figure ``cycles_per_r2t``)
+     - ``test=rate_control`` (R2T rate on one parity, figure ``cycles_per_r2t``)
    * - R10
      - Shifting payload to host alignment in the aligner needed the buffer address four
        cycles after the payload, so ``rx_tready`` fell four cycles a PDU.
      - medium
      - Payload is staged from byte 0, and the placement unit rotates it on the read side.
-     - ``test=rates`` with misaligned buffers (figure ``rx_beats_per_cycle``)
+     - ``test=rate_data`` with misaligned buffers (figure ``rx_beats_per_cycle``)
    * - R11
      - After BIST the tables were zero behind live pointers, and raising ``bist_en``
        mid-transfer dropped valids without a handshake.
      - medium
      - ``bist_en`` is sampled only in reset, and initialization runs again after BIST.
-     - ``test=bist`` (BIST then traffic, and a run with an injected macro fault)
+     - ``test=bist`` (BIST then traffic) and ``test=bist_fault`` (an injected macro fault)
    * - R12
      - SRAM clock pins on register-tree leaves broke the clock slew limit and left large
        sinks unbalanced.
@@ -108,14 +110,14 @@ plusargs (*Verification plan*).
      - The last byte offset of a 256 KB command needs a nineteenth bit.
      - low
      - Offsets are stored inclusive (last byte), in 18 bits.
-     - ``test=stress`` (256 KB command)
+     - ``test=small_split`` (256 KB command)
    * - S1
      - Records did not say which buffer holds the data or how much, and a command with two
        grants gave two identical records.
      - medium
      - The descriptor carries a buffer ID. The record returns it with the bytes placed and a
        last flag, and records of a connection keep grant order.
-     - ``test=stress`` and ``test=config`` (records checked field by field)
+     - every run (records checked field by field)
    * - S2
      - With every controller slot holding a write that waits for data, ``sq_ready`` stayed
        low, the staging filled, and the H2CData behind the next capsule never arrived.
@@ -137,7 +139,7 @@ plusargs (*Verification plan*).
      - medium
      - ``desc_space[1:0]`` tells the poster which ring has room, and the poster offers a
        descriptor only while its ring has space.
-     - ``test=stress`` (one ring full while the other is posted)
+     - ``test=small_split`` (full rings, poster honouring ``desc_space``)
    * - S5
      - ``rst_n`` withdrew AWVALID before its handshake and replaced stalled W beats, and
        counts alone could not place each burst's WLAST.
@@ -145,5 +147,5 @@ plusargs (*Verification plan*).
      - The AW and W output registers and a queue of remaining burst lengths are reset by
        ``por_n`` only. Offered transfers stay until taken and each burst drains with its
        own WLAST.
-     - ``test=reset`` (``rst_n`` with AW pending, W pending and mid-burst, AXI rules
+     - ``test=resets`` (``rst_n`` with AW pending, W pending and mid-burst, AXI rules
        checked)
