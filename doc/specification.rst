@@ -65,7 +65,10 @@ submission, record and R2T ports. Host buffers are posted from the south.
 The sum is 47,500 cells. ``WC_ENTRIES``, the number of write-combining entries in the
 placement unit (about 1,000 cells each, from 4 to 12, planned 8), is the parameter that moves
 the count most. It is set after the first synthesis to come nearest 50,000. Throughput holds
-over that range as long as host write responses return within 64 cycles.
+over that range as long as host write responses return within 64 cycles. The first synthesis gave
+78,225 cells at 8 entries and 75,137 at 4, so the setting is 4. The count is about 1.5 times
+the plan (runs p1 and p2), mostly from the aligner's two byte funnels and the placement
+unit's grant and burst records.
 
 The units are grouped for the team's work into ``ntrx_front`` (skid to configuration) and
 ``ntrx_protocol`` (capsule handler to rings). Their signals are listed in *Unit interfaces*,
