@@ -357,3 +357,304 @@ to its RTL in 64 s.
 Not run yet: clock tree, routing, extraction and hold at the fast corner. Via spacing in the
 power grid was checked against the deck's numbers by reading the via arrays, not by a DRC
 run.
+
+Clock tree
+----------
+
+The tree is built from the single ``clk`` pin in the middle of the south edge
+(``flow/cts.tcl``). It has 19,042 sinks: the 19,028 scan flops and the fourteen SRAM clock
+buffers, which stay fixed and untouched. The tree builder times the path behind each of those
+buffers, so every macro clock pin is balanced with the flops and no separate macro tree is
+formed. The clock gates of the RTL are balanced against the free branches.
+
+- Clock wires are estimated on M5 (19 ohm/um) in place of the platform's average clock wire
+  (51 ohm/um), which would overstate insertion delay by more than a third.
+- Buffers: BUFx4 to BUFx16f in LVT, with BUFx16f at the root. Only the root level gets a
+  non-default rule.
+- Skew: sign-off wants every register on a port path within 30 ps of the mean arrival. We
+  give the tree builder 25 ps for its own skew, so that 5 ps are left for routing.
+- Slew: the limit at a clock pin is 60 ps at the typical corner. We aim at 45 ps at SS, which
+  is slower than typical, so the margin holds at every corner.
+
+Once the tree stands, the SDC is read again with ``::clock_tree_built`` set. The port
+budgets then count from the registers' mean arrival through a reference pin, as in
+*Melk-NTRX specification*, section Clocks.
+
+Timing repair
+-------------
+
+Repair runs with the SS and FF libraries loaded together (``flow/corners.tcl``), so setup is
+repaired at SS and hold at FF in one session, and every SRAM input is checked for hold at
+both. It runs in mode ``flow``, where ``scan_en`` is free and the shift paths from one scan
+flop to the next are repaired for hold at the functional period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - stage
+     - repair
+     - hold margin
+   * - after the tree
+     - design rules, setup, hold
+     - 10 ps
+   * - global route
+     - setup, hold, incremental global route
+     - 5 ps
+   * - ECO on the routed design
+     - sizing and buffering only
+     - 0 ps
+
+The margins shrink as the wire model improves. Placement estimates underrate the hold buffers'
+own wires, while at the ECO the SDC's 8 ps of hold uncertainty is the only margin left.
+
+Routing
+-------
+
+Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry the supply only. Global
+routing (``flow/global_route.tcl``) cuts every layer's capacity by 25%, the platform's own
+value. A route with overflow is still saved, together with its congestion report, so that
+the map can be read. Detailed routing (``flow/route.tcl``) then starts only when two
+conditions hold:
+
+- no gcell edge is over its adjusted capacity;
+- setup at SS is within 50 ps of the clock, which a small ECO can still recover.
+
+The technology LEF of ASAP7 has no antenna rules, so antenna checking finds nothing. The
+check stays in the flow, and a violation would be repaired with metal bridges, because the
+library has no diode cell. The routed database and DEF are written before extraction, which
+would drop the router's patches. The stage then fails if the router left any violation, so
+the database can be inspected but nothing later runs on it. Timing after routing is read from extracted parasitics,
+one SPEF for both corners.
+
+ECO
+---
+
+The ECO stage runs on the routed database and ends in ``eco.odb`` (``flow/eco.tcl``). It
+reads the routed SPEF and repairs whatever setup, hold, slew or capacitance violations are
+left:
+
+1. It records every cell's master and place, and every net's pins.
+2. It opens an incremental global route, repairs by sizing and buffering, and legalizes
+   with every unchanged cell locked, so that only new and resized cells move.
+3. It destroys the wires of each net whose pins changed or whose cells moved, closes the
+   incremental global route and routes the changes in detail.
+
+With nothing to repair, the routed database passes through unchanged.
+
+Fill and GDS
+------------
+
+Fill (``flow/finish.tcl``) puts plain FILLER cells of all three thresholds into every gap,
+since a gap takes the implant of its neighbours. Decap cells are not used, because after
+routing they can break spacing to the wires. The taps stay as placed, and the stage fails if
+any site of any row is left empty. The final netlist is written without taps and fillers.
+
+The GDS is merged by KLayout (``flow/gds.py``) with the platform's layer map. The LEFs are
+given by full path, because those named in the platform's technology file are relative to
+the DEF. Every standard cell is replaced by its drawn layout and stays an instance under
+the top cell. The SRAM macros have no drawn layout and are left as empty cells, which
+sign-off takes as black boxes.
+
+``make pictures`` draws the routed layout (``routed.png``) and a map of the global route's
+overflow over the macros (``congestion.png``, from the router's report).
+
+Backend stages
+--------------
+
+Each stage saves a database and a DEF, and make restarts from the first stage whose inputs
+changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - target
+     - script
+     - writes
+   * - ``cts``
+     - ``flow/cts.tcl``
+     - ``cts.odb``, ``cts.def``, tree reports
+   * - ``repair``
+     - ``flow/repair.tcl``
+     - ``repaired.odb``, ``repaired.def``
+   * - ``global-route``
+     - ``flow/global_route.tcl``
+     - ``global_route.odb``, ``.def``, ``.guide``, ``congestion.rpt``
+   * - ``route``
+     - ``flow/route.tcl``
+     - ``routed.odb``, ``routed.def``, ``routed.spef``
+   * - ``eco``
+     - ``flow/eco.tcl``
+     - ``eco.odb``, ``eco.def``, ``eco.spef``
+   * - ``finish``
+     - ``flow/finish.tcl``
+     - ``final.odb``, ``final.def``, ``final.v``
+   * - ``gds``
+     - ``flow/gds.py``
+     - ``final.gds``
+   * - ``pictures``
+     - ``flow/picture_routed.tcl``, ``flow/congestion_map.py``
+     - ``routed.png``, ``congestion.png``
+
+Every timing stage prints one line with setup WNS and TNS, hold WNS and TNS, the cell count
+and the utilization, and writes the worst checks at each corner to ``STAGE_checks.rpt``.
+
+Backend results
+---------------
+
+The first run past placement used the full RTL of the working tree with ``WC_ENTRIES`` 8,
+at 6 threads. From synthesis through global routing the flow takes about 4.5 minutes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - stage
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - cells
+     - utilization
+     - time (s)
+   * - clock tree
+     - -116.7
+     - -23,562
+     - -70.3
+     - 87,344
+     - 56.8%
+     - 15
+   * - repair
+     - -11.7
+     - -50
+     - 10.0
+     - 90,007
+     - 57.5%
+     - 78
+   * - global route, before repair
+     - -98.7
+     - -550
+     - -9.8
+     - 90,007
+     - 57.5%
+     -
+   * - global route, repaired
+     - -19.5
+     - -31
+     - 9.2
+     - 92,266
+     - 57.9%
+     - 68
+
+Setup is read at SS and hold at the worse of SS and FF, both on estimated wires. The tree
+has 1,049 buffers in 8 levels and an insertion delay of 342 to 361 ps at SS (skew 19 ps by
+the tree builder's own model). With the 5% derates the timer spreads the register arrivals
+over 73 ps at SS and 49 ps at FF. The SRAM clock pins arrive within the registers' range at
+both corners. Repair added about 6,000 hold buffers, most of them on scan shift paths and
+SRAM inputs.
+
+Macro pins off the routing grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first detailed route stopped at pin access: none of the 4,358 macro pins had an access
+point. Every SRAM pin lies on M4 with its centre 0.012 um plus a multiple of 0.048 um above
+the macro's origin, and the M4 tracks run at the same offset and pitch from the die origin.
+The floorplan snaps the macros to the 0.27 um rows, which leaves every pin off its track
+(6.21 um is 129.375 pitches). Snapping the macro origins to multiples of 0.048 um in y, in a
+run-time copy of the floorplan script, gave every pin an access point. Nothing else in the
+plan moves by more than 0.03 um. This change belongs in the floorplan.
+
+Congestion at the payload staging channel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global routing leaves 732 tracks of overflow on 717 gcell edges. Every one of them is over
+the 25% reserve only, and no edge is short of real tracks. The map puts nearly all of it in
+the 10 um channel between the four payload staging RAMs and at its north mouth:
+
+::
+
+   [INFO GRT-9011] Tightest area (102.6, 73.0) (104.9, 75.2) um: 111% of what detailed
+   routing can fill; 0.4% of the die is above 100%.
+
+Four pin edges of 521 pins each face that channel, and the RAMs block M1 to M4 over
+their whole area, so the channel's wires leave vertically on M3, M5 and M7 or cross the
+macros on M6. Cell density in the channel is only 20 to 50%, so soft blockages at the
+mouths would not help here. A wider channel, or a lighter macro grid on M5 and M6 over the
+payload RAMs, are the causes to work on. The route stage refuses to start from this global
+route.
+
+Detailed routing past the gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To learn what the router makes of it, the route stage's script was run once without its
+entry check. Detailed routing took 41 s and closed everywhere but at one macro: 112
+violations (shorts, metal and end-of-line spacing on M4) remain on the west pin edge of
+the second grant register file (``fakeregfile_128x64``, R0). Its LEF starts the M4 supply
+bars 0.012 um from the pins that lie in line with them, with pins 0.144 um apart. The
+mirrored register file across the same 8 um channel routed clean, and so did
+``fakeram7_64x256``, whose bars start 0.096 um from its pins. Moving the register files
+onto the M5 tracks did not help (164 violations). The 13 shorts stop extraction, so the
+routed timing of that run comes from the sign-off command's own extraction only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - floorplan of the macros
+     - pins without access
+     - violations left
+   * - as committed, origins on the 0.27 um rows
+     - 4,358
+     - no route
+   * - origins on multiples of 0.048 um in y
+     - 0
+     - 112
+   * - also pin edges on the M5 tracks in x
+     - 0
+     - 164
+
+Sign-off timing on that routed DEF, with its own extraction, passed every setup and hold
+item in all three modes (``slack``, 23 minutes). Its ``clocks`` check had traced about a
+quarter of the ports after 20 minutes and was stopped, so clock skew and slew are unchecked:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - mode, corner
+     - setup slack (ps)
+     - hold slack (ps)
+     - note
+   * - ``func`` SS
+     - 24.3
+     - 24.1
+     -
+   * - ``func`` TT
+     - 171.7
+     - 16.4
+     -
+   * - ``func`` FF
+     - 237.5
+     - 7.4
+     - worst hold
+   * - ``shift`` SS
+     - 1,874.3
+     - 24.1
+     -
+
+``bist`` reads as ``func``. The electrical check failed on two counts. Four pins at SS are
+over the library's 320 ps slew limit (372 ps at worst), which the estimated wires of the flow
+did not show, so the ECO on extracted wires is where they will be repaired. 65 ports met
+logic without a buffer, so the repair stage now starts with ``buffer_ports``. It put a
+buffer on 1,462 ports, and repair on the same tree then ended at setup +9.1 ps and hold
++7.9 ps, against +21.3 ps and +10.0 ps without it. That change has not yet been taken
+through routing.
+
+The ECO script ran on the same routed database with estimated wires: it changed 5 cells,
+routed 11 nets again in 14 s and left the register file's violations as they were. Fill
+placed 604,137 fillers with no site left empty and 7,742 taps kept, and the GDS merge took
+3.7 minutes with 265 library cells as instances and the four SRAM masters as empty cells.
+
+Not done yet: a clean detailed route, extraction of the routed design, the ECO on
+extracted wires, the sign-off clock checks (port skew and clock-pin slew at the typical
+corner), and DRC and LVS of the GDS.

@@ -102,7 +102,10 @@ foreach {unit index master group dx dy orient} $macro_table {
     set y [expr {$core_margin + $core_height - $offset - $dy - $height}]
   }
   set x [expr {$core_margin + round(($x - $core_margin) / $site_width) * $site_width}]
-  set y [expr {$core_margin + round(($y - $core_margin) / $row_height) * $row_height}]
+  # The macros' M4 pins sit 0.012 um plus a multiple of 0.048 um above their origin, as the M4
+  # tracks do above the die's, so the origin goes on the 0.048 um grid. On the row grid no
+  # pin had a track and the router found no access point.
+  set y [expr {round($y / 0.048) * 0.048}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
   lappend placed $inst

@@ -85,3 +85,4 @@ $(FLOW)/placed.png: $(FLOW)/placed.def flow/picture.tcl
 
 bump-sources: $(FLOW)/pdn.odb flow/bump_sources.tcl
 	$(call stage,bump_sources,$(PNR) flow/bump_sources.tcl,^bump)
+include flow/backend.mk

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth.v"
-def = "build/flow/placed.def"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 # MODES
 [[mode]]
