@@ -51,5 +51,16 @@ DRC need a clock tree and routing, which no committed run has reached yet.
      - 13,000
      - 75,137 / 82,675
 
-Records: *First placement of the full design* (p0 and p1) and *Write-combining entries set to
-four* (p2).
+   * - p3
+     - uncommitted
+     - detailed route (trial)
+     - -19.5 at global route; +24.3 at sign-off
+     - -31 at global route
+     - +7.4 at FF
+     - 732 tracks
+     - 112
+     - not recorded
+     - 78,077 / 92,266
+
+Records: *First placement of the full design* (p0 and p1), *Write-combining entries set to
+four* (p2) and *First trial through routing* (p3).
