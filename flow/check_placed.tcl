@@ -14,7 +14,8 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set site_dbu [expr {round($site_width * $dbu)}]
-set row_dbu [expr {round($row_height * $dbu)}]
+# Macro origins sit on the M4 track pitch in y, so that their pins meet the tracks.
+set track_dbu [expr {round(0.048 * $dbu)}]
 set faults {}
 
 # CELL PLACEMENT
@@ -40,8 +41,8 @@ foreach inst $macros {
       [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     lappend faults "$name lies outside the core"
   }
-  if {([$box xMin] - [$core xMin]) % $site_dbu || ([$box yMin] - [$core yMin]) % $row_dbu} {
-    lappend faults "$name is off the placement grid"
+  if {([$box xMin] - [$core xMin]) % $site_dbu || [$box yMin] % $track_dbu} {
+    lappend faults "$name is off the placement grid or the M4 track grid"
   }
   foreach other $macros {
     if {$other eq $inst} continue
