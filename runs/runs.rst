@@ -62,5 +62,16 @@ DRC need a clock tree and routing, which no committed run has reached yet.
      - not recorded
      - 78,077 / 92,266
 
+   * - p4
+     - 5fdebee
+     - global placement
+     - -17.6
+     - -99.6
+     - not run
+     - not run
+     - not run
+     - 12,987
+     - 75,137 / 82,587
+
 Records: *First placement of the full design* (p0 and p1), *Write-combining entries set to
-four* (p2) and *First trial through routing* (p3).
+four* (p2 and p4) and *First trial through routing* (p3).

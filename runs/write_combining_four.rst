@@ -42,4 +42,16 @@ PLEN against the beat position in the same cycle that decides the lookup, and th
 from the skid register through the tracker's arbiter into the grant RAM and the scheduler's
 budget-return counter. The next step is to precompute the end-of-PDU position one cycle
 earlier in the aligner and to register the scheduler's return count ahead of the arbiter.
-The miss stands in the pending list.
+
+Run p4 (commit 5fdebee) is the same RTL after the macros moved onto the M4 track grid, a
+shift of at most 0.03 um each. It placed at -17.6 ps (TNS -99.6 ps), within the aim, on the
+same paths:
+
+::
+
+  -17.6  u_front.u_aligner.pdu_plen[0] -> u_front.u_aligner.digest_here
+  -13.8  u_front.u_aligner.pdu_plen[1] -> u_front.u_aligner.last_here
+  -11.9  u_protocol.u_scheduler.return_count[3] -> u_protocol.u_scheduler.return_count[4]
+
+A 44 ps swing between two placements of one netlist means these paths have no real margin.
+The RTL fix above stays the next step, even though p4 meets the aim.
