@@ -12,6 +12,7 @@
   "rtl/ntrx_crc32c.sv",
   "rtl/ntrx_desc_rings.sv",
   "rtl/ntrx_front.sv",
+  "rtl/ntrx_gated_queue.sv",
   "rtl/ntrx_host_rotate.sv",
   "rtl/ntrx_mbist.sv",
   "rtl/ntrx_payload_staging.sv",

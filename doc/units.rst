@@ -82,12 +82,20 @@ Protocol to placement
 One verdict (``vrd_*``) leaves for every H2CData header event, in header order.
 ``vrd_place`` says whether the PDU's data is written, ``vrd_has_data`` copies
 ``h2c_has_data``. A placed PDU gives its connection, TTAG, CCCID, buffer slot, byte offset
-in the buffer (DATAO minus R2TO), length (DATAL), ``vrd_grant_last`` when it completes its
-grant, ``vrd_cmd_last`` when that grant is the command's last, and the grant's R2TL in
-``vrd_grant_bytes``. A verdict with ``vrd_has_data`` clear moves no data beat.
+``vrd_offset`` (the PDU's DATAO, 18 bits), length (DATAL), ``vrd_grant_last`` when it
+completes its grant and ``vrd_cmd_last`` when that grant is the command's last. A verdict
+with ``vrd_has_data`` clear moves no data beat.
 
-The placement unit reads a slot's host address and buffer ID through ``slot_rd_*``:
-a request with ready, and one ``slot_rd_resp_valid`` for each request, in order.
+The grant word has no room for R2TO, so the grant's R2TO and R2TL travel in the slot's ring
+word instead. When a grant takes a ring head, the rings write the slot's word again with
+the host address, buffer ID, R2TL (over the buffer length) and R2TO (over the list link),
+two cycles after the grant is issued. The length and link are dead by then, because a head
+has already been read out of the posted list.
+
+The placement unit reads a slot through ``slot_rd_*``: a request with ready, and one
+``slot_rd_resp_valid`` for each request, in order, with ``slot_rd_addr``,
+``slot_rd_bufid``, ``slot_rd_r2to`` and ``slot_rd_r2tl``. The byte offset in the buffer is
+``vrd_offset`` minus ``slot_rd_r2to``, and the record's byte count is ``slot_rd_r2tl``.
 
 When all host writes of a grant have their responses, the placement unit sends one
 ``gdone_*`` event with the grant's connection, TTAG, CCCID, slot, buffer ID, R2TL, status

@@ -165,13 +165,14 @@ module ntrx #(
   logic [17:0] vrd_length;
   logic        vrd_grant_last;
   logic        vrd_cmd_last;
-  logic [17:0] vrd_grant_bytes;
   logic        slot_rd_valid;
   logic        slot_rd_ready;
   logic [8:0]  slot_rd_slot;
   logic        slot_rd_resp_valid;
   logic [63:0] slot_rd_addr;
   logic [8:0]  slot_rd_bufid;
+  logic [17:0] slot_rd_r2to;
+  logic [17:0] slot_rd_r2tl;
   logic        gdone_valid;
   logic        gdone_ready;
   logic [7:0]  gdone_conn;
@@ -280,13 +281,14 @@ module ntrx #(
     .vrd_length         (vrd_length),
     .vrd_grant_last     (vrd_grant_last),
     .vrd_cmd_last       (vrd_cmd_last),
-    .vrd_grant_bytes    (vrd_grant_bytes),
     .slot_rd_valid      (slot_rd_valid),
     .slot_rd_ready      (slot_rd_ready),
     .slot_rd_slot       (slot_rd_slot),
     .slot_rd_resp_valid (slot_rd_resp_valid),
     .slot_rd_addr       (slot_rd_addr),
     .slot_rd_bufid      (slot_rd_bufid),
+    .slot_rd_r2to       (slot_rd_r2to),
+    .slot_rd_r2tl       (slot_rd_r2tl),
     .gdone_valid        (gdone_valid),
     .gdone_ready        (gdone_ready),
     .gdone_conn         (gdone_conn),
@@ -345,13 +347,14 @@ module ntrx #(
     .vrd_length         (vrd_length),
     .vrd_grant_last     (vrd_grant_last),
     .vrd_cmd_last       (vrd_cmd_last),
-    .vrd_grant_bytes    (vrd_grant_bytes),
     .slot_rd_valid      (slot_rd_valid),
     .slot_rd_ready      (slot_rd_ready),
     .slot_rd_slot       (slot_rd_slot),
     .slot_rd_resp_valid (slot_rd_resp_valid),
     .slot_rd_addr       (slot_rd_addr),
     .slot_rd_bufid      (slot_rd_bufid),
+    .slot_rd_r2to       (slot_rd_r2to),
+    .slot_rd_r2tl       (slot_rd_r2tl),
     .gdone_valid        (gdone_valid),
     .gdone_ready        (gdone_ready),
     .gdone_conn         (gdone_conn),

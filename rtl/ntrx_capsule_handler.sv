@@ -22,11 +22,9 @@ module ntrx_capsule_handler
   output logic [7:0]        wreq_conn,
   output logic [15:0]       wreq_cccid,
   output logic [17:0]       wreq_length,
-  output logic [5:0]        wreq_index,
 
   // TTAG ANSWERS, IN REQUEST ORDER
   input  logic              wrsp_valid,
-  input  logic [5:0]        wrsp_index,
   input  logic              wrsp_tagged,
   input  logic [8:0]        wrsp_ttag,
 
@@ -45,10 +43,9 @@ module ntrx_capsule_handler
   logic [5:0]       write_pointer;
   logic [5:0]       read_pointer;
   logic [6:0]       staged_count;
-  logic [63:0]      entry_final;
-  logic [7:0]       entry_conn [64];
-  logic [1:0]       entry_kind [64];
-  logic [8:0]       entry_tag  [64];
+  logic [7:0]       entry_conn  [64];
+  logic [1:0]       entry_kind  [64];
+  logic             entry_needs [64];
 
   // INPUT DECODE
   logic             accept;
@@ -58,7 +55,12 @@ module ntrx_capsule_handler
   logic             too_long;
   logic             needs_ttag;
   logic [1:0]       arrival_kind;
-  logic [8:0]       arrival_tag;
+
+  // TTAG ANSWERS
+  logic             answer_valid;
+  logic [9:0]       answer;
+  logic [6:0]       answer_count;
+  logic             answer_pop;
 
   // MACRO PORTS
   logic             ram_ce;
@@ -66,24 +68,18 @@ module ntrx_capsule_handler
   logic [5:0]       ram_addr;
   logic [511:0]     ram_rdata;
 
-  // OUTPUT SKID
+  // OUTPUT
   logic             read_issue;
   logic             read_pending;
-  logic [7:0]       read_conn;
-  logic [1:0]       read_kind;
-  logic [8:0]       read_tag;
+  logic             commit_sure;
+  logic [5:0]       next_index;
+  logic [6:0]       next_offset;
+  logic             next_answered;
+  logic             commit;
   logic             out_valid;
-  logic [511:0]     out_data;
-  logic [1:0]       out_kind;
-  logic [7:0]       out_conn;
-  logic [8:0]       out_tag;
-  logic             spare_valid;
-  logic [511:0]     spare_data;
-  logic [1:0]       spare_kind;
-  logic [7:0]       spare_conn;
-  logic [8:0]       spare_tag;
   logic             out_free;
-  logic [1:0]       skid_used;
+  logic [1:0]       head_kind;
+  logic [8:0]       head_tag;
 
   // CLASSIFICATION
   // Capsules carry the submission entry, control PDUs their first 64 bytes.
@@ -96,22 +92,21 @@ module ntrx_capsule_handler
 
   always_comb begin
     arrival_kind = SQ_COMMAND;
-    arrival_tag  = 9'd0;
     if (cap_kind) begin
       arrival_kind = SQ_CONTROL;
     end else if (is_write && too_long) begin
       arrival_kind = SQ_UNTAGGED;
-      arrival_tag  = 9'd1;
     end
   end
 
   // CAPSULE INPUT
   // One write command may wait for the pipeline, so a second one is not taken meanwhile.
+  // Entries leaving this cycle are not counted, which costs at most a cycle at a full staging.
   always_ff @(posedge clk) begin
     if (!rst_n || !ports_open) begin
       cap_ready <= 1'b0;
     end else begin
-      cap_ready <= staged_count + 7'(accept) - 7'(read_issue) < 7'd64
+      cap_ready <= staged_count + 7'(accept) < 7'd64
                    & !((wreq_valid & !wreq_ready) | (accept & needs_ttag));
     end
   end
@@ -126,13 +121,13 @@ module ntrx_capsule_handler
     end
   end
 
-  // A length of 256 KB is sent as zero.
+  // A length of 256 KB is sent as zero. The fields load with every capsule, because a capsule
+  // is taken only while no write command waits, which keeps the length compare off the enable.
   always_ff @(posedge clk) begin
-    if (accept && needs_ttag) begin
+    if (accept) begin
       wreq_conn   <= cap_conn;
       wreq_cccid  <= cap_data[31:16];
       wreq_length <= data_length[17:0];
-      wreq_index  <= write_pointer;
     end
   end
 
@@ -142,60 +137,78 @@ module ntrx_capsule_handler
       write_pointer <= 6'd0;
       read_pointer  <= 6'd0;
       staged_count  <= 7'd0;
-      entry_final   <= '0;
     end else begin
-      staged_count <= staged_count + 7'(accept) - 7'(read_issue);
+      staged_count  <= staged_count + 7'(accept) - 7'(commit);
       if (accept) begin
-        write_pointer              <= write_pointer + 6'd1;
-        entry_final[write_pointer] <= !needs_ttag;
+        write_pointer <= write_pointer + 6'd1;
       end
-      if (read_issue) begin
+      if (commit) begin
         read_pointer <= read_pointer + 6'd1;
-      end
-      if (wrsp_valid) begin
-        entry_final[wrsp_index] <= 1'b1;
       end
     end
   end
 
   // ENTRY DETAILS
-  // The connection is written once, on arrival, through a clock gate for each entry.
+  // Connection and class are written once, on arrival, through a clock gate for each entry.
   for (genvar i = 0; i < 64; i++) begin : g_entry
-    logic       conn_clk;
+    logic       entry_clk;
     logic [7:0] conn_stored;
+    logic [1:0] kind_stored;
+    logic       needs_stored;
 
-    ntrx_clock_gate u_conn_gate (
+    ntrx_clock_gate u_entry_gate (
       .clk       (clk),
       .enable    (accept & write_pointer == 6'(i)),
       .scan_en   (scan_en),
-      .gated_clk (conn_clk)
+      .gated_clk (entry_clk)
     );
 
-    always_ff @(posedge conn_clk) begin
-      conn_stored <= cap_conn;
+    always_ff @(posedge entry_clk) begin
+      conn_stored  <= cap_conn;
+      kind_stored  <= arrival_kind;
+      needs_stored <= needs_ttag;
     end
 
-    assign entry_conn[i] = conn_stored;
+    assign entry_conn[i]  = conn_stored;
+    assign entry_kind[i]  = kind_stored;
+    assign entry_needs[i] = needs_stored;
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      entry_kind[write_pointer] <= arrival_kind;
-      entry_tag[write_pointer]  <= arrival_tag;
-    end
-    if (wrsp_valid) begin
-      entry_kind[wrsp_index] <= wrsp_tagged ? SQ_COMMAND : SQ_UNTAGGED;
-      entry_tag[wrsp_index]  <= wrsp_tagged ? wrsp_ttag : 9'd0;
-    end
-  end
+  // TTAG ANSWERS
+  // Answers come in the order of the writes, which is also the order in which they leave, so
+  // a queue as deep as the staging pairs them without an index.
+  assign answer_pop = commit & entry_needs[read_pointer];
+
+  ntrx_gated_queue #(
+    .WIDTH (10),
+    .DEPTH (64)
+  ) u_answer_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (1'b0),
+    .scan_en   (scan_en),
+    .push      (wrsp_valid),
+    .push_data ({wrsp_tagged, wrsp_ttag}),
+    .pop       (answer_pop),
+    .valid     (answer_valid),
+    .data      (answer),
+    .count     (answer_count)
+  );
 
   // STAGING MACROS
-  // A capsule is written in the cycle it is taken, so reads use the other cycles.
-  assign skid_used  = 2'(out_valid) + 2'(spare_valid) + 2'(read_pending);
-  assign read_issue = staged_count != 7'd0 & entry_final[read_pointer] & skid_used < 2'd2 & !accept;
-  assign ram_ce     = accept | read_issue;
-  assign ram_we     = accept;
-  assign ram_addr   = accept ? write_pointer : read_pointer;
+  // A capsule is written in the cycle it is taken, so reads use the other cycles. The read
+  // data is taken by the output register in the next cycle or dropped and read again, so
+  // sq_ready reaches no macro pin. A read is made only when the entry before it is sure to
+  // leave, which gives one entry every two cycles.
+  assign commit_sure   = read_pending & !out_valid;
+  assign next_index    = read_pointer + 6'(commit_sure);
+  assign next_offset   = 7'(commit_sure);
+  assign next_answered = !entry_needs[next_index]
+                         | answer_count > 7'(commit_sure & entry_needs[read_pointer]);
+  assign read_issue    = staged_count > next_offset & next_answered & (!read_pending | commit_sure) & !accept;
+  assign ram_ce        = accept | read_issue;
+  assign ram_we        = accept;
+  assign ram_addr      = accept ? write_pointer : next_index;
 
   for (genvar m = 0; m < 2; m++) begin : g_macro
     ntrx_sram_64x256 u_ram (
@@ -218,73 +231,71 @@ module ntrx_capsule_handler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_issue) begin
-      read_conn <= entry_conn[read_pointer];
-      read_kind <= entry_kind[read_pointer];
-      read_tag  <= entry_tag[read_pointer];
+  // OUTPUT REGISTER
+  // sq_ready only moves the output register and the read pointer.
+  assign out_free = !out_valid | sq_ready;
+  assign commit   = read_pending & out_free;
+
+  always_comb begin
+    head_kind = entry_kind[read_pointer];
+    head_tag  = 9'(head_kind == SQ_UNTAGGED);
+    if (entry_needs[read_pointer]) begin
+      head_kind = answer[9] ? SQ_COMMAND : SQ_UNTAGGED;
+      head_tag  = answer[9] ? answer[8:0] : 9'd0;
     end
   end
-
-  // OUTPUT SKID
-  // sq_ready only moves the output register, so it reaches nothing else.
-  assign out_free = !out_valid | sq_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !ports_open) begin
-      out_valid   <= 1'b0;
-      spare_valid <= 1'b0;
-    end else begin
-      if (out_free) begin
-        out_valid <= spare_valid | read_pending;
-      end
-      spare_valid <= spare_valid ? !out_free : read_pending & !out_free;
+      out_valid <= 1'b0;
+    end else if (out_free) begin
+      out_valid <= read_pending;
     end
   end
 
-  // Both entries are wide, so they hold through clock gates rather than multiplexers.
+  // The output is wide, so it holds through a clock gate rather than multiplexers.
   logic out_clk;
-  logic spare_clk;
 
   ntrx_clock_gate u_out_gate (
     .clk       (clk),
-    .enable    (out_free),
+    .enable    (commit),
     .scan_en   (scan_en),
     .gated_clk (out_clk)
   );
 
-  ntrx_clock_gate u_spare_gate (
-    .clk       (clk),
-    .enable    (!spare_valid),
-    .scan_en   (scan_en),
-    .gated_clk (spare_clk)
-  );
-
   always_ff @(posedge out_clk) begin
-    if (spare_valid) begin
-      out_data <= spare_data;
-      out_kind <= spare_kind;
-      out_conn <= spare_conn;
-      out_tag  <= spare_tag;
-    end else begin
-      out_data <= ram_rdata;
-      out_kind <= read_kind;
-      out_conn <= read_conn;
-      out_tag  <= read_tag;
-    end
-  end
-
-  always_ff @(posedge spare_clk) begin
-    spare_data <= ram_rdata;
-    spare_kind <= read_kind;
-    spare_conn <= read_conn;
-    spare_tag  <= read_tag;
+    sq_data <= ram_rdata;
+    sq_kind <= head_kind;
+    sq_conn <= entry_conn[read_pointer];
+    sq_tag  <= head_tag;
   end
 
   assign sq_valid = out_valid;
-  assign sq_data  = out_data;
-  assign sq_kind  = out_kind;
-  assign sq_conn  = out_conn;
-  assign sq_tag   = out_tag;
+
+`ifndef SYNTHESIS
+  // CHECKS
+  // In a run from random flops rst_n is itself random at first, so the checks start only once
+  // it has been low at two edges running.
+  bit reset_before = 1'b0;
+  bit checking     = 1'b0;
+
+  always @(posedge clk) begin
+    reset_before <= rst_n === 1'b0;
+    if (reset_before && rst_n === 1'b0) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checking && rst_n) begin
+      if (commit && entry_needs[read_pointer]) begin
+        assert (answer_valid);
+      end
+      if (accept) begin
+        assert (!wreq_valid);
+      end
+    end
+  end
+`endif
 
 endmodule

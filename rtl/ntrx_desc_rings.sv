@@ -5,6 +5,7 @@ module ntrx_desc_rings
   input  logic              clk,
   input  logic              rst_n,
   input  logic              ports_open,
+  input  logic              scan_en,
   input  logic [BIST_W-1:0] bist_ctrl,
   output logic [1:0]        bist_error,
 
@@ -21,6 +22,9 @@ module ntrx_desc_rings
   output logic [1:0][1:0][17:0] head_length,
   output logic [1:0][8:0]       posted_count,
   input  logic [1:0]            head_take,
+  input  logic [8:0]            take_slot,
+  input  logic [17:0]           take_r2to,
+  input  logic [17:0]           take_r2tl,
 
   // SLOT RETURN AFTER THE RECORD
   input  logic              release_valid,
@@ -32,19 +36,25 @@ module ntrx_desc_rings
   input  logic [8:0]        slot_rd_slot,
   output logic              slot_rd_resp_valid,
   output logic [63:0]       slot_rd_addr,
-  output logic [8:0]        slot_rd_bufid
+  output logic [8:0]        slot_rd_bufid,
+  output logic [17:0]       slot_rd_r2to,
+  output logic [17:0]       slot_rd_r2tl
 );
 
   // A slot is {ring, index}. Index bit 0 picks the macro and the rest with the ring form its
   // address, so consecutive slots of a ring alternate between the macros. A posted slot keeps
   // the index of the next posted slot of its ring, which is written with the descriptor. The
   // newest posted descriptor of a ring waits in flops until the next post tells its link.
+  // Once a grant takes the slot, its word is written again with the grant's R2TL over the
+  // length and R2TO over the link, which are dead by then.
 
   // SLOT WORD
   localparam int WORD_ADDRESS = 0;
   localparam int WORD_LENGTH  = 64;
+  localparam int WORD_R2TL    = 64;
   localparam int WORD_BUFID   = 82;
   localparam int WORD_LINK    = 91;
+  localparam int WORD_R2TO    = 91;
 
   // POST SKID
   logic [1:0]        skid_valid;
@@ -82,10 +92,22 @@ module ntrx_desc_rings
   logic [1:0][1:0]       queue_valid;
   logic [1:0][1:0][7:0]  queue_index;
   logic [1:0][1:0][17:0] queue_length;
+  logic [1:0][1:0][63:0] queue_address;
+  logic [1:0][1:0][8:0]  queue_bufid;
   logic [1:0]            queue_room;
   logic [1:0]            queue_push;
   logic [1:0][7:0]       push_index;
   logic [1:0][17:0]      push_length;
+  logic [1:0][63:0]      push_address;
+  logic [1:0][8:0]       push_bufid;
+
+  // GRANT REWRITE
+  logic               rewrite_valid;
+  logic               rewrite_macro;
+  logic [7:0]         rewrite_address;
+  logic [127:0]       rewrite_word;
+  logic [1:0]         rewrite_busy;
+  logic               take_ring;
 
   // MACRO PORTS
   logic [1:0]         ram_ce;
@@ -99,11 +121,16 @@ module ntrx_desc_rings
   logic [1:0]         reader_moves_tail;
   logic [1:0]         reader_macro;
   logic [1:0]         reader_go;
+  logic [1:0]         reader_reads;
   logic [1:0]         returned;
   logic [1:0]         post_wants;
   logic               post_writes;
   logic               post_macro;
   logic               post_go;
+  logic               post_due;
+  logic               post_late;
+  logic               late_post_go;
+  logic [1:0]         front_busy;
   logic               request_held;
   logic [8:0]         request_slot;
   logic               request_macro;
@@ -176,9 +203,21 @@ module ntrx_desc_rings
   end
 
   // RESERVED SLOTS
-  // Each ring keeps one free slot taken out of its map, so a post needs no search.
+  // Each ring keeps one free slot taken out of its map, so a post needs no search. The next
+  // one is taken from the other macro where it can be, so that posts, head reads, rewrites and
+  // placement reads of a ring alternate between the macros and rarely wait for each other.
   for (genvar r = 0; r < 2; r++) begin : g_pool
-    assign {found[r], found_index[r]} = first_free(free_map[r]);
+    logic       found_other;
+    logic       found_same;
+    logic [7:0] index_other;
+    logic [7:0] index_same;
+    logic       want_odd;
+
+    assign want_odd = reserve_valid[r] & !reserve_index[r][0];
+    assign {found_other, index_other} = first_free(free_map[r] & {128{want_odd, !want_odd}});
+    assign {found_same, index_same}   = first_free(free_map[r] & {128{!want_odd, want_odd}});
+    assign found[r]       = found_other | found_same;
+    assign found_index[r] = found_other ? index_other : index_same;
     assign reserve_load[r] = found[r] & (!reserve_valid[r] | (post_go & head_ring == 1'(r)));
 
     always_comb begin
@@ -224,7 +263,7 @@ module ntrx_desc_rings
   assign post_wants  = {2{skid_valid[0]}} & {head_ring, !head_ring} & reserve_valid;
   assign post_writes = tail_valid[head_ring];
   assign post_macro  = tail_index[head_ring][0];
-  assign post_go     = |post_wants & (!post_writes | !macro_busy[post_macro]);
+  assign post_go     = |post_wants & (!post_writes | (post_late ? late_post_go : !macro_busy[post_macro]));
   assign skid_pop    = post_go;
 
   // POSTED LISTS AND HEAD QUEUES
@@ -247,19 +286,23 @@ module ntrx_desc_rings
     assign reader_moves_tail[r] = unread_left[r] == 9'd1;
     assign reader_wants[r]      = queue_room[r] & unread_left[r] != 9'd0
                                   & !(reader_moves_tail[r] & (post_wants[r] | read_pending[r]));
-    assign reader_macro[r]      = reader_moves_tail[r] ? tail_index[r][0] : read_next[r][0];
+    assign reader_macro[r]      = read_next[r][0];
     assign returned[r]          = read_pending[r];
 
     always_comb begin
-      queue_push[r]  = 1'b0;
-      push_index[r]  = read_target[r];
-      push_length[r] = ram_rdata[read_target[r][0]][WORD_LENGTH +: 18];
+      queue_push[r]   = 1'b0;
+      push_index[r]   = read_target[r];
+      push_length[r]  = ram_rdata[read_target[r][0]][WORD_LENGTH +: 18];
+      push_address[r] = ram_rdata[read_target[r][0]][WORD_ADDRESS +: 64];
+      push_bufid[r]   = ram_rdata[read_target[r][0]][WORD_BUFID +: 9];
       if (returned[r]) begin
         queue_push[r] = 1'b1;
       end else if (reader_go[r] && reader_moves_tail[r]) begin
-        queue_push[r]  = 1'b1;
-        push_index[r]  = tail_index[r];
-        push_length[r] = tail_length[r];
+        queue_push[r]   = 1'b1;
+        push_index[r]   = tail_index[r];
+        push_length[r]  = tail_length[r];
+        push_address[r] = tail_address[r];
+        push_bufid[r]   = tail_bufid[r];
       end
     end
 
@@ -306,6 +349,47 @@ module ntrx_desc_rings
       end
     end
 
+    // Address and buffer ID go only to the rewrite, so each entry holds them behind a gate.
+    logic       first_clk;
+    logic       second_clk;
+    logic       first_push;
+    logic       second_push;
+
+    assign first_push  = queue_push[r] & !queue_kept[0];
+    assign second_push = queue_push[r] & queue_kept[0];
+
+    ntrx_clock_gate u_first_gate (
+      .clk       (clk),
+      .enable    (head_take[r] | first_push),
+      .scan_en   (scan_en),
+      .gated_clk (first_clk)
+    );
+
+    ntrx_clock_gate u_second_gate (
+      .clk       (clk),
+      .enable    (second_push),
+      .scan_en   (scan_en),
+      .gated_clk (second_clk)
+    );
+
+    logic [63:0] first_address;
+    logic [8:0]  first_bufid;
+    logic [63:0] second_address;
+    logic [8:0]  second_bufid;
+
+    always_ff @(posedge first_clk) begin
+      first_address <= first_push ? push_address[r] : second_address;
+      first_bufid   <= first_push ? push_bufid[r] : second_bufid;
+    end
+
+    always_ff @(posedge second_clk) begin
+      second_address <= push_address[r];
+      second_bufid   <= push_bufid[r];
+    end
+
+    assign queue_address[r] = {second_address, first_address};
+    assign queue_bufid[r]   = {second_bufid, first_bufid};
+
     // Unread descriptors: those in the macros and the newest one in flops.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -324,13 +408,33 @@ module ntrx_desc_rings
       end
     end
 
+    // The newest descriptor is wide and changes only with a post, so it sits behind a gate.
+    logic        tail_clk;
+    logic [7:0]  newest_index;
+    logic [63:0] newest_address;
+    logic [17:0] newest_length;
+    logic [8:0]  newest_bufid;
+
+    ntrx_clock_gate u_tail_gate (
+      .clk       (clk),
+      .enable    (posting),
+      .scan_en   (scan_en),
+      .gated_clk (tail_clk)
+    );
+
+    always_ff @(posedge tail_clk) begin
+      newest_index   <= reserve_index[r];
+      newest_address <= skid_data[0][63:0];
+      newest_length  <= skid_data[0][81:64];
+      newest_bufid   <= skid_data[0][104:96];
+    end
+
+    assign tail_index[r]   = newest_index;
+    assign tail_address[r] = newest_address;
+    assign tail_length[r]  = newest_length;
+    assign tail_bufid[r]   = newest_bufid;
+
     always_ff @(posedge clk) begin
-      if (posting) begin
-        tail_index[r]   <= reserve_index[r];
-        tail_address[r] <= skid_data[0][63:0];
-        tail_length[r]  <= skid_data[0][81:64];
-        tail_bufid[r]   <= skid_data[0][104:96];
-      end
       if (posting && unread_count[r] == 9'd0) begin
         read_index[r] <= reserve_index[r];
       end else if (returned[r]) begin
@@ -347,26 +451,72 @@ module ntrx_desc_rings
     assign posted_count[r] = unread_count[r] + 9'(queue_valid[r][0]) + 9'(queue_valid[r][1]);
   end
 
+  // GRANT REWRITE
+  // A take pops the head in its cycle, and the head's address and buffer ID with the grant's
+  // R2TO and R2TL are written into the slot's word in the next. Nothing else uses that macro
+  // in that cycle, so the write is never lost.
+  assign take_ring = head_take[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rewrite_valid <= 1'b0;
+    end else begin
+      rewrite_valid <= |head_take;
+    end
+  end
+
+  logic rewrite_clk;
+
+  ntrx_clock_gate u_rewrite_gate (
+    .clk       (clk),
+    .enable    (|head_take),
+    .scan_en   (scan_en),
+    .gated_clk (rewrite_clk)
+  );
+
+  always_ff @(posedge rewrite_clk) begin
+    rewrite_macro   <= take_slot[0];
+    rewrite_address <= {take_slot[8], take_slot[7:1]};
+    rewrite_word    <= 128'({take_r2to, queue_bufid[take_ring][0], take_r2tl, queue_address[take_ring][0]});
+  end
+
+  assign rewrite_busy = {2{rewrite_valid}} & {rewrite_macro, !rewrite_macro};
+
   // MACRO ARBITRATION
-  // Head reads first, then placement reads, then the write of a post.
-  assign reader_go[0] = reader_wants[0];
-  assign reader_go[1] = reader_wants[1] & !(reader_wants[0] & reader_macro[0] == reader_macro[1]);
+  // The rewrite first, then a post that has already waited a cycle, then head reads,
+  // placement reads and new posts. A late post is known from flops, so it stays off the head
+  // read address path, and no post waits more than a few cycles. Moving the tail into a head
+  // queue needs no macro, because the rewrite writes the whole word later.
+  assign post_due     = |post_wants & post_writes;
+  assign late_post_go = post_late & post_due & !rewrite_busy[post_macro];
+
+  always_comb begin
+    front_busy = rewrite_busy;
+    if (late_post_go) begin
+      front_busy[post_macro] = 1'b1;
+    end
+  end
+
+  assign reader_reads[0] = reader_wants[0] & !reader_moves_tail[0] & !front_busy[reader_macro[0]];
+  assign reader_reads[1] = reader_wants[1] & !reader_moves_tail[1] & !front_busy[reader_macro[1]]
+                           & !(reader_reads[0] & reader_macro[0] == reader_macro[1]);
+  assign reader_go       = reader_reads | (reader_wants & reader_moves_tail);
 
   always_comb begin
     reader_busy = 2'b00;
     for (int r = 0; r < 2; r++) begin
-      if (reader_go[r]) begin
+      if (reader_reads[r]) begin
         reader_busy[reader_macro[r]] = 1'b1;
       end
     end
   end
 
   assign request_macro = request_held ? request_slot[0] : slot_rd_slot[0];
-  assign request_go    = (request_held | slot_rd_valid) & !reader_busy[request_macro];
+  assign request_go    = (request_held | slot_rd_valid) & !reader_busy[request_macro] & !front_busy[request_macro];
   assign slot_rd_ready = !request_held;
 
   always_comb begin
-    macro_busy = reader_busy;
+    macro_busy = reader_busy | front_busy;
     if (request_go) begin
       macro_busy[request_macro] = 1'b1;
     end
@@ -375,8 +525,10 @@ module ntrx_desc_rings
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_held <= 1'b0;
+      post_late    <= 1'b0;
     end else begin
       request_held <= (request_held | slot_rd_valid) & !request_go;
+      post_late    <= post_due & !post_go;
     end
   end
 
@@ -386,11 +538,13 @@ module ntrx_desc_rings
     end
   end
 
+  // The rewrite is set first, because the others never take its macro and the head read
+  // address comes late from the macro output.
   always_comb begin
-    ram_ce    = 2'b00;
-    ram_we    = 2'b00;
-    ram_addr  = '0;
-    ram_wdata = '0;
+    ram_ce    = rewrite_busy;
+    ram_we    = rewrite_busy;
+    ram_addr  = {2{rewrite_address}};
+    ram_wdata = {2{rewrite_word}};
     for (int r = 1; r >= 0; r--) begin
       if (post_go && post_writes && head_ring == 1'(r)) begin
         ram_ce[post_macro]    = 1'b1;
@@ -406,16 +560,10 @@ module ntrx_desc_rings
                                              : {slot_rd_slot[8], slot_rd_slot[7:1]};
     end
     for (int r = 1; r >= 0; r--) begin
-      if (reader_go[r]) begin
-        ram_ce[reader_macro[r]] = 1'b1;
-        if (reader_moves_tail[r]) begin
-          ram_we[reader_macro[r]]    = 1'b1;
-          ram_addr[reader_macro[r]]  = {1'(r), tail_index[r][7:1]};
-          ram_wdata[reader_macro[r]] = 128'({8'd0, tail_bufid[r], tail_length[r], tail_address[r]});
-        end else begin
-          ram_we[reader_macro[r]]   = 1'b0;
-          ram_addr[reader_macro[r]] = {1'(r), read_next[r][7:1]};
-        end
+      if (reader_reads[r]) begin
+        ram_ce[reader_macro[r]]   = 1'b1;
+        ram_we[reader_macro[r]]   = 1'b0;
+        ram_addr[reader_macro[r]] = {1'(r), read_next[r][7:1]};
       end
     end
   end
@@ -449,6 +597,8 @@ module ntrx_desc_rings
     if (response_pending) begin
       slot_rd_addr  <= ram_rdata[response_macro][WORD_ADDRESS +: 64];
       slot_rd_bufid <= ram_rdata[response_macro][WORD_BUFID +: 9];
+      slot_rd_r2to  <= ram_rdata[response_macro][WORD_R2TO +: 18];
+      slot_rd_r2tl  <= ram_rdata[response_macro][WORD_R2TL +: 18];
     end
   end
 
@@ -468,5 +618,35 @@ module ntrx_desc_rings
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // CHECKS
+  // In a run from random flops rst_n is itself random at first, so the checks start only once
+  // it has been low at two edges running.
+  bit reset_before = 1'b0;
+  bit checking     = 1'b0;
+
+  always @(posedge clk) begin
+    reset_before <= rst_n === 1'b0;
+    if (reset_before && rst_n === 1'b0) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checking && rst_n) begin
+      // One grant a cycle, and it takes the head that it was sized from.
+      if (|head_take) begin
+        assert (!(head_take[0] && head_take[1]));
+        assert (queue_valid[take_ring][0] && take_slot == {take_ring, queue_index[take_ring][0]});
+      end
+      // The rewrite reaches its macro in the cycle it is due.
+      if (rewrite_valid) begin
+        assert (ram_ce[rewrite_macro] && ram_we[rewrite_macro] && ram_addr[rewrite_macro] == rewrite_address
+                && ram_wdata[rewrite_macro] == rewrite_word);
+      end
+    end
+  end
+`endif
 
 endmodule

@@ -34,7 +34,6 @@ module ntrx_placement
   input  logic [17:0] vrd_length,
   input  logic        vrd_grant_last,
   input  logic        vrd_cmd_last,
-  input  logic [17:0] vrd_grant_bytes,
 
   // SLOT READS
   output logic        slot_rd_valid,
@@ -43,6 +42,8 @@ module ntrx_placement
   input  logic        slot_rd_resp_valid,
   input  logic [63:0] slot_rd_addr,
   input  logic [8:0]  slot_rd_bufid,
+  input  logic [17:0] slot_rd_r2to,
+  input  logic [17:0] slot_rd_r2tl,
 
   // GRANT DONE
   output logic        gdone_valid,
@@ -219,13 +220,14 @@ module ntrx_placement
     .vrd_length         (vrd_length),
     .vrd_grant_last     (vrd_grant_last),
     .vrd_cmd_last       (vrd_cmd_last),
-    .vrd_grant_bytes    (vrd_grant_bytes),
     .slot_rd_valid      (slot_rd_valid),
     .slot_rd_ready      (slot_rd_ready),
     .slot_rd_slot       (slot_rd_slot),
     .slot_rd_resp_valid (slot_rd_resp_valid),
     .slot_rd_addr       (slot_rd_addr),
     .slot_rd_bufid      (slot_rd_bufid),
+    .slot_rd_r2to       (slot_rd_r2to),
+    .slot_rd_r2tl       (slot_rd_r2tl),
     .grant_push         (grant_push),
     .grant_room         (grant_room),
     .grant_conn         (grant_conn),

@@ -52,13 +52,14 @@ module ntrx_protocol
   output logic [17:0]       vrd_length,
   output logic              vrd_grant_last,
   output logic              vrd_cmd_last,
-  output logic [17:0]       vrd_grant_bytes,
   input  logic              slot_rd_valid,
   output logic              slot_rd_ready,
   input  logic [8:0]        slot_rd_slot,
   output logic              slot_rd_resp_valid,
   output logic [63:0]       slot_rd_addr,
   output logic [8:0]        slot_rd_bufid,
+  output logic [17:0]       slot_rd_r2to,
+  output logic [17:0]       slot_rd_r2tl,
   input  logic              gdone_valid,
   output logic              gdone_ready,
   input  logic [7:0]        gdone_conn,
@@ -97,7 +98,6 @@ module ntrx_protocol
   logic [7:0]  wreq_conn;
   logic [15:0] wreq_cccid;
   logic [17:0] wreq_length;
-  logic [5:0]  wreq_index;
 
   // TRACKER AND SCHEDULER
   logic             clearing;
@@ -106,10 +106,12 @@ module ntrx_protocol
   logic             sreq_ready;
   logic [2:0]       sreq_type;
   logic [7:0]       sreq_conn;
-  logic [39:0]      sreq_arg;
+  logic [33:0]      sreq_arg;
   logic             sched_room;
+  logic             sched_room_write;
   logic             sched_room_two;
   logic [2:0]       busy_stages;
+  logic [3:0]       pending_writes;
   logic [3:0]       carry_units;
   logic [1:0]       cmd_read;
   logic [1:0][7:0]  cmd_read_addr;
@@ -141,7 +143,6 @@ module ntrx_protocol
   logic [17:0]      out_r2tl;
   logic [3:0]       out_code;
   logic             out_answer;
-  logic [5:0]       out_answer_index;
   logic             out_answer_tagged;
   logic             out_closed_record;
   logic [1:0]       out_pass;
@@ -154,6 +155,9 @@ module ntrx_protocol
   logic [1:0][1:0][17:0] head_length;
   logic [1:0][8:0]       posted_count;
   logic [1:0]            head_take;
+  logic [8:0]            take_slot;
+  logic [17:0]           take_r2to;
+  logic [17:0]           take_r2tl;
   logic                  release_valid;
   logic [8:0]            release_slot;
 
@@ -179,9 +183,7 @@ module ntrx_protocol
     .wreq_conn   (wreq_conn),
     .wreq_cccid  (wreq_cccid),
     .wreq_length (wreq_length),
-    .wreq_index  (wreq_index),
     .wrsp_valid  (out_answer),
-    .wrsp_index  (out_answer_index),
     .wrsp_tagged (out_answer_tagged),
     .wrsp_ttag   (out_ttag[8:0]),
     .sq_valid    (sq_valid),
@@ -197,6 +199,7 @@ module ntrx_protocol
     .rst_n             (rst_n),
     .run_init          (run_init),
     .clearing          (clearing),
+    .scan_en           (scan_en),
     .bist_ctrl         (bist_ctrl),
     .bist_error        (bist_error[1:0]),
     .h2c_lookup_valid  (h2c_lookup_valid),
@@ -226,6 +229,7 @@ module ntrx_protocol
     .vrd_ttag          (vrd_ttag),
     .vrd_cccid         (vrd_cccid),
     .vrd_slot          (vrd_slot),
+    .vrd_offset        (vrd_offset),
     .vrd_length        (vrd_length),
     .vrd_grant_last    (vrd_grant_last),
     .vrd_cmd_last      (vrd_cmd_last),
@@ -235,8 +239,10 @@ module ntrx_protocol
     .sreq_conn         (sreq_conn),
     .sreq_arg          (sreq_arg),
     .sched_room        (sched_room),
+    .sched_room_write  (sched_room_write),
     .sched_room_two    (sched_room_two),
     .busy_stages       (busy_stages),
+    .pending_writes    (pending_writes),
     .carry_units       (carry_units),
     .cmd_read          (cmd_read),
     .cmd_read_addr     (cmd_read_addr),
@@ -268,7 +274,6 @@ module ntrx_protocol
     .out_r2tl          (out_r2tl),
     .out_code          (out_code),
     .out_answer        (out_answer),
-    .out_answer_index  (out_answer_index),
     .out_answer_tagged (out_answer_tagged),
     .out_closed_record (out_closed_record),
     .out_pass          (out_pass),
@@ -276,17 +281,13 @@ module ntrx_protocol
     .out_wait          (out_wait)
   );
 
-  // The placement unit keeps each slot's fill count, which gives the buffer offset and the
-  // grant's R2TL, so the grant word carries no R2TO and these stay zero.
-  assign vrd_offset      = 18'd0;
-  assign vrd_grant_bytes = 18'd0;
-
   ntrx_r2t_scheduler u_scheduler (
     .clk               (clk),
     .rst_n             (rst_n),
     .run_init          (run_init),
     .threading         (threading),
     .ports_open        (ports_open),
+    .scan_en           (scan_en),
     .bist_ctrl         (bist_ctrl),
     .bist_error        (bist_error[3:2]),
     .cfg_max_r2tl      (cfg_max_r2tl),
@@ -295,15 +296,16 @@ module ntrx_protocol
     .wreq_conn         (wreq_conn),
     .wreq_cccid        (wreq_cccid),
     .wreq_length       (wreq_length),
-    .wreq_index        (wreq_index),
     .sreq_valid        (sreq_valid),
     .sreq_ready        (sreq_ready),
     .sreq_type         (sreq_type),
     .sreq_conn         (sreq_conn),
     .sreq_arg          (sreq_arg),
     .sched_room        (sched_room),
+    .sched_room_write  (sched_room_write),
     .sched_room_two    (sched_room_two),
     .busy_stages       (busy_stages),
+    .pending_writes    (pending_writes),
     .carry_lookup      (h2c_lookup_valid),
     .carry_conn        (h2c_lookup_conn),
     .carry_units       (carry_units),
@@ -345,6 +347,9 @@ module ntrx_protocol
     .head_length       (head_length),
     .posted_count      (posted_count),
     .head_take         (head_take),
+    .take_slot         (take_slot),
+    .take_r2to         (take_r2to),
+    .take_r2tl         (take_r2tl),
     .release_valid     (release_valid),
     .release_slot      (release_slot),
     .gdone_valid       (gdone_valid),
@@ -369,6 +374,7 @@ module ntrx_protocol
     .clk                (clk),
     .rst_n              (rst_n),
     .ports_open         (ports_open),
+    .scan_en            (scan_en),
     .bist_ctrl          (bist_ctrl),
     .bist_error         (bist_error[5:4]),
     .desc_valid         (desc_valid),
@@ -380,6 +386,9 @@ module ntrx_protocol
     .head_length        (head_length),
     .posted_count       (posted_count),
     .head_take          (head_take),
+    .take_slot          (take_slot),
+    .take_r2to          (take_r2to),
+    .take_r2tl          (take_r2tl),
     .release_valid      (release_valid),
     .release_slot       (release_slot),
     .slot_rd_valid      (slot_rd_valid),
@@ -387,7 +396,9 @@ module ntrx_protocol
     .slot_rd_slot       (slot_rd_slot),
     .slot_rd_resp_valid (slot_rd_resp_valid),
     .slot_rd_addr       (slot_rd_addr),
-    .slot_rd_bufid      (slot_rd_bufid)
+    .slot_rd_bufid      (slot_rd_bufid),
+    .slot_rd_r2to       (slot_rd_r2to),
+    .slot_rd_r2tl       (slot_rd_r2tl)
   );
 
 endmodule

@@ -7,6 +7,7 @@ module ntrx_r2t_scheduler
   input  logic                  run_init,
   output logic                  threading,
   input  logic                  ports_open,
+  input  logic                  scan_en,
   input  logic [BIST_W-1:0]     bist_ctrl,
   output logic [1:0]            bist_error,
   input  logic [5:0]            cfg_max_r2tl,
@@ -17,17 +18,18 @@ module ntrx_r2t_scheduler
   input  logic [7:0]            wreq_conn,
   input  logic [15:0]           wreq_cccid,
   input  logic [17:0]           wreq_length,
-  input  logic [5:0]            wreq_index,
 
   // REQUESTS TO THE GRANT PIPELINE
   output logic                  sreq_valid,
   input  logic                  sreq_ready,
   output logic [2:0]            sreq_type,
   output logic [7:0]            sreq_conn,
-  output logic [39:0]           sreq_arg,
+  output logic [33:0]           sreq_arg,
   output logic                  sched_room,
+  output logic                  sched_room_write,
   output logic                  sched_room_two,
   input  logic [2:0]            busy_stages,
+  input  logic [3:0]            pending_writes,
 
   // BUDGET RETURNS CARRIED BY LOOKUPS
   input  logic                  carry_lookup,
@@ -81,6 +83,9 @@ module ntrx_r2t_scheduler
   input  logic [1:0][1:0][17:0] head_length,
   input  logic [1:0][8:0]       posted_count,
   output logic [1:0]            head_take,
+  output logic [8:0]            take_slot,
+  output logic [17:0]           take_r2to,
+  output logic [17:0]           take_r2tl,
   output logic                  release_valid,
   output logic [8:0]            release_slot,
 
@@ -116,28 +121,34 @@ module ntrx_r2t_scheduler
   // A free entry holds only its link, in the same bits as a listed one.
   localparam int E_LINK = 34;
 
-  localparam int BUFFER_DEPTH = 6;
-  localparam int PASS_DEPTH   = 8;
+  localparam int BUFFER_DEPTH = 8;
+  localparam int PASS_DEPTH   = 6;
   localparam int RETURN_DEPTH = 16;
   localparam int RECORD_DEPTH = 4;
-  localparam int R2T_DEPTH    = 8;
+  localparam int R2T_DEPTH    = 6;
   localparam int R2T_WIDTH    = 81;
 
   // ================================================================
   // COMMAND TABLE
-  // Reads of the grant pipeline come first. Writes wait in a buffer for a cycle without a
-  // read of their bank, and reads see the buffer, newest entry first.
+  // Reads of the grant pipeline come first. Writes wait in a buffer shared by both banks for
+  // a cycle without a read of their bank, and reads see the buffer. A write replaces any
+  // older one of the same entry, so an entry is buffered at most once and the buffer drains
+  // in any order.
   logic [1:0]       ram_ce;
   logic [1:0]       ram_we;
   logic [1:0][7:0]  ram_addr;
   logic [1:0][63:0] ram_wdata;
   logic [1:0][63:0] ram_rdata;
 
-  logic [1:0][BUFFER_DEPTH-1:0]       buffer_valid;
-  logic [1:0][BUFFER_DEPTH-1:0][7:0]  buffer_addr;
-  logic [1:0][BUFFER_DEPTH-1:0][63:0] buffer_data;
+  logic [BUFFER_DEPTH-1:0]       buffer_valid;
+  logic [BUFFER_DEPTH-1:0][8:0]  buffer_ttag;
+  logic [BUFFER_DEPTH-1:0][63:0] buffer_data;
+  logic [1:0][BUFFER_DEPTH-1:0]  drain_pick;
+  logic [1:0]       drain_ready;
+  logic [1:0][8:0]  drain_ttag;
+  logic [1:0][63:0] drain_data;
   logic [1:0]       buffer_drain;
-  logic [1:0][3:0]  buffer_count;
+  logic [3:0]       buffer_count;
 
   logic [1:0][7:0]  read_was_addr;
   logic [1:0][63:0] read_seen;
@@ -157,8 +168,8 @@ module ntrx_r2t_scheduler
   logic [1:0]       refill_go;
   logic [1:0]       refill_pending;
   logic [1:0][7:0]  refill_addr;
-  logic [1:0]       push;
-  logic [7:0]       push_addr;
+  logic             push;
+  logic [8:0]       push_ttag;
 
   // ================================================================
   // INITIALIZATION
@@ -182,6 +193,29 @@ module ntrx_r2t_scheduler
 
   // ================================================================
   // MACRO PORTS
+  // The first place holding a write of the bank is picked from flops, so the late read
+  // decision of the pipeline reaches only the macro enables and the valid flags.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      drain_pick[b] = '0;
+      drain_ttag[b] = '0;
+      drain_data[b] = '0;
+      for (int i = BUFFER_DEPTH - 1; i >= 0; i--) begin
+        if (buffer_valid[i] && buffer_ttag[i][0] == 1'(b)) begin
+          drain_pick[b] = '0;
+          drain_pick[b][i] = 1'b1;
+        end
+      end
+      for (int i = 0; i < BUFFER_DEPTH; i++) begin
+        if (drain_pick[b][i]) begin
+          drain_ttag[b] = drain_ttag[b] | buffer_ttag[i];
+          drain_data[b] = drain_data[b] | buffer_data[i];
+        end
+      end
+      drain_ready[b] = |drain_pick[b];
+    end
+  end
+
   always_comb begin
     ram_ce       = 2'b00;
     ram_we       = 2'b00;
@@ -194,7 +228,6 @@ module ntrx_r2t_scheduler
         ram_ce[b]    = 1'b1;
         ram_we[b]    = 1'b1;
         ram_addr[b]  = init_address;
-        ram_wdata[b][E_LINK +: 9] = {init_address + 8'd1, 1'(b)};
       end else if (cmd_read[b]) begin
         ram_ce[b]   = 1'b1;
         ram_addr[b] = cmd_read_addr[b];
@@ -203,12 +236,17 @@ module ntrx_r2t_scheduler
         ram_ce[b]    = 1'b1;
         ram_addr[b]  = second_known[b] ? free_second[b] : free_top[b];
         refill_go[b] = 1'b1;
-      end else if (buffer_valid[b][0]) begin
+      end else if (drain_ready[b]) begin
         ram_ce[b]       = 1'b1;
         ram_we[b]       = 1'b1;
-        ram_addr[b]     = buffer_addr[b][0];
-        ram_wdata[b]    = buffer_data[b][0];
+        ram_addr[b]     = drain_ttag[b][8:1];
         buffer_drain[b] = 1'b1;
+      end
+      // Write data matters only with a write, so it does not wait for the read decision.
+      ram_wdata[b] = drain_data[b];
+      if (init_active) begin
+        ram_wdata[b] = '0;
+        ram_wdata[b][E_LINK +: 9] = {init_address + 8'd1, 1'(b)};
       end
     end
   end
@@ -233,90 +271,120 @@ module ntrx_r2t_scheduler
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      read_seen[b] = ram_rdata[b];
+      logic             hit;
+      logic [63:0]      hit_data;
+      hit      = 1'b0;
+      hit_data = '0;
       for (int i = 0; i < BUFFER_DEPTH; i++) begin
-        if (buffer_valid[b][i] && buffer_addr[b][i] == read_was_addr[b]) begin
-          read_seen[b] = buffer_data[b][i];
+        if (buffer_valid[i] && buffer_ttag[i] == {read_was_addr[b], 1'(b)}) begin
+          hit      = 1'b1;
+          hit_data = hit_data | buffer_data[i];
         end
       end
+      read_seen[b] = hit ? hit_data : ram_rdata[b];
     end
   end
 
   assign cmd_read_data = read_seen;
 
   // A freed TTAG links to the head, or to the entry after it when the head is taken meanwhile.
-  function automatic logic [8:0] push_link(input int b);
-    return {free_take[b] ? free_second[b] : free_top[b], 1'(b)};
+  function automatic logic [8:0] push_link(input logic bank);
+    return bank ? {free_take[1] ? free_second[1] : free_top[1], 1'b1}
+                : {free_take[0] ? free_second[0] : free_top[0], 1'b0};
   endfunction
 
   // WRITE BUFFER
-  // Up to three writes a cycle join a bank: two from the pipeline and one freed TTAG.
-  for (genvar b = 0; b < 2; b++) begin : g_buffer
-    logic [2:0]       joining;
-    logic [2:0][7:0]  join_addr;
-    logic [2:0][63:0] join_data;
-    logic [BUFFER_DEPTH-1:0]       kept_valid;
-    logic [BUFFER_DEPTH-1:0][7:0]  kept_addr;
-    logic [BUFFER_DEPTH-1:0][63:0] kept_data;
+  // Up to three writes a cycle join, two from the pipeline and one freed TTAG, newest last.
+  // Each takes the next free place, and a later write of the same entry cancels the earlier.
+  logic [2:0]       joining;
+  logic [2:0][8:0]  join_ttag;
+  logic [2:0][63:0] join_data;
+  logic [2:0]       join_kept;
+  logic [2:0][BUFFER_DEPTH-1:0] join_place;
+  logic [BUFFER_DEPTH-1:0]      replaced;
 
-    always_comb begin
-      joining      = {push[b], cmd_write[1] & cmd_write_ttag[1][0] == 1'(b),
-                      cmd_write[0] & cmd_write_ttag[0][0] == 1'(b)};
-      join_addr[0] = cmd_write_ttag[0][8:1];
-      join_addr[1] = cmd_write_ttag[1][8:1];
-      join_addr[2] = push_addr;
-      join_data[0] = cmd_write_data[0];
-      join_data[1] = cmd_write_data[1];
-      join_data[2] = '0;
-      join_data[2][E_LINK +: 9] = push_link(b);
-    end
+  always_comb begin
+    joining      = {push, cmd_write[1], cmd_write[0]};
+    join_ttag[0] = cmd_write_ttag[0];
+    join_ttag[1] = cmd_write_ttag[1];
+    join_ttag[2] = push_ttag;
+    join_data[0] = cmd_write_data[0];
+    join_data[1] = cmd_write_data[1];
+    join_data[2] = '0;
+    join_data[2][E_LINK +: 9] = push_link(push_ttag[0]);
+  end
 
-    always_comb begin
-      kept_valid = buffer_valid[b];
-      kept_addr  = buffer_addr[b];
-      kept_data  = buffer_data[b];
-      if (buffer_drain[b]) begin
-        for (int i = 0; i < BUFFER_DEPTH - 1; i++) begin
-          kept_valid[i] = buffer_valid[b][i + 1];
-          kept_addr[i]  = buffer_addr[b][i + 1];
-          kept_data[i]  = buffer_data[b][i + 1];
+  always_comb begin
+    logic [BUFFER_DEPTH-1:0] taken_places;
+    replaced     = '0;
+    taken_places = buffer_valid;
+    for (int j = 0; j < 3; j++) begin
+      join_kept[j] = joining[j];
+      for (int k = j + 1; k < 3; k++) begin
+        if (joining[k] && join_ttag[k] == join_ttag[j]) begin
+          join_kept[j] = 1'b0;
         end
-        kept_valid[BUFFER_DEPTH - 1] = 1'b0;
       end
+      for (int i = 0; i < BUFFER_DEPTH; i++) begin
+        if (joining[j] && buffer_valid[i] && buffer_ttag[i] == join_ttag[j]) begin
+          replaced[i] = 1'b1;
+        end
+      end
+      join_place[j] = '0;
+      for (int i = BUFFER_DEPTH - 1; i >= 0; i--) begin
+        if (!taken_places[i]) begin
+          join_place[j] = '0;
+          join_place[j][i] = join_kept[j];
+        end
+      end
+      taken_places = taken_places | join_place[j];
     end
+  end
 
-    always_ff @(posedge clk) begin
-      logic [3:0] position;
-      if (!rst_n) begin
-        buffer_valid[b] <= '0;
-        buffer_count[b] <= 4'd0;
+  always_ff @(posedge clk) begin
+    logic [BUFFER_DEPTH-1:0] leaving;
+    if (!rst_n) begin
+      buffer_valid <= '0;
+      buffer_count <= 4'd0;
+    end else begin
+      leaving = replaced | ({BUFFER_DEPTH{buffer_drain[0]}} & drain_pick[0])
+                | ({BUFFER_DEPTH{buffer_drain[1]}} & drain_pick[1]);
+      buffer_valid <= buffer_valid & ~leaving | join_place[0] | join_place[1] | join_place[2];
+      // Drains count a cycle late, which keeps the macro read decision off the count. The
+      // count is high by at most two for a cycle, which only makes the room checks stricter.
+      buffer_count <= 4'($countones(buffer_valid & ~replaced)) + 4'(join_kept[0]) + 4'(join_kept[1])
+                      + 4'(join_kept[2]);
+    end
+  end
+
+  // Places are written through clock gates, from the one write that takes each.
+  for (genvar i = 0; i < BUFFER_DEPTH; i++) begin : g_place
+    logic        place_clk;
+    logic [8:0]  place_ttag;
+    logic [63:0] place_data;
+
+    ntrx_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (join_place[0][i] | join_place[1][i] | join_place[2][i]),
+      .scan_en   (scan_en),
+      .gated_clk (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      if (join_place[0][i]) begin
+        place_ttag <= join_ttag[0];
+        place_data <= join_data[0];
+      end else if (join_place[1][i]) begin
+        place_ttag <= join_ttag[1];
+        place_data <= join_data[1];
       end else begin
-        position = buffer_count[b] - 4'(buffer_drain[b]);
-        buffer_valid[b] <= kept_valid;
-        for (int j = 0; j < 3; j++) begin
-          if (joining[j]) begin
-            buffer_valid[b][position[2:0]] <= 1'b1;
-            position = position + 4'd1;
-          end
-        end
-        buffer_count[b] <= position;
-        assert (position <= 4'(BUFFER_DEPTH));
+        place_ttag <= join_ttag[2];
+        place_data <= join_data[2];
       end
     end
 
-    always_ff @(posedge clk) begin
-      logic [3:0] position;
-      position = buffer_count[b] - 4'(buffer_drain[b]);
-      buffer_addr[b] <= kept_addr;
-      buffer_data[b] <= kept_data;
-      for (int j = 0; j < 3; j++) begin
-        if (joining[j]) begin
-          buffer_addr[b][position[2:0]] <= join_addr[j];
-          buffer_data[b][position[2:0]] <= join_data[j];
-          position = position + 4'd1;
-        end
-      end
-    end
+    assign buffer_ttag[i] = place_ttag;
+    assign buffer_data[i] = place_data;
   end
 
   // ================================================================
@@ -324,8 +392,13 @@ module ntrx_r2t_scheduler
   // A TTAG is taken in the grant pipeline's stage D and freed with the last record of its
   // write. When both meet, the freed TTAG becomes the head and links to the entry after the
   // taken one.
-  assign push      = {2{gdone_valid & gdone_ready & gdone_cmd_last}} & {gdone_ttag[0], !gdone_ttag[0]};
-  assign push_addr = gdone_ttag[8:1];
+  logic [1:0] bank_push;
+  logic [7:0] push_addr;
+
+  assign push      = gdone_valid & gdone_ready & gdone_cmd_last;
+  assign push_ttag = gdone_ttag;
+  assign bank_push = {2{push}} & {push_ttag[0], !push_ttag[0]};
+  assign push_addr = push_ttag[8:1];
 
   for (genvar b = 0; b < 2; b++) begin : g_free
     logic       refill_second;
@@ -335,9 +408,9 @@ module ntrx_r2t_scheduler
     // A refill is kept only if the entry it was read for still holds its place.
     assign refill_link   = read_seen[b][E_LINK + 1 +: 8];
     assign refill_second = refill_pending[b] & !second_known[b] & refill_addr[b] == free_top[b]
-                           & !push[b] & !free_take[b];
+                           & !bank_push[b] & !free_take[b];
     assign refill_third  = refill_pending[b] & second_known[b] & !third_known[b] & refill_addr[b] == free_second[b]
-                           & !push[b] & !free_take[b];
+                           & !bank_push[b] & !free_take[b];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -351,12 +424,12 @@ module ntrx_r2t_scheduler
         third_known[b]    <= 1'b1;
         refill_pending[b] <= 1'b0;
       end else begin
-        free_size[b]      <= free_size[b] + 9'(push[b]) - 9'(free_take[b]);
+        free_size[b]      <= free_size[b] + 9'(bank_push[b]) - 9'(free_take[b]);
         refill_pending[b] <= refill_go[b];
-        if (push[b] && !free_take[b]) begin
+        if (bank_push[b] && !free_take[b]) begin
           second_known[b] <= free_size[b] != 9'd0;
           third_known[b]  <= second_known[b];
-        end else if (free_take[b] && !push[b]) begin
+        end else if (free_take[b] && !bank_push[b]) begin
           second_known[b] <= third_known[b];
           third_known[b]  <= 1'b0;
         end else if (refill_second) begin
@@ -372,9 +445,9 @@ module ntrx_r2t_scheduler
         free_top[b]    <= 8'd0;
         free_second[b] <= 8'd1;
         free_third[b]  <= 8'd2;
-      end else if (push[b] && free_take[b]) begin
+      end else if (bank_push[b] && free_take[b]) begin
         free_top[b] <= push_addr;
-      end else if (push[b]) begin
+      end else if (bank_push[b]) begin
         free_top[b]    <= push_addr;
         free_second[b] <= free_top[b];
         free_third[b]  <= free_second[b];
@@ -417,7 +490,24 @@ module ntrx_r2t_scheduler
   assign budget_bytes = {1'b0, grant_budget, 14'd0};
   assign max_bytes    = {cfg_max_r2tl == 6'd0, cfg_max_r2tl, 12'd0};
 
-  // Six compares in parallel, then one choice.
+  // Six compares in parallel, then one choice. The last offset and the units of each of the
+  // four sizes are formed beside the compares, because the budget comes late from the checks.
+  logic [18:0] before_start;
+  logic [17:0] last_rem;
+  logic [17:0] last_buffer;
+  logic [17:0] last_budget;
+  logic [17:0] last_max;
+
+  assign before_start = {1'b0, grant_r2to} - 19'd1;
+  assign last_rem     = 18'(before_start + grant_rem);
+  assign last_buffer  = 18'(before_start + buffer_bytes);
+  assign last_budget  = {before_start[17:14] + grant_budget, before_start[13:0]};
+  assign last_max     = 18'(before_start + max_bytes);
+
+  function automatic logic [3:0] units_of(input logic [17:0] bytes);
+    return bytes[17:14] + 4'(bytes[13:0] != 14'd0);
+  endfunction
+
   always_comb begin
     logic rem_buffer, rem_budget, rem_max, buffer_budget, buffer_max, budget_max;
     rem_buffer    = grant_rem <= buffer_bytes;
@@ -427,31 +517,31 @@ module ntrx_r2t_scheduler
     buffer_max    = buffer_bytes <= max_bytes;
     budget_max    = budget_bytes <= max_bytes;
     if (rem_buffer && rem_budget && rem_max) begin
-      size = grant_rem;
+      size        = grant_rem;
+      grant_last  = last_rem;
+      grant_units = units_of(grant_rem[17:0]);
     end else if (!rem_buffer && buffer_budget && buffer_max) begin
-      size = buffer_bytes;
+      size        = buffer_bytes;
+      grant_last  = last_buffer;
+      grant_units = units_of(buffer_bytes[17:0]);
     end else if (!rem_budget && !buffer_budget && budget_max) begin
-      size = budget_bytes;
+      size        = budget_bytes;
+      grant_last  = last_budget;
+      grant_units = grant_budget;
     end else begin
-      size = max_bytes;
+      size        = max_bytes;
+      grant_last  = last_max;
+      grant_units = units_of(max_bytes[17:0]);
     end
   end
 
   assign grant_issue     = grant_try & grant_budget != 4'd0 & buffer_ok;
   assign grant_no_buffer = grant_try & grant_budget != 4'd0 & !buffer_ok;
   assign grant_r2tl      = size[17:0];
-  assign grant_last      = grant_r2to + size[17:0] - 18'd1;
-  assign grant_units     = size[17:14] + 4'(size[13:0] != 14'd0);
   assign grant_slot      = {ring, buffer_index};
 
-  // A budget of 15 units caps every grant below 256 KB.
-  always_ff @(posedge clk) begin
-    if (rst_n && grant_issue) begin
-      assert (!size[18]);
-    end
-  end
-
-  // The take is registered and pops the ring's queue one cycle later.
+  // The take is registered and pops the ring's queue one cycle later. The rings then write
+  // the slot's word with the grant's R2TO and R2TL, which the write stage holds in that cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       taken <= 2'b00;
@@ -460,12 +550,19 @@ module ntrx_r2t_scheduler
     end
   end
 
+  always_ff @(posedge clk) begin
+    take_slot <= grant_slot;
+  end
+
   assign head_take = taken;
+  assign take_r2to = out_r2to;
+  assign take_r2tl = out_r2tl;
 
   // ================================================================
   // PASSES AND BUDGET RETURNS
-  logic [PASS_DEPTH-1:0][27:0]   pass_entry;
-  logic [3:0]                    pass_count;
+  logic [27:0]                   pass_head;
+  logic                          pass_valid;
+  logic [2:0]                    pass_count;
   logic                          pass_push, pass_pop;
   logic [RETURN_DEPTH-1:0]       return_valid;
   logic [RETURN_DEPTH-1:0][7:0]  return_conn;
@@ -485,67 +582,92 @@ module ntrx_r2t_scheduler
   logic                          return_push;
   assign pass_push = out_pass != 2'd0;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pass_count <= 4'd0;
-    end else begin
-      pass_count <= pass_count + 4'(pass_push) - 4'(pass_pop);
-      assert (pass_count + 4'(pass_push) - 4'(pass_pop) <= 4'(PASS_DEPTH));
-    end
-  end
+  ntrx_gated_queue #(
+    .WIDTH (28),
+    .DEPTH (PASS_DEPTH)
+  ) u_pass_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (1'b0),
+    .scan_en   (scan_en),
+    .push      (pass_push),
+    .push_data ({out_pass, out_conn, out_pass_arg}),
+    .pop       (pass_pop),
+    .valid     (pass_valid),
+    .data      (pass_head),
+    .count     (pass_count)
+  );
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < PASS_DEPTH; i++) begin
-      if (pass_push && 4'(i) == pass_count - 4'(pass_pop)) begin
-        pass_entry[i] <= {out_pass, out_conn, out_pass_arg};
-      end else if (pass_pop && i < PASS_DEPTH - 1) begin
-        pass_entry[i] <= pass_entry[i + 1];
-      end
-    end
-  end
-
-  // Budget returns wait in a table, one entry a connection. The next lookup of the connection
-  // carries the units with it, so traffic costs no request of its own; a return for a
-  // connection already waiting adds to its entry. Entries older than 32 to 64 cycles, or all
-  // while the table is three-quarters full, are sent as requests. The units of a connection
-  // never pass its BUDGET, so the sum fits.
+  // Budget returns wait in a table. The next lookup of the connection carries the units with
+  // it, so traffic costs no request of its own, and a return for a connection already waiting
+  // adds to its entry. Entries older than 32 to 64 cycles, or all while the table is
+  // three-quarters full, are sent as requests. The units of a connection never pass its
+  // BUDGET, so the sum fits.
   assign gdone_units = gdone_bytes[17:14] + 4'(gdone_bytes[13:0] != 14'd0);
 
+  // A lookup carries the first entry of its connection, but never the one offered as a
+  // request in the same cycle.
   always_comb begin
+    logic found;
+    found          = 1'b0;
     carry_units    = 4'd0;
     return_carried = '0;
     for (int i = 0; i < RETURN_DEPTH; i++) begin
-      if (carry_lookup && return_valid[i] && return_conn[i] == carry_conn) begin
+      if (!found && carry_lookup && return_valid[i] && return_conn[i] == carry_conn
+          && !(return_offer && return_pick == 4'(i))) begin
         carry_units       = return_units[i];
         return_carried[i] = 1'b1;
+        found             = 1'b1;
       end
     end
   end
 
+  // The entry to send is chosen a cycle ahead, so the request port works from flops. An
+  // entry emptied meanwhile is not offered.
+  logic       pick_found;
+  logic [3:0] pick_next;
+  logic       offer_ahead;
+
   always_comb begin
-    return_offer = 1'b0;
-    return_pick  = 4'd0;
+    pick_found = 1'b0;
+    pick_next  = 4'd0;
     for (int i = RETURN_DEPTH - 1; i >= 0; i--) begin
-      if (return_valid[i] && (return_old[i] || return_count >= 5'd12)) begin
-        return_offer = 1'b1;
-        return_pick  = 4'(i);
+      if (return_valid[i] && (return_old[i] || return_count >= 5'(RETURN_DEPTH * 3 / 4))) begin
+        pick_found = 1'b1;
+        pick_next  = 4'(i);
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_ahead <= 1'b0;
+    end else begin
+      offer_ahead <= pick_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_pick <= pick_next;
+  end
+
+  assign return_offer = offer_ahead & return_valid[return_pick];
 
   always_comb begin
     return_sent = '0;
     return_sent[return_pick] = return_pop;
   end
 
-  // A return joins an entry that stays, else takes the first free one.
+  // A return joins the first entry of its connection that is neither carried nor offered now,
+  // else it takes the first free one. A connection can so hold two entries for a while.
   always_comb begin
     logic placed;
     return_join = '0;
     return_new  = '0;
     placed      = 1'b0;
     for (int i = 0; i < RETURN_DEPTH; i++) begin
-      if (return_push && return_valid[i] && return_conn[i] == gdone_conn && !return_carried[i] && !return_sent[i]) begin
+      if (!placed && return_push && return_valid[i] && return_conn[i] == gdone_conn && !return_carried[i]
+          && !(return_offer && return_pick == 4'(i))) begin
         return_join[i] = 1'b1;
         placed         = 1'b1;
       end
@@ -603,6 +725,7 @@ module ntrx_r2t_scheduler
   logic [1:0][6:0]   wake_index;
   logic [1:0][4:0]   wake_age;
   logic [1:0]        wake_offer;
+  logic [1:0]        wake_room;
   logic [1:0]        wake_taken;
 
   for (genvar r = 0; r < 2; r++) begin : g_wait
@@ -626,9 +749,19 @@ module ntrx_r2t_scheduler
       end
     end
 
-    assign in_flight     = 3'(wake_age[r][0]) + 3'(wake_age[r][1]) + 3'(wake_age[r][2]) + 3'(wake_age[r][3])
-                           + 3'(wake_age[r][4]);
-    assign wake_offer[r] = wake_valid[r] & posted_count[r] > 9'(in_flight);
+    // The buffer count is compared a cycle early against the retries that will be on their
+    // way then, the one taken now included. Counting a retry that may not be taken would leave
+    // a lone buffer with no wake-up at all.
+    assign in_flight     = 3'(wake_age[r][0]) + 3'(wake_age[r][1]) + 3'(wake_age[r][2]) + 3'(wake_taken[r]);
+    assign wake_offer[r] = wake_valid[r] & wake_room[r];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        wake_room[r] <= 1'b0;
+      end else begin
+        wake_room[r] <= posted_count[r] > 9'(in_flight);
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -662,9 +795,40 @@ module ntrx_r2t_scheduler
   end
 
   // ================================================================
+  // ROOM IN THE QUEUES
+  // Every request in the pipeline may still add a descriptor and a pass. The hold flag leaves
+  // room for one more request, because the hold acts a cycle late.
+  // Entry writes are bounded without counting on drains, since lookups can read a bank every
+  // cycle. The load is the buffer plus every write still to come from the pipeline.
+  // Requests and grants done are taken up to a load of five, a new write (two entries) up to
+  // four, and lookups are held from seven. One lookup and one request with a freed TTAG can
+  // join past those marks before the hold acts, which reaches exactly the eight places.
+  logic [2:0] record_count;
+  logic [2:0] r2t_count;
+  logic [4:0] r2t_ahead;
+  logic [4:0] pass_ahead;
+  logic [4:0] write_load;
+  logic       buffers_quiet;
+  logic       buffers_low;
+  logic       buffers_open;
+
+  assign r2t_ahead  = 5'(r2t_count) + 5'(busy_stages);
+  assign pass_ahead = 5'(pass_count) + 5'(busy_stages);
+  assign write_load = 5'(buffer_count) + 5'(pending_writes);
+
+  assign buffers_quiet  = write_load <= 5'(BUFFER_DEPTH - 4);
+  assign buffers_low    = write_load <= 5'(BUFFER_DEPTH - 3);
+  assign buffers_open   = write_load <= 5'(BUFFER_DEPTH - 2);
+  assign sched_room     = !init_active & r2t_ahead < 5'(R2T_DEPTH) & pass_ahead < 5'(PASS_DEPTH)
+                          & buffers_low & record_count <= 3'(RECORD_DEPTH - 2);
+  assign sched_room_write = sched_room & buffers_quiet;
+  assign sched_room_two = !init_active & r2t_ahead + 5'd1 < 5'(R2T_DEPTH) & pass_ahead + 5'd1 < 5'(PASS_DEPTH)
+                          & buffers_open;
+
+  // ================================================================
   // REQUEST CHOICE
-  // Passes first, so a list is whole before its next write; then budget returns, wakes and
-  // new writes.
+  // Passes come first, so that a list is whole before its next write, then budget returns,
+  // wakes and new writes.
   logic wake_ring;
 
   assign wake_ring = wake_offer[0] ? 1'b0 : 1'b1;
@@ -672,29 +836,29 @@ module ntrx_r2t_scheduler
   always_comb begin
     sreq_valid = 1'b1;
     sreq_type  = REQ_RETRY;
-    sreq_conn  = pass_entry[0][25:18];
-    sreq_arg   = {22'd0, pass_entry[0][17:0]};
+    sreq_conn  = pass_head[25:18];
+    sreq_arg   = {16'd0, pass_head[17:0]};
     pass_pop   = 1'b0;
     return_pop = 1'b0;
     wake_taken = 2'b00;
     wreq_ready = 1'b0;
-    if (pass_count != 4'd0) begin
-      sreq_type = pass_entry[0][27:26] == PASS_RETRY ? REQ_RETRY : REQ_LINK;
+    if (pass_valid) begin
+      sreq_type = pass_head[27:26] == PASS_RETRY ? REQ_RETRY : REQ_LINK;
       pass_pop  = sreq_ready;
     end else if (return_offer) begin
       sreq_type  = REQ_RETURN;
       sreq_conn  = return_conn[return_pick];
-      sreq_arg   = {36'd0, return_units[return_pick]};
+      sreq_arg   = {30'd0, return_units[return_pick]};
       return_pop = sreq_ready;
     end else if (|wake_offer) begin
       sreq_type  = REQ_RETRY;
       sreq_conn  = {wake_index[wake_ring], wake_ring};
       sreq_arg   = '0;
       wake_taken[wake_ring] = sreq_ready;
-    end else if (wreq_valid && buffers_quiet) begin
+    end else if (wreq_valid) begin
       sreq_type  = REQ_WRITE;
       sreq_conn  = wreq_conn;
-      sreq_arg   = {wreq_index, wreq_length, wreq_cccid};
+      sreq_arg   = {wreq_length, wreq_cccid};
       wreq_ready = sreq_ready;
     end else begin
       sreq_valid = 1'b0;
@@ -702,35 +866,11 @@ module ntrx_r2t_scheduler
   end
 
   // ================================================================
-  // ROOM IN THE QUEUES
-  // Every request in the pipeline may still add a descriptor and a pass. Entry writes are
-  // allowed in only while both buffers are empty.
-  // The second flag leaves room for one more request, for the hold, which acts a cycle late.
-  // A request adds at most one entry write to a bank and a new write two. Once the hold rises
-  // the requests still on their way add about three more, within the six places.
-  logic [2:0] record_count;
-  logic [3:0] r2t_count;
-  logic [4:0] r2t_ahead;
-  logic [4:0] pass_ahead;
-  logic       buffers_quiet;
-  logic       buffers_low;
-
-  assign r2t_ahead      = 5'(r2t_count) + 5'(busy_stages);
-  assign pass_ahead     = 5'(pass_count) + 5'(busy_stages);
-  assign buffers_quiet  = buffer_count[0] <= 4'd1 & buffer_count[1] <= 4'd1;
-  assign buffers_low    = buffer_count[0] <= 4'd2 & buffer_count[1] <= 4'd2;
-  assign sched_room     = !init_active & r2t_ahead < 5'(R2T_DEPTH) & pass_ahead < 5'(PASS_DEPTH)
-                          & buffers_low & record_count <= 3'(RECORD_DEPTH - 2);
-  assign sched_room_two = !init_active & r2t_ahead + 5'd1 < 5'(R2T_DEPTH) & pass_ahead + 5'd1 < 5'(PASS_DEPTH)
-                          & buffers_low;
-
-  // ================================================================
   // RECORDS
-  // A write on a closed connection gives its record from the pipeline; it cannot wait, so
+  // A write on a closed connection gives its record from the pipeline and cannot wait, so
   // grants done are taken only while two places are free.
-  logic [RECORD_DEPTH-1:0][63:0] record_entry;
   logic [63:0] record_new;
-  logic        record_push, record_pop;
+  logic        record_push;
 
   assign gdone_ready = ports_open & !out_closed_record & record_count <= 3'(RECORD_DEPTH - 2)
                        & return_count < 5'(RETURN_DEPTH) & buffers_low;
@@ -743,28 +883,21 @@ module ntrx_r2t_scheduler
     end
   end
 
-  assign record_pop = record_count != 3'd0 & cpl_ready;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || !ports_open) begin
-      record_count <= 3'd0;
-    end else begin
-      record_count <= record_count + 3'(record_push) - 3'(record_pop);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < RECORD_DEPTH; i++) begin
-      if (record_push && 3'(i) == record_count - 3'(record_pop)) begin
-        record_entry[i] <= record_new;
-      end else if (record_pop && i < RECORD_DEPTH - 1) begin
-        record_entry[i] <= record_entry[i + 1];
-      end
-    end
-  end
-
-  assign cpl_valid = record_count != 3'd0;
-  assign cpl_data  = record_entry[0];
+  ntrx_gated_queue #(
+    .WIDTH (64),
+    .DEPTH (RECORD_DEPTH)
+  ) u_record_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (!ports_open),
+    .scan_en   (scan_en),
+    .push      (record_push),
+    .push_data (record_new),
+    .pop       (cpl_ready),
+    .valid     (cpl_valid),
+    .data      (cpl_data),
+    .count     (record_count)
+  );
 
   // A grant's slot goes back to its ring with the record.
   assign release_valid = gdone_valid & gdone_ready;
@@ -773,43 +906,69 @@ module ntrx_r2t_scheduler
   // ================================================================
   // R2T DESCRIPTORS
   // The queue's entry 0 is the port's output register, loaded from the write stage.
-  logic [R2T_DEPTH-1:0][R2T_WIDTH-1:0] r2t_entry;
   logic [R2T_WIDTH-1:0] r2t_new;
-  logic        r2t_push, r2t_pop;
+  logic [R2T_WIDTH-1:0] r2t_head;
+  logic        r2t_push;
 
   assign r2t_push = out_grant | out_term;
   assign r2t_new  = {out_term, out_conn, out_cccid, out_term ? out_ttag : {7'd0, out_ttag[8:0]},
                      out_term ? 18'd0 : out_r2to, out_term ? 18'd0 : out_r2tl, out_term ? out_code : 4'd0};
-  assign r2t_pop  = r2t_count != 4'd0 & r2t_ready;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || !ports_open) begin
-      r2t_count <= 4'd0;
-    end else begin
-      r2t_count <= r2t_count + 4'(r2t_push) - 4'(r2t_pop);
-      assert (r2t_count + 4'(r2t_push) - 4'(r2t_pop) <= 4'(R2T_DEPTH));
+  ntrx_gated_queue #(
+    .WIDTH (R2T_WIDTH),
+    .DEPTH (R2T_DEPTH)
+  ) u_r2t_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (!ports_open),
+    .scan_en   (scan_en),
+    .push      (r2t_push),
+    .push_data (r2t_new),
+    .pop       (r2t_ready),
+    .valid     (r2t_valid),
+    .data      (r2t_head),
+    .count     (r2t_count)
+  );
+
+  // Kind, connection, CCCID, TTAG, R2TO, R2TL and status, zero-extended to their fields.
+  assign r2t_data = {8'd0,
+                     4'd0, r2t_head[3:0],
+                     14'd0, r2t_head[21:4],
+                     14'd0, r2t_head[39:22],
+                     r2t_head[55:40],
+                     r2t_head[71:56],
+                     r2t_head[79:72],
+                     7'd0, r2t_head[80]};
+
+`ifndef SYNTHESIS
+  // CHECKS
+  // In a run from random flops rst_n is itself random at first, so the checks start only once
+  // it has been low at two edges running.
+  bit reset_before = 1'b0;
+  bit checking     = 1'b0;
+
+  always @(posedge clk) begin
+    reset_before <= rst_n === 1'b0;
+    if (reset_before && rst_n === 1'b0) begin
+      checking <= 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < R2T_DEPTH; i++) begin
-      if (r2t_push && 4'(i) == r2t_count - 4'(r2t_pop)) begin
-        r2t_entry[i] <= r2t_new;
-      end else if (r2t_pop && i < R2T_DEPTH - 1) begin
-        r2t_entry[i] <= r2t_entry[i + 1];
+  always @(posedge clk) begin
+    if (checking && rst_n) begin
+      // Every write that joins the buffer finds a place.
+      assert (4'($countones(buffer_valid)) + 4'(join_kept[0]) + 4'(join_kept[1]) + 4'(join_kept[2])
+              <= 4'(BUFFER_DEPTH));
+      // A budget of 15 units caps every grant below 256 KB.
+      if (grant_issue) begin
+        assert (!size[18]);
+      end
+      // The rings take R2TO and R2TL from the write stage in the cycle of the take.
+      if (|taken) begin
+        assert (out_grant);
       end
     end
   end
-
-  // Kind, connection, CCCID, TTAG, R2TO, R2TL and status, zero-extended to their fields.
-  assign r2t_valid = r2t_count != 4'd0;
-  assign r2t_data  = {8'd0,
-                      4'd0, r2t_entry[0][3:0],
-                      14'd0, r2t_entry[0][21:4],
-                      14'd0, r2t_entry[0][39:22],
-                      r2t_entry[0][55:40],
-                      r2t_entry[0][71:56],
-                      r2t_entry[0][79:72],
-                      7'd0, r2t_entry[0][80]};
+`endif
 
 endmodule

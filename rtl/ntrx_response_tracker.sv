@@ -142,13 +142,28 @@ module ntrx_response_tracker #(
   assign digest_fill  = (retire_valid & retire_grant_last) | head_phantom;
   assign digest_value = head_phantom | digest_seen;
 
+`ifndef SYNTHESIS
+  // CHECKS
+  // In a run from random flops rst_n is itself random at first, so the check starts only once
+  // it has been low at two edges running.
+  bit reset_before = 1'b0;
+  bit checking     = 1'b0;
+
+  always @(posedge clk) begin
+    reset_before <= rst_n === 1'b0;
+    if (reset_before && rst_n === 1'b0) begin
+      checking <= 1'b1;
+    end
+  end
+
   // A phantom record is pushed only once every earlier PDU has retired, so it never meets a
   // grant's last digest result in the same cycle.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+  always @(posedge clk) begin
+    if (checking && rst_n) begin
       assert (!(retire_valid && retire_grant_last && head_phantom));
     end
   end
+`endif
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 256; c++) begin

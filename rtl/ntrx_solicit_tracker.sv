@@ -6,6 +6,7 @@ module ntrx_solicit_tracker
   input  logic              rst_n,
   input  logic              run_init,
   output logic              clearing,
+  input  logic              scan_en,
   input  logic [BIST_W-1:0] bist_ctrl,
   output logic [1:0]        bist_error,
 
@@ -41,6 +42,7 @@ module ntrx_solicit_tracker
   output logic [8:0]        vrd_ttag,
   output logic [15:0]       vrd_cccid,
   output logic [8:0]        vrd_slot,
+  output logic [17:0]       vrd_offset,
   output logic [17:0]       vrd_length,
   output logic              vrd_grant_last,
   output logic              vrd_cmd_last,
@@ -50,10 +52,12 @@ module ntrx_solicit_tracker
   output logic              sreq_ready,
   input  logic [2:0]        sreq_type,
   input  logic [7:0]        sreq_conn,
-  input  logic [39:0]       sreq_arg,
+  input  logic [33:0]       sreq_arg,
   input  logic              sched_room,
+  input  logic              sched_room_write,
   input  logic              sched_room_two,
   output logic [2:0]        busy_stages,
+  output logic [3:0]        pending_writes,
   input  logic [3:0]        carry_units,
 
   // COMMAND TABLE
@@ -93,7 +97,6 @@ module ntrx_solicit_tracker
   output logic [17:0]       out_r2tl,
   output logic [3:0]        out_code,
   output logic              out_answer,
-  output logic [5:0]        out_answer_index,
   output logic              out_answer_tagged,
   output logic              out_closed_record,
   output logic [1:0]        out_pass,
@@ -109,6 +112,7 @@ module ntrx_solicit_tracker
   localparam logic [2:0] REQ_WRITE  = 3'd4;
   localparam logic [2:0] REQ_RETRY  = 3'd5;
   localparam logic [2:0] REQ_LINK   = 3'd6;
+  localparam logic [2:0] REQ_VOID   = 3'd7;
 
   // PASSES QUEUED FOR LATER
   localparam logic [1:0] PASS_NONE  = 2'd0;
@@ -141,7 +145,7 @@ module ntrx_solicit_tracker
   } command_entry_t;
 
   localparam int VERDICT_DEPTH = 6;
-  localparam int VERDICT_WIDTH = 64;
+  localparam int VERDICT_WIDTH = 82;
 
   function automatic logic [18:0] bytes_of(input logic [17:0] length);
     return {length == 18'd0, length};
@@ -151,9 +155,8 @@ module ntrx_solicit_tracker
   logic        b_valid, c_valid, d_valid, u_valid, w_valid;
   logic [2:0]  b_type, c_type, d_type, u_type;
   logic [7:0]  b_conn, c_conn, d_conn, u_conn, w_conn;
-  logic [39:0] b_arg, c_arg, d_arg;
+  logic [33:0] b_arg, c_arg, d_arg;
   logic [15:0] u_arg;
-  logic [5:0]  u_index;
   logic        u_head_known;
   logic        b_bank;
   logic        b_after_w, b_after_x, c_after_w, d_after_w, u_after_w;
@@ -170,8 +173,38 @@ module ntrx_solicit_tracker
   logic        a_valid;
   logic [2:0]  a_type;
   logic [7:0]  a_conn;
-  logic [39:0] a_arg;
-  logic        perr_go, config_go, sched_go, other_free, write_busy;
+  logic [33:0] a_arg;
+  logic        write_busy;
+
+  // REQUEST SKID
+  logic [1:0]       skid_valid;
+  logic [1:0][2:0]  skid_type;
+  logic [1:0][7:0]  skid_conn;
+  logic [1:0][33:0] skid_arg;
+  logic [1:0]       skid_bank;
+  logic [1:0]       skid_later;
+  logic [1:0]       later_next;
+  logic             skid_read;
+  logic             skid_write;
+  logic             skid_room;
+  logic             skid_load;
+  logic             skid_move;
+  logic             skid_holds_write;
+  logic             skid_holds_config;
+  logic             skid_holds_fatal;
+  logic             head_ready;
+  logic [1:0]       head_misses;
+  logic [2:0]       load_type;
+  logic [7:0]       load_conn;
+  logic [33:0]      load_arg;
+  logic             head_valid;
+  logic [2:0]       head_type;
+  logic [7:0]       head_conn;
+  logic [33:0]      head_arg;
+  logic             head_conn_busy;
+  logic             head_bank;
+  logic             lookup_bank;
+  logic             write_in_flight;
 
   // GRANT WORD MACROS
   logic [1:0]       grant_re;
@@ -268,12 +301,10 @@ module ntrx_solicit_tracker
   logic [3:0]  in_use_u;
 
   // VERDICT QUEUE
-  logic [VERDICT_DEPTH-1:0][VERDICT_WIDTH-1:0] verdict_data;
   logic [VERDICT_WIDTH-1:0] verdict_new;
+  logic [VERDICT_WIDTH-1:0] verdict_head;
   logic        verdict_push;
-  logic        verdict_pop;
   logic [2:0]  verdict_count;
-  logic [2:0]  verdict_slot;
   logic [2:0]  lookups_ahead;
 
   // ================================================================
@@ -298,61 +329,146 @@ module ntrx_solicit_tracker
   assign clearing = init_active;
 
   // ================================================================
-  // ARBITER
-  // A lookup is always taken. Any other request waits while the stage ahead holds its
-  // connection, because the grant of that request is decided only when this one is checked.
-  // A new write waits while its connection is anywhere between stages B and W, so its list
-  // update works on entries read, never forwarded.
-  assign write_busy = (b_valid & b_type == REQ_WRITE) | (c_valid & c_type == REQ_WRITE)
-                      | (d_valid & d_type == REQ_WRITE) | !free_ready[0] | !free_ready[1];
-  assign other_free = !h2c_lookup_valid & !init_active & sched_room;
-  function automatic logic conn_busy(input logic [7:0] conn);
-    return (b_valid & b_conn == conn) | (c_valid & c_conn == conn) | (d_valid & d_conn == conn)
-           | (u_valid & u_conn == conn) | (w_valid & w_conn == conn);
-  endfunction
+  // REQUEST SKID
+  // Fatal errors, BUDGET writes and scheduler requests wait in a two-place skid, which takes
+  // one whenever a place is free. Its readies then come from flops, and the late lookup
+  // valid only decides whether the oldest request enters the pipeline.
+  // A new write is taken only while no write of its connection is in the skid, in stages B
+  // to U or queuing its pass, and the scheduler offers passes first, so the link pass of the
+  // previous write always enters ahead of it.
+  assign skid_room         = !(skid_valid[0] & skid_valid[1]);
+  assign skid_holds_write  = (skid_valid[0] & skid_type[0] == REQ_WRITE & skid_conn[0] == sreq_conn)
+                             | (skid_valid[1] & skid_type[1] == REQ_WRITE & skid_conn[1] == sreq_conn);
+  assign skid_holds_config = (skid_valid[0] & skid_type[0] == REQ_CONFIG) | (skid_valid[1] & skid_type[1] == REQ_CONFIG);
+  assign skid_holds_fatal  = (skid_valid[0] & skid_type[0] == REQ_FATAL) | (skid_valid[1] & skid_type[1] == REQ_FATAL);
+  assign write_in_flight   = (b_valid & b_type == REQ_WRITE & b_conn == sreq_conn)
+                             | (c_valid & c_type == REQ_WRITE & c_conn == sreq_conn)
+                             | (d_valid & d_type == REQ_WRITE & d_conn == sreq_conn)
+                             | (u_valid & u_type == REQ_WRITE & u_conn == sreq_conn)
+                             | (out_pass != PASS_NONE & out_conn == sreq_conn);
 
-  assign perr_go    = other_free & perr_valid & !(b_valid & b_conn == perr_conn);
-  assign config_go  = other_free & !perr_go & cfg_budget_valid & !(b_valid & b_conn == cfg_budget_conn);
-  assign sched_go   = other_free & !perr_go & !config_go & sreq_valid & !(b_valid & b_conn == sreq_conn)
-                      & !(sreq_type == REQ_WRITE & (write_busy | conn_busy(sreq_conn)));
-
-  assign perr_ready       = perr_go;
-  assign cfg_budget_ready = config_go;
-  assign sreq_ready       = sched_go;
+  assign perr_ready       = skid_room & perr_valid & !init_active;
+  assign cfg_budget_ready = skid_room & !perr_valid & cfg_budget_valid & !init_active;
+  assign sreq_ready       = skid_room & !perr_valid & !cfg_budget_valid & !init_active
+                            & !(sreq_type == REQ_WRITE & (skid_holds_write | write_in_flight));
+  assign skid_load        = perr_ready | cfg_budget_ready | sreq_ready & sreq_valid;
 
   always_comb begin
-    a_valid = 1'b1;
-    a_type  = REQ_H2C;
-    a_conn  = h2c_lookup_conn;
-    a_arg   = '0;
-    if (h2c_lookup_valid && !init_active) begin
-      a_type     = REQ_H2C;
-      a_arg[3:0] = carry_units;
-    end else if (perr_go) begin
-      a_type     = REQ_FATAL;
-      a_conn     = perr_conn;
-      a_arg[3:0] = perr_code;
-    end else if (config_go) begin
-      a_type     = REQ_CONFIG;
-      a_conn     = cfg_budget_conn;
-      a_arg[3:0] = cfg_budget_value;
-    end else if (sched_go) begin
-      a_type = sreq_type;
-      a_conn = sreq_conn;
-      a_arg  = sreq_arg;
+    load_type = sreq_type;
+    load_conn = sreq_conn;
+    load_arg  = sreq_arg;
+    if (perr_valid) begin
+      load_type = REQ_FATAL;
+      load_conn = perr_conn;
+      load_arg  = {30'd0, perr_code};
+    end else if (cfg_budget_valid) begin
+      load_type = REQ_CONFIG;
+      load_conn = cfg_budget_conn;
+      load_arg  = {30'd0, cfg_budget_value};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_load) begin
+      skid_type[skid_write] <= load_type;
+      skid_conn[skid_write] <= load_conn;
+      skid_arg[skid_write]  <= load_arg;
+      skid_bank[skid_write] <= ^load_conn;
+    end
+  end
+
+  // Whether each waiting request's connection sits in stages C to W is known a cycle ahead
+  // from stages B to U, so the arbiter compares only with stage B.
+  function automatic logic in_b_to_u(input logic [7:0] conn);
+    return (b_valid & b_conn == conn) | (c_valid & c_conn == conn) | (d_valid & d_conn == conn)
+           | (u_valid & u_conn == conn);
+  endfunction
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      later_next[i] = (skid_load && skid_write == 1'(i)) ? in_b_to_u(load_conn) : in_b_to_u(skid_conn[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    skid_later <= later_next;
+  end
+
+  assign head_valid = skid_valid[skid_read];
+  assign head_type  = skid_type[skid_read];
+  assign head_conn  = skid_conn[skid_read];
+  assign head_arg   = skid_arg[skid_read];
+  assign head_bank  = skid_bank[skid_read];
+
+  // ARBITER
+  // A lookup is always taken. The oldest waiting request enters otherwise, unless the stage
+  // ahead holds its connection, because the grant of that request is decided only when this
+  // one is checked. A new write waits while its connection is anywhere between stages B and
+  // W, so its list update works on entries read, never forwarded.
+  assign write_busy     = (b_valid & b_type == REQ_WRITE) | (c_valid & c_type == REQ_WRITE)
+                          | (d_valid & d_type == REQ_WRITE) | !free_ready[0] | !free_ready[1];
+  assign head_conn_busy = skid_later[skid_read] | (b_valid & b_conn == head_conn);
+  assign head_ready     = head_valid & !init_active
+                          & (head_type == REQ_WRITE ? sched_room_write & !write_busy & !head_conn_busy
+                                                    : sched_room & !(b_valid & b_conn == head_conn));
+  assign skid_move      = head_ready & !h2c_lookup_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || init_active) begin
+      head_misses <= 2'd0;
+    end else if (head_ready && h2c_lookup_valid) begin
+      head_misses <= head_misses + 2'(head_misses != 2'd3);
     end else begin
-      a_valid = 1'b0;
+      head_misses <= 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || init_active) begin
+      skid_valid <= 2'b00;
+      skid_read  <= 1'b0;
+      skid_write <= 1'b0;
+    end else begin
+      if (skid_move) begin
+        skid_valid[skid_read] <= 1'b0;
+        skid_read             <= !skid_read;
+      end
+      if (skid_load) begin
+        skid_valid[skid_write] <= 1'b1;
+        skid_write             <= !skid_write;
+      end
+    end
+  end
+
+  // The fields follow the lookup valid alone, so only the valid and the read enables wait for
+  // the arbiter's decision.
+  assign a_valid = !init_active & h2c_lookup_valid | skid_move;
+
+  always_comb begin
+    a_type = head_type;
+    a_conn = head_conn;
+    a_arg  = head_arg;
+    if (h2c_lookup_valid) begin
+      a_type     = REQ_H2C;
+      a_conn     = h2c_lookup_conn;
+      a_arg      = '0;
+      a_arg[3:0] = carry_units;
     end
   end
 
   // ================================================================
   // GRANT WORD MACROS
-  // Bank is the parity of the connection, address its low seven bits.
+  // Bank is the parity of the connection, address its low seven bits. The bank of a waiting
+  // request was worked out when it entered the skid.
   assign grant_raddr = a_conn[6:0];
+  assign lookup_bank = ^h2c_lookup_conn;
 
   always_comb begin
     grant_re = 2'b00;
-    grant_re[^a_conn] = a_valid & !init_active;
+    if (!init_active) begin
+      grant_re[0] = h2c_lookup_valid & !lookup_bank | skid_move & !head_bank;
+      grant_re[1] = h2c_lookup_valid & lookup_bank | skid_move & head_bank;
+    end
     grant_we    = 2'b00;
     grant_waddr = w_conn[6:0];
     grant_wdata = w_word;
@@ -451,9 +567,12 @@ module ntrx_solicit_tracker
     return found;
   endfunction
 
-  assign {head_known_d, head_d}     = entry_at(word_d.ttag);
-  assign {second_known_d, second_d} = entry_at(word_d.next);
-  assign {target_known_d, target_d} = entry_at(d_arg[8:0]);
+  // The lookups read stage registers inside the function, so they sit in an always_comb.
+  always_comb begin
+    {head_known_d, head_d}     = entry_at(word_d.ttag);
+    {second_known_d, second_d} = entry_at(word_d.next);
+    {target_known_d, target_d} = entry_at(d_arg[8:0]);
+  end
 
   // The list tail sits in the head entry, or in the word while the head waits to leave.
   assign tail_d = ((word_d.listed & !word_d.valid) && word_d.last[0]) ? word_d.last[17:9] : head_d.tail;
@@ -475,6 +594,40 @@ module ntrx_solicit_tracker
     new_ttag  = free_head[take_bank];
   end
 
+  // Bytes left of the head command, worked out for the word of either source, so that the
+  // subtractions run beside the forwarding choice.
+  logic [17:0] length_by_d;
+  logic [17:0] length_by_w;
+  logic [18:0] left_at_d;
+  logic [18:0] left_at_w;
+  logic [18:0] left_after_d;
+  logic [18:0] left_after_w;
+  logic [18:0] head_left_at;
+  logic [18:0] head_left_after;
+
+  function automatic logic [17:0] length_at(input logic [8:0] ttag);
+    logic [17:0] length;
+    length = d_entry[ttag[0]].length;
+    for (int s = 0; s < 2; s++) begin
+      if (w_valid && w_write[s] && w_write_ttag[s] == ttag) begin
+        length = w_write_data[s].length;
+      end
+    end
+    return length;
+  endfunction
+
+  always_comb begin
+    length_by_d = length_at(d_word.ttag);
+    length_by_w = length_at(w_word.ttag);
+  end
+
+  assign left_at_d       = bytes_of(length_by_d) - {1'b0, d_word.datao};
+  assign left_at_w       = bytes_of(length_by_w) - {1'b0, w_word.datao};
+  assign left_after_d    = bytes_of(length_by_d) + {1'b1, ~d_word.last};
+  assign left_after_w    = bytes_of(length_by_w) + {1'b1, ~w_word.last};
+  assign head_left_at    = d_after_w ? left_at_w : left_at_d;
+  assign head_left_after = d_after_w ? left_after_w : left_after_d;
+
   // The grant this request may issue: the same command again, the next command, the head
   // that waits, or a new write on an empty list.
   always_comb begin
@@ -482,14 +635,14 @@ module ntrx_solicit_tracker
     candidate_promote_d = 1'b0;
     candidate_ttag_d    = word_d.ttag;
     candidate_r2to_d    = word_d.datao;
-    candidate_rem_d     = bytes_of(head_d.length) - {1'b0, word_d.datao};
+    candidate_rem_d     = head_left_at;
     candidate_entry_d   = head_d;
     case (d_type)
       REQ_H2C: begin
         candidate_d = !cmd_end_d | promote_ok_d;
         if (!cmd_end_d) begin
           candidate_r2to_d = word_d.last + 18'd1;
-          candidate_rem_d  = bytes_of(head_d.length) - {1'b0, word_d.last} - 19'd1;
+          candidate_rem_d  = head_left_after;
         end else begin
           candidate_promote_d = 1'b1;
         end
@@ -521,7 +674,7 @@ module ntrx_solicit_tracker
       candidate_entry_d = second_d;
       candidate_entry_d.tail = tail_d;
     end
-    // A grant is sized only from an entry that was read or written ahead; else it is retried.
+    // A grant is sized only from an entry that was read or written ahead, else it is retried.
     candidate_unread_d = candidate_d & d_type != REQ_WRITE & (candidate_promote_d ? !second_known_d : !head_known_d);
     if (candidate_unread_d) begin
       candidate_d = 1'b0;
@@ -623,7 +776,7 @@ module ntrx_solicit_tracker
 
   always_comb begin
     post_word       = word_u;
-    post_word.in_use = (u_type == REQ_RETURN || u_type == REQ_H2C) ? in_use_u : word_u.in_use;
+    post_word.in_use = (u_type == REQ_RETURN || u_type == REQ_H2C || u_type == REQ_VOID) ? in_use_u : word_u.in_use;
     post_left       = left_u;
     post_moved      = 1'b0;
     post_write      = u_write;
@@ -699,6 +852,11 @@ module ntrx_solicit_tracker
         REQ_RETURN: begin
           try_u       = u_candidate & word_u.limit != 4'd0;
           pass_kind_u = u_candidate_unread & word_u.limit != 4'd0 ? PASS_RETRY : PASS_NONE;
+        end
+        // A lookup without its header event still hands over the budget it carried, and a
+        // retry tries the grant that the return may allow.
+        REQ_VOID: begin
+          pass_kind_u = u_arg[3:0] != 4'd0 & word_u.limit != 4'd0 ? PASS_RETRY : PASS_NONE;
         end
         REQ_RETRY: begin
           try_u       = u_candidate & word_u.limit != 4'd0;
@@ -786,6 +944,7 @@ module ntrx_solicit_tracker
                          word_u.ttag,
                          head_cccid_u,
                          head_slot_u,
+                         u_h2c_datao[17:0],
                          u_h2c_datal[17:0],
                          pass_u & grant_end_u,
                          pass_u & grant_end_u & cmd_end_u};
@@ -813,7 +972,7 @@ module ntrx_solicit_tracker
     b_type    <= a_type;
     b_conn    <= a_conn;
     b_arg     <= a_arg;
-    b_bank    <= ^a_conn;
+    b_bank    <= h2c_lookup_valid ? lookup_bank : head_bank;
     b_after_w <= u_valid & u_conn == a_conn;
     b_after_x <= w_valid & w_conn == a_conn;
   end
@@ -862,9 +1021,11 @@ module ntrx_solicit_tracker
   // D TO U
   always_ff @(posedge clk) begin
     u_type              <= d_type;
+    if (d_type == REQ_H2C && !h2c_valid) begin
+      u_type <= REQ_VOID;
+    end
     u_conn              <= d_conn;
     u_arg               <= d_arg[15:0];
-    u_index             <= d_arg[39:34];
     u_head_known        <= head_known_d;
     u_word              <= word_d;
     u_left              <= left_d;
@@ -914,7 +1075,6 @@ module ntrx_solicit_tracker
     out_r2tl          <= grant_r2tl;
     out_code          <= code_u;
     out_answer        <= u_valid & u_type == REQ_WRITE;
-    out_answer_index  <= u_index;
     out_answer_tagged <= u_have_ttag;
     out_closed_record <= u_valid & u_type == REQ_WRITE & u_have_ttag & word_u.limit == 4'd0;
     out_pass          <= u_valid ? pass_kind_u : PASS_NONE;
@@ -942,57 +1102,91 @@ module ntrx_solicit_tracker
 
   // ================================================================
   // VERDICT QUEUE
-  // Entry 0 drives the port; the queue moves up as the placement unit takes verdicts.
-  assign verdict_pop  = verdict_count != 3'd0 & vrd_ready;
-  assign verdict_slot = verdict_count - 3'(verdict_pop);
+  ntrx_gated_queue #(
+    .WIDTH (VERDICT_WIDTH),
+    .DEPTH (VERDICT_DEPTH)
+  ) u_verdict_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (1'b0),
+    .scan_en   (scan_en),
+    .push      (verdict_push),
+    .push_data (verdict_new),
+    .pop       (vrd_ready),
+    .valid     (vrd_valid),
+    .data      (verdict_head),
+    .count     (verdict_count)
+  );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      verdict_count <= 3'd0;
-    end else begin
-      verdict_count <= verdict_slot + 3'(verdict_push);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < VERDICT_DEPTH; i++) begin
-      if (verdict_push && verdict_slot == 3'(i)) begin
-        verdict_data[i] <= verdict_new;
-      end else if (verdict_pop && i < VERDICT_DEPTH - 1) begin
-        verdict_data[i] <= verdict_data[i + 1];
-      end
-    end
-  end
-
-  assign vrd_valid = verdict_count != 3'd0;
-  assign {vrd_place, vrd_has_data, vrd_conn, vrd_ttag, vrd_cccid, vrd_slot, vrd_length,
-          vrd_grant_last, vrd_cmd_last} = verdict_data[0];
+  assign {vrd_place, vrd_has_data, vrd_conn, vrd_ttag, vrd_cccid, vrd_slot, vrd_offset, vrd_length,
+          vrd_grant_last, vrd_cmd_last} = verdict_head;
 
   // ================================================================
   // HOLD
   // Every lookup already made adds one verdict. The hold rises while the queue could not take
-  // those and two more, so a lookup in the cycle it rises still fits.
+  // those and two more, so a lookup in the cycle it rises still fits. It rises with a BUDGET
+  // write or a fatal error and stays while either waits in the skid, so it enters the pipeline
+  // ahead of every lookup that the front end makes after it. It also rises when lookups have taken
+  // the read port from a ready request in three cycles running, which leaves the port to it.
   assign lookups_ahead = 3'(h2c_lookup_valid) + 3'(b_valid & b_type == REQ_H2C) + 3'(c_valid & c_type == REQ_H2C)
                          + 3'(d_valid & d_type == REQ_H2C) + 3'(u_valid & u_type == REQ_H2C);
-  assign busy_stages   = 3'(b_valid) + 3'(c_valid) + 3'(d_valid) + 3'(u_valid) + 3'(w_valid);
+
+  // Entry writes still to come: up to two for a new write, one for any other request. The
+  // share of stages C to W is counted a cycle ahead, because these counts gate the arbiter.
+  logic [2:0] later_stages;
+  logic [3:0] later_writes;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      later_stages <= 3'd0;
+      later_writes <= 4'd0;
+    end else begin
+      later_stages <= 3'(b_valid) + 3'(c_valid) + 3'(d_valid) + 3'(u_valid);
+      later_writes <= 4'(b_valid) + 4'(c_valid) + 4'(d_valid) + 4'(u_valid)
+                      + 4'(b_valid & b_type == REQ_WRITE) + 4'(c_valid & c_type == REQ_WRITE)
+                      + 4'(d_valid & d_type == REQ_WRITE) + 4'(u_valid & u_type == REQ_WRITE);
+    end
+  end
+
+  assign busy_stages    = 3'(b_valid) + later_stages;
+  assign pending_writes = 4'(b_valid) + 4'(b_valid & b_type == REQ_WRITE) + later_writes;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       h2c_hold <= 1'b1;
     end else begin
-      h2c_hold <= init_active | run_init | !sched_room_two
+      h2c_hold <= init_active | run_init | !sched_room_two | cfg_budget_ready | skid_holds_config
+                  | perr_ready | skid_holds_fatal
+                  | head_ready & h2c_lookup_valid & head_misses >= 2'd2
                   | 4'(verdict_count) + 4'(lookups_ahead) >= 4'(VERDICT_DEPTH - 1);
     end
   end
 
-  // The parsed header arrives three cycles after its lookup, with the request in stage D.
-  always_ff @(posedge clk) begin
-    if (rst_n && d_valid && d_type == REQ_H2C) begin
-      assert (h2c_valid && h2c_conn == d_conn);
-    end
-    if (rst_n && u_valid && u_type == REQ_H2C && pass_u) begin
-      assert (u_head_known || u_after_w);
+`ifndef SYNTHESIS
+  // CHECKS
+  // In a run from random flops rst_n is itself random at first, so the checks start only once
+  // it has been low at two edges running.
+  bit reset_before = 1'b0;
+  bit checking     = 1'b0;
+
+  always @(posedge clk) begin
+    reset_before <= rst_n === 1'b0;
+    if (reset_before && rst_n === 1'b0) begin
+      checking <= 1'b1;
     end
   end
+
+  always @(posedge clk) begin
+    if (checking && rst_n) begin
+      // The parsed header arrives three cycles after its lookup, with the request in stage D.
+      if (h2c_valid) begin
+        assert (d_valid && d_type == REQ_H2C && h2c_conn == d_conn);
+      end
+      if (u_valid && u_type == REQ_H2C && pass_u) begin
+        assert (u_head_known || u_after_w);
+      end
+    end
+  end
+`endif
 
 endmodule

@@ -20,7 +20,6 @@ module ntrx_verdict_queue #(
   input  logic [17:0] vrd_length,
   input  logic        vrd_grant_last,
   input  logic        vrd_cmd_last,
-  input  logic [17:0] vrd_grant_bytes,
 
   // BUFFER ADDRESS READS
   output logic        slot_rd_valid,
@@ -29,6 +28,8 @@ module ntrx_verdict_queue #(
   input  logic        slot_rd_resp_valid,
   input  logic [63:0] slot_rd_addr,
   input  logic [8:0]  slot_rd_bufid,
+  input  logic [17:0] slot_rd_r2to,
+  input  logic [17:0] slot_rd_r2tl,
 
   // GRANT ENDS
   output logic        grant_push,
@@ -74,9 +75,8 @@ module ntrx_verdict_queue #(
     logic [8:0]  ttag;
     logic [15:0] cccid;
     logic [8:0]  slot;
-    logic [17:0] offset;
+    logic [17:0] offset;        // DATAO
     logic [17:0] length;
-    logic [17:0] grant_bytes;
   } verdict_t;
 
   verdict_t                  verdict [VERDICT_SLOTS];
@@ -118,7 +118,6 @@ module ntrx_verdict_queue #(
   assign incoming.slot        = vrd_slot;
   assign incoming.offset      = vrd_offset;
   assign incoming.length      = vrd_length - 18'd1;
-  assign incoming.grant_bytes = vrd_grant_bytes;
 
   for (genvar i = 0; i < VERDICT_SLOTS; i++) begin : g_verdict
     verdict_t stored;
@@ -176,8 +175,12 @@ module ntrx_verdict_queue #(
   end
 
   // ADDRESS STORE
+  // The base is kept less R2TO, so that adding DATAO gives the host address of a PDU.
   logic [63:0]           address_base [ADDRESS_SLOTS];
   logic [8:0]            address_bufid [ADDRESS_SLOTS];
+  logic [17:0]           address_r2to [ADDRESS_SLOTS];
+  logic [17:0]           address_r2tl [ADDRESS_SLOTS];
+  logic [63:0]           response_base;
   logic [ADDRESS_BITS:0] address_write;
   logic [ADDRESS_BITS:0] address_read;
 
@@ -191,9 +194,13 @@ module ntrx_verdict_queue #(
     end
   end
 
+  assign response_base = slot_rd_addr - {46'd0, slot_rd_r2to};
+
   for (genvar i = 0; i < ADDRESS_SLOTS; i++) begin : g_address
     logic [63:0] base;
     logic [8:0]  bufid;
+    logic [17:0] r2to;
+    logic [17:0] r2tl;
     logic        entry_clk;
 
     ntrx_clock_gate u_gate (
@@ -204,12 +211,16 @@ module ntrx_verdict_queue #(
     );
 
     always_ff @(posedge entry_clk) begin
-      base  <= slot_rd_addr;
+      base  <= response_base;
       bufid <= slot_rd_bufid;
+      r2to  <= slot_rd_r2to;
+      r2tl  <= slot_rd_r2tl;
     end
 
     assign address_base[i]  = base;
     assign address_bufid[i] = bufid;
+    assign address_r2to[i]  = r2to;
+    assign address_r2tl[i]  = r2tl;
   end
 
   // SETUP
@@ -272,7 +283,7 @@ module ntrx_verdict_queue #(
     next_place      <= head.place;
     next_has_data   <= head.has_data;
     next_conn       <= head.conn;
-    next_first      <= head.offset == 18'd0;
+    next_first      <= ~head.address | (head.offset == address_r2to[address_read[ADDRESS_BITS-1:0]]);
     next_grant_last <= head.grant_last;
     next_beat       <= start_address[63:5];
     next_shift      <= start_address[4:0];
@@ -290,7 +301,7 @@ module ntrx_verdict_queue #(
   assign grant_cccid    = head.cccid;
   assign grant_slot     = head.slot;
   assign grant_bufid    = address_bufid[address_read[ADDRESS_BITS-1:0]];
-  assign grant_bytes    = head.grant_bytes;
+  assign grant_bytes    = address_r2tl[address_read[ADDRESS_BITS-1:0]];
   assign grant_cmd_last = head.cmd_last;
 
 endmodule

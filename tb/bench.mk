@@ -2,6 +2,7 @@
 #   make bench                     build once, run every run, stop with a list of failures
 #   make bench-one TEST=errors     one run; SEED=N and ARGS=+... add plusargs
 #   make bench-files               source list for the four-state simulator (see tools/)
+#   make virus                     the workload run's toggle counts over its virus window, as SAIF
 
 BENCH_DIR    ?= build/bench
 BENCH_JOBS   ?= 2
@@ -37,13 +38,14 @@ $(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) tb/ntrx_tb_tests.svh
 	  -Itb --top-module ntrx_tb -Mdir $(BENCH_DIR)/obj $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) \
 	  > $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; exit 1)
 
-# A run passes only on a last line of BENCH PASS, whatever its exit code.
+# A run passes only on a last line of BENCH PASS, whatever its exit code. The simulator's own
+# closing report, whose lines begin with "- ", is not read.
 define bench_run
 	@start=$$(date +%s%N); \
 	$(BENCH_BIN) $(BENCH_ARGS_$(1)) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/logs/$(1).log 2>&1; \
 	ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	echo $$ms >> $(BENCH_DIR)/logs/wall_ms; \
-	if [ "$$(tail -n 1 $(BENCH_DIR)/logs/$(1).log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_DIR)/logs/$(1).log; then \
+	if [ "$$(grep -v "^- " $(BENCH_DIR)/logs/$(1).log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_DIR)/logs/$(1).log; then \
 	  printf "%-14s pass %6d ms\n" $(1) $$ms; \
 	else \
 	  printf "%-14s FAIL %6d ms  %s\n" $(1) $$ms "$$(grep -m1 -e '^ERROR' -e 'Assertion' -e '%Error' $(BENCH_DIR)/logs/$(1).log)"; \
@@ -72,3 +74,30 @@ bench-files:
 
 bench-clean:
 	rm -rf $(BENCH_DIR)/obj $(BENCH_DIR)/logs
+
+# POWER VIRUS
+# The workload run is made twice: once to find its virus window, once in a traced build whose
+# wrapper dumps the design over that window only. The bench itself writes no files.
+VIRUS_DIR ?= build/virus
+
+.PHONY: virus
+
+$(VIRUS_DIR)/obj/Vntrx_virus_dump: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) tb/ntrx_tb_tests.svh scripts/virus_dump.sv
+	@mkdir -p $(VIRUS_DIR)
+	verilator --binary --timing --trace-saif --trace-underscore -j $(BENCH_JOBS) --timescale 1ns/1ps \
+	  -Wno-fatal -Wno-lint -Wno-style -Itb --top-module ntrx_virus_dump -Mdir $(VIRUS_DIR)/obj \
+	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) scripts/virus_dump.sv > $(VIRUS_DIR)/build.log 2>&1 \
+	  || (tail -40 $(VIRUS_DIR)/build.log; exit 1)
+
+virus: $(BENCH_BIN) $(VIRUS_DIR)/obj/Vntrx_virus_dump
+	@mkdir -p $(VIRUS_DIR)
+	$(BENCH_BIN) $(BENCH_ARGS_workload) +period_ns=$(BENCH_PERIOD) > $(VIRUS_DIR)/window.log 2>&1; \
+	  test "$$(grep -v "^- " $(VIRUS_DIR)/window.log | tail -n 1)" = "BENCH PASS" || { echo "virus: workload run failed"; exit 1; }
+	@grep -E '^FIGURE virus_(start|end)_ns ' $(VIRUS_DIR)/window.log | awk '{ print $$2, $$3 }' > $(VIRUS_DIR)/window.txt
+	@test $$(wc -l < $(VIRUS_DIR)/window.txt) -eq 2 || { echo "virus: no window in the workload run"; exit 1; }
+	$(VIRUS_DIR)/obj/Vntrx_virus_dump $(BENCH_ARGS_workload) +period_ns=$(BENCH_PERIOD) +dump=$(VIRUS_DIR)/virus.saif \
+	  +dump_from_ns=$$(awk '/start/ { print $$2 }' $(VIRUS_DIR)/window.txt) \
+	  +dump_to_ns=$$(awk '/end/ { print $$2 }' $(VIRUS_DIR)/window.txt) > $(VIRUS_DIR)/dump.log 2>&1; \
+	  test "$$(grep -v "^- " $(VIRUS_DIR)/dump.log | tail -n 1)" = "BENCH PASS" || { echo "virus: traced workload run failed"; exit 1; }
+	@grep -q 'virus: dump ends' $(VIRUS_DIR)/dump.log || { echo "virus: dump did not reach the window's end"; exit 1; }
+	@echo "virus: $(VIRUS_DIR)/virus.saif over $$(tr '\n' ' ' < $(VIRUS_DIR)/window.txt)"

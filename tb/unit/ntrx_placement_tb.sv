@@ -54,13 +54,14 @@ module ntrx_placement_tb;
   logic [17:0]       vrd_length = '0;
   logic              vrd_grant_last = 1'b0;
   logic              vrd_cmd_last = 1'b0;
-  logic [17:0]       vrd_grant_bytes = '0;
   logic              slot_rd_valid;
   logic              slot_rd_ready = 1'b0;
   logic [8:0]        slot_rd_slot;
   logic              slot_rd_resp_valid = 1'b0;
   logic [63:0]       slot_rd_addr = '0;
   logic [8:0]        slot_rd_bufid = '0;
+  logic [17:0]       slot_rd_r2to = '0;
+  logic [17:0]       slot_rd_r2tl = '0;
   logic              gdone_valid;
   logic              gdone_ready = 1'b0;
   logic [7:0]        gdone_conn;
@@ -117,13 +118,14 @@ module ntrx_placement_tb;
     .vrd_length         (vrd_length),
     .vrd_grant_last     (vrd_grant_last),
     .vrd_cmd_last       (vrd_cmd_last),
-    .vrd_grant_bytes    (vrd_grant_bytes),
     .slot_rd_valid      (slot_rd_valid),
     .slot_rd_ready      (slot_rd_ready),
     .slot_rd_slot       (slot_rd_slot),
     .slot_rd_resp_valid (slot_rd_resp_valid),
     .slot_rd_addr       (slot_rd_addr),
     .slot_rd_bufid      (slot_rd_bufid),
+    .slot_rd_r2to       (slot_rd_r2to),
+    .slot_rd_r2tl       (slot_rd_r2tl),
     .gdone_valid        (gdone_valid),
     .gdone_ready        (gdone_ready),
     .gdone_conn         (gdone_conn),
@@ -163,6 +165,7 @@ module ntrx_placement_tb;
     int     slot;
     int     bufid;
     longint base;
+    int     r2to;         // DATAO of the grant's first byte
     int     bytes;
     int     pool;
     bit     cmd_last;
@@ -197,6 +200,8 @@ module ntrx_placement_tb;
   int         region_first = 0;
   longint     slot_base[512];
   int         slot_bufid[512];
+  int         slot_r2to[512];
+  int         slot_r2tl[512];
 
   // SCENARIO SETTINGS
   int  grant_min;
@@ -288,6 +293,7 @@ module ntrx_placement_tb;
     g.bufid      = pick(0, 511);
     g.base       = REGION_ZERO + (longint'(index) << REGION_SHIFT) + longint'(lane);
     g.bytes      = pick(grant_min, grant_max);
+    g.r2to       = g.bytes < 262144 ? pick(0, 262144 - g.bytes) : 0;
     g.pool       = pool.size();
     g.cmd_last   = chance(cmd_last_percent);
     g.host_error = chance(host_error_percent);
@@ -527,22 +533,22 @@ module ntrx_placement_tb;
     vrd_place      <= p.place;
     vrd_has_data   <= p.has_data;
     vrd_conn       <= 8'(p.conn);
-    vrd_offset     <= 18'(p.offset);
+    vrd_offset     <= p.grant >= 0 ? 18'(grants[p.grant].r2to + p.offset) : 18'($urandom);
     vrd_length     <= 18'(p.length);
     vrd_grant_last <= p.grant_last;
     vrd_cmd_last   <= p.cmd_last & p.grant_last;
     if (p.grant >= 0) begin
       slot_base[grants[p.grant].slot]  = grants[p.grant].base;
       slot_bufid[grants[p.grant].slot] = grants[p.grant].bufid;
+      slot_r2to[grants[p.grant].slot]  = grants[p.grant].r2to;
+      slot_r2tl[grants[p.grant].slot]  = grants[p.grant].bytes % 262144;
       vrd_ttag        <= 9'(grants[p.grant].ttag);
       vrd_cccid       <= 16'(grants[p.grant].cccid);
       vrd_slot        <= 9'(grants[p.grant].slot);
-      vrd_grant_bytes <= 18'(grants[p.grant].bytes);
     end else begin
       vrd_ttag        <= 9'($urandom);
       vrd_cccid       <= 16'($urandom);
       vrd_slot        <= 9'($urandom);
-      vrd_grant_bytes <= 18'($urandom);
     end
   endtask
 
@@ -588,6 +594,8 @@ module ntrx_placement_tb;
         slot_rd_resp_valid <= 1'b1;
         slot_rd_addr       <= slot_base[slot_asked[0]];
         slot_rd_bufid      <= 9'(slot_bufid[slot_asked[0]]);
+        slot_rd_r2to       <= 18'(slot_r2to[slot_asked[0]]);
+        slot_rd_r2tl       <= 18'(slot_r2tl[slot_asked[0]]);
         void'(slot_due.pop_front());
         void'(slot_asked.pop_front());
       end

@@ -10,6 +10,7 @@ rtl/ntrx_sram_256x128.sv
 rtl/ntrx_sram_64x256.sv
 rtl/ntrx_sram_128x64_2p.sv
 rtl/ntrx_clock_gate.sv
+rtl/ntrx_gated_queue.sv
 rtl/ntrx_capsule_handler.sv
 rtl/ntrx_solicit_tracker.sv
 rtl/ntrx_r2t_scheduler.sv

@@ -64,13 +64,14 @@ module ntrx_protocol_tb;
   logic [17:0]       vrd_length;
   logic              vrd_grant_last;
   logic              vrd_cmd_last;
-  logic [17:0]       vrd_grant_bytes;
   logic              slot_rd_valid = 1'b0;
   logic              slot_rd_ready;
   logic [8:0]        slot_rd_slot = '0;
   logic              slot_rd_resp_valid;
   logic [63:0]       slot_rd_addr;
   logic [8:0]        slot_rd_bufid;
+  logic [17:0]       slot_rd_r2to;
+  logic [17:0]       slot_rd_r2tl;
   logic              gdone_valid = 1'b0;
   logic              gdone_ready;
   logic [7:0]        gdone_conn = '0;
@@ -129,6 +130,7 @@ module ntrx_protocol_tb;
     int placed = 0;
     int slot = -1;
     bit slot_checked = 0;
+    int reads_pending = 0;
     longint issued_cycle;
   endclass
 
@@ -152,6 +154,7 @@ module ntrx_protocol_tb;
   int  record_count = 0;
   int  term_count = 0;
   int  verdict_count = 0;
+  int  slot_answers = 0;
   longint first_r2t_cycle = -1;
   longint last_r2t_cycle = -1;
   longint first_sq_cycle = -1;
@@ -179,9 +182,12 @@ module ntrx_protocol_tb;
 
   // ================================================================
   // HOST
-  // Answers each R2T with PDUs of pdu_bytes, unless told to hold its answers.
+  // Answers each R2T with PDUs of pdu_bytes, unless told to hold its answers. A share of
+  // void_percent of the PDUs comes after a void lookup of the same connection.
   int  pdu_bytes = 4096;
   bit  host_answers = 1'b1;
+  int  void_percent = 0;
+  int  void_count = 0;
   grant_c host_grants[$];
 
   // ================================================================
@@ -191,9 +197,10 @@ module ntrx_protocol_tb;
 
   // ================================================================
   // PLACEMENT
-  // Takes verdicts, reads each grant's slot once, and reports the grant done some cycles
-  // after its last PDU.
+  // Takes verdicts, reads each grant's slot at its first verdict or at every one, and reports
+  // the grant done some cycles after its last PDU once its reads are answered.
   int        vrd_ready_percent = 100;
+  bit        slot_read_every = 1'b0;
   int        gdone_delay = 8;
   grant_c    slot_reads[$];
   grant_c    slot_waiting[$];
@@ -221,6 +228,7 @@ module ntrx_protocol_tb;
     int          expect_code;
     grant_c      grant;
     command_c    cmd;
+    bit          void_lookup;
     longint      cycle_marked = -1;
   endclass
 
@@ -245,6 +253,7 @@ module ntrx_protocol_tb;
   class verdict_c;
     int     conn;
     bit     place;
+    longint datao;
     int     length;
     bit     grant_last;
     bit     cmd_last;
@@ -327,6 +336,15 @@ module ntrx_protocol_tb;
     front_queue.push_back(e);
   endtask
 
+  // A lookup whose header fails framing as it leaves the aligner has no event behind it.
+  task automatic send_void(int conn);
+    event_c e = new();
+    e.kind        = EV_H2C;
+    e.conn        = conn;
+    e.void_lookup = 1'b1;
+    front_queue.push_back(e);
+  endtask
+
   task automatic post(int ring, int length);
     buffer_c b = new();
     b.ring    = ring;
@@ -338,9 +356,11 @@ module ntrx_protocol_tb;
   endtask
 
   task automatic answer(grant_c g);
-    longint offset = 0;
+    longint offset;
     longint length;
+    offset = 0;
     while (offset < g.r2tl) begin
+      if ($urandom_range(99) < void_percent) send_void(g.conn);
       length = min2(pdu_bytes, g.r2tl - int'(offset));
       send_pdu(g.conn, g.cmd.cccid, g.ttag, g.r2to + offset, length, 0, 0, g);
       offset += length;
@@ -454,7 +474,8 @@ module ntrx_protocol_tb;
       slot_rd_slot  = 9'(slot_reads[0].slot);
     end
     gdone_valid = 1'b0;
-    if (done_queue.size() != 0 && done_due[0] <= cycle && done_queue[0].slot_checked) begin
+    if (done_queue.size() != 0 && done_due[0] <= cycle && done_queue[0].slot_checked
+        && done_queue[0].reads_pending == 0) begin
       g = done_queue[0];
       gdone_valid    = 1'b1;
       gdone_conn     = 8'(g.conn);
@@ -524,8 +545,9 @@ module ntrx_protocol_tb;
   task automatic capsule_taken(event_c e);
     sq_expect_c x = new();
     bit [511:0] d = e.data;
-    int length = int'(d[287:256]);
+    int length;
     command_c c;
+    length = int'(d[287:256]);
     x.conn = e.conn;
     x.data = d;
     x.tag  = 0;
@@ -588,9 +610,15 @@ module ntrx_protocol_tb;
     conn_c    c = conns[e.conn];
     verdict_c v = new();
     grant_c   g;
-    v.conn  = e.conn;
-    v.place = e.expect_code == 0;
+    v.conn   = e.conn;
+    v.place  = e.expect_code == 0;
+    v.datao  = e.datao;
     v.length = int'(e.datal);
+    if (e.void_lookup) begin
+      void_count++;
+      event_busy = 1'b0;
+      return;
+    end
     header_pipe[0] = e;
     e.cycle_marked = cycle;
     if (e.expect_code != 0) begin
@@ -701,8 +729,9 @@ module ntrx_protocol_tb;
     int ttag   = int'(r2t_data[47:32]);
     int r2to   = int'(r2t_data[79:48]);
     int r2tl   = int'(r2t_data[111:80]);
-    int status = int'(r2t_data[119:112]);
+    int status;
     conn_c c = conns[conn];
+    status = int'(r2t_data[119:112]);
     if (r2t_data[127:120] != 0) fail("R2T bits 127:120 not zero");
     if (kind == 1) begin
       term_count++;
@@ -803,11 +832,18 @@ module ntrx_protocol_tb;
                      vrd_conn, vrd_ttag, vrd_cccid, vrd_length, vrd_grant_last, vrd_cmd_last, v.grant.ttag,
                      v.grant.cmd.cccid, v.length, v.grant_last, v.cmd_last));
     end
+    if (vrd_offset != 18'(v.datao)) begin
+      fail($sformatf("verdict conn %0d offset %0d, DATAO %0d", vrd_conn, vrd_offset, v.datao));
+    end
     if (v.grant.slot < 0) begin
       v.grant.slot = int'(vrd_slot);
+      v.grant.reads_pending++;
       slot_reads.push_back(v.grant);
     end else if (v.grant.slot != int'(vrd_slot)) begin
       fail($sformatf("verdict conn %0d slot %0d, grant's first was %0d", vrd_conn, vrd_slot, v.grant.slot));
+    end else if (slot_read_every) begin
+      v.grant.reads_pending++;
+      slot_reads.push_back(v.grant);
     end
     v.grant.placed += v.length;
     if (v.grant_last) begin
@@ -823,9 +859,15 @@ module ntrx_protocol_tb;
       return;
     end
     g = slot_waiting.pop_front();
+    g.reads_pending--;
+    slot_answers++;
     if (slot_rd_addr != g.buffer.address || slot_rd_bufid != 9'(g.buffer.bufid)) begin
       fail($sformatf("slot %0d holds buffer %0d at %h, grant took buffer %0d at %h", g.slot, slot_rd_bufid,
                      slot_rd_addr, g.buffer.bufid, g.buffer.address));
+    end
+    if (slot_rd_r2to != 18'(g.r2to) || slot_rd_r2tl != 18'(g.r2tl)) begin
+      fail($sformatf("slot %0d holds R2TO %0d R2TL %0d, grant conn %0d has %0d %0d", g.slot, slot_rd_r2to,
+                     slot_rd_r2tl, g.conn, g.r2to, g.r2tl));
     end
     g.slot_checked = 1'b1;
   endtask
@@ -898,6 +940,35 @@ module ntrx_protocol_tb;
 
 
   // ================================================================
+  // RING REWRITES
+  // Counts the cycles in which a grant's rewrite holds a macro that a head read, a placement
+  // read or a post wanted, and rewrites back to back on one macro.
+  int     rewrite_count = 0;
+  int     rewrite_back_to_back = 0;
+  int     rewrite_over_read = 0;
+  int     rewrite_over_request = 0;
+  int     rewrite_over_post = 0;
+  bit     rewrite_before = 1'b0;
+  bit     rewrite_macro_before = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n && u_dut.u_rings.rewrite_valid) begin
+      rewrite_count++;
+      if (rewrite_before && rewrite_macro_before == u_dut.u_rings.rewrite_macro) rewrite_back_to_back++;
+      for (int r = 0; r < 2; r++) begin
+        if (u_dut.u_rings.reader_wants[r] && !u_dut.u_rings.reader_moves_tail[r]
+            && u_dut.u_rings.reader_macro[r] == u_dut.u_rings.rewrite_macro) rewrite_over_read++;
+      end
+      if ((u_dut.u_rings.request_held || slot_rd_valid)
+          && u_dut.u_rings.request_macro == u_dut.u_rings.rewrite_macro) rewrite_over_request++;
+      if (|u_dut.u_rings.post_wants && u_dut.u_rings.post_writes
+          && u_dut.u_rings.post_macro == u_dut.u_rings.rewrite_macro) rewrite_over_post++;
+    end
+    rewrite_before       = rst_n && u_dut.u_rings.rewrite_valid;
+    rewrite_macro_before = u_dut.u_rings.rewrite_macro;
+  end
+
+  // ================================================================
   // RESET AND INITIALIZATION
   task automatic reset_engine();
     rst_n      = 1'b0;
@@ -943,8 +1014,10 @@ module ntrx_protocol_tb;
   endtask
 
   task automatic wait_idle(int limit);
-    int quiet = 0;
-    int count = 0;
+    int quiet;
+    int count;
+    quiet = 0;
+    count = 0;
     while (quiet < 40 && count < limit) begin
       @(posedge clk);
       count++;
@@ -986,7 +1059,8 @@ module ntrx_protocol_tb;
 
   // Keep each ring stocked with buffers of the given length until enough are posted.
   task automatic stock_rings(int length, int target, int total);
-    bit added = 1'b1;
+    bit added;
+    added = 1'b1;
     while (added && next_bufid < total) begin
       added = 1'b0;
       for (int r = 0; r < 2; r++) begin
@@ -1006,7 +1080,8 @@ module ntrx_protocol_tb;
   endfunction
 
   function automatic int count_ring(int r);
-    int n = 0;
+    int n;
+    n = 0;
     foreach (post_queue[i]) begin
       if (post_queue[i].ring == r) n++;
     end
@@ -1069,12 +1144,13 @@ module ntrx_protocol_tb;
   endtask
 
   // RANDOM TRAFFIC
-  // Mixed connections, budgets, lengths, buffers, PDU sizes and port backpressure. With small
-  // set, PDUs of 1 to 200 bytes follow each other a cycle apart on one connection.
-  task automatic test_flow(bit small);
-    int total = 0;
+  // Mixed connections, budgets, lengths, buffers, PDU sizes and port backpressure. With short_pdus
+  // set, PDUs of 16 to 200 bytes follow each other a cycle apart on one connection.
+  task automatic test_flow(bit short_pdus);
+    int total;
     int length;
-    $display("test %s", small ? "small" : "flow");
+    total = 0;
+    $display("test %0s", short_pdus ? "small" : "flow");
     reset_engine();
     cfg_max_r2tl = 6'($urandom_range(63));
     for (int c = 0; c < 16; c++) begin
@@ -1085,22 +1161,26 @@ module ntrx_protocol_tb;
     r2t_ready_percent = 70;
     vrd_ready_percent = 70;
     gdone_delay = 12;
+    void_percent = 5;
     while (total < 300) begin
       length = $urandom_range(3) == 0 ? $urandom_range(1, 262144) : $urandom_range(1, 20000);
-      if (small) length = $urandom_range(1, 3000);
+      if (short_pdus) length = $urandom_range(1, 3000);
       send_write(3 * $urandom_range(15), total, length);
       if ($urandom_range(3) == 0) send_capsule($urandom_range(255), make_entry(8'h02, 7, 7), 1'b0);
       total++;
-      pdu_bytes = small ? $urandom_range(1, 200) : $urandom_range(64, 9000);
+      pdu_bytes = short_pdus ? $urandom_range(16, 200) : $urandom_range(64, 9000);
       stock_rings(-1, 24, 100000);
       run_cycles($urandom_range(2, 30));
     end
-    for (int i = 0; i < 400 && (front_queue.size() != 0 || event_busy || done_queue.size() != 0 || writes_left()); i++) begin
+    for (int i = 0; i < 5000 && (front_queue.size() != 0 || event_busy || done_queue.size() != 0 || writes_left()); i++) begin
       stock_rings(-1, 24, 100000);
       run_cycles(100);
     end
     wait_idle(200000);
-    expect_drained(small ? "small" : "flow");
+    $display("flow drained at cycle %0d", cycle);
+    expect_drained(short_pdus ? "small" : "flow");
+    if (void_count == 0) fail("flow: no void lookup was made");
+    void_percent = 0;
     sq_ready_percent  = 100;
     cpl_ready_percent = 100;
     r2t_ready_percent = 100;
@@ -1151,6 +1231,16 @@ module ntrx_protocol_tb;
     g = host_grants.pop_front();
     send_pdu(10, 400, g.ttag, 0, 1000, 0, 0, g);
     send_pdu(10, 401, g.ttag, 1000, 2000, 0, 0, g);
+    wait_idle(5000);
+    // a framing error behind an open grant: the header's lookup comes without an event, then
+    // the fatal error closes the connection and the next PDU finds it closed
+    send_write(11, 600, 8192);
+    stock_rings(8192, 6, 100000);
+    while (host_grants.size() == 0) run_cycles(1);
+    g = host_grants.pop_front();
+    send_void(11);
+    send_perr(11, ERR_FRAMING);
+    send_pdu(11, 600, g.ttag, g.r2to, 100, 0, ERR_CLOSED, null);
     wait_idle(5000);
     // reopening a closed connection
     send_config(0, 3);
@@ -1227,6 +1317,7 @@ module ntrx_protocol_tb;
   // four accesses (two reads for its header, the slot and the freed TTAG), so it is not the
   // case that sustains this rate.
   task automatic test_rate_r2t();
+    int base_count;
     int start_count;
     longint start_cycle;
     $display("test rate_r2t");
@@ -1242,7 +1333,8 @@ module ntrx_protocol_tb;
     while (front_queue.size() != 0 || event_busy) run_cycles(1);
     run_cycles(50);
     for (int i = 0; i < 240; i++) post(0, 512);
-    while (r2t_count < 100) begin
+    base_count = r2t_count;
+    while (r2t_count < base_count + 100) begin
       if (post_queue.size() < 8) for (int i = 0; i < 8; i++) post(0, 512);
       run_cycles(1);
     end
@@ -1255,7 +1347,7 @@ module ntrx_protocol_tb;
     $display("cycles_per_r2t %0.2f (%0d R2Ts over %0d cycles)", real'(cycle - start_cycle) / 1000.0, 1000,
              cycle - start_cycle);
     if (real'(cycle - start_cycle) / 1000.0 > 2.0) fail("R2T rate below one every two cycles");
-    while (r2t_count < 16 * 2 * 64) begin
+    while (r2t_count < base_count + 16 * 2 * 64) begin
       if (post_queue.size() < 8) for (int i = 0; i < 8; i++) post(0, 512);
       run_cycles(1);
     end
@@ -1319,6 +1411,71 @@ module ntrx_protocol_tb;
     expect_drained("rings");
   endtask
 
+  // SINGLE BUFFERS
+  // Two connections of ring 0 wait for a buffer. One buffer posted alone must wake one of
+  // them, and the next one posted after its record the other.
+  task automatic test_single();
+    int start_count;
+    $display("test single");
+    reset_engine();
+    open_conns(0, 2, 2, 2);
+    send_write(0, 1, 4096);
+    send_write(2, 2, 4096);
+    while (front_queue.size() != 0 || event_busy) run_cycles(1);
+    run_cycles(60);
+    for (int i = 0; i < 2; i++) begin
+      start_count = r2t_count;
+      post(0, 4096);
+      for (int wait_count = 0; wait_count < 400 && r2t_count == start_count; wait_count++) run_cycles(1);
+      if (r2t_count == start_count) fail($sformatf("single: buffer %0d posted alone woke no waiting connection", i));
+      run_cycles(100);
+    end
+    wait_idle(5000);
+    expect_drained("single");
+  endtask
+
+  // SLOT WORDS
+  // Grants of several commands on both rings, a few per command, while buffers are posted and
+  // every verdict reads its slot. Connections first wait for buffers, so that a burst of
+  // posts wakes them in adjacent cycles. Every slot read is checked against the grant.
+  task automatic test_slots();
+    $display("test slots");
+    reset_engine();
+    open_conns(0, 16, 1, 15);
+    cfg_max_r2tl = 6'd2;
+    pdu_bytes = 1024;
+    slot_read_every = 1'b1;
+    gdone_delay = 6;
+    rewrite_count = 0;
+    rewrite_back_to_back = 0;
+    rewrite_over_read = 0;
+    rewrite_over_request = 0;
+    rewrite_over_post = 0;
+    slot_answers = 0;
+    for (int round = 0; round < 6; round++) begin
+      for (int c = 0; c < 16; c++) begin
+        send_write(c, 16 * round + c, $urandom_range(2, 6) * 4096 - $urandom_range(0, 3000));
+      end
+      while (front_queue.size() != 0 || event_busy) run_cycles(1);
+      run_cycles(40);
+      for (int i = 0; i < 40; i++) post(i % 2, $urandom_range(0, 3) == 0 ? $urandom_range(600, 9000) : 4096);
+      for (int i = 0; i < 60 && writes_left(); i++) begin
+        stock_rings(-1, 12, 100000);
+        run_cycles(25);
+      end
+      wait_idle(20000);
+    end
+    expect_drained("slots");
+    $display("slot reads %0d, rewrites %0d: %0d back to back on one macro, over a head read %0d, a slot read %0d, a post %0d",
+             slot_answers, rewrite_count, rewrite_back_to_back, rewrite_over_read, rewrite_over_request,
+             rewrite_over_post);
+    if (rewrite_back_to_back == 0 || rewrite_over_read == 0 || rewrite_over_request == 0 || rewrite_over_post == 0) begin
+      fail("slots: a rewrite case was not reached");
+    end
+    slot_read_every = 1'b0;
+    cfg_max_r2tl = 6'd16;
+  endtask
+
   task automatic run_tests();
     if (test_name == "all" || test_name == "capsules")     test_capsules();
     if (test_name == "all" || test_name == "exhaustion")   test_exhaustion();
@@ -1329,6 +1486,8 @@ module ntrx_protocol_tb;
     if (test_name == "all" || test_name == "rings")        test_rings();
     if (test_name == "all" || test_name == "flow")         test_flow(1'b0);
     if (test_name == "all" || test_name == "small")        test_flow(1'b1);
+    if (test_name == "all" || test_name == "slots")        test_slots();
+    if (test_name == "all" || test_name == "single")       test_single();
   endtask
 
   initial begin

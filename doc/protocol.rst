@@ -1,0 +1,536 @@
+Protocol part
+=============
+
+The protocol part (``ntrx_protocol``) sits on the north and south edges of the block. It
+stages submission entries and hands TTAGs to writes, checks every H2CData header against its
+connection's grant, sizes and sends the R2T descriptors, sends records, and keeps the host
+buffers posted by the controller. Its ports are given in *Melk-NTRX interface* (Submission
+port, Record port, R2T port, Descriptor post) and its signals to the other parts in *Unit
+interfaces*. The decisions of *Grant protocol models* are followed unless stated below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - module
+     - job
+   * - ``ntrx_capsule_handler``
+     - write classification, SQE staging in two 64x256 macros, TTAG answers, ``sq_`` port
+   * - ``ntrx_solicit_tracker``
+     - grant words in two 128x64 register files, the request skid and arbiter, the grant
+       pipeline with its checks, verdict queue, ``h2c_hold``
+   * - ``ntrx_r2t_scheduler``
+     - command table in two 256x64 macros, free TTAG lists, grant sizing, budget returns,
+       buffer waits, passes, records and R2T descriptors
+   * - ``ntrx_desc_rings``
+     - post skid, slot pools, posted lists, head buffers, the grant's rewrite of the slot
+       word, slot reads for the placement unit
+   * - ``ntrx_gated_queue``
+     - first-in first-out queue with an output register and a clock-gated store, used for
+       R2T descriptors, records, passes, verdicts and TTAG answers
+
+Formats
+-------
+
+The grant word of connection ``c`` lies in register file ``^c`` (XOR of all eight bits) at
+address ``c[6:0]``. Offsets are inclusive, so the last byte of a 256 KB command fits in 18
+bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - bits
+     - field
+     - meaning
+   * - 3:0
+     - limit
+     - BUDGET in 16 KB units, 0 for a closed connection
+   * - 7:4
+     - in use
+     - units held by grants without a record (a return never takes it below 0)
+   * - 8
+     - listed
+     - the connection has a write list
+   * - 9
+     - valid
+     - a grant is outstanding
+   * - 18:10
+     - TTAG
+     - head of the write list, the granted write while valid is set
+   * - 27:19
+     - next
+     - the TTAG after the head, equal to the head for a list of one
+   * - 45:28
+     - next DATAO
+     - offset the next PDU must carry
+   * - 63:46
+     - last
+     - last byte offset of the grant. With listed set and valid clear, bit 0 is the leave
+       flag and bits 17:9 hold the list tail of a head that waits to leave its list
+
+The command entry of TTAG ``t`` lies in macro ``t[0]`` at address ``t[8:1]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - bits
+     - field
+     - meaning
+   * - 15:0
+     - CCCID
+     -
+   * - 33:16
+     - length
+     - data length, 0 for 256 KB
+   * - 42:34
+     - link
+     - next TTAG of the write list or of the free list. A link to itself ends a list, and on
+       an entry that is not the tail it stands for the tail until the link pass writes it
+   * - 51:43
+     - tail
+     - list tail, kept in the head entry only
+   * - 60:52
+     - slot
+     - buffer slot of the write's current grant
+   * - 63:61
+     -
+     - unused
+
+A buffer slot is ``{ring, index}``. Its word lies in macro ``index[0]`` at address ``{ring,
+index[7:1]}``, so the slots of each ring alternate between the two macros. A posted slot holds
+the descriptor and its link. Once a grant takes the slot, the word is written again with the
+grant's R2TL over the length and R2TO over the link, and the placement unit reads it in that
+form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - bits
+     - field
+     - meaning
+   * - 63:0
+     - address
+     - host address
+   * - 81:64
+     - length
+     - buffer length, 0 for 256 KB (posted), R2TL (taken)
+   * - 90:82
+     - buffer ID
+     -
+   * - 108:91
+     - link
+     - index of the next posted slot of the ring in bits 98:91 (posted), R2TO (taken)
+
+Grant pipeline
+--------------
+
+Every request passes the same seven stages. Only stage U decides, and the others read and
+forward.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - stage
+     - work
+   * - A
+     - arbiter picks a lookup, or else the oldest request of the skid, and issues the grant word read
+   * - B
+     - grant word from the register file, replaced by the word in W or X of the same
+       connection. Command reads are issued for the head and the next TTAG, addressed
+       straight from the word
+   * - C
+     - command read data with buffered writes applied
+   * - D
+     - entries with W's writes applied, candidate grant (TTAG, R2TO, bytes left) and a new
+       TTAG taken from its free list. The parsed header arrives, three cycles after the lookup
+   * - U
+     - checks, list advance, budget return, grant sizing with the ring's head buffer,
+       verdict into the verdict queue
+   * - W
+     - grant word written, and the descriptor, pass, wait and command writes leave
+   * - X
+     - the word written in W, kept for the read issued in W's cycle
+
+Checks run in the order of *Melk-NTRX interface*: closed (7), digest flags (8) and header
+digest (3) from ``h2c_err``, TTAG (4), DATAO (5), then DATAL (6) for the length against the
+grant, where ``h2c_err`` reports the front end's own DATAL check first. A failed check other
+than 7 closes the connection (limit 0, grant cleared) and, like every failure, sends one
+termination descriptor and a drop verdict.
+
+Seven cycles
+~~~~~~~~~~~~
+
+We count from the edge that takes the last header beat into the skid. The lookup cycle is
+the next cycle and is counted as cycle 1. The worst case is the last PDU of a command with a
+second write queued:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - cycle
+     - stage
+     - register loaded at its end
+   * - 1
+     - A
+     - grant register file address (the front end's aligned header loads too)
+   * - 2
+     - B
+     - grant word (its next TTAG addresses the command macro in this cycle)
+   * - 3
+     - C
+     - command entry of the next write (CCCID and length)
+   * - 4
+     - D
+     - grant check inputs with the parsed header
+   * - 5
+     - U
+     - grant update with the new grant, its slot from the ring's head flops
+   * - 6
+     - W
+     - R2T output register
+   * - 7
+     -
+     - ``r2t_valid`` high
+
+So ``r2t_valid`` rises six cycles after the start of the lookup cycle, at the seventh edge
+after the accepting edge. No register is spare. The 218 ps register file read is registered
+in B before any compare, and only the command macro address is taken from the read data
+through the bypass multiplexer.
+
+Bypass
+~~~~~~
+
+The register file returns the old word when it is written in the same cycle, so B takes the
+word of W or X when either holds the same connection. D takes W's word, and its entries take
+W's command writes. U works on the result that W has just written when the request ahead
+was of the same connection, which lets two PDUs of one grant pass one cycle apart. A grant
+that D prepared from an older word is not issued, and a retry pass tries it again. Command reads
+see the write buffer, so an entry written but not yet drained is never read stale.
+
+Requests and arbitration
+------------------------
+
+Lookups never wait, and a lookup takes stage A in the cycle it is valid. Fatal errors, BUDGET
+writes and scheduler requests first enter a two-place request skid, which takes one request
+whenever a place is free, in the order fatal error, BUDGET write, scheduler request. The
+readies to the front end and to the scheduler thus come from flops, and the late
+``h2c_lookup_valid`` only decides whether the oldest request enters stage A.
+
+The oldest request enters when no lookup is valid and
+
+- the stage B request is of another connection,
+- the queues have room (below),
+- for a new write, no write is in stages B to D, both free lists have their next TTAG ready,
+  and its connection is not in stages B to W, so its list update works on entries read.
+
+Only the compare with stage B is made in the cycle itself. Whether a waiting request's
+connection sits in stages C to W, and the register file bank of its connection, are worked
+out a cycle ahead and kept with the request in the skid. The type, connection and argument
+that enter stage A follow ``h2c_lookup_valid`` alone, so the arbiter's decision reaches only
+the read enables and the stage B valid flag.
+
+A new write is taken into the skid only while no write of its connection is in the skid, in
+stages B to U or queuing its pass. The scheduler offers requests in the order passes, budget
+returns, buffer wake-ups, new writes, so the link pass of an append always enters before the
+next write of that list.
+
+``h2c_hold`` is a flop. It rises
+
+- during initialization,
+- when the R2T or pass queue could not take the requests in flight and one more,
+- when the command write buffer could overflow (below),
+- when the verdict queue could not take every lookup already made and two more,
+- with a BUDGET write or a fatal error and while either waits in the skid, so that it enters
+  ahead of every lookup behind it,
+- when lookups have taken stage A from a ready request in three cycles running.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - resource
+     - order
+   * - stage A
+     - lookup, then the oldest request of the skid
+   * - grant register files
+     - one read (A) and one write (W) a cycle, and initialization writes both files
+   * - command macros
+     - initialization, pipeline reads, free list refill reads, buffered writes
+   * - ring macros
+     - the rewrite of a taken slot, a post that has waited a cycle, head reads (ring 0
+       first), placement slot reads, post writes
+   * - scheduler requests
+     - passes, budget returns, wake-ups, new writes
+
+Command table and free lists
+----------------------------
+
+Each command macro holds one free list of its 256 TTAGs, threaded through the link field.
+The first three free TTAGs of each list are in flops. A write takes the first in stage D and
+the third is read back from the macro afterwards, so a write every four cycles never waits
+for the refill. A TTAG is pushed in front of its list when the record of its write's last
+grant is taken. A new write takes its TTAG from the bank opposite its list tail, so the head
+and next entries of a list tend to lie in different macros and are read together.
+
+After ``run_init`` both lists are threaded in 256 cycles, one entry of each macro a cycle,
+while the tracker clears the 128 addresses of both grant files. ``init_busy`` is high
+meanwhile.
+
+Writes wait in a buffer of eight places shared by both macros, for a cycle in which their
+macro is not read. A write replaces any older one of the same entry, so the buffer drains in
+any order and a read finds at most one match. Lookups may read both macros every cycle, so
+the bound does not count on drains. The load is the buffer plus every write still to come
+from stages B to W (two for a new write, one for any other request). Requests and records
+are taken up to a load of five, a new write up to four, and lookups are held from seven. One
+lookup and one request with a freed TTAG can join past these marks before the hold acts,
+which reaches exactly eight. The buffer count sees a drain one cycle late, so that the macro
+read decision does not reach it. It is then high by at most two for a cycle, which only makes
+the marks stricter.
+
+Grants
+------
+
+R2TL is the least of the bytes not yet granted, the buffer length, the budget left (limit
+minus units in use) and MAX_R2TL. A grant holds ``ceil(R2TL / 16 KB)`` units, and the budget
+caps every grant below 256 KB. The last offset and the units of each of the four sizes are
+formed beside the compares, because the budget comes late from the checks.
+
+One grant per connection is outstanding. The next one is tried by the header that completes
+the current grant, and also by an append to an empty list, a budget return, a BUDGET write
+and a wake-up. When a command's last grant completes, its head leaves the list and the next
+entry becomes the head, taking the list tail with it. If the next entry was not read (head
+and next in one macro), the head waits in the word with the leave flag set and a retry pass
+moves it. An append to a list of two or more writes links the old tail in a later pass.
+
+Budget returns
+~~~~~~~~~~~~~~
+
+A record's units wait in a return table of 16 entries. The next lookup of the connection
+carries them in its request, so returns cost no cycle of stage A while traffic flows. An
+entry is sent as a request of its own when it is 32 to 64 cycles old, or at once while 12
+or more entries are used. The entry to send is chosen a cycle ahead, and neither a lookup
+nor a new return touches the entry offered in that cycle. A lookup without a header event
+behind it still applies the units it carried and sends a retry pass.
+
+Buffer waits
+~~~~~~~~~~~~
+
+A grant that finds no buffer in its ring sets the connection's bit in the ring's wait map
+(128 bits a ring, bit ``c[7:1]``). Each ring scans its map in groups of 16 from a rotating
+position and offers one wake-up at a time while the ring has more posted buffers than
+wake-ups on their way. The compare is registered, so it counts the wake-ups that will be on
+their way in the next cycle, including one taken in this cycle. An earlier version counted
+one more in every cycle and never woke a connection for a single posted buffer, which hung
+a ring whose other slots were all held (top-level run ``resets``, and the unit run
+``single``). The wake-up retries the grant, which then takes the oldest posted
+buffer like any other grant. The models kept a FIFO of waiting connections beside the bits,
+which would add 1,792 flops for the two rings. The maps alone visit the waiting connections
+in turn.
+
+Descriptor rings
+----------------
+
+Each ring is a pool of 256 slots. A free bitmap per ring gives a free slot, which is
+reserved in flops so that a post needs no search. A post writes the ring's previous newest
+descriptor with its link to the new slot, and the newest one waits in flops until the next
+post or until the reader needs it. The reader follows the links one slot a cycle, taking the
+next address straight from the macro output, and keeps a queue of two head buffers (index,
+length, address and buffer ID) for the scheduler. When the reader reaches the newest
+descriptor, it moves it from the flops into the queue without a macro access. A grant takes
+the head, and the slot is freed only when the grant's record is taken.
+
+The next reserved slot is taken from the other macro when that macro has a free slot of the
+ring, so that the posted list, and with it the head reads, rewrites and placement reads of
+each grant, alternates between the macros. With the lowest free slot instead, the rate case
+below needed 2.3 to 2.5 cycles per R2T.
+
+``desc_ready`` and ``desc_space`` come from flops. ``desc_ready`` is low while the
+descriptor at the head of the two-place post skid names a ring with no free slot, while the
+skid is full, and while ``ports_open`` is low. ``desc_space[r]`` is high while ring ``r``
+has at least two free slots beyond the descriptors in the skid. A slot read of the placement
+unit waits for a cycle in which its macro has no rewrite, late post or head read, and is
+answered two cycles later.
+
+Grant rewrite
+~~~~~~~~~~~~~
+
+At a grant the scheduler registers the slot beside the take, and the write stage holds the
+grant's R2TO and R2TL in the same cycle. The take pops the head, and the rings register the
+head's address and buffer ID with R2TO, R2TL and the slot. In the next cycle, two cycles after
+the grant, the whole word is written into the slot's macro. This write has the macro to
+itself in that cycle, because the macros take no write mask and a lost write would leave the
+placement unit with the posted length and link. Head reads, placement reads and posts of
+that macro wait a cycle. A check holds that the write reaches the macro pins in its cycle, and
+another that the take pops the head that the grant was sized from.
+
+The macros serve, in this order, the rewrite, a post that has already waited a cycle, head
+reads, placement reads and new posts. The late post is known from flops, so it stays off the
+head read address path, and a post waits at most a few cycles (the top-level testbench fails
+a post that waits five cycles under ``desc_space``).
+
+Every grant now costs its ring four macro accesses: the post, the head read, the rewrite and
+the placement read. Two macros then give at most one grant every two cycles when the
+posted list is long, so the rate case cannot reach its old 1.95 cycles (below).
+
+Capsule handler
+---------------
+
+A capsule is a write when opcode bits [1:0] are 01 and its data length is not zero. Every
+entry is written into the staging macros in the cycle it is taken, and its connection and
+class go into flops behind a clock gate of its own. A write of 256 KB or less is sent to the
+scheduler for a TTAG, and the answers come back in write order into a 64-place queue, so they
+pair with the staged writes without an index. The capsule input takes no new capsule while
+a write waits for the scheduler.
+
+The output register is loaded from the macro read data. A read is made only when the entry
+ahead is sure to leave, and data that the output cannot take is dropped and read again, so
+``sq_ready`` reaches no macro pin. This gives one entry every two cycles. The staging holds
+64 entries, and ``cap_ready`` falls once it is full.
+
+Records and descriptors
+-----------------------
+
+Records (four places) and R2T descriptors (six places) wait in gated queues whose output
+registers drive ``cpl_`` and ``r2t_``. A grant done is taken only while two record places
+are free, because a write on a closed connection gives its record from the pipeline
+without waiting. Both queues are emptied while ``ports_open`` is low.
+
+Reset, initialization and BIST
+------------------------------
+
+``rst_n`` resets every control flop of the part, and nothing here survives it. ``sq_valid``,
+``cpl_valid`` and ``r2t_valid`` fall in the first cycle of reset. After ``run_init`` the
+grant files are cleared and the free lists threaded. ``bist_ctrl`` goes to all eight
+wrappers, and ``bist_error`` is ordered grant 0, grant 1, command 0, command 1, ring 0,
+ring 1, SQE 0, SQE 1 from bit 0.
+
+Checks
+------
+
+The assertions sit at the end of each module, under ``ifndef SYNTHESIS``. In a run from
+random flops ``rst_n`` is itself a random flop output for the first cycles, so each module
+starts checking only once it has seen ``rst_n`` low at two edges running. The flag is a
+simulation variable and adds no logic. Without it, the top-level run ``resets`` stops at the
+first edge on a ring check. With it, no check of this part fires in that run with thirteen
+seeds of the random start.
+
+A lookup can come without a header event when its header fails framing as it leaves the
+aligner (*Unit interfaces*). The tracker turns such a lookup into a void request as it leaves D, which
+applies the budget it carried and sends no verdict. An earlier check asserted that every
+lookup in D has its event, and it fired on a framing error behind an open grant (top-level
+run ``errors``, seed 3). The check was wrong, and it now asserts the other direction: every
+header event meets a lookup of its connection in D. The fatal error that follows is ordered
+like a BUDGET write, so that a lookup made after it finds the connection closed.
+
+Results
+-------
+
+The unit bench drives ``ntrx_protocol`` alone with a model of the front end, the placement
+unit and the controller (runs capsules, exhaustion, errors, latency, rate_r2t,
+rate_capsule, rings, flow, small, slots and single). It runs in Verilator and in the
+four-state simulator. Every verdict that places data is checked for ``vrd_offset`` equal to
+DATAO, and every slot read for the address, buffer ID, R2TO and R2TL of the grant that took
+the slot. The run slots has sixteen connections on both rings with several grants a command
+and reads the slot at every verdict. It fails unless a rewrite has met a head read, a
+placement read and a post on its macro, and two rewrites have come back to back on one macro
+(default seed: 312 rewrites, 13 back to back, 40, 118 and 59 meetings). The errors run has a
+lookup without an event behind an open grant, followed by a framing error and a PDU that
+must find the connection closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - figure
+     - result
+     - case
+   * - ``h2c_to_r2t_cycles``
+     - 7
+     - last PDU of a command with a second write queued, both rings and grant files, one to
+       four PDUs a grant, 256 KB write, lookup cycle counted as 1
+   * - ``cycles_per_r2t``
+     - 2.07 (fails the 2.0 limit)
+     - 16 even connections, 512-byte buffers, one PDU a grant
+   * - ``cycles_per_capsule``
+     - 3.4
+     - writes and other commands alternating on four connections
+
+Synthesis of the part alone at the SS corner with a 1.0 ns clock gives 30,574 cells, of
+which 7,881 are flops and clock gates, and meets the clock in the layout estimate (27,431 and
+7,295 before the rewrite). Most of the growth is in the rings: the address and buffer ID of
+the head queues (292 flops), the rewrite register (119 flops) and the second free-slot
+search. The verdict queue carries 18 more bits for ``vrd_offset``.
+
+The synthesis trades all spare time for area, so every path ends near zero slack in the
+flow's own run, whatever its depth. To see whether the tracker's paths can keep 80 ps, we
+synthesized the part with a margin of 80 ps on every path into or out of the tracker (an
+analysis setting only). The part then meets the clock with 4 ps to spare at normal effort.
+Before the changes below it missed by 44 ps. The worst such paths are the word update in
+U (``u_after_w`` to ``w_word``) and the bytes left in D.
+
+- The register file bank of a waiting request and whether its connection sits in stages C
+  to W are kept with it in the skid, and the fields that enter stage A follow the lookup
+  valid alone. This takes the parity tree and four compares off the read enable path.
+- The command write buffer's count sees drains a cycle late, which takes the grant word
+  read data off the count.
+
+In a trial placement of the whole block with these changes (normal synthesis), the tracker's
+paths still lead the list at 12 to 30 ps. A margin kept by the synthesis alone did not carry
+through placement. The word update in U and the bytes left in D need the grant sizing or
+the forwarding moved out of their stage to gain 80 ps, and either costs a cycle of the
+seven.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - module, synthesized alone
+     - cells
+     - flops
+     - plan
+   * - ``ntrx_capsule_handler``
+     - 4,760
+     - 1,971
+     - 3,000
+   * - ``ntrx_solicit_tracker``
+     - 7,428
+     - 2,038
+     - 3,500
+   * - ``ntrx_r2t_scheduler``
+     - 10,313
+     - 2,220
+     - 3,000
+   * - ``ntrx_desc_rings``
+     - 7,949
+     - 1,652
+     - 1,500
+
+The plan did not count the inverter that the kit's flops, which have only an inverted
+output, need for each of the 7,300 flops. The largest stores are the staging details (64
+entries of connection, class and TTAG answer), the 512-bit output register, the free
+bitmaps (512 bits), the command write buffer (8 x 73 bits), the pipeline's entry copies and
+the queues.
+
+Open items
+----------
+
+- The close sequence of *Grant protocol models* is not built. A grant cut by a close sends
+  no record, and its slot, its budget units and the TTAGs of the writes queued behind it
+  stay held until reset. A BUDGET write that reopens a connection clears its units in use,
+  so late returns of the old session saturate at zero.
+- The rate case gives 2.07 cycles per R2T in Verilator and 2.10 in the four-state
+  simulator, over the limit of 2.0, because every grant now costs four ring macro accesses.
+  Another place for R2TO and R2TL, or a shorter posted list, is needed to get back under 2.
+- The tracker's word update in U and bytes left in D keep less than 80 ps in placement
+  (above).
+- LAST_PDU is not checked, so ``h2c_last_pdu`` is not used.
+- A fatal error found in U can be followed by up to three headers of the same transfer
+  already in the pipeline. Each is treated as a new transfer and gets code 7.
