@@ -18,9 +18,11 @@ module ntrx_virus_dump;
     $dumpvars(0, tb.dut);
     $display("virus: dump from %0.1f ns", $realtime);
     #(to_ns - from_ns);
-    $dumpoff;
-    $dumpflush;
     $display("virus: dump ends at %0.1f ns", $realtime);
+
+    // The SAIF writer ignores $dumpoff, so the run stops here. Toggle counts then cover the
+    // window alone, while the T0 and T1 times also hold the time before it.
+    $finish;
   end
 
 endmodule

@@ -76,8 +76,9 @@ bench-clean:
 	rm -rf $(BENCH_DIR)/obj $(BENCH_DIR)/logs
 
 # POWER VIRUS
-# The workload run is made twice: once to find its virus window, once in a traced build whose
-# wrapper dumps the design over that window only. The bench itself writes no files.
+# The workload run is made twice: once to pass and find its virus window, once in a traced
+# build whose wrapper dumps the design over that window and stops at its end. The bench
+# itself writes no files.
 VIRUS_DIR ?= build/virus
 
 .PHONY: virus
@@ -97,7 +98,7 @@ virus: $(BENCH_BIN) $(VIRUS_DIR)/obj/Vntrx_virus_dump
 	@test $$(wc -l < $(VIRUS_DIR)/window.txt) -eq 2 || { echo "virus: no window in the workload run"; exit 1; }
 	$(VIRUS_DIR)/obj/Vntrx_virus_dump $(BENCH_ARGS_workload) +period_ns=$(BENCH_PERIOD) +dump=$(VIRUS_DIR)/virus.saif \
 	  +dump_from_ns=$$(awk '/start/ { print $$2 }' $(VIRUS_DIR)/window.txt) \
-	  +dump_to_ns=$$(awk '/end/ { print $$2 }' $(VIRUS_DIR)/window.txt) > $(VIRUS_DIR)/dump.log 2>&1; \
-	  test "$$(grep -v "^- " $(VIRUS_DIR)/dump.log | tail -n 1)" = "BENCH PASS" || { echo "virus: traced workload run failed"; exit 1; }
+	  +dump_to_ns=$$(awk '/end/ { print $$2 }' $(VIRUS_DIR)/window.txt) > $(VIRUS_DIR)/dump.log 2>&1
+	@! grep -q -e 'BENCH FAIL' -e '^ERROR' -e '%Error' $(VIRUS_DIR)/dump.log || { echo "virus: traced workload run failed"; exit 1; }
 	@grep -q 'virus: dump ends' $(VIRUS_DIR)/dump.log || { echo "virus: dump did not reach the window's end"; exit 1; }
 	@echo "virus: $(VIRUS_DIR)/virus.saif over $$(tr '\n' ' ' < $(VIRUS_DIR)/window.txt)"
