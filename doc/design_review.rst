@@ -1,13 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before any design work by readers who had only the requirements, the
-plan and the limits, and who worked concrete cases through it. A second reading of the plan
-added cases S1 to S5. Each row gives the failing case, its severity, the fix or the reason
-for none, and the test or run that covers it. Runs of the testbench are named by their
-plusargs (*Verification plan*). Every run exists and is self-checking, but at this stage all of
-them fail on the design for the reasons in the pending list, so no row is closed by a passing
-run yet.
+The review findings R1 to R14 were raised against the plan before design work began, and a
+second reading of the plan added cases S1 to S5. Each row gives the failing case, its
+severity, the fix or the reason for none, and the test or run that covers it. Runs of the
+testbench are named by their plusargs (*Verification plan*). Since commit d9b165d every run
+passes but ``test=rate_control``, which misses the capsule rate (see the pending list), so a
+row that names another run is covered by a passing run.
 
 .. list-table::
    :header-rows: 1

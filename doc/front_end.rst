@@ -51,19 +51,23 @@ cycle, and its event three cycles later:
    * - T+3
      - ``h2c_valid`` and its fields are high for one cycle, straight from flops
 
-The lookup is computed from the skid register and aligner state with no register in
-between. Synthesis puts its arrival at about 0.67 ns, and ``h2c_lookup_conn`` at about
-0.29 ns. The tracker should therefore start the grant read from ``h2c_lookup_conn`` and
-register ``h2c_lookup_valid`` rather than gate the read with it.
+The lookup is computed from the skid's head slot and aligner state with no register in
+between. ``h2c_lookup_conn`` comes straight from the head slot. In the synthesized netlist,
+timed without wires and with the aligner kept as a module, ``h2c_lookup_valid`` arrives at
+about 0.47 ns. The tracker should therefore start the grant read from ``h2c_lookup_conn``
+and register ``h2c_lookup_valid`` rather than gate the read with it.
 
 Skid buffer
 -----------
 
-Every receive input is registered straight into one of two slots, each on its own clock
-gate. ``rx_tready`` is a flop that is high while at most one beat waits and ``ports_open`` is
-high. A third register keeps the beat taken last, loaded through a clock gate on each take,
-because headers and data straddle two beats. The aligner sees the head slot through a 2:1
-multiplexer and the previous beat straight from its register.
+The skid has a head slot, which holds the beat the aligner works on, and a spare slot, each
+on its own clock gate. A beat goes into the head slot when that is empty or being taken, and
+otherwise into the spare slot, which moves to the head on the next take. The aligner's take
+thus only enables the head slot's clock gate, and the aligner reads the head beat straight
+from flops, with no multiplexer and no pointer of high fan-out in its path. ``rx_tready`` is
+a flop that is high while at most one beat waits and ``ports_open`` is high. A third
+register keeps the beat taken last, loaded through a clock gate on each take, because
+headers and data straddle two beats.
 
 The in-transfer flag follows every accepted beat and is reset by ``por_n`` only. While
 ``rst_n`` is low the discard flag copies it, so after an engine reset the beats up to and
@@ -82,10 +86,17 @@ nothing of it is left, and otherwise passes over the same beat again.
   merged with bytes kept from the previous beat when the common header straddles. Type,
   flags, HLEN, PDO and PLEN give the kind, the header length sent on the header channel
   and the framing verdict, all registered.
-- **Marks.** One cycle after the fields, three adders give the beat and lane of the last
-  PDU byte, the last data byte and the first DDGST byte, relative to the PDU's first beat.
-  Flags that say whether each lies in the head beat are compared for both outcomes of the
-  take and chosen by it.
+- **Marks.** One cycle after the fields, the lanes of the last PDU byte, the last data byte
+  and the first DDGST byte are registered. The beat of the last byte is PLEN's beat count
+  plus a carry of -1, 0 or 1 from the low five bits and the start lane, so no adder spans
+  PLEN. The data end and the digest lie in the last byte's beat or the one before it, which
+  a flag of each PDU records.
+- **End flags.** Three flags say whether the last byte lies in the head beat or in one of
+  the two beats after it. A take shifts them, so the flags that say whether the last byte,
+  the data end and the digest lie in the head beat are loaded from flops chosen by the take.
+  The third flag is refilled by comparing PLEN's beat count with a beat counter that starts
+  with the carry taken off. In the pass after the fields the head beat is at most the PDU's
+  third, so the first flags need only PLEN's low beat bits.
 - **Header channel.** PDU bytes from 0, in 32-byte items with first, last, byte count and
   lane mask, up to 24 or 28 bytes for H2CData, 72 or 76 for a capsule, 64 for ICReq and
   PLEN or 64 for H2CTermReq. A control PDU's entry is released by an end item at its last
@@ -100,6 +111,12 @@ nothing of it is left, and otherwise passes over the same beat again.
   beats. The last data beat waits in the output register, not valid, until the digest is
   complete. The data unit checks each PDU as its beats are taken, and ``ddgst_valid`` pulses
   three cycles after the last beat is taken.
+
+The lane where the next fields start (the start lane, or the next PDU's lane when the
+current one ends in the head beat) is a register of its own, also kept one-hot, loaded from
+the next values of its sources. The field rotation then selects with flops of small fan-out.
+Whether an H2CData PDU carries data is decided from the registered fields in the pass after
+them.
 
 An H2CData header that ends in the beat where its PDU starts leaves in that pass with its
 lookup. If it cannot (another header item in the same pass, a verdict outstanding or a
@@ -136,10 +153,13 @@ check compares against a value advanced by the same amount.
 
 - Header unit: the header is fed with its HDGST, and a correct header leaves the register
   at the CRC32C residue. The expected value is a table of 32 constants indexed by the byte
-  count of the last beat. The check is ready in the cycle after the last beat.
+  count of the last beat, looked up and registered beside the beat tree. The check is ready
+  in the cycle after the last beat.
 - Data unit: the data is fed without its DDGST, which arrives beside the last beat. The
-  received digest, inverted, is advanced by the padding through conditional 16, 8, 4, 2 and
-  1 byte zero advances over three stages. The check is ready two cycles after the last beat.
+  received digest, inverted, is advanced by the padding over three stages: 0, 8, 16 or
+  24 bytes, then 0, 2, 4 or 6 bytes, each a single XOR tree chosen by two bits of the
+  padding, and the last byte by comparing both outcomes. The check is ready two cycles after
+  the last beat.
 
 The aligner registers the lane mask beside the byte count, which keeps the count's decode
 out of the 256-bit XOR tree.
@@ -182,6 +202,12 @@ offers BUDGET on ``cfg_budget_*``. The next write, and the next PDU, wait until 
 MAX_R2TL is written at once. The 512 enable flops sit in sixteen banks of sixteen
 connections, each bank on a clock gate that runs only for a write to it or in reset.
 
+The parser reads the enables of the connection in the header register. They are read when
+that register loads, from the head beat's connection, and kept in two flops beside it. A
+capsule header can wait in the register while the writes of a configuration transfer finish,
+so a write to the held connection also updates the copy. An error item loads with its PDU's
+connection rather than the head beat's, and nothing reads its enables.
+
 Throughput
 ----------
 
@@ -207,7 +233,10 @@ to 69 bytes and 300 random lengths up to 4,096, each with a correct and a one-bi
 digest. ``ntrx_front_tb`` replays streams written by ``ntrx_front_cases.py``, whose model
 gives the expected events, entries, errors, budget writes, data beats and verdicts. It checks
 every event against a lookup exactly three cycles earlier, no lookup while ``h2c_hold`` is
-high, and handshake stability on every output.
+high, and handshake stability on every output. Once the first reset is done it also checks
+the registers that are kept beside their sources: the field lane and its one-hot copy, the
+start lane's complements, the head beat being at most the PDU's third in the pass after the
+fields, and the digest enables held for the header register.
 
 .. list-table::
    :header-rows: 1
@@ -228,19 +257,20 @@ high, and handshake stability on every output.
      - 256-byte H2CData one per transfer, and 256 to 700 bytes packed, digests on and off
    * - ``capsules``
      - back-to-back capsules with HDGST in one transfer
+   * - ``config_capsule``
+     - configuration transfers whose last write flips the header digest enable of the
+       connection whose capsule follows at once
 
 ``tb/unit/ntrx_front_tb.sh BUILD_DIR "SEEDS"`` builds the bench with Verilator and runs
-each seed of ``mixed`` with three ready and gap settings and of ``engine_reset``, then the
-rate runs. Seeds 1 to 13 and 20 to 70 passed in Verilator, a sample of them also in the
-simulator, and the rates came to 1.000 beats per cycle for the three H2CData streams and
-4.000 cycles per capsule.
+each seed of ``mixed`` with three ready and gap settings, of ``engine_reset``, and of
+``config_capsule`` with two settings, then the rate runs. Seeds 1 to 13 and 20 to 70 passed
+in Verilator, a sample of them also in the simulator, and the rates came to 1.000 beats per
+cycle for the three H2CData streams and 4.000 cycles per capsule.
 
 Size and timing
 ---------------
 
-Synthesis at the SS corner with LVT and RVT cells, with the hierarchy kept and the internal
-ports left unconstrained, meets a clock of 850 ps, so every internal path is within about
-0.85 ns at 1.0 GHz. These figures are estimates before placement.
+The cell counts come from a synthesis of the whole design with the front-end modules kept.
 
 .. list-table::
    :header-rows: 1
@@ -249,26 +279,28 @@ ports left unconstrained, meets a clock of 850 ps, so every internal path is wit
    * - module
      - cells
    * - ``ntrx_rx_skid``
-     - 1,425
+     - 1,963
    * - ``ntrx_pdu_aligner``
-     - 6,792
+     - 5,142
    * - ``ntrx_byte_funnel`` (two)
-     - 3,976
+     - 3,262
    * - ``ntrx_crc32c``, data
-     - 3,656
+     - 3,502
    * - ``ntrx_crc32c``, header
-     - 3,312
+     - 2,909
    * - ``ntrx_pdu_parser``
-     - 2,928
+     - 2,672
    * - ``ntrx_config``
-     - 1,644
+     - 2,086
    * - total
-     - 23,774 (21,434 flattened)
+     - 21,536
 
-The longest paths run from the received digest through the data unit's 16 and 8 byte
-advances, from the aligner's state through the header funnel into the header register, and
-from the header register through the header unit's XOR tree, each at about 0.78 to 0.81 ns.
+Placed at the SS corner with estimated wires, the flags that say whether the last byte, the
+data end and the digest lie in the head beat keep more than 140 ps of slack. The front end's
+closest paths, at 30 to 60 ps, are the header unit's XOR tree, the framing checks behind the
+field rotation, the held digest enables, and the lookup into the protocol part. They move by
+some 40 ps from one synthesis to the next with no change to their logic.
 
-The two funnels alone take about 4,000 cells, a 2:1 multiplexer for the merge and five
+The two funnels alone take over 3,000 cells, a 2:1 multiplexer for the merge and five
 rotation levels on 256 bits each, so the aligner comes out well above a one-funnel estimate.
 The 25 clock gates save about 1,800 enable multiplexers.

@@ -12,8 +12,10 @@ module ntrx_config (
   input  logic [5:0] write_value,
   output logic       busy,              // a BUDGET write waits for the protocol part
 
-  // DIGEST ENABLES
-  input  logic [7:0] read_conn,
+  // DIGEST ENABLES OF THE HEADER REGISTER'S CONNECTION
+  input  logic       read_load,         // the header register loads
+  input  logic [7:0] read_load_conn,    // connection of the head beat
+  input  logic [7:0] read_conn,         // connection in the header register
   output logic       read_hdgst,
   output logic       read_ddgst,
 
@@ -68,8 +70,29 @@ module ntrx_config (
     end
   end
 
-  assign read_hdgst = enables[read_conn][0];
-  assign read_ddgst = enables[read_conn][1];
+  // The enables are read when the header register loads and kept beside it, so the parser
+  // sees them from flops. A write to the held connection updates the copy, because a capsule
+  // header can wait in the register while configuration writes finish. An error item loads
+  // with the connection of its PDU, not of the head beat, and nothing reads its enables.
+  logic [1:0] read_enables;
+  logic       read_hit;
+
+  assign read_hit = write && write_conn_ctrl;
+
+  always_ff @(posedge clk) begin
+    if (read_load) begin
+      if (read_hit && write_conn == read_load_conn) begin
+        read_enables <= write_value[5:4];
+      end else begin
+        read_enables <= enables[read_load_conn];
+      end
+    end else if (read_hit && write_conn == read_conn) begin
+      read_enables <= write_value[5:4];
+    end
+  end
+
+  assign read_hdgst = read_enables[0];
+  assign read_ddgst = read_enables[1];
 
   // BUDGET TO THE PROTOCOL PART
   always_ff @(posedge clk) begin

@@ -82,8 +82,10 @@ module ntrx_crc32c #(
 
   localparam logic [32*256-1:0] BEAT_ROWS   = beat_rows();
   localparam logic [32*32-1:0]  ADVANCE_32  = advance_rows(32);
+  localparam logic [32*32-1:0]  ADVANCE_24  = advance_rows(24);
   localparam logic [32*32-1:0]  ADVANCE_16  = advance_rows(16);
   localparam logic [32*32-1:0]  ADVANCE_8   = advance_rows(8);
+  localparam logic [32*32-1:0]  ADVANCE_6   = advance_rows(6);
   localparam logic [32*32-1:0]  ADVANCE_4   = advance_rows(4);
   localparam logic [32*32-1:0]  ADVANCE_2   = advance_rows(2);
   localparam logic [32*32-1:0]  ADVANCE_1   = advance_rows(1);
@@ -151,39 +153,48 @@ module ntrx_crc32c #(
   if (DIGEST_INLINE) begin : g_inline
 
     // CHECK AGAINST THE RESIDUE
-    logic [5:0]  s1_bytes;
+    // The residue is looked up from the byte count a stage early, which leaves the compare
+    // alone behind the register update.
     logic [31:0] expected;
-
-    always_ff @(posedge clk) begin
-      if (in_valid) begin
-        s1_bytes <= in_bytes;
-      end
-    end
+    logic [31:0] s1_expected;
 
     always_comb begin
       expected = '0;
       for (int n = 1; n <= 32; n++) begin
-        if (s1_bytes == 6'(n)) begin
+        if (in_bytes == 6'(n)) begin
           expected = RESIDUE[n*32+:32];
         end
       end
     end
 
+    always_ff @(posedge clk) begin
+      if (in_valid) begin
+        s1_expected <= expected;
+      end
+    end
+
     assign check_valid = s1_valid && s1_last;
-    assign check_good  = (state == expected);
+    assign check_good  = (state == s1_expected);
 
   end else begin : g_separate
 
     // EXPECTED REGISTER, ADVANCED BY THE PADDING
+    // Two bits of the padding at a time pick one of four advances, each a single XOR tree.
     logic [4:0]  pad;
     logic [31:0] target_in;
-    logic [31:0] target_16;
     logic [31:0] target_8;
 
     assign pad       = 5'(6'd32 - in_bytes);
     assign target_in = ~in_digest;
-    assign target_16 = pad[4] ? apply(ADVANCE_16, target_in) : target_in;
-    assign target_8  = pad[3] ? apply(ADVANCE_8, target_16) : target_16;
+
+    always_comb begin
+      case (pad[4:3])
+        2'd0:    target_8 = target_in;
+        2'd1:    target_8 = apply(ADVANCE_8, target_in);
+        2'd2:    target_8 = apply(ADVANCE_16, target_in);
+        default: target_8 = apply(ADVANCE_24, target_in);
+      endcase
+    end
 
     logic [2:0]  s1_pad;
     logic [31:0] s1_target;
@@ -195,11 +206,16 @@ module ntrx_crc32c #(
       end
     end
 
-    logic [31:0] target_4;
     logic [31:0] target_2;
 
-    assign target_4 = s1_pad[2] ? apply(ADVANCE_4, s1_target) : s1_target;
-    assign target_2 = s1_pad[1] ? apply(ADVANCE_2, target_4) : target_4;
+    always_comb begin
+      case (s1_pad[2:1])
+        2'd0:    target_2 = s1_target;
+        2'd1:    target_2 = apply(ADVANCE_2, s1_target);
+        2'd2:    target_2 = apply(ADVANCE_4, s1_target);
+        default: target_2 = apply(ADVANCE_6, s1_target);
+      endcase
+    end
 
     // STAGE 3: COMPARE
     logic        s2_valid;
@@ -223,12 +239,15 @@ module ntrx_crc32c #(
       end
     end
 
-    logic [31:0] target_1;
+    // Both outcomes of the last padding byte are compared, and the padding only picks one.
+    logic match_plain;
+    logic match_advanced;
 
-    assign target_1 = s2_pad ? apply(ADVANCE_1, s2_target) : s2_target;
+    assign match_plain    = (s2_state == s2_target);
+    assign match_advanced = (s2_state == apply(ADVANCE_1, s2_target));
 
     assign check_valid = s2_valid;
-    assign check_good  = (s2_state == target_1);
+    assign check_good  = s2_pad ? match_advanced : match_plain;
 
   end
 

@@ -104,6 +104,7 @@ module ntrx_front (
   logic         hdr_error;
   logic [3:0]   hdr_code;
   logic [7:0]   hdr_conn;
+  logic         hdr_load;
   logic [1:0]   hdr_transfer;
   logic         hdr_fault;
   logic         verdict_valid;
@@ -144,6 +145,7 @@ module ntrx_front (
     .hdr_error        (hdr_error),
     .hdr_code         (hdr_code),
     .hdr_conn         (hdr_conn),
+    .hdr_load         (hdr_load),
     .hdr_transfer     (hdr_transfer),
     .hdr_fault        (hdr_fault),
     .verdict_valid    (verdict_valid),
@@ -276,6 +278,8 @@ module ntrx_front (
     .write_conn       (cfg_write_conn),
     .write_value      (cfg_write_value),
     .busy             (cfg_busy),
+    .read_load        (hdr_load),
+    .read_load_conn   (beat_conn),
     .read_conn        (hdr_conn),
     .read_hdgst       (cfg_read_hdgst),
     .read_ddgst       (cfg_read_ddgst),

@@ -32,6 +32,7 @@ module ntrx_pdu_aligner (
   output logic         hdr_error,
   output logic [3:0]   hdr_code,
   output logic [7:0]   hdr_conn,
+  output logic         hdr_load,      // the header register loads at this edge
   output logic [1:0]   hdr_transfer,
   output logic         hdr_fault,     // the H2CData header sent last cycle fails framing
 
@@ -82,8 +83,8 @@ module ntrx_pdu_aligner (
   logic        pdu_marks;
   logic [4:0]  pdu_start;
   logic [7:0]  pdu_conn;
-  logic [27:0] pdu_beat;        // head beat, counted from the PDU's first beat
-  logic [1:0]  pdu_near;        // pdu_beat saturated at 3
+  logic [27:0] beat_ahead;      // head beat plus three, less the last byte's carry
+  logic [1:0]  pdu_near;        // head beat saturated at 3
   logic [8:0]  pdu_avail;       // PDU bytes up to the end of the head beat, saturated
   logic [7:0]  field_mask;
   logic [63:0] field_bytes;
@@ -97,14 +98,15 @@ module ntrx_pdu_aligner (
   logic [6:0]  pdu_hext;        // header channel length
   logic [4:0]  pdu_data_lane;
 
-  logic [27:0] last_beat;
   logic [4:0]  last_lane;
   logic [4:0]  next_lane;
-  logic [27:0] data_end_beat;
   logic [4:0]  data_end_lane;
-  logic [27:0] digest_beat;
   logic [4:0]  digest_lane;
-  logic        last_here;
+  logic        data_end_behind; // data end lies one beat before the last byte
+  logic        digest_behind;   // digest starts one beat before the last byte
+  logic        last_here;       // last byte in the head beat
+  logic        last_next;       // in the beat after it
+  logic        last_after;      // two beats after it
   logic        data_end_here;
   logic        digest_here;
 
@@ -141,6 +143,12 @@ module ntrx_pdu_aligner (
   assign beat_end   = in_last ? in_bytes : 6'd32;
   assign avail_kept = pdu_avail - 9'(6'd32 - beat_end);
 
+  // The PDU may end in the head beat, or within its digest after it. Only a last beat keeps
+  // fewer bytes than pdu_avail, and that case holds the beat anyway.
+  logic plen_near;
+
+  assign plen_near = (pdu_plen[31:10] == 22'd0) && (pdu_plen[9:0] <= 10'(pdu_avail) + 10'd4);
+
   // OUTPUT REGISTER STATE
   logic hdr_free;
   logic adata_free;
@@ -163,6 +171,7 @@ module ntrx_pdu_aligner (
   // The fields come from one rotation of the head beat: at the PDU's start lane, or where the
   // current PDU ends in this beat. Bytes taken from the previous beat are already registered.
   logic [4:0]  field_lane;
+  logic [31:0] field_hot;       // field_lane as one bit per lane
   logic [7:0]  known_mask;
   logic [63:0] rotated;
   logic [63:0] fields;
@@ -170,12 +179,26 @@ module ntrx_pdu_aligner (
   logic [5:0]  new_kept;
   logic        new_complete;
 
-  assign field_lane = (pdu_marks && last_here) ? next_lane : pdu_start;
+  // The lane is a register of its own, loaded with the next values of its sources, and is also
+  // kept one-hot. The rotation then selects with single flops of small fan-out, and no decode
+  // of the lane lies in its path.
+  function automatic logic [31:0] lane_hot(input logic [4:0] lane);
+    return 32'd1 << lane;
+  endfunction
+
+  logic       marks_next;
+  logic [4:0] start_next;
+  logic [4:0] next_lane_next;
+  logic       last_here_next;
+
   assign known_mask = phase_straddle ? field_mask : 8'd0;
 
   always_comb begin
+    rotated = '0;
     for (int j = 0; j < 8; j++) begin
-      rotated[j*8+:8] = in_data[((32'(field_lane) + j) % 32)*8+:8];
+      for (int lane = 0; lane < 32; lane++) begin
+        rotated[j*8+:8] |= field_hot[lane] ? in_data[((lane + j) % 32)*8+:8] : 8'd0;
+      end
     end
     for (int j = 0; j < 8; j++) begin
       fields[j*8+:8] = known_mask[j] ? field_bytes[j*8+:8] : rotated[j*8+:8];
@@ -205,8 +228,6 @@ module ntrx_pdu_aligner (
   logic [3:0]  new_fault;
   logic [6:0]  new_hext;
   logic [8:0]  new_header_digest;
-  logic [9:0]  new_data_room;
-  logic        new_has_data;
   logic [7:0]  new_mask;
 
   assign new_type  = fields[7:0];
@@ -254,8 +275,12 @@ module ntrx_pdu_aligner (
     end
   end
 
-  assign new_data_room = 10'(new_pdo) + (new_ddgst ? 10'd4 : 10'd0);
-  assign new_has_data  = (new_kind == KIND_H2C) && (new_plen > 32'(new_data_room));
+  // Whether the PDU carries data is decided from the registered fields, in the pass after
+  // them, which keeps a wide compare off the rotation's path.
+  logic [9:0] data_room;
+
+  assign data_room    = 10'(pdu_pdo) + (pdu_ddgst ? 10'd4 : 10'd0);
+  assign pdu_has_data = (pdu_kind == KIND_H2C) && (pdu_plen > 32'(data_room));
 
   // SHORT PDUS
   // A PDU under 64 bytes may end in the beat where it starts, so that beat is held until its
@@ -271,7 +296,7 @@ module ntrx_pdu_aligner (
     for (int f = 0; f < 9; f++) begin
       short_at[f] = (in_data[(f+5)*8+:24] == 24'd0) && (in_data[(f+4)*8+6+:2] == 2'd0);
     end
-    short_fresh = (field_lane <= 5'd8) && short_at[field_lane[3:0]];
+    short_fresh = |(field_hot[8:0] & short_at);
     for (int j = 4; j < 8; j++) begin
       straddle_plen[j-4] = field_mask[j] ? field_bytes[j*8+:8]
                          : in_data[(4'(pdu_start[2:0]) + 4'(j) - 4'd8) % 8 * 8 +: 8];
@@ -392,8 +417,8 @@ module ntrx_pdu_aligner (
   logic data_use_previous;
   logic data_before;        // the data starts ahead of the head beat
 
-  // A data beat starts in the previous beat once the data has started before this one. That is
-  // kept in a register so that the funnel's select comes straight from flops.
+  // A data beat starts in the previous beat once the data has started before this one.
+  assign data_before       = (9'(pdu_pdo) + 9'd32 < pdu_avail);
   assign data_use_previous = (pdu_data_lane != 5'd0) && (data_running || data_before);
 
   // DIGEST CAPTURE
@@ -499,7 +524,7 @@ module ntrx_pdu_aligner (
 
       // current PDU
       if (phase_wait) begin
-        wait_marks = in_last || ({1'b0, pdu_plen} <= 33'(avail_kept) + 33'd4);
+        wait_marks = in_last || plen_near;
       end
 
       if ((phase_wait || phase_marks) && !wait_marks) begin
@@ -628,6 +653,7 @@ module ntrx_pdu_aligner (
   assign header_load      = send_header || send_new_header || send_new_first || send_end || send_config
                          || send_cut_error || send_fault;
   assign header_last_sent = send_new_header || (send_header && header_is_last && !pdu_control) || send_end;
+  assign hdr_load         = header_load;
 
   // The digest units take their lane mask ready-made beside the count.
   function automatic logic [31:0] lanes(input logic [5:0] count);
@@ -814,48 +840,100 @@ module ntrx_pdu_aligner (
   end
 
   // MARKS
-  // Each mark is PLEN plus a small signed offset from the start lane, one adder each.
-  logic              data_digest;
-  logic signed [6:0] last_adjust;
-  logic signed [6:0] data_end_adjust;
-  logic signed [6:0] digest_adjust;
-  logic [32:0]       last_offset;
-  logic [32:0]       data_end_offset;
-  logic [32:0]       digest_offset;
-  logic [27:0]       beat_plus_one;
+  // The last byte is the start lane plus PLEN less one. Its beat is PLEN's beat count plus a
+  // carry of -1, 0 or 1 from the low five bits. The beat counter starts with the carry taken
+  // off, so it meets PLEN's beat count itself and no adder spans PLEN. The data end and the
+  // digest lie at most four bytes before the last byte, in its beat or the one before.
+  logic        data_digest;
+  logic [5:0]  start_sum;
+  logic        last_below;
+  logic        last_above;
+  logic [3:0]  last_low_lane;  // last byte in lane k
+  logic [4:0]  last_lane_new;
+  logic [3:0]  ahead_new;
 
-  assign data_digest     = pdu_ddgst && pdu_has_data;
-  assign last_adjust     = 7'(pdu_start) - 7'sd1;
-  assign data_end_adjust = 7'(pdu_start) - (data_digest ? 7'sd5 : 7'sd1);
-  assign digest_adjust   = 7'(pdu_start) - (data_digest ? 7'sd4 : 7'sd0);
-  assign last_offset     = 33'(pdu_plen) + 33'(last_adjust);
-  assign data_end_offset = 33'(pdu_plen) + 33'(data_end_adjust);
-  assign digest_offset   = 33'(pdu_plen) + 33'(digest_adjust);
-  assign beat_plus_one   = pdu_beat + 28'd1;
+  // The carry and the low lanes of the last byte are compares of PLEN's low bits with values
+  // kept beside the start lane, so they need no adder.
+  logic [5:0]  start_room;       // 32 less the start lane
+  logic [4:0]  plen_for_lane [4]; // PLEN's low bits that put the last byte in lane k
 
-  // Both outcomes of the take are compared ahead of it, which keeps the take off the compare.
-  logic last_stay;
-  logic last_move;
-  logic data_end_stay;
-  logic data_end_move;
-  logic digest_stay;
-  logic digest_move;
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      last_low_lane[k] = (pdu_plen[4:0] == plen_for_lane[k]);
+    end
+  end
+
+  assign data_digest   = pdu_ddgst && pdu_has_data;
+  assign start_sum     = 6'(pdu_plen[4:0]) + 6'(pdu_start);
+  assign last_below    = (pdu_plen[4:0] == 5'd0) && (pdu_start == 5'd0);
+  assign last_above    = (6'(pdu_plen[4:0]) > start_room);
+  assign last_lane_new = start_sum[4:0] - 5'd1;
+  assign ahead_new     = 4'(pdu_near) + (last_below ? 4'd4 : last_above ? 4'd2 : 4'd3) + 4'(in_take);
+
+  // In the pass after the fields the head beat is at most the PDU's third, so the first flags
+  // need only PLEN's low beat bits and a zero test on the rest.
+  logic       plen_small;
+  logic [3:0] near_beat;
+  logic [3:0] last_near;      // last byte that many beats after the head beat
+
+  assign plen_small = (pdu_plen[31:8] == 24'd0);
+  assign near_beat  = 4'(pdu_near);
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      if (last_below) begin
+        last_near[k] = plen_small && (4'(pdu_plen[7:5]) == near_beat + 4'(k) + 4'd1);
+      end else if (last_above) begin
+        last_near[k] = plen_small && (4'(pdu_plen[7:5]) == near_beat + 4'(k) - 4'd1);
+      end else begin
+        last_near[k] = plen_small && (4'(pdu_plen[7:5]) == near_beat + 4'(k));
+      end
+    end
+  end
+
+  // END FLAGS
+  // The last byte has a flag for the head beat and the two beats after it, which shift on a
+  // take, so the take only chooses between flops. The compare that refills the third flag
+  // takes both sides straight from registers.
+  logic data_end_behind_new;
+  logic digest_behind_new;
+
+  assign data_end_behind_new = data_digest && (|last_low_lane);
+  assign digest_behind_new   = data_digest && (|last_low_lane[2:0]);
 
   always_comb begin
     if (phase_wait) begin
-      last_stay     = (last_offset[32:5] == pdu_beat);
-      last_move     = (last_offset[32:5] == beat_plus_one);
-      data_end_stay = (data_end_offset[32:5] == pdu_beat);
-      data_end_move = (data_end_offset[32:5] == beat_plus_one);
-      digest_stay   = (digest_offset[32:5] == pdu_beat);
-      digest_move   = (digest_offset[32:5] == beat_plus_one);
+      next_lane_next = start_sum[4:0];
+      last_here_next = in_take ? last_near[1] : last_near[0];
     end else begin
-      last_stay     = (last_beat == pdu_beat);
-      last_move     = (last_beat == beat_plus_one);
-      data_end_stay = (data_end_beat == pdu_beat);
-      data_end_move = (data_end_beat == beat_plus_one);
-      digest_stay   = (digest_beat == pdu_beat);
-      digest_move   = (digest_beat == beat_plus_one);
+      next_lane_next = next_lane;
+      last_here_next = in_take ? last_next : last_here;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    next_lane <= next_lane_next;
+    last_here <= last_here_next;
+    if (phase_wait) begin
+      last_lane       <= last_lane_new;
+      data_end_lane   <= last_lane_new - (data_digest ? 5'd4 : 5'd0);
+      digest_lane     <= last_lane_new - (data_digest ? 5'd3 : 5'd31);
+      data_end_behind <= data_end_behind_new;
+      digest_behind   <= digest_behind_new;
+      last_next       <= in_take ? last_near[2] : last_near[1];
+      last_after      <= in_take ? last_near[3] : last_near[2];
+      if (in_take) begin
+        data_end_here <= data_end_behind_new ? last_near[2] : last_near[1];
+        digest_here   <= digest_behind_new ? last_near[2] : last_near[1];
+      end else begin
+        data_end_here <= data_end_behind_new ? last_near[1] : last_near[0];
+        digest_here   <= digest_behind_new ? last_near[1] : last_near[0];
+      end
+    end else if (in_take) begin
+      last_next     <= last_after;
+      last_after    <= (28'(pdu_plen[31:5]) == beat_ahead);
+      data_end_here <= data_end_behind ? last_after : last_next;
+      digest_here   <= digest_behind ? last_after : last_next;
     end
   end
 
@@ -871,6 +949,23 @@ module ntrx_pdu_aligner (
   assign pdu_begin       = pass_pdu && new_exists && !send_cut_error && (phase_straddle || !new_blocks || new_complete);
   assign pdu_new         = pdu_begin && !phase_straddle;
   assign verdict_current = (pending == 3'd1) && header_done;
+
+  assign marks_next = !pdu_restart && !pdu_new && (pdu_marks || (phase_wait && pdu_fault == ERR_NONE));
+  assign start_next = pdu_restart ? 5'd0 : pdu_begin ? field_lane : pdu_start;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || pdu_restart) begin
+      start_room <= 6'd32;
+      for (int k = 0; k < 4; k++) begin
+        plen_for_lane[k] <= 5'(k + 1);
+      end
+    end else if (pdu_begin) begin
+      start_room <= 6'd32 - 6'(field_lane);
+      for (int k = 0; k < 4; k++) begin
+        plen_for_lane[k] <= 5'(k + 1) - field_lane;
+      end
+    end
+  end
 
   // transfer and verdicts
   always_ff @(posedge clk) begin
@@ -911,6 +1006,8 @@ module ntrx_pdu_aligner (
       pdu_marks    <= 1'b0;
       pdu_fault    <= ERR_NONE;
       pdu_start    <= 5'd0;
+      field_lane   <= 5'd0;
+      field_hot    <= lane_hot(5'd0);
       header_beat  <= 2'd0;
       header_done  <= 1'b0;
       end_sent     <= 1'b0;
@@ -920,6 +1017,16 @@ module ntrx_pdu_aligner (
       digest_mask  <= 4'd0;
       tail_pending <= 1'b0;
     end else begin
+      pdu_marks  <= marks_next;
+      pdu_start  <= start_next;
+      field_lane <= (marks_next && last_here_next) ? next_lane_next : start_next;
+      if (marks_next && last_here_next) begin
+        field_hot <= phase_wait ? lane_hot(start_sum[4:0]) : lane_hot(next_lane);
+      end else if (pdu_restart) begin
+        field_hot <= lane_hot(5'd0);
+      end else if (!pdu_begin) begin
+        field_hot <= lane_hot(pdu_start);
+      end
       if (send_fault) begin
         pdu_fault <= ERR_NONE;
       end
@@ -947,18 +1054,13 @@ module ntrx_pdu_aligner (
       if (digest_capture) begin
         digest_mask <= digest_mask_now;
       end
-      if (phase_wait && pdu_fault == ERR_NONE) begin
-        pdu_marks <= 1'b1;
-      end
       if (in_take) begin
         data_sent <= 1'b0;
       end
       if (pdu_begin) begin
         pdu_fresh <= 1'b0;
-        pdu_start <= field_lane;
       end
       if (pdu_new) begin
-        pdu_marks    <= 1'b0;
         header_beat  <= 2'd0;
         header_done  <= 1'b0;
         end_sent     <= 1'b0;
@@ -979,8 +1081,6 @@ module ntrx_pdu_aligner (
       if (pdu_restart) begin
         pdu_fresh    <= 1'b1;
         pdu_fields   <= 1'b0;
-        pdu_marks    <= 1'b0;
-        pdu_start    <= 5'd0;
         header_beat  <= 2'd0;
         header_done  <= 1'b0;
         end_sent     <= 1'b0;
@@ -1014,21 +1114,11 @@ module ntrx_pdu_aligner (
     end
 
     if (phase_wait) begin
-      last_beat     <= last_offset[32:5];
-      last_lane     <= last_offset[4:0];
-      next_lane     <= last_offset[4:0] + 5'd1;
-      data_end_beat <= data_end_offset[32:5];
-      data_end_lane <= data_end_offset[4:0];
-      digest_beat   <= digest_offset[32:5];
-      digest_lane   <= digest_offset[4:0];
+      beat_ahead <= 28'(ahead_new);
+    end else if (in_take) begin
+      beat_ahead <= beat_ahead + 28'd1;
     end
-    last_here     <= in_take ? last_move : last_stay;
-    data_end_here <= in_take ? data_end_move : data_end_stay;
-    digest_here   <= in_take ? digest_move : digest_stay;
-
-    data_before <= in_take ? (9'(pdu_pdo) < pdu_avail) : (9'(pdu_pdo) + 9'd32 < pdu_avail);
     if (in_take) begin
-      pdu_beat  <= beat_plus_one;
       pdu_near  <= (pdu_near == 2'd3) ? 2'd3 : pdu_near + 2'd1;
       pdu_avail <= (pdu_avail > 9'd479) ? 9'd511 : pdu_avail + 9'd32;
     end
@@ -1039,19 +1129,16 @@ module ntrx_pdu_aligner (
       field_bytes <= fields;
     end
     if (pdu_new) begin
-      pdu_beat  <= in_take ? 28'd1 : 28'd0;
       pdu_near  <= in_take ? 2'd1 : 2'd0;
       pdu_avail <= 9'(new_avail) + (in_take ? 9'd32 : 9'd0);
     end
     if (pdu_begin && new_complete) begin
       pdu_kind      <= new_kind;
       pdu_ddgst     <= new_ddgst;
-      pdu_has_data  <= new_has_data;
       pdu_plen      <= new_plen;
       pdu_pdo       <= new_pdo;
       pdu_hext      <= new_hext;
       pdu_data_lane <= field_lane + new_pdo[4:0];
-      data_before   <= in_take ? (9'(new_pdo) < 9'(new_avail)) : (9'(new_pdo) + 9'd32 < 9'(new_avail));
     end
   end
 

@@ -25,7 +25,6 @@ module ntrx_rx_skid (
   output logic         out_config
 );
 
-  logic       read_pointer;
   logic [1:0] count;
   logic       in_transfer;     // survives rst_n
   logic       discard;
@@ -33,15 +32,13 @@ module ntrx_rx_skid (
   logic       accept;
   logic       store;
   logic       take;
-  logic       write_pointer;
   logic [1:0] count_next;
   logic [5:0] keep_bytes;
 
-  assign accept        = rx_tvalid && rx_tready;
-  assign store         = accept && !discard;
-  assign take          = out_valid && out_take;
-  assign write_pointer = read_pointer ^ count[0];
-  assign count_next    = count + 2'(store) - 2'(take);
+  assign accept     = rx_tvalid && rx_tready;
+  assign store      = accept && !discard;
+  assign take       = out_valid && out_take;
+  assign count_next = count + 2'(store) - 2'(take);
 
   // Kept lanes are contiguous from lane 0.
   always_comb begin
@@ -53,39 +50,47 @@ module ntrx_rx_skid (
     end
   end
 
-  // SLOTS
-  // Each slot and the previous beat sit on their own clock gate, which stands in for a load
-  // enable on every bit.
-  logic [255:0] slot_data  [2];
-  logic [5:0]   slot_bytes [2];
-  logic         slot_last  [2];
-  logic [8:0]   slot_user  [2];
+  // HEAD AND SPARE SLOTS
+  // The head slot is the beat the aligner works on, so its outputs come straight from flops
+  // and the take only enables the head's clock gate. A beat that arrives while the head is
+  // full waits in the spare slot, and moves to the head on the next take.
+  logic         head_clk;
+  logic         spare_clk;
+  logic [255:0] spare_data;
+  logic [5:0]   spare_bytes;
+  logic         spare_last;
+  logic [8:0]   spare_user;
+  logic [8:0]   head_user;
+  logic         spare_full;
 
-  for (genvar s = 0; s < 2; s++) begin : g_slot
-    logic         slot_clk;
-    logic [255:0] data;
-    logic [5:0]   bytes;
-    logic         last;
-    logic [8:0]   user;
+  assign spare_full = (count == 2'd2);
 
-    ntrx_clock_gate u_clock_gate (
-      .clk       (clk),
-      .enable    (store && write_pointer == 1'(s)),
-      .scan_en   (scan_en),
-      .gated_clk (slot_clk)
-    );
+  ntrx_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (take || (store && count == 2'd0)),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
 
-    always_ff @(posedge slot_clk) begin
-      data  <= rx_tdata;
-      bytes <= keep_bytes;
-      last  <= rx_tlast;
-      user  <= rx_tuser;
-    end
+  ntrx_clock_gate u_spare_gate (
+    .clk       (clk),
+    .enable    (store && count == 2'd1),
+    .scan_en   (scan_en),
+    .gated_clk (spare_clk)
+  );
 
-    assign slot_data[s]  = data;
-    assign slot_bytes[s] = bytes;
-    assign slot_last[s]  = last;
-    assign slot_user[s]  = user;
+  always_ff @(posedge head_clk) begin
+    out_data  <= spare_full ? spare_data : rx_tdata;
+    out_bytes <= spare_full ? spare_bytes : keep_bytes;
+    out_last  <= spare_full ? spare_last : rx_tlast;
+    head_user <= spare_full ? spare_user : rx_tuser;
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare_data  <= rx_tdata;
+    spare_bytes <= keep_bytes;
+    spare_last  <= rx_tlast;
+    spare_user  <= rx_tuser;
   end
 
   logic prev_clk;
@@ -104,13 +109,9 @@ module ntrx_rx_skid (
   // POINTERS AND READY
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_pointer <= 1'b0;
-      count        <= 2'd0;
-      rx_tready    <= 1'b0;
+      count     <= 2'd0;
+      rx_tready <= 1'b0;
     end else begin
-      if (take) begin
-        read_pointer <= !read_pointer;
-      end
       count     <= count_next;
       rx_tready <= ports_open && (count_next <= 2'd1);
     end
@@ -141,10 +142,7 @@ module ntrx_rx_skid (
 
   // HEAD BEAT
   assign out_valid  = (count != 2'd0);
-  assign out_data   = slot_data[read_pointer];
-  assign out_bytes  = slot_bytes[read_pointer];
-  assign out_last   = slot_last[read_pointer];
-  assign out_conn   = slot_user[read_pointer][7:0];
-  assign out_config = slot_user[read_pointer][8];
+  assign out_conn   = head_user[7:0];
+  assign out_config = head_user[8];
 
 endmodule

@@ -329,8 +329,27 @@ def capsules(rng, count):
     return transfers
 
 
+def config_capsule(rng, count):
+    # Each configuration transfer ends with a CONN_CTRL write that flips the header digest
+    # enable of the connection whose capsule follows at once, so the capsule header waits in
+    # the header register while that write is done.
+    conns = list(range(4))
+    enables = {conn: 0 for conn in conns}
+    transfers = enable_all(rng, conns, 0, 0)
+    for _ in range(count):
+        conn = rng.choice(conns)
+        enables[conn] ^= 1
+        writes = [(other, 15 | (enables[other] << 4)) for other in rng.sample(conns, rng.randint(0, 3))
+                  if other != conn]
+        writes.append((conn, 15 | (enables[conn] << 4)))
+        transfers.append((rng.randrange(256), 1, config_payload(rng, writes)))
+        transfers.append((conn, 0, capsule_pdu(rng, enables[conn])))
+    return transfers
+
+
 SCENARIOS = {
     "mixed": mixed,
+    "config_capsule": config_capsule,
     "rate_large": rate_large,
     "rate_packed": rate_packed,
     "rate_single": rate_single,

@@ -29,6 +29,9 @@ for seed in $seeds; do
   run +prefix="mixed_$seed" +seed="$seed" +ready=100 +gaps=0 +hold=0
   python3 "$cases" engine_reset "reset_$seed" --seed "$seed" --count 60 > /dev/null
   run +prefix="reset_$seed" +seed="$seed"
+  python3 "$cases" config_capsule "config_$seed" --seed "$seed" --count 100 > /dev/null
+  run +prefix="config_$seed" +seed="$seed"
+  run +prefix="config_$seed" +seed="$seed" +ready=30 +gaps=5 +hold=10
 done
 
 python3 "$cases" rate_large rate_large --count 60 > /dev/null

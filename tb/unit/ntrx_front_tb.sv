@@ -506,7 +506,7 @@ module ntrx_front_tb;
         $display("%0d state valid %0b take %0b fresh %0b fields %0b marks %0b kind %0d start %0d beat %0d avail %0d hb %0d hdone %0b pend %0d last_here %0b hdr %0b/%0b fault %0d drop %0b tail %0b",
                  cycle, u_front.u_aligner.in_valid, u_front.u_aligner.in_take, u_front.u_aligner.pdu_fresh,
                  u_front.u_aligner.pdu_fields, u_front.u_aligner.pdu_marks, u_front.u_aligner.pdu_kind,
-                 u_front.u_aligner.pdu_start, u_front.u_aligner.pdu_beat, u_front.u_aligner.pdu_avail,
+                 u_front.u_aligner.pdu_start, u_front.u_aligner.pdu_near, u_front.u_aligner.pdu_avail,
                  u_front.u_aligner.header_beat, u_front.u_aligner.header_done, u_front.u_aligner.pending,
                  u_front.u_aligner.last_here, u_front.hdr_valid, u_front.hdr_ready, u_front.u_aligner.pdu_fault,
                  u_front.u_aligner.drop, u_front.u_aligner.tail_pending);
@@ -528,6 +528,40 @@ module ntrx_front_tb;
       end
       if (u_front.verdict_valid) begin
         $display("%0d verdict fatal %0b transfer %0d", cycle, u_front.verdict_fatal, u_front.verdict_transfer);
+      end
+    end
+  end
+
+  // INTERNAL INVARIANTS
+  // Registers that the aligner and the configuration keep beside their sources must match
+  // what they stand for, once the first reset has set the state.
+  bit reset_done = 1'b0;
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      reset_done <= 1'b1;
+    end else if (reset_done) begin
+      if (u_front.u_aligner.phase_wait && u_front.u_aligner.pdu_near == 2'd3) begin
+        fail("fields complete past the PDU's third beat");
+      end
+      if (u_front.u_aligner.field_lane !== (u_front.u_aligner.pdu_marks && u_front.u_aligner.last_here
+                                            ? u_front.u_aligner.next_lane : u_front.u_aligner.pdu_start)) begin
+        fail("field lane differs from its sources");
+      end
+      if (u_front.u_aligner.field_hot !== 32'd1 << u_front.u_aligner.field_lane) begin
+        fail("one-hot field lane differs from the field lane");
+      end
+      if (u_front.u_aligner.start_room !== 6'd32 - 6'(u_front.u_aligner.pdu_start)) begin
+        fail("start room differs from the start lane");
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (u_front.u_aligner.plen_for_lane[k] !== 5'(k + 1) - u_front.u_aligner.pdu_start) begin
+          fail($sformatf("PLEN bits for lane %0d differ from the start lane", k));
+        end
+      end
+      if (u_front.u_parser.consume && u_front.u_parser.is_pdu && u_front.hdr_first
+          && {u_front.cfg_read_ddgst, u_front.cfg_read_hdgst} !== u_front.u_config.enables[u_front.hdr_conn]) begin
+        fail("digest enables of the header differ from the configuration");
       end
     end
   end
