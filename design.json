@@ -72,6 +72,7 @@
    "+test=rate_control",
    "+test=latency",
    "+test=errors +seed=3",
+   "+test=cut_data",
    "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
    "+test=backpressure +seed=7",
    "+test=small_split +seed=11",

@@ -47,7 +47,8 @@ The peers behave as follows.
        readies are low during ``por_n``.
    * - host memory
      - An AXI4 write slave with random ``awready`` and ``wready``, a B latency drawn from a set
-       range, and optional SLVERR responses. It accepts W ahead of AW.
+       range, and SLVERR responses at a set rate or on the first burst of a chosen grant. It
+       accepts W ahead of AW.
 
 Every payload byte is a hash of the command and its offset, so host memory needs no copy. The
 transmit engine and the checker compute the same byte.
@@ -186,34 +187,48 @@ added last. The directed cases of *Grant protocol cases* run inside them (see be
        capsules just ahead. Then G7.
    * - errors
      - ``+test=errors +seed=3``
-     - Empty TTAG list and writes over 256 KB, every fatal code, check order, the rest of a
-       transfer dropped or parsed, closed connections, reopening, data digest and host write
-       errors. Then G11 and G12.
+     - Digest and host write error state of every connection first (see Error cases). Empty
+       TTAG list and writes over 256 KB, every fatal code, check order, the rest of a transfer
+       dropped or parsed, closed connections, reopening, data digest and host write errors.
+       Then G11 and G12.
+   * - cut_data
+     - ``+test=cut_data``
+     - Transfers that end after an H2CData header that passed and before its first data byte
+       (see Error cases), then the same connections reopened.
    * - resets
      - ``+test=resets +seed=5`` and random start state
-     - G1 first. Then ``rst_n`` mid-transfer with a buffer posted into it, with AW on offer, with
-       W on offer and mid-burst with the controller ports stalled, ``por_n`` alone, both
-       together, back-to-back resets, each 16 cycles.
+     - G1 on each ring first. Then ``rst_n`` mid-transfer with a buffer posted into it, with AW
+       on offer, with W on offer and mid-burst with the controller ports stalled, ``por_n``
+       alone, both together, back-to-back resets, each 16 cycles.
    * - backpressure
      - ``+test=backpressure +seed=7``
      - ``sq_ready`` held low while writes complete, a full staging holding the stream, G8, then
        random readiness on every port with gaps and a slow transmit engine.
    * - small_split
      - ``+test=small_split +seed=11``
-     - G6. A 256 KB command whose last grant is one byte at R2TO 262,143, then PDUs of 1 to 300
-       bytes with padding, packed six to a transfer, on rings filled by posts at full rate.
+     - G6, then capsules whose common header straddles two beats behind control PDUs of 25 to
+       31 bytes. A 256 KB command whose last grant is one byte at R2TO 262,143, then PDUs of 1
+       to 300 bytes with padding, packed six to a transfer, on rings filled by posts at full
+       rate.
    * - config
      - ``+test=config +seed=13``
-     - G4, G5 and G9 first. MAX_R2TL of 4, 12, 192 and 256 KB with 256 KB buffers, grants
-       waiting for budget, a budget raised under way, unused addresses and partly kept groups,
-       close and reopen, a digest change just ahead of a PDU, every digest pair.
+     - G4, G5 and G9 first. A short buffer posted into each empty ring while a longer write
+       waits, whose R2TL must be the buffer's length. Twelve 64-byte grants whose records come
+       a few cycles apart, after which BUDGET 1 must still grant, so that every budget unit
+       came back. Digest enables of the sixteen connections that share their low four address
+       bits, each kept through writes to the others. MAX_R2TL of 4, 12, 192 and 256 KB with
+       256 KB buffers, grants waiting for budget, a budget raised under way, unused addresses
+       and partly kept groups, close and reopen, a digest change just ahead of a PDU, every
+       digest pair.
    * - bist
      - ``+test=bist``
      - BIST requested in ``rst_n``, traffic after it, ``bist_en`` moving outside reset, then a
        reset without BIST.
    * - bist_fault
      - ``+test=bist_fault +fault=u_payload_ram2.u_macro``
-     - The same with a stuck bit planted in one macro, which must set ``bist_fail``.
+     - The same, with a stuck bit planted in each of the twelve macros in turn for a BIST of its
+       own, the named one first. Every BIST must set ``bist_fail``. The stuck value alternates
+       between 0 and 1.
 
 All runs together must take less than 40 s of wall time in Verilator. ``make bench`` prints the
 time of each run and the total.
@@ -265,7 +280,8 @@ Each fatal error is raised on a connection of its own, so that the terminations 
 
 - Framing: HLEN wrong, PLEN shorter than the header, PDO inside the header, PDO past PLEN, PDO
   between HLEN and HLEN + 4 with HDGSTF set, capsule PLEN of 80, a transfer cut inside an
-  H2CData PDU whose header passed, and a transfer cut inside a common header.
+  H2CData PDU whose header passed, a transfer cut inside a common header, and a transfer cut
+  inside a capsule in its first beat and in its second beat behind a read capsule.
 - PDU type 0x05.
 - Header digest on H2CData and on a capsule.
 - TTAG with no grant and with a wrong TTAG above 511.
@@ -275,10 +291,25 @@ Each fatal error is raised on a connection of its own, so that the terminations 
 - Order: flags before TTAG, header digest before TTAG, TTAG before DATAO, DATAO before DATAL,
   closed before flags.
 - The rest of a transfer behind a digest flag error and behind a DATAL that disagrees with PLEN,
-  with capsules and H2CData in it, must be dropped.
+  with capsules and H2CData in it, must be dropped. So must a capsule and an H2CData right
+  behind a one-beat H2CData with a DATAL error, a header digest error or a DDGSTF error, whose
+  headers are already in the engine when the verdict comes.
 - The rest of a transfer behind a TTAG, a DATAO and a range error must be parsed: a read and a
   flush are forwarded, a write gets a TTAG and a record with status 2, and each H2CData gets a
   termination of code 7.
+
+The errors run begins by checking that every connection keeps its own digest and host write
+error state. Each connection gets three 512-byte grants of two 256-byte PDUs: a bad DDGST
+in the first PDU of the first grant, SLVERR on the first burst of the second, and a clean third.
+The records must carry status 1, 3 and 0, and the run counts 256 of each error status. The
+connections of even bit parity go first and then the odd ones, so two connections whose numbers
+differ in one bit are never busy at once, and state taken from the wrong connection shows in one
+of the records.
+
+The cut_data run ends transfers after an H2CData header that passed and completes its grant,
+but before the first data byte: at the data offset with no header digest, at the data offset
+behind one, and inside padding. Each must give a framing termination and a record with status 1
+and the grant's R2TL, and no host byte may be written.
 
 DATAL zero is sent with a PLEN that disagrees with it, so it is an error in the PDU itself
 however the zero is read. After a failure the connection must stay closed (a write gets a TTAG
@@ -323,13 +354,14 @@ stop the run with a message of their own.
      - how it runs
    * - G1
      - resets
-     - Ring 0 is filled but for one slot with 255 grants cut by closes (16 connections opened,
-       granted and closed in turn), and ``desc_space[0]`` must then be low. Writes on
-       connections 0 and 2 wait, one buffer is posted and then four more at full rate, with
-       write responses after 500 cycles. Before the first record the ring may take only the
-       two descriptors that the post skid may keep, which is how *Melk-NTRX interface* states
-       the case's "second post not taken". A reset then frees the cut grants' slots, and
-       traffic on both rings must run again.
+     - Ring 0 and then ring 1 are filled but for one slot with 255 grants cut by closes (16
+       connections of the ring opened, granted and closed in turn), and the ring's bit of
+       ``desc_space`` must then be low. Writes on two connections of the ring (0 and 2, then 1
+       and 3) wait, one buffer is posted and then four more at full rate, with write responses
+       after 500 cycles. Before the first record the ring may take only the two descriptors
+       that the post skid may keep, which is how *Melk-NTRX interface* states the case's
+       "second post not taken". A reset then frees the cut grants' slots, and after the second
+       ring's turn traffic on both rings must run again.
    * - G2
      - none
      - Not covered. It expects the close sequence, which is not built in this version.
@@ -346,7 +378,8 @@ stop the run with a message of their own.
    * - G6
      - small_split
      - A 64-byte grant answered with two 8-byte PDUs in consecutive beats and then 48 bytes, with
-       48 bytes and then two 8-byte PDUs, and with eight 8-byte PDUs.
+       48 bytes and then two 8-byte PDUs, and with eight 8-byte PDUs. The grant before it, of
+       the same command, gets SLVERR, and its error must not reach the G6 grant's record.
    * - G7
      - latency
      - The capsule in the same transfer as the completing PDU, and in a transfer of its own

@@ -15,12 +15,13 @@ BENCH_BIN    := $(BENCH_DIR)/obj/Vntrx_tb
 
 # RUNS
 # One line of plusargs for each run. The resets run starts from random flop and memory contents.
-BENCH_RUNS := workload rate_data rate_control latency errors resets backpressure small_split config bist bist_fault
+BENCH_RUNS := workload rate_data rate_control latency errors cut_data resets backpressure small_split config bist bist_fault
 BENCH_ARGS_workload     := +test=workload
 BENCH_ARGS_rate_data    := +test=rate_data
 BENCH_ARGS_rate_control := +test=rate_control
 BENCH_ARGS_latency      := +test=latency
 BENCH_ARGS_errors       := +test=errors +seed=3
+BENCH_ARGS_cut_data     := +test=cut_data
 BENCH_ARGS_resets       := +test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5
 BENCH_ARGS_backpressure := +test=backpressure +seed=7
 BENCH_ARGS_small_split  := +test=small_split +seed=11

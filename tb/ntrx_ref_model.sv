@@ -1153,9 +1153,10 @@ package ntrx_ref_pkg;
         end
       end
       if (!matched) begin
-        fail($sformatf({"R2T conn %0d CCCID %0d R2TO %0d R2TL %0d: left %0d, buffer %0d, MAX_R2TL %0d, ",
-                        "BUDGET %0d, units held %0d to %0d"}, conn, cccid, r2to, r2tl, remaining, b.length,
-                       max_r2tl, c.budget, low, high));
+        // The simulator reads a joined format as a number, so the message is made in two parts.
+        fail({$sformatf("R2T conn %0d CCCID %0d R2TO %0d R2TL %0d: left %0d, buffer %0d, ", conn, cccid, r2to, r2tl,
+                        remaining, b.length),
+              $sformatf("MAX_R2TL %0d, BUDGET %0d, units held %0d to %0d", max_r2tl, c.budget, low, high)});
       end
       if (r2tl != 0 && r2tl <= remaining) begin
         g = new_grant(cmd, b, conn, ttag, r2to, r2tl);
@@ -1230,9 +1231,10 @@ package ntrx_ref_pkg;
           end
         end
         if (g != null) begin
-          fail($sformatf({"record conn %0d TTAG %0d CCCID %0d buffer %0d status %0d; next in grant order is ",
-                          "TTAG %0d CCCID %0d buffer %0d R2TO %0d"}, conn, ttag, cccid, buffer_id, status, g.ttag,
-                         g.cmd.cccid, g.buffer.id, g.r2to));
+          fail({$sformatf("record conn %0d TTAG %0d CCCID %0d buffer %0d status %0d; ", conn, ttag, cccid, buffer_id,
+                          status),
+                $sformatf("next in grant order is TTAG %0d CCCID %0d buffer %0d R2TO %0d", g.ttag, g.cmd.cccid,
+                          g.buffer.id, g.r2to)});
         end else begin
           fail($sformatf("unexpected record conn %0d TTAG %0d CCCID %0d buffer %0d status %0d", conn, ttag, cccid,
                          buffer_id, status));
@@ -1349,6 +1351,11 @@ package ntrx_ref_pkg;
           g.bursts_pending++;
         end
       end
+    endfunction
+
+    function ntrx_grant burst_grant(int burst);
+      if (!bursts.exists(burst) || bursts[burst].grants.size() == 0) return null;
+      return bursts[burst].grants[0];
     endfunction
 
     function void host_response(int burst, int resp);

@@ -197,6 +197,8 @@ module ntrx_tb;
   int           b_latency_min;
   int           b_latency_max;
   int           bresp_error_pct;
+  int           bresp_fail_r2to [256];   // the first burst of the grant at this R2TO gets SLVERR
+  bit           bresp_failed [int];      // grants whose first burst has failed
   int           awready_pct;
   int           wready_pct;
   bit           awready_hold;
@@ -578,10 +580,22 @@ module ntrx_tb;
       due = cycle + $urandom_range(b_latency_max, b_latency_min);
       if (b_queue_due.size() > 0 && b_queue_due[b_queue_due.size() - 1] > due) due = b_queue_due[b_queue_due.size() - 1];
       b_queue_burst.push_back(aw_open[0].burst);
-      b_queue_resp.push_back(chance(bresp_error_pct) ? 2 : 0);
+      b_queue_resp.push_back(burst_response(aw_open[0].burst));
       b_queue_due.push_back(due);
       void'(aw_open.pop_front());
     end
+  endfunction
+
+  // Bursts leave in stream order of their data, so the first one to complete that carries
+  // bytes of a grant holds its first byte.
+  function automatic int burst_response(int burst);
+    ntrx_grant g;
+    g = model.burst_grant(burst);
+    if (g != null && bresp_fail_r2to[g.conn] == int'(g.r2to) && !bresp_failed.exists(g.id)) begin
+      bresp_failed[g.id] = 1;
+      return 2;
+    end
+    return chance(bresp_error_pct) ? 2 : 0;
   endfunction
 
   // RECORD PORT
@@ -1175,6 +1189,7 @@ module ntrx_tb;
     records_taken = 0;
     foreach (peer_manual[c]) begin
       peer_manual[c] = 0;
+      bresp_fail_r2to[c] = -1;
       latency_armed[c] = 0;
       conn_r2ts[c] = 0;
       conn_records[c] = 0;

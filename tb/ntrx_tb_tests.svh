@@ -438,13 +438,59 @@
     send_raw(t);
   endtask
 
+  // Each connection keeps its own digest and host error state through a grant. Every
+  // connection gets three 512-byte grants of two PDUs: the first with a bad data digest in its
+  // first PDU, the second with an error response to its first burst, the third clean. The
+  // connections of even bit parity run first and then the odd ones, so that no two
+  // connections whose numbers differ in one bit are busy at once.
+  task automatic error_state_sweep();
+    int digest_before;
+    int host_before;
+    digest_before = model.count_status[ST_DDGST];
+    host_before = model.count_status[ST_HOST];
+    for (int parity = 0; parity < 2; parity++) begin
+      int count [2];
+      count = '{0, 0};
+      for (int c = 0; c < 256; c++) begin
+        if ($countones(c) % 2 != parity) continue;
+        stim.config_conn(c, 15, chance(50), 1);
+        stim.peer_pdu_size[c] = 256;
+        stim.peer_bad_ddgst[c] = 1;
+        bresp_fail_r2to[c] = 512;
+        count[c & 1]++;
+      end
+      stim.config_send();
+      for (int c = 0; c < 256; c++) begin
+        if ($countones(c) % 2 == parity) void'(stim.send_write(c, 1536));
+      end
+      stim.auto_posts(0, 3 * count[0], 512, 512);
+      stim.auto_posts(1, 3 * count[1], 512, 512);
+      wait_idle();
+      for (int c = 0; c < 256; c++) begin
+        if ($countones(c) % 2 != parity) continue;
+        stim.config_conn(c, 0, 0, 0);
+        stim.peer_pdu_size[c] = 0;
+        bresp_fail_r2to[c] = -1;
+      end
+      stim.config_send();
+      wait_stream();
+    end
+    if (model.count_status[ST_DDGST] - digest_before != 256 || model.count_status[ST_HOST] - host_before != 256) begin
+      fail($sformatf("error sweep gave %0d digest and %0d host error records, expected 256 of each",
+                     model.count_status[ST_DDGST] - digest_before, model.count_status[ST_HOST] - host_before));
+    end
+  endtask
+
   task automatic test_errors();
     ntrx_transfer t;
     pdu_fix_t fix;
     bit [127:0] r;
     int cccid;
-    max_cycles = 60000;
+    max_cycles = 100000;
     power_on();
+
+    // per-connection error state, on empty rings
+    error_state_sweep();
 
     // empty TTAG list: 512 writes wait without buffers, then one more
     for (int c = 0; c < 64; c++) stim.config_conn(c, 15, 0, 0);
@@ -514,6 +560,19 @@
     t = new(106);
     t.add_capsule(ntrx_transfer::make_entry(8'h02, 3, 512, 3), 0, no_fix());
     t.add_raw(5, 7);
+    send_raw(t);
+
+    // transfer cut inside a capsule after its first beat, and in its second beat behind a read
+    open_manual(134, 0, 0);
+    t = new(134);
+    t.add_capsule(ntrx_transfer::make_entry(8'h02, 12, 512, 12), 0, no_fix());
+    while (t.data.size() > 40) void'(t.data.pop_back());
+    send_raw(t);
+    open_manual(135, 1, 0);
+    t = new(135);
+    t.add_capsule(ntrx_transfer::make_entry(8'h02, 13, 512, 13), 1, no_fix());
+    t.add_capsule(ntrx_transfer::make_entry(8'h01, 14, 512, 14), 1, no_fix());
+    while (t.data.size() > 76 + 60) void'(t.data.pop_back());
     send_raw(t);
 
     // PDU type
@@ -620,6 +679,26 @@
     t.add_capsule(ntrx_transfer::make_entry(8'h02, 8, 512, 8), 0, no_fix());
     send_raw(t);
 
+    // a one-beat H2CData that fails in itself drops the PDUs right behind it, whose headers
+    // are already in the engine when the verdict comes
+    for (int k = 0; k < 3; k++) begin
+      int conn;
+      conn = k < 2 ? 138 + k : 143;
+      open_manual(conn, k == 1, 0);
+      grant_on(conn, 2048, cccid, r);
+      fix = no_fix();
+      case (k)
+        0: fix.datal = 4;
+        1: fix.bad_hdgst = 1;
+        default: fix.flags = 2;
+      endcase
+      t = new(conn);
+      t.add_h2cdata(cccid, r[47:32], r[79:48], k == 1 ? 4 : 8, command_seed(conn, cccid), k == 1, 0, 0, 0, fix);
+      t.add_capsule(ntrx_transfer::make_entry(8'h02, 15 + k, 512, 15 + k), k == 1, no_fix());
+      t.add_h2cdata(cccid, r[47:32], r[79:48], r[111:80], command_seed(conn, cccid), k == 1, 0, 1, 0, no_fix());
+      send_raw(t);
+    end
+
     // after an error against the grant the transfer goes on, with code 7 for each later H2CData
     open_manual(126, 0, 0);
     grant_on(126, 2048, cccid, r);
@@ -650,7 +729,7 @@
     close_ahead_of_pdu(142);
 
     // reopened connections work again
-    for (int c = 100; c <= 142; c++) peer_manual[c] = 0;
+    for (int c = 100; c <= 143; c++) peer_manual[c] = 0;
     traffic(100, 43, 1, 100, 5000, 256, 8192);
     wait_idle();
 
@@ -689,6 +768,39 @@
   endtask
 
   // ------------------------------------------------------------------
+  // TRANSFERS CUT BEFORE THE DATA
+  // ------------------------------------------------------------------
+  // A transfer ends after an H2CData header that passed and before the first data byte: at
+  // the data offset, at the data offset behind a header digest, and inside padding. The header
+  // completes the grant, so its record must come with status 1 and the grant's R2TL, and no
+  // host byte may be written.
+  task automatic test_cut_data();
+    bit [127:0] r;
+    int cccid;
+    ntrx_transfer t;
+    int kept [3] = '{24, 28, 34};
+    max_cycles = 20000;
+    power_on();
+    for (int k = 0; k < 3; k++) begin
+      int conn;
+      conn = 10 + k;
+      open_manual(conn, k > 0, 1);
+      grant_on(conn, 2048, cccid, r);
+      t = new(conn);
+      t.add_h2cdata(cccid, r[47:32], r[79:48], r[111:80], command_seed(conn, cccid), k > 0, 1, 1, k == 2 ? 12 : 0,
+                    no_fix());
+      while (t.data.size() > kept[k]) void'(t.data.pop_back());
+      stim.raw_queue.push_back(t);
+      wait_idle(3000);
+      peer_manual[conn] = 0;
+    end
+
+    // the connections work again once reopened
+    traffic(10, 3, 2, 100, 5000);
+    wait_idle();
+  endtask
+
+  // ------------------------------------------------------------------
   // RESETS
   // ------------------------------------------------------------------
   task automatic busy_traffic(int first);
@@ -696,10 +808,11 @@
     wait_cycles(150);
   endtask
 
-  // G1: ring 0 is filled but for one slot with grants cut by closes, which keep their slots
-  // until the next reset. Writes on connections 0 and 2 then wait for one post, and the next
-  // posts must wait for the record that frees its slot.
-  task automatic slot_reuse();
+  // G1: a ring is filled but for one slot with grants cut by closes, which keep their slots
+  // until the next reset. Writes on two connections of the ring then wait for one post, and the
+  // next posts must wait for the record that frees its slot. A reset ends the case, so that the
+  // other ring starts empty.
+  task automatic slot_reuse(int ring);
     bit [127:0] r;
     int taken;
     longint stop;
@@ -708,43 +821,46 @@
       int count;
       count = round < 15 ? 16 : 15;
       for (int k = 0; k < count; k++) begin
-        stim.config_conn(4 + 2 * k, 2, 0, 0);
-        peer_manual[4 + 2 * k] = 1;
+        stim.config_conn(4 + 2 * k + ring, 2, 0, 0);
+        peer_manual[4 + 2 * k + ring] = 1;
       end
       stim.config_send();
       for (int k = 0; k < count; k++) begin
-        void'(stim.send_write(4 + 2 * k, 4096));
-        stim.post_buffer(0, 4096);
+        void'(stim.send_write(4 + 2 * k + ring, 4096));
+        stim.post_buffer(ring, 4096);
       end
       for (int k = 0; k < count; k++) wait_r2t(r);
-      for (int k = 0; k < count; k++) stim.config_conn(4 + 2 * k, 0, 0, 0);
+      for (int k = 0; k < count; k++) stim.config_conn(4 + 2 * k + ring, 0, 0, 0);
       stim.config_send();
       wait_stream();
     end
-    for (int k = 0; k < 16; k++) peer_manual[4 + 2 * k] = 0;
+    for (int k = 0; k < 16; k++) peer_manual[4 + 2 * k + ring] = 0;
     wait_cycles(10);
-    if (model.ring_held[0] != RING_SLOTS - 1) fail($sformatf("G1 set-up holds %0d slots of ring 0", model.ring_held[0]));
-    if (desc_space[0] !== 1'b0) fail("desc_space[0] high with 255 slots held by grants cut by closes");
+    if (model.ring_held[ring] != RING_SLOTS - 1) begin
+      fail($sformatf("G1 set-up holds %0d slots of ring %0d", model.ring_held[ring], ring));
+    end
+    if (desc_space[ring] !== 1'b0) begin
+      fail($sformatf("desc_space[%0d] high with 255 slots held by grants cut by closes", ring));
+    end
 
     b_latency_min = 500;
     b_latency_max = 500;
-    stim.config_conn(0, 2, 0, 0);
-    stim.config_conn(2, 2, 0, 0);
+    stim.config_conn(ring, 2, 0, 0);
+    stim.config_conn(2 + ring, 2, 0, 0);
     stim.config_send();
-    void'(stim.send_write(0, 4096));
-    void'(stim.send_write(2, 4096));
+    void'(stim.send_write(ring, 4096));
+    void'(stim.send_write(2 + ring, 4096));
     wait_stream();
     wait_cycles(50);
     taken = posts_taken;
-    stim.post_buffer(0, 4096);
+    stim.post_buffer(ring, 4096);
     stop = cycle + 2000;
     while (posts_taken == taken && cycle < stop) wait_cycles(1);
-    for (int i = 0; i < 4; i++) stim.post_buffer(0, 4096);
+    for (int i = 0; i < 4; i++) stim.post_buffer(ring, 4096);
     wait_idle(10000);
     b_latency_min = 4;
     b_latency_max = 40;
     apply_reset(1, 0, 16);
-    recover_and_check(240);
   endtask
 
   task automatic test_resets();
@@ -756,7 +872,9 @@
     rst_n = 1;
     por_n = 1;
     wait_until_run();
-    slot_reuse();
+    slot_reuse(0);
+    slot_reuse(1);
+    recover_and_check(240);
 
     // rst_n in the middle of a receive transfer, with an access queued for the first cycle
     stim.peer_pdu_min = 8192;
@@ -926,43 +1044,70 @@
   // SMALL AND SPLIT PDUS
   // ------------------------------------------------------------------
   // G6: PDUs of one 64-byte grant with 8 data bytes each fill one beat apiece, so their headers
-  // end in consecutive beats, at the start of the grant, at its end or all through it.
+  // end in consecutive beats, at the start of the grant, at its end or all through it. The grant
+  // before it, of the same command, gets an error response, which must not carry over into this
+  // grant's record.
   task automatic pdus_a_beat_apart(int conn, int variant);
     bit [127:0] r;
     int cccid;
     int ttag;
     int unsigned seed;
+    int unsigned base;
     ntrx_transfer t;
     open_manual(conn, 0, 0);
-    grant_on(conn, 64, cccid, r);
+    bresp_fail_r2to[conn] = 0;
+    stim.post_buffer(conn & 1, 64);
+    stim.post_buffer(conn & 1, 64);
+    cccid = stim.send_write(conn, 128);
+    wait_r2t(r);
+    stim.peer_answer(r);
+    wait_r2t(r);
     ttag = r[47:32];
+    base = r[79:48];
     seed = command_seed(conn, cccid);
     t = new(conn);
     case (variant)
       0: begin
-        t.add_h2cdata(cccid, ttag, 0, 8, seed, 0, 0, 0, 0, no_fix());
-        t.add_h2cdata(cccid, ttag, 8, 8, seed, 0, 0, 0, 0, no_fix());
-        t.add_h2cdata(cccid, ttag, 16, 48, seed, 0, 0, 1, 0, no_fix(), 1);
+        t.add_h2cdata(cccid, ttag, base, 8, seed, 0, 0, 0, 0, no_fix());
+        t.add_h2cdata(cccid, ttag, base + 8, 8, seed, 0, 0, 0, 0, no_fix());
+        t.add_h2cdata(cccid, ttag, base + 16, 48, seed, 0, 0, 1, 0, no_fix(), 1);
       end
       1: begin
-        t.add_h2cdata(cccid, ttag, 0, 48, seed, 0, 0, 0, 0, no_fix());
-        t.add_h2cdata(cccid, ttag, 48, 8, seed, 0, 0, 0, 0, no_fix());
-        t.add_h2cdata(cccid, ttag, 56, 8, seed, 0, 0, 1, 0, no_fix(), 1);
+        t.add_h2cdata(cccid, ttag, base, 48, seed, 0, 0, 0, 0, no_fix());
+        t.add_h2cdata(cccid, ttag, base + 48, 8, seed, 0, 0, 0, 0, no_fix());
+        t.add_h2cdata(cccid, ttag, base + 56, 8, seed, 0, 0, 1, 0, no_fix(), 1);
       end
       default: begin
-        for (int k = 0; k < 8; k++) t.add_h2cdata(cccid, ttag, 8 * k, 8, seed, 0, 0, k == 7, 0, no_fix(), k == 7);
+        for (int k = 0; k < 8; k++) begin
+          t.add_h2cdata(cccid, ttag, base + 8 * k, 8, seed, 0, 0, k == 7, 0, no_fix(), k == 7);
+        end
       end
     endcase
     send_raw(t);
+    bresp_fail_r2to[conn] = -1;
     peer_manual[conn] = 0;
   endtask
 
   task automatic test_small_split();
+    ntrx_transfer t;
     max_cycles = 80000;
     power_on();
 
     // G6
     for (int variant = 0; variant < 3; variant++) pdus_a_beat_apart(41 + 2 * variant, variant);
+
+    // control PDUs of 25 to 31 bytes, so that the capsule behind each starts in the last lanes
+    // of a beat and its common header straddles into the next one
+    stim.config_conn(50, 15, 0, 0);
+    stim.config_send();
+    for (int extra = 1; extra < 8; extra++) begin
+      t = new(50);
+      t.add_termreq($urandom, extra);
+      t.add_capsule(ntrx_transfer::make_entry(8'h02, stim.new_cccid(), 4096, $urandom), 0, no_fix());
+      t.add_capsule(ntrx_transfer::make_entry(8'h00, stim.new_cccid(), 0, $urandom), 0, no_fix());
+      stim.raw_queue.push_back(t);
+    end
+    wait_idle();
 
     // 256 KB command, its last grant one byte long at R2TO 2^18 - 1
     stim.config_conn(40, 15, 1, 1);
@@ -1099,6 +1244,78 @@
     model.budget_strict = 0;
   endtask
 
+  // A buffer posted into an empty ring gives the next grant its own length, whatever the
+  // buffer before it held. The write is longer than the buffer, so R2TL shows the length.
+  task automatic buffer_after_empty_ring();
+    bit [127:0] r;
+    for (int ring = 0; ring < 2; ring++) begin
+      int conn;
+      conn = 10 + ring;
+      if (model.ring[ring].size() != 0) begin
+        fail($sformatf("ring %0d holds posted buffers ahead of the empty-ring case", ring));
+      end
+      stim.config_conn(conn, 15, 0, 0);
+      stim.config_send();
+      stim.post_buffer(ring, 16384);
+      void'(stim.send_write(conn, 16384));
+      wait_idle();
+      peer_manual[conn] = 1;
+      void'(stim.send_write(conn, 12000));
+      wait_stream();
+      wait_cycles(50);
+      stim.post_buffer(ring, 3000);
+      wait_r2t(r, 300);
+      stim.peer_answer(r);
+      stim.post_buffer(ring, 16384);
+      wait_r2t(r, 300);
+      stim.peer_answer(r);
+      wait_idle();
+      peer_manual[conn] = 0;
+    end
+  endtask
+
+  // Records of one connection that come a few cycles apart must each give back their budget.
+  // Twelve 64-byte grants end their data long before their write responses, so their records
+  // come close together. A BUDGET of 1 afterwards grants again only if every unit came back.
+  task automatic returns_add_up();
+    b_latency_min = 300;
+    b_latency_max = 300;
+    stim.config_conn(9, 15, 0, 0);
+    stim.config_send();
+    for (int i = 0; i < 12; i++) stim.post_buffer(1, 64);
+    void'(stim.send_write(9, 768));
+    wait_idle();
+    b_latency_min = 4;
+    b_latency_max = 40;
+    stim.config_conn(9, 1, 0, 0);
+    stim.config_send();
+    stim.post_buffer(1, 4096);
+    void'(stim.send_write(9, 4096));
+    wait_idle(3000);
+  endtask
+
+  // A connection must keep its digest enables through writes to connections that share its low
+  // address bits. Each round opens connection 16 * k + 7 for every k, half of them with both
+  // digests, and writes one of the other half last. The second round swaps the halves.
+  task automatic digest_enables_kept();
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < 16; k++) begin
+        int high;
+        bit on;
+        high = round == 0 ? k : 15 - k;
+        on = (high + round) % 2 == 0;
+        stim.config_conn(16 * high + 7, 15, on, on);
+      end
+      stim.config_send();
+      for (int high = 0; high < 16; high++) void'(stim.send_write(16 * high + 7, 2048));
+      stim.auto_posts(1, 16, 2048, 4096);
+      wait_idle();
+      for (int high = 0; high < 16; high++) stim.config_conn(16 * high + 7, 0, 0, 0);
+      stim.config_send();
+      wait_stream();
+    end
+  endtask
+
   task automatic test_config();
     bit [127:0] r;
     int cccid;
@@ -1106,17 +1323,19 @@
     int values [4] = '{1, 3, 0, 48};
     int unsigned lengths [4] = '{20000, 20000, 200000, 200000};
     int buffers [4] = '{5, 2, 1, 2};
-    max_cycles = 60000;
+    max_cycles = 80000;
     power_on();
 
-    // G4, G5 and G9, with write responses after 64 cycles
+    // G4, G5 and G9 with write responses after 64 cycles, then buffer lengths, budget returns
+    // and digest enables
     b_latency_min = 64;
     b_latency_max = 64;
     budget_below_use();
     grant_waits_for_buffer();
     grants_a_cycle_apart();
-    b_latency_min = 4;
-    b_latency_max = 40;
+    buffer_after_empty_ring();
+    returns_add_up();
+    digest_enables_kept();
 
     // MAX_R2TL, exact buffer counts on ring 1; 0 stands for 256 KB, as does a buffer length of 0
     for (int k = 0; k < 4; k++) begin
@@ -1224,32 +1443,54 @@
   // ------------------------------------------------------------------
   // MEMORY BIST
   // ------------------------------------------------------------------
+  task automatic bist_pass(bit fault);
+    check_bist_result = 1;
+    expect_bist_fail = fault;
+    apply_reset(1, 0, 16, 1);
+    wait_until_run();
+    check_bist_result = 0;
+    if (bist_done !== 1'b1 || bist_fail !== fault) begin
+      fail($sformatf("after BIST bist_done %b bist_fail %b", bist_done, bist_fail));
+    end
+  endtask
+
+  // With a fault the stuck bit is planted in each of the twelve macros in turn, the one named
+  // by +fault first, each check alone having to raise bist_fail. The stuck value alternates,
+  // so that reads of both backgrounds see a fault.
   task automatic test_bist(bit with_fault);
-    string macro;
-    max_cycles = 40000;
+    string first;
+    string macros [$];
+    string all_macros [12] = '{"u_payload_ram0.u_macro", "u_payload_ram1.u_macro", "u_payload_ram2.u_macro",
+                               "u_payload_ram3.u_macro", "u_capsule.g_macro[0].u_ram.u_macro",
+                               "u_capsule.g_macro[1].u_ram.u_macro", "u_rings.g_macro[0].u_ram.u_macro",
+                               "u_rings.g_macro[1].u_ram.u_macro", "u_scheduler.g_command[0].u_ram.u_macro",
+                               "u_scheduler.g_command[1].u_ram.u_macro", "u_tracker.g_grant[0].u_ram.u_macro",
+                               "u_tracker.g_grant[1].u_ram.u_macro"};
+    max_cycles = with_fault ? 80000 : 40000;
     power_on();
     traffic(0, 4, 1, 100, 3000);
     wait_idle();
 
     if (with_fault) begin
-      if (!$value$plusargs("fault=%s", macro)) macro = "u_payload_ram2.u_macro";
-      ntrx_sram_fault::instance_suffix = macro;
-      ntrx_sram_fault::word = 17;
-      ntrx_sram_fault::bit_index = 5;
-      ntrx_sram_fault::stuck_value = 1;
-    end
-    check_bist_result = 1;
-    expect_bist_fail = with_fault;
-    apply_reset(1, 0, 16, 1);
-    wait_until_run();
-    check_bist_result = 0;
-    if (bist_done !== 1'b1 || bist_fail !== with_fault) begin
-      fail($sformatf("after BIST bist_done %b bist_fail %b", bist_done, bist_fail));
-    end
-    if (with_fault) begin
+      if (!$value$plusargs("fault=%s", first)) first = "u_payload_ram2.u_macro";
+      macros.push_back(first);
+      foreach (all_macros[i]) begin
+        if (all_macros[i] != first) macros.push_back(all_macros[i]);
+      end
+      foreach (macros[k]) begin
+        ntrx_sram_fault::instance_suffix = macros[k];
+        ntrx_sram_fault::word = 17 + 3 * k;
+        ntrx_sram_fault::bit_index = (5 + 7 * k) % 64;
+        ntrx_sram_fault::stuck_value = k % 2 == 0;
+        $display("bench: BIST with bit %0d of word %0d stuck at %0d in %s", ntrx_sram_fault::bit_index,
+                 ntrx_sram_fault::word, ntrx_sram_fault::stuck_value, macros[k]);
+        bist_pass(1);
+      end
       ntrx_sram_fault::clear();
       apply_reset(1, 0, 16);
       wait_until_run();
+    end else begin
+      bist_pass(0);
     end
 
     // traffic after BIST, with bist_en moving outside reset
@@ -1270,6 +1511,7 @@
       "rate_control": test_rate_control();
       "latency":      test_latency();
       "errors":       test_errors();
+      "cut_data":     test_cut_data();
       "resets":       test_resets();
       "backpressure": test_backpressure();
       "small_split":  test_small_split();
