@@ -118,6 +118,10 @@ the next values of its sources. The field rotation then selects with flops of sm
 Whether an H2CData PDU carries data is decided from the registered fields in the pass after
 them.
 
+A capsule or control PDU that starts at lane 0 sends its first header item in the pass that
+reads its fields, because its second item is due in the next beat. Elsewhere the first item
+leaves in the pass after the fields, from the previous beat.
+
 An H2CData header that ends in the beat where its PDU starts leaves in that pass with its
 lookup. If it cannot (another header item in the same pass, a verdict outstanding or a
 configuration write pending) the beat is still taken, and the header leaves one pass later
@@ -168,9 +172,10 @@ Parser
 ------
 
 The parser takes one header item per cycle. H2CData items are always taken, so the event
-timing is fixed. Capsule and control items wait while the capsule register is in use and
-while a fatal error waits on ``perr_``. Configuration items wait until earlier writes are
-done.
+timing is fixed. Configuration items wait until earlier writes are done. The first item of a
+capsule or control PDU waits for those writes and while a fatal error waits on ``perr_``.
+The item that claims the capsule register waits until the register is free, and the last
+item of an entry waits while a fatal error is on ``perr_``.
 
 .. list-table::
    :header-rows: 1
@@ -190,8 +195,45 @@ done.
      - capsule bytes 8 to 71, or control PDU bytes 0 to 63 with zero past PLEN
 
 The capsule register is written in four regions, each on a clock gate, and is itself the
-``cap_data`` output. It is busy from a capsule's first beat until the entry is taken, which
-sets the capsule rate at one every four cycles.
+``cap_data`` output. It is claimed by a control PDU's first item and by a capsule's second
+item, and it is busy from then until the entry is taken or dropped. A capsule's first item
+goes to a head register of its own (entry bytes 0 to 23, 192 flops on one clock gate), which
+moves into the capsule register with the second item. The first item of the next capsule can
+therefore be taken while the entry ahead is in its digest check or still offered on ``cap_``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - item
+     - capsule
+     - ICReq, H2CTermReq
+     - waits for
+   * - first
+     - head register
+     - regions 0 and 1, zero in 2 and 3
+     - configuration writes, ``perr_``; control PDUs also a free register
+   * - second
+     - regions 0 to 2 (0 from the head register)
+     - regions 2 and 3
+     - capsule: a free register
+   * - third
+     - region 3
+     - 
+     - ``perr_``, when it is the last
+   * - end
+     - 
+     - nothing written
+     - ``perr_``
+
+The entry is checked in the cycle after its last item and offered on ``cap_`` in the cycle
+after that. Back-to-back capsules thus take three cycles each: one per header item, with the
+check of one capsule beside the first item of the next.
+
+The last item waits while ``perr_`` is on offer because a capsule can start while the
+capsule ahead is in its check. If that capsule fails and the controller is slow to take its
+error, the next capsule's own error would otherwise overwrite it. The unit run
+``capsule_errors`` fails without the wait.
 
 Configuration
 -------------
@@ -217,8 +259,8 @@ are listed below. None of them occurs in those streams.
 
 - A PDU under 64 bytes that starts at lane 8 or below holds its first beat until its marks
   are known (one or two cycles).
-- Two header items due in one beat, such as capsule beats 1 and 2, or a control PDU's
-  last header item and its end item.
+- Two header items due in one beat, such as the second and third items of a 72-byte
+  capsule that starts at lane 24, or a control PDU's last header item and its end item.
 - A header that cannot leave in the pass that completes a straddling common header.
 - A data beat of a PDU that waits for an earlier verdict, and a tail that collides with the
   next PDU's first data beat.
@@ -257,15 +299,23 @@ fields, and the digest enables held for the header register.
      - 256-byte H2CData one per transfer, and 256 to 700 bytes packed, digests on and off
    * - ``capsules``
      - back-to-back capsules with HDGST in one transfer
+   * - ``capsules_packed``
+     - capsules with and without HDGST, one to eight in a transfer, on eight connections
+   * - ``capsule_errors``
+     - short transfers of capsules, a quarter with a bad HDGST and some with the wrong digest
+       flag, among H2CData and H2CTermReq PDUs, so that a capsule starts while the error of
+       the one ahead is on offer
    * - ``config_capsule``
      - configuration transfers whose last write flips the header digest enable of the
        connection whose capsule follows at once
 
 ``tb/unit/ntrx_front_tb.sh BUILD_DIR "SEEDS"`` builds the bench with Verilator and runs
 each seed of ``mixed`` with three ready and gap settings, of ``engine_reset``, and of
-``config_capsule`` with two settings, then the rate runs. Seeds 1 to 13 and 20 to 70 passed
-in Verilator, a sample of them also in the simulator, and the rates came to 1.000 beats per
-cycle for the three H2CData streams and 4.000 cycles per capsule.
+``config_capsule`` and ``capsule_errors`` with two settings each, then the rate runs. Seeds
+1 to 13 and 20 to 70 passed in Verilator, a sample of them also in the simulator. The rates
+came to 1.000 beats per cycle for the three H2CData streams and 3.000 cycles per capsule in
+``capsules`` and ``capsules_packed``, whose limit is 3.0. The same capsule runs gave 4.000
+with the capsule register held from the first item.
 
 Size and timing
 ---------------
@@ -304,3 +354,7 @@ some 40 ps from one synthesis to the next with no change to their logic.
 The two funnels alone take over 3,000 cells, a 2:1 multiplexer for the merge and five
 rotation levels on 256 bits each, so the aligner comes out well above a one-funnel estimate.
 The 25 clock gates save about 1,800 enable multiplexers.
+
+The capsule head register came after the counts above. It adds 192 flops and a clock gate to
+the parser. With it, the front end synthesized alone gives 21,555 cells and 3,054 um²,
+against 21,656 cells and 3,040 um² before, and both meet the clock in the layout estimate.

@@ -27,7 +27,7 @@ interfaces*. The decisions of *Grant protocol models* are followed unless stated
        word, slot reads for the placement unit
    * - ``ntrx_gated_queue``
      - first-in first-out queue with an output register and a clock-gated store, used for
-       R2T descriptors, records, passes, verdicts and TTAG answers
+       R2T descriptors, records, passes, verdicts, write commands and TTAG answers
 
 Formats
 -------
@@ -386,9 +386,18 @@ Capsule handler
 A capsule is a write when opcode bits [1:0] are 01 and its data length is not zero. Every
 entry is written into the staging macros in the cycle it is taken, and its connection and
 class go into flops behind a clock gate of its own. A write of 256 KB or less is sent to the
-scheduler for a TTAG, and the answers come back in write order into a 64-place queue, so they
-pair with the staged writes without an index. The capsule input takes no new capsule while
-a write waits for the scheduler.
+scheduler for a TTAG through a write queue of four places (connection, CCCID and length), and
+the answers come back in write order into a 64-place queue, so they pair with the staged
+writes without an index. ``cap_ready`` falls while the write queue could not take one more.
+
+The tracker takes a new write only when no write of its connection is in its skid, in
+stages B to U or queuing its pass, so writes of one connection enter about six cycles apart.
+A transfer often carries several writes of one connection. With a single write register the
+capsule input stopped behind each of them (up to seven cycles at a time in the top-level run
+``rate_control``). The queue lets the capsules behind a write go on, and the staging already
+holds their entries until the TTAG answers come back. ``cap_ready`` is a flop that counts
+neither entries nor writes leaving in its cycle, so neither ``sq_ready`` nor ``wreq_ready``
+reaches it.
 
 The output register is loaded from the macro read data. A read is made only when the entry
 ahead is sure to leave, and data that the output cannot take is dropped and read again, so
@@ -435,11 +444,11 @@ Results
 
 The unit bench drives ``ntrx_protocol`` alone with a model of the front end, the placement
 unit and the controller (runs capsules, exhaustion, errors, latency, rate_r2t,
-rate_capsule, rings, flow, small, slots and single). It runs in Verilator and in the
-four-state simulator. Every verdict that places data is checked for ``vrd_offset`` equal to
-DATAO, and every slot read for the address, buffer ID, R2TO and R2TL of the grant that took
-the slot. The run slots has sixteen connections on both rings with several grants a command
-and reads the slot at every verdict. It fails unless a rewrite has met a head read, a
+rate_capsule, rate_writes, rings, flow, small, slots and single). It runs in Verilator and
+in the four-state simulator. Every verdict that places data is checked for ``vrd_offset``
+equal to DATAO, and every slot read for the address, buffer ID, R2TO and R2TL of the grant
+that took the slot. The run slots has sixteen connections on both rings with several grants
+a command and reads the slot at every verdict. It fails unless a rewrite has met a head read, a
 placement read and a post on its macro, and two rewrites have come back to back on one macro
 (default seed: 312 rewrites, 13 back to back, 40, 118 and 59 meetings). The errors run has a
 lookup without an event behind an open grant, followed by a framing error and a PDU that
@@ -461,7 +470,12 @@ must find the connection closed.
      - 16 even connections, 512-byte buffers, one PDU a grant
    * - ``cycles_per_capsule``
      - 3.4
-     - writes and other commands alternating on four connections
+     - writes and other commands alternating on four connections, at ``sq_`` (every other
+       capsule is a write, and the tracker takes a new write at most every four cycles)
+   * - ``cycles_per_capsule`` at ``cap_``
+     - 3.000 (limit 3.0)
+     - run ``rate_writes``: one capsule in four a write, writes in runs of four on one
+       connection, capsules offered every three cycles (3.628 with a single write register)
 
 Synthesis of the part alone at the SS corner with a 1.0 ns clock gives 30,574 cells, of
 which 7,881 are flops and clock gates, and meets the clock in the layout estimate (27,431 and

@@ -38,6 +38,7 @@ module ntrx_capsule_handler
 );
 
   localparam logic [31:0] LONGEST_WRITE = 32'(MDTS_BYTES);
+  localparam int          WRITE_DEPTH   = 4;
 
   // STAGING STATE
   logic [5:0]       write_pointer;
@@ -55,6 +56,10 @@ module ntrx_capsule_handler
   logic             too_long;
   logic             needs_ttag;
   logic [1:0]       arrival_kind;
+
+  // WRITE COMMANDS
+  logic             write_push;
+  logic [2:0]       write_count;
 
   // TTAG ANSWERS
   logic             answer_valid;
@@ -100,36 +105,37 @@ module ntrx_capsule_handler
   end
 
   // CAPSULE INPUT
-  // One write command may wait for the pipeline, so a second one is not taken meanwhile.
-  // Entries leaving this cycle are not counted, which costs at most a cycle at a full staging.
+  // Entries and write commands leaving this cycle are not counted, which costs at most a cycle
+  // at a full staging or write queue and keeps sq_ready and wreq_ready off the flop.
   always_ff @(posedge clk) begin
     if (!rst_n || !ports_open) begin
       cap_ready <= 1'b0;
     end else begin
       cap_ready <= staged_count + 7'(accept) < 7'd64
-                   & !((wreq_valid & !wreq_ready) | (accept & needs_ttag));
+                   & write_count + 3'(write_push) < 3'(WRITE_DEPTH);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wreq_valid <= 1'b0;
-    end else if (accept && needs_ttag) begin
-      wreq_valid <= 1'b1;
-    end else if (wreq_ready) begin
-      wreq_valid <= 1'b0;
-    end
-  end
+  // WRITE COMMANDS
+  // Writes of one connection enter the grant pipeline several cycles apart, so a short queue
+  // keeps the capsules behind them moving. A length of 256 KB is sent as zero.
+  assign write_push = accept & needs_ttag;
 
-  // A length of 256 KB is sent as zero. The fields load with every capsule, because a capsule
-  // is taken only while no write command waits, which keeps the length compare off the enable.
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      wreq_conn   <= cap_conn;
-      wreq_cccid  <= cap_data[31:16];
-      wreq_length <= data_length[17:0];
-    end
-  end
+  ntrx_gated_queue #(
+    .WIDTH (42),
+    .DEPTH (WRITE_DEPTH)
+  ) u_write_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (1'b0),
+    .scan_en   (scan_en),
+    .push      (write_push),
+    .push_data ({cap_conn, cap_data[31:16], data_length[17:0]}),
+    .pop       (wreq_ready),
+    .valid     (wreq_valid),
+    .data      ({wreq_conn, wreq_cccid, wreq_length}),
+    .count     (write_count)
+  );
 
   // STAGING POINTERS
   always_ff @(posedge clk) begin
@@ -290,9 +296,6 @@ module ntrx_capsule_handler
     if (checking && rst_n) begin
       if (commit && entry_needs[read_pointer]) begin
         assert (answer_valid);
-      end
-      if (accept) begin
-        assert (!wreq_valid);
       end
     end
   end

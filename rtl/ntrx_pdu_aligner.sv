@@ -476,7 +476,7 @@ module ntrx_pdu_aligner (
   // PASS DECISIONS
   logic send_header;        // current PDU header beat
   logic send_new_header;    // H2CData header of a PDU that starts in this pass
-  logic send_new_first;     // first header beat of a PDU whose fields straddle into this beat
+  logic send_new_first;     // first header beat of a straddling PDU or of one at lane 0
   logic send_end;           // end of a control PDU, after which its entry may leave
   logic send_config;
   logic send_cut_error;
@@ -572,9 +572,11 @@ module ntrx_pdu_aligner (
                        && !(phase_marks && !header_done) && !send_end;
         // A header that starts in the previous beat must leave its first beat now, while that
         // beat is still at hand. One that starts in this beat can also leave from the previous
-        // beat one pass later, so it never holds the take.
-        send_new_first = phase_straddle && new_complete && straddle_other && !new_short
-                      && !in_last && hdr_free;
+        // beat one pass later, so it never holds the take. At lane 0 it leaves at once, since
+        // its second beat is due in the next beat.
+        send_new_first = (phase_straddle ? straddle_other
+                                         : phase_fresh && new_type_ok && new_kind != KIND_H2C)
+                      && new_complete && !new_short && !in_last && hdr_free;
         if (phase_straddle) begin
           new_blocks = new_complete && (new_short || in_last || (straddle_h2c && !lookup_allowed)
                                         || (straddle_other && !hdr_free));
@@ -678,17 +680,19 @@ module ntrx_pdu_aligner (
     end
   end
 
+  // A first beat is chosen by the phase rather than by send_new_first, which keeps the field
+  // rotation off the lane mask. Error items sent in these phases ignore the count.
   logic [5:0] header_bytes;
 
   always_comb begin
     if (send_new_header) begin
       header_bytes = 6'(new_hext);
-    end else if (send_new_first) begin
+    end else if (send_config) begin
+      header_bytes = in_bytes;
+    end else if (phase_fresh || phase_straddle) begin
       header_bytes = 6'd32;
     end else if (send_end) begin
       header_bytes = 6'd0;
-    end else if (send_config) begin
-      header_bytes = in_bytes;
     end else begin
       header_bytes = header_is_last ? header_left : 6'd32;
     end

@@ -101,26 +101,39 @@ module ntrx_pdu_parser (
   assign config_busy         = cfg_write_valid || cfg_busy;
 
   // ITEM ACCEPTANCE
+  // A capsule's first item goes to a register of its own, so it can be taken while the entry
+  // ahead is still checked or offered. The capsule register is claimed by a capsule's second
+  // item or a control PDU's first item.
   logic a_busy;             // capsule register holds or builds an entry
   logic [1:0] a_transfer;
   logic p2_valid;
   logic is_pdu;
   logic is_h2c;
+  logic is_capsule;
   logic consume;
+  logic [1:0] beat_index;
+  logic a_free;
+  logic a_claim;
 
-  assign is_pdu = !hdr_config && !hdr_error;
-  assign is_h2c = is_pdu && (hdr_kind == KIND_H2C);
+  assign is_pdu     = !hdr_config && !hdr_error;
+  assign is_h2c     = is_pdu && (hdr_kind == KIND_H2C);
+  assign is_capsule = hdr_kind == KIND_CAP;
+  assign a_free     = !a_busy || (cap_valid && cap_ready);
+  assign a_claim    = is_capsule ? (!hdr_first && beat_index == 2'd1) : hdr_first;
 
+  // The last item of an entry waits while an error is on offer. A capsule can start while the
+  // one ahead is checked, and its own error would otherwise overwrite that one's.
   always_comb begin
     if (hdr_config) begin
       hdr_ready = !config_busy;
     end else if (hdr_error) begin
       hdr_ready = !p2_valid && !perr_valid;
-    end else if (is_h2c || item_dropped || !hdr_first) begin
+    end else if (is_h2c || item_dropped) begin
       hdr_ready = 1'b1;
+    end else if (hdr_first) begin
+      hdr_ready = !config_busy && !perr_valid && (is_capsule || a_free);
     end else begin
-      hdr_ready = !config_busy && !perr_valid
-               && (!a_busy || (cap_valid && cap_ready));
+      hdr_ready = (!a_claim || a_free) && !(hdr_last && perr_valid);
     end
   end
 
@@ -156,7 +169,6 @@ module ntrx_pdu_parser (
   // Per-PDU state kept from the first header beat.
   logic       pdu_flag_error;
   logic       pdu_digest;
-  logic [1:0] beat_index;
 
   always_ff @(posedge clk) begin
     if (consume && is_pdu) begin
@@ -286,22 +298,39 @@ module ntrx_pdu_parser (
   // Capsule beats carry PDU bytes 8 to 71 of the entry, control PDUs bytes 0 to 63, with
   // bytes past the header channel's length set to zero. A control PDU ends with an item of
   // no bytes at its last byte. The register is written in four regions (bytes 0, 24, 32 and
-  // 56 on), each on its own clock gate.
+  // 56 on), each on its own clock gate. A capsule's entry bytes 0 to 23 wait in the head
+  // register until its second item.
   localparam int REGION_FIRST [5] = '{0, 24, 32, 56, 64};
 
   logic         a_write;
   logic         second_beat;
   logic         third_beat;
+  logic         head_write;
+  logic [191:0] capsule_head;
   logic [3:0]   region_write;
   logic [511:0] a_next;
 
   assign a_write     = consume && is_pdu && !is_h2c && !item_dropped;
   assign second_beat = !hdr_first && beat_index == 2'd1;
   assign third_beat  = !hdr_first && beat_index == 2'd2;
+  assign head_write  = a_write && is_capsule && hdr_first;
+
+  logic head_clk;
+
+  ntrx_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_write),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    capsule_head <= hdr_data[255:64];
+  end
 
   always_comb begin
-    if (hdr_kind == KIND_CAP) begin
-      region_write = {third_beat, second_beat, second_beat, hdr_first};
+    if (is_capsule) begin
+      region_write = {third_beat, second_beat, second_beat, second_beat};
     end else begin
       region_write = {hdr_first || second_beat, hdr_first || second_beat, hdr_first, hdr_first};
     end
@@ -309,9 +338,9 @@ module ntrx_pdu_parser (
 
   always_comb begin
     for (int i = 0; i < 64; i++) begin
-      if (hdr_kind == KIND_CAP) begin
+      if (is_capsule) begin
         if (i < 24) begin
-          a_next[i*8+:8] = hdr_data[(i+8)*8+:8];
+          a_next[i*8+:8] = capsule_head[i*8+:8];
         end else if (i < 56) begin
           a_next[i*8+:8] = hdr_data[(i-24)*8+:8];
         end else begin
@@ -348,8 +377,8 @@ module ntrx_pdu_parser (
   end
 
   always_ff @(posedge clk) begin
-    if (a_write && hdr_first) begin
-      cap_kind   <= (hdr_kind != KIND_CAP);
+    if (a_write && a_claim) begin
+      cap_kind   <= !is_capsule;
       cap_conn   <= hdr_conn;
       a_transfer <= hdr_transfer;
     end
@@ -385,7 +414,7 @@ module ntrx_pdu_parser (
       if (a_busy && !cap_valid && failed_valid && failed_transfer == a_transfer) begin
         a_busy <= 1'b0;
       end
-      if (a_write && hdr_first) begin
+      if (a_write && a_claim) begin
         a_busy <= 1'b1;
       end
 

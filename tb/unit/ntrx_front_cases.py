@@ -329,6 +329,44 @@ def capsules(rng, count):
     return transfers
 
 
+def capsules_packed(rng, count):
+    conns = list(range(8))
+    transfers = enable_all(rng, conns[:4], 1, 0) + enable_all(rng, conns[4:], 0, 0)
+    left = count
+    while left > 0:
+        conn = rng.choice(conns)
+        pieces = min(left, rng.randint(1, 8))
+        payload = b"".join(capsule_pdu(rng, int(conn < 4)) for _ in range(pieces))
+        transfers.append((conn, 0, payload))
+        left -= pieces
+    return transfers
+
+
+def capsule_errors(rng, count):
+    # Short transfers of capsules, many of them failing their header digest or digest flag, so
+    # that a capsule starts while the error of the one ahead is still on offer.
+    conns = list(range(4))
+    transfers = enable_all(rng, conns[:2], 1, 0) + enable_all(rng, conns[2:], 0, 0)
+    for _ in range(count):
+        conn = rng.choice(conns)
+        hdgst = int(conn < 2)
+        payload = bytearray()
+        for _ in range(rng.choice([1, 1, 2, 3])):
+            pick = rng.random()
+            if pick < 0.25:
+                payload += capsule_pdu(rng, hdgst, bad_hdgst=hdgst == 1)
+            elif pick < 0.4:
+                payload += capsule_pdu(rng, hdgst ^ 1)
+            elif pick < 0.5:
+                payload += h2c_pdu(rng, hdgst, 0, rng.randint(1, 100))
+            elif pick < 0.55:
+                payload += term_pdu(rng, rng.choice([0, 40]))
+            else:
+                payload += capsule_pdu(rng, hdgst)
+        transfers.append((conn, 0, bytes(payload)))
+    return transfers
+
+
 def config_capsule(rng, count):
     # Each configuration transfer ends with a CONN_CTRL write that flips the header digest
     # enable of the connection whose capsule follows at once, so the capsule header waits in
@@ -354,6 +392,8 @@ SCENARIOS = {
     "rate_packed": rate_packed,
     "rate_single": rate_single,
     "capsules": capsules,
+    "capsules_packed": capsules_packed,
+    "capsule_errors": capsule_errors,
     "engine_reset": engine_reset,
 }
 

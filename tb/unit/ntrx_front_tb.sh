@@ -32,6 +32,9 @@ for seed in $seeds; do
   python3 "$cases" config_capsule "config_$seed" --seed "$seed" --count 100 > /dev/null
   run +prefix="config_$seed" +seed="$seed"
   run +prefix="config_$seed" +seed="$seed" +ready=30 +gaps=5 +hold=10
+  python3 "$cases" capsule_errors "capsule_errors_$seed" --seed "$seed" --count 200 > /dev/null
+  run +prefix="capsule_errors_$seed" +seed="$seed"
+  run +prefix="capsule_errors_$seed" +seed="$seed" +ready=30 +gaps=5 +hold=10
 done
 
 python3 "$cases" rate_large rate_large --count 60 > /dev/null
@@ -41,6 +44,8 @@ run +prefix=rate_single +rate +min_rate=1.0
 python3 "$cases" rate_packed rate_packed --count 100 > /dev/null
 run +prefix=rate_packed +rate +min_rate=1.0
 python3 "$cases" capsules capsules --count 100 > /dev/null
-run +prefix=capsules +rate +max_capsule_cycles=4.0
+run +prefix=capsules +rate +max_capsule_cycles=3.0
+python3 "$cases" capsules_packed capsules_packed --count 200 > /dev/null
+run +prefix=capsules_packed +rate +max_capsule_cycles=3.0
 
 exit $failed

@@ -159,6 +159,9 @@ module ntrx_protocol_tb;
   longint last_r2t_cycle = -1;
   longint first_sq_cycle = -1;
   longint last_sq_cycle = -1;
+  int     capsule_count = 0;
+  longint first_capsule_cycle = -1;
+  longint last_capsule_cycle = -1;
 
   // MEASUREMENTS
   int     untagged_count = 0;
@@ -575,6 +578,9 @@ module ntrx_protocol_tb;
       x.kind = 0;
     end
     sq_queue.push_back(x);
+    capsule_count++;
+    if (first_capsule_cycle < 0) first_capsule_cycle = cycle;
+    last_capsule_cycle = cycle;
     event_busy = 1'b0;
   endtask
 
@@ -1377,6 +1383,32 @@ module ntrx_protocol_tb;
     expect_drained("rate_capsule");
   endtask
 
+  // WRITES IN RUNS
+  // One capsule in four is a write, and the writes of a connection come four in a row, as a
+  // transfer that packs them brings them. Capsules are offered every three cycles, the front
+  // end's rate, and none may wait for the write ahead of it.
+  task automatic test_rate_writes();
+    real spacing;
+    $display("test rate_writes");
+    reset_engine();
+    open_conns(0, 64, 1, 15);
+    run_cycles(100);
+    capsule_count = 0;
+    first_capsule_cycle = -1;
+    for (int i = 0; i < 240; i++) begin
+      if (i % 16 < 4) send_write(4 * (i / 16 % 16), i, 512);
+      else send_capsule(i % 64, make_entry(8'h02, i, 4096), 1'b0);
+      send_gap(2);
+    end
+    while (capsule_count < 240) run_cycles(1);
+    spacing = real'(last_capsule_cycle - first_capsule_cycle) / 239.0;
+    $display("cycles_per_capsule %0.3f at the input (%0d capsules)", spacing, capsule_count);
+    if (spacing > 3.0005) fail($sformatf("capsules waited at the input: %0.3f cycles each", spacing));
+    for (int i = 0; i < 64; i++) post(0, 4096);
+    wait_idle(20000);
+    expect_drained("rate_writes");
+  endtask
+
   // POSTS FILLING A RING
   // Ring 0 fills with no grant to take its buffers. desc_space[0] falls with two slots left,
   // a descriptor offered anyway stops the port, and posts resume once records free slots.
@@ -1483,6 +1515,7 @@ module ntrx_protocol_tb;
     if (test_name == "all" || test_name == "latency")      test_latency();
     if (test_name == "all" || test_name == "rate_r2t")     test_rate_r2t();
     if (test_name == "all" || test_name == "rate_capsule") test_rate_capsule();
+    if (test_name == "all" || test_name == "rate_writes")  test_rate_writes();
     if (test_name == "all" || test_name == "rings")        test_rings();
     if (test_name == "all" || test_name == "flow")         test_flow(1'b0);
     if (test_name == "all" || test_name == "small")        test_flow(1'b1);
