@@ -11,3 +11,6 @@ EQUIV = bash tools/eqcheck.sh
 
 # SIMULATION
 SIM = poppy sim
+
+# LAYOUT SETTINGS BEYOND OPENROAD'S
+export NTRX_PNR_SETTINGS ?= tools/pnr_settings.tcl
