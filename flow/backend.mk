@@ -5,7 +5,7 @@ BACKEND_SCRIPTS := $(FLOW_SCRIPTS) flow/corners.tcl flow/stage_report.tcl flow/c
 
 cts: $(FLOW)/cts.def
 
-$(FLOW)/cts.def: $(FLOW)/placed.def flow/cts.tcl $(BACKEND_SCRIPTS)
+$(FLOW)/cts.def: $(FLOW)/placed.def flow/cts.tcl flow/sram_clock_taps.tcl $(BACKEND_SCRIPTS)
 	$(call stage,cts,$(PNR) flow/cts.tcl,^cts:)
 
 repair: $(FLOW)/repaired.def

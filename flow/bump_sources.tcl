@@ -54,6 +54,7 @@ foreach site [bump_sites $die_width $die_height] {
 }
 
 set file [open $out/bump_sources.toml w]
+puts $file "\[power\]"
 foreach net_name {VDD VSS} {
   puts $file "sources.$net_name = \["
   foreach point $points($net_name) {

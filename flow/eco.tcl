@@ -14,6 +14,7 @@ read_spef -corner fast $out/routed.spef
 
 set_thread_count $::env(NTRX_THREADS)
 set_dont_use $dont_use_cells
+tool_settings
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 source flow/stage_report.tcl
 
@@ -43,7 +44,7 @@ if {$setup < 0 || $hold < 0 || $slew_violations > 0 || $capacitance_violations >
   global_route -start_incremental
   repair_design
   repair_timing -setup -sequence {size buffer} -skip_last_gasp
-  repair_timing -hold -hold_margin 0.0 -sequence {size buffer}
+  repair_timing -hold -hold_margin 0.0 -sequence {size buffer} {*}$hold_repair_options
 
   # LEGALIZE THE CHANGED CELLS
   # Cells with their old master are locked, so that only new and resized ones move.
@@ -97,9 +98,20 @@ if {$setup < 0 || $hold < 0 || $slew_violations > 0 || $capacitance_violations >
 
   # ROUTE THE CHANGES
   global_route -end_incremental
+  file delete $out/eco_drc.rpt
   detailed_route -output_drc $out/eco_drc.rpt \
     -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]
   global_connect
+  set violations 0
+  if {[file exists $out/eco_drc.rpt]} {
+    set drc [open $out/eco_drc.rpt]
+    set violations [regexp -all {violation type:} [read $drc]]
+    close $drc
+  }
+  if {$violations > 0} {
+    write_db $out/eco_failed.odb
+    error "eco: $violations router violations left, see $out/eco_drc.rpt"
+  }
 } else {
   puts "eco: nothing to fix"
 }

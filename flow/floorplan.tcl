@@ -50,9 +50,9 @@ source $tracks_script
 # north group its offset below the north edge.
 #  group       west   edge   offset
 set macro_groups {
-  payload      64.0   south  4.0
+  payload      64.0   south  2.0
   sqe          64.0   north  2.0
-  north_east  145.0   north  2.0
+  north_east  147.0   north  2.0
   rings       160.0   south  2.0
 }
 
@@ -63,15 +63,15 @@ set macro_groups {
 #  unit         index  master              group       dx      dy      orient
 set macro_table {
   u_staging    0      fakeram7_64x256     payload      0.00    0.00   MY
-  u_staging    1      fakeram7_64x256     payload     43.25    0.00   R0
-  u_staging    2      fakeram7_64x256     payload      0.00   51.20   MY
-  u_staging    3      fakeram7_64x256     payload     43.25   51.20   R0
+  u_staging    1      fakeram7_64x256     payload     53.25    0.00   R0
+  u_staging    2      fakeram7_64x256     payload      0.00   54.80   MY
+  u_staging    3      fakeram7_64x256     payload     53.25   54.80   R0
   u_capsule    0      fakeram7_64x256     sqe          0.00    0.00   MY
-  u_capsule    1      fakeram7_64x256     sqe         43.25    0.00   R0
+  u_capsule    1      fakeram7_64x256     sqe         53.25    0.00   R0
   u_scheduler  0      fakeram_256x64      north_east   0.00    0.00   MY
   u_scheduler  1      fakeram_256x64      north_east  26.72    0.00   R0
   u_tracker    0      fakeregfile_128x64  north_east  44.44    0.00   MY
-  u_tracker    1      fakeregfile_128x64  north_east  60.80    0.00   R0
+  u_tracker    1      fakeregfile_128x64  north_east  60.80    0.00   MY
   u_rings      0      fakeram_256x128     rings        0.00    0.00   MY
   u_rings      1      fakeram_256x128     rings       26.72    0.00   R0
 }

@@ -51,7 +51,7 @@ $(FLOW)/pdn.odb: $(FLOW)/scan_swap.odb flow/pdn.tcl
 # PLACEMENT
 place: $(FLOW)/placed.def
 
-$(FLOW)/placed.def: $(FLOW)/pdn.odb flow/place.tcl flow/sram_clock_buffers.tcl flow/scan_stitch.tcl
+$(FLOW)/placed.def: $(FLOW)/pdn.odb flow/place.tcl flow/sram_clock_buffers.tcl flow/scan_stitch.tcl $(FLOW_SCRIPTS)
 	$(call stage,place,$(PNR) flow/place.tcl && tclsh flow/cell_count.tcl $(FLOW)/placed.v $(FLOW)/placed_count.txt,^(sram clock|scan stitch|cell count))
 
 # CHECKS OF THE PLACED DESIGN
@@ -83,6 +83,8 @@ $(FLOW)/placed.png: $(FLOW)/placed.def flow/picture.tcl
 	$(call stage,picture,QT_QPA_PLATFORM=offscreen NTRX_DEF=$(FLOW)/placed.def NTRX_PICTURE=$@ \
 	  openroad -gui -no_splash flow/picture.tcl,^$$)
 
-bump-sources: $(FLOW)/pdn.odb flow/bump_sources.tcl
+bump-sources: $(FLOW)/bump_sources.toml
+
+$(FLOW)/bump_sources.toml: $(FLOW)/pdn.odb flow/bump_sources.tcl
 	$(call stage,bump_sources,$(PNR) flow/bump_sources.tcl,^bump)
 include flow/backend.mk

@@ -66,24 +66,17 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# MACRO GRIDS
-# The SRAM supply pins are M4 bars across the whole macro. M5 and M6 straps over each macro
-# pick them up, twice as dense over the payload staging.
-define_pdn_grid -name payload_macros -macro -instances {.*u_payload_ram[0-3]\.u_macro} \
+# MACRO GRID
+# The SRAM supply pins are M4 bars across the whole macro, picked up by M5 and M6 straps
+# over each macro. M6 is the only signal layer that runs east to west over a macro, so these
+# straps stay at the core's pitch.
+define_pdn_grid -name macros -macro -default \
   -voltage_domains Core -starts_with POWER -halo $macro_halo
-add_pdn_stripe -grid payload_macros -layer M5 -width 0.12 -pitch 1.08 -offset 0.54
-add_pdn_stripe -grid payload_macros -layer M6 -width 0.288 -pitch 2.16 -offset 0.54
-add_pdn_connect -grid payload_macros -layers {M4 M5}
-add_pdn_connect -grid payload_macros -layers {M5 M6}
-add_pdn_connect -grid payload_macros -layers {M6 M7} -cut_pitch {0.34 0.08}
-
-define_pdn_grid -name other_macros -macro -default \
-  -voltage_domains Core -starts_with POWER -halo $macro_halo
-add_pdn_stripe -grid other_macros -layer M5 -width 0.12 -pitch 2.16 -offset 1.08
-add_pdn_stripe -grid other_macros -layer M6 -width 0.288 -pitch 4.32 -offset 1.08
-add_pdn_connect -grid other_macros -layers {M4 M5}
-add_pdn_connect -grid other_macros -layers {M5 M6}
-add_pdn_connect -grid other_macros -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -pitch 4.32 -offset 1.08
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen -failed_via_report $out/pdn_failed_vias.rpt
 

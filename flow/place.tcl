@@ -15,6 +15,7 @@ source $rc_script
 
 set_thread_count $::env(NTRX_THREADS)
 set_dont_use $dont_use_cells
+tool_settings
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # SRAM CLOCK BUFFERS

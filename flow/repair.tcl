@@ -12,6 +12,7 @@ set_wire_rc -clock -layer M5
 
 set_thread_count $::env(NTRX_THREADS)
 set_dont_use $dont_use_cells
+tool_settings
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 source flow/stage_report.tcl
 
@@ -26,10 +27,8 @@ repair_design
 repair_timing -setup -max_passes 6
 
 # HOLD AT FF
-# The margin covers the gap between placement estimates and extracted wires. The SRAM
-# inputs need about 50 ps of hold at every corner, so their paths take most of the buffers.
-set hold_margin 10.0
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+# The margin covers the gap between placement estimates and extracted wires.
+repair_timing -hold -hold_margin 5.0 -max_buffer_percent 10 {*}$hold_repair_options
 
 # LEGALIZATION
 detailed_placement

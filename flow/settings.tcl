@@ -111,7 +111,29 @@ set scan_swap {
 }
 
 # PLACEMENT
-set place_density 0.62
-set sram_clock_buffer BUFx4_ASAP7_75t_R
+set place_density 0.58
+set sram_clock_buffer BUFx8_ASAP7_75t_L
 set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
+
+# CLOCK TREE
+# SRAM clock pins run ahead of the registers' mean arrival at SS by these leads (ps), which
+# pay for most of the 50 ps of hold that SRAM inputs need. The grant register files run
+# behind instead, because their read enable ends the grant loop's longest path and their
+# read data goes straight into registers.
+set sram_clock_lead {
+  fakeram7_64x256     40.0
+  fakeram_256x64      40.0
+  fakeram_256x128     40.0
+  fakeregfile_128x64 -30.0
+}
+set sram_clock_tap_reach 80.0
+
+# LAYOUT TOOL
+# The layout tool may add settings of its own beyond OpenROAD's, named by NTRX_PNR_SETTINGS.
+# Every layout stage calls tool_settings once the design and constraints are read.
+set hold_repair_options {}
+proc tool_settings {} {}
+if {[info exists ::env(NTRX_PNR_SETTINGS)] && $::env(NTRX_PNR_SETTINGS) ne ""} {
+  source $::env(NTRX_PNR_SETTINGS)
+}

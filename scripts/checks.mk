@@ -45,6 +45,16 @@ $(CHECKS)/cells.v: $(CHECK_CELL_LIBS)
 	@mkdir -p $(@D)
 	yosys -q -p "$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
 
+# CLOCK GATES
+# Repair resizes the clock gates and changes their threshold, and every size and threshold
+# has the pins of ICGx1_ASAP7_75t_R, so each one in the netlist gets a copy of its model.
+CLOCK_GATE_MODEL := tb/models/ICGx1_ASAP7_75t_R.sv
+
+$(CHECKS)/clock_gates.v: $(CHECK_NETLIST) $(CLOCK_GATE_MODEL)
+	@mkdir -p $(@D)
+	@grep -o '^ *ICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]*' $(CHECK_NETLIST) | sort -u | grep -v -x ' *ICGx1_ASAP7_75t_R' \
+	  | while read master; do sed "s/^module ICGx1_ASAP7_75t_R /module $$master /" $(CLOCK_GATE_MODEL); done > $@
+
 # SCAN SHIFT
 # The testbench is built again when the netlist's path or contents change.
 SCAN_DIR = $(CHECKS)/scan
@@ -54,11 +64,12 @@ $(SCAN_DIR)/netlist.txt: FORCE
 	@mkdir -p $(@D)
 	@echo "$(abspath $(CHECK_NETLIST))" | cmp -s - $@ || echo "$(abspath $(CHECK_NETLIST))" > $@
 
-$(SCAN_BIN): $(CHECK_NETLIST) $(SCAN_DIR)/netlist.txt $(CHECKS)/cells.v $(CHECK_MODELS) scripts/scan_shift_tb.sv
+$(SCAN_BIN): $(CHECK_NETLIST) $(SCAN_DIR)/netlist.txt $(CHECKS)/cells.v $(CHECKS)/clock_gates.v $(CHECK_MODELS) \
+  scripts/scan_shift_tb.sv
 	@rm -rf $(SCAN_DIR)/obj
 	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --x-initial unique --x-assign unique --top-module scan_shift_tb -Mdir $(SCAN_DIR)/obj \
-	  $(CHECKS)/cells.v $(CHECK_MODELS) $(CHECK_NETLIST) scripts/scan_shift_tb.sv \
+	  $(CHECKS)/cells.v $(CHECKS)/clock_gates.v $(CHECK_MODELS) $(CHECK_NETLIST) scripts/scan_shift_tb.sv \
 	  > $(SCAN_DIR)/build.log 2>&1 || { tail -20 $(SCAN_DIR)/build.log; exit 1; }
 
 check-scan: $(SCAN_BIN)
@@ -81,9 +92,9 @@ define reset_x_runs
 	done; test -z "$$failed" && echo "reset x: all sequences passed"
 endef
 
-check-reset-x: $(CHECK_NETLIST) $(CHECKS)/cells.v
+check-reset-x: $(CHECK_NETLIST) $(CHECKS)/cells.v $(CHECKS)/clock_gates.v
 	@mkdir -p $(RESET_X_DIR)
-	@printf '%s\n' $(CHECKS)/cells.v $(CHECK_MODELS) $(CHECK_NETLIST) scripts/reset_x_tb.sv \
+	@printf '%s\n' $(CHECKS)/cells.v $(CHECKS)/clock_gates.v $(CHECK_MODELS) $(CHECK_NETLIST) scripts/reset_x_tb.sv \
 	  > $(RESET_X_DIR)/netlist.f
 	$(call own_check,check_reset_x,$(call reset_x_runs,$(RESET_X_DIR)/netlist.f,netlist), \
 	  ^(reset x|RESET X),^reset x: all sequences passed)
@@ -121,12 +132,16 @@ check-clocks:
 
 # BAD INPUTS
 # Each check must fail on an input made bad on purpose, with its own reason. The scan case
-# cuts chain 5 and turns the last inverter of chain 0 into a buffer. A layout with a clock
-# tree, given as CHECK_TREE_DEF, adds a case where one tree buffer is made weak.
+# cuts chain 5 and turns the last inverter of another chain into a buffer. A layout with a clock
+# tree, given as CHECK_TREE_DEF, adds a case where one leaf buffer becomes a delay cell.
 BAD_DIR = $(CHECKS)/bad
 CHECK_TREE_DEF ?=
-CHECK_WEAK_BUFFER ?= clkbuf_0_clk
-CHECK_SCAN_INVERTER ?= scan_out_inverter_0
+# The weak buffer is the first leaf buffer that drives register clock pins, not a gate.
+WEAK_BUFFER_SEARCH = /^ *- clknet_leaf_/ { net = $$2 } net && / CLK \)/ && !/icg/ { sub(/clknet/, "clkbuf", net); print net; exit } / ;$$/ { net = "" }
+CHECK_WEAK_BUFFER ?= $(shell awk '$(WEAK_BUFFER_SEARCH)' $(CHECK_TREE_DEF) 2>/dev/null)
+# The inverter case takes the first chain of odd length, the only ones that end in one.
+CHECK_INVERTED_CHAIN ?= $(shell awk '/^chain / && $$5 % 2 && $$2 != 5 { print $$2; exit }' $(CHECK_CHAINS) 2>/dev/null)
+CHECK_SCAN_INVERTER ?= scan_out_inverter_$(CHECK_INVERTED_CHAIN)
 
 define expect_failure
 	@mkdir -p $(BAD_DIR)
@@ -152,8 +167,8 @@ own-checks-bad-inputs:
 	@head -c 100000 $(basename $(CHECK_LAYOUT)).def > $(BAD_DIR)/truncated.def
 	$(call expect_failure,scan_cut,$(call BAD_MAKE,scan_cut) check-scan CHECK_NETLIST=$(BAD_DIR)/scan_cut.v, \
 	  SCAN SHIFT FAIL: 2 of 16)
-	@grep -E '^scan shift: chain (5 .*marker after -1|0 .*every bit inverted)' $(BAD_DIR)/scan_cut.log \
-	  | wc -l | grep -q '^2$$' || { echo "bad input scan_cut: chains 0 and 5 did not fail as they should"; exit 1; }
+	@grep -E '^scan shift: chain (5 .*marker after -1|$(CHECK_INVERTED_CHAIN) .*every bit inverted)' $(BAD_DIR)/scan_cut.log \
+	  | wc -l | grep -q '^2$$' || { echo "bad input scan_cut: chains $(CHECK_INVERTED_CHAIN) and 5 did not fail as they should"; exit 1; }
 	$(call expect_failure,chains_short,$(call BAD_MAKE,scan_cut) check-scan CHECK_CHAINS=$(BAD_DIR)/chains_short.txt \
 	  CHECK_NETLIST=$(BAD_DIR)/scan_cut.v,15 chains. planned 16)
 	$(call expect_failure,chains_missing,$(call BAD_MAKE,scan_cut) check-scan CHECK_CHAINS=$(BAD_DIR)/none.txt \
@@ -169,7 +184,20 @@ own-checks-bad-inputs:
 	$(call expect_failure,no_tree,$(call BAD_MAKE,clocks) check-clocks CHECK_LAYOUT=$(FLOW)/placed.odb,no clock tree)
 	$(if $(CHECK_TREE_DEF), \
 	  python3 scripts/bad_input.py $(CHECK_TREE_DEF) $(BAD_DIR)/weak_buffer.def swap-master \
-	  --instance $(CHECK_WEAK_BUFFER) --master BUFx2_ASAP7_75t_R)
+	  --instance $(CHECK_WEAK_BUFFER) --master HB1xp67_ASAP7_75t_R)
 	$(if $(CHECK_TREE_DEF),$(call expect_failure,weak_buffer,$(call BAD_MAKE,clocks) check-clocks \
 	  CHECK_LAYOUT=$(BAD_DIR)/weak_buffer.def,clock pins over))
 	@echo "bad inputs: every check failed as it should"
+
+# SIGN-OFF
+# The sign-off command on the final layout, then the own checks on the routed netlist with
+# its extracted parasitics. Both run even when the first fails, and either fails the target.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_OUT ?= $(BUILD)/signoff/full
+
+signoff: $(FLOW)/final.gds $(FLOW)/bump_sources.toml
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW) -D bumps=$(FLOW)/bump_sources.toml -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final CHECK_SPEF=$(FLOW)/eco.spef || status=1; \
+	exit $$status

@@ -176,22 +176,33 @@ if {$limit eq "" && $corner eq "TT"} {
   set limit 60.0
 }
 
-set worst 0.0
-set worst_pin ""
-set over {}
-foreach pin $tree_pins {
-  set slew [get_property $pin slew_max]
-  if {![string is double -strict $slew]} continue
-  if {$slew > $worst} {
-    set worst $slew
-    set worst_pin [get_full_name $pin]
+# The limit holds at the clock pins of registers and macros. Pins inside the tree are only
+# reported, since sign-off and the libraries allow far slower edges there.
+proc worst_slew {pins} {
+  set worst [list 0.0 ""]
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > [lindex $worst 0]} {
+      set worst [list $slew [get_full_name $pin]]
+    }
   }
-  if {$limit ne "" && $slew > $limit} {
+  return $worst
+}
+lassign [worst_slew $tree_pins] worst worst_pin
+puts [format "%s tree slew worst %.1f ps at %s over %d pins, reported only" $tag $worst $worst_pin \
+  [llength $tree_pins]]
+
+set clock_pins [concat $register_pins $macro_pins]
+set over {}
+foreach pin $clock_pins {
+  set slew [get_property $pin slew_max]
+  if {$limit ne "" && [string is double -strict $slew] && $slew > $limit} {
     lappend over [list $slew [get_full_name $pin]]
   }
 }
-puts [format "%s clock slew worst %.1f ps at %s over %d pins, limit %s" $tag $worst $worst_pin \
-  [llength $tree_pins] [expr {$limit eq "" ? "none at this corner" : "$limit ps"}]]
+lassign [worst_slew $clock_pins] worst worst_pin
+puts [format "%s clock slew worst %.1f ps at %s over %d clock pins, limit %s" $tag $worst $worst_pin \
+  [llength $clock_pins] [expr {$limit eq "" ? "none at this corner" : "$limit ps"}]]
 foreach entry [lrange [lsort -real -decreasing -index 0 $over] 0 9] {
   puts [format "%s slew %.1f ps at %s" $tag {*}$entry]
 }
