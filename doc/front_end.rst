@@ -142,10 +142,12 @@ The framing verdict of an H2CData header that left in the same pass as its field
 one cycle later. It reaches the parser on ``hdr_fault`` beside the header, and the event is
 suppressed. The lookup of such a header has no event behind it.
 
-When the transfer ends inside a PDU the aligner sends a framing error. An H2CData PDU whose
-header left ahead of the last beat ends its data with ``adata_last`` on the bytes that
-arrived, and with a one-byte beat when none did, and its verdict is ``ddgst_bad``. A header
-that ends in the last beat of a cut transfer gives no event.
+When the transfer ends inside a PDU the aligner sends a framing error. A complete H2CData
+header goes out ahead of it with its lookup, also when it ends in the last beat, so that its
+grant still gets a record. The PDU's data then ends with ``adata_last`` on the bytes that
+arrived, and its verdict is ``ddgst_bad``. When no data byte arrived (a cut at the data
+offset or inside the padding) the last beat has ``adata_bytes`` at zero, so placement writes
+nothing for it. A header that is cut short gives only the framing error.
 
 Digest checks
 -------------
@@ -308,14 +310,22 @@ fields, and the digest enables held for the header register.
    * - ``config_capsule``
      - configuration transfers whose last write flips the header digest enable of the
        connection whose capsule follows at once
+   * - ``cut_offset``
+     - H2CData transfers cut at the data offset or a few bytes into the data, so the header
+       ends in the last beat, behind zero to two other PDUs, all four digest settings
+   * - ``cut_padding``
+     - the same with 4 to 100 bytes of padding, cut inside it
 
 ``tb/unit/ntrx_front_tb.sh BUILD_DIR "SEEDS"`` builds the bench with Verilator and runs
 each seed of ``mixed`` with three ready and gap settings, of ``engine_reset``, and of
-``config_capsule`` and ``capsule_errors`` with two settings each, then the rate runs. Seeds
-1 to 13 and 20 to 70 passed in Verilator, a sample of them also in the simulator. The rates
-came to 1.000 beats per cycle for the three H2CData streams and 3.000 cycles per capsule in
-``capsules`` and ``capsules_packed``, whose limit is 3.0. The same capsule runs gave 4.000
-with the capsule register held from the first item.
+``config_capsule``, ``capsule_errors``, ``cut_offset`` and ``cut_padding`` with two settings
+each, then the rate runs. Seeds 1 to 13 and 20 to 70 passed in Verilator, a sample of them
+also in the simulator, before the cut scenarios were added. With them, seeds 1 to 10 pass.
+Both cut scenarios fail on an aligner that gives no event for a header in the last beat, or
+a one-byte beat for a PDU without data. The rates came to 1.000 beats per cycle for the
+three H2CData streams and 3.000 cycles per capsule in ``capsules`` and ``capsules_packed``,
+whose limit is 3.0. The same capsule runs gave 4.000 with the capsule register held from the
+first item.
 
 Size and timing
 ---------------

@@ -342,10 +342,20 @@ Each ring is a pool of 256 slots. A free bitmap per ring gives a free slot, whic
 reserved in flops so that a post needs no search. A post writes the ring's previous newest
 descriptor with its link to the new slot, and the newest one waits in flops until the next
 post or until the reader needs it. The reader follows the links one slot a cycle, taking the
-next address straight from the macro output, and keeps a queue of two head buffers (index,
-length, address and buffer ID) for the scheduler. When the reader reaches the newest
-descriptor, it moves it from the flops into the queue without a macro access. A grant takes
-the head, and the slot is freed only when the grant's record is taken.
+next address straight from the macro output, and keeps a queue of three head buffers (index,
+length, address and buffer ID) for the scheduler, which sees the first two. When the reader
+reaches the newest descriptor, it moves it from the flops into the queue without a macro
+access. A grant takes the head, and the slot is freed only when the grant's record is taken.
+
+The take reaches the queue a cycle after the grant, so a grant in that cycle is sized from
+the second entry. A head read to refill the queue is issued in the cycle of the take at the
+earliest and its descriptor is usable two cycles later. With two entries, a grant that
+followed two grants in consecutive cycles therefore found no head although the posted list
+held buffers, and its connection waited for a wake-up. In the top-level run
+``rate_control`` this happened on 49 of 176 grant tries and gave 2.03 cycles per R2T,
+although the ring macros were idle in a quarter of their cycles (few placement reads fall in
+that window, so a grant costs three accesses there). The third entry lets the reader run one
+descriptor further ahead.
 
 The next reserved slot is taken from the other macro when that macro has a free slot of the
 ring, so that the posted list, and with it the head reads, rewrites and placement reads of
@@ -376,9 +386,13 @@ reads, placement reads and new posts. The late post is known from flops, so it s
 head read address path, and a post waits at most a few cycles (the top-level testbench fails
 a post that waits five cycles under ``desc_space``).
 
-Every grant now costs its ring four macro accesses: the post, the head read, the rewrite and
-the placement read. Two macros then give at most one grant every two cycles when the
-posted list is long, so the rate case cannot reach its old 1.95 cycles (below).
+Every grant costs its ring four macro accesses while the posted list is long: the post, the
+head read, the rewrite and the placement read. Two macros then give at most one grant every
+two cycles. The unit run ``rate_r2t`` sits exactly on that bound (every ring macro cycle
+used, 450 head reads, posts, rewrites and placement reads on each macro over 900 grants),
+so its 2.00 cannot be improved by arbitration or queueing. Only removing one of the four
+accesses can, for example with a write mask on the ring macros or a place for R2TO and R2TL
+outside the ring macros.
 
 Capsule handler
 ---------------
@@ -466,7 +480,7 @@ must find the connection closed.
      - last PDU of a command with a second write queued, both rings and grant files, one to
        four PDUs a grant, 256 KB write, lookup cycle counted as 1
    * - ``cycles_per_r2t``
-     - 2.07 (fails the 2.0 limit)
+     - 2.00 (2,002 cycles for 1,000 R2Ts, fails the 2.0 limit)
      - 16 even connections, 512-byte buffers, one PDU a grant
    * - ``cycles_per_capsule``
      - 3.4
@@ -482,6 +496,15 @@ which 7,881 are flops and clock gates, and meets the clock in the layout estimat
 7,295 before the rewrite). Most of the growth is in the rings: the address and buffer ID of
 the head queues (292 flops), the rewrite register (119 flops) and the second free-slot
 search. The verdict queue carries 18 more bits for ``vrd_offset``.
+
+The third head buffer of each ring adds 200 flops and about 1,000 cells to the part (31,624
+cells and 8,217 registers against 30,590 and 8,017 in the same run without it). In the
+layout estimate of the whole block, the worst path is still a ring path into the post
+decision, at 0.2 ps (``unread_count``), where it was 4.6 ps (``desc_ready``) before. The
+post decision sits behind the head read address, which comes from the macro output. The
+variation between synthesis runs is larger than the change: the same RTL with a depth of
+two, which behaves as the old queue, gave -35 ps on a tracker path. These ring paths must be
+watched in placement.
 
 The synthesis trades all spare time for area, so every path ends near zero slack in the
 flow's own run, whatever its depth. To see whether the tracker's paths can keep 80 ps, we
@@ -540,9 +563,10 @@ Open items
   no record, and its slot, its budget units and the TTAGs of the writes queued behind it
   stay held until reset. A BUDGET write that reopens a connection clears its units in use,
   so late returns of the old session saturate at zero.
-- The rate case gives 2.07 cycles per R2T in Verilator and 2.10 in the four-state
-  simulator, over the limit of 2.0, because every grant now costs four ring macro accesses.
-  Another place for R2TO and R2TL, or a shorter posted list, is needed to get back under 2.
+- The unit rate case gives 2.00 cycles per R2T in Verilator, just over its limit of 2.0,
+  because every grant costs four ring macro accesses while the posted list is long (see
+  Grant rewrite). The top-level run ``rate_control`` gives 1.72 (1.66 to 1.78 over seeds 1
+  to 80).
 - The tracker's word update in U and bytes left in D keep less than 80 ps in placement
   (above).
 - LAST_PDU is not checked, so ``h2c_last_pdu`` is not used.

@@ -70,7 +70,7 @@ Front end to placement
 ----------------------
 
 The data channel carries the data bytes of each H2CData PDU that has any, aligned so that
-data byte 0 lies in lane 0: ``adata_bytes`` (1 to 32) counts the valid lanes from lane 0,
+data byte 0 lies in lane 0: ``adata_bytes`` (1 to 32, or 0 on the closing beat of a PDU cut before any data byte) counts the valid lanes from lane 0,
 and ``adata_last`` marks the PDU's last beat. PDUs come in the order of their header events.
 For each PDU on the data channel, ``ddgst_valid`` pulses once, in PDU order, after its last
 beat has been taken, with ``ddgst_bad`` set for a DDGST mismatch or a transfer cut inside

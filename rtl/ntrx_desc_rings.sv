@@ -89,11 +89,15 @@ module ntrx_desc_rings
   logic [1:0][7:0]   read_target;
 
   // HEAD QUEUES
-  logic [1:0][1:0]       queue_valid;
-  logic [1:0][1:0][7:0]  queue_index;
-  logic [1:0][1:0][17:0] queue_length;
-  logic [1:0][1:0][63:0] queue_address;
-  logic [1:0][1:0][8:0]  queue_bufid;
+  // A grant in the cycle of a take is sized from the second entry, and a read to refill the
+  // queue is usable two cycles after the take. Two entries left such a grant without a buffer.
+  localparam int QUEUE_DEPTH = 3;
+
+  logic [1:0][QUEUE_DEPTH-1:0]       queue_valid;
+  logic [1:0][QUEUE_DEPTH-1:0][7:0]  queue_index;
+  logic [1:0][QUEUE_DEPTH-1:0][17:0] queue_length;
+  logic [1:0][QUEUE_DEPTH-1:0][63:0] queue_address;
+  logic [1:0][QUEUE_DEPTH-1:0][8:0]  queue_bufid;
   logic [1:0]            queue_room;
   logic [1:0]            queue_push;
   logic [1:0][7:0]       push_index;
@@ -269,18 +273,18 @@ module ntrx_desc_rings
   // POSTED LISTS AND HEAD QUEUES
   for (genvar r = 0; r < 2; r++) begin : g_list
     logic posting;
-    logic [1:0] queue_kept;
-    logic [1:0] queue_after_pop_valid;
-    logic [1:0][7:0] queue_after_pop_index;
-    logic [1:0][17:0] queue_after_pop_length;
+    logic [QUEUE_DEPTH-1:0]       queue_after_pop_valid;
+    logic [QUEUE_DEPTH-1:0][7:0]  queue_after_pop_index;
+    logic [QUEUE_DEPTH-1:0][17:0] queue_after_pop_length;
+    logic [QUEUE_DEPTH-1:0]       push_place;
 
     assign posting = post_go & head_ring == 1'(r);
 
     // The next read follows the link the macro returns in the same cycle, so the posted list
     // is read at one slot a cycle. The tail moves to the queue in a cycle with no read
     // returning and no post to the same ring rewriting it.
-    assign queue_room[r]        = 2'(queue_valid[r][0]) + 2'(queue_valid[r][1]) - 2'(head_take[r])
-                                  + 2'(read_pending[r]) < 2'd2;
+    assign queue_room[r]        = 3'($countones(queue_valid[r])) - 3'(head_take[r]) + 3'(read_pending[r])
+                                  < 3'(QUEUE_DEPTH);
     assign unread_left[r]       = unread_count[r] - 9'(read_pending[r]);
     assign read_next[r]         = read_pending[r] ? ram_rdata[read_target[r][0]][WORD_LINK +: 8] : read_index[r];
     assign reader_moves_tail[r] = unread_left[r] == 9'd1;
@@ -311,84 +315,83 @@ module ntrx_desc_rings
       queue_after_pop_index  = queue_index[r];
       queue_after_pop_length = queue_length[r];
       if (head_take[r]) begin
-        queue_after_pop_valid[0]  = queue_valid[r][1];
-        queue_after_pop_index[0]  = queue_index[r][1];
-        queue_after_pop_length[0] = queue_length[r][1];
-        queue_after_pop_valid[1]  = 1'b0;
+        for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
+          queue_after_pop_valid[i]  = queue_valid[r][i + 1];
+          queue_after_pop_index[i]  = queue_index[r][i + 1];
+          queue_after_pop_length[i] = queue_length[r][i + 1];
+        end
+        queue_after_pop_valid[QUEUE_DEPTH - 1] = 1'b0;
       end
     end
 
-    assign queue_kept = queue_after_pop_valid;
+    // Entries stay packed from entry 0, so a push goes to the first free one.
+    always_comb begin
+      push_place = '0;
+      for (int i = QUEUE_DEPTH - 1; i >= 0; i--) begin
+        if (!queue_after_pop_valid[i]) begin
+          push_place    = '0;
+          push_place[i] = queue_push[r];
+        end
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        queue_valid[r] <= 2'b00;
+        queue_valid[r] <= '0;
       end else begin
-        queue_valid[r] <= queue_kept;
-        if (queue_push[r]) begin
-          if (!queue_kept[0]) begin
-            queue_valid[r][0] <= 1'b1;
-          end else begin
-            queue_valid[r][1] <= 1'b1;
-          end
-        end
+        queue_valid[r] <= queue_after_pop_valid | push_place;
       end
     end
 
     always_ff @(posedge clk) begin
-      queue_index[r]  <= queue_after_pop_index;
-      queue_length[r] <= queue_after_pop_length;
-      if (queue_push[r]) begin
-        if (!queue_kept[0]) begin
-          queue_index[r][0]  <= push_index[r];
-          queue_length[r][0] <= push_length[r];
-        end else begin
-          queue_index[r][1]  <= push_index[r];
-          queue_length[r][1] <= push_length[r];
-        end
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        queue_index[r][i]  <= push_place[i] ? push_index[r] : queue_after_pop_index[i];
+        queue_length[r][i] <= push_place[i] ? push_length[r] : queue_after_pop_length[i];
       end
     end
 
     // Address and buffer ID go only to the rewrite, so each entry holds them behind a gate.
-    logic       first_clk;
-    logic       second_clk;
-    logic       first_push;
-    logic       second_push;
+    logic [QUEUE_DEPTH-1:0][63:0] entry_address;
+    logic [QUEUE_DEPTH-1:0][8:0]  entry_bufid;
 
-    assign first_push  = queue_push[r] & !queue_kept[0];
-    assign second_push = queue_push[r] & queue_kept[0];
+    for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+      logic entry_clk;
+      logic shift;
 
-    ntrx_clock_gate u_first_gate (
-      .clk       (clk),
-      .enable    (head_take[r] | first_push),
-      .scan_en   (scan_en),
-      .gated_clk (first_clk)
-    );
+      if (i < QUEUE_DEPTH - 1) begin : g_shift
+        assign shift = head_take[r];
+      end else begin : g_last
+        assign shift = 1'b0;
+      end
 
-    ntrx_clock_gate u_second_gate (
-      .clk       (clk),
-      .enable    (second_push),
-      .scan_en   (scan_en),
-      .gated_clk (second_clk)
-    );
+      ntrx_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (shift | push_place[i]),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
 
-    logic [63:0] first_address;
-    logic [8:0]  first_bufid;
-    logic [63:0] second_address;
-    logic [8:0]  second_bufid;
+      logic [63:0] address;
+      logic [8:0]  bufid;
 
-    always_ff @(posedge first_clk) begin
-      first_address <= first_push ? push_address[r] : second_address;
-      first_bufid   <= first_push ? push_bufid[r] : second_bufid;
+      if (i < QUEUE_DEPTH - 1) begin : g_load
+        always_ff @(posedge entry_clk) begin
+          address <= push_place[i] ? push_address[r] : entry_address[i + 1];
+          bufid   <= push_place[i] ? push_bufid[r] : entry_bufid[i + 1];
+        end
+      end else begin : g_load_last
+        always_ff @(posedge entry_clk) begin
+          address <= push_address[r];
+          bufid   <= push_bufid[r];
+        end
+      end
+
+      assign entry_address[i] = address;
+      assign entry_bufid[i]   = bufid;
     end
 
-    always_ff @(posedge second_clk) begin
-      second_address <= push_address[r];
-      second_bufid   <= push_bufid[r];
-    end
-
-    assign queue_address[r] = {second_address, first_address};
-    assign queue_bufid[r]   = {second_bufid, first_bufid};
+    assign queue_address[r] = entry_address;
+    assign queue_bufid[r]   = entry_bufid;
 
     // Unread descriptors: those in the macros and the newest one in flops.
     always_ff @(posedge clk) begin
@@ -445,10 +448,10 @@ module ntrx_desc_rings
       end
     end
 
-    assign head_valid[r]   = queue_valid[r];
-    assign head_index[r]   = queue_index[r];
-    assign head_length[r]  = queue_length[r];
-    assign posted_count[r] = unread_count[r] + 9'(queue_valid[r][0]) + 9'(queue_valid[r][1]);
+    assign head_valid[r]   = queue_valid[r][1:0];
+    assign head_index[r]   = queue_index[r][1:0];
+    assign head_length[r]  = queue_length[r][1:0];
+    assign posted_count[r] = unread_count[r] + 9'($countones(queue_valid[r]));
   end
 
   // GRANT REWRITE
@@ -639,6 +642,11 @@ module ntrx_desc_rings
       if (|head_take) begin
         assert (!(head_take[0] && head_take[1]));
         assert (queue_valid[take_ring][0] && take_slot == {take_ring, queue_index[take_ring][0]});
+      end
+      // Head entries stay packed, and a push always finds a free one.
+      for (int r = 0; r < 2; r++) begin
+        assert (((queue_valid[r] + 1) & queue_valid[r]) == '0);
+        assert (!(queue_push[r] && &queue_valid[r] && !head_take[r]));
       end
       // The rewrite reaches its macro in the cycle it is due.
       if (rewrite_valid) begin

@@ -356,7 +356,7 @@ module ntrx_pdu_aligner (
   logic       header_due;
   logic       header_due_again;
   logic       header_allowed;
-  logic       header_before;
+  logic       header_kept;     // H2CData header complete in the kept bytes
 
   assign header_window    = 8'({header_beat, 5'd0}) + 8'd32;
   assign header_is_last   = (header_window >= 8'(pdu_hext));
@@ -365,8 +365,7 @@ module ntrx_pdu_aligner (
                          && ((9'(header_window) <= avail_kept) || (9'(pdu_hext) <= avail_kept));
   assign header_due_again = !header_is_last
                          && ((9'(header_window) + 9'd32 <= avail_kept) || (9'(pdu_hext) <= avail_kept));
-  assign header_before    = (pdu_kind == KIND_H2C) && pdu_fields && !header_done
-                         && (9'(pdu_hext) + 9'd32 <= pdu_avail);
+  assign header_kept      = (pdu_kind == KIND_H2C) && header_due;
   assign header_allowed   = hdr_free
                          && (!(header_is_last && pdu_kind == KIND_H2C) || lookup_allowed);
 
@@ -528,8 +527,9 @@ module ntrx_pdu_aligner (
       end
 
       if ((phase_wait || phase_marks) && !wait_marks) begin
-        if (cut && header_before) begin
-          // an H2CData header that ended ahead of the last beat still goes out first
+        if (cut && header_kept) begin
+          // A complete H2CData header goes out ahead of the cut, wherever it ended, so that its
+          // grant gets a record. The cut then ends the PDU's data as a digest error.
           send_header    = header_allowed;
           header_pending = 1'b1;
         end else if (cut) begin
@@ -758,7 +758,9 @@ module ntrx_pdu_aligner (
     if (tail_send) begin
       data_bytes = tail_bytes;
     end else if (send_dummy) begin
-      data_bytes = 6'd1;
+      // No byte of the PDU's data arrived, so the beat that carries the cut has no lanes and
+      // placement writes nothing for it.
+      data_bytes = 6'd0;
     end else begin
       data_bytes = data_load_last ? data_last_bytes : 6'd32;
     end

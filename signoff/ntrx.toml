@@ -66,3 +66,43 @@ mode = "func"
 workload = "test=workload"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
+
+# STRUCTURE
+# Constant outputs and unread inputs that the interface itself fixes.
+[[allow]]
+what = "constant_output"
+names = ["host_awid", "host_awsize", "host_awburst", "host_awaddr[0]", "host_awaddr[1]",
+  "host_awaddr[2]", "host_awaddr[3]", "host_awaddr[4]", "host_awlen[4]", "host_awlen[5]",
+  "host_awlen[6]", "host_awlen[7]"]
+reason = "every burst has ID 0, 32-byte beats, INCR, an address aligned to 32 bytes and at most 16 beats (Interface, Host write master)"
+
+[[allow]]
+what = "constant_output"
+names = ["r2t_data[1]", "r2t_data[2]", "r2t_data[3]", "r2t_data[4]", "r2t_data[5]",
+  "r2t_data[6]", "r2t_data[7]", "r2t_data[66]", "r2t_data[67]", "r2t_data[68]",
+  "r2t_data[69]", "r2t_data[70]", "r2t_data[71]", "r2t_data[72]", "r2t_data[73]",
+  "r2t_data[74]", "r2t_data[75]", "r2t_data[76]", "r2t_data[77]", "r2t_data[78]",
+  "r2t_data[79]", "r2t_data[98]", "r2t_data[99]", "r2t_data[100]", "r2t_data[101]",
+  "r2t_data[102]", "r2t_data[103]", "r2t_data[104]", "r2t_data[105]", "r2t_data[106]",
+  "r2t_data[107]", "r2t_data[108]", "r2t_data[109]", "r2t_data[110]", "r2t_data[111]",
+  "r2t_data[116]", "r2t_data[117]", "r2t_data[118]", "r2t_data[119]", "r2t_data[120]",
+  "r2t_data[121]", "r2t_data[122]", "r2t_data[123]", "r2t_data[124]", "r2t_data[125]",
+  "r2t_data[126]", "r2t_data[127]"]
+reason = "the kind takes two values, R2TO and R2TL stay below 256 KB, status codes fit four bits and the last byte is 0 (Interface, R2T port)"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[82]", "desc_data[83]", "desc_data[84]", "desc_data[85]", "desc_data[86]",
+  "desc_data[87]", "desc_data[88]", "desc_data[89]", "desc_data[90]", "desc_data[91]",
+  "desc_data[92]", "desc_data[93]", "desc_data[94]", "desc_data[95]", "desc_data[105]",
+  "desc_data[106]", "desc_data[107]", "desc_data[108]", "desc_data[109]", "desc_data[110]",
+  "desc_data[111]", "desc_data[112]", "desc_data[113]", "desc_data[114]", "desc_data[115]",
+  "desc_data[116]", "desc_data[117]", "desc_data[118]", "desc_data[119]", "desc_data[120]",
+  "desc_data[121]", "desc_data[122]", "desc_data[123]", "desc_data[124]", "desc_data[125]",
+  "desc_data[126]"]
+reason = "reserved zero fields of the descriptor (Interface, Descriptor post)"
+
+[[allow]]
+what = "unread_input"
+names = ["host_bid"]
+reason = "every burst has ID 0, so the response ID is only checked by a simulation assertion (Interface, Host write master)"

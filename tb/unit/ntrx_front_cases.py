@@ -98,7 +98,6 @@ class Model:
     def transfer(self, conn, payload):
         offset = 0
         total = len(payload)
-        last_beat = (total - 1) // BEAT
         while offset < total:
             left = total - offset
             if left < 8:
@@ -128,8 +127,7 @@ class Model:
             cut = offset + plen > total
             pdu = payload[offset:offset + plen]
             if pdu_type == H2C:
-                header_end_beat = (offset + hext - 1) // BEAT
-                if cut and (left < hext or header_end_beat == last_beat):
+                if cut and left < hext:
                     self.events.append(("P", conn, ERR_FRAMING))
                     return
                 fatal = self.h2c(conn, pdu, hdgst, ddgst, pdo, plen, cut)
@@ -175,7 +173,7 @@ class Model:
             data = pdu[pdo:data_end]
             beats = []
             if len(data) == 0:
-                beats.append((1, bytes(32), 0))
+                beats.append((0, bytes(32), 0))
             for start in range(0, len(data), BEAT):
                 chunk = data[start:start + BEAT]
                 beats.append((len(chunk), chunk + bytes(BEAT - len(chunk)), 1))
@@ -367,6 +365,47 @@ def capsule_errors(rng, count):
     return transfers
 
 
+def cut_pdus(rng, count, padding):
+    # H2CData PDUs whose transfer ends after a complete header, behind other PDUs that start
+    # the transfer at any lane. Without padding the cut lies at the data offset or a few bytes
+    # into the data, so the header ends in the last beat. With it the cut lies in the padding.
+    digests = [(0, 0), (1, 0), (0, 1), (1, 1)]
+    transfers = []
+    for conn, (hdgst, ddgst) in enumerate(digests):
+        transfers += enable_all(rng, [conn], hdgst, ddgst)
+    for _ in range(count):
+        conn = rng.randrange(len(digests))
+        hdgst, ddgst = digests[conn]
+        payload = bytearray()
+        for _ in range(rng.choice([0, 0, 1, 2])):
+            if rng.random() < 0.5:
+                payload += h2c_pdu(rng, hdgst, ddgst, rng.randint(1, 80))
+            else:
+                payload += capsule_pdu(rng, hdgst)
+        length = rng.randint(1, 200)
+        pad = rng.choice([4, 12, 40, 100]) if padding else 0
+        pdu = h2c_pdu(rng, hdgst, ddgst, length, pdo_pad=pad)
+        pdo = pdu[3]
+        if padding:
+            keep = rng.randint(pdo - pad, pdo - 1)
+        elif rng.random() < 0.7:
+            keep = pdo
+        else:
+            keep = pdo + rng.randint(1, min(length, 8))
+        payload += pdu[:keep]
+        transfers.append((conn, 0, bytes(payload)))
+        transfers.append((conn, 0, h2c_pdu(rng, hdgst, ddgst, rng.randint(1, 100))))
+    return transfers
+
+
+def cut_offset(rng, count):
+    return cut_pdus(rng, count, False)
+
+
+def cut_padding(rng, count):
+    return cut_pdus(rng, count, True)
+
+
 def config_capsule(rng, count):
     # Each configuration transfer ends with a CONN_CTRL write that flips the header digest
     # enable of the connection whose capsule follows at once, so the capsule header waits in
@@ -395,6 +434,8 @@ SCENARIOS = {
     "capsules_packed": capsules_packed,
     "capsule_errors": capsule_errors,
     "engine_reset": engine_reset,
+    "cut_offset": cut_offset,
+    "cut_padding": cut_padding,
 }
 
 

@@ -35,6 +35,11 @@ for seed in $seeds; do
   python3 "$cases" capsule_errors "capsule_errors_$seed" --seed "$seed" --count 200 > /dev/null
   run +prefix="capsule_errors_$seed" +seed="$seed"
   run +prefix="capsule_errors_$seed" +seed="$seed" +ready=30 +gaps=5 +hold=10
+  for cut in cut_offset cut_padding; do
+    python3 "$cases" $cut "${cut}_$seed" --seed "$seed" --count 100 > /dev/null
+    run +prefix="${cut}_$seed" +seed="$seed"
+    run +prefix="${cut}_$seed" +seed="$seed" +ready=30 +gaps=5 +hold=10
+  done
 done
 
 python3 "$cases" rate_large rate_large --count 60 > /dev/null
