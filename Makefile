@@ -17,8 +17,10 @@ ci: check-function ci-flow
 check-lock:
 	signoff run $(SIGNOFF_CONFIG) --only lock --out $(BUILD)/signoff/lock
 
+# The function checks and the flow share the machine, each on four cores.
 check-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 \
+	  --out $(BUILD)/signoff/function
 
 clean:
 	rm -rf $(BUILD)/*
