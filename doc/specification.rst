@@ -246,17 +246,24 @@ Floorplan
 
 The outline is a 3:2 rectangle at 52% starting utilization. The macros' LEF footprints add
 up to 14,112 um² (their Liberty areas understate them). With the plan's 7,000 um² of
-standard cells the core is about 40,600 um², 247 x 165 um. The outline is fixed at RTL
-freeze from the synthesized area, and the coordinates below scale with it.
+standard cells the core would be about 40,600 um², 247 x 165 um. Synthesis gave 11,232 um² of standard cells (74,700 cells at commit 306493b), so the
+outline fixed at RTL freeze is a core of 270.540 x 180.360 um inside a die of 274.860 x
+184.680 um, at 51.9% starting utilization. The floorplan script takes that core from its
+settings from then on. The coordinates below are those of the plan's 247 um core, and the
+floorplan script scales them.
+
+RTL freeze is declared at commit 306493b, once every bench run passed and coverage and
+mutants joined CI. The outline above no longer moves, and a later RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
 
 - West band (x 0 to 62 um): skid, aligner, both CRC trees, parser and configuration. This is
   the densest switching in the block, kept free of macros and within 30 um of the receive
   pins.
 - Payload staging: a 2 x 2 block at x 64 to 141, y 4 to 102. The west column is mirrored
-  (MY) and the east column is not, so that the pin edges face a 10 um channel that holds the
-  bank logic. Write data crosses the west column on M5 to M7 and read data the east one.
+  (MY) and the east column is not, so that the pin edges face a 20 um channel that holds the
+  bank logic (10 um in the plan, widened after the first routing trial overflowed there). Write data crosses the west column on M5 to M7 and read data the east one.
 - SQE staging: the same arrangement on the north edge at x 64 to 141, y 116 to 163, with a
-  10 um channel. The capsule handler sits between the two groups and in the west band.
+  20 um channel. The capsule handler sits between the two groups and in the west band.
 - Command and grant RAMs: on the north edge at x 146 to 214, y 121 to 163, under the R2T and
   record pins (the command pair has a 10 um channel and is 43 um wide, the grant pair an 8 um
   channel and is 25 um wide). The tracker and scheduler lie below them.

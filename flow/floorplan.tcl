@@ -36,6 +36,14 @@ set core_width [expr {ceil($core_height * $core_aspect / $site_width) * $site_wi
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
   $cell_area $macro_area $core_width $core_height]
 
+# Since RTL freeze the core keeps the size it had then, whatever the cells add up to.
+if {[llength $frozen_core] == 2} {
+  lassign $frozen_core core_width core_height
+  puts [format "floorplan: core frozen at %.3f x %.3f um, starting utilization %.1f%%" \
+    $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
+
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \

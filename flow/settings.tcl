@@ -50,6 +50,9 @@ set plan_core {247.0 165.0}
 set core_aspect 1.5
 set core_utilization 0.52
 set core_margin 2.16
+
+# The core fixed at RTL freeze (commit 306493b), sized as above from its synthesized cells.
+set frozen_core {270.540 180.360}
 set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
