@@ -49,22 +49,30 @@ Checks
 Scan shift
 ~~~~~~~~~~
 
-The netlist runs in Verilator with cell models written from the typical Liberty files of all
-three thresholds. Liberty gives the clock gate no function, so its model comes from
-``tb/models``, as do the SRAM models. ``scan_en`` stays high and every flop starts random.
+The netlist runs in the simulator in four states, with cell models written from the typical
+Liberty files of all three thresholds. Liberty gives the clock gate no function, so its model
+comes from ``tb/models``, as do the SRAM models. ``scan_en`` stays high and every flop starts
+at X.
 
 Each chain gets its own stream on its scan input:
 
-- zeros for the longest chain plus 8 cycles, which flush the random start,
+- zeros for the longest chain plus 8 cycles, which flush the unknown start,
 - a single one, whose arrival gives the measured length,
 - 64 zeros, 64 alternating bits and 256 pseudo-random bits, different in every chain,
 - zeros until the last of these has left the longest chain.
 
 After rising edge k the output of a chain of length L must equal the bit applied before edge
 k - L + 1, at every cycle from L - 1 on. A chain that is cut, shorter, longer, swapped with
-another or inverted fails. The chain file must hold exactly the planned number of chains
-(``scan_chains`` in ``flow/settings.tcl``), numbered from 0, each with as many flops as its
-length and no flop on two chains.
+another or inverted fails, and so does one whose output is still unknown after the flush. The
+log then counts the unknown bits, so that an open scan input is told apart from an inversion.
+
+The chain file must hold exactly the planned number of chains (``scan_chains`` in
+``flow/settings.tcl``), numbered from 0, each with as many flops as its length and no flop on
+two chains.
+
+On the routed netlist (86,851 cells, 18,036 scan flops in chains of 1,127 and 1,128) the check
+takes about 11 s with 4 threads once the cell models are written, compile included. The
+Verilator build it replaced took 3.5 minutes for the same netlist.
 
 Reset from X
 ~~~~~~~~~~~~

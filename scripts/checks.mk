@@ -24,7 +24,7 @@ CHECK_CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(addprefix $(CHECK_PLATFORM)/lib/N
   SIMPLE_$(vt)_TT_nldm_211120.lib.gz SEQ_$(vt)_TT_nldm_220123.lib))
 
 .PHONY: own-checks check-scan check-reset-x check-reset-x-rtl check-slvt check-utilization \
-  check-clocks own-checks-bad-inputs FORCE
+  check-clocks own-checks-bad-inputs
 
 own-checks: check-scan check-reset-x check-slvt check-utilization check-clocks
 
@@ -56,26 +56,15 @@ $(CHECKS)/clock_gates.v: $(CHECK_NETLIST) $(CLOCK_GATE_MODEL)
 	  | while read master; do sed "s/^module ICGx1_ASAP7_75t_R /module $$master /" $(CLOCK_GATE_MODEL); done > $@
 
 # SCAN SHIFT
-# The testbench is built again when the netlist's path or contents change.
 SCAN_DIR = $(CHECKS)/scan
-SCAN_BIN = $(SCAN_DIR)/obj/Vscan_shift_tb
 
-$(SCAN_DIR)/netlist.txt: FORCE
-	@mkdir -p $(@D)
-	@echo "$(abspath $(CHECK_NETLIST))" | cmp -s - $@ || echo "$(abspath $(CHECK_NETLIST))" > $@
-
-$(SCAN_BIN): $(CHECK_NETLIST) $(SCAN_DIR)/netlist.txt $(CHECKS)/cells.v $(CHECKS)/clock_gates.v $(CHECK_MODELS) \
-  scripts/scan_shift_tb.sv
-	@rm -rf $(SCAN_DIR)/obj
-	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  --x-initial unique --x-assign unique --top-module scan_shift_tb -Mdir $(SCAN_DIR)/obj \
-	  $(CHECKS)/cells.v $(CHECKS)/clock_gates.v $(CHECK_MODELS) $(CHECK_NETLIST) scripts/scan_shift_tb.sv \
-	  > $(SCAN_DIR)/build.log 2>&1 || { tail -20 $(SCAN_DIR)/build.log; exit 1; }
-
-check-scan: $(SCAN_BIN)
+check-scan: $(CHECK_NETLIST) $(CHECKS)/cells.v $(CHECKS)/clock_gates.v
+	@mkdir -p $(SCAN_DIR)
+	@printf '%s\n' $(CHECKS)/cells.v $(CHECKS)/clock_gates.v $(CHECK_MODELS) $(CHECK_NETLIST) scripts/scan_shift_tb.sv \
+	  > $(SCAN_DIR)/netlist.f
 	$(call own_check,check_scan, \
 	  python3 scripts/scan_chains.py $(CHECK_CHAINS) $(SCAN_DIR)/lengths.txt \
-	  && $(SCAN_BIN) +lengths=$(SCAN_DIR)/lengths.txt +verilator+rand+reset+2 +verilator+seed+7, \
+	  && $(call sim_four_state,$(SCAN_DIR)/netlist.f,scan_shift_tb,+lengths=$(SCAN_DIR)/lengths.txt), \
 	  ^(scan chains|scan shift: chain|SCAN SHIFT),^SCAN SHIFT PASS)
 
 # RESET FROM X

@@ -98,7 +98,7 @@ module scan_shift_tb;
   endtask
 
   // PATTERN
-  // Zeros flush the random start, so that a single one then marks the length. Alternating
+  // Zeros flush the unknown start, so that a single one then marks the length. Alternating
   // bits and a pseudo-random stretch of each chain's own follow, and the run goes on until
   // all of it has come out.
   int walk_at;
@@ -139,6 +139,7 @@ module scan_shift_tb;
   // The input changes on the falling edge and the output is read there too, so after rising
   // edge k a chain of length L shows the bit that was applied before edge k - L + 1.
   int mismatches [CHAINS];
+  int unknowns [CHAINS];
   int first_mismatch [CHAINS];
   int arrival [CHAINS];
 
@@ -148,6 +149,7 @@ module scan_shift_tb;
     build_streams();
     foreach (mismatches[chain]) begin
       mismatches[chain] = 0;
+      unknowns[chain] = 0;
       first_mismatch[chain] = -1;
       arrival[chain] = -1;
       scan_in[chain] = stream[chain][0];
@@ -168,6 +170,9 @@ module scan_shift_tb;
             first_mismatch[chain] = cycle;
           end
           mismatches[chain]++;
+          if ($isunknown(scan_out[chain])) begin
+            unknowns[chain]++;
+          end
         end
         if (cycle + 1 < cycles) begin
           scan_in[chain] = stream[chain][cycle + 1];
@@ -182,11 +187,17 @@ module scan_shift_tb;
         $display("scan shift: chain %0d length %0d, marker after %0d cycles, %0d bits compared",
                  chain, lengths[chain], arrival[chain], cycles - lengths[chain] + 1);
       end else begin
-        string inverted;
-        inverted = mismatches[chain] == cycles - lengths[chain] + 1 ? ", every bit inverted" : "";
+        string note;
+        if (unknowns[chain] != 0) begin
+          note = $sformatf(", %0d of them unknown", unknowns[chain]);
+        end else if (mismatches[chain] == cycles - lengths[chain] + 1) begin
+          note = ", every bit inverted";
+        end else begin
+          note = "";
+        end
         failed++;
         $display("scan shift: chain %0d length %0d, marker after %0d cycles, %0d mismatches from cycle %0d%s",
-                 chain, lengths[chain], arrival[chain], mismatches[chain], first_mismatch[chain], inverted);
+                 chain, lengths[chain], arrival[chain], mismatches[chain], first_mismatch[chain], note);
       end
     end
     if (failed != 0) begin
