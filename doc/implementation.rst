@@ -137,10 +137,16 @@ The grid is built in one pass (``flow/pdn.tcl``):
   cells. Over every macro a macro grid of its own puts M5 and M6 straps at the same pitch
   on its M4 supply bars. M6 is the only signal layer that crosses a macro from east to west,
   so the grid over the macros is no denser than elsewhere.
-- M7 straps 0.544 um wide at a 10.8 um pitch, with a second set halfway between them over
-  the west band and over the payload staging, where the switching is densest.
-- A power-only mesh of 1.6 um straps on M8 (horizontal) and M9 (vertical), VDD and VSS
-  alternating every 5 um. The M9 straps are the block's supply pins.
+- M7 straps 0.544 um wide at a 10.8 um pitch. Over the grant register files and 15 um
+  either side a second set sits a quarter pitch from the first. The two register files
+  draw 5.5 mW each under the virus, twice any other macro, on 281 um² each.
+- A power-only mesh of 2 um straps (the widest that M8 allows) on M8 (horizontal) and M9
+  (vertical), VDD and VSS alternating every 5 um. The M9 straps are the block's supply pins.
+
+Until run p8 the script also doubled the M7 straps over the west band and the payload
+staging, but it put the second set half a pitch away, on the other rail's straps, and the
+grid builder dropped them without a message. No layout before p8 had them. The west band
+and the payload staging stay within 9 mV without them (run p7), so they were not put back.
 
 V6 and V8 cuts get a wider pitch than the default (0.34 by 0.08 um, and 0.114 um), because
 the default arrays break the spacing rules of the kit's deck.

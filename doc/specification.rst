@@ -292,8 +292,10 @@ register file), which covers the 2.5 mW that an SRAM takes when accessed every c
 times, 116 mW is 166 mA a rail, about 21 mA a bump, and the farthest cell is 50 um from its
 rail's nearest bump. The limit of 3% at 1.25 times the virus power is 2.4% at 1.0 times
 (16.8 mV of 0.7 V), because static drop is linear in current. Hot spots are cleared with
-denser M5 to M7 straps in the west band and over payload staging, wide M8 and M9 straps, and
-by spreading clock buffers out of those areas. Timing is rerun after every grid change.
+denser straps where the drop is measured and with wide M8 and M9 straps. The one hot spot
+found lies on the grant register files, which take two clock pins each and are read and
+written four times a grant, so their M7 straps are doubled and the M8 and M9 straps are
+2 um wide. Timing is rerun after every grid change.
 
 Verification
 ------------

@@ -15,10 +15,6 @@ set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set core_x [expr {double([$core xMin]) / $dbu}]
 set core_y [expr {double([$core yMin]) / $dbu}]
-set core_width [expr {double([$core dx]) / $dbu}]
-set core_height [expr {double([$core dy]) / $dbu}]
-set x_scale [expr {$core_width / [lindex $plan_core 0]}]
-set y_scale [expr {$core_height / [lindex $plan_core 1]}]
 
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -37,26 +33,38 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
 
-# The west band (skid, aligner and both CRC trees) and the payload staging switch the most,
-# so their M7 straps are doubled, halfway between the others.
-set west_straps [expr {int(ceil(62.0 * $x_scale / 10.8))}]
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 8.1 \
-  -number_of_straps [expr {2 * $west_straps}]
-set payload_offset [expr {floor((64.0 * $x_scale) / 10.8) * 10.8 + 8.1}]
-set payload_straps [expr {int(ceil(78.0 / 10.8))}]
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset $payload_offset \
-  -number_of_straps [expr {2 * $payload_straps}]
+# The grant register files draw twice the power of any other macro (two clock pins, four
+# accesses a grant) on an eighth of the area, so their M7 straps are doubled, a quarter
+# pitch from the others. Half a pitch would put them on the other rail's straps, where the
+# grid builder drops them.
+set grant_left 1e9
+set grant_right -1e9
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  set box [$inst getBBox]
+  set grant_left [expr {min($grant_left, double([$box xMin]) / $dbu)}]
+  set grant_right [expr {max($grant_right, double([$box xMax]) / $dbu)}]
+}
+if {$grant_right < $grant_left} {
+  error "pdn: no grant register file is placed"
+}
+set grant_reach 15.0
+set grant_offset [expr {floor(($grant_left - $grant_reach - $core_x - 5.4) / 10.8) * 10.8 + 5.4}]
+set grant_straps [expr {2 * int(ceil(($grant_right + $grant_reach - $core_x - $grant_offset) / 10.8))}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset $grant_offset \
+  -number_of_straps $grant_straps
 
 # VDD and VSS straps alternate every 5 um, a quarter pitch either side of each bump's centre,
-# so every 16 um pad spans two straps of each rail.
+# so every 16 um pad spans two straps of each rail. They are 2 um wide, the most that M8
+# allows, because the drop under the grant register files needs the mesh at its widest.
 set die [$block getDieArea]
 set die_center_x [expr {double([$die xMin] + [$die xMax]) / 2 / $dbu}]
 set die_center_y [expr {double([$die yMin] + [$die yMax]) / 2 / $dbu}]
 set mesh_pitch 10.0
 set m9_offset [expr {fmod($die_center_x + $bump_pitch / 2 - $mesh_pitch / 4 - $core_x, $mesh_pitch)}]
 set m8_offset [expr {fmod($die_center_y + $bump_pitch / 2 - $mesh_pitch / 4 - $core_y, $mesh_pitch)}]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch $mesh_pitch -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $mesh_pitch -offset $m9_offset
+add_pdn_stripe -grid core -layer M8 -width 2.0 -pitch $mesh_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch $mesh_pitch -offset $m9_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
