@@ -178,7 +178,8 @@ added last. The directed cases of *Grant protocol cases* run inside them (see be
    * - rate_control
      - ``+test=rate_control``
      - Capsule rate over 240 capsules, one in four a write, with and without HDGST. Then R2T rate
-       with 128 writes on even connections, all from ring 0, buffers posted at full rate.
+       with 128 writes on even connections, all from ring 0, buffers posted at full rate. Then
+       write lists of nine behind BUDGET writes (see Mutants).
    * - latency
      - ``+test=latency``
      - Last PDU of a command with another write queued, write responses after 64 cycles. Header
@@ -203,13 +204,14 @@ added last. The directed cases of *Grant protocol cases* run inside them (see be
    * - backpressure
      - ``+test=backpressure +seed=7``
      - ``sq_ready`` held low while writes complete, a full staging holding the stream, G8, then
-       random readiness on every port with gaps and a slow transmit engine.
+       random readiness on every port with gaps and a slow transmit engine. Then single takes
+       from a full staging and ``sq_ready`` bursts after a write (see Mutants).
    * - small_split
      - ``+test=small_split +seed=11``
      - G6, then capsules whose common header straddles two beats behind control PDUs of 25 to
        31 bytes. A 256 KB command whose last grant is one byte at R2TO 262,143, then PDUs of 1
        to 300 bytes with padding, packed six to a transfer, on rings filled by posts at full
-       rate.
+       rate. After G6, grants with a failed first burst ahead of merged PDUs (see Mutants).
    * - config
      - ``+test=config +seed=13``
      - G4, G5 and G9 first. A short buffer posted into each empty ring while a longer write
@@ -407,6 +409,137 @@ stop the run with a message of their own.
      - errors
      - As written.
 
+Mutants
+-------
+
+The sign-off's mutant check (``signoff help function``, section mutants) draws 30 mutants over
+all modules and 20 in control logic, and the bench must catch 26 and 14 of them. At RTL freeze
+it caught 26 and 19, with five survivors. We answered four of them with cases added to existing
+runs, which keeps the bench at twelve runs. The fifth only moves outputs by a cycle where
+*Melk-NTRX interface* sets no time limit, and it stays a survivor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 14 28
+
+   * - mutant
+     - change
+     - caught by
+     - case
+   * - 0
+     - ``ntrx_solicit_tracker.sv`` line 383: the connection compare of stage D stuck at 1 in
+       ``later_next`` of the tracker's request skid
+     - none
+     - survivor
+   * - 8
+     - ``ntrx_burst_former.sv`` line 316: bit 0 of ``match_entry`` inverted in the compare that
+       picks ``merged_first``
+     - small_split
+     - failed first burst ahead of merged PDUs
+   * - 13
+     - ``ntrx_gated_queue.sv`` line 94: bit 0 of the write pointer stuck at 1 in the clock
+       enable of store place 35 of the capsule handler's TTAG answer queue
+     - backpressure
+     - full staging of writes
+   * - 21
+     - ``ntrx_clock_gate.sv`` line 9: clock inverted at the ICG of store place 38 of the same
+       queue
+     - backpressure
+     - sq_ready bursts after a write
+   * - 107
+     - ``ntrx_gated_queue.sv`` line 37: ``take & stored == '0`` stuck at 1 in ``from_push`` of
+       the scheduler's pass queue
+     - rate_control
+     - write lists behind BUDGET writes
+
+Every case passes on the RTL and fails with its mutant when the mutant's run is repeated with
+the new bench. The mutant check then catches 29 of 30 and 20 of 20. The runs stay under 40 s
+together, and the figures and the workload run are unchanged.
+
+Failed first burst ahead of merged PDUs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A PDU that merges into the partial host beat left by the PDU ahead of it takes the beat's
+first-byte flag from that entry, or from the PDU ahead when it ends in the same cycle. Mutant 8
+gets the second choice wrong, so a later burst can be marked as the grant's first. That clears
+the host write error of the real first burst.
+
+After G6, small_split sends eight grants on page-aligned buffers with SLVERR on their first
+burst. Each is answered in one transfer by an 8-byte PDU, a PDU of 100 to 340 bytes that ends
+in a partial beat, and a PDU of 8 or 40 bytes. Every record must carry status 3. With the
+mutant two of them carry status 0.
+
+Full staging of writes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The capsule handler keeps the TTAG answers of its staged writes in a queue as deep as the
+staging, an output register and a store of 63 places. Mutant 13 also writes place 35 whenever
+place 34 is written. An answer is lost only while the store is full with its oldest answer in
+place 35.
+
+At the end of backpressure the controller holds ``sq_ready`` low until 64 writes are staged.
+It then takes a single entry each time the stream has stalled for 40 cycles, so that one more
+write capsule comes in. The 140 writes give 75 such takes, and the store is full with its
+oldest answer in each of its places in turn. With the mutant a write leaves with the TTAG of a
+later write, and the run fails on the R2T that shows its own.
+
+sq_ready bursts after a write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The inverted clock opens the latch of the clock gate of place 38 while the clock is high. The
+place then takes its data at the falling edge, with the enable of the first half of the cycle.
+Data and enable come from flops, except for one path from ``sq_ready``, which the bench drives
+at the falling edge as the 500 ps input delay allows. While the store is empty, the output
+register holds the answer for the entry just read and another entry is on offer, ``sq_ready``
+decides whether a new answer goes to the output register or to the store. If ``sq_ready`` falls
+from 1 to 0 in that cycle, the mutant misses the store write.
+
+The last case of backpressure runs 64 rounds on three connections whose first write holds a
+grant that is never answered during the case, so the writes behind it wait with TTAGs that all
+differ. In each round the controller holds ``sq_ready`` low while two reads and two writes are
+staged, then raises it for three cycles from seven cycles after the last beat of one more
+write capsule. That puts the fall of ``sq_ready`` in the cycle in which the last write's TTAG
+arrives. All rounds but the first hit this cycle, and since each round moves the store on by
+two places, those 63 rounds meet every place of the store. With the mutant the last write of one
+round leaves with a TTAG that another command holds.
+
+Note that the delay of seven cycles follows the latency of the capsule handler and the
+tracker. If that latency changes, the case still passes but no longer reaches the cycle, and
+the mutant check will show mutant 21 again.
+
+Write lists behind BUDGET writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scheduler queues the link and retry passes that the grant pipeline sends back to itself.
+With mutant 107 a push always goes to the output register, so a pass pushed while the one
+ahead still waits for the tracker's request port replaces it. Passes wait while BUDGET writes
+hold that port.
+
+After the R2T rate, rate_control sends 72 write capsules on eight connections of ring 1, which
+is empty, so their lists grow to nine writes and every write from the third on sends a link
+pass. A configuration transfer of 24 BUDGET writes of other connections follows every twelve
+capsules, and buffers are posted after the last capsule. With the mutant links are lost, and
+the R2Ts then name writes out of list order.
+
+Survivor
+~~~~~~~~
+
+The request skid holds a waiting request back while its connection is in stages B to U. For a
+request loaded into place 0, mutant 0 also holds it back when stage D holds a request of any
+connection. This happens only in the cycle after loading, because the following cycles compare
+again without the mutant. A request that arrives at an empty skid while stage D is busy thus
+enters the grant pipeline one cycle later, and the outputs that follow from it move by a cycle
+without changing content or order. Over the twelve runs three sq entries leave one or two
+cycles later, and the runs with random readiness then draw other stimulus.
+
+*Melk-NTRX interface* gives no time limit that this delay can break:
+
+- On the path that the seven-cycle R2T bound covers, the grant is decided by the H2CData
+  header's own lookup, which never waits in the skid.
+- The capsule and R2T rates hold, because a request that waits longer than one cycle is
+  compared again every cycle.
+- Entries, records and R2Ts have no other latency limit, and their order is kept.
+
 Not covered
 -----------
 
@@ -424,6 +557,10 @@ Not covered
 - A transfer that ends inside an H2CData PDU that already failed a check against the grant.
   The specification does not say whether a framing termination follows the first one.
 - G2 and G3 of *Grant protocol cases*.
+- The end of a stream. Verilator 5.046 leaves the ``rx_current == null`` term out of the
+  bench's ``stream_idle()``, so a wait for the stream to go idle can end once the last
+  transfer has started rather than finished. Fixing it moves the workload run's stimulus and
+  the virus window, so it stays as it is, and no case added for the mutants leans on it.
 
 Running
 -------

@@ -154,6 +154,9 @@ module ntrx_tb;
   // CONTROLLER AND TRANSMIT ENGINE
   int           sq_ready_pct;
   bit           sq_hold;
+  int           sq_allow;                // takes the controller may still make, -1 for any number
+  longint       sq_plan_start;           // sq_ready follows sq_plan from this cycle on
+  bit           sq_plan [$];
   int           cpl_ready_pct;
   int           r2t_ready_pct;
   bit           peer_manual [256];
@@ -720,6 +723,7 @@ module ntrx_tb;
     sq_prev_offer = sq_valid === 1'b1 && !take;
     sq_prev_data = sq_data;
     sq_prev_side = {sq_kind, sq_conn, sq_tag};
+    if (take && sq_allow > 0) sq_allow--;
     if (take && ever_reset) begin
       sq_taken++;
       if ($isunknown({sq_kind, sq_conn, sq_tag, sq_data})) fail("sq entry with unknown bits");
@@ -841,7 +845,8 @@ module ntrx_tb;
     drive_rx();
     drive_desc();
     drive_host();
-    sq_ready = !sq_hold && chance(sq_ready_pct);
+    sq_ready = !sq_hold && sq_allow != 0 && chance(sq_ready_pct);
+    if (cycle >= sq_plan_start && cycle - sq_plan_start < sq_plan.size()) sq_ready = sq_plan[cycle - sq_plan_start];
     cpl_ready = chance(cpl_ready_pct);
     r2t_ready = chance(r2t_ready_pct);
     if (por_n !== 1'b1) begin
@@ -1065,6 +1070,8 @@ module ntrx_tb;
     stim.rx_random_order = 0;
     sq_ready_pct = 100;
     sq_hold = 0;
+    sq_allow = -1;
+    sq_plan.delete();
     cpl_ready_pct = 100;
     r2t_ready_pct = 100;
     stim.peer_pdu_min = 1024;

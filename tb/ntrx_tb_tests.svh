@@ -226,6 +226,37 @@
     spacing = mean_spacing(r2t_take_log);
     $display("FIGURE cycles_per_r2t %0.3f", spacing);
     if (spacing > 2.0005) fail($sformatf("cycles_per_r2t %0.3f over 2", spacing));
+
+    // write lists behind BUDGET writes
+    links_behind_budget_writes();
+  endtask
+
+  // Write capsules on eight connections with an empty ring come back to back, so that their
+  // lists grow to nine writes, and a configuration transfer of 24 BUDGET writes of other
+  // connections follows every twelve capsules. The BUDGET writes reach the grant pipeline
+  // while the writes ahead of them are still joining their lists. Every write must be granted,
+  // in list order, once buffers come.
+  task automatic links_behind_budget_writes();
+    ntrx_transfer t;
+    if (model.ring[1].size() != 0) fail("ring 1 holds posted buffers ahead of the write lists");
+    for (int i = 0; i < 8; i++) stim.config_conn(1 + 2 * i, 15, 0, 0);
+    stim.config_send();
+    wait_stream();
+    for (int k = 0; k < 6; k++) begin
+      for (int i = 0; i < 12; i++) begin
+        t = new(1 + 2 * ((12 * k + i) % 8));
+        t.add_capsule(ntrx_transfer::make_entry(stim.write_opcode(), stim.new_cccid(), 512, $urandom), 0, no_fix());
+        stim.raw_queue.push_back(t);
+      end
+      if (k >= 1) begin
+        t = new(0, 1);
+        for (int r = 0; r < 24; r++) t.add_register(2 * ((24 * k + r) % 128), 15);
+        stim.raw_queue.push_back(t);
+      end
+    end
+    wait_stream();
+    stim.auto_posts(1, 72, 512, 4096);
+    wait_idle();
   endtask
 
   // ------------------------------------------------------------------
@@ -1038,6 +1069,105 @@
     peer_delay = 30;
     traffic(30, 24, 3, 200, 9000);
     wait_idle();
+
+    // a full staging of writes taken one entry at a time
+    defaults();
+    full_staging_of_writes();
+
+    // short bursts of sq_ready timed against a write capsule
+    ready_bursts_after_write();
+  endtask
+
+  // The controller takes a single entry from a staging full of writes each time the stream has
+  // stalled for 40 cycles, so that one more write capsule comes in. Over 70 takes every place
+  // of the 64-entry staging is refilled by a write while all the others hold writes.
+  task automatic full_staging_of_writes();
+    longint stop;
+    int takes;
+    for (int c = 0; c < 16; c++) stim.config_conn(64 + c, 15, 0, 0);
+    stim.config_send();
+    wait_stream();
+    sq_allow = 0;
+    for (int i = 0; i < 140; i++) void'(stim.send_write(64 + i % 16, 512));
+    stim.auto_posts(0, 70, 512, 4096);
+    stim.auto_posts(1, 70, 512, 4096);
+    takes = 0;
+    stop = cycle + 20000;
+    while (!stream_idle() && cycle < stop) begin
+      int stalled;
+      stalled = 0;
+      while (stalled < 40 && !stream_idle() && cycle < stop) begin
+        wait_cycles(1);
+        stalled = (rx_offering && rx_tready !== 1'b1) ? stalled + 1 : 0;
+      end
+      sq_allow = 1;
+      while (sq_allow != 0 && cycle < stop) wait_cycles(1);
+      takes++;
+    end
+    sq_allow = -1;
+    $display("bench: %0d single takes from a full staging of writes", takes);
+    if (takes < 70) fail($sformatf("only %0d single takes from a full staging of writes", takes));
+    wait_idle();
+  endtask
+
+  // In each round the controller holds sq_ready low while two reads and two writes of one
+  // connection are staged, then raises it for three cycles starting seven cycles after the last
+  // beat of one more write capsule. The third ready meets an idle port, and sq_ready falls as
+  // the next entry is offered, in the cycle where that last write's TTAG is decided. The
+  // delay only places the fall there, and the specification allows sq_ready to move at any time.
+  // The writes wait behind grants held open on three connections, so their TTAGs all differ,
+  // and every entry must leave with its own.
+  task automatic ready_bursts_after_write();
+    bit [127:0] held [3];
+    for (int i = 0; i < 3; i++) begin
+      stim.config_conn(80 + 2 * i, 15, 0, 0);
+      peer_manual[80 + 2 * i] = 1;
+    end
+    stim.config_send();
+    for (int i = 0; i < 3; i++) begin
+      stim.post_buffer(0, 64);
+      void'(stim.send_write(80 + 2 * i, 64));
+    end
+    for (int i = 0; i < 3; i++) wait_r2t(held[i]);
+    capsule_end_log.delete();
+    measure_capsules = 1;
+    for (int k = 0; k < 64; k++) begin
+      ntrx_transfer t;
+      int conn;
+      longint stop;
+      conn = 80 + 2 * (k % 3);
+      sq_hold = 1;
+      t = new(conn);
+      t.add_capsule(ntrx_transfer::make_entry(8'h02, stim.new_cccid(), 4096, $urandom), 0, no_fix());
+      t.add_capsule(ntrx_transfer::make_entry(8'h02, stim.new_cccid(), 4096, $urandom), 0, no_fix());
+      t.add_capsule(ntrx_transfer::make_entry(8'h01, stim.new_cccid(), 64, $urandom), 0, no_fix());
+      t.add_capsule(ntrx_transfer::make_entry(8'h01, stim.new_cccid(), 64, $urandom), 0, no_fix());
+      stim.raw_queue.push_back(t);
+      stop = cycle + 1000;
+      while (capsule_end_log.size() < 5 * k + 4 && cycle < stop) wait_cycles(1);
+      wait_cycles(40);
+      t = new(conn);
+      t.add_capsule(ntrx_transfer::make_entry(8'h01, stim.new_cccid(), 64, $urandom), 0, no_fix());
+      stim.raw_queue.push_back(t);
+      while (capsule_end_log.size() < 5 * k + 5 && cycle < stop) wait_cycles(1);
+      if (capsule_end_log.size() < 5 * k + 5) begin
+        fail($sformatf("round %0d of the sq_ready bursts: capsules not taken", k));
+        break;
+      end
+      sq_plan = '{1, 1, 1};
+      sq_plan_start = capsule_end_log[5 * k + 4] + 7;
+      wait_cycles(40);
+      sq_hold = 0;
+      while (model.sq_expect.size() > 0 && cycle < stop) wait_cycles(1);
+    end
+    measure_capsules = 0;
+    sq_plan.delete();
+    for (int i = 0; i < 3; i++) begin
+      peer_manual[80 + 2 * i] = 0;
+      stim.peer_answer(held[i]);
+    end
+    stim.auto_posts(0, 192, 64, 4096);
+    wait_idle();
   endtask
 
   // ------------------------------------------------------------------
@@ -1088,13 +1218,44 @@
     peer_manual[conn] = 0;
   endtask
 
+  // A grant on a page-aligned buffer whose first burst gets SLVERR, answered in one transfer by
+  // an 8-byte PDU that stays inside the first host beat, a PDU that ends in a partial beat and
+  // a PDU that goes on in that beat. The error must reach the grant's record however the later
+  // PDUs merge into the beats that the earlier ones left partial.
+  task automatic error_before_merge(int conn, int unsigned middle, int unsigned last);
+    bit [127:0] r;
+    int cccid;
+    int ttag;
+    int unsigned seed;
+    int unsigned total;
+    ntrx_transfer t;
+    total = 8 + middle + last;
+    open_manual(conn, 0, 0);
+    stim.misalign_mode = 0;
+    stim.post_buffer(conn & 1, total);
+    stim.misalign_mode = 1;
+    cccid = stim.send_write(conn, total);
+    wait_r2t(r);
+    ttag = r[47:32];
+    seed = command_seed(conn, cccid);
+    bresp_fail_r2to[conn] = 0;
+    t = new(conn);
+    t.add_h2cdata(cccid, ttag, 0, 8, seed, 0, 0, 0, 0, no_fix());
+    t.add_h2cdata(cccid, ttag, 8, middle, seed, 0, 0, 0, 0, no_fix());
+    t.add_h2cdata(cccid, ttag, 8 + middle, last, seed, 0, 0, 1, 0, no_fix(), 1);
+    send_raw(t);
+    bresp_fail_r2to[conn] = -1;
+    peer_manual[conn] = 0;
+  endtask
+
   task automatic test_small_split();
     ntrx_transfer t;
     max_cycles = 80000;
     power_on();
 
-    // G6
+    // G6, then grants whose first burst fails with later PDUs merging into partial beats
     for (int variant = 0; variant < 3; variant++) pdus_a_beat_apart(41 + 2 * variant, variant);
+    for (int k = 0; k < 8; k++) error_before_merge(55 + k, 100 + 80 * (k / 2), k % 2 == 0 ? 8 : 40);
 
     // control PDUs of 25 to 31 bytes, so that the capsule behind each starts in the last lanes
     // of a beat and its common header straddles into the next one
