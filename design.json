@@ -73,7 +73,7 @@
    "+test=latency",
    "+test=errors +seed=3",
    "+test=cut_data",
-   "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+   "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
    "+test=backpressure +seed=7",
    "+test=small_split +seed=11",
    "+test=config +seed=13",

@@ -5,7 +5,8 @@ This is what the receive engine shows at its ports. It is written to verify from
 format, rule and outcome that a testbench needs is given here once. Byte ``i`` of any bus
 lies in bits ``[8i+7:8i]``, and multi-byte fields of the NVMe/TCP PDUs are little-endian,
 as on the wire. All ports are synchronous to ``clk``. Every output comes straight from a
-flip-flop.
+flip-flop, except ``sq_valid``, ``cpl_valid`` and ``r2t_valid``, which pass one AND gate with
+a flop's output.
 
 Ports
 -----

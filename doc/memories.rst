@@ -223,10 +223,11 @@ the controller takes the first low it sees as the end. The BIST controller meets
 registered busy flag, and the protocol part must do the same. With the 256 cycles of initialization, the ports open about 262 cycles after a
 reset with no BIST and about 2,830 after one with BIST.
 
-``ports_open`` falls in the first cycle in which either reset input is low. The sequence
-state reaches that cycle two registers late, so ``ports_open`` is gated with the raw
-``por_n`` and ``rst_n`` inputs. This is the one path from those inputs that is not
-registered first, and it sees their full input delay.
+``ports_open`` is a flop that samples the sequence state and the raw ``por_n`` and
+``rst_n`` inputs, so it is low from the first cycle of either reset. This is the one path
+from those inputs that is not registered first, and it sees their full input delay. The
+valids of ``sq_``, ``cpl_`` and ``r2t_`` are ANDed with it, so an offer that waits when a
+reset starts is withdrawn in its first cycle. The units clear their queues one edge later.
 
 Clock gate
 ----------

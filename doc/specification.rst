@@ -218,7 +218,9 @@ reach the skid flops from the west pins, so the skid sits within 30 um of them.
 
 Every port is registered at the boundary: outputs come straight from flops, and each
 handshake has a two-entry skid buffer, so no ready signal crosses more than one gate inside
-the block. Port drivers are BUFx4 and port loads 10 fF.
+the block. ``sq_valid``, ``cpl_valid`` and ``r2t_valid`` are the exception: each is its
+queue's flop ANDed with the registered port enable, so that an offer that waits when
+``rst_n`` falls is withdrawn in the first cycle of the reset. Port drivers are BUFx4 and port loads 10 fF.
 
 Resets and test
 ---------------

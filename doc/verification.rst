@@ -197,7 +197,7 @@ added last. The directed cases of *Grant protocol cases* run inside them (see be
      - Transfers that end after an H2CData header that passed and before its first data byte
        (see Error cases), then the same connections reopened.
    * - resets
-     - ``+test=resets +seed=5`` and random start state
+     - ``+test=resets +seed=1`` and random start state
      - G1 on each ring first. Then ``rst_n`` mid-transfer with a buffer posted into it, with AW
        on offer, with W on offer and mid-burst with the controller ports stalled, ``por_n``
        alone, both together, back-to-back resets, each 16 cycles.
@@ -336,6 +336,11 @@ mid-transfer ``rst_n`` also posts a buffer in those cycles. A configuration tran
 descriptor are on offer when the ports open, and the run checks that both are taken in that
 first cycle and processed correctly. ``por_n`` resets the peers as well, so their offers are
 withdrawn.
+
+With seed 1 an ``sq_`` offer waits on the stalled controller port when ``rst_n`` falls mid-burst.
+The RTL of the freeze kept such an offer up in the first cycle of the reset, and this seed
+failed on it (seeds 1, 22, 23 and 40 of 1 to 40), while the earlier seed 5 had nothing on
+offer at that moment and passed.
 
 The host bus checks stay on through ``rst_n``, as given under Port rules. Bytes of grants begun
 before a reset may still arrive and are checked against the data that passed.

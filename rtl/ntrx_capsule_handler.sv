@@ -276,7 +276,7 @@ module ntrx_capsule_handler
     sq_tag  <= head_tag;
   end
 
-  assign sq_valid = out_valid;
+  assign sq_valid = out_valid & ports_open;
 
 `ifndef SYNTHESIS
   // CHECKS

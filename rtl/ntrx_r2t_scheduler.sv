@@ -869,6 +869,8 @@ module ntrx_r2t_scheduler
   // RECORDS
   // A write on a closed connection gives its record from the pipeline and cannot wait, so
   // grants done are taken only while two places are free.
+  logic        cpl_queued;
+  logic        r2t_queued;
   logic [63:0] record_new;
   logic        record_push;
 
@@ -894,10 +896,13 @@ module ntrx_r2t_scheduler
     .push      (record_push),
     .push_data (record_new),
     .pop       (cpl_ready),
-    .valid     (cpl_valid),
+    .valid     (cpl_queued),
     .data      (cpl_data),
     .count     (record_count)
   );
+
+  assign cpl_valid = cpl_queued & ports_open;
+  assign r2t_valid = r2t_queued & ports_open;
 
   // A grant's slot goes back to its ring with the record.
   assign release_valid = gdone_valid & gdone_ready;
@@ -925,7 +930,7 @@ module ntrx_r2t_scheduler
     .push      (r2t_push),
     .push_data (r2t_new),
     .pop       (r2t_ready),
-    .valid     (r2t_valid),
+    .valid     (r2t_queued),
     .data      (r2t_head),
     .count     (r2t_count)
   );

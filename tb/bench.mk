@@ -22,7 +22,7 @@ BENCH_ARGS_rate_control := +test=rate_control
 BENCH_ARGS_latency      := +test=latency
 BENCH_ARGS_errors       := +test=errors +seed=3
 BENCH_ARGS_cut_data     := +test=cut_data
-BENCH_ARGS_resets       := +test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5
+BENCH_ARGS_resets       := +test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+1
 BENCH_ARGS_backpressure := +test=backpressure +seed=7
 BENCH_ARGS_small_split  := +test=small_split +seed=11
 BENCH_ARGS_config       := +test=config +seed=13
