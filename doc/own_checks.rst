@@ -193,9 +193,9 @@ every check fails with its own reason:
      - the chain file without chain 15, and no chain file
      - 15 chains, planned 16, and cannot read
    * - ``check-reset-x``
-     - a copy of the netlist in which the flop behind ``sq_valid`` takes its own output as
+     - a copy of the netlist in which the flop behind ``desc_ready`` takes its own output as
        data and keeps its starting X, as a flop without reset does
-     - ``sq_valid`` unknown in every checked cycle, from the third cycle of ``por_n`` on
+     - ``desc_ready`` unknown in every checked cycle, from the third cycle of ``por_n`` on
    * - ``check-slvt``
      - a copy of the netlist with every cell made SLVT, and a netlist without cells
      - 100% over 25%, and no standard cell counted

@@ -24,7 +24,7 @@ CHECK_CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(addprefix $(CHECK_PLATFORM)/lib/N
   SIMPLE_$(vt)_TT_nldm_211120.lib.gz SEQ_$(vt)_TT_nldm_220123.lib))
 
 .PHONY: own-checks check-scan check-reset-x check-reset-x-rtl check-slvt check-utilization \
-  check-clocks own-checks-bad-inputs
+  check-clocks own-checks-bad-inputs record-pictures
 
 own-checks: check-scan check-reset-x check-slvt check-utilization check-clocks
 
@@ -149,7 +149,7 @@ own-checks-bad-inputs:
 	python3 scripts/bad_input.py $(BAD_DIR)/scan_cut.v $(BAD_DIR)/scan_cut.v swap-master \
 	  --instance $(CHECK_SCAN_INVERTER) --master BUFx2_ASAP7_75t_R
 	python3 scripts/bad_input.py $(CHECK_CHAINS) $(BAD_DIR)/chains_short.txt drop-chain --chain 15
-	python3 scripts/bad_input.py $(CHECK_NETLIST) $(BAD_DIR)/reset_lost.v drop-reset --port sq_valid
+	python3 scripts/bad_input.py $(CHECK_NETLIST) $(BAD_DIR)/reset_lost.v drop-reset --port desc_ready
 	python3 scripts/bad_input.py $(CHECK_NETLIST) $(BAD_DIR)/all_slvt.v all-slvt
 	python3 scripts/bad_input.py $(basename $(CHECK_LAYOUT)).def $(BAD_DIR)/core_small.def shrink-core
 	@echo "module ntrx; endmodule" > $(BAD_DIR)/empty.v
@@ -163,7 +163,7 @@ own-checks-bad-inputs:
 	$(call expect_failure,chains_missing,$(call BAD_MAKE,scan_cut) check-scan CHECK_CHAINS=$(BAD_DIR)/none.txt \
 	  CHECK_NETLIST=$(BAD_DIR)/scan_cut.v,cannot read)
 	$(call expect_failure,reset_lost,$(call BAD_MAKE,reset_lost) check-reset-x CHECK_NETLIST=$(BAD_DIR)/reset_lost.v, \
-	  sq_valid unknown)
+	  desc_ready unknown)
 	$(call expect_failure,all_slvt,$(call BAD_MAKE,slvt) check-slvt CHECK_NETLIST=$(BAD_DIR)/all_slvt.v,is over 25%)
 	$(call expect_failure,no_cells,$(call BAD_MAKE,slvt) check-slvt CHECK_NETLIST=$(BAD_DIR)/empty.v,no standard cell)
 	$(call expect_failure,core_small,$(call BAD_MAKE,utilization) check-utilization \
@@ -190,3 +190,19 @@ signoff: $(FLOW)/final.gds $(FLOW)/bump_sources.toml
 	  --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final CHECK_SPEF=$(FLOW)/eco.spef || status=1; \
 	exit $$status
+
+# PICTURES FOR THE RECORDS
+# Small copies of the layout and congestion pictures, and the drop map of each supply net
+# from the sign-off's voltage files (red at the 2.4% limit), into $(RECORD_PICTURES).
+RECORD_PICTURES ?= $(BUILD)/pictures
+RECORD_NAME ?= layout
+
+record-pictures: $(FLOW)/routed.png $(FLOW)/congestion.png
+	@mkdir -p $(RECORD_PICTURES)
+	convert $(FLOW)/routed.png -strip -resize 900x -colors 64 PNG8:$(RECORD_PICTURES)/$(RECORD_NAME)_routed.png
+	convert $(FLOW)/congestion.png -strip -resize 700x -colors 32 PNG8:$(RECORD_PICTURES)/$(RECORD_NAME)_congestion.png
+	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(RECORD_PICTURES)/$(RECORD_NAME)_ir_vdd.ppm
+	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir/VSS.voltage.csv $(RECORD_PICTURES)/$(RECORD_NAME)_ir_vss.ppm --ground
+	for net in vdd vss; do \
+	  convert $(RECORD_PICTURES)/$(RECORD_NAME)_ir_$$net.ppm -strip $(RECORD_PICTURES)/$(RECORD_NAME)_ir_$$net.png || exit 1; \
+	done
