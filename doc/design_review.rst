@@ -4,9 +4,8 @@ Design review
 The review findings R1 to R14 were raised against the plan before design work began, and a
 second reading of the plan added cases S1 to S5. Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it. Runs of the
-testbench are named by their plusargs (*Verification plan*). Since commit d9b165d every run
-passes but ``test=rate_control``, which misses the capsule rate (see the pending list), so a
-row that names another run is covered by a passing run.
+testbench are named by their plusargs (*Verification plan*). Since commit 306493b every run
+passes, and layout runs are named as in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +70,8 @@ row that names another run is covered by a passing run.
      - high
      - One 50 um array, VDD and VSS in a checkerboard, about eight a rail, with sources on
        each rail's M9 straps inside the pad.
-     - sign-off ``ir`` with those sources; the IR map
+     - sign-off ``ir`` with those sources: 1.92% on VDD and 1.16% on VSS in run p9, with
+       the drop map in its record
    * - R9
      - R2Ts on one connection parity needed 1.5 accesses a cycle on one ring macro while the
        other was idle.
@@ -97,7 +97,7 @@ row that names another run is covered by a passing run.
      - medium
      - Each SRAM clock pin gets its own buffer before clock tree synthesis, and hold into
        macro inputs is checked at FF.
-     - clock tree run (slew and macro arrival table); sign-off hold at FF
+     - clock tree run (slew and macro arrival table); sign-off hold at FF, +3.9 ps in run p9
    * - R13
      - A ceiling of 100,000 cells lets synthesis reach 150,000 before the size check fails.
      - medium

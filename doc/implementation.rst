@@ -367,7 +367,7 @@ design repair, with parasitics estimated from placement.
      - 1,976 ps
      - -50 ps or better
 
-The worst paths start at ``por_n`` and ``rst_n``, which reach ``ports_open`` through gates
+The worst paths started at ``por_n`` and ``rst_n``, which reached ``ports_open`` through gates
 and from there the handshake logic of the scheduler, the rings and the placement tracker,
 within the 500 ps that the port budget leaves. Next come the grant-word pipeline of the
 solicitation tracker into the grant RAMs' read enable and the aligner's hold logic. The RTL
@@ -438,13 +438,14 @@ flop to the next are repaired for hold at the functional period.
      - 5 ps
    * - global route
      - setup, hold, incremental global route
-     - 2 ps
+     - 5 ps
    * - ECO on the routed design
      - sizing and buffering only
-     - 0 ps
+     - 5 ps
 
-The margins shrink as the wire model improves, and hold repair pads only the ends that miss
-the margin. At the ECO the SDC's 8 ps of hold uncertainty is the only margin left. The
+Hold repair pads only the ends that miss the margin. The ECO keeps 5 ps because the
+sign-off extracts the wires again and reads hold up to 3 ps worse than the flow does: in run
+p7 the flow gave a scan input +0.1 ps at FF and the sign-off -2.6 ps. The
 router's repair would also buffer resets, SRAM inputs and wires over macros against
 crosstalk, which no limit of this block asks for, so that is turned off in the tool's own
 settings (``tools/``), together with the padding of ends that already meet the margin.
@@ -483,8 +484,8 @@ ECO
 ---
 
 The ECO stage runs on the routed database and ends in ``eco.odb`` (``flow/eco.tcl``). It
-reads the routed SPEF and repairs whatever setup, hold, slew or capacitance violations are
-left:
+reads the routed SPEF and repairs whatever setup, slew or capacitance violations are left,
+and hold ends under the 5 ps margin:
 
 1. It records every cell's master and place, and every net's pins.
 2. It opens an incremental global route, repairs by sizing and buffering, and legalizes

@@ -256,7 +256,9 @@ floorplan script scales them.
 
 RTL freeze is declared at commit 306493b, once every bench run passed and coverage and
 mutants joined CI. The outline above no longer moves, and a later RTL change needs a reason
-from a report, a review or a failing test, named in its commit.
+from a report, a review or a failing test, named in its commit. One such change followed
+(commit 42f866c): the resets run failed with other seeds because the controller ports kept
+an offer up in the first cycle of ``rst_n``.
 
 - West band (x 0 to 62 um): skid, aligner, both CRC trees, parser and configuration. This is
   the densest switching in the block, kept free of macros and within 30 um of the receive

@@ -1,10 +1,11 @@
 Runs
 ====
 
-One row for each run of the flow that decided something. Timing is setup at SS with OCV and
-uncertainty, in the functional mode (BIST mode gave the same figures, shift mode has over
-1.9 ns of slack). Placement runs have ideal clocks and estimated wires. Hold, overflow and
-DRC need a clock tree and routing, which no committed run has reached yet.
+One row for each run of the flow that decided something. Setup is at SS with OCV and
+uncertainty, in the functional mode (BIST mode gives the same figures, shift mode has over
+1.9 ns of slack), and hold is at FF. Placement runs have ideal clocks and estimated wires.
+Routed runs give the sign-off's figures where a sign-off ran on them, and the flow's own
+otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -73,5 +74,59 @@ DRC need a clock tree and routing, which no committed run has reached yet.
      - 12,987
      - 75,137 / 82,587
 
+   * - p5
+     - 9b35991
+     - GDS, whole sign-off
+     - +29.8 (sign-off)
+     - 0
+     - +0.7
+     - 0 tracks
+     - 0
+     - not recorded
+     - 75,137 / 87,573
+   * - p6
+     - 859f419
+     - GDS
+     - not judged
+     - not judged
+     - not judged
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - p7
+     - 306493b
+     - GDS, whole sign-off
+     - +33.3 (sign-off)
+     - 0
+     - -2.6
+     - 9 tracks
+     - 0
+     - 13,784
+     - 74,700 / 86,851
+   * - p8
+     - 526d18b
+     - GDS, whole sign-off
+     - +31.1 (sign-off)
+     - 0
+     - +4.3
+     - 6 tracks
+     - 0
+     - 13,779
+     - 74,700 / 87,152
+   * - p9
+     - 42f866c
+     - GDS, whole sign-off
+     - +48.1 (sign-off)
+     - 0
+     - +3.9
+     - 1 track
+     - 0
+     - 13,692
+     - 74,556 / 86,186
+
 Records: *First placement of the full design* (p0 and p1), *Write-combining entries set to
-four* (p2 and p4) and *First trial through routing* (p3).
+four* (p2 and p4), *First trial through routing* (p3), *Clean route to GDS* (p5) and *Whole
+sign-off on the frozen RTL* (p7, p8 and p9). p6 routed, but its SRAM clock taps hung
+macro clocks behind clock gates, so it was not judged (see *Clean route to GDS*, section
+Rerun from synthesis).
