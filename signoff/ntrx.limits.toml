@@ -92,3 +92,9 @@ max = 7
 [[goal]]
 figure = "macro_power_mw"                    # twelve SRAMs at no less than 2.5 mW each
 min = 30.0
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"                      # die of 274.860 x 184.680 um, fixed at RTL freeze: 3:2 core at 52% starting utilization
+min = 50760.0
+max = 50762.5
