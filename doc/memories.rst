@@ -254,6 +254,10 @@ pins and directions of its LEF view. They differ from the platform's models on p
 - An unknown enable, write enable or address on a possible write makes the whole array
   unknown.
 
+The four models share one core, ``ntrx_sram_core`` (words and width as parameters, one
+masked write port and one read port), which holds the array, the unknown handling and the
+fault hook. Each macro's module only maps its pins onto it.
+
 ``ICGx1_ASAP7_75t_R.sv`` models the clock gate cell for our own benches.
 
 Fault injection
@@ -285,14 +289,15 @@ leaves the hook out, so the same files elaborate as plain memories.
 Listing the models
 ~~~~~~~~~~~~~~~~~~
 
-Each macro is named in the sign-off configuration with its model, and the fault package goes
-with every model because the models import it:
+Each macro is named in the sign-off configuration with its model, and the fault package and
+the core go with every model because the models use them:
 
 .. code-block:: toml
 
    [[macro]]
    name = "fakeram_256x64"
-   model = ["tb/models/ntrx_sram_fault.sv", "tb/models/fakeram_256x64.sv"]
+   model = ["tb/models/ntrx_sram_fault.sv", "tb/models/ntrx_sram_core.sv",
+            "tb/models/fakeram_256x64.sv"]
 
 and likewise for fakeram_256x128, fakeram7_64x256 and fakeregfile_128x64. The kit's clock gate
 cell needs no model there, since sign-off builds it from the cell's Liberty function. Our own

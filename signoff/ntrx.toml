@@ -37,19 +37,19 @@ vars = { NTRX_MODE = "bist" }
 # MACROS
 [[macro]]
 name = "fakeram7_64x256"
-model = ["tb/models/ntrx_sram_fault.sv", "tb/models/fakeram7_64x256.sv"]
+model = ["tb/models/ntrx_sram_fault.sv", "tb/models/ntrx_sram_core.sv", "tb/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/models/ntrx_sram_fault.sv", "tb/models/fakeram_256x64.sv"]
+model = ["tb/models/ntrx_sram_fault.sv", "tb/models/ntrx_sram_core.sv", "tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/models/ntrx_sram_fault.sv", "tb/models/fakeram_256x128.sv"]
+model = ["tb/models/ntrx_sram_fault.sv", "tb/models/ntrx_sram_core.sv", "tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["tb/models/ntrx_sram_fault.sv", "tb/models/fakeregfile_128x64.sv"]
+model = ["tb/models/ntrx_sram_fault.sv", "tb/models/ntrx_sram_core.sv", "tb/models/fakeregfile_128x64.sv"]
 
 # SCAN
 [[inserted]]

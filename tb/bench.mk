@@ -9,7 +9,8 @@ BENCH_JOBS   ?= 2
 BENCH_PERIOD ?= 1
 
 BENCH_RTL    ?= rtl/ntrx_pkg.sv $(filter-out rtl/ntrx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-BENCH_MODELS ?= tb/models/ntrx_sram_fault.sv $(filter-out tb/models/ntrx_sram_fault.sv,$(sort $(wildcard tb/models/*.sv)))
+BENCH_MODELS ?= tb/models/ntrx_sram_fault.sv tb/models/ntrx_sram_core.sv \
+  $(filter-out tb/models/ntrx_sram_fault.sv tb/models/ntrx_sram_core.sv,$(sort $(wildcard tb/models/*.sv)))
 BENCH_FILES  := tb/ntrx_ref_model.sv tb/ntrx_tb_stimulus.sv tb/ntrx_tb.sv
 BENCH_BIN    := $(BENCH_DIR)/obj/Vntrx_tb
 

@@ -7,45 +7,21 @@ module fakeram_256x128 (
   output logic [127:0] rd_out
 );
 
-  localparam int DEPTH = 256;
-
-  logic [127:0] memory [DEPTH];
-
-  // FAULT HOOK
-  // Yosys reads the models as plain memories, without the hook.
-`ifndef SYNTHESIS
-  string path;
-  initial path = $sformatf("%m");
-`endif
-
-  function automatic logic [127:0] stored(logic [7:0] address);
-    logic [127:0] word;
-    word = memory[address];
-`ifndef SYNTHESIS
-    if (ntrx_sram_fault::selects(path) && ntrx_sram_fault::word == int'(address)
-        && ntrx_sram_fault::bit_index >= 0 && ntrx_sram_fault::bit_index < 128) begin
-      word[ntrx_sram_fault::bit_index] = ntrx_sram_fault::stuck_value;
-    end
-`endif
-    return word;
-  endfunction
-
-  // ACCESS
-  // Read data is undefined after any cycle that is not a read, writes included.
-  always @(posedge clk) begin
-    if (ce_in !== 1'b0 && we_in !== 1'b0 && ^{ce_in, we_in, addr_in} === 1'bx) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        memory[i] <= 'x;
-      end
-      rd_out <= 'x;
-    end else if (ce_in === 1'b1 && we_in === 1'b1) begin
-      memory[addr_in] <= wd_in;
-      rd_out <= 'x;
-    end else if (ce_in === 1'b1 && we_in === 1'b0) begin
-      rd_out <= stored(addr_in);
-    end else begin
-      rd_out <= 'x;
-    end
-  end
+  // A read is a cycle with ce_in high and we_in low. Read data is unknown after any other
+  // cycle, writes included.
+  ntrx_sram_core #(
+    .WORDS (256),
+    .BITS  (128)
+  ) u_core (
+    .write_clk     (clk),
+    .write_enable  (ce_in & we_in),
+    .write_address (addr_in),
+    .write_data    (wd_in),
+    .write_mask    ('1),
+    .read_clk      (clk),
+    .read_enable   (ce_in === 1'b1 && we_in === 1'b0),
+    .read_address  (addr_in),
+    .read_data     (rd_out)
+  );
 
 endmodule

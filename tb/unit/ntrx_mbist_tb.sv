@@ -221,10 +221,14 @@ module ntrx_mbist_tb;
     $error("cycle %0d: %s", cycle, what);
   endtask
 
+  logic reset_sampled = 1'b0;
+
+  // ports_open is a flop, so it falls after the first edge that samples a reset.
   task automatic check_cycle();
-    if ((!por_n || !rst_n) && ports_open !== 1'b0) begin
+    if (reset_sampled && ports_open !== 1'b0) begin
       fail("ports open during a reset");
     end
+    reset_sampled = !por_n || !rst_n;
     if (ports_open && (bist_busy || init_busy)) begin
       fail("ports open while BIST or initialization runs");
     end
@@ -366,6 +370,7 @@ module ntrx_mbist_tb;
     por_n = !power_on;
     rst_n = !engine;
     bist_en = request;
+    @(posedge clk);
     #0.1;
     if (ports_open !== 1'b0) begin
       fail("ports_open did not fall in the first cycle of the reset");
