@@ -8,6 +8,8 @@ all: ci
 include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
+include tb/virus.mk
+include scripts/ir.mk
 include model/model.mk
 include scripts/checks.mk
 

@@ -2,7 +2,6 @@
 #   make bench                     build once, run every run, stop with a list of failures
 #   make bench-one TEST=errors     one run; SEED=N and ARGS=+... add plusargs
 #   make bench-files               source list for the four-state simulator (see tools/)
-#   make virus                     the workload run's toggle counts over its virus window, as SAIF
 
 BENCH_DIR    ?= build/bench
 BENCH_JOBS   ?= 2
@@ -76,31 +75,3 @@ bench-files:
 
 bench-clean:
 	rm -rf $(BENCH_DIR)/obj $(BENCH_DIR)/logs
-
-# POWER VIRUS
-# The workload run is made twice: once to pass and find its virus window, once in a traced
-# build whose wrapper dumps the design over that window and stops at its end. The bench
-# itself writes no files.
-VIRUS_DIR ?= build/virus
-
-.PHONY: virus
-
-$(VIRUS_DIR)/obj/Vntrx_virus_dump: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) tb/ntrx_tb_tests.svh scripts/virus_dump.sv
-	@mkdir -p $(VIRUS_DIR)
-	verilator --binary --timing --trace-saif --trace-underscore -j $(BENCH_JOBS) --timescale 1ns/1ps \
-	  -Wno-fatal -Wno-lint -Wno-style -Itb --top-module ntrx_virus_dump -Mdir $(VIRUS_DIR)/obj \
-	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) scripts/virus_dump.sv > $(VIRUS_DIR)/build.log 2>&1 \
-	  || (tail -40 $(VIRUS_DIR)/build.log; exit 1)
-
-virus: $(BENCH_BIN) $(VIRUS_DIR)/obj/Vntrx_virus_dump
-	@mkdir -p $(VIRUS_DIR)
-	$(BENCH_BIN) $(BENCH_ARGS_workload) +period_ns=$(BENCH_PERIOD) > $(VIRUS_DIR)/window.log 2>&1; \
-	  test "$$(grep -v "^- " $(VIRUS_DIR)/window.log | tail -n 1)" = "BENCH PASS" || { echo "virus: workload run failed"; exit 1; }
-	@grep -E '^FIGURE virus_(start|end)_ns ' $(VIRUS_DIR)/window.log | awk '{ print $$2, $$3 }' > $(VIRUS_DIR)/window.txt
-	@test $$(wc -l < $(VIRUS_DIR)/window.txt) -eq 2 || { echo "virus: no window in the workload run"; exit 1; }
-	$(VIRUS_DIR)/obj/Vntrx_virus_dump $(BENCH_ARGS_workload) +period_ns=$(BENCH_PERIOD) +dump=$(VIRUS_DIR)/virus.saif \
-	  +dump_from_ns=$$(awk '/start/ { print $$2 }' $(VIRUS_DIR)/window.txt) \
-	  +dump_to_ns=$$(awk '/end/ { print $$2 }' $(VIRUS_DIR)/window.txt) > $(VIRUS_DIR)/dump.log 2>&1
-	@! grep -q -e 'BENCH FAIL' -e '^ERROR' -e '%Error' $(VIRUS_DIR)/dump.log || { echo "virus: traced workload run failed"; exit 1; }
-	@grep -q 'virus: dump ends' $(VIRUS_DIR)/dump.log || { echo "virus: dump did not reach the window's end"; exit 1; }
-	@echo "virus: $(VIRUS_DIR)/virus.saif over $$(tr '\n' ' ' < $(VIRUS_DIR)/window.txt)"
