@@ -12,6 +12,7 @@ include tb/virus.mk
 include scripts/ir.mk
 include model/model.mk
 include scripts/checks.mk
+include scripts/units.mk
 
 # CONTINUOUS INTEGRATION
 ci: check-function ci-flow

@@ -50,7 +50,9 @@ $(CHECKS)/cells.v: $(CHECK_CELL_LIBS)
 # has the pins of ICGx1_ASAP7_75t_R, so each one in the netlist gets a copy of its model.
 CLOCK_GATE_MODEL := tb/models/ICGx1_ASAP7_75t_R.sv
 
-$(CHECKS)/clock_gates.v: $(CHECK_NETLIST) $(CLOCK_GATE_MODEL)
+$(eval $(call content_stamp,$(CHECKS)/clock_gates.hash,,$(CHECK_NETLIST) $(CLOCK_GATE_MODEL)))
+
+$(CHECKS)/clock_gates.v: $(CHECKS)/clock_gates.hash
 	@mkdir -p $(@D)
 	@grep -o '^ *ICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]*' $(CHECK_NETLIST) | sort -u | grep -v -x ' *ICGx1_ASAP7_75t_R' \
 	  | while read master; do sed "s/^module ICGx1_ASAP7_75t_R /module $$master /" $(CLOCK_GATE_MODEL); done > $@
