@@ -13,6 +13,7 @@ include scripts/ir.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/units.mk
+include flow/handoff.mk
 
 # CONTINUOUS INTEGRATION
 ci: check-function ci-flow
