@@ -182,15 +182,18 @@ own-checks-bad-inputs:
 
 # SIGN-OFF
 # The sign-off command on the final layout, then the own checks on the routed netlist with
-# its extracted parasitics. Both run even when the first fails, and either fails the target.
+# its extracted parasitics, then the hand-off views. All run even when one fails, and any
+# failure fails the target.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
+SIGNOFF_FLAGS ?=
 
 signoff: $(FLOW)/final.gds $(FLOW)/bump_sources.toml
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW) -D bumps=$(FLOW)/bump_sources.toml -j $(SIGNOFF_JOBS) \
-	  --out $(SIGNOFF_OUT) || status=1; \
+	  $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final CHECK_SPEF=$(FLOW)/eco.spef || status=1; \
+	$(MAKE) --no-print-directory handoff SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
 	exit $$status
 
 # PICTURES FOR THE RECORDS
