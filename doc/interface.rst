@@ -171,7 +171,9 @@ A write to an unused address does nothing. Registers cannot be read.
 
 A connection is open while its BUDGET is not zero. Writing a non-zero BUDGET to a closed
 connection opens it with no grant, no pending write and no budget in use. Writing a non-zero
-BUDGET to an open connection changes only its limit.
+BUDGET to an open connection changes only its limit. A BUDGET of 0 written to an open
+connection closes it (see Closing a connection). A non-zero BUDGET written to a connection
+that is still closing waits until its close ends.
 
 Write commands and grants
 -------------------------
@@ -185,8 +187,9 @@ bytes 2 and 3.
 - A write over 256 KB is sent with kind 1 and ``sq_tag`` 1. It gets no TTAG.
 - A write that finds the free list empty is sent with kind 1 and ``sq_tag`` 0. The stream
   never waits for a TTAG.
-- A write on a closed connection gets a TTAG and kind 0, and is ended at once by a record
-  with status 2 (closed), which frees the TTAG.
+- A write on a closed or closing connection gets a TTAG and kind 0, and is ended at once by
+  a record with status 2 (closed), which frees the TTAG. If it is over 256 KB or finds the
+  free list empty, it is sent with kind 1 as above and gets no record.
 
 A connection has at most one grant outstanding, always for the head of its write list. The
 head is granted once the connection is open, has no grant outstanding, has budget left, and
@@ -210,7 +213,7 @@ against the outstanding grant in this order, and the first failing check decides
      - condition
    * - 7
      - closed
-     - the connection is closed
+     - the connection is closed or closing
    * - 8
      - digest flags
      - HDGSTF or DDGSTF differs from the connection's HDGST_EN or DDGST_EN
@@ -234,8 +237,8 @@ issued. From the edge that accepts the last header beat (HDGST included) of a PD
 completes a grant, the next R2T descriptor or a termination reaches ``r2t_valid`` within
 seven cycles (counted in clock edges from the accepting edge to the edge that raises
 ``r2t_valid``), as long as the ring has a posted buffer, the budget allows, ``r2t_ready`` is
-high, and no other PDU header, capsule, record or configuration write reaches the grant
-pipeline in those cycles. With such contention the descriptor can come later.
+high, and no other PDU header, capsule, record, configuration write or step of a close
+reaches the grant pipeline in those cycles. With such contention the descriptor can come later.
 
 Data of a PDU that passes is written to the grant's buffer at byte offset DATAO minus R2TO.
 
@@ -243,8 +246,8 @@ Fatal errors
 ~~~~~~~~~~~~
 
 A failed check, and any of the errors below, is fatal to the connection. The engine sends
-one termination descriptor with the error code, sets the connection's BUDGET to 0 (closed),
-and writes none of the failing PDU's data. After an error found in the PDU itself (codes 1,
+one termination descriptor with the error code, closes the connection as a BUDGET of 0
+would (see Closing a connection), and writes none of the failing PDU's data. After an error found in the PDU itself (codes 1,
 2, 3, 8 and the DATAL disagreement with PLEN) the rest of the transfer up to ``rx_tlast`` is
 dropped. After an error found against the grant (codes 4, 5, 6 for a range, and 7) the
 transfer goes on: later PDUs of it are parsed as usual, so each later H2CData PDU of the
@@ -272,12 +275,69 @@ closed connection gets its own termination with code 7.
      - digest flags
      - a CapsuleCmd's HDGSTF differs from HDGST_EN
 
-An H2CData PDU on a closed connection is dropped with a termination of code 7 each time.
-A grant that is outstanding when its connection closes sends no record, and its buffer
-slot and the TTAGs of the connection's pending writes stay held until the next reset. A
-close sequence that frees them is not part of this version.
+An H2CData PDU on a closed or closing connection is dropped with a termination of code 7
+each time.
 When a transfer ends inside an H2CData PDU whose header passed, the data that arrived may
-already be written, and that PDU counts as a data digest error for its grant's record.
+already be written. If that PDU completed its grant, the grant's record carries status 1
+(data digest error). Otherwise the close cuts the grant, and its record carries status 2.
+
+Closing a connection
+~~~~~~~~~~~~~~~~~~~~
+
+A connection is closed in-band, by a configuration write of BUDGET 0 to ``CONN_CTRL``, or by
+a fatal error. Closing an open connection starts its close sequence, and the connection is
+closing until the sequence ends. A BUDGET of 0 written to a connection that is closed or
+closing does nothing. The sequence runs in this order:
+
+1. Grants stop. The outstanding grant, if any, is cut and no new R2T is sent for the
+   connection. An R2T already queued for ``r2t_`` before the close still leaves, ahead of
+   the terminations that follow it, and its data then draws terminations of code 7. Each H2CData PDU of the connection that reaches its checks after the close
+   gets a termination of code 7, and none of its data is written. PDUs that passed their
+   checks before the close are written as usual.
+2. The host writes already issued finish. Grants that were complete at the close end as
+   usual, each with its record.
+3. Once every burst of the connection's data that passed its checks before the close has its
+   response, the writes of the connection's list are ended in list order, the cut grant's
+   write first. Each gets one record with status 2, last set, bytes 0, and its CCCID and TTAG,
+   and its TTAG is free again. The record of the cut grant's write carries that grant's buffer
+   ID, and the buffer's slot is free again. The buffer may hold part of the grant's data.
+   Every other record of this step carries buffer ID 0. The cut grant's record is status 2
+   even if its data met a digest or host write error.
+4. The connection's grant state is cleared: no grant, no pending write and no budget in use.
+5. One close record reports the end: status 4, last set, the connection, and zero TTAG,
+   buffer ID, bytes and CCCID. It is the last record of the close sequence. The close ends
+   when this record is queued for ``cpl_``.
+
+A non-zero BUDGET written while the connection is closing waits until the close record has
+been queued for ``cpl_``, and the receive stream waits with it. The write then opens the
+connection with the full budget and no grant, so the controller should wait for the close
+record before it reopens. Records of the reopened connection follow the close record.
+
+While a close runs, the other ports work as usual:
+
+- ``rx_``: PDUs of the connection and of others are accepted. Only a reopening BUDGET write
+  waits as above.
+- ``sq_``: capsules of the closing connection are forwarded. A write among them gets a TTAG,
+  kind 0 and a record of status 2 at once, and does not join the list. So can a write whose
+  capsule comes shortly before an H2CData PDU that closes the connection.
+- ``r2t_``: terminations of code 7 for the connection's H2CData PDUs, and no R2T.
+- ``cpl_``: the records of steps 2, 3 and 5, in that order for the connection. A status-2
+  record of a write that arrives during the close (``sq_`` above) has no fixed place among
+  them, and may also follow the close record while the connection stays closed.
+- ``host_``: bursts of data that passed its checks before the close.
+- ``desc_``: posts are taken as usual. The cut grant's slot joins its ring's free slots in
+  step 3, so ``desc_space`` may rise.
+
+A close of a connection with nothing outstanding sends only its close record. Its marker
+still passes through the placement unit behind the verdicts of every connection, so it ends
+after the host writes already issued for other connections have their responses. Any number of
+connections may be closing at once, and their steps 3 to 5 run one close after another. A
+close ends within 600 cycles after the last response that step 3 waits for, as long as
+``cpl_ready`` is high and no other close runs its steps 3 to 5 meanwhile (one record a cycle,
+512 TTAGs at most). A reopen that waits holds the receive stream of every connection for that
+time plus the host write latency, so ``cpl_ready`` and ``r2t_ready`` must never wait for
+progress on ``rx_`` or ``sq_``. ``rst_n`` or ``por_n`` during a close ends it with the rest of the engine's
+state: no record of it is sent, and every connection is closed after the reset.
 
 Data digest
 ~~~~~~~~~~~
@@ -313,8 +373,9 @@ integration notes).
 Record port
 -----------
 
-One record leaves for every grant once all its host writes have a response, and one for
-every write ended on a closed connection.
+One record leaves for every grant that completes, once all its host writes have a response,
+one for every write ended on a closed or closing connection (the cut grant's write among
+them), and one for the end of each close sequence.
 
 .. list-table::
    :header-rows: 1
@@ -326,13 +387,14 @@ every write ended on a closed connection.
    * - ``[16:8]``
      - TTAG
    * - ``[19:17]``
-     - status: 0 placed, 1 data digest error, 2 closed, 3 host write error
+     - status: 0 placed, 1 data digest error, 2 closed, 3 host write error, 4 close ended
    * - ``[20]``
-     - last: the command's data is all placed and its TTAG is free again
+     - last: the command's final record, after which its TTAG is free again (set on every
+       record of status 2 and 4)
    * - ``[29:21]``
      - buffer ID from the descriptor
    * - ``[47:30]``
-     - bytes placed in the buffer (the grant's R2TL; 0 for status 2)
+     - bytes placed in the buffer (the grant's R2TL; 0 for status 2 and 4)
    * - ``[63:48]``
      - CCCID
 

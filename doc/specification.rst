@@ -20,55 +20,113 @@ submission, record and R2T ports. Host buffers are posted from the south.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 56 20
+   :widths: 20 40 14 13 13
 
    * - unit
      - job
      - planned cells
+     - synthesized cells
+     - flops
    * - ``ntrx_rx_skid``
      - registers every receive input at the edge, drives ``rx_tready`` from a flop
      - 1,500
+     - 1,964
+     - 805
    * - ``ntrx_pdu_aligner``
      - finds PDU boundaries from PLEN, shifts headers and data to lane 0
      - 4,000
+     - 8,392
+     - 1,006
    * - ``ntrx_crc32c`` (two)
      - header and data digest, 32 bytes a cycle, byte-exact end
      - 10,000
+     - 5,342
+     - 267
    * - ``ntrx_pdu_parser``
      - decodes headers, checks fields, routes configuration writes
      - 2,500
+     - 3,441
+     - 964
    * - ``ntrx_config``
      - in-band configuration registers
      - 1,500
+     - 2,091
+     - 533
    * - ``ntrx_capsule_handler``
      - stages submission entries, allocates TTAGs, drives ``sq_``
      - 3,000
+     - 5,088
+     - 2,115
    * - ``ntrx_solicit_tracker``
-     - checks H2CData headers against the grant word by read-modify-write
+     - checks H2CData headers against the grant word by read-modify-write, runs the close
      - 3,500
+     - 8,978
+     - 2,310
    * - ``ntrx_r2t_scheduler``
-     - command table, free TTAG list, grants, R2T and record ports
+     - command table, free TTAG list, grants, close walk, R2T and record ports
      - 3,000
+     - 10,573
+     - 2,287
    * - ``ntrx_desc_rings``
      - posted buffers, slot pools, ``desc_`` port
      - 1,500
+     - 8,517
+     - 1,852
    * - ``ntrx_placement``
      - payload staging, rotation, write combining, AXI4 write master, responses
-     - 12,000
+     - 12,000 at 8 entries, about 8,000 at 4
+     - 20,582
+     - 6,220
    * - ``ntrx_mbist`` and wrappers
      - March C- on all twelve macros
      - 4,000
+     - 142
+     - 33
    * - ``ntrx_reset``, clock gates
      - reset registers and fan-out, BIST and initialization sequence
      - 1,000
+     - 40
+     - 15
 
-The sum is 47,500 cells. ``WC_ENTRIES``, the number of write-combining entries in the
+The plan's sum is 47,500 cells. ``WC_ENTRIES``, the number of write-combining entries in the
 placement unit (about 1,000 cells each, from 4 to 12, planned 8), is the parameter that moves
 the count most. It is set after the first synthesis to come nearest 50,000. Throughput holds
-over that range as long as host write responses return within 64 cycles. The first synthesis gave
-78,225 cells at 8 entries and 75,137 at 4, so the setting is 4. The count is about 1.5 times
-the plan (runs p1 and p2), mostly from the aligner's two byte funnels and the placement
-unit's grant and burst records.
+over that range as long as host write responses return within 64 cycles. The first synthesis
+gave 78,225 cells at 8 entries and 75,137 at 4, so the setting is 4.
+
+Each unit is synthesized alone with the flow's script and settings (``make unit-cells``), at
+``WC_ENTRIES`` 4, and counted without macros. The units sum to 75,150 cells, and the flat
+synthesis of the block gives 76,604. The 1,454 between them are the logic of the top and of
+the two unit groups. The block is 1.6 times its plan. The count follows the flops, which the
+plan did not size, and the units more than 25% over their estimate are these:
+
+- ``ntrx_rx_skid`` (+31%). The skid holds two beats with their keep, user and byte count, so
+  that ``rx_tready`` comes from a flop at full rate, and it also drives the beat taken before
+  the head, which the aligner's funnel needs.
+- ``ntrx_pdu_aligner`` (+110%). Headers and data each pass a byte funnel of two beats, so the
+  aligner holds two 32-byte shifters with their select logic where the plan had one.
+- ``ntrx_pdu_parser`` (+38%). It assembles each 64-byte capsule entry in a register of its
+  own beside the decoded header fields, and queues four configuration writes.
+- ``ntrx_config`` (+39%). The two digest enables of each of the 256 connections are 512
+  flops with a read port that the parser uses every header.
+- ``ntrx_capsule_handler`` (+70%). The 64-byte output register of ``sq_``, the write queue and
+  the 64-place queue of TTAG answers are 2,115 flops.
+- ``ntrx_solicit_tracker`` (+157%). Every stage between the grant word's read and its write
+  compares its connection with the stages ahead and forwards the newest 64-bit word, and the
+  close adds a closing bit for each of the 256 connections.
+- ``ntrx_r2t_scheduler`` (+252%). The R2T queue (six 128-bit places), the record queue, the
+  wake-up bits of the two rings, the budget return table and the close walk are all in flops.
+- ``ntrx_desc_rings`` (+468%). Each ring keeps a free bitmap of 256 slots with a search for the
+  next free slot on each macro, the post skid, the newest descriptor and three head buffers in
+  flops. The plan counted the rings as macros with a few pointers.
+- ``ntrx_placement`` (+157% against about 8,000 at four entries). The grant and burst records
+  that pair each host write response with its grant, and the staging's rotation, hold 6,220
+  flops.
+
+Two rows are far under their estimate. The digest trees came out at half the estimate.
+``ntrx_mbist`` is only the March C- sequencer, which drives all twelve macros at once over
+the BIST bus. The access and read check of each macro sit in its wrapper, so they count with
+the unit that holds the macro.
 
 The units are grouped for the team's work into ``ntrx_front`` (skid to configuration) and
 ``ntrx_protocol`` (capsule handler to rings). Their signals are listed in *Unit interfaces*,
@@ -162,6 +220,25 @@ path has seven registers and none spare:
 
 The grant protocol was model-checked in Murphi before the tracker and scheduler were written.
 *Grant protocol models* gives the models, their results and the decisions taken from them.
+
+Connection close
+~~~~~~~~~~~~~~~~
+
+A close (a BUDGET write of 0 or a fatal error, review case S3) is decided in the grant
+pipeline like any other request. It clears the limit and the grant, marks the connection
+closing, and sends a close marker into the verdict stream behind every verdict of that
+connection. The marker carries the head TTAG of the write list and, if a grant was cut, its
+slot. The placement unit passes it on once every earlier burst has its response, the way it
+ends a grant's record. The scheduler then frees the cut grant's slot, walks the write list
+from its head, reading each entry's link before the TTAG goes back on the free list, and
+sends a record of status 2 for each write. A last request through the pipeline clears the
+grant word, after every budget return of the old session, and queues the close record. A
+BUDGET write that reopens a closing connection waits in the request skid until then, and
+``h2c_hold`` keeps the stream behind it.
+
+A closing connection thus holds no state of its own beyond one bit a connection, and the walk
+costs one command read and one free-list write a write. The marker and the drain reuse the
+verdict queue and the response tracker, so the close adds no memory.
 
 Clocks
 ------
@@ -300,6 +377,14 @@ denser straps where the drop is measured and with wide M8 and M9 straps. The one
 found lies on the grant register files, which take two clock pins each and are read and
 written four times a grant, so their M7 straps are doubled and the M8 and M9 straps are
 2 um wide. Timing is rerun after every grid change.
+
+The drop read at the grant register files is pessimistic. The sign-off charges each macro the
+clock-pin energy of its Liberty view on every edge, whether the macro is accessed or not, so
+each two-port grant register file draws about 5.5 mW (two pins at 2.69 mW), where this plan
+takes an SRAM accessed every cycle at 2.5 mW. The views give no access energy apart from the
+clock pin, so the sign-off cannot tell the two apart. The grant files' currents are thus about
+3 mW each above the estimate, and the local drop there is overstated by the share of the
+drop that those 6 mW cause (the drop maps in the run records show it as the block's hot spot).
 
 Verification
 ------------
