@@ -197,6 +197,14 @@ A grant that ends with a placed verdict without data has no closing burst of its
 record is closed by a phantom entry, pushed once every earlier burst has its response and
 every earlier PDU has retired; the phantom is answered at once.
 
+A connection's close marker (``vrd_close``) takes the same way. It is a placed verdict
+without data that ends a grant, so it writes out its connection's combining entry first, and
+its record leaves only after every burst ahead of it has its response. It reads its slot only
+when it cut a grant (``vrd_cmd_last``), and its record carries ``gdone_close``. The protocol
+part reads the CCCID, slot, buffer ID and last bit of that record as the marker's fields and
+ignores its status and bytes. Markers pass one every three cycles or so, because each waits
+for the phantom ahead of it to be answered.
+
 Twelve records cover grants as short as 256 bytes at one beat a cycle with 64-cycle responses:
 from setup to record one grant takes about 90 cycles. Thirty-two burst records cover 256-byte
 PDUs that take turns across sixteen connections, where every PDU also writes out an entry.
@@ -282,14 +290,15 @@ Verification
 ------------
 
 The unit testbench (``tb/unit/ntrx_placement_tb.sv``) drives the data channel, digests,
-verdicts and slot reads, and answers on the host side with an AXI4 slave and a host memory. It
+verdicts, close markers and slot reads, and answers on the host side with an AXI4 slave and a host memory. It
 checks every byte written against the grant's data, that no byte is written twice or outside
 the placed data, each record's fields and status, that a record comes only after the
 responses of all bytes of its grant, the burst rules (length, 4 KB boundary, alignment, ID,
 size, type, ``wlast``), that no offer is withdrawn or changed, and the drain after ``rst_n``.
 ``+scenario=`` picks random traffic (with a host that stalls long enough to fill the
 staging), large PDUs up to 256 KB, errors (drops, digest errors, cut transfers, grants ending
-without data, host errors), resets in chosen phases of a burst, or the rate runs; without it
+without data, host errors, close markers after a cut PDU or between grants, each checked to
+come back only after every byte of its cut grant is written and answered), resets in chosen phases of a burst, or the rate runs; without it
 all of them run.
 
 The rate runs use 64-cycle responses, a verdict six cycles after the data starts and one idle

@@ -18,10 +18,10 @@ interfaces*. The decisions of *Grant protocol models* are followed unless stated
      - write classification, SQE staging in two 64x256 macros, TTAG answers, ``sq_`` port
    * - ``ntrx_solicit_tracker``
      - grant words in two 128x64 register files, the request skid and arbiter, the grant
-       pipeline with its checks, verdict queue, ``h2c_hold``
+       pipeline with its checks, verdict queue, ``h2c_hold``, closing bits
    * - ``ntrx_r2t_scheduler``
      - command table in two 256x64 macros, free TTAG lists, grant sizing, budget returns,
-       buffer waits, passes, records and R2T descriptors
+       buffer waits, passes, records and R2T descriptors, the close walk
    * - ``ntrx_desc_rings``
      - post skid, slot pools, posted lists, head buffers, the grant's rewrite of the slot
        word, slot reads for the placement unit
@@ -158,7 +158,7 @@ forward.
 Checks run in the order of *Melk-NTRX interface*: closed (7), digest flags (8) and header
 digest (3) from ``h2c_err``, TTAG (4), DATAO (5), then DATAL (6) for the length against the
 grant, where ``h2c_err`` reports the front end's own DATAL check first. A failed check other
-than 7 closes the connection (limit 0, grant cleared) and, like every failure, sends one
+than 7 closes the connection (see Connection close) and, like every failure, sends one
 termination descriptor and a drop verdict.
 
 Seven cycles
@@ -246,7 +246,7 @@ next write of that list.
 - when the command write buffer could overflow (below),
 - when the verdict queue could not take every lookup already made and two more,
 - with a BUDGET write or a fatal error and while either waits in the skid, so that it enters
-  ahead of every lookup behind it,
+  ahead of every lookup behind it (this includes a reopen held for a close, below),
 - when lookups have taken stage A from a ready request in three cycles running.
 
 Where requests meet
@@ -263,12 +263,14 @@ Where requests meet
    * - grant register files
      - one read (A) and one write (W) a cycle, and initialization writes both files
    * - command macros
-     - initialization, pipeline reads, free list refill reads, buffered writes
+     - initialization, pipeline reads, close walk reads, free list refill reads, buffered
+       writes
    * - ring macros
      - the rewrite of a taken slot, a post that has waited a cycle, head reads (ring 0
        first), placement slot reads, post writes
    * - scheduler requests
-     - passes, budget returns, wake-ups, new writes
+     - passes (the close marker pass among them), budget returns, a close's clear, wake-ups,
+       new writes
 
 Command table and free lists
 ----------------------------
@@ -334,6 +336,136 @@ a ring whose other slots were all held (top-level run ``resets``, and the unit r
 buffer like any other grant. The models kept a FIFO of waiting connections beside the bits,
 which would add 1,792 flops for the two rings. The maps alone visit the waiting connections
 in turn.
+
+Connection close
+----------------
+
+A BUDGET write of 0, a fatal error from the front end and a failed header check close an
+open connection in stage U. We follow the close marker of *Grant protocol models* and the
+proposal in the specification, with the walk in the scheduler. A close on a connection that
+is already closed or closing changes nothing (a fatal error still sends its termination).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - step
+     - where
+     - work
+   * - 1
+     - tracker, U
+     - limit set to 0, the rest of the grant word kept as it was. A marker pass is queued
+   * - 2
+     - tracker, U
+     - the marker pass reads the word and the head entry and pushes the marker into the
+       verdict queue, behind every verdict of the connection
+   * - 3
+     - placement
+     - the marker travels as a placed verdict without data that ends a grant, reads the slot
+       of a cut grant, and comes back on ``gdone_*`` with ``gdone_close`` once every burst
+       ahead of it has its response
+   * - 4
+     - scheduler
+     - the connection's budget returns still in the table are dropped and the cut grant's
+       slot is released. The walk reads each entry, sends its record of status 2 and pushes
+       its TTAG onto its free list, one write a cycle
+   * - 5
+     - tracker, U and W
+     - the clear writes an empty grant word, clears the closing bit and sends the close
+       record (status 4)
+
+The limit of 0 is what later requests see: headers get code 7, new writes get their status-2
+record at once, and no grant is tried. Grant valid, the head, next and last fields stay, so
+the marker pass finds the list and the cut grant as the close left them. The marker carries:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - verdict field
+     - marker content
+   * - ``vrd_place``, ``vrd_grant_last``
+     - 1, so that placement treats it as a grant that ends without data
+   * - ``vrd_has_data``
+     - 0
+   * - ``vrd_close``
+     - 1
+   * - ``vrd_ttag``
+     - first write to end: the head, or the next entry while the head waits to leave its list
+       (that head's own record frees it)
+   * - ``vrd_cccid``
+     - bits 8:0 the list tail, bit 9 set while a list is left
+   * - ``vrd_cmd_last``
+     - a grant was cut, its slot in ``vrd_slot``
+
+A link pass that finds its connection closing writes nothing. The old tail's link then still
+points at itself, which the walk reads as the tail, the same rule the pipeline uses. Without
+this the pass could write an entry that the walk has already freed and a new write has
+taken. At most one such link is open in a list, because a new write waits until the pass of
+the write ahead has left the pass queue.
+
+Close requests
+~~~~~~~~~~~~~~
+
+The marker pass and the clear use the request code of the void request with bit 4 (marker)
+or bit 5 (clear) set in the argument. A void request is made only in stage U from a lookup,
+so the code is free in stages A to D. The marker pass reads the head entry like a new write.
+In U it pushes the marker only while the verdict queue could take it, the lookups already made
+and one more, and markers in stages B to U count toward ``h2c_hold`` like lookups. Without
+room the marker goes round as another pass. It must not wait in the skid, because the clear
+that frees the placement unit ahead of it may be waiting behind it.
+
+The clear comes from the scheduler on a port of its own and takes stage A ahead of the skid,
+after lookups. It adds no pass and no descriptor, so it needs only room for its record, which
+it pushes from W like a write on a closed connection: the used record places plus the clears
+on their way must be at most two. No request in the skid can hold it up. A budget return of
+the old session still in the skid then finds the cleared word, or the reopen ahead of it with
+nothing granted, and saturates at 0.
+
+The closing bits (256 flops) are set and cleared from stage W, which keeps the check results
+off their enables. Only one BUDGET write waits in the skid at a time. A non-zero one whose
+connection is closing, or sits in stages B to W where a close may still be decided, is held,
+and the other place serves every other request, which passes it. The held flag is registered
+from the closing bit of the waiting write's connection, so the pick of the skid entry comes
+from flops. A BUDGET write that cannot enter leaves the place to the scheduler. BUDGET writes
+thus enter the skid one every two cycles.
+
+Writes reach the pipeline through the capsule handler's queue and the scheduler, so a BUDGET
+write or a fatal error could overtake a write ahead of it on the stream. Both therefore wait
+until every write sent to the scheduler has its TTAG answer (``writes_open``). A header check
+cannot wait, so a write whose capsule is ahead of a failing H2CData PDU can still reach the
+pipeline after the close. It then ends at once with its own status-2 record.
+
+Walk
+~~~~
+
+The walk takes the marker's grant done only while no other walk runs, so closes end one at a
+time in marker order. Other grants done wait during a walk. Its read of the command macro
+comes after the pipeline's reads and before the free list refills. The next address is taken
+from the link on the macro output in the cycle of the record, so the walk ends one write a
+cycle while its bank is free, the record queue holds at most one record with the clears on
+their way, and the write buffer is below its mark. A record or a buffered write that has to
+wait keeps the entry in flops. The free-list push shares the port of a record's freed TTAG,
+which is idle because grants done wait. The next walk may start while a clear is on its way.
+
+A close drops the units of its connection still in the return table. Units carried by a
+lookup or sent as a request enter the pipeline ahead of the clear, and the clear writes the
+units in use to 0 with the rest of the word, so no return of the old session reaches a
+reopened connection. The cut grant's units are not returned.
+
+Close time
+~~~~~~~~~~
+
+We count from the edge that takes the last response the marker waits for. Placement needs
+about five cycles to pass the marker on (response, idle, phantom entry, answer, grant done).
+The walk reads the first entry one cycle after it takes the grant done and then ends one write
+a cycle. The clear enters stage A in the cycle after the last write, and its record is queued
+five cycles later, from W. For a list of *n* writes that gives about *n* + 15 cycles without
+contention. The unit run ``close_long`` measures 520 cycles for 512 writes from the grant
+done to the close record on ``cpl_``, so the 600-cycle bound of *Melk-NTRX interface* holds
+with about 70 cycles to spare for a close that runs alone. A pipeline read of the walk's bank,
+a full record queue or write buffer, and the walks of closes ahead in marker order each delay
+it.
 
 Descriptor rings
 ----------------
@@ -424,12 +556,15 @@ Records and descriptors
 Records (four places) and R2T descriptors (six places) wait in gated queues whose output
 registers drive ``cpl_`` and ``r2t_``. A grant done is taken only while two record places
 are free, because a write on a closed connection gives its record from the pipeline
-without waiting. Both queues are emptied while ``ports_open`` is low.
+without waiting. A record of a close walk is pushed only while at most one place is used or
+owed to a clear on its way, and a clear enters only while at most two are. Both queues are
+emptied while ``ports_open`` is low.
 
 Reset, initialization and BIST
 ------------------------------
 
-``rst_n`` resets every control flop of the part, and nothing here survives it. ``sq_valid``,
+``rst_n`` resets every control flop of the part, the closing bits and the walk included, and
+nothing here survives it. A close that is running ends with no record. ``sq_valid``,
 ``cpl_valid`` and ``r2t_valid`` fall in the first cycle of reset. After ``run_init`` the
 grant files are cleared and the free lists threaded. ``bist_ctrl`` goes to all eight
 wrappers, and ``bist_error`` is ordered grant 0, grant 1, command 0, command 1, ring 0,
@@ -458,7 +593,7 @@ Results
 
 The unit bench drives ``ntrx_protocol`` alone with a model of the front end, the placement
 unit and the controller (runs capsules, exhaustion, errors, latency, rate_r2t,
-rate_capsule, rate_writes, rings, flow, small, slots and single). It runs in Verilator and
+rate_capsule, rate_writes, rings, flow, small, slots, single, close and close_long). It runs in Verilator and
 in the four-state simulator. Every verdict that places data is checked for ``vrd_offset``
 equal to DATAO, and every slot read for the address, buffer ID, R2TO and R2TL of the grant
 that took the slot. The run slots has sixteen connections on both rings with several grants
@@ -467,6 +602,18 @@ placement read and a post on its macro, and two rewrites have come back to back 
 (default seed: 312 rewrites, 13 back to back, 40, 118 and 59 meetings). The errors run has a
 lookup without an event behind an open grant, followed by a framing error and a PDU that
 must find the connection closed.
+
+The bench's placement model passes a marker on only after the grants done ahead of it, and
+checks its fields against the list and cut grant that the close found. Every record of a close
+is checked in order: each write of the list with status 2 (the cut one first with its buffer
+ID), then the close record, none ahead of a grant record of the connection. The run close has
+closes by a BUDGET write, a fatal error and a failed check, each with a grant cut halfway and
+64-cycle grants done, a reopen written while the close runs with writes of another connection
+passing it, four closes written as the link pass of their list's last append leaves the
+pipeline (all four passes found the connection closing), six closes at once with
+``cpl_ready`` at 30%, and closes right after the reset. The run close_long closes a list of all
+512 TTAGs, reopens the connection and uses every TTAG again, and then resets the part in the
+middle of a close.
 
 .. list-table::
    :header-rows: 1
@@ -490,6 +637,10 @@ must find the connection closed.
      - 3.000 (limit 3.0)
      - run ``rate_writes``: one capsule in four a write, writes in runs of four on one
        connection, capsules offered every three cycles (3.628 with a single write register)
+   * - ``close_cycles``
+     - 520 (bound 590)
+     - run ``close_long``: a list of 512 writes, from the edge that takes the marker's grant
+       done to the edge that takes the close record
 
 Synthesis of the part alone at the SS corner with a 1.0 ns clock gives 30,574 cells, of
 which 7,881 are flops and clock gates, and meets the clock in the layout estimate (27,431 and
@@ -556,13 +707,21 @@ entries of connection, class and TTAG answer), the 512-bit output register, the 
 bitmaps (512 bits), the command write buffer (8 x 73 bits), the pipeline's entry copies and
 the queues.
 
+With the close sequence the whole block synthesizes to 76,604 cells and 18,398 flops
+(74,556 and 18,036 before), 83,346 cells after placement (80,938), and the placed functional
+slack is +6.4 ps (+1.1 ps before). The worst paths are still the tracker's bytes left in D
+and word update in U. The close adds the closing bits (256 flops), the walk (about 60 flops),
+one verdict bit through the verdict and grant-end queues, and the skid's pick.
+
 Open items
 ----------
 
-- The close sequence of *Grant protocol models* is not built. A grant cut by a close sends
-  no record, and its slot, its budget units and the TTAGs of the writes queued behind it
-  stay held until reset. A BUDGET write that reopens a connection clears its units in use,
-  so late returns of the old session saturate at zero.
+- A write whose capsule is ahead of an H2CData PDU that fails its check can reach the
+  pipeline after the close (see Close requests). It then ends at once with a record of
+  status 2 instead of being walked. Both ways it gets one status-2 record. The top-level
+  testbench's model expects the walk (run ``errors``, connection 146).
+- Closes are walked one at a time, and grants done of other connections wait during a walk.
+  Many closes at once can so exceed the 600-cycle bound for the last of them.
 - The unit rate case gives 2.00 cycles per R2T in Verilator, just over its limit of 2.0,
   because every grant costs four ring macro accesses while the posted list is long (see
   Grant rewrite). The top-level run ``rate_control`` gives 1.72 (1.66 to 1.78 over seeds 1

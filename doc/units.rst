@@ -79,12 +79,20 @@ the data (zero when digests are off). It may come while later PDUs' beats are mo
 Protocol to placement
 ---------------------
 
-One verdict (``vrd_*``) leaves for every H2CData header event, in header order.
+One verdict (``vrd_*``) leaves for every H2CData header event, in header order, and one close
+marker (``vrd_close`` set) for every close of an open connection, behind every verdict of that
+connection.
 ``vrd_place`` says whether the PDU's data is written, ``vrd_has_data`` copies
 ``h2c_has_data``. A placed PDU gives its connection, TTAG, CCCID, buffer slot, byte offset
 ``vrd_offset`` (the PDU's DATAO, 18 bits), length (DATAL), ``vrd_grant_last`` when it
 completes its grant and ``vrd_cmd_last`` when that grant is the command's last. A verdict
 with ``vrd_has_data`` clear moves no data beat.
+
+A close marker has ``vrd_place`` and ``vrd_grant_last`` set and ``vrd_has_data`` clear, so it
+ends like a grant without data. ``vrd_ttag`` is the first write of the list to end,
+``vrd_cccid[8:0]`` the list tail and ``vrd_cccid[9]`` set while a list is left, and
+``vrd_cmd_last`` says that a grant was cut, whose slot is ``vrd_slot``. The placement unit
+reads that slot only for a cut grant.
 
 The grant word has no room for R2TO, so the grant's R2TO and R2TL travel in the slot's ring
 word instead. When a grant takes a ring head, the rings write the slot's word again with
@@ -101,7 +109,10 @@ When all host writes of a grant have their responses, the placement unit sends o
 ``gdone_*`` event with the grant's connection, TTAG, CCCID, slot, buffer ID, R2TL, status
 (0 placed, 1 data digest, 3 host write error) and ``gdone_cmd_last``. The protocol part
 then sends the record, returns the budget, frees the slot, and frees the TTAG on the
-command's last grant. gdone events of one connection come in grant order.
+command's last grant. gdone events of one connection come in grant order. A marker comes back
+the same way with ``gdone_close`` set, its TTAG, CCCID, slot and ``gdone_cmd_last`` as sent,
+and the cut grant's buffer ID. The protocol part then frees the cut grant's slot and walks
+the list.
 
 SRAM wrappers and clock gates
 -----------------------------

@@ -165,6 +165,7 @@ module ntrx #(
   logic [17:0] vrd_length;
   logic        vrd_grant_last;
   logic        vrd_cmd_last;
+  logic        vrd_close;
   logic        slot_rd_valid;
   logic        slot_rd_ready;
   logic [8:0]  slot_rd_slot;
@@ -183,6 +184,7 @@ module ntrx #(
   logic [17:0] gdone_bytes;
   logic [2:0]  gdone_status;
   logic        gdone_cmd_last;
+  logic        gdone_close;
 
   // WEST BAND: SKID, ALIGNER, DIGESTS, PARSER, CONFIGURATION
   ntrx_front u_front (
@@ -281,6 +283,7 @@ module ntrx #(
     .vrd_length         (vrd_length),
     .vrd_grant_last     (vrd_grant_last),
     .vrd_cmd_last       (vrd_cmd_last),
+    .vrd_close          (vrd_close),
     .slot_rd_valid      (slot_rd_valid),
     .slot_rd_ready      (slot_rd_ready),
     .slot_rd_slot       (slot_rd_slot),
@@ -299,6 +302,7 @@ module ntrx #(
     .gdone_bytes        (gdone_bytes),
     .gdone_status       (gdone_status),
     .gdone_cmd_last     (gdone_cmd_last),
+    .gdone_close        (gdone_close),
     .sq_valid           (sq_valid),
     .sq_ready           (sq_ready),
     .sq_data            (sq_data),
@@ -347,6 +351,7 @@ module ntrx #(
     .vrd_length         (vrd_length),
     .vrd_grant_last     (vrd_grant_last),
     .vrd_cmd_last       (vrd_cmd_last),
+    .vrd_close          (vrd_close),
     .slot_rd_valid      (slot_rd_valid),
     .slot_rd_ready      (slot_rd_ready),
     .slot_rd_slot       (slot_rd_slot),
@@ -365,6 +370,7 @@ module ntrx #(
     .gdone_bytes        (gdone_bytes),
     .gdone_status       (gdone_status),
     .gdone_cmd_last     (gdone_cmd_last),
+    .gdone_close        (gdone_close),
     .host_awvalid       (host_awvalid),
     .host_awready       (host_awready),
     .host_awid          (host_awid),

@@ -22,6 +22,7 @@ module ntrx_capsule_handler
   output logic [7:0]        wreq_conn,
   output logic [15:0]       wreq_cccid,
   output logic [17:0]       wreq_length,
+  output logic              writes_open,
 
   // TTAG ANSWERS, IN REQUEST ORDER
   input  logic              wrsp_valid,
@@ -136,6 +137,23 @@ module ntrx_capsule_handler
     .data      ({wreq_conn, wreq_cccid, wreq_length}),
     .count     (write_count)
   );
+
+  // Writes sent but not yet answered. A BUDGET write or a fatal error waits for them, so that
+  // it reaches the grant pipeline after the writes ahead of it on the stream.
+  logic [6:0] unanswered;
+  logic [6:0] unanswered_next;
+
+  assign unanswered_next = unanswered + 7'(write_push) - 7'(wrsp_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unanswered  <= 7'd0;
+      writes_open <= 1'b0;
+    end else begin
+      unanswered  <= unanswered_next;
+      writes_open <= unanswered_next != 7'd0;
+    end
+  end
 
   // STAGING POINTERS
   always_ff @(posedge clk) begin

@@ -29,6 +29,7 @@ package ntrx_pkg;
   localparam logic [2:0] REC_DDGST      = 3'd1;
   localparam logic [2:0] REC_CLOSED     = 3'd2;
   localparam logic [2:0] REC_HOST_ERROR = 3'd3;
+  localparam logic [2:0] REC_CLOSE_END  = 3'd4;
 
   // SUBMISSION PORT KINDS
   localparam logic [1:0] SQ_COMMAND  = 2'd0;

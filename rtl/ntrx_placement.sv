@@ -34,6 +34,7 @@ module ntrx_placement
   input  logic [17:0] vrd_length,
   input  logic        vrd_grant_last,
   input  logic        vrd_cmd_last,
+  input  logic        vrd_close,
 
   // SLOT READS
   output logic        slot_rd_valid,
@@ -56,6 +57,7 @@ module ntrx_placement
   output logic [17:0] gdone_bytes,
   output logic [2:0]  gdone_status,
   output logic        gdone_cmd_last,
+  output logic        gdone_close,
 
   // HOST WRITE MASTER
   output logic         host_awvalid,
@@ -122,6 +124,7 @@ module ntrx_placement
   logic [8:0]  grant_bufid;
   logic [17:0] grant_bytes;
   logic        grant_cmd_last;
+  logic        grant_close;
 
   // TOKENS
   logic                  advance;
@@ -220,6 +223,7 @@ module ntrx_placement
     .vrd_length         (vrd_length),
     .vrd_grant_last     (vrd_grant_last),
     .vrd_cmd_last       (vrd_cmd_last),
+    .vrd_close          (vrd_close),
     .slot_rd_valid      (slot_rd_valid),
     .slot_rd_ready      (slot_rd_ready),
     .slot_rd_slot       (slot_rd_slot),
@@ -237,6 +241,7 @@ module ntrx_placement
     .grant_bufid        (grant_bufid),
     .grant_bytes        (grant_bytes),
     .grant_cmd_last     (grant_cmd_last),
+    .grant_close        (grant_close),
     .next_valid         (next_valid),
     .next_take          (next_take),
     .next_place         (next_place),
@@ -428,6 +433,7 @@ module ntrx_placement
     .grant_bufid       (grant_bufid),
     .grant_bytes       (grant_bytes),
     .grant_cmd_last    (grant_cmd_last),
+    .grant_close       (grant_close),
     .gdone_valid       (gdone_valid),
     .gdone_ready       (gdone_ready),
     .gdone_conn        (gdone_conn),
@@ -437,7 +443,8 @@ module ntrx_placement
     .gdone_bufid       (gdone_bufid),
     .gdone_bytes       (gdone_bytes),
     .gdone_status      (gdone_status),
-    .gdone_cmd_last    (gdone_cmd_last)
+    .gdone_cmd_last    (gdone_cmd_last),
+    .gdone_close       (gdone_close)
   );
 
 endmodule

@@ -52,6 +52,7 @@ module ntrx_protocol
   output logic [17:0]       vrd_length,
   output logic              vrd_grant_last,
   output logic              vrd_cmd_last,
+  output logic              vrd_close,
   input  logic              slot_rd_valid,
   output logic              slot_rd_ready,
   input  logic [8:0]        slot_rd_slot,
@@ -70,6 +71,7 @@ module ntrx_protocol
   input  logic [17:0]       gdone_bytes,
   input  logic [2:0]        gdone_status,
   input  logic              gdone_cmd_last,
+  input  logic              gdone_close,
 
   // SUBMISSION, RECORD AND R2T PORTS (NORTH)
   output logic              sq_valid,
@@ -98,6 +100,7 @@ module ntrx_protocol
   logic [7:0]  wreq_conn;
   logic [15:0] wreq_cccid;
   logic [17:0] wreq_length;
+  logic        writes_open;
 
   // TRACKER AND SCHEDULER
   logic             clearing;
@@ -110,6 +113,10 @@ module ntrx_protocol
   logic             sched_room;
   logic             sched_room_write;
   logic             sched_room_two;
+  logic             clear_valid;
+  logic             clear_ready;
+  logic [7:0]       clear_conn;
+  logic             clear_room;
   logic [2:0]       busy_stages;
   logic [3:0]       pending_writes;
   logic [3:0]       carry_units;
@@ -145,6 +152,7 @@ module ntrx_protocol
   logic             out_answer;
   logic             out_answer_tagged;
   logic             out_closed_record;
+  logic             out_close_end;
   logic [1:0]       out_pass;
   logic [17:0]      out_pass_arg;
   logic             out_wait;
@@ -183,6 +191,7 @@ module ntrx_protocol
     .wreq_conn   (wreq_conn),
     .wreq_cccid  (wreq_cccid),
     .wreq_length (wreq_length),
+    .writes_open (writes_open),
     .wrsp_valid  (out_answer),
     .wrsp_tagged (out_answer_tagged),
     .wrsp_ttag   (out_ttag[8:0]),
@@ -217,6 +226,7 @@ module ntrx_protocol
     .perr_ready        (perr_ready),
     .perr_conn         (perr_conn),
     .perr_code         (perr_code),
+    .writes_open       (writes_open),
     .cfg_budget_valid  (cfg_budget_valid),
     .cfg_budget_ready  (cfg_budget_ready),
     .cfg_budget_conn   (cfg_budget_conn),
@@ -233,6 +243,7 @@ module ntrx_protocol
     .vrd_length        (vrd_length),
     .vrd_grant_last    (vrd_grant_last),
     .vrd_cmd_last      (vrd_cmd_last),
+    .vrd_close         (vrd_close),
     .sreq_valid        (sreq_valid),
     .sreq_ready        (sreq_ready),
     .sreq_type         (sreq_type),
@@ -241,6 +252,10 @@ module ntrx_protocol
     .sched_room        (sched_room),
     .sched_room_write  (sched_room_write),
     .sched_room_two    (sched_room_two),
+    .clear_valid       (clear_valid),
+    .clear_ready       (clear_ready),
+    .clear_conn        (clear_conn),
+    .clear_room        (clear_room),
     .busy_stages       (busy_stages),
     .pending_writes    (pending_writes),
     .carry_units       (carry_units),
@@ -276,6 +291,7 @@ module ntrx_protocol
     .out_answer        (out_answer),
     .out_answer_tagged (out_answer_tagged),
     .out_closed_record (out_closed_record),
+    .out_close_end     (out_close_end),
     .out_pass          (out_pass),
     .out_pass_arg      (out_pass_arg),
     .out_wait          (out_wait)
@@ -304,6 +320,10 @@ module ntrx_protocol
     .sched_room        (sched_room),
     .sched_room_write  (sched_room_write),
     .sched_room_two    (sched_room_two),
+    .clear_valid       (clear_valid),
+    .clear_ready       (clear_ready),
+    .clear_conn        (clear_conn),
+    .clear_room        (clear_room),
     .busy_stages       (busy_stages),
     .pending_writes    (pending_writes),
     .carry_lookup      (h2c_lookup_valid),
@@ -339,6 +359,7 @@ module ntrx_protocol
     .out_r2tl          (out_r2tl),
     .out_code          (out_code),
     .out_closed_record (out_closed_record),
+    .out_close_end     (out_close_end),
     .out_pass          (out_pass),
     .out_pass_arg      (out_pass_arg),
     .out_wait          (out_wait),
@@ -362,6 +383,7 @@ module ntrx_protocol
     .gdone_bytes       (gdone_bytes),
     .gdone_status      (gdone_status),
     .gdone_cmd_last    (gdone_cmd_last),
+    .gdone_close       (gdone_close),
     .cpl_valid         (cpl_valid),
     .cpl_ready         (cpl_ready),
     .cpl_data          (cpl_data),

@@ -28,6 +28,10 @@ module ntrx_r2t_scheduler
   output logic                  sched_room,
   output logic                  sched_room_write,
   output logic                  sched_room_two,
+  output logic                  clear_valid,
+  input  logic                  clear_ready,
+  output logic [7:0]            clear_conn,
+  output logic                  clear_room,
   input  logic [2:0]            busy_stages,
   input  logic [3:0]            pending_writes,
 
@@ -73,6 +77,7 @@ module ntrx_r2t_scheduler
   input  logic [17:0]           out_r2tl,
   input  logic [3:0]            out_code,
   input  logic                  out_closed_record,
+  input  logic                  out_close_end,
   input  logic [1:0]            out_pass,
   input  logic [17:0]           out_pass_arg,
   input  logic                  out_wait,
@@ -100,6 +105,7 @@ module ntrx_r2t_scheduler
   input  logic [17:0]           gdone_bytes,
   input  logic [2:0]            gdone_status,
   input  logic                  gdone_cmd_last,
+  input  logic                  gdone_close,
 
   // RECORD AND R2T PORTS
   output logic                  cpl_valid,
@@ -115,8 +121,11 @@ module ntrx_r2t_scheduler
   localparam logic [2:0] REQ_WRITE  = 3'd4;
   localparam logic [2:0] REQ_RETRY  = 3'd5;
   localparam logic [2:0] REQ_LINK   = 3'd6;
+  localparam logic [2:0] REQ_CLOSE  = 3'd7;
+  localparam int         ARG_MARK   = 4;
 
   localparam logic [1:0] PASS_RETRY = 2'd1;
+  localparam logic [1:0] PASS_MARK  = 2'd3;
 
   // A free entry holds only its link, in the same bits as a listed one.
   localparam int E_LINK = 34;
@@ -191,6 +200,36 @@ module ntrx_r2t_scheduler
 
   assign threading = init_active;
 
+  // CLOSE WALK
+  typedef enum logic [2:0] {
+    WALK_IDLE,
+    WALK_READ,     // read the entry's link
+    WALK_DATA,     // entry on the macro output: record, free and read the next
+    WALK_END,      // the same from the entry kept, after a wait for room
+    WALK_CLEAR     // offer the clear
+  } walk_state_t;
+
+  walk_state_t walk_state;
+  logic [7:0]  walk_conn;
+  logic [8:0]  walk_ttag;
+  logic [8:0]  walk_tail;
+  logic        walk_cut;
+  logic [8:0]  walk_bufid;
+  logic [15:0] walk_cccid;
+  logic [8:0]  walk_link;
+  logic [15:0] entry_cccid;
+  logic [8:0]  entry_link;
+  logic [8:0]  walk_next;
+  logic        walk_last;
+  logic        walk_room;
+  logic        walk_emit;
+  logic [1:0]  walk_wants;
+  logic [7:0]  walk_address;
+  logic        walk_read;
+  logic        close_take;
+  logic        clear_taken;
+  logic [2:0]  clears_out;      // clears taken, their close records not yet pushed
+
   // ================================================================
   // MACRO PORTS
   // The first place holding a write of the bank is picked from flops, so the late read
@@ -231,6 +270,9 @@ module ntrx_r2t_scheduler
       end else if (cmd_read[b]) begin
         ram_ce[b]   = 1'b1;
         ram_addr[b] = cmd_read_addr[b];
+      end else if (walk_wants[b]) begin
+        ram_ce[b]   = 1'b1;
+        ram_addr[b] = walk_address;
       end else if (!refill_pending[b] && (!second_known[b] && free_size[b] >= 9'd2
                                           || second_known[b] && !third_known[b] && free_size[b] >= 9'd3)) begin
         ram_ce[b]    = 1'b1;
@@ -395,8 +437,8 @@ module ntrx_r2t_scheduler
   logic [1:0] bank_push;
   logic [7:0] push_addr;
 
-  assign push      = gdone_valid & gdone_ready & gdone_cmd_last;
-  assign push_ttag = gdone_ttag;
+  assign push      = gdone_valid & gdone_ready & gdone_cmd_last & !gdone_close | walk_emit;
+  assign push_ttag = walk_emit ? walk_ttag : gdone_ttag;
   assign bank_push = {2{push}} & {push_ttag[0], !push_ttag[0]};
   assign push_addr = push_ttag[8:1];
 
@@ -680,7 +722,18 @@ module ntrx_r2t_scheduler
     end
   end
 
-  assign return_push = gdone_valid & gdone_ready;
+  assign return_push = gdone_valid & gdone_ready & !gdone_close;
+
+  // A close drops the units of its connection still in the table. The clear writes in use to
+  // 0 anyway, and a return already carried by a lookup or sent as a request enters ahead of it.
+  logic [RETURN_DEPTH-1:0] return_dropped;
+
+  always_comb begin
+    for (int i = 0; i < RETURN_DEPTH; i++) begin
+      return_dropped[i] = close_take & return_valid[i] & return_conn[i] == gdone_conn
+                          & !return_carried[i] & !return_sent[i];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -691,8 +744,9 @@ module ntrx_r2t_scheduler
       return_count <= 5'd0;
     end else begin
       return_timer <= return_timer + 5'd1;
-      return_valid <= (return_valid & ~return_carried & ~return_sent) | return_new;
-      return_count <= return_count + 5'(|return_new) - 5'(|return_carried) - 5'(return_pop);
+      return_valid <= (return_valid & ~return_carried & ~return_sent & ~return_dropped) | return_new;
+      return_count <= return_count + 5'(|return_new) - 5'(|return_carried) - 5'(return_pop)
+                      - 5'($countones(return_dropped));
       if (return_timer == 5'd31) begin
         return_old  <= return_aged & return_valid & ~return_new;
         return_aged <= return_valid & ~return_new;
@@ -822,13 +876,14 @@ module ntrx_r2t_scheduler
   assign sched_room     = !init_active & r2t_ahead < 5'(R2T_DEPTH) & pass_ahead < 5'(PASS_DEPTH)
                           & buffers_low & record_count <= 3'(RECORD_DEPTH - 2);
   assign sched_room_write = sched_room & buffers_quiet;
+  assign clear_room = 4'(record_count) + 4'(clears_out) <= 4'd2;
   assign sched_room_two = !init_active & r2t_ahead + 5'd1 < 5'(R2T_DEPTH) & pass_ahead + 5'd1 < 5'(PASS_DEPTH)
                           & buffers_open;
 
   // ================================================================
   // REQUEST CHOICE
   // Passes come first, so that a list is whole before its next write, then budget returns,
-  // wakes and new writes.
+  // wakes and new writes. A close's clear goes to the pipeline on its own port.
   logic wake_ring;
 
   assign wake_ring = wake_offer[0] ? 1'b0 : 1'b1;
@@ -844,6 +899,10 @@ module ntrx_r2t_scheduler
     wreq_ready = 1'b0;
     if (pass_valid) begin
       sreq_type = pass_head[27:26] == PASS_RETRY ? REQ_RETRY : REQ_LINK;
+      if (pass_head[27:26] == PASS_MARK) begin
+        sreq_type = REQ_CLOSE;
+        sreq_arg  = 34'd1 << ARG_MARK;
+      end
       pass_pop  = sreq_ready;
     end else if (return_offer) begin
       sreq_type  = REQ_RETURN;
@@ -868,20 +927,25 @@ module ntrx_r2t_scheduler
   // ================================================================
   // RECORDS
   // A write on a closed connection gives its record from the pipeline and cannot wait, so
-  // grants done are taken only while two places are free.
+  // grants done are taken only while two places are free. A close's walk takes them all.
   logic        cpl_queued;
   logic        r2t_queued;
   logic [63:0] record_new;
   logic        record_push;
 
-  assign gdone_ready = ports_open & !out_closed_record & record_count <= 3'(RECORD_DEPTH - 2)
-                       & return_count < 5'(RETURN_DEPTH) & buffers_low;
+  assign gdone_ready = ports_open & !out_closed_record & !out_close_end
+                       & 4'(record_count) + 4'(clears_out) <= 4'(RECORD_DEPTH - 2)
+                       & return_count < 5'(RETURN_DEPTH) & buffers_low & walk_state == WALK_IDLE;
 
   always_comb begin
-    record_push = out_closed_record | gdone_valid & gdone_ready;
+    record_push = out_closed_record | out_close_end | walk_emit | gdone_valid & gdone_ready & !gdone_close;
     record_new  = {gdone_cccid, gdone_bytes, gdone_bufid, gdone_cmd_last, gdone_status, gdone_ttag, gdone_conn};
     if (out_closed_record) begin
       record_new = {out_cccid, 18'd0, 9'd0, 1'b1, REC_CLOSED, out_ttag[8:0], out_conn};
+    end else if (out_close_end) begin
+      record_new = {16'd0, 18'd0, 9'd0, 1'b1, REC_CLOSE_END, 9'd0, out_conn};
+    end else if (walk_emit) begin
+      record_new = {entry_cccid, 18'd0, walk_cut ? walk_bufid : 9'd0, 1'b1, REC_CLOSED, walk_ttag, walk_conn};
     end
   end
 
@@ -904,9 +968,104 @@ module ntrx_r2t_scheduler
   assign cpl_valid = cpl_queued & ports_open;
   assign r2t_valid = r2t_queued & ports_open;
 
-  // A grant's slot goes back to its ring with the record.
-  assign release_valid = gdone_valid & gdone_ready;
+  // A grant's slot goes back to its ring with the record, a cut grant's with its marker.
+  assign release_valid = gdone_valid & gdone_ready & (!gdone_close | gdone_cmd_last);
   assign release_slot  = gdone_slot;
+
+  // ================================================================
+  // CLOSE WALK
+  // The marker arrives as a grant done once every earlier burst of its connection has its
+  // response, with the first write to end, the list tail in the CCCID field (bit 9 set while a
+  // list is left) and, for a cut grant, the slot and buffer ID. Each write of the list is read
+  // for its link before its TTAG goes back on its free list, and gets a record of status 2. A
+  // link to itself on an entry that is not the tail stands for the tail, as in the pipeline.
+  // Reads come after the pipeline's and before the free-list refills.
+  assign close_take  = gdone_valid & gdone_ready & gdone_close;
+  assign clear_valid = walk_state == WALK_CLEAR;
+  assign clear_conn  = walk_conn;
+  assign clear_taken = clear_valid & clear_ready;
+  assign entry_cccid = walk_state == WALK_DATA ? read_seen[walk_ttag[0]][15:0] : walk_cccid;
+  assign entry_link  = walk_state == WALK_DATA ? read_seen[walk_ttag[0]][E_LINK +: 9] : walk_link;
+  assign walk_next   = entry_link == walk_ttag ? walk_tail : entry_link;
+  assign walk_last   = walk_ttag == walk_tail;
+  assign walk_room   = 4'(record_count) + 4'(clears_out) <= 4'd1 & !out_closed_record & !out_close_end & buffers_low;
+  assign walk_emit   = (walk_state == WALK_DATA || walk_state == WALK_END) & walk_room;
+
+  // The next entry's read is issued with the record, straight from the link on the macro
+  // output, so the walk ends one write a cycle while its bank is free.
+  always_comb begin
+    walk_wants   = 2'b00;
+    walk_address = walk_ttag[8:1];
+    if (walk_state == WALK_READ) begin
+      walk_wants[walk_ttag[0]] = 1'b1;
+    end else if (walk_emit && !walk_last) begin
+      walk_wants[walk_next[0]] = 1'b1;
+      walk_address             = walk_next[8:1];
+    end
+    walk_read = |(walk_wants & ~cmd_read);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_state <= WALK_IDLE;
+    end else begin
+      case (walk_state)
+        WALK_IDLE: begin
+          if (close_take) begin
+            walk_state <= gdone_cccid[9] ? WALK_READ : WALK_CLEAR;
+          end
+        end
+        WALK_READ: begin
+          if (walk_read) begin
+            walk_state <= WALK_DATA;
+          end
+        end
+        WALK_DATA, WALK_END: begin
+          if (walk_emit) begin
+            walk_state <= walk_last ? WALK_CLEAR : walk_read ? WALK_DATA : WALK_READ;
+          end else begin
+            walk_state <= WALK_END;
+          end
+        end
+        WALK_CLEAR: begin
+          if (clear_taken) begin
+            walk_state <= WALK_IDLE;
+          end
+        end
+        default: begin
+          walk_state <= WALK_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // A clear pushes its close record from the write stage without waiting, so clears on their
+  // way count as used record places. The next walk may start meanwhile.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clears_out <= 3'd0;
+    end else begin
+      clears_out <= clears_out + 3'(clear_taken) - 3'(out_close_end);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (close_take) begin
+      walk_conn  <= gdone_conn;
+      walk_ttag  <= gdone_ttag;
+      walk_tail  <= gdone_cccid[8:0];
+      walk_cut   <= gdone_cmd_last;
+      walk_bufid <= gdone_bufid;
+    end
+    if (walk_state == WALK_DATA) begin
+      walk_cccid <= entry_cccid;
+      walk_link  <= entry_link;
+    end
+    if (walk_emit) begin
+      walk_ttag <= walk_next;
+      walk_cut  <= 1'b0;
+    end
+  end
 
   // ================================================================
   // R2T DESCRIPTORS

@@ -37,6 +37,7 @@ module ntrx_response_tracker #(
   input  logic [8:0]  grant_bufid,
   input  logic [17:0] grant_bytes,
   input  logic        grant_cmd_last,
+  input  logic        grant_close,
 
   // GRANT DONE
   output logic        gdone_valid,
@@ -48,7 +49,8 @@ module ntrx_response_tracker #(
   output logic [8:0]  gdone_bufid,
   output logic [17:0] gdone_bytes,
   output logic [2:0]  gdone_status,
-  output logic        gdone_cmd_last
+  output logic        gdone_cmd_last,
+  output logic        gdone_close
 );
 
   localparam int FLIGHT_BITS = $clog2(BURST_SLOTS);
@@ -187,6 +189,7 @@ module ntrx_response_tracker #(
     logic [8:0]  bufid;
     logic [17:0] bytes;
     logic        cmd_last;
+    logic        close;
   } grant_t;
 
   grant_t                   grant_end [GRANT_SLOTS];
@@ -254,6 +257,7 @@ module ntrx_response_tracker #(
   assign incoming.bufid    = grant_bufid;
   assign incoming.bytes    = grant_bytes;
   assign incoming.cmd_last = grant_cmd_last;
+  assign incoming.close    = grant_close;
 
   for (genvar i = 0; i < GRANT_SLOTS; i++) begin : g_end
     grant_t stored;
@@ -319,6 +323,7 @@ module ntrx_response_tracker #(
     gdone_bufid    <= head.bufid;
     gdone_bytes    <= head.bytes;
     gdone_cmd_last <= head.cmd_last;
+    gdone_close    <= head.close;
     gdone_status   <= {1'b0, host_view[end_read], host_view[end_read] | digest_view[end_read]};
   end
 

@@ -28,6 +28,7 @@ module ntrx_solicit_tracker
   output logic              perr_ready,
   input  logic [7:0]        perr_conn,
   input  logic [3:0]        perr_code,
+  input  logic              writes_open,
   input  logic              cfg_budget_valid,
   output logic              cfg_budget_ready,
   input  logic [7:0]        cfg_budget_conn,
@@ -46,6 +47,7 @@ module ntrx_solicit_tracker
   output logic [17:0]       vrd_length,
   output logic              vrd_grant_last,
   output logic              vrd_cmd_last,
+  output logic              vrd_close,
 
   // REQUESTS FROM THE SCHEDULER
   input  logic              sreq_valid,
@@ -56,6 +58,10 @@ module ntrx_solicit_tracker
   input  logic              sched_room,
   input  logic              sched_room_write,
   input  logic              sched_room_two,
+  input  logic              clear_valid,
+  output logic              clear_ready,
+  input  logic [7:0]        clear_conn,
+  input  logic              clear_room,
   output logic [2:0]        busy_stages,
   output logic [3:0]        pending_writes,
   input  logic [3:0]        carry_units,
@@ -99,6 +105,7 @@ module ntrx_solicit_tracker
   output logic              out_answer,
   output logic              out_answer_tagged,
   output logic              out_closed_record,
+  output logic              out_close_end,
   output logic [1:0]        out_pass,
   output logic [17:0]       out_pass_arg,
   output logic              out_wait
@@ -114,10 +121,17 @@ module ntrx_solicit_tracker
   localparam logic [2:0] REQ_LINK   = 3'd6;
   localparam logic [2:0] REQ_VOID   = 3'd7;
 
+  // A close's own steps come from the skid with the void code, which a lookup takes only in
+  // stage U, and a flag in the argument: the marker pass, then the clear.
+  localparam logic [2:0] REQ_CLOSE  = 3'd7;
+  localparam int         ARG_MARK   = 4;
+  localparam int         ARG_CLEAR  = 5;
+
   // PASSES QUEUED FOR LATER
   localparam logic [1:0] PASS_NONE  = 2'd0;
   localparam logic [1:0] PASS_RETRY = 2'd1;
   localparam logic [1:0] PASS_LINK  = 2'd2;
+  localparam logic [1:0] PASS_MARK  = 2'd3;
 
   // GRANT WORD
   // Without a grant the last-offset field is free. A head that is fully granted but could not
@@ -145,7 +159,7 @@ module ntrx_solicit_tracker
   } command_entry_t;
 
   localparam int VERDICT_DEPTH = 6;
-  localparam int VERDICT_WIDTH = 82;
+  localparam int VERDICT_WIDTH = 83;
 
   function automatic logic [18:0] bytes_of(input logic [17:0] length);
     return {length == 18'd0, length};
@@ -192,6 +206,11 @@ module ntrx_solicit_tracker
   logic             skid_holds_write;
   logic             skid_holds_config;
   logic             skid_holds_fatal;
+  logic             config_take;
+  logic             perr_take;
+  logic             clear_go;
+  logic             a_ready;
+  logic             clear_bank;
   logic             head_ready;
   logic [1:0]       head_misses;
   logic [2:0]       load_type;
@@ -205,6 +224,21 @@ module ntrx_solicit_tracker
   logic             head_bank;
   logic             lookup_bank;
   logic             write_in_flight;
+  logic [1:0]       skid_held;
+  logic             skid_pick;
+  logic [7:0]       config_conn;
+  logic             config_held;
+  logic [7:0]       config_conn_next;
+
+  // CLOSE
+  logic [255:0]     closing;             // one bit a connection, from the close to its clear
+  logic             mark_u;
+  logic             clear_u;
+  logic             leave_u;
+  logic [VERDICT_WIDTH-1:0] marker_new;
+  logic [2:0]       marks_ahead;
+  logic             mark_room;
+  logic             mark_push;
 
   // GRANT WORD MACROS
   logic [1:0]       grant_re;
@@ -347,9 +381,14 @@ module ntrx_solicit_tracker
                              | (u_valid & u_type == REQ_WRITE & u_conn == sreq_conn)
                              | (out_pass != PASS_NONE & out_conn == sreq_conn);
 
-  assign perr_ready       = skid_room & perr_valid & !init_active;
-  assign cfg_budget_ready = skid_room & !perr_valid & cfg_budget_valid & !init_active;
-  assign sreq_ready       = skid_room & !perr_valid & !cfg_budget_valid & !init_active
+  // Only one BUDGET write waits in the skid at a time, and one that cannot enter leaves the
+  // place to the scheduler, whose clear may be what the waiting one needs.
+  // Both also wait for the writes ahead of them on the stream, which pass the capsule handler.
+  assign perr_take        = perr_valid & !writes_open;
+  assign config_take      = cfg_budget_valid & !skid_holds_config & !writes_open;
+  assign perr_ready       = skid_room & perr_take & !init_active;
+  assign cfg_budget_ready = skid_room & !perr_take & config_take & !init_active;
+  assign sreq_ready       = skid_room & !perr_take & !config_take & !init_active
                             & !(sreq_type == REQ_WRITE & (skid_holds_write | write_in_flight));
   assign skid_load        = perr_ready | cfg_budget_ready | sreq_ready & sreq_valid;
 
@@ -357,11 +396,11 @@ module ntrx_solicit_tracker
     load_type = sreq_type;
     load_conn = sreq_conn;
     load_arg  = sreq_arg;
-    if (perr_valid) begin
+    if (perr_take) begin
       load_type = REQ_FATAL;
       load_conn = perr_conn;
       load_arg  = {30'd0, perr_code};
-    end else if (cfg_budget_valid) begin
+    end else if (config_take) begin
       load_type = REQ_CONFIG;
       load_conn = cfg_budget_conn;
       load_arg  = {30'd0, cfg_budget_value};
@@ -394,11 +433,31 @@ module ntrx_solicit_tracker
     skid_later <= later_next;
   end
 
-  assign head_valid = skid_valid[skid_read];
-  assign head_type  = skid_type[skid_read];
-  assign head_conn  = skid_conn[skid_read];
-  assign head_arg   = skid_arg[skid_read];
-  assign head_bank  = skid_bank[skid_read];
+  // REOPEN WAIT
+  // Only one BUDGET write waits in the skid at a time. A non-zero one for a connection that is
+  // closing, or that sits in stages B to W where a close may be decided, is held, and the
+  // request behind it passes. The flag is worked out a cycle ahead, so the pick is from flops.
+  assign config_conn_next = cfg_budget_ready ? cfg_budget_conn : config_conn;
+
+  always_ff @(posedge clk) begin
+    if (cfg_budget_ready) begin
+      config_conn <= cfg_budget_conn;
+    end
+    config_held <= closing[config_conn_next] | in_b_to_u(config_conn_next) | (w_valid & w_conn == config_conn_next);
+  end
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      skid_held[i] = skid_valid[i] & skid_type[i] == REQ_CONFIG & skid_arg[i][3:0] != 4'd0 & config_held;
+    end
+  end
+
+  assign skid_pick  = skid_held[skid_read] ? !skid_read : skid_read;
+  assign head_valid = skid_valid[skid_pick] & !skid_held[skid_pick];
+  assign head_type  = skid_type[skid_pick];
+  assign head_conn  = skid_conn[skid_pick];
+  assign head_arg   = skid_arg[skid_pick];
+  assign head_bank  = skid_bank[skid_pick];
 
   // ARBITER
   // A lookup is always taken. The oldest waiting request enters otherwise, unless the stage
@@ -407,16 +466,24 @@ module ntrx_solicit_tracker
   // W, so its list update works on entries read, never forwarded.
   assign write_busy     = (b_valid & b_type == REQ_WRITE) | (c_valid & c_type == REQ_WRITE)
                           | (d_valid & d_type == REQ_WRITE) | !free_ready[0] | !free_ready[1];
-  assign head_conn_busy = skid_later[skid_read] | (b_valid & b_conn == head_conn);
+  assign head_conn_busy = skid_later[skid_pick] | (b_valid & b_conn == head_conn);
   assign head_ready     = head_valid & !init_active
                           & (head_type == REQ_WRITE ? sched_room_write & !write_busy & !head_conn_busy
-                                                    : sched_room & !(b_valid & b_conn == head_conn));
-  assign skid_move      = head_ready & !h2c_lookup_valid;
+                             : sched_room & !(b_valid & b_conn == head_conn));
+
+  // A close's clear comes straight from the scheduler, ahead of the skid. It adds no pass or
+  // descriptor, so only its record needs room, and no request in the skid can hold it up. A
+  // budget return of the old session that is still in the skid finds the word cleared, or the
+  // reopen ahead of it with nothing granted, and saturates at 0.
+  assign clear_go    = clear_valid & clear_room & !init_active & !(b_valid & b_conn == clear_conn);
+  assign clear_ready = clear_go & !h2c_lookup_valid;
+  assign a_ready     = clear_valid ? clear_go : head_ready;
+  assign skid_move      = head_ready & !h2c_lookup_valid & !clear_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n || init_active) begin
       head_misses <= 2'd0;
-    end else if (head_ready && h2c_lookup_valid) begin
+    end else if (a_ready && h2c_lookup_valid) begin
       head_misses <= head_misses + 2'(head_misses != 2'd3);
     end else begin
       head_misses <= 2'd0;
@@ -429,9 +496,14 @@ module ntrx_solicit_tracker
       skid_read  <= 1'b0;
       skid_write <= 1'b0;
     end else begin
+      // A request that passes a held one leaves its place to the next load.
       if (skid_move) begin
-        skid_valid[skid_read] <= 1'b0;
-        skid_read             <= !skid_read;
+        skid_valid[skid_pick] <= 1'b0;
+        if (skid_pick == skid_read) begin
+          skid_read <= !skid_read;
+        end else begin
+          skid_write <= skid_pick;
+        end
       end
       if (skid_load) begin
         skid_valid[skid_write] <= 1'b1;
@@ -442,12 +514,17 @@ module ntrx_solicit_tracker
 
   // The fields follow the lookup valid alone, so only the valid and the read enables wait for
   // the arbiter's decision.
-  assign a_valid = !init_active & h2c_lookup_valid | skid_move;
+  assign a_valid = !init_active & h2c_lookup_valid | skid_move | clear_ready;
 
   always_comb begin
     a_type = head_type;
     a_conn = head_conn;
     a_arg  = head_arg;
+    if (clear_valid) begin
+      a_type = REQ_CLOSE;
+      a_conn = clear_conn;
+      a_arg  = 34'd1 << ARG_CLEAR;
+    end
     if (h2c_lookup_valid) begin
       a_type     = REQ_H2C;
       a_conn     = h2c_lookup_conn;
@@ -462,12 +539,13 @@ module ntrx_solicit_tracker
   // request was worked out when it entered the skid.
   assign grant_raddr = a_conn[6:0];
   assign lookup_bank = ^h2c_lookup_conn;
+  assign clear_bank  = ^clear_conn;
 
   always_comb begin
     grant_re = 2'b00;
     if (!init_active) begin
-      grant_re[0] = h2c_lookup_valid & !lookup_bank | skid_move & !head_bank;
-      grant_re[1] = h2c_lookup_valid & lookup_bank | skid_move & head_bank;
+      grant_re[0] = h2c_lookup_valid & !lookup_bank | skid_move & !head_bank | clear_ready & !clear_bank;
+      grant_re[1] = h2c_lookup_valid & lookup_bank | skid_move & head_bank | clear_ready & clear_bank;
     end
     grant_we    = 2'b00;
     grant_waddr = w_conn[6:0];
@@ -526,6 +604,10 @@ module ntrx_solicit_tracker
       end
       REQ_WRITE: begin
         head_read = b_word.listed & !((b_word.listed & !b_word.valid) & b_word.last[0]);
+      end
+      // The marker takes the cut grant's slot and the list tail from the head entry.
+      REQ_CLOSE: begin
+        head_read = b_arg[ARG_MARK] & b_word.listed & !((b_word.listed & !b_word.valid) & b_word.last[0]);
       end
       default: begin
       end
@@ -793,9 +875,8 @@ module ntrx_solicit_tracker
             term_u = 1'b1;
             if (code_u != ERR_CLOSED) begin
               post_word.limit = 4'd0;
-              post_word.valid      = 1'b0;
-              post_word.last = 18'd0;
-              post_moved              = 1'b1;
+              post_moved      = 1'b1;
+              pass_kind_u     = PASS_MARK;
             end
           end else if (!grant_end_u) begin
             post_word.datao = word_u.datao + u_h2c_datal[17:0];
@@ -828,17 +909,19 @@ module ntrx_solicit_tracker
         end
         REQ_FATAL: begin
           term_u = 1'b1;
-          post_word.limit = 4'd0;
-          post_word.valid      = 1'b0;
-          post_word.last = 18'd0;
-          post_moved              = 1'b1;
+          if (word_u.limit != 4'd0) begin
+            post_word.limit = 4'd0;
+            post_moved      = 1'b1;
+            pass_kind_u     = PASS_MARK;
+          end
         end
         REQ_CONFIG: begin
           if (u_arg[3:0] == 4'd0) begin
-            post_word.limit = 4'd0;
-            post_word.valid      = 1'b0;
-            post_word.last = 18'd0;
-            post_moved              = 1'b1;
+            if (word_u.limit != 4'd0) begin
+              post_word.limit = 4'd0;
+              post_moved      = 1'b1;
+              pass_kind_u     = PASS_MARK;
+            end
           end else if (word_u.limit == 4'd0) begin
             post_word               = '0;
             post_word.limit = u_arg[3:0];
@@ -855,8 +938,17 @@ module ntrx_solicit_tracker
         end
         // A lookup without its header event still hands over the budget it carried, and a
         // retry tries the grant that the return may allow.
+        // The close's clear empties the word once the list is walked. The reopen behind it
+        // then finds a closed connection.
         REQ_VOID: begin
           pass_kind_u = u_arg[3:0] != 4'd0 & word_u.limit != 4'd0 ? PASS_RETRY : PASS_NONE;
+          if (u_arg[ARG_MARK] && !mark_room) begin
+            pass_kind_u = PASS_MARK;
+          end
+          if (u_arg[ARG_CLEAR]) begin
+            post_word  = '0;
+            post_moved = 1'b1;
+          end
         end
         REQ_RETRY: begin
           try_u       = u_candidate & word_u.limit != 4'd0;
@@ -891,6 +983,12 @@ module ntrx_solicit_tracker
         default: begin
         end
       endcase
+
+      // A link pass that finds its connection closing writes nothing: the walk reads a link to
+      // itself on an entry that is not the tail as the tail, and the entry may be free by then.
+      if (u_type == REQ_LINK && word_u.limit == 4'd0) begin
+        post_write = 2'b00;
+      end
 
       // Promote the next command of a waiting head that has been fully granted.
       if (u_type != REQ_H2C && try_u && u_candidate_promote) begin
@@ -936,18 +1034,55 @@ module ntrx_solicit_tracker
     end
   end
 
+  // CLOSE
+  // A close keeps the list as it was, so that its marker pass can read it. The marker stands
+  // behind every verdict of the connection and starts the walk once placement passes it on.
+  // It names the first write to end, the list tail and whether a list is left at all, and for
+  // a cut grant its slot. A head that waits to leave its list ends with its own record.
+  assign mark_u  = u_valid & u_type == REQ_CLOSE & u_arg[ARG_MARK];
+  assign mark_push = mark_u & mark_room;
+  assign clear_u = u_valid & u_type == REQ_CLOSE & u_arg[ARG_CLEAR];
+  assign leave_u = (word_u.listed & !word_u.valid) & word_u.last[0];
+
+  assign marker_new = {1'b1,
+                       1'b0,
+                       1'b1,
+                       u_conn,
+                       leave_u ? word_u.next : word_u.ttag,
+                       6'd0, word_u.listed, leave_u ? word_u.last[17:9] : head_tail_u,
+                       head_slot_u,
+                       18'd0,
+                       18'd0,
+                       1'b1,
+                       word_u.valid};
+
+  // The marker's place in the verdict queue is checked in U. Without room it goes round as
+  // another pass, because a marker waiting in the skid could hold up the clear that frees the
+  // placement unit behind it.
+  // The bit is set and cleared from the write stage, which keeps the checks off its enables.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      closing <= '0;
+    end else if (out_pass == PASS_MARK) begin
+      closing[out_conn] <= 1'b1;
+    end else if (out_close_end) begin
+      closing[out_conn] <= 1'b0;
+    end
+  end
+
   // VERDICT
-  assign verdict_push = u_valid & u_type == REQ_H2C;
-  assign verdict_new  = {pass_u,
-                         u_h2c_has_data,
-                         u_conn,
-                         word_u.ttag,
-                         head_cccid_u,
-                         head_slot_u,
-                         u_h2c_datao[17:0],
-                         u_h2c_datal[17:0],
-                         pass_u & grant_end_u,
-                         pass_u & grant_end_u & cmd_end_u};
+  assign verdict_push = u_valid & u_type == REQ_H2C | mark_push;
+  assign verdict_new  = mark_u ? marker_new : {pass_u,
+                                                u_h2c_has_data,
+                                                1'b0,
+                                                u_conn,
+                                                word_u.ttag,
+                                                head_cccid_u,
+                                                head_slot_u,
+                                                u_h2c_datao[17:0],
+                                                u_h2c_datal[17:0],
+                                                pass_u & grant_end_u,
+                                                pass_u & grant_end_u & cmd_end_u};
 
   // ================================================================
   // PIPELINE ADVANCE
@@ -972,7 +1107,7 @@ module ntrx_solicit_tracker
     b_type    <= a_type;
     b_conn    <= a_conn;
     b_arg     <= a_arg;
-    b_bank    <= h2c_lookup_valid ? lookup_bank : head_bank;
+    b_bank    <= h2c_lookup_valid ? lookup_bank : clear_valid ? clear_bank : head_bank;
     b_after_w <= u_valid & u_conn == a_conn;
     b_after_x <= w_valid & w_conn == a_conn;
   end
@@ -1077,6 +1212,7 @@ module ntrx_solicit_tracker
     out_answer        <= u_valid & u_type == REQ_WRITE;
     out_answer_tagged <= u_have_ttag;
     out_closed_record <= u_valid & u_type == REQ_WRITE & u_have_ttag & word_u.limit == 4'd0;
+    out_close_end     <= clear_u;
     out_pass          <= u_valid ? pass_kind_u : PASS_NONE;
     out_pass_arg      <= pass_arg_u;
     out_wait          <= grant_try & grant_no_buffer;
@@ -1118,7 +1254,7 @@ module ntrx_solicit_tracker
     .count     (verdict_count)
   );
 
-  assign {vrd_place, vrd_has_data, vrd_conn, vrd_ttag, vrd_cccid, vrd_slot, vrd_offset, vrd_length,
+  assign {vrd_place, vrd_has_data, vrd_close, vrd_conn, vrd_ttag, vrd_cccid, vrd_slot, vrd_offset, vrd_length,
           vrd_grant_last, vrd_cmd_last} = verdict_head;
 
   // ================================================================
@@ -1130,6 +1266,17 @@ module ntrx_solicit_tracker
   // the read port from a ready request in three cycles running, which leaves the port to it.
   assign lookups_ahead = 3'(h2c_lookup_valid) + 3'(b_valid & b_type == REQ_H2C) + 3'(c_valid & c_type == REQ_H2C)
                          + 3'(d_valid & d_type == REQ_H2C) + 3'(u_valid & u_type == REQ_H2C);
+
+  // Close markers add verdicts too, and count toward the hold like lookups. A marker in U
+  // pushes only while the queue could take it, the lookups already made and one more, which a
+  // lookup in the cycle the hold rises may need.
+  logic b_mark, c_mark, d_mark;
+
+  assign b_mark      = b_valid & b_type == REQ_CLOSE & b_arg[ARG_MARK];
+  assign c_mark      = c_valid & c_type == REQ_CLOSE & c_arg[ARG_MARK];
+  assign d_mark      = d_valid & d_type == REQ_CLOSE & d_arg[ARG_MARK];
+  assign marks_ahead = 3'(b_mark) + 3'(c_mark) + 3'(d_mark) + 3'(mark_u);
+  assign mark_room   = 4'(verdict_count) + 4'(lookups_ahead) + 4'(marks_ahead) + 4'd1 <= 4'(VERDICT_DEPTH);
 
   // Entry writes still to come: up to two for a new write, one for any other request. The
   // share of stages C to W is counted a cycle ahead, because these counts gate the arbiter.
@@ -1157,8 +1304,8 @@ module ntrx_solicit_tracker
     end else begin
       h2c_hold <= init_active | run_init | !sched_room_two | cfg_budget_ready | skid_holds_config
                   | perr_ready | skid_holds_fatal
-                  | head_ready & h2c_lookup_valid & head_misses >= 2'd2
-                  | 4'(verdict_count) + 4'(lookups_ahead) >= 4'(VERDICT_DEPTH - 1);
+                  | a_ready & h2c_lookup_valid & head_misses >= 2'd2
+                  | 4'(verdict_count) + 4'(lookups_ahead) + 4'(marks_ahead) >= 4'(VERDICT_DEPTH - 1);
     end
   end
 

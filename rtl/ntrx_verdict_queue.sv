@@ -20,6 +20,7 @@ module ntrx_verdict_queue #(
   input  logic [17:0] vrd_length,
   input  logic        vrd_grant_last,
   input  logic        vrd_cmd_last,
+  input  logic        vrd_close,
 
   // BUFFER ADDRESS READS
   output logic        slot_rd_valid,
@@ -41,6 +42,7 @@ module ntrx_verdict_queue #(
   output logic [8:0]  grant_bufid,
   output logic [17:0] grant_bytes,
   output logic        grant_cmd_last,
+  output logic        grant_close,
 
   // NEXT PDU
   output logic        next_valid,
@@ -71,6 +73,7 @@ module ntrx_verdict_queue #(
     logic        address;       // reads its slot
     logic        grant_last;
     logic        cmd_last;
+    logic        close;
     logic [7:0]  conn;
     logic [8:0]  ttag;
     logic [15:0] cccid;
@@ -109,9 +112,10 @@ module ntrx_verdict_queue #(
 
   assign incoming.place       = vrd_place;
   assign incoming.has_data    = vrd_has_data;
-  assign incoming.address     = vrd_place & (vrd_has_data | vrd_grant_last);
+  assign incoming.address     = vrd_place & (vrd_has_data | vrd_grant_last) & (~vrd_close | vrd_cmd_last);
   assign incoming.grant_last  = vrd_grant_last;
   assign incoming.cmd_last    = vrd_cmd_last;
+  assign incoming.close       = vrd_close;
   assign incoming.conn        = vrd_conn;
   assign incoming.ttag        = vrd_ttag;
   assign incoming.cccid       = vrd_cccid;
@@ -225,7 +229,8 @@ module ntrx_verdict_queue #(
 
   // SETUP
   // A verdict that neither moves data nor ends a grant leaves here. A placed one without
-  // data that ends a grant goes on, so that its record follows the grant's writes.
+  // data that ends a grant goes on, so that its record follows the grant's writes. A close
+  // marker takes the same way, and reads its slot only when it cut a grant (cmd_last).
   verdict_t        head;
   logic            head_present;
   logic            head_needed;
@@ -303,5 +308,6 @@ module ntrx_verdict_queue #(
   assign grant_bufid    = address_bufid[address_read[ADDRESS_BITS-1:0]];
   assign grant_bytes    = address_r2tl[address_read[ADDRESS_BITS-1:0]];
   assign grant_cmd_last = head.cmd_last;
+  assign grant_close    = head.close;
 
 endmodule

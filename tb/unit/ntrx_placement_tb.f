@@ -1,5 +1,6 @@
 rtl/ntrx_pkg.sv
 tb/models/ntrx_sram_fault.sv
+tb/models/ntrx_sram_core.sv
 tb/models/fakeram7_64x256.sv
 tb/models/ICGx1_ASAP7_75t_R.sv
 rtl/ntrx_sram_64x256.sv

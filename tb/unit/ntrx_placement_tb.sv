@@ -54,6 +54,7 @@ module ntrx_placement_tb;
   logic [17:0]       vrd_length = '0;
   logic              vrd_grant_last = 1'b0;
   logic              vrd_cmd_last = 1'b0;
+  logic              vrd_close = 1'b0;
   logic              slot_rd_valid;
   logic              slot_rd_ready = 1'b0;
   logic [8:0]        slot_rd_slot;
@@ -72,6 +73,7 @@ module ntrx_placement_tb;
   logic [17:0]       gdone_bytes;
   logic [2:0]        gdone_status;
   logic              gdone_cmd_last;
+  logic              gdone_close;
   logic              host_awvalid;
   logic              host_awready = 1'b0;
   logic [3:0]        host_awid;
@@ -118,6 +120,7 @@ module ntrx_placement_tb;
     .vrd_length         (vrd_length),
     .vrd_grant_last     (vrd_grant_last),
     .vrd_cmd_last       (vrd_cmd_last),
+    .vrd_close          (vrd_close),
     .slot_rd_valid      (slot_rd_valid),
     .slot_rd_ready      (slot_rd_ready),
     .slot_rd_slot       (slot_rd_slot),
@@ -136,6 +139,7 @@ module ntrx_placement_tb;
     .gdone_bytes        (gdone_bytes),
     .gdone_status       (gdone_status),
     .gdone_cmd_last     (gdone_cmd_last),
+    .gdone_close        (gdone_close),
     .host_awvalid       (host_awvalid),
     .host_awready       (host_awready),
     .host_awid          (host_awid),
@@ -174,6 +178,7 @@ module ntrx_placement_tb;
     bit     any_data;     // a placed PDU of it moved data
     bit     complete;     // its last PDU was sent
     bit     old;          // sent before an engine reset
+    bit     close;        // ended by a close marker
   } grant_t;
 
   typedef struct {
@@ -188,6 +193,7 @@ module ntrx_placement_tb;
     bit grant_last;
     bit cmd_last;
     int pool;
+    bit close;            // close marker, cutting its grant when cmd_last is set
   } pdu_t;
 
   grant_t     grants[$];
@@ -216,6 +222,7 @@ module ntrx_placement_tb;
   int  bad_percent;
   int  cut_percent;
   int  phantom_percent;
+  int  close_percent;        // chance of a close marker after a cut PDU or between grants
   int  host_error_percent;
   int  cmd_last_percent;
   int  data_percent;         // chance of offering a data beat in a cycle
@@ -246,6 +253,7 @@ module ntrx_placement_tb;
     bad_percent        = 0;
     cut_percent        = 0;
     phantom_percent    = 0;
+    close_percent      = 0;
     host_error_percent = 0;
     cmd_last_percent   = 50;
     data_percent       = 80;
@@ -298,6 +306,7 @@ module ntrx_placement_tb;
     g.cmd_last   = chance(cmd_last_percent);
     g.host_error = chance(host_error_percent);
     g.digest     = 1'b0;
+    g.close      = 1'b0;
     g.any_data   = 1'b0;
     g.complete   = 1'b0;
     g.old        = 1'b0;
@@ -325,6 +334,7 @@ module ntrx_placement_tb;
     p.grant_last = 1'b0;
     p.cmd_last   = 1'b0;
     p.pool       = pool.size();
+    p.close      = 1'b0;
     for (int i = 0; i < p.length; i++) begin
       pool.push_back(8'($urandom));
       pool_expected.push_back(1'b0);
@@ -373,6 +383,13 @@ module ntrx_placement_tb;
         if (started == grant_total) begin
           continue;
         end
+        // a close of a connection with no grant outstanding reads no slot
+        if (chance(close_percent)) begin
+          g = new_grant(c);
+          grants[g].close    = 1'b1;
+          grants[g].complete = 1'b1;
+          add_marker(g, 1'b0);
+        end
         current[c] = new_grant(c);
         next_offset[c] = 0;
         started++;
@@ -397,6 +414,7 @@ module ntrx_placement_tb;
       p.grant_last = next_offset[c] + length == grants[g].bytes;
       p.cmd_last   = grants[g].cmd_last;
       p.pool       = grants[g].pool + next_offset[c];
+      p.close      = 1'b0;
       if (p.grant_last && chance(phantom_percent)) begin
         p.has_data = 1'b0;
         p.arrived  = 0;
@@ -424,8 +442,33 @@ module ntrx_placement_tb;
         current[c] = -1;
       end else if (p.arrived < p.length) begin
         current[c] = -1;
+        if (chance(close_percent)) begin
+          grants[g].close    = 1'b1;
+          grants[g].complete = 1'b1;
+          add_marker(g, 1'b1);
+        end
       end
     end
+  endtask
+
+  // A close marker comes as a placed verdict without data that ends its grant. It passes once
+  // every earlier burst has its response, and reads the slot of the grant it cut.
+  task automatic add_marker(input int g, input bit cut);
+    pdu_t m;
+    m.grant      = g;
+    m.conn       = grants[g].conn;
+    m.place      = 1'b1;
+    m.has_data   = 1'b0;
+    m.offset     = 0;
+    m.length     = 1;
+    m.arrived    = 0;
+    m.bad        = 1'b0;
+    m.grant_last = 1'b1;
+    m.cmd_last   = cut;
+    m.pool       = grants[g].pool;
+    m.close      = 1'b1;
+    pdus.push_back(m);
+    expected_done[m.conn].push_back(g);
   endtask
 
   // DATA CHANNEL
@@ -537,6 +580,10 @@ module ntrx_placement_tb;
     vrd_length     <= 18'(p.length);
     vrd_grant_last <= p.grant_last;
     vrd_cmd_last   <= p.cmd_last & p.grant_last;
+    vrd_close      <= p.close;
+    if (p.close) begin
+      vrd_offset <= 18'd0;
+    end
     if (p.grant >= 0) begin
       slot_base[grants[p.grant].slot]  = grants[p.grant].base;
       slot_bufid[grants[p.grant].slot] = grants[p.grant].bufid;
@@ -606,6 +653,7 @@ module ntrx_placement_tb;
   // GRANT DONE
   longint burst_answered = 0;
   int     done_count = 0;
+  int     closes_done = 0;
 
   task automatic check_done();
     int     g;
@@ -618,6 +666,27 @@ module ntrx_placement_tb;
     g = expected_done[gdone_conn].pop_front();
     r = grants[g];
     status = (r.host_error && r.any_data) ? 3 : (r.digest ? 1 : 0);
+    if (gdone_close != r.close) begin
+      fail($sformatf("grant %0d done with close %0d", g, gdone_close));
+    end
+    if (r.close) begin
+      // the status and, without a cut grant, the slot's fields are not used
+      if (int'(gdone_ttag) != r.ttag || int'(gdone_cccid) != r.cccid || int'(gdone_slot) != r.slot
+          || gdone_cmd_last && int'(gdone_bufid) != r.bufid) begin
+        fail($sformatf("close marker %0d done with ttag %0d cccid %0d slot %0d bufid %0d, expected %0d %0d %0d %0d",
+                       g, gdone_ttag, gdone_cccid, gdone_slot, gdone_bufid, r.ttag, r.cccid, r.slot, r.bufid));
+      end
+      for (int i = 0; i < r.bytes; i++) begin
+        if (pool_expected[r.pool + i]
+            && (pool_writes[r.pool + i] != 8'd1 || pool_burst[r.pool + i] >= burst_answered)) begin
+          fail($sformatf("close marker %0d done before byte %0d was written and answered", g, i));
+          break;
+        end
+      end
+      done_count++;
+      closes_done++;
+      return;
+    end
     if (int'(gdone_ttag) != r.ttag || int'(gdone_cccid) != r.cccid || int'(gdone_slot) != r.slot
         || int'(gdone_bufid) != r.bufid || int'(gdone_bytes) != (r.bytes % 262144)
         || gdone_cmd_last != r.cmd_last || int'(gdone_status) != status) begin
@@ -1138,6 +1207,7 @@ module ntrx_placement_tb;
       bad_percent        = 10;
       cut_percent        = 5;
       phantom_percent    = 10;
+      close_percent      = 30;
       host_error_percent = 20;
       run_random("errors", 150);
       default_settings();
@@ -1148,8 +1218,11 @@ module ntrx_placement_tb;
       drop_percent       = 15;
       cut_percent        = 10;
       phantom_percent    = 10;
+      close_percent      = 30;
       host_error_percent = 30;
       run_random("errors small", 400);
+      if (closes_done == 0) fail("no close marker was passed on");
+      $display("close markers passed on: %0d", closes_done);
     end
 
     if (scenario == "all" || scenario == "resets") begin

@@ -1,5 +1,6 @@
 rtl/ntrx_pkg.sv
 tb/models/ntrx_sram_fault.sv
+tb/models/ntrx_sram_core.sv
 tb/models/fakeram_256x64.sv
 tb/models/fakeram_256x128.sv
 tb/models/fakeram7_64x256.sv

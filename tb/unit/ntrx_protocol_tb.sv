@@ -64,6 +64,7 @@ module ntrx_protocol_tb;
   logic [17:0]       vrd_length;
   logic              vrd_grant_last;
   logic              vrd_cmd_last;
+  logic              vrd_close;
   logic              slot_rd_valid = 1'b0;
   logic              slot_rd_ready;
   logic [8:0]        slot_rd_slot = '0;
@@ -82,6 +83,7 @@ module ntrx_protocol_tb;
   logic [17:0]       gdone_bytes = '0;
   logic [2:0]        gdone_status = '0;
   logic              gdone_cmd_last = 1'b0;
+  logic              gdone_close = 1'b0;
   logic              sq_valid;
   logic              sq_ready = 1'b0;
   logic [511:0]      sq_data;
@@ -132,7 +134,13 @@ module ntrx_protocol_tb;
     bit slot_checked = 0;
     int reads_pending = 0;
     longint issued_cycle;
+    // a close marker on its way through placement
+    bit     close = 0;
+    grant_c cut;
+    int     marker_cccid;
   endclass
+
+  typedef class record_c;
 
   class conn_c;
     int       limit = 0;
@@ -140,6 +148,14 @@ module ntrx_protocol_tb;
     grant_c   outstanding;
     int       held_units = 0;
     int       terms_expected[$];
+    // close: the list and the cut grant as the close found them, then the records expected
+    bit        closing = 0;
+    bit        marker_seen = 0;
+    command_c  close_list[$];
+    grant_c    cut;
+    record_c   close_records[$];
+    int        reopen_value = 0;
+    longint    close_cycle;
   endclass
 
   conn_c    conns[256];
@@ -270,7 +286,15 @@ module ntrx_protocol_tb;
     bit [63:0] data;
     bit        closed_write;
     command_c  cmd;
+    int        bufid;       // a close's record of a write, with its cut grant's buffer or 0
   endclass
+
+  // Closes
+  int     closes_ended = 0;
+  int     walk_records = 0;
+  longint close_taken_cycle[int];
+  int     close_span_worst = 0;
+  int     close_span_ttags = 0;
 
   record_c record_list[$];
 
@@ -477,10 +501,36 @@ module ntrx_protocol_tb;
       slot_rd_slot  = 9'(slot_reads[0].slot);
     end
     gdone_valid = 1'b0;
-    if (done_queue.size() != 0 && done_due[0] <= cycle && done_queue[0].slot_checked
-        && done_queue[0].reads_pending == 0) begin
-      g = done_queue[0];
-      gdone_valid    = 1'b1;
+    gdone_close = 1'b0;
+    g = null;
+    if (done_queue.size() != 0) g = done_queue[0];
+    if (g != null) begin
+      if (done_due[0] > cycle) g = null;
+    end
+    if (g != null) begin
+      if (g.close) begin
+        if (g.cut != null) begin
+          if (g.cut.reads_pending != 0) g = null;
+        end
+      end else if (!g.slot_checked || g.reads_pending != 0) begin
+        g = null;
+      end
+    end
+    if (g != null) begin
+      gdone_valid = 1'b1;
+      if (g.close) begin
+        gdone_close    = 1'b1;
+        gdone_conn     = 8'(g.conn);
+        gdone_ttag     = 9'(g.ttag);
+        gdone_cccid    = 16'(g.marker_cccid);
+        gdone_slot     = 9'(g.slot);
+        gdone_bufid    = 9'($urandom);
+        if (g.cut != null) gdone_bufid = 9'(g.cut.buffer.bufid);
+        gdone_bytes    = 18'($urandom);
+        gdone_status   = 3'd1;
+        gdone_cmd_last = g.cut != null;
+        return;
+      end
       gdone_conn     = 8'(g.conn);
       gdone_ttag     = 9'(g.ttag);
       gdone_cccid    = 16'(g.cmd.cccid);
@@ -584,12 +634,26 @@ module ntrx_protocol_tb;
     event_busy = 1'b0;
   endtask
 
+  // A close keeps the write list and the outstanding grant as it found them for the marker.
+  task automatic close_conn(int conn);
+    conn_c c = conns[conn];
+    if (c.limit == 0) return;
+    c.limit       = 0;
+    c.closing     = 1'b1;
+    c.marker_seen = 1'b0;
+    c.close_list  = c.pending;
+    c.pending.delete();
+    c.cut         = c.outstanding;
+    c.outstanding = null;
+    c.close_cycle = cycle;
+  endtask
+
   task automatic config_taken(event_c e);
     conn_c c = conns[e.conn];
     if (e.value == 0) begin
-      c.limit = 0;
-      c.pending.delete();
-      c.outstanding = null;
+      close_conn(e.conn);
+    end else if (c.closing) begin
+      c.reopen_value = e.value;
     end else begin
       if (c.limit == 0) begin
         c.pending.delete();
@@ -606,9 +670,7 @@ module ntrx_protocol_tb;
     c.terms_expected.push_back(e.value);
     c.terms_expected.push_back(0);
     c.terms_expected.push_back(0);
-    c.limit = 0;
-    c.pending.delete();
-    c.outstanding = null;
+    close_conn(e.conn);
     event_busy = 1'b0;
   endtask
 
@@ -632,9 +694,7 @@ module ntrx_protocol_tb;
       c.terms_expected.push_back(e.cccid);
       c.terms_expected.push_back(e.ttag);
       if (e.expect_code != ERR_CLOSED) begin
-        c.limit = 0;
-        c.pending.delete();
-        c.outstanding = null;
+        close_conn(e.conn);
       end
     end else begin
       g = e.grant;
@@ -767,7 +827,10 @@ module ntrx_protocol_tb;
       grant_c   g;
       int       limit_bytes;
       int       cap;
-      if (c.limit == 0) begin
+      bit       late;
+      // a grant decided just ahead of a close, which then cuts it
+      late = c.limit == 0 && c.closing && !c.marker_seen && c.cut == null && c.close_list.size() != 0;
+      if (c.limit == 0 && !late) begin
         fail($sformatf("R2T on closed conn %0d", conn));
         return;
       end
@@ -775,11 +838,11 @@ module ntrx_protocol_tb;
         fail($sformatf("R2T conn %0d while a grant is outstanding", conn));
         return;
       end
-      if (c.pending.size() == 0) begin
+      if (!late && c.pending.size() == 0) begin
         fail($sformatf("R2T conn %0d with no pending write", conn));
         return;
       end
-      cmd = c.pending[0];
+      cmd = late ? c.close_list[0] : c.pending[0];
       if (cmd.cccid != cccid) fail($sformatf("R2T conn %0d CCCID %0d, head is %0d", conn, cccid, cmd.cccid));
       if (cmd.ttag >= 0 && cmd.ttag != ttag) fail($sformatf("R2T TTAG %0d, write has %0d", ttag, cmd.ttag));
       if (cmd.ttag < 0) learn_ttag(cmd, ttag);
@@ -804,6 +867,11 @@ module ntrx_protocol_tb;
       g.r2tl   = r2tl;
       g.units  = (r2tl + BUDGET_UNIT_BYTES - 1) / BUDGET_UNIT_BYTES;
       g.issued_cycle = cycle;
+      if (late) begin
+        cmd.granted += r2tl;
+        c.cut = g;
+        return;
+      end
       if (c.held_units + g.units > c.limit) begin
         fail($sformatf("R2T conn %0d holds %0d units over BUDGET %0d", conn, c.held_units + g.units, c.limit));
       end
@@ -819,8 +887,58 @@ module ntrx_protocol_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // The marker names the first write to end, the list tail with bit 9 set while a list is
+  // left, and the cut grant's slot. It ends like a grant without data, after every grant ahead.
+  task automatic marker_taken();
+    conn_c  c = conns[vrd_conn];
+    grant_c m;
+    if (!c.closing || c.marker_seen) begin
+      fail($sformatf("close marker conn %0d with no close", vrd_conn));
+      return;
+    end
+    c.marker_seen = 1'b1;
+    if (!vrd_place || vrd_has_data || !vrd_grant_last || vrd_cmd_last != (c.cut != null)
+        || vrd_cccid[9] != (c.close_list.size() != 0) || vrd_cccid[15:10] != 0) begin
+      fail($sformatf("close marker conn %0d: place %0d data %0d last %0d cut %0d list %0d, expected cut %0d list %0d",
+                     vrd_conn, vrd_place, vrd_has_data, vrd_grant_last, vrd_cmd_last, vrd_cccid[9], c.cut != null,
+                     c.close_list.size()));
+    end
+    if (c.close_list.size() != 0) begin
+      if (c.close_list[0].ttag >= 0 && int'(vrd_ttag) != c.close_list[0].ttag) begin
+        fail($sformatf("close marker conn %0d starts at TTAG %0d, list head %0d", vrd_conn, vrd_ttag,
+                       c.close_list[0].ttag));
+      end
+      if (c.close_list[$].ttag >= 0 && int'(vrd_cccid[8:0]) != c.close_list[$].ttag) begin
+        fail($sformatf("close marker conn %0d tail %0d, list tail %0d", vrd_conn, vrd_cccid[8:0],
+                       c.close_list[$].ttag));
+      end
+    end
+    m = new();
+    m.close        = 1'b1;
+    m.conn         = int'(vrd_conn);
+    m.ttag         = int'(vrd_ttag);
+    m.marker_cccid = int'(vrd_cccid);
+    m.slot         = int'(vrd_slot);
+    m.cut          = c.cut;
+    m.slot_checked = 1'b1;
+    if (c.cut != null) begin
+      if (c.cut.slot >= 0 && c.cut.slot != int'(vrd_slot)) begin
+        fail($sformatf("close marker conn %0d slot %0d, cut grant has %0d", vrd_conn, vrd_slot, c.cut.slot));
+      end
+      c.cut.slot = int'(vrd_slot);
+      c.cut.reads_pending++;
+      slot_reads.push_back(c.cut);
+    end
+    done_queue.push_back(m);
+    done_due.push_back(cycle + gdone_delay);
+  endtask
+
   task automatic verdict_taken();
     verdict_c v;
+    if (vrd_close) begin
+      marker_taken();
+      return;
+    end
     verdict_count++;
     if (verdict_queue.size() == 0) begin
       fail("unexpected verdict");
@@ -882,6 +1000,10 @@ module ntrx_protocol_tb;
     grant_c  g = done_queue.pop_front();
     record_c r = new();
     void'(done_due.pop_front());
+    if (g.close) begin
+      close_taken(g);
+      return;
+    end
     r.data = {16'(g.cmd.cccid), 18'(g.r2tl), 9'(g.buffer.bufid), gdone_cmd_last, 3'd0, 9'(g.ttag), 8'(g.conn)};
     r.cmd  = g.cmd;
     record_list.push_back(r);
@@ -892,8 +1014,78 @@ module ntrx_protocol_tb;
     end
   endtask
 
+  // The writes of the list end in list order, the cut one first with its buffer, then the close
+  // record. Their TTAGs are free from here.
+  task automatic close_taken(grant_c m);
+    conn_c   c = conns[m.conn];
+    record_c r;
+    foreach (c.close_list[i]) begin
+      r = new();
+      r.cmd   = c.close_list[i];
+      r.bufid = (i == 0 && c.cut != null) ? c.cut.buffer.bufid : 0;
+      c.close_records.push_back(r);
+      if (r.cmd.ttag >= 0) ttag_live.delete(r.cmd.ttag);
+    end
+    r = new();
+    r.data = {16'd0, 18'd0, 9'd0, 1'b1, REC_CLOSE_END, 9'd0, 8'(m.conn)};
+    c.close_records.push_back(r);
+    close_taken_cycle[m.conn] = cycle;
+    close_span_ttags = c.close_list.size();
+  endtask
+
+  task automatic close_record(int conn);
+    conn_c   c = conns[conn];
+    record_c r = c.close_records.pop_front();
+    int      span;
+    foreach (record_list[i]) begin
+      if (!record_list[i].closed_write && record_list[i].cmd.conn == conn) begin
+        fail($sformatf("close record %h ahead of a grant record of conn %0d", cpl_data, conn));
+        break;
+      end
+    end
+    if (r.cmd == null) begin
+      if (cpl_data != r.data) fail($sformatf("close record %h, expected %h", cpl_data, r.data));
+      closes_ended++;
+      span = int'(longint'(cycle) - close_taken_cycle[conn]);
+      if (span > close_span_worst) close_span_worst = span;
+      c.closing = 1'b0;
+      c.close_list.delete();
+      c.cut = null;
+      if (c.reopen_value != 0) begin
+        c.pending.delete();
+        c.outstanding = null;
+        c.held_units  = 0;
+        c.limit       = c.reopen_value;
+        c.reopen_value = 0;
+      end
+      return;
+    end
+    walk_records++;
+    if (cpl_data[63:48] != 16'(r.cmd.cccid) || cpl_data[47:30] != 0 || cpl_data[29:21] != 9'(r.bufid)
+        || !cpl_data[20] || cpl_data[19:17] != REC_CLOSED
+        || (r.cmd.ttag >= 0 && int'(cpl_data[16:8]) != r.cmd.ttag)) begin
+      fail($sformatf("close record %h, expected CCCID %0d TTAG %0d buffer %0d", cpl_data, r.cmd.cccid, r.cmd.ttag,
+                     r.bufid));
+    end
+    if (r.cmd.ttag < 0) r.cmd.ttag = int'(cpl_data[16:8]);
+  endtask
+
   task automatic record_taken();
+    conn_c c;
     record_count++;
+    c = conns[int'(cpl_data[7:0])];
+    if (c.close_records.size() != 0) begin
+      // a write on the closing connection may end between the close's records
+      if (cpl_data[19:17] == REC_CLOSE_END
+          || cpl_data[19:17] == REC_CLOSED && c.close_records[0].cmd != null
+             && int'(cpl_data[63:48]) == c.close_records[0].cmd.cccid) begin
+        close_record(int'(cpl_data[7:0]));
+        return;
+      end
+    end else if (cpl_data[19:17] == REC_CLOSE_END) begin
+      fail($sformatf("close record %h with no close", cpl_data));
+      return;
+    end
     if (cpl_data[19:17] == REC_CLOSED) begin
       foreach (record_list[i]) begin
         if (record_list[i].closed_write && record_list[i].cmd.conn == int'(cpl_data[7:0])
@@ -1017,7 +1209,15 @@ module ntrx_protocol_tb;
     host_grants.delete();
     event_busy = 1'b0;
     header_pipe = '{null, null, null};
+    close_taken_cycle.delete();
   endtask
+
+  function automatic bit closes_open();
+    foreach (conns[i]) begin
+      if (conns[i].closing) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
 
   task automatic wait_idle(int limit);
     int quiet;
@@ -1028,7 +1228,7 @@ module ntrx_protocol_tb;
       @(posedge clk);
       count++;
       if (front_queue.size() == 0 && !event_busy && done_queue.size() == 0 && !sq_valid
-          && !r2t_valid && !cpl_valid && !vrd_valid && post_queue.size() == 0) begin
+          && !r2t_valid && !cpl_valid && !vrd_valid && post_queue.size() == 0 && !closes_open()) begin
         quiet++;
       end else begin
         quiet = 0;
@@ -1044,6 +1244,8 @@ module ntrx_protocol_tb;
                                                 record_list.size(), record_list[0].data, record_list[0].cmd.conn));
     foreach (conns[i]) begin
       if (conns[i].terms_expected.size() != 0) fail($sformatf("%s: termination of conn %0d missing", phase, i));
+      if (conns[i].closing) fail($sformatf("%s: close of conn %0d did not end (%0d records left)", phase, i,
+                                           conns[i].close_records.size()));
       if (conns[i].limit != 0 && conns[i].pending.size() != 0) begin
         fail($sformatf("%s: conn %0d has %0d writes never granted", phase, i, conns[i].pending.size()));
       end
@@ -1508,6 +1710,172 @@ module ntrx_protocol_tb;
     cfg_max_r2tl = 6'd16;
   endtask
 
+  // CLOSES
+  // A grant from the host's list for one connection, once its R2T is out.
+  task automatic take_grant(int conn, output grant_c g);
+    g = null;
+    for (int wait_count = 0; wait_count < 2000 && g == null; wait_count++) begin
+      foreach (host_grants[i]) begin
+        if (host_grants[i].conn == conn) begin
+          g = host_grants[i];
+          host_grants.delete(i);
+          break;
+        end
+      end
+      if (g == null) run_cycles(1);
+    end
+    if (g == null) fail($sformatf("no R2T for conn %0d", conn));
+  endtask
+
+  // A list of writes with a grant cut halfway, an earlier grant whose record is still on its
+  // way, and a PDU that meets the close.
+  task automatic close_cut(int conn, int writes, int how);
+    grant_c g;
+    for (int i = 0; i < writes; i++) send_write(conn, 1000 * conn + i, 8192);
+    wait_stream();
+    stock_rings(4096, 8, 100000);
+    take_grant(conn, g);
+    if (g == null) return;
+    answer(g);
+    take_grant(conn, g);
+    if (g == null) return;
+    send_pdu(conn, g.cmd.cccid, g.ttag, g.r2to, 1000, 0, 0, g);
+    case (how)
+      0: send_config(conn, 0);
+      1: send_perr(conn, ERR_FRAMING);
+      default: send_pdu(conn, 77, g.ttag + 1, g.r2to + 1000, 100, 0, ERR_TTAG, null);
+    endcase
+    send_pdu(conn, g.cmd.cccid, g.ttag, g.r2to + 1000, 1000, 0, ERR_CLOSED, null);
+  endtask
+
+  // Writes reach the grant pipeline through the capsule handler's queue, so a close written
+  // behind them can overtake them. A write's entry leaves after the pipeline has taken it.
+  task automatic wait_stream();
+    while (front_queue.size() != 0 || event_busy || sq_queue.size() != 0) run_cycles(1);
+  endtask
+
+  // The close is written as the link pass of the list's last append leaves the pipeline.
+  task automatic close_at_link(int conn, int writes);
+    int passes;
+    passes = 0;
+    for (int i = 0; i < writes; i++) send_write(conn, 100 * conn + i, 4096);
+    for (int wait_count = 0; wait_count < 2000 && passes < writes - 2; wait_count++) begin
+      @(posedge clk);
+      #2;
+      if (u_dut.u_tracker.out_pass == 2'd2 && u_dut.u_tracker.out_conn == 8'(conn)) passes++;
+    end
+    if (passes < writes - 2) fail($sformatf("conn %0d: %0d link passes", conn, passes));
+    send_config(conn, 0);
+  endtask
+
+  task automatic test_close();
+    grant_c g;
+    int     ended;
+    $display("test close");
+    reset_engine();
+    // a close in the first cycles after the reset, of a connection with nothing outstanding
+    send_config(3, 4);
+    send_config(3, 0);
+    send_config(5, 0);
+    wait_idle(5000);
+    if (closes_ended != 1) fail($sformatf("%0d closes ended, expected 1", closes_ended));
+    open_conns(0, 16, 1, 15);
+    host_answers = 1'b0;
+    gdone_delay = 64;
+    // a BUDGET write, a fatal error and a failed check close lists with a cut grant
+    close_cut(0, 4, 0);
+    close_cut(2, 3, 1);
+    close_cut(4, 3, 2);
+    wait_idle(20000);
+    // a reopen written while the close runs waits for it, and writes of other connections pass
+    close_cut(6, 3, 0);
+    send_config(6, 9);
+    for (int i = 0; i < 3; i++) send_write(8, 8000 + i, 4096);
+    while (front_queue.size() != 0 || event_busy) run_cycles(1);
+    if (!conns[6].closing) fail("close of conn 6 ended before the reopen was written");
+    for (int i = 0; i < 5000 && conns[6].closing; i++) run_cycles(1);
+    if (conns[6].closing) fail("close of conn 6 did not end");
+    if (conns[6].limit != 9) fail("reopen did not follow the close");
+    send_write(6, 6100, 4096);
+    take_grant(6, g);
+    if (g != null) answer(g);
+    for (int i = 0; i < 3; i++) begin
+      take_grant(8, g);
+      if (g != null) answer(g);
+    end
+    wait_idle(20000);
+    // appends whose link passes meet the close, with no buffer for the ring
+    for (int c = 1; c < 9; c += 2) begin
+      close_at_link(c, 3 + c);
+      wait_idle(20000);
+    end
+    for (int i = 0; i < 3; i++) send_write(9, 9000 + i, 4096);
+    wait_stream();
+    send_perr(9, ERR_PDU_TYPE);
+    wait_idle(20000);
+    // many connections at once, each with a grant outstanding and writes behind it
+    ended = closes_ended;
+    for (int c = 10; c < 16; c++) begin
+      for (int i = 0; i < 3; i++) send_write(c, 100 * c + i, 8192);
+    end
+    wait_stream();
+    stock_rings(8192, 12, 100000);
+    for (int c = 10; c < 16; c++) take_grant(c, g);
+    cpl_ready_percent = 30;
+    for (int c = 10; c < 16; c++) send_config(c, 0);
+    wait_idle(40000);
+    cpl_ready_percent = 100;
+    if (closes_ended - ended != 6) fail($sformatf("%0d of 6 closes ended", closes_ended - ended));
+    host_answers = 1'b1;
+    gdone_delay = 8;
+    // closed connections reopen and work
+    for (int c = 0; c < 16; c++) if (conns[c].limit == 0) send_config(c, 5);
+    for (int c = 0; c < 16; c++) send_write(c, 50000 + c, 6000);
+    stock_rings(8192, 20, 100000);
+    wait_idle(40000);
+    expect_drained("close");
+    $display("closes %0d, their write records %0d", closes_ended, walk_records);
+  endtask
+
+  // A list of 512 writes, every TTAG, closes with no buffer posted. The figure is counted from
+  // the edge that takes the marker's grant done to the edge that takes the close record.
+  task automatic test_close_long();
+    $display("test close_long");
+    reset_engine();
+    open_conns(0, 1, 1, 15);
+    for (int i = 0; i < 512; i++) send_write(0, i, 4096);
+    wait_idle(20000);
+    if (ttag_live.num() != 512) fail($sformatf("%0d TTAGs live, expected 512", ttag_live.num()));
+    close_span_worst = 0;
+    send_config(0, 0);
+    wait_idle(20000);
+    $display("close_cycles %0d (%0d writes)", close_span_worst, close_span_ttags);
+    if (close_span_ttags != 512 || close_span_worst > 590) fail("close of 512 writes over its bound");
+    if (ttag_live.num() != 0) fail($sformatf("%0d TTAGs live after the close", ttag_live.num()));
+    // every TTAG is free again
+    send_config(0, 15);
+    for (int i = 0; i < 40; i++) send_write(0, 1000 + i, 4096);
+    for (int i = 0; i < 5000 && closes_open(); i++) run_cycles(1);
+    stock_rings(4096, 60, 100000);
+    wait_idle(20000);
+    expect_drained("close_long");
+    // a reset in the middle of a close ends it with no record
+    open_conns(1, 1, 1, 15);
+    for (int i = 0; i < 200; i++) send_write(1, 2000 + i, 4096);
+    wait_idle(20000);
+    send_config(1, 0);
+    for (int i = 0; i < 5000 && walk_records < 512 + 50; i++) run_cycles(1);
+    if (walk_records < 512 + 50) fail("second close did not start its walk");
+    reset_engine();
+    run_cycles(50);
+    if (cpl_valid) fail("record after the reset");
+    open_conns(0, 4, 1, 15);
+    for (int i = 0; i < 20; i++) send_write(i % 4, 3000 + i, 4096);
+    stock_rings(4096, 30, 100000);
+    wait_idle(20000);
+    expect_drained("close_long reset");
+  endtask
+
   task automatic run_tests();
     if (test_name == "all" || test_name == "capsules")     test_capsules();
     if (test_name == "all" || test_name == "exhaustion")   test_exhaustion();
@@ -1521,6 +1889,8 @@ module ntrx_protocol_tb;
     if (test_name == "all" || test_name == "small")        test_flow(1'b1);
     if (test_name == "all" || test_name == "slots")        test_slots();
     if (test_name == "all" || test_name == "single")       test_single();
+    if (test_name == "all" || test_name == "close")        test_close();
+    if (test_name == "all" || test_name == "close_long")   test_close_long();
   endtask
 
   initial begin
