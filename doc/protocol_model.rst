@@ -5,13 +5,17 @@ The grant protocol is the state that the solicitation tracker and the R2T schedu
 the grant word of each connection, the command table with its write lists and free list, and
 the descriptor rings. We checked it in Murphi before writing the tracker and scheduler RTL,
 with two models at the smallest size at which requests collide. ``make model`` runs both
-with rumur, outside CI. Every configuration must finish within five minutes at two threads,
-and a run that does not finish fails.
+with rumur, outside CI. Every configuration must finish within five minutes at two threads
+(fifteen for the two close configurations) and within 8 GB, and a run that does not finish
+fails.
 
-The models gave nine counterexamples. One is the slot release of the plan review, checked
-again, and the other eight are gaps in the plan as first written. Each is closed by a
-decision below. Each of these decisions is a switch in its model, and ``make model`` also
-checks that every counterexample comes back when its switch is turned off.
+The models gave thirteen counterexamples. One is the slot release of the plan review,
+checked again, eight are gaps in the plan as first written, and four are in the close
+sequence of *Melk-NTRX interface* (Closing a connection) and *Melk-NTRX specification*
+(Connection close). One of those four is in the sequence as specified: a reopen that waits
+in the request skid hangs the engine. Each is closed by a decision below. Each of these
+decisions is a switch in its model, and ``make model`` also checks that every
+counterexample comes back when its switch is turned off.
 
 Message model
 -------------
@@ -28,7 +32,14 @@ the design packs it:
 - one descriptor ring as a pool (posted list in order, free slots, fill count of each slot),
   and the ring's queue of connections waiting for a buffer,
 - the verdicts on their way through placement, in header order, followed by the record,
-  budget return, slot release and TTAG release of each grant.
+  slot release and TTAG release of each grant,
+- in the close configurations, the budget return table, one entry a connection, which the
+  connection's next lookup carries or which is sent as a request of its own,
+- in the close configurations, the tracker's request skid of two places, holding BUDGET
+  writes, budget return requests and the last request of a close, of which the oldest
+  enters,
+- the closing bit of each connection and the scheduler's walk of a closed list (TTAG
+  reached, cut grant and its slot).
 
 Two connections draw from one ring, as connections 0 and 2 do. Connection 0 has two writes
 and connection 1 has one. Sizes are counted in blocks: a write is four blocks, a buffer two
@@ -37,7 +48,19 @@ The correct host answers each R2T it has received with one PDU a block. The faul
 also send one PDU with any TTAG, DATAO and DATAL (one or two blocks) at any time, and every
 PDU that the grant does not expect must end in a termination and close the connection. The
 poster posts a buffer into any free slot at any time. The controller writes BUDGET (close,
-reopen, change) and resends a write that was forwarded without a TTAG.
+reopen, change) and resends a write that was forwarded without a TTAG. While a BUDGET write
+is in the skid, the stream waits.
+
+A close runs in the steps that the specification gives. The close request clears the limit
+and grant valid, sets the closing bit and queues the close marker. When the marker leaves
+placement, the walk ends one write of the list a step, each with a record of status 2, the
+first one also freeing the cut grant's slot. The last request then goes through the skid,
+clears the grant word and sends the close record. Each step is an event of its own, so
+PDUs, capsules, posts, placement and budget returns of both connections fall between them.
+The close configurations use limits of 0 and 1, so a write's second grant waits for the
+first one's budget return, and BUDGET is written to connection 0 only. The host may send a
+write once more after its record of status 2, which gives the reopened connection traffic
+of its own.
 
 Pipeline model
 --------------
@@ -110,19 +133,28 @@ Properties
        link, and the head entry holds the list tail. In the pipeline model, operations take
        effect in the order in which they enter the pipeline, and a BUDGET write enters
        before any later PDU's lookup.
+   * - close
+     - No R2T is sent while the connection is closing. Every write of the list ends with
+       exactly one record with last set, in list order, and the cut grant's record keeps
+       grant order. Every grant record of the closed session leaves before the walk's
+       records. The close record leaves once for each close, and only when no write, TTAG
+       or slot of the connection is still held. No budget return of a session reaches the
+       connection after that session's close record.
    * - deadlock
      - From every reachable state, a state can be reached in which every write has ended
-       (placed, or ended with status 2 on a closed connection) and every TTAG, slot and
-       budget unit is free again (rumur ``liveness``). In the pipeline model, a request that
+       (placed, or ended with status 2 on a closed connection), every TTAG, slot and
+       budget unit is free again, every close has sent its close record, and the return
+       table and skid are empty (rumur ``liveness``). In the pipeline model, a request that
        waits for the arbiter enters within eight cycles, even when lookups come every cycle.
 
 Results
 -------
 
 Times are for the verifier alone at two threads. Each configuration is the model with a few
-constants changed by ``model/model.mk``. The whole of ``make model`` takes about 20 minutes,
-most of it in compiling the generated verifiers. The message model's state is 362 bits and the
-pipeline model's 627 bits.
+constants changed by ``model/model.mk``. The whole of ``make model`` takes about 40 minutes,
+much of it in compiling the generated verifiers. The message model's state is 386 to 415
+bits and the pipeline model's 627 bits. The largest run, messages_close_fault, holds
+390 MB.
 
 .. list-table::
    :header-rows: 1
@@ -136,27 +168,38 @@ pipeline model's 627 bits.
    * - messages_correct
      - correct host, three TTAGs, three slots
      - 106,879
-     - 5 s
+     - 6 s
      - pass
    * - messages_faulty
      - one faulty PDU
-     - 1,274,678
-     - 79 s
+     - 1,629,159
+     - 101 s
      - pass
    * - messages_budget
      - two BUDGET writes (close, reopen, change), two slots
-     - 731,286
-     - 26 s
+     - 1,071,035
+     - 49 s
      - pass
    * - messages_reopen
      - one faulty PDU and one BUDGET write, two slots
-     - 1,313,164
-     - 65 s
+     - 2,059,252
+     - 113 s
      - pass
    * - messages_two_tags
      - two TTAGs for three writes (empty free list), one faulty PDU
-     - 947,201
-     - 43 s
+     - 1,198,929
+     - 61 s
+     - pass
+   * - messages_close
+     - return table and skid, limits 0 and 1, two BUDGET writes to connection 0 (close,
+       reopen, change), one write sent again, two slots
+     - 3,638,088
+     - 185 s
+     - pass
+   * - messages_close_fault
+     - as messages_close with one faulty PDU on connection 0 and one BUDGET write
+     - 4,525,957
+     - 296 s
      - pass
    * - pipeline_correct
      - correct host, with liveness
@@ -180,9 +223,10 @@ pipeline model's 627 bits.
      - pass
 
 Every property holds in every configuration. The last three check safety only (see below).
-Four cover checks show that the runs reach the paths that matter: a write forwarded without
-a TTAG, a close that cuts a grant, a wake-up from the ring, and two PDUs of one connection a
-cycle apart. Each is an invariant that ``make model`` expects to fail.
+Five cover checks show that the runs reach the paths that matter: a write forwarded without
+a TTAG, a close that cuts a grant, a reopen waiting while a return of the closed session is
+still in the table, a wake-up from the ring, and two PDUs of one connection a cycle apart.
+Each is an invariant that ``make model`` expects to fail.
 
 Counterexamples
 ---------------
@@ -214,6 +258,80 @@ next grant is issued, and three units are in use against a limit of 1.
 the ring empty. The next buffer goes to connection 1, whose write arrives after the post.
 Buffers posted later find no event on connection 0 to try its grant again, so its write
 never gets an R2T.
+
+**Reopen waiting at the head of the request skid** (``SKID_PASSES_REOPEN`` off, as
+specified). Connection 0's first grant completes and connection 1 holds a grant. BUDGET 0
+closes connection 0, and the grant's record puts its unit into the return table, which
+sends it as a request. BUDGET 1 for connection 0 follows into the skid and waits there for
+the close. The walk ends the queued write with status 2, and the last request of the close
+joins the skid behind the reopen. Only the oldest request can enter, so the close never
+ends, the reopen never enters, and the stream waits behind the BUDGET write for good. Every
+connection stops. BUDGET 0 and BUDGET 1 written back to back to an idle connection hang the
+engine in the same way.
+
+**Reopen taken during the close** (``REOPEN_WAITS_FOR_CLOSE`` off). Write 0 waits for a
+buffer on connection 0. BUDGET 0 closes the connection and BUDGET 1 reopens it at once,
+with an empty list. Write 1 then becomes the head of a new list while write 0 still waits
+for the walk. The walk ends write 0, and the last request clears the grant word, so write 1
+is dropped with its TTAG held and never gets an R2T or a record. With a buffer posted
+early enough, write 1 gets its R2T before the close record instead.
+
+**Last request ahead of a budget return** (``CLEAR_AFTER_RETURNS`` off). Write 0 on
+connection 0 gets its first grant at a limit of 1, both PDUs pass, and the record puts the
+unit into the return table. BUDGET 0 closes the connection before a lookup or the ageing
+sends the unit. The walk ends write 0 with status 2 (its second grant was never issued),
+the last request clears the word and the close record leaves. The unit then reaches the
+closed connection. In the RTL the 4-bit units in use wrap to 15 if it arrives after a
+reopen, so the reopened connection never gets a grant, and if a grant of the new session
+is already out, the unit lets a second grant run past BUDGET.
+
+**Walk frees an entry before reading its link** (``WALK_READS_LINK_FIRST`` off). Writes 0
+and 1 wait for a buffer on connection 0, and BUDGET 0 closes it. The walk puts write 0's
+TTAG on the free list, which makes its link the end of the free list, and then reads that
+link as the next write. The walk stops, the close record leaves with write 1 still listed,
+and write 1's TTAG is never freed.
+
+Bench cases for the close
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four close counterexamples become these testbench cases. A block of the model is 8 KB
+here, so every write is 32 KB, every buffer 16 KB, and BUDGET 1 allows one grant of 16 KB.
+Connection 0 draws from ring 0 and starts open with BUDGET 1. Each case also checks the
+close rules of *Melk-NTRX interface* on every record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - case
+     - traffic at the ports
+     - expected
+   * - reopen behind the close
+     - Write A on connection 0 and write C on connection 1, one buffer posted to each
+       ring. Both PDUs of A's first R2T (8 KB each). Then one configuration transfer with
+       BUDGET 0 and BUDGET 1 for connection 0, followed by write B on connection 0 and one
+       more buffer on ring 0. Repeat with connection 0 idle and no other traffic.
+     - Records of A's grant (status 0) and of A (status 2), the close record, then an R2T
+       for B and its records. ``rx_ready`` returns after the close record, and C finishes.
+       The engine must not stall.
+   * - reopen during the close
+     - Write A on connection 0 with no buffer posted. BUDGET 0 and BUDGET 1 for
+       connection 0 back to back, write B on connection 0, then one buffer on ring 0.
+     - A ends with status 2 and buffer ID 0, then the close record, then B's R2T. No R2T
+       of connection 0 between the BUDGET 0 and the close record, and B completes.
+   * - budget return at the close
+     - One buffer posted. Write A on connection 0, both PDUs of its first R2T, then within
+       ten cycles and with no other PDU of connection 0, BUDGET 0 for connection 0. After
+       the close record, BUDGET 1, write A again with a new CCCID, and two buffers on
+       ring 0. Send each R2T's PDUs as soon as it arrives.
+     - Before the close record: A's grant record (status 0, last clear) and A's record of
+       status 2. After the reopen: an R2T within the latency of *Melk-NTRX interface*, and
+       never a second R2T of connection 0 before the record of the first.
+   * - walk of two writes
+     - No buffer posted. Writes A and B on connection 0, then BUDGET 0 for connection 0.
+       Afterwards 512 writes on connection 1, still with no buffer, so none of them ends.
+     - Records of status 2 for A then B, each with last set, then the close record. Every
+       write on connection 1 gets a TTAG (none is sent with kind 1 and ``sq_tag`` 0).
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -247,44 +365,45 @@ Decisions
 ---------
 
 These points were open in the specification, or found wrong by the models. The RTL follows
-them. Those seen at the ports belong in *Melk-NTRX interface*, which so far states the
-budget rule (the close sequence is discussed below).
+them. Those seen at the ports belong in *Melk-NTRX interface*.
 
 Closing a connection with work in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A fatal error or a BUDGET write of 0 can close a connection that has a grant outstanding,
-grants whose data is still being written, and writes queued behind them.
+grants whose data is still being written, budget returns waiting in the return table, and
+writes queued behind them. The close runs as *Melk-NTRX interface* (Closing a connection)
+gives it, with these points for the RTL.
 
-- The close clears the limit and grant valid, and sends a close marker into the verdict
-  stream behind every verdict of that connection already sent. The marker carries the head
-  TTAG, whether a grant was cut, the cut grant's slot, and the bytes of that grant not yet
-  received.
-- Grants that were already complete finish as usual (record, budget return, slot release,
-  and TTAG release on the write's last grant).
+- The close clears the limit and grant valid, sets the closing bit, and sends a close
+  marker into the verdict stream behind every verdict of that connection already sent.
+  The marker carries the head TTAG, whether a grant was cut, and the cut grant's slot.
+- Grants that were already complete finish as usual (record, budget return into the table,
+  slot release, and TTAG release on the write's last grant).
 - When the marker leaves the placement unit, every earlier host write of the connection has
-  its response. The protocol part then frees the cut grant's slot and returns its budget.
-  Its R2TL is the slot's fill count plus the unreceived bytes. It then walks the detached
-  write list from the head, reading each link before the entry goes onto the free list.
-  Every write in the list ends with one record of status 2, bytes 0 and last set, and its
-  TTAG is freed.
-- The record of the write whose grant was cut carries that grant's buffer ID and counts as
-  the grant's record, so records of the connection stay in grant order.
-- A non-zero BUDGET write to a closed connection waits until the connection's budget in use
-  is zero, that is, until every grant of the old session has its record. The front end
-  already waits for every BUDGET write, so the receive stream stalls for that time. After
-  the wait, the old session can return nothing to the new one.
+  its response. The scheduler then walks the detached write list from the head, reading
+  each link before the entry goes onto the free list. Every write in the list ends with one
+  record of status 2, bytes 0 and last set, and its TTAG is freed. The cut grant's units
+  are not returned, because the last request clears the units in use.
+- The record of the write whose grant was cut carries that grant's buffer ID, frees its
+  slot and counts as the grant's record, so records of the connection stay in grant order.
+- The last request of the close is offered to the skid only once the return table holds
+  no entry of the connection. The skid takes requests in order, so every return of the old
+  session that was sent as a request enters ahead of it. A closing connection's entries
+  should be offered at once, without the 32 to 64 cycles of ageing. Dropping the
+  connection's entries when the marker leaves placement works as well, because the last
+  request clears the units in use anyway. The close configuration passes with that
+  instead (``MARKER_DROPS_RETURNS`` on and ``CLEAR_AFTER_RETURNS`` off, 3,754,504 states,
+  checked once at one thread in 300 s).
+- A non-zero BUDGET write to a closing connection waits until the last request has entered
+  and the close record is queued, and the stream waits with it.
+- The skid must let other requests pass a BUDGET write that waits for its connection's
+  close. The budget returns and the last request that end the close come through the same
+  skid, so a reopen that blocks the skid's head, or a ``cfg_budget_valid`` held high in
+  front of ``sreq_ready``, hangs the engine (counterexample above).
 
-*Melk-NTRX interface* (Fatal errors) now leaves the close sequence out of this version: the
-cut grant sends no record, and its slot and the pending writes' TTAGs stay held until reset.
-That version still meets the reopen counterexample, because grants that were complete at
-the close return their budget after a reopen. Waiting for the units in use to reach zero
-does not help there, since the cut grant's units never return and the tracker cannot count
-them (the grant word does not hold R2TO). It would need a session bit instead (the spare
-grant word bit, copied into each command entry at allocation), so that records of the old
-session return no budget. The close marker needs no such bit and also frees the slot and
-the TTAGs. The two versions must be reconciled before the tracker RTL is written.
-
+Budget
+~~~~~~
 Budget
 ~~~~~~
 
@@ -392,12 +511,26 @@ What the models leave out
   the message model always grants two blocks (a budget-limited R2TL below the buffer length
   is left to the testbench). MAX_R2TL, digests, framing errors, untagged writes over 256 KB,
   resets and BIST are not modeled.
-- The message model takes each event whole. The walk of a closed connection's list runs in
-  one step, and host writes and their responses are one step in order, as AXI gives them for
-  one ID.
+- The message model takes each event whole. Each step of a close walk is one event, and
+  host writes and their responses are one step in order, as AXI gives them for one ID.
+- The return table and the skid are modeled in the close configurations only
+  (``TRACKER_QUEUES``). In the others a record returns its budget at once and a BUDGET
+  write takes effect when it is read, as before. With both in, messages_faulty and
+  messages_reopen ran past eight minutes.
+- A failed check closes the connection at its lookup. In the RTL the fatal error is found
+  three cycles after its lookup and then enters through the skid, so a BUDGET write close
+  behind the failing PDU must still be held as a reopen. The model does not cover that
+  timing.
+- Once its connection closes, the correct host sends no more PDUs of its R2T. The rest of
+  the transfer (terminations of code 7) is not modeled, nor a PDU of the old session that
+  reaches the reopened connection, which fails the TTAG check and closes it again. The
+  controller must not reopen before the old transfer has ended on the stream.
 - In the message model the faulty host sends one PDU. The combination of a faulty PDU with
   two BUDGET writes ran past five minutes, so faulty PDUs are checked with no BUDGET write
   and with one (the reopen after a fatal error), and two BUDGET writes with a correct host.
+  With a write sent again after its close, the faulty PDU on either connection ran past
+  fifteen minutes (12.8 million states and the liveness pass unfinished), so
+  messages_close_fault sends it on connection 0 only.
 - The message budget configuration uses two slots. With two slots both buffers are held by
   the outstanding grants, so a BUDGET written below the units in use cannot lead to a grant
   there. With three slots the same configuration passed once (6,039,772 states, 270 s),

@@ -11,6 +11,11 @@ const
   FIFO_DEPTH   : 4;    -- verdicts on their way to the host
   FAULT_LIMIT  : 1;    -- PDUs the faulty host may send
   CONFIG_LIMIT : 2;    -- budget writes
+  CONFIG_CONNS : 2;    -- 1 writes BUDGET to connection 0 only
+  FAULT_CONNS  : 2;    -- 1 sends faulty PDUs on connection 0 only
+  RESEND_LIMIT : 0;    -- writes sent again after a record of status 2
+  SKID_DEPTH   : 2;    -- request skid of the tracker
+  TRACKER_QUEUES : false; -- return table and request skid
 
   -- DESIGN SWITCHES
   -- Every switch true is the design as decided. Each false value brings back one
@@ -19,10 +24,16 @@ const
   CLOSE_DRAINS          : true;
   BUDGET_LEFT_SATURATES : true;
   POST_WAKES_WAITER     : true;
+  REOPEN_WAITS_FOR_CLOSE : true;
+  SKID_PASSES_REOPEN    : true;   -- requests behind a waiting reopen enter ahead of it
+  CLEAR_AFTER_RETURNS   : true;   -- the close's last request waits for the return table
+  MARKER_DROPS_RETURNS  : false;  -- the close marker empties the table entry instead
+  WALK_READS_LINK_FIRST : true;
 
   -- COVER CHECKS
   -- A non-zero value turns one path into an invariant that must fail, to show the path
-  -- is reached: 1 untagged write, 2 close with a grant cut.
+  -- is reached: 1 untagged write, 2 close with a grant cut, 3 reopen waiting for a close
+  -- with a budget return of the old session still in the table.
   COVER_PATH : 0;
 
   TAG_NONE  : TAG_COUNT;
@@ -86,8 +97,18 @@ type
     grant_last : boolean;
     cmd_last   : boolean;
     cut        : boolean;    -- close marker: a grant was outstanding
-    unreceived : bound_t;    -- close marker: bytes of that grant not received
   end;
+
+  request_kind_t : enum { REQ_CONFIG, REQ_RETURN, REQ_CLEAR };
+
+  request_t : record
+    kind  : request_kind_t;
+    conn  : conn_t;
+    value : units_t;         -- BUDGET, or units returned
+    stale : boolean;         -- checker only: units of a session already closed
+  end;
+
+  walk_state_t : enum { WALK_IDLE, WALK_LIST, WALK_DONE, WALK_CLEAR };
 
   host_state_t : enum { HOST_IDLE, HOST_SENT, HOST_RETRY, HOST_DONE, HOST_FAILED };
 
@@ -111,12 +132,21 @@ var
   wait_count : 0..CONN_COUNT;
   fifo       : array [0..FIFO_DEPTH-1] of verdict_t;
   fifo_count : 0..FIFO_DEPTH;
+  returns    : array [conn_t] of units_t;     -- return table, one entry a connection
+  skid       : array [0..SKID_DEPTH-1] of request_t;
+  skid_count : 0..SKID_DEPTH;
+  closing    : array [conn_t] of boolean;
+  walk_state : array [conn_t] of walk_state_t;
+  walk_tag   : array [conn_t] of tag_ref;
+  walk_cut   : array [conn_t] of boolean;
+  walk_slot  : array [conn_t] of slot_ref;
 
   -- HOST AND CONTROLLER
   host       : array [cmd_t] of host_state_t;
   host_r2t   : array [conn_t] of host_r2t_t;
   faults     : 0..FAULT_LIMIT;
   configs    : 0..CONFIG_LIMIT;
+  resends    : 0..RESEND_LIMIT;
 
   -- CHECKER
   tag_owner    : array [tag_t] of cmd_t;
@@ -128,6 +158,7 @@ var
   record_seq   : array [conn_t] of seq_t;
   closed_ever  : array [conn_t] of boolean;
   faulty_sent  : array [conn_t] of boolean;
+  returns_stale : array [conn_t] of boolean;
 
 -- HELPERS
 
@@ -235,6 +266,7 @@ end;
 procedure record_out (c : conn_t; i : cmd_t; status : 0..3; last : boolean);
 begin
   if last then
+    assert host[i] = HOST_SENT "second last record for one write";
     if status = 0 then
       for b := 0 to CMD_BLOCKS - 1 do
         assert placed[i][b] "record says placed before all data is placed";
@@ -252,6 +284,45 @@ begin
   record_seq[c] := (record_seq[c] + 1) % SEQ_COUNT;
 end;
 
+procedure skid_push (r : request_t);
+begin
+  assert skid_count < SKID_DEPTH "request skid overflow";
+  skid[skid_count] := r;
+  skid_count := skid_count + 1;
+end;
+
+procedure skid_take (k : 0..SKID_DEPTH-1);
+begin
+  for i := 0 to SKID_DEPTH - 2 do
+    if i >= k & i + 1 < skid_count then skid[i] := skid[i + 1]; end;
+  end;
+  skid_count := skid_count - 1;
+  undefine skid[skid_count];
+end;
+
+function config_waiting () : boolean;
+begin
+  for k := 0 to SKID_DEPTH - 1 do
+    if k < skid_count then
+      if skid[k].kind = REQ_CONFIG then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+function reopen_held (k : 0..SKID_DEPTH-1) : boolean;
+begin
+  return REOPEN_WAITS_FOR_CLOSE & skid[k].kind = REQ_CONFIG & skid[k].value > 0
+         & closing[skid[k].conn];
+end;
+
+procedure return_units (c : conn_t; units : units_t; stale : boolean);
+begin
+  assert !stale "budget return of the old session after its close";
+  assert grant[c].in_use >= units "budget return below zero";
+  grant[c].in_use := grant[c].in_use - units;
+end;
+
 -- GRANT ISSUE
 
 procedure try_grant (c : conn_t);
@@ -263,6 +334,7 @@ begin
       if posted_count = 0 then
         waiting_add(c);
       else
+        assert !closing[c] "R2T for a closing connection";
         t := grant[c].head;
         s := posted[0];
         for k := 0 to SLOT_COUNT - 2 do
@@ -314,9 +386,9 @@ begin
   undefine host_r2t[c].datao;
   undefine host_r2t[c].last;
   waiting_drop(c);
-  list_count[c] := 0;
-  undefine list_order[c];
   if CLOSE_DRAINS then
+    assert !closing[c] "second close of a closing connection";
+    closing[c] := true;
     undefine marker;
     marker.kind := V_CLOSE;
     marker.conn := c;
@@ -324,13 +396,63 @@ begin
     marker.cut := grant[c].valid;
     if grant[c].valid then
       marker.slot := cmd_table[grant[c].head].slot;
-      marker.unreceived := grant[c].last + 1 - grant[c].next_datao;
     end;
     fifo_push(marker);
+  else
+    list_count[c] := 0;
+    undefine list_order[c];
   end;
   grant[c].limit := 0;
   grant[c].valid := false;
   undefine grant[c].last;
+end;
+
+-- last request of a close
+procedure close_clear (c : conn_t);
+begin
+  assert closing[c] "close record without a close";
+  assert list_count[c] = 0 "close record before every listed write ended";
+  for s : slot_t do
+    assert !(slots[s].state = SLOT_GRANTED & slots[s].owner_conn = c)
+      "close record with a buffer slot still held";
+  end;
+  for i : cmd_t do
+    assert conn_of(i) != c | cmd_tag[i] = TAG_NONE "close record with a TTAG still held";
+  end;
+  grant[c].in_use := 0;
+  grant[c].valid := false;
+  grant[c].head := TAG_NONE;
+  undefine grant[c].next;
+  undefine grant[c].next_datao;
+  undefine grant[c].last;
+  closing[c] := false;
+  walk_state[c] := WALK_IDLE;
+  if returns[c] > 0 then returns_stale[c] := true; end;
+  for k := 0 to SKID_DEPTH - 1 do
+    if k < skid_count then
+      if skid[k].kind = REQ_RETURN & skid[k].conn = c then skid[k].stale := true; end;
+    end;
+  end;
+end;
+
+-- BUDGET WRITE
+
+procedure config_enter (c : conn_t; value : units_t);
+begin
+  if value = 0 then
+    if grant[c].limit > 0 then close_conn(c); end;
+  elsif grant[c].limit = 0 then
+    grant[c].limit := value;
+    grant[c].in_use := 0;
+    grant[c].valid := false;
+    grant[c].head := TAG_NONE;
+    undefine grant[c].next;
+    undefine grant[c].next_datao;
+    undefine grant[c].last;
+  else
+    grant[c].limit := value;
+    try_grant(c);
+  end;
 end;
 
 -- H2CDATA CHECK
@@ -338,6 +460,12 @@ end;
 procedure h2c_data (c : conn_t; t : tag_t; datao : block_t; length : fill_t; correct : boolean);
 var v : verdict_t; h : tag_t; n : tag_ref;
 begin
+  if returns[c] > 0 then
+    return_units(c, returns[c], returns_stale[c]);
+    returns[c] := 0;
+    returns_stale[c] := false;
+  end;
+
   if grant[c].limit = 0 then
     -- code 7, nothing changes
   elsif !grant[c].valid | grant[c].head != t then
@@ -414,7 +542,7 @@ begin
     for b := 0 to CMD_BLOCKS - 1 do placed[i][b] := false; end;
 
     if grant[c].limit = 0 then
-      -- ended at once with status 2
+      -- ended at once with status 2, closed or closing
       record_out(c, i, 2, true);
       free_tag(t);
     else
@@ -464,9 +592,18 @@ begin
   if v.grant_last then
     -- gdone: record, budget return, slot and TTAG release
     r2tl := slots[s].fill;
+    assert walk_state[c] = WALK_IDLE "grant record after the close records began";
     grant_record_order(c, s);
-    assert grant[c].in_use >= units_of(r2tl) "budget return below zero";
-    grant[c].in_use := grant[c].in_use - units_of(r2tl);
+
+    -- the budget return waits in the table for a lookup or its own request
+    if TRACKER_QUEUES then
+      if returns[c] = 0 then
+        returns_stale[c] := false;
+      end;
+      returns[c] := returns[c] + units_of(r2tl);
+    else
+      return_units(c, units_of(r2tl), false);
+    end;
     if SLOT_FREED_BY_RECORD then
       slots[s].state := SLOT_FREE;
     end;
@@ -474,28 +611,25 @@ begin
     if v.cmd_last then
       free_tag(v.tag);
     end;
-    try_grant(c);
+    if !TRACKER_QUEUES then try_grant(c); end;
   end;
 end;
 
-procedure close_walk (v : verdict_t);
-var c : conn_t; t : tag_ref; n : tag_ref; s : slot_t; r2tl : fill_t;
+procedure close_marker (v : verdict_t);
+var c : conn_t;
 begin
   c := v.conn;
-  if v.cut then
-    s := v.slot;
-    r2tl := slots[s].fill + v.unreceived;
-    grant_record_order(c, s);
-    assert grant[c].in_use >= units_of(r2tl) "budget return below zero";
-    grant[c].in_use := grant[c].in_use - units_of(r2tl);
-    slots[s].state := SLOT_FREE;
+  assert walk_state[c] = WALK_IDLE "close marker during a close walk";
+  if MARKER_DROPS_RETURNS then
+    returns[c] := 0;
   end;
-  t := v.tag;
-  while t != TAG_NONE do
-    n := cmd_table[t].link;
-    record_out(c, cmd_table[t].cccid, 2, true);
-    free_tag(t);
-    t := n;
+  walk_tag[c] := v.tag;
+  walk_cut[c] := v.cut;
+  if v.cut then walk_slot[c] := v.slot; end;
+  if v.tag = TAG_NONE then
+    walk_state[c] := WALK_DONE;
+  else
+    walk_state[c] := WALK_LIST;
   end;
 end;
 
@@ -511,6 +645,13 @@ begin
     grant[c].head := TAG_NONE;
     undefine host_r2t[c];
     host_r2t[c].active := false;
+    returns[c] := 0;
+    returns_stale[c] := false;
+    closing[c] := false;
+    walk_state[c] := WALK_IDLE;
+    walk_tag[c] := TAG_NONE;
+    walk_cut[c] := false;
+    walk_slot[c] := SLOT_NONE;
     list_count[c] := 0;
     undefine list_order[c];
     grant_seq[c] := 0;
@@ -534,6 +675,8 @@ begin
   wait_count := 0;
   undefine fifo;
   fifo_count := 0;
+  undefine skid;
+  skid_count := 0;
   for i : cmd_t do
     host[i] := HOST_IDLE;
     cmd_tag[i] := TAG_NONE;
@@ -542,22 +685,31 @@ begin
   undefine tag_owner;
   faults := 0;
   configs := 0;
+  resends := 0;
 end;
 
 -- HOST
 
 ruleset i : cmd_t do
   rule "capsule"
-    (host[i] = HOST_IDLE | host[i] = HOST_RETRY)
+    (host[i] = HOST_IDLE | host[i] = HOST_RETRY) & !config_waiting()
   ==>
   begin
+    capsule(i);
+  end;
+
+  rule "capsule sent again after status 2"
+    host[i] = HOST_FAILED & resends < RESEND_LIMIT & !config_waiting()
+  ==>
+  begin
+    resends := resends + 1;
     capsule(i);
   end;
 end;
 
 ruleset c : conn_t do
   rule "correct H2CData"
-    host_r2t[c].active & fifo_count < FIFO_DEPTH
+    host_r2t[c].active & fifo_count < FIFO_DEPTH & !config_waiting()
   ==>
   var t : tag_t; d : block_t;
   begin
@@ -577,7 +729,7 @@ end;
 
 ruleset c : conn_t; t : tag_t; d : block_t; length : 1..2 do
   rule "faulty H2CData"
-    faults < FAULT_LIMIT & fifo_count < FIFO_DEPTH
+    c < FAULT_CONNS & faults < FAULT_LIMIT & fifo_count < FIFO_DEPTH & !config_waiting()
   ==>
   begin
     faults := faults + 1;
@@ -588,27 +740,114 @@ end;
 
 -- CONTROLLER
 
+-- The stream waits while a BUDGET write is in the skid (h2c_hold).
 ruleset c : conn_t; value : 0..LIMIT_MAX do
   rule "budget write"
-    configs < CONFIG_LIMIT & fifo_count < FIFO_DEPTH
-    -- a reopen waits until the last grant of the old session has its record
-    & !(CLOSE_DRAINS & grant[c].limit = 0 & value > 0 & grant[c].in_use > 0)
+    c < CONFIG_CONNS & configs < CONFIG_LIMIT & fifo_count < FIFO_DEPTH & !config_waiting()
+    & skid_count < SKID_DEPTH
+    & (TRACKER_QUEUES | !(REOPEN_WAITS_FOR_CLOSE & value > 0 & closing[c]))
   ==>
+  var r : request_t;
   begin
     configs := configs + 1;
-    if value = 0 then
-      if grant[c].limit > 0 then close_conn(c); end;
-    elsif grant[c].limit = 0 then
-      grant[c].limit := value;
-      grant[c].in_use := 0;
-      grant[c].valid := false;
-      grant[c].head := TAG_NONE;
-      undefine grant[c].next;
-      undefine grant[c].next_datao;
-      undefine grant[c].last;
+    if TRACKER_QUEUES then
+      r.kind := REQ_CONFIG;
+      r.conn := c;
+      r.value := value;
+      r.stale := false;
+      skid_push(r);
     else
-      grant[c].limit := value;
+      config_enter(c, value);
+    end;
+  end;
+end;
+
+-- TRACKER REQUESTS
+
+-- Only the oldest request enters, unless every request ahead of it is a held reopen.
+ruleset k : 0..SKID_DEPTH-1 do
+  rule "request enters"
+    k < skid_count & !reopen_held(k)
+    & (k = 0 | (SKID_PASSES_REOPEN & forall j : 0..SKID_DEPTH-1 do j >= k | reopen_held(j) end))
+  ==>
+  var r : request_t; c : conn_t;
+  begin
+    r := skid[k];
+    c := r.conn;
+    skid_take(k);
+    switch r.kind
+    case REQ_CONFIG:
+      config_enter(c, r.value);
+    case REQ_RETURN:
+      return_units(c, r.value, r.stale);
       try_grant(c);
+    case REQ_CLEAR:
+      close_clear(c);
+    end;
+  end;
+end;
+
+ruleset c : conn_t do
+  rule "budget return request"
+    returns[c] > 0 & skid_count < SKID_DEPTH
+  ==>
+  var r : request_t;
+  begin
+    r.kind := REQ_RETURN;
+    r.conn := c;
+    r.value := returns[c];
+    r.stale := returns_stale[c];
+    skid_push(r);
+    returns[c] := 0;
+    returns_stale[c] := false;
+  end;
+end;
+
+-- CLOSE WALK
+
+ruleset c : conn_t do
+  rule "close walk step"
+    walk_state[c] = WALK_LIST
+  ==>
+  var t : tag_t; n : tag_ref; i : cmd_t;
+  begin
+    t := walk_tag[c];
+    i := cmd_table[t].cccid;
+    if WALK_READS_LINK_FIRST then
+      n := cmd_table[t].link;
+    end;
+    if walk_cut[c] then
+      -- the cut grant's record, with its buffer ID
+      grant_record_order(c, walk_slot[c]);
+      slots[walk_slot[c]].state := SLOT_FREE;
+      walk_cut[c] := false;
+      walk_slot[c] := SLOT_NONE;
+    end;
+    list_pop(c, i);
+    record_out(c, i, 2, true);
+    free_tag(t);
+    if !WALK_READS_LINK_FIRST then
+      n := cmd_table[t].link;
+    end;
+    walk_tag[c] := n;
+    if n = TAG_NONE then walk_state[c] := WALK_DONE; end;
+  end;
+
+  rule "close last request"
+    walk_state[c] = WALK_DONE & skid_count < SKID_DEPTH
+    & (!CLEAR_AFTER_RETURNS | returns[c] = 0)
+  ==>
+  var r : request_t;
+  begin
+    if TRACKER_QUEUES then
+      r.kind := REQ_CLEAR;
+      r.conn := c;
+      r.value := 0;
+      r.stale := false;
+      skid_push(r);
+      walk_state[c] := WALK_CLEAR;
+    else
+      close_clear(c);
     end;
   end;
 end;
@@ -650,7 +889,7 @@ begin
   if v.kind = V_DATA then
     place(v);
   else
-    close_walk(v);
+    close_marker(v);
   end;
 end;
 
@@ -697,7 +936,10 @@ liveness "every write ends, placed unless its connection was closed"
      end)
   & (forall t : tag_t do isundefined(tag_owner[t]) end)
   & (forall s : slot_t do slots[s].state != SLOT_GRANTED end)
-  & (forall c : conn_t do grant[c].in_use = 0 end);
+  & skid_count = 0
+  & (forall c : conn_t do
+       grant[c].in_use = 0 & returns[c] = 0 & !closing[c] & walk_state[c] = WALK_IDLE
+     end);
 
 invariant "cover: untagged write"
   COVER_PATH != 1 | forall i : cmd_t do host[i] != HOST_RETRY end;
@@ -706,3 +948,8 @@ invariant "cover: close with a grant cut"
   COVER_PATH != 2 | forall k : 0..FIFO_DEPTH-1 do
     k >= fifo_count | fifo[k].kind != V_CLOSE | !fifo[k].cut
   end;
+
+invariant "cover: reopen held behind a budget return of the old session"
+  COVER_PATH != 3 | !(exists c : conn_t do
+    closing[c] & returns[c] > 0 & skid_count > 0 & reopen_held(0) & skid[0].conn = c
+  end);

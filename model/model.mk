@@ -5,6 +5,8 @@ RUMUR ?= rumur
 MODEL_CC ?= cc
 MODEL_THREADS ?= 2
 MODEL_TIMEOUT ?= 300
+MODEL_CLOSE_TIMEOUT ?= 900
+MODEL_MEMORY_KB ?= 8388608
 
 .PHONY: model model-pass model-counterexamples model-tool
 
@@ -26,15 +28,18 @@ define model_build
 	$(MODEL_CC) -O2 -mcx16 -o $(MODEL_DIR)/$(1) $(MODEL_DIR)/$(1).c -lpthread
 endef
 
-# $(call model_pass,RUN,MODEL,EDITS): no error, within the time limit
+# The verifier has no memory option, so a virtual memory limit stops it instead.
+model_run = ( ulimit -v $(MODEL_MEMORY_KB); timeout $(2) $(MODEL_DIR)/$(1) ) > $(MODEL_DIR)/$(1).log 2>&1
+
+# $(call model_pass,RUN,MODEL,EDITS[,TIMEOUT]): no error, within the time limit
 define model_pass
 	$(call model_build,$(1),$(2),$(3))
-	@status=0; timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$(1) > $(MODEL_DIR)/$(1).log 2>&1 || status=$$?; \
+	@status=0; $(call model_run,$(1),$(or $(4),$(MODEL_TIMEOUT))) || status=$$?; \
 	summary=$$(grep -E 'states, .* rules fired' $(MODEL_DIR)/$(1).log); \
 	if [ $$status -eq 0 ] && grep -q 'No error found' $(MODEL_DIR)/$(1).log; then \
 	  echo "model $(1): pass,$$summary"; \
 	elif [ $$status -eq 124 ]; then \
-	  echo "model $(1): FAIL, no result within $(MODEL_TIMEOUT) s" >&2; exit 1; \
+	  echo "model $(1): FAIL, no result within $(or $(4),$(MODEL_TIMEOUT)) s" >&2; exit 1; \
 	else \
 	  grep -m1 -E 'failed|error:' $(MODEL_DIR)/$(1).log >&2; \
 	  echo "model $(1): FAIL, see $(MODEL_DIR)/$(1).log" >&2; exit 1; \
@@ -44,7 +49,7 @@ endef
 # $(call model_fail,RUN,MODEL,EDITS,MESSAGE): the known counterexample is still found
 define model_fail
 	$(call model_build,$(1),$(2),$(3))
-	@status=0; timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$(1) > $(MODEL_DIR)/$(1).log 2>&1 || status=$$?; \
+	@status=0; $(call model_run,$(1),$(MODEL_TIMEOUT)) || status=$$?; \
 	if [ $$status -ne 0 ] && [ $$status -ne 124 ] && grep -q -E '$(4)' $(MODEL_DIR)/$(1).log; then \
 	  echo "model $(1): fails as expected ($(4))"; \
 	else \
@@ -58,6 +63,12 @@ MESSAGES_FAULTY  := $(call model_const,CONFIG_LIMIT,0)
 MESSAGES_BUDGET  := $(call model_const,FAULT_LIMIT,0) $(call model_const,SLOT_COUNT,2)
 MESSAGES_REOPEN  := $(call model_const,CONFIG_LIMIT,1) $(call model_const,SLOT_COUNT,2)
 MESSAGES_TWO_TAGS := $(call model_const,TAG_COUNT,2) $(call model_const,CONFIG_LIMIT,0)
+MESSAGES_SMALL    := $(call model_const,TRACKER_QUEUES,true) $(call model_const,SLOT_COUNT,2) \
+  $(call model_const,LIMIT_MAX,1) $(call model_const,CONFIG_CONNS,1)
+MESSAGES_CLOSE    := $(MESSAGES_SMALL) $(call model_const,FAULT_LIMIT,0) $(call model_const,RESEND_LIMIT,1)
+MESSAGES_CLOSE_FAULT := $(MESSAGES_SMALL) $(call model_const,CONFIG_LIMIT,1) $(call model_const,RESEND_LIMIT,1) \
+  $(call model_const,FAULT_CONNS,1)
+MESSAGES_HANG     := $(MESSAGES_SMALL) $(call model_const,FAULT_LIMIT,0)
 PIPELINE_CORRECT := $(call model_const,FAULT_LIMIT,0) $(call model_const,CONFIG_LIMIT,0)
 PIPELINE_SAFETY  := $(call model_const,LIVENESS_CHECK,false)
 PIPELINE_FAULTY  := $(call model_const,CONFIG_LIMIT,0) $(PIPELINE_SAFETY)
@@ -70,6 +81,8 @@ model-pass: model-tool
 	$(call model_pass,messages_budget,grant_messages,$(MESSAGES_BUDGET))
 	$(call model_pass,messages_reopen,grant_messages,$(MESSAGES_REOPEN))
 	$(call model_pass,messages_two_tags,grant_messages,$(MESSAGES_TWO_TAGS))
+	$(call model_pass,messages_close,grant_messages,$(MESSAGES_CLOSE),$(MODEL_CLOSE_TIMEOUT))
+	$(call model_pass,messages_close_fault,grant_messages,$(MESSAGES_CLOSE_FAULT),$(MODEL_CLOSE_TIMEOUT))
 	$(call model_pass,pipeline_correct,grant_pipeline,$(PIPELINE_CORRECT))
 	$(call model_pass,pipeline_faulty,grant_pipeline,$(PIPELINE_FAULTY))
 	$(call model_pass,pipeline_budget,grant_pipeline,$(PIPELINE_BUDGET))
@@ -83,6 +96,10 @@ model-counterexamples: model-tool
 	$(call model_fail,messages_no_drain_reopen,grant_messages,$(MESSAGES_REOPEN) $(call model_const,CLOSE_DRAINS,false),budget return below zero)
 	$(call model_fail,messages_budget_wrap,grant_messages,$(call model_const,FAULT_LIMIT,0) $(call model_const,BUDGET_LEFT_SATURATES,false),beyond every limit)
 	$(call model_fail,messages_no_wake,grant_messages,$(MESSAGES_CORRECT) $(call model_const,POST_WAKES_WAITER,false),liveness property .* violated)
+	$(call model_fail,messages_reopen_early,grant_messages,$(MESSAGES_CLOSE) $(call model_const,REOPEN_WAITS_FOR_CLOSE,false),grant covers the head of the list)
+	$(call model_fail,messages_reopen_in_skid,grant_messages,$(MESSAGES_HANG) $(call model_const,SKID_PASSES_REOPEN,false),liveness property .* violated)
+	$(call model_fail,messages_clear_early,grant_messages,$(MESSAGES_CLOSE) $(call model_const,CLEAR_AFTER_RETURNS,false),budget return of the old session)
+	$(call model_fail,messages_walk_free_first,grant_messages,$(MESSAGES_CLOSE) $(call model_const,WALK_READS_LINK_FIRST,false),before every listed write ended)
 	$(call model_fail,pipeline_planned_bypass,grant_pipeline,$(PIPELINE_CORRECT) $(call model_const,FORWARDING,0),differs from sequential)
 	$(call model_fail,pipeline_write_forward,grant_pipeline,$(PIPELINE_CORRECT) $(call model_const,FORWARDING,1),seen by the check differs)
 	$(call model_fail,pipeline_no_entry_forward,grant_pipeline,$(PIPELINE_CORRECT) $(call model_const,ENTRY_FORWARD,false),command entry not read)
@@ -90,5 +107,6 @@ model-counterexamples: model-tool
 	$(call model_fail,pipeline_no_hold,grant_pipeline,$(PIPELINE_ARBITER) $(call model_const,HOLD_ARBITER,false),starved)
 	$(call model_fail,cover_untagged,grant_messages,$(MESSAGES_TWO_TAGS) $(call model_const,COVER_PATH,1),cover: untagged write)
 	$(call model_fail,cover_close_cut,grant_messages,$(MESSAGES_FAULTY) $(call model_const,COVER_PATH,2),cover: close with a grant cut)
+	$(call model_fail,cover_reopen_held,grant_messages,$(MESSAGES_CLOSE) $(call model_const,COVER_PATH,3),cover: reopen held)
 	$(call model_fail,cover_wake,grant_pipeline,$(PIPELINE_CORRECT) $(call model_const,COVER_PATH,1),cover: wake-up from the ring)
 	$(call model_fail,cover_back_to_back,grant_pipeline,$(PIPELINE_CORRECT) $(call model_const,COVER_PATH,2),cover: PDU one cycle behind)
