@@ -418,6 +418,67 @@ Once the tree stands, the SDC is read again with ``::clock_tree_built`` set. The
 budgets then count from the registers' mean arrival through a reference pin, as in
 *Melk-NTRX specification*, section Clocks.
 
+Tree buffers and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree's buffers stay where the tree builder puts them. They draw about 6.2 mW under the
+power virus, but only 1.1 mW of the 11.5 mW in the hottest tenth of the core (10 um tiles,
+run p9), and 0.2 mW beside the grant register files, whose two macros draw 11 mW. Moving
+them can therefore change the drop by a few percent at most, and not at its worst point.
+
+We tried it in the tree stage itself, so that repair would see the final tree: hard placement
+blockages over the eight hottest stretches of standard cells (1,992 um², every 10 um tile over
+250 uW), set before ``clock_tree_synthesis`` and removed after it. The tree kept its depth
+(1,504 buffers, 18.9 ps of skew at the tree step), and hold buffers and port-register skew
+stayed close, but the drop did not fall. Setup after routing lost 9.6 ps in the flow's own
+timing. The table gives run p9 against the same placement with keep-outs, both from the
+sign-off's power and IR checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - worst drop (mV)
+     - p9
+     - keep-outs
+     - change
+   * - VDD, west band
+     - 5.71
+     - 5.47
+     - -0.24
+   * - VDD, payload staging
+     - 6.08
+     - 5.78
+     - -0.30
+   * - VDD, grant register files (block worst)
+     - 13.44
+     - 13.45
+     - +0.01
+   * - VSS, west band
+     - 6.14
+     - 6.55
+     - +0.41
+   * - VSS, payload staging
+     - 4.90
+     - 4.91
+     - +0.01
+   * - VSS, grant register files (block worst)
+     - 8.09
+     - 8.09
+     - 0
+
+VSS in the west band rose, at a hold buffer, by more than VDD fell, so the changes are no
+larger than what repair's own cells move from run to run. The tree's power rose from 6.18 to
+6.66 mW, because the leaves pushed out of the keep-outs drive longer wires. Blockages over
+the grant register files changed the whole tree instead (961 buffers, leaves of up to 64
+registers). The drop there is cut by the grid, as in *Melk-NTRX specification*, section
+Power grid and IR drop.
+
+``clock_report`` ends with one line of register figures at SS with derates: the registers'
+mean, first and last late arrival, the port registers' worst distance from that mean and the
+largest clock-pin slew. The port registers are those that a port reaches, or that drive a
+port, through at most four gates.
+
 Timing repair
 -------------
 
