@@ -295,9 +295,11 @@ Bench cases for the close
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The four close counterexamples become these testbench cases. A block of the model is 8 KB
-here, so every write is 32 KB, every buffer 16 KB, and BUDGET 1 allows one grant of 16 KB.
-Connection 0 draws from ring 0 and starts open with BUDGET 1. Each case also checks the
-close rules of *Melk-NTRX interface* on every record.
+here, so every write is 32 KB, every buffer 16 KB and every PDU 8 KB, and BUDGET 1 allows one
+grant of 16 KB. Connections 0 and 1 start each case open with BUDGET 1 and draw from rings 0
+and 1. The host answers every R2T with two PDUs of 8 KB. Each case also checks the close rules
+of *Melk-NTRX interface* on every record. The engine must not stall: every wait is bounded to
+3,000 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -307,31 +309,36 @@ close rules of *Melk-NTRX interface* on every record.
      - traffic at the ports
      - expected
    * - reopen behind the close
-     - Write A on connection 0 and write C on connection 1, one buffer posted to each
-       ring. Both PDUs of A's first R2T (8 KB each). Then one configuration transfer with
-       BUDGET 0 and BUDGET 1 for connection 0, followed by write B on connection 0 and one
-       more buffer on ring 0. Repeat with connection 0 idle and no other traffic.
+     - Write responses after 200 cycles. Write A on connection 0 and write C on connection 1,
+       one buffer posted to each ring. Both PDUs of A's first R2T, then one configuration
+       transfer with BUDGET 0 and BUDGET 1 for connection 0, write B on connection 0, the
+       PDUs of C's first R2T, and one more buffer on ring 0. After the close record, one more
+       buffer on each ring. Repeat with connection 0 idle, write responses after 64 cycles
+       and no other traffic, with write D and two buffers on ring 0.
      - Records of A's grant (status 0) and of A (status 2), the close record, then an R2T
-       for B and its records. ``rx_ready`` returns after the close record, and C finishes.
-       The engine must not stall.
+       for B and its records. At most eight beats are taken behind the configuration
+       transfer before the close record, and C finishes with two records. For the idle
+       connection, the close record and then D's R2Ts and records.
    * - reopen during the close
      - Write A on connection 0 with no buffer posted. BUDGET 0 and BUDGET 1 for
-       connection 0 back to back, write B on connection 0, then one buffer on ring 0.
+       connection 0 in one transfer, write B on connection 0, then one buffer on ring 0 as
+       soon as the configuration beat is taken, and a second one after B's first R2T.
      - A ends with status 2 and buffer ID 0, then the close record, then B's R2T. No R2T
        of connection 0 between the BUDGET 0 and the close record, and B completes.
    * - budget return at the close
-     - One buffer posted. Write A on connection 0, both PDUs of its first R2T, then within
-       ten cycles and with no other PDU of connection 0, BUDGET 0 for connection 0. After
-       the close record, BUDGET 1, write A again with a new CCCID, and two buffers on
-       ring 0. Send each R2T's PDUs as soon as it arrives.
+     - Write responses after 4 cycles. One buffer posted. Write A on connection 0, both PDUs
+       of its first R2T, then BUDGET 0 for connection 0 in a transfer of its own, 0, 5 or 10
+       idle cycles behind them (three runs of the case). After the close record, BUDGET 1,
+       write A again with a new CCCID, and two buffers on ring 0.
      - Before the close record: A's grant record (status 0, last clear) and A's record of
-       status 2. After the reopen: an R2T within the latency of *Melk-NTRX interface*, and
-       never a second R2T of connection 0 before the record of the first.
+       status 2. After the reopen: an R2T within 64 cycles of the stream taking the
+       write, and never a second R2T of connection 0 before the record of the first.
    * - walk of two writes
      - No buffer posted. Writes A and B on connection 0, then BUDGET 0 for connection 0.
-       Afterwards 512 writes on connection 1, still with no buffer, so none of them ends.
+       Afterwards 512 writes of 64 bytes on connections 1, 3, ..., 15 in turn, still with no
+       buffer on ring 1, so none of them ends. Closing those eight connections ends them all.
      - Records of status 2 for A then B, each with last set, then the close record. Every
-       write on connection 1 gets a TTAG (none is sent with kind 1 and ``sq_tag`` 0).
+       one of the 512 writes gets a TTAG (none is sent with kind 1 and ``sq_tag`` 0).
 
 Pipeline model
 ~~~~~~~~~~~~~~

@@ -64,7 +64,8 @@ use. It predicts:
 
 - the ``sq_`` entries in stream order, with kind and tag,
 - every termination descriptor with its code, CCCID and TTAG,
-- the records of writes ended on a closed connection.
+- the records of writes ended on a closed or closing connection,
+- the status 2 records and the close record of every close sequence.
 
 An error found in the PDU itself (codes 1, 2, 3 and 8, and a DATAL that disagrees with PLEN)
 ends the parse of its transfer, so nothing behind it in the transfer has any effect. An error
@@ -88,10 +89,26 @@ certain: the head write has a known TTAG, the ring holds a posted buffer that no
 connection of the ring waits for, and every bound on the budget gives the same R2TL. Anything
 less certain fails the run as a limit of the bench.
 
-A grant that is outstanding when its connection closes, by an error or by a BUDGET of 0, must
-send no record. Its buffer slot stays held, and so do the TTAGs of its write and of the writes
-still pending on the connection, until the next reset. The model counts these slots in the ring
-and these TTAGs against the free list. Grants that were complete at the close finish as usual.
+A close of an open connection, by a BUDGET of 0 or by an error, takes the connection's write
+list in list order, with the write of the outstanding grant first, and expects one status 2
+record for each of them and then one close record (status 4). The model checks that:
+
+- grants that were complete at the close send their records as usual, and before the first
+  status 2 record,
+- the cut grant sends no record of its own, and every byte of it that passed before the close
+  is written and has its response before the first status 2 record,
+- each status 2 record has last set, bytes 0 and the write's CCCID and TTAG, and carries the
+  cut grant's buffer ID if it is that grant's write and 0 otherwise,
+- the close record has last set and zero TTAG, buffer ID, bytes and CCCID, comes after every
+  other record of the close, and ahead of any record of the reopened connection,
+- the close record comes within 600 cycles of the close or of the last response that step 3
+  waits for, whichever is later, unless ``cpl_ready`` was low in between,
+- no R2T comes for a closed or closing connection, except one decided before the close (see
+  below), whose grant is then the one cut.
+
+A status 2 record frees its write's TTAG, and that of the cut grant's write also frees the
+grant's slot in its ring. Until then the model counts both as held, and as possibly free once the
+responses that step 3 waits for are in. A reset ends every close under way without a record.
 
 Records are matched per connection in grant order. A record must carry the grant's TTAG, buffer
 ID, R2TL, CCCID and last flag, and its status follows the priority host write error, data digest
@@ -177,9 +194,9 @@ added last. The directed cases of *Grant protocol cases* run inside them (see be
        4 KB PDUs, misaligned buffers, write responses after 64 cycles. Then G10.
    * - rate_control
      - ``+test=rate_control``
-     - Capsule rate over 240 capsules, one in four a write, with and without HDGST. Then R2T rate
-       with 128 writes on even connections, all from ring 0, buffers posted at full rate. Then
-       write lists of nine behind BUDGET writes (see Mutants).
+     - Capsule rate over 240 capsules, one in four a write, with and without HDGST. Then the R2T
+       rate on its worst case (see Figures). Then write lists of nine behind BUDGET writes (see
+       Mutants).
    * - latency
      - ``+test=latency``
      - Last PDU of a command with another write queued, write responses after 64 cycles. Header
@@ -191,16 +208,18 @@ added last. The directed cases of *Grant protocol cases* run inside them (see be
      - Digest and host write error state of every connection first (see Error cases). Empty
        TTAG list and writes over 256 KB, every fatal code, check order, the rest of a transfer
        dropped or parsed, closed connections, reopening, data digest and host write errors.
-       Then G11 and G12.
+       Then G11, G12 and closes that race headers (see Close sequence).
    * - cut_data
      - ``+test=cut_data``
      - Transfers that end after an H2CData header that passed and before its first data byte
-       (see Error cases), then the same connections reopened.
+       (see Error cases), then the same connections reopened. Then G2 and the rounds of closes
+       with grants cut (see Close sequence).
    * - resets
      - ``+test=resets +seed=1`` and random start state
      - G1 on each ring first. Then ``rst_n`` mid-transfer with a buffer posted into it, with AW
        on offer, with W on offer and mid-burst with the controller ports stalled, ``por_n``
-       alone, both together, back-to-back resets, each 16 cycles.
+       alone, both together, a close under way at ``rst_n`` and at ``por_n``, back-to-back
+       resets, each 16 cycles. Every reset is followed by closes in the first open cycle.
    * - backpressure
      - ``+test=backpressure +seed=7``
      - ``sq_ready`` held low while writes complete, a full staging holding the stream, G8, then
@@ -221,7 +240,7 @@ added last. The directed cases of *Grant protocol cases* run inside them (see be
        bits, each kept through writes to the others. MAX_R2TL of 4, 12, 192 and 256 KB with
        256 KB buffers, grants waiting for budget, a budget raised under way, unused addresses
        and partly kept groups, close and reopen, a digest change just ahead of a PDU, every
-       digest pair.
+       digest pair. G3 follows G9, and the close cases of the message model follow G3.
    * - bist
      - ``+test=bist``
      - BIST requested in ``rst_n``, traffic after it, ``bist_en`` moving outside reset, then a
@@ -255,7 +274,7 @@ Figures
      - Mean spacing of the edges that accept the last beat of each capsule.
    * - ``cycles_per_r2t``
      - at most 2.0
-     - Mean spacing of the 128 R2T handshakes.
+     - Mean spacing of the R2T handshakes in the worst case below, from the first to the last.
    * - ``h2c_to_r2t_cycles``
      - at most 7
      - The most clock edges, over the uncontended cases, from the edge that accepts the beat
@@ -264,7 +283,57 @@ Figures
      -
      - The workload's first H2CData header beat and last beat, for the power window.
 
-Every limit is also checked by its run.
+Every limit is also checked by its run, except that of ``cycles_per_r2t``. Its worst case
+misses the goal (below), and a run that fails stops gate-level simulation, coverage and the
+mutants, which need every run to pass. rate_control therefore prints the figure and a line
+when it is over 2.0, and the sign-off's goals judge it, where it is listed as open. The run
+still fails if it does not see all 128 R2Ts.
+
+The R2T rate is measured on the worst case that *Melk-NTRX specification* gives for the rings:
+grants on connections of one parity, so that every grant takes ring 0, one PDU a grant, and
+descriptor posts at full rate (``desc_valid`` in every cycle that ``desc_space`` allows). The 128
+even connections each queue a 40-byte write, and 128 buffers of 40 bytes are then posted. The
+transmit engine answers each R2T at once with one PDU of two beats, so that the stream can keep
+up with one R2T every two cycles, and the ring macros take posts, head reads, grant rewrites and
+placement reads together. The case signed off before used 1 KB writes, whose PDUs of 33 beats
+left the rings almost free of placement reads. The results on the RTL of commit 42f866c are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - case
+     - cycles per R2T
+     - R2Ts
+   * - 1 KB writes, one PDU of 33 beats a grant (the case signed off before)
+     - 1.724
+     - 128
+   * - 40-byte writes, one PDU of two beats a grant (the figure, seed 1)
+     - 2.614
+     - 128
+   * - the same over seeds 1 to 10
+     - 2.291 to 2.614
+     - 128
+   * - PDUs of 1 to 100 data bytes, 128 connections
+     - 2.27 to 2.51
+     - 128
+   * - PDUs of 256 data bytes, 128 connections
+     - 1.795
+     - 128
+   * - 16 connections with 30 writes of 8 bytes each, so that grants follow PDUs
+     - 3.962
+     - 480
+
+The last row is limited by the stream, which the engine holds for three cycles after each
+one-beat transfer. The interface promises one beat a cycle only for PDUs of 256 data bytes or
+more, so that case does not judge the R2T port and is not the figure.
+
+With the close sequence (commit 46115a7) the figure is still 2.614, and PDUs of 256 data
+bytes give 1.827. Counted cycle by cycle over the window of seed 1 (332 cycles, 127 grants),
+stage A of the grant pipeline took 129 wake-ups, 65 lookups and 46 budget returns, and stood
+idle in 91 cycles because its room check, which counts every request in stages B to W, held a
+waiting request back. The ring macros were busy in 66% of their cycles. *Melk-NTRX
+specification*, section R2T rate, gives the bound and what it would take to meet the goal.
 
 The latency bound holds only while no other PDU header, capsule, record or configuration write
 reaches the grant pipeline and ``r2t_ready`` is high. The bench cannot see the pipeline, so it
@@ -321,9 +390,14 @@ again once reopened.
 Where the specification leaves an outcome open the bench accepts all of them:
 
 - a termination for framing on an H2CData PDU may carry that PDU's CCCID and TTAG or zeros,
-- the last flag and buffer ID of a status 2 record are not checked,
+- the last flag and buffer ID of the status 2 record of a write on a connection already closed
+  or closing are not checked,
 - an R2T already decided when a close reaches the engine may still leave, and its grant then
   counts as cut by the close,
+- a write whose capsule comes less than 32 cycles ahead of a close of its connection may join
+  the list and end in list order, or miss it and end at once like a write on a closing
+  connection, because the specification does not order a write's place in the list against a
+  later close,
 - the bytes of a PDU cut by the end of its transfer may or may not be written.
 
 Resets
@@ -345,6 +419,45 @@ offer at that moment and passed.
 The host bus checks stay on through ``rst_n``, as given under Port rules. Bytes of grants begun
 before a reset may still arrive and are checked against the data that passed.
 
+Close sequence
+--------------
+
+The close cases check the order of records, the cut grant's buffer ID and the return of every
+TTAG and slot. They run inside existing runs, so the bench keeps twelve runs.
+
+- Rounds (cut_data): nine rounds of 32 connections of ring 0, each opened with BUDGET 1 and
+  given a 20 KB write with a 32 KB buffer and two 512-byte writes behind it. The grant must carry
+  R2TL 16 KB, the whole budget, also after every reopen. It gets 256 bytes of data and is then
+  cut, by a BUDGET of 0 in even rounds and by a PDU with a wrong DATAO in the same transfer in
+  odd rounds, while connections of ring 1 take writes and responses come after 64 cycles. The
+  288 cut grants are more than the 256 slots of ring 0, and the 864 listed writes more than the
+  512 TTAGs, so a leak stops the rounds.
+- Afterwards (cut_data): each connection reopened is granted again, a close with nothing
+  outstanding sends only its close record and a second BUDGET of 0 sends nothing, a fill of
+  ring 0 must take 256 buffers at full rate and leave ``desc_space[0]`` low, and 512 writes that
+  wait on ring 1 must all get a TTAG before one more finds the list empty.
+- Races (errors): a PDU of the grant just before the BUDGET-0 write and the rest just after it
+  (written, then code 7), the completing PDU just before it (its record ahead of the status 2
+  record of the write behind), and a DATAO error followed in its transfer by four one-beat
+  H2CData PDUs and a write capsule, whose headers are already in the engine. Each later PDU
+  gets code 7 and the write a TTAG and a status 2 record at once.
+- Resets (resets and bist): the first beat after every reset opens and closes a connection,
+  whose close record must come alone, and a write and a BUDGET of 0 for another connection
+  follow it. A close that waits for write responses of 200 cycles is ended by ``rst_n``, and
+  another by ``por_n``, and no record of either may come.
+- Reopen before the close record (config): G3.
+- Message model cases (config): reopen behind the close, reopen during the close, budget
+  return at the close and walk of two writes, as *Grant protocol models* (Bench cases for the
+  close) gives them, on connections 0 and 1 after G3. Budget return at the close runs three
+  times, with the BUDGET-0 write 0, 5 and 10 idle cycles behind the completing PDU. Each case
+  compares the records and R2Ts of connection 0, in order, with the list it expects. Every
+  wait for a record, an R2T or the end of the work is bounded to 3,000 cycles, so a hung
+  engine fails the case with its name. The four add about 14,000 cycles to the run. Each
+  case's order check was seen to fail once, on a copy of the bench whose expected order was
+  altered. The bounded waits, the limit of eight beats behind the reopen, the counts of the
+  other connection's R2Ts and records, and the count of 512 TTAGs have not yet been seen to
+  fail.
+
 Grant protocol cases
 --------------------
 
@@ -361,20 +474,26 @@ stop the run with a message of their own.
      - how it runs
    * - G1
      - resets
-     - Ring 0 and then ring 1 are filled but for one slot with 255 grants cut by closes (16
-       connections of the ring opened, granted and closed in turn), and the ring's bit of
-       ``desc_space`` must then be low. Writes on two connections of the ring (0 and 2, then 1
-       and 3) wait, one buffer is posted and then four more at full rate, with write responses
-       after 500 cycles. Before the first record the ring may take only the two descriptors
-       that the post skid may keep, which is how *Melk-NTRX interface* states the case's
-       "second post not taken". A reset then frees the cut grants' slots, and after the second
+     - Ring 0 and then ring 1 are filled but for one slot with 255 posted buffers that no write
+       waits for, and the ring's bit of ``desc_space`` must then be low. Closes no longer hold
+       slots, and a connection holds at most one grant outstanding, so posted buffers are the
+       only way to fill a ring. Writes on two connections of the ring (0 and 2, then 1 and 3)
+       take the two oldest buffers, one buffer is posted and then four more at full rate, with
+       write responses after 500 cycles. Before the first record the ring may take only the two
+       descriptors that the post skid may keep, which is how *Melk-NTRX interface* states the
+       case's "second post not taken". A reset then empties the ring, and after the second
        ring's turn traffic on both rings must run again.
    * - G2
-     - none
-     - Not covered. It expects the close sequence, which is not built in this version.
+     - cut_data
+     - As written, and once more with an 8 KB write, 4 KB buffers and BUDGET 4, so that the
+       second grant comes before the first one's record. The first PDU of the second grant has
+       256 bytes.
    * - G3
-     - none
-     - Not covered, for the same reason.
+     - config
+     - As written, with a 2 KB grant on a 4 KB buffer, and eight read capsules of connection 4
+       behind the write. Before the completed grant's record the stream may take at most eight
+       beats after the configuration transfer, those that reach the front end before the hold
+       does, out of the 27 on offer. The R2T of the new write must carry R2TL 32 KB.
    * - G4
      - config
      - As written. The third R2T must come after both records and, like the fourth, carry
@@ -544,6 +663,15 @@ cycles later, and the runs with random readiness then draw other stimulus.
 - The capsule and R2T rates hold, because a request that waits longer than one cycle is
   compared again every cycle.
 - Entries, records and R2Ts have no other latency limit, and their order is kept.
+- A close ends within 600 cycles of its last response, far more than a cycle of delay.
+
+We tried to move a stated figure with the mutant built into the RTL of commit 42f866c. The
+figures of the latency, rate_control, rate_data and workload runs did not change, and neither
+did the R2T rate of the worst case above and of its variants (up to 480 R2Ts with grants that
+follow one-beat PDUs). Write capsules of one connection, and of two in turn, alone or
+interleaved with one-beat H2CData transfers of a third connection, so that stage D is busy when
+each write arrives, gave the same capsule spacing with and without the mutant. Traces of six runs
+differ only in sq entries that leave a cycle later. The mutant stays a survivor.
 
 Not covered
 -----------
@@ -561,7 +689,10 @@ Not covered
 - Flags on ICReq and H2CTermReq, and non-zero bytes 2 and 3 in a configuration group.
 - A transfer that ends inside an H2CData PDU that already failed a check against the grant.
   The specification does not say whether a framing termination follows the first one.
-- G2 and G3 of *Grant protocol cases*.
+- The order of a status 2 record of a write that reached a closing connection against the
+  records of the close itself, which the specification does not give.
+- A close whose R2T decided before it is still held by ``r2t_ready`` when the status 2 records
+  leave.
 - The end of a stream. Verilator 5.046 leaves the ``rx_current == null`` term out of the
   bench's ``stream_idle()``, so a wait for the stream to go idle can end once the last
   transfer has started rather than finished. Fixing it moves the workload run's stimulus and

@@ -30,6 +30,10 @@ package ntrx_ref_pkg;
   localparam int ST_DDGST  = 1;
   localparam int ST_CLOSED = 2;
   localparam int ST_HOST   = 3;
+  localparam int ST_ENDED  = 4;
+
+  localparam int CLOSE_CYCLES = 600;   // close record after the last response that step 3 waits for
+  localparam int RACE_CYCLES  = 32;    // a write this close ahead of a close may miss the list
 
   // CRC32C
   bit [31:0] crc_table [256];
@@ -235,6 +239,7 @@ package ntrx_ref_pkg;
   endclass
 
   typedef class ntrx_grant;
+  typedef class ntrx_close;
 
   // WRITE COMMAND
   class ntrx_command;
@@ -247,7 +252,9 @@ package ntrx_ref_pkg;
     int              epoch;
     bit              uncertain;      // the free list may have been empty
     bit              closed_write;   // ended at once with status 2
-    bit              dropped;        // pending when its connection closed, so its TTAG stays held
+    ntrx_close       ending;         // listed when its connection closed, until its status 2 record
+    bit              racing;         // reached the engine just before the close
+    longint          arrival;        // estimated cycle of its capsule's last beat
     bit              freed;          // its last record was seen
     longint unsigned granted;
     ntrx_grant       grants [$];
@@ -257,8 +264,9 @@ package ntrx_ref_pkg;
     endfunction
 
     function bit may_be_free();
-      if (closed_write || uncertain) return 1;
-      if (dropped || granted < length) return 0;
+      if (closed_write || uncertain || racing) return 1;
+      if (ending != null) return ending.may_end();
+      if (granted < length) return 0;
       foreach (grants[i]) begin
         if (!grants[i].may_record()) return 0;
       end
@@ -301,7 +309,9 @@ package ntrx_ref_pkg;
     bit          complete;
     bit          ddgst_error;
     bit          cut;
-    bit          orphan;       // outstanding when its connection closed, so it never sends a record
+    bit          orphan;       // outstanding at a close or reset, so it never sends a record of its own
+    ntrx_close   close;        // the close that cut it
+    int          session;
     bit          predicted;    // issued by the model ahead of its R2T
     bit          unbudgeted;   // its connection was opened again, so it holds no budget
     bit          recorded;
@@ -312,9 +322,51 @@ package ntrx_ref_pkg;
     int          written_count;
     int          bursts_pending;
     longint      recorded_cycle;
+    longint      last_response;
 
     function bit may_record();
       return complete && written_count == allowed_count && bursts_pending == 0;
+    endfunction
+
+    function bit data_done();
+      return (written_count == allowed_count || cut) && bursts_pending == 0;
+    endfunction
+  endclass
+
+  // CLOSE SEQUENCE
+  class ntrx_close;
+    int          conn;
+    int          session;
+    longint      cycle;          // the stream delivered the close
+    bit          by_error;
+    bit          term_seen;
+    longint      term_cycle;
+    int          budget_before;
+    ntrx_grant   cut;
+    ntrx_command ending [$];     // list order, the cut grant's write first
+    ntrx_grant   complete [$];   // grants complete at the close, whose records come first
+    int          ended;
+    longint      stall_mark;
+
+    // Once the data that passed before the close has its responses, step 3 may run.
+    function bit may_end();
+      if (cut != null) begin
+        if (!cut.data_done()) return 0;
+      end
+      foreach (complete[i]) begin
+        if (!complete[i].recorded && !complete[i].data_done()) return 0;
+      end
+      return 1;
+    endfunction
+
+    function longint last_response();
+      longint last;
+      last = 0;
+      if (cut != null) last = cut.last_response;
+      foreach (complete[i]) begin
+        if (complete[i].last_response > last) last = complete[i].last_response;
+      end
+      return last;
     endfunction
   endclass
 
@@ -328,6 +380,7 @@ package ntrx_ref_pkg;
     int ttag;
     bit ids_free;    // zero identifiers are accepted too
     bit closes;      // the error that closed the connection
+    ntrx_close close;
   endclass
 
   class ntrx_sq_item;
@@ -345,10 +398,9 @@ package ntrx_ref_pkg;
     bit              ddgst_en;
     int              budget_previous;
     longint          budget_changed;
-    bit              error_closed;     // closed by an error whose termination is still to come
-    int              error_budget;
+    int              session;
+    ntrx_close       closes [$];       // closes whose record is still to come
     ntrx_command     pending [$];
-    ntrx_command     dropped [$];      // pending at the close, for an R2T decided just before it
     ntrx_grant       outstanding;
     ntrx_grant       predicted [$];
     ntrx_grant       grants [$];
@@ -363,10 +415,9 @@ package ntrx_ref_pkg;
       ddgst_en = 0;
       budget_previous = 0;
       budget_changed = -1000000;
-      error_closed = 0;
-      error_budget = 0;
+      session = 0;
+      closes.delete();
       pending.delete();
-      dropped.delete();
       outstanding = null;
       predicted.delete();
       grants.delete();
@@ -406,7 +457,11 @@ package ntrx_ref_pkg;
     int              count_r2t;
     int              count_terms;
     int              count_records;
-    int              count_status [4];
+    int              count_status [8];
+    int              count_closes;
+    longint          cpl_stalls;       // cycles with cpl_ready low, kept by the bench
+    ntrx_buffer      record_buffer;    // buffer whose slot the last record freed
+    longint          stream_cycle;     // estimated cycle of the stream item being decided
     longint          count_bytes;
     int              count_untagged_full;
     int              count_untagged_long;
@@ -461,16 +516,13 @@ package ntrx_ref_pkg;
       if (address < 256) begin
         c = conns[address];
         if (value[3:0] != 0 && c.budget == 0) begin
-          drop_connection(c);
-          c.dropped.delete();
           foreach (c.grants[i]) c.grants[i].unbudgeted = 1;
           c.return_cycle.delete();
           c.return_units.delete();
-          c.error_closed = 0;
           c.budget_previous = value[3:0];
         end else begin
           c.budget_previous = c.budget;
-          if (value[3:0] == 0) drop_connection(c);
+          if (value[3:0] == 0 && c.budget != 0) void'(close_connection(address, 0));
         end
         c.budget_changed = cycle;
         c.budget = value[3:0];
@@ -483,19 +535,44 @@ package ntrx_ref_pkg;
       end
     endfunction
 
-    // Pending writes keep their TTAGs and the outstanding grant keeps its slot until the next
-    // reset. Grants already complete still send their records.
-    function void drop_connection(ntrx_conn c);
+    // The outstanding grant is cut, and every write of the list waits for its status 2 record.
+    // Grants already complete send their records first.
+    function ntrx_close close_connection(int conn, bit by_error);
+      ntrx_conn c;
+      ntrx_close k;
+      c = conns[conn];
+      k = new();
+      k.conn = conn;
+      k.session = c.session;
+      k.cycle = stream_cycle > cycle ? stream_cycle : cycle;
+      k.by_error = by_error;
+      k.budget_before = c.budget;
+      k.stall_mark = cpl_stalls;
+      k.cut = c.outstanding;
+      if (k.cut != null) begin
+        k.cut.close = k;
+        k.ending.push_back(k.cut.cmd);
+      end
       foreach (c.pending[i]) begin
-        c.pending[i].dropped = 1;
-        c.dropped.push_back(c.pending[i]);
+        if (k.cut == null) k.ending.push_back(c.pending[i]);
+        else if (c.pending[i] != k.cut.cmd) k.ending.push_back(c.pending[i]);
+      end
+      // A write whose capsule came just ahead of the close may join the list after it, and is
+      // then ended at once like a write on a closing connection.
+      foreach (k.ending[i]) begin
+        k.ending[i].ending = k;
+        if (k.ending[i].grants.size() == 0 && k.cycle - k.ending[i].arrival <= RACE_CYCLES) k.ending[i].racing = 1;
+      end
+      foreach (c.grants[i]) begin
+        if (c.grants[i].orphan) continue;
+        if (c.grants[i].complete) k.complete.push_back(c.grants[i]);
+        else c.grants[i].orphan = 1;
       end
       c.pending.delete();
-      if (c.outstanding != null) c.outstanding.orphan = 1;
       c.outstanding = null;
-      foreach (c.grants[i]) begin
-        if (!c.grants[i].complete) c.grants[i].orphan = 1;
-      end
+      c.closes.push_back(k);
+      c.session++;
+      return k;
     endfunction
 
     function void fatal(int conn, int code, int cccid, int ttag, bit ids_free);
@@ -511,14 +588,11 @@ package ntrx_ref_pkg;
       c.terms.push_back(term);
       count_codes[code]++;
       if (c.budget != 0) begin
-        c.error_closed = 1;
-        c.error_budget = c.budget;
+        term.close = close_connection(conn, 1);
         c.budget_previous = c.budget;
         c.budget_changed = cycle;
       end
       c.budget = 0;
-      if (c.outstanding != null) c.outstanding.orphan = 1;
-      c.outstanding = null;
     endfunction
 
     // RECEIVE STREAM
@@ -549,6 +623,7 @@ package ntrx_ref_pkg;
       size = t.data.size();
       if (t.is_config) begin
         for (int g = 0; g + 8 <= size; g += 8) begin
+          stream_cycle = cycle + g / 32;
           config_write(int'(get16(t, g)), int'(get32(t, g + 4)));
         end
         return;
@@ -564,6 +639,7 @@ package ntrx_ref_pkg;
         bit hd;
         bit dd;
         int header_digest;
+        stream_cycle = cycle + pos / 32;
         left = size - pos;
         if (left < 8) begin
           fatal(t.conn, ERR_FRAMING, 0, 0, 0);
@@ -673,6 +749,7 @@ package ntrx_ref_pkg;
             cmd.length = length;
             cmd.seed = command_seed(t.conn, cccid);
             cmd.epoch = epoch;
+            cmd.arrival = stream_cycle + 3;
             cmd.uncertain = high >= TTAG_COUNT;
             item.cmd = cmd;
             item.kind = cmd.uncertain ? -1 : 0;
@@ -845,6 +922,7 @@ package ntrx_ref_pkg;
       g.next_datao = r2to;
       g.units = (r2tl + BUDGET_UNIT - 1) / BUDGET_UNIT;
       g.epoch = epoch;
+      g.session = c.session;
       g.allowed = new[r2tl];
       g.written = new[r2tl];
       b.grant = g;
@@ -878,8 +956,12 @@ package ntrx_ref_pkg;
       int count;
       count = 0;
       foreach (live_grants[i]) begin
-        if (live_grants[i].buffer.ring == r && live_grants[i].epoch == epoch && !live_grants[i].orphan
-            && live_grants[i].may_record()) count++;
+        if (live_grants[i].buffer.ring != r || live_grants[i].epoch != epoch) continue;
+        if (live_grants[i].close != null) begin
+          if (live_grants[i].close.may_end()) count++;
+        end else if (!live_grants[i].orphan && live_grants[i].may_record()) begin
+          count++;
+        end
       end
       return count;
     endfunction
@@ -925,6 +1007,15 @@ package ntrx_ref_pkg;
           c.closed.delete(i);
           break;
         end
+      end
+      if (cmd.ending != null) begin
+        foreach (cmd.ending.ending[i]) begin
+          if (cmd.ending.ending[i] == cmd) begin
+            cmd.ending.ending.delete(i);
+            break;
+          end
+        end
+        cmd.ending = null;
       end
     endfunction
 
@@ -1005,13 +1096,9 @@ package ntrx_ref_pkg;
         fail($sformatf("termination conn %0d code %0d CCCID %0d TTAG %0d, expected %0d %0d", conn, status, cccid,
                        ttag, e.cccid, e.ttag));
       end
-      if (e.closes && c.error_closed) begin
-        c.error_closed = 0;
-        foreach (c.pending[i]) begin
-          c.pending[i].dropped = 1;
-          c.dropped.push_back(c.pending[i]);
-        end
-        c.pending.delete();
+      if (e.close != null) begin
+        e.close.term_seen = 1;
+        e.close.term_cycle = cycle;
       end
     endfunction
 
@@ -1025,8 +1112,8 @@ package ntrx_ref_pkg;
       int limits [$];
       int high;
       int low;
-      bit late;
-      bit from_dropped;
+      ntrx_close late;
+      ntrx_command saved [$];
       bit matched;
       longint unsigned remaining;
       count_r2t++;
@@ -1045,28 +1132,34 @@ package ntrx_ref_pkg;
         return;
       end
 
-      // An R2T decided just before a close may still leave. Its grant is cut by the close.
-      late = 0;
-      budgets.push_back(c.budget);
-      if (c.budget_changed >= window_start) budgets.push_back(c.budget_previous);
-      if (c.budget == 0) begin
-        if (c.error_closed) begin
-          budgets.push_back(c.error_budget);
-        end else if (c.budget_changed < window_start) begin
-          fail($sformatf("R2T on closed conn %0d CCCID %0d", conn, cccid));
-          return;
+      // An R2T decided just before a close may still leave, and its grant is the one the close
+      // cut. An error close counts as just made until its termination is seen, because the
+      // model applies it when the transfer starts.
+      late = null;
+      if (c.closes.size() > 0) begin
+        ntrx_close k;
+        k = c.closes[c.closes.size() - 1];
+        if (k.cut == null && k.ending.size() > 0 && (k.cycle >= window_start || (k.by_error && !k.term_seen))) begin
+          if (c.budget == 0 || c.pending.size() == 0) late = k;
+          else if (c.pending[0].cccid != cccid) late = k;
         end
-        late = 1;
       end
-      if (c.outstanding != null) begin
-        fail($sformatf("R2T conn %0d CCCID %0d while grant of CCCID %0d R2TO %0d is outstanding", conn, cccid,
-                       c.outstanding.cmd.cccid, c.outstanding.r2to));
+      if (c.budget == 0 && late == null) begin
+        fail($sformatf("R2T on closed or closing conn %0d CCCID %0d", conn, cccid));
         return;
       end
-      from_dropped = late && c.pending.size() == 0 && c.dropped.size() > 0;
-      if (from_dropped) begin
-        c.pending = c.dropped;
-        c.dropped.delete();
+      if (late != null) begin
+        budgets.push_back(late.budget_before);
+        saved = c.pending;
+        c.pending = late.ending;
+      end else begin
+        budgets.push_back(c.budget);
+        if (c.budget_changed >= window_start) budgets.push_back(c.budget_previous);
+        if (c.outstanding != null) begin
+          fail($sformatf("R2T conn %0d CCCID %0d while grant of CCCID %0d R2TO %0d is outstanding", conn, cccid,
+                         c.outstanding.cmd.cccid, c.outstanding.r2to));
+          return;
+        end
       end
       while (c.pending.size() > 0 && c.pending[0].uncertain && c.pending[0].cccid != cccid) begin
         resolve_untagged(c.pending[0]);
@@ -1074,6 +1167,7 @@ package ntrx_ref_pkg;
       if (c.pending.size() == 0) begin
         fail($sformatf("R2T conn %0d CCCID %0d with no pending write", conn, cccid));
         if (ring[conn & 1].size() > 0) void'(ring[conn & 1].pop_front());
+        if (late != null) c.pending = saved;
         return;
       end
       cmd = c.pending[0];
@@ -1091,10 +1185,7 @@ package ntrx_ref_pkg;
         end
         if (cmd == null) begin
           if (ring[conn & 1].size() > 0) void'(ring[conn & 1].pop_front());
-          if (from_dropped) begin
-            c.dropped = c.pending;
-            c.pending.delete();
-          end
+          if (late != null) c.pending = saved;
           return;
         end
       end
@@ -1105,10 +1196,7 @@ package ntrx_ref_pkg;
       end
       if (ring[conn & 1].size() == 0) begin
         fail($sformatf("R2T conn %0d CCCID %0d with ring %0d empty", conn, cccid, conn & 1));
-        if (from_dropped) begin
-          c.dropped = c.pending;
-          c.pending.delete();
-        end
+        if (late != null) c.pending = saved;
         return;
       end
       b = ring[conn & 1].pop_front();
@@ -1158,14 +1246,17 @@ package ntrx_ref_pkg;
                         remaining, b.length),
               $sformatf("MAX_R2TL %0d, BUDGET %0d, units held %0d to %0d", max_r2tl, c.budget, low, high)});
       end
-      if (r2tl != 0 && r2tl <= remaining) begin
-        g = new_grant(cmd, b, conn, ttag, r2to, r2tl);
-        g.orphan = late;
-        if (!late) c.outstanding = g;
-      end
-      if (from_dropped) begin
-        c.dropped = c.pending;
-        c.pending.delete();
+      if (late != null) begin
+        c.pending = saved;
+        if (r2tl != 0 && r2tl <= remaining) begin
+          g = new_grant(cmd, b, conn, ttag, r2to, r2tl);
+          g.orphan = 1;
+          g.session = late.session;
+          g.close = late;
+          late.cut = g;
+        end
+      end else if (r2tl != 0 && r2tl <= remaining) begin
+        c.outstanding = new_grant(cmd, b, conn, ttag, r2to, r2tl);
       end
     endfunction
 
@@ -1191,7 +1282,39 @@ package ntrx_ref_pkg;
       cccid = d[63:48];
       c = conns[conn];
       count_records++;
-      count_status[status & 3]++;
+      count_status[status]++;
+      record_buffer = null;
+
+      if (status == ST_ENDED) begin
+        close_record(conn, ttag, last, buffer_id, bytes, cccid);
+        return;
+      end
+      if (status == ST_CLOSED && c.closes.size() > 0) begin
+        ntrx_close k;
+        k = c.closes[0];
+        while (k.ending.size() > 0) begin
+          if (!k.ending[0].uncertain || k.ending[0].cccid == cccid) break;
+          resolve_untagged(k.ending[0]);
+        end
+        if (k.ending.size() > 0) begin
+          if (k.ending[0].cccid == cccid) begin
+            list_record(k, ttag, last, buffer_id, bytes);
+            return;
+          end
+        end
+        foreach (k.ending[i]) begin
+          if (k.ending[i].racing && k.ending[i].cccid == cccid) begin
+            ntrx_command cmd;
+            cmd = k.ending[i];
+            k.ending.delete(i);
+            cmd.ending = null;
+            learn_ttag(cmd, ttag, "status 2 record");
+            if (bytes != 0) fail($sformatf("closed record conn %0d CCCID %0d bytes %0d", conn, cccid, bytes));
+            free_command(cmd);
+            return;
+          end
+        end
+      end
 
       // write ended on a closed connection
       if (status == ST_CLOSED && c.closed.size() > 0 && c.closed[0].cccid == cccid) begin
@@ -1243,6 +1366,11 @@ package ntrx_ref_pkg;
       end
       g = c.grants[index];
       c.grants.delete(index);
+      if (c.closes.size() > 0) begin
+        if (g.session > c.closes[0].session) begin
+          fail($sformatf("record conn %0d TTAG %0d of the reopened connection ahead of the close record", conn, ttag));
+        end
+      end
       expected_status = g.host_error ? ST_HOST : (g.ddgst_error || g.cut) ? ST_DDGST : ST_PLACED;
       if (!g.complete || (!g.cut && g.written_count != g.r2tl)) begin
         fail($sformatf("record conn %0d TTAG %0d R2TO %0d with %0d of %0d bytes written", conn, ttag, g.r2to,
@@ -1269,6 +1397,7 @@ package ntrx_ref_pkg;
         c.return_units.push_back(g.units);
       end
       if (g.buffer.epoch == epoch) ring_held[g.buffer.ring]--;
+      record_buffer = g.buffer;
       foreach (live_grants[i]) begin
         if (live_grants[i] == g) begin
           live_grants.delete(i);
@@ -1276,6 +1405,114 @@ package ntrx_ref_pkg;
         end
       end
       if (g.r2to + g.r2tl == g.cmd.length) free_command(g.cmd);
+    endfunction
+
+    // Step 3: the writes of the list end in list order, after every record of a grant complete at
+    // the close and after the responses of the data that passed before it.
+    function void list_record(ntrx_close k, int ttag, bit last, int buffer_id, int bytes);
+      ntrx_command cmd;
+      bit first_cut;
+      int expected_id;
+      cmd = k.ending.pop_front();
+      first_cut = 0;
+      expected_id = 0;
+      if (k.ended == 0 && k.cut != null) begin
+        if (k.cut.cmd == cmd) begin
+          first_cut = 1;
+          expected_id = k.cut.buffer.id;
+        end
+      end
+      k.ended++;
+      cmd.ending = null;
+      if (cmd.uncertain) cmd.uncertain = 0;
+      learn_ttag(cmd, ttag, "status 2 record");
+      if (bytes != 0 || !last) begin
+        fail($sformatf("status 2 record conn %0d CCCID %0d with bytes %0d last %0d", k.conn, cmd.cccid, bytes, last));
+      end
+      if (buffer_id != expected_id) begin
+        fail($sformatf("status 2 record conn %0d CCCID %0d with buffer ID %0d, expected %0d", k.conn, cmd.cccid,
+                       buffer_id, expected_id));
+      end
+      foreach (k.complete[i]) begin
+        if (!k.complete[i].recorded) begin
+          fail($sformatf("status 2 record conn %0d CCCID %0d ahead of the record of TTAG %0d R2TO %0d, complete at the close",
+                         k.conn, cmd.cccid, k.complete[i].ttag, k.complete[i].r2to));
+          break;
+        end
+      end
+      if (k.cut != null) begin
+        if (!k.cut.data_done()) begin
+          fail($sformatf("status 2 record conn %0d CCCID %0d with %0d of %0d passed bytes of the cut grant written, %0d bursts open",
+                         k.conn, cmd.cccid, k.cut.written_count, k.cut.allowed_count, k.cut.bursts_pending));
+        end
+      end
+      if (first_cut) begin
+        ntrx_grant g;
+        g = k.cut;
+        if (g.buffer.epoch == epoch) ring_held[g.buffer.ring]--;
+        record_buffer = g.buffer;
+        foreach (live_grants[i]) begin
+          if (live_grants[i] == g) begin
+            live_grants.delete(i);
+            break;
+          end
+        end
+        foreach (conns[k.conn].grants[i]) begin
+          if (conns[k.conn].grants[i] == g) begin
+            conns[k.conn].grants.delete(i);
+            break;
+          end
+        end
+      end
+      free_command(cmd);
+    endfunction
+
+    // Step 5: the close record comes last, within its time once the responses are in, unless
+    // cpl_ready held it back.
+    function void close_record(int conn, int ttag, bit last, int buffer_id, int bytes, int cccid);
+      ntrx_conn c;
+      ntrx_close k;
+      longint start;
+      c = conns[conn];
+      if (ttag != 0 || !last || buffer_id != 0 || bytes != 0 || cccid != 0) begin
+        fail($sformatf("close record conn %0d with TTAG %0d last %0d buffer ID %0d bytes %0d CCCID %0d", conn, ttag, last,
+                       buffer_id, bytes, cccid));
+      end
+      if (c.closes.size() == 0) begin
+        fail($sformatf("close record for conn %0d, which has no close under way", conn));
+        return;
+      end
+      k = c.closes.pop_front();
+      count_closes++;
+      begin
+        ntrx_command listed [$];
+        foreach (k.ending[i]) begin
+          if (k.ending[i].racing) begin
+            k.ending[i].ending = null;
+            k.ending[i].closed_write = 1;
+            c.closed.push_back(k.ending[i]);
+          end else begin
+            listed.push_back(k.ending[i]);
+          end
+        end
+        k.ending = listed;
+      end
+      if (k.ending.size() > 0) begin
+        fail($sformatf("close record conn %0d ahead of %0d status 2 records, first CCCID %0d", conn, k.ending.size(),
+                       k.ending[0].cccid));
+      end
+      foreach (k.complete[i]) begin
+        if (!k.complete[i].recorded) begin
+          fail($sformatf("close record conn %0d ahead of the record of TTAG %0d R2TO %0d", conn, k.complete[i].ttag,
+                         k.complete[i].r2to));
+          break;
+        end
+      end
+      start = k.by_error ? k.term_cycle : k.cycle;
+      if (k.last_response() > start) start = k.last_response();
+      if (cpl_stalls == k.stall_mark && (!k.by_error || k.term_seen) && cycle > start + CLOSE_CYCLES) begin
+        fail($sformatf("close record conn %0d %0d cycles after the close or its last response", conn, cycle - start));
+      end
     endfunction
 
     function void free_command(ntrx_command cmd);
@@ -1364,6 +1601,7 @@ package ntrx_ref_pkg;
       b = bursts[burst];
       foreach (b.grants[i]) begin
         b.grants[i].bursts_pending--;
+        b.grants[i].last_response = cycle;
         if (resp != 0) b.grants[i].host_error = 1;
       end
       bursts.delete(burst);
@@ -1374,7 +1612,8 @@ package ntrx_ref_pkg;
       int count;
       count = sq_expect.size();
       foreach (conns[i]) begin
-        count += conns[i].terms.size() + conns[i].closed.size() + conns[i].predicted.size();
+        count += conns[i].terms.size() + conns[i].closed.size() + conns[i].predicted.size() + conns[i].closes.size();
+        foreach (conns[i].closes[k]) count += conns[i].closes[k].ending.size();
         if (conns[i].budget != 0) count += conns[i].pending.size();
         foreach (conns[i].grants[k]) begin
           if (!conns[i].grants[k].orphan) count++;
@@ -1392,10 +1631,15 @@ package ntrx_ref_pkg;
         ntrx_conn c;
         c = conns[i];
         if (shown > 8) break;
-        if (c.terms.size() > 0 || c.closed.size() > 0 || (c.budget != 0 && c.pending.size() > 0) || c.grants.size() > 0) begin
+        if (c.terms.size() > 0 || c.closed.size() > 0 || (c.budget != 0 && c.pending.size() > 0) || c.grants.size() > 0
+            || c.closes.size() > 0) begin
           shown++;
           $display("  conn %0d budget %0d: %0d terminations, %0d closed records, %0d pending writes, %0d grants", i,
                    c.budget, c.terms.size(), c.closed.size(), c.pending.size(), c.grants.size());
+          foreach (c.closes[k]) begin
+            $display("    close at cycle %0d: %0d status 2 records to come, %0s grant cut", c.closes[k].cycle,
+                     c.closes[k].ending.size(), c.closes[k].cut == null ? "no" : "a");
+          end
           if (c.pending.size() > 0) $display("    pending CCCID %0d %0d of %0d bytes granted, ring %0d holds %0d posted",
                                              c.pending[0].cccid, c.pending[0].granted, c.pending[0].length, i & 1,
                                              ring[i & 1].size());
@@ -1425,6 +1669,9 @@ package ntrx_ref_pkg;
           fail($sformatf("conn %0d: %0d closed records missing, first CCCID %0d", i, c.closed.size(),
                          c.closed[0].cccid));
         end
+        if (c.closes.size() > 0) begin
+          fail($sformatf("conn %0d: close record missing, %0d status 2 records missing", i, c.closes[0].ending.size()));
+        end
         if (c.predicted.size() > 0) begin
           fail($sformatf("conn %0d: R2T missing for CCCID %0d R2TO %0d, issued before a PDU that followed it", i,
                          c.predicted[0].cmd.cccid, c.predicted[0].r2to));
@@ -1444,9 +1691,9 @@ package ntrx_ref_pkg;
     endfunction
 
     function void summary();
-      $display("model: %0d PDUs, %0d sq entries, %0d R2Ts, %0d terminations, %0d records (%0d/%0d/%0d/%0d), %0d bytes",
+      $display("model: %0d PDUs, %0d sq entries, %0d R2Ts, %0d terminations, %0d records (%0d/%0d/%0d/%0d/%0d), %0d bytes",
                count_pdus, count_sq, count_r2t, count_terms, count_records, count_status[0], count_status[1],
-               count_status[2], count_status[3], count_bytes);
+               count_status[2], count_status[3], count_status[4], count_bytes);
       $display("model: untagged %0d for an empty list and %0d over 256 KB; codes %0d %0d %0d %0d %0d %0d %0d %0d",
                count_untagged_full, count_untagged_long, count_codes[1], count_codes[2], count_codes[3],
                count_codes[4], count_codes[5], count_codes[6], count_codes[7], count_codes[8]);

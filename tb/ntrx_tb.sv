@@ -108,6 +108,7 @@ module ntrx_tb;
   longint       rx_beats;
   longint       rx_beats_dropped;
   longint       rx_beats_in_reset;
+  longint       rx_config_mark;        // rx_beats after the last configuration beat taken
 
   // MEASUREMENT
   bit           measure_rx;
@@ -177,6 +178,8 @@ module ntrx_tb;
   int           records_taken;
   int           conn_r2ts [256];
   int           conn_records [256];
+  int           watch_conn;              // its records and R2Ts go to watch_log, -1 for none
+  string        watch_log [$];
 
   // HOST MEMORY SLAVE
   typedef struct {
@@ -246,6 +249,20 @@ module ntrx_tb;
       $display("BENCH FAIL (%0d errors)", model.errors);
     end
     $finish;
+  endfunction
+
+  // WATCHED CONNECTION
+  // A record or R2T as one word, so that a close case can compare the order it expects. The
+  // buffer ID of a record matters only for status 2.
+  function automatic string record_word(int status, int cccid, bit last, int buffer_id);
+    if (status == ST_ENDED) return "close";
+    if (status == ST_CLOSED) return $sformatf("%0d status 2 last %0d buffer %0d", cccid, last, buffer_id);
+    return $sformatf("%0d status %0d last %0d", cccid, status, last);
+  endfunction
+
+  function automatic string r2t_word(int kind, int cccid, int r2to, int r2tl, int code = 0);
+    if (kind != 0) return $sformatf("termination %0d code %0d", cccid, code);
+    return $sformatf("R2T %0d at %0d for %0d", cccid, r2to, r2tl);
   endfunction
 
   // ------------------------------------------------------------------
@@ -606,6 +623,7 @@ module ntrx_tb;
     bit take;
     take = cpl_valid === 1'b1 && cpl_ready === 1'b1;
     if (cpl_valid === 1'b1) record_cycle.push_back(cycle);
+    if (cpl_ready !== 1'b1) model.cpl_stalls++;
     if (ever_reset && phase != PH_RESET && cpl_prev_offer && (cpl_valid !== 1'b1 || cpl_data !== cpl_prev_data)) begin
       fail("cpl offer withdrawn or changed before it was taken");
     end
@@ -618,8 +636,11 @@ module ntrx_tb;
       if (trace) $display("TRACE %0d CPL conn %0d ttag %0d status %0d last %0d buffer %0d bytes %0d cccid %0d (%h)", cycle,
                           cpl_data[7:0], cpl_data[16:8], cpl_data[19:17], cpl_data[20], cpl_data[29:21],
                           cpl_data[47:30], cpl_data[63:48], cpl_data);
+      if (cpl_data[7:0] == watch_conn) begin
+        watch_log.push_back(record_word(cpl_data[19:17], cpl_data[63:48], cpl_data[20], cpl_data[29:21]));
+      end
       model.record(cpl_data);
-      if (cpl_data[19:17] != ST_CLOSED) stim.free_buffer_id(cpl_data[0], cpl_data[29:21]);
+      if (model.record_buffer != null) stim.free_buffer_id(model.record_buffer.ring, model.record_buffer.id);
     end
   endfunction
 
@@ -653,6 +674,10 @@ module ntrx_tb;
                           r2t_data[7:0], r2t_data[15:8], r2t_data[31:16], r2t_data[47:32], r2t_data[79:48],
                           r2t_data[111:80], r2t_data[119:112]);
       window = (r2t_offer_start < r2t_last_idle ? r2t_offer_start : r2t_last_idle) - 24;
+      if (conn == watch_conn) begin
+        watch_log.push_back(r2t_word(r2t_data[7:0], r2t_data[31:16], r2t_data[79:48], r2t_data[111:80],
+                                     r2t_data[119:112]));
+      end
       model.r2t(r2t_data, window);
       if (measure_r2t && r2t_data[7:0] == 0) r2t_take_log.push_back(cycle);
       if (r2t_data[7:0] == 0) begin
@@ -785,6 +810,7 @@ module ntrx_tb;
     if (trace && rx_offering && !take && phase == PH_RUN) $display("TRACE %0d RX stall at byte %0d", cycle, rx_pos);
     if (!take) return;
     rx_beats++;
+    if (rx_current.is_config) rx_config_mark = rx_beats;
     if (phase == PH_RESET || phase == PH_BIST) rx_beats_in_reset++;
     if (rx_pos == 0) begin
       rx_modeled = !(phase == PH_RESET || phase == PH_BIST);
@@ -1157,6 +1183,7 @@ module ntrx_tb;
     rx_beats = 0;
     rx_beats_dropped = 0;
     rx_beats_in_reset = 0;
+    rx_config_mark = 0;
     measure_rx = 0;
     measure_capsules = 0;
     measure_r2t = 0;
@@ -1201,6 +1228,7 @@ module ntrx_tb;
       conn_r2ts[c] = 0;
       conn_records[c] = 0;
     end
+    watch_conn = -1;
     defaults();
 
     if (!$value$plusargs("test=%s", test)) test = "workload";
