@@ -724,8 +724,11 @@ Open items
   Many closes at once can so exceed the 600-cycle bound for the last of them.
 - The unit rate case gives 2.00 cycles per R2T in Verilator, just over its limit of 2.0,
   because every grant costs four ring macro accesses while the posted list is long (see
-  Grant rewrite). The top-level run ``rate_control`` gives 1.72 (1.66 to 1.78 over seeds 1
-  to 80).
+  Grant rewrite). The top-level run ``rate_control`` now measures the worst case of the
+  specification (section R2T rate) and gives 2.614, where stage A binds: each grant of a
+  connection woken by a post takes its wake-up, its lookup and often a budget return of its
+  own, and waiting requests enter only while the room count, which includes requests that
+  write nothing, allows.
 - The tracker's word update in U and bytes left in D keep less than 80 ps in placement
   (above).
 - LAST_PDU is not checked, so ``h2c_last_pdu`` is not used.

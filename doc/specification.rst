@@ -221,6 +221,36 @@ path has seven registers and none spare:
 The grant protocol was model-checked in Murphi before the tracker and scheduler were written.
 *Grant protocol models* gives the models, their results and the decisions taken from them.
 
+R2T rate
+~~~~~~~~
+
+The goal is one R2T every two cycles. Its worst case is one connection parity (every grant
+from one ring), one PDU a grant, and descriptor posts at full rate, so that each post wakes
+a waiting connection. Two limits meet there:
+
+- The ring macros. While the posted list is long, every grant costs its ring four macro
+  accesses (post, head read, slot rewrite, placement read) on two single-port macros, which
+  bounds the rate at exactly 2.0 cycles per R2T and leaves no margin.
+- Stage A of the grant pipeline, which takes one request a cycle. A grant of a connection
+  that waited for a buffer needs its wake-up, then the lookup of its PDU, and, where no later
+  lookup of the connection carries it, a budget return of its own. A waiting request also
+  enters only while the command write buffer and the writes in stages B to W leave room,
+  and that count includes requests that write nothing. In a long stretch of such traffic
+  this approaches three cycles a grant, whatever the macros do.
+
+The top-level run ``rate_control`` measures this case over 128 R2Ts and gives 2.614 cycles
+per R2T, 31% over the goal, with both ring macros busy in about two thirds of the cycles
+(3.43 accesses a grant in the window). With 256-byte writes it gives 1.827. Two experiments
+ran the same case on altered copies of the RTL that were not kept. One held the whole slot
+word outside the ring macros, which removes the rewrite and is the best that a place for
+R2TO and R2TL outside them can do, and gave 2.370. The other relaxed only the room check of
+stage A and gave 1.953. Removing one ring access alone
+therefore does not reach the goal, and it is costly here: the macros take no write mask, so
+R2TO and R2TL of the 512 slots would need 36 bits each in flops, about as many flops again as
+the block has. Meeting it needs the budget return folded into the wake-up
+and a room check that counts only requests that write, a change to the grant pipeline that
+was not made after the freeze. The miss is listed as open.
+
 Connection close
 ~~~~~~~~~~~~~~~~
 
@@ -335,7 +365,9 @@ RTL freeze is declared at commit 306493b, once every bench run passed and covera
 mutants joined CI. The outline above no longer moves, and a later RTL change needs a reason
 from a report, a review or a failing test, named in its commit. One such change followed
 (commit 42f866c): the resets run failed with other seeds because the controller ports kept
-an offer up in the first cycle of ``rst_n``.
+an offer up in the first cycle of ``rst_n``. A second one (commit 46115a7) builds the close
+sequence of review case S3, which had left a closed connection's buffer slot and TTAGs held
+until reset.
 
 - West band (x 0 to 62 um): skid, aligner, both CRC trees, parser and configuration. This is
   the densest switching in the block, kept free of macros and within 30 um of the receive
