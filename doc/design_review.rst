@@ -2,7 +2,9 @@ Design review
 =============
 
 The review findings R1 to R14 were raised against the plan before design work began, and a
-second reading of the plan added cases S1 to S5. Each row gives the failing case, its
+second reading of the plan added cases S1 to S5. The close sequence that settles S3 was
+then read by a reviewer who had only the requirements, *Melk-NTRX interface* and the
+specification, which added cases C1 to C15. Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it. Runs of the
 testbench are named by their plusargs (*Verification plan*). Since commit 306493b every run
 passes, and layout runs are named as in ``runs/``.
@@ -129,9 +131,13 @@ passes, and layout runs are named as in ``runs/``.
      - Closing a connection with a grant outstanding leaked its buffer slot and listed
        TTAGs until reset.
      - medium
-     - Open. A close sequence (stop grants, wait for issued writes, free the slot and the
-       listed TTAGs with error records) is not built yet.
-     - none yet; listed as open
+     - A close sequence (*Melk-NTRX interface*, Closing a connection) stops grants, waits
+       for the host writes already issued, returns the cut grant's slot, ends every listed
+       write with a record of status 2 that frees its TTAG, clears the grant word and sends
+       a close record. A reopen waits for that record.
+     - ``test=cut_data`` (288 cut grants on ring 0 and 864 listed writes, more than its 256
+       slots and the 512 TTAGs), ``test=errors``, ``test=resets``, ``test=config``; the
+       message model's close configurations
    * - S4
      - A descriptor for a full ring at the head of the post skid blocked posts to the other
        ring, which then starved.
@@ -148,3 +154,107 @@ passes, and layout runs are named as in ``runs/``.
        own WLAST.
      - ``test=resets`` (``rst_n`` with AW pending, W pending and mid-burst, AXI rules
        checked)
+   * - C1
+     - The cut grant's last partial beat could still sit in a write-combining entry when
+       the slot returned, so a later post could reuse a buffer that was still written.
+     - high
+     - The close marker travels through the verdict queue as a grant end without data,
+       so the combiner flushes the grant's entry and the marker comes back only after
+       every burst ahead of it has its response.
+     - ``test=cut_data`` (grants cut after 256 bytes, every host write checked against
+       its buffer)
+   * - C2
+     - A reopening BUDGET write waiting in the request skid blocked the last request of
+       the close behind it, and the stream hung.
+     - high
+     - The clear takes stage A on a port of its own, ahead of the skid, and a held
+       reopen lets every other request pass it.
+     - message model (``SKID_PASSES_REOPEN`` counterexample); ``test=config`` (G3 and
+       the reopen cases of *Grant protocol models*)
+   * - C3
+     - A list of one write, or a head waiting to leave its list, could be walked twice
+       or not at all, which frees a TTAG twice or leaks it.
+     - high
+     - The grant word keeps a listed bit and the leave flag. The marker names the first
+       write to end, and a head that waits to leave frees itself with its own record.
+     - message model (``WALK_READS_LINK_FIRST`` counterexample); ``test=cut_data`` (512
+       writes on ring 1 must all get a TTAG after the rounds)
+   * - C4
+     - The 600-cycle bound on a close did not say what it assumed.
+     - medium
+     - The bound holds while ``cpl_ready`` is high and no other close walks meanwhile.
+       Walks run one at a time. Many closes at once can take longer for the last of
+       them, which is listed as open in *Protocol part*.
+     - every run (close record within 600 cycles of its last response); unit run
+       ``close_long`` (520 cycles for 512 writes)
+   * - C5
+     - The place of a status-2 record of a write that arrives during a close was not
+       defined.
+     - medium
+     - Stated: such a record has no fixed place among the close's records and may follow
+       the close record.
+     - the reference model accepts it anywhere after the write's entry
+   * - C6
+     - Which status the cut grant's record carries when its data also met a digest or
+       host write error was not defined.
+     - medium
+     - Stated: the cut grant's record is always status 2.
+     - the reference model's rule only. No run cuts a grant whose data met a digest or host
+       write error
+   * - C7
+     - A BUDGET write or fatal error could overtake a write capsule ahead of it on the
+       stream, since writes reach the pipeline through the capsule queue.
+     - medium
+     - Both wait until every write sent to the scheduler has its TTAG answer. A write
+       whose capsule is ahead of a failing PDU can still come after the close and then
+       gets its status-2 record at once.
+     - ``test=errors`` (DATAO error followed by a write capsule in its transfer)
+   * - C8
+     - A controller that held ``cpl_ready`` or ``r2t_ready`` until ``rx_`` or ``sq_``
+       moved could deadlock against a reopen that waits.
+     - medium
+     - Integration rule: ``cpl_ready`` and ``r2t_ready`` never wait for progress on
+       ``rx_`` or ``sq_``.
+     - *Integration notes*, section Controller; ``test=backpressure``
+   * - C9
+     - The close and reopen had not been model-checked against data and grants.
+     - medium
+     - The grant-protocol message model gained close and reopen, with and without
+       faults, at the smallest size at which they collide with data and grants.
+     - ``make model`` (configurations with close, and four counterexamples each turned
+       into a bench case)
+   * - C10
+     - An R2T already queued for ``r2t_`` when the close arrives had no stated outcome.
+     - low
+     - Stated: it still leaves, and the data sent against it draws terminations of code
+       7.
+     - ``test=errors`` (close racing a header of the same connection)
+   * - C11
+     - A close with nothing outstanding seemed to end at once, but its marker waits
+       behind the host writes of other connections.
+     - low
+     - Stated in *Melk-NTRX interface*.
+     - ``test=cut_data`` (close with nothing outstanding sends only its close record)
+   * - C12
+     - The close record's fields other than connection, status and last were not given.
+     - low
+     - Stated: TTAG, buffer ID, bytes and CCCID are zero.
+     - every run (records checked field by field)
+   * - C13
+     - Code 7 was described for a closed connection only.
+     - low
+     - Code 7 covers a connection closed or closing.
+     - ``test=errors``, ``test=cut_data``
+   * - C14
+     - A write on a closing connection with the free TTAG list empty, or longer than 256
+       KB, had no stated outcome.
+     - low
+     - Such a write is forwarded without a TTAG (kind 1, as on an open connection) and
+       gets no record.
+     - the reference model's rule only. No run sends such a write to a closing connection
+   * - C15
+     - The contention list of the seven-cycle latency did not name the work of a close.
+     - low
+     - The list names the steps of a close (marker pass, walk and clear) beside records
+       and configuration writes.
+     - ``test=latency`` (no close runs during it)
