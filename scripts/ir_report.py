@@ -261,6 +261,8 @@ def main():
     run = f"run {args.run}" if args.run else "the layout"
 
     lines = ["Static IR drop", "--------------", ""]
+    lines += textwrap.wrap(f"Written by scripts/ir_report.py (make ir-report) from the sign-off's voltage files of {run}.",
+                           95) + [""]
     lines += textwrap.wrap(
         f"These are the drops of each rail of {run} under the power virus, read from the sign-off's voltage "
         f"files, with the {len(macros)} macros placed as in the final DEF. Static drop is linear in the cell "
