@@ -124,9 +124,30 @@ otherwise.
      - 0
      - 13,692
      - 74,556 / 86,186
+   * - p9k
+     - 42f866c
+     - GDS, sign-off power and IR
+     - +26.9 (sign-off)
+     - 0
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 74,556 / not recorded
+   * - p10
+     - 99d5389
+     - GDS, whole sign-off (release run)
+     - +31.5 (sign-off)
+     - 0
+     - +3.3
+     - 5 tracks
+     - 0
+     - 13,970
+     - 76,604 / 87,932
 
 Records: *First placement of the full design* (p0 and p1), *Write-combining entries set to
-four* (p2 and p4), *First trial through routing* (p3), *Clean route to GDS* (p5) and *Whole
-sign-off on the frozen RTL* (p7, p8 and p9). p6 routed, but its SRAM clock taps hung
+four* (p2 and p4), *First trial through routing* (p3), *Clean route to GDS* (p5), *Whole
+sign-off on the frozen RTL* (p7, p8 and p9), *Tree buffers kept out of the hot spots* (p9k)
+and *Release 1.0* (p10). p6 routed, but its SRAM clock taps hung
 macro clocks behind clock gates, so it was not judged (see *Clean route to GDS*, section
 Rerun from synthesis).
