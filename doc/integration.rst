@@ -46,24 +46,25 @@ with 30 ps of setup and 8 ps of hold uncertainty on the clock.
 
 Port budgets in *Melk-NTRX interface* count from the mean clock arrival at the block's
 registers, not from the ``clk`` pin. The top must therefore add the block's insertion delay
-when it balances its own tree. In run p9 the sign-off measured:
+when it balances its own tree. In run p10, the release run (commit 99d5389), the sign-off
+measured:
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - figure
-     - run p9
+     - run p10
    * - insertion delay, mean arrival at the registers, SS
-     - 281 ps
+     - 294 ps
    * - same, TT and FF
-     - 208 ps and 168 ps
+     - 219 ps and 178 ps
    * - register clock skew, SS
-     - 35.6 ps
+     - 34.7 ps
    * - port registers from the mean arrival
-     - within 11.9 ps
+     - within 12.3 ps
    * - slew at the register clock pins
-     - 31.8 ps
+     - 30.3 ps
 
 The timing models give the same arrivals as clock-tree arcs (Views, Timing models).
 
@@ -138,7 +139,7 @@ Scan
 ----
 
 Scan uses 16 chains from ``scan_in[i]`` to ``scan_out[i]``, with ``scan_en`` high and the
-scan clock on ``clk`` at up to 200 MHz. In run p9 the chains hold 1,127 or 1,128 flops each
+scan clock on ``clk`` at up to 200 MHz. In run p10 the chains hold 1,149 or 1,150 flops each
 and pass their input to their output uninverted, so a flush takes the longest chain plus the
 pattern length. ``scan_en`` must be low in functional operation, and the sign-off times the
 shift mode with it high. The chain order is written by the layout flow (``scan_chains.txt``)
@@ -151,8 +152,8 @@ Memory BIST is requested by holding ``bist_en`` high in the last cycle of ``rst_
 the reset the engine runs March C- on all twelve SRAMs with every handshake held low, which
 takes at most 3,000 cycles (2,567 from the release of the reset to ``bist_done`` in the
 memory unit bench), then raises ``bist_done`` and shows the result on ``bist_fail``, and then
-initializes and opens its ports as after a plain reset (2,611 cycles after the release). Both outputs keep their
-value until the next reset, and are low after a reset without BIST.
+initializes and opens its ports as after a plain reset (2,828 cycles after the release). Both
+outputs keep their value until the next reset, and are low after a reset without BIST.
 
 Power and IR drop
 -----------------
@@ -205,7 +206,7 @@ as SAIF, and every port of ``ntrx`` as VCD from reset to the window's end, for r
 the top. The VCD starts at time 0 because the block must be reset and configured before
 the window, and its timescale is 1 ps.
 
-The sign-off of run p9 (commit 42f866c) gives, at the typical corner:
+The sign-off of run p10 (commit 99d5389) gives, at the typical corner:
 
 .. list-table::
    :header-rows: 1
@@ -215,27 +216,27 @@ The sign-off of run p9 (commit 42f866c) gives, at the typical corner:
      - virus power
      - 1.25 times
    * - block
-     - 69.1 mW
-     - 86.4 mW
+     - 69.6 mW
+     - 87.0 mW
    * - 12 SRAM macros
-     - 40.0 mW
-     - 50.0 mW
+     - 39.6 mW
+     - 49.5 mW
    * - standard cells
-     - 29.2 mW
-     - 36.5 mW
+     - 30.0 mW
+     - 37.5 mW
    * - current a rail
-     - 98.8 mA
-     - 123.5 mA
+     - 99.4 mA
+     - 124.3 mA
    * - current a bump
-     - 8.2 mA
-     - 10.3 mA
+     - 8.3 mA
+     - 10.4 mA
 
 The activity comes from a simulation without cell delays, so glitch power is left out.
 
 Drop at 1.25 times
 ~~~~~~~~~~~~~~~~~~
 
-We scaled the sign-off's drop of run p9 by 1.25 (``make ir-report``, which also draws the
+We scaled the sign-off's drop of run p10 by 1.25 (``make ir-report``, which also draws the
 maps and lists the ten worst points of each rail):
 
 .. list-table::
@@ -248,8 +249,8 @@ maps and lists the ten worst points of each rail):
      - limit
      - worst point
    * - VDD
-     - 13.4 mV (1.92%)
-     - 16.8 mV (2.40%)
+     - 13.5 mV (1.93%)
+     - 16.9 mV (2.41%)
      - 21.0 mV (3%)
      - grant register file ``g_grant[1]``
    * - VSS
@@ -258,7 +259,7 @@ maps and lists the ten worst points of each rail):
      - 21.0 mV (3%)
      - grant register file ``g_grant[0]``
 
-Both rails are worst at the grant register files. The next VSS hot spot, 7.7 mV (1.10%) at
+Both rails are worst at the grant register files. The next VSS hot spot, 8.1 mV (1.16%) at
 1.25 times, is at the receive inputs on the west edge.
 
 Estimates
@@ -266,7 +267,7 @@ Estimates
 
 The SRAM views are typical-only black boxes. Their Liberty files give a clock-pin energy,
 leakage and 0.013 pJ a toggle on the other inputs, and nothing for the array itself, so the
-macros' 40.0 mW, the block's total and every drop above are estimates. The clock pin is
+macros' 39.6 mW, the block's total and every drop above are estimates. The clock pin is
 charged 1.345 pJ on each edge, rising and falling, whether the macro is accessed or not,
 which is 2.69 mW a clock pin at 1 GHz. A single-port SRAM, with one clock pin, thus draws
 about 2.8 mW with its leakage even when idle.
@@ -284,7 +285,7 @@ Views
 -----
 
 The block is handed to the DPU top as the views below, built by ``make handoff`` from the
-signed-off layout and the sign-off's own extraction. Each view is read back into the router
+layout of run p10 and the sign-off's own extraction. Each view is read back into the router
 as it is built, and the target stops on any error or unexpected warning. The folder also
 holds ``summary.txt`` (size, pins and corners of each view) and ``SHA256SUMS``.
 
@@ -299,10 +300,10 @@ holds ``summary.txt`` (size, pins and corners of each view) and ``SHA256SUMS``.
      - the merged and filled layout that sign-off judged, 274.860 x 184.680 um
      - the top's GDS merge
    * - ``ntrx.v``
-     - routed netlist, 86,198 cells, without fill and tap cells
+     - routed netlist, 87,944 cells, without fill and tap cells
      - simulation and timing at the top
    * - ``ntrx_pg.v``
-     - routed netlist, 692,315 cells with fill and taps, every supply pin on ``VDD`` or ``VSS``
+     - routed netlist, 684,610 cells with fill and taps, every supply pin on ``VDD`` or ``VSS``
      - the top's LVS
    * - ``ntrx.lef``
      - abstract, 274.860 x 184.680 um, 1,584 pins
@@ -311,7 +312,7 @@ holds ``summary.txt`` (size, pins and corners of each view) and ``SHA256SUMS``.
      - timing models for modes func, shift and bist at SS, TT and FF, 1,582 pins each
      - timing at the top
    * - ``spef/ntrx_CORNER.spef.gz``
-     - routed parasitics at SS, TT and FF, 88,935 nets
+     - routed parasitics at SS, TT and FF, 90,652 nets
      - flat timing of the block at the top
    * - ``sdc/ntrx_MODE.sdc``
      - constraints of modes func, shift and bist
@@ -361,7 +362,7 @@ slews, so the top times its own drivers into the block's pins.
 
 The models include the sign-off derates (5% on cells and nets, 10% on the SRAMs), late for
 the setup arcs and early for the hold arcs. They include no clock uncertainty, except in the
-minimum period (951 ps at SS). The top must add 30 ps of setup and 8 ps of hold uncertainty
+minimum period (969 ps at SS). The top must add 30 ps of setup and 8 ps of hold uncertainty
 on ``core_clk`` itself.
 
 With these arcs the port budgets of *Melk-NTRX interface* read as follows. An input meets its
@@ -370,15 +371,17 @@ in the period, and when it changes no earlier than the hold arc plus 8 ps. The b
 from the mean clock arrival at the registers, which the top sees in the clock tree arcs and
 in the table of latencies below. Sign-off adds a BUFx4 driver at every input, which the
 model leaves to the top's own driver. At ``cpl_ready`` at SS, for example, sign-off leaves
-66.6 ps of setup slack on the 500 ps budget, and the model's arc leaves 79.2 ps for the same
+64.5 ps of setup slack on the 500 ps budget, and the model's arc leaves 74.8 ps for the same
 arrival with a sharp edge. The difference is about the driver's delay.
 
 Each model has setup and hold arcs on 418 inputs and clock-to-output arcs on 1,056 outputs.
 The held inputs (``scan_en``, ``bist_en``), the unread reserved bits of ``desc_data`` and
 ``host_bid`` have no arc, nor have the 65 outputs that the interface holds constant. Every
 mode holds ``scan_en`` and ``bist_en``, only at other values, and the models came out alike:
-the bist models equal the func ones, and the shift models differ only in the minimum period,
-by less than 0.001 ps. The top times shift with its own 5 ns scan clock on the same arcs.
+the bist models equal the func ones. The shift models differ from them by less than 0.001 ps
+in the minimum period, and by 0.01 ps, the last written digit, in one entry of the ``clk``
+pulse width at TT and a few entries of the ``rx_tdata[69]`` setup arc at FF. The top times
+shift with its own 5 ns scan clock on the same arcs.
 
 The register that the port budgets count from sees the clock edge at these times after the
 ``clk`` pin:
@@ -390,22 +393,22 @@ The register that the port budgets count from sees the clock edge at these times
      - early
      - late
    * - SS
-     - 228.4 ps
-     - 265.2 ps
+     - 265.3 ps
+     - 304.5 ps
    * - TT
-     - 170.6 ps
-     - 200.2 ps
+     - 195.8 ps
+     - 225.3 ps
    * - FF
-     - 142.4 ps
-     - 166.6 ps
+     - 157.8 ps
+     - 182.8 ps
 
 Parasitics
 ~~~~~~~~~~
 
 The SPEF files are the sign-off's own extraction, with its via resistances, copied and
 compressed. ASAP7 has one set of extraction rules, so the three corners' files hold the same
-parasitics. Drivers without a load (unread inputs and unused adder outputs, 1,127 in all)
-have no parasitics. Every other net of ``ntrx.v`` is annotated.
+parasitics. Drivers without a load (unread inputs, unused adder outputs and 16 buffers with
+an open output, 1,274 in all) have no parasitics. Every other net of ``ntrx.v`` is annotated.
 
 Constraints
 ~~~~~~~~~~~
@@ -419,8 +422,8 @@ read. The sign-off constraints count the delays from a reference register, and t
 credits the pessimism of the clock path that the reference shares with the port's registers.
 The standalone delays include that credit port by port. We check the result by timing the
 netlist with its parasitics under both sets of constraints: every port's worst setup and
-hold slack agrees within 0.001 ps in every mode and corner. The credit is 5.3 ps on most
-outputs at SS and up to 29.6 ps on a few.
+hold slack agrees within 0.001 ps in every mode and corner. At SS the setup credit is
+7.8 ps on 538 outputs, 13.9 ps on 150 and 20.1 ps on the other 368, and the inputs get none.
 
 Reading the views
 ~~~~~~~~~~~~~~~~~
