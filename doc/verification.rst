@@ -216,7 +216,8 @@ added last. The directed cases of *Grant protocol cases* run inside them (see be
        with grants cut (see Close sequence).
    * - resets
      - ``+test=resets +seed=1`` and random start state
-     - G1 on each ring first. Then ``rst_n`` mid-transfer with a buffer posted into it, with AW
+     - G1 on each ring first, then ring 1 with every second slot of one half free (see
+       Mutants). Then ``rst_n`` mid-transfer with a buffer posted into it, with AW
        on offer, with W on offer and mid-burst with the controller ports stalled, ``por_n``
        alone, both together, a close under way at ``rst_n`` and at ``por_n``, back-to-back
        resets, each 16 cycles. Every reset is followed by closes in the first open cycle.
@@ -540,7 +541,10 @@ The sign-off's mutant check (``signoff help function``, section mutants) draws 3
 all modules and 20 in control logic, and the bench must catch 26 and 14 of them. At RTL freeze
 it caught 26 and 19, with five survivors. We answered four of them with cases added to existing
 runs, which keeps the bench at twelve runs. The fifth only moves outputs by a cycle where
-*Melk-NTRX interface* sets no time limit, and it stays a survivor.
+*Melk-NTRX interface* sets no time limit, and it stays a survivor. The release run p10, on the
+RTL with the close sequence, drew mutant 106 in control logic, which survived there, and a case
+added to the resets run after it now answers it. Its number, and the line of mutant 0, are
+those of p10. The other rows keep the numbers of the run at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -551,7 +555,7 @@ runs, which keeps the bench at twelve runs. The fifth only moves outputs by a cy
      - caught by
      - case
    * - 0
-     - ``ntrx_solicit_tracker.sv`` line 383: the connection compare of stage D stuck at 1 in
+     - ``ntrx_solicit_tracker.sv`` line 422: the connection compare of stage D stuck at 1 in
        ``later_next`` of the tracker's request skid
      - none
      - survivor
@@ -575,6 +579,11 @@ runs, which keeps the bench at twelve runs. The fifth only moves outputs by a cy
        the scheduler's pass queue
      - rate_control
      - write lists behind BUDGET writes
+   * - 106
+     - ``ntrx_desc_rings.sv`` line 160: ``any`` of the group search stuck at 0 after the step
+       of group 8, in ``found_same`` of ring 1's pool
+     - resets
+     - free slots in the upper half of ring 1
 
 Every case passes on the RTL and fails with its mutant when the mutant's run is repeated with
 the new bench. The mutant check then catches 29 of 30 and 20 of 20. The runs stay under 40 s
@@ -644,6 +653,30 @@ is empty, so their lists grow to nine writes and every write from the third on s
 pass. A configuration transfer of 24 BUDGET writes of other connections follows every twelve
 capsules, and buffers are posted after the last capsule. With the mutant links are lost, and
 the R2Ts then name writes out of list order.
+
+Free slots in the upper half of ring 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ring reserves its next slot from the other macro and falls back to the same macro only when
+the other has no free slot of the ring. Each search looks for the first group of sixteen with a
+free slot. With mutant 106 the fallback search of ring 1 loses the hits of groups 8 to 15, so
+it finds nothing when the free slots of that macro all lie in the upper half of the ring. The
+ring then keeps no reserved slot, and the descriptor at the head of the post skid waits until a
+slot on the other macro or in the lower half is freed. Filling a ring from empty never needs
+the fallback, and no earlier case left the free slots of a ring on one macro and in its upper
+half.
+
+After G1, ring 1 is filled from empty to 256 buffers. 128 writes of 64 bytes use the older
+half, their records free it, and 128 more posts fill the ring again. The twelve buffers at the
+head then go to twelve connections in turn. The grants on the first, third and every other
+one of them stay open, while those between them complete, so six slots of one macro in the
+upper half are free and every other slot is held. The ring must then take four posts under
+``desc_space`` and two more without it, after which ``desc_space[1]`` must be low. The open
+grants are then answered and a reset empties the ring. With the mutant the third post waits
+under ``desc_space`` and the run fails with::
+
+  ERROR 5722500 cycle 5723: descriptor for ring 1 offered under desc_space waits 5 cycles (0 and 252 slots held)
+  ERROR 5920000 cycle 5920: ring 1 took 2 of 6 posts into its freed slots
 
 Survivor
 ~~~~~~~~

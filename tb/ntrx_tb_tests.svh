@@ -1123,6 +1123,89 @@
     apply_reset(1, 0, 16);
   endtask
 
+  // Ring 1 is filled from empty, the older half of its buffers is used by short writes, and
+  // the ring is filled again. Of the next twelve buffers, those granted first, third and so on
+  // stay held by open grants while the ones between them complete, so the only free slots are
+  // those of every second buffer in the younger half of the first fill. The ring must take six
+  // posts into them, four of them under desc_space. A reset ends the case.
+  task automatic alternate_records();
+    localparam int PAIRS = 6;
+    bit [127:0] held_r2t [PAIRS];
+    int held_conn;
+    int freed_conn;
+    int records;
+    int fill;
+    int taken;
+    longint stop;
+    desc_follow = 0;
+    for (int k = 0; k < 16; k++) stim.config_conn(1 + 2 * k, 1, 0, 0);
+    stim.config_send();
+
+    // first fill, then its older half granted and recorded
+    stop = cycle + 2000;
+    while ((stim.post_queue[1].size() > 0 || desc_offering) && cycle < stop) wait_cycles(1);
+    wait_cycles(4);
+    fill = RING_SLOTS - model.ring_held[1];
+    taken = posts_taken;
+    for (int i = 0; i < fill; i++) stim.post_buffer(1, 4096);
+    stop = cycle + RING_SLOTS + 2000;
+    while (posts_taken - taken < fill && cycle < stop) wait_cycles(1);
+    for (int i = 0; i < RING_SLOTS / 2; i++) void'(stim.send_write(1 + 2 * (i % 16), 64));
+    wait_idle(20000);
+
+    // second fill
+    taken = posts_taken;
+    for (int i = 0; i < RING_SLOTS / 2; i++) stim.post_buffer(1, 4096);
+    stop = cycle + RING_SLOTS + 2000;
+    while (posts_taken - taken < RING_SLOTS / 2 && cycle < stop) wait_cycles(1);
+    wait_cycles(4);
+    if (model.ring_held[1] != RING_SLOTS || desc_space[1] !== 1'b0) begin
+      fail($sformatf("ring 1 fill holds %0d slots with desc_space[1] %b", model.ring_held[1], desc_space[1]));
+    end
+
+    // every second grant held open
+    for (int k = 0; k < PAIRS; k++) begin
+      held_conn = 1 + 4 * k;
+      freed_conn = 3 + 4 * k;
+      peer_manual[held_conn] = 1;
+      void'(stim.send_write(held_conn, 64));
+      wait_r2t(held_r2t[k], 4000);
+      if (held_r2t[k][15:8] != held_conn) fail($sformatf("ring 1 grant %0d went to conn %0d", 2 * k, held_r2t[k][15:8]));
+      records = conn_records[freed_conn];
+      void'(stim.send_write(freed_conn, 64));
+      stop = cycle + 4000;
+      while (conn_records[freed_conn] == records && cycle < stop) wait_cycles(1);
+      if (conn_records[freed_conn] == records) fail($sformatf("no record for conn %0d on ring 1", freed_conn));
+    end
+    wait_cycles(4);
+    if (desc_space[1] !== 1'b1) fail($sformatf("desc_space[1] low with %0d slots of ring 1 held", model.ring_held[1]));
+
+    // posts into the freed slots
+    desc_follow = 1;
+    taken = posts_taken;
+    for (int i = 0; i < PAIRS - 2; i++) stim.post_buffer(1, 4096);
+    stop = cycle + 200;
+    while (posts_taken - taken < PAIRS - 2 && cycle < stop) wait_cycles(1);
+    wait_cycles(4);
+    desc_follow = 0;
+    for (int i = 0; i < 2; i++) stim.post_buffer(1, 4096);
+    while (posts_taken - taken < PAIRS && cycle < stop) wait_cycles(1);
+    if (posts_taken - taken != PAIRS) begin
+      fail($sformatf("ring 1 took %0d of %0d posts into its freed slots", posts_taken - taken, PAIRS));
+    end
+    wait_cycles(4);
+    if (desc_space[1] !== 1'b0) fail("desc_space[1] high with every slot of ring 1 held again");
+
+    // the open grants end, and the reset empties the ring
+    for (int k = 0; k < PAIRS; k++) begin
+      stim.peer_answer(held_r2t[k]);
+      peer_manual[1 + 4 * k] = 0;
+    end
+    wait_idle(20000);
+    desc_follow = 1;
+    apply_reset(1, 0, 16);
+  endtask
+
   // A close that waits for the responses of data that passed before it, ended by a reset. No
   // record of it may come.
   task automatic close_then_reset(int conn, bit engine, bit power);
@@ -1164,6 +1247,7 @@
     wait_until_run();
     slot_reuse(0);
     slot_reuse(1);
+    alternate_records();
     recover_and_check(240);
 
     // rst_n in the middle of a receive transfer, with an access queued for the first cycle
