@@ -1396,14 +1396,8 @@ package ntrx_ref_pkg;
         c.return_cycle.push_back(cycle);
         c.return_units.push_back(g.units);
       end
-      if (g.buffer.epoch == epoch) ring_held[g.buffer.ring]--;
       record_buffer = g.buffer;
-      foreach (live_grants[i]) begin
-        if (live_grants[i] == g) begin
-          live_grants.delete(i);
-          break;
-        end
-      end
+      release_buffer(g);
       if (g.r2to + g.r2tl == g.cmd.length) free_command(g.cmd);
     endfunction
 
@@ -1449,14 +1443,8 @@ package ntrx_ref_pkg;
       if (first_cut) begin
         ntrx_grant g;
         g = k.cut;
-        if (g.buffer.epoch == epoch) ring_held[g.buffer.ring]--;
         record_buffer = g.buffer;
-        foreach (live_grants[i]) begin
-          if (live_grants[i] == g) begin
-            live_grants.delete(i);
-            break;
-          end
-        end
+        release_buffer(g);
         foreach (conns[k.conn].grants[i]) begin
           if (conns[k.conn].grants[i] == g) begin
             conns[k.conn].grants.delete(i);
@@ -1512,6 +1500,17 @@ package ntrx_ref_pkg;
       if (k.last_response() > start) start = k.last_response();
       if (cpl_stalls == k.stall_mark && (!k.by_error || k.term_seen) && cycle > start + CLOSE_CYCLES) begin
         fail($sformatf("close record conn %0d %0d cycles after the close or its last response", conn, cycle - start));
+      end
+    endfunction
+
+    // The grant's buffer slot is free again, unless a reset has emptied the ring since.
+    function void release_buffer(ntrx_grant g);
+      if (g.buffer.epoch == epoch) ring_held[g.buffer.ring]--;
+      foreach (live_grants[i]) begin
+        if (live_grants[i] == g) begin
+          live_grants.delete(i);
+          break;
+        end
       end
     endfunction
 
