@@ -75,7 +75,9 @@ the figure. *Melk-NTRX specification*, section R2T rate, gives the cause.
 
 Mutant 0 still survives (now at ``ntrx_solicit_tracker.sv`` line 422). Mutant 106, which sticks the group
 found in ring 1's slot search on the same macro, is a new survivor in control logic. Both
-bars are still met.
+bars are still met. A case added to the resets run after this run catches mutant 106 (it
+fails with the mutant in the check's own mutated design, and passes without it). The mutant
+check of CI on that commit (b9296d8) then caught 29 of 30 and 20 of 20.
 
 Drop
 ----
