@@ -496,17 +496,22 @@ flop to the next are repaired for hold at the functional period.
      - hold margin
    * - after the tree
      - port buffers, design rules, setup, hold
-     - 5 ps
+     - 9 ps
    * - global route
      - setup, hold, incremental global route
-     - 5 ps
+     - 9 ps
    * - ECO on the routed design
      - sizing and buffering only
-     - 5 ps
+     - 9 ps
 
-Hold repair pads only the ends that miss the margin. The ECO keeps 5 ps because the
-sign-off extracts the wires again and reads hold up to 3 ps worse than the flow does: in run
-p7 the flow gave a scan input +0.1 ps at FF and the sign-off -2.6 ps. The
+Hold repair pads only the ends that miss the margin. The margin is what the block keeps at
+sign-off plus the gap between the two extractions. The sign-off extracts the wires again and
+reads hold up to 3 ps worse than the flow does: in run p7 the flow gave a scan input +0.1 ps
+at FF and the sign-off -2.6 ps, and in run p10 the ECO left +5.1 ps and the sign-off read
++3.3 ps. Read flat into a top, a block's hold inside has been seen 4 to 6 ps worse than
+alone, because the top's clock reaches ``clk`` with its own slew and pessimism. So the block
+keeps 6 ps at sign-off, and the flow repairs to 9 ps from run p11 on (5 ps up to p10). In
+p10's routed layout 299 ends were under 8 ps and 1,011 under 10 ps at FF. The
 router's repair would also buffer resets, SRAM inputs and wires over macros against
 crosstalk, which no limit of this block asks for, so that is turned off in the tool's own
 settings (``tools/``), together with the padding of ends that already meet the margin.

@@ -26,11 +26,8 @@ set capacitance_violations [sta::max_capacitance_violation_count]
 puts [format "eco start: setup WNS %.1f ps, hold WNS %.1f ps, %d slew and %d capacitance violations" \
   $setup $hold $slew_violations $capacitance_violations]
 
-# The sign-off's own extraction reads hold up to 3 ps worse than this one (p7 gave +0.1 ps
-# here and -2.6 ps at sign-off on a scan input), so hold ends are padded to a margin.
-set eco_hold_margin 5.0
 set block [ord::get_db_block]
-if {$setup < 0 || $hold < $eco_hold_margin || $slew_violations > 0 || $capacitance_violations > 0} {
+if {$setup < 0 || $hold < $hold_margin || $slew_violations > 0 || $capacitance_violations > 0} {
   # CELLS AND PINS BEFORE
   set cells_before [dict create]
   foreach inst [$block getInsts] {
@@ -47,7 +44,7 @@ if {$setup < 0 || $hold < $eco_hold_margin || $slew_violations > 0 || $capacitan
   global_route -start_incremental
   repair_design
   repair_timing -setup -sequence {size buffer} -skip_last_gasp
-  repair_timing -hold -hold_margin $eco_hold_margin -sequence {size buffer} {*}$hold_repair_options
+  repair_timing -hold -hold_margin $hold_margin -sequence {size buffer} {*}$hold_repair_options
 
   # LEGALIZE THE CHANGED CELLS
   # Cells with their old master are locked, so that only new and resized ones move.

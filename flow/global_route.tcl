@@ -32,7 +32,7 @@ stage_report global_route
 
 # TIMING AT GLOBAL ROUTE
 repair_timing -setup -max_passes 4
-repair_timing -hold -hold_margin 5.0 -max_buffer_percent 2 {*}$hold_repair_options
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 {*}$hold_repair_options
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

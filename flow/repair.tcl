@@ -27,8 +27,7 @@ repair_design
 repair_timing -setup -max_passes 6
 
 # HOLD AT FF
-# The margin covers the gap between placement estimates and extracted wires.
-repair_timing -hold -hold_margin 5.0 -max_buffer_percent 10 {*}$hold_repair_options
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 {*}$hold_repair_options
 
 # LEGALIZATION
 detailed_placement

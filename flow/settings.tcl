@@ -132,6 +132,12 @@ set sram_clock_lead {
 }
 set sram_clock_tap_reach 80.0
 
+# TIMING REPAIR
+# Hold is repaired to this margin (ps) at FF in every stage. The sign-off's extraction reads
+# hold about 2 ps below the layout tool's, and a block read flat into the DPU top loses
+# another 4 to 6 ps to the top's clock, so the block keeps 6 ps of its own at sign-off.
+set hold_margin 9.0
+
 # LAYOUT TOOL
 # The layout tool may add settings of its own beyond OpenROAD's, named by NTRX_PNR_SETTINGS.
 # Every layout stage calls tool_settings once the design and constraints are read.
