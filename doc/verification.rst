@@ -455,9 +455,77 @@ TTAG and slot. They run inside existing runs, so the bench keeps twelve runs.
   wait for a record, an R2T or the end of the work is bounded to 3,000 cycles, so a hung
   engine fails the case with its name. The four add about 14,000 cycles to the run. Each
   case's order check was seen to fail once, on a copy of the bench whose expected order was
-  altered. The bounded waits, the limit of eight beats behind the reopen, the counts of the
-  other connection's R2Ts and records, and the count of 512 TTAGs have not yet been seen to
-  fail.
+  altered. Their other checks fail on the bad inputs below.
+
+Bad inputs of the close cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench-bad-inputs`` runs each own check of G3 and the message model cases on a bad
+input. It passes only when every run fails and its first error is the message of the check
+in question. The runs use test ``close_cases``, which runs G3 and the message model cases
+after a power-on reset without the rest of the config run, and ``+close_case`` names the task
+of a single case to run. Each run stops at its first error (``+error_limit=1``).
+
+The bad inputs are plusargs of the normal bench, except for the beat limit, which needs a
+faulty copy of the solicit tracker in a second build. The target makes the copy from the RTL
+with two edits, and stops if either edit does not change exactly one line. None of the
+plusargs is given by ``make bench``, and its twelve logs stay the same line for line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - check
+     - bad input
+     - first error
+   * - wait for a record or R2T (``wait_word``)
+     - Reopen behind the close with every host write response withheld from the case's first
+       close on (``+withhold_b=1``). A's grant never ends, and neither does the close.
+     - no ``close`` on conn 0 within 3,000 cycles
+   * - wait for the end of the work (``answer_until_done``)
+     - The same case with responses withheld from its second close on (``+withhold_b=2``),
+       that of the idle connection. D's first grant never sends its record.
+     - stalled, 2 items of work left after 3,000 cycles
+   * - eight beats, G3
+     - The tracker copy, whose stream is no longer held while a BUDGET write waits in its skid.
+       New writes wait there instead.
+     - 27 beats taken behind the reopen
+   * - eight beats, reopen behind the close
+     - The same copy.
+     - 225 beats taken behind the reopen
+   * - R2Ts of C on conn 1
+     - The monitor leaves C's first R2T out of the count (``+uncounted_r2t=1``).
+     - C got 1 R2T and 2 records
+   * - records of C on conn 1
+     - The monitor leaves C's first record out of the count (``+uncounted_record=1``).
+     - C got 2 R2Ts and 1 record
+   * - 512 TTAGs
+     - Walk of two writes, where a write of connection 17 takes a TTAG ahead of the 512 writes
+       and keeps it, as a TTAG that the walk failed to free would (``+held_ttag``).
+     - 1 of 512 writes found the TTAG list empty
+
+Every case failed as it should, with the first error given in the table. The target took
+2 min 27 s with the normal bench already built, almost all of it for the build of the copy,
+and 2.5 s once both builds were there.
+
+The copy holds new writes back because the hold alone is caught elsewhere first. Without the
+hold, the write behind the reopen reaches the connection while it is still closing and ends at
+once with status 2, and the scoreboard fails on that record half a cycle before G3 fails on
+its beats. Holding the writes keeps the order of the reopened connection, so that only the
+beat limits can see the fault. In the whole config run the copy fails those two checks and
+nothing else.
+
+The counts of C's R2Ts and records and the count of 512 TTAGs are not expected to be the first
+to see a faulty design, so their bad inputs change what the bench counts or sends, and the
+model still sees every R2T and record. An R2T or record of C that the engine loses or adds
+fails the scoreboard, or leaves work that stalls ``answer_until_done``, before the counts are
+compared. A TTAG that the engine fails to free makes a write untagged where the model expects
+a TTAG, which fails the sq entry check. We did not try either with a faulty design.
+
+Note that reopen during the close fails when it runs alone after the power-on reset. The
+posted buffer then reaches A before the close does, A's grant is cut, and B waits for a buffer
+until ``wait_word`` stalls. It passes in its place in the config run, and the bad inputs do
+not run it alone.
 
 Grant protocol cases
 --------------------
@@ -738,5 +806,7 @@ Running
 TEST=errors`` runs one. ``SEED=N`` and ``ARGS=+trace`` may be added. ``+trace`` prints every
 port transaction and each reset, ``+error_limit=N`` lets a run go on past its first ten errors,
 and ``+whole_grant`` answers each R2T with one PDU, to separate faults. Logs go to
-``logs/`` under ``BENCH_DIR`` (``build/bench`` unless set). ``make bench-files`` writes the
-source list that the four-state simulator reads, as described in ``tools/``.
+``logs/`` under ``BENCH_DIR`` (``build/bench`` unless set). ``make bench-bad-inputs`` builds
+the tracker copy under ``bad/`` there and runs the bad inputs of the close cases. ``make
+bench-files`` writes the source list that the four-state simulator reads, as described in
+``tools/``.

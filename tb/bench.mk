@@ -2,6 +2,7 @@
 #   make bench                     build once, run every run, stop with a list of failures
 #   make bench-one TEST=errors     one run; SEED=N and ARGS=+... add plusargs
 #   make bench-files               source list for the four-state simulator (see tools/)
+#   make bench-bad-inputs          the close cases' own checks, each made to fail once
 
 BENCH_DIR    ?= build/bench
 BENCH_JOBS   ?= 2
@@ -29,15 +30,20 @@ BENCH_ARGS_config       := +test=config +seed=13
 BENCH_ARGS_bist         := +test=bist
 BENCH_ARGS_bist_fault   := +test=bist_fault +fault=u_payload_ram2.u_macro
 
-.PHONY: bench bench-build bench-one bench-files bench-clean
+.PHONY: bench bench-build bench-one bench-files bench-clean bench-bad-inputs
 
 bench-build: $(BENCH_BIN)
 
-$(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) tb/ntrx_tb_tests.svh
-	@mkdir -p $(BENCH_DIR)
+# One build of the bench into folder $(1) from the RTL files $(2)
+define bench_verilate
+	@mkdir -p $(1)
 	verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  -Itb --top-module ntrx_tb -Mdir $(BENCH_DIR)/obj $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) \
-	  > $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; exit 1)
+	  -Itb --top-module ntrx_tb -Mdir $(1)/obj $(2) $(BENCH_MODELS) $(BENCH_FILES) \
+	  > $(1)/build.log 2>&1 || (tail -40 $(1)/build.log; exit 1)
+endef
+
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) tb/ntrx_tb_tests.svh
+	$(call bench_verilate,$(BENCH_DIR),$(BENCH_RTL))
 
 # A run passes only on a last line of BENCH PASS, whatever its exit code. The simulator's own
 # closing report, whose lines begin with "- ", is not read.
@@ -75,3 +81,63 @@ bench-files:
 
 bench-clean:
 	rm -rf $(BENCH_DIR)/obj $(BENCH_DIR)/logs
+
+# BAD INPUTS
+# Each own check of the close cases must fail once on a bad input, as the first error of its run
+# and with its own message. The runs stop at that error. Test close_cases runs G3 and the close
+# cases of the message model alone, and +close_case picks one of them.
+BENCH_BAD ?= $(BENCH_DIR)/bad
+BENCH_BAD_ARGS := +test=close_cases +seed=13 +error_limit=1 +period_ns=$(BENCH_PERIOD)
+
+define bench_expect_failure
+	@mkdir -p $(BENCH_BAD)
+	@$(2) $(BENCH_BAD_ARGS) > $(BENCH_BAD)/$(1).log 2>&1; \
+	if [ "$$(grep -v '^- ' $(BENCH_BAD)/$(1).log | tail -n 1)" = "BENCH PASS" ]; then \
+	  echo "bench bad input $(1): the run passed, see $(BENCH_BAD)/$(1).log"; exit 1; fi; \
+	first="$$(grep -m1 -e '^ERROR' -e '%Error' $(BENCH_BAD)/$(1).log)"; \
+	if echo "$$first" | grep -q -E '$(strip $(3))'; then \
+	  echo "bench bad input $(1): failed as it should: $${first#*: }"; \
+	else echo "bench bad input $(1): failed without '$(strip $(3))' first, see $(BENCH_BAD)/$(1).log"; exit 1; fi
+endef
+
+# FAULTY DESIGN COPY
+# The tracker without the hold of the stream while a BUDGET write waits in its skid, so that
+# the stream flows on behind a reopen that waits for the close record. New writes wait instead,
+# which keeps the reopened connection's order, so that only the beat limits see the fault.
+# Without that second change a write behind the reopen meets the closing connection, and the
+# scoreboard fails on its record half a cycle before the beat limit does.
+BENCH_HOLD := $(BENCH_BAD)/no_hold
+BENCH_HOLD_RTL := $(patsubst rtl/ntrx_solicit_tracker.sv,$(BENCH_HOLD)/ntrx_solicit_tracker.sv,$(BENCH_RTL))
+BENCH_HOLD_BIN := $(BENCH_HOLD)/obj/Vntrx_tb
+BENCH_HOLD_EDITS := 's/ | cfg_budget_ready | skid_holds_config$$/ | cfg_budget_ready/' \
+  's/(skid_holds_write | write_in_flight));$$/(skid_holds_write | write_in_flight | skid_holds_config));/'
+
+$(BENCH_HOLD)/ntrx_solicit_tracker.sv: rtl/ntrx_solicit_tracker.sv
+	@mkdir -p $(@D)
+	cp $< $@
+	@for edit in $(BENCH_HOLD_EDITS); do \
+	  sed -e "$$edit" $@ > $@.new; \
+	  if [ "$$(diff $@ $@.new | grep -c '^>')" != 1 ]; then \
+	    rm -f $@ $@.new; echo "bench bad inputs: $$edit does not change exactly one line of $<"; exit 1; fi; \
+	  mv $@.new $@; \
+	done
+
+$(BENCH_HOLD_BIN): $(BENCH_HOLD_RTL) $(BENCH_MODELS) $(BENCH_FILES) tb/ntrx_tb_tests.svh
+	$(call bench_verilate,$(BENCH_HOLD),$(BENCH_HOLD_RTL))
+
+bench-bad-inputs: $(BENCH_BIN) $(BENCH_HOLD_BIN)
+	$(call bench_expect_failure,wait_word,$(BENCH_BIN) +close_case=reopen_behind_close +withhold_b=1, \
+	  reopen behind the close: stalled.* no "close" on conn 0)
+	$(call bench_expect_failure,answer_until_done,$(BENCH_BIN) +close_case=reopen_behind_close +withhold_b=2, \
+	  reopen behind the close: stalled.* [0-9]+ items of work left)
+	$(call bench_expect_failure,hold_g3,$(BENCH_HOLD_BIN) +close_case=reopen_before_close_record, \
+	  G3: [0-9]+ beats taken behind the reopen)
+	$(call bench_expect_failure,hold_reopen,$(BENCH_HOLD_BIN) +close_case=reopen_behind_close, \
+	  reopen behind the close: [0-9]+ beats taken behind the reopen)
+	$(call bench_expect_failure,other_r2ts,$(BENCH_BIN) +close_case=reopen_behind_close +uncounted_r2t=1, \
+	  C on conn 1 got 1 R2Ts and 2 records)
+	$(call bench_expect_failure,other_records,$(BENCH_BIN) +close_case=reopen_behind_close +uncounted_record=1, \
+	  C on conn 1 got 2 R2Ts and 1 records)
+	$(call bench_expect_failure,ttags,$(BENCH_BIN) +close_case=walk_of_two_writes +held_ttag, \
+	  walk of two writes: 1 of 512 writes found the TTAG list empty)
+	@echo "bench bad inputs: every check failed as it should"

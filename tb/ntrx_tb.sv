@@ -178,6 +178,8 @@ module ntrx_tb;
   int           records_taken;
   int           conn_r2ts [256];
   int           conn_records [256];
+  int           uncounted_r2t_conn;      // its next R2T reaches the model but not conn_r2ts, -1 for none
+  int           uncounted_record_conn;   // its next record reaches the model but not conn_records
   int           watch_conn;              // its records and R2Ts go to watch_log, -1 for none
   string        watch_log [$];
 
@@ -631,7 +633,8 @@ module ntrx_tb;
     cpl_prev_data = cpl_data;
     if (take && ever_reset) begin
       records_taken++;
-      conn_records[cpl_data[7:0]]++;
+      if (cpl_data[7:0] == uncounted_record_conn) uncounted_record_conn = -1;
+      else conn_records[cpl_data[7:0]]++;
       if ($isunknown(cpl_data)) fail($sformatf("record with unknown bits %h", cpl_data));
       if (trace) $display("TRACE %0d CPL conn %0d ttag %0d status %0d last %0d buffer %0d bytes %0d cccid %0d (%h)", cycle,
                           cpl_data[7:0], cpl_data[16:8], cpl_data[19:17], cpl_data[20], cpl_data[29:21],
@@ -681,7 +684,8 @@ module ntrx_tb;
       model.r2t(r2t_data, window);
       if (measure_r2t && r2t_data[7:0] == 0) r2t_take_log.push_back(cycle);
       if (r2t_data[7:0] == 0) begin
-        conn_r2ts[conn]++;
+        if (conn == uncounted_r2t_conn) uncounted_r2t_conn = -1;
+        else conn_r2ts[conn]++;
         if (peer_manual[conn]) begin
           r2t_seen.push_back(r2t_data);
         end else begin
@@ -1234,6 +1238,9 @@ module ntrx_tb;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace = $test$plusargs("trace");
+    // bad inputs of the count checks
+    if (!$value$plusargs("uncounted_r2t=%d", uncounted_r2t_conn)) uncounted_r2t_conn = -1;
+    if (!$value$plusargs("uncounted_record=%d", uncounted_record_conn)) uncounted_record_conn = -1;
     if (!$value$plusargs("error_limit=%d", model.error_limit)) model.error_limit = 10;
     void'($urandom(seed));
     stim.next_cccid = $urandom_range(40000, 0);

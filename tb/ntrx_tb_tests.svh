@@ -1824,6 +1824,7 @@
   localparam int unsigned CASE_PDU    = 8192;
   localparam int CASE_STALL      = 3000;    // longest wait for a record, an R2T or an idle bench
   localparam int CASE_REOPEN_R2T = 64;      // capsule of a reopened connection to its first R2T
+  localparam int CASE_WITHHELD   = 1 << 30; // write response latency that outlasts any run
 
   function automatic string words(string list [$]);
     string text;
@@ -1907,9 +1908,19 @@
     return t;
   endfunction
 
-  // BUDGET 0, or BUDGET 0 and BUDGET 1 in one configuration transfer
+  // BUDGET 0, or BUDGET 0 and BUDGET 1 in one configuration transfer. As a bad input,
+  // +withhold_b=N withholds every host write response from the N-th of them on, which hangs
+  // the engine.
+  int close_transfers;
+
   function automatic ntrx_transfer close_transfer(int conn, bit reopen);
     ntrx_transfer t;
+    int withhold;
+    close_transfers++;
+    if ($value$plusargs("withhold_b=%d", withhold) && close_transfers >= withhold) begin
+      b_latency_min = CASE_WITHHELD;
+      b_latency_max = CASE_WITHHELD;
+    end
     t = new(0, 1);
     t.add_register(conn, 0);
     if (reopen) t.add_register(conn, 1);
@@ -2055,6 +2066,8 @@
   // Walk of two writes: a close with two writes listed and no grant. Then 512 writes must each
   // find a TTAG, which they do only if the walk freed both. They go to eight connections of
   // ring 1 in turn, because appends to one list come only every 13 cycles.
+  // With +held_ttag a write of connection 17 takes a TTAG ahead of them and keeps it, as a
+  // TTAG that the walk failed to free would, which is a bad input.
   task automatic walk_of_two_writes();
     string name;
     int a;
@@ -2071,8 +2084,13 @@
     check_log(name, '{record_word(ST_CLOSED, a, 1, 0), record_word(ST_CLOSED, b, 1, 0), "close"});
 
     for (int k = 0; k < 8; k++) stim.config_conn(1 + 2 * k, 15, 0, 0);
+    if ($test$plusargs("held_ttag")) stim.config_conn(17, 1, 0, 0);
     stim.config_send();
     wait_stream();
+    if ($test$plusargs("held_ttag")) begin
+      void'(stim.send_write(17, 64));
+      wait_stream();
+    end
     untagged = model.count_untagged_full;
     stim.rx_pack_max = 1;
     for (int i = 0; i < TTAG_COUNT; i++) void'(stim.send_write(1 + 2 * (i % 8), 64));
@@ -2091,7 +2109,8 @@
     answer_until_done(name);
   endtask
 
-  task automatic model_close_cases();
+  // Every case, or only the one whose task is named
+  task automatic model_close_cases(string only = "");
     longint start;
     model.budget_strict = 1;
     for (int c = 0; c < 2; c++) begin
@@ -2099,17 +2118,25 @@
       stim.peer_pdu_size[c] = CASE_PDU;
     end
     start = cycle;
-    reopen_behind_close();
-    $display("bench: reopen behind the close took %0d cycles", cycle - start);
+    if (only inside {"", "reopen_behind_close"}) begin
+      reopen_behind_close();
+      $display("bench: reopen behind the close took %0d cycles", cycle - start);
+    end
     start = cycle;
-    reopen_during_close();
-    $display("bench: reopen during the close took %0d cycles", cycle - start);
+    if (only inside {"", "reopen_during_close"}) begin
+      reopen_during_close();
+      $display("bench: reopen during the close took %0d cycles", cycle - start);
+    end
     start = cycle;
-    for (int gap = 0; gap <= 10; gap += 5) budget_return_at_close(gap);
-    $display("bench: budget return at the close took %0d cycles", cycle - start);
+    if (only inside {"", "budget_return_at_close"}) begin
+      for (int gap = 0; gap <= 10; gap += 5) budget_return_at_close(gap);
+      $display("bench: budget return at the close took %0d cycles", cycle - start);
+    end
     start = cycle;
-    walk_of_two_writes();
-    $display("bench: walk of two writes took %0d cycles", cycle - start);
+    if (only inside {"", "walk_of_two_writes"}) begin
+      walk_of_two_writes();
+      $display("bench: walk of two writes took %0d cycles", cycle - start);
+    end
     for (int c = 0; c < 2; c++) begin
       peer_manual[c] = 0;
       stim.peer_pdu_size[c] = 0;
@@ -2318,6 +2345,24 @@
     wait_idle();
   endtask
 
+  // G3 and the close cases of the message model without the rest of the config run, for the
+  // bad inputs. +close_case names the task of a single case to run.
+  task automatic test_close_cases();
+    string only;
+    max_cycles = 40000;
+    if (!$value$plusargs("close_case=%s", only)) only = "";
+    if (!(only inside {"", "reopen_before_close_record", "reopen_behind_close", "reopen_during_close",
+                       "budget_return_at_close", "walk_of_two_writes"})) begin
+      fail($sformatf("unknown close case %s", only));
+      return;
+    end
+    power_on();
+    b_latency_min = 64;
+    b_latency_max = 64;
+    if (only inside {"", "reopen_before_close_record"}) reopen_before_close_record();
+    if (only != "reopen_before_close_record") model_close_cases(only);
+  endtask
+
   // ------------------------------------------------------------------
   // MEMORY BIST
   // ------------------------------------------------------------------
@@ -2394,6 +2439,7 @@
       "backpressure": test_backpressure();
       "small_split":  test_small_split();
       "config":       test_config();
+      "close_cases":  test_close_cases();
       "bist":         test_bist(0);
       "bist_fault":   test_bist(1);
       default: fail($sformatf("unknown test %s", test));
