@@ -350,7 +350,9 @@ Timing models
 
 Each model is written from the netlist and the sign-off's parasitics in a session that holds
 one corner only. With several corners loaded, the fast model would get the slow corner's
-clock-to-output delays and hide hold misses at the top. The models use the kit's Liberty at
+clock-to-output delays and hide hold misses at the top. ``make handoff`` therefore checks that
+every delay arc of the models (4,228 in each mode) shrinks from SS to TT to FF, and fails on
+a fast model copied from the slow one. The models use the kit's Liberty at
 SS (0.63 V, 100 C), TT and FF, with the typical SRAM views at every corner. The clock gates'
 views are read without the condition on their output arc, as sign-off reads them, so that
 the clock passes a gate whose test enable is held high in shift.

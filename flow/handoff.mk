@@ -114,17 +114,27 @@ $(HANDOFF_WORK)/readback_netlist.txt: $(HANDOFF)/ntrx_pg.v $(HANDOFF_WORK)/layou
   $(HANDOFF_COMMON) $(HANDOFF_SEQ_LIBS)
 	$(call handoff_step,netlist,$(HANDOFF_ENV) $(PNR) flow/handoff_netlist.tcl)
 
+# CORNERS OF THE TIMING MODELS
+# Each model is written in a session of its own corner. A session with several corners loaded
+# gives the fast model the slow clock-to-output, which would hide hold misses at the top, so
+# every delay arc must shrink from SS to TT to FF.
+HANDOFF_CORNER_ARGS = $(foreach mode,$(HANDOFF_MODES),--mode $(mode) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)/ntrx_$(mode)_$(corner).lib))
+
+$(HANDOFF_WORK)/corners.txt: $(HANDOFF_LIBS) scripts/handoff_corners.py
+	$(call handoff_step,corners,python3 scripts/handoff_corners.py $@ $(call HANDOFF_CORNER_ARGS,$(HANDOFF)/lib))
+
 # SUMMARY
 $(HANDOFF)/summary.txt: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/readback_lef.txt $(HANDOFF_WORK)/readback_netlist.txt \
-  $(patsubst $(HANDOFF)/lib/%.lib,$(HANDOFF_WORK)/readback_%.txt,$(HANDOFF_LIBS)) \
+  $(patsubst $(HANDOFF)/lib/%.lib,$(HANDOFF_WORK)/readback_%.txt,$(HANDOFF_LIBS)) $(HANDOFF_WORK)/corners.txt \
   scripts/handoff_summary.py
 	$(call handoff_step,summary,python3 scripts/handoff_summary.py $(HANDOFF) $(FLOW)/final.gds)
 
 # BAD INPUTS
 # Each read-back check must fail on a view spoiled on purpose, for its own reason: a pin
 # moved by 0.1 um in the abstract, one port delay 1 ps off in the constraints, a supply pin
-# on the wrong rail in the LVS netlist, a loaded net missing from the parasitics, and a GDS
-# that is not the signed-off one.
+# on the wrong rail in the LVS netlist, a loaded net missing from the parasitics, a fast
+# model that holds the slow corner's delays, and a GDS that is not the signed-off one.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 
 define handoff_expect_failure
@@ -173,6 +183,14 @@ handoff-bad-inputs: $(HANDOFF)/summary.txt
 	  | gzip -1 > $(HANDOFF_BAD)/parasitics/spef/ntrx_SS.spef.gz
 	$(call handoff_expect_failure,parasitics,$(call HANDOFF_BAD_ENV,parasitics) NTRX_MODE=func HANDOFF_CORNER=SS \
 	  $(PNR) flow/handoff_model.tcl,loaded drivers without parasitics)
+	$(call handoff_bad_copy,corners)
+	rm $(HANDOFF_BAD)/corners/lib && mkdir $(HANDOFF_BAD)/corners/lib
+	for lib in $(notdir $(HANDOFF_LIBS)); do ln -s $(abspath $(HANDOFF))/lib/$$lib $(HANDOFF_BAD)/corners/lib/$$lib; done
+	rm $(HANDOFF_BAD)/corners/lib/ntrx_func_FF.lib
+	sed -e 's/^library *( *ntrx_func_SS *)/library(ntrx_func_FF)/' $(HANDOFF)/lib/ntrx_func_SS.lib \
+	  > $(HANDOFF_BAD)/corners/lib/ntrx_func_FF.lib
+	$(call handoff_expect_failure,corners,python3 scripts/handoff_corners.py $(HANDOFF_BAD)/corners/work/corners.txt \
+	  $(call HANDOFF_CORNER_ARGS,$(HANDOFF_BAD)/corners/lib),of the FF model are not faster than TT)
 	$(call handoff_expect_failure,gds,python3 scripts/handoff_summary.py $(HANDOFF) $(FLOW)/final.def, \
 	  ntrx.gds differs from the signed-off GDS)
 	@echo "handoff bad inputs: every check failed as it should"

@@ -89,6 +89,17 @@ def main():
         rows.append((f"lib/{name}.lib", megabytes(path), f"mode {mode}, corner {corner}, {arcs[name][0]} pins",
                      f"arcs {arcs[name][1]}"))
 
+    corners = os.path.join(work, "corners.txt")
+    if not os.path.exists(corners):
+        faults.append("the timing models' corners were not compared")
+    else:
+        with open(corners) as stream:
+            for line in stream.read().splitlines():
+                mode, count, *_ = line.split()
+                clock = re.search(r"clock insertion (.*?) ps", line)
+                rows.append(("", "", f"mode {mode}: {count} delay arcs in order SS > TT > FF",
+                             f"clock insertion {clock.group(1) if clock else 'not found'} ps"))
+
     # PARASITICS
     sums = {}
     for path in sorted(glob.glob(os.path.join(handoff, "spef", "ntrx_*.spef.gz"))):
