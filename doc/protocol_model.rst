@@ -320,9 +320,11 @@ of *Melk-NTRX interface* on every record. The engine must not stall: every wait 
        transfer before the close record, and C finishes with two records. For the idle
        connection, the close record and then D's R2Ts and records.
    * - reopen during the close
-     - Write A on connection 0 with no buffer posted. BUDGET 0 and BUDGET 1 for
-       connection 0 in one transfer, write B on connection 0, then one buffer on ring 0 as
-       soon as the configuration beat is taken, and a second one after B's first R2T.
+     - Write A on connection 0 with no buffer posted, 100 cycles after the connection opens
+       so that no budget return of an earlier case is still held. Once A's submission entry
+       is out, BUDGET 0 and BUDGET 1 for connection 0 in one transfer, write B on connection
+       0, then one buffer on ring 0 as soon as the configuration beat is taken, and a second
+       one after B's first R2T.
      - A ends with status 2 and buffer ID 0, then the close record, then B's R2T. No R2T
        of connection 0 between the BUDGET 0 and the close record, and B completes.
    * - budget return at the close

@@ -522,10 +522,13 @@ fails the scoreboard, or leaves work that stalls ``answer_until_done``, before t
 compared. A TTAG that the engine fails to free makes a write untagged where the model expects
 a TTAG, which fails the sq entry check. We did not try either with a faulty design.
 
-Note that reopen during the close fails when it runs alone after the power-on reset. The
-posted buffer then reaches A before the close does, A's grant is cut, and B waits for a buffer
-until ``wait_word`` stalls. It passes in its place in the config run, and the bad inputs do
-not run it alone.
+Reopen during the close sets up its own start, so that it passes alone after the power-on
+reset as well as in its place in the config run. A's write is sent 100 cycles after the
+connections open. By then any budget unit that an earlier grant on connection 0 returns has
+left the engine's return table, which sends an entry by the time it is 64 cycles old, so A
+cannot wait for budget instead of a buffer. The close is sent once A's sq entry has left,
+when A has found ring 0 empty. In both runs A then waits for a buffer, and the wake-up that
+the posted buffer raises enters the grant pipeline two cycles behind the close.
 
 Grant protocol cases
 --------------------
@@ -805,7 +808,11 @@ Running
 ``make bench`` builds the bench in Verilator once and runs every run, and ``make bench-one
 TEST=errors`` runs one. ``SEED=N`` and ``ARGS=+trace`` may be added. ``+trace`` prints every
 port transaction and each reset, ``+error_limit=N`` lets a run go on past its first ten errors,
-and ``+whole_grant`` answers each R2T with one PDU, to separate faults. Logs go to
+and ``+whole_grant`` answers each R2T with one PDU, to separate faults. In rate_control,
+``+r2t_rounds=N`` keeps the R2T case going for N writes a connection, each sent once the
+record of the one before is taken, and prints the rate from the first R2T of the second round
+to the last, and ``+r2t_bytes=N`` sets the length of its writes and buffers (40 bytes unless
+given). Logs go to
 ``logs/`` under ``BENCH_DIR`` (``build/bench`` unless set). ``make bench-bad-inputs`` builds
 the tracker copy under ``bad/`` there and runs the bad inputs of the close cases. ``make
 bench-files`` writes the source list that the four-state simulator reads, as described in

@@ -120,6 +120,7 @@ module ntrx_tb;
   longint       capsule_end_log [$];
   bit           measure_r2t;
   longint       r2t_take_log [$];
+  int           r2t_conn_log [$];
   bit           latency_armed [256];
   longint       latency_start [256];
   int           latency_event [256];
@@ -682,7 +683,10 @@ module ntrx_tb;
                                      r2t_data[119:112]));
       end
       model.r2t(r2t_data, window);
-      if (measure_r2t && r2t_data[7:0] == 0) r2t_take_log.push_back(cycle);
+      if (measure_r2t && r2t_data[7:0] == 0) begin
+        r2t_take_log.push_back(cycle);
+        r2t_conn_log.push_back(conn);
+      end
       if (r2t_data[7:0] == 0) begin
         if (conn == uncounted_r2t_conn) uncounted_r2t_conn = -1;
         else conn_r2ts[conn]++;

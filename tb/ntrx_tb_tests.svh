@@ -202,6 +202,8 @@
 
   task automatic test_rate_control();
     real spacing;
+    int rounds;
+    int unsigned bytes;
     max_cycles = 30000;
     power_on();
 
@@ -226,28 +228,95 @@
 
     // R2Ts on even connections, all from ring 0, each answered at once by one PDU of two beats
     // while the posts go on, so that placement reads, posts and grants share the ring's macros
+    if (!$value$plusargs("r2t_rounds=%d", rounds)) rounds = 1;
+    if (!$value$plusargs("r2t_bytes=%d", bytes)) bytes = 40;
     for (int c = 0; c < 256; c += 2) stim.config_conn(c, 15, 0, 0);
     stim.config_send();
-    for (int c = 0; c < 256; c += 2) void'(stim.send_write(c, 40));
+    for (int c = 0; c < 256; c += 2) void'(stim.send_write(c, bytes));
     wait_stream();
     while (model.sq_expect.size() > 0) @(negedge clk);
     r2t_take_log.delete();
+    r2t_conn_log.delete();
     measure_r2t = 1;
-    for (int i = 0; i < 128; i++) stim.post_buffer(0, 40);
-    wait_idle();
+    if (rounds > 1) begin
+      r2t_rounds(rounds, bytes);
+    end else begin
+      for (int i = 0; i < 128; i++) stim.post_buffer(0, bytes);
+      wait_idle();
+    end
     measure_r2t = 0;
-    if (r2t_take_log.size() != 128) fail($sformatf("%0d R2Ts measured, expected 128", r2t_take_log.size()));
+    if (r2t_take_log.size() != 128 * rounds) begin
+      fail($sformatf("%0d R2Ts measured, expected %0d", r2t_take_log.size(), 128 * rounds));
+    end
     spacing = mean_spacing(r2t_take_log);
-    $display("FIGURE cycles_per_r2t %0.3f", spacing);
+    if (rounds > 1) begin
+      r2t_window_rate();
+      $display("bench: %0d R2Ts in all, %0.3f cycles per R2T", r2t_take_log.size(), spacing);
+    end else begin
+      $display("FIGURE cycles_per_r2t %0.3f", spacing);
 
-    // The R2T rate of this case misses its goal of 2.0. The sign-off's goals judge the
-    // figure, and the run fails only on its count, so that the checks that need every run
-    // to pass (gate-level runs, coverage, mutants) still use it.
-    if (spacing > 2.0005) $display("bench: cycles_per_r2t %0.3f over its goal of 2.0", spacing);
+      // The R2T rate of this case misses its goal of 2.0. The sign-off's goals judge the
+      // figure, and the run fails only on its count, so that the checks that need every run
+      // to pass (gate-level runs, coverage, mutants) still use it.
+      if (spacing > 2.0005) $display("bench: cycles_per_r2t %0.3f over its goal of 2.0", spacing);
+    end
 
     // write lists behind BUDGET writes
     links_behind_budget_writes();
   endtask
+
+  // LONG WINDOW OF THE R2T RATE
+  // The R2T case kept going: each even connection sends its next write once the record of the
+  // one before is taken, up to rounds writes a connection, while ring 0 takes posts of the same
+  // length whenever desc_space allows.
+  task automatic r2t_rounds(int rounds, int unsigned bytes);
+    int sent [128];
+    int ended [128];
+    int left;
+    longint stop;
+    foreach (sent[i]) begin
+      sent[i] = 1;
+      ended[i] = conn_records[2 * i];
+    end
+    max_cycles += 2000 * rounds;
+    stim.auto_posts(0, 128 * rounds, bytes, bytes);
+    left = 128 * (rounds - 1);
+    stop = cycle + 2000 * rounds;
+    while (left > 0 && cycle < stop) begin
+      wait_cycles(1);
+      foreach (sent[i]) begin
+        if (sent[i] < rounds && conn_records[2 * i] - ended[i] == sent[i]) begin
+          void'(stim.send_write(2 * i, bytes));
+          sent[i]++;
+          left--;
+        end
+      end
+    end
+    if (left > 0) fail($sformatf("R2T rounds: %0d writes not sent after %0d cycles", left, 2000 * rounds));
+    wait_idle();
+  endtask
+
+  // From the first R2T of round 2, the first connection to get its second grant, to the last
+  // R2T, which ends the last round. R2Ts of round 1 that fall inside count as well.
+  function automatic void r2t_window_rate();
+    int seen [128];
+    int first;
+    int last;
+    foreach (seen[i]) seen[i] = 0;
+    first = -1;
+    foreach (r2t_conn_log[k]) begin
+      seen[r2t_conn_log[k] / 2]++;
+      if (first < 0 && seen[r2t_conn_log[k] / 2] == 2) first = k;
+    end
+    last = r2t_take_log.size() - 1;
+    if (first < 0 || last <= first) begin
+      fail("R2T rounds: no window from round 2 on");
+      return;
+    end
+    $display("bench: R2T rate from round 2 on: %0d R2Ts in cycles %0d to %0d, %0.3f cycles per R2T",
+             last - first + 1, r2t_take_log[first], r2t_take_log[last],
+             real'(r2t_take_log[last] - r2t_take_log[first]) / real'(last - first));
+  endfunction
 
   // Write capsules on eight connections with an empty ring come back to back, so that their
   // lists grow to nine writes, and a configuration transfer of 24 BUDGET writes of other
@@ -1824,6 +1893,7 @@
   localparam int unsigned CASE_PDU    = 8192;
   localparam int CASE_STALL      = 3000;    // longest wait for a record, an R2T or an idle bench
   localparam int CASE_REOPEN_R2T = 64;      // capsule of a reopened connection to its first R2T
+  localparam int CASE_RETURN_DUE = 100;     // a held budget return leaves by 64 cycles of age
   localparam int CASE_WITHHELD   = 1 << 30; // write response latency that outlasts any run
 
   function automatic string words(string list [$]);
@@ -1994,6 +2064,10 @@
 
   // Reopen during the close: A waits for a buffer when a close and a reopen come back to back,
   // and a buffer is posted as soon as they are taken. B must get it only after the close record.
+  // A unit that an earlier grant on connection 0 returns may still wait in the engine's return
+  // table, and A would then wait for budget instead. A's write is therefore sent only once such
+  // a return has left, and the close only once A's sq entry is out, when A has found the ring
+  // empty.
   task automatic reopen_during_close();
     string name;
     bit [127:0] r;
@@ -2003,8 +2077,12 @@
     longint stop;
     name = "reopen during the close";
     close_case_start(name);
+    wait_cycles(CASE_RETURN_DUE);
     a = stim.send_write(0, CASE_WRITE);
     wait_stream();
+    stop = cycle + CASE_STALL;
+    while (model.sq_expect.size() > 0 && cycle < stop) wait_cycles(1);
+    if (model.sq_expect.size() > 0) fail($sformatf("%s: sq entry of A missing after %0d cycles", name, CASE_STALL));
     mark = rx_config_mark;
     stim.raw_queue.push_back(close_transfer(0, 1));
     stim.raw_queue.push_back(write_capsule(0, b));
