@@ -511,8 +511,9 @@ at FF and the sign-off -2.6 ps, and in run p10 the ECO left +5.1 ps and the sign
 +3.3 ps. Read flat into a top, a block's hold inside has been seen 4 to 6 ps worse than
 alone, because the top's clock reaches ``clk`` with its own slew and pessimism. So the block
 keeps 6 ps at sign-off, and the flow repairs to 9 ps from run p11 on (5 ps up to p10). In
-p10's routed layout 299 ends were under 8 ps and 1,011 under 10 ps at FF. The
-router's repair would also buffer resets, SRAM inputs and wires over macros against
+p10's routed layout 299 ends were under 8 ps and 1,011 under 10 ps at FF. Run p11, the first
+with 9 ps, added about 1,100 hold buffers and read +7.9 ps at sign-off, with setup at
++41.0 ps. The router's repair would also buffer resets, SRAM inputs and wires over macros against
 crosstalk, which no limit of this block asks for, so that is turned off in the tool's own
 settings (``tools/``), together with the padding of ends that already meet the margin.
 

@@ -46,27 +46,32 @@ with 30 ps of setup and 8 ps of hold uncertainty on the clock.
 
 Port budgets in *Melk-NTRX interface* count from the mean clock arrival at the block's
 registers, not from the ``clk`` pin. The top must therefore add the block's insertion delay
-when it balances its own tree. In run p10, the release run (commit 99d5389), the sign-off
-measured:
+when it balances its own tree. In run p11, the release run of release 1.1 (commit 0dab283),
+the sign-off measured:
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - figure
-     - run p10
+     - run p11
    * - insertion delay, mean arrival at the registers, SS
-     - 294 ps
+     - 296 ps
    * - same, TT and FF
-     - 219 ps and 178 ps
+     - 221 ps and 179 ps
    * - register clock skew, SS
-     - 34.7 ps
+     - 35.5 ps
    * - port registers from the mean arrival
-     - within 12.3 ps
+     - within 10.9 ps
    * - slew at the register clock pins
-     - 30.3 ps
+     - 30.8 ps
 
 The timing models give the same arrivals as clock-tree arcs (Views, Timing models).
+
+Inside the block, hold closes with +7.9 ps at FF and +21.6 ps at SS in run p11. The layout
+flow repairs hold to 9 ps, so that about 6 ps remain at sign-off for the top: a block timed
+flat inside a top has been seen to lose 4 to 6 ps of hold to the top's clock slew and
+pessimism. The top should still check hold inside the block when it times it flat.
 
 Resets
 ------
@@ -139,7 +144,7 @@ Scan
 ----
 
 Scan uses 16 chains from ``scan_in[i]`` to ``scan_out[i]``, with ``scan_en`` high and the
-scan clock on ``clk`` at up to 200 MHz. In run p10 the chains hold 1,149 or 1,150 flops each
+scan clock on ``clk`` at up to 200 MHz. In run p11 the chains hold 1,149 or 1,150 flops each
 and pass their input to their output uninverted, so a flush takes the longest chain plus the
 pattern length. ``scan_en`` must be low in functional operation, and the sign-off times the
 shift mode with it high. The chain order is written by the layout flow (``scan_chains.txt``)
@@ -206,7 +211,7 @@ as SAIF, and every port of ``ntrx`` as VCD from reset to the window's end, for r
 the top. The VCD starts at time 0 because the block must be reset and configured before
 the window, and its timescale is 1 ps.
 
-The sign-off of run p10 (commit 99d5389) gives, at the typical corner:
+The sign-off of run p11 (commit 0dab283) gives, at the typical corner:
 
 .. list-table::
    :header-rows: 1
@@ -216,27 +221,27 @@ The sign-off of run p10 (commit 99d5389) gives, at the typical corner:
      - virus power
      - 1.25 times
    * - block
-     - 69.6 mW
-     - 87.0 mW
+     - 69.5 mW
+     - 86.9 mW
    * - 12 SRAM macros
      - 39.6 mW
      - 49.5 mW
    * - standard cells
-     - 30.0 mW
-     - 37.5 mW
+     - 29.9 mW
+     - 37.4 mW
    * - current a rail
-     - 99.4 mA
-     - 124.3 mA
+     - 99.3 mA
+     - 124.1 mA
    * - current a bump
      - 8.3 mA
-     - 10.4 mA
+     - 10.3 mA
 
 The activity comes from a simulation without cell delays, so glitch power is left out.
 
 Drop at 1.25 times
 ~~~~~~~~~~~~~~~~~~
 
-We scaled the sign-off's drop of run p10 by 1.25 (``make ir-report``, which also draws the
+We scaled the sign-off's drop of run p11 by 1.25 (``make ir-report``, which also draws the
 maps and lists the ten worst points of each rail):
 
 .. list-table::
@@ -259,7 +264,7 @@ maps and lists the ten worst points of each rail):
      - 21.0 mV (3%)
      - grant register file ``g_grant[0]``
 
-Both rails are worst at the grant register files. The next VSS hot spot, 8.1 mV (1.16%) at
+Both rails are worst at the grant register files. The next VSS hot spot, 7.9 mV (1.13%) at
 1.25 times, is at the receive inputs on the west edge.
 
 Estimates
@@ -285,7 +290,7 @@ Views
 -----
 
 The block is handed to the DPU top as the views below, built by ``make handoff`` from the
-layout of run p10 and the sign-off's own extraction. Each view is read back into the router
+layout of run p11 and the sign-off's own extraction. Each view is read back into the router
 as it is built, and the target stops on any error or unexpected warning. The folder also
 holds ``summary.txt`` (size, pins and corners of each view) and ``SHA256SUMS``.
 
@@ -300,10 +305,10 @@ holds ``summary.txt`` (size, pins and corners of each view) and ``SHA256SUMS``.
      - the merged and filled layout that sign-off judged, 274.860 x 184.680 um
      - the top's GDS merge
    * - ``ntrx.v``
-     - routed netlist, 87,944 cells, without fill and tap cells
+     - routed netlist, 88,917 cells, without fill and tap cells
      - simulation and timing at the top
    * - ``ntrx_pg.v``
-     - routed netlist, 684,610 cells with fill and taps, every supply pin on ``VDD`` or ``VSS``
+     - routed netlist, 683,228 cells with fill and taps, every supply pin on ``VDD`` or ``VSS``
      - the top's LVS
    * - ``ntrx.lef``
      - abstract, 274.860 x 184.680 um, 1,584 pins
@@ -312,7 +317,7 @@ holds ``summary.txt`` (size, pins and corners of each view) and ``SHA256SUMS``.
      - timing models for modes func, shift and bist at SS, TT and FF, 1,582 pins each
      - timing at the top
    * - ``spef/ntrx_CORNER.spef.gz``
-     - routed parasitics at SS, TT and FF, 90,652 nets
+     - routed parasitics at SS, TT and FF, 91,627 nets
      - flat timing of the block at the top
    * - ``sdc/ntrx_MODE.sdc``
      - constraints of modes func, shift and bist
@@ -364,7 +369,7 @@ slews, so the top times its own drivers into the block's pins.
 
 The models include the sign-off derates (5% on cells and nets, 10% on the SRAMs), late for
 the setup arcs and early for the hold arcs. They include no clock uncertainty, except in the
-minimum period (969 ps at SS). The top must add 30 ps of setup and 8 ps of hold uncertainty
+minimum period (959 ps at SS). The top must add 30 ps of setup and 8 ps of hold uncertainty
 on ``core_clk`` itself.
 
 With these arcs the port budgets of *Melk-NTRX interface* read as follows. An input meets its
@@ -373,7 +378,7 @@ in the period, and when it changes no earlier than the hold arc plus 8 ps. The b
 from the mean clock arrival at the registers, which the top sees in the clock tree arcs and
 in the table of latencies below. Sign-off adds a BUFx4 driver at every input, which the
 model leaves to the top's own driver. At ``cpl_ready`` at SS, for example, sign-off leaves
-64.5 ps of setup slack on the 500 ps budget, and the model's arc leaves 74.8 ps for the same
+61.1 ps of setup slack on the 500 ps budget, and the model's arc leaves 70.2 ps for the same
 arrival with a sharp edge. The difference is about the driver's delay.
 
 Each model has setup and hold arcs on 418 inputs and clock-to-output arcs on 1,056 outputs.
@@ -382,7 +387,7 @@ The held inputs (``scan_en``, ``bist_en``), the unread reserved bits of ``desc_d
 mode holds ``scan_en`` and ``bist_en``, only at other values, and the models came out alike:
 the bist models equal the func ones. The shift models differ from them by less than 0.001 ps
 in the minimum period, and by 0.01 ps, the last written digit, in one entry of the ``clk``
-pulse width at TT and a few entries of the ``rx_tdata[69]`` setup arc at FF. The top times
+pulse width at TT. The top times
 shift with its own 5 ns scan clock on the same arcs.
 
 The register that the port budgets count from sees the clock edge at these times after the
@@ -395,22 +400,22 @@ The register that the port budgets count from sees the clock edge at these times
      - early
      - late
    * - SS
-     - 265.3 ps
-     - 304.5 ps
+     - 266.0 ps
+     - 305.3 ps
    * - TT
-     - 195.8 ps
-     - 225.3 ps
+     - 196.9 ps
+     - 226.5 ps
    * - FF
-     - 157.8 ps
-     - 182.8 ps
+     - 159.4 ps
+     - 184.5 ps
 
 Parasitics
 ~~~~~~~~~~
 
 The SPEF files are the sign-off's own extraction, with its via resistances, copied and
 compressed. ASAP7 has one set of extraction rules, so the three corners' files hold the same
-parasitics. Drivers without a load (unread inputs, unused adder outputs and 16 buffers with
-an open output, 1,274 in all) have no parasitics. Every other net of ``ntrx.v`` is annotated.
+parasitics. Drivers without a load (unread inputs, unused adder outputs and buffers with an
+open output, 1,276 in all) have no parasitics. Every other net of ``ntrx.v`` is annotated.
 
 Constraints
 ~~~~~~~~~~~
@@ -425,7 +430,8 @@ credits the pessimism of the clock path that the reference shares with the port'
 The standalone delays include that credit port by port. We check the result by timing the
 netlist with its parasitics under both sets of constraints: every port's worst setup and
 hold slack agrees within 0.001 ps in every mode and corner. At SS the setup credit is
-7.8 ps on 538 outputs, 13.9 ps on 150 and 20.1 ps on the other 368, and the inputs get none.
+8.0 ps on 538 outputs, 14.1 to 14.2 ps on 150 and 20.4 ps on the other 368, and the inputs get
+none.
 
 Reading the views
 ~~~~~~~~~~~~~~~~~

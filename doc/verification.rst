@@ -614,8 +614,9 @@ it caught 26 and 19, with five survivors. We answered four of them with cases ad
 runs, which keeps the bench at twelve runs. The fifth only moves outputs by a cycle where
 *Melk-NTRX interface* sets no time limit, and it stays a survivor. The release run p10, on the
 RTL with the close sequence, drew mutant 106 in control logic, which survived there, and a case
-added to the resets run after it now answers it. Its number, and the line of mutant 0, are
-those of p10. The other rows keep the numbers of the run at RTL freeze.
+added to the resets run after it now answers it. Run p11, the release run of release 1.1,
+drew the same mutants and caught 29 of 30 and 20 of 20. The number of mutant 106, and the
+line of mutant 0, are those of p10. The other rows keep the numbers of the run at RTL freeze.
 
 .. list-table::
    :header-rows: 1

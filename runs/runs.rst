@@ -145,9 +145,20 @@ otherwise.
      - 13,970
      - 76,604 / 87,932
 
+   * - p11
+     - 0dab283
+     - GDS, whole sign-off (release run)
+     - +41.0 (sign-off)
+     - 0
+     - +7.9
+     - 7 tracks
+     - 0
+     - 14,044
+     - 76,604 / 88,905
+
 Records: *First placement of the full design* (p0 and p1), *Write-combining entries set to
 four* (p2 and p4), *First trial through routing* (p3), *Clean route to GDS* (p5), *Whole
-sign-off on the frozen RTL* (p7, p8 and p9), *Tree buffers kept out of the hot spots* (p9k)
-and *Release 1.0* (p10). p6 routed, but its SRAM clock taps hung
+sign-off on the frozen RTL* (p7, p8 and p9), *Tree buffers kept out of the hot spots* (p9k),
+*Release 1.0* (p10) and *Release 1.1* (p11). p6 routed, but its SRAM clock taps hung
 macro clocks behind clock gates, so it was not judged (see *Clean route to GDS*, section
 Rerun from synthesis).
