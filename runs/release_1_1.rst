@@ -136,6 +136,9 @@ Not checked
 - ``make model`` is not part of ``make signoff``, and the Murphi models did not change since
   release 1.0, where they passed.
 - The record check compared nothing, because this run wrote the record.
+- The sign-off's DRC ran on 107 of the die's 532 windows. Two more draws on the same layout
+  after the run (``signoff run --only drc --seed 2`` and ``--seed 3``) passed as well, each on
+  107 windows that may overlap the first ones, so the rest of the die is still unchecked.
 - Commit c71b5f6, after this run, changes the testbench (a longer R2T window on request, and
   the set-up of one close case). It changes no design file, flow script or constraint, and the
   bench figures of the twelve runs stay the same.
