@@ -195,8 +195,8 @@ added last. The directed cases of *Grant protocol cases* run inside them (see be
    * - rate_control
      - ``+test=rate_control``
      - Capsule rate over 240 capsules, one in four a write, with and without HDGST. Then the R2T
-       rate on its worst case (see Figures). Then write lists of nine behind BUDGET writes (see
-       Mutants).
+       rate on its worst case (see Figures). Then write lists of nine behind BUDGET writes and
+       close markers behind slow write responses (see Mutants).
    * - latency
      - ``+test=latency``
      - Last PDU of a command with another write queued, write responses after 64 cycles. Header
@@ -220,7 +220,8 @@ added last. The directed cases of *Grant protocol cases* run inside them (see be
        Mutants). Then ``rst_n`` mid-transfer with a buffer posted into it, with AW
        on offer, with W on offer and mid-burst with the controller ports stalled, ``por_n``
        alone, both together, a close under way at ``rst_n`` and at ``por_n``, back-to-back
-       resets, each 16 cycles. Every reset is followed by closes in the first open cycle.
+       resets, each 16 cycles. Every reset is followed by closes in the first open cycle. Last,
+       three resets while the host holds every write response (see Mutants).
    * - backpressure
      - ``+test=backpressure +seed=7``
      - ``sq_ready`` held low while writes complete, a full staging holding the stream, G8, then
@@ -617,6 +618,8 @@ RTL with the close sequence, drew mutant 106 in control logic, which survived th
 added to the resets run after it now answers it. Run p11, the release run of release 1.1,
 drew the same mutants and caught 29 of 30 and 20 of 20. The number of mutant 106, and the
 line of mutant 0, are those of p10. The other rows keep the numbers of the run at RTL freeze.
+A second draw with ``--seed 2`` on the RTL of release 1.1 caught 27 of 30 and 17 of 20, and its
+survivors are answered under Draw with seed 2 below.
 
 .. list-table::
    :header-rows: 1
@@ -778,6 +781,176 @@ interleaved with one-beat H2CData transfers of a third connection, so that stage
 each write arrives, gave the same capsule spacing with and without the mutant. Traces of six runs
 differ only in sq entries that leave a cycle later. The mutant stays a survivor.
 
+Draw with seed 2
+~~~~~~~~~~~~~~~~
+
+The numbers below are those of the second draw. We applied each survivor, or a monitor of the
+term it changes, to a copy of the RTL and ran the twelve runs on it. The monitors ran on the
+bench as it was before the two cases below were added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 14 28
+
+   * - mutant
+     - change
+     - caught by
+     - case
+   * - 4
+     - ``ntrx_r2t_scheduler.sv`` line 454: ``second_known[1]`` stuck at 1 in ``refill_third`` of
+       the TTAG free list of bank 1
+     - none
+     - unreachable
+   * - 20
+     - ``ntrx_axi_writer.sv`` line 246: bit 6 of the stale response count ``b_stale`` stuck at 0
+     - resets
+     - write responses held over three resets
+   * - 25
+     - ``ntrx_placement.sv`` line 188: ``token_read`` stuck at 1 in ``read_enable`` of the
+       payload staging
+     - rate_control
+     - survivor, caught only by a stall (see below)
+   * - 91
+     - ``ntrx_gated_queue.sv`` line 94: the write pointer compare stuck at 1 in the clock enable
+       of store place 0 of the scheduler's pass queue
+     - rate_control
+     - close markers behind slow write responses
+   * - 100
+     - ``ntrx_solicit_tracker.sv`` line 422: the stage B connection compare stuck at 1 in
+       ``config_held``
+     - none
+     - survivor
+   * - 106
+     - ``ntrx_r2t_scheduler.sv`` line 711: ``!placed && return_push`` stuck at 0 for entry 10 of
+       the budget return table
+     - none
+     - survivor
+
+Both cases pass on the RTL, also from the all-ones start that the mutant check uses, and fail
+with their mutant from either start. The twelve runs stay under 40 s together, and their
+figures are unchanged. Repeated with the new cases, the second draw catches 29 of 30 and 18
+of 20, and mutants 4, 100 and 106 survive.
+
+Write responses held over three resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The writer counts the bursts that still owe a response when ``rst_n`` falls and drops that
+many responses before any reaches the response tracker. The tracker's 32 records limit only
+the bursts issued since the last reset, so bursts from before it can add to the count when
+the host holds its responses over several resets. Mutant 20 loses bit 6 of the count. With 64
+or more stale bursts it passes up to 64 old responses to the tracker, which takes them for
+responses of new bursts.
+
+At the end of resets the host holds back every write response. Traffic runs until 32 bursts
+await their responses, then ``rst_n`` is applied, three times, so that 96 bursts are owed
+when the responses are released. The traffic that follows must get each record only after
+the responses of its own bursts. This adds about 4,000 cycles to the run. With the mutant the
+run fails with::
+
+  ERROR 26552500 cycle 26553: record conn 41 TTAG 2 R2TO 0 before 2 write responses
+
+Close markers behind slow write responses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scheduler's pass queue has an output register and a store of five places. Mutant 91 also
+writes place 0 whenever another place is written, so a pass that waits in place 0 is replaced
+by the one behind it, which then leaves twice. Passes pile up in the store only while the
+request port stays busy as they arrive. Close markers do this, because a marker that finds no
+room behind the host writes already issued goes round as another pass.
+
+At the end of rate_control, each of twelve rounds sends a 4 KB write on connection 1, whose
+responses come after 100 cycles. Once its first burst is out, one configuration transfer
+closes 32 idle connections, and their markers go round until the responses come. Every close
+must end with one close record, and the next round reopens the connections. The case adds
+about 5,600 cycles to the run. With the mutant one marker is lost and another leaves twice,
+and the run fails with::
+
+  ERROR 6017500 cycle 6018: close record for conn 46, which has no close under way
+
+Note that the store fills only in some rounds, and which place it starts from depends on the
+history of the queue. A change of the response delay, of the number of closes or of rounds can
+make the case miss the mutant. With 80 or 120 cycles, or with six or eight rounds, a monitor
+saw no marker waiting in place 0 during a store write in one of the two starts.
+Longer delays also ran into limits of their own on the RTL without the mutant, so they are
+not used. With 150 to 200 cycles some close records came more than 600 cycles after their
+close, which the model rejects although other closes ran meanwhile. With 120 cycles and the
+all-ones start, one round's closes never ended and the receive stream stayed held, with 3,699
+of the 4,096 bytes of the write on connection 1 placed. The stall is open, and ``make
+bench-misses`` runs it as run ``close_stall`` (``+close_latency=120`` with the all-ones start
+of seed 1), which fails on the RTL.
+
+A probe of that run 20,000 cycles into the stall read ``h2c_hold`` high because a
+configuration request waits in the tracker's request skid, and ``sched_room_two`` low because
+the scheduler's pass queue holds six passes. The stream had stopped 64 bytes into the last
+PDU of connection 1. Our reading, not yet shown by a trace of the placement unit, is a
+deadlock: the hold stops the stream in the middle of a PDU whose verdict is already ahead of
+the remaining close markers, the placement unit waits for that PDU's payload, the markers go
+round as passes behind it and keep the pass queue full, and the full pass queue keeps the
+hold high. The aligner applies the hold to every beat, not only to headers. From the zero
+start, and with 100 cycles, the same case passes.
+
+Unreachable refill
+~~~~~~~~~~~~~~~~~~
+
+The TTAG free list of each bank keeps its first three entries in flops and refills the second
+and third from the macro, one read at a time. Mutant 4 lets the result of a read update the
+third entry of bank 1 while the second is unknown. The mutated term never differs from the
+original in a cycle where it counts:
+
+- A read issued while the second entry is unknown reads the top entry, and the list then has
+  at least two entries. A TTAG is taken only when the second is known or the list holds one
+  entry, so no take occurs in that cycle, and a push makes the second known. If the second is
+  still unknown when the result comes, the top is unchanged and the read address is the top.
+- A read issued while the second is known reads the second. If a take in that cycle makes the
+  second unknown, the old second has become the top, so the read address is again the top.
+
+In both cases the refill of the second entry applies whenever the mutated refill of the third
+would, and it comes first. A monitor on a copy of the RTL never saw the mutated term apply over
+the twelve runs, and it never saw a take without ``free_ready``. The proof of the mutant check
+needs this invariant and does not finish within its minute. The mutant stays a survivor.
+
+Survivors of the second draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 25 reads the payload staging whenever the burst former's token moves, also for tokens
+that read no staged data. Such a token writes no staged bytes, and with the mutant the bench
+still finds every written byte correct. The one effect is on a beat written in the same cycle to the
+same bank, which waits a cycle in the staging's held register. Over the twelve runs that
+happens in 108 cycles. With the mutant every run passes and every FIGURE line is unchanged
+(3.034 cycles per capsule, 2.614 cycles per R2T, 6 cycles from header to R2T, 1.000 beats a
+cycle in both runs that measure it, and the same virus window). Only the host writes of
+rate_data change, 11,196 beats in 1,875 bursts instead of 11,183 in 1,862, because the former
+sees the data a cycle later and combines fewer bytes into shared beats. *Melk-NTRX interface*
+allows bytes of a grant to be combined but does not require it, so no stated figure moves.
+
+The second draw repeated with the two new cases counts mutant 25 as caught by rate_control.
+Its run stalls in the case of close markers exactly as the RTL does with 120 cycles: the
+closes of one round never end, and 3,308 of the 4,096 bytes on connection 1 are placed. The
+cycle shift of the mutant only moves the case into that stall, so we do not count it as an
+answer, and the mutant stays a survivor until the stall is understood.
+
+Mutant 100 is on the line of mutant 0, but in the flag that holds a non-zero BUDGET write in
+the request skid. With the mutant the write is held while stage B holds a request of any
+connection, not only of its own, and the requests behind it pass. It therefore enters the
+grant pipeline later, and the lookups behind it on the stream wait with it, as they do for
+every BUDGET write in the skid. The order of the write against the PDUs behind it is kept,
+and *Melk-NTRX interface* gives no time limit for a configuration write. With the mutant every
+run passes. The capsule spacing becomes 3.105 cycles, within the limit of four, and the R2T
+spacing 2.472 cycles, closer to its goal than the RTL's 2.614. The virus window starts 17
+cycles later with the same length, and the other runs draw other stimulus because their
+configuration writes take effect a few cycles later. No stated bound is broken, and the
+mutant stays a survivor.
+
+Mutant 106 stops a budget return from adding to entry 10 of the scheduler's return table.
+The return then takes a free entry of its own, or joins a later entry of its connection, so
+the connection keeps its units in two entries. No unit is lost, and both entries are carried
+by lookups or sent as requests, which can cost one more request and fill the table sooner.
+Units thus come back later. The R2T bound of *Melk-NTRX interface* applies only while the
+budget allows, and no other limit is given for a return. A return takes entry 10 only while
+entries 0 to 9 are in use. A monitor on a copy of the RTL
+found no join of entry 10 over the twelve runs, so they run exactly as without the mutant.
+The mutant stays a survivor.
+
 Not covered
 -----------
 
@@ -788,7 +961,7 @@ Not covered
   the cycle in which a header or capsule enters the grant pipeline, which the contention rule
   bounds.
 - Connections above a few hundred outstanding writes, except in the run that empties the TTAG
-  list, and more than one reset in flight on the host bus at once.
+  list.
 - A ``bist_en`` request together with ``por_n`` alone, and traffic while a macro fault is
   planted.
 - Flags on ICReq and H2CTermReq, and non-zero bytes 2 and 3 in a configuration group.

@@ -263,6 +263,9 @@
 
     // write lists behind BUDGET writes
     links_behind_budget_writes();
+
+    // close markers behind held write responses
+    closes_behind_held_responses();
   endtask
 
   // LONG WINDOW OF THE R2T RATE
@@ -344,6 +347,41 @@
     wait_stream();
     stim.auto_posts(1, 72, 512, 4096);
     wait_idle();
+  endtask
+
+  // Close markers pile up behind a write whose responses take 100 cycles. In each of twelve
+  // rounds, once the write's first burst is out, one configuration transfer closes 32 idle
+  // connections, whose markers go round as passes until the responses come. Every close must
+  // end with one close record, and the next round reopens the connections.
+  task automatic closes_behind_held_responses();
+    ntrx_transfer t;
+    longint stop;
+    int latency;
+    // +close_latency=120 with the random start of seed 1 stalls the engine (a listed miss)
+    if (!$value$plusargs("close_latency=%d", latency)) latency = 100;
+    b_latency_min = latency;
+    b_latency_max = latency;
+    for (int round = 0; round < 12; round++) begin
+      if (round > 0) begin
+        for (int i = 0; i < 32; i++) stim.config_conn(2 * i, 15, 0, 0);
+        stim.config_send();
+        wait_stream();
+      end
+      stim.post_buffer(1, 4096);
+      void'(stim.send_write(1, 4096));
+      stop = cycle + 2000;
+      while (b_queue_burst.size() == 0 && cycle < stop) @(negedge clk);
+      if (b_queue_burst.size() == 0) fail("no write response held ahead of the closes");
+      t = new(0, 1);
+      for (int i = 0; i < 32; i++) begin
+        t.add_register(2 * i, 0);
+        stim.bench_budget[2 * i] = 0;
+      end
+      stim.raw_queue.push_back(t);
+      wait_idle(20000);
+    end
+    b_latency_min = 4;
+    b_latency_max = 40;
   endtask
 
   // ------------------------------------------------------------------
@@ -1305,6 +1343,38 @@
     apply_reset(engine, power, 16);
   endtask
 
+  // The host holds back every write response over three engine resets, each made once 32
+  // bursts await their responses, so that 96 bursts from before the last reset are owed when
+  // the responses come. All of them must be dropped, and the traffic after them must get its
+  // records only once its own responses are in.
+  task automatic responses_held_over_resets();
+    longint stop;
+    int held;
+    b_latency_min = 1000000;
+    b_latency_max = 1000000;
+    stim.peer_pdu_min = 256;
+    stim.peer_pdu_max = 1024;
+    for (int round = 0; round < 3; round++) begin
+      held = b_queue_burst.size();
+      traffic(8 * round, 8, 2, 1000, 3000);
+      stop = cycle + 8000;
+      while (b_queue_burst.size() - held < 32 && cycle < stop) @(negedge clk);
+      wait_cycles(50);
+      $display("bench: %0d bursts await their responses before reset %0d of the held responses, %0d in all",
+               b_queue_burst.size() - held, round + 1, b_queue_burst.size());
+      if (b_queue_burst.size() - held < 32) fail($sformatf("only %0d bursts await their responses before reset %0d",
+                                                            b_queue_burst.size() - held, round + 1));
+      apply_reset(1, 0, 16);
+      wait_until_run();
+    end
+    foreach (b_queue_due[i]) b_queue_due[i] = cycle;
+    b_latency_min = 4;
+    b_latency_max = 40;
+    stim.peer_pdu_min = 256;
+    stim.peer_pdu_max = 4096;
+    recover_and_check(40);
+  endtask
+
   task automatic test_resets();
     longint stop;
     max_cycles = 80000;
@@ -1392,6 +1462,9 @@
     wait_cycles(30);
     apply_reset(1, 0, 16);
     recover_and_check(230);
+
+    // host write responses held over three resets
+    responses_held_over_resets();
     $display("bench: %0d resets, %0d receive and %0d descriptor accesses in the first open cycle", resets_done,
              first_access_rx, first_access_desc);
     if (resets_done < 12) fail($sformatf("only %0d resets were applied", resets_done));
