@@ -1773,6 +1773,8 @@ module ntrx_protocol_tb;
     int     ended;
     $display("test close");
     reset_engine();
+    // earlier runs of the same simulation count their closes too
+    closes_ended = 0;
     // a close in the first cycles after the reset, of a connection with nothing outstanding
     send_config(3, 4);
     send_config(3, 0);
