@@ -242,12 +242,39 @@ next write of that list.
 ``h2c_hold`` is a flop. It rises
 
 - during initialization,
-- when the R2T or pass queue could not take the requests in flight and one more,
+- when the R2T queue could not take the requests in flight and one more, or the pass queue
+  the requests in flight and in the skid and one more (below),
 - when the command write buffer could overflow (below),
 - when the verdict queue could not take every lookup already made and two more,
 - with a BUDGET write or a fatal error and while either waits in the skid, so that it enters
   ahead of every lookup behind it (this includes a reopen held for a close, below),
 - when lookups have taken stage A from a ready request in three cycles running.
+
+Pass queue room
+~~~~~~~~~~~~~~~
+
+Every request in stages B to U may still add a pass, and a pass comes back through the
+request skid. The pass queue (six places) can therefore drain only through the skid and
+stage A, and its room is counted so that the skid never fills with requests that wait for it:
+
+- A pass in the skid keeps its place in the count. It enters stage A with no check of the
+  pass queue, because it takes back only its own place, and it is picked ahead of an older
+  request that is not a pass.
+- Any other request enters stage A only while the passes queued, the passes in the skid and
+  the requests in stages B to U leave a place.
+- A fatal error, a BUDGET write or a scheduler request that is not a pass enters the skid
+  only while the passes queued and every request in the skid and in stages B to U leave a
+  place (``pass_room``). A pass from the scheduler takes the free place otherwise.
+- ``h2c_hold`` counts as ``pass_room`` does, with one place more for the lookup in the
+  cycle that it rises.
+
+As first built, only the entry into stage A checked this room, and it counted the passes
+queued and the stages alone. Close markers that went round behind a full verdict queue could
+then fill the pass queue while a BUDGET write and a marker pass sat in the skid, and neither
+could enter again. The top-level run ``close_stall`` (32 closes behind a 4 KB write with
+120-cycle responses, from the all-ones start) stopped there for good with the stream held.
+The Murphi model ``grant_room`` (*Grant protocol models*) finds that state with the old
+count and shows with the new one that every state can reach the empty engine.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -259,7 +286,7 @@ Where requests meet
    * - resource
      - order
    * - stage A
-     - lookup, then the oldest request of the skid
+     - lookup, then a pass of the skid, then the oldest request of the skid
    * - grant register files
      - one read (A) and one write (W) a cycle, and initialization writes both files
    * - command macros

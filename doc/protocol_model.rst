@@ -4,16 +4,18 @@ Grant protocol models
 The grant protocol is the state that the solicitation tracker and the R2T scheduler share:
 the grant word of each connection, the command table with its write lists and free list, and
 the descriptor rings. We checked it in Murphi before writing the tracker and scheduler RTL,
-with two models at the smallest size at which requests collide. ``make model`` runs both
-with rumur, outside CI. Every configuration must finish within five minutes at two threads
+with two models at the smallest size at which requests collide, and added a third for the
+room of the pass queue after the top-level testbench found a stall there. ``make model`` runs
+them with rumur, outside CI. Every configuration must finish within five minutes at two threads
 (fifteen for the two close configurations) and within 8 GB, and a run that does not finish
 fails.
 
-The models gave thirteen counterexamples. One is the slot release of the plan review,
+The models gave fourteen counterexamples. One is the slot release of the plan review,
 checked again, eight are gaps in the plan as first written, and four are in the close
 sequence of *Melk-NTRX interface* (Closing a connection) and *Melk-NTRX specification*
 (Connection close). One of those four is in the sequence as specified: a reopen that waits
-in the request skid hangs the engine. Each is closed by a decision below. Each of these
+in the request skid hangs the engine. The fourteenth is the stall of the pass queue, which
+the room model shows in the RTL as first built. Each is closed by a decision below. Each of these
 decisions is a switch in its model, and ``make model`` also checks that every
 counterexample comes back when its switch is turned off.
 
@@ -106,8 +108,25 @@ A copy of the same state is updated one operation at a time, in pipeline order, 
 operation's view of the grant word and command entries is compared with it when the
 operation computes its result.
 
-Properties
+Room model
 ----------
+
+``model/grant_room.m`` steps the request skid, stages B to U, the scheduler's pass queue and
+the verdict queue one cycle at a time, at the RTL's sizes: a pass queue and a verdict queue of
+six places, four stages and a skid of two. Requests are of four kinds. A close always leaves
+U as a marker pass. A marker leaves U as a verdict while the verdict queue could take it,
+the lookups and markers ahead and one more, and as a pass again otherwise. Other requests,
+their retries and lookups may leave a retry pass, and each lookup adds a verdict. Lookups
+enter stage A ahead of the skid while ``h2c_hold``, a flop, is low. The skid takes a close
+first, then a pass, then another request. The placement unit takes a verdict in any cycle.
+Six closes, two other requests and two lookups are sent.
+
+The model checks that no queue overflows and that from every state the engine can reach a
+state with every queue, the skid and the stages empty (rumur ``liveness``). The switch
+``PASS_ROOM_KEPT`` selects the room count of *Protocol part* (Pass queue room), and off, the
+count as first built, in which only the entry into stage A checks the passes queued and the
+requests in the stages.
+
 
 .. list-table::
    :header-rows: 1
@@ -220,6 +239,11 @@ bits and the pipeline model's 627 bits. The largest run, messages_close_fault, h
      - lookups of other connections in any cycle, wait bound of eight cycles
      - 4,169,540
      - 101 s
+     - pass
+   * - room_kept
+     - room model, six closes, two other requests, two lookups
+     - 846,020
+     - 116 s
      - pass
 
 Every property holds in every configuration. The last three check safety only (see below).
@@ -369,6 +393,18 @@ and the second grant takes the same slot.
 **No hold for waiting requests** (``HOLD_ARBITER`` off). PDUs of other connections arrive
 every cycle. A capsule's grant issue request waits, and after eight cycles it still has not
 entered the pipeline.
+
+Room model
+~~~~~~~~~~
+
+**Skid full of requests that wait for the pass queue** (``PASS_ROOM_KEPT`` off, as first
+built; run ``room_at_entry`` with no lookups, 64,062 states in 6 s). Six closes and their
+markers keep the pass queue busy. A retry pass and the last close wait in the skid while the
+close ahead of them leaves U as a marker pass. The pass queue then holds six passes and the
+stages are empty. Both requests in the skid wait for room that only the passes can make, and
+the passes can come back only through the skid. Nothing moves again. The top-level
+run ``close_stall`` stopped in this state with a BUDGET write and a marker pass in the skid
+(*Melk-NTRX verification*).
 
 Decisions
 ---------

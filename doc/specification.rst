@@ -280,6 +280,11 @@ grant word, after every budget return of the old session, and queues the close r
 BUDGET write that reopens a closing connection waits in the request skid until then, and
 ``h2c_hold`` keeps the stream behind it.
 
+A marker that finds the verdict queue full goes round as a pass. A pass that waits in the
+request skid keeps its place in the pass queue's count and goes ahead of other requests,
+which enter the skid only while that count leaves a place, so the passes can always drain
+and any number of closes end (*Protocol part*, section Pass queue room).
+
 A closing connection thus holds no state of its own beyond one bit a connection, and the walk
 costs one command read and one free-list write a write. The marker and the drain reuse the
 verdict queue and the response tracker, so the close adds no memory.

@@ -873,21 +873,33 @@ make the case miss the mutant. With 80 or 120 cycles, or with six or eight round
 saw no marker waiting in place 0 during a store write in one of the two starts.
 Longer delays also ran into limits of their own on the RTL without the mutant, so they are
 not used. With 150 to 200 cycles some close records came more than 600 cycles after their
-close, which the model rejects although other closes ran meanwhile. With 120 cycles and the
-all-ones start, one round's closes never ended and the receive stream stayed held, with 3,699
-of the 4,096 bytes of the write on connection 1 placed. The stall is open, and ``make
-bench-misses`` runs it as run ``close_stall`` (``+close_latency=120`` with the all-ones start
-of seed 1), which fails on the RTL.
+close, which the model rejects although other closes ran meanwhile. With 120 cycles and the all-ones start of seed 1, one round's closes never ended on the RTL of
+release 1.1 and the receive stream stayed held, with 3,699 of the 4,096 bytes of the write on
+connection 1 placed.
 
-A probe of that run 20,000 cycles into the stall read ``h2c_hold`` high because a
-configuration request waits in the tracker's request skid, and ``sched_room_two`` low because
-the scheduler's pass queue holds six passes. The stream had stopped 64 bytes into the last
-PDU of connection 1. Our reading, not yet shown by a trace of the placement unit, is a
-deadlock: the hold stops the stream in the middle of a PDU whose verdict is already ahead of
-the remaining close markers, the placement unit waits for that PDU's payload, the markers go
-round as passes behind it and keep the pass queue full, and the full pass queue keeps the
-hold high. The aligner applies the hold to every beat, not only to headers. From the zero
-start, and with 100 cycles, the same case passes.
+A probe of that run read the pass queue full with six passes, stages B to W empty, and a
+marker pass and a BUDGET write of 0 in the request skid, from about cycle 7,500 to the end.
+Stage A took a request only while the passes queued and the requests in the stages left a
+place in the pass queue, and the passes could come back only through the skid, so neither
+request could enter again and the hold stayed high. The verdict queue was empty, so the
+markers would have found room. The placement unit only waited for the payload behind the
+hold. The room count now keeps a place for every pass in the skid, lets those passes enter
+ahead of other requests, and takes other requests into the skid only while the count leaves
+a place (*Protocol part*, section Pass queue room). The Murphi model ``grant_room`` finds the
+old state and shows the new count free of it (*Grant protocol models*).
+
+The case runs as run ``close_stall`` (``+test=rate_control +close_latency=120`` with the
+all-ones start of seed 1). The sign-off takes at most twelve runs, so it is not in the design
+description. ``make bench`` and ``make bench-extra`` run it, and CI runs ``make
+bench-extra``. It failed on the RTL of release 1.1 with::
+
+  ERROR 27130000 cycle 27130: bench not idle after 20000 cycles: 10 items of work left in the model, stream idle 0
+
+and passes since. A sweep of the case over response delays of 16 to 300 cycles, starts of
+zeros, all ones and random values with two start seeds, and bench seeds 1 to 4 (192 runs)
+found no further stall, and every run drained. Up to 120 cycles every run passes. From 140
+cycles on, the last closes of some rounds come more than 600 cycles after their close, which
+the model rejects although other closes ran meanwhile (the open item on many closes at once).
 
 Unreachable refill
 ~~~~~~~~~~~~~~~~~~

@@ -111,6 +111,11 @@ module ntrx_protocol
   logic [7:0]       sreq_conn;
   logic [33:0]      sreq_arg;
   logic             sched_room;
+  logic             sched_room_pass;
+  logic             sreq_pass;
+  logic [1:0]       skid_passes;
+  logic [1:0]       skid_count;
+  logic             pass_room;
   logic             sched_room_write;
   logic             sched_room_two;
   logic             clear_valid;
@@ -250,6 +255,9 @@ module ntrx_protocol
     .sreq_conn         (sreq_conn),
     .sreq_arg          (sreq_arg),
     .sched_room        (sched_room),
+    .sched_room_pass   (sched_room_pass),
+    .pass_room         (pass_room),
+    .sreq_pass         (sreq_pass),
     .sched_room_write  (sched_room_write),
     .sched_room_two    (sched_room_two),
     .clear_valid       (clear_valid),
@@ -257,6 +265,8 @@ module ntrx_protocol
     .clear_conn        (clear_conn),
     .clear_room        (clear_room),
     .busy_stages       (busy_stages),
+    .skid_passes       (skid_passes),
+    .skid_count        (skid_count),
     .pending_writes    (pending_writes),
     .carry_units       (carry_units),
     .cmd_read          (cmd_read),
@@ -318,6 +328,9 @@ module ntrx_protocol
     .sreq_conn         (sreq_conn),
     .sreq_arg          (sreq_arg),
     .sched_room        (sched_room),
+    .sched_room_pass   (sched_room_pass),
+    .pass_room         (pass_room),
+    .sreq_pass         (sreq_pass),
     .sched_room_write  (sched_room_write),
     .sched_room_two    (sched_room_two),
     .clear_valid       (clear_valid),
@@ -325,6 +338,8 @@ module ntrx_protocol
     .clear_conn        (clear_conn),
     .clear_room        (clear_room),
     .busy_stages       (busy_stages),
+    .skid_passes       (skid_passes),
+    .skid_count        (skid_count),
     .pending_writes    (pending_writes),
     .carry_lookup      (h2c_lookup_valid),
     .carry_conn        (h2c_lookup_conn),

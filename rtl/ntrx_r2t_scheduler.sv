@@ -25,7 +25,10 @@ module ntrx_r2t_scheduler
   output logic [2:0]            sreq_type,
   output logic [7:0]            sreq_conn,
   output logic [33:0]           sreq_arg,
+  output logic                  sreq_pass,
   output logic                  sched_room,
+  output logic                  sched_room_pass,
+  output logic                  pass_room,
   output logic                  sched_room_write,
   output logic                  sched_room_two,
   output logic                  clear_valid,
@@ -33,6 +36,8 @@ module ntrx_r2t_scheduler
   output logic [7:0]            clear_conn,
   output logic                  clear_room,
   input  logic [2:0]            busy_stages,
+  input  logic [1:0]            skid_passes,
+  input  logic [1:0]            skid_count,
   input  logic [3:0]            pending_writes,
 
   // BUDGET RETURNS CARRIED BY LOOKUPS
@@ -852,6 +857,14 @@ module ntrx_r2t_scheduler
   // ROOM IN THE QUEUES
   // Every request in the pipeline may still add a descriptor and a pass. The hold flag leaves
   // room for one more request, because the hold acts a cycle late.
+  // A pass that waits in the request skid has left the pass queue but may come back to it, so
+  // it keeps its place in the count. A pass enters the pipeline whatever the pass queue holds,
+  // since it takes back only its own place, and the tracker lets it go ahead of an older
+  // request that is not a pass. Any other request enters the skid only while the passes
+  // queued and every request in the skid and the stages leave a place (pass_room), and the
+  // hold counts the skid as well. So the skid never fills with requests that wait for a pass
+  // queue that can only drain through the skid, even while close markers come round as
+  // passes behind a full verdict queue (review case S3; the Murphi model grant_room).
   // Entry writes are bounded without counting on drains, since lookups can read a bank every
   // cycle. The load is the buffer plus every write still to come from the pipeline.
   // Requests and grants done are taken up to a load of five, a new write (two entries) up to
@@ -861,13 +874,15 @@ module ntrx_r2t_scheduler
   logic [2:0] r2t_count;
   logic [4:0] r2t_ahead;
   logic [4:0] pass_ahead;
+  logic [4:0] pass_load;
   logic [4:0] write_load;
   logic       buffers_quiet;
   logic       buffers_low;
   logic       buffers_open;
 
   assign r2t_ahead  = 5'(r2t_count) + 5'(busy_stages);
-  assign pass_ahead = 5'(pass_count) + 5'(busy_stages);
+  assign pass_ahead = 5'(pass_count) + 5'(busy_stages) + 5'(skid_passes);
+  assign pass_load  = 5'(pass_count) + 5'(busy_stages) + 5'(skid_count);
   assign write_load = 5'(buffer_count) + 5'(pending_writes);
 
   assign buffers_quiet  = write_load <= 5'(BUFFER_DEPTH - 4);
@@ -875,9 +890,12 @@ module ntrx_r2t_scheduler
   assign buffers_open   = write_load <= 5'(BUFFER_DEPTH - 2);
   assign sched_room     = !init_active & r2t_ahead < 5'(R2T_DEPTH) & pass_ahead < 5'(PASS_DEPTH)
                           & buffers_low & record_count <= 3'(RECORD_DEPTH - 2);
+  assign sched_room_pass  = !init_active & r2t_ahead < 5'(R2T_DEPTH)
+                            & buffers_low & record_count <= 3'(RECORD_DEPTH - 2);
   assign sched_room_write = sched_room & buffers_quiet;
   assign clear_room = 4'(record_count) + 4'(clears_out) <= 4'd2;
-  assign sched_room_two = !init_active & r2t_ahead + 5'd1 < 5'(R2T_DEPTH) & pass_ahead + 5'd1 < 5'(PASS_DEPTH)
+  assign pass_room      = pass_load < 5'(PASS_DEPTH);
+  assign sched_room_two = !init_active & r2t_ahead + 5'd1 < 5'(R2T_DEPTH) & pass_load + 5'd1 < 5'(PASS_DEPTH)
                           & buffers_open;
 
   // ================================================================
@@ -890,6 +908,7 @@ module ntrx_r2t_scheduler
 
   always_comb begin
     sreq_valid = 1'b1;
+    sreq_pass  = pass_valid;
     sreq_type  = REQ_RETRY;
     sreq_conn  = pass_head[25:18];
     sreq_arg   = {16'd0, pass_head[17:0]};

@@ -55,7 +55,10 @@ module ntrx_solicit_tracker
   input  logic [2:0]        sreq_type,
   input  logic [7:0]        sreq_conn,
   input  logic [33:0]       sreq_arg,
+  input  logic              sreq_pass,
   input  logic              sched_room,
+  input  logic              sched_room_pass,
+  input  logic              pass_room,
   input  logic              sched_room_write,
   input  logic              sched_room_two,
   input  logic              clear_valid,
@@ -63,6 +66,8 @@ module ntrx_solicit_tracker
   input  logic [7:0]        clear_conn,
   input  logic              clear_room,
   output logic [2:0]        busy_stages,
+  output logic [1:0]        skid_passes,
+  output logic [1:0]        skid_count,
   output logic [3:0]        pending_writes,
   input  logic [3:0]        carry_units,
 
@@ -193,6 +198,7 @@ module ntrx_solicit_tracker
   // REQUEST SKID
   logic [1:0]       skid_valid;
   logic [1:0][2:0]  skid_type;
+  logic [1:0]       skid_pass;    // came from the scheduler's pass queue
   logic [1:0][7:0]  skid_conn;
   logic [1:0][33:0] skid_arg;
   logic [1:0]       skid_bank;
@@ -222,6 +228,7 @@ module ntrx_solicit_tracker
   logic [33:0]      head_arg;
   logic             head_conn_busy;
   logic             head_bank;
+  logic             head_pass;
   logic             lookup_bank;
   logic             write_in_flight;
   logic [1:0]       skid_held;
@@ -386,9 +393,13 @@ module ntrx_solicit_tracker
   // Both also wait for the writes ahead of them on the stream, which pass the capsule handler.
   assign perr_take        = perr_valid & !writes_open;
   assign config_take      = cfg_budget_valid & !skid_holds_config & !writes_open;
-  assign perr_ready       = skid_room & perr_take & !init_active;
-  assign cfg_budget_ready = skid_room & !perr_take & config_take & !init_active;
-  assign sreq_ready       = skid_room & !perr_take & !config_take & !init_active
+  // A request that is not a pass enters only while the pass queue has room for it
+  // (pass_room), and a pass from the scheduler then takes the place that they leave.
+  assign perr_ready       = skid_room & perr_take & pass_room & !init_active;
+  assign cfg_budget_ready = skid_room & !perr_take & config_take & pass_room & !init_active;
+  assign sreq_ready       = skid_room & !init_active
+                            & (sreq_pass ? !((perr_take | config_take) & pass_room)
+                                         : !perr_take & !config_take & pass_room)
                             & !(sreq_type == REQ_WRITE & (skid_holds_write | write_in_flight));
   assign skid_load        = perr_ready | cfg_budget_ready | sreq_ready & sreq_valid;
 
@@ -396,11 +407,11 @@ module ntrx_solicit_tracker
     load_type = sreq_type;
     load_conn = sreq_conn;
     load_arg  = sreq_arg;
-    if (perr_take) begin
+    if (perr_ready) begin
       load_type = REQ_FATAL;
       load_conn = perr_conn;
       load_arg  = {30'd0, perr_code};
-    end else if (config_take) begin
+    end else if (cfg_budget_ready) begin
       load_type = REQ_CONFIG;
       load_conn = cfg_budget_conn;
       load_arg  = {30'd0, cfg_budget_value};
@@ -409,6 +420,7 @@ module ntrx_solicit_tracker
 
   always_ff @(posedge clk) begin
     if (skid_load) begin
+      skid_pass[skid_write] <= sreq_pass & !perr_ready & !cfg_budget_ready;
       skid_type[skid_write] <= load_type;
       skid_conn[skid_write] <= load_conn;
       skid_arg[skid_write]  <= load_arg;
@@ -452,12 +464,21 @@ module ntrx_solicit_tracker
     end
   end
 
-  assign skid_pick  = skid_held[skid_read] ? !skid_read : skid_read;
+  // A pass goes ahead of an older request that is not one, as the scheduler offers passes
+  // first. Passes need no room in the pass queue to enter, so they can always drain it, and
+  // the request behind them then finds the room that they leave.
+  assign skid_pick  = skid_held[skid_read] | skid_valid[!skid_read] & skid_pass[!skid_read] & !skid_pass[skid_read]
+                      ? !skid_read : skid_read;
   assign head_valid = skid_valid[skid_pick] & !skid_held[skid_pick];
   assign head_type  = skid_type[skid_pick];
   assign head_conn  = skid_conn[skid_pick];
   assign head_arg   = skid_arg[skid_pick];
   assign head_bank  = skid_bank[skid_pick];
+  assign head_pass  = skid_pass[skid_pick];
+
+  // Passes waiting in the skid still count toward the pass queue's room.
+  assign skid_passes = 2'(skid_valid[0] & skid_pass[0]) + 2'(skid_valid[1] & skid_pass[1]);
+  assign skid_count  = 2'(skid_valid[0]) + 2'(skid_valid[1]);
 
   // ARBITER
   // A lookup is always taken. The oldest waiting request enters otherwise, unless the stage
@@ -469,7 +490,7 @@ module ntrx_solicit_tracker
   assign head_conn_busy = skid_later[skid_pick] | (b_valid & b_conn == head_conn);
   assign head_ready     = head_valid & !init_active
                           & (head_type == REQ_WRITE ? sched_room_write & !write_busy & !head_conn_busy
-                             : sched_room & !(b_valid & b_conn == head_conn));
+                             : (head_pass ? sched_room_pass : sched_room) & !(b_valid & b_conn == head_conn));
 
   // A close's clear comes straight from the scheduler, ahead of the skid. It adds no pass or
   // descriptor, so only its record needs room, and no request in the skid can hold it up. A

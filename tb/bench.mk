@@ -3,6 +3,7 @@
 #   make bench-one TEST=errors     one run; SEED=N and ARGS=+... add plusargs
 #   make bench-files               source list for the four-state simulator (see tools/)
 #   make bench-bad-inputs          the close cases' own checks, each made to fail once
+#   make bench-extra               the runs beyond the sign-off's twelve
 
 BENCH_DIR    ?= build/bench
 BENCH_JOBS   ?= 2
@@ -16,7 +17,11 @@ BENCH_BIN    := $(BENCH_DIR)/obj/Vntrx_tb
 
 # RUNS
 # One line of plusargs for each run. The resets run starts from random flop and memory contents.
-BENCH_RUNS := workload rate_data rate_control latency errors cut_data resets backpressure small_split config bist bist_fault
+# The sign-off takes the first twelve, as listed in the design description. The extra runs
+# go beyond its limit of twelve runs and are checked by make bench-extra.
+BENCH_SIGNOFF := workload rate_data rate_control latency errors cut_data resets backpressure small_split config bist bist_fault
+BENCH_EXTRA   := close_stall
+BENCH_RUNS    := $(BENCH_SIGNOFF) $(BENCH_EXTRA)
 BENCH_ARGS_workload     := +test=workload
 BENCH_ARGS_rate_data    := +test=rate_data
 BENCH_ARGS_rate_control := +test=rate_control
@@ -29,6 +34,9 @@ BENCH_ARGS_small_split  := +test=small_split +seed=11
 BENCH_ARGS_config       := +test=config +seed=13
 BENCH_ARGS_bist         := +test=bist
 BENCH_ARGS_bist_fault   := +test=bist_fault +fault=u_payload_ram2.u_macro
+# The close case with slow write responses from the all-ones start, which stalled the engine
+# until passes in the request skid were counted and let go ahead (review case S3).
+BENCH_ARGS_close_stall  := +test=rate_control +close_latency=120 +verilator+seed+1 +verilator+rand+reset+1
 
 .PHONY: bench bench-build bench-one bench-files bench-clean bench-bad-inputs
 
@@ -37,8 +45,15 @@ bench-build: $(BENCH_BIN)
 # OPEN MISSES
 # Runs that fail on the RTL and stay in as listed misses. The target fails while any of them
 # does. Each line names the run and its plusargs.
-BENCH_MISSES := close_stall
-BENCH_ARGS_close_stall := +test=rate_control +close_latency=120 +verilator+seed+1 +verilator+rand+reset+1
+# None is open at present.
+BENCH_MISSES :=
+
+.PHONY: bench-extra
+bench-extra: $(BENCH_BIN)
+	@mkdir -p $(BENCH_DIR)/logs
+	@rm -f $(BENCH_DIR)/logs/failed $(BENCH_DIR)/logs/wall_ms
+	$(foreach run,$(BENCH_EXTRA),$(call bench_run,$(run)))
+	@if [ -f $(BENCH_DIR)/logs/failed ]; then echo "failed: $$(cat $(BENCH_DIR)/logs/failed | tr '\n' ' ')"; exit 1; fi
 
 .PHONY: bench-misses
 bench-misses: $(BENCH_BIN)

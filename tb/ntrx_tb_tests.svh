@@ -357,7 +357,7 @@
     ntrx_transfer t;
     longint stop;
     int latency;
-    // +close_latency=120 with the random start of seed 1 stalls the engine (a listed miss)
+    // +close_latency=120 with the random start of seed 1 once stalled the engine (run close_stall)
     if (!$value$plusargs("close_latency=%d", latency)) latency = 100;
     b_latency_min = latency;
     b_latency_max = latency;
