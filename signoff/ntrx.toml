@@ -106,3 +106,13 @@ reason = "reserved zero fields of the descriptor (Interface, Descriptor post)"
 what = "unread_input"
 names = ["host_bid"]
 reason = "every burst has ID 0, so the response ID is only checked by a simulation assertion (Interface, Host write master)"
+
+# BENCH BEYOND TWELVE RUNS
+# The close case with 120-cycle responses from the all-ones start once stalled the engine for
+# good (review case S3). The design description holds the twelve runs that the bench allows.
+[[extra_bench]]
+top = "ntrx_tb"
+files = ["tb/models/ntrx_sram_fault.sv", "tb/ntrx_ref_model.sv", "tb/ntrx_tb_stimulus.sv", "tb/ntrx_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=rate_control +close_latency=120 +verilator+seed+1 +verilator+rand+reset+1"]
