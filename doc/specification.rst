@@ -238,28 +238,41 @@ a waiting connection. Two limits meet there:
   and that count includes requests that write nothing. Over a longer stretch the receive
   stream sets the rate before stage A does (below).
 
-The top-level run ``rate_control`` measures this case over 128 R2Ts and gives 2.614 cycles
-per R2T, 31% over the goal, with both ring macros busy in about two thirds of the cycles
-(3.43 accesses a grant in the window). With 256-byte writes it gives 1.827. Two experiments
-ran the same case on altered copies of the RTL that were not kept. One held the whole slot
-word outside the ring macros, which removes the rewrite and is the best that a place for
-R2TO and R2TL outside them can do, and gave 2.370. The other relaxed only the room check of
-stage A and gave 1.953. Removing one ring access alone therefore does not reach the goal, and it is costly here: the macros take no write mask, so
-R2TO and R2TL of the 512 slots would need 36 bits each in flops, about as many flops again as
-the block has. Meeting it needs the budget return folded into the wake-up
-and a room check that counts only requests that write, a change to the grant pipeline that
-was not made after the freeze. The miss is listed as open.
+The top-level run ``rate_control`` measures this case over 128 R2Ts and gives 1.945 cycles
+per R2T at seed 1, and 1.906 to 1.984 over seeds 1 to 10, so the goal is met with 0.8 to 4.7%
+to spare. This margin comes from where the window falls, not from a faster grant path. Since
+the pass queue's room is counted for the close (section Connection close), the stream hold
+also counts the requests that wait in the request skid, and the scheduler keeps one or two
+there while wake-ups wait. At seed 1 the hold stops the stream in 167 of the window's 247
+cycles, and 99 of the 128 lookups, with their records and budget returns, fall after the last
+R2T. Stage A spends the window on the 127 wake-ups. The placement reads follow the lookups,
+and only 28 of them fall inside, so the ring macros, busy in 81% of the window's cycles, do
+not bind there either. Before that change the figure was 2.614,
+with as many wake-ups but 66 lookups and 46 budget returns inside a window of 332 cycles.
+With the old hold term and the new room count, an experiment on a copy of the RTL gave
+2.417. A grant still costs stage A its wake-up, its lookup and, where no later lookup carries
+it, a budget return, and its ring four macro accesses, so the bounds above stand. With
+256-byte writes the figure is 1.756 (1.827 before).
+
+Removing one ring access alone would not reach the goal in the old window and is costly
+here. An experiment that held the whole slot word outside the ring macros gave 2.370 before
+the change. The macros take no write mask, so R2TO and R2TL of the 512 slots would need 36
+bits each in flops, about as many flops again as the block has. Folding the budget return
+into the wake-up and a room check that counts only requests that write gave 1.567 in another
+experiment. Neither was made.
 
 The sign-off judges the 128-R2T figure. With ``+r2t_rounds=5`` the same run keeps the case
 going, and each even connection sends its next 40-byte write once the record of the one
 before is taken. From the first R2T of the second round to the last, 512 R2Ts, it gives
-7.00 cycles per R2T at seed 1 and 6.98 to 7.26 over seeds 1 to 3. With ``+r2t_bytes=256`` as well it
-gives 10.86 to 10.87. Counted cycle by cycle at seed 1, the stream has a beat on offer in
-every cycle of that window but takes only 0.65 a cycle, because every grant now brings its
-write's capsule as well as its PDU. The posts keep the posted list long, so the grants come
-from the new writes and none from a wake-up, and stage A stands idle in 63% of the cycles. A
+7.13 cycles per R2T at seed 1 and 7.10 to 7.13 over seeds 1 to 3 (6.98 to 7.26 before the
+room change). With ``+r2t_bytes=256`` as well it gives 10.73 to 10.74 (10.86 to 10.87
+before). Counted cycle by cycle at seed 1 before the room change, the stream had a beat on
+offer in every cycle of that window but took only 0.65 a cycle, because every grant now brings its
+write's capsule as well as its PDU. The posts kept the posted list long, so the grants came
+from the new writes and none from a wake-up, and stage A stood idle in 63% of the cycles. A
 bench variant that was not kept gave each connection one write of five 40-byte grants, so
-that no capsule falls in the window, and measured 3.81 to 3.83 over seeds 1 to 3. There too
+that no capsule falls in the window, and measured 3.81 to 3.83 over seeds 1 to 3 on the RTL
+before the room change. There too
 the stream had a beat on offer in every cycle and took 0.48 a cycle. Note that a PDU of 40
 bytes is 64 bytes of stream with its header (72 with both digests), two beats or more, so with
 one such PDU a grant the stream alone allows at most one R2T every two cycles over a long
