@@ -10,12 +10,12 @@ them with rumur, outside CI. Every configuration must finish within five minutes
 (fifteen for the two close configurations) and within 8 GB, and a run that does not finish
 fails.
 
-The models gave fourteen counterexamples. One is the slot release of the plan review,
+The models gave fifteen counterexamples. One is the slot release of the plan review,
 checked again, eight are gaps in the plan as first written, and four are in the close
 sequence of *Melk-NTRX interface* (Closing a connection) and *Melk-NTRX specification*
 (Connection close). One of those four is in the sequence as specified: a reopen that waits
-in the request skid hangs the engine. The fourteenth is the stall of the pass queue, which
-the room model shows in the RTL as first built. Each is closed by a decision below. Each of these
+in the request skid hangs the engine. The last two are stalls of the pass queue, which the
+room model shows in the RTL as first built and with a hold that counts too little. Each is closed by a decision below. Each of these
 decisions is a switch in its model, and ``make model`` also checks that every
 counterexample comes back when its switch is turned off.
 
@@ -125,7 +125,8 @@ The model checks that no queue overflows and that from every state the engine ca
 state with every queue, the skid and the stages empty (rumur ``liveness``). The switch
 ``PASS_ROOM_KEPT`` selects the room count of *Protocol part* (Pass queue room), and off, the
 count as first built, in which only the entry into stage A checks the passes queued and the
-requests in the stages.
+requests in the stages. ``HOLD_COUNTS_SKID`` off lets the hold count only the passes in the
+skid.
 
 
 .. list-table::
@@ -244,6 +245,11 @@ bits and the pipeline model's 627 bits. The largest run, messages_close_fault, h
      - room model, six closes, two other requests, two lookups
      - 846,020
      - 116 s
+     - pass
+   * - room_lookups
+     - room model, one close, three other requests, four lookups
+     - 159,250
+     - 24 s
      - pass
 
 Every property holds in every configuration. The last three check safety only (see below).
@@ -405,6 +411,15 @@ stages are empty. Both requests in the skid wait for room that only the passes c
 the passes can come back only through the skid. Nothing moves again. The top-level
 run ``close_stall`` stopped in this state with a BUDGET write and a marker pass in the skid
 (*Melk-NTRX verification*).
+
+**Hold that counts only the passes in the skid** (``HOLD_COUNTS_SKID`` off, run
+``room_hold_passes_only`` with one close, three other requests and four lookups, 156,012
+states in 22 s). Two requests that are not passes enter the skid while the count leaves a
+place. Lookups keep taking stage A ahead of them until the hold, which did not count them,
+rises a cycle late, and every lookup and request in the stages leaves a retry pass. The pass
+queue fills to six behind the two requests in the skid, which now wait for room that only
+the passes can make. With the whole skid counted, the hold rises before the lookups can
+fill the queue.
 
 Decisions
 ---------

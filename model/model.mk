@@ -75,6 +75,7 @@ PIPELINE_FAULTY  := $(call model_const,CONFIG_LIMIT,0) $(PIPELINE_SAFETY)
 PIPELINE_BUDGET  := $(call model_const,FAULT_LIMIT,0) $(PIPELINE_SAFETY)
 PIPELINE_ARBITER := $(PIPELINE_CORRECT) $(PIPELINE_SAFETY) $(call model_const,STARVATION_CHECK,true)
 ROOM_KEPT        := $(call model_const,PASS_ROOM_KEPT,true)
+ROOM_LOOKUPS     := $(call model_const,CLOSE_LIMIT,1) $(call model_const,OTHER_LIMIT,3) $(call model_const,LOOKUP_LIMIT,4)
 ROOM_AT_ENTRY    := $(call model_const,PASS_ROOM_KEPT,false) $(call model_const,LOOKUP_LIMIT,0)
 
 model-pass: model-tool
@@ -90,6 +91,7 @@ model-pass: model-tool
 	$(call model_pass,pipeline_budget,grant_pipeline,$(PIPELINE_BUDGET))
 	$(call model_pass,pipeline_arbiter,grant_pipeline,$(PIPELINE_ARBITER))
 	$(call model_pass,room_kept,grant_room,$(ROOM_KEPT))
+	$(call model_pass,room_lookups,grant_room,$(ROOM_LOOKUPS))
 
 # Each design switch turned off must still give its counterexample, and each cover check
 # must be reached.
@@ -109,6 +111,7 @@ model-counterexamples: model-tool
 	$(call model_fail,pipeline_no_prefetch_valid,grant_pipeline,$(PIPELINE_CORRECT) $(call model_const,PREFETCH_VALID,false),granted twice)
 	$(call model_fail,pipeline_no_hold,grant_pipeline,$(PIPELINE_ARBITER) $(call model_const,HOLD_ARBITER,false),starved)
 	$(call model_fail,room_at_entry,grant_room,$(ROOM_AT_ENTRY),liveness property .* violated)
+	$(call model_fail,room_hold_passes_only,grant_room,$(ROOM_LOOKUPS) $(call model_const,HOLD_COUNTS_SKID,false),liveness property .* violated)
 	$(call model_fail,cover_untagged,grant_messages,$(MESSAGES_TWO_TAGS) $(call model_const,COVER_PATH,1),cover: untagged write)
 	$(call model_fail,cover_close_cut,grant_messages,$(MESSAGES_FAULTY) $(call model_const,COVER_PATH,2),cover: close with a grant cut)
 	$(call model_fail,cover_reopen_held,grant_messages,$(MESSAGES_CLOSE) $(call model_const,COVER_PATH,3),cover: reopen held)
