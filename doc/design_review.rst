@@ -4,7 +4,10 @@ Design review
 The review findings R1 to R14 were raised against the plan before design work began, and a
 second reading of the plan added cases S1 to S5. The close sequence that settles S3 was
 then read by a reviewer who had only the requirements, *Melk-NTRX interface* and the
-specification, which added cases C1 to C15. Each row gives the failing case, its
+specification, which added cases C1 to C15. After the top-level testbench found a stall of
+the close sequence, the pass-queue room count that fixes it was read by a reviewer who had
+only the requirements and the changed sections of the protocol part, the specification and
+the protocol models, with the room model, which added cases P1 to P12. Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it. Runs of the
 testbench are named by their plusargs (*Verification plan*). Since commit 306493b every run
 passes, and layout runs are named as in ``runs/``.
@@ -258,3 +261,99 @@ passes, and layout runs are named as in ``runs/``.
      - The list names the steps of a close (marker pass, walk and clear) beside records
        and configuration writes.
      - ``test=latency`` (no close runs during it)
+   * - P1
+     - The specification had the close's clear wait for every budget return of the old
+       session. With markers going round and passes offered first, a return left in the
+       table could then never enter, and the clear would wait for good. The protocol part
+       said instead that nothing holds the clear, so a return left in the table could reach
+       a reopened connection.
+     - high
+     - Neither happens in the RTL. The marker's arrival drops the connection's units left
+       in the return table, a return already carried or in the skid saturates at 0 against
+       the cleared word, and the clear waits for no return. The specification now says so.
+     - ``test=rate_control`` (budget return at the close, 32 closes a round), run
+       ``close_stall``; message model with ``MARKER_DROPS_RETURNS`` (checked once)
+   * - P2
+     - The room model's placement unit takes a verdict in any cycle and its retries are a
+       free choice, so its liveness does not cover a placement unit that stops at a marker
+       until the walk ends, or passes that wait on a request held out of the skid.
+     - high
+     - Open. Retry and link passes resolve on their next pass through the pipeline, and
+       only markers go round for longer, while the verdict queue has no room. That room
+       depends on host responses, the walk and ``cpl_ready``, none of which waits for the
+       skid. The model does not show this.
+     - run ``close_stall`` and a sweep of 192 runs of the case (no stall)
+   * - P3
+     - With the room model's first sizes, a hold that counts only the passes in the skid
+       also passed, so the runs did not show why the hold counts the whole skid.
+     - medium
+     - A configuration with four lookups (``room_lookups``) passes, and with the hold
+       counting only passes it fails (``room_hold_passes_only``). The results text on which
+       runs check safety only was corrected.
+     - ``make model``
+   * - P4
+     - A pass goes ahead of an older request with no bound, so a BUDGET write may wait as
+       long as markers go round, with the stream held for every connection.
+     - medium
+     - Open. The wait ends when the markers find verdict room, which the host responses
+       and walks bound, as for a reopen held by a close (*Melk-NTRX interface*, Closing a
+       connection). The eight-cycle wait bound of the pipeline model was not checked again
+       with the pass-first pick.
+     - none beyond ``test=config`` and run ``close_stall``
+   * - P5
+     - The documents did not say whether ``h2c_hold`` stops the payload of a PDU already
+       looked up, which could close a loop through the placement unit and the markers.
+     - medium
+     - Stated: the hold stops every beat. The placement unit takes markers of other
+       connections behind a PDU that waits for its payload. Shown by runs, not proven.
+     - run ``close_stall`` (stream held in the middle of a PDU while markers drain)
+   * - P6
+     - The R2T text claimed a margin of 0.8 to 4.7% although the ring macros bound the
+       rate at exactly 2.0 and most lookups and placement reads fall after the window. The
+       sign-off's seed was not named.
+     - medium
+     - The text names seed 1, says that the margin comes from the window, and that over a
+       window holding the grants' own work the engine has no margin.
+     - ``test=rate_control``, figure ``cycles_per_r2t``
+   * - P7
+     - The receive stream's rate was not measured again after the hold began to count the
+       skid.
+     - medium
+     - ``rate_data`` and ``workload`` give 1.000 beats a cycle on the new RTL, with PDUs of
+       256 bytes and 4 KB. In the R2T window the 40-byte PDUs are taken at 0.24 beats a
+       cycle instead of 0.40, and over 512 R2Ts the rate is 7.10 to 7.13 cycles per R2T
+       against 6.98 to 7.26.
+     - ``test=rate_data``, ``test=workload``, ``+r2t_rounds=5``
+   * - P8
+     - "Requests in stages B to U" could be read without lookups, markers and clears.
+     - low
+     - Stated: they count, since each may leave a pass. No bench assertion of the count was
+       added, because the bench does not reach inside the design. The gated queue's own
+       overflow assertion stands.
+     - every run
+   * - P9
+     - A retry pass may enter ahead of an older BUDGET write of its own connection, so an
+       R2T sized by the old limit can follow the write.
+     - low
+     - No fix. A retry comes from a post or a record, not from the stream, and under the
+       first-in, first-out skid it could as well have reached the skid a cycle earlier. The
+       interface orders a BUDGET write only against the PDUs behind it.
+     - ``test=config``
+   * - P10
+     - The pick was not stated for two passes, or for a pass held back by the stage B
+       compare.
+     - low
+     - Stated: the older pass goes first, and a held pass is not passed.
+     - every run
+   * - P11
+     - Where a refused fatal error or BUDGET write waits was not stated.
+     - low
+     - Stated: at its port, as while the skid is full. Whether a second fatal error found
+       while one waits has a place was not looked at again.
+     - ``test=errors``
+   * - P12
+     - The reason given for a marker never waiting in the skid was stale, since the clear
+       has its own port.
+     - low
+     - The text now says that a marker pass waits in the skid like any pass.
+     - run ``close_stall``

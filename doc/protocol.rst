@@ -261,12 +261,24 @@ stage A, and its room is counted so that the skid never fills with requests that
   pass queue, because it takes back only its own place, and it is picked ahead of an older
   request that is not a pass.
 - Any other request enters stage A only while the passes queued, the passes in the skid and
-  the requests in stages B to U leave a place.
+  the requests in stages B to U leave a place. The requests in the stages count lookups,
+  markers and clears too, since each of them may leave a pass.
+- When both places hold passes, the older goes first. A pass that the stage B compare holds
+  back is not passed by the older request.
 - A fatal error, a BUDGET write or a scheduler request that is not a pass enters the skid
   only while the passes queued and every request in the skid and in stages B to U leave a
   place (``pass_room``). A pass from the scheduler takes the free place otherwise.
 - ``h2c_hold`` counts as ``pass_room`` does, with one place more for the lookup in the
-  cycle that it rises.
+  cycle that it rises. A fatal error or BUDGET write that ``pass_room`` refuses waits at its
+  port, as it does while the skid is full.
+
+``h2c_hold`` stops every beat, payload included. A PDU whose header was looked up before the
+hold rose can therefore wait for its payload while markers go round. The placement unit takes
+the markers of other connections behind its verdict meanwhile. A probe of run ``close_stall``
+on the RTL before this change saw the stream stop in the middle of a PDU of connection 1
+while the verdict queue went from five markers to none, and on the new RTL the verdict queue
+fills with markers and drains again while the stream is held, and the run ends. We have no
+proof of this for every order of events, because the room model takes verdicts in any cycle.
 
 As first built, only the entry into stage A checked this room, and it counted the passes
 queued and the stages alone. Close markers that went round behind a full verdict queue could
@@ -439,8 +451,9 @@ or bit 5 (clear) set in the argument. A void request is made only in stage U fro
 so the code is free in stages A to D. The marker pass reads the head entry like a new write.
 In U it pushes the marker only while the verdict queue could take it, the lookups already made
 and one more, and markers in stages B to U count toward ``h2c_hold`` like lookups. Without
-room the marker goes round as another pass. It must not wait in the skid, because the clear
-that frees the placement unit ahead of it may be waiting behind it.
+room the marker goes round as another pass. A marker pass waits in the skid like any pass
+(see Pass queue room), and the clear, which frees the placement unit ahead of it, does not
+use the skid.
 
 The clear comes from the scheduler on a port of its own and takes stage A ahead of the skid,
 after lookups. It adds no pass and no descriptor, so it needs only room for its record, which

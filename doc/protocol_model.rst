@@ -252,7 +252,8 @@ bits and the pipeline model's 627 bits. The largest run, messages_close_fault, h
      - 24 s
      - pass
 
-Every property holds in every configuration. The last three check safety only (see below).
+Every property holds in every configuration. pipeline_faulty, pipeline_budget and
+pipeline_arbiter check safety only (see below).
 Five cover checks show that the runs reach the paths that matter: a write forwarded without
 a TTAG, a close that cuts a grant, a reopen waiting while a return of the closed session is
 still in the table, a wake-up from the ring, and two PDUs of one connection a cycle apart.

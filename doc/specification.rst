@@ -238,9 +238,10 @@ a waiting connection. Two limits meet there:
   and that count includes requests that write nothing. Over a longer stretch the receive
   stream sets the rate before stage A does (below).
 
-The top-level run ``rate_control`` measures this case over 128 R2Ts and gives 1.945 cycles
-per R2T at seed 1, and 1.906 to 1.984 over seeds 1 to 10, so the goal is met with 0.8 to 4.7%
-to spare. This margin comes from where the window falls, not from a faster grant path. Since
+The top-level run ``rate_control`` measures this case over 128 R2Ts, from the first R2T to the
+last, and gives 1.945 cycles per R2T at seed 1, the run that the sign-off judges, and 1.906
+to 1.984 over seeds 1 to 10. The goal thus passes, but its margin comes from where the window
+falls, not from a faster grant path. Since
 the pass queue's room is counted for the close (section Connection close), the stream hold
 also counts the requests that wait in the request skid, and the scheduler keeps one or two
 there while wake-ups wait. At seed 1 the hold stops the stream in 167 of the window's 247
@@ -251,8 +252,10 @@ not bind there either. Before that change the figure was 2.614,
 with as many wake-ups but 66 lookups and 46 budget returns inside a window of 332 cycles.
 With the old hold term and the new room count, an experiment on a copy of the RTL gave
 2.417. A grant still costs stage A its wake-up, its lookup and, where no later lookup carries
-it, a budget return, and its ring four macro accesses, so the bounds above stand. With
-256-byte writes the figure is 1.756 (1.827 before).
+it, a budget return, and its ring four macro accesses, so the bounds above stand. Over a
+window that also holds the 128 grants' own lookups, placement reads and budget returns, the
+rate can be no better than 2.0, so the engine has no margin over its goal. Such a window was
+not measured. With 256-byte writes the figure is 1.756 (1.827 before).
 
 Removing one ring access alone would not reach the goal in the old window and is costly
 here. An experiment that held the whole slot word outside the ring macros gave 2.370 before
@@ -288,8 +291,11 @@ connection. The marker carries the head TTAG of the write list and, if a grant w
 slot. The placement unit passes it on once every earlier burst has its response, the way it
 ends a grant's record. The scheduler then frees the cut grant's slot, walks the write list
 from its head, reading each entry's link before the TTAG goes back on the free list, and
-sends a record of status 2 for each write. A last request through the pipeline clears the
-grant word, after every budget return of the old session, and queues the close record. A
+sends a record of status 2 for each write. The marker's arrival drops the connection's units
+still in the budget return table, and a return already carried by a lookup or waiting in the
+request skid finds the word cleared and saturates at 0. A last request, on a port of its own
+ahead of the skid, then clears the grant word and queues the close record. It waits for no
+budget return. A
 BUDGET write that reopens a closing connection waits in the request skid until then, and
 ``h2c_hold`` keeps the stream behind it.
 
