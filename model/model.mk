@@ -20,10 +20,10 @@ model-tool:
 # $(call model_const,NAME,VALUE) rewrites one constant of a model
 model_const = -e 's/^\(  $(1) *:\) [^;]*;/\1 $(2);/'
 
-# $(call model_build,RUN,MODEL,EDITS)
+# $(call model_build,RUN,MODEL,EDITS[,THREADS])
 define model_build
 	sed $(3) model/$(2).m > $(MODEL_DIR)/$(1).m
-	$(RUMUR) --quiet --threads $(MODEL_THREADS) --deadlock-detection off \
+	$(RUMUR) --quiet --threads $(or $(4),$(MODEL_THREADS)) --deadlock-detection off \
 	  --output $(MODEL_DIR)/$(1).c $(MODEL_DIR)/$(1).m
 	$(MODEL_CC) -O2 -mcx16 -o $(MODEL_DIR)/$(1) $(MODEL_DIR)/$(1).c -lpthread
 endef
@@ -46,9 +46,10 @@ define model_pass
 	fi
 endef
 
-# $(call model_fail,RUN,MODEL,EDITS,MESSAGE): the known counterexample is still found
+# $(call model_fail,RUN,MODEL,EDITS,MESSAGE): the known counterexample is still found. One
+# thread keeps the search order fixed, so the first error found is always the same one.
 define model_fail
-	$(call model_build,$(1),$(2),$(3))
+	$(call model_build,$(1),$(2),$(3),1)
 	@status=0; $(call model_run,$(1),$(MODEL_TIMEOUT)) || status=$$?; \
 	if [ $$status -ne 0 ] && [ $$status -ne 124 ] && grep -q -E '$(4)' $(MODEL_DIR)/$(1).log; then \
 	  echo "model $(1): fails as expected ($(4))"; \
