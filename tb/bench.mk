@@ -42,25 +42,12 @@ BENCH_ARGS_close_stall  := +test=rate_control +close_latency=120 +verilator+seed
 
 bench-build: $(BENCH_BIN)
 
-# OPEN MISSES
-# Runs that fail on the RTL and stay in as listed misses. The target fails while any of them
-# does. Each line names the run and its plusargs.
-# None is open at present.
-BENCH_MISSES :=
-
 .PHONY: bench-extra
 bench-extra: $(BENCH_BIN)
 	@mkdir -p $(BENCH_DIR)/logs
 	@rm -f $(BENCH_DIR)/logs/failed $(BENCH_DIR)/logs/wall_ms
 	$(foreach run,$(BENCH_EXTRA),$(call bench_run,$(run)))
 	@if [ -f $(BENCH_DIR)/logs/failed ]; then echo "failed: $$(cat $(BENCH_DIR)/logs/failed | tr '\n' ' ')"; exit 1; fi
-
-.PHONY: bench-misses
-bench-misses: $(BENCH_BIN)
-	@mkdir -p $(BENCH_DIR)/logs
-	@rm -f $(BENCH_DIR)/logs/failed $(BENCH_DIR)/logs/wall_ms
-	$(foreach run,$(BENCH_MISSES),$(call bench_run,$(run)))
-	@if [ -f $(BENCH_DIR)/logs/failed ]; then echo "open misses: $$(cat $(BENCH_DIR)/logs/failed | tr '\n' ' ')"; exit 1; fi
 
 # One build of the bench into folder $(1) from the RTL files $(2)
 define bench_verilate
