@@ -627,6 +627,9 @@ drew the same mutants and caught 29 of 30 and 20 of 20. The number of mutant 106
 line of mutant 0, are those of p10. The other rows keep the numbers of the run at RTL freeze.
 A second draw with ``--seed 2`` on the RTL of release 1.1 caught 27 of 30 and 17 of 20, and its
 survivors are answered under Draw with seed 2 below.
+The room count of the pass queue (*Protocol part*, section Pass queue room) changed the
+default draw, which then caught 29 of 30 and 18 of 20. Its survivors are answered under Draw
+after the room count below.
 
 .. list-table::
    :header-rows: 1
@@ -971,6 +974,84 @@ budget allows, and no other limit is given for a return. A return takes entry 10
 entries 0 to 9 are in use. A monitor on a copy of the RTL
 found no join of entry 10 over the twelve runs, so they run exactly as without the mutant.
 The mutant stays a survivor.
+
+Draw after the room count
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The numbers below are those of the default draw on the RTL with the room count of the pass
+queue. Mutant 0 is drawn again, now at line 434, and stays a survivor as described above. We
+applied each of the other two survivors to a copy of the RTL and ran the thirteen runs of
+``make bench`` on it, from the bench's own starts and from the all-ones start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 14 28
+
+   * - mutant
+     - change
+     - caught by
+     - case
+   * - 105
+     - ``ntrx_solicit_tracker.sv`` line 400: the wait of a new write for a write of its
+       connection in the skid, in stages B to U or in its pass, stuck at 1 in ``sreq_ready``
+     - latency
+     - appends behind a completing PDU
+   * - 101
+     - ``ntrx_axi_writer.sv`` line 228: ``~open_present`` stuck at 1 in the clear of
+       ``draining``
+     - none
+     - unreachable
+
+The case passes on the RTL and fails with mutant 105, from either start. The thirteen runs
+take 19.6 s together, and their figures are unchanged. Repeated with the new case, the draw
+catches 29 of 30 and 19 of 20, and mutants 0 and 101 survive.
+
+Appends behind a completing PDU
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The link of a list's old tail is written by a link pass after the append, and until then a
+link to itself on an entry that is not the tail stands for the tail. The tracker takes a new
+write into its request skid only after the write ahead of it on its connection has left the
+skid, stages B to U and its pass register, and the scheduler offers passes first, so at most
+one such link is open in a list. Mutant 105 takes the new write into the skid at once. The
+arbiter still keeps it out of stage A while its connection is in stages B to W, but it then
+enters a cycle or two before the link pass of the write ahead. Two links are open until that
+pass is written, and a head that completes meanwhile takes the tail as its successor, which
+skips the write between them. *Melk-NTRX interface* (section Where requests meet) requires
+the grants of a connection to follow its write list in order.
+
+After G7, latency runs 16 rounds on connections 30 to 45. In each a 256-byte write is granted
+and a second is listed behind it. One transfer then carries two more write capsules of the
+connection, and the PDU that completes the first grant follows in a transfer of its own after
+0 to 15 idle cycles. Every R2T is then answered until the bench is idle. This adds about
+2,900 cycles to the run (7,930 instead of 5,072). With the mutant the rounds with 10 and 11
+idle cycles promote the listed write with the last write as its successor, and the run fails
+with::
+
+  ERROR 6918500 cycle 6919: R2T conn 40 CCCID 2879, head of list is CCCID 2878
+
+Note that only those two gaps reach the window between the append of the last write and the
+link pass of the one ahead. The rounds cover ten cycles before it and four after it. If the
+latency of the capsule handler or the scheduler changes by more, the case still passes but
+can miss the mutant.
+
+Unreachable drain term
+~~~~~~~~~~~~~~~~~~~~~~
+
+The writer sets ``draining`` while ``rst_n`` is low and clears it once no burst is open and
+neither channel holds an offer. Mutant 101 clears it without the first condition. The term
+never decides, because ``draining`` and an open burst always come with ``host_wvalid`` high:
+
+- While ``draining`` is set or ``rst_n`` is low, no burst address is loaded, so no burst opens.
+- In those cycles every open burst offers its owed beats with empty strobes whenever the data
+  channel is free, and ``host_wvalid`` stays high until a beat is taken.
+- An open burst without ``host_wvalid`` is thus one that opened in the cycle before, which
+  needs the engine on and ``draining`` clear.
+
+The thirteen runs on the mutated copy give logs identical to those of the RTL, from either
+start. A formal proof of the argument on the writer alone was tried outside the project and
+is not kept, so we do not count it. The mutant check's own proof over the whole design does
+not finish within its minute, and the mutant stays a survivor.
 
 Not covered
 -----------

@@ -478,6 +478,35 @@
     peer_manual[conn] = 0;
   endtask
 
+  // Two write capsules of one connection back to back, whose list holds a granted head and one
+  // more write, then the PDU that completes the head gap cycles later. The second append must
+  // not pass the link pass of the first, or the head's successor skips a write.
+  task automatic appends_behind_completion(int conn, int gap);
+    bit [127:0] r;
+    int cccid;
+    ntrx_transfer t;
+    stim.config_conn(conn, 4, 0, 0);
+    stim.config_send();
+    peer_manual[conn] = 1;
+    for (int k = 0; k < 4; k++) stim.post_buffer(conn & 1, 4096);
+    cccid = stim.send_write(conn, 256);
+    void'(stim.send_write(conn, 256));
+    wait_r2t(r);
+    wait_cycles(20);
+
+    t = new(conn);
+    for (int k = 0; k < 2; k++) begin
+      t.add_capsule(ntrx_transfer::make_entry(8'h01, stim.new_cccid(), 256, $urandom), 0, no_fix());
+    end
+    stim.raw_queue.push_back(t);
+    t = new(conn);
+    t.gap_before = gap;
+    t.add_h2cdata(cccid, r[47:32], r[79:48], r[111:80], command_seed(conn, cccid), 0, 0, 1, 0, no_fix(), 1);
+    stim.raw_queue.push_back(t);
+    answer_until_idle();
+    peer_manual[conn] = 0;
+  endtask
+
   task automatic test_latency();
     int worst;
     max_cycles = 30000;
@@ -502,6 +531,7 @@
     capsule_ahead(20, 0, 1);
     for (int gap = 0; gap < 4; gap++) capsule_ahead(21 + gap, gap, 0);
     latency_on = 0;
+    for (int gap = 0; gap < 16; gap++) appends_behind_completion(30 + gap, gap);
     worst = 0;
     foreach (latency_log[i]) begin
       if (latency_log[i] > worst) worst = latency_log[i];
