@@ -46,7 +46,7 @@ with 30 ps of setup and 8 ps of hold uncertainty on the clock.
 
 Port budgets in *Melk-NTRX interface* count from the mean clock arrival at the block's
 registers, not from the ``clk`` pin. The top must therefore add the block's insertion delay
-when it balances its own tree. In run p11, the release run of release 1.1 (commit 0dab283),
+when it balances its own tree. In run p12, the release run of release 1.2 (commit d757d13),
 the sign-off measured:
 
 .. list-table::
@@ -54,21 +54,21 @@ the sign-off measured:
    :widths: 50 50
 
    * - figure
-     - run p11
+     - run p12
    * - insertion delay, mean arrival at the registers, SS
-     - 296 ps
+     - 292 ps
    * - same, TT and FF
-     - 221 ps and 179 ps
+     - 216 ps and 175 ps
    * - register clock skew, SS
-     - 35.5 ps
+     - 27.8 ps
    * - port registers from the mean arrival
-     - within 10.9 ps
+     - within 17.2 ps
    * - slew at the register clock pins
-     - 30.8 ps
+     - 28.4 ps
 
 The timing models give the same arrivals as clock-tree arcs (Views, Timing models).
 
-Inside the block, hold closes with +7.9 ps at FF and +21.6 ps at SS in run p11. The layout
+Inside the block, hold closes with +7.3 ps at FF and +21.6 ps at SS in run p12. The layout
 flow repairs hold to 9 ps, so that about 6 ps remain at sign-off for the top: a block timed
 flat inside a top has been seen to lose 4 to 6 ps of hold to the top's clock slew and
 pessimism. The top should still check hold inside the block when it times it flat.
@@ -144,7 +144,7 @@ Scan
 ----
 
 Scan uses 16 chains from ``scan_in[i]`` to ``scan_out[i]``, with ``scan_en`` high and the
-scan clock on ``clk`` at up to 200 MHz. In run p11 the chains hold 1,149 or 1,150 flops each
+scan clock on ``clk`` at up to 200 MHz. In run p12 the chains hold 1,150 flops each
 and pass their input to their output uninverted, so a flush takes the longest chain plus the
 pattern length. ``scan_en`` must be low in functional operation, and the sign-off times the
 shift mode with it high. The chain order is written by the layout flow (``scan_chains.txt``)
@@ -211,7 +211,7 @@ as SAIF, and every port of ``ntrx`` as VCD from reset to the window's end, for r
 the top. The VCD starts at time 0 because the block must be reset and configured before
 the window, and its timescale is 1 ps.
 
-The sign-off of run p11 (commit 0dab283) gives, at the typical corner:
+The sign-off of run p12 (commit d757d13) gives, at the typical corner:
 
 .. list-table::
    :header-rows: 1
@@ -221,27 +221,27 @@ The sign-off of run p11 (commit 0dab283) gives, at the typical corner:
      - virus power
      - 1.25 times
    * - block
-     - 69.5 mW
-     - 86.9 mW
+     - 70.7 mW
+     - 88.3 mW
    * - 12 SRAM macros
-     - 39.6 mW
-     - 49.5 mW
+     - 39.8 mW
+     - 49.7 mW
    * - standard cells
-     - 29.9 mW
-     - 37.4 mW
+     - 30.9 mW
+     - 38.6 mW
    * - current a rail
-     - 99.3 mA
-     - 124.1 mA
+     - 101.0 mA
+     - 126.2 mA
    * - current a bump
-     - 8.3 mA
-     - 10.3 mA
+     - 8.4 mA
+     - 10.5 mA
 
 The activity comes from a simulation without cell delays, so glitch power is left out.
 
 Drop at 1.25 times
 ~~~~~~~~~~~~~~~~~~
 
-We scaled the sign-off's drop of run p11 by 1.25 (``make ir-report``, which also draws the
+We scaled the sign-off's drop of run p12 by 1.25 (``make ir-report``, which also draws the
 maps and lists the ten worst points of each rail):
 
 .. list-table::
@@ -254,25 +254,26 @@ maps and lists the ten worst points of each rail):
      - limit
      - worst point
    * - VDD
-     - 13.5 mV (1.93%)
-     - 16.9 mV (2.41%)
+     - 13.6 mV (1.95%)
+     - 17.1 mV (2.44%)
      - 21.0 mV (3%)
      - grant register file ``g_grant[1]``
    * - VSS
      - 8.1 mV (1.16%)
-     - 10.1 mV (1.44%)
+     - 10.1 mV (1.45%)
      - 21.0 mV (3%)
      - grant register file ``g_grant[0]``
 
-Both rails are worst at the grant register files. The next VSS hot spot, 7.9 mV (1.13%) at
-1.25 times, is at the receive inputs on the west edge.
+Both rails are worst at the grant register files. The next VSS hot spots, 7.4 mV (1.05%) at
+1.25 times at command macro 0 and 7.1 mV (1.02%) at the receive inputs on the west edge,
+follow.
 
 Estimates
 ~~~~~~~~~
 
 The SRAM views are typical-only black boxes. Their Liberty files give a clock-pin energy,
 leakage and 0.013 pJ a toggle on the other inputs, and nothing for the array itself, so the
-macros' 39.6 mW, the block's total and every drop above are estimates. The clock pin is
+macros' 39.8 mW, the block's total and every drop above are estimates. The clock pin is
 charged 1.345 pJ on each edge, rising and falling, whether the macro is accessed or not,
 which is 2.69 mW a clock pin at 1 GHz. A single-port SRAM, with one clock pin, thus draws
 about 2.8 mW with its leakage even when idle.
@@ -290,7 +291,7 @@ Views
 -----
 
 The block is handed to the DPU top as the views below, built by ``make handoff`` from the
-layout of run p11 and the sign-off's own extraction. Each view is read back into the router
+layout of run p12 and the sign-off's own extraction. Each view is read back into the router
 as it is built, and the target stops on any error or unexpected warning. The folder also
 holds ``summary.txt`` (size, pins and corners of each view) and ``SHA256SUMS``.
 
@@ -305,10 +306,10 @@ holds ``summary.txt`` (size, pins and corners of each view) and ``SHA256SUMS``.
      - the merged and filled layout that sign-off judged, 274.860 x 184.680 um
      - the top's GDS merge
    * - ``ntrx.v``
-     - routed netlist, 88,917 cells, without fill and tap cells
+     - routed netlist, 90,662 cells, without fill and tap cells
      - simulation and timing at the top
    * - ``ntrx_pg.v``
-     - routed netlist, 683,228 cells with fill and taps, every supply pin on ``VDD`` or ``VSS``
+     - routed netlist, 680,683 cells with fill and taps, every supply pin on ``VDD`` or ``VSS``
      - the top's LVS
    * - ``ntrx.lef``
      - abstract, 274.860 x 184.680 um, 1,584 pins
@@ -317,7 +318,7 @@ holds ``summary.txt`` (size, pins and corners of each view) and ``SHA256SUMS``.
      - timing models for modes func, shift and bist at SS, TT and FF, 1,582 pins each
      - timing at the top
    * - ``spef/ntrx_CORNER.spef.gz``
-     - routed parasitics at SS, TT and FF, 91,627 nets
+     - routed parasitics at SS, TT and FF, 93,367 nets
      - flat timing of the block at the top
    * - ``sdc/ntrx_MODE.sdc``
      - constraints of modes func, shift and bist
@@ -464,11 +465,17 @@ handoff-bad-inputs`` shows each check failing on a spoiled copy.
 What is still open
 ------------------
 
-- The R2T rate misses its goal at the worst case of the specification: 2.614 cycles per
-  R2T where 2.0 is the goal, with every grant from one ring, one PDU a grant and posts at
-  full rate (*Melk-NTRX specification*, section R2T rate). Mixed traffic and PDUs of
-  256 bytes or more stay under 2.0. The transmit engine sees fewer R2Ts a cycle in that
-  case only, and no port rule changes.
+- The R2T rate meets its goal at the worst case of the specification only over the
+  128-R2T window that the goal is judged on (1.945 cycles per R2T), because lookups and
+  budget returns fall after that window. Over a window that also holds each grant's own
+  lookup and placement read, one R2T every two cycles is the engine's limit with every grant
+  from one ring, one PDU a grant and posts at full rate (*Melk-NTRX specification*, section
+  R2T rate). The transmit engine sees no more R2Ts a cycle than that, and no port rule
+  changes.
+- A BUDGET write or fatal error can wait behind close markers that go round while the
+  verdict queue is full, and the receive stream of every connection waits with it, for as
+  long as the host takes to answer the writes ahead of the closes (*Protocol part*, section
+  Pass queue room).
 - Many closes at once can exceed the 600-cycle bound of a close for the last of them,
   because their walks run one after another (*Melk-NTRX interface*, Closing a connection).
 - The SRAM views are typical-only black boxes, so the macros' power, the drop at the grant

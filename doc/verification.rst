@@ -628,8 +628,8 @@ line of mutant 0, are those of p10. The other rows keep the numbers of the run a
 A second draw with ``--seed 2`` on the RTL of release 1.1 caught 27 of 30 and 17 of 20, and its
 survivors are answered under Draw with seed 2 below.
 The room count of the pass queue (*Protocol part*, section Pass queue room) changed the
-default draw, which then caught 29 of 30 and 18 of 20. Its survivors are answered under Draw
-after the room count below.
+default draw. Run p12, the release run of release 1.2, caught 29 of 30 and 18 of 20 with
+it, and its survivors are answered under Draw after the room count below.
 
 .. list-table::
    :header-rows: 1

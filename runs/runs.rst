@@ -156,9 +156,20 @@ otherwise.
      - 14,044
      - 76,604 / 88,905
 
+   * - p12
+     - d757d13
+     - GDS, whole sign-off (release run)
+     - +37.6 (sign-off)
+     - 0
+     - +7.3
+     - 4 tracks
+     - 0
+     - 14,183
+     - 76,737 / 90,650
+
 Records: *First placement of the full design* (p0 and p1), *Write-combining entries set to
 four* (p2 and p4), *First trial through routing* (p3), *Clean route to GDS* (p5), *Whole
 sign-off on the frozen RTL* (p7, p8 and p9), *Tree buffers kept out of the hot spots* (p9k),
-*Release 1.0* (p10) and *Release 1.1* (p11). p6 routed, but its SRAM clock taps hung
+*Release 1.0* (p10), *Release 1.1* (p11) and *Release 1.2* (p12). p6 routed, but its SRAM clock taps hung
 macro clocks behind clock gates, so it was not judged (see *Clean route to GDS*, section
 Rerun from synthesis).
