@@ -60,12 +60,12 @@ submission, record and R2T ports. Host buffers are posted from the south.
    * - ``ntrx_solicit_tracker``
      - checks H2CData headers against the grant word by read-modify-write, runs the close
      - 3,500
-     - 8,978
-     - 2,310
+     - 9,048
+     - 2,312
    * - ``ntrx_r2t_scheduler``
      - command table, free TTAG list, grants, close walk, R2T and record ports
      - 3,000
-     - 10,573
+     - 10,595
      - 2,287
    * - ``ntrx_desc_rings``
      - posted buffers, slot pools, ``desc_`` port
@@ -95,8 +95,8 @@ over that range as long as host write responses return within 64 cycles. The fir
 gave 78,225 cells at 8 entries and 75,137 at 4, so the setting is 4.
 
 Each unit is synthesized alone with the flow's script and settings (``make unit-cells``), at
-``WC_ENTRIES`` 4, and counted without macros. The units sum to 75,150 cells, and the flat
-synthesis of the block gives 76,604. The 1,454 between them are the logic of the top and of
+``WC_ENTRIES`` 4, and counted without macros. The units sum to 75,242 cells, and the flat
+synthesis of the block gives 76,737 (commit aecd099). The 1,495 between them are the logic of the top and of
 the two unit groups. The block is 1.6 times its plan. The count follows the flops, which the
 plan did not size, and the units more than 25% over their estimate are these:
 
@@ -111,10 +111,10 @@ plan did not size, and the units more than 25% over their estimate are these:
   flops with a read port that the parser uses every header.
 - ``ntrx_capsule_handler`` (+70%). The 64-byte output register of ``sq_``, the write queue and
   the 64-place queue of TTAG answers are 2,115 flops.
-- ``ntrx_solicit_tracker`` (+157%). Every stage between the grant word's read and its write
+- ``ntrx_solicit_tracker`` (+159%). Every stage between the grant word's read and its write
   compares its connection with the stages ahead and forwards the newest 64-bit word, and the
   close adds a closing bit for each of the 256 connections.
-- ``ntrx_r2t_scheduler`` (+252%). The R2T queue (six 128-bit places), the record queue, the
+- ``ntrx_r2t_scheduler`` (+253%). The R2T queue (six 128-bit places), the record queue, the
   wake-up bits of the two rings, the budget return table and the close walk are all in flops.
 - ``ntrx_desc_rings`` (+468%). Each ring keeps a free bitmap of 256 slots with a search for the
   next free slot on each macro, the post skid, the newest descriptor and three head buffers in
