@@ -139,12 +139,19 @@ Own checks and hand-off::
 Not checked
 -----------
 
-- The record run cannot also be a ``--release`` run. A second sign-off with ``--release``
-  on the same layout, which compares its figures with this record, is described in the
-  README where it ran.
+- The record run cannot also be a ``--release`` run. A second sign-off of the same layout
+  with ``--release``, from the same clone moved to commit 0fd4b83 (this record, the case that
+  catches mutant 105, and documents), reused the flow's stages, whose inputs had not changed,
+  and its sign-off took 93 minutes. It compares every figure with
+  the record, leaves the extra bench run out and allows nothing open, and ended in::
+
+    SIGNOFF PASS ntrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  Its mutant check caught 29 of 30 and 19 of 20, with mutants 0 and 101 surviving.
 - ``make model`` is not part of ``make signoff``. It passed on commit 9d15934 in two parts
   (``make model-pass`` and ``make model-counterexamples``), with the room model added.
-- The record check compared nothing, because this run wrote the record.
+- The record check of this run compared nothing, because it wrote the record. The release
+  sign-off compared all 20 of its items and passed.
 - The sign-off's DRC ran on 107 of the die's 532 windows, and 125,963 markers in 15 rules
   that stock blocks also break were not judged. The RTL-to-netlist check rests 89 of 58,615
   compare points on random simulation.
