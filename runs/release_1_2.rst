@@ -147,7 +147,9 @@ Not checked
 
     SIGNOFF PASS ntrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-  Its mutant check caught 29 of 30 and 19 of 20, with mutants 0 and 101 surviving.
+  Its mutant check caught 29 of 30 and 19 of 20, with mutants 0 and 101 surviving. The own
+  checks and the hand-off views passed after it, and the whole ``make signoff`` took 96
+  minutes.
 - ``make model`` is not part of ``make signoff``. It passed on commit 9d15934 in two parts
   (``make model-pass`` and ``make model-counterexamples``), with the room model added.
 - The record check of this run compared nothing, because it wrote the record. The release
