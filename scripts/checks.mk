@@ -181,14 +181,29 @@ own-checks-bad-inputs:
 	@echo "bad inputs: every check failed as it should"
 
 # SIGN-OFF
-# The sign-off command on the final layout, then the own checks on the routed netlist with
-# its extracted parasitics, then the hand-off views. All run even when one fails, and any
-# failure fails the target.
+# The release 1.2 layout and the ECO layout of release 1.3, each signed off with its own
+# configuration, own checks and hand-off views. Both layouts are built first, then the two
+# sign-offs run side by side, each into its own log. Any failure fails the target.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
 SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
-signoff: $(FLOW)/final.gds $(FLOW)/bump_sources.toml
+.PHONY: signoff signoff-release
+
+signoff: $(FLOW)/final.gds $(FLOW)/bump_sources.toml $(ECO_FLOW)/final.gds $(ECO)/verify.txt $(ECO)/frozen.toml \
+  $(ECO)/equiv.txt
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-release > $(BUILD)/signoff_release.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory eco-signoff SIGNOFF_FLAGS="$(ECO_SIGNOFF_FLAGS)" > $(BUILD)/signoff_eco.log 2>&1 & eco=$$!; \
+	wait $$release || status=1; wait $$eco || status=1; \
+	echo "=== release 1.2 layout"; cat $(BUILD)/signoff_release.log; \
+	echo "=== release 1.3 ECO layout"; cat $(BUILD)/signoff_eco.log; \
+	exit $$status
+
+# The sign-off command on the release layout, then the own checks on the routed netlist with
+# its extracted parasitics, then the hand-off views. All run even when one fails.
+signoff-release: $(FLOW)/final.gds $(FLOW)/bump_sources.toml
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW) -D bumps=$(FLOW)/bump_sources.toml -j $(SIGNOFF_JOBS) \
 	  $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \

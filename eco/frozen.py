@@ -1,0 +1,74 @@
+#!/usr/bin/env python3
+"""Writes the ECO sign-off's [frozen] table: what stays as in the release 1.2 layout, and the
+cells that the ECO steps themselves removed or resized, which may differ."""
+import argparse
+import re
+
+
+def def_components(path):
+    names = set()
+    with open(path) as listing:
+        inside = False
+        for line in listing:
+            if line.startswith('COMPONENTS'):
+                inside = True
+            elif line.startswith('END COMPONENTS'):
+                break
+            elif inside:
+                match = re.match(r'\s*- (\S+) ', line)
+                if match:
+                    names.add(match.group(1).replace('\\', ''))
+    return names
+
+
+def toml_list(names):
+    return '[' + ', '.join(f'"{name}"' for name in names) + ']'
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('start_def')
+    parser.add_argument('start', help='the start as the configuration names it')
+    parser.add_argument('apply_changes')
+    parser.add_argument('repair_changes', nargs='+')
+    parser.add_argument('--out', required=True)
+    args = parser.parse_args()
+
+    start = def_components(args.start_def)
+    removed = []
+    added_registers = []
+    with open(args.apply_changes) as changes:
+        for line in changes:
+            words = line.split()
+            if words[0] == 'removed':
+                removed.append(words[1].replace('\\', ''))
+            elif words[0] == 'added' and words[2].startswith(('DFF', 'SDF')):
+                added_registers.append(words[1].replace('\\', ''))
+    resized = set()
+    for path in args.repair_changes:
+        with open(path) as changes:
+            for line in changes:
+                words = line.split()
+                name = words[1].replace('\\', '') if len(words) > 1 else ''
+                if words[0] == 'changed' and name in start:
+                    resized.add(name)
+    missing = [name for name in removed if name not in start]
+    if missing:
+        raise SystemExit(f'frozen: removed cells not in the start layout: {missing[:5]}')
+
+    with open(args.out, 'w') as out:
+        out.write('# Written by eco/frozen.py from the ECO steps\' own lists of changes.\n')
+        out.write('[frozen]\n')
+        out.write(f'start = "{args.start}"\n')
+        out.write('keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]\n')
+        out.write('except = ' + toml_list(['FILLER*'] + sorted(removed) + sorted(resized) + sorted(added_registers)) + '\n')
+        out.write(f'reason = "fill is placed again around the new cells; the ECO removed {len(removed)} cells of '
+                  f'the old cones that drove nothing once their sinks took the new cones; repair resized '
+                  f'{len(resized)} cells, which legalization may move; {len(added_registers)} new registers '
+                  f'join the clock tree\'s leaf nets"\n')
+    print(f'frozen: {len(removed)} removed, {len(resized)} resized and {len(added_registers)} new registers '
+          f'listed as exceptions, and the fill')
+
+
+if __name__ == '__main__':
+    main()

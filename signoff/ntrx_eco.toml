@@ -1,0 +1,147 @@
+include = ["signoff/ntrx.limits.toml", "$bumps", "signoff/ntrx_eco.frozen.toml"]
+name = "ntrx-eco"
+design = "$eco/design.json"
+
+# The timing audit behind the clocks check takes about half of a tool's time-out, as for the
+# release layout, so the time-outs are doubled.
+patience = 2
+
+# The ECO's build folder holds the patched copy of the RTL and tests, its netlist and its
+# layout. The release 1.2 layout that it starts from is the flow's. make eco-signoff passes
+# all three.
+[vars]
+eco = "build/eco"
+release = "build/flow"
+bumps = "signoff/ntrx.bumps.toml"
+
+[files]
+synth = "$eco/patched.v"
+def = "$eco/flow/final.def"
+gds = "$eco/flow/final.gds"
+
+# THE RELEASE 1.2 LAYOUT
+# The ECO changes cells and wires inside the outline and leaves the ports, pins, outline,
+# placement and clock tree as they are. The [frozen] table is written by eco/frozen.py from
+# the ECO steps' own lists of the cells that they removed and resized, and is committed. The
+# rebuilt check compares it with the one that the ECO's build writes (ECO, Integration notes).
+[[rebuilt]]
+committed = "signoff/ntrx_eco.frozen.toml"
+built = "$eco/frozen.toml"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/ntrx.sdc"]
+vars = { NTRX_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/ntrx.sdc"]
+vars = { NTRX_MODE = "shift" }
+
+[[mode]]
+name = "bist"
+sdc = ["flow/ntrx.sdc"]
+vars = { NTRX_MODE = "bist" }
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/ntrx_sram_fault.sv", "tb/models/ntrx_sram_core.sv", "tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/ntrx_sram_fault.sv", "tb/models/ntrx_sram_core.sv", "tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/ntrx_sram_fault.sv", "tb/models/ntrx_sram_core.sv", "tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/ntrx_sram_fault.sv", "tb/models/ntrx_sram_core.sv", "tb/models/fakeregfile_128x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# SUPPLY
+# Each bump feeds the M9 straps of its rail under its 16 um pad. The sources follow the die
+# and are written by flow/bump_sources.tcl into the file named by bumps.
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
+
+# STRUCTURE
+# Constant outputs and unread inputs that the interface itself fixes.
+[[allow]]
+what = "constant_output"
+names = ["host_awid", "host_awsize", "host_awburst", "host_awaddr[0]", "host_awaddr[1]",
+  "host_awaddr[2]", "host_awaddr[3]", "host_awaddr[4]", "host_awlen[4]", "host_awlen[5]",
+  "host_awlen[6]", "host_awlen[7]"]
+reason = "every burst has ID 0, 32-byte beats, INCR, an address aligned to 32 bytes and at most 16 beats (Interface, Host write master)"
+
+[[allow]]
+what = "constant_output"
+names = ["r2t_data[1]", "r2t_data[2]", "r2t_data[3]", "r2t_data[4]", "r2t_data[5]",
+  "r2t_data[6]", "r2t_data[7]", "r2t_data[66]", "r2t_data[67]", "r2t_data[68]",
+  "r2t_data[69]", "r2t_data[70]", "r2t_data[71]", "r2t_data[72]", "r2t_data[73]",
+  "r2t_data[74]", "r2t_data[75]", "r2t_data[76]", "r2t_data[77]", "r2t_data[78]",
+  "r2t_data[79]", "r2t_data[98]", "r2t_data[99]", "r2t_data[100]", "r2t_data[101]",
+  "r2t_data[102]", "r2t_data[103]", "r2t_data[104]", "r2t_data[105]", "r2t_data[106]",
+  "r2t_data[107]", "r2t_data[108]", "r2t_data[109]", "r2t_data[110]", "r2t_data[111]",
+  "r2t_data[116]", "r2t_data[117]", "r2t_data[118]", "r2t_data[119]", "r2t_data[120]",
+  "r2t_data[121]", "r2t_data[122]", "r2t_data[123]", "r2t_data[124]", "r2t_data[125]",
+  "r2t_data[126]", "r2t_data[127]"]
+reason = "the kind takes two values, R2TO and R2TL stay below 256 KB, status codes fit four bits and the last byte is 0 (Interface, R2T port)"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[82]", "desc_data[83]", "desc_data[84]", "desc_data[85]", "desc_data[86]",
+  "desc_data[87]", "desc_data[88]", "desc_data[89]", "desc_data[90]", "desc_data[91]",
+  "desc_data[92]", "desc_data[93]", "desc_data[94]", "desc_data[95]", "desc_data[105]",
+  "desc_data[106]", "desc_data[107]", "desc_data[108]", "desc_data[109]", "desc_data[110]",
+  "desc_data[111]", "desc_data[112]", "desc_data[113]", "desc_data[114]", "desc_data[115]",
+  "desc_data[116]", "desc_data[117]", "desc_data[118]", "desc_data[119]", "desc_data[120]",
+  "desc_data[121]", "desc_data[122]", "desc_data[123]", "desc_data[124]", "desc_data[125]",
+  "desc_data[126]"]
+reason = "reserved zero fields of the descriptor (Interface, Descriptor post)"
+
+[[allow]]
+what = "unread_input"
+names = ["host_bid"]
+reason = "every burst has ID 0, so the response ID is only checked by a simulation assertion (Interface, Host write master)"
+
+# BENCH BEYOND TWELVE RUNS
+# The close case with 120-cycle responses from the all-ones start (review case S3), and the
+# BUDGET write that waits in the skid while close markers go round (review rows P2 and P4).
+[[extra_bench]]
+top = "ntrx_tb"
+files = ["$eco/src/tb/models/ntrx_sram_fault.sv", "$eco/src/tb/ntrx_ref_model.sv", "$eco/src/tb/ntrx_tb_stimulus.sv",
+  "$eco/src/tb/ntrx_tb.sv"]
+inc = ["$eco/src/tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=rate_control +close_latency=120 +verilator+seed+1 +verilator+rand+reset+1"]
+
+# ECO GOALS
+# Bounds on the size of the change, derived in the Integration notes (ECO).
+[[goal]]
+figure = "cells_added"
+max = 1200
+
+[[goal]]
+figure = "cells_removed"
+max = 600
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3000
