@@ -152,7 +152,7 @@ eco-verify-bad-input: $(ECO)/verify.txt
 eco-frozen: $(ECO)/frozen.toml
 
 $(ECO)/frozen.toml: $(ECO_FLOW)/final.def eco/frozen.py
-	python3 eco/frozen.py $(FLOW)/final.def '$$release/final.def' $(ECO_FLOW)/apply_changes.txt \
+	python3 eco/frozen.py $(FLOW)/final.def '$$release/final.def' $(ECO_FLOW)/final.def $(ECO_FLOW)/apply_changes.txt \
 	  $(ECO_FLOW)/round*_changes.txt --out $@
 
 # CHECK OF THE CHANGE

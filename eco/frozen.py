@@ -6,7 +6,8 @@ import re
 
 
 def def_components(path):
-    names = set()
+    """Each component's place and orientation, by name."""
+    places = {}
     with open(path) as listing:
         inside = False
         for line in listing:
@@ -15,10 +16,10 @@ def def_components(path):
             elif line.startswith('END COMPONENTS'):
                 break
             elif inside:
-                match = re.match(r'\s*- (\S+) ', line)
+                match = re.match(r'\s*- (\S+) \S+ .*?\( (-?\d+) (-?\d+) \) (\S+)', line)
                 if match:
-                    names.add(match.group(1).replace('\\', ''))
-    return names
+                    places[match.group(1).replace('\\', '')] = match.group(2, 3, 4)
+    return places
 
 
 def toml_list(names):
@@ -29,12 +30,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('start_def')
     parser.add_argument('start', help='the start as the configuration names it')
+    parser.add_argument('final_def')
     parser.add_argument('apply_changes')
     parser.add_argument('repair_changes', nargs='+')
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
 
     start = def_components(args.start_def)
+    final = def_components(args.final_def)
     removed = []
     added_registers = []
     with open(args.apply_changes) as changes:
@@ -52,6 +55,8 @@ def main():
                 name = words[1].replace('\\', '') if len(words) > 1 else ''
                 if words[0] == 'changed' and name in start:
                     resized.add(name)
+    # Of the cells that repair resized, only those that legalization then moved change place.
+    moved = sorted(name for name in resized if name in final and final[name] != start[name])
     missing = [name for name in removed if name not in start]
     if missing:
         raise SystemExit(f'frozen: removed cells not in the start layout: {missing[:5]}')
@@ -61,13 +66,12 @@ def main():
         out.write('[frozen]\n')
         out.write(f'start = "{args.start}"\n')
         out.write('keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]\n')
-        out.write('except = ' + toml_list(['FILLER*'] + sorted(removed) + sorted(resized) + sorted(added_registers)) + '\n')
-        out.write(f'reason = "fill is placed again around the new cells; the ECO removed {len(removed)} cells of '
-                  f'the old cones that drove nothing once their sinks took the new cones; repair resized '
-                  f'{len(resized)} cells, which legalization may move; {len(added_registers)} new registers '
-                  f'join the clock tree\'s leaf nets"\n')
-    print(f'frozen: {len(removed)} removed, {len(resized)} resized and {len(added_registers)} new registers '
-          f'listed as exceptions, and the fill')
+        out.write('except = ' + toml_list(sorted(removed) + moved + sorted(added_registers)) + '\n')
+        out.write(f'reason = "the ECO removed {len(removed)} cells of the old cones that drove nothing once their '
+                  f'sinks took the new cones; legalization moved {len(moved)} of the {len(resized)} cells that '
+                  f'repair resized; {len(added_registers)} new registers join leaf nets of the clock tree"\n')
+    print(f'frozen: {len(removed)} removed, {len(moved)} of {len(resized)} resized cells moved and '
+          f'{len(added_registers)} new registers listed as exceptions')
 
 
 if __name__ == '__main__':

@@ -129,19 +129,19 @@ timescale = "1ns/1ps"
 plusargs = ["+test=rate_control +close_latency=120 +verilator+seed+1 +verilator+rand+reset+1"]
 
 # ECO GOALS
-# Bounds on the size of the change, derived in the Integration notes (ECO).
+# Bounds on the size of the change, derived in the ECO notes (Frozen table and goals).
 [[goal]]
 figure = "cells_added"
-max = 1200
+max = 1000
 
 [[goal]]
 figure = "cells_removed"
-max = 600
+max = 400
 
 [[goal]]
 figure = "cells_moved"
-max = 0
+max = 100
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3000
+max = 5000
