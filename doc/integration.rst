@@ -4,6 +4,37 @@ Integration notes
 These notes are for the DPU top that instantiates two ``ntrx`` blocks, one for each port.
 The port formats and outcomes are in *Melk-NTRX interface*.
 
+Release 1.3
+-----------
+
+Release 1.3 changes one pick in the request skid of the grant pipeline, made as a functional
+ECO on the routed release 1.2 database (*Melk-NTRX release 1.3 ECO*). A BUDGET write, fatal
+error or scheduler request that waits behind close markers is now passed by at most one of
+them while the pipeline has room for it (*Melk-NTRX interface*, Configuration transfers).
+No port, rule or timing budget at the ports changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - release 1.3 against release 1.2
+   * - LEF abstract, pins, outline
+     - the same: the ECO keeps the ports, pin shapes, pin order and outline, which the
+       sign-off's frozen check confirms, and the power grid is untouched
+   * - GDS
+     - new: {ECO_CELLS} inside the core
+   * - netlists (functional and with supplies)
+     - new: two registers (``skid_overtaken``, ``room_seen``) and the changed cones of the
+       tracker's skid and stage B
+   * - timing models and parasitics
+     - new, from the ECO layout; the clock latency and port figures below are the ECO's
+   * - scan
+     - the same 16 chains and lengths; the two new registers are not on a chain
+
+The top should take every view of one release together. Mixing a release 1.2 netlist with
+release 1.3 timing models, or the reverse, is not a supported combination.
+
 Outline and pins
 ----------------
 
@@ -472,10 +503,10 @@ What is still open
   from one ring, one PDU a grant and posts at full rate (*Melk-NTRX specification*, section
   R2T rate). The transmit engine sees no more R2Ts a cycle than that, and no port rule
   changes.
-- A BUDGET write or fatal error can wait behind close markers that go round while the
-  verdict queue is full, and the receive stream of every connection waits with it, for as
-  long as the host takes to answer the writes ahead of the closes (*Protocol part*, section
-  Pass queue room).
+- A BUDGET write or fatal error that waits behind close markers holds the receive stream
+  of every connection meanwhile. Release 1.3 bounds how long passes keep it waiting
+  (*Melk-NTRX specification*, Request skid), but the wait for the pass queue's own room is
+  bounded only as the specification says there.
 - Many closes at once can exceed the 600-cycle bound of a close for the last of them,
   because their walks run one after another (*Melk-NTRX interface*, Closing a connection).
 - The SRAM views are typical-only black boxes, so the macros' power, the drop at the grant

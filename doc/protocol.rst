@@ -260,6 +260,12 @@ stage A, and its room is counted so that the skid never fills with requests that
 - A pass in the skid keeps its place in the count. It enters stage A with no check of the
   pass queue, because it takes back only its own place, and it is picked ahead of an older
   request that is not a pass.
+- Since release 1.3, only one pass goes ahead of such an older request while stage A has room
+  for it (``skid_overtaken``). After that the older request is picked first, as long as the
+  pass queue had room for it in the last cycle in which the R2T, record and buffer rooms were
+  there too (``room_seen``). Without that room passes still go first, so the pass queue keeps
+  draining. The pick reads both from flops. *Melk-NTRX specification*, Request skid, gives
+  the bound that follows.
 - Any other request enters stage A only while the passes queued, the passes in the skid and
   the requests in stages B to U leave a place. The requests in the stages count lookups,
   markers and clears too, since each of them may leave a pass.

@@ -254,8 +254,18 @@ With the old hold term and the new room count, an experiment on a copy of the RT
 2.417. A grant still costs stage A its wake-up, its lookup and, where no later lookup carries
 it, a budget return, and its ring four macro accesses, so the bounds above stand. Over a
 window that also holds the 128 grants' own lookups, placement reads and budget returns, the
-rate can be no better than 2.0, so the engine has no margin over its goal. Such a window was
-not measured. With 256-byte writes the figure is 1.756 (1.827 before).
+rate can be no better than 2.0, so the engine has no margin over its goal. With 256-byte
+writes the figure is 1.756 (1.827 before).
+
+Over a window that holds that work, from the first R2T to the last lookup, placement read or
+budget return of the 128 grants, run ``rate_control`` gives 6.086 cycles per R2T at seed 1
+(779 cycles) and 5.984 to 6.266 over seeds 1 to 10, and 10.844 with 256-byte writes. Release
+1.2 and release 1.3 give the same figures, cycle for cycle. The window ends with the budget
+returns, which wait in the scheduler's return table until they are old or the table fills:
+the last lookup comes 660 cycles after the first R2T, its placement read 7 cycles later, and
+the last return 118 cycles after that. The probe that measures it reads signals inside the
+engine, so it runs in a build of its own (``make bench-window`` in the ECO's copy), never in
+the sign-off. The goal and its window stay as they are.
 
 Removing one ring access alone would not reach the goal in the old window and is costly
 here. An experiment that held the whole slot word outside the ring macros gave 2.370 before
@@ -280,6 +290,43 @@ the stream had a beat on offer in every cycle and took 0.48 a cycle. Note that a
 bytes is 64 bytes of stream with its header (72 with both digests), two beats or more, so with
 one such PDU a grant the stream alone allows at most one R2T every two cycles over a long
 stretch. The goal can therefore only be judged over a burst like the 128-R2T window.
+
+Request skid
+~~~~~~~~~~~~
+
+Fatal errors, BUDGET writes and the scheduler's requests wait in a two-place skid ahead of
+stage A (*Protocol part*, Pass queue room). A pass is picked ahead of an older request that
+is not a pass, because a pass needs no room in the pass queue and so always drains it. In
+release 1.2 that order had no bound. Close markers that find the verdict queue full go round
+as passes for as long as the host holds the write responses ahead of them, and the placement
+model (*Grant protocol models*) found a run in which one took stage A ahead of a waiting
+BUDGET write in every cycle in which the R2T room came back after a cycle without it. The
+receive stream of every connection is held while the BUDGET write waits.
+
+Release 1.3 bounds the wait behind passes. We count a cycle when the R2T queue, the record
+queue and the command write buffer have room (``sched_room_pass``), the pass queue has room
+for the waiting request, no lookup takes stage A and no close clear waits for it. Then:
+
+- In the first counted cycle a pass may still go ahead of the request, because the pick reads
+  the pass queue's room from a flop (``room_seen``) that has not seen it yet.
+- From the next counted cycle on the request is picked first (``skid_overtaken``).
+- It enters stage A in that cycle, or in the one after it where the pass that went ahead
+  holds stage B with the same connection.
+
+A request that is not a pass, and not a BUDGET write held for a close, therefore enters
+stage A within three counted cycles, and at most one pass goes ahead of it in any stretch of
+counted cycles. The cycles that are not counted are bounded elsewhere. The R2T and record
+queues drain at ``r2t_ready`` and ``cpl_ready``, which may not wait for ``rx_`` or ``sq_``
+(*Melk-NTRX interface*, Closing a connection). Lookups go first, and for a BUDGET write or a fatal error
+they stop once ``h2c_hold`` rises in the cycle after it enters the skid, behind the headers
+already taken. For the scheduler's own requests they come at most one for each PDU header on
+the stream. A close's clear takes stage A once.
+The pass queue's room returns when a pass leaves the pipeline (*Grant protocol models*,
+Placement model).
+
+The bound is checked by the placement model and by the run ``budget_wait``, whose probe fails
+the run when a second pass goes ahead of a waiting request while stage A has room for it.
+The run fails on the release 1.2 RTL and passes on release 1.3.
 
 Connection close
 ~~~~~~~~~~~~~~~~

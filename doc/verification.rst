@@ -1053,6 +1053,74 @@ start. A formal proof of the argument on the writer alone was tried outside the 
 is not kept, so we do not count it. The mutant check's own proof over the whole design does
 not finish within its minute, and the mutant stays a survivor.
 
+Release 1.3
+-----------
+
+Release 1.3 changes the request skid's pick as an ECO (*Melk-NTRX release 1.3 ECO*). Its test
+changes sit in ``eco/tests.patch`` with the RTL change, and run on the ECO's copies in
+``build/eco``, while ``tb/`` stays as release 1.2 has it.
+
+Run ``budget_wait`` (``+test=budget_wait +closes=96 +close_latency=60 +budget_pairs=8``,
+described in *BUDGET writes behind going-round markers*) holds the responses of a 4 KB
+write, closes 96 connections behind it with pairs of BUDGET writes among the closes and 32
+more after them, in eight rounds. The markers find
+the verdict queue full and go round while the BUDGET writes wait in the skid. A probe follows
+the skid and fails the run where
+
+- a second pass goes ahead of a waiting request while stage A has room for it (sched_room now
+  and in the last cycle with sched_room_pass),
+- the request goes ahead of a waiting pass before any pass went ahead of it, or
+- a pass that stage A would take waits behind it while stage A has no room for it.
+
+The run also fails when it measured no wait with a pass ahead, so it cannot pass unchecked.
+The probe reads signals inside the engine, which the sign-off's bench may not do and a
+netlist lacks, so it is built only into a second bench (``NTRX_SKID_PROBE``) that ``make
+bench`` and ``make bench-extra`` of the copies build. The sign-off never runs it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - ``budget_wait``, seed 1
+     - release 1.2 RTL (``make eco-bench-release``)
+     - release 1.3 RTL (``make eco-bench-extra``)
+   * - result
+     - fails, 4 errors, first at cycle 1179: a BUDGET write on connection 120 with 2
+       passes ahead while stage A had room
+     - passes
+   * - waits measured, with a pass ahead (with room)
+     - 2,031, 125 (76)
+     - 2,031, 125 (76)
+   * - most passes ahead with room, in all
+     - 2, 2
+     - 1, 2
+   * - longest wait
+     - 4 cycles
+     - 4 cycles
+
+Seeds 1 to 8 fail on release 1.2 and pass on release 1.3. On the release 1.2 RTL the bench
+never showed a wait longer than 17 cycles in any run: the unbounded wait of review row P4
+needs the R2T room to come and go while markers go round, which the placement model shows
+(*Grant protocol models*) and these runs do not reach.
+
+Nine mutants of the new pick and flops were tried by hand on a copy. The run kills eight:
+each flag stuck at 0 or 1, the room term removed or inverted, the flag ignored, never
+cleared, set while the request is held or set on any pass. The room term's removal is killed
+by a single error of the run, a weak kill. A lost reset of ``skid_overtaken`` survives, also
+from random starts, and is taken as equivalent: after a reset no pass can go ahead of a
+request before that request has gone through the read place and cleared the flag. No proof
+was made. These mutants are not caught by the twelve runs of the sign-off or by
+``close_stall``, so a draw of the sign-off's mutants that lands on the new lines leaves a
+survivor.
+
+``make bench-window`` of the copies builds the probe of the R2T rate over the grants' own
+work and runs ``rate_control`` with it (*Melk-NTRX specification*, R2T rate). It prints the
+sign-off's figure (1.945) and the full window's (6.086 cycles per R2T at seed 1) on both
+RTLs.
+
+CI runs the ECO configuration's function checks (lock, design, bench, coverage, mutants) on
+the patched copy, and ``budget_wait`` on both copies, beside its other steps.
+
 Not covered
 -----------
 
