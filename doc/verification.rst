@@ -1098,10 +1098,24 @@ bench`` and ``make bench-extra`` of the copies build. The sign-off never runs it
      - 4 cycles
      - 4 cycles
 
-Seeds 1 to 8 fail on release 1.2 and pass on release 1.3. On the release 1.2 RTL the bench
-never showed a wait longer than 17 cycles in any run: the unbounded wait of review row P4
-needs the R2T room to come and go while markers go round, which the placement model shows
-(*Grant protocol models*) and these runs do not reach.
+Seeds 1 to 8 fail on release 1.2 and pass on release 1.3. In this run, and in every other
+run of the bench, the waits on release 1.2 stay short: the long wait of review row P4 needs
+the R2T room to come and go while markers go round, as in the placement model's
+counterexample (*Grant protocol models*).
+
+Run ``budget_wait_r2t`` is that counterexample on the bench. Four writes wait for buffers on
+ring 0, their buffers come with the closes while ``r2t_ready`` is held low for 250 cycles, and
+the four R2Ts stay queued. The scheduler's R2T room counts the queued R2Ts and every busy
+stage, so it is lost and comes back as markers pass through the stages. On release 1.2 up to
+14 passes go ahead of a BUDGET write and it waits up to 68 cycles (seed 1, 45 waits over the
+bound); on release 1.3 at most one goes ahead while stage A has room and no wait is longer
+than 5 cycles. Seeds 1 to 4 fail on release 1.2 and pass on release 1.3. Nothing checks that
+the R2T room really comes and goes in a run, so a change that let the R2Ts out early would
+leave the run passing without testing the case. With a 400-cycle hold or 150-cycle write
+responses the close records of the run pass the 600-cycle limit on release 1.3 too, a bound
+that is listed as open. An early form of the stimulus, 32 writes of 16 KB, hung in its eighth
+round on both releases. It was dropped, and the hang was not traced, so whether the engine or
+the bench stopped is not known.
 
 Nine mutants of the new pick and flops were tried by hand on a copy. The run kills eight:
 each flag stuck at 0 or 1, the room term removed or inverted, the flag ignored, never
@@ -1119,7 +1133,8 @@ sign-off's figure (1.945) and the full window's (6.086 cycles per R2T at seed 1)
 RTLs.
 
 CI runs the ECO configuration's function checks (lock, design, bench, coverage, mutants) on
-the patched copy, and ``budget_wait`` on both copies, beside its other steps.
+the patched copy, and both runs on both copies (``make eco-bench-ci``), beside its other
+steps.
 
 Not covered
 -----------

@@ -181,8 +181,8 @@ $(ECO_FLOW)/changes.png: $(ECO_FLOW)/routed.png eco/changes_picture.py
 	  $$(awk '/^DIEAREA/ { print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit }' $(ECO_FLOW)/final.def) $@
 
 # BENCH
-# The new case on the patched copy must pass, and on the release RTL, with only the test
-# patch, it must fail on the bound of the wait.
+# The new runs on the patched copy must pass, and on the release RTL, with only the test
+# patch, they must fail on the bound of the wait.
 ECO_BENCH_MAKE = $(MAKE) --no-print-directory -C $(1) -f tb/bench.mk BENCH_DIR=$(abspath $(2)) THREADS=$(THREADS)
 
 eco-bench: $(ECO)/design.json
@@ -196,12 +196,14 @@ eco-bench-release: $(ECO)/design.json
 	@$(call ECO_BENCH_MAKE,$(ECO_TESTS_ONLY),$(ECO)/bench_release) bench-extra \
 	  > $(ECO)/bench_release/extra.log 2>&1; status=$$?; \
 	cat $(ECO)/bench_release/extra.log; \
-	if [ $$status -eq 0 ]; then echo "eco bench on the release RTL: every run passed, but budget_wait should fail"; exit 1; fi; \
-	if ! grep -q -E '^budget_wait +FAIL' $(ECO)/bench_release/extra.log; then \
-	  echo "eco bench on the release RTL: budget_wait did not fail"; exit 1; fi; \
-	if grep -q -E '^(close_stall) +FAIL' $(ECO)/bench_release/extra.log; then \
+	if [ $$status -eq 0 ]; then echo "eco bench on the release RTL: every run passed, but the budget runs should fail"; exit 1; fi; \
+	for run in budget_wait budget_wait_r2t; do \
+	  if ! grep -q -E "^$$run +FAIL .*skid wait: .* passes went ahead of it while stage A had room" $(ECO)/bench_release/extra.log; then \
+	    echo "eco bench on the release RTL: $$run did not fail on the bound"; exit 1; fi; \
+	done; \
+	if grep -q -E '^close_stall +FAIL' $(ECO)/bench_release/extra.log; then \
 	  echo "eco bench on the release RTL: close_stall failed as well"; exit 1; fi; \
-	echo "eco bench on the release RTL: budget_wait failed as it should"
+	echo "eco bench on the release RTL: budget_wait and budget_wait_r2t failed on the bound as they should"
 
 # The new case on both RTLs, for CI.
 eco-bench-ci: eco-bench-extra eco-bench-release

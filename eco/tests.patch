@@ -1,6 +1,6 @@
 diff -ruN a/tb/bench.mk b/tb/bench.mk
---- a/tb/bench.mk	2026-12-25 16:02:54.384747544 +0000
-+++ b/tb/bench.mk	2026-12-25 16:03:05.706746910 +0000
+--- a/tb/bench.mk
++++ b/tb/bench.mk
 @@ -15,12 +15,17 @@
  BENCH_FILES  := tb/ntrx_ref_model.sv tb/ntrx_tb_stimulus.sv tb/ntrx_tb.sv
  BENCH_BIN    := $(BENCH_DIR)/obj/Vntrx_tb
@@ -16,11 +16,11 @@ diff -ruN a/tb/bench.mk b/tb/bench.mk
  # go beyond its limit of twelve runs and are checked by make bench-extra.
  BENCH_SIGNOFF := workload rate_data rate_control latency errors cut_data resets backpressure small_split config bist bist_fault
 -BENCH_EXTRA   := close_stall
-+BENCH_EXTRA   := close_stall budget_wait
++BENCH_EXTRA   := close_stall budget_wait budget_wait_r2t
  BENCH_RUNS    := $(BENCH_SIGNOFF) $(BENCH_EXTRA)
  BENCH_ARGS_workload     := +test=workload
  BENCH_ARGS_rate_data    := +test=rate_data
-@@ -37,34 +42,41 @@
+@@ -37,34 +42,46 @@
  # The close case with slow write responses from the all-ones start, which stalled the engine
  # until passes in the request skid were counted and let go ahead (review case S3).
  BENCH_ARGS_close_stall  := +test=rate_control +close_latency=120 +verilator+seed+1 +verilator+rand+reset+1
@@ -28,6 +28,11 @@ diff -ruN a/tb/bench.mk b/tb/bench.mk
 +# Its checks look inside the engine, so it runs on the probe bench.
 +BENCH_ARGS_budget_wait  := +test=budget_wait +closes=96 +close_latency=60 +budget_pairs=8
 +BENCH_BIN_budget_wait   := $(BENCH_PROBE_BIN)
++# The same with four R2Ts held in the queue for 250 cycles after the closes, so that R2T room
++# comes and goes as the markers pass the stages, and r2t_ready in one cycle of two after that.
++BENCH_ARGS_budget_wait_r2t := +test=budget_wait +closes=96 +close_latency=100 +budget_pairs=8 \
++  +r2t_writes=4 +r2t_hold=250 +r2t_every=2
++BENCH_BIN_budget_wait_r2t  := $(BENCH_PROBE_BIN)
  
  .PHONY: bench bench-build bench-one bench-files bench-clean bench-bad-inputs
  
@@ -66,7 +71,7 @@ diff -ruN a/tb/bench.mk b/tb/bench.mk
  	ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
  	echo $$ms >> $(BENCH_DIR)/logs/wall_ms; \
  	if [ "$$(grep -v "^- " $(BENCH_DIR)/logs/$(1).log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_DIR)/logs/$(1).log; then \
-@@ -77,16 +89,16 @@
+@@ -77,16 +94,16 @@
  
  endef
  
@@ -86,7 +91,7 @@ diff -ruN a/tb/bench.mk b/tb/bench.mk
  	  +period_ns=$(BENCH_PERIOD) | tee $(BENCH_DIR)/logs/$(TEST).log | tail -n 30
  
  bench-files:
-@@ -95,7 +107,24 @@
+@@ -95,7 +112,24 @@
  	@echo $(BENCH_DIR)/files.f
  
  bench-clean:
@@ -113,8 +118,8 @@ diff -ruN a/tb/bench.mk b/tb/bench.mk
  # BAD INPUTS
  # Each own check of the close cases must fail once on a bad input, as the first error of its run
 diff -ruN a/tb/ntrx_r2t_window.svh b/tb/ntrx_r2t_window.svh
---- a/tb/ntrx_r2t_window.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/ntrx_r2t_window.svh	2026-12-25 16:02:54.406205968 +0000
+--- a/tb/ntrx_r2t_window.svh
++++ b/tb/ntrx_r2t_window.svh
 @@ -0,0 +1,182 @@
 +// R2T rate over a window that holds the grants' own work, included into the testbench module.
 +`ifdef NTRX_R2T_WINDOW
@@ -299,9 +304,17 @@ diff -ruN a/tb/ntrx_r2t_window.svh b/tb/ntrx_r2t_window.svh
 +  `undef NTRX_WINDOW_VERDICTS
 +`endif
 diff -ruN a/tb/ntrx_tb.sv b/tb/ntrx_tb.sv
---- a/tb/ntrx_tb.sv	2026-12-25 16:02:54.386177886 +0000
-+++ b/tb/ntrx_tb.sv	2026-12-25 16:03:05.704837168 +0000
-@@ -246,6 +246,9 @@
+--- a/tb/ntrx_tb.sv
++++ b/tb/ntrx_tb.sv
+@@ -161,6 +161,7 @@
+   bit           sq_plan [$];
+   int           cpl_ready_pct;
+   int           r2t_ready_pct;
++  int           r2t_ready_every;         // r2t_ready in one cycle of this many, 0 to follow r2t_ready_pct
+   bit           peer_manual [256];
+   bit [127:0]   r2t_seen [$];
+   int           peer_delay;
+@@ -246,6 +247,9 @@
                 rx_beats_dropped, rx_beats_in_reset, posts_lost);
      end
      if (desc_stalls > 0) $display("bench: posts under desc_space waited %0d cycles in all", desc_stalls);
@@ -311,7 +324,7 @@ diff -ruN a/tb/ntrx_tb.sv b/tb/ntrx_tb.sv
      if (model.errors == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -868,6 +871,134 @@
+@@ -868,6 +872,134 @@
      end
    endfunction
  
@@ -446,7 +459,23 @@ diff -ruN a/tb/ntrx_tb.sv b/tb/ntrx_tb.sv
    // ------------------------------------------------------------------
    // FALLING EDGE: DRIVERS
    // ------------------------------------------------------------------
-@@ -1167,6 +1298,7 @@
+@@ -883,6 +1015,7 @@
+     if (cycle >= sq_plan_start && cycle - sq_plan_start < sq_plan.size()) sq_ready = sq_plan[cycle - sq_plan_start];
+     cpl_ready = chance(cpl_ready_pct);
+     r2t_ready = chance(r2t_ready_pct);
++    if (r2t_ready_every > 0) r2t_ready = cycle % r2t_ready_every == 0;
+     if (por_n !== 1'b1) begin
+       sq_ready = 0;
+       cpl_ready = 0;
+@@ -1108,6 +1241,7 @@
+     sq_plan.delete();
+     cpl_ready_pct = 100;
+     r2t_ready_pct = 100;
++    r2t_ready_every = 0;
+     stim.peer_pdu_min = 1024;
+     stim.peer_pdu_max = 4096;
+     stim.peer_pad_pct = 0;
+@@ -1167,6 +1301,7 @@
    endtask
  
    `include "ntrx_tb_tests.svh"
@@ -455,9 +484,9 @@ diff -ruN a/tb/ntrx_tb.sv b/tb/ntrx_tb.sv
    initial begin
      model = new();
 diff -ruN a/tb/ntrx_tb_tests.svh b/tb/ntrx_tb_tests.svh
---- a/tb/ntrx_tb_tests.svh	2026-12-25 16:02:54.386374314 +0000
-+++ b/tb/ntrx_tb_tests.svh	2026-12-25 16:03:05.706130133 +0000
-@@ -2545,6 +2545,87 @@
+--- a/tb/ntrx_tb_tests.svh
++++ b/tb/ntrx_tb_tests.svh
+@@ -2545,6 +2545,113 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -469,7 +498,9 @@ diff -ruN a/tb/ntrx_tb_tests.svh b/tb/ntrx_tb_tests.svh
 +  // the second of a pair is held while the first passes the stages. Single BUDGET writes to
 +  // further odd connections follow the closes. The close markers go round as passes while the
 +  // BUDGET writes wait in the request skid with the stream held, and the skid probe checks how
-+  // many passes go ahead of each.
++  // many passes go ahead of each. With +r2t_writes, writes on even connections from 2 * closes
++  // wait for buffers that are posted with the closes, and their R2Ts stay queued while r2t_ready
++  // is held low, so that R2T room comes and goes as the markers enter and leave the stages.
 +  task automatic test_budget_wait();
 +    ntrx_transfer t;
 +    longint stop;
@@ -480,14 +511,21 @@ diff -ruN a/tb/ntrx_tb_tests.svh b/tb/ntrx_tb_tests.svh
 +    int singles;
 +    int pair;
 +    int conn;
++    int r2t_writes;
++    int r2t_hold;
++    int r2t_every;
 +    if (!$value$plusargs("close_latency=%d", latency)) latency = 60;
 +    if (!$value$plusargs("closes=%d", closes)) closes = 96;
 +    if (!$value$plusargs("rounds=%d", rounds)) rounds = 8;
 +    if (!$value$plusargs("budget_pairs=%d", pairs)) pairs = 8;
 +    if (!$value$plusargs("budget_writes=%d", singles)) singles = 32;
-+    max_cycles = 6000 + rounds * (1500 + 12 * latency);
++    if (!$value$plusargs("r2t_writes=%d", r2t_writes)) r2t_writes = 0;
++    if (!$value$plusargs("r2t_hold=%d", r2t_hold)) r2t_hold = 250;
++    if (!$value$plusargs("r2t_every=%d", r2t_every)) r2t_every = 2;
++    max_cycles = 6000 + rounds * (1500 + 12 * latency + (r2t_writes > 0 ? r2t_hold : 0));
 +    power_on();
 +    for (int c = 0; c < 2 * closes || c < 2 * (pairs + singles) + 4; c++) stim.config_conn(c, 15, 0, 0);
++    for (int i = 0; i < r2t_writes; i++) stim.config_conn(2 * (closes + i), 15, 0, 0);
 +    stim.config_send();
 +    wait_stream();
 +    b_latency_min = latency;
@@ -499,6 +537,13 @@ diff -ruN a/tb/ntrx_tb_tests.svh b/tb/ntrx_tb_tests.svh
 +        stim.config_send();
 +        wait_stream();
 +      end
++      // writes that wait for buffers
++      if (r2t_writes > 0) begin
++        for (int i = 0; i < r2t_writes; i++) void'(stim.send_write(2 * (closes + i), 4096));
++        stop = cycle + 2000;
++        while (stim.pdu_waiting > 0 && cycle < stop) @(negedge clk);
++      end
++
 +      stim.post_buffer(1, 4096);
 +      void'(stim.send_write(1, 4096));
 +      stop = cycle + 2000;
@@ -524,7 +569,17 @@ diff -ruN a/tb/ntrx_tb_tests.svh b/tb/ntrx_tb_tests.svh
 +        stim.bench_budget[conn] = 8 + (round + i) % 8;
 +      end
 +      stim.raw_queue.push_back(t);
++
++      // R2Ts held behind the markers
++      if (r2t_writes > 0) begin
++        r2t_ready_pct = 0;
++        for (int i = 0; i < r2t_writes; i++) stim.post_buffer(0, 4096);
++        wait_cycles(r2t_hold);
++        r2t_ready_every = r2t_every;
++      end
 +      wait_idle(20000);
++      r2t_ready_pct = 100;
++      r2t_ready_every = 0;
 +    end
 +    b_latency_min = 4;
 +    b_latency_max = 40;
@@ -545,7 +600,7 @@ diff -ruN a/tb/ntrx_tb_tests.svh b/tb/ntrx_tb_tests.svh
    // MEMORY BIST
    // ------------------------------------------------------------------
    task automatic bist_pass(bit fault);
-@@ -2621,6 +2702,7 @@
+@@ -2621,6 +2728,7 @@
        "small_split":  test_small_split();
        "config":       test_config();
        "close_cases":  test_close_cases();
@@ -554,9 +609,9 @@ diff -ruN a/tb/ntrx_tb_tests.svh b/tb/ntrx_tb_tests.svh
        "bist_fault":   test_bist(1);
        default: fail($sformatf("unknown test %s", test));
 diff -ruN a/tests/cases/budget_wait.rst b/tests/cases/budget_wait.rst
---- a/tests/cases/budget_wait.rst	1970-01-01 00:00:00.000000000 +0000
-+++ b/tests/cases/budget_wait.rst	2026-12-25 16:02:54.402606487 +0000
-@@ -0,0 +1,106 @@
+--- a/tests/cases/budget_wait.rst
++++ b/tests/cases/budget_wait.rst
+@@ -0,0 +1,195 @@
 +BUDGET writes behind going-round markers
 +========================================
 +
@@ -612,14 +667,15 @@ diff -ruN a/tests/cases/budget_wait.rst b/tests/cases/budget_wait.rst
 +A wait starts when the skid's read place holds a request that is neither a pass nor held,
 +and ends when that request enters stage A. The skid probe fails the run when:
 +
-+- more than ``SKID_PASSES_AHEAD`` (1) passes go ahead of a waiting request while
-+  ``sched_room`` is high,
++- more than ``SKID_PASSES_AHEAD`` (1) passes go ahead of a waiting request while stage A has
++  room for it, that is while ``sched_room`` is high and was high in the last cycle with
++  ``sched_room_pass``,
 +- a waiting request goes ahead of a pass in the other place before any pass has gone ahead
 +  of it,
-+- a pass that stage A would take waits behind the request while ``sched_room`` is low.
++- a pass that stage A would take waits behind the request while stage A has no room for it.
 +
 +The run also fails if no BUDGET write waited or no pass went ahead of a waiting request
-+while ``sched_room`` was high, because the bound was then not exercised. Every port check
++while stage A had room for it, because the bound was then not exercised. Every port check
 +and the reference model apply as in the other runs.
 +
 +The probe reads signals inside the engine, which the netlists lack, so it is built only into
@@ -633,7 +689,7 @@ diff -ruN a/tests/cases/budget_wait.rst b/tests/cases/budget_wait.rst
 +
 +.. code-block:: text
 +
-+  ERROR 1179500 cycle 1179: skid wait: BUDGET write on conn 120 waiting since cycle 1176, 2 passes went ahead of it while sched_room was high, limit 1
++  ERROR 1179500 cycle 1179: skid wait: BUDGET write on conn 120 waiting since cycle 1176, 2 passes went ahead of it while stage A had room for it, limit 1
 +
 +.. list-table::
 +   :header-rows: 1
@@ -646,8 +702,8 @@ diff -ruN a/tests/cases/budget_wait.rst b/tests/cases/budget_wait.rst
 +     - 2,031 (2,016)
 +     - 2,031 (2,016)
 +   * - waits with a pass ahead, with room
-+     - 125, 100
-+     - 125, 100
++     - 125, 76
++     - 125, 76
 +   * - most passes ahead with room, in all
 +     - 2, 2
 +     - 1, 2
@@ -663,3 +719,91 @@ diff -ruN a/tests/cases/budget_wait.rst b/tests/cases/budget_wait.rst
 +
 +Seeds 1 to 8 fail on the release 1.2 pick with two to five waits over the bound and pass on
 +the bounded pick.
++
++R2T room that comes and goes
++----------------------------
++
++Run ``budget_wait_r2t`` repeats the case with the R2T port stalled behind the markers. The
++stall makes the scheduler's R2T room (``r2t_ahead`` below 6) depend on the stages, because
++``r2t_ahead`` counts the queued R2Ts and every busy stage between B and U. With four R2Ts
++queued, the room is lost whenever a second stage is busy and comes back when a marker leaves.
++The release 1.2 pick then gives every cycle with room back to the pass in the other place, so
++the BUDGET write at ``skid_read`` waits for as long as the markers keep coming.
++
++Each round adds the following to the stimulus above:
++
++- Before connection 1's write, one 4 KB write goes to each of the even connections 192, 194,
++  196 and 198. Their buffers are not yet posted, so the writes wait on ring 0.
++- Together with the closes, four 4 KB buffers are posted on ring 0 and ``r2t_ready`` is held
++  low. The four R2Ts are granted and stay queued.
++- After ``+r2t_hold`` cycles ``r2t_ready`` is high in one cycle of ``+r2t_every``, and the
++  queue drains.
++
++Host write responses return after 100 cycles, so the markers are still going round when the
++R2Ts are queued. A longer hold or latency pushes close records past the 600-cycle limit of the
++reference model.
++
++.. list-table::
++   :header-rows: 1
++   :widths: 30 20 50
++
++   * - plusarg
++     - value
++     - meaning
++   * - ``+close_latency``
++     - 100
++     - cycles from a burst to its write response
++   * - ``+r2t_writes``
++     - 4
++     - writes that wait for buffers, 0 for run ``budget_wait``
++   * - ``+r2t_hold``
++     - 250
++     - cycles ``r2t_ready`` is held low after the closes
++   * - ``+r2t_every``
++     - 2
++     - ``r2t_ready`` in one cycle of this many after the hold
++
++The skid probe judges the run with the checks above, and no check was added. Nothing checks
++that the R2T room really comes and goes in a given run: the guard above is met by the plain
++``budget_wait`` setup already, so a change that let the four R2Ts out before the hold would
++leave the run passing without testing the case. In the longest
++wait of seed 1 on the release 1.2 pick (cycles 7,404 to 7,472), four R2Ts stayed queued
++throughout, room came back after a cycle without it 16 times, and 14 passes went ahead of the
++BUDGET write while 12 markers went round.
++
++.. list-table::
++   :header-rows: 1
++   :widths: 40 30 30
++
++   * - seed 1
++     - release 1.2 pick
++     - bounded pick
++   * - waits (of BUDGET writes)
++     - 2,128 (2,020)
++     - 2,127 (2,020)
++   * - waits with a pass ahead, with room
++     - 161, 105
++     - 170, 104
++   * - most passes ahead with room, in all
++     - 14, 14
++     - 1, 2
++   * - longest wait
++     - 68 cycles
++     - 5 cycles
++   * - markers that went round
++     - 170
++     - 130
++   * - result
++     - fail (45 waits over the bound)
++     - pass
++
++The release 1.2 figures come from a run with ``+error_limit=1000``. At the default limit the
++run stops after ten errors at cycle 2,707. The first error is:
++
++.. code-block:: text
++
++  ERROR 912500 cycle 912: skid wait: BUDGET write on conn 6 waiting since cycle 907, 2 passes went ahead of it while stage A had room for it, limit 1
++
++Seeds 2 to 4 fail on the release 1.2 pick with 41 to 45 waits over the bound, up to 14 passes
++ahead and waits up to 68 cycles, and no other error. The bounded pick passes seeds 1 to 4 with
++at most one pass ahead with room and waits of at most 5 cycles. The run takes under a second.
