@@ -278,11 +278,13 @@ passes, and layout runs are named as in ``runs/``.
        free choice, so its liveness does not cover a placement unit that stops at a marker
        until the walk ends, or passes that wait on a request held out of the skid.
      - high
-     - Open. Retry and link passes resolve on their next pass through the pipeline, and
-       only markers go round for longer, while the verdict queue has no room. That room
-       depends on host responses, the walk and ``cpl_ready``, none of which waits for the
-       skid. The model does not show this.
-     - run ``close_stall`` and a sweep of 192 runs of the case (no stall)
+     - Settled in release 1.3. A fourth Murphi model gives the placement unit as built: it
+       stops at a marker until no walk runs, and host responses, walk ends and the R2T,
+       record and buffer room are free events. At its sizes (verdict queue 3, placement
+       store 1) every state can still reach the empty engine with either pick. It leaves
+       out connections, budget returns, wake-ups and the payload wait of P5
+       (*Grant protocol models*, Placement model).
+     - ``make model`` (``place_bounded``, ``place_release_12``), run ``close_stall``
    * - P3
      - With the room model's first sizes, a hold that counts only the passes in the skid
        also passed, so the runs did not show why the hold counts the whole skid.
@@ -295,11 +297,17 @@ passes, and layout runs are named as in ``runs/``.
      - A pass goes ahead of an older request with no bound, so a BUDGET write may wait as
        long as markers go round, with the stream held for every connection.
      - medium
-     - Open. The wait ends when the markers find verdict room, which the host responses
-       and walks bound, as for a reopen held by a close (*Melk-NTRX interface*, Closing a
-       connection). The eight-cycle wait bound of the pipeline model was not checked again
-       with the pass-first pick.
-     - none beyond ``test=config`` and run ``close_stall``
+     - Settled in release 1.3, with one case open. The placement model shows the release
+       1.2 pick unbounded: with the R2T room coming and going, a marker goes ahead of the
+       BUDGET write in every cycle with room. The new pick lets one pass go ahead while
+       stage A has room, and the model proves a wait of at most four counted cycles
+       (*Melk-NTRX specification*, Request skid). Open: if two lookups that slipped past
+       the hold both fail their checks, their markers keep the pass queue full and the
+       wait is unbounded again. The model shows this with four pass queue places and could
+       not decide it with six.
+     - ``make model`` (``place_wait``, ``place_wait_release_12``, ``place_wait_short``,
+       ``place_failed_lookups``), runs ``budget_wait`` and ``budget_wait_r2t`` (fail on
+       release 1.2, pass on release 1.3)
    * - P5
      - The documents did not say whether ``h2c_hold`` stops the payload of a PDU already
        looked up, which could close a loop through the placement unit and the markers.

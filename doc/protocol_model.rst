@@ -5,7 +5,9 @@ The grant protocol is the state that the solicitation tracker and the R2T schedu
 the grant word of each connection, the command table with its write lists and free list, and
 the descriptor rings. We checked it in Murphi before writing the tracker and scheduler RTL,
 with two models at the smallest size at which requests collide, and added a third for the
-room of the pass queue after the top-level testbench found a stall there. ``make model`` runs
+room of the pass queue after the top-level testbench found a stall there. A fourth adds the
+placement unit as built to the room model and checks how long the request skid keeps a
+request waiting (*Design review*, rows P2 and P4). ``make model`` runs
 them with rumur, outside CI. Every configuration must finish within five minutes at two threads
 (fifteen for the two close configurations) and within 8 GB, and a run that does not finish
 fails.
@@ -18,6 +20,12 @@ in the request skid hangs the engine. The last two are stalls of the pass queue,
 room model shows in the RTL as first built and with a hold that counts too little. Each is closed by a decision below. Each of these
 decisions is a switch in its model, and ``make model`` also checks that every
 counterexample comes back when its switch is turned off.
+
+The placement model adds three counterexamples on the wait of a request in the skid. The
+pick of release 1.2 lets a request wait for as long as markers go round. The pick of release
+1.3 keeps the wait within four counted cycles but not within three. Lookups that fail their
+check can still hold the pass count full while markers go round, and this last case is open
+(see Placement model).
 
 Message model
 -------------
@@ -166,12 +174,117 @@ skid.
        budget unit is free again, every close has sent its close record, and the return
        table and skid are empty (rumur ``liveness``). In the pipeline model, a request that
        waits for the arbiter enters within eight cycles, even when lookups come every cycle.
+   * - wait
+     - In the placement model, the oldest request in the skid that is not a pass enters
+       stage A within four counted cycles (see Placement model).
+
+Placement model
+---------------
+
+``model/grant_place.m`` adds the placement unit as built to the room model. A step is one
+clock cycle, and the pipeline has the RTL's five stages B to W, so a request counts toward
+the pass room from stage B until it leaves W, where its pass is queued. The tracker follows
+*Protocol part* (Pass queue room, Close requests):
+
+- The skid has two places. A close (a BUDGET write of 0 or a fatal error) or a BUDGET write
+  that does not close takes a free place first, one at a time, then the head of the pass
+  queue, then a budget return or wake-up while no pass waits. A request other than a pass
+  needs ``pass_room``.
+- Stage A takes a lookup while ``h2c_hold`` is low, and otherwise the clear of a close. A
+  clear that waits blocks the skid, as ``clear_valid`` does. Otherwise the skid's pick
+  enters with ``sched_room``, or with ``sched_room_pass`` for a pass. The R2T, record and
+  write buffer terms that the two share are one free input, the room input.
+- In U a close leaves a marker pass. A marker pass adds a verdict while the verdict queue
+  could take it, the lookups and markers in stages A to U and one more, and goes round again
+  otherwise. A lookup adds a verdict and may leave a retry pass, or fail its check and leave
+  a marker pass. A BUDGET write may leave a retry pass, and a retry pass leaves nothing.
+- ``h2c_hold`` is a flop, set from the pass count with one place more, a close or BUDGET
+  write taken into the skid or waiting there, and the verdict count with the lookups and
+  markers ahead.
+- ``PICK_BOUNDED`` off gives the pick of release 1.2, in which a pass goes ahead of an older
+  request that is not a pass. On, it gives the pick of release 1.3. After one pass has gone
+  ahead of that request (``skid_overtaken``), the request is picked first while
+  ``room_seen`` is set, and passes still go first while it is clear. ``room_seen`` is a flop
+  that takes ``sched_room`` in every cycle with the room input high and keeps its value in
+  the other cycles, so the pick sees the pass queue's room as it was in the last cycle with
+  room. The model keeps the room input high while the skid is empty. This changes nothing in
+  the pick, because ``skid_overtaken`` is set only by a pass that enters, which needs the
+  room input, and ``room_seen`` is taken again in that cycle.
+
+The placement unit takes verdicts into a store while it has room (``vrd_ready`` is a flop).
+Its head leaves in a cycle that the environment chooses. A data verdict leaves when it is
+written to the host. A marker leaves only while no walk runs, and then starts the walk of its
+close. The walk ends in a free cycle, and its clear then waits for stage A. The host
+responses that a marker waits for are free events too, so they are folded into the cycle in
+which it leaves. In the RTL, grant dones of later verdicts queue behind a walk (twelve
+entries), while the model's placement unit stops at the next marker, so verdict room is only
+scarcer in the model.
+
+We kept the RTL's pass queue of six places, five stages and skid of two, because they set
+the pass count and so the wait. The verdict queue is cut to three places and the placement
+store to one. A marker goes round only while the verdicts queued and the lookups and markers
+ahead of it fill the verdict queue. At six places with two in placement that takes about ten
+closes and lookups in flight, more than the verifier holds together with the rest. At three
+and one, four closes and two lookups are enough for markers to go round behind a stopped
+placement unit while a BUDGET write waits. The hold and marker rules are those of the RTL
+with the depth as a parameter, and place_wait also passes at six and two (below). Budget
+returns and wake-ups are not sent in any configuration.
+
+The model checks that no queue overflows and that from every state the engine can reach a
+state with the queues, the skid, the stages and the placement unit empty and no walk running
+(rumur ``liveness``). This shows that no state is a trap. Because the state graph is finite,
+the engine then empties in every run in which each free event that stays possible is taken
+in the end: the placement unit passes its head on, the walk ends, the clear and the skid
+find room. Nothing is claimed for a host that never answers.
+
+``waited`` counts the cycles in which the oldest request in the skid that is not a pass stays
+there, and restarts when that request enters stage A. A cycle is not counted while the room
+input is low, while a lookup takes stage A, or while a close's clear waits for stage A or is
+in stages B to W. The model has no connections, so the stage B compare on the same
+connection and a held BUDGET write are left out as well. An invariant keeps ``waited`` at
+``WAIT_BOUND`` or below.
+
+Wait bound
+~~~~~~~~~~
+
+With the pick of release 1.2 the engine still always empties, but the wait has no bound
+(counterexample below). With the pick of release 1.3, a request waits at most four counted
+cycles (``WAIT_BOUND`` 4 passes and 3 fails, with four closes, a BUDGET write and two
+lookups). We read the four cycles as follows.
+
+- An older pass in the skid goes first, and it needs only the room input. Its place is filled
+  again only at the end of the next cycle, so the request is then alone.
+- A request other than a pass enters the skid only while the pass count is below six, and
+  passes going round keep the count. The hold is a flop, so one lookup can still enter stage
+  A in the cycle before the request is taken and one in the same cycle, and the count with
+  the request in it then reaches seven. While it does, ``sched_room`` is low and passes still
+  go ahead. The count falls when a lookup or a retry pass ahead leaves W without a pass, and
+  the model finds no case in which that takes more than two counted cycles.
+- ``room_seen`` still holds the full count of the last cycle with room, so in the first
+  counted cycle after the count falls one more pass can go ahead.
+- After that ``room_seen`` is set and ``skid_overtaken`` too, and the request is picked.
+
+With ``sched_room`` itself in the pick, as first modelled, the bound was three cycles
+(4,002,251 states). The flop costs the fourth cycle (counterexample below).
+
+Host response latency and walks do not enter this bound as long as the requests that fill
+the count leave the pipeline. A lookup that fails its check does not leave. It closes its
+connection and leaves a marker pass, which goes round while the placement unit has stopped.
+If both lookups taken around the request fail, the count can stay one above the limit, and
+the request then waits for the placement unit as with the pick of release 1.2. The model
+shows this with a pass queue of four places, with the pick of release 1.3 too
+(counterexample below). At six places we could neither show it nor rule it out, so the pick
+alone does not yet give a bound that is independent of host responses. With
+``ROOM_FOR_LOOKUP``, which is not in the RTL, a request other than a pass also leaves a place
+for the lookup that may enter in its own cycle while the hold is low, and the counterexample
+goes away (3,538,782 states in 310 s at one thread, ``WAIT_BOUND`` 12, not in
+``make model``).
 
 Results
 -------
 
 Times are for the verifier alone at two threads. Each configuration is the model with a few
-constants changed by ``model/model.mk``. The whole of ``make model`` takes about 40 minutes,
+constants changed by ``model/model.mk``. The whole of ``make model`` takes about 46 minutes,
 much of it in compiling the generated verifiers. The message model's state is 386 to 415
 bits and the pipeline model's 627 bits. The largest run, messages_close_fault, holds
 390 MB.
@@ -251,13 +364,33 @@ bits and the pipeline model's 627 bits. The largest run, messages_close_fault, h
      - 159,250
      - 24 s
      - pass
+   * - place_bounded
+     - placement model, pick of release 1.3, three closes, a BUDGET write, one lookup
+     - 216,789
+     - 55 s
+     - pass
+   * - place_release_12
+     - as place_bounded with the pick of release 1.2
+     - 201,375
+     - 81 s
+     - pass
+   * - place_wait
+     - pick of release 1.3, four closes, a BUDGET write, two lookups, wait bound of four
+       cycles, safety only
+     - 4,347,535
+     - 223 s
+     - pass
 
-Every property holds in every configuration. pipeline_faulty, pipeline_budget and
-pipeline_arbiter check safety only (see below).
-Five cover checks show that the runs reach the paths that matter: a write forwarded without
+Every property holds in every configuration. pipeline_faulty, pipeline_budget, pipeline_arbiter
+and place_wait check safety only (see below). place_wait also passes with the RTL's verdict
+queue of six places and placement store of two (4,833,354 states, 239 s), and fails there
+with a bound of three (760,149 states, 46 s at one thread). Both runs are left out of
+``make model`` to keep it short.
+Seven cover checks show that the runs reach the paths that matter: a write forwarded without
 a TTAG, a close that cuts a grant, a reopen waiting while a return of the closed session is
-still in the table, a wake-up from the ring, and two PDUs of one connection a cycle apart.
-Each is an invariant that ``make model`` expects to fail.
+still in the table, a wake-up from the ring, two PDUs of one connection a cycle apart, a
+marker going round while a request waits in the skid, and a clear taking stage A while one
+waits. Each is an invariant that ``make model`` expects to fail.
 
 Counterexamples
 ---------------
@@ -421,6 +554,52 @@ rises a cycle late, and every lookup and request in the stages leaves a retry pa
 queue fills to six behind the two requests in the skid, which now wait for room that only
 the passes can make. With the whole skid counted, the hold rises before the lookups can
 fill the queue.
+
+Placement model
+~~~~~~~~~~~~~~~
+
+**A pass ahead of the waiting request in every cycle with room** (``PICK_BOUNDED`` off, as in
+release 1.2, run ``place_wait_release_12`` with retries left out and a bound of eight
+cycles, 459,925 states in 38 s). Two lookups enter stage A in cycles 1 and 2, and closes C1
+to C4 follow through the skid, one every two cycles. The first lookup's verdict
+goes into the placement unit, which does not pass it on because the host does not take its
+write, and the second one's stays in the verdict queue. In cycle 10 a BUDGET write that does
+not close enters the skid behind C1's marker pass while the room input is low. From then on
+the room input is high in every other cycle. The marker goes first in cycle 11. In each
+cycle without room the next marker pass takes the free place, and in the next cycle it goes
+ahead of the BUDGET write. Each marker finds the verdict queue filled by the second verdict,
+itself and the marker behind it, so it goes round again. From cycle 13 the state repeats
+every two cycles, and the BUDGET write waits for as long as the placement unit keeps the first
+verdict. With the pick of release 1.3, the marker that goes ahead in cycle 13 sets
+``skid_overtaken``, the pass queue has room in that cycle, and the BUDGET write enters in
+cycle 15.
+
+**Pass count held full by lookups taken ahead of the hold** (``WAIT_BOUND`` 3, run
+``place_wait_short``, 651,783 states in 43 s). A BUDGET write leaves a retry pass and closes
+C1 to C3 go through. Lookups enter stage A in cycles 10 and 11 while the hold is still low,
+and C4 is taken into the skid in cycle 11 behind a marker pass. The marker goes first in
+cycle 12. In cycle 13 the pass count with C4 in it is seven, so C4 cannot enter. In cycle 14
+the next marker pass goes ahead of it while the count is still full, so ``room_seen`` stays
+clear. The retry leaves W in the same cycle, so the count falls to six. Cycle 15 has no
+room. In cycle 16 ``sched_room`` is high, but ``room_seen`` still holds the full count of
+cycle 14, so a third marker pass goes ahead of C4 in the fourth counted cycle. With
+``sched_room`` itself in the pick, C4 would have entered in cycle 16.
+
+**Lookups that fail their check** (pick of release 1.3, run ``place_failed_lookups`` with a
+pass queue of four places, 1,542,978 states in 105 s). This one is open. Closes C1 and C2 go
+through the skid. Lookups enter stage A in cycles 6 and 7 while the hold is still low, and a
+BUDGET write that does not close enters the skid in cycle 7, so the count with it reaches
+five. Both lookups fail their check, and each adds a drop verdict and leaves a marker pass.
+The first verdict goes into the placement unit, which does not pass it on, and the second
+stays in the verdict queue. Four markers then go round, one every two cycles, each finding
+the verdict queue full with the marker behind it, and the count stays at five. ``sched_room``
+stays low, so ``room_seen`` stays clear and a marker goes ahead of the BUDGET write in every
+other cycle although the room input is always high. From cycle 11 the state repeats every two
+cycles. With the RTL's pass queue of six places, four closes and three lookups of which two
+fail, the search finds no such case (5,163,444 states, 484 s at one thread, retries left
+out), because at a verdict queue of three places every marker must be kept away from U until
+both lookups are in. At the RTL's six places the hold lets both lookups in with up to three
+verdicts queued, which makes this easier, but we could not run that size.
 
 Decisions
 ---------
@@ -609,3 +788,16 @@ What the models leave out
   completes. Port conflicts on the single-port command and ring macros are ignored.
 - Records, host writes and posts arrive at any time in both models, but without their own
   ports' timing. The ring refill latency is taken as two cycles.
+- The placement model has no connections, so the stage B compare on the same connection,
+  the held BUDGET write and its reopen are not in it, and budget returns and wake-ups are
+  not sent. Its verdict queue has three places and its placement store one (see Placement
+  model).
+- The placement model folds the host responses into the cycle in which a marker leaves the
+  placement unit, and does not queue grant dones behind a walk. A data verdict leaves at any
+  time, so a PDU whose payload the hold stops (*Design review*, row P5) is not covered.
+- The R2T queue, the record queue and the write buffer are one room input, free in every
+  cycle, and the hold does not follow it. The walk takes any number of cycles, the shortest
+  being one.
+- The placement model checks liveness with three closes, a BUDGET write and one lookup, and
+  the wait bound for safety only with four closes and two lookups. The bound of four cycles
+  is shown at these sizes and not derived by hand for larger ones.

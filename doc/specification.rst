@@ -303,30 +303,46 @@ model (*Grant protocol models*) found a run in which one took stage A ahead of a
 BUDGET write in every cycle in which the R2T room came back after a cycle without it. The
 receive stream of every connection is held while the BUDGET write waits.
 
-Release 1.3 bounds the wait behind passes. We count a cycle when the R2T queue, the record
-queue and the command write buffer have room (``sched_room_pass``), the pass queue has room
-for the waiting request, no lookup takes stage A and no close clear waits for it. Then:
+Release 1.3 bounds the wait behind passes. A pass that goes ahead of the waiting request
+sets ``skid_overtaken``, and from then on the request is picked first whenever the pass queue
+had room for it in the last cycle in which the R2T queue, the record queue and the command
+write buffer had room (``room_seen``). We count a cycle of the wait when those three have
+room (``sched_room_pass``), no lookup takes stage A and no close clear waits for stage A or
+sits in stages B to W. The request then enters stage A within four counted cycles:
 
-- In the first counted cycle a pass may still go ahead of the request, because the pick reads
-  the pass queue's room from a flop (``room_seen``) that has not seen it yet.
-- From the next counted cycle on the request is picked first (``skid_overtaken``).
-- It enters stage A in that cycle, or in the one after it where the pass that went ahead
-  holds stage B with the same connection.
+- one cycle behind an older pass that is already in the skid,
+- up to two cycles while the pass queue has no room for the request, which happens only when
+  lookups slipped past the registered stream hold around the cycle in which the request
+  entered the skid and will leave the pipeline without a pass,
+- one cycle in which the pick still reads the pass queue's room as missing, since
+  ``room_seen`` follows it a counted cycle late, so that one pass goes ahead,
+- then it is picked first and enters.
 
-A request that is not a pass, and not a BUDGET write held for a close, therefore enters
-stage A within three counted cycles, and at most one pass goes ahead of it in any stretch of
-counted cycles. The cycles that are not counted are bounded elsewhere. The R2T and record
-queues drain at ``r2t_ready`` and ``cpl_ready``, which may not wait for ``rx_`` or ``sq_``
-(*Melk-NTRX interface*, Closing a connection). Lookups go first, and for a BUDGET write or a fatal error
-they stop once ``h2c_hold`` rises in the cycle after it enters the skid, behind the headers
-already taken. For the scheduler's own requests they come at most one for each PDU header on
-the stream. A close's clear takes stage A once.
-The pass queue's room returns when a pass leaves the pipeline (*Grant protocol models*,
-Placement model).
+The placement model proves this bound at its sizes (*Grant protocol models*, Placement
+model), and four cycles is the least that it proves. A pick that read the room count in the
+same cycle needed only three, but made the pick's path too long for the layout (*Melk-NTRX
+release 1.3 ECO*, Repair). Two more delays lie outside the model
+and add to the bound: a pass that went ahead holds stage B with the request's connection for
+one cycle, and a non-zero BUDGET write for a closing connection is held until the close
+record is queued (*Melk-NTRX interface*, Closing a connection). The uncounted cycles are
+bounded elsewhere. The R2T and record queues drain at ``r2t_ready`` and ``cpl_ready``, which
+may not wait for ``rx_`` or ``sq_``. Lookups go first, and for a BUDGET write or a fatal error
+they stop once ``h2c_hold`` rises, behind the headers already taken. For the scheduler's own
+requests they come at most one for each PDU header on the stream. A close's clear takes stage
+A once.
 
-The bound is checked by the placement model and by the run ``budget_wait``, whose probe fails
-the run when a second pass goes ahead of a waiting request while stage A has room for it.
-The run fails on the release 1.2 RTL and passes on release 1.3.
+The bound does not hold in one case that the model found with a pass queue of four places. If
+the lookups that slipped past the hold both fail their header checks, each leaves a close
+marker that goes round, the pass queue stays without room for the request, and the request
+waits for the placement unit as in release 1.2. With the design's six places the model found
+no such case in the sizes that it could finish, and larger sizes did not finish, so the case
+is neither shown nor ruled out there. It stays open. A pass room that also leaves a place for
+the lookup that may enter in the same cycle removed it in the model, and is not in the RTL.
+
+Beside the model, the runs ``budget_wait`` and ``budget_wait_r2t`` check the bound with a
+probe that fails a run when a second pass goes ahead of a waiting request while stage A has
+room for it. Both fail on the release 1.2 RTL and pass on release 1.3 (*Melk-NTRX
+verification*, Release 1.3).
 
 Connection close
 ~~~~~~~~~~~~~~~~

@@ -15,7 +15,7 @@ KIT_LIBS_TYPICAL := $(call flow_setting,[corner_libs TT])
 export NTRX_ECO_PNR_SETTINGS ?= tools/eco_pnr_settings.tcl
 
 .PHONY: eco-source eco-synth eco-netlist eco-equiv eco-plan eco-layout eco-verify eco-verify-bad-input \
-  eco-frozen eco-pictures eco-bench eco-bench-extra eco-bench-release eco-bench-ci check-function-eco eco-signoff
+  eco-frozen eco-pictures eco-record eco-bench eco-bench-extra eco-bench-release eco-bench-ci check-function-eco eco-signoff
 
 # One ECO stage: its log goes to $(ECO)/NAME.log. A stage that fails removes its target, and
 # one that passes records its stamp as built.
@@ -179,6 +179,22 @@ $(ECO_FLOW)/routed.png: $(ECO_FLOW)/final.def flow/picture_routed.tcl
 $(ECO_FLOW)/changes.png: $(ECO_FLOW)/routed.png eco/changes_picture.py
 	python3 eco/changes_picture.py $(ECO_FLOW)/routed.png $(ECO_FLOW)/apply_changes.txt \
 	  $$(awk '/^DIEAREA/ { print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit }' $(ECO_FLOW)/final.def) $@
+
+# RECORD
+# Small pictures of the ECO layout, of its changed cells and of the drop of each rail, and the
+# list of changed cells, into $(RECORD_PICTURES) under $(RECORD_NAME).
+eco-record: $(ECO_FLOW)/routed.png $(ECO_FLOW)/changes.png
+	@mkdir -p $(RECORD_PICTURES)
+	convert $(ECO_FLOW)/routed.png -strip -resize 900x -colors 64 PNG8:$(RECORD_PICTURES)/$(RECORD_NAME)_routed.png
+	cp $(ECO_FLOW)/changes.png $(RECORD_PICTURES)/$(RECORD_NAME)_eco_changes.png
+	python3 scripts/ir_map.py $(ECO_SIGNOFF_OUT)/ir/VDD.voltage.csv $(RECORD_PICTURES)/$(RECORD_NAME)_ir_vdd.ppm
+	python3 scripts/ir_map.py $(ECO_SIGNOFF_OUT)/ir/VSS.voltage.csv $(RECORD_PICTURES)/$(RECORD_NAME)_ir_vss.ppm --ground
+	for net in vdd vss; do \
+	  convert $(RECORD_PICTURES)/$(RECORD_NAME)_ir_$$net.ppm -strip $(RECORD_PICTURES)/$(RECORD_NAME)_ir_$$net.png || exit 1; \
+	done
+	{ echo "# ECO changes of run $(RECORD_NAME), written by make eco-record: kind, cell, master and, for added and removed cells, x and y (um); changed cells were added or resized by repair"; \
+	  grep -h -E '^(added|removed) ' $(ECO_FLOW)/apply_changes.txt; \
+	  grep -h -E '^changed ' $(ECO_FLOW)/round*_changes.txt | sort -u; } > $(RECORD_PICTURES)/$(RECORD_NAME)_eco_changes.txt
 
 # BENCH
 # The new runs on the patched copy must pass, and on the release RTL, with only the test

@@ -78,6 +78,13 @@ PIPELINE_ARBITER := $(PIPELINE_CORRECT) $(PIPELINE_SAFETY) $(call model_const,ST
 ROOM_KEPT        := $(call model_const,PASS_ROOM_KEPT,true)
 ROOM_LOOKUPS     := $(call model_const,CLOSE_LIMIT,1) $(call model_const,OTHER_LIMIT,3) $(call model_const,LOOKUP_LIMIT,4)
 ROOM_AT_ENTRY    := $(call model_const,PASS_ROOM_KEPT,false) $(call model_const,LOOKUP_LIMIT,0)
+PLACE_BOUNDED    := $(call model_const,PICK_BOUNDED,true)
+PLACE_RELEASE_12 := $(call model_const,PICK_BOUNDED,false)
+PLACE_WAIT       := $(call model_const,CLOSE_LIMIT,4) $(call model_const,LOOKUP_LIMIT,2) \
+  $(call model_const,LIVENESS_CHECK,false) $(call model_const,WAIT_CHECK,true)
+PLACE_MARKERS_ONLY := $(call model_const,RETRIES,false) $(call model_const,WAIT_BOUND,8)
+PLACE_FAILED_LOOKUPS := $(PLACE_WAIT) $(call model_const,PASS_DEPTH,4) $(call model_const,CLOSE_LIMIT,2) \
+  $(call model_const,LOOKUP_LIMIT,3) $(call model_const,FAIL_LIMIT,2) $(call model_const,WAIT_BOUND,12)
 
 model-pass: model-tool
 	$(call model_pass,messages_correct,grant_messages,$(MESSAGES_CORRECT))
@@ -93,6 +100,9 @@ model-pass: model-tool
 	$(call model_pass,pipeline_arbiter,grant_pipeline,$(PIPELINE_ARBITER))
 	$(call model_pass,room_kept,grant_room,$(ROOM_KEPT))
 	$(call model_pass,room_lookups,grant_room,$(ROOM_LOOKUPS))
+	$(call model_pass,place_bounded,grant_place,$(PLACE_BOUNDED))
+	$(call model_pass,place_release_12,grant_place,$(PLACE_RELEASE_12))
+	$(call model_pass,place_wait,grant_place,$(PLACE_WAIT))
 
 # Each design switch turned off must still give its counterexample, and each cover check
 # must be reached.
@@ -113,6 +123,11 @@ model-counterexamples: model-tool
 	$(call model_fail,pipeline_no_hold,grant_pipeline,$(PIPELINE_ARBITER) $(call model_const,HOLD_ARBITER,false),starved)
 	$(call model_fail,room_at_entry,grant_room,$(ROOM_AT_ENTRY),liveness property .* violated)
 	$(call model_fail,room_hold_passes_only,grant_room,$(ROOM_LOOKUPS) $(call model_const,HOLD_COUNTS_SKID,false),liveness property .* violated)
+	$(call model_fail,place_wait_release_12,grant_place,$(PLACE_WAIT) $(PLACE_RELEASE_12) $(PLACE_MARKERS_ONLY),request waits within the bound)
+	$(call model_fail,place_wait_short,grant_place,$(PLACE_WAIT) $(call model_const,WAIT_BOUND,3),request waits within the bound)
+	$(call model_fail,place_failed_lookups,grant_place,$(PLACE_FAILED_LOOKUPS),request waits within the bound)
+	$(call model_fail,cover_marker_round,grant_place,$(PLACE_BOUNDED) $(call model_const,COVER_PATH,1),cover: marker round)
+	$(call model_fail,cover_clear_ahead,grant_place,$(PLACE_BOUNDED) $(call model_const,COVER_PATH,2),cover: clear ahead)
 	$(call model_fail,cover_untagged,grant_messages,$(MESSAGES_TWO_TAGS) $(call model_const,COVER_PATH,1),cover: untagged write)
 	$(call model_fail,cover_close_cut,grant_messages,$(MESSAGES_FAULTY) $(call model_const,COVER_PATH,2),cover: close with a grant cut)
 	$(call model_fail,cover_reopen_held,grant_messages,$(MESSAGES_CLOSE) $(call model_const,COVER_PATH,3),cover: reopen held)
