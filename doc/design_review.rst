@@ -7,8 +7,10 @@ then read by a reviewer who had only the requirements, *Melk-NTRX interface* and
 specification, which added cases C1 to C15. After the top-level testbench found a stall of
 the close sequence, the pass-queue room count that fixes it was read by a reviewer who had
 only the requirements and the changed sections of the protocol part, the specification and
-the protocol models, with the room model, which added cases P1 to P12. Each row gives the failing case, its
-severity, the fix or the reason for none, and the test or run that covers it. Runs of the
+the protocol models, with the room model, which added cases P1 to P12. The changed documents
+of release 1.3 (the bounded pick and its ECO) were read by a reviewer who had only the
+requirements and those documents, which added cases E1 to E14. Each row gives the failing
+case, its severity, the fix or the reason for none, and the test or run that covers it. Runs of the
 testbench are named by their plusargs (*Verification plan*). Since commit 306493b every run
 passes, and layout runs are named as in ``runs/``.
 
@@ -365,3 +367,110 @@ passes, and layout runs are named as in ``runs/``.
      - low
      - The text now says that a marker pass waits in the skid like any pass.
      - run ``close_stall``
+   * - E1
+     - The bound on a request's wait is stated in internal terms, and the interface, the
+       specification and the integration notes stated it differently; the integration notes'
+       "at most one pass" was wrong, since up to three can go ahead within the bound.
+     - high
+     - The specification states the bound once, and the interface and the integration notes
+       refer to it and name its exceptions. Open: no form of the bound that the ports can
+       check is given.
+     - ``make model`` (``place_wait``)
+   * - E2
+     - The bound starts once the request is in the skid. A BUDGET write or fatal error that
+       ``pass_room`` refuses waits at its port for as long as markers go round, as in
+       release 1.2, and a second request in the skid is not covered.
+     - high
+     - Stated in the specification, the interface and the integration notes. Open: the
+       wait for a place in the skid has no bound while the host holds responses.
+     - none
+   * - E3
+     - Two failing lookups that slip past the hold keep the pass queue full, a case that a
+       faulty host can bring about. The search cited at six places hardly reaches it, and
+       the integration notes did not name it.
+     - high
+     - Named, with its trigger, in the specification, the interface and the integration
+       notes. Open: not decided at six places, no bench case, and the candidate fix (pass
+       room that leaves a place for a same-cycle lookup) is not in the RTL.
+     - ``make model`` (``place_failed_lookups``, an expected failure)
+   * - E4
+     - The bound was claimed for every request that is not a pass, but budget returns,
+       wake-ups and new writes are never sent in the model, and new writes have entry
+       conditions of their own.
+     - medium
+     - The bound is now claimed for fatal errors and BUDGET writes only.
+     - none for the other requests
+   * - E5
+     - What the pick does with a request that cannot enter, such as a held reopen, was not
+       stated, and no model checks liveness with one.
+     - medium
+     - Stated: a held request is never picked first and does not set the flag. Open: no
+       model has connections, so liveness with a held reopen rests on the runs.
+     - ``test=config``, runs ``close_stall``, ``budget_wait``
+   * - E6
+     - The order of a pass and an older request of one connection changes, and the table of
+       where requests meet still gave the release 1.2 order.
+     - medium
+     - The table gives the new order. Open: whether the retry of a BUDGET write can now
+       follow a later BUDGET write of the same connection was not analysed, and no case
+       sends that pair.
+     - none
+   * - E7
+     - The four cycles come from the model's search, not from a derivation, and the
+       model's assumptions were not given beside the bound. The held reopen is a close-long
+       wait, not a fixed addition.
+     - medium
+     - The specification labels the bound as a model result at stated sizes, lists the
+       assumptions, and gives the held reopen its own limit.
+     - ``make model``
+   * - E8
+     - The runs count passes ahead, not the wait, and the 5-cycle waits of
+       ``budget_wait_r2t`` were not said to be raw or counted.
+     - medium
+     - Stated: the probe reports raw cycles and checks only the passes. Open: no check of
+       the wait in counted cycles, and no check that the R2T room toggles in the run.
+     - runs ``budget_wait``, ``budget_wait_r2t``
+   * - E9
+     - No sign-off run tests the new pick, so drawn mutants there would survive. The
+       lost-reset mutant was called equivalent without proof, and ``room_seen``'s update was
+       not mutated.
+     - medium
+     - Stated in *Melk-NTRX verification*. Open: no port-level check in a sign-off run, no
+       proof or test for the reset mutant, no mutants of ``room_seen``.
+     - runs ``budget_wait``, ``budget_wait_r2t`` (hand mutants)
+   * - E10
+     - A stimulus that hung on both releases was dropped untraced, and runs past the
+       600-cycle close bound were not checked against the interface's conditions.
+     - medium
+     - Stated. Open: the stimulus was not saved, so it cannot be kept as a listed miss, and
+       neither the hang nor the conditions were traced.
+     - none
+   * - E11
+     - The R2T goal passes over a window that leaves out the grants' own work, the
+       integration notes gave the engine's limit as one R2T every two cycles, and the
+       window figures did not add up.
+     - high
+     - The integration notes give the sustained figures (6 to 7 cycles per R2T), and the
+       specification states both windows' counts and divisors and corrects the 118 cycles
+       (after the last lookup). The goal and its window stay as the specification sets
+       them, and the README lists the window effect as open.
+     - ``test=rate_control``, ``make bench-window``
+   * - E12
+     - The timing reason for reading the room from a flop rests on an uneven trial.
+     - medium
+     - Stated in *Melk-NTRX release 1.3 ECO*. Open: the direct pick was not tried with the
+       same rounds of repair.
+     - none
+   * - E13
+     - The ECO hand-off had a placeholder, no sign-off result, no statement on the new
+       flops' scan and clock, and no clock figures for their leaf nets.
+     - medium
+     - Filled in from run p13: the ECO's sign-off, the new flops outside the chains, their
+       ungated leaf net and the sign-off's clock figures.
+     - run p13
+   * - E14
+     - The case notes were not in the checkout, and the run's arguments read unclearly.
+     - low
+     - The notes are part of the test patch, which the verification plan now says; the
+       arguments are described again.
+     - none

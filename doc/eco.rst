@@ -180,10 +180,14 @@ area against slack, the first round stopped 51 ps short, so the ECO rounds allow
      - 9.1
      - 120 cells
 
-These are the layout tool's own figures at SS (setup) and FF (hold) of build ``eco2``. In a
-trial with two rounds, a pick that read the scheduler's room count directly left −83 ps, and
-one that read it from a flop +15.5 ps, so the pick reads it from a flop (*Protocol part*,
-Pass queue room).
+These are the layout tool's own figures at SS (setup) and FF (hold) of build ``eco2``, and
+run p13 repeated them exactly. The choice of a pick that reads the room from a flop rests on
+an uneven trial made before the rounds were automatic: with two rounds each, a pick that read
+the scheduler's room count directly left −83 ps, and an earlier form of the flop pick (one
+without the hold through cycles without R2T room) reached +15.5 ps. The final pick needed
+four rounds, and the direct pick was never given more than two, so whether it would have
+closed is not known. It would have bounded the wait at three counted cycles instead of four
+(*Melk-NTRX specification*, Request skid).
 
 Frozen table and goals
 ----------------------

@@ -8,10 +8,12 @@ Release 1.3
 -----------
 
 Release 1.3 changes one pick in the request skid of the grant pipeline, made as a functional
-ECO on the routed release 1.2 database (*Melk-NTRX release 1.3 ECO*). A BUDGET write, fatal
-error or scheduler request that waits behind close markers is now passed by at most one of
-them while the pipeline has room for it (*Melk-NTRX interface*, Configuration transfers).
-No port, rule or timing budget at the ports changes.
+ECO on the routed release 1.2 database (*Melk-NTRX release 1.3 ECO*). A BUDGET write or fatal
+error that waits in the skid behind close markers now enters within a bounded number of
+cycles, with the exceptions that *Melk-NTRX interface*, Configuration transfers, names: the
+wait for a place in the skid, and faulty headers that keep the pass queue full, stay
+unbounded while the host holds write responses. No port, rule or timing budget at the ports
+changes.
 
 .. list-table::
    :header-rows: 1
@@ -23,14 +25,21 @@ No port, rule or timing budget at the ports changes.
      - the same: the ECO keeps the ports, pin shapes, pin order and outline, which the
        sign-off's frozen check confirms, and the power grid is untouched
    * - GDS
-     - new: {ECO_CELLS} inside the core
+     - new: 736 cells added, 246 removed and 227 resized (43 of them moved) inside the core,
+       2,768 nets routed again, by the sign-off's frozen check of run p13
    * - netlists (functional and with supplies)
      - new: two registers (``skid_overtaken``, ``room_seen``) and the changed cones of the
        tracker's skid and stage B
    * - timing models and parasitics
      - new, from the ECO layout; the clock latency and port figures below are the ECO's
    * - scan
-     - the same 16 chains and lengths; the two new registers are not on a chain
+     - the same 16 chains and lengths. The two new registers are not on a chain: they are
+       reset by ``rst_n``, hold their function in shift and capture like any plain flop, and
+       their state and the faults of their cones cannot be observed through scan
+   * - clock
+     - the two new registers hang on an ungated leaf net of the main tree
+       (``clknet_leaf_378_clk``); latency, skew and clock slew are the release's (292 ps,
+       27.8 ps and 28.4 ps at SS by sign-off)
 
 The top should take every view of one release together. Mixing a release 1.2 netlist with
 release 1.3 timing models, or the reverse, is not a supported combination.
@@ -499,14 +508,17 @@ What is still open
 - The R2T rate meets its goal at the worst case of the specification only over the
   128-R2T window that the goal is judged on (1.945 cycles per R2T), because lookups and
   budget returns fall after that window. Over a window that also holds each grant's own
-  lookup and placement read, one R2T every two cycles is the engine's limit with every grant
-  from one ring, one PDU a grant and posts at full rate (*Melk-NTRX specification*, section
-  R2T rate). The transmit engine sees no more R2Ts a cycle than that, and no port rule
-  changes.
+  lookups, placement reads and budget returns the same case gives 6.086 cycles per R2T (5.98
+  to 6.27 over ten seeds), and over 512 R2Ts with a new write for every grant 7.10 to 7.13,
+  so the transmit engine should expect one R2T every six to seven cycles when every grant
+  comes from one ring with one short PDU a grant (*Melk-NTRX specification*, section R2T
+  rate). No port rule changes.
 - A BUDGET write or fatal error that waits behind close markers holds the receive stream
-  of every connection meanwhile. Release 1.3 bounds how long passes keep it waiting
-  (*Melk-NTRX specification*, Request skid), but the wait for the pass queue's own room is
-  bounded only as the specification says there.
+  of every connection meanwhile. Release 1.3 bounds that wait once the request is in the
+  request skid, but not its wait for a place in the skid, and not the case in which two
+  faulty H2CData headers leave markers that keep the pass queue full (*Melk-NTRX
+  specification*, Request skid). Both last as long as the host holds the responses ahead of
+  the closes.
 - Many closes at once can exceed the 600-cycle bound of a close for the last of them,
   because their walks run one after another (*Melk-NTRX interface*, Closing a connection).
 - The SRAM views are typical-only black boxes, so the macros' power, the drop at the grant

@@ -171,12 +171,12 @@ A write to an unused address does nothing. Registers cannot be read.
 
 A BUDGET write waits in the engine until its grant pipeline takes it, and the receive stream
 of every connection waits with it. Close markers that go round behind held write responses
-may go ahead of it, but since release 1.3 only one of them while the pipeline has room for
-it: it enters within four cycles in which the R2T queue, the record queue and the command
-write buffer have room and no lookup or close clear goes first, plus a cycle where it meets
-its own connection in the pipeline (*Melk-NTRX specification*, Request skid, which also
-gives the one case left open). In release 1.2 it could wait for as long as the host held
-those responses.
+may go ahead of it. Since release 1.3 that wait is bounded once the write has a place in the
+pipeline's request skid, under the conditions that *Melk-NTRX specification*, Request skid,
+gives. Two waits stay unbounded while the host holds the write responses ahead of the
+closes: the wait for a place in the skid, and the case in which two faulty H2CData headers
+that arrive with the write leave markers that keep the pass queue full. In release 1.2 the
+wait behind passes had no bound either.
 
 A connection is open while its BUDGET is not zero. Writing a non-zero BUDGET to a closed
 connection opens it with no grant, no pending write and no budget in use. Writing a non-zero

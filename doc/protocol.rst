@@ -304,7 +304,9 @@ Where requests meet
    * - resource
      - order
    * - stage A
-     - lookup, then a pass of the skid, then the oldest request of the skid
+     - lookup, then a pass of the skid, then the oldest request of the skid; since release
+       1.3 the oldest request goes ahead of a pass once a pass has gone ahead of it and the
+       pass queue had room for it (Pass queue room)
    * - grant register files
      - one read (A) and one write (W) a cycle, and initialization writes both files
    * - command macros

@@ -263,7 +263,9 @@ budget return of the 128 grants, run ``rate_control`` gives 6.086 cycles per R2T
 1.2 and release 1.3 give the same figures, cycle for cycle. The window ends with the budget
 returns, which wait in the scheduler's return table until they are old or the table fills:
 the last lookup comes 660 cycles after the first R2T, its placement read 7 cycles later, and
-the last return 118 cycles after that. The probe that measures it reads signals inside the
+the last return 118 cycles after that lookup. The full window counts its cycles with both
+ends (779 from 3,062 to 3,840 at seed 1) and divides by the 128 R2Ts, where the sign-off's
+figure divides the 247 cycles from the first R2T to the last by their 127 gaps. The probe that measures it reads signals inside the
 engine, so it runs in a build of its own (``make bench-window`` in the ECO's copy), never in
 the sign-off. The goal and its window stay as they are.
 
@@ -306,43 +308,70 @@ receive stream of every connection is held while the BUDGET write waits.
 Release 1.3 bounds the wait behind passes. A pass that goes ahead of the waiting request
 sets ``skid_overtaken``, and from then on the request is picked first whenever the pass queue
 had room for it in the last cycle in which the R2T queue, the record queue and the command
-write buffer had room (``room_seen``). We count a cycle of the wait when those three have
-room (``sched_room_pass``), no lookup takes stage A and no close clear waits for stage A or
-sits in stages B to W. The request then enters stage A within four counted cycles:
+write buffer had room (``room_seen``). A request that cannot enter, such as a BUDGET write
+held for its connection's close, is never picked first: passes go ahead of it as before, and
+the flag is not set while it is held.
+
+The bound covers a fatal error or a BUDGET write from the cycle in which it is the oldest
+request in the skid that is not a pass. We count a cycle of its wait when the three rooms
+above are there (``sched_room_pass``), no lookup takes stage A and no close clear waits for
+stage A or sits in stages B to W. The placement model (*Grant protocol models*, Placement
+model) finds that it then enters stage A within four counted cycles, and that three do not
+hold. This is a result of the model's search at its sizes (two lookups, four closes, a
+verdict queue of three or six places), not a derivation by hand. The model has no
+connections and takes the three rooms as free inputs, and it folds the host responses into
+the markers' departures. The four cycles split up as follows in its runs:
 
 - one cycle behind an older pass that is already in the skid,
-- up to two cycles while the pass queue has no room for the request, which happens only when
+- up to two cycles while the pass queue has no room for the request, which happens when
   lookups slipped past the registered stream hold around the cycle in which the request
-  entered the skid and will leave the pipeline without a pass,
+  entered the skid,
 - one cycle in which the pick still reads the pass queue's room as missing, since
-  ``room_seen`` follows it a counted cycle late, so that one pass goes ahead,
-- then it is picked first and enters.
+  ``room_seen`` follows it a counted cycle late, so that one more pass goes ahead.
 
-The placement model proves this bound at its sizes (*Grant protocol models*, Placement
-model), and four cycles is the least that it proves. A pick that read the room count in the
-same cycle needed only three, but made the pick's path too long for the layout (*Melk-NTRX
-release 1.3 ECO*, Repair). Two more delays lie outside the model
-and add to the bound: a pass that went ahead holds stage B with the request's connection for
-one cycle, and a non-zero BUDGET write for a closing connection is held until the close
-record is queued (*Melk-NTRX interface*, Closing a connection). The uncounted cycles are
-bounded elsewhere. The R2T and record queues drain at ``r2t_ready`` and ``cpl_ready``, which
-may not wait for ``rx_`` or ``sq_``. Lookups go first, and for a BUDGET write or a fatal error
-they stop once ``h2c_hold`` rises, behind the headers already taken. For the scheduler's own
-requests they come at most one for each PDU header on the stream. A close's clear takes stage
-A once.
+Up to three passes can thus go ahead of the request within the bound. A pick that read the
+room count in the same cycle bounded the wait at three counted cycles in the model, but its
+path was too long for the layout in the trial that was made (*Melk-NTRX release 1.3 ECO*,
+Repair).
+
+Other waits come on top of the bound and have limits of their own:
+
+- Before it is in the skid, a fatal error or BUDGET write waits at its port while the pass
+  queue, the passes in the skid and the requests in the stages leave no place for it
+  (``pass_room``). Markers that go round keep that count up, so this wait has no bound while
+  the host holds the responses ahead of the closes, as in release 1.2. Review row E2 of
+  *Design review* keeps it open.
+- A request in the other place of the skid waits until the older one has entered.
+- A pass that went ahead holds stage B with the request's connection for one cycle.
+- A non-zero BUDGET write for a closing connection is held until the close record is queued,
+  which is the close's own limit (*Melk-NTRX interface*, Closing a connection).
+- The R2T and record queues drain at ``r2t_ready`` and ``cpl_ready``, which may not wait for
+  ``rx_`` or ``sq_``. Lookups go first, and for a BUDGET write or a fatal error they stop
+  once ``h2c_hold`` rises, behind the headers already taken. A close's clear takes stage A
+  once.
+
+Budget returns, wake-ups and new writes are not sent in the model, and a new write has entry
+conditions of its own (no write in stages B to D, a TTAG ready, its connection outside
+stages B to W), so the bound is not claimed for them. The order of requests of one
+connection is kept by the rules that let a request into the skid, which release 1.3 does not
+change. The new pick may let an older request of a connection enter ahead of a newer pass of
+the same connection, such as the retry of an earlier BUDGET write. Whether that can reorder
+the effect of two BUDGET writes of one connection was not analysed, and it stays open.
 
 The bound does not hold in one case that the model found with a pass queue of four places. If
 the lookups that slipped past the hold both fail their header checks, each leaves a close
 marker that goes round, the pass queue stays without room for the request, and the request
-waits for the placement unit as in release 1.2. With the design's six places the model found
-no such case in the sizes that it could finish, and larger sizes did not finish, so the case
-is neither shown nor ruled out there. It stays open. A pass room that also leaves a place for
-the lookup that may enter in the same cycle removed it in the model, and is not in the RTL.
+waits for the placement unit as in release 1.2. A remote host can bring this about by sending
+two faulty H2CData headers while the write responses are held. With the design's six places
+the model found no such case in the sizes that it could finish, but at those sizes markers
+hardly go round, so the case is neither shown nor ruled out there. It stays open. A pass room
+that also leaves a place for the lookup that may enter in the same cycle removed it in the
+model, and is not in the RTL.
 
-Beside the model, the runs ``budget_wait`` and ``budget_wait_r2t`` check the bound with a
-probe that fails a run when a second pass goes ahead of a waiting request while stage A has
-room for it. Both fail on the release 1.2 RTL and pass on release 1.3 (*Melk-NTRX
-verification*, Release 1.3).
+Beside the model, the runs ``budget_wait`` and ``budget_wait_r2t`` count the passes that go
+ahead of a waiting request while stage A has room for it, and fail at the second. They do not
+measure the wait in counted cycles. Both fail on the release 1.2 RTL and pass on release 1.3
+(*Melk-NTRX verification*, Release 1.3).
 
 Connection close
 ~~~~~~~~~~~~~~~~

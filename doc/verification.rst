@@ -1060,10 +1060,12 @@ Release 1.3 changes the request skid's pick as an ECO (*Melk-NTRX release 1.3 EC
 changes sit in ``eco/tests.patch`` with the RTL change, and run on the ECO's copies in
 ``build/eco``, while ``tb/`` stays as release 1.2 has it.
 
-Run ``budget_wait`` (``+test=budget_wait +closes=96 +close_latency=60 +budget_pairs=8``,
-described in *BUDGET writes behind going-round markers*) holds the responses of a 4 KB
-write, closes 96 connections behind it with pairs of BUDGET writes among the closes and 32
-more after them, in eight rounds. The markers find
+Run ``budget_wait`` (``+test=budget_wait +closes=96 +close_latency=60 +budget_pairs=8``)
+holds the responses of a 4 KB write, closes 96 connections behind it, puts eight pairs of
+BUDGET writes among the closes and 32 single BUDGET writes after them, in eight rounds. The
+case notes *BUDGET writes behind going-round markers* describe both runs. Like the runs, they
+are part of the test patch, so they appear under ``tests/cases`` of the ECO's copy
+(``build/eco/src``) and not in the release's ``tests/cases``. The markers find
 the verdict queue full and go round while the BUDGET writes wait in the skid. A probe follows
 the skid and fails the run where
 
@@ -1073,6 +1075,9 @@ the skid and fails the run where
 - a pass that stage A would take waits behind it while stage A has no room for it.
 
 The run also fails when it measured no wait with a pass ahead, so it cannot pass unchecked.
+The probe counts passes, not cycles: the waits it reports are raw cycles from the first cycle
+at the read place to stage A, with every cycle counted, and no check compares them with the
+four counted cycles of the specification.
 The probe reads signals inside the engine, which the sign-off's bench may not do and a
 netlist lacks, so it is built only into a second bench (``NTRX_SKID_PROBE``) that ``make
 bench`` and ``make bench-extra`` of the copies build. The sign-off never runs it.
@@ -1114,8 +1119,10 @@ the R2T room really comes and goes in a run, so a change that let the R2Ts out e
 leave the run passing without testing the case. With a 400-cycle hold or 150-cycle write
 responses the close records of the run pass the 600-cycle limit on release 1.3 too, a bound
 that is listed as open. An early form of the stimulus, 32 writes of 16 KB, hung in its eighth
-round on both releases. It was dropped, and the hang was not traced, so whether the engine or
-the bench stopped is not known.
+round on both releases. It was dropped before it was saved, so it cannot stay in as a listed
+miss, and the hang was not traced: whether the engine or the bench stopped is not known.
+Whether the runs past 600 cycles met the interface's conditions for that bound (``cpl_ready``
+high, no other close in its steps 3 to 5) was not checked either.
 
 Nine mutants of the new pick and flops were tried by hand on a copy. The run kills eight:
 each flag stuck at 0 or 1, the room term removed or inverted, the flag ignored, never
@@ -1123,9 +1130,12 @@ cleared, set while the request is held or set on any pass. The room term's remov
 by a single error of the run, a weak kill. A lost reset of ``skid_overtaken`` survives, also
 from random starts, and is taken as equivalent: after a reset no pass can go ahead of a
 request before that request has gone through the read place and cleared the flag. No proof
-was made. These mutants are not caught by the twelve runs of the sign-off or by
-``close_stall``, so a draw of the sign-off's mutants that lands on the new lines leaves a
-survivor.
+was made. Mutants of ``room_seen``'s update were not tried. These mutants are not caught by
+the twelve runs of the sign-off or by ``close_stall``, so a draw of the sign-off's mutants that
+lands on the new lines leaves a survivor. The draw of run p13 did not land there. It caught 29
+of 30 and 19 of 20: mutant 0 survives as in release 1.2, and mutant 109, ``take & stored ==
+'0`` stuck at 1 in the pass queue's push-through (``ntrx_gated_queue``, line 37), survives
+with no better test yet. It is listed as open.
 
 ``make bench-window`` of the copies builds the probe of the R2T rate over the grants' own
 work and runs ``rate_control`` with it (*Melk-NTRX specification*, R2T rate). It prints the
