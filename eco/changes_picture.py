@@ -19,10 +19,11 @@ with open(changes) as listing:
         counts[words[0]] += 1
         x = float(words[3]) / die_width * width
         y = (1.0 - float(words[4]) / die_height) * height
-        color = 'red' if words[0] == 'added' else 'cyan'
-        draws += ['-stroke', color, '-fill', 'none', '-strokewidth', '2',
-                  '-draw', f'circle {x:.1f},{y:.1f} {x + 5:.1f},{y:.1f}']
+        color = 'red' if words[0] == 'added' else 'blue'
+        draws += ['-stroke', color, '-fill', 'none', '-strokewidth', '3',
+                  '-draw', f'circle {x:.1f},{y:.1f} {x + 7:.1f},{y:.1f}']
 if counts['added'] == 0:
     sys.exit('changes picture: no added cells in ' + changes)
-subprocess.run(['convert', picture] + draws + ['-strip', '-resize', '900x', '-colors', '64', f'PNG8:{out}'], check=True)
-print(f"changes picture: {counts['added']} added cells in red, {counts['removed']} removed in cyan")
+# The layout goes grey and light, so that the marks stand out from the wires.
+subprocess.run(['convert', picture, '-modulate', '160,0'] + draws + ['-strip', '-resize', '900x', '-colors', '64', f'PNG8:{out}'], check=True)
+print(f"changes picture: {counts['added']} added cells in red, {counts['removed']} removed in blue")
