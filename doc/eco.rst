@@ -230,6 +230,43 @@ The goals bound the size of the change:
      - about three nets for each added or removed cell, and the nets of resized cells,
        2,768 in build ``eco2``
 
+Sign-off of run p13
+-------------------
+
+Run p13 made the ECO from a clean clone and signed it off with ``signoff/ntrx_eco.toml``:
+SIGNOFF PASS, 30 checks passed, among them ``frozen`` (ports, pins, pin order, outline,
+placement and clock tree), ``equiv`` against the ECO netlist, ``rtl`` against the patched RTL
+and the four goals, and 4 had nothing to judge. The own checks and the hand-off views passed
+on the ECO layout, and its abstract is byte for byte the release 1.2 one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.2 (p12)
+     - release 1.3 (p13)
+   * - setup WNS at SS
+     - +37.6 ps
+     - +29.1 ps
+   * - hold WNS at FF
+     - +7.3 ps
+     - +7.5 ps
+   * - standard cells
+     - 90,650
+     - 91,140
+   * - worst drop, VDD / VSS
+     - 13.6 / 8.1 mV
+     - 13.6 / 8.1 mV
+   * - power at the virus workload
+     - 70.7 mW
+     - 70.8 mW
+
+The worst setup path at SS runs from the receive skid's output register through a copied
+cone to ``b_after_w`` of stage B. The two new registers hang on an ungated leaf net of the
+main clock tree (``clknet_leaf_378_clk``), and the sign-off's clock figures are the
+release's. *Release 1.3* in ``runs/`` has the rest.
+
 What is not done
 ----------------
 
