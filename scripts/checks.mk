@@ -181,7 +181,7 @@ own-checks-bad-inputs:
 	@echo "bad inputs: every check failed as it should"
 
 # SIGN-OFF
-# The release 1.2 layout and the ECO layout of release 1.3, each signed off with its own
+# The release 1.2 layout and the ECO layout of release 1.4, each signed off with its own
 # configuration, own checks and hand-off views. Both layouts are built first, then the two
 # sign-offs run side by side, each into its own log. Any failure fails the target.
 SIGNOFF_JOBS ?= 4
@@ -198,7 +198,7 @@ signoff: $(FLOW)/final.gds $(FLOW)/bump_sources.toml $(ECO_FLOW)/final.gds $(ECO
 	$(MAKE) --no-print-directory eco-signoff SIGNOFF_FLAGS="$(ECO_SIGNOFF_FLAGS)" > $(BUILD)/signoff_eco.log 2>&1 & eco=$$!; \
 	wait $$release || status=1; wait $$eco || status=1; \
 	echo "=== release 1.2 layout"; cat $(BUILD)/signoff_release.log; \
-	echo "=== release 1.3 ECO layout"; cat $(BUILD)/signoff_eco.log; \
+	echo "=== release 1.4 ECO layout"; cat $(BUILD)/signoff_eco.log; \
 	exit $$status
 
 # The sign-off command on the release layout, then the own checks on the routed netlist with
