@@ -1,4 +1,4 @@
-# RELEASE 1.3: AN ECO ON THE ROUTED RELEASE 1.2 LAYOUT
+# RELEASE 1.4: AN ECO ON THE ROUTED RELEASE 1.2 LAYOUT
 # The release's RTL, tests and flow stay as they are and build the release 1.2 layout in
 # $(FLOW). The patches go into copies: $(ECO_SOURCE) takes both, $(ECO_TESTS_ONLY) only the
 # test patch, so that the new bench case runs on the release RTL too.
@@ -198,8 +198,10 @@ eco-record: $(ECO_FLOW)/routed.png $(ECO_FLOW)/changes.png
 
 # BENCH
 # The new runs on the patched copy must pass, and on the release RTL, with only the test
-# patch, they must fail on the bound of the wait.
+# patch, they must fail on the bound of the wait, as passes that go ahead with room or as
+# counted cycles.
 ECO_BENCH_MAKE = $(MAKE) --no-print-directory -C $(1) -f tb/bench.mk BENCH_DIR=$(abspath $(2)) THREADS=$(THREADS)
+ECO_BENCH_BOUND_RUNS := budget_wait budget_wait_r2t budget_faulty
 
 eco-bench: $(ECO)/design.json
 	$(call ECO_BENCH_MAKE,$(ECO_SOURCE),$(ECO)/bench) bench
@@ -213,13 +215,14 @@ eco-bench-release: $(ECO)/design.json
 	  > $(ECO)/bench_release/extra.log 2>&1; status=$$?; \
 	cat $(ECO)/bench_release/extra.log; \
 	if [ $$status -eq 0 ]; then echo "eco bench on the release RTL: every run passed, but the budget runs should fail"; exit 1; fi; \
-	for run in budget_wait budget_wait_r2t; do \
-	  if ! grep -q -E "^$$run +FAIL .*skid wait: .* passes went ahead of it while stage A had room" $(ECO)/bench_release/extra.log; then \
+	for run in $(ECO_BENCH_BOUND_RUNS); do \
+	  if ! grep -q -E "^$$run +FAIL .*skid wait: .*(passes went ahead of it while stage A had room|over [0-9]+ counted cycles)" \
+	    $(ECO)/bench_release/extra.log; then \
 	    echo "eco bench on the release RTL: $$run did not fail on the bound"; exit 1; fi; \
 	done; \
 	if grep -q -E '^close_stall +FAIL' $(ECO)/bench_release/extra.log; then \
 	  echo "eco bench on the release RTL: close_stall failed as well"; exit 1; fi; \
-	echo "eco bench on the release RTL: budget_wait and budget_wait_r2t failed on the bound as they should"
+	echo "eco bench on the release RTL: $(ECO_BENCH_BOUND_RUNS) failed on the bound as they should"
 
 # The new case on both RTLs, for CI.
 eco-bench-ci: eco-bench-extra eco-bench-release

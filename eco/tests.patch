@@ -16,11 +16,11 @@ diff -ruN a/tb/bench.mk b/tb/bench.mk
  # go beyond its limit of twelve runs and are checked by make bench-extra.
  BENCH_SIGNOFF := workload rate_data rate_control latency errors cut_data resets backpressure small_split config bist bist_fault
 -BENCH_EXTRA   := close_stall
-+BENCH_EXTRA   := close_stall budget_wait budget_wait_r2t
++BENCH_EXTRA   := close_stall budget_wait budget_wait_r2t budget_faulty
  BENCH_RUNS    := $(BENCH_SIGNOFF) $(BENCH_EXTRA)
  BENCH_ARGS_workload     := +test=workload
  BENCH_ARGS_rate_data    := +test=rate_data
-@@ -37,34 +42,46 @@
+@@ -37,34 +42,51 @@
  # The close case with slow write responses from the all-ones start, which stalled the engine
  # until passes in the request skid were counted and let go ahead (review case S3).
  BENCH_ARGS_close_stall  := +test=rate_control +close_latency=120 +verilator+seed+1 +verilator+rand+reset+1
@@ -33,6 +33,11 @@ diff -ruN a/tb/bench.mk b/tb/bench.mk
 +BENCH_ARGS_budget_wait_r2t := +test=budget_wait +closes=96 +close_latency=100 +budget_pairs=8 \
 +  +r2t_writes=4 +r2t_hold=250 +r2t_every=2
 +BENCH_BIN_budget_wait_r2t  := $(BENCH_PROBE_BIN)
++# The same with two H2CData headers for no grant behind the last BUDGET write of each round,
++# which close their connections and add markers that go round (the placement model's case of
++# failing lookups).
++BENCH_ARGS_budget_faulty := +test=budget_wait +closes=96 +close_latency=60 +budget_pairs=8 +faulty_headers=2
++BENCH_BIN_budget_faulty  := $(BENCH_PROBE_BIN)
  
  .PHONY: bench bench-build bench-one bench-files bench-clean bench-bad-inputs
  
@@ -71,7 +76,7 @@ diff -ruN a/tb/bench.mk b/tb/bench.mk
  	ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
  	echo $$ms >> $(BENCH_DIR)/logs/wall_ms; \
  	if [ "$$(grep -v "^- " $(BENCH_DIR)/logs/$(1).log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_DIR)/logs/$(1).log; then \
-@@ -77,16 +94,16 @@
+@@ -77,16 +99,16 @@
  
  endef
  
@@ -91,7 +96,7 @@ diff -ruN a/tb/bench.mk b/tb/bench.mk
  	  +period_ns=$(BENCH_PERIOD) | tee $(BENCH_DIR)/logs/$(TEST).log | tail -n 30
  
  bench-files:
-@@ -95,7 +112,24 @@
+@@ -95,7 +117,24 @@
  	@echo $(BENCH_DIR)/files.f
  
  bench-clean:
@@ -324,7 +329,7 @@ diff -ruN a/tb/ntrx_tb.sv b/tb/ntrx_tb.sv
      if (model.errors == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -868,6 +872,134 @@
+@@ -868,6 +872,217 @@
      end
    endfunction
  
@@ -342,8 +347,12 @@ diff -ruN a/tb/ntrx_tb.sv b/tb/ntrx_tb.sv
 +  // - it goes ahead of a waiting pass only after a pass has gone ahead of it,
 +  // - a pass that stage A would take does not wait behind it while stage A has no room for it
 +  //   now and had none at the last cycle in which sched_room_pass was high.
++  // A fatal error or BUDGET write also has its wait counted in the cycles of the bound of
++  // the specification (Request skid), from the cycle in which it is the oldest request in the
++  // skid that is not a pass, and it may wait at most +skid_bound of them.
 +  `define SKID dut.u_protocol.u_tracker
 +  localparam int SKID_PASSES_AHEAD = 1;
++  localparam int SKID_BOUND = 4;
 +
 +  bit     skid_waiting = 0;
 +  int     skid_wait_type;
@@ -360,6 +369,22 @@ diff -ruN a/tb/ntrx_tb.sv b/tb/ntrx_tb.sv
 +  longint skid_longest = 0;
 +  int     skid_markers_round = 0;        // markers that found no verdict room and went round
 +  bit     skid_room_last = 0;            // sched_room in the last cycle with sched_room_pass
++
++  int     skid_bound;
++  bit     bound_waiting = 0;
++  bit     bound_place;                   // skid place of the counted request
++  int     bound_type;
++  int     bound_conn;
++  longint bound_start;
++  int     bound_cycles;                  // counted cycles of the present wait
++  int     bound_waits = 0;
++  int     bound_most = 0;
++  int     bound_most_conn = -1;
++  longint bound_most_start = 0;
++
++  initial begin
++    if (!$value$plusargs("skid_bound=%d", skid_bound)) skid_bound = SKID_BOUND;
++  end
 +
 +  function automatic string skid_request_name(int kind);
 +    case (kind)
@@ -385,8 +410,10 @@ diff -ruN a/tb/ntrx_tb.sv b/tb/ntrx_tb.sv
 +    if (rst_n !== 1'b1 || `SKID.init_active !== 1'b0) begin
 +      skid_waiting = 0;
 +      skid_room_last = 0;
++      bound_waiting = 0;
 +      return;
 +    end
++    bound_edge();
 +    room_before = skid_room_last;
 +    if (`SKID.sched_room_pass) skid_room_last = `SKID.sched_room;
 +    room = `SKID.sched_room && room_before;
@@ -447,11 +474,72 @@ diff -ruN a/tb/ntrx_tb.sv b/tb/ntrx_tb.sv
 +    end
 +  endfunction
 +
++  // COUNTED CYCLES
++  // A cycle counts while the request is in the skid and does not enter, sched_room_pass is
++  // high, no lookup takes stage A, and no close clear waits for stage A or is in stages B to W.
++  // A clear in W is seen as out_close_end, which U sets for exactly the clears.
++  // Cycles in which the request is held for its connection are left out, as that wait belongs
++  // to the close (the same hold keeps the rest of the probe from starting a wait).
++  function automatic bit clear_in_stage(logic valid, logic [2:0] kind, logic [33:0] arg);
++    return valid && kind == 3'd7 && arg[5];     // REQ_CLOSE with ARG_CLEAR
++  endfunction
++
++  function automatic bit clear_ahead();
++    return `SKID.clear_valid || `SKID.out_close_end
++        || clear_in_stage(`SKID.b_valid, `SKID.b_type, `SKID.b_arg)
++        || clear_in_stage(`SKID.c_valid, `SKID.c_type, `SKID.c_arg)
++        || clear_in_stage(`SKID.d_valid, `SKID.d_type, `SKID.d_arg)
++        || clear_in_stage(`SKID.u_valid, `SKID.u_type, 34'(`SKID.u_arg));
++  endfunction
++
++  function automatic void bound_edge();
++    logic r;
++    bit   p;
++    bit   enters;
++    r = `SKID.skid_read;
++    if (!bound_waiting) begin
++      if (`SKID.skid_valid[r] && !`SKID.skid_pass[r]) p = r;
++      else if (`SKID.skid_valid[!r] && !`SKID.skid_pass[!r]) p = !r;
++      else return;
++      if (!(`SKID.skid_type[p] inside {3'd1, 3'd2})) return;   // fatal error, BUDGET write
++      bound_waiting = 1;
++      bound_place = p;
++      bound_type = `SKID.skid_type[p];
++      bound_conn = `SKID.skid_conn[p];
++      bound_start = cycle;
++      bound_cycles = 0;
++    end
++    p = bound_place;
++    enters = `SKID.skid_move && `SKID.skid_pick == p;
++    if (!enters && !`SKID.skid_held[p] && `SKID.sched_room_pass && !`SKID.h2c_lookup_valid && !clear_ahead()) begin
++      bound_cycles++;
++      if (bound_cycles == skid_bound + 1) begin
++        fail($sformatf("skid wait: %s on conn %0d waiting since cycle %0d, over %0d counted cycles",
++                       skid_request_name(bound_type), bound_conn, bound_start, skid_bound));
++      end
++    end
++    if (!enters) return;
++    bound_waiting = 0;
++    bound_waits++;
++    if (bound_cycles > bound_most) begin
++      bound_most = bound_cycles;
++      bound_most_conn = bound_conn;
++      bound_most_start = bound_start;
++    end
++  endfunction
++
 +  function automatic void skid_probe_summary();
 +    $display("bench: skid waits %0d (%0d of BUDGET writes), %0d with a pass ahead, %0d of them with room",
 +             skid_waits, skid_budget_waits, skid_waits_passed, skid_waits_passed_room);
 +    $display("bench: skid waits at most %0d passes ahead with room and %0d in all, longest %0d cycles; %0d markers went round",
 +             skid_most_room, skid_most_all, skid_longest, skid_markers_round);
++    if (bound_waiting && bound_cycles > bound_most) begin
++      bound_most = bound_cycles;
++      bound_most_conn = bound_conn;
++      bound_most_start = bound_start;
++    end
++    $display("bench: skid waits of fatal errors and BUDGET writes %0d, at most %0d counted cycles (conn %0d from cycle %0d), bound %0d",
++             bound_waits, bound_most, bound_most_conn, bound_most_start, skid_bound);
 +  endfunction
 +  `undef SKID
 +`endif
@@ -459,7 +547,7 @@ diff -ruN a/tb/ntrx_tb.sv b/tb/ntrx_tb.sv
    // ------------------------------------------------------------------
    // FALLING EDGE: DRIVERS
    // ------------------------------------------------------------------
-@@ -883,6 +1015,7 @@
+@@ -883,6 +1098,7 @@
      if (cycle >= sq_plan_start && cycle - sq_plan_start < sq_plan.size()) sq_ready = sq_plan[cycle - sq_plan_start];
      cpl_ready = chance(cpl_ready_pct);
      r2t_ready = chance(r2t_ready_pct);
@@ -467,7 +555,7 @@ diff -ruN a/tb/ntrx_tb.sv b/tb/ntrx_tb.sv
      if (por_n !== 1'b1) begin
        sq_ready = 0;
        cpl_ready = 0;
-@@ -1108,6 +1241,7 @@
+@@ -1108,6 +1324,7 @@
      sq_plan.delete();
      cpl_ready_pct = 100;
      r2t_ready_pct = 100;
@@ -475,7 +563,7 @@ diff -ruN a/tb/ntrx_tb.sv b/tb/ntrx_tb.sv
      stim.peer_pdu_min = 1024;
      stim.peer_pdu_max = 4096;
      stim.peer_pad_pct = 0;
-@@ -1167,6 +1301,7 @@
+@@ -1167,6 +1384,7 @@
    endtask
  
    `include "ntrx_tb_tests.svh"
@@ -486,7 +574,7 @@ diff -ruN a/tb/ntrx_tb.sv b/tb/ntrx_tb.sv
 diff -ruN a/tb/ntrx_tb_tests.svh b/tb/ntrx_tb_tests.svh
 --- a/tb/ntrx_tb_tests.svh
 +++ b/tb/ntrx_tb_tests.svh
-@@ -2545,6 +2545,113 @@
+@@ -2545,6 +2545,133 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -501,6 +589,8 @@ diff -ruN a/tb/ntrx_tb_tests.svh b/tb/ntrx_tb_tests.svh
 +  // many passes go ahead of each. With +r2t_writes, writes on even connections from 2 * closes
 +  // wait for buffers that are posted with the closes, and their R2Ts stay queued while r2t_ready
 +  // is held low, so that R2T room comes and goes as the markers enter and leave the stages.
++  // With +faulty_headers, that many H2CData headers for no grant follow the closes on the
++  // highest odd connections, so that each closes its connection and adds a marker.
 +  task automatic test_budget_wait();
 +    ntrx_transfer t;
 +    longint stop;
@@ -514,6 +604,7 @@ diff -ruN a/tb/ntrx_tb_tests.svh b/tb/ntrx_tb_tests.svh
 +    int r2t_writes;
 +    int r2t_hold;
 +    int r2t_every;
++    int faulty;
 +    if (!$value$plusargs("close_latency=%d", latency)) latency = 60;
 +    if (!$value$plusargs("closes=%d", closes)) closes = 96;
 +    if (!$value$plusargs("rounds=%d", rounds)) rounds = 8;
@@ -522,6 +613,7 @@ diff -ruN a/tb/ntrx_tb_tests.svh b/tb/ntrx_tb_tests.svh
 +    if (!$value$plusargs("r2t_writes=%d", r2t_writes)) r2t_writes = 0;
 +    if (!$value$plusargs("r2t_hold=%d", r2t_hold)) r2t_hold = 250;
 +    if (!$value$plusargs("r2t_every=%d", r2t_every)) r2t_every = 2;
++    if (!$value$plusargs("faulty_headers=%d", faulty)) faulty = 0;
 +    max_cycles = 6000 + rounds * (1500 + 12 * latency + (r2t_writes > 0 ? r2t_hold : 0));
 +    power_on();
 +    for (int c = 0; c < 2 * closes || c < 2 * (pairs + singles) + 4; c++) stim.config_conn(c, 15, 0, 0);
@@ -534,6 +626,7 @@ diff -ruN a/tb/ntrx_tb_tests.svh b/tb/ntrx_tb_tests.svh
 +    for (int round = 0; round < rounds; round++) begin
 +      if (round > 0) begin
 +        for (int i = 0; i < closes; i++) stim.config_conn(2 * i, 15, 0, 0);
++        for (int i = 0; i < faulty; i++) stim.config_conn(2 * closes - 1 - 2 * i, 15, 0, 0);
 +        stim.config_send();
 +        wait_stream();
 +      end
@@ -570,6 +663,14 @@ diff -ruN a/tb/ntrx_tb_tests.svh b/tb/ntrx_tb_tests.svh
 +      end
 +      stim.raw_queue.push_back(t);
 +
++      // H2CData headers with no grant, right behind the last BUDGET write
++      for (int i = 0; i < faulty; i++) begin
++        ntrx_transfer bad;
++        bad = new(2 * closes - 1 - 2 * i);
++        bad.add_h2cdata(1, 1, 0, 8, 1, 0, 0, 1, 0, no_fix());
++        stim.raw_queue.push_back(bad);
++      end
++
 +      // R2Ts held behind the markers
 +      if (r2t_writes > 0) begin
 +        r2t_ready_pct = 0;
@@ -583,6 +684,9 @@ diff -ruN a/tb/ntrx_tb_tests.svh b/tb/ntrx_tb_tests.svh
 +    end
 +    b_latency_min = 4;
 +    b_latency_max = 40;
++    if (model.count_terms < faulty * rounds) begin
++      fail($sformatf("budget_wait: %0d terminations for %0d faulty headers", model.count_terms, faulty * rounds));
++    end
 +
 +    // A run in which no pass went ahead of a waiting request while stage A had room for it
 +    // leaves the bound unchecked.
@@ -592,7 +696,11 @@ diff -ruN a/tb/ntrx_tb_tests.svh b/tb/ntrx_tb_tests.svh
 +                     skid_budget_waits, skid_waits_passed_room));
 +    end
 +`else
-+    fail("budget_wait: the skid probe is not built in (NTRX_SKID_PROBE), so the bound was not checked");
++    if ($test$plusargs("stimulus_only")) begin
++      $display("budget_wait: function only, the skid probe is not built in, so the bound is not checked");
++    end else begin
++      fail("budget_wait: the skid probe is not built in (NTRX_SKID_PROBE), so the bound was not checked");
++    end
 +`endif
 +  endtask
 +
@@ -600,7 +708,7 @@ diff -ruN a/tb/ntrx_tb_tests.svh b/tb/ntrx_tb_tests.svh
    // MEMORY BIST
    // ------------------------------------------------------------------
    task automatic bist_pass(bit fault);
-@@ -2621,6 +2728,7 @@
+@@ -2621,6 +2748,7 @@
        "small_split":  test_small_split();
        "config":       test_config();
        "close_cases":  test_close_cases();
@@ -611,7 +719,7 @@ diff -ruN a/tb/ntrx_tb_tests.svh b/tb/ntrx_tb_tests.svh
 diff -ruN a/tests/cases/budget_wait.rst b/tests/cases/budget_wait.rst
 --- a/tests/cases/budget_wait.rst
 +++ b/tests/cases/budget_wait.rst
-@@ -0,0 +1,195 @@
+@@ -0,0 +1,311 @@
 +BUDGET writes behind going-round markers
 +========================================
 +
@@ -672,15 +780,37 @@ diff -ruN a/tests/cases/budget_wait.rst b/tests/cases/budget_wait.rst
 +  ``sched_room_pass``,
 +- a waiting request goes ahead of a pass in the other place before any pass has gone ahead
 +  of it,
-+- a pass that stage A would take waits behind the request while stage A has no room for it.
++- a pass that stage A would take waits behind the request while stage A has no room for it,
++- a fatal error or BUDGET write waits more than ``+skid_bound`` counted cycles (default 4, the
++  bound of *Melk-NTRX specification*, Request skid).
++
++The counted cycles follow the specification. The count starts in the first cycle in which
++the request is the oldest request in the skid that is not a pass, in either place, and a
++cycle counts when the request does not enter stage A, ``sched_room_pass`` is high, no lookup
++takes stage A (``h2c_lookup_valid``), and no close clear waits for stage A
++(``clear_valid``) or is in stages B to W. Stages B to U are read from their type and clear
++flag. Stage W keeps no type, so a clear there is seen as ``out_close_end``, which is set from
++exactly the clears in U. Two points are read more loosely than the text:
++
++- Cycles in which the request is held for its connection (``skid_held``) are not counted,
++  because that wait belongs to the close. The rest of the probe starts no wait for a held
++  request either.
++- Cycles in which a pass that went ahead holds stage B with the request's connection are
++  counted, although the specification puts that cycle on top of the bound.
++
++Budget returns and new writes are not counted, as the bound is not claimed for them. The
++summary prints the most counted cycles of any wait, with its connection and first cycle.
 +
 +The run also fails if no BUDGET write waited or no pass went ahead of a waiting request
 +while stage A had room for it, because the bound was then not exercised. Every port check
 +and the reference model apply as in the other runs.
 +
 +The probe reads signals inside the engine, which the netlists lack, so it is built only into
-+the probe bench (``NTRX_SKID_PROBE``). The run fails on the bench without it. It is therefore
-+not one of the sign-off's benches, and ``make bench`` and ``make bench-extra`` run it.
++the probe bench (``NTRX_SKID_PROBE``). ``make bench`` and ``make bench-extra`` run the budget
++runs on it. Without the probe a run fails, unless ``+stimulus_only`` says that it checks
++function only. The run then passes on the port checks and the reference model alone and
++prints that the bound is not checked. The ECO's sign-off runs the three budget runs that way
++on its extra bench, which the mutants are also simulated on.
 +
 +Results
 +-------
@@ -689,7 +819,7 @@ diff -ruN a/tests/cases/budget_wait.rst b/tests/cases/budget_wait.rst
 +
 +.. code-block:: text
 +
-+  ERROR 1179500 cycle 1179: skid wait: BUDGET write on conn 120 waiting since cycle 1176, 2 passes went ahead of it while stage A had room for it, limit 1
++  ERROR 1179500 cycle 1180: skid wait: BUDGET write on conn 120 waiting since cycle 1177, 2 passes went ahead of it while stage A had room for it, limit 1
 +
 +.. list-table::
 +   :header-rows: 1
@@ -710,6 +840,9 @@ diff -ruN a/tests/cases/budget_wait.rst b/tests/cases/budget_wait.rst
 +   * - longest wait
 +     - 4 cycles
 +     - 4 cycles
++   * - most counted cycles
++     - 1
++     - 1
 +   * - markers that went round
 +     - 324
 +     - 324
@@ -790,20 +923,111 @@ diff -ruN a/tests/cases/budget_wait.rst b/tests/cases/budget_wait.rst
 +   * - longest wait
 +     - 68 cycles
 +     - 5 cycles
++   * - most counted cycles
++     - 13
++     - 2
 +   * - markers that went round
 +     - 170
 +     - 130
 +   * - result
-+     - fail (45 waits over the bound)
++     - fail (45 waits over the bound of passes, 8 over the counted cycles)
 +     - pass
 +
 +The release 1.2 figures come from a run with ``+error_limit=1000``. At the default limit the
-+run stops after ten errors at cycle 2,707. The first error is:
++run stops after ten errors at cycle 2,608, since the counted cycles add errors of their own.
++The first error is:
 +
 +.. code-block:: text
 +
-+  ERROR 912500 cycle 912: skid wait: BUDGET write on conn 6 waiting since cycle 907, 2 passes went ahead of it while stage A had room for it, limit 1
++  ERROR 912500 cycle 913: skid wait: BUDGET write on conn 6 waiting since cycle 908, 2 passes went ahead of it while stage A had room for it, limit 1
 +
-+Seeds 2 to 4 fail on the release 1.2 pick with 41 to 45 waits over the bound, up to 14 passes
-+ahead and waits up to 68 cycles, and no other error. The bounded pick passes seeds 1 to 4 with
-+at most one pass ahead with room and waits of at most 5 cycles. The run takes under a second.
++Seeds 2 to 4 fail on the release 1.2 pick with 41 to 45 waits over the bound of passes and 8
++over the counted cycles, up to 14 passes ahead, 13 counted cycles and waits up to 68 cycles,
++and no other error. The bounded pick passes seeds 1 to 4 with at most one pass ahead with
++room, two counted cycles and waits of at most 5 cycles. The run takes under a second.
++
++Faulty headers behind a BUDGET write
++------------------------------------
++
++Run ``budget_faulty`` brings the placement model's case of failing lookups to the bench
++(*Melk-NTRX specification*, Request skid). In the model two lookups slip past the registered
++stream hold, in the cycle before a BUDGET write enters the skid and in the cycle in which it
++enters. Both fail their header checks, so each closes its connection and leaves a marker
++that goes round. The pass count then stays one above the pass queue, and with the first
++release 1.3 pick passes go ahead of the BUDGET write for as long as the host holds the write
++responses. Release 1.3 lets a request that is not a pass enter the skid while the hold is low
++only if the pass queue also has a place for a lookup in the same cycle.
++
++Each round adds the following to the stimulus of run ``budget_wait``:
++
++- Right behind the configuration transfer with the closes and BUDGET writes, one transfer
++  goes to each of connections 191 and 189 with a single H2CData PDU (TTAG 1, 8 bytes).
++  Neither connection has a grant, so each header fails its check, the engine sends a
++  termination and the connection closes.
++- The next round reopens both connections with the others.
++
++The run fails if fewer terminations arrive than headers were sent (16 in eight rounds). The
++skid probe judges it with the checks above.
++
++.. list-table::
++   :header-rows: 1
++   :widths: 30 20 50
++
++   * - plusarg
++     - value
++     - meaning
++   * - ``+faulty_headers``
++     - 2
++     - H2CData headers with no grant after the closes, 0 for the other runs
++
++.. list-table::
++   :header-rows: 1
++   :widths: 31 23 23 23
++
++   * - seed 1
++     - release 1.2 pick
++     - first release 1.3 pick
++     - release 1.3
++   * - waits (of BUDGET writes)
++     - 2,045 (2,030)
++     - 2,045 (2,030)
++     - 2,045 (2,030)
++   * - most passes ahead with room, in all
++     - 2, 2
++     - 1, 1
++     - 1, 1
++   * - longest wait
++     - 4 cycles
++     - 3 cycles
++     - 3 cycles
++   * - most counted cycles
++     - 1
++     - 1
++     - 1
++   * - result
++     - fail (4 waits over the bound)
++     - pass
++     - pass
++
++The run does not reach the model's case. On release 1.2 it fails only through the part that
++it shares with run ``budget_wait``, with the same first error at cycle 1,180. Seeds 2 to 4
++give the same picture on all three. The run is kept as a regression case for faulty headers
++behind BUDGET writes while markers go round, and the case stays open as the specification
++says.
++
++The front end takes no lookup while a configuration write is pending (``config_busy``, which
++includes ``cfg_budget_valid``). A lookup can therefore never be taken in the cycle in which a
++BUDGET write enters the skid, nor in the cycle before it, when the write is still in the
++parser's slots. The headers behind the write are looked up once it has entered the skid and
++the hold has fallen again. In seed 1 the first header was looked up three cycles after the
++last BUDGET write of the round entered the skid. The markers had stopped going round by then,
++because the hold also stays high while the verdicts queued and the markers and lookups in the
++stages add up to five, which is the case while markers find no verdict room.
++
++Two variants were tried on the first release 1.3 pick and not kept: the headers placed
++between the closes, after one of 32 places spread over the configuration transfer, and a PDU
++with a framing error ahead of them, so that a fatal error waited as well. None reached the
++case (at most one counted cycle, no lookup in the cycle in which a BUDGET write or fatal error
++entered the skid). A fatal error is not held back like a BUDGET write, as the front end goes
++on taking H2CData headers while it waits, so the case may still arise with one. The bench has
++not shown it.

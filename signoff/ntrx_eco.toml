@@ -119,14 +119,20 @@ reason = "every burst has ID 0, so the response ID is only checked by a simulati
 
 # BENCH BEYOND TWELVE RUNS
 # The close case with 120-cycle responses from the all-ones start (review case S3), and the
-# BUDGET write that waits in the skid while close markers go round (review rows P2 and P4).
+# runs budget_wait, budget_wait_r2t and budget_faulty, whose BUDGET writes wait in the skid
+# while close markers go round (review rows P2, P4 and E9). This bench has no skid probe,
+# because its runs are also simulated on netlists, so the budget runs check function only
+# (+stimulus_only) and the bound is checked by make eco-bench-extra.
 [[extra_bench]]
 top = "ntrx_tb"
 files = ["$eco/src/tb/models/ntrx_sram_fault.sv", "$eco/src/tb/ntrx_ref_model.sv", "$eco/src/tb/ntrx_tb_stimulus.sv",
   "$eco/src/tb/ntrx_tb.sv"]
 inc = ["$eco/src/tb"]
 timescale = "1ns/1ps"
-plusargs = ["+test=rate_control +close_latency=120 +verilator+seed+1 +verilator+rand+reset+1"]
+plusargs = ["+test=rate_control +close_latency=120 +verilator+seed+1 +verilator+rand+reset+1",
+  "+test=budget_wait +closes=96 +close_latency=60 +budget_pairs=8 +stimulus_only",
+  "+test=budget_wait +closes=96 +close_latency=100 +budget_pairs=8 +r2t_writes=4 +r2t_hold=250 +r2t_every=2 +stimulus_only",
+  "+test=budget_wait +closes=96 +close_latency=60 +budget_pairs=8 +faulty_headers=2 +stimulus_only"]
 
 # ECO GOALS
 # Bounds on the size of the change, derived in the ECO notes (Frozen table and goals).
