@@ -183,7 +183,9 @@ own-checks-bad-inputs:
 # SIGN-OFF
 # The release 1.2 layout and the ECO layout of release 1.4, each signed off with its own
 # configuration, own checks and hand-off views. Both layouts are built first, then the two
-# sign-offs run side by side, each into its own log. Any failure fails the target.
+# sign-offs run one after the other, each into its own log, because two side by side ran out
+# of the machine's 47 GB twice. Any failure fails the target, and the ECO's sign-off runs
+# even when the release's fails.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
 SIGNOFF_FLAGS ?=
@@ -194,10 +196,9 @@ ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 signoff: $(FLOW)/final.gds $(FLOW)/bump_sources.toml $(ECO_FLOW)/final.gds $(ECO)/verify.txt $(ECO)/frozen.toml \
   $(ECO)/equiv.txt
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-release > $(BUILD)/signoff_release.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory eco-signoff SIGNOFF_FLAGS="$(ECO_SIGNOFF_FLAGS)" > $(BUILD)/signoff_eco.log 2>&1 & eco=$$!; \
-	wait $$release || status=1; wait $$eco || status=1; \
+	$(MAKE) --no-print-directory signoff-release > $(BUILD)/signoff_release.log 2>&1 || status=1; \
 	echo "=== release 1.2 layout"; cat $(BUILD)/signoff_release.log; \
+	$(MAKE) --no-print-directory eco-signoff SIGNOFF_FLAGS="$(ECO_SIGNOFF_FLAGS)" > $(BUILD)/signoff_eco.log 2>&1 || status=1; \
 	echo "=== release 1.4 ECO layout"; cat $(BUILD)/signoff_eco.log; \
 	exit $$status
 
