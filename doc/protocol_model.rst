@@ -21,11 +21,11 @@ room model shows in the RTL as first built and with a hold that counts too littl
 decisions is a switch in its model, and ``make model`` also checks that every
 counterexample comes back when its switch is turned off.
 
-The placement model adds three counterexamples on the wait of a request in the skid. The
-pick of release 1.2 lets a request wait for as long as markers go round. The pick of release
-1.3 keeps the wait within four counted cycles but not within three. Lookups that fail their
-check can still hold the pass count full while markers go round, and this last case is open
-(see Placement model).
+The placement model adds three counterexamples on the wait of a request in the skid, which
+``make model`` brings back, and a fourth from a longer run outside it. The pick of release 1.2 lets a request wait for as long as markers go round. Release 1.4 keeps
+the wait within three counted cycles but not within two. In release 1.3, without the
+entry room that leaves a place for a same-cycle lookup, lookups that fail their check could
+hold the pass count full while markers go round (see Placement model).
 
 Message model
 -------------
@@ -176,7 +176,8 @@ skid.
        waits for the arbiter enters within eight cycles, even when lookups come every cycle.
    * - wait
      - In the placement model, the oldest request in the skid that is not a pass enters
-       stage A within four counted cycles (see Placement model).
+       stage A within three counted cycles, four with failing lookups (see Placement
+       model).
 
 Placement model
 ---------------
@@ -189,7 +190,11 @@ the pass room from stage B until it leaves W, where its pass is queued. The trac
 - The skid has two places. A close (a BUDGET write of 0 or a fatal error) or a BUDGET write
   that does not close takes a free place first, one at a time, then the head of the pass
   queue, then a budget return or wake-up while no pass waits. A request other than a pass
-  needs ``pass_room``.
+  needs ``entry_room``. That is ``pass_room`` while ``h2c_hold`` is high and
+  ``pass_room_two``, one place more, while it is low, because a lookup can then take stage A
+  in the same cycle. The pass at the head of the queue gives way to a close or BUDGET write
+  that has ``pass_room``. If such a request lacks only the lookup's place, neither it nor the
+  pass is taken in that cycle (``arrive`` 4), and the hold rises after it in the RTL.
 - Stage A takes a lookup while ``h2c_hold`` is low, and otherwise the clear of a close. A
   clear that waits blocks the skid, as ``clear_valid`` does. Otherwise the skid's pick
   enters with ``sched_room``, or with ``sched_room_pass`` for a pass. The R2T, record and
@@ -200,9 +205,12 @@ the pass room from stage B until it leaves W, where its pass is queued. The trac
   a marker pass. A BUDGET write may leave a retry pass, and a retry pass leaves nothing.
 - ``h2c_hold`` is a flop, set from the pass count with one place more, a close or BUDGET
   write taken into the skid or waiting there, and the verdict count with the lookups and
-  markers ahead.
+  markers ahead. The RTL also raises it for the R2T port, the write buffer and lookups that
+  pass the skid's head. The model leaves those terms out, but a higher hold lets a request
+  in at a fuller count, so a separate rule may raise the hold between two cycles wherever
+  that changes ``entry_room``. The liveness check lets it rise in any state.
 - ``PICK_BOUNDED`` off gives the pick of release 1.2, in which a pass goes ahead of an older
-  request that is not a pass. On, it gives the pick of release 1.3. After one pass has gone
+  request that is not a pass. On, it gives the pick of releases 1.3 and 1.4. After one pass has gone
   ahead of that request (``skid_overtaken``), the request is picked first while
   ``room_seen`` is set, and passes still go first while it is clear. ``room_seen`` is a flop
   that takes ``sched_room`` in every cycle with the room input high and keeps its value in
@@ -210,6 +218,8 @@ the pass room from stage B until it leaves W, where its pass is queued. The trac
   room. The model keeps the room input high while the skid is empty. This changes nothing in
   the pick, because ``skid_overtaken`` is set only by a pass that enters, which needs the
   room input, and ``room_seen`` is taken again in that cycle.
+- ``ROOM_FOR_LOOKUP`` off gives release 1.3, in which a request other than a pass needs only
+  ``pass_room``. Release 1.4 has both switches on.
 
 The placement unit takes verdicts into a store while it has room (``vrd_ready`` is a flop).
 Its head leaves in a cycle that the environment chooses. A data verdict leaves when it is
@@ -248,37 +258,40 @@ Wait bound
 ~~~~~~~~~~
 
 With the pick of release 1.2 the engine still always empties, but the wait has no bound
-(counterexample below). With the pick of release 1.3, a request waits at most four counted
-cycles (``WAIT_BOUND`` 4 passes and 3 fails, with four closes, a BUDGET write and two
-lookups). We read the four cycles as follows.
+(counterexample below). With the pick and entry room of release 1.4, a request waits at most
+three counted cycles (``WAIT_BOUND`` 3 passes and 2 fails, with four closes, a BUDGET write
+and two lookups). With three closes, two cycles hold. We read the three cycles as follows.
 
 - An older pass in the skid goes first, and it needs only the room input. Its place is filled
   again only at the end of the next cycle, so the request is then alone.
-- A request other than a pass enters the skid only while the pass count is below six, and
-  passes going round keep the count. The hold is a flop, so one lookup can still enter stage
-  A in the cycle before the request is taken and one in the same cycle, and the count with
-  the request in it then reaches seven. While it does, ``sched_room`` is low and passes still
-  go ahead. The count falls when a lookup or a retry pass ahead leaves W without a pass, and
-  the model finds no case in which that takes more than two counted cycles.
-- ``room_seen`` still holds the full count of the last cycle with room, so in the first
-  counted cycle after the count falls one more pass can go ahead.
-- After that ``room_seen`` is set and ``skid_overtaken`` too, and the request is picked.
+- One pass can go ahead of the request, which sets ``skid_overtaken``.
+- A close's clear takes stage A without asking for pass room, so while it is in stages B to
+  W the passes ahead of the request can fill the pass queue again. Those cycles are not
+  counted, but ``room_seen`` is cleared in them, and in the first counted cycle after the
+  clear has gone one more pass goes ahead.
+- After that ``room_seen`` is set and the request is picked.
 
-With ``sched_room`` itself in the pick, as first modelled, the bound was three cycles
-(4,002,251 states). The flop costs the fourth cycle (counterexample below).
+In release 1.3, lookups let in around the request by the late hold could hold the count
+with it at seven for up to two counted cycles, and the wait was four counted cycles at the
+same sizes (three with ``sched_room`` itself in the pick instead of ``room_seen``). Entry
+room leaves a place for such a lookup, and of those two cycles only the pass that sets
+``skid_overtaken`` is left.
 
-Host response latency and walks do not enter this bound as long as the requests that fill
-the count leave the pipeline. A lookup that fails its check does not leave. It closes its
-connection and leaves a marker pass, which goes round while the placement unit has stopped.
-If both lookups taken around the request fail, the count can stay one above the limit, and
-the request then waits for the placement unit as with the pick of release 1.2. The model
-shows this with a pass queue of four places, with the pick of release 1.3 too
-(counterexample below). At six places we could neither show it nor rule it out, so the pick
-alone does not yet give a bound that is independent of host responses. With
-``ROOM_FOR_LOOKUP``, which is not in the RTL, a request other than a pass also leaves a place
-for the lookup that may enter in its own cycle while the hold is low, and the counterexample
-goes away (3,538,782 states in 310 s at one thread, ``WAIT_BOUND`` 12, not in
-``make model``).
+Host response latency and walks do not enter the first two cycles. A lookup that fails its
+check does not leave the pipeline. It closes its connection and leaves a marker pass, which
+goes round while the placement unit has stopped. In release 1.3, two failing lookups
+taken around the request keep the count one above the limit, and the request then waits for
+the placement unit as with the pick of release 1.2 (counterexample below, pass queue of four
+places). Entry room bounds this case at the same size at four counted cycles
+(``place_failed_lookups_room``). Three fail, because a second clear leaves ``room_seen``
+clear once more while the request waits (counterexample below). Every clear needs a walk
+that has ended, so this cycle follows host responses, and with more closes in flight the
+bound may be larger. At the RTL's pass queue of six places, with four closes, three lookups
+of which two fail and a verdict queue of three places, the bound is four counted cycles as
+well (33,045,331 states in 2,026 s on the final model). Three fail there after 20,172,589
+states in 857 s, again because clears in the stages leave ``room_seen`` clear twice (a run
+made before the offer rule, whose counterexample that rule cannot remove). Both runs are at
+two threads and too long for ``make model``.
 
 Results
 -------
@@ -365,27 +378,60 @@ bits and the pipeline model's 627 bits. The largest run, messages_close_fault, h
      - 24 s
      - pass
    * - place_bounded
-     - placement model, pick of release 1.3, three closes, a BUDGET write, one lookup
-     - 216,789
-     - 55 s
+     - placement model, pick and entry room of release 1.4, three closes, a BUDGET write,
+       one lookup
+     - 277,860
+     - 57 s
      - pass
    * - place_release_12
-     - as place_bounded with the pick of release 1.2
+     - as place_bounded with the pick of release 1.2 and no entry room
      - 201,375
-     - 81 s
+     - 64 s
      - pass
    * - place_wait
-     - pick of release 1.3, four closes, a BUDGET write, two lookups, wait bound of four
-       cycles, safety only
-     - 4,347,535
-     - 223 s
+     - release 1.4, four closes, a BUDGET write, two lookups, wait bound of three cycles,
+       safety only
+     - 4,371,259
+     - 233 s
+     - pass
+   * - place_failed_lookups_room
+     - release 1.4, pass queue of four places, two closes, a BUDGET write, three lookups of
+       which two fail, wait bound of four cycles, safety only
+     - 3,549,799
+     - 178 s
      - pass
 
-Every property holds in every configuration. pipeline_faulty, pipeline_budget, pipeline_arbiter
-and place_wait check safety only (see below). place_wait also passes with the RTL's verdict
-queue of six places and placement store of two (4,833,354 states, 239 s), and fails there
-with a bound of three (760,149 states, 46 s at one thread). Both runs are left out of
-``make model`` to keep it short.
+Every property holds in every configuration. pipeline_faulty, pipeline_budget,
+pipeline_arbiter, place_wait and place_failed_lookups_room check safety only (see below).
+place_wait also passes with the RTL's verdict queue of six places and placement store of two
+(4,877,557 states, 250 s), and fails there with a bound of two (2,242,872 states, 89 s).
+Both runs are left out of ``make model`` to keep it short, and were made before the model
+took the offer that lacks only the lookup's place (``arrive`` 4). That offer adds a few
+states to the runs above (8,466 to place_wait) and changes none of their results.
+
+The placement model's expected failures in ``make model`` found their counterexamples as
+follows (verifier alone):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - configuration
+     - what it shows
+     - states
+     - time
+   * - place_wait_release_12
+     - the release 1.2 pick, markers only, bound of eight cycles
+     - 459,925
+     - 47 s
+   * - place_wait_short
+     - release 1.4 at a bound of two cycles (two threads)
+     - 2,609,212
+     - 133 s
+   * - place_failed_lookups
+     - release 1.3 with failing lookups, bound of twelve cycles
+     - 1,542,978
+     - 129 s
 Seven cover checks show that the runs reach the paths that matter: a write forwarded without
 a TTAG, a close that cuts a grant, a reopen waiting while a return of the closed session is
 still in the table, a wake-up from the ring, two PDUs of one connection a cycle apart, a
@@ -570,36 +616,51 @@ cycle without room the next marker pass takes the free place, and in the next cy
 ahead of the BUDGET write. Each marker finds the verdict queue filled by the second verdict,
 itself and the marker behind it, so it goes round again. From cycle 13 the state repeats
 every two cycles, and the BUDGET write waits for as long as the placement unit keeps the first
-verdict. With the pick of release 1.3, the marker that goes ahead in cycle 13 sets
+verdict. With the pick of release 1.3 or 1.4, the marker that goes ahead in cycle 13 sets
 ``skid_overtaken``, the pass queue has room in that cycle, and the BUDGET write enters in
 cycle 15.
 
-**Pass count held full by lookups taken ahead of the hold** (``WAIT_BOUND`` 3, run
-``place_wait_short``, 651,783 states in 43 s). A BUDGET write leaves a retry pass and closes
-C1 to C3 go through. Lookups enter stage A in cycles 10 and 11 while the hold is still low,
-and C4 is taken into the skid in cycle 11 behind a marker pass. The marker goes first in
-cycle 12. In cycle 13 the pass count with C4 in it is seven, so C4 cannot enter. In cycle 14
-the next marker pass goes ahead of it while the count is still full, so ``room_seen`` stays
-clear. The retry leaves W in the same cycle, so the count falls to six. Cycle 15 has no
-room. In cycle 16 ``sched_room`` is high, but ``room_seen`` still holds the full count of
-cycle 14, so a third marker pass goes ahead of C4 in the fourth counted cycle. With
-``sched_room`` itself in the pick, C4 would have entered in cycle 16.
+**A clear in the stages while the request waits** (``WAIT_BOUND`` 2, run
+``place_wait_short``, 3,627,272 states in 366 s at one thread). Close C1 goes through the
+skid and leaves its marker pass, lookups L1 and L2 take stage A in cycles 7 and 8, and
+closes C2 to C4 follow. Both lookups leave retry passes. In cycle 15 a BUDGET write enters
+the skid behind the first retry pass while the room input is low, and from then on the room
+input is high in every other cycle. The retry goes first in cycle 16, and the second retry
+goes ahead of the BUDGET write in cycle 18, which sets ``skid_overtaken``. C1's marker has
+meanwhile left the placement unit, and its walk ends in cycle 18. Its clear takes stage A in
+cycle 19, while a marker pass takes the free place in the skid. In cycle 21 the room input
+is high, but with the clear in the stages the passes ahead of the BUDGET write fill the pass
+queue, so it cannot enter and ``room_seen`` is cleared. That cycle is not counted, and
+cycles 22 to 24 have no room. In cycle 25 the clear has gone and the pass queue has room,
+but ``room_seen`` is still clear, so the marker pass goes ahead in the third counted cycle.
+Found at one thread. ``make model`` runs this configuration at two threads to stay within
+five minutes, so its trace can differ.
 
-**Lookups that fail their check** (pick of release 1.3, run ``place_failed_lookups`` with a
-pass queue of four places, 1,542,978 states in 105 s). This one is open. Closes C1 and C2 go
-through the skid. Lookups enter stage A in cycles 6 and 7 while the hold is still low, and a
-BUDGET write that does not close enters the skid in cycle 7, so the count with it reaches
-five. Both lookups fail their check, and each adds a drop verdict and leaves a marker pass.
-The first verdict goes into the placement unit, which does not pass it on, and the second
-stays in the verdict queue. Four markers then go round, one every two cycles, each finding
-the verdict queue full with the marker behind it, and the count stays at five. ``sched_room``
+**Lookups that fail their check** (release 1.3, run ``place_failed_lookups``
+with a pass queue of four places, 1,542,978 states in 114 s). Closes C1 and C2 go through
+the skid. Lookups enter stage A in cycles 6 and 7 while the hold is still low, and a BUDGET
+write that does not close enters the skid in cycle 7, so the count with it reaches five.
+Both lookups fail their check, and each adds a drop verdict and leaves a marker pass. The
+first verdict goes into the placement unit, which does not pass it on, and the second stays
+in the verdict queue. Four markers then go round, one every two cycles, each finding the
+verdict queue full with the marker behind it, and the count stays at five. ``sched_room``
 stays low, so ``room_seen`` stays clear and a marker goes ahead of the BUDGET write in every
-other cycle although the room input is always high. From cycle 11 the state repeats every two
-cycles. With the RTL's pass queue of six places, four closes and three lookups of which two
-fail, the search finds no such case (5,163,444 states, 484 s at one thread, retries left
-out), because at a verdict queue of three places every marker must be kept away from U until
-both lookups are in. At the RTL's six places the hold lets both lookups in with up to three
-verdicts queued, which makes this easier, but we could not run that size.
+other cycle although the room input is always high. From cycle 11 the state repeats every
+two cycles. With entry room the BUDGET write is not taken in cycle 7, because it would leave
+no place for L2.
+
+**Clears while the request waits, with failing lookups** (entry room, pass queue of four
+places, ``WAIT_BOUND`` 3, 2,807,369 states in 123 s at two threads, not in ``make model``).
+Lookups L1 and L2 take stage A in cycles 1 and 2 and both fail their checks, and closes C1
+and C2 follow through the skid, so four markers and four walks are to come. The host takes
+both lookups' writes. Lookup L3 takes stage A in cycle 16, and in cycle 17 a BUDGET write
+enters the skid behind a marker pass while the room input is low. The marker goes first in
+cycle 18, and another marker pass goes ahead in cycle 20, which sets ``skid_overtaken``. A
+walk ends and its clear takes stage A in cycle 25. In cycle 30 the room input is high while
+the clear is in W, so the pass queue has no room and ``room_seen`` is cleared, and in cycle
+31 L3's retry pass goes ahead in the third counted cycle. The next walk ends in cycle 31,
+its clear takes stage A in cycle 32, and in the same way ``room_seen`` is cleared in cycle 36 and
+a marker pass goes ahead in cycle 38, the fourth counted cycle.
 
 Decisions
 ---------
@@ -796,8 +857,9 @@ What the models leave out
   placement unit, and does not queue grant dones behind a walk. A data verdict leaves at any
   time, so a PDU whose payload the hold stops (*Design review*, row P5) is not covered.
 - The R2T queue, the record queue and the write buffer are one room input, free in every
-  cycle, and the hold does not follow it. The walk takes any number of cycles, the shortest
-  being one.
+  cycle. The hold does not follow it, but may rise where that changes the entry room. The
+  walk takes any number of cycles, the shortest being one.
 - The placement model checks liveness with three closes, a BUDGET write and one lookup, and
-  the wait bound for safety only with four closes and two lookups. The bound of four cycles
-  is shown at these sizes and not derived by hand for larger ones.
+  the wait bound for safety only with four closes and two lookups, or with failing lookups
+  at a pass queue of four places (six outside ``make model``). The bounds of three and four
+  cycles are shown at these sizes and not derived by hand for larger ones.

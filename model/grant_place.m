@@ -19,9 +19,10 @@ const
   -- release 1.2. true: it goes ahead at most once while the pass queue had room for that
   -- request in the last cycle with the room input high (room_seen, a flop).
   PICK_BOUNDED : true;
-  -- Not in the RTL: while the hold is low, a request other than a pass also leaves a place
-  -- for the lookup that may enter stage A in the same cycle.
-  ROOM_FOR_LOOKUP : false;
+  -- false: a request other than a pass needs pass_room, as first built in release 1.3. true:
+  -- while the hold is low it needs pass_room_two, so that it also leaves a place for the
+  -- lookup that may take stage A in the same cycle (entry_room).
+  ROOM_FOR_LOOKUP : true;
 
   -- CHECKS
   WAIT_CHECK     : false;
@@ -29,7 +30,7 @@ const
   -- reached: 1 a marker goes round while a request waits in the skid, 2 a clear enters
   -- stage A while a request waits in the skid.
   COVER_PATH     : 0;
-  WAIT_BOUND     : 4;    -- cycles the oldest request that is not a pass may wait
+  WAIT_BOUND     : 3;    -- cycles the oldest request that is not a pass may wait
   LIVENESS_CHECK : true;
 
   ST_U : STAGES - 2;
@@ -119,6 +120,17 @@ begin
   return SKID_DEPTH;
 end;
 
+-- Room for a close, a BUDGET write or a budget return to be taken into the skid.
+function entry_room () : boolean;
+var load : 0..PASS_DEPTH + STAGES + SKID_DEPTH;
+begin
+  load := pass_count + busy_stages() + skid_count;
+  if ROOM_FOR_LOOKUP & !hold then
+    return load + 1 < PASS_DEPTH;
+  end;
+  return load < PASS_DEPTH;
+end;
+
 function engine_empty () : boolean;
 begin
   return pass_count = 0 & skid_count = 0 & busy_stages() = 0 & verdicts = 0 & placed = 0
@@ -143,13 +155,15 @@ begin
 end;
 
 -- ONE CYCLE
--- arrive: 1 a close, 2 a BUDGET write that does not close, 3 a budget return or wake-up.
+-- arrive: 1 a close, 2 a BUDGET write that does not close, 3 a budget return or wake-up,
+-- 4 a close or BUDGET write is offered with pass_room but without the lookup's place, so
+-- that neither it nor the head pass is taken into the skid.
 -- enter: 1 a lookup takes stage A, 2 the waiting clear does. outcome of the request in U:
 -- 1 it leaves a retry pass, 2 the lookup fails its check and closes its connection. event:
 -- 1 the placement unit's head verdict leaves (a data verdict to the host, a marker to the
 -- walk once the host has answered every write ahead of it), 2 the walk ends. room: the R2T
 -- queue, the record queue and the write buffer have room for one more request.
-ruleset arrive : 0..3; enter : 0..2; outcome : 0..2; event : 0..2; room : boolean do
+ruleset arrive : 0..4; enter : 0..2; outcome : 0..2; event : 0..2; room : boolean do
 rule "cycle"
   (enter = 1 -> lookups_sent < LOOKUP_LIMIT & !hold)
   & (enter = 2 -> walk = 2)
@@ -161,8 +175,10 @@ rule "cycle"
   & (event = 2 -> walk = 1)
   & (arrive = 1 -> closes_sent < CLOSE_LIMIT) & (arrive = 2 -> configs_sent < CONFIG_LIMIT)
   & (arrive = 3 -> others_sent < OTHER_LIMIT & pass_count = 0)
-  & (arrive != 0 -> skid_count < SKID_DEPTH & pass_count + busy_stages() + skid_count < PASS_DEPTH
-                    & (ROOM_FOR_LOOKUP & !hold -> pass_count + busy_stages() + skid_count + 1 < PASS_DEPTH))
+  & (arrive >= 1 & arrive <= 3 -> skid_count < SKID_DEPTH & entry_room())
+  & (arrive = 4 -> ROOM_FOR_LOOKUP & !hold & skid_count < SKID_DEPTH & !skid_holds_front()
+                   & pass_count + busy_stages() + skid_count + 1 = PASS_DEPTH
+                   & (closes_sent < CLOSE_LIMIT | configs_sent < CONFIG_LIMIT))
   & (arrive = 1 | arrive = 2 -> !skid_holds_front())
 ==>
 var
@@ -244,8 +260,9 @@ begin
   end;
 
   -- PASS QUEUE
-  -- The skid takes the head pass unless a close or BUDGET write takes the free place.
-  if pass_count > 0 & old_skid < SKID_DEPTH & arrive != 1 & arrive != 2 then
+  -- The skid takes the head pass unless a close or BUDGET write takes the free place or is
+  -- offered with pass_room alone.
+  if pass_count > 0 & old_skid < SKID_DEPTH & arrive != 1 & arrive != 2 & arrive != 4 then
     skid_load(pass_queue[0], true);
     for i := 0 to PASS_DEPTH - 2 do pass_queue[i] := pass_queue[i + 1]; end;
     pass_count := pass_count - 1;
@@ -331,11 +348,11 @@ begin
   stage[0] := entered;
 
   -- SKID
-  -- A request other than a pass needs room in the count, a close or BUDGET write comes
+  -- A request other than a pass arrives only with entry_room. A close or BUDGET write comes
   -- first, then a pass, then a scheduler request once no pass waits.
   if moved then skid_take(pick); end;
   front := false;
-  if old_skid < SKID_DEPTH & !loaded & load_room < PASS_DEPTH then
+  if old_skid < SKID_DEPTH & !loaded then
     if (arrive = 1 | arrive = 2) & !held_front then
       if arrive = 1 then
         skid_load(K_CLOSE, false);
@@ -353,6 +370,19 @@ begin
 
   hold := new_hold | front;
 end;
+end;
+
+-- The hold also rises for reasons that the model does not keep: the R2T port, the write
+-- buffer and lookups that pass the skid's head. Only entry_room makes a higher hold let more
+-- in, so the hold is raised only under ROOM_FOR_LOOKUP, and for the wait only where it
+-- changes entry_room in the next cycle. The liveness check takes it anywhere, since a state
+-- with fewer ways out need not empty.
+rule "hold raised"
+  ROOM_FOR_LOOKUP & !hold
+  & (LIVENESS_CHECK | pass_count + busy_stages() + skid_count + 1 = PASS_DEPTH)
+==>
+begin
+  hold := true;
 end;
 
 startstate

@@ -46,10 +46,11 @@ define model_pass
 	fi
 endef
 
-# $(call model_fail,RUN,MODEL,EDITS,MESSAGE): the known counterexample is still found. One
-# thread keeps the search order fixed, so the first error found is always the same one.
+# $(call model_fail,RUN,MODEL,EDITS,MESSAGE[,THREADS]): the known counterexample is still
+# found. One thread keeps the search order fixed, so the first error found is always the same
+# one. A run that takes more threads to stay within the time limit may find another.
 define model_fail
-	$(call model_build,$(1),$(2),$(3),1)
+	$(call model_build,$(1),$(2),$(3),$(or $(5),1))
 	@status=0; $(call model_run,$(1),$(MODEL_TIMEOUT)) || status=$$?; \
 	if [ $$status -ne 0 ] && [ $$status -ne 124 ] && grep -q -E '$(4)' $(MODEL_DIR)/$(1).log; then \
 	  echo "model $(1): fails as expected ($(4))"; \
@@ -78,13 +79,14 @@ PIPELINE_ARBITER := $(PIPELINE_CORRECT) $(PIPELINE_SAFETY) $(call model_const,ST
 ROOM_KEPT        := $(call model_const,PASS_ROOM_KEPT,true)
 ROOM_LOOKUPS     := $(call model_const,CLOSE_LIMIT,1) $(call model_const,OTHER_LIMIT,3) $(call model_const,LOOKUP_LIMIT,4)
 ROOM_AT_ENTRY    := $(call model_const,PASS_ROOM_KEPT,false) $(call model_const,LOOKUP_LIMIT,0)
-PLACE_BOUNDED    := $(call model_const,PICK_BOUNDED,true)
-PLACE_RELEASE_12 := $(call model_const,PICK_BOUNDED,false)
+PLACE_BOUNDED    := $(call model_const,PICK_BOUNDED,true) $(call model_const,ROOM_FOR_LOOKUP,true)
+PLACE_PASS_ROOM  := $(call model_const,PICK_BOUNDED,true) $(call model_const,ROOM_FOR_LOOKUP,false)
+PLACE_RELEASE_12 := $(call model_const,PICK_BOUNDED,false) $(call model_const,ROOM_FOR_LOOKUP,false)
 PLACE_WAIT       := $(call model_const,CLOSE_LIMIT,4) $(call model_const,LOOKUP_LIMIT,2) \
   $(call model_const,LIVENESS_CHECK,false) $(call model_const,WAIT_CHECK,true)
 PLACE_MARKERS_ONLY := $(call model_const,RETRIES,false) $(call model_const,WAIT_BOUND,8)
 PLACE_FAILED_LOOKUPS := $(PLACE_WAIT) $(call model_const,PASS_DEPTH,4) $(call model_const,CLOSE_LIMIT,2) \
-  $(call model_const,LOOKUP_LIMIT,3) $(call model_const,FAIL_LIMIT,2) $(call model_const,WAIT_BOUND,12)
+  $(call model_const,LOOKUP_LIMIT,3) $(call model_const,FAIL_LIMIT,2)
 
 model-pass: model-tool
 	$(call model_pass,messages_correct,grant_messages,$(MESSAGES_CORRECT))
@@ -103,6 +105,7 @@ model-pass: model-tool
 	$(call model_pass,place_bounded,grant_place,$(PLACE_BOUNDED))
 	$(call model_pass,place_release_12,grant_place,$(PLACE_RELEASE_12))
 	$(call model_pass,place_wait,grant_place,$(PLACE_WAIT))
+	$(call model_pass,place_failed_lookups_room,grant_place,$(PLACE_FAILED_LOOKUPS) $(call model_const,WAIT_BOUND,4))
 
 # Each design switch turned off must still give its counterexample, and each cover check
 # must be reached.
@@ -124,8 +127,8 @@ model-counterexamples: model-tool
 	$(call model_fail,room_at_entry,grant_room,$(ROOM_AT_ENTRY),liveness property .* violated)
 	$(call model_fail,room_hold_passes_only,grant_room,$(ROOM_LOOKUPS) $(call model_const,HOLD_COUNTS_SKID,false),liveness property .* violated)
 	$(call model_fail,place_wait_release_12,grant_place,$(PLACE_WAIT) $(PLACE_RELEASE_12) $(PLACE_MARKERS_ONLY),request waits within the bound)
-	$(call model_fail,place_wait_short,grant_place,$(PLACE_WAIT) $(call model_const,WAIT_BOUND,3),request waits within the bound)
-	$(call model_fail,place_failed_lookups,grant_place,$(PLACE_FAILED_LOOKUPS),request waits within the bound)
+	$(call model_fail,place_wait_short,grant_place,$(PLACE_WAIT) $(call model_const,WAIT_BOUND,2),request waits within the bound,2)
+	$(call model_fail,place_failed_lookups,grant_place,$(PLACE_FAILED_LOOKUPS) $(PLACE_PASS_ROOM) $(call model_const,WAIT_BOUND,12),request waits within the bound)
 	$(call model_fail,cover_marker_round,grant_place,$(PLACE_BOUNDED) $(call model_const,COVER_PATH,1),cover: marker round)
 	$(call model_fail,cover_clear_ahead,grant_place,$(PLACE_BOUNDED) $(call model_const,COVER_PATH,2),cover: clear ahead)
 	$(call model_fail,cover_untagged,grant_messages,$(MESSAGES_TWO_TAGS) $(call model_const,COVER_PATH,1),cover: untagged write)
