@@ -9,7 +9,8 @@ the close sequence, the pass-queue room count that fixes it was read by a review
 only the requirements and the changed sections of the protocol part, the specification and
 the protocol models, with the room model, which added cases P1 to P12. The changed documents
 of release 1.3 (the bounded pick and its ECO) were read by a reviewer who had only the
-requirements and those documents, which added cases E1 to E14. Each row gives the failing
+requirements and those documents, which added cases E1 to E14, and those of release 1.4 (the
+place for a same-cycle lookup) by another such reviewer, which added cases F1 to F12. Each row gives the failing
 case, its severity, the fix or the reason for none, and the test or run that covers it. Runs of the
 testbench are named by their plusargs (*Verification plan*). Since commit 306493b every run
 passes, and layout runs are named as in ``runs/``.
@@ -283,7 +284,8 @@ passes, and layout runs are named as in ``runs/``.
      - Settled in release 1.3. A fourth Murphi model gives the placement unit as built: it
        stops at a marker until no walk runs, and host responses, walk ends and the R2T,
        record and buffer room are free events. At its sizes (verdict queue 3, placement
-       store 1) every state can still reach the empty engine with either pick. It leaves
+       store 1) every state can still reach the empty engine with either pick, and with the
+       entry room of release 1.4, checked with one lookup and no failing lookups. It leaves
        out connections, budget returns, wake-ups and the payload wait of P5
        (*Grant protocol models*, Placement model).
      - ``make model`` (``place_bounded``, ``place_release_12``), run ``close_stall``
@@ -299,17 +301,16 @@ passes, and layout runs are named as in ``runs/``.
      - A pass goes ahead of an older request with no bound, so a BUDGET write may wait as
        long as markers go round, with the stream held for every connection.
      - medium
-     - Settled in release 1.3, with one case open. The placement model shows the release
-       1.2 pick unbounded: with the R2T room coming and going, a marker goes ahead of the
-       BUDGET write in every cycle with room. The new pick lets one pass go ahead while
-       stage A has room, and the model proves a wait of at most four counted cycles
-       (*Melk-NTRX specification*, Request skid). Open: if two lookups that slipped past
-       the hold both fail their checks, their markers keep the pass queue full and the
-       wait is unbounded again. The model shows this with four pass queue places and could
-       not decide it with six.
+     - Settled in release 1.4. The placement model shows the release 1.2 pick unbounded:
+       with the R2T room coming and going, a marker goes ahead of the BUDGET write in every
+       cycle with room. The pick of release 1.3 lets one pass go ahead while stage A has
+       room, and release 1.4 leaves a place at the skid's entry for a same-cycle lookup. The
+       model finds a wait of at most three counted cycles, four with lookups that fail their
+       checks, with pass queues of four and six places (*Melk-NTRX specification*, Request
+       skid). Release 1.3 without that place was unbounded with failing lookups (row E3).
      - ``make model`` (``place_wait``, ``place_wait_release_12``, ``place_wait_short``,
-       ``place_failed_lookups``), runs ``budget_wait`` and ``budget_wait_r2t`` (fail on
-       release 1.2, pass on release 1.3)
+       ``place_failed_lookups``, ``place_failed_lookups_room``), runs ``budget_wait``,
+       ``budget_wait_r2t`` and ``budget_faulty`` (fail on release 1.2, pass on release 1.4)
    * - P5
      - The documents did not say whether ``h2c_hold`` stops the payload of a PDU already
        looked up, which could close a loop through the placement unit and the markers.
@@ -378,8 +379,9 @@ passes, and layout runs are named as in ``runs/``.
      - ``make model`` (``place_wait``)
    * - E2
      - The bound starts once the request is in the skid. A BUDGET write or fatal error that
-       ``pass_room`` refuses waits at its port for as long as markers go round, as in
-       release 1.2, and a second request in the skid is not covered.
+       ``pass_room`` (``entry_room`` since release 1.4) refuses waits at its port for as
+       long as markers go round, as in release 1.2, and a second request in the skid is not
+       covered.
      - high
      - Stated in the specification, the interface and the integration notes. Open: the
        wait for a place in the skid has no bound while the host holds responses.
@@ -389,10 +391,15 @@ passes, and layout runs are named as in ``runs/``.
        faulty host can bring about. The search cited at six places hardly reaches it, and
        the integration notes did not name it.
      - high
-     - Named, with its trigger, in the specification, the interface and the integration
-       notes. Open: not decided at six places, no bench case, and the candidate fix (pass
-       room that leaves a place for a same-cycle lookup) is not in the RTL.
-     - ``make model`` (``place_failed_lookups``, an expected failure)
+     - Fixed in release 1.4: a fatal error or BUDGET write enters the skid only with a
+       place for a same-cycle lookup, and the model bounds the case at four counted cycles
+       with pass queues of four and six places. Open: the bench has not produced the case.
+       The RTL takes no lookup while a BUDGET write is pending, so on the RTL it needs a
+       fatal error, and run ``budget_faulty`` (two faulty H2CData headers behind the closes)
+       passed on release 1.3 too. The bound with failing lookups grows with the clears in
+       flight and is shown only at the model's sizes.
+     - ``make model`` (``place_failed_lookups`` on release 1.3, an expected failure;
+       ``place_failed_lookups_room``), run ``budget_faulty``
    * - E4
      - The bound was claimed for every request that is not a pass, but budget returns,
        wake-ups and new writes are never sent in the model, and new writes have entry
@@ -427,17 +434,23 @@ passes, and layout runs are named as in ``runs/``.
      - The runs count passes ahead, not the wait, and the 5-cycle waits of
        ``budget_wait_r2t`` were not said to be raw or counted.
      - medium
-     - Stated: the probe reports raw cycles and checks only the passes. Open: no check of
-       the wait in counted cycles, and no check that the R2T room toggles in the run.
-     - runs ``budget_wait``, ``budget_wait_r2t``
+     - The probe also counts the wait in counted cycles and fails above ``+skid_bound``
+       (four). It counts the cycle in which a pass that went ahead holds stage B, which the
+       specification puts on top of the bound, and leaves out cycles in which the request is
+       held for its connection. Open: no check that the R2T room toggles in the run.
+     - runs ``budget_wait``, ``budget_wait_r2t``, ``budget_faulty``
    * - E9
      - No sign-off run tests the new pick, so drawn mutants there would survive. The
        lost-reset mutant was called equivalent without proof, and ``room_seen``'s update was
        not mutated.
      - medium
-     - Stated in *Melk-NTRX verification*. Open: no port-level check in a sign-off run, no
-       proof or test for the reset mutant, no mutants of ``room_seen``.
-     - runs ``budget_wait``, ``budget_wait_r2t`` (hand mutants)
+     - The three budget runs join the sign-off's extra bench with ``+stimulus_only``, so
+       its coverage and mutants see the new pick, and mutant 109 of the pass queue is now
+       caught. They check function only there, since the probe is not built in. Open: no
+       check of the bound in a sign-off run, no proof or test for the reset mutant, no
+       mutants of ``room_seen`` or ``entry_room`` by hand.
+     - runs ``budget_wait``, ``budget_wait_r2t``, ``budget_faulty`` (hand mutants), the
+       ECO's mutant draw
    * - E10
      - A stimulus that hung on both releases was dropped untraced, and runs past the
        600-cycle close bound were not checked against the interface's conditions.
@@ -458,7 +471,7 @@ passes, and layout runs are named as in ``runs/``.
    * - E12
      - The timing reason for reading the room from a flop rests on an uneven trial.
      - medium
-     - Stated in *Melk-NTRX release 1.3 ECO*. Open: the direct pick was not tried with the
+     - Stated in *Melk-NTRX ECO on release 1.2*. Open: the direct pick was not tried with the
        same rounds of repair.
      - none
    * - E13
@@ -474,3 +487,88 @@ passes, and layout runs are named as in ``runs/``.
      - The notes are part of the test patch, which the verification plan now says; the
        arguments are described again.
      - none
+   * - F1
+     - The wait is given as three or four cycles, but its split is two cycles plus one for
+       each close clear during the wait, and nothing limits the clears.
+     - high
+     - The specification states the wait as 2 + C in the model's runs and the interface and
+       integration notes say that it grows with the clears. Open: no limit on C is derived.
+     - ``make model`` (``place_wait``, ``place_failed_lookups_room``)
+   * - F2
+     - The model's failing lookup closes its connection at once, which the documents did not
+       show the RTL to do, and no configuration has a fatal error waiting.
+     - high
+     - The RTL's stage U closes a failing H2CData lookup's connection itself and leaves the
+       marker pass, as modelled, which the specification now says. The model's wait check
+       covers a close (a fatal error) as the waiting request as well as a BUDGET write.
+       Open: the bench has not produced the case with a fatal error.
+     - ``make model`` (``place_failed_lookups_room``)
+   * - F3
+     - The interface and the integration notes claimed the failing-header fix for BUDGET
+       writes, where the RTL takes no such headers, and as a bench result.
+     - medium
+     - Both now limit it to fatal errors and give it as a model result.
+     - none
+   * - F4
+     - The probe's limit of four had three justifications and equals release 1.3's bound, so
+       it cannot flag a revert to release 1.3, and the runs peak at two.
+     - high
+     - One derivation (the model's three and the stage B cycle that the probe counts), in
+       the specification and the case notes. Open: the probe cannot tell release 1.3 from
+       1.4 and no run comes near the limit.
+     - runs ``budget_wait``, ``budget_wait_r2t``, ``budget_faulty``
+   * - F5
+     - No test kills a change of the release 1.4 logic, and whether kills on the extra bench
+       count was unclear.
+     - high
+     - Stated: the sign-off counts the extra bench in its figures except at a release, and
+       mutant 109 is caught by a design run in the release 1.4 draw by chance. Open: a revert
+       of ``entry_room`` to ``pass_room`` survives every run, and no hand mutants of the new
+       terms were tried.
+     - none
+   * - F6
+     - Some cited model runs predate the model's last rule or are outside ``make model``, the
+       expected failures had no figures, and counts and sizes were off.
+     - medium
+     - The six-place failing-lookup run was made again on the final model, the expected
+       failures got their figures, and the counts and sizes were corrected. The place_wait
+       runs with the verdict queue of six places stay from the model before that rule.
+     - ``make model``
+   * - F7
+     - Liveness with the entry room is checked only with one lookup and no failing lookups.
+     - medium
+     - Stated in row P2 and the model notes. Open: no liveness run with failing lookups.
+     - ``make model`` (``place_bounded``)
+   * - F8
+     - The case notes called release 1.4 release 1.3, and cycle numbers and the releases that
+       pass the runs disagreed.
+     - medium
+     - Renamed, the release 1.3 text marked with its own bound, the probe's one-cycle shift
+       stated, and release 1.3's passes named.
+     - none
+   * - F9
+     - A fatal error now waits at its port more often, and what the parser does with a second
+       one meanwhile is not stated (row P11).
+     - medium
+     - Open, as P11.
+     - none
+   * - F10
+     - Which stages count toward the pass room, and why a clear taking stage A needs no extra
+       place, are not stated exactly.
+     - low
+     - Open.
+     - none
+   * - F11
+     - The order rules at the skid's entry and the table of where requests meet were not
+       brought up to date.
+     - low
+     - The specification says how release 1.4 keeps the order. Open: the table has no row
+       for the skid's free place, and the clear's place in it is unchanged.
+     - none
+   * - F12
+     - The ECO notes understated the modules that the patch touches, and their cell figures
+       did not add up.
+     - low
+     - The modules are named, the tap count corrected (81), and the goal figures of run p14
+       are given beside their bounds.
+     - run p14

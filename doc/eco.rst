@@ -1,12 +1,18 @@
-Melk-NTRX release 1.3 ECO
-=========================
+Melk-NTRX ECO on release 1.2
+============================
 
-Release 1.3 is release 1.2 with one change in the request skid of the solicit tracker, made
-as a functional ECO on the signed-off release 1.2 database. The change bounds the wait of a
-request that is not a pass behind passes (*Melk-NTRX specification*, Request skid). Nothing
-else in the RTL changes, and the block keeps its outline, pins, pin order and power grid, so
-the DPU top takes a new GDS, netlist, timing views and parasitics with the same LEF
-(*Integration notes*, Release 1.3).
+Releases 1.3 and 1.4 are release 1.2 with a change in the request skid of the solicit
+tracker, made as a functional ECO on the signed-off release 1.2 database. Release 1.3 changed
+the pick, so that the wait of a request that is not a pass behind passes is bounded. Release
+1.4 keeps that pick and adds a place for a same-cycle lookup at the skid's entry, which keeps
+the bound when lookups that fail their checks arrive around the request (*Melk-NTRX
+specification*, Request skid). Release 1.4 is made on the release 1.2 database as well, not
+on the release 1.3 one. The patch touches the tracker, the scheduler (one new output,
+``pass_room_two``) and the protocol part's wiring, and the ready terms that it changes also
+reach the offer registers of the parser's fatal errors and the configuration unit's BUDGET
+writes. Nothing else in the RTL changes, and the block keeps its outline,
+pins, pin order and power grid, so the DPU top takes a new GDS, netlist, timing views and
+parasitics with the same LEF (*Integration notes*, Release 1.4).
 
 The release 1.2 RTL, tests and flow stay in the repository as they are, and ``make`` still
 builds the release 1.2 layout from them. The change is held in two patches, which ``make``
@@ -20,12 +26,13 @@ applies to copies in the build folder:
      - content
    * - ``eco/rtl.patch``
      - the flops ``skid_overtaken`` and ``room_seen`` and the new pick in
-       ``ntrx_solicit_tracker``
+       ``ntrx_solicit_tracker`` (release 1.3), and ``entry_room`` for a fatal error or BUDGET
+       write, from ``pass_room_two`` of ``ntrx_r2t_scheduler`` (release 1.4)
    * - ``eco/tests.patch``
-     - the run ``budget_wait`` with its skid probe, and the probe of the R2T rate over the
-       grants' own work (``make bench-window``)
+     - the runs ``budget_wait``, ``budget_wait_r2t`` and ``budget_faulty`` with their skid
+       probe, and the probe of the R2T rate over the grants' own work (``make bench-window``)
 
-``build/eco/src`` takes both patches and is the release 1.3 design. Its design description
+``build/eco/src`` takes both patches and is the release 1.4 design. Its design description
 names the copied files. ``build/eco/tests_only`` takes only the test patch, so that the new
 run can be tried on the release 1.2 RTL, where it must fail (``make eco-bench-release``).
 
@@ -89,7 +96,7 @@ macro pins. For the ECO netlist the old netlist is the synthesized one.
 For each changed sink the new cone is copied down to nets that the old design already has. A
 net of the new cone is taken from the old design where a net there gives the same patterns
 and a SAT check finds the two equal. Nearly constant nets are never matched, and the SAT check
-refused 22 matches that the patterns had passed. In the layout, an old net that gains three
+refused 22 matches that the patterns had passed (build ``eco2``, release 1.3). In the layout, an old net that gains three
 loads or more feeds them through a buffer of its own (``eco_tap_*``), so that its old loads
 keep their timing. Without these buffers the first repair round left −47 ps on paths of the
 release that had only gained loads.
@@ -106,30 +113,52 @@ equal to the patched RTL (``make eco-equiv``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
-   * - build ``eco2``
-     - layout
-     - ECO netlist
+   * - build
+     - release 1.3 layout (``eco2``)
+     - release 1.4 layout (run p14)
+     - release 1.4 ECO netlist (run p14)
    * - sinks with a changed cone
      - 74
-     - 74
+     - 78
+     - 78
    * - sinks proved by SAT, net matches checked, refused
      - 72, 462, 22
-     - 72, 462, 22
+     - 72, 514, 22
+     - 72, 514, 17
    * - cells copied
      - 647
-     - 636
+     - 670
+     - 669
    * - old gates removed
      - 246
-     - 221
+     - 254
+     - 227
    * - tap buffers
      - 65
+     - 81
      - none
 
-The 74 sinks are the 51 registers of stage B, 16 read pins of the two grant register files,
-the skid's ``skid_valid``, ``skid_read`` and ``skid_write``, ``head_misses``, ``h2c_hold``
-and the two new registers.
+The 74 sinks of release 1.3 are the 51 registers of stage B, 16 read pins of the two grant
+register files, the skid's ``skid_valid``, ``skid_read`` and ``skid_write``,
+``head_misses``, ``h2c_hold`` and the two new registers. Release 1.4 adds the two pass flags
+of the skid, the offer registers of the parser's fatal error (``perr_valid``) and the
+configuration unit's BUDGET write (``cfg_budget_valid``).
+
+Every data register of the skid is a scan flop with a multiplexer in front, since the kit has
+no enable flops, so any change of the skid's load enable changes the cone of each of its
+data bits. The first form of the release 1.4 change gave the lookup's place to scheduler
+requests too and changed the load enable: 214 sinks, 1,439 copied cells, and six repair
+rounds ended at −171 ps on the scheduler's return counter, whose copied cone had a ripple
+adder. With the place for fatal errors and BUDGET writes only, 177 sinks remained and the
+rounds ended at −71 ps on the skid's data, and the equivalence checker left four registers
+(``config_conn``, ``config_held``, ``skid_later``) undecided after 900 s. In the final form
+the skid's data registers, ``skid_later`` and the BUDGET write's connection take the offer
+whether or not it enters (``skid_offer``), so their cones keep the release 1.2 function, and
+only the valid bits and pass flags follow ``entry_room``. The free place that takes data
+without a request stays invalid, and nothing reads the data of an invalid place except
+registers whose own valid bit is low.
 
 Placement, clock and routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -160,34 +189,25 @@ area against slack, the first round stopped 51 ps short, so the ECO rounds allow
      - hold WNS (ps)
      - change
    * - apply
-     - −634.1
+     - −437.4
      - 8.6
-     - 714 cells added, 246 removed, 1,641 nets routed
+     - 753 cells added, 254 removed, 1,726 nets routed
    * - round 1
-     - −195.3
+     - −119.6
      - 9.1
-     - 96 cells
+     - 91 cells
    * - round 2
-     - −67.1
-     - 9.1
-     - 106 cells
-   * - round 3
-     - 1.1
-     - 8.8
-     - 192 cells
-   * - round 4
      - 15.5
-     - 9.1
-     - 120 cells
+     - 9.0
+     - 161 cells
 
-These are the layout tool's own figures at SS (setup) and FF (hold) of build ``eco2``, and
-run p13 repeated them exactly. The choice of a pick that reads the room from a flop rests on
-an uneven trial made before the rounds were automatic: with two rounds each, a pick that read
-the scheduler's room count directly left −83 ps, and an earlier form of the flop pick (one
-without the hold through cycles without R2T room) reached +15.5 ps. The final pick needed
-four rounds, and the direct pick was never given more than two, so whether it would have
-closed is not known. It would have bounded the wait at three counted cycles instead of four
-(*Melk-NTRX specification*, Request skid).
+These are the layout tool's own figures at SS (setup) and FF (hold) of run p14 (release
+1.4). Release 1.3 needed four rounds from −634.1 ps (build ``eco2``, repeated exactly by run
+p13). The choice of a pick that reads the room from a flop rests on an uneven trial made
+before the rounds were automatic: with two rounds each, a pick that read the scheduler's
+room count directly left −83 ps, and an earlier form of the flop pick (one without the hold
+through cycles without R2T room) reached +15.5 ps. The direct pick was never given more than
+two rounds, so whether it would have closed is not known.
 
 Frozen table and goals
 ----------------------
@@ -197,15 +217,17 @@ same bars and the outline goal apply. Its ``[frozen]`` table keeps the ports, pi
 order, outline, placement and clock tree of the release 1.2 layout. The exceptions come from
 the ECO steps' own records:
 
-- the cells that the apply step removed from the old cones (246 in build ``eco2``);
-- the cells that a repair round resized and legalization then moved (43 of 227);
+- the cells that the apply step removed from the old cones (254 in run p14);
+- the cells that a repair round resized and legalization then moved (8 of 82 in run p14);
 - the two new registers, which join leaf nets of the clock tree.
 
 Fill is not judged by the placement item. ``eco/frozen.py`` writes the table, and its
 committed copy ``signoff/ntrx_eco.frozen.toml`` must equal the built one (the sign-off's
 rebuilt check).
 
-The goals bound the size of the change:
+The goals bound the size of the change. They were derived for release 1.3 from build
+``eco2`` and kept for release 1.4, whose figures fall within them (*Release 1.4* in
+``runs/``):
 
 .. list-table::
    :header-rows: 1
@@ -280,3 +302,7 @@ What is not done
   clock gate stops the step with an error.
 - Resized cells that keep their width could stay locked during legalization, which would
   leave fewer moved cells. The ECO does not do that.
+- The cones are copied from each changed sink back to nets that the old design has. A change
+  of one enable, as in the first form of release 1.4, then copies the multiplexer of every
+  data bit behind it. An ECO that replaced the driver of the one changed net would copy a few
+  gates, but the step has no way to pair an old net with a new one of another function.

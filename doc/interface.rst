@@ -173,10 +173,12 @@ A BUDGET write waits in the engine until its grant pipeline takes it, and the re
 of every connection waits with it. Close markers that go round behind held write responses
 may go ahead of it. Since release 1.3 that wait is bounded once the write has a place in the
 pipeline's request skid, under the conditions that *Melk-NTRX specification*, Request skid,
-gives. Two waits stay unbounded while the host holds the write responses ahead of the
-closes: the wait for a place in the skid, and the case in which two faulty H2CData headers
-that arrive with the write leave markers that keep the pass queue full. In release 1.2 the
-wait behind passes had no bound either.
+gives. The bound grows with the close clears that pass while the request waits. In release
+1.3, H2CData headers that fail their checks around a fatal error could leave markers that
+kept the pass queue full, and release 1.4 bounds that case as well, which the placement model
+shows and the bench has not (with a BUDGET write the engine takes no such headers). The wait
+for a place in the skid stays unbounded while the host holds the write responses ahead of
+the closes. In release 1.2 the wait behind passes had no bound either.
 
 A connection is open while its BUDGET is not zero. Writing a non-zero BUDGET to a closed
 connection opens it with no grant, no pending write and no budget in use. Writing a non-zero

@@ -274,6 +274,11 @@ stage A, and its room is counted so that the skid never fills with requests that
 - A fatal error, a BUDGET write or a scheduler request that is not a pass enters the skid
   only while the passes queued and every request in the skid and in stages B to U leave a
   place (``pass_room``). A pass from the scheduler takes the free place otherwise.
+- Since release 1.4, a fatal error or BUDGET write also leaves a place for the lookup that
+  may take stage A in the same cycle while ``h2c_hold`` is low (``entry_room``, from
+  ``pass_room_two``). A scheduler pass still gives way to it on ``pass_room``, so in a cycle
+  in which only that place is missing neither enters. The skid's data registers take the
+  offer in any case, and only its valid bit and pass flag wait for the entry.
 - ``h2c_hold`` counts as ``pass_room`` does, with one place more for the lookup in the
   cycle that it rises. A fatal error or BUDGET write that ``pass_room`` refuses waits at its
   port, as it does while the skid is full.
@@ -306,7 +311,8 @@ Where requests meet
    * - stage A
      - lookup, then a pass of the skid, then the oldest request of the skid; since release
        1.3 the oldest request goes ahead of a pass once a pass has gone ahead of it and the
-       pass queue had room for it (Pass queue room)
+       pass queue had room for it, and since release 1.4 a fatal error or BUDGET write enters
+       the skid only with a place for a same-cycle lookup (Pass queue room)
    * - grant register files
      - one read (A) and one write (W) a cycle, and initialization writes both files
    * - command macros

@@ -312,35 +312,52 @@ write buffer had room (``room_seen``). A request that cannot enter, such as a BU
 held for its connection's close, is never picked first: passes go ahead of it as before, and
 the flag is not set while it is held.
 
+Release 1.4 adds a place for a lookup at the skid's entry. ``h2c_hold`` is a flop, so while
+it is low a lookup may take stage A in the same cycle as a fatal error or BUDGET write enters
+the skid. The request then enters only if the count of passes queued, requests in the skid
+and requests in stages B to U leaves a place for that lookup as well (``entry_room``, which
+is ``pass_room_two`` while the hold is low and ``pass_room`` while it is high). In release
+1.3, a lookup taken with the request and one taken in the cycle before could fill the count
+to one above the pass queue. If both then failed their header checks, each left a close
+marker that went round, the count stayed one above the queue, and passes went ahead of the
+request for as long as the host held the write responses. A scheduler pass still gives way
+on ``pass_room`` alone, so in a cycle in which only the lookup's place is missing neither
+enters, and the hold rises after it. The skid's data registers still take the offer as
+before, and only the valid bit and the pass flag wait for the request to enter.
+
 The bound covers a fatal error or a BUDGET write from the cycle in which it is the oldest
 request in the skid that is not a pass. We count a cycle of its wait when the three rooms
 above are there (``sched_room_pass``), no lookup takes stage A and no close clear waits for
 stage A or sits in stages B to W. The placement model (*Grant protocol models*, Placement
-model) finds that it then enters stage A within four counted cycles, and that three do not
-hold. This is a result of the model's search at its sizes (two lookups, four closes, a
-verdict queue of three or six places), not a derivation by hand. The model has no
-connections and takes the three rooms as free inputs, and it folds the host responses into
-the markers' departures. The four cycles split up as follows in its runs:
+model) finds that it then enters stage A within three counted cycles, and that two do not
+hold. With lookups that fail their checks it finds four counted cycles, with a pass queue of
+four places (two closes) and with the design's six (four closes), and three do not hold.
+These are results of the model's search at its sizes (two or three lookups, two to four
+closes, a pass queue of four or six places, a verdict queue of three or six places), not a
+derivation by hand. The model has no connections and takes the three
+rooms as free inputs, and it folds the host responses into the markers' departures. The
+cycles split up as follows in its runs:
 
 - one cycle behind an older pass that is already in the skid,
-- up to two cycles while the pass queue has no room for the request, which happens when
-  lookups slipped past the registered stream hold around the cycle in which the request
-  entered the skid,
-- one cycle in which the pick still reads the pass queue's room as missing, since
-  ``room_seen`` follows it a counted cycle late, so that one more pass goes ahead.
+- one cycle for the single pass that goes ahead and sets ``skid_overtaken``,
+- one cycle after each close clear that was in stages B to W while the request waited. A
+  clear takes stage A without asking for pass room, and while it is in the stages
+  ``room_seen`` is cleared, so in the next counted cycle one more pass goes ahead.
 
-Up to three passes can thus go ahead of the request within the bound. A pick that read the
-room count in the same cycle bounded the wait at three counted cycles in the model, but its
-path was too long for the layout in the trial that was made (*Melk-NTRX release 1.3 ECO*,
-Repair).
+So the wait is at most 2 + C counted cycles in the model's runs, where C is the number of
+close clears that pass stages B to W while the request waits. Every clear needs a walk that
+has ended, so C follows host responses, and no limit on C has been derived: the closes
+decided ahead of the request, whose walks run one after another, set it. The three and four
+cycles above are C of one and two at the model's sizes, and with more closes in flight the
+wait may be longer. At most one pass goes ahead of the request in each counted cycle.
 
 Other waits come on top of the bound and have limits of their own:
 
 - Before it is in the skid, a fatal error or BUDGET write waits at its port while the pass
-  queue, the passes in the skid and the requests in the stages leave no place for it
-  (``pass_room``). Markers that go round keep that count up, so this wait has no bound while
-  the host holds the responses ahead of the closes, as in release 1.2. Review row E2 of
-  *Design review* keeps it open.
+  queue, the passes in the skid and the requests in the stages leave no place for it and,
+  while the hold is low, for a lookup (``entry_room``). Markers that go round keep that count
+  up, so this wait has no bound while the host holds the responses ahead of the closes, as
+  in release 1.2. Review row E2 of *Design review* keeps it open.
 - A request in the other place of the skid waits until the older one has entered.
 - A pass that went ahead holds stage B with the request's connection for one cycle.
 - A non-zero BUDGET write for a closing connection is held until the close record is queued,
@@ -352,26 +369,29 @@ Other waits come on top of the bound and have limits of their own:
 
 Budget returns, wake-ups and new writes are not sent in the model, and a new write has entry
 conditions of its own (no write in stages B to D, a TTAG ready, its connection outside
-stages B to W), so the bound is not claimed for them. The order of requests of one
-connection is kept by the rules that let a request into the skid, which release 1.3 does not
-change. The new pick may let an older request of a connection enter ahead of a newer pass of
-the same connection, such as the retry of an earlier BUDGET write. Whether that can reorder
-the effect of two BUDGET writes of one connection was not analysed, and it stays open.
+stages B to W), so the bound is not claimed for them. They also keep ``pass_room`` at the
+skid's entry. The order of requests of one connection is kept by the rules that let a
+request into the skid. Release 1.3 does not change them, and release 1.4 only delays a
+refused fatal error or BUDGET write by a cycle, while a scheduler pass still gives way to it
+whenever ``pass_room`` is there, as before. The new pick may let an
+older request of a connection enter ahead of a newer pass of the same connection, such as
+the retry of an earlier BUDGET write. Whether that can reorder the effect of two BUDGET
+writes of one connection was not analysed, and it stays open.
 
-The bound does not hold in one case that the model found with a pass queue of four places. If
-the lookups that slipped past the hold both fail their header checks, each leaves a close
-marker that goes round, the pass queue stays without room for the request, and the request
-waits for the placement unit as in release 1.2. A remote host can bring this about by sending
-two faulty H2CData headers while the write responses are held. With the design's six places
-the model found no such case in the sizes that it could finish, but at those sizes markers
-hardly go round, so the case is neither shown nor ruled out there. It stays open. A pass room
-that also leaves a place for the lookup that may enter in the same cycle removed it in the
-model, and is not in the RTL.
+The model lets lookups into stage A beside a BUDGET write, which the RTL does not: the
+aligner takes no lookup while a configuration write is pending in the parser or the
+configuration unit. So the case of the failing lookups needs a fatal error on the RTL, which
+has no such guard. The RTL's stage U closes the connection of a failing H2CData lookup
+itself and leaves the marker pass, as the model does. The bench has not produced the case
+(*Melk-NTRX verification*, Release 1.4).
 
-Beside the model, the runs ``budget_wait`` and ``budget_wait_r2t`` count the passes that go
-ahead of a waiting request while stage A has room for it, and fail at the second. They do not
-measure the wait in counted cycles. Both fail on the release 1.2 RTL and pass on release 1.3
-(*Melk-NTRX verification*, Release 1.3).
+Beside the model, the probe runs ``budget_wait``, ``budget_wait_r2t`` and ``budget_faulty``
+count the passes that go ahead of a waiting request while stage A has room for it, and the
+wait in counted cycles, and fail above one pass or above ``+skid_bound`` (four) counted
+cycles. The probe's count includes the cycle in which a pass that went ahead holds stage B,
+so four is the model's three plus that cycle. It is also release 1.3's model bound, so the
+probe cannot tell release 1.3 from 1.4, and no run does. Each run fails on the release 1.2
+RTL and passes on releases 1.3 and 1.4 (*Melk-NTRX verification*, Release 1.4).
 
 Connection close
 ~~~~~~~~~~~~~~~~

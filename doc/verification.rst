@@ -1056,7 +1056,7 @@ not finish within its minute, and the mutant stays a survivor.
 Release 1.3
 -----------
 
-Release 1.3 changes the request skid's pick as an ECO (*Melk-NTRX release 1.3 ECO*). Its test
+Release 1.3 changes the request skid's pick as an ECO (*Melk-NTRX ECO on release 1.2*). Its test
 changes sit in ``eco/tests.patch`` with the RTL change, and run on the ECO's copies in
 ``build/eco``, while ``tb/`` stays as release 1.2 has it.
 
@@ -1077,7 +1077,7 @@ the skid and fails the run where
 The run also fails when it measured no wait with a pass ahead, so it cannot pass unchecked.
 The probe counts passes, not cycles: the waits it reports are raw cycles from the first cycle
 at the read place to stage A, with every cycle counted, and no check compares them with the
-four counted cycles of the specification.
+four counted cycles that the specification gave for release 1.3.
 The probe reads signals inside the engine, which the sign-off's bench may not do and a
 netlist lacks, so it is built only into a second bench (``NTRX_SKID_PROBE``) that ``make
 bench`` and ``make bench-extra`` of the copies build. The sign-off never runs it.
@@ -1145,6 +1145,82 @@ RTLs.
 CI runs the ECO configuration's function checks (lock, design, bench, coverage, mutants) on
 the patched copy, and both runs on both copies (``make eco-bench-ci``), beside its other
 steps.
+
+Release 1.4
+-----------
+
+Release 1.4 adds the lookup's place at the skid's entry (*Melk-NTRX specification*, Request
+skid). Its test changes are in the same test patch:
+
+- The skid probe also counts the wait of a fatal error or BUDGET write in counted cycles as
+  the specification defines them, prints the longest, and fails a run above ``+skid_bound``
+  (four, set once in ``tb/ntrx_tb.sv`` of the copy). Two points are read loosely: the cycle
+  in which a pass that went ahead holds stage B with the request's connection is counted,
+  although the specification puts it on top of the bound, and cycles in which the request is
+  held for its connection are not counted. The bound of four is the model's three plus that
+  cycle.
+- Run ``budget_faulty`` is ``budget_wait`` with two H2CData PDUs that have no grant (TTAG 1,
+  8 bytes) behind each round's closes, on connections 191 and 189. Each fails its check,
+  gets a termination and closes its connection, and the next round reopens both. The run
+  fails if fewer than 16 terminations arrive.
+- The sign-off's extra bench runs ``budget_wait``, ``budget_wait_r2t`` and ``budget_faulty``
+  with ``+stimulus_only``, beside ``close_stall``. That bench has no probe, so these runs
+  check function only and print that the bound is not checked, and without the plusarg a
+  budget run on a bench without the probe fails. Each takes about a second in the mutant
+  runs.
+
+``budget_faulty`` was meant to be the placement model's failing-lookups case on the bench,
+and it is not. The aligner takes no lookup while a configuration write is pending in the
+parser or the configuration unit, and the hold is high while markers go round, so no lookup
+is taken around the cycle in which a BUDGET write enters the skid. The first faulty header
+of seed 1 was looked up three cycles after the last BUDGET write had entered. Scratch
+variants with the headers moved by 0 to 450 cycles (204 runs, some with a framing fault so
+that a fatal error waits too) and with the close transfer split around the headers (64
+runs) all passed on release 1.3, with at most one counted cycle. The case may still exist
+with a fatal error, which has no such guard. The run stays as a regression case, and it
+fails on release 1.2 only where ``budget_wait`` does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - seed 1, release 1.4 (``make eco-bench-extra``)
+     - ``budget_wait``
+     - ``budget_wait_r2t``
+     - ``budget_faulty``
+   * - waits of fatal errors and BUDGET writes
+     - 2,016
+     - 2,020
+     - 2,030
+   * - most passes ahead with room, in all
+     - 1, 2
+     - 1, 1
+     - 1, 1
+   * - longest wait, raw cycles
+     - 4
+     - 5
+     - 3
+   * - longest wait, counted cycles
+     - 1
+     - 2
+     - 1
+   * - release 1.2 (``make eco-bench-release``)
+     - fails: 2 passes ahead with room (cycle 1180; the release 1.3 probe read 1179 for the
+       same error, a cycle earlier)
+     - fails: 2 passes ahead with room (cycle 913); up to 13 counted cycles
+     - fails as ``budget_wait``
+
+``close_stall`` passes on both. Release 1.3 passes all three runs as well (with an earlier form
+of the release 1.4 tests, seeds 1 to 4), so no run separates release 1.3 from 1.4. That
+difference rests on the model alone.
+
+The ECO configuration's function checks on the release 1.4 copy (lock, design, bench,
+coverage, mutants) passed: the draw caught 29 of 30 and 20 of 20, and only mutant 0
+survives. Mutant 109 of the pass queue, the survivor of run p13, is caught there by run
+``cut_data`` of the design's own runs. On the first form of the release 1.4 patch it survived
+the twelve runs and was caught only by ``budget_faulty`` of the extra bench, which the
+sign-off does not count at a release (``budget_wait`` kills it as well, run by hand). No hand
+mutants of ``entry_room``, ``perr_first``, ``config_first`` or ``skid_offer`` were tried.
 
 Not covered
 -----------

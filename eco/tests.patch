@@ -719,7 +719,7 @@ diff -ruN a/tb/ntrx_tb_tests.svh b/tb/ntrx_tb_tests.svh
 diff -ruN a/tests/cases/budget_wait.rst b/tests/cases/budget_wait.rst
 --- a/tests/cases/budget_wait.rst
 +++ b/tests/cases/budget_wait.rst
-@@ -0,0 +1,311 @@
+@@ -0,0 +1,312 @@
 +BUDGET writes behind going-round markers
 +========================================
 +
@@ -781,8 +781,9 @@ diff -ruN a/tests/cases/budget_wait.rst b/tests/cases/budget_wait.rst
 +- a waiting request goes ahead of a pass in the other place before any pass has gone ahead
 +  of it,
 +- a pass that stage A would take waits behind the request while stage A has no room for it,
-+- a fatal error or BUDGET write waits more than ``+skid_bound`` counted cycles (default 4, the
-+  bound of *Melk-NTRX specification*, Request skid).
++- a fatal error or BUDGET write waits more than ``+skid_bound`` counted cycles (default 4:
++  the three counted cycles of *Melk-NTRX specification*, Request skid, and the cycle in which
++  a pass that went ahead holds stage B, which this count includes).
 +
 +The counted cycles follow the specification. The count starts in the first cycle in which
 +the request is the oldest request in the skid that is not a pass, in either place, and a
@@ -953,10 +954,10 @@ diff -ruN a/tests/cases/budget_wait.rst b/tests/cases/budget_wait.rst
 +(*Melk-NTRX specification*, Request skid). In the model two lookups slip past the registered
 +stream hold, in the cycle before a BUDGET write enters the skid and in the cycle in which it
 +enters. Both fail their header checks, so each closes its connection and leaves a marker
-+that goes round. The pass count then stays one above the pass queue, and with the first
-+release 1.3 pick passes go ahead of the BUDGET write for as long as the host holds the write
-+responses. Release 1.3 lets a request that is not a pass enter the skid while the hold is low
-+only if the pass queue also has a place for a lookup in the same cycle.
++that goes round. The pass count then stays one above the pass queue, and with release 1.3
++passes go ahead of the BUDGET write for as long as the host holds the write responses.
++Release 1.4 lets a fatal error or BUDGET write enter the skid while the hold is low only if
++the pass queue also has a place for a lookup in the same cycle.
 +
 +Each round adds the following to the stimulus of run ``budget_wait``:
 +
@@ -985,9 +986,9 @@ diff -ruN a/tests/cases/budget_wait.rst b/tests/cases/budget_wait.rst
 +   :widths: 31 23 23 23
 +
 +   * - seed 1
-+     - release 1.2 pick
-+     - first release 1.3 pick
++     - release 1.2
 +     - release 1.3
++     - release 1.4
 +   * - waits (of BUDGET writes)
 +     - 2,045 (2,030)
 +     - 2,045 (2,030)
@@ -1024,7 +1025,7 @@ diff -ruN a/tests/cases/budget_wait.rst b/tests/cases/budget_wait.rst
 +because the hold also stays high while the verdicts queued and the markers and lookups in the
 +stages add up to five, which is the case while markers find no verdict room.
 +
-+Two variants were tried on the first release 1.3 pick and not kept: the headers placed
++Two variants were tried on release 1.3 and not kept: the headers placed
 +between the closes, after one of 32 places spread over the configuration transfer, and a PDU
 +with a framing error ahead of them, so that a fatal error waited as well. None reached the
 +case (at most one counted cycle, no lookup in the cycle in which a BUDGET write or fatal error

@@ -11,7 +11,7 @@ Release 1.3 changes one pick in the request skid of the solicit tracker, so that
 error or BUDGET write waits behind at most a few passes (review rows P2 and P4, *Melk-NTRX
 specification*, section Request skid). The change is a patch that the ECO applies to a copy
 of the RTL, and the ECO brings the changed cones into the routed release 1.2 database
-(*Melk-NTRX release 1.3 ECO*).
+(*Melk-NTRX ECO on release 1.2*).
 
 The release 1.2 flow, rebuilt from nothing, gave the p12 layout again: its ECO steps repeated
 build ``eco2`` figure for figure, and the committed frozen table, written from ``eco2``,
