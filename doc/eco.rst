@@ -289,6 +289,17 @@ cone to ``b_after_w`` of stage B. The two new registers hang on an ungated leaf 
 main clock tree (``clknet_leaf_378_clk``), and the sign-off's clock figures are the
 release's. *Release 1.3* in ``runs/`` has the rest.
 
+Sign-off of run p14
+-------------------
+
+Run p14 made the release 1.4 ECO from a clean clone and signed it off with
+``signoff/ntrx_eco.toml``: SIGNOFF PASS, 30 checks passed, among them ``frozen``, ``equiv``,
+``rtl`` and the four goals (766 cells added, 254 removed, 8 moved, 2,411 nets rerouted), and
+4 had nothing to judge. The own checks and the hand-off views passed on the ECO layout, and
+its abstract is again the release 1.2 one. Setup is +27.4 ps at SS, from the receive skid to
+the scheduler's return counter, and hold +6.5 ps at FF, from the MBIST bus to the pins of a
+grant register file whose cone the ECO copied. *Release 1.4* in ``runs/`` has the rest.
+
 What is not done
 ----------------
 

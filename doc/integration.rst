@@ -4,32 +4,33 @@ Integration notes
 These notes are for the DPU top that instantiates two ``ntrx`` blocks, one for each port.
 The port formats and outcomes are in *Melk-NTRX interface*.
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 changes one pick in the request skid of the grant pipeline, made as a functional
-ECO on the routed release 1.2 database (*Melk-NTRX release 1.3 ECO*). A BUDGET write or fatal
-error that waits in the skid behind close markers now enters within a bounded number of
-cycles, with the exceptions that *Melk-NTRX interface*, Configuration transfers, names: the
-wait for a place in the skid, and faulty headers that keep the pass queue full, stay
-unbounded while the host holds write responses. No port, rule or timing budget at the ports
-changes.
+Release 1.4 changes the request skid of the grant pipeline, made as a functional ECO on the
+routed release 1.2 database (*Melk-NTRX ECO on release 1.2*). It replaces release 1.3, which
+was an ECO of the same database with the pick alone. A BUDGET write or fatal error that waits
+in the skid behind close markers now enters within a bound that grows with the close clears
+that pass meanwhile, also when H2CData headers that fail their checks arrive around a fatal
+error (shown by the placement model only), with the exception that *Melk-NTRX interface*,
+Configuration transfers, names: the wait for a place in the skid stays unbounded while the
+host holds write responses. No port, rule or timing budget at the ports changes.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - view
-     - release 1.3 against release 1.2
+     - release 1.4 against release 1.2
    * - LEF abstract, pins, outline
      - the same: the ECO keeps the ports, pin shapes, pin order and outline, which the
        sign-off's frozen check confirms, and the power grid is untouched
    * - GDS
-     - new: 736 cells added, 246 removed and 227 resized (43 of them moved) inside the core,
-       2,768 nets routed again, by the sign-off's frozen check of run p13
+     - new: 766 cells added, 254 removed and 81 resized (8 of them moved) inside the core,
+       2,411 nets routed again, by the sign-off's frozen check of run p14
    * - netlists (functional and with supplies)
      - new: two registers (``skid_overtaken``, ``room_seen``) and the changed cones of the
-       tracker's skid and stage B
+       tracker's skid, stage B and the two offer registers of fatal errors and BUDGET writes
    * - timing models and parasitics
      - new, from the ECO layout; the clock latency and port figures below are the ECO's
    * - scan
@@ -37,12 +38,12 @@ changes.
        reset by ``rst_n``, hold their function in shift and capture like any plain flop, and
        their state and the faults of their cones cannot be observed through scan
    * - clock
-     - the two new registers hang on an ungated leaf net of the main tree
-       (``clknet_leaf_378_clk``); latency, skew and clock slew are the release's (292 ps,
-       27.8 ps and 28.4 ps at SS by sign-off)
+     - the two new registers hang on leaf nets of the ungated main tree
+       (``clknet_leaf_378_clk``, ``clknet_leaf_375_clk``); latency, skew and clock slew are
+       the release's (292 ps, 27.7 ps and 28.4 ps at SS by sign-off)
 
-The top should take every view of one release together. Mixing a release 1.2 netlist with
-release 1.3 timing models, or the reverse, is not a supported combination.
+The top should take every view of one release together. Mixing the views of releases 1.2,
+1.3 and 1.4 is not a supported combination.
 
 Outline and pins
 ----------------
@@ -514,11 +515,9 @@ What is still open
   comes from one ring with one short PDU a grant (*Melk-NTRX specification*, section R2T
   rate). No port rule changes.
 - A BUDGET write or fatal error that waits behind close markers holds the receive stream
-  of every connection meanwhile. Release 1.3 bounds that wait once the request is in the
-  request skid, but not its wait for a place in the skid, and not the case in which two
-  faulty H2CData headers leave markers that keep the pass queue full (*Melk-NTRX
-  specification*, Request skid). Both last as long as the host holds the responses ahead of
-  the closes.
+  of every connection meanwhile. Release 1.4 bounds that wait once the request is in the
+  request skid, but not its wait for a place in the skid, which lasts as long as the host
+  holds the responses ahead of the closes (*Melk-NTRX specification*, Request skid).
 - Many closes at once can exceed the 600-cycle bound of a close for the last of them,
   because their walks run one after another (*Melk-NTRX interface*, Closing a connection).
 - The SRAM views are typical-only black boxes, so the macros' power, the drop at the grant

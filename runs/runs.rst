@@ -176,10 +176,21 @@ otherwise.
      - 0
      - 14,233
      - 77,154 / 91,140
+   * - p14
+     - 4bcac06
+     - ECO on p12's database (release 1.4), GDS, whole sign-off of the ECO layout (release
+       run)
+     - +27.4 (sign-off)
+     - 0
+     - +6.5
+     - not run (ECO)
+     - 0
+     - 14,237
+     - 77,181 / 91,162
 
 Records: *First placement of the full design* (p0 and p1), *Write-combining entries set to
 four* (p2 and p4), *First trial through routing* (p3), *Clean route to GDS* (p5), *Whole
 sign-off on the frozen RTL* (p7, p8 and p9), *Tree buffers kept out of the hot spots* (p9k),
-*Release 1.0* (p10), *Release 1.1* (p11), *Release 1.2* (p12) and *Release 1.3* (p13). p6 routed, but its SRAM clock taps hung
+*Release 1.0* (p10), *Release 1.1* (p11), *Release 1.2* (p12), *Release 1.3* (p13) and *Release 1.4* (p14). p6 routed, but its SRAM clock taps hung
 macro clocks behind clock gates, so it was not judged (see *Clean route to GDS*, section
 Rerun from synthesis).

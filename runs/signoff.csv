@@ -23,15 +23,15 @@ ntrx-eco,bench_h2c_to_r2t_cycles,6
 ntrx-eco,bench_rx_beats_per_cycle,1
 ntrx-eco,bench_virus_end_ns,21071.5
 ntrx-eco,bench_virus_start_ns,428.5
-ntrx-eco,cell_area_um2,14233.1
+ntrx-eco,cell_area_um2,14237.2
 ntrx-eco,core_area_um2,48794.6
 ntrx-eco,die_area_um2,50761.1
 ntrx-eco,excepted_endpoints,0
 ntrx-eco,exceptions,4
-ntrx-eco,hold_slack_ns,0.007536
+ntrx-eco,hold_slack_ns,0.00646
 ntrx-eco,period_ns,1
-ntrx-eco,power_mw,70.786
-ntrx-eco,setup_slack_ns,0.029057
-ntrx-eco,synth_cells,77154
+ntrx-eco,power_mw,70.7606
+ntrx-eco,setup_slack_ns,0.027397
+ntrx-eco,synth_cells,77181
 ntrx-eco,timed_endpoints,120636
-ntrx-eco,wire_length_um,833269
+ntrx-eco,wire_length_um,834060
