@@ -297,8 +297,8 @@ Results
 -------
 
 Times are for the verifier alone at two threads. Each configuration is the model with a few
-constants changed by ``model/model.mk``. The whole of ``make model`` takes about 46 minutes,
-much of it in compiling the generated verifiers. The message model's state is 386 to 415
+constants changed by ``model/model.mk``. The whole of ``make model`` took 51 minutes beside a
+sign-off (17 passes, 26 expected failures), much of it in compiling the generated verifiers. The message model's state is 386 to 415
 bits and the pipeline model's 627 bits. The largest run, messages_close_fault, holds
 390 MB.
 
