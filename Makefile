@@ -7,7 +7,6 @@ all: ci
 
 include tools/tools.mk
 include flow/flow.mk
-include eco/eco.mk
 include tb/bench.mk
 include tb/virus.mk
 include scripts/ir.mk
@@ -17,7 +16,7 @@ include scripts/units.mk
 include flow/handoff.mk
 
 # CONTINUOUS INTEGRATION
-ci: check-function ci-flow bench-extra check-function-eco eco-bench-ci
+ci: check-function ci-flow bench-extra
 
 check-lock:
 	signoff run $(SIGNOFF_CONFIG) --only lock --out $(BUILD)/signoff/lock

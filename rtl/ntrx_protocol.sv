@@ -116,6 +116,7 @@ module ntrx_protocol
   logic [1:0]       skid_passes;
   logic [1:0]       skid_count;
   logic             pass_room;
+  logic             pass_room_two;
   logic             sched_room_write;
   logic             sched_room_two;
   logic             clear_valid;
@@ -257,6 +258,7 @@ module ntrx_protocol
     .sched_room        (sched_room),
     .sched_room_pass   (sched_room_pass),
     .pass_room         (pass_room),
+    .pass_room_two     (pass_room_two),
     .sreq_pass         (sreq_pass),
     .sched_room_write  (sched_room_write),
     .sched_room_two    (sched_room_two),
@@ -330,6 +332,7 @@ module ntrx_protocol
     .sched_room        (sched_room),
     .sched_room_pass   (sched_room_pass),
     .pass_room         (pass_room),
+    .pass_room_two     (pass_room_two),
     .sreq_pass         (sreq_pass),
     .sched_room_write  (sched_room_write),
     .sched_room_two    (sched_room_two),

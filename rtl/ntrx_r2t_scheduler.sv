@@ -29,6 +29,7 @@ module ntrx_r2t_scheduler
   output logic                  sched_room,
   output logic                  sched_room_pass,
   output logic                  pass_room,
+  output logic                  pass_room_two,
   output logic                  sched_room_write,
   output logic                  sched_room_two,
   output logic                  clear_valid,
@@ -895,6 +896,7 @@ module ntrx_r2t_scheduler
   assign sched_room_write = sched_room & buffers_quiet;
   assign clear_room = 4'(record_count) + 4'(clears_out) <= 4'd2;
   assign pass_room      = pass_load < 5'(PASS_DEPTH);
+  assign pass_room_two  = pass_load + 5'd1 < 5'(PASS_DEPTH);
   assign sched_room_two = !init_active & r2t_ahead + 5'd1 < 5'(R2T_DEPTH) & pass_load + 5'd1 < 5'(PASS_DEPTH)
                           & buffers_open;
 

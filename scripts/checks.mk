@@ -181,30 +181,15 @@ own-checks-bad-inputs:
 	@echo "bad inputs: every check failed as it should"
 
 # SIGN-OFF
-# The release 1.2 layout and the ECO layout of release 1.4, each signed off with its own
-# configuration, own checks and hand-off views. Both layouts are built first, then the two
-# sign-offs run one after the other, each into its own log, because two side by side ran out
-# of the machine's 47 GB twice. Any failure fails the target, and the ECO's sign-off runs
-# even when the release's fails.
+# The sign-off command on the layout, then the own checks on the routed netlist with its
+# extracted parasitics, then the hand-off views. All run even when one fails.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
 SIGNOFF_FLAGS ?=
-ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
-.PHONY: signoff signoff-release
+.PHONY: signoff
 
-signoff: $(FLOW)/final.gds $(FLOW)/bump_sources.toml $(ECO_FLOW)/final.gds $(ECO)/verify.txt $(ECO)/frozen.toml \
-  $(ECO)/equiv.txt
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-release > $(BUILD)/signoff_release.log 2>&1 || status=1; \
-	echo "=== release 1.2 layout"; cat $(BUILD)/signoff_release.log; \
-	$(MAKE) --no-print-directory eco-signoff SIGNOFF_FLAGS="$(ECO_SIGNOFF_FLAGS)" > $(BUILD)/signoff_eco.log 2>&1 || status=1; \
-	echo "=== release 1.4 ECO layout"; cat $(BUILD)/signoff_eco.log; \
-	exit $$status
-
-# The sign-off command on the release layout, then the own checks on the routed netlist with
-# its extracted parasitics, then the hand-off views. All run even when one fails.
-signoff-release: $(FLOW)/final.gds $(FLOW)/bump_sources.toml
+signoff: $(FLOW)/final.gds $(FLOW)/bump_sources.toml
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW) -D bumps=$(FLOW)/bump_sources.toml -j $(SIGNOFF_JOBS) \
 	  $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \

@@ -108,11 +108,18 @@ names = ["host_bid"]
 reason = "every burst has ID 0, so the response ID is only checked by a simulation assertion (Interface, Host write master)"
 
 # BENCH BEYOND TWELVE RUNS
-# The close case with 120-cycle responses from the all-ones start once stalled the engine for
-# good (review case S3). The design description holds the twelve runs that the bench allows.
+# The design description holds the twelve runs that the bench allows. Beyond them: the close
+# case with 120-cycle responses from the all-ones start, which once stalled the engine for good
+# (review case S3), and the runs budget_wait, budget_wait_r2t and budget_faulty, whose BUDGET
+# writes wait in the request skid while close markers go round (review rows P2, P4 and E9).
+# Sign-off builds no skid probe, because its runs are also simulated on netlists, so the budget
+# runs check function only here (+stimulus_only) and make bench-extra checks their bound.
 [[extra_bench]]
 top = "ntrx_tb"
 files = ["tb/models/ntrx_sram_fault.sv", "tb/ntrx_ref_model.sv", "tb/ntrx_tb_stimulus.sv", "tb/ntrx_tb.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
-plusargs = ["+test=rate_control +close_latency=120 +verilator+seed+1 +verilator+rand+reset+1"]
+plusargs = ["+test=rate_control +close_latency=120 +verilator+seed+1 +verilator+rand+reset+1",
+  "+test=budget_wait +closes=96 +close_latency=60 +budget_pairs=8 +stimulus_only",
+  "+test=budget_wait +closes=96 +close_latency=100 +budget_pairs=8 +r2t_writes=4 +r2t_hold=250 +r2t_every=2 +stimulus_only",
+  "+test=budget_wait +closes=96 +close_latency=60 +budget_pairs=8 +faulty_headers=2 +stimulus_only"]

@@ -15,12 +15,17 @@ BENCH_MODELS ?= tb/models/ntrx_sram_fault.sv tb/models/ntrx_sram_core.sv \
 BENCH_FILES  := tb/ntrx_ref_model.sv tb/ntrx_tb_stimulus.sv tb/ntrx_tb.sv
 BENCH_BIN    := $(BENCH_DIR)/obj/Vntrx_tb
 
+# The probe bench adds the monitor of the tracker's request skid (NTRX_SKID_PROBE). It names
+# signals inside the engine, which netlists lack, so the sign-off never builds it.
+BENCH_PROBE     := $(BENCH_DIR)/probe
+BENCH_PROBE_BIN := $(BENCH_PROBE)/obj/Vntrx_tb
+
 # RUNS
 # One line of plusargs for each run. The resets run starts from random flop and memory contents.
 # The sign-off takes the first twelve, as listed in the design description. The extra runs
 # go beyond its limit of twelve runs and are checked by make bench-extra.
 BENCH_SIGNOFF := workload rate_data rate_control latency errors cut_data resets backpressure small_split config bist bist_fault
-BENCH_EXTRA   := close_stall
+BENCH_EXTRA   := close_stall budget_wait budget_wait_r2t budget_faulty
 BENCH_RUNS    := $(BENCH_SIGNOFF) $(BENCH_EXTRA)
 BENCH_ARGS_workload     := +test=workload
 BENCH_ARGS_rate_data    := +test=rate_data
@@ -37,34 +42,51 @@ BENCH_ARGS_bist_fault   := +test=bist_fault +fault=u_payload_ram2.u_macro
 # The close case with slow write responses from the all-ones start, which stalled the engine
 # until passes in the request skid were counted and let go ahead (review case S3).
 BENCH_ARGS_close_stall  := +test=rate_control +close_latency=120 +verilator+seed+1 +verilator+rand+reset+1
+# BUDGET writes in the request skid while close markers go round behind held write responses.
+# Its checks look inside the engine, so it runs on the probe bench.
+BENCH_ARGS_budget_wait  := +test=budget_wait +closes=96 +close_latency=60 +budget_pairs=8
+BENCH_BIN_budget_wait   := $(BENCH_PROBE_BIN)
+# The same with four R2Ts held in the queue for 250 cycles after the closes, so that R2T room
+# comes and goes as the markers pass the stages, and r2t_ready in one cycle of two after that.
+BENCH_ARGS_budget_wait_r2t := +test=budget_wait +closes=96 +close_latency=100 +budget_pairs=8 \
+  +r2t_writes=4 +r2t_hold=250 +r2t_every=2
+BENCH_BIN_budget_wait_r2t  := $(BENCH_PROBE_BIN)
+# The same with two H2CData headers for no grant behind the last BUDGET write of each round,
+# which close their connections and add markers that go round (the placement model's case of
+# failing lookups).
+BENCH_ARGS_budget_faulty := +test=budget_wait +closes=96 +close_latency=60 +budget_pairs=8 +faulty_headers=2
+BENCH_BIN_budget_faulty  := $(BENCH_PROBE_BIN)
 
 .PHONY: bench bench-build bench-one bench-files bench-clean bench-bad-inputs
 
 bench-build: $(BENCH_BIN)
 
 .PHONY: bench-extra
-bench-extra: $(BENCH_BIN)
+bench-extra: $(BENCH_BIN) $(BENCH_PROBE_BIN)
 	@mkdir -p $(BENCH_DIR)/logs
 	@rm -f $(BENCH_DIR)/logs/failed $(BENCH_DIR)/logs/wall_ms
 	$(foreach run,$(BENCH_EXTRA),$(call bench_run,$(run)))
 	@if [ -f $(BENCH_DIR)/logs/failed ]; then echo "failed: $$(cat $(BENCH_DIR)/logs/failed | tr '\n' ' ')"; exit 1; fi
 
-# One build of the bench into folder $(1) from the RTL files $(2)
+# One build of the bench into folder $(1) from the RTL files $(2), with defines $(3)
 define bench_verilate
 	@mkdir -p $(1)
 	verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  -Itb --top-module ntrx_tb -Mdir $(1)/obj $(2) $(BENCH_MODELS) $(BENCH_FILES) \
+	  -Itb --top-module ntrx_tb $(3) -Mdir $(1)/obj $(2) $(BENCH_MODELS) $(BENCH_FILES) \
 	  > $(1)/build.log 2>&1 || (tail -40 $(1)/build.log; exit 1)
 endef
 
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) tb/ntrx_tb_tests.svh
 	$(call bench_verilate,$(BENCH_DIR),$(BENCH_RTL))
 
+$(BENCH_PROBE_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) tb/ntrx_tb_tests.svh
+	$(call bench_verilate,$(BENCH_PROBE),$(BENCH_RTL),-DNTRX_SKID_PROBE)
+
 # A run passes only on a last line of BENCH PASS, whatever its exit code. The simulator's own
 # closing report, whose lines begin with "- ", is not read.
 define bench_run
 	@start=$$(date +%s%N); \
-	$(BENCH_BIN) $(BENCH_ARGS_$(1)) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/logs/$(1).log 2>&1; \
+	$(or $(BENCH_BIN_$(1)),$(BENCH_BIN)) $(BENCH_ARGS_$(1)) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/logs/$(1).log 2>&1; \
 	ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	echo $$ms >> $(BENCH_DIR)/logs/wall_ms; \
 	if [ "$$(grep -v "^- " $(BENCH_DIR)/logs/$(1).log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_DIR)/logs/$(1).log; then \
@@ -77,16 +99,16 @@ define bench_run
 
 endef
 
-bench: $(BENCH_BIN)
+bench: $(BENCH_BIN) $(BENCH_PROBE_BIN)
 	@mkdir -p $(BENCH_DIR)/logs
 	@rm -f $(BENCH_DIR)/logs/failed $(BENCH_DIR)/logs/wall_ms
 	$(foreach run,$(BENCH_RUNS),$(call bench_run,$(run)))
 	@awk '{ total += $$1 } END { printf "all runs       %6d ms\n", total }' $(BENCH_DIR)/logs/wall_ms
 	@if [ -f $(BENCH_DIR)/logs/failed ]; then echo "failed: $$(cat $(BENCH_DIR)/logs/failed | tr '\n' ' ')"; exit 1; fi
 
-bench-one: $(BENCH_BIN)
+bench-one: $(or $(BENCH_BIN_$(TEST)),$(BENCH_BIN))
 	@mkdir -p $(BENCH_DIR)/logs
-	$(BENCH_BIN) $(or $(BENCH_ARGS_$(TEST)),+test=$(TEST)) $(if $(SEED),+seed=$(SEED)) $(ARGS) \
+	$(or $(BENCH_BIN_$(TEST)),$(BENCH_BIN)) $(or $(BENCH_ARGS_$(TEST)),+test=$(TEST)) $(if $(SEED),+seed=$(SEED)) $(ARGS) \
 	  +period_ns=$(BENCH_PERIOD) | tee $(BENCH_DIR)/logs/$(TEST).log | tail -n 30
 
 bench-files:
@@ -95,7 +117,24 @@ bench-files:
 	@echo $(BENCH_DIR)/files.f
 
 bench-clean:
-	rm -rf $(BENCH_DIR)/obj $(BENCH_DIR)/logs
+	rm -rf $(BENCH_DIR)/obj $(BENCH_DIR)/logs $(BENCH_PROBE) $(BENCH_WINDOW)
+
+# R2T RATE OVER THE GRANTS' OWN WORK
+# The window probe reads signals inside the engine, so it has a build of its own, and prints
+# the figure beside the sign-off's one for run rate_control.
+BENCH_WINDOW     := $(BENCH_DIR)/window
+BENCH_WINDOW_BIN := $(BENCH_WINDOW)/obj/Vntrx_tb
+
+$(BENCH_WINDOW_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) tb/ntrx_tb_tests.svh tb/ntrx_r2t_window.svh
+	$(call bench_verilate,$(BENCH_WINDOW),$(BENCH_RTL),-DNTRX_R2T_WINDOW)
+
+.PHONY: bench-window
+bench-window: $(BENCH_WINDOW_BIN)
+	@mkdir -p $(BENCH_DIR)/logs
+	@$(BENCH_WINDOW_BIN) $(BENCH_ARGS_rate_control) +r2t_window +period_ns=$(BENCH_PERIOD) \
+	  > $(BENCH_DIR)/logs/window.log 2>&1; \
+	grep -E '^(FIGURE cycles_per_r2t|r2t window)' $(BENCH_DIR)/logs/window.log; \
+	test "$$(grep -v '^- ' $(BENCH_DIR)/logs/window.log | tail -n 1)" = "BENCH PASS"
 
 # BAD INPUTS
 # Each own check of the close cases must fail once on a bad input, as the first error of its run

@@ -161,6 +161,7 @@ module ntrx_tb;
   bit           sq_plan [$];
   int           cpl_ready_pct;
   int           r2t_ready_pct;
+  int           r2t_ready_every;         // r2t_ready in one cycle of this many, 0 to follow r2t_ready_pct
   bit           peer_manual [256];
   bit [127:0]   r2t_seen [$];
   int           peer_delay;
@@ -246,6 +247,9 @@ module ntrx_tb;
                rx_beats_dropped, rx_beats_in_reset, posts_lost);
     end
     if (desc_stalls > 0) $display("bench: posts under desc_space waited %0d cycles in all", desc_stalls);
+`ifdef NTRX_SKID_PROBE
+    skid_probe_summary();
+`endif
     if (model.errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -868,6 +872,217 @@ module ntrx_tb;
     end
   endfunction
 
+`ifdef NTRX_SKID_PROBE
+  // ------------------------------------------------------------------
+  // SKID WAIT PROBE
+  // ------------------------------------------------------------------
+  // The only monitor that looks inside the engine. The sign-off also runs the bench on
+  // netlists, which lack these names, so it is built only into the probe bench of run
+  // budget_wait. A wait starts when the read place of the tracker's request skid holds a
+  // request that is neither a pass nor held, and ends when that request enters stage A. Stage
+  // A has room for it when sched_room is high now and was high in the last cycle in which
+  // sched_room_pass was (the pick reads the pass queue's room from that cycle):
+  // - at most SKID_PASSES_AHEAD passes go ahead of it while stage A has room for it,
+  // - it goes ahead of a waiting pass only after a pass has gone ahead of it,
+  // - a pass that stage A would take does not wait behind it while stage A has no room for it
+  //   now and had none at the last cycle in which sched_room_pass was high.
+  // A fatal error or BUDGET write also has its wait counted in the cycles of the bound of
+  // the specification (Request skid), from the cycle in which it is the oldest request in the
+  // skid that is not a pass, and it may wait at most +skid_bound of them.
+  `define SKID dut.u_protocol.u_tracker
+  localparam int SKID_PASSES_AHEAD = 1;
+  localparam int SKID_BOUND = 4;
+
+  bit     skid_waiting = 0;
+  int     skid_wait_type;
+  int     skid_wait_conn;
+  longint skid_wait_start;
+  int     skid_passes_room;              // passes ahead of the waiting request with sched_room high
+  int     skid_passes_all;
+  int     skid_waits = 0;
+  int     skid_budget_waits = 0;
+  int     skid_waits_passed = 0;
+  int     skid_waits_passed_room = 0;
+  int     skid_most_room = 0;
+  int     skid_most_all = 0;
+  longint skid_longest = 0;
+  int     skid_markers_round = 0;        // markers that found no verdict room and went round
+  bit     skid_room_last = 0;            // sched_room in the last cycle with sched_room_pass
+
+  int     skid_bound;
+  bit     bound_waiting = 0;
+  bit     bound_place;                   // skid place of the counted request
+  int     bound_type;
+  int     bound_conn;
+  longint bound_start;
+  int     bound_cycles;                  // counted cycles of the present wait
+  int     bound_waits = 0;
+  int     bound_most = 0;
+  int     bound_most_conn = -1;
+  longint bound_most_start = 0;
+
+  initial begin
+    if (!$value$plusargs("skid_bound=%d", skid_bound)) skid_bound = SKID_BOUND;
+  end
+
+  function automatic string skid_request_name(int kind);
+    case (kind)
+      1: return "fatal error";
+      2: return "BUDGET write";
+      3: return "budget return";
+      4: return "new write";
+      default: return $sformatf("request of type %0d", kind);
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    if (model != null && !finished) skid_probe_edge();
+  end
+
+  function automatic void skid_probe_edge();
+    logic r;
+    bit   waiting;
+    bit   pass_behind;
+    bit   pass_free;
+    bit   room_before;
+    bit   room;
+    if (rst_n !== 1'b1 || `SKID.init_active !== 1'b0) begin
+      skid_waiting = 0;
+      skid_room_last = 0;
+      bound_waiting = 0;
+      return;
+    end
+    bound_edge();
+    room_before = skid_room_last;
+    if (`SKID.sched_room_pass) skid_room_last = `SKID.sched_room;
+    room = `SKID.sched_room && room_before;
+    if (`SKID.mark_u && !`SKID.mark_room) skid_markers_round++;
+
+    r = `SKID.skid_read;
+    waiting = `SKID.skid_valid[r] && !`SKID.skid_pass[r] && !`SKID.skid_held[r];
+    if (waiting && !skid_waiting) begin
+      skid_waiting = 1;
+      skid_wait_type = `SKID.skid_type[r];
+      skid_wait_conn = `SKID.skid_conn[r];
+      skid_wait_start = cycle;
+      skid_passes_room = 0;
+      skid_passes_all = 0;
+    end
+    if (!skid_waiting) return;
+
+    // pass left waiting without room
+    pass_behind = `SKID.skid_valid[!r] && `SKID.skid_pass[!r];
+    pass_free = `SKID.sched_room_pass && !`SKID.h2c_lookup_valid && !`SKID.clear_valid
+                && !(`SKID.b_valid && `SKID.b_conn == `SKID.skid_conn[!r]);
+    if (waiting && pass_behind && pass_free && !`SKID.sched_room && !room_before && !`SKID.skid_move) begin
+      fail($sformatf("skid wait: a pass on conn %0d waited behind the %s on conn %0d while stage A had no room for it",
+                     `SKID.skid_conn[!r], skid_request_name(skid_wait_type), skid_wait_conn));
+    end
+    if (!`SKID.skid_move) return;
+
+    // pass goes ahead
+    if (`SKID.skid_pick != r) begin
+      if (!waiting) return;
+      skid_passes_all++;
+      if (room) skid_passes_room++;
+      if (skid_passes_room == SKID_PASSES_AHEAD + 1) begin
+        fail($sformatf("skid wait: %s on conn %0d waiting since cycle %0d, %0d passes went ahead of it while stage A had room for it, limit %0d",
+                       skid_request_name(skid_wait_type), skid_wait_conn, skid_wait_start, skid_passes_room,
+                       SKID_PASSES_AHEAD));
+      end
+      return;
+    end
+
+    // waiting request enters
+    if (pass_behind && skid_passes_all == 0) begin
+      fail($sformatf("skid wait: %s on conn %0d waiting since cycle %0d went ahead of a pass before any pass went ahead of it",
+                     skid_request_name(skid_wait_type), skid_wait_conn, skid_wait_start));
+    end
+    skid_waiting = 0;
+    skid_waits++;
+    if (skid_wait_type == 2) skid_budget_waits++;
+    if (skid_passes_all > 0) skid_waits_passed++;
+    if (skid_passes_room > 0) skid_waits_passed_room++;
+    if (skid_passes_room > skid_most_room) skid_most_room = skid_passes_room;
+    if (skid_passes_all > skid_most_all) skid_most_all = skid_passes_all;
+    if (cycle - skid_wait_start > skid_longest) skid_longest = cycle - skid_wait_start;
+    if (trace && skid_passes_all > 0) begin
+      $display("TRACE %0d SKID %s conn %0d waited %0d cycles, %0d passes ahead, %0d with room", cycle,
+               skid_request_name(skid_wait_type), skid_wait_conn, cycle - skid_wait_start, skid_passes_all,
+               skid_passes_room);
+    end
+  endfunction
+
+  // COUNTED CYCLES
+  // A cycle counts while the request is in the skid and does not enter, sched_room_pass is
+  // high, no lookup takes stage A, and no close clear waits for stage A or is in stages B to W.
+  // A clear in W is seen as out_close_end, which U sets for exactly the clears.
+  // Cycles in which the request is held for its connection are left out, as that wait belongs
+  // to the close (the same hold keeps the rest of the probe from starting a wait).
+  function automatic bit clear_in_stage(logic valid, logic [2:0] kind, logic [33:0] arg);
+    return valid && kind == 3'd7 && arg[5];     // REQ_CLOSE with ARG_CLEAR
+  endfunction
+
+  function automatic bit clear_ahead();
+    return `SKID.clear_valid || `SKID.out_close_end
+        || clear_in_stage(`SKID.b_valid, `SKID.b_type, `SKID.b_arg)
+        || clear_in_stage(`SKID.c_valid, `SKID.c_type, `SKID.c_arg)
+        || clear_in_stage(`SKID.d_valid, `SKID.d_type, `SKID.d_arg)
+        || clear_in_stage(`SKID.u_valid, `SKID.u_type, 34'(`SKID.u_arg));
+  endfunction
+
+  function automatic void bound_edge();
+    logic r;
+    bit   p;
+    bit   enters;
+    r = `SKID.skid_read;
+    if (!bound_waiting) begin
+      if (`SKID.skid_valid[r] && !`SKID.skid_pass[r]) p = r;
+      else if (`SKID.skid_valid[!r] && !`SKID.skid_pass[!r]) p = !r;
+      else return;
+      if (!(`SKID.skid_type[p] inside {3'd1, 3'd2})) return;   // fatal error, BUDGET write
+      bound_waiting = 1;
+      bound_place = p;
+      bound_type = `SKID.skid_type[p];
+      bound_conn = `SKID.skid_conn[p];
+      bound_start = cycle;
+      bound_cycles = 0;
+    end
+    p = bound_place;
+    enters = `SKID.skid_move && `SKID.skid_pick == p;
+    if (!enters && !`SKID.skid_held[p] && `SKID.sched_room_pass && !`SKID.h2c_lookup_valid && !clear_ahead()) begin
+      bound_cycles++;
+      if (bound_cycles == skid_bound + 1) begin
+        fail($sformatf("skid wait: %s on conn %0d waiting since cycle %0d, over %0d counted cycles",
+                       skid_request_name(bound_type), bound_conn, bound_start, skid_bound));
+      end
+    end
+    if (!enters) return;
+    bound_waiting = 0;
+    bound_waits++;
+    if (bound_cycles > bound_most) begin
+      bound_most = bound_cycles;
+      bound_most_conn = bound_conn;
+      bound_most_start = bound_start;
+    end
+  endfunction
+
+  function automatic void skid_probe_summary();
+    $display("bench: skid waits %0d (%0d of BUDGET writes), %0d with a pass ahead, %0d of them with room",
+             skid_waits, skid_budget_waits, skid_waits_passed, skid_waits_passed_room);
+    $display("bench: skid waits at most %0d passes ahead with room and %0d in all, longest %0d cycles; %0d markers went round",
+             skid_most_room, skid_most_all, skid_longest, skid_markers_round);
+    if (bound_waiting && bound_cycles > bound_most) begin
+      bound_most = bound_cycles;
+      bound_most_conn = bound_conn;
+      bound_most_start = bound_start;
+    end
+    $display("bench: skid waits of fatal errors and BUDGET writes %0d, at most %0d counted cycles (conn %0d from cycle %0d), bound %0d",
+             bound_waits, bound_most, bound_most_conn, bound_most_start, skid_bound);
+  endfunction
+  `undef SKID
+`endif
+
   // ------------------------------------------------------------------
   // FALLING EDGE: DRIVERS
   // ------------------------------------------------------------------
@@ -883,6 +1098,7 @@ module ntrx_tb;
     if (cycle >= sq_plan_start && cycle - sq_plan_start < sq_plan.size()) sq_ready = sq_plan[cycle - sq_plan_start];
     cpl_ready = chance(cpl_ready_pct);
     r2t_ready = chance(r2t_ready_pct);
+    if (r2t_ready_every > 0) r2t_ready = cycle % r2t_ready_every == 0;
     if (por_n !== 1'b1) begin
       sq_ready = 0;
       cpl_ready = 0;
@@ -1108,6 +1324,7 @@ module ntrx_tb;
     sq_plan.delete();
     cpl_ready_pct = 100;
     r2t_ready_pct = 100;
+    r2t_ready_every = 0;
     stim.peer_pdu_min = 1024;
     stim.peer_pdu_max = 4096;
     stim.peer_pad_pct = 0;
@@ -1167,6 +1384,7 @@ module ntrx_tb;
   endtask
 
   `include "ntrx_tb_tests.svh"
+  `include "ntrx_r2t_window.svh"
 
   initial begin
     model = new();

@@ -2545,6 +2545,133 @@
   endtask
 
   // ------------------------------------------------------------------
+  // BUDGET WRITES BEHIND MARKERS
+  // ------------------------------------------------------------------
+  // Each round holds the responses of a 4 KB write on connection 1 and then sends one
+  // configuration transfer that closes the even connections below 2 * closes. Between the
+  // closes of the first half, pairs of BUDGET writes go to one odd connection each, so that
+  // the second of a pair is held while the first passes the stages. Single BUDGET writes to
+  // further odd connections follow the closes. The close markers go round as passes while the
+  // BUDGET writes wait in the request skid with the stream held, and the skid probe checks how
+  // many passes go ahead of each. With +r2t_writes, writes on even connections from 2 * closes
+  // wait for buffers that are posted with the closes, and their R2Ts stay queued while r2t_ready
+  // is held low, so that R2T room comes and goes as the markers enter and leave the stages.
+  // With +faulty_headers, that many H2CData headers for no grant follow the closes on the
+  // highest odd connections, so that each closes its connection and adds a marker.
+  task automatic test_budget_wait();
+    ntrx_transfer t;
+    longint stop;
+    int latency;
+    int closes;
+    int rounds;
+    int pairs;
+    int singles;
+    int pair;
+    int conn;
+    int r2t_writes;
+    int r2t_hold;
+    int r2t_every;
+    int faulty;
+    if (!$value$plusargs("close_latency=%d", latency)) latency = 60;
+    if (!$value$plusargs("closes=%d", closes)) closes = 96;
+    if (!$value$plusargs("rounds=%d", rounds)) rounds = 8;
+    if (!$value$plusargs("budget_pairs=%d", pairs)) pairs = 8;
+    if (!$value$plusargs("budget_writes=%d", singles)) singles = 32;
+    if (!$value$plusargs("r2t_writes=%d", r2t_writes)) r2t_writes = 0;
+    if (!$value$plusargs("r2t_hold=%d", r2t_hold)) r2t_hold = 250;
+    if (!$value$plusargs("r2t_every=%d", r2t_every)) r2t_every = 2;
+    if (!$value$plusargs("faulty_headers=%d", faulty)) faulty = 0;
+    max_cycles = 6000 + rounds * (1500 + 12 * latency + (r2t_writes > 0 ? r2t_hold : 0));
+    power_on();
+    for (int c = 0; c < 2 * closes || c < 2 * (pairs + singles) + 4; c++) stim.config_conn(c, 15, 0, 0);
+    for (int i = 0; i < r2t_writes; i++) stim.config_conn(2 * (closes + i), 15, 0, 0);
+    stim.config_send();
+    wait_stream();
+    b_latency_min = latency;
+    b_latency_max = latency;
+
+    for (int round = 0; round < rounds; round++) begin
+      if (round > 0) begin
+        for (int i = 0; i < closes; i++) stim.config_conn(2 * i, 15, 0, 0);
+        for (int i = 0; i < faulty; i++) stim.config_conn(2 * closes - 1 - 2 * i, 15, 0, 0);
+        stim.config_send();
+        wait_stream();
+      end
+      // writes that wait for buffers
+      if (r2t_writes > 0) begin
+        for (int i = 0; i < r2t_writes; i++) void'(stim.send_write(2 * (closes + i), 4096));
+        stop = cycle + 2000;
+        while (stim.pdu_waiting > 0 && cycle < stop) @(negedge clk);
+      end
+
+      stim.post_buffer(1, 4096);
+      void'(stim.send_write(1, 4096));
+      stop = cycle + 2000;
+      while (b_queue_burst.size() == 0 && cycle < stop) @(negedge clk);
+      if (b_queue_burst.size() == 0) fail("no write response held ahead of the closes");
+
+      t = new(0, 1);
+      pair = 0;
+      for (int i = 0; i < closes; i++) begin
+        t.add_register(2 * i, 0);
+        stim.bench_budget[2 * i] = 0;
+        if (pair < pairs && (i + 1) % (closes / (2 * pairs)) == 0) begin
+          conn = 3 + 2 * pair;
+          t.add_register(conn, 8 + (round + pair) % 8);
+          t.add_register(conn, 15 - (round + pair) % 8);
+          stim.bench_budget[conn] = 15 - (round + pair) % 8;
+          pair++;
+        end
+      end
+      for (int i = 0; i < singles; i++) begin
+        conn = 3 + 2 * (pairs + i);
+        t.add_register(conn, 8 + (round + i) % 8);
+        stim.bench_budget[conn] = 8 + (round + i) % 8;
+      end
+      stim.raw_queue.push_back(t);
+
+      // H2CData headers with no grant, right behind the last BUDGET write
+      for (int i = 0; i < faulty; i++) begin
+        ntrx_transfer bad;
+        bad = new(2 * closes - 1 - 2 * i);
+        bad.add_h2cdata(1, 1, 0, 8, 1, 0, 0, 1, 0, no_fix());
+        stim.raw_queue.push_back(bad);
+      end
+
+      // R2Ts held behind the markers
+      if (r2t_writes > 0) begin
+        r2t_ready_pct = 0;
+        for (int i = 0; i < r2t_writes; i++) stim.post_buffer(0, 4096);
+        wait_cycles(r2t_hold);
+        r2t_ready_every = r2t_every;
+      end
+      wait_idle(20000);
+      r2t_ready_pct = 100;
+      r2t_ready_every = 0;
+    end
+    b_latency_min = 4;
+    b_latency_max = 40;
+    if (model.count_terms < faulty * rounds) begin
+      fail($sformatf("budget_wait: %0d terminations for %0d faulty headers", model.count_terms, faulty * rounds));
+    end
+
+    // A run in which no pass went ahead of a waiting request while stage A had room for it
+    // leaves the bound unchecked.
+`ifdef NTRX_SKID_PROBE
+    if (skid_budget_waits == 0 || skid_waits_passed_room == 0) begin
+      fail($sformatf("budget_wait: %0d waits of BUDGET writes and %0d with a pass ahead while stage A had room",
+                     skid_budget_waits, skid_waits_passed_room));
+    end
+`else
+    if ($test$plusargs("stimulus_only")) begin
+      $display("budget_wait: function only, the skid probe is not built in, so the bound is not checked");
+    end else begin
+      fail("budget_wait: the skid probe is not built in (NTRX_SKID_PROBE), so the bound was not checked");
+    end
+`endif
+  endtask
+
+  // ------------------------------------------------------------------
   // MEMORY BIST
   // ------------------------------------------------------------------
   task automatic bist_pass(bit fault);
@@ -2621,6 +2748,7 @@
       "small_split":  test_small_split();
       "config":       test_config();
       "close_cases":  test_close_cases();
+      "budget_wait":  test_budget_wait();
       "bist":         test_bist(0);
       "bist_fault":   test_bist(1);
       default: fail($sformatf("unknown test %s", test));
