@@ -211,7 +211,7 @@ fF, the units of the ASAP7 libraries.
    * - ``func``
      - ``core_clk``
      - 1,000 ps
-     - ``scan_en`` 0, ``bist_en`` 0
+     - ``scan_en`` 0
    * - ``shift``
      - ``scan_clk``
      - 5,000 ps
@@ -273,8 +273,8 @@ case analyses of the table above, each with its reason in the file:
 - ``scan_en`` 0 in ``func`` and ``bist``: the scan muxes and the clock gates' test enables
   pass functional data only.
 - ``scan_en`` 1 in ``shift``: every flop takes its scan input.
-- ``bist_en`` 0 in ``func`` and ``shift``: BIST is off. ``bist_en`` is sampled only during
-  reset, so this removes the paths from its edge register into the BIST sequencer alone.
+- ``bist_en`` 0 in ``shift``: BIST is off while the chains shift. In ``func`` it is free, so
+  its path into the reset unit's input register is timed against its 500 ps budget.
 - ``bist_en`` 1 in ``bist``: the input stays high for the whole test.
 
 In ``shift`` the test enable of every ICG is held high, and OpenSTA then passes no clock

@@ -431,7 +431,7 @@ Clocks
      - case analysis
    * - ``func``
      - ``core_clk``, 1.000 ns
-     - ``scan_en`` 0, ``bist_en`` 0
+     - ``scan_en`` 0
    * - ``shift``
      - ``scan_clk``, 5.000 ns
      - ``scan_en`` 1, ``bist_en`` 0

@@ -32,9 +32,9 @@ if {$mode in {func bist}} {
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
 }
-# BIST is off in functional and shift timing. bist_en is sampled only during reset, so this
-# removes the paths from its edge register into the start of the BIST sequencer alone.
-if {$mode in {func shift}} {
+# Shift timing holds bist_en low. Functional timing leaves it free, so its path into the
+# reset unit's input register is timed against the port budget.
+if {$mode eq "shift"} {
   set_case_analysis 0 [get_ports bist_en]
 }
 # BIST timing holds bist_en high, as it stays for the whole test.
