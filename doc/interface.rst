@@ -140,7 +140,8 @@ Throughput
 The engine takes one beat every cycle for H2CData PDUs of 256 data bytes or more, with or
 without digests, as long as host write responses return within 64 cycles. It takes one
 capsule every four cycles. At most one PDU header starts in a cycle, so a beat that holds the
-start of two PDUs costs one extra cycle.
+start of two PDUs costs one extra cycle. Below 256 data bytes the rate falls with the PDU's
+length: 40-byte H2CData PDUs are taken at 0.500 beats a cycle.
 
 Configuration transfers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -182,7 +183,8 @@ the closes. In release 1.2 the wait behind passes had no bound either.
 
 A connection is open while its BUDGET is not zero. Writing a non-zero BUDGET to a closed
 connection opens it with no grant, no pending write and no budget in use. Writing a non-zero
-BUDGET to an open connection changes only its limit. A BUDGET of 0 written to an open
+BUDGET to an open connection changes its limit and no grant state. Every write to
+``CONN_CTRL`` sets HDGST_EN and DDGST_EN. A BUDGET of 0 written to an open
 connection closes it (see Closing a connection). A non-zero BUDGET written to a connection
 that is still closing waits until its close ends.
 
@@ -195,7 +197,8 @@ bytes 2 and 3.
 
 - A write of at most 256 KB gets a TTAG from the free list of 512 and joins the tail of its
   connection's list of pending writes. Its entry leaves on ``sq_`` with kind 0 and the TTAG.
-- A write over 256 KB is sent with kind 1 and ``sq_tag`` 1. It gets no TTAG.
+- A write over 256 KB is sent with kind 1 and ``sq_tag`` 1, whether or not a TTAG is free.
+  It gets no TTAG.
 - A write that finds the free list empty is sent with kind 1 and ``sq_tag`` 0. The stream
   never waits for a TTAG.
 - A write on a closed or closing connection gets a TTAG and kind 0, and is ended at once by
@@ -212,7 +215,11 @@ posted buffer of that ring, and its descriptor gives
 
 where budget left is (BUDGET minus units in use) times 16 KB, and 0 once the units in use
 reach BUDGET (a BUDGET written below the units in use only stops new grants). A grant holds
-ceil(R2TL / 16 KB) units of budget until its record is sent. Each H2CData PDU is checked
+ceil(R2TL / 16 KB) units of budget. They are held after its record until the next H2CData
+lookup of the connection carries them back, or a return request does, which the engine
+offers 32 to 64 cycles after the record (sooner while 12 or more returns wait) and which
+reaches the grant pipeline after that. A grant decided in between is sized with the units
+still in use. Each H2CData PDU is checked
 against the outstanding grant in this order, and the first failing check decides the error:
 
 .. list-table::
@@ -259,8 +266,8 @@ Fatal errors
 A failed check, and any of the errors below, is fatal to the connection. The engine sends
 one termination descriptor with the error code, closes the connection as a BUDGET of 0
 would (see Closing a connection), and writes none of the failing PDU's data. After an error found in the PDU itself (codes 1,
-2, 3, 8 and the DATAL disagreement with PLEN) the rest of the transfer up to ``rx_tlast`` is
-dropped. After an error found against the grant (codes 4, 5, 6 for a range, and 7) the
+2, 3, 8, and 6 for a zero DATAL or one that disagrees with PLEN) the rest of the transfer up
+to ``rx_tlast`` is dropped. After an error found against the grant (codes 4, 5, 6 for a range, and 7) the
 transfer goes on: later PDUs of it are parsed as usual, so each later H2CData PDU of the
 closed connection gets its own termination with code 7.
 
@@ -274,8 +281,8 @@ closed connection gets its own termination with code 7.
    * - 1
      - framing
      - HLEN is not the type's, PLEN is shorter than the header and its digest, PDO lies
-       inside the header or past PLEN, a CapsuleCmd's PLEN is not 72 or 76, or the transfer
-       ends inside a PDU
+       inside the header or its HDGST or past PLEN, a CapsuleCmd's PLEN is not 72 plus its
+       HDGST, or the transfer ends inside a PDU
    * - 2
      - PDU type
      - a type other than 0x00, 0x02, 0x04 and 0x06
@@ -286,8 +293,19 @@ closed connection gets its own termination with code 7.
      - digest flags
      - a CapsuleCmd's HDGSTF differs from HDGST_EN
 
+Codes 1 and 2 come before the checks of the H2CData table, also on a closed connection. A
+CapsuleCmd's code 8 comes before its code 3. The digest flags of ICReq and H2CTermReq are
+ignored.
+
 An H2CData PDU on a closed or closing connection is dropped with a termination of code 7
-each time.
+each time. A transfer that ends inside an H2CData PDU of a closed or closing connection gives
+code 7 for the PDU and then code 1 with CCCID and TTAG 0.
+
+A framing or type error, a CapsuleCmd's code 3 or 8, and a transfer cut inside a PDU take
+effect only when the grant pipeline takes them. Until then, later PDUs of the connection in
+later transfers are checked and written as usual, an R2T can still leave for it, and their
+terminations can leave first. Under load there is no bound on that wait, as for a BUDGET
+write.
 When a transfer ends inside an H2CData PDU whose header passed, the data that arrived may
 already be written. If that PDU completed its grant, the grant's record carries status 1
 (data digest error). Otherwise the close cuts the grant, and its record carries status 2.
@@ -298,7 +316,7 @@ Closing a connection
 A connection is closed in-band, by a configuration write of BUDGET 0 to ``CONN_CTRL``, or by
 a fatal error. Closing an open connection starts its close sequence, and the connection is
 closing until the sequence ends. A BUDGET of 0 written to a connection that is closed or
-closing does nothing. The sequence runs in this order:
+closing starts no close. The sequence runs in this order:
 
 1. Grants stop. The outstanding grant, if any, is cut and no new R2T is sent for the
    connection. An R2T already queued for ``r2t_`` before the close still leaves, ahead of
@@ -330,7 +348,9 @@ While a close runs, the other ports work as usual:
   waits as above.
 - ``sq_``: capsules of the closing connection are forwarded. A write among them gets a TTAG,
   kind 0 and a record of status 2 at once, and does not join the list. So can a write whose
-  capsule comes shortly before an H2CData PDU that closes the connection.
+  capsule comes before an H2CData PDU that closes the connection, with no bound under load on
+  how far before. A write whose capsule comes before a BUDGET write of 0 on the stream is in
+  the list when the close starts.
 - ``r2t_``: terminations of code 7 for the connection's H2CData PDUs, and no R2T.
 - ``cpl_``: the records of steps 2, 3 and 5, in that order for the connection. A status-2
   record of a write that arrives during the close (``sq_`` above) has no fixed place among
@@ -426,9 +446,11 @@ R2T port
    * - ``[15:8]``
      - connection
    * - ``[31:16]``
-     - CCCID (termination: that of the failing H2CData, else 0)
+     - CCCID (termination: that of the failing H2CData, 0 for a transfer that ends inside a
+       PDU and for errors outside H2CData)
    * - ``[47:32]``
-     - TTAG (termination: that of the failing H2CData, else 0)
+     - TTAG (termination: that of the failing H2CData, 0 for a transfer that ends inside a
+       PDU and for errors outside H2CData)
    * - ``[79:48]``
      - R2TO (termination: 0)
    * - ``[111:80]``
@@ -513,7 +535,8 @@ Memory BIST
 
 ``bist_en`` is sampled while ``rst_n`` is low. If it was high in the last cycle of the
 reset, the engine runs March C- on all twelve SRAMs once the reset is released, with every
-handshake held low, then raises ``bist_done`` and shows the result on ``bist_fail``. It then
+handshake held low except the host write master, which finishes the bursts open at the reset
+as after ``rst_n`` alone and keeps ``host_bready`` high, then raises ``bist_done`` and shows the result on ``bist_fail``. It then
 initializes as after a reset and opens its ports. BIST takes at most 3,000 cycles.
 ``bist_done`` and ``bist_fail`` keep their value until the next reset and are low after a
 reset with no BIST.
