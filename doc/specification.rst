@@ -224,74 +224,76 @@ The grant protocol was model-checked in Murphi before the tracker and scheduler 
 R2T rate
 ~~~~~~~~
 
-The goal is one R2T every two cycles. Its worst case is one connection parity (every grant
-from one ring), one PDU a grant, and descriptor posts at full rate, so that each post wakes
-a waiting connection. Two limits meet there:
+The goal is one R2T every two cycles. It is judged on a sustained case whose answers take
+one beat each, so that the stream alone would allow one R2T a cycle: 64 connections with one
+4,000-byte write each and BUDGET 15, one-byte buffers posted at full rate, so that every
+grant is one byte, and each R2T answered at once by one H2CData PDU of one data byte. The posted list stays long, so the lookup that
+completes a grant issues the connection's next grant with no wake-up. Run ``rate_control``
+measures 1,000 R2Ts after the first 500, once on both rings (connections 0 to 63) and once on
+ring 0 (the even connections 0 to 126), and the figure is the worse of the two. At seed 1 it
+is 4.403 cycles per R2T (4.393 on ring 0), and seeds 1 to 10 give 4.375 to 4.415. The
+engine misses its goal by more than a factor of two.
 
-- The ring macros. While the posted list is long, every grant costs its ring four macro
-  accesses (post, head read, slot rewrite, placement read) on two single-port macros, which
-  bounds the rate at exactly 2.0 cycles per R2T and leaves no margin.
-- Stage A of the grant pipeline, which takes one request a cycle. A grant of a connection
-  that waited for a buffer needs its wake-up, then the lookup of its PDU, and, where no later
-  lookup of the connection carries it, a budget return of its own. A waiting request also
-  enters only while the command write buffer and the writes in stages B to W leave room,
-  and that count includes requests that write nothing. Over a longer stretch the receive
-  stream sets the rate before stage A does (below).
+Three limits apply to every grant:
 
-The top-level run ``rate_control`` measures this case over 128 R2Ts, from the first R2T to the
-last, and gives 1.945 cycles per R2T at seed 1, the run that the sign-off judges, and 1.906
-to 1.984 over seeds 1 to 10. The goal thus passes, but its margin comes from where the window
-falls, not from a faster grant path. Since
-the pass queue's room is counted for the close (section Connection close), the stream hold
-also counts the requests that wait in the request skid, and the scheduler keeps one or two
-there while wake-ups wait. At seed 1 the hold stops the stream in 167 of the window's 247
-cycles, and 99 of the 128 lookups, with their records and budget returns, fall after the last
-R2T. Stage A spends the window on the 127 wake-ups. The placement reads follow the lookups,
-and only 28 of them fall inside, so the ring macros, busy in 81% of the window's cycles, do
-not bind there either. Before that change the figure was 2.614,
-with as many wake-ups but 66 lookups and 46 budget returns inside a window of 332 cycles.
-With the old hold term and the new room count, an experiment on a copy of the RTL gave
-2.417. A grant still costs stage A its wake-up, its lookup and, where no later lookup carries
-it, a budget return, and its ring four macro accesses, so the bounds above stand. Over a
-window that also holds the 128 grants' own lookups, placement reads and budget returns, the
-rate can be no better than 2.0, so the engine has no margin over its goal. With 256-byte
-writes the figure is 1.756 (1.827 before).
+- The front end. An H2CData header leaves the aligner only while no earlier header waits for
+  its verdict (*Front end*, Drops and errors), and the verdict comes three cycles after the
+  lookup. With one PDU a grant this allows one R2T every four cycles at best, and it is the
+  limit that binds.
+- Stage A of the grant pipeline, which takes one request a cycle. A grant costs its lookup
+  and a budget return. The connection's next lookup comes several hundred cycles later, so
+  the return is not carried by it but enters as a request of its own once it is 32 to 64
+  cycles old or the table is three-quarters full. This bounds the rate at 2.0.
+- The ring macros. Every grant costs four accesses (post, head read, slot rewrite, placement
+  read) on the two single-port macros, which both rings share. This bounds the rate at 2.0
+  as well, which the protocol part's own rate case reaches (*Protocol part*, Results).
 
-Over a window that holds that work, from the first R2T to the last lookup, placement read or
-budget return of the 128 grants, run ``rate_control`` gives 6.086 cycles per R2T at seed 1
-(779 cycles) and 5.984 to 6.266 over seeds 1 to 10, and 10.844 with 256-byte writes. Release
-1.2 and release 1.3 give the same figures, cycle for cycle. The window ends with the budget
-returns, which wait in the scheduler's return table until they are old or the table fills:
-the last lookup comes 660 cycles after the first R2T, its placement read 7 cycles later, and
-the last return 118 cycles after that lookup. The full window counts its cycles with both
-ends (779 from 3,062 to 3,840 at seed 1) and divides by the 128 R2Ts, where the sign-off's
-figure divides the 247 cycles from the first R2T to the last by their 127 gaps. The probe that measures it reads signals inside the
-engine, so it runs in a build of its own (``make bench-window`` in the ECO's copy), never in
-the sign-off. The goal and its window stay as they are.
+Counted at seed 1 over the 4,403 cycles of the measurement on both rings:
 
-Removing one ring access alone would not reach the goal in the old window and is costly
-here. An experiment that held the whole slot word outside the ring macros gave 2.370 before
-the change. The macros take no write mask, so R2TO and R2TL of the 512 slots would need 36
-bits each in flops, about as many flops again as the block has. Folding the budget return
-into the wake-up and a room check that counts only requests that write gave 1.567 in another
-experiment. Neither was made.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
 
-The sign-off judges the 128-R2T figure. With ``+r2t_rounds=5`` the same run keeps the case
-going, and each even connection sends its next 40-byte write once the record of the one
-before is taken. From the first R2T of the second round to the last, 512 R2Ts, it gives
-7.13 cycles per R2T at seed 1 and 7.10 to 7.13 over seeds 1 to 3 (6.98 to 7.26 before the
-room change). With ``+r2t_bytes=256`` as well it gives 10.73 to 10.74 (10.86 to 10.87
-before). Counted cycle by cycle at seed 1 before the room change, the stream had a beat on
-offer in every cycle of that window but took only 0.65 a cycle, because every grant now brings its
-write's capsule as well as its PDU. The posts kept the posted list long, so the grants came
-from the new writes and none from a wake-up, and stage A stood idle in 63% of the cycles. A
-bench variant that was not kept gave each connection one write of five 40-byte grants, so
-that no capsule falls in the window, and measured 3.81 to 3.83 over seeds 1 to 3 on the RTL
-before the room change. There too
-the stream had a beat on offer in every cycle and took 0.48 a cycle. Note that a PDU of 40
-bytes is 64 bytes of stream with its header (72 with both digests), two beats or more, so with
-one such PDU a grant the stream alone allows at most one R2T every two cycles over a long
-stretch. The goal can therefore only be judged over a burst like the 128-R2T window.
+   * - unit
+     - work
+     - bound
+   * - front end
+     - 1,000 lookups, 824 of them four cycles after the one before and the rest five to
+       ten cycles after it
+     - 4.0
+   * - stage A
+     - 1,001 lookups and 997 budget returns, none carried by a lookup, and idle with the
+       request skid empty in the other 2,405 cycles
+     - 2.0
+   * - ring macros
+     - each busy in 1,997 cycles
+     - 2.0
+
+The stream offered a beat in every cycle, and ``rx_tready`` was low in 3,403 of them. The
+0.4 cycles above four come from ``h2c_hold``, which was high in 418 cycles because the R2T
+queue (187) or the pass queue (305) could not take the requests in flight and one more, and
+so delayed a header that was due.
+
+To reach 2.0 the aligner would have to send a header every two cycles, that is with one
+verdict still outstanding, and undo the lookup of a header that a fatal verdict of its
+transfer drops. In this case every transfer holds one PDU, so taking the header of a new
+transfer while the verdict of the last one is outstanding would be enough. Stage A and the
+ring macros would then both sit at exactly 2.0, so a margin also needs the budget return to
+ride on the grant or the lookup, and one ring access fewer a grant.
+
+With host write responses after 64 cycles the same case gives 6.25 cycles per R2T. The
+twelve-entry queue of grant records in the placement unit (*Placement unit*) is then full in
+5,252 of the 6,254 cycles, the verdict queue backs up behind it, and ``h2c_hold`` stops the
+stream.
+
+The same run also measures a burst of 128 R2Ts and prints it on a ``bench:`` line: the even
+connections 0 to 254 with one 40-byte write each, and 128 posts of 40 bytes. It gives 1.945
+cycles per R2T at seed 1 (1.906 to 1.984 over seeds 1 to 10), but only because the stream
+hold keeps most of its lookups, records and budget returns behind the last R2T. Over a window
+that holds that work it gives 6.086 (``make bench-window`` in the ECO's copy). With
+``+r2t_rounds=5`` each even connection sends its next write once the record of the one before
+is taken, and from the second round on the rate is 7.10 to 7.13 cycles per R2T over seeds 1
+to 3, as every grant then brings its write's capsule as well as its PDU.
 
 Request skid
 ~~~~~~~~~~~~

@@ -76,10 +76,10 @@ define bench_verilate
 	  > $(1)/build.log 2>&1 || (tail -40 $(1)/build.log; exit 1)
 endef
 
-$(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) tb/ntrx_tb_tests.svh
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(wildcard tb/*.svh)
 	$(call bench_verilate,$(BENCH_DIR),$(BENCH_RTL))
 
-$(BENCH_PROBE_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) tb/ntrx_tb_tests.svh
+$(BENCH_PROBE_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(wildcard tb/*.svh)
 	$(call bench_verilate,$(BENCH_PROBE),$(BENCH_RTL),-DNTRX_SKID_PROBE)
 
 # A run passes only on a last line of BENCH PASS, whatever its exit code. The simulator's own

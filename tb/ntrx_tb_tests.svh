@@ -253,12 +253,7 @@
       r2t_window_rate();
       $display("bench: %0d R2Ts in all, %0.3f cycles per R2T", r2t_take_log.size(), spacing);
     end else begin
-      $display("FIGURE cycles_per_r2t %0.3f", spacing);
-
-      // The R2T rate of this case misses its goal of 2.0. The sign-off's goals judge the
-      // figure, and the run fails only on its count, so that the checks that need every run
-      // to pass (gate-level runs, coverage, mutants) still use it.
-      if (spacing > 2.0005) $display("bench: cycles_per_r2t %0.3f over its goal of 2.0", spacing);
+      $display("bench: burst of 128 R2Ts, %0.3f cycles per R2T", spacing);
     end
 
     // write lists behind BUDGET writes
@@ -266,6 +261,9 @@
 
     // close markers behind held write responses
     closes_behind_held_responses();
+
+    // sustained R2T rate, which gives the figure
+    r2t_sustained_rates();
   endtask
 
   // LONG WINDOW OF THE R2T RATE
@@ -2735,6 +2733,7 @@
     recover_and_check(30);
   endtask
 
+  `include "ntrx_tb_r2t_rate.svh"
   task automatic run_test();
     case (test)
       "workload":     test_workload();
