@@ -202,8 +202,9 @@ bytes 2 and 3.
 - A write that finds the free list empty is sent with kind 1 and ``sq_tag`` 0. The stream
   never waits for a TTAG.
 - A write on a closed or closing connection gets a TTAG and kind 0, and is ended at once by
-  a record with status 2 (closed), which frees the TTAG. If it is over 256 KB or finds the
-  free list empty, it is sent with kind 1 as above and gets no record.
+  a record with status 2 (closed). Its TTAG is free again once that record has been taken on
+  ``cpl_``. If it is over 256 KB or finds the free list empty, it is sent with kind 1 as
+  above and gets no record.
 
 A connection has at most one grant outstanding, always for the head of its write list. The
 head is granted once the connection is open, has no grant outstanding, has budget left, and
@@ -327,11 +328,11 @@ closing starts no close. The sequence runs in this order:
    usual, each with its record.
 3. Once every burst of the connection's data that passed its checks before the close has its
    response, the writes of the connection's list are ended in list order, the cut grant's
-   write first. Each gets one record with status 2, last set, bytes 0, and its CCCID and TTAG,
-   and its TTAG is free again. The record of the cut grant's write carries that grant's buffer
-   ID, and the buffer's slot is free again. The buffer may hold part of the grant's data.
-   Every other record of this step carries buffer ID 0. The cut grant's record is status 2
-   even if its data met a digest or host write error.
+   write first. Each gets one record with status 2, last set, bytes 0, and its CCCID and TTAG.
+   Its TTAG is free again once that record has been taken on ``cpl_``. The record of the cut
+   grant's write carries that grant's buffer ID, and the buffer's slot is free again. The
+   buffer may hold part of the grant's data. Every other record of this step carries buffer
+   ID 0. The cut grant's record is status 2 even if its data met a digest or host write error.
 4. The connection's grant state is cleared: no grant, no pending write and no budget in use.
 5. One close record reports the end: status 4, last set, the connection, and zero TTAG,
    buffer ID, bytes and CCCID. It is the last record of the close sequence. The close ends
@@ -420,8 +421,8 @@ them), and one for the end of each close sequence.
    * - ``[19:17]``
      - status: 0 placed, 1 data digest error, 2 closed, 3 host write error, 4 close ended
    * - ``[20]``
-     - last: the command's final record, after which its TTAG is free again (set on every
-       record of status 2 and 4)
+     - last: the command's final record. Its TTAG is free again once that record has been
+       taken on ``cpl_``. Set on every record of status 2 and 4.
    * - ``[29:21]``
      - buffer ID from the descriptor
    * - ``[47:30]``

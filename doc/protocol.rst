@@ -331,9 +331,12 @@ Command table and free lists
 Each command macro holds one free list of its 256 TTAGs, threaded through the link field.
 The first three free TTAGs of each list are in flops. A write takes the first in stage D and
 the third is read back from the macro afterwards, so a write every four cycles never waits
-for the refill. A TTAG is pushed in front of its list when the record of its write's last
-grant is taken. A new write takes its TTAG from the bank opposite its list tail, so the head
-and next entries of a list tend to lie in different macros and are read together.
+for the refill. A write on a closed or closing connection takes its TTAG in the same way. A
+TTAG is pushed in front of its list in the cycle after the final record of its write has been
+taken on ``cpl_``, whether that is the last grant's record, a walk's status-2 record or the
+record of a write on a closed connection. A new write takes its TTAG from the bank opposite
+its list tail, so the head and next entries of a list tend to lie in different macros and are
+read together.
 
 After ``run_init`` both lists are threaded in 256 cycles, one entry of each macro a cycle,
 while the tracker clears the 128 addresses of both grant files. ``init_busy`` is high
@@ -343,12 +346,14 @@ Writes wait in a buffer of eight places shared by both macros, for a cycle in wh
 macro is not read. A write replaces any older one of the same entry, so the buffer drains in
 any order and a read finds at most one match. Lookups may read both macros every cycle, so
 the bound does not count on drains. The load is the buffer plus every write still to come
-from stages B to W (two for a new write, one for any other request). Requests and records
-are taken up to a load of five, a new write up to four, and lookups are held from seven. One
-lookup and one request with a freed TTAG can join past these marks before the hold acts,
-which reaches exactly eight. The buffer count sees a drain one cycle late, so that the macro
-read decision does not reach it. It is then high by at most two for a cycle, which only makes
-the marks stricter.
+from stages B to W (two for a new write, one for any other request), plus one place for each
+queued record. A record keeps that place for the push of its TTAG until the push joins the
+buffer, so the push needs no mark of its own. Requests and records are taken up to a load of
+five, a new write up to four, and lookups are held from seven. One lookup and one request
+with a record can join past these marks before the hold acts, which reaches exactly eight.
+The buffer count sees drains and records leaving one cycle late, so that neither the macro
+read decision nor ``cpl_ready`` reaches it. It is then high by at most three for a cycle,
+which only makes the marks stricter.
 
 Grants
 ------
@@ -420,8 +425,9 @@ is already closed or closing changes nothing (a fatal error still sends its term
    * - 4
      - scheduler
      - the connection's budget returns still in the table are dropped and the cut grant's
-       slot is released. The walk reads each entry, sends its record of status 2 and pushes
-       its TTAG onto its free list, one write a cycle
+       slot is released. The walk reads each entry and sends its record of status 2, one
+       write a cycle. Each TTAG goes back onto its free list once its record has been taken
+       on ``cpl_``
    * - 5
      - tracker, U and W
      - the clear writes an empty grant word, clears the closing bit and sends the close
@@ -499,8 +505,7 @@ comes after the pipeline's reads and before the free list refills. The next addr
 from the link on the macro output in the cycle of the record, so the walk ends one write a
 cycle while its bank is free, the record queue holds at most one record with the clears on
 their way, and the write buffer is below its mark. A record or a buffered write that has to
-wait keeps the entry in flops. The free-list push shares the port of a record's freed TTAG,
-which is idle because grants done wait. The next walk may start while a clear is on its way.
+wait keeps the entry in flops. The next walk may start while a clear is on its way.
 
 A close drops the units of its connection still in the return table. Units carried by a
 lookup or sent as a request enter the pipeline ahead of the clear, and the clear writes the

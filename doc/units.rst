@@ -108,11 +108,11 @@ The placement unit reads a slot through ``slot_rd_*``: a request with ready, and
 When all host writes of a grant have their responses, the placement unit sends one
 ``gdone_*`` event with the grant's connection, TTAG, CCCID, slot, buffer ID, R2TL, status
 (0 placed, 1 data digest, 3 host write error) and ``gdone_cmd_last``. The protocol part
-then sends the record, returns the budget, frees the slot, and frees the TTAG on the
-command's last grant. gdone events of one connection come in grant order. A marker comes back
-the same way with ``gdone_close`` set, its TTAG, CCCID, slot and ``gdone_cmd_last`` as sent,
-and the cut grant's buffer ID. The protocol part then frees the cut grant's slot and walks
-the list.
+then sends the record, returns the budget and frees the slot. On the command's last grant
+it frees the TTAG once the record has been taken on ``cpl_``. gdone events of one connection
+come in grant order. A marker comes back the same way with ``gdone_close`` set, its TTAG,
+CCCID, slot and ``gdone_cmd_last`` as sent, and the cut grant's buffer ID. The protocol part
+then frees the cut grant's slot and walks the list.
 
 SRAM wrappers and clock gates
 -----------------------------

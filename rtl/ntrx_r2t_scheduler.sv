@@ -185,6 +185,9 @@ module ntrx_r2t_scheduler
   logic [1:0][7:0]  refill_addr;
   logic             push;
   logic [8:0]       push_ttag;
+  logic [2:0]       record_count;
+  logic             record_push;
+  logic             record_frees;     // the record on cpl_ is the last of its write
 
   // ================================================================
   // INITIALIZATION
@@ -398,10 +401,12 @@ module ntrx_r2t_scheduler
       leaving = replaced | ({BUFFER_DEPTH{buffer_drain[0]}} & drain_pick[0])
                 | ({BUFFER_DEPTH{buffer_drain[1]}} & drain_pick[1]);
       buffer_valid <= buffer_valid & ~leaving | join_place[0] | join_place[1] | join_place[2];
-      // Drains count a cycle late, which keeps the macro read decision off the count. The
-      // count is high by at most two for a cycle, which only makes the room checks stricter.
+      // A queued record keeps the place of its push until the push joins. Drains and records
+      // leaving count a cycle late, which keeps the macro read decision and cpl_ready off the
+      // count. The count is high by at most three for a cycle, which only makes the room
+      // checks stricter.
       buffer_count <= 4'($countones(buffer_valid & ~replaced)) + 4'(join_kept[0]) + 4'(join_kept[1])
-                      + 4'(join_kept[2]);
+                      + 4'(join_kept[2]) + 4'(record_count) + 4'(record_push);
     end
   end
 
@@ -437,14 +442,26 @@ module ntrx_r2t_scheduler
 
   // ================================================================
   // FREE TTAG LISTS
-  // A TTAG is taken in the grant pipeline's stage D and freed with the last record of its
-  // write. When both meet, the freed TTAG becomes the head and links to the entry after the
-  // taken one.
+  // A TTAG is taken in the grant pipeline's stage D and pushed back in the cycle after the
+  // final record of its write has been taken on cpl_. When both meet, the freed TTAG becomes
+  // the head and links to the entry after the taken one.
   logic [1:0] bank_push;
   logic [7:0] push_addr;
 
-  assign push      = gdone_valid & gdone_ready & gdone_cmd_last & !gdone_close | walk_emit;
-  assign push_ttag = walk_emit ? walk_ttag : gdone_ttag;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push <= 1'b0;
+    end else begin
+      push <= cpl_valid & cpl_ready & record_frees;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cpl_ready) begin
+      push_ttag <= cpl_data[16:8];
+    end
+  end
+
   assign bank_push = {2{push}} & {push_ttag[0], !push_ttag[0]};
   assign push_addr = push_ttag[8:1];
 
@@ -867,11 +884,11 @@ module ntrx_r2t_scheduler
   // queue that can only drain through the skid, even while close markers come round as
   // passes behind a full verdict queue (review case S3; the Murphi model grant_room).
   // Entry writes are bounded without counting on drains, since lookups can read a bank every
-  // cycle. The load is the buffer plus every write still to come from the pipeline.
+  // cycle. The load is the buffer plus every write still to come from the pipeline, and a
+  // place for each queued record, which its push takes once the record has left.
   // Requests and grants done are taken up to a load of five, a new write (two entries) up to
-  // four, and lookups are held from seven. One lookup and one request with a freed TTAG can
+  // four, and lookups are held from seven. One lookup and one request with a record can
   // join past those marks before the hold acts, which reaches exactly the eight places.
-  logic [2:0] record_count;
   logic [2:0] r2t_count;
   logic [4:0] r2t_ahead;
   logic [4:0] pass_ahead;
@@ -952,7 +969,6 @@ module ntrx_r2t_scheduler
   logic        cpl_queued;
   logic        r2t_queued;
   logic [63:0] record_new;
-  logic        record_push;
 
   assign gdone_ready = ports_open & !out_closed_record & !out_close_end
                        & 4'(record_count) + 4'(clears_out) <= 4'(RECORD_DEPTH - 2)
@@ -988,6 +1004,8 @@ module ntrx_r2t_scheduler
 
   assign cpl_valid = cpl_queued & ports_open;
   assign r2t_valid = r2t_queued & ports_open;
+
+  assign record_frees = cpl_data[20] & cpl_data[19:17] != REC_CLOSE_END;
 
   // A grant's slot goes back to its ring with the record, a cut grant's with its marker.
   assign release_valid = gdone_valid & gdone_ready & (!gdone_close | gdone_cmd_last);

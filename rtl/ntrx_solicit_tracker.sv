@@ -827,11 +827,11 @@ module ntrx_solicit_tracker
   end
 
   // The TTAG leaves its free list in the cycle its head is read, so a TTAG freed meanwhile
-  // cannot take its place. A write never follows its own connection closely, so the word read
-  // here is still the word in stage U.
+  // cannot take its place. A write on a closed or closing connection takes one as well, and
+  // its status-2 record frees it.
   always_comb begin
     free_take = 2'b00;
-    free_take[take_bank] = d_valid & d_type == REQ_WRITE & have_ttag & word_d.limit != 4'd0;
+    free_take[take_bank] = d_valid & d_type == REQ_WRITE & have_ttag;
   end
 
   // Entry writes that do not depend on the header check.

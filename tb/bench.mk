@@ -25,7 +25,7 @@ BENCH_PROBE_BIN := $(BENCH_PROBE)/obj/Vntrx_tb
 # The sign-off takes the first twelve, as listed in the design description. The extra runs
 # go beyond its limit of twelve runs and are checked by make bench-extra.
 BENCH_SIGNOFF := workload rate_data rate_control latency errors cut_data resets backpressure small_split config bist bist_fault
-BENCH_EXTRA   := close_stall budget_wait budget_wait_r2t budget_faulty
+BENCH_EXTRA   := close_stall budget_wait budget_wait_r2t budget_faulty ttag_record_held
 BENCH_RUNS    := $(BENCH_SIGNOFF) $(BENCH_EXTRA)
 BENCH_ARGS_workload     := +test=workload
 BENCH_ARGS_rate_data    := +test=rate_data
@@ -56,6 +56,9 @@ BENCH_BIN_budget_wait_r2t  := $(BENCH_PROBE_BIN)
 # failing lookups).
 BENCH_ARGS_budget_faulty := +test=budget_wait +closes=96 +close_latency=60 +budget_pairs=8 +faulty_headers=2
 BENCH_BIN_budget_faulty  := $(BENCH_PROBE_BIN)
+# Writes on connection 4 while cpl_ready holds the final record of a granted write, a close
+# walk's record or the record of a write on the closed connection 2.
+BENCH_ARGS_ttag_record_held := +test=ttag_record_held +seed=5 +rounds=8
 
 .PHONY: bench bench-build bench-one bench-files bench-clean bench-bad-inputs
 

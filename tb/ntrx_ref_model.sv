@@ -979,10 +979,11 @@ package ntrx_ref_pkg;
         fail($sformatf("%s: TTAG %0d out of range", where, ttag));
         return;
       end
+      // The owner keeps the TTAG until its final record has been taken on cpl_.
       if (ttag_owner.exists(ttag)) begin
         ntrx_command other;
         other = ttag_owner[ttag];
-        if (other != cmd && !other.freed && other.epoch == epoch && !other.may_be_free()) begin
+        if (other != cmd && !other.freed && other.epoch == epoch) begin
           fail($sformatf("%s: TTAG %0d given to conn %0d CCCID %0d while conn %0d CCCID %0d holds it", where, ttag,
                          cmd.conn, cmd.cccid, other.conn, other.cccid));
         end

@@ -2734,6 +2734,7 @@
   endtask
 
   `include "ntrx_tb_r2t_rate.svh"
+  `include "ntrx_tb_ttag.svh"
   task automatic run_test();
     case (test)
       "workload":     test_workload();
@@ -2750,6 +2751,7 @@
       "budget_wait":  test_budget_wait();
       "bist":         test_bist(0);
       "bist_fault":   test_bist(1);
+      "ttag_record_held": test_ttag_record_held();
       default: fail($sformatf("unknown test %s", test));
     endcase
   endtask
