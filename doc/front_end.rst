@@ -138,9 +138,21 @@ transfer at once. One for the current PDU lets its own data finish, then drops. 
 ignores items of a transfer after its first fatal error, so one transfer gives at most one
 error.
 
+An H2CData header that fails in itself (``h2c_err`` 8, 3 or 6) is fatal to its transfer only
+if no earlier check decides the error, and the closed check that comes first is known only to
+the tracker. The parser therefore holds that header's verdict until the tracker answers on
+``h2c_fault_valid``, two cycles after the event, and sends it as fatal only with
+``h2c_fault_drop``. Last items and error items behind the header wait meanwhile.
+
 The framing verdict of an H2CData header that left in the same pass as its fields is known
-one cycle later. It reaches the parser on ``hdr_fault`` beside the header, and the event is
-suppressed. The lookup of such a header has no event behind it.
+one cycle later. It reaches the parser on ``hdr_fault`` beside the header, and the event goes
+out with ``h2c_err`` 1, zero CCCID and TTAG and no data. When the framing of an H2CData header
+fails before its last header beat has left (a header that ends in a later beat, a short PDU
+or one in the last beat), the aligner sends the error item with a lookup, once a lookup is
+allowed, and marks it with ``hdr_fault``. The parser turns that item into the same event. The
+termination of a framing fault thus takes the lookup's path through the tracker, and the
+aligner's error item that follows a header with ``hdr_fault`` is dropped with the rest of the
+transfer.
 
 When the transfer ends inside a PDU the aligner sends a framing error. A complete H2CData
 header goes out ahead of it with its lookup, also when it ends in the last beat, so that its
@@ -173,11 +185,12 @@ out of the 256-bit XOR tree.
 Parser
 ------
 
-The parser takes one header item per cycle. H2CData items are always taken, so the event
-timing is fixed. Configuration items wait until earlier writes are done. The first item of a
-capsule or control PDU waits for those writes and while a fatal error waits on ``perr_``.
-The item that claims the capsule register waits until the register is free, and the last
-item of an entry waits while a fatal error is on ``perr_``.
+The parser takes one header item per cycle. H2CData items, and error items marked with
+``hdr_fault``, are always taken, so the event timing is fixed. Configuration items wait until
+earlier writes are done. The first item of a capsule or control PDU waits for those writes
+and while a fatal error waits on ``perr_``. The item that claims the capsule register waits
+until the register is free, and the last item of an entry waits while a fatal error is on
+``perr_``, and while an H2CData header is in its check or waits for the tracker's answer.
 
 .. list-table::
    :header-rows: 1
@@ -186,13 +199,14 @@ item of an entry waits while a fatal error is on ``perr_``.
    * - output
      - rule
    * - ``h2c_err``
-     - 8 when HDGSTF or DDGSTF differs from the connection's enables, else 3 when HDGSTF is
-       set and the header digest fails, else 6 when DATAL is zero or differs from PLEN
-       minus PDO minus 4 for DDGSTF, else 0
+     - 1 when the header fails framing, else 8 when HDGSTF or DDGSTF differs from the
+       connection's enables, else 3 when HDGSTF is set and the header digest fails, else 6
+       when DATAL is zero or differs from PLEN minus PDO minus 4 for DDGSTF, else 0
    * - ``h2c_has_data``
-     - PLEN is larger than PDO plus 4 for DDGSTF
+     - PLEN is larger than PDO plus 4 for DDGSTF, and the header passes framing
    * - ``perr_code``
-     - 1 framing and cuts, 2 PDU type (both found by the aligner), 8 and 3 for a capsule
+     - 1 framing of other PDUs and cuts, 2 PDU type (both found by the aligner), 8 and 3 for
+       a capsule
    * - ``cap_data``
      - capsule bytes 8 to 71, or control PDU bytes 0 to 63 with zero past PLEN
 

@@ -298,9 +298,10 @@ Codes 1 and 2 come before the checks of the H2CData table, also on a closed conn
 CapsuleCmd's code 8 comes before its code 3. The digest flags of ICReq and H2CTermReq are
 ignored.
 
-An H2CData PDU on a closed or closing connection is dropped with a termination of code 7
-each time. A transfer that ends inside an H2CData PDU of a closed or closing connection gives
-code 7 for the PDU and then code 1 with CCCID and TTAG 0.
+An H2CData PDU on a closed or closing connection that passes codes 1 and 2 is dropped with a
+termination of code 7 each time, whatever else is wrong with it, and the transfer goes on. A
+transfer that ends inside an H2CData PDU of a closed or closing connection gives code 7 for
+the PDU and then code 1 with CCCID and TTAG 0.
 
 A framing or type error, a CapsuleCmd's code 3 or 8, and a transfer cut inside a PDU take
 effect only when the grant pipeline takes them. Until then, later PDUs of the connection in

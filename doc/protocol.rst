@@ -155,11 +155,14 @@ forward.
    * - X
      - the word written in W, kept for the read issued in W's cycle
 
-Checks run in the order of *Melk-NTRX interface*: closed (7), digest flags (8) and header
-digest (3) from ``h2c_err``, TTAG (4), DATAO (5), then DATAL (6) for the length against the
-grant, where ``h2c_err`` reports the front end's own DATAL check first. A failed check other
-than 7 closes the connection (see Connection close) and, like every failure, sends one
-termination descriptor and a drop verdict.
+Checks run in the order of *Melk-NTRX interface*: framing (1) from ``h2c_err``, closed (7),
+digest flags (8) and header digest (3) from ``h2c_err``, TTAG (4), DATAO (5), then DATAL (6)
+for the length against the grant, where ``h2c_err`` reports the front end's own DATAL check
+first. A failed check on an open connection closes it (see Connection close) and, like every
+failure, sends one termination descriptor and a drop verdict. For a header whose ``h2c_err``
+is 8, 3 or 6, W also tells the front end whether that fault decided the error
+(``h2c_fault_valid``, ``h2c_fault_drop``), since only then is the rest of the transfer
+dropped.
 
 Seven cycles
 ~~~~~~~~~~~~
@@ -198,9 +201,12 @@ second write queued:
      - ``r2t_valid`` high
 
 So ``r2t_valid`` rises six cycles after the start of the lookup cycle, at the seventh edge
-after the accepting edge. No register is spare. The 218 ps register file read is registered
-in B before any compare, and only the command macro address is taken from the read data
-through the bypass multiplexer.
+after the accepting edge. A termination leaves by the same stages. When the framing of an
+H2CData header fails before its last header beat has left the aligner, the lookup goes with
+the aligner's error item instead, at most one cycle later than the header's own lookup would
+have gone, so that termination also comes within seven edges. No register is spare. The
+218 ps register file read is registered in B before any compare, and only the command macro
+address is taken from the read data through the bypass multiplexer.
 
 Bypass
 ~~~~~~
@@ -639,13 +645,12 @@ simulation variable and adds no logic. Without it, the top-level run ``resets`` 
 first edge on a ring check. With it, no check of this part fires in that run with thirteen
 seeds of the random start.
 
-A lookup can come without a header event when its header fails framing as it leaves the
-aligner (*Unit interfaces*). The tracker turns such a lookup into a void request as it leaves D, which
-applies the budget it carried and sends no verdict. An earlier check asserted that every
-lookup in D has its event, and it fired on a framing error behind an open grant (top-level
-run ``errors``, seed 3). The check was wrong, and it now asserts the other direction: every
-header event meets a lookup of its connection in D. The fatal error that follows is ordered
-like a BUDGET write, so that a lookup made after it finds the connection closed.
+A lookup can come without a header event when its header belongs to a transfer that has
+already failed (*Unit interfaces*). The tracker turns such a lookup into a void request as it
+leaves D, which applies the budget it carried and sends no verdict. The check therefore
+asserts only that every header event meets a lookup of its connection in D. A fatal error
+on ``perr_`` is ordered like a BUDGET write, so that a lookup made after it finds the
+connection closed.
 
 Results
 -------

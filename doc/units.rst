@@ -42,21 +42,27 @@ Front end to protocol
      - rule
    * - ``h2c_lookup_valid``, ``h2c_lookup_conn``
      - high in the cycle in which the aligner takes (from the skid register) the beat that
-       holds the last header byte of an H2CData PDU, HDGST included. The tracker starts the
+       holds the last header byte of an H2CData PDU, HDGST included, or sends the error item
+       of an H2CData header whose framing failed before that beat. The tracker starts the
        grant word's read from it.
    * - ``h2c_valid`` and its fields
      - the parsed header, valid exactly three cycles after its lookup. ``h2c_err`` is 0 or
-       the first failing front-end check (digest flags 8, header digest 3, DATAL 6 for a
-       DATAL that disagrees with PLEN or is zero). ``h2c_has_data`` is set when the data
-       channel will carry at least one beat of this PDU. No backpressure. A lookup can have
-       no event behind it, when the header fails a framing check in the cycle it leaves the
-       aligner, and the tracker then treats the lookup as void.
+       the first failing front-end check (framing 1, digest flags 8, header digest 3, DATAL 6
+       for a DATAL that disagrees with PLEN or is zero). ``h2c_has_data`` is set when the data
+       channel will carry at least one beat of this PDU. No backpressure. A lookup has no
+       event behind it when its header belongs to a transfer that has already failed, and
+       the tracker then treats the lookup as void.
+   * - ``h2c_fault_valid``, ``h2c_fault_drop``
+     - from the tracker, two cycles after an event whose ``h2c_err`` is 8, 3 or 6: the
+       header has been checked, and its own fault decided the error (else a closed
+       connection or a check against the grant did). The front end holds the header's
+       verdict until then.
    * - ``h2c_hold``
      - from the tracker: while high, the front end takes no new beat from its skid. It is
        raised early enough that every lookup already made can finish.
    * - ``perr_*``
-     - fatal errors not tied to an H2CData header (framing, PDU type, capsule header
-       digest and digest flags), with connection and code.
+     - fatal errors not tied to an H2CData header (framing of other PDUs, transfer cuts, PDU
+       type, capsule header digest and digest flags), with connection and code.
    * - ``cap_*``
      - one 512-bit entry for each capsule (kind 0: bytes 8 to 71) or control PDU (kind 1:
        bytes 0 to 63, zero past PLEN), after its header digest has passed.

@@ -127,6 +127,8 @@ module ntrx #(
   logic        h2c_last_pdu;
   logic        h2c_has_data;
   logic [3:0]  h2c_err;
+  logic        h2c_fault_valid;
+  logic        h2c_fault_drop;
   logic        perr_valid;
   logic        perr_ready;
   logic [7:0]  perr_conn;
@@ -211,6 +213,8 @@ module ntrx #(
     .h2c_last_pdu     (h2c_last_pdu),
     .h2c_has_data     (h2c_has_data),
     .h2c_err          (h2c_err),
+    .h2c_fault_valid  (h2c_fault_valid),
+    .h2c_fault_drop   (h2c_fault_drop),
     .perr_valid       (perr_valid),
     .perr_ready       (perr_ready),
     .perr_conn        (perr_conn),
@@ -257,6 +261,8 @@ module ntrx #(
     .h2c_last_pdu       (h2c_last_pdu),
     .h2c_has_data       (h2c_has_data),
     .h2c_err            (h2c_err),
+    .h2c_fault_valid    (h2c_fault_valid),
+    .h2c_fault_drop     (h2c_fault_drop),
     .perr_valid         (perr_valid),
     .perr_ready         (perr_ready),
     .perr_conn          (perr_conn),

@@ -27,6 +27,8 @@ module ntrx_front (
   output logic         h2c_last_pdu,
   output logic         h2c_has_data,
   output logic [3:0]   h2c_err,
+  input  logic         h2c_fault_valid,
+  input  logic         h2c_fault_drop,
 
   // FATAL ERRORS
   output logic         perr_valid,
@@ -256,6 +258,8 @@ module ntrx_front (
     .h2c_last_pdu        (h2c_last_pdu),
     .h2c_has_data        (h2c_has_data),
     .h2c_err             (h2c_err),
+    .h2c_fault_valid     (h2c_fault_valid),
+    .h2c_fault_drop      (h2c_fault_drop),
     .perr_valid          (perr_valid),
     .perr_ready          (perr_ready),
     .perr_conn           (perr_conn),

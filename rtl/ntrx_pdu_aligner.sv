@@ -34,7 +34,7 @@ module ntrx_pdu_aligner (
   output logic [7:0]   hdr_conn,
   output logic         hdr_load,      // the header register loads at this edge
   output logic [1:0]   hdr_transfer,
-  output logic         hdr_fault,     // the H2CData header sent last cycle fails framing
+  output logic         hdr_fault,     // the H2CData item sent last cycle fails framing
 
   // PARSER STATUS
   input  logic         verdict_valid,
@@ -605,9 +605,14 @@ module ntrx_pdu_aligner (
 
   assign in_take = take;
 
-  // Lookup goes out with the header beat that ends an H2CData header.
-  assign lookup_valid = send_new_header || (send_header && header_is_last && pdu_kind == KIND_H2C);
-  assign lookup_conn  = in_conn;
+  // Lookup goes out with the header beat that ends an H2CData header, or with the error item of
+  // one that fails framing before that beat.
+  logic send_fault;
+  logic fault_lookup;
+
+  assign lookup_valid = send_new_header || (send_header && header_is_last && pdu_kind == KIND_H2C)
+                     || (send_fault && fault_lookup);
+  assign lookup_conn  = (pdu_fault != ERR_NONE) ? pdu_conn : in_conn;
 
   // HEADER FUNNEL
   logic [4:0]   header_shift;
@@ -644,9 +649,10 @@ module ntrx_pdu_aligner (
   );
 
   // ERROR ITEM FOR A FAULTY PDU
-  logic send_fault;
-
-  assign send_fault = (pdu_fault != ERR_NONE) && hdr_free;
+  // An H2CData header whose framing fails before its header beat went out sends its error item
+  // with a lookup, so that the termination takes the lookup's path through the tracker.
+  assign fault_lookup = (pdu_fault == ERR_FRAMING) && (pdu_kind == KIND_H2C) && !header_done;
+  assign send_fault   = (pdu_fault != ERR_NONE) && hdr_free && (!fault_lookup || lookup_allowed && !lookup_hold);
 
   // HEADER CHANNEL REGISTER
   logic header_load;
@@ -676,7 +682,7 @@ module ntrx_pdu_aligner (
       end else if (hdr_ready) begin
         hdr_valid <= 1'b0;
       end
-      hdr_fault <= send_new_header && (new_fault != ERR_NONE);
+      hdr_fault <= send_new_header && (new_fault != ERR_NONE) || send_fault && fault_lookup;
     end
   end
 

@@ -50,6 +50,8 @@ module ntrx_pdu_parser (
   output logic         h2c_last_pdu,
   output logic         h2c_has_data,
   output logic [3:0]   h2c_err,
+  input  logic         h2c_fault_valid,
+  input  logic         h2c_fault_drop,
 
   // FATAL ERRORS
   output logic         perr_valid,
@@ -107,9 +109,11 @@ module ntrx_pdu_parser (
   logic a_busy;             // capsule register holds or builds an entry
   logic [1:0] a_transfer;
   logic p2_valid;
+  logic check_open;         // an H2CData header is checked or waits for the tracker
   logic is_pdu;
   logic is_h2c;
   logic is_capsule;
+  logic fault_item;         // error item of an H2CData header that fails framing, with its lookup
   logic consume;
   logic [1:0] beat_index;
   logic a_free;
@@ -118,22 +122,25 @@ module ntrx_pdu_parser (
   assign is_pdu     = !hdr_config && !hdr_error;
   assign is_h2c     = is_pdu && (hdr_kind == KIND_H2C);
   assign is_capsule = hdr_kind == KIND_CAP;
+  assign fault_item = hdr_error && hdr_fault;
   assign a_free     = !a_busy || (cap_valid && cap_ready);
   assign a_claim    = is_capsule ? (!hdr_first && beat_index == 2'd1) : hdr_first;
 
   // The last item of an entry waits while an error is on offer. A capsule can start while the
-  // one ahead is checked, and its own error would otherwise overwrite that one's.
+  // one ahead is checked, and its own error would otherwise overwrite that one's. Last items and
+  // errors also wait while an H2CData header is checked, so that nothing behind a header that
+  // fails in itself is taken before its verdict. A fault item is taken at once, like a header.
   always_comb begin
     if (hdr_config) begin
       hdr_ready = !config_busy;
     end else if (hdr_error) begin
-      hdr_ready = !p2_valid && !perr_valid;
+      hdr_ready = hdr_fault || !p2_valid && !perr_valid && !check_open;
     end else if (is_h2c || item_dropped) begin
       hdr_ready = 1'b1;
     end else if (hdr_first) begin
       hdr_ready = !config_busy && !perr_valid && (is_capsule || a_free);
     end else begin
-      hdr_ready = (!a_claim || a_free) && !(hdr_last && perr_valid);
+      hdr_ready = (!a_claim || a_free) && !(hdr_last && (perr_valid || check_open));
     end
   end
 
@@ -184,44 +191,52 @@ module ntrx_pdu_parser (
 
   // H2CDATA FIELDS
   // The event fields stay in these registers until the next H2CData header, which cannot
-  // arrive before the event has gone out.
+  // arrive before the event has gone out. A header that fails framing sends zero CCCID and
+  // TTAG, and no data follows it.
   logic [31:0] p2_data_length;
 
   always_ff @(posedge clk) begin
-    if (consume && is_h2c) begin
+    if (consume && (is_h2c || fault_item)) begin
       h2c_conn       <= hdr_conn;
-      h2c_cccid      <= hdr_data[79:64];
-      h2c_ttag       <= hdr_data[95:80];
+      h2c_cccid      <= hdr_fault ? 16'd0 : hdr_data[79:64];
+      h2c_ttag       <= hdr_fault ? 16'd0 : hdr_data[95:80];
       h2c_datao      <= hdr_data[127:96];
       h2c_datal      <= hdr_data[159:128];
       h2c_last_pdu   <= hdr_data[10];
-      h2c_has_data   <= (field_plen > 32'(data_room));
+      h2c_has_data   <= (field_plen > 32'(data_room)) && !hdr_fault;
       p2_data_length <= data_length;
     end
   end
 
   // CHECK STAGE
+  logic       check_load;
   logic       p2_kind_h2c;
   logic       p2_kind_cap;
   logic       p2_suppress;
+  logic       p2_framing;
+  logic       p2_verdict;       // the aligner counts this item's verdict
   logic       p2_flag_error;
   logic       p2_digest;
   logic [7:0] p2_conn;
   logic [1:0] p2_transfer;
 
+  assign check_load = consume && (is_pdu && hdr_last || fault_item);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       p2_valid <= 1'b0;
     end else begin
-      p2_valid <= consume && is_pdu && hdr_last;
+      p2_valid <= check_load;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (consume && is_pdu && hdr_last) begin
+    if (check_load) begin
       p2_kind_h2c   <= (hdr_kind == KIND_H2C);
       p2_kind_cap   <= (hdr_kind == KIND_CAP);
-      p2_suppress   <= item_dropped || (hdr_kind == KIND_H2C && hdr_fault);
+      p2_suppress   <= item_dropped;
+      p2_framing    <= hdr_fault;
+      p2_verdict    <= !hdr_error;
       p2_flag_error <= hdr_first ? flag_mismatch : pdu_flag_error;
       p2_digest     <= hdr_first ? (flags_hdgst && hdr_kind == KIND_H2C) : pdu_digest;
       p2_conn       <= hdr_conn;
@@ -235,6 +250,8 @@ module ntrx_pdu_parser (
   logic [3:0] h2c_error;
   logic       capsule_error;
   logic       p2_fatal;
+  logic       p2_defer;
+  logic       fault_wait;
 
   assign p2_dropped    = p2_suppress || (failed_valid && failed_transfer == p2_transfer);
   assign digest_bad    = p2_digest && !(crc_check_valid && crc_check_good);
@@ -242,7 +259,9 @@ module ntrx_pdu_parser (
   assign capsule_error = p2_flag_error || digest_bad;
 
   always_comb begin
-    if (p2_flag_error) begin
+    if (p2_framing) begin
+      h2c_error = ERR_FRAMING;
+    end else if (p2_flag_error) begin
       h2c_error = ERR_DIGEST;
     end else if (digest_bad) begin
       h2c_error = ERR_HDGST;
@@ -263,6 +282,11 @@ module ntrx_pdu_parser (
     end
   end
 
+  // Only the tracker knows whether a closed connection comes first, so a header that fails in
+  // itself waits for the tracker's answer before its verdict. A framing fault is fatal anyway.
+  assign p2_defer   = p2_kind_h2c && !p2_framing && !p2_dropped && (h2c_error != ERR_NONE);
+  assign check_open = fault_wait || (p2_valid && p2_kind_h2c);
+
   // H2CDATA EVENT
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -279,17 +303,24 @@ module ntrx_pdu_parser (
   end
 
   // VERDICTS
+  // While the answer is awaited the check stage keeps its transfer, as nothing else is taken.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       verdict_valid <= 1'b0;
+      fault_wait    <= 1'b0;
     end else begin
-      verdict_valid <= p2_valid;
+      verdict_valid <= p2_valid && p2_verdict && !p2_defer || fault_wait && h2c_fault_valid;
+      if (p2_valid && p2_defer) begin
+        fault_wait <= 1'b1;
+      end else if (h2c_fault_valid) begin
+        fault_wait <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (p2_valid) begin
-      verdict_fatal    <= p2_fatal && !p2_dropped;
+    if (p2_valid || fault_wait) begin
+      verdict_fatal    <= fault_wait ? h2c_fault_drop : p2_fatal && !p2_dropped;
       verdict_transfer <= p2_transfer;
     end
   end
@@ -425,14 +456,14 @@ module ntrx_pdu_parser (
       if (consume && hdr_transfer != failed_transfer) begin
         failed_valid <= 1'b0;
       end
-      if (consume && hdr_error && !item_dropped) begin
+      if (consume && hdr_error && !hdr_fault && !item_dropped) begin
         perr_valid      <= 1'b1;
         perr_conn       <= hdr_conn;
         perr_code       <= hdr_code;
         failed_valid    <= 1'b1;
         failed_transfer <= hdr_transfer;
       end
-      if (p2_valid && p2_fatal && !p2_dropped) begin
+      if (p2_valid && p2_fatal && !p2_dropped && !p2_defer || fault_wait && h2c_fault_valid && h2c_fault_drop) begin
         failed_valid    <= 1'b1;
         failed_transfer <= p2_transfer;
       end

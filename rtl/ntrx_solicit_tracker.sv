@@ -22,6 +22,8 @@ module ntrx_solicit_tracker
   input  logic [31:0]       h2c_datal,
   input  logic              h2c_has_data,
   input  logic [3:0]        h2c_err,
+  output logic              h2c_fault_valid,   // a header that failed in itself was checked
+  output logic              h2c_fault_drop,    // and its own fault decided the error
 
   // FATAL ERRORS AND BUDGET WRITES
   input  logic              perr_valid,
@@ -899,7 +901,9 @@ module ntrx_solicit_tracker
 
   always_comb begin
     code_u = ERR_NONE;
-    if (word_u.limit == 4'd0) begin
+    if (u_h2c_err == ERR_FRAMING) begin
+      code_u = ERR_FRAMING;
+    end else if (word_u.limit == 4'd0) begin
       code_u = ERR_CLOSED;
     end else if (u_h2c_err == ERR_DIGEST || u_h2c_err == ERR_HDGST) begin
       code_u = u_h2c_err;
@@ -936,7 +940,7 @@ module ntrx_solicit_tracker
         REQ_H2C: begin
           if (!pass_u) begin
             term_u = 1'b1;
-            if (code_u != ERR_CLOSED) begin
+            if (word_u.limit != 4'd0) begin
               post_word.limit = 4'd0;
               post_moved      = 1'b1;
               pass_kind_u     = PASS_MARK;
@@ -1279,6 +1283,8 @@ module ntrx_solicit_tracker
     out_pass          <= u_valid ? pass_kind_u : PASS_NONE;
     out_pass_arg      <= pass_arg_u;
     out_wait          <= grant_try & grant_no_buffer;
+    h2c_fault_valid   <= u_valid & u_type == REQ_H2C & u_h2c_err != ERR_NONE & u_h2c_err != ERR_FRAMING;
+    h2c_fault_drop    <= code_u == u_h2c_err;
     if (u_type == REQ_FATAL) begin
       out_cccid <= 16'd0;
       out_ttag  <= 16'd0;

@@ -25,7 +25,7 @@ BENCH_PROBE_BIN := $(BENCH_PROBE)/obj/Vntrx_tb
 # The sign-off takes the first twelve, as listed in the design description. The extra runs
 # go beyond its limit of twelve runs and are checked by make bench-extra.
 BENCH_SIGNOFF := workload rate_data rate_control latency errors cut_data resets backpressure small_split config bist bist_fault
-BENCH_EXTRA   := close_stall budget_wait budget_wait_r2t budget_faulty ttag_record_held
+BENCH_EXTRA   := close_stall budget_wait budget_wait_r2t budget_faulty ttag_record_held closed_pdu_fault framing_latency
 BENCH_RUNS    := $(BENCH_SIGNOFF) $(BENCH_EXTRA)
 BENCH_ARGS_workload     := +test=workload
 BENCH_ARGS_rate_data    := +test=rate_data
@@ -59,6 +59,11 @@ BENCH_BIN_budget_faulty  := $(BENCH_PROBE_BIN)
 # Writes on connection 4 while cpl_ready holds the final record of a granted write, a close
 # walk's record or the record of a write on the closed connection 2.
 BENCH_ARGS_ttag_record_held := +test=ttag_record_held +seed=5 +rounds=8
+# H2CData PDUs that fail in themselves on closed, closing and open connections, each followed
+# in its transfer by more PDUs.
+BENCH_ARGS_closed_pdu_fault := +test=closed_pdu_fault
+# Terminations of faulty H2CData headers timed like R2Ts, framing faults at every start lane.
+BENCH_ARGS_framing_latency  := +test=framing_latency
 
 .PHONY: bench bench-build bench-one bench-files bench-clean bench-bad-inputs
 
@@ -128,7 +133,7 @@ bench-clean:
 BENCH_WINDOW     := $(BENCH_DIR)/window
 BENCH_WINDOW_BIN := $(BENCH_WINDOW)/obj/Vntrx_tb
 
-$(BENCH_WINDOW_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) tb/ntrx_tb_tests.svh tb/ntrx_r2t_window.svh
+$(BENCH_WINDOW_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(wildcard tb/ntrx_tb_*.svh) tb/ntrx_r2t_window.svh
 	$(call bench_verilate,$(BENCH_WINDOW),$(BENCH_RTL),-DNTRX_R2T_WINDOW)
 
 .PHONY: bench-window
@@ -179,7 +184,7 @@ $(BENCH_HOLD)/ntrx_solicit_tracker.sv: rtl/ntrx_solicit_tracker.sv
 	  mv $@.new $@; \
 	done
 
-$(BENCH_HOLD_BIN): $(BENCH_HOLD_RTL) $(BENCH_MODELS) $(BENCH_FILES) tb/ntrx_tb_tests.svh
+$(BENCH_HOLD_BIN): $(BENCH_HOLD_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(wildcard tb/ntrx_tb_*.svh)
 	$(call bench_verilate,$(BENCH_HOLD),$(BENCH_HOLD_RTL))
 
 bench-bad-inputs: $(BENCH_BIN) $(BENCH_HOLD_BIN)

@@ -507,7 +507,7 @@
 
   task automatic test_latency();
     int worst;
-    max_cycles = 30000;
+    max_cycles = 90000;
     power_on();
     b_latency_min = 64;
     b_latency_max = 64;
@@ -530,6 +530,9 @@
     for (int gap = 0; gap < 4; gap++) capsule_ahead(21 + gap, gap, 0);
     latency_on = 0;
     for (int gap = 0; gap < 16; gap++) appends_behind_completion(30 + gap, gap);
+    latency_on = 1;
+    fault_latency();
+    latency_on = 0;
     worst = 0;
     foreach (latency_log[i]) begin
       if (latency_log[i] > worst) worst = latency_log[i];
@@ -2735,6 +2738,7 @@
 
   `include "ntrx_tb_r2t_rate.svh"
   `include "ntrx_tb_ttag.svh"
+  `include "ntrx_tb_pdu_faults.svh"
   task automatic run_test();
     case (test)
       "workload":     test_workload();
@@ -2752,6 +2756,8 @@
       "bist":         test_bist(0);
       "bist_fault":   test_bist(1);
       "ttag_record_held": test_ttag_record_held();
+      "closed_pdu_fault": test_closed_pdu_fault();
+      "framing_latency":  test_framing_latency();
       default: fail($sformatf("unknown test %s", test));
     endcase
   endtask

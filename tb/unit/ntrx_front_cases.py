@@ -121,6 +121,9 @@ class Model:
             else:
                 bad = hlen != 24 or plen < 24
                 hext = min(plen, 64)
+            if bad and pdu_type == H2C:
+                self.events.append(("H", conn, 0, 0, 0, 0, 0, 0, ERR_FRAMING))
+                return
             if bad:
                 self.events.append(("P", conn, ERR_FRAMING))
                 return

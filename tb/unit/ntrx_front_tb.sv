@@ -30,6 +30,8 @@ module ntrx_front_tb;
   logic         h2c_last_pdu;
   logic         h2c_has_data;
   logic [3:0]   h2c_err;
+  logic         h2c_fault_valid;
+  logic         h2c_fault_drop;
   logic         perr_valid;
   logic         perr_ready;
   logic [7:0]   perr_conn;
@@ -77,6 +79,8 @@ module ntrx_front_tb;
     .h2c_last_pdu     (h2c_last_pdu),
     .h2c_has_data     (h2c_has_data),
     .h2c_err          (h2c_err),
+    .h2c_fault_valid  (h2c_fault_valid),
+    .h2c_fault_drop   (h2c_fault_drop),
     .perr_valid       (perr_valid),
     .perr_ready       (perr_ready),
     .perr_conn        (perr_conn),
@@ -103,6 +107,22 @@ module ntrx_front_tb;
 
   bit trace = 1'b0;
   int trace_from = -1;
+
+  // TRACKER ANSWER
+  // A header that fails in itself is answered two cycles after its event. Every connection is
+  // open here, so the header's own fault always decides.
+  logic [1:0] fault_delay;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      fault_delay <= 2'b00;
+    end else begin
+      fault_delay <= {fault_delay[0], h2c_valid && (h2c_err == 4'd8 || h2c_err == 4'd3 || h2c_err == 4'd6)};
+    end
+  end
+
+  assign h2c_fault_valid = fault_delay[1];
+  assign h2c_fault_drop  = 1'b1;
 
   // EXPECTED RESULTS
   typedef struct {
@@ -388,10 +408,11 @@ module ntrx_front_tb;
         if (headers.size() == 0) begin
           fail("unexpected header event");
         end else begin
+          // A header that fails framing carries no offset, length or LAST_PDU worth checking.
           if (h2c_conn !== headers[0].conn || h2c_cccid !== headers[0].cccid || h2c_ttag !== headers[0].ttag
-              || h2c_datao !== headers[0].datao || h2c_datal !== headers[0].datal
-              || h2c_last_pdu !== headers[0].last_pdu || h2c_has_data !== headers[0].has_data
-              || h2c_err !== headers[0].err) begin
+              || headers[0].err != 4'd1 && (h2c_datao !== headers[0].datao || h2c_datal !== headers[0].datal
+                                            || h2c_last_pdu !== headers[0].last_pdu)
+              || h2c_has_data !== headers[0].has_data || h2c_err !== headers[0].err) begin
             fail($sformatf("header event conn %0d cccid %h ttag %h datao %0d datal %0d last %0b data %0b err %0d, expected conn %0d cccid %h ttag %h datao %0d datal %0d last %0b data %0b err %0d",
                            h2c_conn, h2c_cccid, h2c_ttag, h2c_datao, h2c_datal, h2c_last_pdu, h2c_has_data, h2c_err,
                            headers[0].conn, headers[0].cccid, headers[0].ttag, headers[0].datao, headers[0].datal,

@@ -38,6 +38,8 @@ module ntrx_protocol_tb;
   logic              h2c_last_pdu = 1'b0;
   logic              h2c_has_data = 1'b0;
   logic [3:0]        h2c_err = '0;
+  logic              h2c_fault_valid;
+  logic              h2c_fault_drop;
   logic              perr_valid = 1'b0;
   logic              perr_ready;
   logic [7:0]        perr_conn = '0;
