@@ -191,6 +191,8 @@ earlier writes are done. The first item of a capsule or control PDU waits for th
 and while a fatal error waits on ``perr_``. The item that claims the capsule register waits
 until the register is free, and the last item of an entry waits while a fatal error is on
 ``perr_``, and while an H2CData header is in its check or waits for the tracker's answer.
+Other error items wait for the configuration writes ahead of them, so that their fatal error
+reaches ``perr_`` after them.
 
 .. list-table::
    :header-rows: 1

@@ -213,19 +213,24 @@ Bypass
 
 The register file returns the old word when it is written in the same cycle, so B takes the
 word of W or X when either holds the same connection. D takes W's word, and its entries take
-W's command writes. U works on the result that W has just written when the request ahead
-was of the same connection, which lets two PDUs of one grant pass one cycle apart. A grant
-that D prepared from an older word is not issued, and a retry pass tries it again. Command reads
-see the write buffer, so an entry written but not yet drained is never read stale.
+W's command writes and the writes that U prepared in D (a link pass, the list update of a new
+write), which W makes in the next cycle. U works on the result that W has just written when
+the request ahead was of the same connection, which lets two PDUs of one grant pass one cycle
+apart. A grant that D prepared from an older word is not issued, and a retry pass tries it
+again. Command reads see the write buffer, so an entry written but not yet drained is never
+read stale.
 
 Requests and arbitration
 ------------------------
 
 Lookups never wait, and a lookup takes stage A in the cycle it is valid. Fatal errors, BUDGET
 writes and scheduler requests first enter a two-place request skid, which takes one request
-whenever a place is free, in the order fatal error, BUDGET write, scheduler request. The
-readies to the front end and to the scheduler thus come from flops, and the late
-``h2c_lookup_valid`` only decides whether the oldest request enters stage A.
+whenever a place is free. A fatal error and a BUDGET write enter in the order in which they
+reached their ports, the BUDGET write first when both came in the same cycle. A fatal error
+also waits at its port while a BUDGET write is in the skid. Otherwise either takes a free
+place ahead of a scheduler request. The readies to the front end and to the scheduler thus
+come from flops, and the late ``h2c_lookup_valid`` only decides whether the oldest request
+enters stage A.
 
 The oldest request enters when no lookup is valid and
 
@@ -491,10 +496,11 @@ nothing granted, and saturates at 0.
 The closing bits (256 flops) are set and cleared from stage W, which keeps the check results
 off their enables. Only one BUDGET write waits in the skid at a time. A non-zero one whose
 connection is closing, or sits in stages B to W where a close may still be decided, is held,
-and the other place serves every other request, which passes it. The held flag is registered
-from the closing bit of the waiting write's connection, so the pick of the skid entry comes
-from flops. A BUDGET write that cannot enter leaves the place to the scheduler. BUDGET writes
-thus enter the skid one every two cycles.
+and the other place serves every other request, which passes it. A fatal error waits at its
+port instead, so that it never passes a BUDGET write. The held flag is registered from the
+closing bit of the waiting write's connection, so the pick of the skid entry comes from flops.
+A BUDGET write that cannot enter leaves the place to the scheduler. BUDGET writes thus enter
+the skid one every two cycles.
 
 Writes reach the pipeline through the capsule handler's queue and the scheduler, so a BUDGET
 write or a fatal error could overtake a write ahead of it on the stream. Both therefore wait

@@ -130,11 +130,13 @@ module ntrx_pdu_parser (
   // one ahead is checked, and its own error would otherwise overwrite that one's. Last items and
   // errors also wait while an H2CData header is checked, so that nothing behind a header that
   // fails in itself is taken before its verdict. A fault item is taken at once, like a header.
+  // Other error items wait for the configuration writes ahead of them, so that their fatal
+  // error reaches the grant pipeline after them.
   always_comb begin
     if (hdr_config) begin
       hdr_ready = !config_busy;
     end else if (hdr_error) begin
-      hdr_ready = hdr_fault || !p2_valid && !perr_valid && !check_open;
+      hdr_ready = hdr_fault || !config_busy && !p2_valid && !perr_valid && !check_open;
     end else if (is_h2c || item_dropped) begin
       hdr_ready = 1'b1;
     end else if (hdr_first) begin

@@ -218,6 +218,7 @@ module ntrx_solicit_tracker
   logic             skid_holds_fatal;
   logic             config_take;
   logic             perr_take;
+  logic             fatal_older;    // the fatal error on offer came before the BUDGET write on offer
   logic             clear_go;
   logic             a_ready;
   logic             clear_bank;
@@ -275,6 +276,7 @@ module ntrx_solicit_tracker
   command_entry_t [1:0] d_entry;
 
   // D STAGE
+  logic [1:0]  u_write_due;  // entry writes prepared in D that W makes in the next cycle
   grant_word_t word_d;
   logic [18:0] left_d;
   logic        head_known_d, second_known_d, target_known_d;
@@ -326,6 +328,7 @@ module ntrx_solicit_tracker
   grant_word_t word_u;
   logic [18:0] left_u;
   logic        moved_u;
+  logic        link_dropped_u;
   logic [15:0] head_cccid_u;
   logic [17:0] head_length_u;
   logic [8:0]  head_tail_u;
@@ -400,7 +403,19 @@ module ntrx_solicit_tracker
   // Only one BUDGET write waits in the skid at a time, and one that cannot enter leaves the
   // place to the scheduler, whose clear may be what the waiting one needs.
   // Both also wait for the writes ahead of them on the stream, which pass the capsule handler.
-  assign perr_take        = perr_valid & !writes_open;
+  // A fatal error and a BUDGET write enter in the order in which they reached their ports, and
+  // the BUDGET write goes first when both came in the same cycle, since the error then belongs
+  // to a later item of the stream. A fatal error also waits at its port while a BUDGET write is
+  // in the skid, where a held one would let it pass.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fatal_older <= 1'b0;
+    end else begin
+      fatal_older <= perr_valid & !perr_ready & (fatal_older | !cfg_budget_valid | cfg_budget_ready);
+    end
+  end
+
+  assign perr_take        = perr_valid & !writes_open & !skid_holds_config & (fatal_older | !cfg_budget_valid);
   assign config_take      = cfg_budget_valid & !skid_holds_config & !writes_open;
   // A request that is not a pass enters only while the pass queue has room for it
   // (pass_room), and a pass from the scheduler then takes the place that they leave.
@@ -702,13 +717,22 @@ module ntrx_solicit_tracker
   assign word_d = d_after_w ? w_word : d_word;
   assign left_d = d_after_w ? w_left : d_left;
 
-  // Entries by TTAG: the write stage's writes first, then the copies read.
+  assign u_write_due = {2{u_valid & !link_dropped_u}} & u_write;
+
+  // Entries by TTAG: the writes that U prepared in D, then the write stage's, then the copies
+  // read. A link pass sets no moved flag, so the lookup behind it would otherwise write the
+  // entry back without the new link.
   function automatic logic [64:0] entry_at(input logic [8:0] ttag);
     logic [64:0] found;
     found = {d_known[ttag[0]] & d_addr[ttag[0]] == ttag[8:1], d_entry[ttag[0]]};
     for (int s = 0; s < 2; s++) begin
       if (w_valid && w_write[s] && w_write_ttag[s] == ttag) begin
         found = {1'b1, w_write_data[s]};
+      end
+    end
+    for (int s = 0; s < 2; s++) begin
+      if (u_write_due[s] && u_write_ttag[s] == ttag) begin
+        found = {1'b1, u_write_data[s]};
       end
     end
     return found;
@@ -876,6 +900,7 @@ module ntrx_solicit_tracker
   assign word_u  = u_after_w ? w_word : u_word;
   assign left_u  = u_after_w ? w_left : u_left;
   assign moved_u = u_after_w & w_moved;
+  assign link_dropped_u = u_type == REQ_LINK & word_u.limit == 4'd0;
 
   always_comb begin
     head_cccid_u  = u_head_cccid;
@@ -1053,7 +1078,7 @@ module ntrx_solicit_tracker
 
       // A link pass that finds its connection closing writes nothing: the walk reads a link to
       // itself on an entry that is not the tail as the tail, and the entry may be free by then.
-      if (u_type == REQ_LINK && word_u.limit == 4'd0) begin
+      if (link_dropped_u) begin
         post_write = 2'b00;
       end
 

@@ -26,6 +26,7 @@ BENCH_PROBE_BIN := $(BENCH_PROBE)/obj/Vntrx_tb
 # go beyond its limit of twelve runs and are checked by make bench-extra.
 BENCH_SIGNOFF := workload rate_data rate_control latency errors cut_data resets backpressure small_split config bist bist_fault
 BENCH_EXTRA   := close_stall budget_wait budget_wait_r2t budget_faulty ttag_record_held closed_pdu_fault framing_latency
+BENCH_EXTRA   += close_walk_link close_walk_offset close_walk_promote fatal_after_budget fatal_behind_reopen
 BENCH_RUNS    := $(BENCH_SIGNOFF) $(BENCH_EXTRA)
 BENCH_ARGS_workload     := +test=workload
 BENCH_ARGS_rate_data    := +test=rate_data
@@ -64,6 +65,15 @@ BENCH_ARGS_ttag_record_held := +test=ttag_record_held +seed=5 +rounds=8
 BENCH_ARGS_closed_pdu_fault := +test=closed_pdu_fault
 # Terminations of faulty H2CData headers timed like R2Ts, framing faults at every start lane.
 BENCH_ARGS_framing_latency  := +test=framing_latency
+# A close walk after a link pass met the lookup that promotes the entry it links, with the
+# promotion granted, at other cycle offsets, and promoted without a buffer.
+BENCH_ARGS_close_walk_link      := +test=tracker_order +order_case=close_walk_link
+BENCH_ARGS_close_walk_offset    := +test=tracker_order +order_case=close_walk_link +second_gap=6 +data_gap=1
+BENCH_ARGS_close_walk_promote   := +test=tracker_order +order_case=close_walk_link +one_buffer
+# A fatal error behind a BUDGET write that waits at its port, and behind a reopen held in the
+# skid for its close.
+BENCH_ARGS_fatal_after_budget   := +test=tracker_order +order_case=fatal_after_budget
+BENCH_ARGS_fatal_behind_reopen  := +test=tracker_order +order_case=fatal_behind_reopen
 
 .PHONY: bench bench-build bench-one bench-files bench-clean bench-bad-inputs
 

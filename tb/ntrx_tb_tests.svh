@@ -2739,6 +2739,7 @@
   `include "ntrx_tb_r2t_rate.svh"
   `include "ntrx_tb_ttag.svh"
   `include "ntrx_tb_pdu_faults.svh"
+  `include "ntrx_tb_tracker_order.svh"
   task automatic run_test();
     case (test)
       "workload":     test_workload();
@@ -2753,6 +2754,7 @@
       "config":       test_config();
       "close_cases":  test_close_cases();
       "budget_wait":  test_budget_wait();
+      "tracker_order": test_tracker_order();
       "bist":         test_bist(0);
       "bist_fault":   test_bist(1);
       "ttag_record_held": test_ttag_record_held();
