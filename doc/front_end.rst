@@ -128,6 +128,12 @@ configuration write pending) the beat is still taken, and the header leaves one 
 from the previous beat. A header that straddles from the previous beat must leave in the
 pass that completes it, since the beat before that is gone afterwards.
 
+A PDU under 64 bytes that may end in the beat where its fields are read holds that beat for
+one cycle. In the pass after the fields, the beat also waits for the marks when the PDU ends
+in it or within its DDGST after it, or when it is the last beat of its transfer. A complete
+H2CData header does not wait for the marks. It leaves with its lookup in that pass while the
+beat is held, and a transfer cut found with the marks then ends only the PDU's data.
+
 Drops and errors
 ~~~~~~~~~~~~~~~~
 

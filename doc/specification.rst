@@ -218,6 +218,11 @@ path has seven registers and none spare:
    * - 7
      - R2T descriptor
 
+An H2CData PDU under 64 bytes that starts at lane 8 or below, or whose common header
+straddles two beats, adds one cycle to this path, because the aligner holds the beat that
+completes the common header for a cycle until it knows whether the PDU ends in it. Its R2T or
+termination then comes seven edges after the accepting edge, which is the bound.
+
 The grant protocol was model-checked in Murphi before the tracker and scheduler were written.
 *Grant protocol models* gives the models, their results and the decisions taken from them.
 

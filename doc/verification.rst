@@ -353,6 +353,11 @@ and left out of the figure. In the latency run these are the cases with read cap
 PDUs just ahead of the last header and the five G7 variants, and at least nine cases must stay
 uncontended.
 
+The latency run starts with the sweep of H2CData PDUs under 64 bytes that complete a grant,
+at start lanes 0 to 31 with every digest setting (case notes *Short PDU latency*). The sweep
+also runs alone as run ``short_pdu_latency`` of ``make bench-extra``, which fails when any of
+its cases is contended or takes more than seven edges.
+
 Error cases
 -----------
 

@@ -143,11 +143,12 @@ module ntrx_pdu_aligner (
   assign beat_end   = in_last ? in_bytes : 6'd32;
   assign avail_kept = pdu_avail - 9'(6'd32 - beat_end);
 
-  // The PDU may end in the head beat, or within its digest after it. Only a last beat keeps
+  // The PDU may end in the head beat, or within its DDGST after it. Only a last beat keeps
   // fewer bytes than pdu_avail, and that case holds the beat anyway.
   logic plen_near;
 
-  assign plen_near = (pdu_plen[31:10] == 22'd0) && (pdu_plen[9:0] <= 10'(pdu_avail) + 10'd4);
+  assign plen_near = (pdu_plen[31:10] == 22'd0)
+                  && (pdu_plen[9:0] <= 10'(pdu_avail) + (pdu_ddgst ? 10'd4 : 10'd0));
 
   // OUTPUT REGISTER STATE
   logic hdr_free;
@@ -524,6 +525,12 @@ module ntrx_pdu_aligner (
       // current PDU
       if (phase_wait) begin
         wait_marks = in_last || plen_near;
+      end
+
+      // An H2CData header needs no marks, so it leaves with its lookup while the beat waits for
+      // them. A cut found in the next pass then ends only the PDU's data.
+      if (wait_marks && header_kept) begin
+        send_header = header_allowed;
       end
 
       if ((phase_wait || phase_marks) && !wait_marks) begin

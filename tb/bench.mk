@@ -27,6 +27,7 @@ BENCH_PROBE_BIN := $(BENCH_PROBE)/obj/Vntrx_tb
 BENCH_SIGNOFF := workload rate_data rate_control latency errors cut_data resets backpressure small_split config bist bist_fault
 BENCH_EXTRA   := close_stall budget_wait budget_wait_r2t budget_faulty ttag_record_held closed_pdu_fault framing_latency
 BENCH_EXTRA   += close_walk_link close_walk_offset close_walk_promote fatal_after_budget fatal_behind_reopen
+BENCH_EXTRA   += short_pdu_latency
 BENCH_RUNS    := $(BENCH_SIGNOFF) $(BENCH_EXTRA)
 BENCH_ARGS_workload     := +test=workload
 BENCH_ARGS_rate_data    := +test=rate_data
@@ -74,6 +75,10 @@ BENCH_ARGS_close_walk_promote   := +test=tracker_order +order_case=close_walk_li
 # skid for its close.
 BENCH_ARGS_fatal_after_budget   := +test=tracker_order +order_case=fatal_after_budget
 BENCH_ARGS_fatal_behind_reopen  := +test=tracker_order +order_case=fatal_behind_reopen
+# H2CData PDUs under 64 bytes that complete a grant, at start lanes 0 to 31 with every digest
+# setting, each with its R2T or termination of code 5 at most seven cycles after the last
+# header beat.
+BENCH_ARGS_short_pdu_latency := +test=short_pdu_latency
 
 .PHONY: bench bench-build bench-one bench-files bench-clean bench-bad-inputs
 

@@ -507,13 +507,14 @@
 
   task automatic test_latency();
     int worst;
-    max_cycles = 90000;
+    max_cycles = 250000;
     power_on();
     b_latency_min = 64;
     b_latency_max = 64;
     stim.config_register('h100, 16);
     stim.config_send();
     latency_on = 1;
+    short_pdu_sweep();
     latency_case(5, 1, 1, 1, 0, 0, 0, 2048, 4096);
     latency_case(6, 1, 0, 2, 1, 0, 0, 2000, 4096);
     latency_case(7, 1, 1, 3, 1, 0, 8, 3000, 4096);
@@ -2740,6 +2741,7 @@
   `include "ntrx_tb_ttag.svh"
   `include "ntrx_tb_pdu_faults.svh"
   `include "ntrx_tb_tracker_order.svh"
+  `include "ntrx_tb_short_latency.svh"
   task automatic run_test();
     case (test)
       "workload":     test_workload();
@@ -2755,6 +2757,7 @@
       "close_cases":  test_close_cases();
       "budget_wait":  test_budget_wait();
       "tracker_order": test_tracker_order();
+      "short_pdu_latency": test_short_pdu_latency();
       "bist":         test_bist(0);
       "bist_fault":   test_bist(1);
       "ttag_record_held": test_ttag_record_held();
