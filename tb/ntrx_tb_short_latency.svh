@@ -188,6 +188,13 @@
       end
     end
 
+    // The chains' connections are closed and disarmed, so that a later case that opens one
+    // of them again is not timed from a chain's last header.
+    for (int conn = 200; conn < 204; conn++) stim.config_conn(conn, 0, 0, 0);
+    stim.config_send();
+    wait_idle();
+    for (int conn = 200; conn < 204; conn++) latency_armed[conn] = 0;
+
     b_latency_min = saved_min;
     b_latency_max = saved_max;
     $display("bench: short PDU sweep, %0d cases, worst %0d cycles at %s, %0d over 7", short_cases, short_worst,
