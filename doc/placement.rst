@@ -95,8 +95,9 @@ counts as a digest error for its grant.
 
 The burst former holds the current PDU and takes the next one from the setup register in the
 cycle its last token leaves, so PDUs follow each other without a gap. A PDU that is not placed
-issues no token; the former waits for its end in the PDU queue and moves the read pointer past
-it.
+issues no token. Until its end is in the PDU queue, the former moves the read pointer up to
+the beats written so far, so a dropped PDU of any length passes through the staging. Once the
+end is there, the read pointer moves past it.
 
 Rotation
 --------
@@ -142,12 +143,23 @@ when it starts:
   grant without data. This happens only after a grant was left unfinished by a fatal error.
 
 A PDU whose last host beat stays partial and that does not end its grant needs an entry: its
-connection's, else a free one, else the next victim in turn, which is written out first. The
-entry is taken when the PDU starts and its age starts when the PDU's last token leaves.
+connection's, else an expired one (see below), else a free one, else the next victim in turn.
+The entry is taken when the PDU starts and its age starts when the PDU's last token leaves.
 
-An entry whose grant does not go on is written out after a time-out. Ages step every 32
-cycles, so an entry leaves 65 to 96 cycles after its PDU ended, at the next burst boundary.
-That is long enough for eight connections taking turns with 256-byte PDUs to merge every tail.
+A victim is written out as a burst of one beat. When the PDU's data spills into one more host
+beat, every token of the PDU emits a beat, and the victim goes first with a token of its own.
+Otherwise the PDU's last token stores the partial beat and emits none, and the write combiner
+sends the victim's old beat to the host in that token's place. Such an eviction costs no token
+cycle, which keeps the read side ahead of the stream when nearly every PDU evicts (more
+connections than entries taking turns). The victim's tag passes to the new connection when
+the PDU starts, so the entry can neither expire nor be matched while it waits.
+
+An entry whose grant does not go on expires. Ages step every 32 cycles, so an entry expires
+65 to 96 cycles after its PDU ended. That is long enough for eight connections taking turns
+with 256-byte PDUs to merge every tail. The next PDU that needs an entry takes an expired one
+as its victim. An expired entry that no PDU takes is written out with a token of its own, at a
+burst boundary where no PDU waits to start and no data token left in the cycle before, so it
+waits while the stream keeps the read side busy.
 The last PDU of a grant never leaves a held beat, so a grant's bytes are all on their way when
 its last PDU has been walked.
 

@@ -94,6 +94,8 @@ module ntrx_burst_former #(
   logic                  run_tail;
   logic                  run_flush;
   logic [ENTRY_BITS-1:0] run_flush_entry;
+  logic                  run_late_flush;   // the victim leaves with the last token
+  logic [7:0]            run_flush_conn;
   logic                  run_merge;
   logic [ENTRY_BITS-1:0] run_entry;
   logic                  run_hold;
@@ -104,6 +106,7 @@ module ntrx_burst_former #(
   logic                  run_store_first;
   logic [5:0]            run_last_bytes;
   logic                  run_end_read;
+  logic                  run_skip;         // not placed, with staged data
 
   // TOKEN SLOT
   logic token_valid;
@@ -116,8 +119,8 @@ module ntrx_burst_former #(
   assign aw_open      = aw_ready & burst_room & ~draining;
 
   // TIME-OUT
-  // Ages step every 32 cycles, so an armed entry is written out 65 to 96 cycles after its
-  // PDU ended. That covers eight connections taking turns with 256-byte PDUs.
+  // Ages step every 32 cycles, so an armed entry expires 65 to 96 cycles after its PDU ended.
+  // That covers eight connections taking turns with 256-byte PDUs.
   logic [WC_ENTRIES-1:0] expired;
   logic                  any_expired;
   logic [ENTRY_BITS-1:0] expired_entry;
@@ -184,8 +187,12 @@ module ntrx_burst_former #(
   end
 
   // CHOICE
-  // A pending flush of the PDU's own start goes first. An expired entry is written out
-  // between bursts, never inside one, and never in a cycle that starts a PDU.
+  // A pending flush of the PDU's own start goes first. An expired entry is written out on
+  // its own only in a slot that the PDUs leave free: between bursts, when no PDU waits to
+  // start, no data token left in the last cycle and the slot is not the last token of a
+  // late eviction. Until then the next PDU that needs an entry takes it as its victim. The
+  // last cycle's token stands in for this cycle's data to keep the staging's level off this
+  // path.
   logic run_work;
   logic choose_timeout;
   logic issue_flush;
@@ -195,6 +202,10 @@ module ntrx_burst_former #(
   logic issue_any;
   logic emit_beat;
   logic open_burst;
+  logic data_last;
+  logic late_slot;
+  logic late_write;
+  logic aw_needed;
   logic last_now;
   logic idle_run;
   logic phantom;
@@ -202,17 +213,21 @@ module ntrx_burst_former #(
   logic load_now;
 
   assign run_work       = run_flush | (run_tokens != 14'd0) | run_tail;
+  assign late_slot      = run_active & run_late_flush & last_data;
   assign choose_timeout = any_expired & token_free & aw_open
-                        & (~run_active | (~run_flush & run_work & burst_start));
+                        & (run_active ? ~run_flush & ~late_slot & run_work & burst_start & ~data_last
+                                      : ~next_valid);
   assign issue_flush    = run_active & run_flush & token_free & aw_open;
   assign issue_timeout  = choose_timeout & ~issue_flush;
+  assign aw_needed      = (data_emit & burst_start) | late_slot;
   assign issue_data     = run_active & ~run_flush & ~choose_timeout & token_free
                         & (run_tokens != 14'd0) & (~data_read | data_available)
-                        & (~(data_emit & burst_start) | aw_open);
+                        & (~aw_needed | aw_open);
   assign issue_tail     = run_active & ~run_flush & ~choose_timeout & token_free
                         & (run_tokens == 14'd0) & run_tail & (~burst_start | aw_open);
   assign issue_any      = issue_flush | issue_timeout | issue_data | issue_tail;
   assign emit_beat      = (issue_data & data_emit) | issue_tail;
+  assign late_write     = issue_data & late_slot;
   assign open_burst     = emit_beat & burst_start;
 
   assign last_now     = (issue_data & last_data & ~run_tail) | issue_tail;
@@ -223,6 +238,14 @@ module ntrx_burst_former #(
                       & (~phantom | (burst_idle & pdu_settled));
   assign load_now     = next_valid & (~run_active | complete_now) & ~choose_timeout;
   assign next_take    = load_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_last <= 1'b0;
+    end else begin
+      data_last <= issue_data;
+    end
+  end
 
   // STAGING HAND-OVER
   logic [7:0] end_distance;
@@ -240,6 +263,8 @@ module ntrx_burst_former #(
       read_pointer <= read_pointer + {1'b0, end_distance} + 9'd1;
     end else if (issue_data & data_read) begin
       read_pointer <= read_pointer + 9'd1;
+    end else if (run_active & run_skip & ~pdu_present) begin
+      read_pointer <= written;
     end
   end
 
@@ -247,7 +272,11 @@ module ntrx_burst_former #(
   // A placed PDU takes the entry of its connection: it merges with it when it continues the
   // same grant, and writes it out first when it starts a new grant or ends its grant with no
   // data. A PDU whose last host beat stays partial needs an entry for it: its connection's,
-  // a free one, or the next victim, which is written out first.
+  // an expired one, a free one, or the next victim in turn. A victim is written out first
+  // when the PDU spills into one more host beat. Otherwise it leaves with the PDU's last
+  // token, which stores the new beat and emits none, so the eviction takes no token cycle of
+  // its own. The victim's tag passes to the PDU at the start, so the entry neither expires
+  // nor matches meanwhile.
   logic [WC_ENTRIES-1:0] match;
   logic                  matched;
   logic [ENTRY_BITS-1:0] match_entry;
@@ -255,6 +284,9 @@ module ntrx_burst_former #(
   logic [ENTRY_BITS-1:0] free_entry;
   logic                  merge;
   logic                  evict;
+  logic [ENTRY_BITS-1:0] evict_entry;
+  logic                  take_free;
+  logic                  late_evict;
   logic                  flush_needed;
   logic [ENTRY_BITS-1:0] hold_entry;
   logic                  merged_first;
@@ -280,16 +312,19 @@ module ntrx_burst_former #(
   assign matched      = next_place & (|match);
   assign free_any     = ~&tag_valid;
   assign merge        = matched & next_has_data & ~next_first;
-  assign evict        = next_hold & ~matched & ~free_any;
-  assign flush_needed = (matched & ~merge) | evict;
+  assign evict        = next_hold & ~matched & (any_expired | ~free_any);
+  assign evict_entry  = any_expired ? expired_entry : victim;
+  assign take_free    = next_hold & ~matched & free_any & ~any_expired;
+  assign late_evict   = evict & ~next_extra;
+  assign flush_needed = (matched & ~merge) | (evict & next_extra);
 
   always_comb begin
     if (matched) begin
       hold_entry = match_entry;
-    end else if (free_any) begin
-      hold_entry = free_entry;
+    end else if (any_expired | ~free_any) begin
+      hold_entry = evict_entry;
     end else begin
-      hold_entry = victim;
+      hold_entry = free_entry;
     end
   end
 
@@ -343,6 +378,8 @@ module ntrx_burst_former #(
       run_tail        <= placed & next_extra & ~next_hold;
       run_flush       <= flush_needed;
       run_flush_entry <= hold_entry;
+      run_late_flush  <= late_evict;
+      run_flush_conn  <= conn_view[evict_entry];
       run_merge       <= merge;
       run_entry       <= hold_entry;
       run_hold        <= next_hold;
@@ -353,6 +390,7 @@ module ntrx_burst_former #(
       run_store_first <= next_hold & ~next_extra & (next_beats == 13'd0) & first_beat;
       run_last_bytes  <= next_last_bytes;
       run_end_read    <= 1'b0;
+      run_skip        <= next_has_data & ~next_place;
     end else begin
       if (issue_flush) begin
         run_flush <= 1'b0;
@@ -407,11 +445,14 @@ module ntrx_burst_former #(
         tag_valid[match_entry] <= next_hold;
         tag_armed[match_entry] <= 1'b0;
       end
-      if (load_now & next_hold & ~matched & free_any) begin
+      if (load_now & late_evict) begin
+        tag_armed[evict_entry] <= 1'b0;
+      end
+      if (load_now & take_free) begin
         tag_valid[free_entry] <= 1'b1;
         tag_armed[free_entry] <= 1'b0;
       end
-      if (load_now & evict) begin
+      if (load_now & evict & ~any_expired) begin
         victim <= (victim == ENTRY_BITS'(WC_ENTRIES - 1)) ? '0 : victim + ENTRY_BITS'(1);
       end
     end
@@ -431,15 +472,18 @@ module ntrx_burst_former #(
       tag_beat[run_entry]  <= held_beat;
       tag_first[run_entry] <= run_store_first;
     end
-    if (load_now & next_hold & ~matched & free_any) begin
+    if (load_now & take_free) begin
       tag_conn[free_entry] <= next_conn;
+    end
+    if (load_now & late_evict) begin
+      tag_conn[evict_entry] <= next_conn;
     end
   end
 
   // TOKEN REGISTER
   logic [ENTRY_BITS-1:0] flush_entry;
 
-  assign flush_entry = issue_flush ? run_flush_entry : expired_entry;
+  assign flush_entry = ((run_active & run_flush) | late_slot) ? run_flush_entry : expired_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -459,7 +503,7 @@ module ntrx_burst_former #(
       token_fresh       <= issue_data & run_first_token & ~run_merge;
       token_fetch       <= issue_flush | issue_timeout | (issue_data & run_first_token & run_merge);
       token_entry       <= (issue_flush | issue_timeout) ? flush_entry : run_entry;
-      token_emit        <= issue_flush | issue_timeout | emit_beat;
+      token_emit        <= issue_flush | issue_timeout | emit_beat | late_write;
       token_store_beat  <= issue_data & last_data & run_hold_beat;
       token_store_carry <= issue_data & last_data & run_hold & ~run_hold_beat;
     end
@@ -468,14 +512,20 @@ module ntrx_burst_former #(
   // BURST REQUESTS
   // An entry written out is a burst of one beat. The bursts of a PDU carry its connection;
   // the first marks the grant's first byte and the last of a grant's last PDU closes it.
-  assign aw_valid      = issue_flush | issue_timeout | open_burst;
-  assign aw_beat       = (issue_flush | issue_timeout) ? beat_view[flush_entry] : run_beat;
-  assign aw_length     = (issue_flush | issue_timeout) ? 4'd0 : 4'(burst_length - 5'd1);
+  // The last token of a late eviction opens no burst of the PDU, so the entry's fields can
+  // be selected in that slot without the issue condition.
+  logic entry_out;
+
+  assign entry_out     = issue_flush | issue_timeout | late_slot;
+  assign aw_valid      = issue_flush | issue_timeout | open_burst | late_write;
+  assign aw_beat       = entry_out ? beat_view[flush_entry] : run_beat;
+  assign aw_length     = entry_out ? 4'd0 : 4'(burst_length - 5'd1);
   assign burst_push    = aw_valid | (complete_now & phantom);
-  assign burst_conn    = (issue_flush | issue_timeout) ? conn_view[flush_entry] : run_conn;
-  assign burst_first   = (issue_flush | issue_timeout) ? first_view[flush_entry]
+  assign burst_conn    = (issue_flush | issue_timeout) ? conn_view[flush_entry]
+                       : late_slot ? run_flush_conn : run_conn;
+  assign burst_first   = entry_out ? first_view[flush_entry]
                        : (~phantom & run_first_beat & run_first_burst) | (phantom & run_first);
-  assign burst_close   = ~(issue_flush | issue_timeout)
+  assign burst_close   = ~entry_out
                        & (phantom | (run_grant_last & (run_emit == {9'd0, burst_length})));
   assign burst_phantom = complete_now & phantom;
 

@@ -81,12 +81,22 @@ module ntrx_write_combiner #(
 
   // HOST BEAT
   // Lanes at or above the shift come from the rotated beat. The lanes below it come from
-  // the fetched entry, or else from the carry that the previous beat left.
+  // the fetched entry, or else from the carry that the previous beat left. A beat that is
+  // stored and emitted at once is the last beat of a PDU that evicts the entry, and the host
+  // gets the entry's old contents in its place. The host beat has lane selects of its own,
+  // formed from registers, so that the eviction adds no mux to its path.
   logic [255:0] carry_data;
   logic [31:0]  carry_strobe;
   logic         carry_clk;
   logic [255:0] beat_data;
   logic [31:0]  beat_strobe;
+  logic         evicting;
+  logic [31:0]  host_high;
+  logic         host_fetch;
+
+  assign evicting   = stage_store_beat & stage_emit;
+  assign host_high  = evicting ? 32'd0 : stage_high;
+  assign host_fetch = stage_fetch | evicting;
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
@@ -99,6 +109,16 @@ module ntrx_write_combiner #(
       end else begin
         beat_data[8*i +: 8] = carry_data[8*i +: 8];
         beat_strobe[i]      = carry_strobe[i] & ~stage_fresh;
+      end
+      if (host_high[i]) begin
+        w_data[8*i +: 8] = rotated[8*i +: 8];
+        w_strobe[i]      = stage_lanes[i];
+      end else if (host_fetch) begin
+        w_data[8*i +: 8] = fetched_data[8*i +: 8];
+        w_strobe[i]      = fetched_strobe[i];
+      end else begin
+        w_data[8*i +: 8] = carry_data[8*i +: 8];
+        w_strobe[i]      = carry_strobe[i] & ~stage_fresh;
       end
     end
   end
@@ -118,8 +138,6 @@ module ntrx_write_combiner #(
   assign store_data   = stage_store_beat ? beat_data : rotated;
   assign store_strobe = stage_store_beat ? beat_strobe : stage_lanes & ~stage_high;
 
-  assign w_valid  = stage_valid & stage_emit;
-  assign w_data   = beat_data;
-  assign w_strobe = beat_strobe;
+  assign w_valid = stage_valid & stage_emit;
 
 endmodule

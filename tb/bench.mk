@@ -28,6 +28,7 @@ BENCH_SIGNOFF := workload rate_data rate_control latency errors cut_data resets 
 BENCH_EXTRA   := close_stall budget_wait budget_wait_r2t budget_faulty ttag_record_held closed_pdu_fault framing_latency
 BENCH_EXTRA   += close_walk_link close_walk_offset close_walk_promote fatal_after_budget fatal_behind_reopen
 BENCH_EXTRA   += short_pdu_latency
+BENCH_EXTRA   += dropped_long wc4_rate
 BENCH_RUNS    := $(BENCH_SIGNOFF) $(BENCH_EXTRA)
 BENCH_ARGS_workload     := +test=workload
 BENCH_ARGS_rate_data    := +test=rate_data
@@ -79,6 +80,12 @@ BENCH_ARGS_fatal_behind_reopen  := +test=tracker_order +order_case=fatal_behind_
 # setting, each with its R2T or termination of code 5 at most seven cycles after the last
 # header beat.
 BENCH_ARGS_short_pdu_latency := +test=short_pdu_latency
+# Dropped H2CData PDUs longer than the payload staging, on a closed connection and failing
+# codes 4, 5 and 6 on open ones, each followed by a capsule of another connection.
+BENCH_ARGS_dropped_long := +test=dropped_long
+# 256- to 300-byte H2CData taking turns over 24 connections with the four combining entries of
+# the default build, so that nearly every PDU writes out an entry.
+BENCH_ARGS_wc4_rate     := +test=wc4_rate +seed=1
 
 .PHONY: bench bench-build bench-one bench-files bench-clean bench-bad-inputs
 

@@ -2742,6 +2742,7 @@
   `include "ntrx_tb_pdu_faults.svh"
   `include "ntrx_tb_tracker_order.svh"
   `include "ntrx_tb_short_latency.svh"
+  `include "ntrx_tb_staging.svh"
   task automatic run_test();
     case (test)
       "workload":     test_workload();
@@ -2763,6 +2764,8 @@
       "ttag_record_held": test_ttag_record_held();
       "closed_pdu_fault": test_closed_pdu_fault();
       "framing_latency":  test_framing_latency();
+      "dropped_long": test_dropped_long();
+      "wc4_rate":     test_wc4_rate();
       default: fail($sformatf("unknown test %s", test));
     endcase
   endtask
