@@ -236,14 +236,18 @@ The oldest request enters when no lookup is valid and
 
 - the stage B request is of another connection,
 - the queues have room (below),
-- for a new write, no write is in stages B to D, both free lists have their next TTAG ready,
-  and its connection is not in stages B to W, so its list update works on entries read.
+- for a new write, no write is in stage B or C, both free lists have their next TTAG ready,
+  and a write in stage D is allowed only while both lists also have the TTAG after it ready,
+- for a new write, its connection has no request other than a link pass in stages B to W, so
+  the word and head entry it reads in stage B are current. A link pass changes only the old
+  tail's link. When that entry has since become the head, the write sees the change in the
+  command write buffer or through the forwarding into stages C and D.
 
 Only the compare with stage B is made in the cycle itself. Whether a waiting request's
-connection sits in stages C to W, and the register file bank of its connection, are worked
-out a cycle ahead and kept with the request in the skid. The type, connection and argument
-that enter stage A follow ``h2c_lookup_valid`` alone, so the arbiter's decision reaches only
-the read enables and the stage B valid flag.
+connection has a request other than a link pass in stages C to W, and the register file bank
+of its connection, are worked out a cycle ahead and kept with the request in the skid. The
+type, connection and argument that enter stage A follow ``h2c_lookup_valid`` alone, so the
+arbiter's decision reaches only the read enables and the stage B valid flag.
 
 A new write is taken into the skid only while no write of its connection is in the skid, in
 stages B to U or queuing its pass. The scheduler offers requests in the order passes, budget
@@ -353,18 +357,19 @@ After ``run_init`` both lists are threaded in 256 cycles, one entry of each macr
 while the tracker clears the 128 addresses of both grant files. ``init_busy`` is high
 meanwhile.
 
-Writes wait in a buffer of eight places shared by both macros, for a cycle in which their
+Writes wait in a buffer of nine places shared by both macros, for a cycle in which their
 macro is not read. A write replaces any older one of the same entry, so the buffer drains in
 any order and a read finds at most one match. Lookups may read both macros every cycle, so
 the bound does not count on drains. The load is the buffer plus every write still to come
 from stages B to W (two for a new write, one for any other request), plus one place for each
 queued record. A record keeps that place for the push of its TTAG until the push joins the
 buffer, so the push needs no mark of its own. Requests and records are taken up to a load of
-five, a new write up to four, and lookups are held from seven. One lookup and one request
-with a record can join past these marks before the hold acts, which reaches exactly eight.
+six, a new write up to five, and lookups are held from eight. One lookup and one request
+with a record can join past these marks before the hold acts, which reaches exactly nine.
 The buffer count sees drains and records leaving one cycle late, so that neither the macro
-read decision nor ``cpl_ready`` reaches it. It is then high by at most three for a cycle,
-which only makes the marks stricter.
+read decision nor ``cpl_ready`` reaches it. The load takes the drains of the last cycle off
+from a flop of their own, and a record leaving leaves it high by one for a cycle, which only
+makes the marks stricter.
 
 Grants
 ------
@@ -608,7 +613,10 @@ the answers come back in write order into a 64-place queue, so they pair with th
 writes without an index. ``cap_ready`` falls while the write queue could not take one more.
 
 The tracker takes a new write only when no write of its connection is in its skid, in
-stages B to U or queuing its pass, so writes of one connection enter about six cycles apart.
+stages B to U or queuing its pass. The link pass of the write ahead leaves stage W five
+cycles after that write entered stage A, comes back through the pass queue and the skid to
+enter stage A two cycles later, and the next write follows it two cycles after that, so
+writes of one connection enter nine cycles apart.
 A transfer often carries several writes of one connection. With a single write register the
 capsule input stopped behind each of them (up to seven cycles at a time in the top-level run
 ``rate_control``). The queue lets the capsules behind a write go on, and the staging already
@@ -774,7 +782,7 @@ seven.
 The plan did not count the inverter that the kit's flops, which have only an inverted
 output, need for each of the 7,300 flops. The largest stores are the staging details (64
 entries of connection, class and TTAG answer), the 512-bit output register, the free
-bitmaps (512 bits), the command write buffer (8 x 73 bits), the pipeline's entry copies and
+bitmaps (512 bits), the command write buffer (9 x 73 bits), the pipeline's entry copies and
 the queues.
 
 With the close sequence the whole block synthesizes to 76,604 cells and 18,398 flops

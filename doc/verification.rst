@@ -194,7 +194,8 @@ added last. The directed cases of *Grant protocol cases* run inside them (see be
        4 KB PDUs, misaligned buffers, write responses after 64 cycles. Then G10.
    * - rate_control
      - ``+test=rate_control``
-     - Capsule rate over 240 capsules, one in four a write, with and without HDGST. Then the R2T
+     - Capsule rate over 240 capsules, one in four a write, with and without HDGST, then over
+       400 write capsules spread over 16 connections and 400 on one connection. Then the R2T
        rate on its worst case (see Figures). Then write lists of nine behind BUDGET writes and
        close markers behind slow write responses (see Mutants).
    * - latency
@@ -273,7 +274,10 @@ Figures
        two phases).
    * - ``cycles_per_capsule``
      - at most 4.0
-     - Mean spacing of the edges that accept the last beat of each capsule.
+     - Mean spacing of the edges that accept the last beat of each capsule, the worst of the
+       three cases of rate_control. In the two cases of write capsules the spacing of the
+       ``sq_`` handshakes is taken as well and the larger counts, because the staging lets
+       the stream run up to 64 capsules ahead of the entries.
    * - ``cycles_per_r2t``
      - at most 2.0
      - Mean spacing of the R2T handshakes in the worst case below, from the first to the last.

@@ -135,6 +135,7 @@ module ntrx_protocol
   logic [1:0][8:0]  cmd_write_ttag;
   logic [1:0][63:0] cmd_write_data;
   logic [1:0]       free_ready;
+  logic [1:0]       free_ready_two;
   logic [1:0][8:0]  free_count;
   logic [1:0][8:0]  free_head;
   logic [1:0]       free_take;
@@ -282,6 +283,7 @@ module ntrx_protocol
     .cmd_write_ttag    (cmd_write_ttag),
     .cmd_write_data    (cmd_write_data),
     .free_ready        (free_ready),
+    .free_ready_two    (free_ready_two),
     .free_count        (free_count),
     .free_head         (free_head),
     .free_take         (free_take),
@@ -358,6 +360,7 @@ module ntrx_protocol
     .cmd_write_ttag    (cmd_write_ttag),
     .cmd_write_data    (cmd_write_data),
     .free_ready        (free_ready),
+    .free_ready_two    (free_ready_two),
     .free_count        (free_count),
     .free_head         (free_head),
     .free_take         (free_take),

@@ -56,6 +56,7 @@ module ntrx_r2t_scheduler
 
   // FREE TTAGS
   output logic [1:0]            free_ready,
+  output logic [1:0]            free_ready_two,   // still ready after one more take
   output logic [1:0][8:0]       free_count,
   output logic [1:0][8:0]       free_head,
   input  logic [1:0]            free_take,
@@ -136,7 +137,7 @@ module ntrx_r2t_scheduler
   // A free entry holds only its link, in the same bits as a listed one.
   localparam int E_LINK = 34;
 
-  localparam int BUFFER_DEPTH = 8;
+  localparam int BUFFER_DEPTH = 9;
   localparam int PASS_DEPTH   = 6;
   localparam int RETURN_DEPTH = 16;
   localparam int RECORD_DEPTH = 4;
@@ -164,6 +165,7 @@ module ntrx_r2t_scheduler
   logic [1:0][63:0] drain_data;
   logic [1:0]       buffer_drain;
   logic [3:0]       buffer_count;
+  logic [1:0]       drained;          // drains that buffer_count still holds
 
   logic [1:0][7:0]  read_was_addr;
   logic [1:0][63:0] read_seen;
@@ -403,10 +405,21 @@ module ntrx_r2t_scheduler
       buffer_valid <= buffer_valid & ~leaving | join_place[0] | join_place[1] | join_place[2];
       // A queued record keeps the place of its push until the push joins. Drains and records
       // leaving count a cycle late, which keeps the macro read decision and cpl_ready off the
-      // count. The count is high by at most three for a cycle, which only makes the room
-      // checks stricter.
+      // count. The load takes the drains off from flops of their own, and a record leaving
+      // leaves the count high by one for a cycle, which only makes the room checks stricter.
       buffer_count <= 4'($countones(buffer_valid & ~replaced)) + 4'(join_kept[0]) + 4'(join_kept[1])
                       + 4'(join_kept[2]) + 4'(record_count) + 4'(record_push);
+    end
+  end
+
+  // Drains of the last cycle that the count still holds. A place that was replaced in the
+  // cycle of its drain is already left out of the count.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drained <= 2'b00;
+    end else begin
+      drained[0] <= buffer_drain[0] & |(drain_pick[0] & ~replaced);
+      drained[1] <= buffer_drain[1] & |(drain_pick[1] & ~replaced);
     end
   end
 
@@ -532,6 +545,7 @@ module ntrx_r2t_scheduler
     assign free_head[b]  = {free_top[b], 1'(b)};
     assign free_count[b] = free_size[b];
     assign free_ready[b] = second_known[b] | free_size[b] <= 9'd1;
+    assign free_ready_two[b] = third_known[b] | free_size[b] <= 9'd2;
   end
 
   // ================================================================
@@ -886,9 +900,9 @@ module ntrx_r2t_scheduler
   // Entry writes are bounded without counting on drains, since lookups can read a bank every
   // cycle. The load is the buffer plus every write still to come from the pipeline, and a
   // place for each queued record, which its push takes once the record has left.
-  // Requests and grants done are taken up to a load of five, a new write (two entries) up to
-  // four, and lookups are held from seven. One lookup and one request with a record can
-  // join past those marks before the hold acts, which reaches exactly the eight places.
+  // Requests and grants done are taken up to a load of six, a new write (two entries) up to
+  // five, and lookups are held from eight. One lookup and one request with a record can
+  // join past those marks before the hold acts, which reaches exactly the nine places.
   logic [2:0] r2t_count;
   logic [4:0] r2t_ahead;
   logic [4:0] pass_ahead;
@@ -901,7 +915,7 @@ module ntrx_r2t_scheduler
   assign r2t_ahead  = 5'(r2t_count) + 5'(busy_stages);
   assign pass_ahead = 5'(pass_count) + 5'(busy_stages) + 5'(skid_passes);
   assign pass_load  = 5'(pass_count) + 5'(busy_stages) + 5'(skid_count);
-  assign write_load = 5'(buffer_count) + 5'(pending_writes);
+  assign write_load = 5'(buffer_count) - 5'(drained[0]) - 5'(drained[1]) + 5'(pending_writes);
 
   assign buffers_quiet  = write_load <= 5'(BUFFER_DEPTH - 4);
   assign buffers_low    = write_load <= 5'(BUFFER_DEPTH - 3);

@@ -84,6 +84,7 @@ module ntrx_solicit_tracker
 
   // FREE TTAGS
   input  logic [1:0]        free_ready,
+  input  logic [1:0]        free_ready_two,
   input  logic [1:0][8:0]   free_count,
   input  logic [1:0][8:0]   free_head,
   output logic [1:0]        free_take,
@@ -470,16 +471,22 @@ module ntrx_solicit_tracker
     end
   end
 
-  // Whether each waiting request's connection sits in stages C to W is known a cycle ahead
-  // from stages B to U, so the arbiter compares only with stage B.
   function automatic logic in_b_to_u(input logic [7:0] conn);
     return (b_valid & b_conn == conn) | (c_valid & c_conn == conn) | (d_valid & d_conn == conn)
            | (u_valid & u_conn == conn);
   endfunction
 
+  // Whether each waiting request's connection has a request other than a link pass in stages
+  // C to W is known a cycle ahead from stages B to U, so the arbiter compares only with stage B.
+  function automatic logic unlinked_in_b_to_u(input logic [7:0] conn);
+    return (b_valid & b_type != REQ_LINK & b_conn == conn) | (c_valid & c_type != REQ_LINK & c_conn == conn)
+           | (d_valid & d_type != REQ_LINK & d_conn == conn) | (u_valid & u_type != REQ_LINK & u_conn == conn);
+  endfunction
+
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      later_next[i] = (skid_offer && skid_write == 1'(i)) ? in_b_to_u(load_conn) : in_b_to_u(skid_conn[i]);
+      later_next[i] = (skid_offer && skid_write == 1'(i)) ? unlinked_in_b_to_u(load_conn)
+                                                          : unlinked_in_b_to_u(skid_conn[i]);
     end
   end
 
@@ -530,10 +537,15 @@ module ntrx_solicit_tracker
   // ARBITER
   // A lookup is always taken. The oldest waiting request enters otherwise, unless the stage
   // ahead holds its connection, because the grant of that request is decided only when this
-  // one is checked. A new write waits while its connection is anywhere between stages B and
-  // W, so its list update works on entries read, never forwarded.
+  // one is checked. A new write waits while its connection has any other request than a link
+  // pass between stages B and W, so the word and head it reads in stage B are current. A link
+  // pass changes only the old tail's link, and when that entry has become the head, the write
+  // sees it through the forwarding into stages C and D or in the command buffer.
+  // A write may enter while the one ahead takes its TTAG in stage D if both free lists can
+  // take one more after it, so that its own TTAG is ready three cycles later.
   assign write_busy     = (b_valid & b_type == REQ_WRITE) | (c_valid & c_type == REQ_WRITE)
-                          | (d_valid & d_type == REQ_WRITE) | !free_ready[0] | !free_ready[1];
+                          | (d_valid & d_type == REQ_WRITE) & !(free_ready_two[0] & free_ready_two[1])
+                          | !free_ready[0] | !free_ready[1];
   assign head_conn_busy = skid_later[skid_pick] | (b_valid & b_conn == head_conn);
   assign head_ready     = head_valid & !init_active
                           & (head_type == REQ_WRITE ? sched_room_write & !write_busy & !head_conn_busy

@@ -4,6 +4,7 @@
 #   make bench-files               source list for the four-state simulator (see tools/)
 #   make bench-bad-inputs          the close cases' own checks, each made to fail once
 #   make bench-extra               the runs beyond the sign-off's twelve
+#   make bench-misses              the runs of targets that the engine misses, which fail
 
 BENCH_DIR    ?= build/bench
 BENCH_JOBS   ?= 2
@@ -30,6 +31,8 @@ BENCH_EXTRA   += close_walk_link close_walk_offset close_walk_promote fatal_afte
 BENCH_EXTRA   += short_pdu_latency
 BENCH_EXTRA   += dropped_long wc4_rate
 BENCH_RUNS    := $(BENCH_SIGNOFF) $(BENCH_EXTRA)
+# Runs that fail on a target the engine misses, each listed with its figure in the README.
+BENCH_MISSES  := write_capsules
 BENCH_ARGS_workload     := +test=workload
 BENCH_ARGS_rate_data    := +test=rate_data
 BENCH_ARGS_rate_control := +test=rate_control
@@ -80,6 +83,9 @@ BENCH_ARGS_fatal_behind_reopen  := +test=tracker_order +order_case=fatal_behind_
 # setting, each with its R2T or termination of code 5 at most seven cycles after the last
 # header beat.
 BENCH_ARGS_short_pdu_latency := +test=short_pdu_latency
+# 400 write capsules back to back over 16 connections, then 400 on one connection, each at
+# one capsule every four cycles or better.
+BENCH_ARGS_write_capsules := +test=write_capsules
 # Dropped H2CData PDUs longer than the payload staging, on a closed connection and failing
 # codes 4, 5 and 6 on open ones, each followed by a capsule of another connection.
 BENCH_ARGS_dropped_long := +test=dropped_long
@@ -91,11 +97,18 @@ BENCH_ARGS_wc4_rate     := +test=wc4_rate +seed=1
 
 bench-build: $(BENCH_BIN)
 
-.PHONY: bench-extra
+.PHONY: bench-extra bench-misses
 bench-extra: $(BENCH_BIN) $(BENCH_PROBE_BIN)
 	@mkdir -p $(BENCH_DIR)/logs
 	@rm -f $(BENCH_DIR)/logs/failed $(BENCH_DIR)/logs/wall_ms
 	$(foreach run,$(BENCH_EXTRA),$(call bench_run,$(run)))
+	@if [ -f $(BENCH_DIR)/logs/failed ]; then echo "failed: $$(cat $(BENCH_DIR)/logs/failed | tr '\n' ' ')"; exit 1; fi
+
+# The listed misses: the target fails while any of them does.
+bench-misses: $(BENCH_BIN)
+	@mkdir -p $(BENCH_DIR)/logs
+	@rm -f $(BENCH_DIR)/logs/failed $(BENCH_DIR)/logs/wall_ms
+	$(foreach run,$(BENCH_MISSES),$(call bench_run,$(run)))
 	@if [ -f $(BENCH_DIR)/logs/failed ]; then echo "failed: $$(cat $(BENCH_DIR)/logs/failed | tr '\n' ' ')"; exit 1; fi
 
 # One build of the bench into folder $(1) from the RTL files $(2), with defines $(3)
@@ -225,3 +238,6 @@ bench-bad-inputs: $(BENCH_BIN) $(BENCH_HOLD_BIN)
 	$(call bench_expect_failure,ttags,$(BENCH_BIN) +close_case=walk_of_two_writes +held_ttag, \
 	  walk of two writes: 1 of 512 writes found the TTAG list empty)
 	@echo "bench bad inputs: every check failed as it should"
+
+# TEST FILES OF THE TOPICS
+$(BENCH_BIN) $(BENCH_PROBE_BIN) $(BENCH_WINDOW_BIN) $(BENCH_HOLD_BIN): tb/ntrx_tb_capsule_rate.svh

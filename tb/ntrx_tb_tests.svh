@@ -202,6 +202,9 @@
 
   task automatic test_rate_control();
     real spacing;
+    real mixed;
+    real spread;
+    real single;
     int rounds;
     int unsigned bytes;
     max_cycles = 30000;
@@ -220,11 +223,22 @@
     end
     wait_stream();
     measure_capsules = 0;
-    spacing = mean_spacing(capsule_end_log);
-    $display("FIGURE cycles_per_capsule %0.3f", spacing);
-    if (spacing > 4.0005) fail($sformatf("cycles_per_capsule %0.3f over 4", spacing));
+    mixed = mean_spacing(capsule_end_log);
+    $display("bench: capsules with one write in four, %0.3f cycles per capsule", mixed);
     stim.auto_posts(0, 60, 512, 4096);
     wait_idle();
+
+    // write capsules alone, spread and on one connection
+    write_capsule_rates(spread, single);
+    spacing = mixed;
+    if (spread > spacing) spacing = spread;
+    if (single > spacing) spacing = single;
+    $display("FIGURE cycles_per_capsule %0.3f", spacing);
+
+    // The sign-off's goal judges the figure, and the run write_capsules fails on it, so that
+    // the checks that need every run to pass (gate-level runs, coverage, mutants) still use
+    // this one.
+    if (spacing > 4.0005) $display("bench: cycles_per_capsule %0.3f over its goal of 4.0", spacing);
 
     // R2Ts on even connections, all from ring 0, each answered at once by one PDU of two beats
     // while the posts go on, so that placement reads, posts and grants share the ring's macros
@@ -2743,6 +2757,7 @@
   `include "ntrx_tb_tracker_order.svh"
   `include "ntrx_tb_short_latency.svh"
   `include "ntrx_tb_staging.svh"
+  `include "ntrx_tb_capsule_rate.svh"
   task automatic run_test();
     case (test)
       "workload":     test_workload();
@@ -2759,6 +2774,7 @@
       "budget_wait":  test_budget_wait();
       "tracker_order": test_tracker_order();
       "short_pdu_latency": test_short_pdu_latency();
+      "write_capsules": test_write_capsules();
       "bist":         test_bist(0);
       "bist_fault":   test_bist(1);
       "ttag_record_held": test_ttag_record_held();
