@@ -110,10 +110,14 @@ reason = "every burst has ID 0, so the response ID is only checked by a simulati
 # BENCH BEYOND TWELVE RUNS
 # The design description holds the twelve runs that the bench allows. Beyond them: the close
 # case with 120-cycle responses from the all-ones start, which once stalled the engine for good
-# (review case S3), and the runs budget_wait, budget_wait_r2t and budget_faulty, whose BUDGET
-# writes wait in the request skid while close markers go round (review rows P2, P4 and E9).
-# Sign-off builds no skid probe, because its runs are also simulated on netlists, so the budget
-# runs check function only here (+stimulus_only) and make bench-extra checks their bound.
+# (review case S3); the runs budget_wait, budget_wait_r2t and budget_faulty, whose BUDGET
+# writes wait in the request skid while close markers go round (review rows P2, P4 and E9);
+# and the runs of the port cases of release 1.5 (TTAGs held by their records, faults of
+# H2CData headers on closed connections and their latency, the order of entry writes, fatal
+# errors and BUDGET writes, dropped PDUs longer than the staging, the receive rate with four
+# combining entries). Sign-off builds no skid probe, because its runs are also simulated on
+# netlists, so the budget runs check function only here (+stimulus_only) and make bench-extra
+# checks their bound. The runs of make bench-misses fail and stay out.
 [[extra_bench]]
 top = "ntrx_tb"
 files = ["tb/models/ntrx_sram_fault.sv", "tb/ntrx_ref_model.sv", "tb/ntrx_tb_stimulus.sv", "tb/ntrx_tb.sv"]
@@ -122,4 +126,14 @@ timescale = "1ns/1ps"
 plusargs = ["+test=rate_control +close_latency=120 +verilator+seed+1 +verilator+rand+reset+1",
   "+test=budget_wait +closes=96 +close_latency=60 +budget_pairs=8 +stimulus_only",
   "+test=budget_wait +closes=96 +close_latency=100 +budget_pairs=8 +r2t_writes=4 +r2t_hold=250 +r2t_every=2 +stimulus_only",
-  "+test=budget_wait +closes=96 +close_latency=60 +budget_pairs=8 +faulty_headers=2 +stimulus_only"]
+  "+test=budget_wait +closes=96 +close_latency=60 +budget_pairs=8 +faulty_headers=2 +stimulus_only",
+  "+test=ttag_record_held +seed=5 +rounds=8",
+  "+test=closed_pdu_fault",
+  "+test=framing_latency",
+  "+test=tracker_order +order_case=close_walk_link",
+  "+test=tracker_order +order_case=close_walk_link +second_gap=6 +data_gap=1",
+  "+test=tracker_order +order_case=close_walk_link +one_buffer",
+  "+test=tracker_order +order_case=fatal_after_budget",
+  "+test=tracker_order +order_case=fatal_behind_reopen",
+  "+test=dropped_long",
+  "+test=wc4_rate +seed=1"]
