@@ -16,7 +16,7 @@ include scripts/units.mk
 include flow/handoff.mk
 
 # CONTINUOUS INTEGRATION
-ci: check-function ci-flow bench-extra
+ci: check-function ci-flow bench-extra bench-earlier
 
 check-lock:
 	signoff run $(SIGNOFF_CONFIG) --only lock --out $(BUILD)/signoff/lock

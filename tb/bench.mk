@@ -5,6 +5,7 @@
 #   make bench-bad-inputs          the close cases' own checks, each made to fail once
 #   make bench-extra               the runs beyond the sign-off's twelve
 #   make bench-misses              the runs of targets that the engine misses, which fail
+#   make bench-earlier             the port cases of release 1.5, each failing on the earlier RTL
 
 BENCH_DIR    ?= build/bench
 BENCH_JOBS   ?= 2
@@ -110,6 +111,48 @@ bench-misses: $(BENCH_BIN)
 	@rm -f $(BENCH_DIR)/logs/failed $(BENCH_DIR)/logs/wall_ms
 	$(foreach run,$(BENCH_MISSES),$(call bench_run,$(run)))
 	@if [ -f $(BENCH_DIR)/logs/failed ]; then echo "failed: $$(cat $(BENCH_DIR)/logs/failed | tr '\n' ' ')"; exit 1; fi
+
+# RUNS ON THE EARLIER RTL
+# The port cases of release 1.5 on the RTL of release 1.4 (commit d223ef7), from the history.
+# Each must fail there with an error that names its fault. The reference model also sees
+# the earlier TTAG reuse, so that error can come first.
+BENCH_EARLIER_COMMIT := d223ef7
+BENCH_EARLIER        := $(BENCH_DIR)/earlier
+BENCH_EARLIER_BIN    := $(BENCH_EARLIER)/obj/Vntrx_tb
+BENCH_EARLIER_RUN    ?= $(BENCH_EARLIER_BIN)
+
+define bench_earlier_run
+	@$(BENCH_EARLIER_RUN) $(BENCH_ARGS_$(1)) +period_ns=$(BENCH_PERIOD) > $(BENCH_EARLIER)/$(1).log 2>&1; \
+	if [ "$$(grep -v '^- ' $(BENCH_EARLIER)/$(1).log | tail -n 1)" = "BENCH PASS" ]; then \
+	  echo "earlier RTL $(1): the run passed, see $(BENCH_EARLIER)/$(1).log"; exit 1; fi; \
+	found="$$(grep -e '^ERROR' -e '%Error' $(BENCH_EARLIER)/$(1).log | grep -m1 -E '$(strip $(2))')"; \
+	if [ -n "$$found" ]; then \
+	  echo "earlier RTL $(1): failed as it should: $${found#*: }"; \
+	else echo "earlier RTL $(1): failed without '$(strip $(2))', see $(BENCH_EARLIER)/$(1).log"; exit 1; fi
+
+endef
+
+.PHONY: bench-earlier
+
+$(BENCH_EARLIER_BIN): $(BENCH_MODELS) $(BENCH_FILES) $(wildcard tb/*.svh)
+	@rm -rf $(BENCH_EARLIER)/rtl && mkdir -p $(BENCH_EARLIER)
+	git archive $(BENCH_EARLIER_COMMIT) rtl | tar -x -C $(BENCH_EARLIER)
+	$(call bench_verilate,$(BENCH_EARLIER),$(addprefix $(BENCH_EARLIER)/,$(BENCH_RTL)))
+
+bench-earlier: $(BENCH_EARLIER_RUN)
+	$(call bench_earlier_run,dropped_long,capsule of conn 6 not on sq_)
+	$(call bench_earlier_run,close_walk_link,close walk link)
+	$(call bench_earlier_run,close_walk_offset,close walk link)
+	$(call bench_earlier_run,close_walk_promote,close walk link)
+	$(call bench_earlier_run,fatal_after_budget,code 4. expected 7)
+	$(call bench_earlier_run,fatal_behind_reopen,code 4. expected 7)
+	$(call bench_earlier_run,ttag_record_held,while the final record)
+	$(call bench_earlier_run,closed_pdu_fault,closed connection)
+	$(call bench_earlier_run,short_pdu_latency,over 7)
+	$(call bench_earlier_run,framing_latency,over 7)
+	$(call bench_earlier_run,wc4_rate,rx_beats_per_cycle)
+	$(call bench_earlier_run,write_capsules,over 4)
+	@echo "earlier RTL: every port case failed as it should"
 
 # One build of the bench into folder $(1) from the RTL files $(2), with defines $(3)
 define bench_verilate
@@ -237,7 +280,9 @@ bench-bad-inputs: $(BENCH_BIN) $(BENCH_HOLD_BIN)
 	  C on conn 1 got 2 R2Ts and 1 records)
 	$(call bench_expect_failure,ttags,$(BENCH_BIN) +close_case=walk_of_two_writes +held_ttag, \
 	  walk of two writes: 1 of 512 writes found the TTAG list empty)
+	@mkdir -p $(BENCH_BAD)
+	@if $(MAKE) --no-print-directory bench-earlier BENCH_EARLIER_RUN=$(BENCH_BIN) > $(BENCH_BAD)/earlier_fixed.log 2>&1; then \
+	  echo "bench bad input earlier_fixed: the earlier-RTL check passed on the present RTL"; exit 1; \
+	else echo "bench bad input earlier_fixed: failed as it should: $$(grep -m1 'the run passed' $(BENCH_BAD)/earlier_fixed.log)"; fi
 	@echo "bench bad inputs: every check failed as it should"
 
-# TEST FILES OF THE TOPICS
-$(BENCH_BIN) $(BENCH_PROBE_BIN) $(BENCH_WINDOW_BIN) $(BENCH_HOLD_BIN): tb/ntrx_tb_capsule_rate.svh
