@@ -253,11 +253,10 @@ against the outstanding grant in this order, and the first failing check decides
 
 LAST_PDU is not checked. The PDU whose data ends at R2TO + R2TL completes the grant. The next
 grant of that connection, for the same command or for the next one in its list, is then
-issued. From the edge that accepts the last header beat (HDGST included) of a PDU that
-completes a grant, the next R2T descriptor or a termination reaches ``r2t_valid`` within
-seven cycles (counted in clock edges from the accepting edge to the edge that raises
-``r2t_valid``), as long as the ring has a posted buffer, the budget allows, ``r2t_ready`` is
-high, and no other PDU header, capsule, record, configuration write or step of a close
+issued. From the edge that accepts the last header beat (HDGST included) of an H2CData PDU,
+the R2T descriptor or termination that it causes reaches ``r2t_valid`` within seven cycles
+(counted in clock edges from the accepting edge to the edge that raises ``r2t_valid``), as
+long as the ring has a posted buffer, the budget allows, ``r2t_ready`` is high, and no other PDU header, capsule, record, configuration write or step of a close
 reaches the grant pipeline in those cycles. With such contention the descriptor can come later.
 
 Data of a PDU that passes is written to the grant's buffer at byte offset DATAO minus R2TO.
