@@ -35,7 +35,7 @@ submission, record and R2T ports. Host buffers are posted from the south.
    * - ``ntrx_pdu_aligner``
      - finds PDU boundaries from PLEN, shifts headers and data to lane 0
      - 4,000
-     - 8,392
+     - 8,430
      - 1,006
    * - ``ntrx_crc32c`` (two)
      - header and data digest, 32 bytes a cycle, byte-exact end
@@ -45,8 +45,8 @@ submission, record and R2T ports. Host buffers are posted from the south.
    * - ``ntrx_pdu_parser``
      - decodes headers, checks fields, routes configuration writes
      - 2,500
-     - 3,441
-     - 964
+     - 3,464
+     - 967
    * - ``ntrx_config``
      - in-band configuration registers
      - 1,500
@@ -60,13 +60,13 @@ submission, record and R2T ports. Host buffers are posted from the south.
    * - ``ntrx_solicit_tracker``
      - checks H2CData headers against the grant word by read-modify-write, runs the close
      - 3,500
-     - 9,048
-     - 2,312
+     - 9,413
+     - 2,317
    * - ``ntrx_r2t_scheduler``
      - command table, free TTAG list, grants, close walk, R2T and record ports
      - 3,000
-     - 10,595
-     - 2,287
+     - 10,880
+     - 2,373
    * - ``ntrx_desc_rings``
      - posted buffers, slot pools, ``desc_`` port
      - 1,500
@@ -75,8 +75,8 @@ submission, record and R2T ports. Host buffers are posted from the south.
    * - ``ntrx_placement``
      - payload staging, rotation, write combining, AXI4 write master, responses
      - 12,000 at 8 entries, about 8,000 at 4
-     - 20,582
-     - 6,220
+     - 21,325
+     - 6,231
    * - ``ntrx_mbist`` and wrappers
      - March C- on all twelve macros
      - 4,000
@@ -95,32 +95,32 @@ over that range as long as host write responses return within 64 cycles. The fir
 gave 78,225 cells at 8 entries and 75,137 at 4, so the setting is 4.
 
 Each unit is synthesized alone with the flow's script and settings (``make unit-cells``), at
-``WC_ENTRIES`` 4, and counted without macros. The units sum to 75,242 cells, and the flat
-synthesis of the block gives 76,737 (commit aecd099). The 1,495 between them are the logic of the top and of
-the two unit groups. The block is 1.6 times its plan. The count follows the flops, which the
+``WC_ENTRIES`` 4, and counted without macros. The units sum to 76,696 cells, and the flat
+synthesis of the block gives 77,762 (release 1.5). The 1,066 between them are the logic of the
+top and of the two unit groups. The block is 1.6 times its plan. The count follows the flops, which the
 plan did not size, and the units more than 25% over their estimate are these:
 
 - ``ntrx_rx_skid`` (+31%). The skid holds two beats with their keep, user and byte count, so
   that ``rx_tready`` comes from a flop at full rate, and it also drives the beat taken before
   the head, which the aligner's funnel needs.
-- ``ntrx_pdu_aligner`` (+110%). Headers and data each pass a byte funnel of two beats, so the
+- ``ntrx_pdu_aligner`` (+111%). Headers and data each pass a byte funnel of two beats, so the
   aligner holds two 32-byte shifters with their select logic where the plan had one.
-- ``ntrx_pdu_parser`` (+38%). It assembles each 64-byte capsule entry in a register of its
+- ``ntrx_pdu_parser`` (+39%). It assembles each 64-byte capsule entry in a register of its
   own beside the decoded header fields, and queues four configuration writes.
 - ``ntrx_config`` (+39%). The two digest enables of each of the 256 connections are 512
   flops with a read port that the parser uses every header.
 - ``ntrx_capsule_handler`` (+70%). The 64-byte output register of ``sq_``, the write queue and
   the 64-place queue of TTAG answers are 2,115 flops.
-- ``ntrx_solicit_tracker`` (+159%). Every stage between the grant word's read and its write
+- ``ntrx_solicit_tracker`` (+169%). Every stage between the grant word's read and its write
   compares its connection with the stages ahead and forwards the newest 64-bit word, and the
   close adds a closing bit for each of the 256 connections.
-- ``ntrx_r2t_scheduler`` (+253%). The R2T queue (six 128-bit places), the record queue, the
+- ``ntrx_r2t_scheduler`` (+263%). The R2T queue (six 128-bit places), the record queue, the
   wake-up bits of the two rings, the budget return table and the close walk are all in flops.
 - ``ntrx_desc_rings`` (+468%). Each ring keeps a free bitmap of 256 slots with a search for the
   next free slot on each macro, the post skid, the newest descriptor and three head buffers in
   flops. The plan counted the rings as macros with a few pointers.
-- ``ntrx_placement`` (+157% against about 8,000 at four entries). The grant and burst records
-  that pair each host write response with its grant, and the staging's rotation, hold 6,220
+- ``ntrx_placement`` (+167% against about 8,000 at four entries). The grant and burst records
+  that pair each host write response with its grant, and the staging's rotation, hold 6,231
   flops.
 
 Two rows are far under their estimate. The digest trees came out at half the estimate.
