@@ -506,14 +506,16 @@ handoff-bad-inputs`` shows each check failing on a spoiled copy.
 What is still open
 ------------------
 
-- The R2T rate meets its goal at the worst case of the specification only over the
-  128-R2T window that the goal is judged on (1.945 cycles per R2T), because lookups and
-  budget returns fall after that window. Over a window that also holds each grant's own
-  lookups, placement reads and budget returns the same case gives 6.086 cycles per R2T (5.98
-  to 6.27 over ten seeds), and over 512 R2Ts with a new write for every grant 7.10 to 7.13,
-  so the transmit engine should expect one R2T every six to seven cycles when every grant
-  comes from one ring with one short PDU a grant (*Melk-NTRX specification*, section R2T
-  rate). No port rule changes.
+- The R2T rate misses its goal of one R2T every two cycles. With one short H2CData PDU a
+  grant it gives 4.278 cycles per R2T, because the front end sends an H2CData header only
+  once the verdict of the one before is back, and slow host write responses lower it further
+  (*Melk-NTRX specification*, section R2T rate). The transmit engine should expect one R2T
+  every four cycles at best when every grant takes one short PDU.
+- Write capsules of one connection are taken about nine cycles apart (8.982 cycles per
+  capsule over 400 of them), against one capsule every four cycles. Spread over 16
+  connections they come 3.779 cycles apart. Each write appended to a list of two or more
+  takes a link pass through the grant pipeline before the next write of its connection can
+  enter.
 - A BUDGET write or fatal error that waits behind close markers holds the receive stream
   of every connection meanwhile. Release 1.4 bounds that wait once the request is in the
   request skid, but not its wait for a place in the skid, which lasts as long as the host

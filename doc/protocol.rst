@@ -801,13 +801,15 @@ Open items
 - Closes are walked one at a time, and grants done of other connections wait during a walk.
   Many closes at once can so exceed the 600-cycle bound for the last of them.
 - The unit rate case gives 2.00 cycles per R2T in Verilator, on its limit of 2.0 (2,000
-  cycles for 1,000 R2Ts, 2,002 before the pass-queue room change), because every grant costs
-  four ring macro accesses while the posted list is long (see Grant rewrite). The top-level run
-  ``rate_control`` measures the worst case of the specification (section R2T rate) and gives
-  1.945, under the goal only because its window now holds fewer lookups and budget returns.
-  Stage A still takes each grant's wake-up, its lookup and often a budget return of its own,
-  and waiting requests enter only while the room count, which includes requests that write
-  nothing, allows.
+  cycles for 1,000 R2Ts), because every grant costs four ring macro accesses while the posted
+  list is long (see Grant rewrite). The top-level run ``rate_control`` gives 4.278 cycles per
+  R2T on its sustained case, a miss against 2.0, because the front end sends an H2CData
+  header only once the verdict of the one before is back (*Melk-NTRX specification*, section
+  R2T rate). With a faster front end, stage A would still bound the rate at 2.0, since it
+  takes each grant's lookup and a budget return of its own.
+- Write capsules of one connection enter nine cycles apart (see Capsule handler), so 400 of
+  them on one connection give 8.982 cycles per capsule in the top-level run, against one
+  capsule every four cycles. Spread over 16 connections they give 3.779.
 - The tracker's word update in U and bytes left in D keep less than 80 ps in placement
   (above).
 - LAST_PDU is not checked, so ``h2c_last_pdu`` is not used.

@@ -236,7 +236,7 @@ grant is one byte, and each R2T answered at once by one H2CData PDU of one data 
 completes a grant issues the connection's next grant with no wake-up. Run ``rate_control``
 measures 1,000 R2Ts after the first 500, once on both rings (connections 0 to 63) and once on
 ring 0 (the even connections 0 to 126), and the figure is the worse of the two. At seed 1 it
-is 4.403 cycles per R2T (4.393 on ring 0), and seeds 1 to 10 give 4.375 to 4.415. The
+is 4.278 cycles per R2T (4.260 on both rings), and seeds 1 to 10 give 4.246 to 4.279. The
 engine misses its goal by more than a factor of two.
 
 Three limits apply to every grant:
@@ -253,7 +253,8 @@ Three limits apply to every grant:
   read) on the two single-port macros, which both rings share. This bounds the rate at 2.0
   as well, which the protocol part's own rate case reaches (*Protocol part*, Results).
 
-Counted at seed 1 over the 4,403 cycles of the measurement on both rings:
+Counted at seed 1 on both rings, over the 4,403 cycles of the measurement on the RTL of
+commit 89724f8:
 
 .. list-table::
    :header-rows: 1
@@ -292,12 +293,12 @@ twelve-entry queue of grant records in the placement unit (*Placement unit*) is 
 stream.
 
 The same run also measures a burst of 128 R2Ts and prints it on a ``bench:`` line: the even
-connections 0 to 254 with one 40-byte write each, and 128 posts of 40 bytes. It gives 1.945
-cycles per R2T at seed 1 (1.906 to 1.984 over seeds 1 to 10), but only because the stream
+connections 0 to 254 with one 40-byte write each, and 128 posts of 40 bytes. It gives 1.874
+cycles per R2T at seed 1 (1.850 to 1.882 over seeds 1 to 10), but only because the stream
 hold keeps most of its lookups, records and budget returns behind the last R2T. Over a window
-that holds that work it gives 6.086 (``make bench-window`` in the ECO's copy). With
+that holds that work it gives 6.344 (``make bench-window``). With
 ``+r2t_rounds=5`` each even connection sends its next write once the record of the one before
-is taken, and from the second round on the rate is 7.10 to 7.13 cycles per R2T over seeds 1
+is taken, and from the second round on the rate is 6.25 to 6.27 cycles per R2T over seeds 1
 to 3, as every grant then brings its write's capsule as well as its PDU.
 
 Request skid

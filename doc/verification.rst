@@ -106,9 +106,10 @@ record for each of them and then one close record (status 4). The model checks t
 - no R2T comes for a closed or closing connection, except one decided before the close (see
   below), whose grant is then the one cut.
 
-A status 2 record frees its write's TTAG, and that of the cut grant's write also frees the
-grant's slot in its ring. Until then the model counts both as held, and as possibly free once the
-responses that step 3 waits for are in. A reset ends every close under way without a record.
+A status 2 record frees its write's TTAG once it is taken on ``cpl_``, as every final record
+does, and that of the cut grant's write also frees the grant's slot in its ring. Until then the
+model counts the TTAG as held, and the slot as held and as possibly free once the responses
+that step 3 waits for are in. A reset ends every close under way without a record.
 
 Records are matched per connection in grant order. A record must carry the grant's TTAG, buffer
 ID, R2TL, CCCID and last flag, and its status follows the priority host write error, data digest
@@ -174,7 +175,9 @@ Runs
 ----
 
 The runs are listed in ``tb/bench.mk``. Each is named after its plusargs, and ``+period_ns`` is
-added last. The directed cases of *Grant protocol cases* run inside them (see below).
+added last. The twelve below are the sign-off's, and the directed cases of *Grant protocol
+cases* run inside them (see below). The runs beyond them are given under Close sequence,
+Release 1.3, Release 1.4 and Port cases of release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -195,15 +198,16 @@ added last. The directed cases of *Grant protocol cases* run inside them (see be
    * - rate_control
      - ``+test=rate_control``
      - Capsule rate over 240 capsules, one in four a write, with and without HDGST, then over
-       400 write capsules spread over 16 connections and 400 on one connection. Then the R2T
-       rate on its worst case (see Figures). Then write lists of nine behind BUDGET writes and
-       close markers behind slow write responses (see Mutants).
+       400 write capsules spread over 16 connections and 400 on one connection. Then a burst
+       of 128 R2Ts, write lists of nine behind BUDGET writes and close markers behind slow
+       write responses (see Mutants). Last the sustained R2T rate (see Figures).
    * - latency
      - ``+test=latency``
-     - Last PDU of a command with another write queued, write responses after 64 cycles. Header
-       and data digests on and off, padding, the last PDU alone or after earlier PDUs of its
-       grant in the same transfer, next grant of the same command and of the next one, read
-       capsules just ahead. Then G7.
+     - The short-PDU sweep first (see Figures). Last PDU of a command with another write
+       queued, write responses after 64 cycles. Header and data digests on and off, padding,
+       the last PDU alone or after earlier PDUs of its grant in the same transfer, next grant
+       of the same command and of the next one, read capsules just ahead. Then G7, appends
+       behind a completing PDU (see Mutants) and the faulty headers of ``framing_latency``.
    * - errors
      - ``+test=errors +seed=3``
      - Digest and host write error state of every connection first (see Error cases). Empty
@@ -254,8 +258,8 @@ added last. The directed cases of *Grant protocol cases* run inside them (see be
        own, the named one first. Every BIST must set ``bist_fail``. The stuck value alternates
        between 0 and 1.
 
-All runs together must take less than 40 s of wall time in Verilator. ``make bench`` prints the
-time of each run and the total.
+The twelve runs together must take less than 40 s of wall time in Verilator. ``make bench``
+prints the time of each run and the total.
 
 Figures
 -------
@@ -280,73 +284,56 @@ Figures
        the stream run up to 64 capsules ahead of the entries.
    * - ``cycles_per_r2t``
      - at most 2.0
-     - Mean spacing of the R2T handshakes in the worst case below, from the first to the last.
+     - Cycles from the 500th to the 1,500th R2T handshake of the sustained case below, divided
+       by 1,000, the worse of its two passes.
    * - ``h2c_to_r2t_cycles``
      - at most 7
-     - The most clock edges, over the uncontended cases, from the edge that accepts the beat
-       holding the last header byte (HDGST included) to the edge that raises ``r2t_valid``.
+     - The most clock edges, over the uncontended cases of the latency run, from the edge that
+       accepts the beat holding the last header byte (HDGST included) to the edge that raises
+       ``r2t_valid`` for the R2T or termination that the header causes.
    * - ``virus_start_ns``, ``virus_end_ns``
      -
      - The workload's first H2CData header beat and last beat, for the power window.
 
-Every limit is also checked by its run, except that of ``cycles_per_r2t``. Its worst case
-missed the goal until the pass-queue room change and now sits close to it (below), and a run
-that fails stops gate-level simulation, coverage and the mutants, which need every run to
-pass. rate_control therefore prints the figure and a line when it is over 2.0, and the
-sign-off's goals judge it. The run still fails if it does not see all 128 R2Ts.
+Every limit is also checked by its run, except those of ``cycles_per_r2t`` and
+``cycles_per_capsule``, which the engine misses. A run that fails stops gate-level simulation,
+coverage and the mutants, which need every run to pass, so rate_control only prints a line
+when either figure is over its goal, and the sign-off's goals judge both. The two misses are
+listed as pending in the sign-off. Run ``write_capsules`` of ``make bench-misses`` fails on
+the capsule goal. rate_control still fails if its burst does not see all 128 R2Ts, or if the
+sustained case sees fewer than 1,500 R2Ts within 15,000 cycles.
 
-The R2T rate is measured on the worst case that *Melk-NTRX specification* gives for the rings:
-grants on connections of one parity, so that every grant takes ring 0, one PDU a grant, and
-descriptor posts at full rate (``desc_valid`` in every cycle that ``desc_space`` allows). The 128
-even connections each queue a 40-byte write, and 128 buffers of 40 bytes are then posted. The
-transmit engine answers each R2T at once with one PDU of two beats, so that the stream can keep
-up with one R2T every two cycles, and the ring macros take posts, head reads, grant rewrites and
-placement reads together. The case signed off before used 1 KB writes, whose PDUs of 33 beats
-left the rings almost free of placement reads. The results on the RTL of commit 42f866c are:
+The R2T figure comes from the sustained case at the end of rate_control (case notes
+*Sustained R2T rate*). 64 connections with BUDGET 15 each queue a 4,000-byte write, one-byte
+buffers are posted whenever ``desc_space`` allows, so every grant is one byte, and the
+transmit engine answers every R2T at once with one H2CData PDU of one data byte. The case
+runs on both rings (connections 0 to 63) and on ring 0 (the even connections 0 to 126).
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 40 30 30
 
-   * - case
-     - cycles per R2T
-     - R2Ts
-   * - 1 KB writes, one PDU of 33 beats a grant (the case signed off before)
-     - 1.724
-     - 128
-   * - 40-byte writes, one PDU of two beats a grant (the figure, seed 1)
-     - 2.614
-     - 128
-   * - the same over seeds 1 to 10
-     - 2.291 to 2.614
-     - 128
-   * - PDUs of 1 to 100 data bytes, 128 connections
-     - 2.27 to 2.51
-     - 128
-   * - PDUs of 256 data bytes, 128 connections
-     - 1.795
-     - 128
-   * - 16 connections with 30 writes of 8 bytes each, so that grants follow PDUs
-     - 3.962
-     - 480
+   * - seed
+     - both rings
+     - ring 0
+   * - 1
+     - 4.260
+     - 4.278
+   * - 1 to 10
+     - 4.246 to 4.272
+     - 4.251 to 4.279
 
-The last row is limited by the stream, which the engine holds for three cycles after each
-one-beat transfer. The interface promises one beat a cycle only for PDUs of 256 data bytes or
-more, so that case does not judge the R2T port and is not the figure.
+The front end sets the rate, because it lets an H2CData header out only once the verdict of
+the one before is back (*Melk-NTRX specification*, section R2T rate). The burst earlier in
+the run, 128 even connections with a 40-byte write each and 128 posts of 40 bytes on ring 0,
+is printed on a ``bench:`` line (1.874 cycles per R2T at seed 1). It does not give the
+figure, because most of its lookups, records and budget returns fall after its last R2T.
 
-With the close sequence (commit 46115a7) the figure was still 2.614, and PDUs of 256 data
-bytes gave 1.827. Counted cycle by cycle over the window of seed 1 (332 cycles, 127 grants),
-stage A of the grant pipeline took 129 wake-ups, 65 lookups and 46 budget returns, and stood
-idle in 91 cycles because its room check, which counts every request in stages B to W, held a
-waiting request back. The ring macros were busy in 66% of their cycles.
-
-With the pass-queue room change (commit aecd099) the figure is 1.945 at seed 1 and 1.906 to
-1.984 over seeds 1 to 10, and PDUs of 256 data bytes give 1.756. The stream hold now counts
-the requests in the request skid, so more lookups, records and budget returns fall after the
-last R2T: 29 lookups and 16 returns in a window of 247 cycles, against 66 and 46 in 332.
-Stage A takes as many wake-ups as before, and over 512 R2Ts (``+r2t_rounds=5``) the rate is
-7.10 to 7.13 cycles per R2T against 6.98 to 7.26 before. *Melk-NTRX specification*, section
-R2T rate, gives the bounds and why the margin is a window effect.
+The capsule figure is the worst of the three capsule cases of rate_control (case notes *Write
+capsule rate*). At seed 1 the mix gives 3.034 cycles per capsule, 400 write capsules over 16
+connections 3.779 and 400 on one connection 8.982, which misses the goal (3.762 to 3.799 and
+8.982 to 8.987 over seeds 1 to 10). Each append to a list of two or more takes a link pass
+through stage A, and the next write of the connection enters only behind it.
 
 The latency bound holds only while no other PDU header, capsule, record or configuration write
 reaches the grant pipeline and ``r2t_ready`` is high. The bench cannot see the pipeline, so it
@@ -360,7 +347,9 @@ uncontended.
 The latency run starts with the sweep of H2CData PDUs under 64 bytes that complete a grant,
 at start lanes 0 to 31 with every digest setting (case notes *Short PDU latency*). The sweep
 also runs alone as run ``short_pdu_latency`` of ``make bench-extra``, which fails when any of
-its cases is contended or takes more than seven edges.
+its cases is contended or takes more than seven edges. The run ends with the faulty headers
+of run ``framing_latency`` (case notes *Faults of the PDU itself*), so the figure covers
+terminations as well.
 
 Error cases
 -----------
@@ -631,14 +620,14 @@ it caught 26 and 19, with five survivors. We answered four of them with cases ad
 runs, which keeps the bench at twelve runs. The fifth only moves outputs by a cycle where
 *Melk-NTRX interface* sets no time limit, and it stays a survivor. The release run p10, on the
 RTL with the close sequence, drew mutant 106 in control logic, which survived there, and a case
-added to the resets run after it now answers it. Run p11, the release run of release 1.1,
-drew the same mutants and caught 29 of 30 and 20 of 20. The number of mutant 106, and the
-line of mutant 0, are those of p10. The other rows keep the numbers of the run at RTL freeze.
-A second draw with ``--seed 2`` on the RTL of release 1.1 caught 27 of 30 and 17 of 20, and its
-survivors are answered under Draw with seed 2 below.
-The room count of the pass queue (*Protocol part*, section Pass queue room) changed the
-default draw. Run p12, the release run of release 1.2, caught 29 of 30 and 18 of 20 with
-it, and its survivors are answered under Draw after the room count below.
+added to the resets run after it now answers it. Run p11, the release run of release 1.1, drew
+the same mutants and caught 29 of 30 and 20 of 20. The number of mutant 106 is that of p10, and
+the other rows keep the numbers of the run at RTL freeze. Lines in the tables of this section
+are those of the present RTL. A second draw with ``--seed 2`` on the RTL of release 1.1 caught
+27 of 30 and 17 of 20, and its survivors are answered under Draw with seed 2 below. The room
+count of the pass queue (*Protocol part*, section Pass queue room) changed the default draw. Run
+p12, the release run of release 1.2, caught 29 of 30 and 18 of 20 with it, and its survivors are
+answered under Draw after the room count below.
 
 .. list-table::
    :header-rows: 1
@@ -649,12 +638,12 @@ it, and its survivors are answered under Draw after the room count below.
      - caught by
      - case
    * - 0
-     - ``ntrx_solicit_tracker.sv`` line 422: the connection compare of stage D stuck at 1 in
+     - ``ntrx_solicit_tracker.sv`` line 482: the connection compare of stage D stuck at 1 in
        ``later_next`` of the tracker's request skid
      - none
      - survivor
    * - 8
-     - ``ntrx_burst_former.sv`` line 316: bit 0 of ``match_entry`` inverted in the compare that
+     - ``ntrx_burst_former.sv`` line 351: bit 0 of ``match_entry`` inverted in the compare that
        picks ``merged_first``
      - small_split
      - failed first burst ahead of merged PDUs
@@ -742,11 +731,11 @@ With mutant 107 a push always goes to the output register, so a pass pushed whil
 ahead still waits for the tracker's request port replaces it. Passes wait while BUDGET writes
 hold that port.
 
-After the R2T rate, rate_control sends 72 write capsules on eight connections of ring 1, which
-is empty, so their lists grow to nine writes and every write from the third on sends a link
-pass. A configuration transfer of 24 BUDGET writes of other connections follows every twelve
-capsules, and buffers are posted after the last capsule. With the mutant links are lost, and
-the R2Ts then name writes out of list order.
+After the 128-R2T burst, rate_control sends 72 write capsules on eight connections of ring 1,
+which is empty, so their lists grow to nine writes and every write from the third on sends a
+link pass. A configuration transfer of 24 BUDGET writes of other connections follows every
+twelve capsules, and buffers are posted after the last capsule. With the mutant links are lost,
+and the R2Ts then name writes out of list order.
 
 Free slots in the upper half of ring 1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -775,30 +764,31 @@ under ``desc_space`` and the run fails with::
 Survivor
 ~~~~~~~~
 
-The request skid holds a waiting request back while its connection is in stages B to U. For a
-request loaded into place 0, mutant 0 also holds it back when stage D holds a request of any
-connection. This happens only in the cycle after loading, because the following cycles compare
-again without the mutant. A request that arrives at an empty skid while stage D is busy thus
-enters the grant pipeline one cycle later, and the outputs that follow from it move by a cycle
-without changing content or order. Over the twelve runs three sq entries leave one or two
-cycles later, and the runs with random readiness then draw other stimulus.
+The request skid holds a waiting request back while its connection has a request other than a
+link pass in stages B to U. For a request loaded into place 0, mutant 0 also holds it back when
+stage D holds such a request of any connection. This happens only in the cycle after loading,
+because the following cycles compare again without the mutant. A request that arrives at an
+empty skid while stage D is busy thus enters the grant pipeline one cycle later, and the outputs
+that follow from it move by a cycle without changing content or order. Over the twelve runs
+three sq entries leave one or two cycles later, and the runs with random readiness then draw
+other stimulus.
 
 *Melk-NTRX interface* gives no time limit that this delay can break:
 
 - On the path that the seven-cycle R2T bound covers, the grant is decided by the H2CData
   header's own lookup, which never waits in the skid.
-- The capsule and R2T rates hold, because a request that waits longer than one cycle is
-  compared again every cycle.
+- The capsule and R2T rates do not move, because a request that waits longer than one cycle
+  is compared again every cycle.
 - Entries, records and R2Ts have no other latency limit, and their order is kept.
 - A close ends within 600 cycles of its last response, far more than a cycle of delay.
 
 We tried to move a stated figure with the mutant built into the RTL of commit 42f866c. The
 figures of the latency, rate_control, rate_data and workload runs did not change, and neither
-did the R2T rate of the worst case above and of its variants (up to 480 R2Ts with grants that
-follow one-beat PDUs). Write capsules of one connection, and of two in turn, alone or
-interleaved with one-beat H2CData transfers of a third connection, so that stage D is busy when
-each write arrives, gave the same capsule spacing with and without the mutant. Traces of six runs
-differ only in sq entries that leave a cycle later. The mutant stays a survivor.
+did the rate of the R2T burst and of its variants (up to 480 R2Ts with grants that follow
+one-beat PDUs). Write capsules of one connection, and of two in turn, alone or interleaved with
+one-beat H2CData transfers of a third connection, so that stage D is busy when each write
+arrives, gave the same capsule spacing with and without the mutant. Traces of six runs differ
+only in sq entries that leave a cycle later. The mutant stays a survivor.
 
 Draw with seed 2
 ~~~~~~~~~~~~~~~~
@@ -818,7 +808,7 @@ bench as it was before the two cases below were added.
      - caught by
      - case
    * - 4
-     - ``ntrx_r2t_scheduler.sv`` line 454: ``second_known[1]`` stuck at 1 in ``refill_third`` of
+     - ``ntrx_r2t_scheduler.sv`` line 490: ``second_known[1]`` stuck at 1 in ``refill_third`` of
        the TTAG free list of bank 1
      - none
      - unreachable
@@ -837,12 +827,12 @@ bench as it was before the two cases below were added.
      - rate_control
      - close markers behind slow write responses
    * - 100
-     - ``ntrx_solicit_tracker.sv`` line 422: the stage B connection compare stuck at 1 in
+     - ``ntrx_solicit_tracker.sv`` line 475: the stage B connection compare stuck at 1 in
        ``config_held``
      - none
      - survivor
    * - 106
-     - ``ntrx_r2t_scheduler.sv`` line 711: ``!placed && return_push`` stuck at 0 for entry 10 of
+     - ``ntrx_r2t_scheduler.sv`` line 748: ``!placed && return_push`` stuck at 0 for entry 10 of
        the budget return table
      - none
      - survivor
@@ -947,14 +937,15 @@ Survivors of the second draw
 
 Mutant 25 reads the payload staging whenever the burst former's token moves, also for tokens
 that read no staged data. Such a token writes no staged bytes, and with the mutant the bench
-still finds every written byte correct. The one effect is on a beat written in the same cycle to the
-same bank, which waits a cycle in the staging's held register. Over the twelve runs that
-happens in 108 cycles. With the mutant every run passes and every FIGURE line is unchanged
-(3.034 cycles per capsule, 2.614 cycles per R2T, 6 cycles from header to R2T, 1.000 beats a
-cycle in both runs that measure it, and the same virus window). Only the host writes of
-rate_data change, 11,196 beats in 1,875 bursts instead of 11,183 in 1,862, because the former
-sees the data a cycle later and combines fewer bytes into shared beats. *Melk-NTRX interface*
-allows bytes of a grant to be combined but does not require it, so no stated figure moves.
+still finds every written byte correct. The one effect is on a beat written in the same cycle to
+the same bank, which waits a cycle in the staging's held register. Over the twelve runs that
+happens in 108 cycles. With the mutant every run passes and every FIGURE line is that of the
+same RTL without it (3.034 cycles per capsule, 2.614 cycles per R2T, 6 cycles from header to
+R2T, 1.000 beats a cycle in both runs that measure it, and the same virus window). Only the host
+writes of rate_data change, 11,196 beats in 1,875 bursts instead of 11,183 in 1,862, because the
+former sees the data a cycle later and combines fewer bytes into shared beats. *Melk-NTRX
+interface* allows bytes of a grant to be combined but does not require it, so no stated figure
+moves.
 
 The second draw repeated with the two new cases counts mutant 25 as caught by rate_control.
 Its run stalls in the case of close markers exactly as the RTL does with 120 cycles: the
@@ -962,16 +953,16 @@ closes of one round never end, and 3,308 of the 4,096 bytes on connection 1 are 
 cycle shift of the mutant only moves the case into that stall, so we do not count it as an
 answer, and the mutant stays a survivor until the stall is understood.
 
-Mutant 100 is on the line of mutant 0, but in the flag that holds a non-zero BUDGET write in
-the request skid. With the mutant the write is held while stage B holds a request of any
-connection, not only of its own, and the requests behind it pass. It therefore enters the
-grant pipeline later, and the lookups behind it on the stream wait with it, as they do for
-every BUDGET write in the skid. The order of the write against the PDUs behind it is kept,
-and *Melk-NTRX interface* gives no time limit for a configuration write. With the mutant every
-run passes. The capsule spacing becomes 3.105 cycles, within the limit of four, and the R2T
-spacing 2.472 cycles, closer to its goal than the RTL's 2.614. The virus window starts 17
-cycles later with the same length, and the other runs draw other stimulus because their
-configuration writes take effect a few cycles later. No stated bound is broken, and the
+Mutant 100 is the same kind of compare as mutant 0, but in ``in_b_to_u``, which serves the flag
+that holds a non-zero BUDGET write in the request skid. With the mutant the write is held while
+stage B holds a request of any connection, not only of its own, and the requests behind it pass.
+It therefore enters the grant pipeline later, and the lookups behind it on the stream wait with
+it, as they do for every BUDGET write in the skid. The order of the write against the PDUs
+behind it is kept, and *Melk-NTRX interface* gives no time limit for a configuration write. With
+the mutant every run passes. The capsule spacing becomes 3.105 cycles, within the limit of four,
+and the R2T spacing 2.472 cycles, closer to its goal than the RTL's 2.614. The virus window
+starts 17 cycles later with the same length, and the other runs draw other stimulus because
+their configuration writes take effect a few cycles later. No stated bound is broken, and the
 mutant stays a survivor.
 
 Mutant 106 stops a budget return from adding to entry 10 of the scheduler's return table.
@@ -988,7 +979,7 @@ Draw after the room count
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The numbers below are those of the default draw on the RTL with the room count of the pass
-queue. Mutant 0 is drawn again, now at line 434, and stays a survivor as described above. We
+queue. Mutant 0 is drawn again and stays a survivor as described above. We
 applied each of the other two survivors to a copy of the RTL and ran the thirteen runs of
 ``make bench`` on it, from the bench's own starts and from the all-ones start.
 
@@ -1001,7 +992,7 @@ applied each of the other two survivors to a copy of the RTL and ran the thirtee
      - caught by
      - case
    * - 105
-     - ``ntrx_solicit_tracker.sv`` line 400: the wait of a new write for a write of its
+     - ``ntrx_solicit_tracker.sv`` line 440: the wait of a new write for a write of its
        connection in the skid, in stages B to U or in its pass, stuck at 1 in ``sreq_ready``
      - latency
      - appends behind a completing PDU
@@ -1065,16 +1056,15 @@ not finish within its minute, and the mutant stays a survivor.
 Release 1.3
 -----------
 
-Release 1.3 changes the request skid's pick as an ECO (*Melk-NTRX ECO on release 1.2*). Its test
-changes sit in ``eco/tests.patch`` with the RTL change, and run on the ECO's copies in
-``build/eco``, while ``tb/`` stays as release 1.2 has it.
+Release 1.3 changed the request skid's pick as an ECO (*Melk-NTRX ECO on release 1.2*). The
+pick and its tests are now part of the RTL and the bench. The columns of release 1.2 and 1.3
+below come from the ECO's targets ``make eco-bench-release`` and ``make eco-bench-extra``,
+which run at commit a5bce69.
 
 Run ``budget_wait`` (``+test=budget_wait +closes=96 +close_latency=60 +budget_pairs=8``)
 holds the responses of a 4 KB write, closes 96 connections behind it, puts eight pairs of
 BUDGET writes among the closes and 32 single BUDGET writes after them, in eight rounds. The
-case notes *BUDGET writes behind going-round markers* describe both runs. Like the runs, they
-are part of the test patch, so they appear under ``tests/cases`` of the ECO's copy
-(``build/eco/src``) and not in the release's ``tests/cases``. The markers find
+case notes *BUDGET writes behind going-round markers* describe both runs. The markers find
 the verdict queue full and go round while the BUDGET writes wait in the skid. A probe follows
 the skid and fails the run where
 
@@ -1089,15 +1079,15 @@ at the read place to stage A, with every cycle counted, and no check compares th
 four counted cycles that the specification gave for release 1.3.
 The probe reads signals inside the engine, which the sign-off's bench may not do and a
 netlist lacks, so it is built only into a second bench (``NTRX_SKID_PROBE``) that ``make
-bench`` and ``make bench-extra`` of the copies build. The sign-off never runs it.
+bench`` and ``make bench-extra`` build. The sign-off never runs it.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - ``budget_wait``, seed 1
-     - release 1.2 RTL (``make eco-bench-release``)
-     - release 1.3 RTL (``make eco-bench-extra``)
+     - release 1.2 RTL
+     - release 1.3 RTL
    * - result
      - fails, 4 errors, first at cycle 1179: a BUDGET write on connection 120 with 2
        passes ahead while stage A had room
@@ -1146,24 +1136,21 @@ of 30 and 19 of 20: mutant 0 survives as in release 1.2, and mutant 109, ``take 
 '0`` stuck at 1 in the pass queue's push-through (``ntrx_gated_queue``, line 37), survives
 with no better test yet. It is listed as open.
 
-``make bench-window`` of the copies builds the probe of the R2T rate over the grants' own
-work and runs ``rate_control`` with it (*Melk-NTRX specification*, R2T rate). It prints the
-sign-off's figure (1.945) and the full window's (6.086 cycles per R2T at seed 1) on both
-RTLs.
+``make bench-window`` builds the probe of the R2T rate over the grants' own work and runs
+``rate_control`` with it (*Melk-NTRX specification*, R2T rate). It prints the rate of the
+128-R2T burst (1.874 cycles per R2T at seed 1) and that over the full window (6.344).
 
-CI runs the ECO configuration's function checks (lock, design, bench, coverage, mutants) on
-the patched copy, and both runs on both copies (``make eco-bench-ci``), beside its other
-steps.
+CI runs both runs in ``make bench-extra``.
 
 Release 1.4
 -----------
 
 Release 1.4 adds the lookup's place at the skid's entry (*Melk-NTRX specification*, Request
-skid). Its test changes are in the same test patch:
+skid). Its tests are:
 
 - The skid probe also counts the wait of a fatal error or BUDGET write in counted cycles as
   the specification defines them, prints the longest, and fails a run above ``+skid_bound``
-  (four, set once in ``tb/ntrx_tb.sv`` of the copy). Two points are read loosely: the cycle
+  (four, set once in ``tb/ntrx_tb.sv``). Two points are read loosely: the cycle
   in which a pass that went ahead holds stage B with the request's connection is counted,
   although the specification puts it on top of the bound, and cycles in which the request is
   held for its connection are not counted. The bound of four is the model's three plus that
@@ -1193,7 +1180,7 @@ fails on release 1.2 only where ``budget_wait`` does.
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - seed 1, release 1.4 (``make eco-bench-extra``)
+   * - seed 1, release 1.4
      - ``budget_wait``
      - ``budget_wait_r2t``
      - ``budget_faulty``
@@ -1213,7 +1200,7 @@ fails on release 1.2 only where ``budget_wait`` does.
      - 1
      - 2
      - 1
-   * - release 1.2 (``make eco-bench-release``)
+   * - release 1.2 (``make eco-bench-release`` at commit a5bce69)
      - fails: 2 passes ahead with room (cycle 1180; the release 1.3 probe read 1179 for the
        same error, a cycle earlier)
      - fails: 2 passes ahead with room (cycle 913); up to 13 counted cycles
@@ -1230,6 +1217,69 @@ survives. Mutant 109 of the pass queue, the survivor of run p13, is caught there
 the twelve runs and was caught only by ``budget_faulty`` of the extra bench, which the
 sign-off does not count at a release (``budget_wait`` kills it as well, run by hand). No hand
 mutants of ``entry_room``, ``perr_first``, ``config_first`` or ``skid_offer`` were tried.
+
+Port cases of release 1.5
+-------------------------
+
+Each run below checks one rule of *Melk-NTRX interface* at the ports, and its case notes give
+the stimulus and results. All of them run in ``make bench`` and ``make bench-extra`` except
+``write_capsules``, which fails on the capsule goal and runs in ``make bench-misses``. The
+sign-off's extra bench takes them all but ``short_pdu_latency``, whose sweep the latency run
+already holds, and ``write_capsules``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - run
+     - rule (interface section)
+     - checks
+   * - ``ttag_record_held``
+     - Record port
+     - No write entry on ``sq_`` takes a TTAG whose final record still waits at ``cpl_``, for
+       a granted write, a close walk's status-2 record and a write on a closed connection,
+       over eight rounds (``+seed=5 +rounds=8``). Case notes *TTAGs held by records at the
+       record port*.
+   * - ``closed_pdu_fault``
+     - Write commands and grants, Fatal errors
+     - H2CData PDUs that fail in themselves (digest flags, header digest, DATAL against
+       PLEN) on a closed connection get code 7, and the rest of the transfer is parsed. On
+       open connections the first failing check decides. Case notes *Faults of the PDU
+       itself*.
+   * - ``framing_latency``
+     - Write commands and grants
+     - The termination of a faulty H2CData header comes within seven edges, for framing
+       faults at every start lane and codes 3 to 8.
+   * - ``close_walk_link``, ``close_walk_offset``, ``close_walk_promote``
+     - Closing a connection, Record port
+     - A close after a link pass met the lookup that promotes the entry it links ends every
+       write of the list in list order with one status-2 record, at three cycle offsets and
+       with the promotion granted or not. Case notes *Order in the grant pipeline*.
+   * - ``fatal_after_budget``, ``fatal_behind_reopen``
+     - Configuration transfers, Fatal errors
+     - A fatal error behind a reopen that waits at its port, or in the request skid for its
+       close, takes effect after the reopen, so the connection ends closed.
+   * - ``short_pdu_latency``
+     - Write commands and grants
+     - H2CData PDUs under 64 bytes that complete a grant, at start lanes 0 to 31 with every
+       digest setting (1,860 cases), get their R2T or termination within seven edges. Case
+       notes *Short PDU latency*.
+   * - ``dropped_long``
+     - Fatal errors
+     - Dropped H2CData PDUs longer than the payload staging (codes 7, 4, 5 and 6) drain, and
+       the capsule behind each leaves on ``sq_``. Case notes *Payload staging cases*.
+   * - ``wc4_rate``
+     - Throughput
+     - At least 0.9995 beats a cycle on H2CData of 256 to 300 data bytes over 24
+       connections with the default four combining entries.
+   * - ``write_capsules``
+     - Throughput
+     - 400 write capsules over 16 connections and 400 on one connection, each case at most
+       4.0 cycles a capsule. Case notes *Write capsule rate*.
+
+``make bench-earlier`` builds the bench on the RTL of commit d223ef7 (release 1.4) and runs
+each of these runs on it. It passes only when every run fails there with an error that names
+its fault, and CI runs it. ``write_capsules`` fails on both RTLs.
 
 Not covered
 -----------
@@ -1259,15 +1309,18 @@ Not covered
 Running
 -------
 
-``make bench`` builds the bench in Verilator once and runs every run, and ``make bench-one
-TEST=errors`` runs one. ``SEED=N`` and ``ARGS=+trace`` may be added. ``+trace`` prints every
-port transaction and each reset, ``+error_limit=N`` lets a run go on past its first ten errors,
-and ``+whole_grant`` answers each R2T with one PDU, to separate faults. In rate_control,
-``+r2t_rounds=N`` keeps the R2T case going for N writes a connection, each sent once the
-record of the one before is taken, and prints the rate from the first R2T of the second round
-to the last, and ``+r2t_bytes=N`` sets the length of its writes and buffers (40 bytes unless
-given). Logs go to
-``logs/`` under ``BENCH_DIR`` (``build/bench`` unless set). ``make bench-bad-inputs`` builds
-the tracker copy under ``bad/`` there and runs the bad inputs of the close cases. ``make
-bench-files`` writes the source list that the four-state simulator reads, as described in
-``tools/``.
+``make bench`` builds the bench in Verilator once and runs every run, the sign-off's twelve and
+those of ``make bench-extra``, and ``make bench-one TEST=errors`` runs one. ``make
+bench-misses`` runs ``write_capsules``, which fails on the capsule goal, and ``make
+bench-earlier`` runs the port cases of release 1.5 on the RTL of commit d223ef7 (see Port cases
+of release 1.5). CI runs ``make bench-extra`` and ``make bench-earlier``. ``SEED=N`` and
+``ARGS=+trace`` may be added. ``+trace`` prints every port transaction and each reset,
+``+error_limit=N`` lets a run go on past its first ten errors, and ``+whole_grant`` answers each
+R2T with one PDU, to separate faults. In rate_control, ``+r2t_rounds=N`` keeps the R2T burst
+going for N writes a connection, each sent once the record of the one before is taken, and
+prints the rate from the first R2T of the second round to the last, and ``+r2t_bytes=N`` sets
+the length of the burst's writes and buffers (40 bytes unless given). Logs go to ``logs/`` under
+``BENCH_DIR`` (``build/bench`` unless set). ``make bench-bad-inputs`` builds the tracker copy
+under ``bad/`` there and runs the bad inputs of the close cases, and it checks that ``make
+bench-earlier`` fails when given the present RTL. ``make bench-files`` writes the source list
+that the four-state simulator reads, as described in ``tools/``.
