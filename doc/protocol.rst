@@ -493,8 +493,8 @@ use the skid.
 
 The clear comes from the scheduler on a port of its own and takes stage A ahead of the skid,
 after lookups. It adds no pass and no descriptor, so it needs only room for its record, which
-it pushes from W like a write on a closed connection: the used record places plus the clears
-on their way must be at most two. No request in the skid can hold it up. A budget return of
+it pushes from W like a write on a closed connection: the record load (see Records and
+descriptors) must be at most two. No request in the skid can hold it up. A budget return of
 the old session still in the skid then finds the cleared word, or the reopen ahead of it with
 nothing granted, and saturates at 0.
 
@@ -520,9 +520,9 @@ The walk takes the marker's grant done only while no other walk runs, so closes 
 time in marker order. Other grants done wait during a walk. Its read of the command macro
 comes after the pipeline's reads and before the free list refills. The next address is taken
 from the link on the macro output in the cycle of the record, so the walk ends one write a
-cycle while its bank is free, the record queue holds at most one record with the clears on
-their way, and the write buffer is below its mark. A record or a buffered write that has to
-wait keeps the entry in flops. The next walk may start while a clear is on its way.
+cycle while its bank is free, the record load is at most one, and the write buffer is below
+its mark. A record or a buffered write that has to wait keeps the entry in flops. The next
+walk may start while a clear is on its way.
 
 A close drops the units of its connection still in the return table. Units carried by a
 lookup or sent as a request enter the pipeline ahead of the clear, and the clear writes the
@@ -633,11 +633,23 @@ Records and descriptors
 -----------------------
 
 Records (four places) and R2T descriptors (six places) wait in gated queues whose output
-registers drive ``cpl_`` and ``r2t_``. A grant done is taken only while two record places
-are free, because a write on a closed connection gives its record from the pipeline
-without waiting. A record of a close walk is pushed only while at most one place is used or
-owed to a clear on its way, and a clear enters only while at most two are. Both queues are
-emptied while ``ports_open`` is low.
+registers drive ``cpl_`` and ``r2t_``. A write on a closed connection and a clear push their
+records from W and cannot wait, so the scheduler counts a record load of:
+
+- the records queued,
+- the clears on their way (``clears_out``),
+- every write in stages B to W (``writes_ahead``), since any of them may turn out to be on a
+  closed connection.
+
+A new write or a clear enters stage A only while the load is at most two, and so is a grant
+done taken. A record of a close walk is pushed only while the load is at most one. In a cycle
+at most one request enters stage A and at most one grant done or walk record is pushed, so
+the load grows by at most two from a value of at most two. A push from W was already counted,
+and a record taken only lowers the load, so the load never exceeds four and the queue always
+has a place for a record that cannot wait. A write waiting in the skid is not counted,
+because it is checked against the load when it enters stage A. The load is summed from the
+queue count, two counters and a flop of the writes in stages C to W, plus the write in stage
+B. Both queues are emptied while ``ports_open`` is low.
 
 Reset, initialization and BIST
 ------------------------------

@@ -1272,6 +1272,12 @@ already holds, and ``write_capsules``.
      - Throughput
      - At least 0.9995 beats a cycle on H2CData of 256 to 300 data bytes over 24
        connections with the default four combining entries.
+   * - ``record_room``, ``record_stress``
+     - Record port
+     - Writes on closed connections around a grant done while ``cpl_ready`` is low, at gaps
+       of 0 to 60 cycles, and a seeded mix of link passes, closed-connection writes and
+       ``cpl_ready`` at 10%: no record lost or added, no TTAG given twice, and the record
+       queue's assertion holds. Case notes *Record queue room*.
    * - ``write_capsules``
      - Throughput
      - 400 write capsules over 16 connections and 400 on one connection, each case at most

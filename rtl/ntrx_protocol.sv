@@ -126,6 +126,7 @@ module ntrx_protocol
   logic [7:0]       clear_conn;
   logic             clear_room;
   logic [2:0]       busy_stages;
+  logic [2:0]       writes_ahead;
   logic [3:0]       pending_writes;
   logic [3:0]       carry_units;
   logic [1:0]       cmd_read;
@@ -272,6 +273,7 @@ module ntrx_protocol
     .clear_conn        (clear_conn),
     .clear_room        (clear_room),
     .busy_stages       (busy_stages),
+    .writes_ahead      (writes_ahead),
     .skid_passes       (skid_passes),
     .skid_count        (skid_count),
     .pending_writes    (pending_writes),
@@ -347,6 +349,7 @@ module ntrx_protocol
     .clear_conn        (clear_conn),
     .clear_room        (clear_room),
     .busy_stages       (busy_stages),
+    .writes_ahead      (writes_ahead),
     .skid_passes       (skid_passes),
     .skid_count        (skid_count),
     .pending_writes    (pending_writes),

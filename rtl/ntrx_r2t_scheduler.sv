@@ -37,6 +37,7 @@ module ntrx_r2t_scheduler
   output logic [7:0]            clear_conn,
   output logic                  clear_room,
   input  logic [2:0]            busy_stages,
+  input  logic [2:0]            writes_ahead,
   input  logic [1:0]            skid_passes,
   input  logic [1:0]            skid_count,
   input  logic [3:0]            pending_writes,
@@ -188,6 +189,7 @@ module ntrx_r2t_scheduler
   logic             push;
   logic [8:0]       push_ttag;
   logic [2:0]       record_count;
+  logic [4:0]       record_load;      // records queued or on their way without waiting
   logic             record_push;
   logic             record_frees;     // the record on cpl_ is the last of its write
 
@@ -924,8 +926,8 @@ module ntrx_r2t_scheduler
                           & buffers_low & record_count <= 3'(RECORD_DEPTH - 2);
   assign sched_room_pass  = !init_active & r2t_ahead < 5'(R2T_DEPTH)
                             & buffers_low & record_count <= 3'(RECORD_DEPTH - 2);
-  assign sched_room_write = sched_room & buffers_quiet;
-  assign clear_room = 4'(record_count) + 4'(clears_out) <= 4'd2;
+  assign sched_room_write = sched_room & buffers_quiet & record_load <= 5'(RECORD_DEPTH - 2);
+  assign clear_room = record_load <= 5'(RECORD_DEPTH - 2);
   assign pass_room      = pass_load < 5'(PASS_DEPTH);
   assign pass_room_two  = pass_load + 5'd1 < 5'(PASS_DEPTH);
   assign sched_room_two = !init_active & r2t_ahead + 5'd1 < 5'(R2T_DEPTH) & pass_load + 5'd1 < 5'(PASS_DEPTH)
@@ -978,14 +980,18 @@ module ntrx_r2t_scheduler
 
   // ================================================================
   // RECORDS
-  // A write on a closed connection gives its record from the pipeline and cannot wait, so
-  // grants done are taken only while two places are free. A close's walk takes them all.
+  // A write on a closed connection and a clear push their records from W and cannot wait. The
+  // load counts the queued records, the clears on their way and every write in stages B to W.
+  // A write or clear enters stage A and a grant done is taken only at a load of two or less,
+  // a walk record only at one or less. At most one request and one push join in a cycle, so the
+  // load, and with it the queue, never passes four. A close's walk takes the grants done.
   logic        cpl_queued;
   logic        r2t_queued;
   logic [63:0] record_new;
 
+  assign record_load = 5'(record_count) + 5'(clears_out) + 5'(writes_ahead);
   assign gdone_ready = ports_open & !out_closed_record & !out_close_end
-                       & 4'(record_count) + 4'(clears_out) <= 4'(RECORD_DEPTH - 2)
+                       & record_load <= 5'(RECORD_DEPTH - 2)
                        & return_count < 5'(RETURN_DEPTH) & buffers_low & walk_state == WALK_IDLE;
 
   always_comb begin
@@ -1041,7 +1047,7 @@ module ntrx_r2t_scheduler
   assign entry_link  = walk_state == WALK_DATA ? read_seen[walk_ttag[0]][E_LINK +: 9] : walk_link;
   assign walk_next   = entry_link == walk_ttag ? walk_tail : entry_link;
   assign walk_last   = walk_ttag == walk_tail;
-  assign walk_room   = 4'(record_count) + 4'(clears_out) <= 4'd1 & !out_closed_record & !out_close_end & buffers_low;
+  assign walk_room   = record_load <= 5'd1 & !out_closed_record & !out_close_end & buffers_low;
   assign walk_emit   = (walk_state == WALK_DATA || walk_state == WALK_END) & walk_room;
 
   // The next entry's read is issued with the record, straight from the link on the macro

@@ -69,6 +69,7 @@ module ntrx_solicit_tracker
   input  logic [7:0]        clear_conn,
   input  logic              clear_room,
   output logic [2:0]        busy_stages,
+  output logic [2:0]        writes_ahead,
   output logic [1:0]        skid_passes,
   output logic [1:0]        skid_count,
   output logic [3:0]        pending_writes,
@@ -1403,6 +1404,21 @@ module ntrx_solicit_tracker
 
   assign busy_stages    = 3'(b_valid) + later_stages;
   assign pending_writes = 4'(b_valid) + 4'(b_valid & b_type == REQ_WRITE) + later_writes;
+
+  // Writes in stages B to W, each of which may still push a closed record. A write in W counts
+  // whether or not it pushes, so that the share of stages C to W comes from a flop.
+  logic [2:0] later_records;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      later_records <= 3'd0;
+    end else begin
+      later_records <= 3'(b_valid & b_type == REQ_WRITE) + 3'(c_valid & c_type == REQ_WRITE)
+                       + 3'(d_valid & d_type == REQ_WRITE) + 3'(u_valid & u_type == REQ_WRITE);
+    end
+  end
+
+  assign writes_ahead = 3'(b_valid & b_type == REQ_WRITE) + later_records;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -115,7 +115,7 @@ reason = "every burst has ID 0, so the response ID is only checked by a simulati
 # and the runs of the port cases of release 1.5 (TTAGs held by their records, faults of
 # H2CData headers on closed connections and their latency, the order of entry writes, fatal
 # errors and BUDGET writes, dropped PDUs longer than the staging, the receive rate with four
-# combining entries). Sign-off builds no skid probe, because its runs are also simulated on
+# combining entries, the room of the record queue). Sign-off builds no skid probe, because its runs are also simulated on
 # netlists, so the budget runs check function only here (+stimulus_only) and make bench-extra
 # checks their bound. The runs of make bench-misses fail and stay out.
 [[extra_bench]]
@@ -136,4 +136,6 @@ plusargs = ["+test=rate_control +close_latency=120 +verilator+seed+1 +verilator+
   "+test=tracker_order +order_case=fatal_after_budget",
   "+test=tracker_order +order_case=fatal_behind_reopen",
   "+test=dropped_long",
-  "+test=wc4_rate +seed=1"]
+  "+test=wc4_rate +seed=1",
+  "+test=record_room +error_limit=1000",
+  "+test=record_stress +seed=1 +rounds=80 +no_close"]

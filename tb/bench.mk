@@ -31,6 +31,7 @@ BENCH_EXTRA   := close_stall budget_wait budget_wait_r2t budget_faulty ttag_reco
 BENCH_EXTRA   += close_walk_link close_walk_offset close_walk_promote fatal_after_budget fatal_behind_reopen
 BENCH_EXTRA   += short_pdu_latency
 BENCH_EXTRA   += dropped_long wc4_rate
+BENCH_EXTRA   += record_room record_stress
 BENCH_RUNS    := $(BENCH_SIGNOFF) $(BENCH_EXTRA)
 # Runs that fail on a target the engine misses, each listed with its figure in the README.
 BENCH_MISSES  := write_capsules
@@ -93,6 +94,14 @@ BENCH_ARGS_dropped_long := +test=dropped_long
 # 256- to 300-byte H2CData taking turns over 24 connections with the four combining entries of
 # the default build, so that nearly every PDU writes out an entry.
 BENCH_ARGS_wc4_rate     := +test=wc4_rate +seed=1
+# Two records held at cpl_ while writes on the closed connections 100, 101 and 103 follow the
+# granted write on connection 5 by 0 to 60 cycles, so that their records meet its grant done.
+# The error limit lets the earlier RTL go on past its TTAG reuse to the full record queue.
+BENCH_ARGS_record_room  := +test=record_room +error_limit=1000
+# Writes over 16 connections with pairs on the closed connections 100 and 101, and cpl_ready
+# mostly low. Closes and reopens are left out, because the reference model cannot follow them
+# in this stimulus.
+BENCH_ARGS_record_stress := +test=record_stress +seed=1 +rounds=80 +no_close
 
 .PHONY: bench bench-build bench-one bench-files bench-clean bench-bad-inputs
 
@@ -152,6 +161,7 @@ bench-earlier: $(BENCH_EARLIER_RUN)
 	$(call bench_earlier_run,framing_latency,over 7)
 	$(call bench_earlier_run,wc4_rate,rx_beats_per_cycle)
 	$(call bench_earlier_run,write_capsules,over 4)
+	$(call bench_earlier_run,record_room,u_record_queue)
 	@echo "earlier RTL: every port case failed as it should"
 
 # One build of the bench into folder $(1) from the RTL files $(2), with defines $(3)

@@ -2758,6 +2758,7 @@
   `include "ntrx_tb_short_latency.svh"
   `include "ntrx_tb_staging.svh"
   `include "ntrx_tb_capsule_rate.svh"
+  `include "ntrx_tb_record_room.svh"
   task automatic run_test();
     case (test)
       "workload":     test_workload();
@@ -2782,6 +2783,8 @@
       "framing_latency":  test_framing_latency();
       "dropped_long": test_dropped_long();
       "wc4_rate":     test_wc4_rate();
+      "record_room":  test_record_room();
+      "record_stress": test_record_stress();
       default: fail($sformatf("unknown test %s", test));
     endcase
   endtask
