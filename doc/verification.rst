@@ -1277,7 +1277,7 @@ already holds, and ``write_capsules``.
      - Writes on closed connections around a grant done while ``cpl_ready`` is low, at gaps
        of 0 to 60 cycles, and a seeded mix of link passes, closed-connection writes and
        ``cpl_ready`` at 10%: no record lost or added, no TTAG given twice, and the record
-       queue's assertion holds. Case notes *Record queue room*.
+       queue's assertion holds. Case notes *Record queue room for writes in flight*.
    * - ``write_capsules``
      - Throughput
      - 400 write capsules over 16 connections and 400 on one connection, each case at most
