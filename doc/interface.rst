@@ -138,11 +138,11 @@ Throughput
 ~~~~~~~~~~
 
 The engine takes one beat every cycle for H2CData PDUs of 256 data bytes or more, with or
-without digests, as long as host write responses return within 64 cycles. It takes one
-capsule every four cycles, except write capsules of one connection back to back, which it
-takes one every nine cycles. At most one PDU header starts in a cycle, so a beat that holds the
-start of two PDUs costs one extra cycle. Below 256 data bytes the rate falls with the PDU's
-length: 40-byte H2CData PDUs are taken at 0.500 beats a cycle.
+without digests, as long as host write responses return within 64 cycles. It takes one capsule
+every four cycles, except write capsules of one connection back to back, which it takes one
+every nine cycles. At most one PDU header starts in a cycle, so a beat that holds the start of
+two PDUs costs one extra cycle. Below 256 data bytes the rate falls with the PDU's length:
+40-byte H2CData PDUs are taken at 0.500 beats a cycle.
 
 Configuration transfers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -256,21 +256,22 @@ grant of that connection, for the same command or for the next one in its list, 
 issued. From the edge that accepts the last header beat (HDGST included) of an H2CData PDU,
 the R2T descriptor or termination that it causes reaches ``r2t_valid`` within seven cycles
 (counted in clock edges from the accepting edge to the edge that raises ``r2t_valid``), as
-long as the ring has a posted buffer, the budget allows, ``r2t_ready`` is high, and no other PDU header, capsule, record, configuration write or step of a close
-reaches the grant pipeline in those cycles. With such contention the descriptor can come later.
+long as the ring has a posted buffer, the budget allows, ``r2t_ready`` is high, and no other
+PDU header, capsule, record, configuration write or step of a close reaches the grant pipeline
+in those cycles. With such contention the descriptor can come later.
 
 Data of a PDU that passes is written to the grant's buffer at byte offset DATAO minus R2TO.
 
 Fatal errors
 ~~~~~~~~~~~~
 
-A failed check, and any of the errors below, is fatal to the connection. The engine sends
-one termination descriptor with the error code, closes the connection as a BUDGET of 0
-would (see Closing a connection), and writes none of the failing PDU's data. After an error found in the PDU itself (codes 1,
-2, 3, 8, and 6 for a zero DATAL or one that disagrees with PLEN) the rest of the transfer up
-to ``rx_tlast`` is dropped. After an error found against the grant (codes 4, 5, 6 for a range, and 7) the
-transfer goes on: later PDUs of it are parsed as usual, so each later H2CData PDU of the
-closed connection gets its own termination with code 7.
+A failed check, and any of the errors below, is fatal to the connection. The engine sends one
+termination descriptor with the error code, closes the connection as a BUDGET of 0 would (see
+Closing a connection), and writes none of the failing PDU's data. After an error found in the
+PDU itself (codes 1, 2, 3, 8, and 6 for a zero DATAL or one that disagrees with PLEN) the rest
+of the transfer up to ``rx_tlast`` is dropped. After an error found against the grant (codes
+4, 5, 6 for a range, and 7) the transfer goes on: later PDUs of it are parsed as usual, so
+each later H2CData PDU of the closed connection gets its own termination with code 7.
 
 .. list-table::
    :header-rows: 1
@@ -535,13 +536,13 @@ writes, grants and configuration registers are lost, and every connection is clo
 Memory BIST
 -----------
 
-``bist_en`` is sampled while ``rst_n`` is low. If it was high in the last cycle of the
-reset, the engine runs March C- on all twelve SRAMs once the reset is released, with every
-handshake held low except the host write master, which finishes the bursts open at the reset
-as after ``rst_n`` alone and keeps ``host_bready`` high, then raises ``bist_done`` and shows the result on ``bist_fail``. It then
-initializes as after a reset and opens its ports. BIST takes at most 3,000 cycles.
-``bist_done`` and ``bist_fail`` keep their value until the next reset and are low after a
-reset with no BIST.
+``bist_en`` is sampled while ``rst_n`` is low. If it was high in the last cycle of the reset,
+the engine runs March C- on all twelve SRAMs once the reset is released, with every handshake
+held low except the host write master, which finishes the bursts open at the reset as after
+``rst_n`` alone and keeps ``host_bready`` high, then raises ``bist_done`` and shows the result
+on ``bist_fail``. It then initializes as after a reset and opens its ports. BIST takes at most
+3,000 cycles. ``bist_done`` and ``bist_fail`` keep their value until the next reset and are
+low after a reset with no BIST.
 
 Where requests meet
 -------------------
