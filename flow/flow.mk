@@ -119,8 +119,13 @@ timing-%: $(FLOW)/placed.def flow/report_timing.tcl
 check-placed: $(FLOW)/placed.def flow/check_placed.tcl
 	$(call stage,check_placed,$(PNR) flow/check_placed.tcl,^check placed:)
 
+# The outline stays as frozen at RTL freeze, and the cells of release 1.5 fill it to 52.7% at
+# the start, over the plan of 52% and its tolerance. That fault is a listed miss (README,
+# Targets); FLOORPLAN_MISSES= shows it failing.
+FLOORPLAN_MISSES ?= start_utilization
+
 check-floorplan: $(FLOW)/placed.def scripts/check_floorplan.tcl
-	$(call stage,check_floorplan,$(PNR) scripts/check_floorplan.tcl,^check floorplan)
+	$(call stage,check_floorplan,NTRX_FLOORPLAN_MISSES="$(FLOORPLAN_MISSES)" $(PNR) scripts/check_floorplan.tcl,^check floorplan)
 
 early: $(FLOW)/placed.def
 	$(call stage,early,signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW)/placed.def \

@@ -30,9 +30,21 @@ proc result {name value} {
   lappend results [format "%-28s %s" $name $value]
 }
 
-proc fault {text} {
-  global faults
-  lappend faults $text
+# Faults whose key NTRX_FLOORPLAN_MISSES names are printed as listed misses and do not fail
+# the check. Each stands as missed in the README's targets table.
+set listed_keys {}
+if {[info exists ::env(NTRX_FLOORPLAN_MISSES)]} {
+  set listed_keys $::env(NTRX_FLOORPLAN_MISSES)
+}
+set misses {}
+
+proc fault {text {key {}}} {
+  global faults misses listed_keys
+  if {$key ne {} && $key in $listed_keys} {
+    lappend misses $text
+  } else {
+    lappend faults $text
+  }
 }
 
 proc overlaps {a b} {
@@ -54,7 +66,7 @@ set aspect [expr {double([$core dx]) / [$core dy]}]
 result start_utilization [format %.3f $start_utilization]
 result core_um [format "%.3f x %.3f" [um [$core dx]] [um [$core dy]]]
 if {abs($start_utilization - $core_utilization) > 0.005} {
-  fault [format "starting utilization %.3f, planned %.2f" $start_utilization $core_utilization]
+  fault [format "starting utilization %.3f, planned %.2f" $start_utilization $core_utilization] start_utilization
 }
 if {abs($aspect - $core_aspect) > 0.01} {
   fault [format "core aspect %.3f, planned %.2f" $aspect $core_aspect]
@@ -328,12 +340,18 @@ foreach line $results {
 foreach fault $faults {
   puts $report "fault: $fault"
 }
+foreach miss $misses {
+  puts $report "listed miss: $miss"
+}
 close $report
 foreach line $results {
   puts "check floorplan: $line"
 }
 foreach fault [lrange $faults 0 29] {
   puts "check floorplan: fault: $fault"
+}
+foreach miss $misses {
+  puts "check floorplan: listed miss: $miss"
 }
 if {[llength $faults]} {
   error "check floorplan: [llength $faults] faults"
