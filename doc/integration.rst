@@ -4,46 +4,46 @@ Integration notes
 These notes are for the DPU top that instantiates two ``ntrx`` blocks, one for each port.
 The port formats and outcomes are in *Melk-NTRX interface*.
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 changes the request skid of the grant pipeline, made as a functional ECO on the
-routed release 1.2 database (*Melk-NTRX ECO on release 1.2*). It replaces release 1.3, which
-was an ECO of the same database with the pick alone. A BUDGET write or fatal error that waits
-in the skid behind close markers now enters within a bound that grows with the close clears
-that pass meanwhile, also when H2CData headers that fail their checks arrive around a fatal
-error (shown by the placement model only), with the exception that *Melk-NTRX interface*,
-Configuration transfers, names: the wait for a place in the skid stays unbounded while the
-host holds write responses. No port, rule or timing budget at the ports changes.
+Release 1.5 is a new layout from synthesis on the frozen outline, pins and power grid. It
+mends nine faults that release 1.4 showed at its ports and a loss of records in the record
+queue (*Melk-NTRX verification*, section Port cases of release 1.5), and it replaces the ECO
+layout of release 1.4. The controller sees these changes at the ports:
+
+- A TTAG is free again only once the command's final record has been taken on ``cpl_``, so
+  a controller that keeps one slot for each TTAG never meets a second live command on it.
+  A write on a closed or closing connection holds its TTAG until its status-2 record leaves.
+- H2CData PDUs of a closed or closing connection get code 7 whatever else is wrong with
+  them, and the rest of their transfer is parsed.
+- A framing error of an H2CData header and the termination of a short H2CData PDU reach
+  ``r2t_valid`` within seven cycles, like every other outcome of an H2CData header.
+- A fatal error never passes a BUDGET write that reached its port first.
+- A dropped H2CData PDU of any length drains, and the receive stream goes on.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - view
-     - release 1.4 against release 1.2
+     - release 1.5 against release 1.4
    * - LEF abstract, pins, outline
-     - the same: the ECO keeps the ports, pin shapes, pin order and outline, which the
-       sign-off's frozen check confirms, and the power grid is untouched
-   * - GDS
-     - new: 766 cells added, 254 removed and 81 resized (8 of them moved) inside the core,
-       2,411 nets routed again, by the sign-off's frozen check of run p14
-   * - netlists (functional and with supplies)
-     - new: two registers (``skid_overtaken``, ``room_seen``) and the changed cones of the
-       tracker's skid, stage B and the two offer registers of fatal errors and BUDGET writes
-   * - timing models and parasitics
-     - new, from the ECO layout; the clock latency and port figures below are the ECO's
+     - written anew from this layout, with the same outline, 1,582 signal pins on the same
+       edges and layers, and the same supply straps (section Abstract)
+   * - GDS, netlists, parasitics
+     - new, from the layout of run p17
+   * - timing models
+     - new; the func models also carry setup and hold arcs on ``bist_en``, which the func
+       constraints now time
    * - scan
-     - the same 16 chains and lengths. The two new registers are not on a chain: they are
-       reset by ``rst_n``, hold their function in shift and capture like any plain flop, and
-       their state and the faults of their cones cannot be observed through scan
+     - 16 chains of 1,156 or 1,157 flops, stitched anew
    * - clock
-     - the two new registers hang on leaf nets of the ungated main tree
-       (``clknet_leaf_378_clk``, ``clknet_leaf_375_clk``); latency, skew and clock slew are
-       the release's (292 ps, 27.7 ps and 28.4 ps at SS by sign-off)
+     - a new tree from the same scripts: latency 326 ps, register skew 33.9 ps and clock-pin
+       slew 31.1 ps at SS by sign-off, port registers within 20.9 ps of the mean
 
-The top should take every view of one release together. Mixing the views of releases 1.2,
-1.3 and 1.4 is not a supported combination.
+The top should take every view of one release together. Mixing the views of releases is
+not a supported combination.
 
 Outline and pins
 ----------------
@@ -87,7 +87,7 @@ with 30 ps of setup and 8 ps of hold uncertainty on the clock.
 
 Port budgets in *Melk-NTRX interface* count from the mean clock arrival at the block's
 registers, not from the ``clk`` pin. The top must therefore add the block's insertion delay
-when it balances its own tree. In run p12, the release run of release 1.2 (commit d757d13),
+when it balances its own tree. In run p17, the release run of release 1.5 (commit c9eb75a),
 the sign-off measured:
 
 .. list-table::
@@ -95,21 +95,21 @@ the sign-off measured:
    :widths: 50 50
 
    * - figure
-     - run p12
+     - run p17
    * - insertion delay, mean arrival at the registers, SS
-     - 292 ps
+     - 326 ps
    * - same, TT and FF
-     - 216 ps and 175 ps
+     - 250 ps and 208 ps
    * - register clock skew, SS
-     - 27.8 ps
+     - 33.9 ps
    * - port registers from the mean arrival
-     - within 17.2 ps
+     - within 20.9 ps
    * - slew at the register clock pins
-     - 28.4 ps
+     - 31.1 ps
 
 The timing models give the same arrivals as clock-tree arcs (Views, Timing models).
 
-Inside the block, hold closes with +7.3 ps at FF and +21.6 ps at SS in run p12. The layout
+Inside the block, hold closes with +8.2 ps at FF and +26.2 ps at SS in run p17. The layout
 flow repairs hold to 9 ps, so that about 6 ps remain at sign-off for the top: a block timed
 flat inside a top has been seen to lose 4 to 6 ps of hold to the top's clock slew and
 pessimism. The top should still check hold inside the block when it times it flat.
@@ -411,7 +411,7 @@ slews, so the top times its own drivers into the block's pins.
 
 The models include the sign-off derates (5% on cells and nets, 10% on the SRAMs), late for
 the setup arcs and early for the hold arcs. They include no clock uncertainty, except in the
-minimum period (959 ps at SS). The top must add 30 ps of setup and 8 ps of hold uncertainty
+minimum period (965 ps at SS). The top must add 30 ps of setup and 8 ps of hold uncertainty
 on ``core_clk`` itself.
 
 With these arcs the port budgets of *Melk-NTRX interface* read as follows. An input meets its
@@ -419,37 +419,29 @@ budget when its arrival after the edge at the ``clk`` pin, plus the setup arc an
 in the period, and when it changes no earlier than the hold arc plus 8 ps. The budgets count
 from the mean clock arrival at the registers, which the top sees in the clock tree arcs and
 in the table of latencies below. Sign-off adds a BUFx4 driver at every input, which the
-model leaves to the top's own driver. At ``cpl_ready`` at SS, for example, sign-off leaves
-61.1 ps of setup slack on the 500 ps budget, and the model's arc leaves 70.2 ps for the same
-arrival with a sharp edge. The difference is about the driver's delay.
+model leaves to the top's own driver, so an input's slack in the model is larger than the
+sign-off's by about that driver's delay.
 
-Each model has setup and hold arcs on 418 inputs and clock-to-output arcs on 1,056 outputs.
-The held inputs (``scan_en``, ``bist_en``), the unread reserved bits of ``desc_data`` and
-``host_bid`` have no arc, nor have the 65 outputs that the interface holds constant. Every
-mode holds ``scan_en`` and ``bist_en``, only at other values, and the models came out alike:
-the bist models equal the func ones. The shift models differ from them by less than 0.001 ps
-in the minimum period, and by 0.01 ps, the last written digit, in one entry of the ``clk``
-pulse width at TT. The top times
-shift with its own 5 ns scan clock on the same arcs.
+The func models have setup and hold arcs on 419 inputs, ``bist_en`` among them, and the
+shift and bist models on 418, since those modes hold ``bist_en``. Every model has
+clock-to-output arcs on 1,056 outputs. ``scan_en``, which every mode holds, the unread
+reserved bits of ``desc_data`` and ``host_bid`` have no arc, nor have the 65 outputs that the
+interface holds constant. The top times shift with its own 5 ns scan clock on the same arcs.
 
-The register that the port budgets count from sees the clock edge at these times after the
-``clk`` pin:
+The registers that the port budgets count from see the clock edge at these mean times after
+the ``clk`` pin (sign-off's clock arrival in run p17):
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - early
-     - late
+     - mean arrival
    * - SS
-     - 266.0 ps
-     - 305.3 ps
+     - 325.8 ps
    * - TT
-     - 196.9 ps
-     - 226.5 ps
+     - 250.0 ps
    * - FF
-     - 159.4 ps
-     - 184.5 ps
+     - 208.0 ps
 
 Parasitics
 ~~~~~~~~~~

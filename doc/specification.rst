@@ -96,9 +96,10 @@ gave 78,225 cells at 8 entries and 75,137 at 4, so the setting is 4.
 
 Each unit is synthesized alone with the flow's script and settings (``make unit-cells``), at
 ``WC_ENTRIES`` 4, and counted without macros. The units sum to 76,696 cells, and the flat
-synthesis of the block gives 77,762 (release 1.5). The 1,066 between them are the logic of the
-top and of the two unit groups. The block is 1.6 times its plan. The count follows the flops, which the
-plan did not size, and the units more than 25% over their estimate are these:
+synthesis of the block gives 77,762 (commit 333b2c7, before the record-room change). The 1,066
+between them are the logic of the top and of the two unit groups. The block is 1.6 times its
+plan. The count follows the flops, which the plan did not size, and the units more than 25%
+over their estimate are these:
 
 - ``ntrx_rx_skid`` (+31%). The skid holds two beats with their keep, user and byte count, so
   that ``rx_tready`` comes from a flop at full rate, and it also drives the beat taken before

@@ -764,6 +764,9 @@ under ``desc_space`` and the run fails with::
 Survivor
 ~~~~~~~~
 
+This survivor is that of the draws up to release 1.4. The sign-off's draw on release 1.5
+(run p17) caught all 30 mutants and all 20 of control logic.
+
 The request skid holds a waiting request back while its connection has a request other than a
 link pass in stages B to U. For a request loaded into place 0, mutant 0 also holds it back when
 stage D holds such a request of any connection. This happens only in the cycle after loading,

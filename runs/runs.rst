@@ -187,10 +187,42 @@ otherwise.
      - 0
      - 14,237
      - 77,181 / 91,162
+   * - p15
+     - ace750f
+     - release 1.4 RTL from synthesis with ``bist_en`` timed in func, GDS, whole sign-off
+       (trial)
+     - +37.2 (sign-off)
+     - 0
+     - +7.0
+     - 3 tracks
+     - 0
+     - 14,315
+     - 76,298 / 92,421
+   * - p16
+     - 51ea232
+     - release 1.5 candidate, GDS, sign-off stopped after 21 checks passed
+     - +15.9 (flow)
+     - 0
+     - +9.1 (flow)
+     - 4 tracks
+     - 0
+     - not judged
+     - 77,762 / 91,318
+   * - p17
+     - c9eb75a
+     - release 1.5 from synthesis, GDS, whole sign-off (release run)
+     - +26.5 (sign-off)
+     - 0
+     - +8.2
+     - 4 tracks
+     - 0
+     - 14,281
+     - 77,568 / 91,147
 
 Records: *First placement of the full design* (p0 and p1), *Write-combining entries set to
 four* (p2 and p4), *First trial through routing* (p3), *Clean route to GDS* (p5), *Whole
 sign-off on the frozen RTL* (p7, p8 and p9), *Tree buffers kept out of the hot spots* (p9k),
-*Release 1.0* (p10), *Release 1.1* (p11), *Release 1.2* (p12), *Release 1.3* (p13) and *Release 1.4* (p14). p6 routed, but its SRAM clock taps hung
+*Release 1.0* (p10), *Release 1.1* (p11), *Release 1.2* (p12), *Release 1.3* (p13), *Release 1.4* (p14) and *Release 1.5* (p15 to
+p17). p6 routed, but its SRAM clock taps hung
 macro clocks behind clock gates, so it was not judged (see *Clean route to GDS*, section
 Rerun from synthesis).
