@@ -132,9 +132,9 @@ module ntrx_protocol
   logic [1:0]       cmd_read;
   logic [1:0][7:0]  cmd_read_addr;
   logic [1:0][63:0] cmd_read_data;
-  logic [1:0]       cmd_write;
-  logic [1:0][8:0]  cmd_write_ttag;
-  logic [1:0][63:0] cmd_write_data;
+  logic [2:0]       cmd_write;
+  logic [2:0][8:0]  cmd_write_ttag;
+  logic [2:0][63:0] cmd_write_data;
   logic [1:0]       free_ready;
   logic [1:0]       free_ready_two;
   logic [1:0][8:0]  free_count;

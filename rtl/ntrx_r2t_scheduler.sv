@@ -51,9 +51,9 @@ module ntrx_r2t_scheduler
   input  logic [1:0]            cmd_read,
   input  logic [1:0][7:0]       cmd_read_addr,
   output logic [1:0][63:0]      cmd_read_data,
-  input  logic [1:0]            cmd_write,
-  input  logic [1:0][8:0]       cmd_write_ttag,
-  input  logic [1:0][63:0]      cmd_write_data,
+  input  logic [2:0]            cmd_write,
+  input  logic [2:0][8:0]       cmd_write_ttag,
+  input  logic [2:0][63:0]      cmd_write_data,
 
   // FREE TTAGS
   output logic [1:0]            free_ready,
@@ -138,7 +138,7 @@ module ntrx_r2t_scheduler
   // A free entry holds only its link, in the same bits as a listed one.
   localparam int E_LINK = 34;
 
-  localparam int BUFFER_DEPTH = 9;
+  localparam int BUFFER_DEPTH = 11;
   localparam int PASS_DEPTH   = 6;
   localparam int RETURN_DEPTH = 16;
   localparam int RECORD_DEPTH = 4;
@@ -165,7 +165,7 @@ module ntrx_r2t_scheduler
   logic [1:0][8:0]  drain_ttag;
   logic [1:0][63:0] drain_data;
   logic [1:0]       buffer_drain;
-  logic [3:0]       buffer_count;
+  logic [4:0]       buffer_count;
   logic [1:0]       drained;          // drains that buffer_count still holds
 
   logic [1:0][7:0]  read_was_addr;
@@ -349,33 +349,35 @@ module ntrx_r2t_scheduler
   endfunction
 
   // WRITE BUFFER
-  // Up to three writes a cycle join, two from the pipeline and one freed TTAG, newest last.
+  // Up to four writes a cycle join, three from the pipeline and one freed TTAG, newest last.
   // Each takes the next free place, and a later write of the same entry cancels the earlier.
-  logic [2:0]       joining;
-  logic [2:0][8:0]  join_ttag;
-  logic [2:0][63:0] join_data;
-  logic [2:0]       join_kept;
-  logic [2:0][BUFFER_DEPTH-1:0] join_place;
+  logic [3:0]       joining;
+  logic [3:0][8:0]  join_ttag;
+  logic [3:0][63:0] join_data;
+  logic [3:0]       join_kept;
+  logic [3:0][BUFFER_DEPTH-1:0] join_place;
   logic [BUFFER_DEPTH-1:0]      replaced;
 
   always_comb begin
-    joining      = {push, cmd_write[1], cmd_write[0]};
+    joining      = {push, cmd_write};
     join_ttag[0] = cmd_write_ttag[0];
     join_ttag[1] = cmd_write_ttag[1];
-    join_ttag[2] = push_ttag;
+    join_ttag[2] = cmd_write_ttag[2];
+    join_ttag[3] = push_ttag;
     join_data[0] = cmd_write_data[0];
     join_data[1] = cmd_write_data[1];
-    join_data[2] = '0;
-    join_data[2][E_LINK +: 9] = push_link(push_ttag[0]);
+    join_data[2] = cmd_write_data[2];
+    join_data[3] = '0;
+    join_data[3][E_LINK +: 9] = push_link(push_ttag[0]);
   end
 
   always_comb begin
     logic [BUFFER_DEPTH-1:0] taken_places;
     replaced     = '0;
     taken_places = buffer_valid;
-    for (int j = 0; j < 3; j++) begin
+    for (int j = 0; j < 4; j++) begin
       join_kept[j] = joining[j];
-      for (int k = j + 1; k < 3; k++) begin
+      for (int k = j + 1; k < 4; k++) begin
         if (joining[k] && join_ttag[k] == join_ttag[j]) begin
           join_kept[j] = 1'b0;
         end
@@ -400,17 +402,17 @@ module ntrx_r2t_scheduler
     logic [BUFFER_DEPTH-1:0] leaving;
     if (!rst_n) begin
       buffer_valid <= '0;
-      buffer_count <= 4'd0;
+      buffer_count <= 5'd0;
     end else begin
       leaving = replaced | ({BUFFER_DEPTH{buffer_drain[0]}} & drain_pick[0])
                 | ({BUFFER_DEPTH{buffer_drain[1]}} & drain_pick[1]);
-      buffer_valid <= buffer_valid & ~leaving | join_place[0] | join_place[1] | join_place[2];
+      buffer_valid <= buffer_valid & ~leaving | join_place[0] | join_place[1] | join_place[2] | join_place[3];
       // A queued record keeps the place of its push until the push joins. Drains and records
       // leaving count a cycle late, which keeps the macro read decision and cpl_ready off the
       // count. The load takes the drains off from flops of their own, and a record leaving
       // leaves the count high by one for a cycle, which only makes the room checks stricter.
-      buffer_count <= 4'($countones(buffer_valid & ~replaced)) + 4'(join_kept[0]) + 4'(join_kept[1])
-                      + 4'(join_kept[2]) + 4'(record_count) + 4'(record_push);
+      buffer_count <= 5'($countones(buffer_valid & ~replaced)) + 5'($countones(join_kept)) + 5'(record_count)
+                      + 5'(record_push);
     end
   end
 
@@ -433,7 +435,7 @@ module ntrx_r2t_scheduler
 
     ntrx_clock_gate u_gate (
       .clk       (clk),
-      .enable    (join_place[0][i] | join_place[1][i] | join_place[2][i]),
+      .enable    (join_place[0][i] | join_place[1][i] | join_place[2][i] | join_place[3][i]),
       .scan_en   (scan_en),
       .gated_clk (place_clk)
     );
@@ -445,9 +447,12 @@ module ntrx_r2t_scheduler
       end else if (join_place[1][i]) begin
         place_ttag <= join_ttag[1];
         place_data <= join_data[1];
-      end else begin
+      end else if (join_place[2][i]) begin
         place_ttag <= join_ttag[2];
         place_data <= join_data[2];
+      end else begin
+        place_ttag <= join_ttag[3];
+        place_data <= join_data[3];
       end
     end
 
@@ -902,9 +907,9 @@ module ntrx_r2t_scheduler
   // Entry writes are bounded without counting on drains, since lookups can read a bank every
   // cycle. The load is the buffer plus every write still to come from the pipeline, and a
   // place for each queued record, which its push takes once the record has left.
-  // Requests and grants done are taken up to a load of six, a new write (two entries) up to
-  // five, and lookups are held from eight. One lookup and one request with a record can
-  // join past those marks before the hold acts, which reaches exactly the nine places.
+  // Requests and grants done are taken up to a load of eight, a new write (three entries) up
+  // to six, and lookups are held from ten. One lookup and one request with a record can join
+  // past those marks before the hold acts, which reaches exactly the eleven places.
   logic [2:0] r2t_count;
   logic [4:0] r2t_ahead;
   logic [4:0] pass_ahead;
@@ -919,7 +924,7 @@ module ntrx_r2t_scheduler
   assign pass_load  = 5'(pass_count) + 5'(busy_stages) + 5'(skid_count);
   assign write_load = 5'(buffer_count) - 5'(drained[0]) - 5'(drained[1]) + 5'(pending_writes);
 
-  assign buffers_quiet  = write_load <= 5'(BUFFER_DEPTH - 4);
+  assign buffers_quiet  = write_load <= 5'(BUFFER_DEPTH - 5);
   assign buffers_low    = write_load <= 5'(BUFFER_DEPTH - 3);
   assign buffers_open   = write_load <= 5'(BUFFER_DEPTH - 2);
   assign sched_room     = !init_active & r2t_ahead < 5'(R2T_DEPTH) & pass_ahead < 5'(PASS_DEPTH)
@@ -1180,8 +1185,7 @@ module ntrx_r2t_scheduler
   always @(posedge clk) begin
     if (checking && rst_n) begin
       // Every write that joins the buffer finds a place.
-      assert (4'($countones(buffer_valid)) + 4'(join_kept[0]) + 4'(join_kept[1]) + 4'(join_kept[2])
-              <= 4'(BUFFER_DEPTH));
+      assert (5'($countones(buffer_valid)) + 5'($countones(join_kept)) <= 5'(BUFFER_DEPTH));
       // A budget of 15 units caps every grant below 256 KB.
       if (grant_issue) begin
         assert (!size[18]);

@@ -79,9 +79,9 @@ module ntrx_solicit_tracker
   output logic [1:0]        cmd_read,
   output logic [1:0][7:0]   cmd_read_addr,
   input  logic [1:0][63:0]  cmd_read_data,
-  output logic [1:0]        cmd_write,
-  output logic [1:0][8:0]   cmd_write_ttag,
-  output logic [1:0][63:0]  cmd_write_data,
+  output logic [2:0]        cmd_write,
+  output logic [2:0][8:0]   cmd_write_ttag,
+  output logic [2:0][63:0]  cmd_write_data,
 
   // FREE TTAGS
   input  logic [1:0]        free_ready,
@@ -187,9 +187,9 @@ module ntrx_solicit_tracker
   grant_word_t c_word, d_word, u_word, w_word, x_word;
   logic [18:0] d_left, u_left, w_left;
   logic        w_moved;
-  logic [1:0]  w_write;
-  logic [1:0][8:0] w_write_ttag;
-  command_entry_t [1:0] w_write_data;
+  logic [2:0]  w_write;
+  logic [2:0][8:0] w_write_ttag;
+  command_entry_t [2:0] w_write_data;
 
   // ARBITER AND INITIALIZATION
   logic        init_active;
@@ -238,6 +238,7 @@ module ntrx_solicit_tracker
   logic             head_pass;
   logic             lookup_bank;
   logic             write_in_flight;
+  logic [1:0]       link_wait;      // a write waits for the link pass of the write ahead
   logic [1:0]       skid_held;
   logic             skid_pick;
   logic             skid_overtaken; // a pass has gone ahead of the request at skid_read
@@ -278,7 +279,7 @@ module ntrx_solicit_tracker
   command_entry_t [1:0] d_entry;
 
   // D STAGE
-  logic [1:0]  u_write_due;  // entry writes prepared in D that W makes in the next cycle
+  logic [2:0]  u_write_due;  // entry writes prepared in D that W makes in the next cycle
   grant_word_t word_d;
   logic [18:0] left_d;
   logic        head_known_d, second_known_d, target_known_d;
@@ -297,9 +298,32 @@ module ntrx_solicit_tracker
   logic [17:0] candidate_r2to_d;
   logic [18:0] candidate_rem_d;
   command_entry_t candidate_entry_d;
-  logic [1:0]  write_d;
-  logic [1:0][8:0]  write_ttag_d;
-  command_entry_t [1:0] write_data_d;
+  logic [2:0]  write_d;
+  logic [2:0][8:0]  write_ttag_d;
+  command_entry_t [2:0] write_data_d;
+
+  // RECENT WRITES
+  // The entry of the newest write of each of the last four connections that appended one.
+  // A write behind it on the same connection finds the list tail's entry here and writes the
+  // link to itself into it in its own pass, with no link pass.
+  localparam int RECENT_DEPTH = 4;
+  logic [RECENT_DEPTH-1:0]        recent_valid;
+  logic [RECENT_DEPTH-1:0][7:0]   recent_conn;
+  logic [RECENT_DEPTH-1:0][8:0]   recent_ttag;
+  logic [RECENT_DEPTH-1:0][15:0]  recent_cccid;
+  logic [RECENT_DEPTH-1:0][17:0]  recent_length;
+  logic [$clog2(RECENT_DEPTH)-1:0] recent_victim;
+  logic [RECENT_DEPTH-1:0]        recent_at_d;
+  logic [RECENT_DEPTH-1:0]        recent_at_u;
+  logic        recent_hit_d;
+  logic [8:0]  recent_ttag_d;
+  logic [15:0] recent_cccid_d;
+  logic [17:0] recent_length_d;
+  logic        recent_take_u;
+  logic        recent_found_u;
+  logic        append_d;     // a write appends to a list of two or more
+  logic        direct_d;     // and writes the old tail's link itself
+  logic        link_d;       // or leaves it to a link pass
 
   // U STAGE REGISTERS
   logic [15:0] u_head_cccid;
@@ -316,11 +340,12 @@ module ntrx_solicit_tracker
   logic [17:0] u_candidate_r2to;
   logic [18:0] u_candidate_rem;
   command_entry_t u_candidate_entry;
-  logic [1:0]  u_write;
-  logic [1:0][8:0]  u_write_ttag;
-  command_entry_t [1:0] u_write_data;
+  logic [2:0]  u_write;
+  logic [2:0][8:0]  u_write_ttag;
+  command_entry_t [2:0] u_write_data;
   logic        u_have_ttag;
   logic [8:0]  u_new_ttag;
+  logic        u_link;
   logic [15:0] u_h2c_cccid, u_h2c_ttag;
   logic [31:0] u_h2c_datao, u_h2c_datal;
   logic        u_h2c_has_data;
@@ -344,14 +369,14 @@ module ntrx_solicit_tracker
   grant_word_t post_word;
   logic [18:0] post_left;
   logic        post_moved;
-  logic [1:0]  post_write;
-  logic [1:0][8:0]  post_write_ttag;
-  command_entry_t [1:0] post_write_data;
+  logic [2:0]  post_write;
+  logic [2:0][8:0]  post_write_ttag;
+  command_entry_t [2:0] post_write_data;
   grant_word_t final_word;
   logic [18:0] final_left;
-  logic [1:0]  final_write;
-  logic [1:0][8:0]  final_write_ttag;
-  command_entry_t [1:0] final_write_data;
+  logic [2:0]  final_write;
+  logic [2:0][8:0]  final_write_ttag;
+  command_entry_t [2:0] final_write_data;
   logic [3:0]  limit_u;
   logic [3:0]  in_use_u;
 
@@ -388,18 +413,25 @@ module ntrx_solicit_tracker
   // Fatal errors, BUDGET writes and scheduler requests wait in a two-place skid, which takes
   // one whenever a place is free. Its readies then come from flops, and the late lookup
   // valid only decides whether the oldest request enters the pipeline.
-  // A new write is taken only while no write of its connection is in the skid, in stages B
-  // to U or queuing its pass, and the scheduler offers passes first, so the link pass of the
-  // previous write always enters ahead of it.
+  // A new write is taken only while no write is in the skid, so writes keep their order. It
+  // is not taken while the write ahead of it on its connection is in stage U with a link pass
+  // to make or queuing its pass, and the scheduler offers passes first, so that link pass
+  // always enters ahead of it. A write that was taken before the write ahead reached U waits
+  // in the skid for that link pass (link_wait). While a BUDGET write is in the skid, a write
+  // is also not taken while a write of its connection is in stages B to U. A BUDGET write
+  // enters only once every write ahead of it has its answer, so no write then comes to wait
+  // for a link pass beside a held BUDGET write, which would fill both places and keep out the
+  // passes that both wait for.
   assign skid_room         = !(skid_valid[0] & skid_valid[1]);
-  assign skid_holds_write  = (skid_valid[0] & skid_type[0] == REQ_WRITE & skid_conn[0] == sreq_conn)
-                             | (skid_valid[1] & skid_type[1] == REQ_WRITE & skid_conn[1] == sreq_conn);
+  assign skid_holds_write  = (skid_valid[0] & skid_type[0] == REQ_WRITE) | (skid_valid[1] & skid_type[1] == REQ_WRITE);
   assign skid_holds_config = (skid_valid[0] & skid_type[0] == REQ_CONFIG) | (skid_valid[1] & skid_type[1] == REQ_CONFIG);
   assign skid_holds_fatal  = (skid_valid[0] & skid_type[0] == REQ_FATAL) | (skid_valid[1] & skid_type[1] == REQ_FATAL);
-  assign write_in_flight   = (b_valid & b_type == REQ_WRITE & b_conn == sreq_conn)
-                             | (c_valid & c_type == REQ_WRITE & c_conn == sreq_conn)
-                             | (d_valid & d_type == REQ_WRITE & d_conn == sreq_conn)
-                             | (u_valid & u_type == REQ_WRITE & u_conn == sreq_conn)
+  assign write_in_flight   = skid_holds_config
+                             & ((b_valid & b_type == REQ_WRITE & b_conn == sreq_conn)
+                                | (c_valid & c_type == REQ_WRITE & c_conn == sreq_conn)
+                                | (d_valid & d_type == REQ_WRITE & d_conn == sreq_conn)
+                                | (u_valid & u_type == REQ_WRITE & u_conn == sreq_conn))
+                             | (u_valid & u_link & u_conn == sreq_conn)
                              | (out_pass != PASS_NONE & out_conn == sreq_conn);
 
   // Only one BUDGET write waits in the skid at a time, and one that cannot enter leaves the
@@ -478,16 +510,36 @@ module ntrx_solicit_tracker
   endfunction
 
   // Whether each waiting request's connection has a request other than a link pass in stages
-  // C to W is known a cycle ahead from stages B to U, so the arbiter compares only with stage B.
-  function automatic logic unlinked_in_b_to_u(input logic [7:0] conn);
-    return (b_valid & b_type != REQ_LINK & b_conn == conn) | (c_valid & c_type != REQ_LINK & c_conn == conn)
-           | (d_valid & d_type != REQ_LINK & d_conn == conn) | (u_valid & u_type != REQ_LINK & u_conn == conn);
+  // C and D is known a cycle ahead from stages B and C, so the arbiter compares only with
+  // stage B.
+  function automatic logic unlinked_in_b_to_c(input logic [7:0] conn);
+    return (b_valid & b_type != REQ_LINK & b_conn == conn) | (c_valid & c_type != REQ_LINK & c_conn == conn);
   endfunction
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      later_next[i] = (skid_offer && skid_write == 1'(i)) ? unlinked_in_b_to_u(load_conn)
-                                                          : unlinked_in_b_to_u(skid_conn[i]);
+      later_next[i] = (skid_offer && skid_write == 1'(i)) ? unlinked_in_b_to_c(load_conn)
+                                                          : unlinked_in_b_to_c(skid_conn[i]);
+    end
+  end
+
+  // LINK WAIT
+  // A write in the skid waits while the write ahead of it on its connection has a link pass
+  // to make: from the cycle that write is in stage U until the pass enters stage A. A place
+  // that is loaded starts without the wait.
+  always_ff @(posedge clk) begin
+    if (!rst_n || init_active) begin
+      link_wait <= 2'b00;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        if (skid_load && skid_write == 1'(i)) begin
+          link_wait[i] <= 1'b0;
+        end else if (u_valid && u_link && skid_valid[i] && skid_type[i] == REQ_WRITE && skid_conn[i] == u_conn) begin
+          link_wait[i] <= 1'b1;
+        end else if (skid_move && head_type == REQ_LINK && head_conn == skid_conn[i]) begin
+          link_wait[i] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -498,7 +550,8 @@ module ntrx_solicit_tracker
   // REOPEN WAIT
   // Only one BUDGET write waits in the skid at a time. A non-zero one for a connection that is
   // closing, or that sits in stages B to W where a close may be decided, is held, and the
-  // request behind it passes. The flag is worked out a cycle ahead, so the pick is from flops.
+  // request behind it passes, as does the request behind a write that waits for a link pass.
+  // The flags are worked out a cycle ahead, so the pick is from flops.
   assign config_conn_next = config_first ? cfg_budget_conn : config_conn;
 
   always_ff @(posedge clk) begin
@@ -510,7 +563,8 @@ module ntrx_solicit_tracker
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      skid_held[i] = skid_valid[i] & skid_type[i] == REQ_CONFIG & skid_arg[i][3:0] != 4'd0 & config_held;
+      skid_held[i] = skid_valid[i] & skid_type[i] == REQ_CONFIG & skid_arg[i][3:0] != 4'd0 & config_held
+                     | skid_valid[i] & link_wait[i];
     end
   end
 
@@ -539,15 +593,17 @@ module ntrx_solicit_tracker
   // A lookup is always taken. The oldest waiting request enters otherwise, unless the stage
   // ahead holds its connection, because the grant of that request is decided only when this
   // one is checked. A new write waits while its connection has any other request than a link
-  // pass between stages B and W, so the word and head it reads in stage B are current. A link
-  // pass changes only the old tail's link, and when that entry has become the head, the write
-  // sees it through the forwarding into stages C and D or in the command buffer.
+  // pass between stages B and D, or a write in stage U with a link pass to make. So every
+  // older request of its connection has made its word and entry writes by the time the write
+  // is in stage D, where it decides, and the write sees them through the forwarding into
+  // stages B to D or in the command buffer. A link pass changes only the old tail's link.
   // A write may enter while the one ahead takes its TTAG in stage D if both free lists can
   // take one more after it, so that its own TTAG is ready three cycles later.
   assign write_busy     = (b_valid & b_type == REQ_WRITE) | (c_valid & c_type == REQ_WRITE)
                           | (d_valid & d_type == REQ_WRITE) & !(free_ready_two[0] & free_ready_two[1])
                           | !free_ready[0] | !free_ready[1];
-  assign head_conn_busy = skid_later[skid_pick] | (b_valid & b_conn == head_conn);
+  assign head_conn_busy = skid_later[skid_pick] | (b_valid & b_conn == head_conn)
+                          | (u_valid & u_link & u_conn == head_conn);
   assign head_ready     = head_valid & !init_active
                           & (head_type == REQ_WRITE ? sched_room_write & !write_busy & !head_conn_busy
                              : (head_pass ? sched_room_pass : sched_room) & !(b_valid & b_conn == head_conn));
@@ -730,7 +786,7 @@ module ntrx_solicit_tracker
   assign word_d = d_after_w ? w_word : d_word;
   assign left_d = d_after_w ? w_left : d_left;
 
-  assign u_write_due = {2{u_valid & !link_dropped_u}} & u_write;
+  assign u_write_due = {3{u_valid & !link_dropped_u}} & u_write;
 
   // Entries by TTAG: the writes that U prepared in D, then the write stage's, then the copies
   // read. A link pass sets no moved flag, so the lookup behind it would otherwise write the
@@ -738,12 +794,12 @@ module ntrx_solicit_tracker
   function automatic logic [64:0] entry_at(input logic [8:0] ttag);
     logic [64:0] found;
     found = {d_known[ttag[0]] & d_addr[ttag[0]] == ttag[8:1], d_entry[ttag[0]]};
-    for (int s = 0; s < 2; s++) begin
+    for (int s = 0; s < 3; s++) begin
       if (w_valid && w_write[s] && w_write_ttag[s] == ttag) begin
         found = {1'b1, w_write_data[s]};
       end
     end
-    for (int s = 0; s < 2; s++) begin
+    for (int s = 0; s < 3; s++) begin
       if (u_write_due[s] && u_write_ttag[s] == ttag) begin
         found = {1'b1, u_write_data[s]};
       end
@@ -792,7 +848,7 @@ module ntrx_solicit_tracker
   function automatic logic [17:0] length_at(input logic [8:0] ttag);
     logic [17:0] length;
     length = d_entry[ttag[0]].length;
-    for (int s = 0; s < 2; s++) begin
+    for (int s = 0; s < 3; s++) begin
       if (w_valid && w_write[s] && w_write_ttag[s] == ttag) begin
         length = w_write_data[s].length;
       end
@@ -873,9 +929,33 @@ module ntrx_solicit_tracker
     free_take[take_bank] = d_valid & d_type == REQ_WRITE & have_ttag;
   end
 
+  // The tail's entry of an append is taken from the recent writes when its connection has a
+  // place there, which always holds the list tail then. Only an entry that is not the head is
+  // rewritten this way, and such an entry has no slot and no tail yet.
+  always_comb begin
+    recent_hit_d    = 1'b0;
+    recent_ttag_d   = '0;
+    recent_cccid_d  = '0;
+    recent_length_d = '0;
+    for (int i = 0; i < RECENT_DEPTH; i++) begin
+      recent_at_d[i] = recent_valid[i] & recent_conn[i] == d_conn;
+      if (recent_at_d[i]) begin
+        recent_hit_d    = 1'b1;
+        recent_ttag_d   = recent_ttag_d | recent_ttag[i];
+        recent_cccid_d  = recent_cccid_d | recent_cccid[i];
+        recent_length_d = recent_length_d | recent_length[i];
+      end
+    end
+  end
+
+  assign append_d = d_valid & d_type == REQ_WRITE & have_ttag & word_d.limit != 4'd0 & word_d.listed
+                    & word_d.next != word_d.ttag;
+  assign direct_d = append_d & recent_hit_d & recent_ttag_d == tail_d;
+  assign link_d   = append_d & !direct_d;
+
   // Entry writes that do not depend on the header check.
   always_comb begin
-    write_d      = 2'b00;
+    write_d      = 3'b000;
     write_ttag_d = '0;
     write_data_d = '0;
     case (d_type)
@@ -893,6 +973,11 @@ module ntrx_solicit_tracker
           write_data_d[1].cccid  = d_arg[15:0];
           write_data_d[1].length = d_arg[33:16];
           write_data_d[1].link    = new_ttag;
+          write_d[2]      = direct_d;
+          write_ttag_d[2] = recent_ttag_d;
+          write_data_d[2].cccid  = recent_cccid_d;
+          write_data_d[2].length = recent_length_d;
+          write_data_d[2].link   = new_ttag;
         end
       end
       REQ_LINK: begin
@@ -920,7 +1005,7 @@ module ntrx_solicit_tracker
     head_length_u = u_head_length;
     head_tail_u   = u_head_tail;
     head_slot_u   = u_head_slot;
-    for (int s = 0; s < 2; s++) begin
+    for (int s = 0; s < 3; s++) begin
       if (w_valid && w_write[s] && w_write_ttag[s] == word_u.ttag) begin
         head_cccid_u  = w_write_data[s].cccid;
         head_length_u = w_write_data[s].length;
@@ -1075,7 +1160,8 @@ module ntrx_solicit_tracker
             end else if (word_u.next == word_u.ttag) begin
               post_word.next = u_new_ttag;
             end else begin
-              pass_kind_u      = PASS_LINK;
+              // The old tail's link is written in this pass when the tail was a recent write.
+              pass_kind_u      = u_link ? PASS_LINK : PASS_NONE;
               pass_arg_u[8:0]  = ((word_u.listed & !word_u.valid) && word_u.last[0]) ? word_u.last[17:9]
                                                                             : u_head_tail;
               pass_arg_u[17:9] = u_new_ttag;
@@ -1092,7 +1178,7 @@ module ntrx_solicit_tracker
       // A link pass that finds its connection closing writes nothing: the walk reads a link to
       // itself on an entry that is not the tail as the tail, and the entry may be free by then.
       if (link_dropped_u) begin
-        post_write = 2'b00;
+        post_write = 3'b000;
       end
 
       // Promote the next command of a waiting head that has been fully granted.
@@ -1105,6 +1191,50 @@ module ntrx_solicit_tracker
         post_write_ttag[0]       = u_candidate_ttag;
         post_write_data[0]       = u_candidate_entry;
         post_moved               = 1'b1;
+      end
+    end
+  end
+
+  // RECENT WRITES
+  // Every write that joins the list of an open connection takes the place of its connection,
+  // or else the oldest place.
+  assign recent_take_u = u_valid & u_type == REQ_WRITE & u_have_ttag & word_u.limit != 4'd0;
+
+  always_comb begin
+    recent_found_u = 1'b0;
+    for (int i = 0; i < RECENT_DEPTH; i++) begin
+      recent_at_u[i] = recent_valid[i] & recent_conn[i] == u_conn;
+      recent_found_u = recent_found_u | recent_at_u[i];
+    end
+    if (!recent_found_u) begin
+      recent_at_u = '0;
+      recent_at_u[recent_victim] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || init_active) begin
+      recent_valid  <= '0;
+      recent_victim <= '0;
+    end else if (recent_take_u) begin
+      for (int i = 0; i < RECENT_DEPTH; i++) begin
+        if (recent_at_u[i]) begin
+          recent_valid[i] <= 1'b1;
+        end
+      end
+      if (!recent_found_u) begin
+        recent_victim <= recent_victim + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < RECENT_DEPTH; i++) begin
+      if (recent_take_u && recent_at_u[i]) begin
+        recent_conn[i]   <= u_conn;
+        recent_ttag[i]   <= u_new_ttag;
+        recent_cccid[i]  <= u_candidate_entry.cccid;
+        recent_length[i] <= u_candidate_entry.length;
       end
     end
   end
@@ -1245,7 +1375,7 @@ module ntrx_solicit_tracker
       d_word <= w_word;
       d_left <= w_left;
     end
-    for (int s = 0; s < 2; s++) begin
+    for (int s = 0; s < 3; s++) begin
       if (w_valid && w_write[s]) begin
         if (c_known[w_write_ttag[s][0]] && c_addr[w_write_ttag[s][0]] == w_write_ttag[s][8:1]
             || !c_known[w_write_ttag[s][0]] && c_after_w
@@ -1289,6 +1419,7 @@ module ntrx_solicit_tracker
     u_write_data        <= write_data_d;
     u_have_ttag         <= have_ttag;
     u_new_ttag          <= new_ttag;
+    u_link              <= link_d;
     u_h2c_cccid         <= h2c_cccid;
     u_h2c_ttag          <= h2c_ttag;
     u_h2c_datao         <= h2c_datao;
@@ -1303,7 +1434,7 @@ module ntrx_solicit_tracker
     w_word            <= final_word;
     w_left            <= final_left;
     w_moved           <= post_moved | grant_issue;
-    w_write         <= final_write & {2{u_valid}};
+    w_write         <= final_write & {3{u_valid}};
     w_write_ttag    <= final_write_ttag;
     w_write_data    <= final_write_data;
     out_grant         <= u_valid & grant_issue;
@@ -1385,7 +1516,7 @@ module ntrx_solicit_tracker
   assign marks_ahead = 3'(b_mark) + 3'(c_mark) + 3'(d_mark) + 3'(mark_u);
   assign mark_room   = 4'(verdict_count) + 4'(lookups_ahead) + 4'(marks_ahead) + 4'd1 <= 4'(VERDICT_DEPTH);
 
-  // Entry writes still to come: up to two for a new write, one for any other request. The
+  // Entry writes still to come: up to three for a new write, one for any other request. The
   // share of stages C to W is counted a cycle ahead, because these counts gate the arbiter.
   logic [2:0] later_stages;
   logic [3:0] later_writes;
@@ -1397,13 +1528,13 @@ module ntrx_solicit_tracker
     end else begin
       later_stages <= 3'(b_valid) + 3'(c_valid) + 3'(d_valid) + 3'(u_valid);
       later_writes <= 4'(b_valid) + 4'(c_valid) + 4'(d_valid) + 4'(u_valid)
-                      + 4'(b_valid & b_type == REQ_WRITE) + 4'(c_valid & c_type == REQ_WRITE)
-                      + 4'(d_valid & d_type == REQ_WRITE) + 4'(u_valid & u_type == REQ_WRITE);
+                      + 4'({b_valid & b_type == REQ_WRITE, 1'b0}) + 4'({c_valid & c_type == REQ_WRITE, 1'b0})
+                      + 4'({d_valid & d_type == REQ_WRITE, 1'b0}) + 4'({u_valid & u_type == REQ_WRITE, 1'b0});
     end
   end
 
   assign busy_stages    = 3'(b_valid) + later_stages;
-  assign pending_writes = 4'(b_valid) + 4'(b_valid & b_type == REQ_WRITE) + later_writes;
+  assign pending_writes = 4'(b_valid) + 4'({b_valid & b_type == REQ_WRITE, 1'b0}) + later_writes;
 
   // Writes in stages B to W, each of which may still push a closed record. A write in W counts
   // whether or not it pushes, so that the share of stages C to W comes from a flop.
@@ -1453,6 +1584,16 @@ module ntrx_solicit_tracker
       end
       if (u_valid && u_type == REQ_H2C && pass_u) begin
         assert (u_head_known || u_after_w);
+      end
+      // A write follows no request of its connection directly, so its word is the one it
+      // decided on in stage D.
+      if (u_valid && u_type == REQ_WRITE) begin
+        assert (!u_after_w);
+      end
+      // A connection has at most one recent place, and it holds the list tail of an append.
+      assert ($countones(recent_at_d) <= 1);
+      if (append_d && recent_hit_d) begin
+        assert (recent_ttag_d == tail_d);
       end
     end
   end

@@ -115,9 +115,11 @@ reason = "every burst has ID 0, so the response ID is only checked by a simulati
 # and the runs of the port cases of release 1.5 (TTAGs held by their records, faults of
 # H2CData headers on closed connections and their latency, the order of entry writes, fatal
 # errors and BUDGET writes, dropped PDUs longer than the staging, the receive rate with four
-# combining entries, the room of the record queue). Sign-off builds no skid probe, because its runs are also simulated on
-# netlists, so the budget runs check function only here (+stimulus_only) and make bench-extra
-# checks their bound. The runs of make bench-misses fail and stay out.
+# combining entries, the room of the record queue, the write capsule rate) and the runs of
+# the appends that write the old tail's link or leave it to a link pass. Sign-off builds no
+# skid probe, because its runs are also simulated on netlists, so the budget runs check
+# function only here (+stimulus_only), and make bench-extra checks their bound and the link
+# waits of run write_links.
 [[extra_bench]]
 top = "ntrx_tb"
 files = ["tb/models/ntrx_sram_fault.sv", "tb/ntrx_ref_model.sv", "tb/ntrx_tb_stimulus.sv", "tb/ntrx_tb.sv"]
@@ -133,9 +135,12 @@ plusargs = ["+test=rate_control +close_latency=120 +verilator+seed+1 +verilator+
   "+test=tracker_order +order_case=close_walk_link",
   "+test=tracker_order +order_case=close_walk_link +second_gap=6 +data_gap=1",
   "+test=tracker_order +order_case=close_walk_link +one_buffer",
+  "+test=tracker_order +order_case=close_walk_link +evict +second_gap=1",
   "+test=tracker_order +order_case=fatal_after_budget",
   "+test=tracker_order +order_case=fatal_behind_reopen",
   "+test=dropped_long",
   "+test=wc4_rate +seed=1",
   "+test=record_room +error_limit=1000",
-  "+test=record_stress +seed=1 +rounds=80 +no_close"]
+  "+test=record_stress +seed=1 +rounds=80 +no_close",
+  "+test=write_capsules",
+  "+test=write_links +seed=1"]

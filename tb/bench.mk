@@ -4,7 +4,6 @@
 #   make bench-files               source list for the four-state simulator (see tools/)
 #   make bench-bad-inputs          the close cases' own checks, each made to fail once
 #   make bench-extra               the runs beyond the sign-off's twelve
-#   make bench-misses              the runs of targets that the engine misses, which fail
 #   make bench-earlier             the port cases of release 1.5, each failing on the earlier RTL
 
 BENCH_DIR    ?= build/bench
@@ -28,13 +27,12 @@ BENCH_PROBE_BIN := $(BENCH_PROBE)/obj/Vntrx_tb
 # go beyond its limit of twelve runs and are checked by make bench-extra.
 BENCH_SIGNOFF := workload rate_data rate_control latency errors cut_data resets backpressure small_split config bist bist_fault
 BENCH_EXTRA   := close_stall budget_wait budget_wait_r2t budget_faulty ttag_record_held closed_pdu_fault framing_latency
-BENCH_EXTRA   += close_walk_link close_walk_offset close_walk_promote fatal_after_budget fatal_behind_reopen
+BENCH_EXTRA   += close_walk_link close_walk_offset close_walk_promote close_walk_evict fatal_after_budget fatal_behind_reopen
 BENCH_EXTRA   += short_pdu_latency
 BENCH_EXTRA   += dropped_long wc4_rate
 BENCH_EXTRA   += record_room record_stress
+BENCH_EXTRA   += write_capsules write_links
 BENCH_RUNS    := $(BENCH_SIGNOFF) $(BENCH_EXTRA)
-# Runs that fail on a target the engine misses, each listed with its figure in the README.
-BENCH_MISSES  := write_capsules
 BENCH_ARGS_workload     := +test=workload
 BENCH_ARGS_rate_data    := +test=rate_data
 BENCH_ARGS_rate_control := +test=rate_control
@@ -77,6 +75,9 @@ BENCH_ARGS_framing_latency  := +test=framing_latency
 BENCH_ARGS_close_walk_link      := +test=tracker_order +order_case=close_walk_link
 BENCH_ARGS_close_walk_offset    := +test=tracker_order +order_case=close_walk_link +second_gap=6 +data_gap=1
 BENCH_ARGS_close_walk_promote   := +test=tracker_order +order_case=close_walk_link +one_buffer
+# The same after writes on four other connections, so that the first append takes a link pass
+# and the second waits for it, with the promoted entry completed before the close.
+BENCH_ARGS_close_walk_evict     := +test=tracker_order +order_case=close_walk_link +evict +second_gap=1
 # A fatal error behind a BUDGET write that waits at its port, and behind a reopen held in the
 # skid for its close.
 BENCH_ARGS_fatal_after_budget   := +test=tracker_order +order_case=fatal_after_budget
@@ -88,6 +89,11 @@ BENCH_ARGS_short_pdu_latency := +test=short_pdu_latency
 # 400 write capsules back to back over 16 connections, then 400 on one connection, each at
 # one capsule every four cycles or better.
 BENCH_ARGS_write_capsules := +test=write_capsules
+# 400 write capsules over six connections in drawn order, half of them on the connection of
+# the write before, so that appends meet link passes of the write ahead. On the probe bench it
+# fails unless a write waited for such a pass.
+BENCH_ARGS_write_links    := +test=write_links +seed=1
+BENCH_BIN_write_links     := $(BENCH_PROBE_BIN)
 # Dropped H2CData PDUs longer than the payload staging, on a closed connection and failing
 # codes 4, 5 and 6 on open ones, each followed by a capsule of another connection.
 BENCH_ARGS_dropped_long := +test=dropped_long
@@ -107,18 +113,11 @@ BENCH_ARGS_record_stress := +test=record_stress +seed=1 +rounds=80 +no_close
 
 bench-build: $(BENCH_BIN)
 
-.PHONY: bench-extra bench-misses
+.PHONY: bench-extra
 bench-extra: $(BENCH_BIN) $(BENCH_PROBE_BIN)
 	@mkdir -p $(BENCH_DIR)/logs
 	@rm -f $(BENCH_DIR)/logs/failed $(BENCH_DIR)/logs/wall_ms
 	$(foreach run,$(BENCH_EXTRA),$(call bench_run,$(run)))
-	@if [ -f $(BENCH_DIR)/logs/failed ]; then echo "failed: $$(cat $(BENCH_DIR)/logs/failed | tr '\n' ' ')"; exit 1; fi
-
-# The listed misses: the target fails while any of them does.
-bench-misses: $(BENCH_BIN)
-	@mkdir -p $(BENCH_DIR)/logs
-	@rm -f $(BENCH_DIR)/logs/failed $(BENCH_DIR)/logs/wall_ms
-	$(foreach run,$(BENCH_MISSES),$(call bench_run,$(run)))
 	@if [ -f $(BENCH_DIR)/logs/failed ]; then echo "failed: $$(cat $(BENCH_DIR)/logs/failed | tr '\n' ' ')"; exit 1; fi
 
 # RUNS ON THE EARLIER RTL
@@ -131,7 +130,7 @@ BENCH_EARLIER_BIN    := $(BENCH_EARLIER)/obj/Vntrx_tb
 BENCH_EARLIER_RUN    ?= $(BENCH_EARLIER_BIN)
 
 define bench_earlier_run
-	@$(BENCH_EARLIER_RUN) $(BENCH_ARGS_$(1)) +period_ns=$(BENCH_PERIOD) > $(BENCH_EARLIER)/$(1).log 2>&1; \
+	@mkdir -p $(BENCH_EARLIER); $(BENCH_EARLIER_RUN) $(BENCH_ARGS_$(1)) +period_ns=$(BENCH_PERIOD) > $(BENCH_EARLIER)/$(1).log 2>&1; \
 	if [ "$$(grep -v '^- ' $(BENCH_EARLIER)/$(1).log | tail -n 1)" = "BENCH PASS" ]; then \
 	  echo "earlier RTL $(1): the run passed, see $(BENCH_EARLIER)/$(1).log"; exit 1; fi; \
 	found="$$(grep -e '^ERROR' -e '%Error' $(BENCH_EARLIER)/$(1).log | grep -m1 -E '$(strip $(2))')"; \
@@ -235,13 +234,14 @@ bench-window: $(BENCH_WINDOW_BIN)
 # BAD INPUTS
 # Each own check of the close cases must fail once on a bad input, as the first error of its run
 # and with its own message. The runs stop at that error. Test close_cases runs G3 and the close
-# cases of the message model alone, and +close_case picks one of them.
+# cases of the message model alone, and +close_case picks one of them. Other runs give their
+# own plusargs as a fourth argument.
 BENCH_BAD ?= $(BENCH_DIR)/bad
 BENCH_BAD_ARGS := +test=close_cases +seed=13 +error_limit=1 +period_ns=$(BENCH_PERIOD)
 
 define bench_expect_failure
 	@mkdir -p $(BENCH_BAD)
-	@$(2) $(BENCH_BAD_ARGS) > $(BENCH_BAD)/$(1).log 2>&1; \
+	@$(2) $(or $(4),$(BENCH_BAD_ARGS)) > $(BENCH_BAD)/$(1).log 2>&1; \
 	if [ "$$(grep -v '^- ' $(BENCH_BAD)/$(1).log | tail -n 1)" = "BENCH PASS" ]; then \
 	  echo "bench bad input $(1): the run passed, see $(BENCH_BAD)/$(1).log"; exit 1; fi; \
 	first="$$(grep -m1 -e '^ERROR' -e '%Error' $(BENCH_BAD)/$(1).log)"; \
@@ -275,7 +275,28 @@ $(BENCH_HOLD)/ntrx_solicit_tracker.sv: rtl/ntrx_solicit_tracker.sv
 $(BENCH_HOLD_BIN): $(BENCH_HOLD_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(wildcard tb/ntrx_tb_*.svh)
 	$(call bench_verilate,$(BENCH_HOLD),$(BENCH_HOLD_RTL))
 
-bench-bad-inputs: $(BENCH_BIN) $(BENCH_HOLD_BIN)
+# The tracker without the link wait: a write in the skid may then enter while the write ahead
+# of it on its connection still has its link pass to make.
+BENCH_NOLINK := $(BENCH_BAD)/no_link_wait
+BENCH_NOLINK_RTL := $(patsubst rtl/ntrx_solicit_tracker.sv,$(BENCH_NOLINK)/ntrx_solicit_tracker.sv,$(BENCH_RTL))
+BENCH_NOLINK_BIN := $(BENCH_NOLINK)/obj/Vntrx_tb
+BENCH_NOLINK_EDITS := 's/end else if (u_valid \&\& u_link \&\& skid_valid\[i\]/end else if (1'"'"'b0 \&\& skid_valid[i]/' \
+  's/^ *| (u_valid & u_link & u_conn == head_conn);$$/                          ;/'
+
+$(BENCH_NOLINK)/ntrx_solicit_tracker.sv: rtl/ntrx_solicit_tracker.sv
+	@mkdir -p $(@D)
+	cp $< $@
+	@for edit in $(BENCH_NOLINK_EDITS); do \
+	  sed -e "$$edit" $@ > $@.new; \
+	  if [ "$$(diff $@ $@.new | grep -c '^>')" != 1 ]; then \
+	    rm -f $@ $@.new; echo "bench bad inputs: $$edit does not change exactly one line of $<"; exit 1; fi; \
+	  mv $@.new $@; \
+	done
+
+$(BENCH_NOLINK_BIN): $(BENCH_NOLINK_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(wildcard tb/ntrx_tb_*.svh)
+	$(call bench_verilate,$(BENCH_NOLINK),$(BENCH_NOLINK_RTL))
+
+bench-bad-inputs: $(BENCH_BIN) $(BENCH_HOLD_BIN) $(BENCH_PROBE_BIN) $(BENCH_NOLINK_BIN)
 	$(call bench_expect_failure,wait_word,$(BENCH_BIN) +close_case=reopen_behind_close +withhold_b=1, \
 	  reopen behind the close: stalled.* no "close" on conn 0)
 	$(call bench_expect_failure,answer_until_done,$(BENCH_BIN) +close_case=reopen_behind_close +withhold_b=2, \
@@ -290,9 +311,17 @@ bench-bad-inputs: $(BENCH_BIN) $(BENCH_HOLD_BIN)
 	  C on conn 1 got 2 R2Ts and 1 records)
 	$(call bench_expect_failure,ttags,$(BENCH_BIN) +close_case=walk_of_two_writes +held_ttag, \
 	  walk of two writes: 1 of 512 writes found the TTAG list empty)
+	$(call bench_expect_failure,link_waits,$(BENCH_PROBE_BIN), \
+	  write links: no write waited in the request skid, \
+	  +test=write_links +seed=1 +link_conns=3 +error_limit=1 +period_ns=$(BENCH_PERIOD))
+	$(call bench_expect_failure,no_link_wait,$(BENCH_NOLINK_BIN), \
+	  R2T conn 30 CCCID [0-9]+. head of list is CCCID, \
+	  $(BENCH_ARGS_close_walk_evict) +error_limit=1 +period_ns=$(BENCH_PERIOD))
 	@mkdir -p $(BENCH_BAD)
 	@if $(MAKE) --no-print-directory bench-earlier BENCH_EARLIER_RUN=$(BENCH_BIN) > $(BENCH_BAD)/earlier_fixed.log 2>&1; then \
-	  echo "bench bad input earlier_fixed: the earlier-RTL check passed on the present RTL"; exit 1; \
-	else echo "bench bad input earlier_fixed: failed as it should: $$(grep -m1 'the run passed' $(BENCH_BAD)/earlier_fixed.log)"; fi
+	  echo "bench bad input earlier_fixed: the earlier-RTL check passed on the present RTL"; exit 1; fi; \
+	found="$$(grep -m1 'the run passed' $(BENCH_BAD)/earlier_fixed.log)"; \
+	if [ -n "$$found" ]; then echo "bench bad input earlier_fixed: failed as it should: $$found"; \
+	else echo "bench bad input earlier_fixed: failed without 'the run passed', see $(BENCH_BAD)/earlier_fixed.log"; exit 1; fi
 	@echo "bench bad inputs: every check failed as it should"
 

@@ -1067,6 +1067,25 @@ module ntrx_tb;
     end
   endfunction
 
+  // LINK PASSES
+  // Counts for run write_links: appends that wrote the old tail's link themselves, appends
+  // that left it to a link pass, and writes that began to wait in the skid for such a pass.
+  int        link_direct = 0;
+  int        link_passes = 0;
+  int        link_waits = 0;
+  logic [1:0] link_wait_last = 2'b00;
+
+  always @(posedge clk) begin
+    if (model != null && !finished && rst_n === 1'b1) begin
+      if (`SKID.direct_d === 1'b1) link_direct++;
+      if (`SKID.link_d === 1'b1) link_passes++;
+      for (int i = 0; i < 2; i++) begin
+        if (`SKID.link_wait[i] === 1'b1 && link_wait_last[i] !== 1'b1) link_waits++;
+      end
+      link_wait_last = `SKID.link_wait;
+    end
+  end
+
   function automatic void skid_probe_summary();
     $display("bench: skid waits %0d (%0d of BUDGET writes), %0d with a pass ahead, %0d of them with room",
              skid_waits, skid_budget_waits, skid_waits_passed, skid_waits_passed_room);

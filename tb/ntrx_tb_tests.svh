@@ -235,9 +235,9 @@
     if (single > spacing) spacing = single;
     $display("FIGURE cycles_per_capsule %0.3f", spacing);
 
-    // The sign-off's goal judges the figure, and the run write_capsules fails on it, so that
-    // the checks that need every run to pass (gate-level runs, coverage, mutants) still use
-    // this one.
+    // The sign-off's goal judges the figure and run write_capsules fails on it, so this run
+    // only prints it, and the checks that need every run to pass (gate-level runs, coverage,
+    // mutants) can use this one whatever the figure.
     if (spacing > 4.0005) $display("bench: cycles_per_capsule %0.3f over its goal of 4.0", spacing);
 
     // R2Ts on even connections, all from ring 0, each answered at once by one PDU of two beats
@@ -2776,6 +2776,7 @@
       "tracker_order": test_tracker_order();
       "short_pdu_latency": test_short_pdu_latency();
       "write_capsules": test_write_capsules();
+      "write_links":  test_write_links();
       "bist":         test_bist(0);
       "bist_fault":   test_bist(1);
       "ttag_record_held": test_ttag_record_held();

@@ -26,6 +26,11 @@
   // +append_gap sets the idle cycles between H's R2T and A1's capsule, +second_gap those
   // between A1's and A2's capsules, and +data_gap those between A2's capsule and H's PDU.
   // With +one_buffer N finds no buffer, so the lookup promotes it without a grant.
+  // With +evict, writes on four other connections come between N and A1, so that the tracker
+  // no longer holds N as a recent write. A1 then leaves N's link to a link pass, and A2 must
+  // wait for that pass in the request skid; the lookup that promotes N meets the pass. N's
+  // data then completes it, and the next R2T must be A1's, from a third buffer, before the
+  // close walks A1 and A2.
   task automatic close_walk_link();
     string name;
     string expected;
@@ -37,18 +42,24 @@
     int a1;
     int a2;
     int n_buffer;
+    int a1_buffer;
     int append_gap;
     int second_gap;
     int data_gap;
     bit one_buffer;
+    bit evict;
     conn = 30;
     if (!$value$plusargs("append_gap=%d", append_gap)) append_gap = 8;
     if (!$value$plusargs("second_gap=%d", second_gap)) second_gap = 3;
     if (!$value$plusargs("data_gap=%d", data_gap)) data_gap = 5;
     one_buffer = $test$plusargs("one_buffer");
+    evict = $test$plusargs("evict");
     name = $sformatf("close walk link, gaps %0d, %0d and %0d", append_gap, second_gap, data_gap);
     if (one_buffer) name = {name, ", one buffer"};
+    if (evict) name = {name, ", evicted"};
     stim.config_conn(conn, 15, 0, 0);
+    // odd connections, whose ring 1 has no buffer until the end
+    if (evict) for (int k = 0; k < 4; k++) stim.config_conn(33 + 2 * k, 15, 0, 0);
     stim.config_send();
     peer_manual[conn] = 1;
     wait_stream();
@@ -68,6 +79,7 @@
     wait_r2t(r);
     if (r[31:16] != h) fail($sformatf("%s: first R2T for CCCID %0d, expected %0d", name, r[31:16], h));
 
+    if (evict) for (int k = 0; k < 4; k++) stim.raw_queue.push_back(capsule_of(33 + 2 * k, 8'h01, stim.new_cccid(), 8, 0));
     stim.raw_queue.push_back(capsule_of(conn, 8'h81, a1, 1, append_gap));
     stim.raw_queue.push_back(capsule_of(conn, 8'h01, a2, 16, second_gap));
     t = new(conn);
@@ -81,17 +93,33 @@
       if (r[31:16] != n) fail($sformatf("%s: second R2T for CCCID %0d, expected %0d", name, r[31:16], n));
     end
 
+    if (evict && !one_buffer) begin
+      stim.post_buffer(0, 4096);
+      a1_buffer = stim.post_queue[0][stim.post_queue[0].size() - 1].id;
+      t = new(conn);
+      t.add_h2cdata(n, r[47:32], 0, 8, command_seed(conn, n), 0, 0, 1, 0, no_fix(), 1);
+      stim.raw_queue.push_back(t);
+      wait_r2t(r);
+      if (r[31:16] != a1) fail($sformatf("%s: third R2T for CCCID %0d, expected %0d", name, r[31:16], a1));
+    end
+
     wait_cycles(14);
     t = new(0, 1);
     t.add_register(conn, 0);
     stim.bench_budget[conn] = 0;
     stim.raw_queue.push_back(t);
     wait_word(name, "close");
-    expected = words('{record_word(ST_PLACED, h, 1, 0), record_word(ST_CLOSED, n, 1, n_buffer),
-                       record_word(ST_CLOSED, a1, 1, 0), record_word(ST_CLOSED, a2, 1, 0), "close"});
+    if (evict && !one_buffer) begin
+      expected = words('{record_word(ST_PLACED, h, 1, 0), record_word(ST_PLACED, n, 1, 0),
+                         record_word(ST_CLOSED, a1, 1, a1_buffer), record_word(ST_CLOSED, a2, 1, 0), "close"});
+    end else begin
+      expected = words('{record_word(ST_PLACED, h, 1, 0), record_word(ST_CLOSED, n, 1, n_buffer),
+                         record_word(ST_CLOSED, a1, 1, 0), record_word(ST_CLOSED, a2, 1, 0), "close"});
+    end
     if (records_of_watch() != expected) begin
       fail($sformatf("%s: conn %0d recorded \"%s\", expected \"%s\"", name, conn, records_of_watch(), expected));
     end
+    if (evict) for (int k = 0; k < 4; k++) stim.post_buffer(1, 4096);
     wait_idle(5000);
     peer_manual[conn] = 0;
     watch_conn = -1;
