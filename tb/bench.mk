@@ -250,7 +250,19 @@ define bench_expect_failure
 	else echo "bench bad input $(1): failed without '$(strip $(3))' first, see $(BENCH_BAD)/$(1).log"; exit 1; fi
 endef
 
-# FAULTY DESIGN COPY
+# FAULTY DESIGN COPIES
+# A copy of the tracker with sed edits $(1), each of which must change exactly one line.
+define bench_tracker_copy
+	@mkdir -p $(@D)
+	cp $< $@
+	@for edit in $(1); do \
+	  sed -e "$$edit" $@ > $@.new; \
+	  if [ "$$(diff $@ $@.new | grep -c '^>')" != 1 ]; then \
+	    rm -f $@ $@.new; echo "bench bad inputs: $$edit does not change exactly one line of $<"; exit 1; fi; \
+	  mv $@.new $@; \
+	done
+endef
+
 # The tracker without the hold of the stream while a BUDGET write waits in its skid, so that
 # the stream flows on behind a reopen that waits for the close record. New writes wait instead,
 # which keeps the reopened connection's order, so that only the beat limits see the fault.
@@ -263,14 +275,7 @@ BENCH_HOLD_EDITS := 's/ | cfg_budget_ready | skid_holds_config$$/ | cfg_budget_r
   's/(skid_holds_write | write_in_flight));$$/(skid_holds_write | write_in_flight | skid_holds_config));/'
 
 $(BENCH_HOLD)/ntrx_solicit_tracker.sv: rtl/ntrx_solicit_tracker.sv
-	@mkdir -p $(@D)
-	cp $< $@
-	@for edit in $(BENCH_HOLD_EDITS); do \
-	  sed -e "$$edit" $@ > $@.new; \
-	  if [ "$$(diff $@ $@.new | grep -c '^>')" != 1 ]; then \
-	    rm -f $@ $@.new; echo "bench bad inputs: $$edit does not change exactly one line of $<"; exit 1; fi; \
-	  mv $@.new $@; \
-	done
+	$(call bench_tracker_copy,$(BENCH_HOLD_EDITS))
 
 $(BENCH_HOLD_BIN): $(BENCH_HOLD_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(wildcard tb/ntrx_tb_*.svh)
 	$(call bench_verilate,$(BENCH_HOLD),$(BENCH_HOLD_RTL))
@@ -284,14 +289,7 @@ BENCH_NOLINK_EDITS := 's/end else if (u_valid \&\& u_link \&\& skid_valid\[i\]/e
   's/^ *| (u_valid & u_link & u_conn == head_conn);$$/                          ;/'
 
 $(BENCH_NOLINK)/ntrx_solicit_tracker.sv: rtl/ntrx_solicit_tracker.sv
-	@mkdir -p $(@D)
-	cp $< $@
-	@for edit in $(BENCH_NOLINK_EDITS); do \
-	  sed -e "$$edit" $@ > $@.new; \
-	  if [ "$$(diff $@ $@.new | grep -c '^>')" != 1 ]; then \
-	    rm -f $@ $@.new; echo "bench bad inputs: $$edit does not change exactly one line of $<"; exit 1; fi; \
-	  mv $@.new $@; \
-	done
+	$(call bench_tracker_copy,$(BENCH_NOLINK_EDITS))
 
 $(BENCH_NOLINK_BIN): $(BENCH_NOLINK_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(wildcard tb/ntrx_tb_*.svh)
 	$(call bench_verilate,$(BENCH_NOLINK),$(BENCH_NOLINK_RTL))
