@@ -4,6 +4,36 @@ Integration notes
 These notes are for the DPU top that instantiates two ``ntrx`` blocks, one for each port.
 The port formats and outcomes are in *Melk-NTRX interface*.
 
+Release 1.6
+-----------
+
+Release 1.6 is a new layout from synthesis on the same frozen outline, pins and power grid.
+It changes the grant pipeline so that write capsules come one every four cycles on one
+connection as well as spread over many (*Protocol part*, Appends). At the ports:
+
+- Write capsules back to back on one connection, or rotating over 16, are taken one every
+  four cycles (release 1.5: one every nine on one connection). Other orders of connections
+  can be slower (What is still open).
+- Nothing else changes at the ports: formats, outcomes, records and their order are those of
+  release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - release 1.6 against release 1.5
+   * - LEF abstract, pins, outline
+     - written anew from this layout, with the same outline, pins and supply straps
+   * - GDS, netlists, parasitics, timing models
+     - new, from the layout of run p18
+   * - scan
+     - 16 chains of 1,188 or 1,189 flops, stitched anew
+   * - clock
+     - a new tree from the same scripts: port register latency 317 ps at SS, port registers
+       within 8.3 ps of their mean, clock-pin slew 30.7 ps at TT by sign-off; register skew
+       33.8 ps at SS by the own check
+
 Release 1.5
 -----------
 
@@ -87,32 +117,37 @@ with 30 ps of setup and 8 ps of hold uncertainty on the clock.
 
 Port budgets in *Melk-NTRX interface* count from the mean clock arrival at the block's
 registers, not from the ``clk`` pin. The top must therefore add the block's insertion delay
-when it balances its own tree. In run p17, the release run of release 1.5 (commit c9eb75a),
-the sign-off measured:
+when it balances its own tree. In run p18, the release run of release 1.6 (commit ce2a4dc),
+the sign-off and the own clock check measured:
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - figure
-     - run p17
-   * - insertion delay, mean arrival at the registers, SS
-     - 326 ps
+     - run p18
+   * - insertion delay, mean arrival at the port registers, SS (sign-off)
+     - 317 ps
    * - same, TT and FF
-     - 250 ps and 208 ps
-   * - register clock skew, SS
-     - 33.9 ps
-   * - port registers from the mean arrival
-     - within 20.9 ps
-   * - slew at the register clock pins
-     - 31.1 ps
+     - 244 ps and 203 ps
+   * - mean arrival at all registers, SS, TT and FF (own check)
+     - 338 ps, 259 ps and 215 ps
+   * - register clock skew, SS (own check)
+     - 33.8 ps
+   * - port registers from their mean arrival, SS (sign-off)
+     - within 8.3 ps
+   * - slew at the register clock pins, TT (sign-off)
+     - 30.7 ps
 
 The timing models give the same arrivals as clock-tree arcs (Views, Timing models).
 
-Inside the block, hold closes with +8.2 ps at FF and +26.2 ps at SS in run p17. The layout
+Inside the block, hold closes with +5.3 ps at FF and +24.5 ps at SS in run p18. The layout
 flow repairs hold to 9 ps, so that about 6 ps remain at sign-off for the top: a block timed
 flat inside a top has been seen to lose 4 to 6 ps of hold to the top's clock slew and
-pessimism. The top should still check hold inside the block when it times it flat.
+pessimism. Run p18 keeps less than that at FF: 5.3 ps on the input port ``desc_data[16]``
+into the descriptor skid and 5.4 ps from the tracker's write-stage word into a grant register
+file, where the flow's own ECO stage saw 9.1 ps. The top must check hold inside the block
+when it times it flat.
 
 Resets
 ------
@@ -429,7 +464,7 @@ reserved bits of ``desc_data`` and ``host_bid`` have no arc, nor have the 65 out
 interface holds constant. The top times shift with its own 5 ns scan clock on the same arcs.
 
 The registers that the port budgets count from see the clock edge at these mean times after
-the ``clk`` pin (sign-off's clock arrival in run p17):
+the ``clk`` pin (sign-off's clock arrival at the port registers in run p18):
 
 .. list-table::
    :header-rows: 1
@@ -437,11 +472,11 @@ the ``clk`` pin (sign-off's clock arrival in run p17):
    * - corner
      - mean arrival
    * - SS
-     - 325.8 ps
+     - 317.4 ps
    * - TT
-     - 250.0 ps
+     - 243.8 ps
    * - FF
-     - 208.0 ps
+     - 203.3 ps
 
 Parasitics
 ~~~~~~~~~~
@@ -499,15 +534,15 @@ What is still open
 ------------------
 
 - The R2T rate misses its goal of one R2T every two cycles. With one short H2CData PDU a
-  grant it gives 4.278 cycles per R2T, because the front end sends an H2CData header only
+  grant it gives 4.262 cycles per R2T, because the front end sends an H2CData header only
   once the verdict of the one before is back, and slow host write responses lower it further
   (*Melk-NTRX specification*, section R2T rate). The transmit engine should expect one R2T
   every four cycles at best when every grant takes one short PDU.
-- Write capsules of one connection are taken about nine cycles apart (8.982 cycles per
-  capsule over 400 of them), against one capsule every four cycles. Spread over 16
-  connections they come 3.779 cycles apart. Each write appended to a list of two or more
-  takes a link pass through the grant pipeline before the next write of its connection can
-  enter.
+- The write capsule rate depends on the order of the connections. Writes on one connection
+  and writes rotating over 16 connections are taken one every four cycles, but two writes in
+  a row on a connection that had no write while four or more others had one take about
+  twelve cycles together, because the first leaves the old tail's link to a link pass and the
+  second waits for it (*Protocol part*, Appends).
 - A BUDGET write or fatal error that waits behind close markers holds the receive stream
   of every connection meanwhile. Release 1.4 bounds that wait once the request is in the
   request skid, but not its wait for a place in the skid, which lasts as long as the host

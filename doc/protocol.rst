@@ -214,7 +214,7 @@ Bypass
 The register file returns the old word when it is written in the same cycle, so B takes the
 word of W or X when either holds the same connection. D takes W's word, and its entries take
 W's command writes and the writes that U prepared in D (a link pass, the list update of a new
-write), which W makes in the next cycle. U works on the result that W has just written when
+write and the old tail's link of an append), which W makes in the next cycle. U works on the result that W has just written when
 the request ahead was of the same connection, which lets two PDUs of one grant pass one cycle
 apart. A grant that D prepared from an older word is not issued, and a retry pass tries it
 again. Command reads see the write buffer, so an entry written but not yet drained is never
@@ -238,21 +238,48 @@ The oldest request enters when no lookup is valid and
 - the queues have room (below),
 - for a new write, no write is in stage B or C, both free lists have their next TTAG ready,
   and a write in stage D is allowed only while both lists also have the TTAG after it ready,
-- for a new write, its connection has no request other than a link pass in stages B to W, so
-  the word and head entry it reads in stage B are current. A link pass changes only the old
-  tail's link. When that entry has since become the head, the write sees the change in the
-  command write buffer or through the forwarding into stages C and D.
+- for a new write, its connection has no request other than a link pass in stages B to D,
+  and no write in stage U with a link pass to make. Every older request of the connection
+  has then made its word and entry writes by the time the write decides in stage D, and the
+  write sees them through the forwarding into stages B to D or in the command write buffer.
+  A link pass changes only the old tail's link.
 
-Only the compare with stage B is made in the cycle itself. Whether a waiting request's
-connection has a request other than a link pass in stages C to W, and the register file bank
-of its connection, are worked out a cycle ahead and kept with the request in the skid. The
+Only the compares with stages B and U are made in the cycle itself. Whether a waiting
+request's connection has a request other than a link pass in stages C and D, and the register
+file bank of its connection, are worked out a cycle ahead and kept with the request in the
+skid. The
 type, connection and argument that enter stage A follow ``h2c_lookup_valid`` alone, so the
 arbiter's decision reaches only the read enables and the stage B valid flag.
 
-A new write is taken into the skid only while no write of its connection is in the skid, in
-stages B to U or queuing its pass. The scheduler offers requests in the order passes, budget
-returns, buffer wake-ups, new writes, so the link pass of an append always enters before the
-next write of that list.
+A new write is taken into the skid only while no write is in the skid, so writes keep their
+order, and not while the write ahead of it on its connection is in stage U with a link pass
+to make or is queuing its pass. The scheduler offers requests in the order passes, budget
+returns, buffer wake-ups, new writes, so that link pass enters before the next write of the
+list. A write that the skid took before the write ahead reached stage U waits in the skid
+from the cycle in which that write is in U until its link pass enters stage A
+(``link_wait``), and the request behind it may pass it meanwhile. While a BUDGET write is in
+the skid, a new write is also not taken while a write of its connection is in stages B to U.
+A BUDGET write enters the skid only once every write ahead of it has its answer, so no write
+then comes to wait for a link pass beside a held BUDGET write; the two would fill both places
+and keep out the link pass and close markers that they wait for.
+
+Appends
+~~~~~~~
+
+A new write on an empty list becomes its head, and one on a list of one writes the head
+entry's link. An append to a list of two or more must also set the link of the old tail,
+whose entry is not read. The tracker keeps the entry of the newest write of each of the last
+four connections that appended one (connection, TTAG, CCCID, length), taken in U by every
+write that joins the list of an open connection, in the place of its connection or else in
+the oldest place. A write whose connection has a place there finds the list tail in it: the
+tail is not the head, so it has no slot and no tail field, and the write rewrites that entry
+in D with the link to its own TTAG, a third command write beside the head's tail and its own
+entry. Only when the tail's connection has no place does U queue a link pass, which comes
+back through the skid and writes the link. So at most one link is open in a list at any
+time, and an entry that links to itself and is not the tail stands for the tail, as the
+promotion and the close walk read it. The run ``close_walk_evict`` evicts the place so that
+an append takes a link pass, with the next write behind it and the promotion of the entry
+it links.
 
 ``h2c_hold`` is a flop. It rises
 
@@ -357,15 +384,16 @@ After ``run_init`` both lists are threaded in 256 cycles, one entry of each macr
 while the tracker clears the 128 addresses of both grant files. ``init_busy`` is high
 meanwhile.
 
-Writes wait in a buffer of nine places shared by both macros, for a cycle in which their
-macro is not read. A write replaces any older one of the same entry, so the buffer drains in
-any order and a read finds at most one match. Lookups may read both macros every cycle, so
-the bound does not count on drains. The load is the buffer plus every write still to come
-from stages B to W (two for a new write, one for any other request), plus one place for each
-queued record. A record keeps that place for the push of its TTAG until the push joins the
-buffer, so the push needs no mark of its own. Requests and records are taken up to a load of
-six, a new write up to five, and lookups are held from eight. One lookup and one request
-with a record can join past these marks before the hold acts, which reaches exactly nine.
+Writes wait in a buffer of eleven places shared by both macros, for a cycle in which their
+macro is not read. Up to four join in a cycle: three from stage W and a freed TTAG. A write
+replaces any older one of the same entry, so the buffer drains in any order and a read finds
+at most one match. Lookups may read both macros every cycle, so the bound does not count on
+drains. The load is the buffer plus every write still to come from stages B to W (three for
+a new write, one for any other request), plus one place for each queued record. A record
+keeps that place for the push of its TTAG until the push joins the buffer, so the push needs
+no mark of its own. Requests and records are taken up to a load of eight, a new write up to
+six, and lookups are held from ten. One lookup and one request with a record can join past
+these marks before the hold acts, which reaches exactly eleven.
 The buffer count sees drains and records leaving one cycle late, so that neither the macro
 read decision nor ``cpl_ready`` reaches it. The load takes the drains of the last cycle off
 from a flop of their own, and a record leaving leaves it high by one for a cycle, which only
@@ -476,8 +504,8 @@ the marker pass finds the list and the cut grant as the close left them. The mar
 A link pass that finds its connection closing writes nothing. The old tail's link then still
 points at itself, which the walk reads as the tail, the same rule the pipeline uses. Without
 this the pass could write an entry that the walk has already freed and a new write has
-taken. At most one such link is open in a list, because a new write waits until the pass of
-the write ahead has left the pass queue.
+taken. At most one such link is open in a list, because a new write of the connection waits
+until the link pass of the write ahead has entered stage A (see Appends).
 
 Close requests
 ~~~~~~~~~~~~~~
@@ -612,11 +640,13 @@ scheduler for a TTAG through a write queue of four places (connection, CCCID and
 the answers come back in write order into a 64-place queue, so they pair with the staged
 writes without an index. ``cap_ready`` falls while the write queue could not take one more.
 
-The tracker takes a new write only when no write of its connection is in its skid, in
-stages B to U or queuing its pass. The link pass of the write ahead leaves stage W five
-cycles after that write entered stage A, comes back through the pass queue and the skid to
-enter stage A two cycles later, and the next write follows it two cycles after that, so
-writes of one connection enter nine cycles apart.
+The tracker takes a new write into stage A at most one in three cycles, and one of the same
+connection four cycles after the write ahead at the earliest, when that write's append wrote
+the old tail's link itself (see Appends). Writes on one connection and writes rotating over
+16 connections so come one every four cycles. An append whose tail's connection has no
+recent place takes a link pass through stage A, and a write of the same connection right
+behind it waits until that pass has entered stage A; run ``write_links`` reports the rate of
+such orders.
 A transfer often carries several writes of one connection. With a single write register the
 capsule input stopped behind each of them (up to seven cycles at a time in the top-level run
 ``rate_control``). The queue lets the capsules behind a write go on, and the staging already
@@ -794,7 +824,7 @@ seven.
 The plan did not count the inverter that the kit's flops, which have only an inverted
 output, need for each of the 7,300 flops. The largest stores are the staging details (64
 entries of connection, class and TTAG answer), the 512-bit output register, the free
-bitmaps (512 bits), the command write buffer (9 x 73 bits), the pipeline's entry copies and
+bitmaps (512 bits), the command write buffer (11 x 73 bits), the pipeline's entry copies and
 the queues.
 
 With the close sequence the whole block synthesizes to 76,604 cells and 18,398 flops
@@ -814,14 +844,17 @@ Open items
   Many closes at once can so exceed the 600-cycle bound for the last of them.
 - The unit rate case gives 2.00 cycles per R2T in Verilator, on its limit of 2.0 (2,000
   cycles for 1,000 R2Ts), because every grant costs four ring macro accesses while the posted
-  list is long (see Grant rewrite). The top-level run ``rate_control`` gives 4.278 cycles per
+  list is long (see Grant rewrite). The top-level run ``rate_control`` gives 4.262 cycles per
   R2T on its sustained case, a miss against 2.0, because the front end sends an H2CData
   header only once the verdict of the one before is back (*Melk-NTRX specification*, section
   R2T rate). With a faster front end, stage A would still bound the rate at 2.0, since it
   takes each grant's lookup and a budget return of its own.
-- Write capsules of one connection enter nine cycles apart (see Capsule handler), so 400 of
-  them on one connection give 8.982 cycles per capsule in the top-level run, against one
-  capsule every four cycles. Spread over 16 connections they give 3.779.
+- The write capsule rate depends on the order of the connections. Writes on one connection
+  and writes rotating over 16 come one every four cycles or better, but where consecutive
+  writes of a connection are separated by writes of four or more others, each append takes
+  a link pass and the write of that connection right behind it waits for the pass. Run
+  ``write_links`` gives 4.333 cycles per capsule over six connections in drawn order, and
+  pairs on each of five connections in turn give 5.945 (+link_pairs +link_conns=5).
 - The tracker's word update in U and bytes left in D keep less than 80 ps in placement
   (above).
 - LAST_PDU is not checked, so ``h2c_last_pdu`` is not used.

@@ -296,12 +296,12 @@ Figures
      - The workload's first H2CData header beat and last beat, for the power window.
 
 Every limit is also checked by its run, except those of ``cycles_per_r2t`` and
-``cycles_per_capsule``, which the engine misses. A run that fails stops gate-level simulation,
-coverage and the mutants, which need every run to pass, so rate_control only prints a line
-when either figure is over its goal, and the sign-off's goals judge both. The two misses are
-listed as pending in the sign-off. Run ``write_capsules`` of ``make bench-misses`` fails on
-the capsule goal. rate_control still fails if its burst does not see all 128 R2Ts, or if the
-sustained case sees fewer than 1,500 R2Ts within 15,000 cycles.
+``cycles_per_capsule``. A run that fails stops gate-level simulation, coverage and the
+mutants, which need every run to pass, so rate_control only prints a line when either figure
+is over its goal, and the sign-off's goals judge both. The engine misses the R2T goal, which
+is listed as pending in the sign-off. Run ``write_capsules`` fails when either of its cases
+is over the capsule goal. rate_control still fails if its burst does not see all 128 R2Ts,
+or if the sustained case sees fewer than 1,500 R2Ts within 15,000 cycles.
 
 The R2T figure comes from the sustained case at the end of rate_control (case notes
 *Sustained R2T rate*). 64 connections with BUDGET 15 each queue a 4,000-byte write, one-byte
@@ -317,23 +317,29 @@ runs on both rings (connections 0 to 63) and on ring 0 (the even connections 0 t
      - both rings
      - ring 0
    * - 1
-     - 4.260
-     - 4.278
+     - 4.262
+     - 4.245
    * - 1 to 10
-     - 4.246 to 4.272
-     - 4.251 to 4.279
+     - 4.237 to 4.278
+     - 4.242 to 4.274
 
 The front end sets the rate, because it lets an H2CData header out only once the verdict of
 the one before is back (*Melk-NTRX specification*, section R2T rate). The burst earlier in
 the run, 128 even connections with a 40-byte write each and 128 posts of 40 bytes on ring 0,
-is printed on a ``bench:`` line (1.874 cycles per R2T at seed 1). It does not give the
+is printed on a ``bench:`` line (1.866 cycles per R2T at seed 1). It does not give the
 figure, because most of its lookups, records and budget returns fall after its last R2T.
 
 The capsule figure is the worst of the three capsule cases of rate_control (case notes *Write
 capsule rate*). At seed 1 the mix gives 3.034 cycles per capsule, 400 write capsules over 16
-connections 3.779 and 400 on one connection 8.982, which misses the goal (3.762 to 3.799 and
-8.982 to 8.987 over seeds 1 to 10). Each append to a list of two or more takes a link pass
-through stage A, and the next write of the connection enters only behind it.
+connections 3.764 and 400 on one connection 4.000, on the goal. Over seeds 1 to 10 the three
+give 3.029 to 3.034, 3.759 to 3.764 and 4.000 to 4.005, so the figure is over the goal at
+seeds 2 (4.003) and 7 (4.005). Run ``write_capsules`` gives 3.762 and 4.000 at seed 1 and
+fails at seeds 2, 5 and 6 (4.010, 4.003 and 4.005 on one connection). In each of these the
+budget returns of the spread case, sent 32 to 64 cycles after its last grant, enter stage A
+between the first writes on one connection. With four requests in stages B to U and one in
+the skid, the pass queue count leaves no place for one more, ``h2c_hold`` rises for about
+eight cycles, and the receive stream, capsules included, stops (seed 2 of ``write_capsules``,
+cycles 3646 to 3655). This is listed as open in the README; the runs stay at seed 1.
 
 The latency bound holds only while no other PDU header, capsule, record or configuration write
 reaches the grant pipeline and ``r2t_ready`` is high. The bench cannot see the pipeline, so it
@@ -764,11 +770,12 @@ under ``desc_space`` and the run fails with::
 Survivor
 ~~~~~~~~
 
-This survivor is that of the draws up to release 1.4. The sign-off's draw on release 1.5
-(run p17) caught all 30 mutants and all 20 of control logic.
+This survivor is that of the draws up to release 1.4. The sign-off's draws on release 1.5
+(run p17) and release 1.6 (run p18) caught all 30 mutants and all 20 of control logic; in run
+p18 the twelve runs alone caught 19 of the 20, and the extra bench the last.
 
-The request skid holds a waiting request back while its connection has a request other than a
-link pass in stages B to U. For a request loaded into place 0, mutant 0 also holds it back when
+Up to release 1.5, the request skid held a waiting request back while its connection had a
+request other than a link pass in stages B to U (stages C and D since release 1.6). For a request loaded into place 0, mutant 0 also holds it back when
 stage D holds such a request of any connection. This happens only in the cycle after loading,
 because the following cycles compare again without the mutant. A request that arrives at an
 empty skid while stage D is busy thus enters the grant pipeline one cycle later, and the outputs
@@ -1225,10 +1232,9 @@ Port cases of release 1.5
 -------------------------
 
 Each run below checks one rule of *Melk-NTRX interface* at the ports, and its case notes give
-the stimulus and results. All of them run in ``make bench`` and ``make bench-extra`` except
-``write_capsules``, which fails on the capsule goal and runs in ``make bench-misses``. The
+the stimulus and results. All of them run in ``make bench`` and ``make bench-extra``. The
 sign-off's extra bench takes them all but ``short_pdu_latency``, whose sweep the latency run
-already holds, and ``write_capsules``.
+already holds.
 
 .. list-table::
    :header-rows: 1
@@ -1288,7 +1294,45 @@ already holds, and ``write_capsules``.
 
 ``make bench-earlier`` builds the bench on the RTL of commit d223ef7 (release 1.4) and runs
 each of these runs on it. It passes only when every run fails there with an error that names
-its fault, and CI runs it. ``write_capsules`` fails on both RTLs.
+its fault, and CI runs it. ``write_capsules`` failed on the release 1.5 RTL as well (8.982
+cycles per capsule on one connection) and passes since release 1.6.
+
+Runs of release 1.6
+-------------------
+
+Release 1.6 lets an append write the old tail's link itself when the tail is one of the
+tracker's four recent writes (*Protocol part*, Appends). Three runs cover it, in ``make
+bench-extra`` and the sign-off's extra bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - run
+     - rule (interface section)
+     - checks
+   * - ``write_capsules``
+     - Throughput
+     - As in release 1.5; 3.762 and 4.000 cycles per capsule at seed 1.
+   * - ``write_links``
+     - Throughput, Record port
+     - 400 write capsules over six connections in drawn order, half of them on the
+       connection of the write before. It reports the rate (4.333 cycles per capsule at seed
+       1, not judged), and on the probe bench it fails unless a write waited in the request
+       skid for the link pass of the write ahead (43 did, with 69 link passes and 319 appends
+       that wrote the link). The sign-off builds no probe, so there it checks function only.
+       Case notes *Write capsule rate*.
+   * - ``close_walk_evict``
+     - Closing a connection, Record port
+     - An append that takes a link pass, the next write right behind it and the lookup that
+       promotes the entry it links; the R2T after the promoted entry must be the append's,
+       and the close walks both writes. Case notes *Order in the grant pipeline*.
+
+``make bench-bad-inputs`` makes each fail once: ``write_links`` on three connections, where
+every tail is a recent write and no write waits, and ``close_walk_evict`` on a copy of the
+tracker without the link wait, where the model stops at the R2T of the second write while the
+first heads the list. With them ``make bench`` has 32 runs (the sign-off's twelve and 20 more),
+all passing on the release 1.6 RTL.
 
 Not covered
 -----------
@@ -1320,7 +1364,6 @@ Running
 
 ``make bench`` builds the bench in Verilator once and runs every run, the sign-off's twelve and
 those of ``make bench-extra``, and ``make bench-one TEST=errors`` runs one. ``make
-bench-misses`` runs ``write_capsules``, which fails on the capsule goal, and ``make
 bench-earlier`` runs the port cases of release 1.5 on the RTL of commit d223ef7 (see Port cases
 of release 1.5). CI runs ``make bench-extra`` and ``make bench-earlier``. ``SEED=N`` and
 ``ARGS=+trace`` may be added. ``+trace`` prints every port transaction and each reset,
