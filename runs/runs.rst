@@ -218,11 +218,21 @@ otherwise.
      - 0
      - 14,281
      - 77,568 / 91,147
+   * - p18
+     - ce2a4dc
+     - release 1.6 from synthesis, GDS, whole sign-off (release run)
+     - +14.3 (sign-off)
+     - 0
+     - +5.3
+     - 3 tracks
+     - 0
+     - 15,035
+     - 80,028 / 97,744
 
 Records: *First placement of the full design* (p0 and p1), *Write-combining entries set to
 four* (p2 and p4), *First trial through routing* (p3), *Clean route to GDS* (p5), *Whole
 sign-off on the frozen RTL* (p7, p8 and p9), *Tree buffers kept out of the hot spots* (p9k),
 *Release 1.0* (p10), *Release 1.1* (p11), *Release 1.2* (p12), *Release 1.3* (p13), *Release 1.4* (p14) and *Release 1.5* (p15 to
-p17). p6 routed, but its SRAM clock taps hung
+p17) and *Release 1.6* (p18). p6 routed, but its SRAM clock taps hung
 macro clocks behind clock gates, so it was not judged (see *Clean route to GDS*, section
 Rerun from synthesis).
