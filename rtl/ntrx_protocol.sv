@@ -164,7 +164,6 @@ module ntrx_protocol
   logic             out_closed_record;
   logic             out_close_end;
   logic [1:0]       out_pass;
-  logic [17:0]      out_pass_arg;
   logic             out_wait;
 
   // RINGS
@@ -313,7 +312,6 @@ module ntrx_protocol
     .out_closed_record (out_closed_record),
     .out_close_end     (out_close_end),
     .out_pass          (out_pass),
-    .out_pass_arg      (out_pass_arg),
     .out_wait          (out_wait)
   );
 
@@ -389,7 +387,6 @@ module ntrx_protocol
     .out_closed_record (out_closed_record),
     .out_close_end     (out_close_end),
     .out_pass          (out_pass),
-    .out_pass_arg      (out_pass_arg),
     .out_wait          (out_wait),
     .head_valid        (head_valid),
     .head_index        (head_index),

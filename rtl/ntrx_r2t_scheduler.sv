@@ -87,7 +87,6 @@ module ntrx_r2t_scheduler
   input  logic                  out_closed_record,
   input  logic                  out_close_end,
   input  logic [1:0]            out_pass,
-  input  logic [17:0]           out_pass_arg,
   input  logic                  out_wait,
 
   // RINGS
@@ -128,14 +127,13 @@ module ntrx_r2t_scheduler
   localparam logic [2:0] REQ_RETURN = 3'd3;
   localparam logic [2:0] REQ_WRITE  = 3'd4;
   localparam logic [2:0] REQ_RETRY  = 3'd5;
-  localparam logic [2:0] REQ_LINK   = 3'd6;
   localparam logic [2:0] REQ_CLOSE  = 3'd7;
   localparam int         ARG_MARK   = 4;
 
-  localparam logic [1:0] PASS_RETRY = 2'd1;
   localparam logic [1:0] PASS_MARK  = 2'd3;
 
-  // A free entry holds only its link, in the same bits as a listed one.
+  // A free entry holds only its link, in the same bits as a listed one. Entry write 2 of the
+  // pipeline is a link write, which sets only these bits.
   localparam int E_LINK = 34;
 
   localparam int BUFFER_DEPTH = 11;
@@ -150,7 +148,11 @@ module ntrx_r2t_scheduler
   // Reads of the grant pipeline come first. Writes wait in a buffer shared by both banks for
   // a cycle without a read of their bank, and reads see the buffer. A write replaces any
   // older one of the same entry, so an entry is buffered at most once and the buffer drains
-  // in any order.
+  // in any order. A link write sets only the link: it joins the entry's buffered write if
+  // there is one, and otherwise waits in a place of its own, which reads merge with the
+  // macro's entry. Such a place drains in three steps: a read of the entry in a cycle free
+  // for a drain, the merged entry into a fill register of the bank, and its write in the
+  // next cycle free for a drain. A newer write of the entry drops the fill.
   logic [1:0]       ram_ce;
   logic [1:0]       ram_we;
   logic [1:0][7:0]  ram_addr;
@@ -160,7 +162,17 @@ module ntrx_r2t_scheduler
   logic [BUFFER_DEPTH-1:0]       buffer_valid;
   logic [BUFFER_DEPTH-1:0][8:0]  buffer_ttag;
   logic [BUFFER_DEPTH-1:0][63:0] buffer_data;
+  logic [BUFFER_DEPTH-1:0]       buffer_link;   // the place holds a link write only
   logic [1:0][BUFFER_DEPTH-1:0]  drain_pick;
+  logic [1:0][BUFFER_DEPTH-1:0]  drain_place;   // the place that a drain writes
+  logic [1:0]       drain_link;                 // the pick is a link write
+  logic [1:0]       fill_read;                  // a link write's entry is read
+  logic [1:0]       fill_wait;                  // and is on the macro output
+  logic [1:0]       fill_held;                  // the merged entry waits to be written
+  logic [1:0][BUFFER_DEPTH-1:0] fill_place;
+  logic [1:0][7:0]  fill_addr;
+  logic [1:0][8:0]  fill_link;
+  logic [1:0][63:0] fill_data;
   logic [1:0]       drain_ready;
   logic [1:0][8:0]  drain_ttag;
   logic [1:0][63:0] drain_data;
@@ -252,6 +264,7 @@ module ntrx_r2t_scheduler
       drain_pick[b] = '0;
       drain_ttag[b] = '0;
       drain_data[b] = '0;
+      drain_link[b] = 1'b0;
       for (int i = BUFFER_DEPTH - 1; i >= 0; i--) begin
         if (buffer_valid[i] && buffer_ttag[i][0] == 1'(b)) begin
           drain_pick[b] = '0;
@@ -262,9 +275,12 @@ module ntrx_r2t_scheduler
         if (drain_pick[b][i]) begin
           drain_ttag[b] = drain_ttag[b] | buffer_ttag[i];
           drain_data[b] = drain_data[b] | buffer_data[i];
+          drain_link[b] = drain_link[b] | buffer_link[i];
         end
       end
-      drain_ready[b] = |drain_pick[b];
+      // While a fill is under way the bank drains nothing else.
+      drain_ready[b] = |drain_pick[b] & !fill_wait[b];
+      drain_place[b] = fill_held[b] ? fill_place[b] : drain_pick[b];
     end
   end
 
@@ -275,6 +291,7 @@ module ntrx_r2t_scheduler
     ram_wdata    = '0;
     buffer_drain = 2'b00;
     refill_go    = 2'b00;
+    fill_read    = 2'b00;
     for (int b = 0; b < 2; b++) begin
       if (init_active) begin
         ram_ce[b]    = 1'b1;
@@ -291,14 +308,20 @@ module ntrx_r2t_scheduler
         ram_ce[b]    = 1'b1;
         ram_addr[b]  = second_known[b] ? free_second[b] : free_top[b];
         refill_go[b] = 1'b1;
-      end else if (drain_ready[b]) begin
+      end else if (fill_held[b]) begin
         ram_ce[b]       = 1'b1;
         ram_we[b]       = 1'b1;
-        ram_addr[b]     = drain_ttag[b][8:1];
+        ram_addr[b]     = fill_addr[b];
         buffer_drain[b] = 1'b1;
+      end else if (drain_ready[b]) begin
+        ram_ce[b]       = 1'b1;
+        ram_we[b]       = !drain_link[b];
+        ram_addr[b]     = drain_ttag[b][8:1];
+        buffer_drain[b] = !drain_link[b];
+        fill_read[b]    = drain_link[b];
       end
       // Write data matters only with a write, so it does not wait for the read decision.
-      ram_wdata[b] = drain_data[b];
+      ram_wdata[b] = fill_held[b] ? fill_data[b] : drain_data[b];
       if (init_active) begin
         ram_wdata[b] = '0;
         ram_wdata[b][E_LINK +: 9] = {init_address + 8'd1, 1'(b)};
@@ -327,16 +350,51 @@ module ntrx_r2t_scheduler
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       logic             hit;
+      logic             hit_link;
       logic [63:0]      hit_data;
       hit      = 1'b0;
+      hit_link = 1'b0;
       hit_data = '0;
       for (int i = 0; i < BUFFER_DEPTH; i++) begin
         if (buffer_valid[i] && buffer_ttag[i] == {read_was_addr[b], 1'(b)}) begin
           hit      = 1'b1;
+          hit_link = hit_link | buffer_link[i];
           hit_data = hit_data | buffer_data[i];
         end
       end
-      read_seen[b] = hit ? hit_data : ram_rdata[b];
+      read_seen[b] = hit && !hit_link ? hit_data : ram_rdata[b];
+      if (hit_link) begin
+        read_seen[b][E_LINK +: 9] = hit_data[E_LINK +: 9];
+      end
+    end
+  end
+
+  // FILL OF A LINK WRITE
+  // The read is dropped when a newer write of the entry joins, and so is the merged entry.
+  always_ff @(posedge clk) begin
+    if (!rst_n || init_active) begin
+      fill_wait <= 2'b00;
+      fill_held <= 2'b00;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        fill_wait[b] <= fill_read[b] & !(|(drain_pick[b] & replaced));
+        fill_held[b] <= fill_wait[b] & !(|(fill_place[b] & replaced))
+                        | fill_held[b] & !buffer_drain[b] & !(|(fill_place[b] & replaced));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (fill_read[b]) begin
+        fill_place[b] <= drain_pick[b];
+        fill_addr[b]  <= drain_ttag[b][8:1];
+        fill_link[b]  <= drain_data[b][E_LINK +: 9];
+      end
+      if (fill_wait[b]) begin
+        fill_data[b]              <= ram_rdata[b];
+        fill_data[b][E_LINK +: 9] <= fill_link[b];
+      end
     end
   end
 
@@ -354,6 +412,7 @@ module ntrx_r2t_scheduler
   logic [3:0]       joining;
   logic [3:0][8:0]  join_ttag;
   logic [3:0][63:0] join_data;
+  logic [3:0]       join_link;
   logic [3:0]       join_kept;
   logic [3:0][BUFFER_DEPTH-1:0] join_place;
   logic [BUFFER_DEPTH-1:0]      replaced;
@@ -369,6 +428,15 @@ module ntrx_r2t_scheduler
     join_data[2] = cmd_write_data[2];
     join_data[3] = '0;
     join_data[3][E_LINK +: 9] = push_link(push_ttag[0]);
+    // A link write takes the entry's buffered write with the new link.
+    join_link    = 4'b0100;
+    for (int i = 0; i < BUFFER_DEPTH; i++) begin
+      if (buffer_valid[i] && buffer_ttag[i] == join_ttag[2]) begin
+        join_link[2] = buffer_link[i];
+        join_data[2] = buffer_data[i];
+      end
+    end
+    join_data[2][E_LINK +: 9] = cmd_write_data[2][E_LINK +: 9];
   end
 
   always_comb begin
@@ -404,8 +472,8 @@ module ntrx_r2t_scheduler
       buffer_valid <= '0;
       buffer_count <= 5'd0;
     end else begin
-      leaving = replaced | ({BUFFER_DEPTH{buffer_drain[0]}} & drain_pick[0])
-                | ({BUFFER_DEPTH{buffer_drain[1]}} & drain_pick[1]);
+      leaving = replaced | ({BUFFER_DEPTH{buffer_drain[0]}} & drain_place[0])
+                | ({BUFFER_DEPTH{buffer_drain[1]}} & drain_place[1]);
       buffer_valid <= buffer_valid & ~leaving | join_place[0] | join_place[1] | join_place[2] | join_place[3];
       // A queued record keeps the place of its push until the push joins. Drains and records
       // leaving count a cycle late, which keeps the macro read decision and cpl_ready off the
@@ -422,8 +490,8 @@ module ntrx_r2t_scheduler
     if (!rst_n) begin
       drained <= 2'b00;
     end else begin
-      drained[0] <= buffer_drain[0] & |(drain_pick[0] & ~replaced);
-      drained[1] <= buffer_drain[1] & |(drain_pick[1] & ~replaced);
+      drained[0] <= buffer_drain[0] & |(drain_place[0] & ~replaced);
+      drained[1] <= buffer_drain[1] & |(drain_place[1] & ~replaced);
     end
   end
 
@@ -432,6 +500,7 @@ module ntrx_r2t_scheduler
     logic        place_clk;
     logic [8:0]  place_ttag;
     logic [63:0] place_data;
+    logic        place_link;
 
     ntrx_clock_gate u_gate (
       .clk       (clk),
@@ -444,20 +513,25 @@ module ntrx_r2t_scheduler
       if (join_place[0][i]) begin
         place_ttag <= join_ttag[0];
         place_data <= join_data[0];
+        place_link <= join_link[0];
       end else if (join_place[1][i]) begin
         place_ttag <= join_ttag[1];
         place_data <= join_data[1];
+        place_link <= join_link[1];
       end else if (join_place[2][i]) begin
         place_ttag <= join_ttag[2];
         place_data <= join_data[2];
+        place_link <= join_link[2];
       end else begin
         place_ttag <= join_ttag[3];
         place_data <= join_data[3];
+        place_link <= join_link[3];
       end
     end
 
     assign buffer_ttag[i] = place_ttag;
     assign buffer_data[i] = place_data;
+    assign buffer_link[i] = place_link;
   end
 
   // ================================================================
@@ -646,7 +720,7 @@ module ntrx_r2t_scheduler
 
   // ================================================================
   // PASSES AND BUDGET RETURNS
-  logic [27:0]                   pass_head;
+  logic [9:0]                    pass_head;
   logic                          pass_valid;
   logic [2:0]                    pass_count;
   logic                          pass_push, pass_pop;
@@ -669,7 +743,7 @@ module ntrx_r2t_scheduler
   assign pass_push = out_pass != 2'd0;
 
   ntrx_gated_queue #(
-    .WIDTH (28),
+    .WIDTH (10),
     .DEPTH (PASS_DEPTH)
   ) u_pass_queue (
     .clk       (clk),
@@ -677,7 +751,7 @@ module ntrx_r2t_scheduler
     .clear     (1'b0),
     .scan_en   (scan_en),
     .push      (pass_push),
-    .push_data ({out_pass, out_conn, out_pass_arg}),
+    .push_data ({out_pass, out_conn}),
     .pop       (pass_pop),
     .valid     (pass_valid),
     .data      (pass_head),
@@ -940,8 +1014,7 @@ module ntrx_r2t_scheduler
 
   // ================================================================
   // REQUEST CHOICE
-  // Passes come first, so that a list is whole before its next write, then budget returns,
-  // wakes and new writes. A close's clear goes to the pipeline on its own port.
+  // Passes come first, then budget returns, wakes and new writes. A close's clear goes to the pipeline on its own port.
   logic wake_ring;
 
   assign wake_ring = wake_offer[0] ? 1'b0 : 1'b1;
@@ -950,15 +1023,14 @@ module ntrx_r2t_scheduler
     sreq_valid = 1'b1;
     sreq_pass  = pass_valid;
     sreq_type  = REQ_RETRY;
-    sreq_conn  = pass_head[25:18];
-    sreq_arg   = {16'd0, pass_head[17:0]};
+    sreq_conn  = pass_head[7:0];
+    sreq_arg   = '0;
     pass_pop   = 1'b0;
     return_pop = 1'b0;
     wake_taken = 2'b00;
     wreq_ready = 1'b0;
     if (pass_valid) begin
-      sreq_type = pass_head[27:26] == PASS_RETRY ? REQ_RETRY : REQ_LINK;
-      if (pass_head[27:26] == PASS_MARK) begin
+      if (pass_head[9:8] == PASS_MARK) begin
         sreq_type = REQ_CLOSE;
         sreq_arg  = 34'd1 << ARG_MARK;
       end
@@ -1041,8 +1113,7 @@ module ntrx_r2t_scheduler
   // The marker arrives as a grant done once every earlier burst of its connection has its
   // response, with the first write to end, the list tail in the CCCID field (bit 9 set while a
   // list is left) and, for a cut grant, the slot and buffer ID. Each write of the list is read
-  // for its link before its TTAG goes back on its free list, and gets a record of status 2. A
-  // link to itself on an entry that is not the tail stands for the tail, as in the pipeline.
+  // for its link before its TTAG goes back on its free list, and gets a record of status 2.
   // Reads come after the pipeline's and before the free-list refills.
   assign close_take  = gdone_valid & gdone_ready & gdone_close;
   assign clear_valid = walk_state == WALK_CLEAR;
@@ -1050,7 +1121,7 @@ module ntrx_r2t_scheduler
   assign clear_taken = clear_valid & clear_ready;
   assign entry_cccid = walk_state == WALK_DATA ? read_seen[walk_ttag[0]][15:0] : walk_cccid;
   assign entry_link  = walk_state == WALK_DATA ? read_seen[walk_ttag[0]][E_LINK +: 9] : walk_link;
-  assign walk_next   = entry_link == walk_ttag ? walk_tail : entry_link;
+  assign walk_next   = entry_link;
   assign walk_last   = walk_ttag == walk_tail;
   assign walk_room   = record_load <= 5'd1 & !out_closed_record & !out_close_end & buffers_low;
   assign walk_emit   = (walk_state == WALK_DATA || walk_state == WALK_END) & walk_room;

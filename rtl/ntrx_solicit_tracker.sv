@@ -117,7 +117,6 @@ module ntrx_solicit_tracker
   output logic              out_closed_record,
   output logic              out_close_end,
   output logic [1:0]        out_pass,
-  output logic [17:0]       out_pass_arg,
   output logic              out_wait
 );
 
@@ -128,7 +127,6 @@ module ntrx_solicit_tracker
   localparam logic [2:0] REQ_RETURN = 3'd3;
   localparam logic [2:0] REQ_WRITE  = 3'd4;
   localparam logic [2:0] REQ_RETRY  = 3'd5;
-  localparam logic [2:0] REQ_LINK   = 3'd6;
   localparam logic [2:0] REQ_VOID   = 3'd7;
 
   // A close's own steps come from the skid with the void code, which a lookup takes only in
@@ -140,7 +138,6 @@ module ntrx_solicit_tracker
   // PASSES QUEUED FOR LATER
   localparam logic [1:0] PASS_NONE  = 2'd0;
   localparam logic [1:0] PASS_RETRY = 2'd1;
-  localparam logic [1:0] PASS_LINK  = 2'd2;
   localparam logic [1:0] PASS_MARK  = 2'd3;
 
   // GRANT WORD
@@ -159,6 +156,8 @@ module ntrx_solicit_tracker
 
   // COMMAND ENTRY
   // The tail is kept in the head entry only. A link to the entry itself ends the list.
+  // Entry write 2 of a request sets only the link of its entry (a link write); the command
+  // buffer merges it with the entry as read.
   typedef struct packed {
     logic [2:0]  spare;
     logic [8:0]  slot;
@@ -237,8 +236,6 @@ module ntrx_solicit_tracker
   logic             head_bank;
   logic             head_pass;
   logic             lookup_bank;
-  logic             write_in_flight;
-  logic [1:0]       link_wait;      // a write waits for the link pass of the write ahead
   logic [1:0]       skid_held;
   logic             skid_pick;
   logic             skid_overtaken; // a pass has gone ahead of the request at skid_read
@@ -282,8 +279,8 @@ module ntrx_solicit_tracker
   logic [2:0]  u_write_due;  // entry writes prepared in D that W makes in the next cycle
   grant_word_t word_d;
   logic [18:0] left_d;
-  logic        head_known_d, second_known_d, target_known_d;
-  command_entry_t head_d, second_d, target_d;
+  logic        head_known_d, second_known_d;
+  command_entry_t head_d, second_d;
   logic [8:0]  tail_d;
   logic [8:0]  successor_d;
   logic        cmd_end_d;
@@ -302,28 +299,7 @@ module ntrx_solicit_tracker
   logic [2:0][8:0]  write_ttag_d;
   command_entry_t [2:0] write_data_d;
 
-  // RECENT WRITES
-  // The entry of the newest write of each of the last four connections that appended one.
-  // A write behind it on the same connection finds the list tail's entry here and writes the
-  // link to itself into it in its own pass, with no link pass.
-  localparam int RECENT_DEPTH = 4;
-  logic [RECENT_DEPTH-1:0]        recent_valid;
-  logic [RECENT_DEPTH-1:0][7:0]   recent_conn;
-  logic [RECENT_DEPTH-1:0][8:0]   recent_ttag;
-  logic [RECENT_DEPTH-1:0][15:0]  recent_cccid;
-  logic [RECENT_DEPTH-1:0][17:0]  recent_length;
-  logic [$clog2(RECENT_DEPTH)-1:0] recent_victim;
-  logic [RECENT_DEPTH-1:0]        recent_at_d;
-  logic [RECENT_DEPTH-1:0]        recent_at_u;
-  logic        recent_hit_d;
-  logic [8:0]  recent_ttag_d;
-  logic [15:0] recent_cccid_d;
-  logic [17:0] recent_length_d;
-  logic        recent_take_u;
-  logic        recent_found_u;
   logic        append_d;     // a write appends to a list of two or more
-  logic        direct_d;     // and writes the old tail's link itself
-  logic        link_d;       // or leaves it to a link pass
 
   // U STAGE REGISTERS
   logic [15:0] u_head_cccid;
@@ -345,7 +321,6 @@ module ntrx_solicit_tracker
   command_entry_t [2:0] u_write_data;
   logic        u_have_ttag;
   logic [8:0]  u_new_ttag;
-  logic        u_link;
   logic [15:0] u_h2c_cccid, u_h2c_ttag;
   logic [31:0] u_h2c_datao, u_h2c_datal;
   logic        u_h2c_has_data;
@@ -355,7 +330,6 @@ module ntrx_solicit_tracker
   grant_word_t word_u;
   logic [18:0] left_u;
   logic        moved_u;
-  logic        link_dropped_u;
   logic [15:0] head_cccid_u;
   logic [17:0] head_length_u;
   logic [8:0]  head_tail_u;
@@ -365,7 +339,6 @@ module ntrx_solicit_tracker
   logic        try_u;
   logic        term_u;
   logic [1:0]  pass_kind_u;
-  logic [17:0] pass_arg_u;
   grant_word_t post_word;
   logic [18:0] post_left;
   logic        post_moved;
@@ -413,26 +386,11 @@ module ntrx_solicit_tracker
   // Fatal errors, BUDGET writes and scheduler requests wait in a two-place skid, which takes
   // one whenever a place is free. Its readies then come from flops, and the late lookup
   // valid only decides whether the oldest request enters the pipeline.
-  // A new write is taken only while no write is in the skid, so writes keep their order. It
-  // is not taken while the write ahead of it on its connection is in stage U with a link pass
-  // to make or queuing its pass, and the scheduler offers passes first, so that link pass
-  // always enters ahead of it. A write that was taken before the write ahead reached U waits
-  // in the skid for that link pass (link_wait). While a BUDGET write is in the skid, a write
-  // is also not taken while a write of its connection is in stages B to U. A BUDGET write
-  // enters only once every write ahead of it has its answer, so no write then comes to wait
-  // for a link pass beside a held BUDGET write, which would fill both places and keep out the
-  // passes that both wait for.
+  // A new write is taken only while no write is in the skid, so writes keep their order.
   assign skid_room         = !(skid_valid[0] & skid_valid[1]);
   assign skid_holds_write  = (skid_valid[0] & skid_type[0] == REQ_WRITE) | (skid_valid[1] & skid_type[1] == REQ_WRITE);
   assign skid_holds_config = (skid_valid[0] & skid_type[0] == REQ_CONFIG) | (skid_valid[1] & skid_type[1] == REQ_CONFIG);
   assign skid_holds_fatal  = (skid_valid[0] & skid_type[0] == REQ_FATAL) | (skid_valid[1] & skid_type[1] == REQ_FATAL);
-  assign write_in_flight   = skid_holds_config
-                             & ((b_valid & b_type == REQ_WRITE & b_conn == sreq_conn)
-                                | (c_valid & c_type == REQ_WRITE & c_conn == sreq_conn)
-                                | (d_valid & d_type == REQ_WRITE & d_conn == sreq_conn)
-                                | (u_valid & u_type == REQ_WRITE & u_conn == sreq_conn))
-                             | (u_valid & u_link & u_conn == sreq_conn)
-                             | (out_pass != PASS_NONE & out_conn == sreq_conn);
 
   // Only one BUDGET write waits in the skid at a time, and one that cannot enter leaves the
   // place to the scheduler, whose clear may be what the waiting one needs.
@@ -473,7 +431,7 @@ module ntrx_solicit_tracker
   assign sreq_ready       = skid_room & !init_active
                             & (sreq_pass ? !((perr_take | config_take) & pass_room)
                                          : !perr_take & !config_take & pass_room)
-                            & !(sreq_type == REQ_WRITE & (skid_holds_write | write_in_flight));
+                            & !(sreq_type == REQ_WRITE & skid_holds_write);
   assign skid_load        = perr_ready | cfg_budget_ready | sreq_ready & sreq_valid;
   assign skid_offer       = perr_first | config_first | sreq_ready & sreq_valid;
 
@@ -509,37 +467,11 @@ module ntrx_solicit_tracker
            | (u_valid & u_conn == conn);
   endfunction
 
-  // Whether each waiting request's connection has a request other than a link pass in stages
-  // C and D is known a cycle ahead from stages B and C, so the arbiter compares only with
-  // stage B.
-  function automatic logic unlinked_in_b_to_c(input logic [7:0] conn);
-    return (b_valid & b_type != REQ_LINK & b_conn == conn) | (c_valid & c_type != REQ_LINK & c_conn == conn);
-  endfunction
-
+  // Whether each waiting request's connection has a request in stage C is known a cycle
+  // ahead from stage B, so the arbiter compares only with stage B.
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      later_next[i] = (skid_offer && skid_write == 1'(i)) ? unlinked_in_b_to_c(load_conn)
-                                                          : unlinked_in_b_to_c(skid_conn[i]);
-    end
-  end
-
-  // LINK WAIT
-  // A write in the skid waits while the write ahead of it on its connection has a link pass
-  // to make: from the cycle that write is in stage U until the pass enters stage A. A place
-  // that is loaded starts without the wait.
-  always_ff @(posedge clk) begin
-    if (!rst_n || init_active) begin
-      link_wait <= 2'b00;
-    end else begin
-      for (int i = 0; i < 2; i++) begin
-        if (skid_load && skid_write == 1'(i)) begin
-          link_wait[i] <= 1'b0;
-        end else if (u_valid && u_link && skid_valid[i] && skid_type[i] == REQ_WRITE && skid_conn[i] == u_conn) begin
-          link_wait[i] <= 1'b1;
-        end else if (skid_move && head_type == REQ_LINK && head_conn == skid_conn[i]) begin
-          link_wait[i] <= 1'b0;
-        end
-      end
+      later_next[i] = b_valid & b_conn == ((skid_offer && skid_write == 1'(i)) ? load_conn : skid_conn[i]);
     end
   end
 
@@ -550,8 +482,7 @@ module ntrx_solicit_tracker
   // REOPEN WAIT
   // Only one BUDGET write waits in the skid at a time. A non-zero one for a connection that is
   // closing, or that sits in stages B to W where a close may be decided, is held, and the
-  // request behind it passes, as does the request behind a write that waits for a link pass.
-  // The flags are worked out a cycle ahead, so the pick is from flops.
+  // request behind it passes. The flag is worked out a cycle ahead, so the pick is from flops.
   assign config_conn_next = config_first ? cfg_budget_conn : config_conn;
 
   always_ff @(posedge clk) begin
@@ -563,8 +494,7 @@ module ntrx_solicit_tracker
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      skid_held[i] = skid_valid[i] & skid_type[i] == REQ_CONFIG & skid_arg[i][3:0] != 4'd0 & config_held
-                     | skid_valid[i] & link_wait[i];
+      skid_held[i] = skid_valid[i] & skid_type[i] == REQ_CONFIG & skid_arg[i][3:0] != 4'd0 & config_held;
     end
   end
 
@@ -592,18 +522,16 @@ module ntrx_solicit_tracker
   // ARBITER
   // A lookup is always taken. The oldest waiting request enters otherwise, unless the stage
   // ahead holds its connection, because the grant of that request is decided only when this
-  // one is checked. A new write waits while its connection has any other request than a link
-  // pass between stages B and D, or a write in stage U with a link pass to make. So every
-  // older request of its connection has made its word and entry writes by the time the write
-  // is in stage D, where it decides, and the write sees them through the forwarding into
-  // stages B to D or in the command buffer. A link pass changes only the old tail's link.
+  // one is checked. A new write waits while its connection has a request in stage B or C. So
+  // every older request of its connection is in stage W or beyond by the time the write is in
+  // stage C, and the write takes its word and its new head on the way into stage D, where it
+  // decides, or sees them in the command buffer.
   // A write may enter while the one ahead takes its TTAG in stage D if both free lists can
   // take one more after it, so that its own TTAG is ready three cycles later.
   assign write_busy     = (b_valid & b_type == REQ_WRITE) | (c_valid & c_type == REQ_WRITE)
                           | (d_valid & d_type == REQ_WRITE) & !(free_ready_two[0] & free_ready_two[1])
                           | !free_ready[0] | !free_ready[1];
-  assign head_conn_busy = skid_later[skid_pick] | (b_valid & b_conn == head_conn)
-                          | (u_valid & u_link & u_conn == head_conn);
+  assign head_conn_busy = skid_later[skid_pick] | (b_valid & b_conn == head_conn);
   assign head_ready     = head_valid & !init_active
                           & (head_type == REQ_WRITE ? sched_room_write & !write_busy & !head_conn_busy
                              : (head_pass ? sched_room_pass : sched_room) & !(b_valid & b_conn == head_conn));
@@ -771,10 +699,6 @@ module ntrx_solicit_tracker
       b_read[b_word.next[0]]      = 1'b1;
       b_read_addr[b_word.next[0]] = b_word.next[8:1];
     end
-    if (b_valid && b_type == REQ_LINK) begin
-      b_read[b_arg[0]]      = 1'b1;
-      b_read_addr[b_arg[0]] = b_arg[8:1];
-    end
   end
 
   assign cmd_read      = b_read;
@@ -786,45 +710,55 @@ module ntrx_solicit_tracker
   assign word_d = d_after_w ? w_word : d_word;
   assign left_d = d_after_w ? w_left : d_left;
 
-  assign u_write_due = {3{u_valid & !link_dropped_u}} & u_write;
+  assign u_write_due = {3{u_valid}} & u_write;
 
   // Entries by TTAG: the writes that U prepared in D, then the write stage's, then the copies
-  // read. A link pass sets no moved flag, so the lookup behind it would otherwise write the
-  // entry back without the new link.
+  // read. A link write changes only the link and does not make an entry known. The
+  // lookup behind an append may read the old tail as its next entry, and a promotion writes
+  // that entry back, so it must see the new link.
   function automatic logic [64:0] entry_at(input logic [8:0] ttag);
-    logic [64:0] found;
-    found = {d_known[ttag[0]] & d_addr[ttag[0]] == ttag[8:1], d_entry[ttag[0]]};
-    for (int s = 0; s < 3; s++) begin
+    logic           known;
+    command_entry_t entry;
+    known = d_known[ttag[0]] & d_addr[ttag[0]] == ttag[8:1];
+    entry = d_entry[ttag[0]];
+    for (int s = 0; s < 2; s++) begin
       if (w_valid && w_write[s] && w_write_ttag[s] == ttag) begin
-        found = {1'b1, w_write_data[s]};
+        known = 1'b1;
+        entry = w_write_data[s];
       end
     end
-    for (int s = 0; s < 3; s++) begin
+    if (w_valid && w_write[2] && w_write_ttag[2] == ttag) begin
+      entry.link = w_write_data[2].link;
+    end
+    for (int s = 0; s < 2; s++) begin
       if (u_write_due[s] && u_write_ttag[s] == ttag) begin
-        found = {1'b1, u_write_data[s]};
+        known = 1'b1;
+        entry = u_write_data[s];
       end
     end
-    return found;
+    if (u_write_due[2] && u_write_ttag[2] == ttag) begin
+      entry.link = u_write_data[2].link;
+    end
+    return {known, entry};
   endfunction
 
   // The lookups read stage registers inside the function, so they sit in an always_comb.
   always_comb begin
     {head_known_d, head_d}     = entry_at(word_d.ttag);
     {second_known_d, second_d} = entry_at(word_d.next);
-    {target_known_d, target_d} = entry_at(d_arg[8:0]);
   end
 
   // The list tail sits in the head entry, or in the word while the head waits to leave.
   assign tail_d = ((word_d.listed & !word_d.valid) && word_d.last[0]) ? word_d.last[17:9] : head_d.tail;
 
-  // The tail's link is written by a pass after its append, so a link to itself on an entry
-  // that is not the tail points at the tail.
-  assign successor_d = (second_d.link == word_d.next && tail_d != word_d.next)
-                       ? tail_d : second_d.link;
+  // Every append writes the old tail's link with its own entry writes, so the link is the
+  // successor.
+  assign successor_d = second_d.link;
   assign cmd_end_d    = word_d.last + 18'd1 == head_d.length;
   assign promote_ok_d = word_d.next != word_d.ttag & second_known_d;
 
-  // A new write goes to the bank opposite the list tail, so neighbours never share a bank.
+  // A new write goes to the bank opposite the list tail, so neighbours share a bank only when
+  // that free list is empty.
   always_comb begin
     take_bank = word_d.listed ? !tail_d[0] : free_count[1] > free_count[0];
     if (free_count[take_bank] == 9'd0) begin
@@ -848,7 +782,7 @@ module ntrx_solicit_tracker
   function automatic logic [17:0] length_at(input logic [8:0] ttag);
     logic [17:0] length;
     length = d_entry[ttag[0]].length;
-    for (int s = 0; s < 3; s++) begin
+    for (int s = 0; s < 2; s++) begin
       if (w_valid && w_write[s] && w_write_ttag[s] == ttag) begin
         length = w_write_data[s].length;
       end
@@ -929,29 +863,8 @@ module ntrx_solicit_tracker
     free_take[take_bank] = d_valid & d_type == REQ_WRITE & have_ttag;
   end
 
-  // The tail's entry of an append is taken from the recent writes when its connection has a
-  // place there, which always holds the list tail then. Only an entry that is not the head is
-  // rewritten this way, and such an entry has no slot and no tail yet.
-  always_comb begin
-    recent_hit_d    = 1'b0;
-    recent_ttag_d   = '0;
-    recent_cccid_d  = '0;
-    recent_length_d = '0;
-    for (int i = 0; i < RECENT_DEPTH; i++) begin
-      recent_at_d[i] = recent_valid[i] & recent_conn[i] == d_conn;
-      if (recent_at_d[i]) begin
-        recent_hit_d    = 1'b1;
-        recent_ttag_d   = recent_ttag_d | recent_ttag[i];
-        recent_cccid_d  = recent_cccid_d | recent_cccid[i];
-        recent_length_d = recent_length_d | recent_length[i];
-      end
-    end
-  end
-
   assign append_d = d_valid & d_type == REQ_WRITE & have_ttag & word_d.limit != 4'd0 & word_d.listed
                     & word_d.next != word_d.ttag;
-  assign direct_d = append_d & recent_hit_d & recent_ttag_d == tail_d;
-  assign link_d   = append_d & !direct_d;
 
   // Entry writes that do not depend on the header check.
   always_comb begin
@@ -973,18 +886,11 @@ module ntrx_solicit_tracker
           write_data_d[1].cccid  = d_arg[15:0];
           write_data_d[1].length = d_arg[33:16];
           write_data_d[1].link    = new_ttag;
-          write_d[2]      = direct_d;
-          write_ttag_d[2] = recent_ttag_d;
-          write_data_d[2].cccid  = recent_cccid_d;
-          write_data_d[2].length = recent_length_d;
-          write_data_d[2].link   = new_ttag;
+          // An append to a list of two or more links the old tail to the new write.
+          write_d[2]      = append_d;
+          write_ttag_d[2] = tail_d;
+          write_data_d[2].link = new_ttag;
         end
-      end
-      REQ_LINK: begin
-        write_d[0]      = target_known_d;
-        write_ttag_d[0] = d_arg[8:0];
-        write_data_d[0] = target_d;
-        write_data_d[0].link = d_arg[17:9];
       end
       default: begin
       end
@@ -998,14 +904,13 @@ module ntrx_solicit_tracker
   assign word_u  = u_after_w ? w_word : u_word;
   assign left_u  = u_after_w ? w_left : u_left;
   assign moved_u = u_after_w & w_moved;
-  assign link_dropped_u = u_type == REQ_LINK & word_u.limit == 4'd0;
 
   always_comb begin
     head_cccid_u  = u_head_cccid;
     head_length_u = u_head_length;
     head_tail_u   = u_head_tail;
     head_slot_u   = u_head_slot;
-    for (int s = 0; s < 3; s++) begin
+    for (int s = 0; s < 2; s++) begin
       if (w_valid && w_write[s] && w_write_ttag[s] == word_u.ttag) begin
         head_cccid_u  = w_write_data[s].cccid;
         head_length_u = w_write_data[s].length;
@@ -1057,7 +962,6 @@ module ntrx_solicit_tracker
     try_u           = 1'b0;
     term_u          = 1'b0;
     pass_kind_u     = PASS_NONE;
-    pass_arg_u      = '0;
     if (u_valid) begin
       case (u_type)
         REQ_H2C: begin
@@ -1159,27 +1063,14 @@ module ntrx_solicit_tracker
               try_u                    = 1'b1;
             end else if (word_u.next == word_u.ttag) begin
               post_word.next = u_new_ttag;
-            end else begin
-              // The old tail's link is written in this pass when the tail was a recent write.
-              pass_kind_u      = u_link ? PASS_LINK : PASS_NONE;
-              pass_arg_u[8:0]  = ((word_u.listed & !word_u.valid) && word_u.last[0]) ? word_u.last[17:9]
-                                                                            : u_head_tail;
-              pass_arg_u[17:9] = u_new_ttag;
-              if ((word_u.listed & !word_u.valid) && word_u.last[0]) begin
-                post_word.last[17:9] = u_new_ttag;
-              end
+            end else if ((word_u.listed & !word_u.valid) && word_u.last[0]) begin
+              post_word.last[17:9] = u_new_ttag;
             end
           end
         end
         default: begin
         end
       endcase
-
-      // A link pass that finds its connection closing writes nothing: the walk reads a link to
-      // itself on an entry that is not the tail as the tail, and the entry may be free by then.
-      if (link_dropped_u) begin
-        post_write = 3'b000;
-      end
 
       // Promote the next command of a waiting head that has been fully granted.
       if (u_type != REQ_H2C && try_u && u_candidate_promote) begin
@@ -1191,50 +1082,6 @@ module ntrx_solicit_tracker
         post_write_ttag[0]       = u_candidate_ttag;
         post_write_data[0]       = u_candidate_entry;
         post_moved               = 1'b1;
-      end
-    end
-  end
-
-  // RECENT WRITES
-  // Every write that joins the list of an open connection takes the place of its connection,
-  // or else the oldest place.
-  assign recent_take_u = u_valid & u_type == REQ_WRITE & u_have_ttag & word_u.limit != 4'd0;
-
-  always_comb begin
-    recent_found_u = 1'b0;
-    for (int i = 0; i < RECENT_DEPTH; i++) begin
-      recent_at_u[i] = recent_valid[i] & recent_conn[i] == u_conn;
-      recent_found_u = recent_found_u | recent_at_u[i];
-    end
-    if (!recent_found_u) begin
-      recent_at_u = '0;
-      recent_at_u[recent_victim] = 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || init_active) begin
-      recent_valid  <= '0;
-      recent_victim <= '0;
-    end else if (recent_take_u) begin
-      for (int i = 0; i < RECENT_DEPTH; i++) begin
-        if (recent_at_u[i]) begin
-          recent_valid[i] <= 1'b1;
-        end
-      end
-      if (!recent_found_u) begin
-        recent_victim <= recent_victim + 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < RECENT_DEPTH; i++) begin
-      if (recent_take_u && recent_at_u[i]) begin
-        recent_conn[i]   <= u_conn;
-        recent_ttag[i]   <= u_new_ttag;
-        recent_cccid[i]  <= u_candidate_entry.cccid;
-        recent_length[i] <= u_candidate_entry.length;
       end
     end
   end
@@ -1360,7 +1207,10 @@ module ntrx_solicit_tracker
 
   // C TO D
   // The write stage of this cycle is taken in on the way, also for the new head or next entry
-  // of the connection when its bank holds no entry read.
+  // of the connection when its bank holds no entry read. A write takes its new head even over
+  // the entry it read: it read its head from the word before, and the old head may share the
+  // new one's bank when a free list ran empty. A link write changes only the link of an entry
+  // read.
   always_ff @(posedge clk) begin
     d_type    <= c_type;
     d_conn    <= c_conn;
@@ -1375,16 +1225,21 @@ module ntrx_solicit_tracker
       d_word <= w_word;
       d_left <= w_left;
     end
-    for (int s = 0; s < 3; s++) begin
+    for (int s = 0; s < 2; s++) begin
       if (w_valid && w_write[s]) begin
         if (c_known[w_write_ttag[s][0]] && c_addr[w_write_ttag[s][0]] == w_write_ttag[s][8:1]
             || !c_known[w_write_ttag[s][0]] && c_after_w
-               && (w_write_ttag[s] == w_word.ttag || w_write_ttag[s] == w_word.next)) begin
+               && (w_write_ttag[s] == w_word.ttag || w_write_ttag[s] == w_word.next)
+            || c_type == REQ_WRITE && c_after_w && w_write_ttag[s] == w_word.ttag) begin
           d_known[w_write_ttag[s][0]] <= 1'b1;
           d_addr[w_write_ttag[s][0]]  <= w_write_ttag[s][8:1];
           d_entry[w_write_ttag[s][0]] <= w_write_data[s];
         end
       end
+    end
+    if (w_valid && w_write[2] && c_known[w_write_ttag[2][0]]
+        && c_addr[w_write_ttag[2][0]] == w_write_ttag[2][8:1]) begin
+      d_entry[w_write_ttag[2][0]].link <= w_write_data[2].link;
     end
   end
 
@@ -1419,7 +1274,6 @@ module ntrx_solicit_tracker
     u_write_data        <= write_data_d;
     u_have_ttag         <= have_ttag;
     u_new_ttag          <= new_ttag;
-    u_link              <= link_d;
     u_h2c_cccid         <= h2c_cccid;
     u_h2c_ttag          <= h2c_ttag;
     u_h2c_datao         <= h2c_datao;
@@ -1450,7 +1304,6 @@ module ntrx_solicit_tracker
     out_closed_record <= u_valid & u_type == REQ_WRITE & u_have_ttag & word_u.limit == 4'd0;
     out_close_end     <= clear_u;
     out_pass          <= u_valid ? pass_kind_u : PASS_NONE;
-    out_pass_arg      <= pass_arg_u;
     out_wait          <= grant_try & grant_no_buffer;
     h2c_fault_valid   <= u_valid & u_type == REQ_H2C & u_h2c_err != ERR_NONE & u_h2c_err != ERR_FRAMING;
     h2c_fault_drop    <= code_u == u_h2c_err;
@@ -1590,10 +1443,14 @@ module ntrx_solicit_tracker
       if (u_valid && u_type == REQ_WRITE) begin
         assert (!u_after_w);
       end
-      // A connection has at most one recent place, and it holds the list tail of an append.
-      assert ($countones(recent_at_d) <= 1);
-      if (append_d && recent_hit_d) begin
-        assert (recent_ttag_d == tail_d);
+      // A link write never meets another entry write of its request: the old tail is neither
+      // the head nor the new write.
+      if (append_d) begin
+        assert (tail_d != word_d.ttag && tail_d != new_ttag);
+      end
+      // A write rewrites only a head entry that it has.
+      if (d_valid && d_type == REQ_WRITE && write_d[0]) begin
+        assert (head_known_d);
       end
     end
   end

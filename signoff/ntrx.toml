@@ -116,10 +116,9 @@ reason = "every burst has ID 0, so the response ID is only checked by a simulati
 # H2CData headers on closed connections and their latency, the order of entry writes, fatal
 # errors and BUDGET writes, dropped PDUs longer than the staging, the receive rate with four
 # combining entries, the room of the record queue, the write capsule rate) and the runs of
-# the appends that write the old tail's link or leave it to a link pass. Sign-off builds no
-# skid probe, because its runs are also simulated on netlists, so the budget runs check
-# function only here (+stimulus_only), and make bench-extra checks their bound and the link
-# waits of run write_links.
+# the link writes of appends. Sign-off builds no skid probe, because its runs are also
+# simulated on netlists, so the budget runs check function only here (+stimulus_only), and
+# make bench-extra checks their bound and the kinds of link write of run write_links.
 [[extra_bench]]
 top = "ntrx_tb"
 files = ["tb/models/ntrx_sram_fault.sv", "tb/ntrx_ref_model.sv", "tb/ntrx_tb_stimulus.sv", "tb/ntrx_tb.sv"]

@@ -70,13 +70,13 @@ BENCH_ARGS_ttag_record_held := +test=ttag_record_held +seed=5 +rounds=8
 BENCH_ARGS_closed_pdu_fault := +test=closed_pdu_fault
 # Terminations of faulty H2CData headers timed like R2Ts, framing faults at every start lane.
 BENCH_ARGS_framing_latency  := +test=framing_latency
-# A close walk after a link pass met the lookup that promotes the entry it links, with the
+# A close walk after a link write met the lookup that promotes the entry it links, with the
 # promotion granted, at other cycle offsets, and promoted without a buffer.
 BENCH_ARGS_close_walk_link      := +test=tracker_order +order_case=close_walk_link
 BENCH_ARGS_close_walk_offset    := +test=tracker_order +order_case=close_walk_link +second_gap=6 +data_gap=1
 BENCH_ARGS_close_walk_promote   := +test=tracker_order +order_case=close_walk_link +one_buffer
-# The same after writes on four other connections, so that the first append takes a link pass
-# and the second waits for it, with the promoted entry completed before the close.
+# The same after writes on four other connections, so that the first append's link write is
+# filled, with the promoted entry completed before the close.
 BENCH_ARGS_close_walk_evict     := +test=tracker_order +order_case=close_walk_link +evict +second_gap=1
 # A fatal error behind a BUDGET write that waits at its port, and behind a reopen held in the
 # skid for its close.
@@ -86,12 +86,12 @@ BENCH_ARGS_fatal_behind_reopen  := +test=tracker_order +order_case=fatal_behind_
 # setting, each with its R2T or termination of code 5 at most seven cycles after the last
 # header beat.
 BENCH_ARGS_short_pdu_latency := +test=short_pdu_latency
-# 400 write capsules back to back over 16 connections, then 400 on one connection, each at
-# one capsule every four cycles or better.
+# 400 write capsules back to back over 16 connections, on one connection, in pairs over five
+# connections and drawn over six, each order at one capsule every four cycles or better.
 BENCH_ARGS_write_capsules := +test=write_capsules
 # 400 write capsules over six connections in drawn order, half of them on the connection of
-# the write before, so that appends meet link passes of the write ahead. On the probe bench it
-# fails unless a write waited for such a pass.
+# the write before. On the probe bench it fails unless some link writes joined a buffered
+# write and some were filled.
 BENCH_ARGS_write_links    := +test=write_links +seed=1
 BENCH_BIN_write_links     := $(BENCH_PROBE_BIN)
 # Dropped H2CData PDUs longer than the payload staging, on a closed connection and failing
@@ -129,16 +129,32 @@ BENCH_EARLIER        := $(BENCH_DIR)/earlier
 BENCH_EARLIER_BIN    := $(BENCH_EARLIER)/obj/Vntrx_tb
 BENCH_EARLIER_RUN    ?= $(BENCH_EARLIER_BIN)
 
+# A run $(1) that must fail with an error matching $(2), on the build $(3) in folder $(4)
+# (default: the RTL of release 1.4)
 define bench_earlier_run
-	@mkdir -p $(BENCH_EARLIER); $(BENCH_EARLIER_RUN) $(BENCH_ARGS_$(1)) +period_ns=$(BENCH_PERIOD) > $(BENCH_EARLIER)/$(1).log 2>&1; \
-	if [ "$$(grep -v '^- ' $(BENCH_EARLIER)/$(1).log | tail -n 1)" = "BENCH PASS" ]; then \
-	  echo "earlier RTL $(1): the run passed, see $(BENCH_EARLIER)/$(1).log"; exit 1; fi; \
-	found="$$(grep -e '^ERROR' -e '%Error' $(BENCH_EARLIER)/$(1).log | grep -m1 -E '$(strip $(2))')"; \
+	@mkdir -p $(or $(4),$(BENCH_EARLIER)); \
+	log=$(or $(4),$(BENCH_EARLIER))/$(1).log; \
+	$(or $(3),$(BENCH_EARLIER_RUN)) $(BENCH_ARGS_$(1)) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+	  echo "earlier RTL $(1): the run passed, see $$log"; exit 1; fi; \
+	found="$$(grep -e '^ERROR' -e '%Error' $$log | grep -m1 -E '$(strip $(2))')"; \
 	if [ -n "$$found" ]; then \
 	  echo "earlier RTL $(1): failed as it should: $${found#*: }"; \
-	else echo "earlier RTL $(1): failed without '$(strip $(2))', see $(BENCH_EARLIER)/$(1).log"; exit 1; fi
+	else echo "earlier RTL $(1): failed without '$(strip $(2))', see $$log"; exit 1; fi
 
 endef
+
+# The capsule orders of release 1.7 on the RTL of release 1.6 (commit ce2a4dc), where writes
+# in pairs over five connections came 5.945 cycles apart.
+BENCH_RELEASE16_COMMIT := ce2a4dc
+BENCH_RELEASE16        := $(BENCH_DIR)/release16
+BENCH_RELEASE16_BIN    := $(BENCH_RELEASE16)/obj/Vntrx_tb
+BENCH_RELEASE16_RUN    ?= $(BENCH_RELEASE16_BIN)
+
+$(BENCH_RELEASE16_BIN): $(BENCH_MODELS) $(BENCH_FILES) $(wildcard tb/*.svh)
+	@rm -rf $(BENCH_RELEASE16)/rtl && mkdir -p $(BENCH_RELEASE16)
+	git archive $(BENCH_RELEASE16_COMMIT) rtl | tar -x -C $(BENCH_RELEASE16)
+	$(call bench_verilate,$(BENCH_RELEASE16),$(addprefix $(BENCH_RELEASE16)/,$(BENCH_RTL)))
 
 .PHONY: bench-earlier
 
@@ -147,7 +163,7 @@ $(BENCH_EARLIER_BIN): $(BENCH_MODELS) $(BENCH_FILES) $(wildcard tb/*.svh)
 	git archive $(BENCH_EARLIER_COMMIT) rtl | tar -x -C $(BENCH_EARLIER)
 	$(call bench_verilate,$(BENCH_EARLIER),$(addprefix $(BENCH_EARLIER)/,$(BENCH_RTL)))
 
-bench-earlier: $(BENCH_EARLIER_RUN)
+bench-earlier: $(BENCH_EARLIER_RUN) $(BENCH_RELEASE16_RUN)
 	$(call bench_earlier_run,dropped_long,capsule of conn 6 not on sq_)
 	$(call bench_earlier_run,close_walk_link,close walk link)
 	$(call bench_earlier_run,close_walk_offset,close walk link)
@@ -161,6 +177,8 @@ bench-earlier: $(BENCH_EARLIER_RUN)
 	$(call bench_earlier_run,wc4_rate,rx_beats_per_cycle)
 	$(call bench_earlier_run,write_capsules,over 4)
 	$(call bench_earlier_run,record_room,u_record_queue)
+	$(call bench_earlier_run,write_capsules,in pairs over five connections: [0-9.]+ cycles per capsule. over 4, \
+	  $(BENCH_RELEASE16_RUN),$(BENCH_RELEASE16))
 	@echo "earlier RTL: every port case failed as it should"
 
 # One build of the bench into folder $(1) from the RTL files $(2), with defines $(3)
@@ -251,8 +269,8 @@ define bench_expect_failure
 endef
 
 # FAULTY DESIGN COPIES
-# A copy of the tracker with sed edits $(1), each of which must change exactly one line.
-define bench_tracker_copy
+# A copy of an RTL file with sed edits $(1), each of which must change exactly one line.
+define bench_rtl_copy
 	@mkdir -p $(@D)
 	cp $< $@
 	@for edit in $(1); do \
@@ -272,29 +290,30 @@ BENCH_HOLD := $(BENCH_BAD)/no_hold
 BENCH_HOLD_RTL := $(patsubst rtl/ntrx_solicit_tracker.sv,$(BENCH_HOLD)/ntrx_solicit_tracker.sv,$(BENCH_RTL))
 BENCH_HOLD_BIN := $(BENCH_HOLD)/obj/Vntrx_tb
 BENCH_HOLD_EDITS := 's/ | cfg_budget_ready | skid_holds_config$$/ | cfg_budget_ready/' \
-  's/(skid_holds_write | write_in_flight));$$/(skid_holds_write | write_in_flight | skid_holds_config));/'
+  's/ & skid_holds_write);$$/ \& (skid_holds_write | skid_holds_config));/'
 
 $(BENCH_HOLD)/ntrx_solicit_tracker.sv: rtl/ntrx_solicit_tracker.sv
-	$(call bench_tracker_copy,$(BENCH_HOLD_EDITS))
+	$(call bench_rtl_copy,$(BENCH_HOLD_EDITS))
 
 $(BENCH_HOLD_BIN): $(BENCH_HOLD_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(wildcard tb/ntrx_tb_*.svh)
 	$(call bench_verilate,$(BENCH_HOLD),$(BENCH_HOLD_RTL))
 
-# The tracker without the link wait: a write in the skid may then enter while the write ahead
-# of it on its connection still has its link pass to make.
-BENCH_NOLINK := $(BENCH_BAD)/no_link_wait
-BENCH_NOLINK_RTL := $(patsubst rtl/ntrx_solicit_tracker.sv,$(BENCH_NOLINK)/ntrx_solicit_tracker.sv,$(BENCH_RTL))
-BENCH_NOLINK_BIN := $(BENCH_NOLINK)/obj/Vntrx_tb
-BENCH_NOLINK_EDITS := 's/end else if (u_valid \&\& u_link \&\& skid_valid\[i\]/end else if (1'"'"'b0 \&\& skid_valid[i]/' \
-  's/^ *| (u_valid & u_link & u_conn == head_conn);$$/                          ;/'
+# The scheduler without the fill of a link write: a link write that finds no buffered write of
+# its entry is written as it stands, with the rest of the entry cleared.
+BENCH_NOFILL := $(BENCH_BAD)/no_fill
+BENCH_NOFILL_RTL := $(patsubst rtl/ntrx_r2t_scheduler.sv,$(BENCH_NOFILL)/ntrx_r2t_scheduler.sv,$(BENCH_RTL))
+BENCH_NOFILL_BIN := $(BENCH_NOFILL)/obj/Vntrx_tb
+BENCH_NOFILL_EDITS := 's/^\( *ram_we\[b\] *= \)!drain_link\[b\];/\11'"'"'b1;/' \
+  's/^\( *buffer_drain\[b\] = \)!drain_link\[b\];/\11'"'"'b1;/' \
+  's/^\( *fill_read\[b\] *= \)drain_link\[b\];/\11'"'"'b0;/'
 
-$(BENCH_NOLINK)/ntrx_solicit_tracker.sv: rtl/ntrx_solicit_tracker.sv
-	$(call bench_tracker_copy,$(BENCH_NOLINK_EDITS))
+$(BENCH_NOFILL)/ntrx_r2t_scheduler.sv: rtl/ntrx_r2t_scheduler.sv
+	$(call bench_rtl_copy,$(BENCH_NOFILL_EDITS))
 
-$(BENCH_NOLINK_BIN): $(BENCH_NOLINK_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(wildcard tb/ntrx_tb_*.svh)
-	$(call bench_verilate,$(BENCH_NOLINK),$(BENCH_NOLINK_RTL))
+$(BENCH_NOFILL_BIN): $(BENCH_NOFILL_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(wildcard tb/ntrx_tb_*.svh)
+	$(call bench_verilate,$(BENCH_NOFILL),$(BENCH_NOFILL_RTL))
 
-bench-bad-inputs: $(BENCH_BIN) $(BENCH_HOLD_BIN) $(BENCH_PROBE_BIN) $(BENCH_NOLINK_BIN)
+bench-bad-inputs: $(BENCH_BIN) $(BENCH_HOLD_BIN) $(BENCH_PROBE_BIN) $(BENCH_NOFILL_BIN)
 	$(call bench_expect_failure,wait_word,$(BENCH_BIN) +close_case=reopen_behind_close +withhold_b=1, \
 	  reopen behind the close: stalled.* no "close" on conn 0)
 	$(call bench_expect_failure,answer_until_done,$(BENCH_BIN) +close_case=reopen_behind_close +withhold_b=2, \
@@ -309,14 +328,15 @@ bench-bad-inputs: $(BENCH_BIN) $(BENCH_HOLD_BIN) $(BENCH_PROBE_BIN) $(BENCH_NOLI
 	  C on conn 1 got 2 R2Ts and 1 records)
 	$(call bench_expect_failure,ttags,$(BENCH_BIN) +close_case=walk_of_two_writes +held_ttag, \
 	  walk of two writes: 1 of 512 writes found the TTAG list empty)
-	$(call bench_expect_failure,link_waits,$(BENCH_PROBE_BIN), \
-	  write links: no write waited in the request skid, \
-	  +test=write_links +seed=1 +link_conns=3 +error_limit=1 +period_ns=$(BENCH_PERIOD))
-	$(call bench_expect_failure,no_link_wait,$(BENCH_NOLINK_BIN), \
-	  R2T conn 30 CCCID [0-9]+. head of list is CCCID, \
-	  $(BENCH_ARGS_close_walk_evict) +error_limit=1 +period_ns=$(BENCH_PERIOD))
+	$(call bench_expect_failure,link_kinds,$(BENCH_PROBE_BIN), \
+	  write links: 0 joined a buffered write, \
+	  +test=write_links +seed=1 +link_rotate +link_conns=200 +link_first=40 +error_limit=1 +period_ns=$(BENCH_PERIOD))
+	$(call bench_expect_failure,no_fill,$(BENCH_NOFILL_BIN), \
+	  R2T conn [0-9]+ CCCID 0. head of list is CCCID, \
+	  $(BENCH_ARGS_write_links) +error_limit=1 +period_ns=$(BENCH_PERIOD))
 	@mkdir -p $(BENCH_BAD)
-	@if $(MAKE) --no-print-directory bench-earlier BENCH_EARLIER_RUN=$(BENCH_BIN) > $(BENCH_BAD)/earlier_fixed.log 2>&1; then \
+	@if $(MAKE) --no-print-directory bench-earlier BENCH_EARLIER_RUN=$(BENCH_BIN) BENCH_RELEASE16_RUN=$(BENCH_BIN) \
+	  > $(BENCH_BAD)/earlier_fixed.log 2>&1; then \
 	  echo "bench bad input earlier_fixed: the earlier-RTL check passed on the present RTL"; exit 1; fi; \
 	found="$$(grep -m1 'the run passed' $(BENCH_BAD)/earlier_fixed.log)"; \
 	if [ -n "$$found" ]; then echo "bench bad input earlier_fixed: failed as it should: $$found"; \

@@ -890,6 +890,7 @@ module ntrx_tb;
   // the specification (Request skid), from the cycle in which it is the oldest request in the
   // skid that is not a pass, and it may wait at most +skid_bound of them.
   `define SKID dut.u_protocol.u_tracker
+  `define SCHED dut.u_protocol.u_scheduler
   localparam int SKID_PASSES_AHEAD = 1;
   localparam int SKID_BOUND = 4;
 
@@ -1067,26 +1068,28 @@ module ntrx_tb;
     end
   endfunction
 
-  // LINK PASSES
-  // Counts for run write_links: appends that wrote the old tail's link themselves, appends
-  // that left it to a link pass, and writes that began to wait in the skid for such a pass.
-  int        link_direct = 0;
-  int        link_passes = 0;
-  int        link_waits = 0;
-  logic [1:0] link_wait_last = 2'b00;
+  // LINK WRITES
+  // Counts for run write_links: appends that wrote the old tail's link, link writes that
+  // joined the entry's buffered write, and fills (a read of the entry, then its write).
+  int        link_writes = 0;
+  int        link_joins = 0;
+  int        link_fills = 0;
+  int        link_fills_done = 0;
 
   always @(posedge clk) begin
     if (model != null && !finished && rst_n === 1'b1) begin
-      if (`SKID.direct_d === 1'b1) link_direct++;
-      if (`SKID.link_d === 1'b1) link_passes++;
-      for (int i = 0; i < 2; i++) begin
-        if (`SKID.link_wait[i] === 1'b1 && link_wait_last[i] !== 1'b1) link_waits++;
+      if (`SKID.append_d === 1'b1) link_writes++;
+      if (`SCHED.cmd_write[2] === 1'b1 && `SCHED.join_link[2] === 1'b0) link_joins++;
+      for (int b = 0; b < 2; b++) begin
+        if (`SCHED.fill_read[b] === 1'b1) link_fills++;
+        if (`SCHED.fill_held[b] === 1'b1 && `SCHED.buffer_drain[b] === 1'b1) link_fills_done++;
       end
-      link_wait_last = `SKID.link_wait;
     end
   end
 
   function automatic void skid_probe_summary();
+    $display("bench: link writes %0d, %0d joined a buffered write, %0d fills begun and %0d written",
+             link_writes, link_joins, link_fills, link_fills_done);
     $display("bench: skid waits %0d (%0d of BUDGET writes), %0d with a pass ahead, %0d of them with room",
              skid_waits, skid_budget_waits, skid_waits_passed, skid_waits_passed_room);
     $display("bench: skid waits at most %0d passes ahead with room and %0d in all, longest %0d cycles; %0d markers went round",

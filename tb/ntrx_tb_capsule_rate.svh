@@ -78,29 +78,76 @@
     write_capsule_order(order, $sformatf("write capsules on %0d connections", conns), spacing);
   endtask
 
-  // The spread case on connections 64 to 79, then all on connection 80
-  task automatic write_capsule_rates(output real spread, output real single);
-    max_cycles += 60000;
-    write_capsule_spacing(64, 16, spread);
-    $display("bench: write capsules over 16 connections, %0.3f cycles per capsule", spread);
-    write_capsule_spacing(80, 1, single);
-    $display("bench: write capsules on one connection, %0.3f cycles per capsule", single);
+  // 400 writes in pairs on each of conns connections from first in turn
+  task automatic write_capsule_pairs(int first, int conns, output real spacing);
+    int order [$];
+    for (int i = 0; i < 400; i++) order.push_back(first + (i / 2) % conns);
+    write_capsule_order(order, $sformatf("write capsules in pairs over %0d connections", conns), spacing);
   endtask
 
-  // With +write_conns=N the writes also rotate over N connections from 96.
+  // 400 writes over conns connections from first, each on the connection of the write before
+  // half the time and on one drawn at random otherwise
+  task automatic write_capsule_drawn(int first, int conns, output real spacing);
+    int order [$];
+    int conn;
+    conn = first;
+    for (int i = 0; i < 400; i++) begin
+      if (i > 0 && stim.chance(50) == 0) conn = first + $urandom_range(conns - 1, 0);
+      order.push_back(conn);
+    end
+    write_capsule_order(order, $sformatf("write capsules drawn over %0d connections", conns), spacing);
+  endtask
+
+  // The orders of the capsule goal, 400 writes each: rotating over 16 connections (64 to 79),
+  // on one connection (80), in pairs over five connections (96 to 100) and drawn over six
+  // (101 to 106). Each figure is printed and checked against 4.0 when check is set; the worst
+  // is returned.
+  task automatic write_capsule_rates(bit check, output real worst);
+    real spacing [4];
+    string names [4];
+    names = '{"over 16 connections", "on one connection", "in pairs over five connections",
+              "drawn over six connections"};
+    max_cycles += 80000;
+    write_capsule_spacing(64, 16, spacing[0]);
+    write_capsule_spacing(80, 1, spacing[1]);
+    write_capsule_pairs(96, 5, spacing[2]);
+    write_capsule_drawn(101, 6, spacing[3]);
+    worst = 0.0;
+    for (int k = 0; k < 4; k++) begin
+      $display("bench: write capsules %s, %0.3f cycles per capsule", names[k], spacing[k]);
+      if (check && spacing[k] > 4.0005) begin
+        fail($sformatf("write capsules %s: %0.3f cycles per capsule, over 4", names[k], spacing[k]));
+      end
+      if (spacing[k] > worst) worst = spacing[k];
+    end
+  endtask
+
+  // Rounds of the four orders, +capsule_rounds of them (default_rounds if not given), the
+  // random numbers of each seeded anew, from the run's seed up
+  task automatic write_capsule_rounds(bit check, int default_rounds, output real worst);
+    int rounds;
+    real round_worst;
+    if (!$value$plusargs("capsule_rounds=%d", rounds)) rounds = default_rounds;
+    worst = 0.0;
+    for (int k = seed; k < seed + rounds; k++) begin
+      void'($urandom(k));
+      write_capsule_rates(check, round_worst);
+      $display("bench: write capsules, round of seed %0d, worst order %0.3f cycles per capsule", k, round_worst);
+      if (round_worst > worst) worst = round_worst;
+    end
+  endtask
+
+  // With +write_conns=N the writes also rotate over N connections from 110.
   task automatic test_write_capsules();
-    real spread;
-    real single;
+    real worst;
     real other;
     int conns;
     max_cycles = 30000;
     power_on();
-    write_capsule_rates(spread, single);
-    if (spread > 4.0005) fail($sformatf("write capsules over 16 connections: %0.3f cycles per capsule, over 4", spread));
-    if (single > 4.0005) fail($sformatf("write capsules on one connection: %0.3f cycles per capsule, over 4", single));
+    write_capsule_rounds(1, 1, worst);
     if ($value$plusargs("write_conns=%d", conns)) begin
       max_cycles += 30000;
-      write_capsule_spacing(96, conns, other);
+      write_capsule_spacing(110, conns, other);
       if (other > 4.0005) fail($sformatf("write capsules over %0d connections: %0.3f cycles per capsule, over 4",
                                          conns, other));
     end
@@ -109,36 +156,38 @@
   // ------------------------------------------------------------------
   // WRITE LINKS
   // ------------------------------------------------------------------
-  // 400 write capsules over +link_conns connections from 96 (6 by default), each on the
-  // connection of the one before it half the time and on another one drawn at random
-  // otherwise, or with +link_pairs two in a row on each connection in turn. Where the list
-  // tail is not among the tracker's recent writes, an append leaves the link to a link pass,
-  // and a write behind it on the same connection waits for that pass. The run reports the
-  // rate, which depends on the order, and the model checks every entry, TTAG and record. On
-  // the probe bench it counts the appends of each kind and fails if no write waited for the
-  // link pass of the write ahead, since the run is there to make that happen.
+  // 400 write capsules over +link_conns connections from +link_first (6 from 96 by default),
+  // each on the connection of the one before it half the time and on another one drawn at
+  // random otherwise, or with +link_rotate one on each connection in turn. Every append to a
+  // list of two or more writes the old tail's link: the command buffer joins it to the
+  // entry's buffered write, or reads the entry and writes it back with the link (a fill). The
+  // model checks every entry, TTAG and record. On the probe bench the run counts both kinds and
+  // fails unless each happened, since the run is there to make them happen.
   task automatic test_write_links();
     int order [$];
     int conns;
+    int first;
     int conn;
     real spacing;
     if (!$value$plusargs("link_conns=%d", conns)) conns = 6;
+    if (!$value$plusargs("link_first=%d", first)) first = 96;
     max_cycles = 60000;
     power_on();
-    conn = 96;
+    conn = first;
     for (int i = 0; i < 400; i++) begin
-      if ($test$plusargs("link_pairs")) begin
-        conn = 96 + (i / 2) % conns;
+      if ($test$plusargs("link_rotate")) begin
+        conn = first + i % conns;
       end else if (i > 0 && stim.chance(50) == 0) begin
-        conn = 96 + $urandom_range(conns - 1, 0);
+        conn = first + $urandom_range(conns - 1, 0);
       end
       order.push_back(conn);
     end
     write_capsule_order(order, $sformatf("write links on %0d connections", conns), spacing);
     $display("bench: write links, %0.3f cycles per capsule", spacing);
 `ifdef NTRX_SKID_PROBE
-    $display("bench: write links: %0d appends wrote the old tail's link, %0d link passes, %0d writes waited for one",
-             link_direct, link_passes, link_waits);
-    if (link_waits == 0) fail("write links: no write waited in the request skid for the link pass of the write ahead");
+    if (link_joins == 0 || link_fills_done == 0) begin
+      fail($sformatf("write links: %0d joined a buffered write and %0d fills were written, each must happen",
+                     link_joins, link_fills_done));
+    end
 `endif
   endtask

@@ -203,8 +203,7 @@
   task automatic test_rate_control();
     real spacing;
     real mixed;
-    real spread;
-    real single;
+    real worst;
     int rounds;
     int unsigned bytes;
     max_cycles = 30000;
@@ -228,11 +227,10 @@
     stim.auto_posts(0, 60, 512, 4096);
     wait_idle();
 
-    // write capsules alone, spread and on one connection
-    write_capsule_rates(spread, single);
-    spacing = mixed;
-    if (spread > spacing) spacing = spread;
-    if (single > spacing) spacing = single;
+    // Write capsules alone in the four orders of the goal, in ten rounds seeded with 1 to 10
+    // at the default seed. The figure is the worst of all.
+    write_capsule_rounds(0, 10, worst);
+    spacing = mixed > worst ? mixed : worst;
     $display("FIGURE cycles_per_capsule %0.3f", spacing);
 
     // The sign-off's goal judges the figure and run write_capsules fails on it, so this run
@@ -491,8 +489,8 @@
   endtask
 
   // Two write capsules of one connection back to back, whose list holds a granted head and one
-  // more write, then the PDU that completes the head gap cycles later. The second append must
-  // not pass the link pass of the first, or the head's successor skips a write.
+  // more write, then the PDU that completes the head gap cycles later. The head's successor
+  // must follow both links, or it skips a write.
   task automatic appends_behind_completion(int conn, int gap);
     bit [127:0] r;
     int cccid;

@@ -20,17 +20,15 @@
     return t;
   endfunction
 
-  // Close walk behind a link pass: H is granted and N listed behind it. A1 and A2 are appended
-  // just ahead of the PDU that completes H's grant, so that A1's link pass meets that PDU's
-  // lookup, which promotes N. The close then walks N, A1 and A2.
+  // Close walk behind a link write: H is granted and N listed behind it. A1 and A2 are
+  // appended just ahead of the PDU that completes H's grant, so that A1's link write to N meets
+  // that PDU's lookup, which promotes N. The close then walks N, A1 and A2.
   // +append_gap sets the idle cycles between H's R2T and A1's capsule, +second_gap those
   // between A1's and A2's capsules, and +data_gap those between A2's capsule and H's PDU.
   // With +one_buffer N finds no buffer, so the lookup promotes it without a grant.
-  // With +evict, writes on four other connections come between N and A1, so that the tracker
-  // no longer holds N as a recent write. A1 then leaves N's link to a link pass, and A2 must
-  // wait for that pass in the request skid; the lookup that promotes N meets the pass. N's
-  // data then completes it, and the next R2T must be A1's, from a third buffer, before the
-  // close walks A1 and A2.
+  // With +evict, writes on four other connections come between N and A1. N's data then
+  // completes it, and the next R2T must be A1's, from a third buffer, before the close walks
+  // A1 and A2.
   task automatic close_walk_link();
     string name;
     string expected;

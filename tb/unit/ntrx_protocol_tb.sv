@@ -1756,17 +1756,17 @@ module ntrx_protocol_tb;
     while (front_queue.size() != 0 || event_busy || sq_queue.size() != 0) run_cycles(1);
   endtask
 
-  // The close is written as the link pass of the list's last append leaves the pipeline.
+  // The close is written as the link write of the list's last append leaves the pipeline.
   task automatic close_at_link(int conn, int writes);
-    int passes;
-    passes = 0;
+    int links;
+    links = 0;
     for (int i = 0; i < writes; i++) send_write(conn, 100 * conn + i, 4096);
-    for (int wait_count = 0; wait_count < 2000 && passes < writes - 2; wait_count++) begin
+    for (int wait_count = 0; wait_count < 2000 && links < writes - 2; wait_count++) begin
       @(posedge clk);
       #2;
-      if (u_dut.u_tracker.out_pass == 2'd2 && u_dut.u_tracker.out_conn == 8'(conn)) passes++;
+      if (u_dut.u_tracker.cmd_write[2] && u_dut.u_tracker.out_conn == 8'(conn)) links++;
     end
-    if (passes < writes - 2) fail($sformatf("conn %0d: %0d link passes", conn, passes));
+    if (links < writes - 2) fail($sformatf("conn %0d: %0d link writes", conn, links));
     send_config(conn, 0);
   endtask
 
@@ -1808,7 +1808,7 @@ module ntrx_protocol_tb;
       if (g != null) answer(g);
     end
     wait_idle(20000);
-    // appends whose link passes meet the close, with no buffer for the ring
+    // appends whose link writes meet the close, with no buffer for the ring
     for (int c = 1; c < 9; c += 2) begin
       close_at_link(c, 3 + c);
       wait_idle(20000);
