@@ -121,11 +121,14 @@ check-placed: $(FLOW)/placed.def flow/check_placed.tcl
 
 # The outline stays as frozen at RTL freeze, and the cells of release 1.6 fill it to 53.5% at
 # the start, over the plan of 52% and its tolerance. That fault is a listed miss (README,
-# Targets); FLOORPLAN_MISSES= shows it failing.
+# Targets, and its row in signoff/pending); FLOORPLAN_MISSES= shows it failing, and so does
+# FLOORPLAN_PENDING=/dev/null.
 FLOORPLAN_MISSES ?= start_utilization
+FLOORPLAN_PENDING ?= signoff/pending
 
-check-floorplan: $(FLOW)/placed.def scripts/check_floorplan.tcl
-	$(call stage,check_floorplan,NTRX_FLOORPLAN_MISSES="$(FLOORPLAN_MISSES)" $(PNR) scripts/check_floorplan.tcl,^check floorplan)
+check-floorplan: $(FLOW)/placed.def scripts/check_floorplan.tcl $(FLOORPLAN_PENDING)
+	$(call stage,check_floorplan,NTRX_FLOORPLAN_MISSES="$(FLOORPLAN_MISSES)" NTRX_PENDING=$(FLOORPLAN_PENDING) \
+	  $(PNR) scripts/check_floorplan.tcl,^check floorplan)
 
 early: $(FLOW)/placed.def
 	$(call stage,early,signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW)/placed.def \

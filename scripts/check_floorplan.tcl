@@ -37,11 +37,13 @@ if {[info exists ::env(NTRX_FLOORPLAN_MISSES)]} {
   set listed_keys $::env(NTRX_FLOORPLAN_MISSES)
 }
 set misses {}
+set missed_keys {}
 
 proc fault {text {key {}}} {
-  global faults misses listed_keys
+  global faults misses missed_keys listed_keys
   if {$key ne {} && $key in $listed_keys} {
     lappend misses $text
+    lappend missed_keys $key
   } else {
     lappend faults $text
   }
@@ -329,6 +331,30 @@ foreach net [$block getNets] {
 foreach layer {M8 M9} {
   if {![dict exists $supply_wire_layers $layer]} {
     fault "the power grid has no straps on $layer"
+  }
+}
+
+# PENDING ROWS
+# A listed miss stands in the pending list as floorplan_KEY until it is met, and a row whose
+# miss is gone must go too.
+set pending_file signoff/pending
+if {[info exists ::env(NTRX_PENDING)]} {
+  set pending_file $::env(NTRX_PENDING)
+}
+set rows {}
+set file [open $pending_file]
+while {[gets $file line] >= 0} {
+  if {[regexp {^(\S+)} $line -> row]} {
+    lappend rows $row
+  }
+}
+close $file
+foreach key $listed_keys {
+  set row floorplan_$key
+  if {$key in $missed_keys && $row ni $rows} {
+    fault "listed miss $key has no row $row in $pending_file"
+  } elseif {$key ni $missed_keys && $row in $rows} {
+    fault "$key is met, but $pending_file still holds row $row"
   }
 }
 
