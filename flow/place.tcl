@@ -22,6 +22,10 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 source flow/sram_clock_buffers.tcl
 
 # GLOBAL PLACEMENT
+# The rings' free-slot maps (512 flops) and their first-free searches crowd the junction of
+# the channels between the ring macros, where the global route overflowed, so their flops
+# take a site of padding on each side.
+set_placement_padding -instances [get_cells u_protocol.u_rings.free_map*] -left 1 -right 1
 global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
