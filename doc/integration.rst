@@ -538,11 +538,6 @@ What is still open
   once the verdict of the one before is back, and slow host write responses lower it further
   (*Melk-NTRX specification*, section R2T rate). The transmit engine should expect one R2T
   every four cycles at best when every grant takes one short PDU.
-- The write capsule rate depends on the order of the connections. Writes on one connection
-  and writes rotating over 16 connections are taken one every four cycles, but two writes in
-  a row on a connection that had no write while four or more others had one take about
-  twelve cycles together, because the first leaves the old tail's link to a link pass and the
-  second waits for it (*Protocol part*, Appends).
 - A BUDGET write or fatal error that waits behind close markers holds the receive stream
   of every connection meanwhile. Release 1.4 bounds that wait once the request is in the
   request skid, but not its wait for a place in the skid, which lasts as long as the host

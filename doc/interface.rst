@@ -139,11 +139,8 @@ Throughput
 
 The engine takes one beat every cycle for H2CData PDUs of 256 data bytes or more, with or
 without digests, as long as host write responses return within 64 cycles. It takes one capsule
-every four cycles, write capsules back to back on one connection and rotating over 16
-connections included. Write capsules whose connections follow each other in other orders can
-come slower: where writes of four or more other connections came since the last write of a
-connection, two writes of that connection in a row take up to about twelve cycles (six a
-capsule). At most one PDU header starts in a cycle, so a beat that holds the start of
+every four cycles, write capsules back to back in any order of connections included. At most
+one PDU header starts in a cycle, so a beat that holds the start of
 two PDUs costs one extra cycle. Below 256 data bytes the rate falls with the PDU's length:
 40-byte H2CData PDUs are taken at 0.500 beats a cycle.
 

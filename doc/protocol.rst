@@ -86,8 +86,7 @@ The command entry of TTAG ``t`` lies in macro ``t[0]`` at address ``t[8:1]``.
      - data length, 0 for 256 KB
    * - 42:34
      - link
-     - next TTAG of the write list or of the free list. A link to itself ends a list, and on
-       an entry that is not the tail it stands for the tail until the link pass writes it
+     - next TTAG of the write list or of the free list. A link to itself ends a list
    * - 51:43
      - tail
      - list tail, kept in the head entry only
@@ -213,8 +212,9 @@ Bypass
 
 The register file returns the old word when it is written in the same cycle, so B takes the
 word of W or X when either holds the same connection. D takes W's word, and its entries take
-W's command writes and the writes that U prepared in D (a link pass, the list update of a new
-write and the old tail's link of an append), which W makes in the next cycle. U works on the result that W has just written when
+W's command writes and the writes that U prepared in D (the list update of a new write and
+the old tail's link of an append), which W makes in the next cycle. A link write changes only
+the link of the entry it meets. U works on the result that W has just written when
 the request ahead was of the same connection, which lets two PDUs of one grant pass one cycle
 apart. A grant that D prepared from an older word is not issued, and a retry pass tries it
 again. Command reads see the write buffer, so an entry written but not yet drained is never
@@ -238,48 +238,32 @@ The oldest request enters when no lookup is valid and
 - the queues have room (below),
 - for a new write, no write is in stage B or C, both free lists have their next TTAG ready,
   and a write in stage D is allowed only while both lists also have the TTAG after it ready,
-- for a new write, its connection has no request other than a link pass in stages B to D,
-  and no write in stage U with a link pass to make. Every older request of the connection
-  has then made its word and entry writes by the time the write decides in stage D, and the
-  write sees them through the forwarding into stages B to D or in the command write buffer.
-  A link pass changes only the old tail's link.
+- for a new write, its connection has no request in stage C. Every older request of the
+  connection is then in stage W or beyond when the write is in stage C, and the write takes
+  that request's word and entry writes on its way into stage D, where it decides, or finds
+  them in the command write buffer. Writes of one connection can thus enter three cycles
+  apart.
 
-Only the compares with stages B and U are made in the cycle itself. Whether a waiting
-request's connection has a request other than a link pass in stages C and D, and the register
-file bank of its connection, are worked out a cycle ahead and kept with the request in the
-skid. The
-type, connection and argument that enter stage A follow ``h2c_lookup_valid`` alone, so the
+Only the compare with stage B is made in the cycle itself. Whether a waiting request's
+connection has a request in stage C, and the register file bank of its connection, are worked
+out a cycle ahead and kept with the request in the skid. The type, connection and argument that enter stage A follow ``h2c_lookup_valid`` alone, so the
 arbiter's decision reaches only the read enables and the stage B valid flag.
 
 A new write is taken into the skid only while no write is in the skid, so writes keep their
-order, and not while the write ahead of it on its connection is in stage U with a link pass
-to make or is queuing its pass. The scheduler offers requests in the order passes, budget
-returns, buffer wake-ups, new writes, so that link pass enters before the next write of the
-list. A write that the skid took before the write ahead reached stage U waits in the skid
-from the cycle in which that write is in U until its link pass enters stage A
-(``link_wait``), and the request behind it may pass it meanwhile. While a BUDGET write is in
-the skid, a new write is also not taken while a write of its connection is in stages B to U.
-A BUDGET write enters the skid only once every write ahead of it has its answer, so no write
-then comes to wait for a link pass beside a held BUDGET write; the two would fill both places
-and keep out the link pass and close markers that they wait for.
+order. The scheduler offers requests in the order passes, budget returns, buffer wake-ups,
+new writes.
 
 Appends
 ~~~~~~~
 
 A new write on an empty list becomes its head, and one on a list of one writes the head
 entry's link. An append to a list of two or more must also set the link of the old tail,
-whose entry is not read. The tracker keeps the entry of the newest write of each of the last
-four connections that appended one (connection, TTAG, CCCID, length), taken in U by every
-write that joins the list of an open connection, in the place of its connection or else in
-the oldest place. A write whose connection has a place there finds the list tail in it: the
-tail is not the head, so it has no slot and no tail field, and the write rewrites that entry
-in D with the link to its own TTAG, a third command write beside the head's tail and its own
-entry. Only when the tail's connection has no place does U queue a link pass, which comes
-back through the skid and writes the link. So at most one link is open in a list at any
-time, and an entry that links to itself and is not the tail stands for the tail, as the
-promotion and the close walk read it. The run ``close_walk_evict`` evicts the place so that
-an append takes a link pass, with the next write behind it and the promotion of the entry
-it links.
+whose entry is not read. The write does it in D with a third command write, a link write,
+which carries only the link to its own TTAG, beside the head's new tail and its own entry.
+Every list is therefore whole once its last append has left D. The stages behind take the
+link into the entries that they hold (Bypass), and the command write buffer merges it with
+the rest of the entry (Command table). No append needs a pass through stage A, so the
+capsule rate does not depend on the order of connections.
 
 ``h2c_hold`` is a flop. It rises
 
@@ -387,7 +371,13 @@ meanwhile.
 Writes wait in a buffer of eleven places shared by both macros, for a cycle in which their
 macro is not read. Up to four join in a cycle: three from stage W and a freed TTAG. A write
 replaces any older one of the same entry, so the buffer drains in any order and a read finds
-at most one match. Lookups may read both macros every cycle, so the bound does not count on
+at most one match. A link write that finds the entry's write in the buffer takes that write
+with the new link. Otherwise it waits in a place of its own, flagged as a link write, and a
+read that finds it takes the link from it and the rest from the macro. Such a place drains in
+two cycles free for a drain: the first reads the entry, the merged entry is kept in a fill
+register of the macro, and the second writes it. The macro drains nothing else in between. A
+newer write of the entry that joins meanwhile drops the fill, and the place it takes drains
+in its turn. Lookups may read both macros every cycle, so the bound does not count on
 drains. The load is the buffer plus every write still to come from stages B to W (three for
 a new write, one for any other request), plus one place for each queued record. A record
 keeps that place for the push of its TTAG until the push joins the buffer, so the push needs
@@ -412,7 +402,7 @@ the current grant, and also by an append to an empty list, a budget return, a BU
 and a wake-up. When a command's last grant completes, its head leaves the list and the next
 entry becomes the head, taking the list tail with it. If the next entry was not read (head
 and next in one macro), the head waits in the word with the leave flag set and a retry pass
-moves it. An append to a list of two or more writes links the old tail in a later pass.
+moves it.
 
 Budget returns
 ~~~~~~~~~~~~~~
@@ -501,11 +491,8 @@ the marker pass finds the list and the cut grant as the close left them. The mar
    * - ``vrd_cmd_last``
      - a grant was cut, its slot in ``vrd_slot``
 
-A link pass that finds its connection closing writes nothing. The old tail's link then still
-points at itself, which the walk reads as the tail, the same rule the pipeline uses. Without
-this the pass could write an entry that the walk has already freed and a new write has
-taken. At most one such link is open in a list, because a new write of the connection waits
-until the link pass of the write ahead has entered stage A (see Appends).
+An append writes the old tail's link in its own pass, and a write on a closing connection
+appends nothing, so every list that a close walks is whole.
 
 Close requests
 ~~~~~~~~~~~~~~
@@ -640,13 +627,9 @@ scheduler for a TTAG through a write queue of four places (connection, CCCID and
 the answers come back in write order into a 64-place queue, so they pair with the staged
 writes without an index. ``cap_ready`` falls while the write queue could not take one more.
 
-The tracker takes a new write into stage A at most one in three cycles, and one of the same
-connection four cycles after the write ahead at the earliest, when that write's append wrote
-the old tail's link itself (see Appends). Writes on one connection and writes rotating over
-16 connections so come one every four cycles. An append whose tail's connection has no
-recent place takes a link pass through stage A, and a write of the same connection right
-behind it waits until that pass has entered stage A; run ``write_links`` reports the rate of
-such orders.
+The tracker takes a new write into stage A at most one in three cycles, whatever the
+connections (see Appends), so write capsules come one every four cycles or better in any
+order of connections.
 A transfer often carries several writes of one connection. With a single write register the
 capsule input stopped behind each of them (up to seven cycles at a time in the top-level run
 ``rate_control``). The queue lets the capsules behind a write go on, and the staging already
@@ -729,8 +712,8 @@ is checked in order: each write of the list with status 2 (the cut one first wit
 ID), then the close record, none ahead of a grant record of the connection. The run close has
 closes by a BUDGET write, a fatal error and a failed check, each with a grant cut halfway and
 64-cycle grants done, a reopen written while the close runs with writes of another connection
-passing it, four closes written as the link pass of their list's last append leaves the
-pipeline (all four passes found the connection closing), six closes at once with
+passing it, four closes written as the link write of their list's last append leaves the
+pipeline, six closes at once with
 ``cpl_ready`` at 30%, and closes right after the reset. The run close_long closes a list of all
 512 TTAGs, reopens the connection and uses every TTAG again, and then resets the part in the
 middle of a close.
@@ -842,19 +825,13 @@ Open items
   testbench's model expects the walk (run ``errors``, connection 146).
 - Closes are walked one at a time, and grants done of other connections wait during a walk.
   Many closes at once can so exceed the 600-cycle bound for the last of them.
-- The unit rate case gives 2.00 cycles per R2T in Verilator, on its limit of 2.0 (2,000
-  cycles for 1,000 R2Ts), because every grant costs four ring macro accesses while the posted
-  list is long (see Grant rewrite). The top-level run ``rate_control`` gives 4.262 cycles per
+- The unit rate case fails by one cycle: 2,001 cycles for 1,000 R2Ts in Verilator, against
+  its limit of 2,000 (as on the RTL of release 1.6), because every grant costs four ring
+  macro accesses while the posted list is long (see Grant rewrite). The top-level run ``rate_control`` gives 4.262 cycles per
   R2T on its sustained case, a miss against 2.0, because the front end sends an H2CData
   header only once the verdict of the one before is back (*Melk-NTRX specification*, section
   R2T rate). With a faster front end, stage A would still bound the rate at 2.0, since it
   takes each grant's lookup and a budget return of its own.
-- The write capsule rate depends on the order of the connections. Writes on one connection
-  and writes rotating over 16 come one every four cycles or better, but where consecutive
-  writes of a connection are separated by writes of four or more others, each append takes
-  a link pass and the write of that connection right behind it waits for the pass. Run
-  ``write_links`` gives 4.333 cycles per capsule over six connections in drawn order, and
-  pairs on each of five connections in turn give 5.945 (+link_pairs +link_conns=5).
 - The tracker's word update in U and bytes left in D keep less than 80 ps in placement
   (above).
 - LAST_PDU is not checked, so ``h2c_last_pdu`` is not used.

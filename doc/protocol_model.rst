@@ -794,11 +794,11 @@ These are outside what the models check, but the models had to assume an answer.
 - Each header needs two command entries: the head entry for the verdict's slot and CCCID,
   and the next entry for the R2T that may follow. The plan counted only the second. The
   command table is two single-port macros banked by TTAG bit 0, so the two reads collide
-  when both TTAGs have the same bit 0, and an append also writes up to two entries (three
-  since release 1.6, with the old tail's link, *Protocol part*, Appends). The model takes
-  both reads in one cycle and ignores port conflicts. It takes every append as one
-  operation, so neither the link passes of the RTL nor the recent writes and the link wait
-  of release 1.6 are modelled.
+  when both TTAGs have the same bit 0, and an append also writes up to three entries, the
+  third a link write that the command write buffer merges with the entry or fills from the
+  macro (*Protocol part*, Appends). The model takes both reads in one cycle and ignores port
+  conflicts. It takes every append as one operation, so neither the link write nor its fill
+  is modelled.
 - A fatal error is found in GC, three cycles after its lookup, so up to three later headers
   of the same transfer can already be in the pipeline. The interface says the rest of the
   transfer is dropped, while a PDU on a closed connection gets a termination of code 7. The

@@ -740,8 +740,10 @@ hold that port.
 After the 128-R2T burst, rate_control sends 72 write capsules on eight connections of ring 1,
 which is empty, so their lists grow to nine writes and every write from the third on sends a
 link pass. A configuration transfer of 24 BUDGET writes of other connections follows every
-twelve capsules, and buffers are posted after the last capsule. With the mutant links are lost,
-and the R2Ts then name writes out of list order.
+twelve capsules, and buffers are posted after the last capsule. With the mutant links were
+lost, and the R2Ts then named writes out of list order. Since release 1.7 an append sends no
+link pass, so the case now loses only retry and marker passes under the mutant, and it was
+not run against mutant 107 again.
 
 Free slots in the upper half of ring 1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -775,7 +777,8 @@ This survivor is that of the draws up to release 1.4. The sign-off's draws on re
 p18 the twelve runs alone caught 19 of the 20, and the extra bench the last.
 
 Up to release 1.5, the request skid held a waiting request back while its connection had a
-request other than a link pass in stages B to U (stages C and D since release 1.6). For a request loaded into place 0, mutant 0 also holds it back when
+request other than a link pass in stages B to U (stages C and D in release 1.6, stage C
+alone since release 1.7). For a request loaded into place 0, mutant 0 also holds it back when
 stage D holds such a request of any connection. This happens only in the cycle after loading,
 because the following cycles compare again without the mutant. A request that arrives at an
 empty skid while stage D is busy thus enters the grant pipeline one cycle later, and the outputs
@@ -1043,7 +1046,9 @@ with::
 Note that only those two gaps reach the window between the append of the last write and the
 link pass of the one ahead. The rounds cover ten cycles before it and four after it. If the
 latency of the capsule handler or the scheduler changes by more, the case still passes but
-can miss the mutant.
+can miss the mutant. Since release 1.7 every append writes the old tail's link in its own
+pass, so no link is ever open and that window is gone. The rounds stay as a case of appends
+behind a completing PDU.
 
 Unreachable drain term
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1261,7 +1266,7 @@ already holds.
        faults at every start lane and codes 3 to 8.
    * - ``close_walk_link``, ``close_walk_offset``, ``close_walk_promote``
      - Closing a connection, Record port
-     - A close after a link pass met the lookup that promotes the entry it links ends every
+     - A close after a link write met the lookup that promotes the entry it links ends every
        write of the list in list order with one status-2 record, at three cycle offsets and
        with the promotion granted or not. Case notes *Order in the grant pipeline*.
    * - ``fatal_after_budget``, ``fatal_behind_reopen``
@@ -1284,25 +1289,26 @@ already holds.
    * - ``record_room``, ``record_stress``
      - Record port
      - Writes on closed connections around a grant done while ``cpl_ready`` is low, at gaps
-       of 0 to 60 cycles, and a seeded mix of link passes, closed-connection writes and
+       of 0 to 60 cycles, and a seeded mix of appends, closed-connection writes and
        ``cpl_ready`` at 10%: no record lost or added, no TTAG given twice, and the record
        queue's assertion holds. Case notes *Record queue room for writes in flight*.
    * - ``write_capsules``
      - Throughput
-     - 400 write capsules over 16 connections and 400 on one connection, each case at most
-       4.0 cycles a capsule. Case notes *Write capsule rate*.
+     - 400 write capsules in each of four orders of connections, each order at most 4.0
+       cycles a capsule. Case notes *Write capsule rate*.
 
 ``make bench-earlier`` builds the bench on the RTL of commit d223ef7 (release 1.4) and runs
 each of these runs on it. It passes only when every run fails there with an error that names
-its fault, and CI runs it. ``write_capsules`` failed on the release 1.5 RTL as well (8.982
-cycles per capsule on one connection) and passes since release 1.6.
+its fault, and CI runs it. It also builds the bench on the RTL of commit ce2a4dc (release
+1.6), where ``write_capsules`` must fail on the writes in pairs over five connections.
 
-Runs of release 1.6
--------------------
+Write capsule orders
+--------------------
 
-Release 1.6 lets an append write the old tail's link itself when the tail is one of the
-tracker's four recent writes (*Protocol part*, Appends). Three runs cover it, in ``make
-bench-extra`` and the sign-off's extra bench:
+Every append to a list of two or more writes the old tail's link in its own pass (*Protocol
+part*, Appends), and the command write buffer joins that link write to a buffered write of
+the entry or fills it from the macro. These runs cover it, in ``make bench-extra`` and the
+sign-off's extra bench:
 
 .. list-table::
    :header-rows: 1
@@ -1313,26 +1319,28 @@ bench-extra`` and the sign-off's extra bench:
      - checks
    * - ``write_capsules``
      - Throughput
-     - As in release 1.5; 3.762 and 4.000 cycles per capsule at seed 1.
+     - 400 write capsules rotating over 16 connections, on one connection, in pairs over
+       five connections and drawn over six, each order at most 4.0 cycles a capsule. Case
+       notes *Write capsule rate*.
    * - ``write_links``
      - Throughput, Record port
      - 400 write capsules over six connections in drawn order, half of them on the
-       connection of the write before. It reports the rate (4.333 cycles per capsule at seed
-       1, not judged), and on the probe bench it fails unless a write waited in the request
-       skid for the link pass of the write ahead (43 did, with 69 link passes and 319 appends
-       that wrote the link). The sign-off builds no probe, so there it checks function only.
-       Case notes *Write capsule rate*.
+       connection of the write before. On the probe bench it fails unless some link writes
+       joined a buffered write and some were filled. The sign-off builds no probe, so there
+       it checks function only. Case notes *Write capsule rate*.
    * - ``close_walk_evict``
      - Closing a connection, Record port
-     - An append that takes a link pass, the next write right behind it and the lookup that
-       promotes the entry it links; the R2T after the promoted entry must be the append's,
-       and the close walks both writes. Case notes *Order in the grant pipeline*.
+     - As ``close_walk_link``, with writes of four other connections between the listed
+       write and the appends, so that the first append's link write is filled while the
+       lookup that promotes the entry it links passes. Case notes *Order in the grant
+       pipeline*.
 
-``make bench-bad-inputs`` makes each fail once: ``write_links`` on three connections, where
-every tail is a recent write and no write waits, and ``close_walk_evict`` on a copy of the
-tracker without the link wait, where the model stops at the R2T of the second write while the
-first heads the list. With them ``make bench`` has 32 runs (the sign-off's twelve and 20 more),
-all passing on the release 1.6 RTL.
+The sign-off's capsule goal takes the worst of rate_control's mix and of the four orders of
+``write_capsules`` in ten rounds, seeded with 1 to 10. ``make bench-bad-inputs`` makes the
+checks fail once: ``write_links`` rotating over 200 connections, where no list reaches two
+writes, and ``write_links`` on a copy of the scheduler without the fill, where the model
+stops at an R2T whose CCCID the link write has cleared. With them ``make bench`` has 32 runs
+(the sign-off's twelve and 20 more).
 
 Not covered
 -----------
