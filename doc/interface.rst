@@ -258,7 +258,8 @@ the R2T descriptor or termination that it causes reaches ``r2t_valid`` within se
 (counted in clock edges from the accepting edge to the edge that raises ``r2t_valid``), as
 long as the ring has a posted buffer, the budget allows, ``r2t_ready`` is high, and no other
 PDU header, capsule, record, configuration write or step of a close reaches the grant pipeline
-in those cycles. With such contention the descriptor can come later.
+in those cycles. With such contention the descriptor can come later. A transfer that ends
+inside an H2CData header is not covered.
 
 Data of a PDU that passes is written to the grant's buffer at byte offset DATAO minus R2TO.
 
