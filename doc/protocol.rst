@@ -249,9 +249,10 @@ connection has a request in stage C, and the register file bank of its connectio
 out a cycle ahead and kept with the request in the skid. The type, connection and argument that enter stage A follow ``h2c_lookup_valid`` alone, so the
 arbiter's decision reaches only the read enables and the stage B valid flag.
 
-A new write is taken into the skid only while no write is in the skid, so writes keep their
-order. The scheduler offers requests in the order passes, budget returns, buffer wake-ups,
-new writes.
+A new write is taken into the skid only while no write is in the skid, so the other place
+stays free for a pass, a fatal error or a BUDGET write while a write waits there. Writes would
+keep their order without this rule, since the pick passes only a held BUDGET write. The
+scheduler offers requests in the order passes, budget returns, buffer wake-ups, new writes.
 
 Appends
 ~~~~~~~
@@ -356,8 +357,8 @@ Command table and free lists
 
 Each command macro holds one free list of its 256 TTAGs, threaded through the link field.
 The first three free TTAGs of each list are in flops. A write takes the first in stage D and
-the third is read back from the macro afterwards, so a write every four cycles never waits
-for the refill. A write on a closed or closing connection takes its TTAG in the same way. A
+the third is read back from the macro afterwards. A new write enters stage A only while both
+lists have their next TTAG ready (see Requests and arbitration). A write on a closed or closing connection takes its TTAG in the same way. A
 TTAG is pushed in front of its list in the cycle after the final record of its write has been
 taken on ``cpl_``, whether that is the last grant's record, a walk's status-2 record or the
 record of a write on a closed connection. A new write takes its TTAG from the bank opposite
@@ -730,12 +731,12 @@ middle of a close.
      - last PDU of a command with a second write queued, both rings and grant files, one to
        four PDUs a grant, 256 KB write, lookup cycle counted as 1
    * - ``cycles_per_r2t``
-     - 2.00 (2,000 cycles for 1,000 R2Ts, on the 2.0 limit)
+     - 2.00 (2,001 cycles for 1,000 R2Ts, one over the limit, so the case fails)
      - 16 even connections, 512-byte buffers, one PDU a grant
    * - ``cycles_per_capsule``
-     - 3.2
+     - 2.78
      - writes and other commands alternating on four connections, at ``sq_`` (every other
-       capsule is a write, and the tracker takes a new write at most every four cycles)
+       capsule is a write, and the tracker takes a new write at most every three cycles)
    * - ``cycles_per_capsule`` at ``cap_``
      - 3.000 (limit 3.0)
      - run ``rate_writes``: one capsule in four a write, writes in runs of four on one

@@ -299,8 +299,8 @@ Every limit is also checked by its run, except those of ``cycles_per_r2t`` and
 ``cycles_per_capsule``. A run that fails stops gate-level simulation, coverage and the
 mutants, which need every run to pass, so rate_control only prints a line when either figure
 is over its goal, and the sign-off's goals judge both. The engine misses the R2T goal, which
-is listed as pending in the sign-off. Run ``write_capsules`` fails when either of its cases
-is over the capsule goal. rate_control still fails if its burst does not see all 128 R2Ts,
+is listed as pending in the sign-off. Run ``write_capsules`` fails when any of its orders is
+over the capsule goal. rate_control still fails if its burst does not see all 128 R2Ts,
 or if the sustained case sees fewer than 1,500 R2Ts within 15,000 cycles.
 
 The R2T figure comes from the sustained case at the end of rate_control (case notes
@@ -329,17 +329,11 @@ the run, 128 even connections with a 40-byte write each and 128 posts of 40 byte
 is printed on a ``bench:`` line (1.866 cycles per R2T at seed 1). It does not give the
 figure, because most of its lookups, records and budget returns fall after its last R2T.
 
-The capsule figure is the worst of the three capsule cases of rate_control (case notes *Write
-capsule rate*). At seed 1 the mix gives 3.034 cycles per capsule, 400 write capsules over 16
-connections 3.764 and 400 on one connection 4.000, on the goal. Over seeds 1 to 10 the three
-give 3.029 to 3.034, 3.759 to 3.764 and 4.000 to 4.005, so the figure is over the goal at
-seeds 2 (4.003) and 7 (4.005). Run ``write_capsules`` gives 3.762 and 4.000 at seed 1 and
-fails at seeds 2, 5 and 6 (4.010, 4.003 and 4.005 on one connection). In each of these the
-budget returns of the spread case, sent 32 to 64 cycles after its last grant, enter stage A
-between the first writes on one connection. With four requests in stages B to U and one in
-the skid, the pass queue count leaves no place for one more, ``h2c_hold`` rises for about
-eight cycles, and the receive stream, capsules included, stops (seed 2 of ``write_capsules``,
-cycles 3646 to 3655). This is listed as open in the README; the runs stay at seed 1.
+The capsule figure is the worst of rate_control's mix and of the four write capsule orders
+in ten rounds seeded with 1 to 10 (case notes *Write capsule rate*). At the default seed the
+mix gives 3.034 cycles per capsule and the worst order of each round 3.642 to 3.759, so the
+figure is 3.759. Run ``write_capsules`` gives 3.241, 3.504, 3.484 and 3.722 for its four
+orders at seed 1, and no order is above 3.764 over seeds 1 to 10.
 
 The latency bound holds only while no other PDU header, capsule, record or configuration write
 reaches the grant pipeline and ``r2t_ready`` is high. The bench cannot see the pipeline, so it
@@ -774,7 +768,8 @@ Survivor
 
 This survivor is that of the draws up to release 1.4. The sign-off's draws on release 1.5
 (run p17) and release 1.6 (run p18) caught all 30 mutants and all 20 of control logic; in run
-p18 the twelve runs alone caught 19 of the 20, and the extra bench the last.
+p18 the twelve runs alone caught 19 of the 20, and the extra bench the last. The draw on
+release 1.7 (run p19) catches all 30 and 19 of 20; its survivor is described after this one.
 
 Up to release 1.5, the request skid held a waiting request back while its connection had a
 request other than a link pass in stages B to U (stages C and D in release 1.6, stage C
@@ -944,6 +939,19 @@ In both cases the refill of the second entry applies whenever the mutated refill
 would, and it comes first. A monitor on a copy of the RTL never saw the mutated term apply over
 the twelve runs, and it never saw a take without ``free_ready``. The proof of the mutant check
 needs this invariant and does not finish within its minute. The mutant stays a survivor.
+
+Survivor of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 102 of the draw on release 1.7 holds ``!(sreq_type == REQ_WRITE & skid_holds_write)``
+at 1 in ``sreq_ready``, so a new write enters the request skid while another write waits
+there. Writes still keep their order, because the skid's pick passes only a held BUDGET
+write, and the pass queue's room counts both places, so no request is lost or stuck. What
+changes is that a pass then finds no place while both writes wait, and enters a few cycles
+later. A BUDGET write or fatal error is not affected, because neither enters while a write
+sent to the scheduler has no TTAG answer. No port figure or bound of *Melk-NTRX interface*
+covers the delay of a pass, and no run was found that tells the two apart, so the mutant
+survives both the twelve runs and the extra bench.
 
 Survivors of the second draw
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
