@@ -4,35 +4,36 @@ Integration notes
 These notes are for the DPU top that instantiates two ``ntrx`` blocks, one for each port.
 The port formats and outcomes are in *Melk-NTRX interface*.
 
-Release 1.6
+Release 1.7
 -----------
 
-Release 1.6 is a new layout from synthesis on the same frozen outline, pins and power grid.
-It changes the grant pipeline so that write capsules come one every four cycles on one
-connection as well as spread over many (*Protocol part*, Appends). At the ports:
+Release 1.7 is a new layout from synthesis on the same frozen outline, pins and power grid.
+It changes the grant pipeline so that an append never waits for a pass of its own, and write
+capsules come one every four cycles or better in any order of connections (*Protocol part*,
+Appends). At the ports:
 
-- Write capsules back to back on one connection, or rotating over 16, are taken one every
-  four cycles (release 1.5: one every nine on one connection). Other orders of connections
-  can be slower (What is still open).
+- Write capsules back to back are taken one every four cycles or better whatever the order
+  of their connections (release 1.6: writes in pairs over five connections came one every
+  5.9 cycles).
 - Nothing else changes at the ports: formats, outcomes, records and their order are those of
-  release 1.5.
+  release 1.6.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - view
-     - release 1.6 against release 1.5
+     - release 1.7 against release 1.6
    * - LEF abstract, pins, outline
      - written anew from this layout, with the same outline, pins and supply straps
    * - GDS, netlists, parasitics, timing models
-     - new, from the layout of run p18
+     - new, from the layout of run p19
    * - scan
-     - 16 chains of 1,188 or 1,189 flops, stitched anew
+     - 16 chains of 1,179 or 1,180 flops, stitched anew
    * - clock
-     - a new tree from the same scripts: port register latency 317 ps at SS, port registers
-       within 8.3 ps of their mean, clock-pin slew 30.7 ps at TT by sign-off; register skew
-       33.8 ps at SS by the own check
+     - a new tree from the same scripts: port register latency 319 ps at SS, port registers
+       within 23.0 ps of their mean, clock-pin slew 38.3 ps at TT by sign-off; register skew
+       34.5 ps at SS by the own check
 
 Release 1.5
 -----------
@@ -117,7 +118,7 @@ with 30 ps of setup and 8 ps of hold uncertainty on the clock.
 
 Port budgets in *Melk-NTRX interface* count from the mean clock arrival at the block's
 registers, not from the ``clk`` pin. The top must therefore add the block's insertion delay
-when it balances its own tree. In run p18, the release run of release 1.6 (commit ce2a4dc),
+when it balances its own tree. In run p19, the release run of release 1.7 (commit 063a090),
 the sign-off and the own clock check measured:
 
 .. list-table::
@@ -125,29 +126,28 @@ the sign-off and the own clock check measured:
    :widths: 50 50
 
    * - figure
-     - run p18
+     - run p19
    * - insertion delay, mean arrival at the port registers, SS (sign-off)
-     - 317 ps
+     - 319 ps
    * - same, TT and FF
-     - 244 ps and 203 ps
+     - 243 ps and 202 ps
    * - mean arrival at all registers, SS, TT and FF (own check)
-     - 338 ps, 259 ps and 215 ps
+     - 341 ps, 259 ps and 214 ps
    * - register clock skew, SS (own check)
-     - 33.8 ps
+     - 34.5 ps
    * - port registers from their mean arrival, SS (sign-off)
-     - within 8.3 ps
+     - within 23.0 ps
    * - slew at the register clock pins, TT (sign-off)
-     - 30.7 ps
+     - 38.3 ps
 
 The timing models give the same arrivals as clock-tree arcs (Views, Timing models).
 
-Inside the block, hold closes with +5.3 ps at FF and +24.5 ps at SS in run p18. The layout
+Inside the block, hold closes with +6.2 ps at FF and +27.2 ps at SS in run p19. The layout
 flow repairs hold to 9 ps, so that about 6 ps remain at sign-off for the top: a block timed
 flat inside a top has been seen to lose 4 to 6 ps of hold to the top's clock slew and
-pessimism. Run p18 keeps less than that at FF: 5.3 ps on the input port ``desc_data[16]``
-into the descriptor skid and 5.4 ps from the tracker's write-stage word into a grant register
-file, where the flow's own ECO stage saw 9.1 ps. The top must check hold inside the block
-when it times it flat.
+pessimism. Run p19 keeps 6.2 ps at FF, on a scan path from the verdict unit into the
+scheduler's wait map, where the flow's own ECO stage saw 9.1 ps. The top must still check
+hold inside the block when it times it flat.
 
 Resets
 ------
@@ -464,7 +464,7 @@ reserved bits of ``desc_data`` and ``host_bid`` have no arc, nor have the 65 out
 interface holds constant. The top times shift with its own 5 ns scan clock on the same arcs.
 
 The registers that the port budgets count from see the clock edge at these mean times after
-the ``clk`` pin (sign-off's clock arrival at the port registers in run p18):
+the ``clk`` pin (sign-off's clock arrival at the port registers in run p19):
 
 .. list-table::
    :header-rows: 1
@@ -472,11 +472,11 @@ the ``clk`` pin (sign-off's clock arrival at the port registers in run p18):
    * - corner
      - mean arrival
    * - SS
-     - 317.4 ps
+     - 318.9 ps
    * - TT
-     - 243.8 ps
+     - 243.4 ps
    * - FF
-     - 203.3 ps
+     - 201.5 ps
 
 Parasitics
 ~~~~~~~~~~
@@ -534,7 +534,7 @@ What is still open
 ------------------
 
 - The R2T rate misses its goal of one R2T every two cycles. With one short H2CData PDU a
-  grant it gives 4.262 cycles per R2T, because the front end sends an H2CData header only
+  grant it gives 4.256 cycles per R2T, because the front end sends an H2CData header only
   once the verdict of the one before is back, and slow host write responses lower it further
   (*Melk-NTRX specification*, section R2T rate). The transmit engine should expect one R2T
   every four cycles at best when every grant takes one short PDU.

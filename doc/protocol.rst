@@ -828,7 +828,7 @@ Open items
   Many closes at once can so exceed the 600-cycle bound for the last of them.
 - The unit rate case fails by one cycle: 2,001 cycles for 1,000 R2Ts in Verilator, against
   its limit of 2,000 (as on the RTL of release 1.6), because every grant costs four ring
-  macro accesses while the posted list is long (see Grant rewrite). The top-level run ``rate_control`` gives 4.262 cycles per
+  macro accesses while the posted list is long (see Grant rewrite). The top-level run ``rate_control`` gives 4.256 cycles per
   R2T on its sustained case, a miss against 2.0, because the front end sends an H2CData
   header only once the verdict of the one before is back (*Melk-NTRX specification*, section
   R2T rate). With a faster front end, stage A would still bound the rate at 2.0, since it

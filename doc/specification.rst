@@ -237,8 +237,8 @@ grant is one byte, and each R2T answered at once by one H2CData PDU of one data 
 completes a grant issues the connection's next grant with no wake-up. Run ``rate_control``
 measures 1,000 R2Ts after the first 500, once on both rings (connections 0 to 63) and once on
 ring 0 (the even connections 0 to 126), and the figure is the worse of the two. At seed 1 it
-is 4.262 cycles per R2T on the RTL of release 1.6 (4.245 on ring 0), and seeds 1 to 10 give
-4.256 to 4.278. The
+is 4.256 cycles per R2T on the RTL of release 1.7 (4.256 on ring 0 as well), and seeds 1 to
+10 give 4.256 to 4.284. The
 engine misses its goal by more than a factor of two.
 
 Three limits apply to every grant:

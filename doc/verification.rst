@@ -317,11 +317,11 @@ runs on both rings (connections 0 to 63) and on ring 0 (the even connections 0 t
      - both rings
      - ring 0
    * - 1
-     - 4.262
-     - 4.245
+     - 4.256
+     - 4.256
    * - 1 to 10
-     - 4.237 to 4.278
-     - 4.242 to 4.274
+     - 4.244 to 4.284
+     - 4.246 to 4.284
 
 The front end sets the rate, because it lets an H2CData header out only once the verdict of
 the one before is back (*Melk-NTRX specification*, section R2T rate). The burst earlier in
@@ -332,8 +332,9 @@ figure, because most of its lookups, records and budget returns fall after its l
 The capsule figure is the worst of rate_control's mix and of the four write capsule orders
 in ten rounds seeded with 1 to 10 (case notes *Write capsule rate*). At the default seed the
 mix gives 3.034 cycles per capsule and the worst order of each round 3.642 to 3.759, so the
-figure is 3.759. Run ``write_capsules`` gives 3.241, 3.504, 3.484 and 3.722 for its four
-orders at seed 1, and no order is above 3.764 over seeds 1 to 10.
+figure is 3.759. With ``+seed`` 1 to 10, whose rounds are seeded from that seed up, the
+figure is 3.749 to 3.835. Run ``write_capsules`` gives 3.241, 3.504, 3.484 and 3.722 for its
+four orders at seed 1, and no order is above 3.764 over seeds 1 to 10.
 
 The latency bound holds only while no other PDU header, capsule, record or configuration write
 reaches the grant pipeline and ``r2t_ready`` is high. The bench cannot see the pipeline, so it

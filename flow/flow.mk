@@ -119,7 +119,7 @@ timing-%: $(FLOW)/placed.def flow/report_timing.tcl
 check-placed: $(FLOW)/placed.def flow/check_placed.tcl
 	$(call stage,check_placed,$(PNR) flow/check_placed.tcl,^check placed:)
 
-# The outline stays as frozen at RTL freeze, and the cells of release 1.6 fill it to 53.5% at
+# The outline stays as frozen at RTL freeze, and the cells of release 1.7 fill it to 53.4% at
 # the start, over the plan of 52% and its tolerance. That fault is a listed miss (README,
 # Targets, and its row in signoff/pending); FLOORPLAN_MISSES= shows it failing, and so does
 # FLOORPLAN_PENDING=/dev/null.

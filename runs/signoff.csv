@@ -1,22 +1,22 @@
 name,figure,value
-ntrx,bench_cycles_per_capsule,4
-ntrx,bench_cycles_per_r2t,4.262
+ntrx,bench_cycles_per_capsule,3.759
+ntrx,bench_cycles_per_r2t,4.256
 ntrx,bench_h2c_to_r2t_cycles,7
 ntrx,bench_rx_beats_per_cycle,1
 ntrx,bench_virus_end_ns,21060.5
 ntrx,bench_virus_start_ns,418.5
-ntrx,cell_area_um2,15034.9
+ntrx,cell_area_um2,14738.1
 ntrx,core_area_um2,48794.6
 ntrx,die_area_um2,50761.1
 ntrx,excepted_endpoints,0
 ntrx,exceptions,4
-ntrx,hold_slack_ns,0.005322
+ntrx,hold_slack_ns,0.006232
 ntrx,period_ns,1
-ntrx,power_mw,70.5769
-ntrx,setup_slack_ns,0.014286
-ntrx,synth_cells,80028
-ntrx,timed_endpoints,124285
-ntrx,wire_length_um,837215
+ntrx,power_mw,71.2881
+ntrx,setup_slack_ns,0.031712
+ntrx,synth_cells,79693
+ntrx,timed_endpoints,123343
+ntrx,wire_length_um,878945
 ntrx-eco,bench_cycles_per_capsule,3.034
 ntrx-eco,bench_cycles_per_r2t,1.945
 ntrx-eco,bench_h2c_to_r2t_cycles,6
