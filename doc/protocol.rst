@@ -362,8 +362,10 @@ lists have their next TTAG ready (see Requests and arbitration). A write on a cl
 TTAG is pushed in front of its list in the cycle after the final record of its write has been
 taken on ``cpl_``, whether that is the last grant's record, a walk's status-2 record or the
 record of a write on a closed connection. A new write takes its TTAG from the bank opposite
-its list tail, so the head and next entries of a list tend to lie in different macros and are
-read together.
+its list tail (on an empty list, from the bank with more free TTAGs), and from the other bank
+only when that free list is empty. So the head and next entries of a list tend to lie in
+different macros and are read together; run ``same_bank`` covers lists whose entries share
+one.
 
 After ``run_init`` both lists are threaded in 256 cycles, one entry of each macro a cycle,
 while the tracker clears the 128 addresses of both grant files. ``init_busy`` is high

@@ -1348,8 +1348,31 @@ The sign-off's capsule goal takes the worst of rate_control's mix and of the fou
 ``write_capsules`` in ten rounds, seeded with 1 to 10. ``make bench-bad-inputs`` makes the
 checks fail once: ``write_links`` rotating over 200 connections, where no list reaches two
 writes, and ``write_links`` on a copy of the scheduler without the fill, where the model
-stops at an R2T whose CCCID the link write has cleared. With them ``make bench`` has 32 runs
-(the sign-off's twelve and 20 more).
+stops at an R2T whose CCCID the link write has cleared.
+
+Writes on one bank
+------------------
+
+A new write takes its TTAG from the bank opposite its list's tail, and from the tail's own
+bank only when the other free list is empty (*Protocol part*, Command table and free lists).
+Run ``same_bank`` (``+test=same_bank``, in ``make bench-extra`` on the probe bench and in the
+sign-off's extra bench) fills TTAG bank 1 with writes that wait without buffers, and then
+sends, in 44 rounds at different gaps, a write of connection 20 right behind the H2CData PDU
+that promotes the connection's next write, in the old head's bank. The write reads the old
+head on its way and must decide on the new one, whose entry it rewrites. The round checks the
+connection's R2Ts, records and TTAG banks at the ports, and the model checks everything else
+(case notes *Writes whose new head shares a bank with the head they read*). On the probe
+bench the run fails unless a write took its new head over another entry of that bank that it
+read.
+
+A one-line fault of the tracker passed every other run: the new-head term of the entries that
+stage D takes from the write stage, joined to the term before it, so that a write keeps the
+old head's entry when the new head shares its bank. ``make bench-earlier`` (in CI) builds the
+bench on a copy of the tracker with that fault, run without its assertions as a netlist would
+be, where ``same_bank`` must fail at an R2T that is not for the head of its list.
+``make bench-bad-inputs`` runs ``same_bank`` on the probe bench with only its second round
+(gaps 0 and 1), which makes no such take, and the count must fail. With them ``make bench``
+has 33 runs (the sign-off's twelve and 21 more).
 
 Not covered
 -----------
@@ -1361,7 +1384,7 @@ Not covered
   the cycle in which a header or capsule enters the grant pipeline, which the contention rule
   bounds.
 - Connections above a few hundred outstanding writes, except in the run that empties the TTAG
-  list.
+  list and in ``same_bank``, which fills one bank.
 - A ``bist_en`` request together with ``por_n`` alone, and traffic while a macro fault is
   planted.
 - Flags on ICReq and H2CTermReq, and non-zero bytes 2 and 3 in a configuration group.
@@ -1382,7 +1405,8 @@ Running
 ``make bench`` builds the bench in Verilator once and runs every run, the sign-off's twelve and
 those of ``make bench-extra``, and ``make bench-one TEST=errors`` runs one. ``make
 bench-earlier`` runs the port cases of release 1.5 on the RTL of commit d223ef7 (see Port cases
-of release 1.5). CI runs ``make bench-extra`` and ``make bench-earlier``. ``SEED=N`` and
+of release 1.5) and ``same_bank`` on a faulty copy of the tracker (see Writes on one bank).
+CI runs ``make bench-extra`` and ``make bench-earlier``. ``SEED=N`` and
 ``ARGS=+trace`` may be added. ``+trace`` prints every port transaction and each reset,
 ``+error_limit=N`` lets a run go on past its first ten errors, and ``+whole_grant`` answers each
 R2T with one PDU, to separate faults. In rate_control, ``+r2t_rounds=N`` keeps the R2T burst

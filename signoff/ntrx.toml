@@ -116,9 +116,11 @@ reason = "every burst has ID 0, so the response ID is only checked by a simulati
 # H2CData headers on closed connections and their latency, the order of entry writes, fatal
 # errors and BUDGET writes, dropped PDUs longer than the staging, the receive rate with four
 # combining entries, the room of the record queue, the write capsule rate) and the runs of
-# the link writes of appends. Sign-off builds no skid probe, because its runs are also
+# the link writes of appends, and the run of writes whose new head shares a bank with the head
+# they read (same_bank). Sign-off builds no skid probe, because its runs are also
 # simulated on netlists, so the budget runs check function only here (+stimulus_only), and
-# make bench-extra checks their bound and the kinds of link write of run write_links.
+# make bench-extra checks their bound, the kinds of link write of run write_links and the
+# same-bank takes of run same_bank.
 [[extra_bench]]
 top = "ntrx_tb"
 files = ["tb/models/ntrx_sram_fault.sv", "tb/ntrx_ref_model.sv", "tb/ntrx_tb_stimulus.sv", "tb/ntrx_tb.sv"]
@@ -142,4 +144,5 @@ plusargs = ["+test=rate_control +close_latency=120 +verilator+seed+1 +verilator+
   "+test=record_room +error_limit=1000",
   "+test=record_stress +seed=1 +rounds=80 +no_close",
   "+test=write_capsules",
-  "+test=write_links +seed=1"]
+  "+test=write_links +seed=1",
+  "+test=same_bank"]

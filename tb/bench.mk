@@ -4,7 +4,8 @@
 #   make bench-files               source list for the four-state simulator (see tools/)
 #   make bench-bad-inputs          the close cases' own checks, each made to fail once
 #   make bench-extra               the runs beyond the sign-off's twelve
-#   make bench-earlier             the port cases of release 1.5, each failing on the earlier RTL
+#   make bench-earlier             the port cases of release 1.5, each failing on the earlier RTL,
+#                                  and run same_bank failing on a faulty copy of the tracker
 
 BENCH_DIR    ?= build/bench
 BENCH_JOBS   ?= 2
@@ -32,6 +33,7 @@ BENCH_EXTRA   += short_pdu_latency
 BENCH_EXTRA   += dropped_long wc4_rate
 BENCH_EXTRA   += record_room record_stress
 BENCH_EXTRA   += write_capsules write_links
+BENCH_EXTRA   += same_bank
 BENCH_RUNS    := $(BENCH_SIGNOFF) $(BENCH_EXTRA)
 BENCH_ARGS_workload     := +test=workload
 BENCH_ARGS_rate_data    := +test=rate_data
@@ -108,6 +110,11 @@ BENCH_ARGS_record_room  := +test=record_room +error_limit=1000
 # mostly low. Closes and reopens are left out, because the reference model cannot follow them
 # in this stimulus.
 BENCH_ARGS_record_stress := +test=record_stress +seed=1 +rounds=80 +no_close
+# Writes of connection 20 whose new head shares a bank with the head they read, with one TTAG
+# bank held full by writes that wait without buffers. On the probe bench it fails unless a
+# write took its new head over an entry of that bank that it read.
+BENCH_ARGS_same_bank := +test=same_bank
+BENCH_BIN_same_bank  := $(BENCH_PROBE_BIN)
 
 .PHONY: bench bench-build bench-one bench-files bench-clean bench-bad-inputs
 
@@ -130,17 +137,17 @@ BENCH_EARLIER_BIN    := $(BENCH_EARLIER)/obj/Vntrx_tb
 BENCH_EARLIER_RUN    ?= $(BENCH_EARLIER_BIN)
 
 # A run $(1) that must fail with an error matching $(2), on the build $(3) in folder $(4)
-# (default: the RTL of release 1.4)
+# (default: the RTL of release 1.4), named $(5) in its messages (default: earlier RTL)
 define bench_earlier_run
 	@mkdir -p $(or $(4),$(BENCH_EARLIER)); \
 	log=$(or $(4),$(BENCH_EARLIER))/$(1).log; \
 	$(or $(3),$(BENCH_EARLIER_RUN)) $(BENCH_ARGS_$(1)) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
-	  echo "earlier RTL $(1): the run passed, see $$log"; exit 1; fi; \
+	  echo "$(or $(5),earlier RTL) $(1): the run passed, see $$log"; exit 1; fi; \
 	found="$$(grep -e '^ERROR' -e '%Error' $$log | grep -m1 -E '$(strip $(2))')"; \
 	if [ -n "$$found" ]; then \
-	  echo "earlier RTL $(1): failed as it should: $${found#*: }"; \
-	else echo "earlier RTL $(1): failed without '$(strip $(2))', see $$log"; exit 1; fi
+	  echo "$(or $(5),earlier RTL) $(1): failed as it should: $${found#*: }"; \
+	else echo "$(or $(5),earlier RTL) $(1): failed without '$(strip $(2))', see $$log"; exit 1; fi
 
 endef
 
@@ -163,7 +170,23 @@ $(BENCH_EARLIER_BIN): $(BENCH_MODELS) $(BENCH_FILES) $(wildcard tb/*.svh)
 	git archive $(BENCH_EARLIER_COMMIT) rtl | tar -x -C $(BENCH_EARLIER)
 	$(call bench_verilate,$(BENCH_EARLIER),$(addprefix $(BENCH_EARLIER)/,$(BENCH_RTL)))
 
-bench-earlier: $(BENCH_EARLIER_RUN) $(BENCH_RELEASE16_RUN)
+# The tracker with the new-head take of a write in stage C joined to the term before it, so
+# that a write no longer takes its new head over an entry of that bank that it read. Every
+# other run passed on that fault. The copy runs without its assertions, as a netlist would,
+# so that run same_bank must see the fault at the ports.
+BENCH_HEADTAKE       := $(BENCH_DIR)/head_take
+BENCH_HEADTAKE_RTL   := $(patsubst rtl/ntrx_solicit_tracker.sv,$(BENCH_HEADTAKE)/ntrx_solicit_tracker.sv,$(BENCH_RTL))
+BENCH_HEADTAKE_BIN   := $(BENCH_HEADTAKE)/obj/Vntrx_tb
+BENCH_HEADTAKE_RUN   ?= $(BENCH_HEADTAKE_BIN) +verilator+noassert
+BENCH_HEADTAKE_EDITS := 's/^\( *\)|| \(c_type == REQ_WRITE && c_after_w && w_write_ttag\[s\] == w_word.ttag) begin\)$$/\1\&\& \2/'
+
+$(BENCH_HEADTAKE)/ntrx_solicit_tracker.sv: rtl/ntrx_solicit_tracker.sv
+	$(call bench_rtl_copy,$(BENCH_HEADTAKE_EDITS))
+
+$(BENCH_HEADTAKE_BIN): $(BENCH_HEADTAKE_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(wildcard tb/*.svh)
+	$(call bench_verilate,$(BENCH_HEADTAKE),$(BENCH_HEADTAKE_RTL))
+
+bench-earlier: $(BENCH_EARLIER_RUN) $(BENCH_RELEASE16_RUN) $(BENCH_HEADTAKE_BIN)
 	$(call bench_earlier_run,dropped_long,capsule of conn 6 not on sq_)
 	$(call bench_earlier_run,close_walk_link,close walk link)
 	$(call bench_earlier_run,close_walk_offset,close walk link)
@@ -179,7 +202,9 @@ bench-earlier: $(BENCH_EARLIER_RUN) $(BENCH_RELEASE16_RUN)
 	$(call bench_earlier_run,record_room,u_record_queue)
 	$(call bench_earlier_run,write_capsules,in pairs over five connections: [0-9.]+ cycles per capsule. over 4, \
 	  $(BENCH_RELEASE16_RUN),$(BENCH_RELEASE16))
-	@echo "earlier RTL: every port case failed as it should"
+	$(call bench_earlier_run,same_bank,R2T conn 20 CCCID [0-9]+. head of list is CCCID, \
+	  $(BENCH_HEADTAKE_RUN),$(BENCH_HEADTAKE),faulty tracker)
+	@echo "earlier RTL and faulty tracker: every case failed as it should"
 
 # One build of the bench into folder $(1) from the RTL files $(2), with defines $(3)
 define bench_verilate
@@ -331,11 +356,15 @@ bench-bad-inputs: $(BENCH_BIN) $(BENCH_HOLD_BIN) $(BENCH_PROBE_BIN) $(BENCH_NOFI
 	$(call bench_expect_failure,link_kinds,$(BENCH_PROBE_BIN), \
 	  write links: 0 joined a buffered write, \
 	  +test=write_links +seed=1 +link_rotate +link_conns=200 +link_first=40 +error_limit=1 +period_ns=$(BENCH_PERIOD))
+	$(call bench_expect_failure,bank_takes,$(BENCH_PROBE_BIN), \
+	  same bank: no write took a new head over an entry of its bank, \
+	  +test=same_bank +bank_first=1 +bank_rounds=1 +error_limit=1 +period_ns=$(BENCH_PERIOD))
 	$(call bench_expect_failure,no_fill,$(BENCH_NOFILL_BIN), \
 	  R2T conn [0-9]+ CCCID 0. head of list is CCCID, \
 	  $(BENCH_ARGS_write_links) +error_limit=1 +period_ns=$(BENCH_PERIOD))
 	@mkdir -p $(BENCH_BAD)
 	@if $(MAKE) --no-print-directory bench-earlier BENCH_EARLIER_RUN=$(BENCH_BIN) BENCH_RELEASE16_RUN=$(BENCH_BIN) \
+	  BENCH_HEADTAKE_RUN=$(BENCH_BIN) \
 	  > $(BENCH_BAD)/earlier_fixed.log 2>&1; then \
 	  echo "bench bad input earlier_fixed: the earlier-RTL check passed on the present RTL"; exit 1; fi; \
 	found="$$(grep -m1 'the run passed' $(BENCH_BAD)/earlier_fixed.log)"; \

@@ -1087,6 +1087,25 @@ module ntrx_tb;
     end
   end
 
+  // SAME-BANK TAKES
+  // Counts for run same_bank: a write in stage C behind a request of its connection in the
+  // write stage, which writes the entry of its new head, while the write read another entry
+  // of that bank.
+  int        same_bank_takes = 0;
+
+  always @(posedge clk) begin
+    if (model != null && !finished && rst_n === 1'b1 && `SKID.c_valid === 1'b1 && `SKID.c_type === 3'd4
+        && `SKID.c_after_w === 1'b1 && `SKID.w_valid === 1'b1) begin
+      for (int s = 0; s < 2; s++) begin
+        if (`SKID.w_write[s] === 1'b1 && `SKID.w_write_ttag[s] === `SKID.w_word.ttag
+            && `SKID.c_known[`SKID.w_write_ttag[s][0]] === 1'b1
+            && `SKID.c_addr[`SKID.w_write_ttag[s][0]] !== `SKID.w_write_ttag[s][8:1]) begin
+          same_bank_takes++;
+        end
+      end
+    end
+  end
+
   function automatic void skid_probe_summary();
     $display("bench: link writes %0d, %0d joined a buffered write, %0d fills begun and %0d written",
              link_writes, link_joins, link_fills, link_fills_done);

@@ -2757,6 +2757,7 @@
   `include "ntrx_tb_staging.svh"
   `include "ntrx_tb_capsule_rate.svh"
   `include "ntrx_tb_record_room.svh"
+  `include "ntrx_tb_same_bank.svh"
   task automatic run_test();
     case (test)
       "workload":     test_workload();
@@ -2784,6 +2785,7 @@
       "wc4_rate":     test_wc4_rate();
       "record_room":  test_record_room();
       "record_stress": test_record_stress();
+      "same_bank":    test_same_bank();
       default: fail($sformatf("unknown test %s", test));
     endcase
   endtask
