@@ -1365,7 +1365,7 @@ connection's R2Ts, records and TTAG banks at the ports, and the model checks eve
 bench the run fails unless a write took its new head over another entry of that bank that it
 read.
 
-A one-line fault of the tracker passed every other run: the new-head term of the entries that
+A one-line fault of the tracker passes the other 32 runs: the new-head term of the entries that
 stage D takes from the write stage, joined to the term before it, so that a write keeps the
 old head's entry when the new head shares its bank. ``make bench-earlier`` (in CI) builds the
 bench on a copy of the tracker with that fault, run without its assertions as a netlist would
