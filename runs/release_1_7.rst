@@ -217,3 +217,37 @@ The floorplan check of the placed design (a separate clone of commit 2dd3a64, fo
 printed the starting utilization of 53.4% as a listed miss and passed, and with
 ``FLOORPLAN_PENDING=/dev/null`` it failed: ``listed miss start_utilization has no row
 floorplan_start_utilization in /dev/null``.
+
+Sign-off again with run same_bank (p20)
+---------------------------------------
+
+Run p20 takes commit fca2e0b from a clean clone, with the same RTL, constraints and layout
+scripts as p19 and run ``same_bank`` added to the sign-off's extra bench (*Melk-NTRX
+verification*, Writes on one bank). ``make signoff SIGNOFF_JOBS=6 THREADS=4
+SIGNOFF_FLAGS=--record`` rebuilt the layout from synthesis, and every figure of the layout,
+the goals, coverage and mutants came out as in p19; ``runs/signoff.csv`` was written again
+without a change.
+
+::
+
+  PASS  bench        15 of 15 items passed, 1406 s
+  PASS  coverage     3 of 3 items passed, 1973 s
+  PASS  ir           2 of 2 items passed, 3126 s
+  PASS  mutants      2 of 2 items passed, 3769 s
+          note: survivor 102 (control): rtl/ntrx_solicit_tracker.sv:431:
+          '!(sreq_type == REQ_WRITE & skid_holds_write)' stuck at 1 ...
+  PASS  sdc          29 of 29 items passed, 4987 s
+  OPEN  goals        6 of 7 items passed, 0 s
+          fail bench_cycles_per_r2t: 4.256 (at most 2) [open: missed: ...]
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN ntrx (not signed off): 26 passed; open: goals; not applicable: lock, frozen,
+  antenna, rebuilt, levels, faults, record
+
+The clone of p20 had no locked limits beside it, so its lock check was not applicable; ``make
+check-lock`` in the main checkout, whose signoff files are those of fca2e0b, passed it (2 of
+2 items).
+Coverage stays at 99.8% of lines and 99.2% of branches with the extra runs, and mutants at 30
+of 30 and 19 of 20. The own checks gave the figures of p19 (scan flushed in 2,753 cycles,
+reset-X, SLVT 6.0%, utilization 59.6%, register skew 34.5 ps at SS), and the hand-off views
+passed as in p19 (4,228 delay arcs of each mode in order SS > TT > FF, clock insertion 338.9,
+260.7 and 216.8 ps).

@@ -248,11 +248,22 @@ otherwise.
      - 0
      - 14,738
      - 79,693 / 94,036
+   * - p20
+     - fca2e0b
+     - the same layout inputs as p19, whole sign-off again with run ``same_bank`` in the
+       extra bench
+     - +31.7 (sign-off)
+     - 0
+     - +6.2
+     - 4 tracks
+     - 0
+     - 14,738
+     - 79,693 / 94,036
 
 Records: *First placement of the full design* (p0 and p1), *Write-combining entries set to
 four* (p2 and p4), *First trial through routing* (p3), *Clean route to GDS* (p5), *Whole
 sign-off on the frozen RTL* (p7, p8 and p9), *Tree buffers kept out of the hot spots* (p9k),
 *Release 1.0* (p10), *Release 1.1* (p11), *Release 1.2* (p12), *Release 1.3* (p13), *Release 1.4* (p14) and *Release 1.5* (p15 to
-p17), *Release 1.6* (p18) and *Release 1.7* (p19t and p19). p6 routed, but its SRAM clock taps hung
+p17), *Release 1.6* (p18) and *Release 1.7* (p19t, p19 and p20). p6 routed, but its SRAM clock taps hung
 macro clocks behind clock gates, so it was not judged (see *Clean route to GDS*, section
 Rerun from synthesis).
